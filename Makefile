@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, test and sign-off of sittellon_nb
+# ----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+DESIGN  := sittellon_nb
+BUILD   := build
+CONFIG  := signoff/$(DESIGN).toml
+THREADS ?= 8
+PYTEST  := /usr/bin/python3 -m pytest
+
+export TMPDIR := /tmp
+
+.PHONY: ci test lock bench mutants coverage early signoff model clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: test bench ci-flow floorplan-check early
+
+test:
+	$(PYTEST) -q tests
+
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+early: $(BUILD)/$(DESIGN)/4_place.odb
+	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
+
+# ----------------------------------------------------------------------------
+# Full sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+signoff: route
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+-include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/*
