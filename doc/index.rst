@@ -1,0 +1,20 @@
+.. ---------------------------------------------------------------------
+.. index.rst : contents of the Sittellon-NB documents
+.. ---------------------------------------------------------------------
+
+============
+Sittellon-NB
+============
+
+Sittellon-NB is a command-queued NAND bridge chip in IHP SG13G2. Its
+documents are listed below.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   microarchitecture
+   protocol_model
+   integration
+   design_review

@@ -1,0 +1,752 @@
+.. ---------------------------------------------------------------------
+.. specification.rst : chip specification, floorplan and clocking
+.. ---------------------------------------------------------------------
+
+==========================
+Sittellon-NB specification
+==========================
+
+1 Design
+========
+
+Sittellon-NB is a command-queued bridge between an SSD controller and eight
+SLC NAND dies in one package. It is built in IHP SG13G2 as one flat chip,
+``sittellon_nb``, with an 80-pad ring around a square core that holds eleven
+SRAM macros and about 31,000 placed cells. The core clock is 133.3 MHz
+(7.5 ns).
+
+The host sends framed commands and write data on an 8-bit receive link with a
+forwarded 100 MHz clock, and receives read pages and completions on an 8-bit
+transmit link that carries the same clock back. Commands are queued per die
+under 32 host tags. Two channel engines, A and B, each drive an ONFI
+asynchronous 8-bit bus with four chip enables. They issue the command, address
+and data phases, poll busy dies with Read Status, and start data-out on
+whichever die is ready first. Page data is held in slots of on-chip SRAM
+between the host link and the channels. Configuration, status, soft resets,
+NAND timing and the memory BIST are reached over a SPI port on its own clock.
+
+1.1 Data flow
+-------------
+
+A command frame enters through ``u_host_rx`` in the ``hrx_clk`` domain and
+crosses to the core in ``u_rx_fifo``. ``u_decode`` checks the tag, the die
+number and the queue space, records the tag in ``u_tags`` and writes the
+command into the queue of its die (``g_queue[0..7].u_queue``, dies 0 to 3 on
+channel A and 4 to 7 on channel B). Program data following the command is
+written into a program slot through the bank crossbar ``u_xbar``.
+
+Each channel engine (``u_chan_a``, ``u_chan_b``) takes commands from the
+queues of its four dies. ``u_sched`` runs each die's commands in queue order
+and chooses among dies by readiness, and ``u_phy`` holds the pad registers,
+the strobe phases and the byte-to-word packing. A die that times out is sent
+a Reset and polled until ready before its next command, and its queue is
+completed with errors if that also times out. Read data is packed into
+64-bit words and written into a read slot. The 64 spare bytes of each page go
+to the spare RAM behind ``u_spare``.
+
+A slot is one 2,048-byte page held in one of the ten 256x64 macros
+(``g_bank[0..9].u_port``), with its spare area in the shared 256x32 macro. A
+slot has exactly one owner at a time (host write, channel fill, channel drain
+or host read), so the crossbar needs no bank arbitration. The spare RAM is
+shared by all owners through a round-robin arbiter. Each engine may hold two
+read slots, one filling and one waiting for or leaving on the host link, and
+these four slots are kept for reads. The other six slots hold program data
+and are metered by credits. The host starts with six program credits.
+
+When a read slot is full, ``u_host_tx`` sends it on the transmit link through
+``u_tx_fifo``. The tag of the page is found by matching the slot number
+against the valid rows of ``u_tags``. Completions from both engines and from
+decode are ordered in ``u_cpl`` and leave in the order in which they occur.
+
+The SPI slave ``u_spi`` runs on ``spi_sck`` and reaches ``u_cfg`` through a
+toggle handshake with held data. ``u_mbist`` and ``u_mbist_cmp`` run March C-
+on one macro at a time through the macros' own BIST ports.
+
+The frame formats, the register map and the ONFI sequences are given in the
+interface specification, sections 3, 7 and 5, and the outcome of requests
+that meet on one tag, die or slot in its section 11. The slot, credit, tag
+and queue rules are model-checked, and the protocol model document states
+what the models cover and leave out.
+
+1.2 Level
+---------
+
+There is one level, ``sittellon_nb``. The top module holds the pad ring, the
+test-mode pin gates and ``nb_core``. The design is placed and routed flat, so
+the IR analysis runs in one piece from the pads to the cells, no abstract view
+is needed at a block edge, and the 1.6% IR limit belongs to this one level.
+Signoff's own timing of the flat design is the flat timing, and no separate
+check across a hierarchy is needed. The limits are those of
+``signoff/sittellon_nb.limits.toml``.
+
+2 Pads
+======
+
+The ring holds 62 signal pads, five VDD and five VSS core supply pads, three
+IOVDD and three IOVSS pads, and the two supply pads of the analog group's
+monitor (``sg13g2_IOPadAnalog``, joined to no net of the bridge). The pad
+cells used for each interface are listed below.
+
+====================  =====  =====  =========================================
+Interface             Side   Pads   Pad cells
+====================  =====  =====  =========================================
+Host receive          north  10     ``sg13g2_IOPadIn``
+Host transmit         north  11     ``sg13g2_IOPadOut16mA``
+Channel A             west   16     ``sg13g2_IOPadInOut16mA`` (DQ),
+                                    ``sg13g2_IOPadOut16mA``
+Channel B             east   16     as channel A
+SPI                   south  4      ``sg13g2_IOPadIn``,
+                                    ``sg13g2_IOPadOut16mA`` (``spi_miso``)
+Clock, reset, test    south  5      ``sg13g2_IOPadIn``,
+                                    ``sg13g2_IOPadOut30mA`` (``nand_wp_n``)
+====================  =====  =====  =========================================
+
+The host transmit group includes ``hrx_ready``, the link-level flow control
+toward the host. ``nand_wp_n`` is one write-protect output that the package
+joins to all eight dies. There are no ready/busy pins, because the engines
+poll with Read Status.
+
+Every side carries core and I/O supply pads. The first count per side is
+given below.
+
+======  ======  =====  =====  ======  ======  ======  =====
+Side    Signal  VDD    VSS    IOVDD   IOVSS   Analog  Total
+======  ======  =====  =====  ======  ======  ======  =====
+North   21      1      1      0       1       0       24
+West    16      1      1      1       1       0       20
+East    16      1      1      1       1       0       20
+South   9       2      2      1       0       2       16
+Total   62      5      5      3       3       2       80
+======  ======  =====  =====  ======  ======  ======  =====
+
+Board loads are 10 pF on the host link, the channels and SPI, and 20 pF on
+``nand_wp_n``. Inputs are driven by ``sg13g2_buf_4`` in the constraints, and
+every pad pin with a board load is listed under ``[[timing.macro_pin]]`` in
+the sign-off configuration. The pad order itself is written by the floorplan
+script.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The four clocks are listed below. They are mutually asynchronous. No clock is
+divided on chip.
+
+===========  ==========================  =====================  ===============================
+Clock        Source                      Period                 Registers
+===========  ==========================  =====================  ===============================
+core_clk     pad ``core_clk``, south     7.5 ns (func, bist),   all but the two domains below
+                                         50 ns (shift,
+                                         capture)
+hrx_clk      pad ``hrx_clk``, north      10 ns                  host receive and transmit
+htx_clk      generated on port           10 ns                  none (forwarded)
+             ``htx_clk`` from hrx_clk
+spi_sck      pad ``spi_sck``, south      100 ns                 SPI shifter
+===========  ==========================  =====================  ===============================
+
+Host data crosses to and from the core through ``u_rx_fifo`` and
+``u_tx_fifo``, asynchronous FIFOs with Gray-coded pointers whose entries carry
+a frame-start mark. SPI register accesses cross by a toggle handshake with
+held data. Single control bits cross through ``sync_2ff``. Every crossing is
+bounded by ``set_max_delay`` of at most 7.5 ns. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps. Setup is signed off at
+slow_1p08V_125C with maximum RC, hold at slow_1p08V_125C and fast_1p32V_m40C,
+with 5% OCV.
+
+3.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously and released through ``u_rst_sync_core``
+and ``u_rst_sync_hrx``. It alone resets the SPI handshake, the held SPI data
+and ``u_cfg``. The resets and what each clears are listed below.
+
+=====================  ==========================  ============================================
+Reset                  Source                      Clears
+=====================  ==========================  ============================================
+Chip                   ``rst_n`` pad               everything
+Core                   CORE_RESET, held while      queues, tags, slots, credits, completion
+                       set                         queue, host domain, both halves of both host
+                                                   FIFOs
+Host link              LINK_RESET, held while      host domain, both halves of both host FIFOs,
+                       set                         frame state of decoder and frame builder
+SPI frame              ``spi_cs_n`` high           SPI bit counter and shifter only
+=====================  ==========================  ============================================
+
+Before a core reset is applied, each engine finishes its bus cycle and raises
+CE# at a bus-cycle boundary, and after release every die receives a Reset
+command. Only ``rst_n`` can cut a bus cycle. While any logic behind a port is
+in reset, that port accepts no transfer, and ``hrx_ready`` stays low until
+both FIFO halves are released. Completions and credits stay in the core until
+their frame has left, so a host link reset loses neither, and after a core
+reset the host and the chip both restart at six credits. A program frame cut
+off by a host link reset is aborted with an error completion that frees its
+slot and returns its credit. The outcome of each
+reset at the ports, in mid-traffic and in the first cycle after release, is
+given in the interface specification, section 8.
+
+3.3 Modes
+---------
+
+The chip has four modes, each with its own SDC. They are listed below.
+
+=======  ===========  =========  ==============================  ==================================
+Mode     test_mode    scan_en    Clocks                          Purpose
+=======  ===========  =========  ==============================  ==================================
+func     0            0          all, core_clk 7.5 ns            mission
+bist     0            0          all, core_clk 7.5 ns            memory BIST at speed, BIST ports
+                                                                 of the macros set by case analysis
+shift    1            1          core_clk 50 ns                  scan load and unload
+capture  1            0          core_clk 50 ns                  scan capture
+=======  ===========  =========  ==============================  ==================================
+
+In test_mode the ``hrx_clk`` and ``spi_sck`` domains take ``core_clk``
+through ``u_hrx_clk_mux`` and ``u_spi_clk_mux``, and the asynchronous resets
+follow ``rst_n`` directly. test_mode also forces every CE#, WE# and RE# high
+and ``nand_wp_n`` low at the pads, through gates that depend on the test_mode
+pin alone, so the dies neither drive DQ nor see commands during scan.
+
+4 Units
+=======
+
+The RTL is hand-written SystemVerilog, one module per file. The units are
+listed below with their first cell estimates.
+
+=====================  ======================================  ======================================  ===========
+Unit                   Instances                               Function                                Cells
+=====================  ======================================  ======================================  ===========
+Channel engines        ``u_chan_a``, ``u_chan_b``              ONFI phases, Read Status polling,       2 x 3,000
+                       (``u_sched``, ``u_phy``)                ready-first data-out, pad registers
+Bank ports, crossbar   ``g_bank[0..9].u_port``,                SRAM wrappers, port registers, owner    8,000
+                       ``u_spare``, ``u_xbar``                 select, spare arbiter
+Die queues             ``g_queue[0..7].u_queue``               QUEUE_DEPTH commands per die            5,000
+Tags and slots         ``u_tags``, ``u_slots``, ``u_cpl``      tag table, slot pool and credits,       4,000
+                                                               completion order
+Host link              ``u_host_rx``, ``u_host_tx``,           framing, flow control, clock crossing   3,000
+                       ``u_decode``, ``u_rx_fifo``,
+                       ``u_tx_fifo``
+Memory BIST            ``u_mbist``, ``u_mbist_cmp``            March C-, one macro at a time           1,500
+SPI                    ``u_spi``, ``u_cfg``                    configuration, status, BIST control,    1,000
+                                                               soft resets, NAND timing
+Wrappers               clock muxes, clock buffer, reset        library cells behind wrappers           500
+                       synchronizers, ``sync_2ff``,
+                       ``clk_gate``
+=====================  ======================================  ======================================  ===========
+
+The synthesized total is about 29,000 cells, with about 6,000 flops. The
+fanout limit of 8 adds buffer trees on the clock, the core reset and scan_en,
+about 2,600 cells, and hold repair adds more. All these counts are estimates.
+
+QUEUE_DEPTH is the number of entries in each die queue, 4 by default and
+legal from 3 to 6. It is the sizing parameter of the chip. The trial netlist
+is synthesized at depth 4, placed and repaired, and its placed cell count is
+read. One step of QUEUE_DEPTH moves about 1,250 cells (a quarter of the die
+queue estimate), and the depth whose placed count comes nearest 31,000 is
+chosen. The count at the chosen depth is confirmed by a second trial before
+the outline is frozen.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The macros are listed below with their sizes from the PDK's LEF.
+
+==================================  =================================  =====  ====================  =========
+Macro                               Instance                           Count  Size (um)             Area
+==================================  =================================  =====  ====================  =========
+RM_IHPSG13_1P_256x64_c2_bm_bist     ``g_bank[i].u_port.u_sram``        10     784.48 x 118.78       0.932 mm2
+                                    ``.u_macro``
+RM_IHPSG13_1P_256x32_c2_bm_bist     ``u_spare.u_sram.u_macro``         1      416.64 x 118.78       0.049 mm2
+Total                                                                  11                           0.981 mm2
+==================================  =================================  =====  ====================  =========
+
+All signal pins lie on one long edge on Metal2, bit-sliced along it (bit 0 at
+the left end, bit 63 at the right, the address in the middle). The supply
+pins are vertical Metal4 stripes 2.81 um wide. In a 256x64 macro there are 68
+VDD! stripes (64 of them only in the 38.8 um next to the pin edge), 64
+VDDARRAY! stripes over the array side and 68 VSS! stripes over the full
+height. The macros block Metal1 to Metal4, and Metal5 is free above them.
+A_DLY is tied high and the bit masks are held at all ones, because writers
+assemble whole words.
+
+5.2 Timing and energy
+---------------------
+
+The figures below are read from the PDK's Liberty files. Constraint figures
+are given at a clock and data slew of about 0.1 ns, and the table maximum is
+given where it matters. The fast SRAM Liberty is characterized at -55 C, not
+at the -40 C of the chip's fast corner, and is used as it stands.
+
+=======================================  =============  =============  =============  =============
+Figure                                   256x64 slow    256x64 fast    256x32 slow    256x32 fast
+=======================================  =============  =============  =============  =============
+A_CLK to A_DOUT (ns)                     5.04 to 5.46   1.85 to 2.01   5.02 to 5.44   1.84 to 2.00
+A_DIN hold at 0.1 ns (ns)                0.99           0.37           0.85           0.32
+A_DIN hold, table maximum (ns)           1.22           0.48           1.08           0.43
+A_ADDR hold at 0.1 ns (ns)               0.85           0.34           0.85           0.34
+A_DIN setup at 0.1 ns (ns)               -0.88          -0.26          -0.74          -0.21
+A_WEN, A_MEN setup, worst (ns)           0.97           0.51           0.97           0.51
+=======================================  =============  =============  =============  =============
+
+At the typical corner a 256x64 read costs 49.6 pJ and a write 63.4 pJ, and a
+256x32 read 26.0 pJ and a write 33.4 pJ. The Liberty gives no macro leakage.
+The maximum load on A_DOUT is 0.064 pF, so each A_DOUT pin drives a buffer
+placed beside it.
+
+5.3 Early macro clock
+---------------------
+
+The macro clock pins (A_CLK and A_BIST_CLK) are tapped one or two buffer
+levels above their port registers, so they see the clock about 0.8 ns earlier
+than the registers at the slow corner. The read budget at the slow corner then
+becomes
+
+    7.5 + 0.8 - 5.45 (clock to A_DOUT) - 0.27 (5% OCV) - 0.225 (uncertainty)
+    - 0.34 (register setup) = 2.0 ns
+
+for the A_DOUT buffer, the wire and the clock skew. Without the early clock
+the same sum leaves 1.2 ns.
+
+The same offset covers the A_DIN hold. At the slow corner a port register
+launches its data 0.32 ns after its clock edge, which is 1.12 ns after the
+macro's edge. Against a hold of 0.99 ns, 50 ps of uncertainty and about
+0.06 ns of OCV this leaves about 0.02 ns before any wire delay. At the fast
+corner the offset shrinks to about 0.44 ns (the buffer delay ratio is about
+0.55), and 0.44 + 0.15 - 0.37 - 0.05 - 0.03 leaves 0.14 ns. The offset is
+therefore a minimum of 0.8 ns at the slow corner. The clock tree script
+holds it between 0.8 and 1.5 ns at the slow corner and reports it
+for every macro. Larger offsets stay safe up to the read hold at the fast
+corner (1.85 ns of clock to A_DOUT less 50 ps, about 3 ns at slow) and the
+A_MEN and A_WEN setup of 0.97 ns, so the upper limit of 1.5 ns is margin. A
+pin that still misses hold is fixed with hold cells in the corridor.
+
+6 Floorplan
+===========
+
+6.1 Core size
+-------------
+
+The standard-cell area is estimated from about 31,000 cells at an average of
+21 um2. The average comes from 6,000 scan flops (``sg13g2_sdfrbpq_1``,
+63.5 um2) and 25,000 other cells at about 10.8 um2, which gives 0.651 mm2.
+The macros add 0.981 mm2. At 52% utilization over the core less the
+300 x 300 um analog keep-out, the core area is
+
+    (0.651 + 0.981) / 0.52 + 0.090 = 3.229 mm2,
+
+a square of about 1,797 um. A standard-cell area of 0.60 to 0.70 mm2 gives a
+side of 1,769 to 1,823 um. The planned core is about 1,800 um square. The
+outline is fixed at RTL freeze from the synthesized netlist at the chosen
+QUEUE_DEPTH, with the same formula and the netlist's own cell area, and is
+snapped to whole rows and sites.
+
+6.2 Die size
+------------
+
+Each side of the die adds about 390 um to the core:
+
+* 70 um for the seal ring and its spacing,
+* 70 um for the bond pad,
+* 180 um for the pad cell,
+* 70 um for the core ring and the pad-to-core channel.
+
+The core of about 1,800 um gives a die of about 2,580 um.
+
+The north row holds 24 pads, and 24 x 80 = 1,920 um must fit between its
+corner cells. With two 180 um corners and 140 um of seal ring and bond pad at
+each end, the smallest die that the ring allows is 1,920 + 2 x 180 +
+2 x 140 = 2,560 um. The north row therefore sets the smallest die, and the
+core estimate lands only 20 um above it. The die is the larger of the two
+figures at RTL freeze, about 2,580 to 2,600 um. Any spare length on a side is
+filled with I/O filler cells.
+
+6.3 Bank column
+---------------
+
+The ten 256x64 macros stand in a central column as five facing pairs. The
+lower macro of each pair is mirrored so that both pin edges face a shared
+corridor, and the backs of neighbouring pairs are 10 to 15 um apart. The
+column is 784.5 um wide and
+
+    10 x 118.78 + 5 x 60 + 4 x 12.5 = 1,538 um
+
+tall. The side bands left and right of it are (1,800 - 784.5) / 2 = 508 um
+wide each, or about 480 um after halos.
+
+The corridor height comes from a track count. Metal3 and Metal5 run
+horizontally at a pitch of 0.42 um, so a 60 um corridor holds 142 tracks of
+each, 284 in all. The corridor holds about 16 rows of cells, and the via stacks
+of their 16 rails take one track of each layer at every strap crossing, which
+leaves about 252 tracks. The port registers sit at the corridor ends in the
+side bands, and each end serves the half of the bits whose pins lie nearer to
+it. The write-source and read-destination selects are made in the side bands,
+so a corridor carries at most one write bus and one read bus per bank. At any
+cut this is 2 banks x (32 write + 32 read) wires plus about 30 address and
+control wires, about 160 in all, or 63% of the usable tracks. A 40 um
+corridor would leave about 168 usable tracks and be 95% full, which is why 60
+um is used.
+
+6.4 Regions
+-----------
+
+The regions of the core are listed below, with the core's south-west corner as
+the origin.
+
+=================  =====================================  ==================================================
+Region             Place                                  Contents
+=================  =====================================  ==================================================
+Bank column        centre, 784.5 x about 1,540 um         ten 256x64 macros as five facing pairs, pin edges
+                                                          toward the corridors, corridors about 60 um
+West band          about 480 um wide                      channel A engine beside its pads, queues of dies
+                                                          0 to 3, west halves of the bank ports at the
+                                                          corridor ends
+East band          about 480 um wide                      channel B engine, queues of dies 4 to 7, east
+                                                          halves of the bank ports (mirror of the west band)
+North strip        about 100 um tall                      host link pad registers beside their pads
+Upper side bands   beside the column's upper end          host logic, tag table, completion queue and slot
+                                                          pool, spare RAM at one upper corner of the column
+                                                          with its pin edge toward the host logic
+Lower side bands   beside the column's lower end          SPI, ``u_cfg``, BIST controller, and in the
+                                                          south-east the clock root and reset synchronizers,
+                                                          clear of the keep-out
+Analog keep-out    core's south-west corner, 300 x 300    no cells, signal wires or grid metal
+                   um, extended out to the pad ring
+                   between the two analog supply pads
+=================  =====================================  ==================================================
+
+The vertical budget of the core is 100 um of north strip, 119 um of spare
+RAM, about 20 um of halos and 1,538 um of column, 1,777 um in all. If the
+frozen core is shorter than that, the spare RAM stands beside the column's
+upper end in a side band instead, turned so that its pin edge faces the host
+logic.
+
+The host write and read buses reach the side bands along the column's west
+and east edges on Metal2 to Metal4. Pad registers sit within about 100 um of
+their pads. Macro halos, orientations, bands and the keep-out are set by
+queries in the floorplan script and held by the CI floorplan check.
+
+The sketch below shows the core, not to scale.
+
+::
+
+    +--------------------------------------------------------------+
+    |                north strip: host link registers              |
+    |  upper west band   [spare RAM]               upper east band |
+    |  host logic       +-------------------+     tags, cpl, slots |
+    |                   |  bank 0 (mirrored)|                      |
+    |  channel A        |== corridor =======|          channel B   |
+    |  dies 0-3 queues  |  bank 1           |    dies 4-7 queues   |
+    |  west halves of   |  ...  five pairs  |      east halves of  |
+    |  the bank ports   |  bank 9           |       the bank ports |
+    +---------+         +-------------------+                      |
+    | analog  |  SPI, cfg, BIST          clock root, reset sync    |
+    | keep-out|                                                    |
+    +---------+----------------------------------------------------+
+
+7 Power grid
+============
+
+7.1 Structure
+-------------
+
+The core ring is on TopMetal2, one ring per net with VDD outside and VSS
+inside. It is open where the analog keep-out reaches the pad ring. A VDD pad
+joins the VDD ring by a TopMetal2 strap from its TopMetal2 pin. A VSS pad has
+only a TopMetal1 bus on its core side, so it is joined by a TopMetal1 strap
+from that bus, under the VDD ring, up through a TopVia2 array into the VSS
+ring. Inside the core, TopMetal1 straps run vertically from the north side of
+the ring to the south side and join the Metal1 follow-pins through via stacks
+at every crossing. Over each SRAM, horizontal Metal5 straps cross the Metal4
+VDD!, VDDARRAY! and VSS! stripes and join the TopMetal1 straps through TopVia1.
+The TopMetal1 straps above the keep-out end at its north edge and are fed
+from the north alone. The south and west supply pads nearest the keep-out feed the ring
+around it, one way each. Signoff feeds the grid at the pads alone, with
+``power.sources`` where its pad feed misses the straps.
+
+7.2 Peak power
+--------------
+
+Peak power comes with both channels streaming reads and the host link full
+duplex, that is six back-to-back program frames arriving while read pages
+leave. The workload run has a separate peak window of this kind (interface
+specification, section 12), and the power, IR drop and current density are
+taken over that window alone. The BIST, one macro at a time, draws less,
+and a project power run on the BIST workload shows it.
+
+The estimate below is for the typical corner at 1.2 V and 133.3 MHz. It
+assumes a data activity of 0.1 transitions per net per cycle, 3,000 ungated
+flops plus 10% of the 3,000 gated ones clocked in each cycle, 43 fJ per
+clocked flop for its clock pin, its leaf wire and its share of the tree, and
+15 fJ per data transition. The SRAM traffic is two channel fills
+(2 x 1/24 writes per cycle), host program data at 100 MB/s (0.094 writes per
+cycle), host read pages at 100 MB/s (0.094 reads per cycle) and the spare RAM
+averaged over a page.
+
+==================  ================================================  ============  =========
+Part                Basis                                             Per cycle     Power
+==================  ================================================  ============  =========
+Clock network       3,300 flops x 43 fJ, 100 clock gates x 50 fJ      147 pJ        19.6 mW
+Data logic          30,000 nets x 0.1 x 15 fJ                         45 pJ         6.0 mW
+SRAM                0.094 x 49.6 pJ + 0.177 x 63.4 pJ + spare         16.4 pJ       2.2 mW
+Leakage             31,000 cells, Liberty                                           0.01 mW
+Total                                                                               27.8 mW
+==================  ================================================  ============  =========
+
+This is an estimate. The measured figure comes from signoff's power check on
+the final netlist with the workload's activity and replaces it. The grid is
+designed for 1.25 x 27.8 = 34.7 mW, which is 28.9 mA per rail at 1.2 V.
+
+7.3 IR budget
+-------------
+
+The static drop must stay within 2% per rail at 1.25 times peak power. Static
+drop is linear in current, so this equals 2% / 1.25 = 1.6% at peak power,
+which is the locked ``ir_drop_pct``. At 1.2 V the budget is 24 mV per rail at
+the design point, or 19.2 mV at peak. The budget is spent along the worst
+path as shown below, with the estimated current density doubled (1.84e-8
+A/um2) to cover dense regions.
+
+================================  ===============================================  ==========
+Segment                           Model                                            Drop
+================================  ===============================================  ==========
+Pad strap and TopVia2 array       12 mA through about 0.04 ohm                     0.5 mV
+Core ring, 20 um TopMetal2        8 mA drawn evenly over 1,800 um                  5.2 mV
+TopMetal1 strap, fed at one end   1,500 um above the keep-out, P / w = 20          8.7 mV
+Via stack and Metal1 follow-pin   14 uA per crossing, 21 ohm, 100 um of rail       0.4 mV
+Worst path                                                                         14.8 mV
+================================  ===============================================  ==========
+
+The worst path uses 62% of the 24 mV budget. At peak power it is 11.8 mV or
+0.99%, against the limit of 1.6%.
+
+The strap sizes follow from the strap drop. A strap of pitch P and width w
+that is fed at both ends over the core height H drops J P (R/w) H^2 / 8,
+and one fed at one end over a length L drops J P (R/w) L^2 / 2, where R is the
+sheet resistance of TopMetal1 (0.021 ohm/sq). For H = 1,800 um the first is
+0.16 mV x P/w, and for L = 1,500 um the second is 0.43 mV x P/w. With P/w =
+20 the one-ended straps above the keep-out drop 8.7 mV and the others 3.1 mV.
+The TopMetal1 straps are therefore 5 um wide at a pitch of 100 um for each net,
+with VDD and VSS offset by 50 um. The follow-pins (0.44 um of Metal1,
+0.31 ohm/um) drop 0.05 mV between two straps 100 um apart, so the pitch is not
+set by Metal1.
+
+The ring drop assumes that the worst ring segment carries the share of two
+pads (8 mA) over one side while the straps draw it evenly. A ring W um wide
+then drops 0.104 / W volts on that segment, which is 5.2 mV for 20 um. The ring is 20 um wide, which
+fits in the 70 um pad-to-core allowance with 5 um of spacing and a 5 um core
+offset. Signals cross under the ring on Metal2 to Metal5.
+
+7.4 Current density
+-------------------
+
+Current density must stay within 70% of the technology LEF's
+DCCURRENTDENSITY at 1.25 times peak, in pad connections, ring, straps and
+vias. The LEF gives routing layers in mA per um of width and cut layers per
+um2 of cut, and a Via1 to Via4 cut is 0.036 um2. The per-area reading is used
+for the cuts because it is the stricter one. The limits and the sizes they require are listed below.
+
+===================  ==========  ============  =======================  ==================  ================
+Conductor            LEF figure  70% limit     Worst current            Needed              Chosen
+===================  ==========  ============  =======================  ==================  ================
+TopMetal2 ring       16 mA/um    11.2 mA/um    12 mA                    1.1 um              20 um
+TopMetal2 pad strap  16 mA/um    11.2 mA/um    12 mA                    1.1 um              30 um
+TopMetal1 strap      15 mA/um    10.5 mA/um    2.8 mA, one end          0.26 um             5 um
+Metal5 SRAM strap    2 mA/um     1.4 mA/um     2.0 mA per segment       1.4 um              4 um
+TopVia2, 0.81 um2    10 mA/um2   5.7 mA/cut    12 mA at a VSS pad       3 cuts              50 cuts or more
+TopVia1, 0.18 um2    1.4 mA/um2  0.17 mA/cut   0.5 mA per crossing      3 cuts              9 cuts or more
+Via1 to Via4         0.4 mA/um2  0.010 mA/cut  14 uA per rail crossing  2 cuts              4 cuts per layer
+Via4 on SRAM pins    0.4 mA/um2  0.010 mA/cut  7.9 mA per supply group  790 cuts per group  20 per crossing
+===================  ==========  ============  =======================  ==================  ================
+
+The Metal5 straps and the Via4 arrays over the SRAMs are sized for the BIST,
+in which one macro is accessed in every cycle. That macro draws
+(63.4 + 49.6) / 2 pJ x 133.3 MHz = 7.5 mW, or 7.9 mA at 1.25 times. Each
+256x64 macro carries two 4 um Metal5 straps over its VDD! stripes, two over
+its VDDARRAY! stripes and three for VSS!. With 20 cuts at each pin crossing
+this gives at least 2,560 Via4 cuts per supply group. The current density is checked by a project script on
+signoff's current files, not by signoff itself.
+
+The grid is set by the IR budget everywhere. The current-density limits need
+far less metal than the IR budget gives, except at Via1, where a rail crossing
+needs two cuts.
+
+8 Clock trees
+=============
+
+``core_clk`` has its root at its south pad, and the clock root and reset
+synchronizers sit in the south-east lower band. The IHP fanout limit of 8
+binds every tree. The macro clock pins are tapped early as given in
+section 5.3. Port registers, meaning the bank port registers and the channel
+pad registers, are balanced to within 2% of the period (150 ps) of their mean
+arrival. The clock tree script sets and checks the macro offset and this
+balance.
+
+``hrx_clk`` has a short tree over the host logic. ``htx_clk`` leaves through
+``u_htx_clk_buf`` (``sg13g2_buf_8``) and an output pad of the same kind as the
+transmit data, so that the pad delays cancel. ``spi_sck`` has a small tree
+near its pad. The clock gates are ``sg13g2_slgcp_1`` behind ``clk_gate``, with
+SCE from scan_en.
+
+9 Timing budgets
+================
+
+The slow-corner budgets are listed below. Figures marked as estimates depend
+on clock insertion or wire delay that only the clock tree and routing runs
+give.
+
+==================  ============================================  ==============================================
+Path                Budget                                        Arithmetic
+==================  ============================================  ==============================================
+SRAM read           2.0 ns for A_DOUT buffer, wire and skew       7.5 + 0.8 - 5.45 - 0.27 - 0.225 - 0.34
+SRAM input hold     0.02 ns at slow, 0.14 ns at fast, before      0.8 + 0.32 - 0.99 - 0.05 - 0.06 at slow,
+                    wire                                          0.44 + 0.15 - 0.37 - 0.05 - 0.03 at fast
+Crossbar hop        one register-to-register hop per crossing,    7.5 - 0.225 - 0.33 - 0.34 - 0.3 (OCV) = 6.3
+                    up to about 2.5 mm of wire                    ns, of which about 1.5 ns for buffered wire
+                                                                  (estimate)
+Channel output      12.5 ns from launching edge to pin, three     22.5 - 10 = 12.5, less 0.225, 2.0 insertion
+                    cycles against 10 ns                          (estimate), 0.33, 0.3 wire and 4.3 pad at
+                                                                  10 pF leaves about 5.3 ns
+Channel input       10 ns at the pin, captured on a falling       see the read loop below
+                    edge as the read loop requires
+Host output         5.5 ns against ``htx_clk`` at its pin         10 - 4.5 = 5.5, the clock and data pads cancel,
+                                                                  about 1 ns of clock to output and skew
+SPI output          10 ns from the falling launch edge            50 - 40 = 10, less 3.0 uncertainty, about
+                                                                  1.5 ns of input pad and tree, 0.33 and 4.3
+                                                                  pad leaves about 0.9 ns
+Tag match           one 7.5 ns cycle                              6.3 ns after clock to output, setup and
+                                                                  uncertainty, for about 2 ns of compare and
+                                                                  select (estimate)
+Status turnaround   five core cycles (37.5 ns)                    input pad register to output pad register,
+                                                                  without contention
+==================  ============================================  ==============================================
+
+Every channel output is a three-cycle path from its launching edge. WE# or RE#
+falls at the start of a bus cycle and rises two core cycles later, which gives
+15 ns low and 7.5 ns high at the registers. DQ, CLE, ALE and CE# change only at
+the start of a bus cycle. The output pads and their registers are matched, so
+the dies' setup and hold follow from the phase offsets. The pads' edges leave
+about 7.3 ns high at the pin at the slow corner. If that misses a die's
+minimum high time at any corner, the rising edge is launched from a
+falling-edge register for 11.25 ns each way. The testbench asserts the strobe
+phases and the boundary rule, which back the three-cycle exceptions.
+
+Each direction of the read-data loop has its own port constraint, and the
+loop from the RE# launch to the read-data capture is bounded as a whole as
+well. Let E0 be the core edge that launches RE# low, o the delay from E0 to
+RE# at the pin, f the package flight time, d the delay from the DQ pin to the
+capture register including clock skew, and t_c the capture edge after E0. The
+next RE# fall comes 22.5 ns after E0, and the capture is valid when
+
+    o_max + f + tREA + d_max + uncertainty + setup <= t_c
+
+    22.5 + o_min + tRLOH + d_min >= t_c + uncertainty + hold
+
+where tREA is the die's access time from RE# low and tRLOH its hold of the
+previous data after the next RE# fall. The interface specification, section
+5.3, takes the die figures, places t_c on the falling edge 26.25 ns after E0
+and splits the loop into o of at most 6.5 ns and d of at most 2.8 ns. Both
+conditions are checked at the slow and fast corners with extracted
+parasitics.
+
+The channel pad registers take the clock after the tree's insertion delay,
+which counts in o. With the estimated 2.0 ns of insertion, RE# reaches its
+pin about 6.9 ns after E0 at the slow corner, over the 6.5 ns allotted. The
+clock tree must therefore keep the insertion at the RE# registers under about
+1.6 ns at the slow corner, or the split moves toward d, where the same
+insertion at the capture register is a credit.
+
+Crossings are bounded by ``set_max_delay`` as given in section 3.1, and every
+timing exception has its written reason in the SDC.
+
+10 Throughput
+=============
+
+A channel moves one byte per bus cycle of three core cycles, so a page with
+its spare area, 2,112 bytes, takes 6,336 cycles (47.52 us). Two channels give
+
+    2 x 2,112 B / 47.52 us = 88.9 MB/s.
+
+A read page also costs a read command, one status poll, a return to read mode
+and their turnaround gaps, about 27 bus cycles at the dies' own timing, so
+
+    2 x 2,112 B / ((2,112 + 27) x 22.5 ns) = 87.8 MB/s.
+
+The die's page read time is hidden behind the data-out of the other dies on
+the same channel. The transmit link carries 100 MB/s, which leaves about 11%
+for frame headers and completions. The locked goal is ``bench_read_mbps`` of
+at least 87 MB/s. It is the FIGURE line ``read_mbps`` of the workload run,
+measured over a steady window with both channels streaming and the dies'
+own timing set over SPI.
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+Full scan uses mux-D scan flops in eight chains. In test_mode, ``cha_dq[i]``
+is scan input i and ``chb_dq[i]`` is scan output i, and ``nb_core`` carries
+them as ``scan_in[7:0]`` and ``scan_out[7:0]``. Shift runs at 20 MHz. With
+about 6,000 flops a chain holds about 750, and one load takes 37.5 us.
+
+The chains are stitched after global placement. The core is cut into eight
+horizontal bands that hold equal numbers of flops, to within 1%, and chain i
+runs from its scan input on the west side through the i-th band from the
+bottom to its scan output on the east side. Within a band the flops are
+ordered by the nearest-neighbour rule of *Optimalizace propojení řetězce scan
+po ukončení fyzického návrhu* (scan chain reordering after physical design),
+section 3, starting from the west end. This keeps most scan wires short, which
+matters here because Metal5 is shared with the grid.
+
+A lockup latch (``sg13g2_dllrq_1``) is placed where a chain passes from one
+clock root to another, because the ``hrx_clk`` and ``spi_sck`` roots reach
+``core_clk`` through their clock muxes and are skewed against it. No chain
+ends on the first stage of a synchronizer, so that stage drives nothing but
+its second stage and a nearby scan input and keeps its resolution time.
+Clock gates take scan_en on SCE, so the gated registers shift. The
+falling-edge capture flops of the read data are stitched ahead of every
+rising-edge flop of their chain, because a step from a rising-edge flop to a
+falling-edge one passes the same bit to both in one shift cycle and leaves
+the chain one bit short.
+
+11.2 Memory BIST
+----------------
+
+The memory BIST is started over SPI. On entry it lowers ``hrx_ready`` and
+waits for the host's longest response to ``hrx_ready`` plus the crossing
+delays of the receive path (32 core cycles, interface specification,
+section 9), so that a frame legally started just before ``hrx_ready`` fell
+has arrived. It then waits for a frame boundary, empty
+receive and transmit FIFOs, no busy tag and no held slot. It keeps A_MEN low
+for a cycle on each side of every A_BIST_EN change.
+
+March C- runs on one macro at a time through the macro's BIST port. Address
+and strobes come from ``u_mbist``, and the data pins are driven from two
+pattern nets per macro (solid and checkerboard backgrounds). Read data is
+compared in ``u_mbist_cmp`` at the port registers, and pass or fail is
+reported per macro over SPI. One pass over all eleven macros takes about
+28,600 cycles (0.21 ms). Eleven macros at once would draw about 79 mW, about
+three times the streaming peak, which the grid is not sized for.
+
+12 Figures from runs
+====================
+
+The following figures are estimates in this document and will be replaced by
+the runs named beside them. None of these runs has been made yet.
+
+=============================================  ==========================================
+Figure                                         Run
+=============================================  ==========================================
+Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair
+Core and die outline                           synthesized netlist at RTL freeze
+Peak power                                     signoff power on the peak window
+IR drop                                        signoff ir at the peak power
+Current density                                project script on signoff's current files
+BIST power                                     project power run on the BIST workload
+Clock insertion, macro clock offset            clock tree run and its script's report
+Read throughput                                workload run, ``read_mbps``
+Corridor congestion                            global route at the trial placement
+=============================================  ==========================================
