@@ -15,6 +15,7 @@ documents are listed below.
    specification
    interface
    microarchitecture
+   reference_model
    protocol_model
    integration
    design_review

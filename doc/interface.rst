@@ -235,8 +235,11 @@ significant first.
 
 The column address is always zero. The bytes up to and including the row
 address form the header, and the bridge decides a frame at the last byte of
-its header. A frame whose opcode is unknown, whose tag byte has bits 7:5 set,
-or whose length differs from the table is a bad frame.
+its header, or at its end if it ends sooner. A frame whose opcode is unknown,
+whose tag byte has bits 7:5 set, or whose length differs from the table is a
+bad frame. The header of a read, erase or die reset frame is the whole
+frame. One that goes on past its table length is therefore a bad frame and
+queues nothing.
 
 3.5 Transmit frames
 -------------------
@@ -313,8 +316,8 @@ the code. A rejected frame is not queued and leaves the tag table unchanged.
        is dropped and no credit is returned.
    * - 03h
      - Die queue full
-     - The die already holds QUEUE_DEPTH commands. A program frame's payload
-       is dropped and its credit is returned with this completion.
+     - The die already holds QUEUE_DEPTH commands (section 4.5). A program
+       frame's payload is dropped and its credit is returned.
    * - 05h
      - Status FAIL
      - A program or erase ended with the FAIL bit set, which includes a die
@@ -332,21 +335,32 @@ the code. A rejected frame is not queued and leaves the tag table unchanged.
 -------------------
 
 The host starts with six credits after rst_n and after every core reset. It
-spends one on every program frame it sends. A credit comes back in the
-credits byte of a completion, credit, core reset or link reset frame when a
-program slot is freed, or when a program frame is rejected with a code other
-than no credit. The bridge keeps its own copy of the host's count, and a
-credit counts as returned in the bridge when the frame that carries it has
-been sent (section 3.8). A credit is never returned for a slot freed by a
-core reset.
+spends one on every program frame it sends. The bridge keeps its own copy of
+the host's count, and a program frame spends a credit at its header decision
+if that copy is not zero. A credit comes back in the credits byte of a
+completion, credit or link reset frame when a program slot is freed, or when
+a program frame that spent a credit is rejected. A rejection returns only a
+credit that was spent. A program frame rejected for bad frame, tag in use or
+bad die while the host held no credit returns none. A credit counts as
+returned in the bridge when the frame that carries it has been sent (section
+3.8). A credit is never returned for a slot freed by a core reset, and the
+core reset frame sets the host's count to six instead.
+
+Which frame carries a freed credit, and when a credit frame is made, depend
+on timing. Every freed credit is returned in the next completion or link
+reset frame built after it is freed, or else in a credit frame, which is sent
+at the latest when the transmit link would otherwise be idle. A credit frame
+is made only while credits are waiting and carries at least one.
 
 3.8 Ordering
 ------------
 
-Completion, credit and read data frames leave in the order in which their
-events occur. The event is the header decision for a rejected frame, the end
-of the data phase for a page read, and the reading of the final status for
-other commands. Events in the same core cycle leave in a free order.
+Completion and read data frames leave in the order in which their events
+occur. The event is the header decision for a rejected frame, the end of the
+data phase for a page read, and the reading of the final status for other
+commands. Events in the same core cycle leave in a free order. The place of a
+credit frame is given in section 3.7, and that of the reset frames in
+sections 8.2 and 8.3.
 
 Read pages therefore leave in order of die readiness across dies and in
 queue order within a die. Each read data frame carries the tag that the tag
@@ -450,6 +464,9 @@ Each die has a queue of QUEUE_DEPTH commands (4 as built, 3 to 6 legal).
 QUEUE_DEPTH changes only the number of commands that a die can hold. A
 command enters its queue at the header decision, or for a program at the
 end of its frame. Each die runs its commands in queue order, one at a time.
+A command leaves its queue when it completes, which for a page read is the
+end of its data phase, so the running command counts toward die queue full
+and QUEUE_COUNT.
 
 4.6 Completion reserve
 ----------------------
@@ -513,9 +530,14 @@ and polls the other dies of its channel. The order of command issue and polls
 across dies is free, but data-out starts in the order in which the dies'
 polls found them ready, and only when the engine has a free read slot.
 
+A block holds 64 pages (row[5:0] selects the page and row[23:6] the block).
+An erase that passes clears all 64 pages of the block that holds its row, and
+reads of them then return FFh in every byte.
+
 After rst_n and after every core reset, each engine sends Reset (FFh) to each
 of its four dies and polls them before it runs their first queued command.
-These resets produce no completion.
+These resets produce no completion. A time-out of one of them is handled as
+in section 5.6.
 
 5.3 Read capture
 ----------------
@@ -590,6 +612,11 @@ cleared and the command runs. If that reset also times out, every command
 then in the die's queue completes with die time-out and frees its slot, and
 the mark stays, so the next command repeats the recovery. A command is never
 sent to a die that has not been seen ready since its last time-out.
+
+A start-up Reset that times out marks the die unsure in the same way. It
+completes nothing of its own, but any command already queued for the die
+completes with die time-out as after a failed recovery, and the recovery runs
+before the die's next command.
 
 5.7 Write protect
 -----------------
@@ -782,7 +809,7 @@ dropped: writes have no effect and reads return 0. Unlisted addresses read as
    * - 43h
      - QUEUE_COUNT
      - RO
-     - [3d+2:3d] commands queued for die d
+     - [3d+2:3d] commands queued for die d, the running one included
    * - 44h
      - FRAMES_RECEIVED
      - RO
@@ -794,12 +821,21 @@ dropped: writes have no effect and reads return 0. Unlisted addresses read as
    * - 46h
      - ERRORS
      - RO
-     - [15:0] completions with a code other than OK, [31:16] die time-outs,
+     - [15:0] completions with a code other than OK, [31:16] time-outs,
        both wrapping
 
 CORE_RESET and LINK_RESET hold their resets for as long as they are set.
 CORE_IN_RESET is set from the moment CORE_RESET is written 1 until the core
 and both halves of both host FIFOs are out of reset after it is written 0.
+BIST_BUSY is set from the write of START through the entry sequence and the
+run (section 9). An engine is idle when every die of its channel has an
+empty queue and no command or Reset in progress, and both engine idle bits
+read 0 during a core reset.
+
+ERRORS[15:0] counts a completion when it is queued. ERRORS[31:16] counts
+every time-out that expires, including those of start-up and recovery
+Resets. Commands flushed after a failed recovery are counted in ERRORS[15:0]
+only.
 
 8 Resets
 ========
@@ -857,9 +893,16 @@ A receive frame cut off by the reset is not run. If it was a program frame
 whose header had been decided, it completes with aborted by reset, which
 frees its slot, its tag and returns its credit. A frame cut off before its
 header was decided leaves no trace. After release the bridge sends a link
-reset frame, after any completion already waiting. When it arrives, a host
-that has seen no aborted completion for the frame it was sending knows that
-the frame was not taken, and sends it again.
+reset frame, after every frame already waiting, read data frames included.
+When it arrives, a host that has seen no aborted completion for the frame it
+was sending knows that the frame was not taken, and sends it again.
+
+A core reset asserted while a link reset is in progress cancels its link
+reset frame, and only the core reset frame is sent. The link reset frame is
+also not sent if LINK_RESET is cleared while the core is still in reset. A
+link reset asserted in the same write as CORE_RESET, or during a core reset,
+and cleared with it or later sends its link reset frame after the core reset
+frame.
 
 8.4 After a reset ends
 ----------------------
@@ -925,9 +968,10 @@ resource.
    * - A tag freed and reused
      - The reuse is accepted if its header decision comes after the frame
        was sent (section 3.8).
-   * - A slot freed by a program and taken by a read within tPROG
-     - The program's tag row has no slot-valid bit, so the match finds only
-       the read's row.
+   * - A program slot reused by a second program while the first one's tag
+       is still busy (within tPROG)
+     - Both programs keep their tags. Only page reads set a slot-valid bit,
+       so a read data frame sent meanwhile matches only its own read's row.
    * - Push and pop on one die queue in one cycle
      - Both happen. A push to a full queue is never made, and a pop in the
        same cycle does not make room for that push.
@@ -941,7 +985,8 @@ resource.
    * - Completion events in one cycle
      - They enter the completion queue in a free order.
    * - Credit freed while a frame carrying credits is in flight
-     - It waits for the next completion or credit frame.
+     - It goes in a later completion, link reset or credit frame
+       (section 3.7).
    * - BIST start during traffic
      - The entry sequence of section 9 waits for idle. Traffic resumes
        after the run.
@@ -951,7 +996,8 @@ resource.
      - The run ends and hrx_ready stays low until the reset is released.
    * - Core reset and link reset together
      - The core reset wins, and the first frame after release is the core
-       reset frame.
+       reset frame. Whether a link reset frame follows is given in section
+       8.3.
    * - Link reset during a program frame
      - Aborted by reset (section 8.3).
    * - SPI access to 40h or above during a core reset
