@@ -96,16 +96,21 @@ most.
      - u_tx_fifo, 32 x link_byte_t, Gray pointers through sync_2ff
    * - frames_sent_gray[3:0]
      - hrx to core
-     - Gray count, one sync_2ff per bit, in u_cpl
+     - Gray count, one sync_2ff per bit, in u_cpl. Count and synchronizers
+       are cleared by rst_n alone
    * - link_hold
      - core to hrx
-     - level (reject hold or BIST hold), sync_2ff in u_host_rx
-   * - core_fifo_released
+     - level (reject hold or BIST hold, ORed in a register in nb_core),
+       sync_2ff in u_host_rx
+   * - fifo_released
      - core to hrx
-     - level, sync_2ff in u_host_rx
-   * - hrx soft reset
+     - level from a u_cfg register, sync_2ff in u_host_rx
+   * - link_front_reset
      - core to hrx
-     - level (CORE_RESET applied or LINK_RESET), sync_2ff, section 2.3
+     - level, u_sync_hrx_reset (sync_2ff) in nb_core, section 2.3
+   * - link_live
+     - hrx to core
+     - level from a u_host_rx register, sync_2ff in u_cfg, section 2.3
    * - hrx_ready_status
      - hrx to core
      - level, sync_2ff in u_cfg, for STATUS only
@@ -141,24 +146,46 @@ output follows rst_n directly and every soft reset term below is forced off.
    * - core_rst_n
      - sys_rst_n and not core_reset_applied (a u_cfg register). All other
        core logic
-   * - core_fifo_rst_n
-     - core_rst_n and not LINK_RESET. Core halves of both FIFOs, frame state
-       of u_decode, build pointer of u_cpl
+   * - core_rx_rst_n
+     - core_rst_n and not link_front_reset. Core (read) half of u_rx_fifo
+   * - core_tx_rst_n
+     - core_rst_n and not link_back_reset. Core (write) half of u_tx_fifo
    * - hrx_rst_n
-     - hrx_sys_rst_n and not the synchronized soft reset. host_rx, host_tx,
-       hrx halves of both FIFOs. The soft term asserts on an hrx_clk edge
+     - hrx_sys_rst_n and not link_front_reset synchronized by
+       u_sync_hrx_reset. host_rx, host_tx, hrx halves of both FIFOs. The soft
+       term asserts on an hrx_clk edge
    * - spi reset
      - rst_n directly for the toggle and held data. spi_cs_n high clears
        the bit counter and shifter
+
+u_cfg orders the soft resets so that no FIFO reader sees a write pointer
+jump. link_front_reset is a register set while CORE_RESET or LINK_RESET is
+set. It resets the core read half of u_rx_fifo at once and, through
+u_sync_hrx_reset, the whole host domain. link_back_reset follows once
+link_live, synchronized into the core, shows the host domain in reset, and
+only then is the core write half of u_tx_fifo reset. core_reset_applied
+likewise waits for both quiesce_ack and for the host domain to be in reset.
+Release runs in the opposite order. fifo_released goes high one cycle after
+link_front_reset, link_back_reset and core_reset_applied are all low.
+
+u_decode uses link_front_reset, and u_cpl uses link_back_reset, as a
+synchronous clear of their frame state, so their queues and counts stay
+under core_rst_n. The frame-sent count in u_host_tx and its synchronizers
+and retire count in u_cpl are cleared by rst_n alone, so a frame that ends
+on the edge at which the host domain enters reset is still retired.
 
 2.4 Clock gates
 ---------------
 
 Clock gates are clk_gate wrappers (u_cell, sg13g2_slgcp_1, SCE from scan_en).
-They are used on the bank port write data registers (one per bank port,
-enabled by a write), the die queue entries and completion queue entries (one
-per entry, enabled by its write) and the tag rows (one per row, enabled by
-alloc or bind).
+They are used on the bank and spare port word registers (one for the write
+data and one for the read data of each register group, enabled by a write
+and by a read capture, so four per bank port and two in the spare port),
+the die queue entries (one per entry, enabled by its write), the completion
+queue entries (two per entry, one enabled by the append and one by the
+fixing of the credits at the first build), the tag rows (slot number only,
+one per row, enabled by bind) and the entries of both host FIFOs (one per
+entry, enabled by its write).
 
 3 Channel side boundary
 =======================
@@ -363,7 +390,8 @@ here so that both can be tested alone.
    * - cycle_gap
      - in
      - 8
-     - Idle core cycles to insert before this cycle
+     - Idle core cycles to insert before this cycle, counted from the end
+       of the previous bus cycle or from the CE# change, whichever is later
    * - cycle_ready
      - out
      - 1
@@ -381,11 +409,14 @@ here so that both can be tested alone.
 
 chan_phy launches WE# or RE# low with the byte and raises it two cycles
 later. It captures DQ on the falling edge 26.25 ns after the RE# launch and
-retimes it on the next rising edge. CE# changes only with cycle_ready or at
-a boundary with cycle_ce zero. The status turnaround uses at most one cycle
-in chan_phy on each side and three in chan_sched, for five in all. The
-falling-edge capture flops are scan flops on the inverted clock and are
-placed last in their chain.
+retimes it on the next rising edge. CE# changes only at a boundary. It takes
+a new nonzero cycle_ce in the first boundary cycle in which that cycle is
+offered, so that T_CS runs before the strobe falls, or the two change
+together when cycle_gap is zero. Every CE# rises at a boundary with
+cycle_valid low and cycle_ce zero, and CLE, ALE and dq_oe go low with it.
+The status turnaround uses at most one cycle in chan_phy on each side and
+three in chan_sched, for five in all. The falling-edge capture flops are
+scan flops on the inverted clock and are placed last in their chain.
 
 3.3 die_queue
 -------------
@@ -436,33 +467,332 @@ that cycle.
 ---------------------------------------
 
 u_xbar joins four requesters (host write from u_decode, host read from
-u_cpl, channel A and channel B) to the ten bank ports. Each requester has
-the port set req, write, slot, addr[7:0], wdata[63:0], rvalid and
-rdata[63:0] as in section 3.1 (host write has no read data, host read no
-write). u_xbar selects, for bank s, the requester named by slot_state[s]
-from u_slots, and routes read data back by the same state. A request in
-cycle n is in the bank port input register at the end of n, is written into
-the macro at the end of n + 1, is in the port output register at the end of
-n + 2 and reaches the requester as rvalid and rdata in cycle n + 3, which the
+u_cpl, channel A and channel B) to the ten bank ports. For bank s it takes
+the requester that slot_state[s] from u_slots names as owner, and it routes
+read data back to the owner of the bank that returns it. The owners are
+SLOT_HOST_WRITE (host write), SLOT_CHAN_A (channel A, fill or drain),
+SLOT_CHAN_B (channel B) and SLOT_HOST_READ (host read). SLOT_FREE and
+SLOT_PROG_FULL have no owner. A request to a slot that its requester does
+not own is dropped, and an assertion in u_xbar fires.
+
+u_xbar holds no registers. A request crosses it in one hop from the
+requester's output register to the bank port input register, and a read
+word in one hop from the bank port output register to the requester's input
+register. Both hops may carry about 2.5 mm of wire. A request in cycle n is
+in the bank port input register at the end of n, is taken by the macro at
+the end of n + 1, is in the port output register at the end of n + 2 and
+reaches the requester as rvalid and rdata in cycle n + 3, which the
 requester registers.
 
-bank_port has the ports en, write, addr[7:0], wdata[63:0] (in),
-rvalid, rdata[63:0] (out, registered), and the BIST ports bist_en,
-bist_men, bist_wen, bist_ren, bist_addr[7:0], bist_pattern[1:0] (the two
-pattern nets, even and odd bits), bist_compare (in) and bist_mismatch (out,
-registered). The macro clock is core_clk, tapped about 0.8 ns ahead of the
-port registers by the clock tree. A_DLY is tied high and A_BM held at all
-ones. bank_port is one module whose registers are split by bit halves
-between the corridor ends in the floorplan.
+The ports of bank_xbar are listed below. All are in core_clk, and every
+output is combinational.
 
-spare_port has the same macro side with 32-bit data and four requesters
-(host write, host read, channel A, channel B), each with req, write,
-addr[7:0], wdata[31:0], grant, rvalid and rdata[31:0]. A round-robin pointer
-in a register gives a combinational grant to one holding request per cycle.
-rvalid comes three cycles after the grant.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 20 10 42
 
-sram_256x64 and sram_256x32 wrap the macros and pass their pins through
-unchanged.
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk, rst_n
+     - in
+     - 1
+     - core_clk
+     - Clock and core_rst_n, used by the assertions only
+   * - slot_state
+     - in
+     - slot_state_e [9:0]
+     - core_clk
+     - Slot states from u_slots, registered there
+   * - hw_req
+     - in
+     - 1
+     - core_clk
+     - Host write, one-cycle pulse per word write
+   * - hw_slot, hw_addr, hw_wdata
+     - in
+     - slot_t, 8, 64
+     - core_clk
+     - Host write slot, word and data
+   * - hr_req
+     - in
+     - 1
+     - core_clk
+     - Host read, one-cycle pulse per word read
+   * - hr_slot, hr_addr
+     - in
+     - slot_t, 8
+     - core_clk
+     - Host read slot and word
+   * - hr_rvalid, hr_rdata
+     - out
+     - 1, 64
+     - core_clk
+     - Host read word, three cycles after hr_req
+   * - ca_req, ca_write
+     - in
+     - 1, 1
+     - core_clk
+     - Channel A pulse per word access, write (fill) or read (drain)
+   * - ca_slot, ca_addr, ca_wdata
+     - in
+     - slot_t, 8, 64
+     - core_clk
+     - Channel A slot, word and write data
+   * - ca_rvalid, ca_rdata
+     - out
+     - 1, 64
+     - core_clk
+     - Channel A read word, three cycles after ca_req
+   * - cb_req, cb_write, cb_slot, cb_addr, cb_wdata
+     - in
+     - 1, 1, slot_t, 8, 64
+     - core_clk
+     - Channel B, as channel A
+   * - cb_rvalid, cb_rdata
+     - out
+     - 1, 64
+     - core_clk
+     - Channel B read word
+   * - bank_en, bank_write
+     - out
+     - 10, 10
+     - core_clk
+     - Access to bank s, and its direction
+   * - bank_addr
+     - out
+     - [9:0][7:0]
+     - core_clk
+     - Word address per bank
+   * - bank_wdata
+     - out
+     - [9:0][63:0]
+     - core_clk
+     - Write data per bank, selected by slot_state alone
+   * - bank_rvalid, bank_rdata
+     - in
+     - 10, [9:0][63:0]
+     - core_clk
+     - From the bank port output registers
+
+bank_port drives one 256x64 macro through its wrapper u_sram. Every port
+except bist_mismatch comes from or goes to a register in the port. The ports
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 12 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk, rst_n, scan_en
+     - in
+     - 1
+     - core_clk
+     - Clock, core_rst_n and the clock gates' test enable
+   * - en, write
+     - in
+     - 1, 1
+     - core_clk
+     - Access in this cycle, and its direction
+   * - addr, wdata
+     - in
+     - 8, 64
+     - core_clk
+     - Word address and write data
+   * - rvalid, rdata
+     - out
+     - 1, 64
+     - core_clk
+     - Registered read word, in cycle n + 3 for an access in cycle n
+   * - bist_en
+     - in
+     - 1
+     - core_clk
+     - BIST owns the macro (A_BIST_EN two cycles later)
+   * - bist_men, bist_wen, bist_ren
+     - in
+     - 1, 1, 1
+     - core_clk
+     - BIST strobes, on the macro pins one cycle later
+   * - bist_addr
+     - in
+     - 8
+     - core_clk
+     - BIST word address
+   * - bist_pattern
+     - in
+     - 2
+     - core_clk
+     - Pattern nets: bit 0 drives the even data bits, bit 1 the odd ones.
+       Write data for a BIST write, expected data for a BIST read
+   * - bist_mismatch
+     - out
+     - 1
+     - core_clk
+     - OR of the two halves' registered compare flags, high in cycle n + 4
+       for a BIST read in cycle n that differed
+
+The port forces both A_MEN and A_BIST_MEN low in the cycle before and the
+cycle after every change of A_BIST_EN on the pins, whatever the strobes ask
+for. u_mbist must therefore raise bist_en at least two cycles before the
+first BIST strobe, and may drop it in the cycle after the last one. A BIST
+read gives no rvalid.
+
+The registers form the two groups below, so that each group can be placed at
+the corridor end nearer to its pins (bit 0 at the west end). The control and
+address registers belong to the low group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Group
+     - Bits
+     - Registers
+   * - low
+     - 31:0
+     - wdata_low_q, rdata_low_q, pattern_low_q, expect_low_q,
+       expect_hold_low_q, mismatch_low_q, clock gates u_gate_write_low and
+       u_gate_read_low, and the control registers (men_q, wen_q, ren_q,
+       addr_q, bist_select_q, bist_pin_q, bist_men_q, bist_wen_q,
+       bist_ren_q, bist_addr_q, func_read_q, bist_read_q, rvalid_q,
+       compare_q)
+   * - high
+     - 63:32
+     - wdata_high_q, rdata_high_q, pattern_high_q, expect_high_q,
+       expect_hold_high_q, mismatch_high_q, clock gates u_gate_write_high
+       and u_gate_read_high
+
+The write data registers are clocked through their gates only on a write,
+and the read registers only in the cycle that captures A_DOUT. A_DOUT goes
+to nothing but the read registers (and the buffer that the layout places
+beside each pin). The BIST compare is made on the read registers in the
+following cycle.
+
+spare_port drives the 256x32 macro through u_sram with the same registers
+and BIST ports as bank_port, with 32-bit data in one group. Four requesters
+share it, and a round-robin pointer gives a combinational grant to one
+holding request per cycle. Priority starts after the requester granted last,
+in the order host write, host read, channel A, channel B, so a holding
+request waits at most three cycles. The ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 12 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk, rst_n, scan_en
+     - in
+     - 1
+     - core_clk
+     - Clock, core_rst_n and the clock gates' test enable
+   * - hw_req, hw_addr, hw_wdata
+     - in
+     - 1, 8, 32
+     - core_clk
+     - Host write request, held until hw_grant
+   * - hw_grant
+     - out
+     - 1
+     - core_clk
+     - Combinational, request taken at the end of this cycle
+   * - hr_req, hr_addr
+     - in
+     - 1, 8
+     - core_clk
+     - Host read request, held until hr_grant
+   * - hr_grant, hr_rvalid
+     - out
+     - 1, 1
+     - core_clk
+     - Grant (combinational), read word valid three cycles after it
+   * - ca_req, ca_write, ca_addr, ca_wdata
+     - in
+     - 1, 1, 8, 32
+     - core_clk
+     - Channel A request, held until ca_grant
+   * - ca_grant, ca_rvalid
+     - out
+     - 1, 1
+     - core_clk
+     - As for host read
+   * - cb_req, cb_write, cb_addr, cb_wdata
+     - in
+     - 1, 1, 8, 32
+     - core_clk
+     - Channel B request, held until cb_grant
+   * - cb_grant, cb_rvalid
+     - out
+     - 1, 1
+     - core_clk
+     - As for host read
+   * - rdata
+     - out
+     - 32
+     - core_clk
+     - Registered read word, shared by the four requesters and valid with
+       their own rvalid
+   * - bist_en, bist_men, bist_wen, bist_ren, bist_addr, bist_pattern
+     - in
+     - 1, 1, 1, 1, 8, 2
+     - core_clk
+     - As for bank_port
+   * - bist_mismatch
+     - out
+     - 1
+     - core_clk
+     - Registered compare flag, as for bank_port
+
+sram_256x64 and sram_256x32 hold the macro as u_macro and pass its pins
+through. A_DLY is tied high, and A_BM and A_BIST_BM are held at all ones
+because every writer assembles whole words. The ports of sram_256x64 are
+listed below. sram_256x32 has the same ports with 32-bit data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 12 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk, bist_clk
+     - in
+     - 1, 1
+     - core_clk
+     - A_CLK and A_BIST_CLK, tapped about 0.8 ns ahead of the port
+       registers by the clock tree
+   * - men, wen, ren, addr, din
+     - in
+     - 1, 1, 1, 8, 64
+     - clk
+     - A_MEN, A_WEN, A_REN, A_ADDR, A_DIN
+   * - dout
+     - out
+     - 64
+     - clk
+     - A_DOUT
+   * - bist_en
+     - in
+     - 1
+     - bist_clk
+     - A_BIST_EN
+   * - bist_men, bist_wen, bist_ren, bist_addr, bist_din
+     - in
+     - 1, 1, 1, 8, 64
+     - bist_clk
+     - A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN
 
 4.2 slot_pool
 -------------
@@ -524,7 +854,8 @@ u_slots holds slot_state_e for the ten slots and is the only writer of it.
    * - credit_return
      - out
      - 2
-     - Program slots freed this cycle (0 to 3), to u_cpl
+     - Program slots freed in the previous cycle (0 to 3), registered, to
+       u_cpl
    * - any_held
      - out
      - 1
@@ -577,12 +908,19 @@ u_tags holds per row a busy bit, a slot-valid bit and a slot number.
 -------------
 
 u_cpl keeps the 48-entry completion queue in event order, builds transmit
-frames into u_tx_fifo and retires them on frames_sent_gray. Each entry holds
-its kind (cpl_entry_kind_e), tag, a 4-bit field (code or slot) and the
-credits that its frame carries, which are fixed when the frame is first
-built. A retire pointer, a build pointer and a write pointer walk the queue.
-A link reset sets the build pointer back to the retire pointer, and a core
-reset empties the queue and writes a core reset entry.
+frames into u_tx_fifo and retires them on frames_sent_gray. One event is
+appended per cycle, in the priority decoder, link reset entry, engine A,
+engine B, read page, credit entry. Each entry holds its kind
+(cpl_entry_kind_e), tag, a 4-bit field (code or slot) and the credits that
+its frame carries, which are fixed when the frame is first built. A read
+page is appended two cycles after its hand-off is seen: match_slot is
+loaded with the page's slot, and the entry takes match_tag, which stays
+right because the row keeps its slot-valid bit until the frame has been
+sent. A retire pointer, a build pointer and a write pointer walk the queue.
+A link reset sets the build pointer back to the retire pointer and appends
+one link reset entry. After a core reset the queue is empty and the builder
+sends the core reset frame before any entry. A credit entry is appended
+when credits are waiting and nothing else is left to build.
 
 .. list-table::
    :header-rows: 1
@@ -611,11 +949,20 @@ reset empties the queue and writes a core reset entry.
    * - credit_return, decode_credit
      - in
      - 2, 1
-     - Credits freed this cycle
-   * - tx_write, tx_data, tx_full
+     - Credits freed, from u_slots (registered there) and u_decode
+   * - sys_rst_n, core_reset_applied, link_reset, link_back_reset
+     - in
+     - 1
+     - Reset of the retire count, core reset frame due, LINK_RESET and
+       the rewind of the builder
+   * - timeout_a, timeout_b
+     - in
+     - 1
+     - Engine time-out pulses, for ERRORS
+   * - tx_write, tx_data, tx_free
      - out, out, in
-     - 1, link_byte_t, 1
-     - u_tx_fifo write side
+     - 1, link_byte_t, 6
+     - u_tx_fifo write side, tx_free is its wr_free
    * - host read bank and spare ports
      - out, in
      - section 4.1
@@ -648,10 +995,16 @@ reset empties the queue and writes a core reset entry.
      - out
      - 1
      - No entry, for BIST entry
+   * - credits_unsent, frames_sent, errors
+     - out
+     - 3, 32, 32
+     - CREDITS[6:4], FRAMES_SENT and ERRORS registers
 
-The builder fetches the words of a read data frame ahead of the tx FIFO and
-writes one byte per cycle. u_host_tx starts a frame only when u_tx_fifo
-holds 16 bytes of it or its last byte, so a frame never pauses on the link.
+The builder fetches the words of a read data frame one word ahead of the
+word being sent and writes one byte per cycle. u_host_tx starts a frame
+only when u_tx_fifo holds 16 of its bytes (read data, 81h at the head) or
+all of it (4 bytes for 82h, 2 for the others), so a frame never pauses on
+the link.
 
 4.5 cmd_decode, host_rx, host_tx and async_fifo
 -----------------------------------------------
@@ -662,43 +1015,205 @@ commands into the die queues (die d on push[d]), takes program slots,
 writes payload words to the host write bank port (eight bytes per word) and
 spare words to the spare port, and keeps the bridge's copy of the host's
 credits (six after core reset, less one per program header with credit, plus
-credits_sent). It stalls only at a header and only when decode_ready is low.
-It drives idle high between frames, for BIST entry.
+credits_sent). It stalls only at a header decision or a program frame's
+last byte, and only while its previous completion has not been taken. It
+drives idle high between frames, for BIST entry. Its outputs to the tags,
+queues, slots and u_cpl are registered, one cycle after the decision. It
+also drives host_credits and frames_received for the CREDITS and
+FRAMES_RECEIVED registers.
 
 u_host_rx registers hrx_data and hrx_valid in the input pads' registers,
 delays each byte one cycle to mark the last, drops bytes until hrx_valid has
 been low for a cycle after reset, and writes u_rx_fifo. It drives hrx_ready
 from a register: high when the FIFO has 16 or more free entries, link_hold
-is low, core_fifo_released is high and hrx_rst_n is released.
+is low, fifo_released is high and hrx_rst_n is released. It drives
+link_live, a register that is low while hrx_rst_n is asserted.
 
 u_host_tx reads u_tx_fifo and drives htx_data and htx_valid from output
 registers, inserts one idle cycle between frames, and advances
-frames_sent_gray at the edge that ends each frame's last byte.
+frames_sent_gray at the edge that ends each frame's last byte. The count has
+its own reset (count_rst_n, hrx_sys_rst_n).
 
-async_fifo has the parameters WIDTH and DEPTH and the ports wr_clk,
+async_fifo has the parameters WIDTH and DEPTH and the ports scan_en, wr_clk,
 wr_rst_n, wr_en, wr_data, wr_free (count), rd_clk, rd_rst_n, rd_en, rd_data
-(show-ahead), rd_empty. Each half is cleared by its own reset.
+(show-ahead), rd_empty and rd_used (count). Each half is cleared by its own
+reset. A write to a full FIFO is dropped.
 
 4.6 BIST, SPI and configuration
 -------------------------------
 
-u_mbist runs the entry of the interface specification's section 9, drives
-link_hold, then drives one macro's BIST ports at a time (bist_en and strobes
-to that macro only, address and the two pattern nets shared) with
-bist_compare two cycles after each read. u_mbist_cmp collects bist_mismatch
-from all eleven ports into sticky FAIL bits and sets DONE per macro. Both are
-reset by core_rst_n. The results go to u_cfg, which keeps them under
-sys_rst_n.
+u_mbist runs the entry of the interface specification's section 9 and then
+March C- on one macro at a time through the macros' BIST ports. It drives
+bist_en and the three strobes to the selected macro only, and the address
+and the two pattern nets to all eleven ports. Macro m is bank m for m 0 to 9
+and the spare RAM for m = 10. It raises bist_en two cycles before the first
+strobe to a macro and drops it in the cycle after the last, so that each
+port can keep A_MEN low around the A_BIST_EN change (section 4.1). It pulses
+macro_done[m] eight cycles after the last read of macro m, when that read's
+compare has reached u_mbist_cmp. The ports of mbist_ctrl are listed below.
+Every output is registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk, rst_n
+     - in
+     - 1
+     - core_clk
+     - Clock and core_rst_n
+   * - start
+     - in
+     - 1
+     - core_clk
+     - One-cycle pulse from u_cfg (START written 1), ignored while busy
+   * - background
+     - in
+     - 1
+     - core_clk
+     - BACKGROUND from u_cfg (0 checkerboard, 1 solid), taken at start
+   * - decode_idle
+     - in
+     - 1
+     - core_clk
+     - u_decode is between frames
+   * - rx_fifo_empty
+     - in
+     - 1
+     - core_clk
+     - Core side of u_rx_fifo is empty (rd_empty)
+   * - tx_fifo_empty
+     - in
+     - 1
+     - core_clk
+     - Core side of u_tx_fifo holds no entry (wr_free equals its depth)
+   * - cpl_empty
+     - in
+     - 1
+     - core_clk
+     - u_cpl empty
+   * - tag_busy
+     - in
+     - 32
+     - core_clk
+     - Busy bit per tag from u_tags
+   * - slot_held
+     - in
+     - 1
+     - core_clk
+     - any_held from u_slots
+   * - engine_idle
+     - in
+     - 2
+     - core_clk
+     - idle of u_chan_a (bit 0) and u_chan_b (bit 1)
+   * - link_hold
+     - out
+     - 1
+     - core_clk
+     - BIST part of link_hold, high from start to the end of the run
+   * - busy
+     - out
+     - 1
+     - core_clk
+     - BIST_BUSY
+   * - finished
+     - out
+     - 1
+     - core_clk
+     - BIST_DONE, set at the end of a run and cleared by start
+   * - clear
+     - out
+     - 1
+     - core_clk
+     - One-cycle pulse at start, clears u_mbist_cmp
+   * - macro_done
+     - out
+     - 11
+     - core_clk
+     - One-cycle pulse per macro when its last compare is in
+   * - bist_en
+     - out
+     - 11
+     - core_clk
+     - One-hot or zero, bit m to port m
+   * - bist_men, bist_wen, bist_ren
+     - out
+     - 11, 11, 11
+     - core_clk
+     - Strobes, bit m to port m
+   * - bist_addr, bist_pattern
+     - out
+     - 8, 2
+     - core_clk
+     - Shared by all eleven ports
+
+A pass is 10 x 256 operations per macro plus 10 cycles of switching and
+draining, 28,270 cycles for the eleven macros after entry. u_mbist_cmp keeps
+a sticky FAIL bit and a DONE bit per macro. Its ports are listed below, and
+its outputs are registered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - core_clk, rst_n
+     - in
+     - 1
+     - core_clk
+     - Clock and core_rst_n
+   * - clear
+     - in
+     - 1
+     - core_clk
+     - From u_mbist, clears fail and done
+   * - macro_done
+     - in
+     - 11
+     - core_clk
+     - From u_mbist
+   * - bist_mismatch
+     - in
+     - 11
+     - core_clk
+     - Bit m from port m (bank m, spare RAM for m = 10)
+   * - fail
+     - out
+     - 11
+     - core_clk
+     - FAIL per macro for BIST_RESULT
+   * - done
+     - out
+     - 11
+     - core_clk
+     - DONE per macro for BIST_RESULT
+
+u_mbist and u_mbist_cmp are reset by core_rst_n. The results go to u_cfg,
+which keeps them under sys_rst_n, so that DONE still shows the macros that
+finished after a core reset has ended a run. nb_core ORs link_hold with
+reject_hold from u_cpl before the crossing.
 
 u_spi shifts the frames of the SPI section in the spi_sck domain and holds
 req_write, req_addr[7:0] and req_wdata[31:0] with req_toggle. u_cfg
 synchronizes the toggle, performs the access, and holds rd_data[31:0]. It
 reads addresses 40h and above from the core units through core_read_addr and
-core_read_data, and drops them while core_rst_n is asserted. It drives
+core_read_data, and drops them while CORE_IN_RESET is set. It drives
 timing (nb_timing_t), wp_n (to the nand_wp_n pad), quiesce_req to both
 engines, bist_start and bist_background. It applies the core reset
 (core_reset_applied) once both quiesce_ack are high, or at once if
-CORE_RESET is set while the engines are already in reset.
+CORE_RESET is set while the engines are already in reset, and in both cases
+only once the host domain is seen in reset (section 2.3). BIST_RESULT and
+BIST_DONE are held sticky in u_cfg and cleared by START.
 
 5 Pipelines and latencies
 =========================

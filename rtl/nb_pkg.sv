@@ -144,6 +144,14 @@ package nb_pkg;
   localparam logic [7:0] ONFI_READ_STATUS   = 8'h70;
   localparam logic [7:0] ONFI_RESET         = 8'hFF;
 
+  // Kind of one channel bus cycle
+  typedef enum logic [1:0] {
+    BUS_COMMAND = 2'd0,
+    BUS_ADDRESS = 2'd1,
+    BUS_WRITE   = 2'd2,
+    BUS_READ    = 2'd3
+  } bus_kind_e;
+
   localparam int STATUS_FAIL_BIT  = 0;
   localparam int STATUS_READY_BIT = 6;
   localparam int STATUS_WP_N_BIT  = 7;

@@ -1,0 +1,842 @@
+// ----------------------------------------------------------------------------
+// chan_sched.sv : die states, polling and bus action sequencer
+// ----------------------------------------------------------------------------
+
+module chan_sched
+  import nb_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic              core_clk,
+  input  logic              rst_n,
+
+  input  nb_timing_t        timing,
+
+  input  logic [3:0]        queue_head_valid,
+  input  nb_cmd_t [3:0]     queue_head,
+  output logic [3:0]        queue_pop,
+
+  input  logic [1:0]        read_slot_free,
+  output logic              read_take,
+  output slot_t             read_take_slot,
+  output tag_t              read_take_tag,
+
+  output logic              program_claim,
+  output slot_t             program_claim_slot,
+  output logic              program_release,
+  output slot_t             program_release_slot,
+
+  output logic              page_ready_valid,
+  output slot_t             page_ready_slot,
+  input  logic              page_ready_ready,
+
+  output logic              cpl_valid,
+  output nb_cpl_t           cpl,
+  input  logic              cpl_ready,
+
+  input  logic              quiesce_req,
+  output logic              quiesce_ack,
+  output logic              idle,
+  output logic              timeout_pulse,
+
+  output logic              cycle_valid,
+  output bus_kind_e         cycle_kind,
+  output logic [7:0]        cycle_byte,
+  output logic [3:0]        cycle_ce,
+  output logic [7:0]        cycle_gap,
+  input  logic              cycle_ready,
+  input  logic              read_valid,
+  input  logic [7:0]        read_byte,
+  input  logic              boundary,
+  input  logic [3:0]        pad_ce_n,
+
+  output logic              data_take,
+  input  logic              drain_valid,
+  input  logic [7:0]        drain_byte,
+  input  logic              fill_done
+);
+
+  localparam int LAST_DATA_BYTE = FRAME_PAYLOAD - 1;
+
+  // --------------------------------------------------------------------------
+  // Types
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    ACT_READ       = 3'd0,
+    ACT_PROGRAM    = 3'd1,
+    ACT_ERASE      = 3'd2,
+    ACT_HOST_RESET = 3'd3,
+    ACT_OWN_RESET  = 3'd4,
+    ACT_POLL       = 3'd5,
+    ACT_DATA_OUT   = 3'd6
+  } action_e;
+
+  typedef enum logic [2:0] {
+    DIE_IDLE  = 3'd0,
+    DIE_BUSY  = 3'd1,
+    DIE_READY = 3'd2,
+    DIE_XFER  = 3'd3,
+    DIE_DONE  = 3'd4,
+    DIE_CPL   = 3'd5,
+    DIE_POP   = 3'd6,
+    DIE_FLUSH = 3'd7
+  } die_state_e;
+
+  typedef enum logic [3:0] {
+    SEQ_IDLE         = 4'd0,
+    SEQ_COMMAND      = 4'd1,
+    SEQ_ADDRESS      = 4'd2,
+    SEQ_DATA         = 4'd3,
+    SEQ_CONFIRM      = 4'd4,
+    SEQ_STATUS_CYCLE = 4'd5,
+    SEQ_STATUS_WAIT  = 4'd6,
+    SEQ_FILL_WAIT    = 4'd7,
+    SEQ_PARKED       = 4'd8
+  } seq_phase_e;
+
+  function automatic action_e action_of(cmd_op_e op);
+    case (op)
+      OP_READ:    return ACT_READ;
+      OP_PROGRAM: return ACT_PROGRAM;
+      OP_ERASE:   return ACT_ERASE;
+      default:    return ACT_HOST_RESET;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] first_byte_of(action_e act);
+    case (act)
+      ACT_PROGRAM:    return ONFI_PROGRAM_SETUP;
+      ACT_ERASE:      return ONFI_ERASE_SETUP;
+      ACT_HOST_RESET: return ONFI_RESET;
+      ACT_OWN_RESET:  return ONFI_RESET;
+      ACT_POLL:       return ONFI_READ_STATUS;
+      default:        return ONFI_READ_SETUP;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  die_state_e  die_state     [4];
+  action_e     busy_action   [4];
+  cpl_code_e   die_code      [4];
+  logic [15:0] poll_timer    [4];
+  logic [23:0] timeout_timer [4];
+  logic [3:0]  reset_due;
+  logic [3:0]  unsure;
+  logic [3:0]  flushing;
+
+  seq_phase_e  phase;
+  action_e     action;
+  logic [1:0]  action_die;
+  logic [11:0] count;
+  logic        last_read;
+
+  logic        cyc_valid;
+  bus_kind_e   cyc_kind;
+  logic [7:0]  cyc_byte;
+  logic [3:0]  cyc_ce;
+  logic [7:0]  cyc_gap;
+
+  logic [1:0]  ready_order [4];
+  logic [2:0]  ready_count;
+
+  logic [1:0]  cpl_die;
+  logic [1:0]  page_die;
+  slot_t       fill_slot;
+
+  logic        confirm_stage1;
+  logic        confirm_stage2;
+  logic [1:0]  confirm_die1;
+  logic [1:0]  confirm_die2;
+  action_e     confirm_action1;
+  action_e     confirm_action2;
+
+
+  // --------------------------------------------------------------------------
+  // Phy side
+  // --------------------------------------------------------------------------
+
+  // Program data comes straight from the drain buffer so that a byte taken
+  // in one bus cycle is replaced in time for the next boundary.
+  assign cycle_valid = cyc_valid && ((cyc_kind != BUS_WRITE) || drain_valid);
+  assign cycle_kind  = cyc_kind;
+  assign cycle_byte  = (cyc_kind == BUS_WRITE) ? drain_byte : cyc_byte;
+  assign cycle_ce    = cyc_ce;
+  assign cycle_gap   = cyc_gap;
+  assign data_take   = cycle_ready && (cyc_kind == BUS_WRITE);
+
+  // --------------------------------------------------------------------------
+  // Candidates
+  // --------------------------------------------------------------------------
+
+  logic [3:0] poll_due;
+  logic [3:0] timed_out;
+  logic [3:0] start_candidate;
+  logic [3:0] poll_candidate;
+  logic       out_candidate;
+
+  for (genvar d = 0; d < 4; d++) begin : g_candidate
+    assign poll_due[d]        = (poll_timer[d] == 16'd0);
+    assign timed_out[d]       = (timeout_timer[d] == 24'd0);
+    assign start_candidate[d] = (die_state[d] == DIE_IDLE) && (reset_due[d] || queue_head_valid[d]);
+    assign poll_candidate[d]  = (die_state[d] == DIE_BUSY) && poll_due[d];
+  end
+
+  assign out_candidate = (ready_count != 3'd0) && (read_slot_free != 2'b00) && !page_ready_valid;
+
+  // --------------------------------------------------------------------------
+  // Action choice
+  // --------------------------------------------------------------------------
+
+  // Commands and resets go first because they are short and put dies to
+  // work during a page transfer, then data-out, then polls.
+  logic       take;
+  action_e    take_action;
+  logic [1:0] take_die;
+  logic [1:0] start_die;
+  logic [1:0] poll_die;
+
+  always_comb begin
+    start_die = 2'd0;
+    for (int d = 3; d >= 0; d--) begin
+      if (start_candidate[d]) begin
+        start_die = 2'(d);
+      end
+    end
+    poll_die = 2'd0;
+    for (int d = 3; d >= 0; d--) begin
+      if (poll_candidate[d]) begin
+        poll_die = 2'(d);
+      end
+    end
+  end
+
+  always_comb begin
+    take        = 1'b0;
+    take_action = ACT_POLL;
+    take_die    = poll_die;
+    if ((phase == SEQ_IDLE) && !quiesce_req) begin
+      if (start_candidate != 4'd0) begin
+        take     = 1'b1;
+        take_die = start_die;
+        if (reset_due[start_die] || unsure[start_die]) begin
+          take_action = ACT_OWN_RESET;
+        end else begin
+          take_action = action_of(queue_head[start_die].op);
+        end
+      end else if (out_candidate) begin
+        take        = 1'b1;
+        take_action = ACT_DATA_OUT;
+        take_die    = ready_order[0];
+      end else if (poll_candidate != 4'd0) begin
+        take        = 1'b1;
+        take_action = ACT_POLL;
+        take_die    = poll_die;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer steps
+  // --------------------------------------------------------------------------
+
+  // CE# rises between actions, so every action opens with T_CS, and with
+  // T_RHW as well when the bus last carried a read.
+  logic [7:0] opening_gap;
+
+  assign opening_gap = (last_read && (timing.t_rhw > timing.t_cs)) ? timing.t_rhw : timing.t_cs;
+
+  row_t       head_row;
+  tag_t       head_tag;
+  slot_t      head_slot;
+  logic [7:0] address_byte;
+  logic       last_address;
+  logic       last_data;
+  logic       confirm_now;
+  logic       status_now;
+  logic       release_now;
+  logic       park_now;
+
+  assign head_row     = queue_head[action_die].row;
+  assign head_tag     = queue_head[action_die].tag;
+  assign head_slot    = queue_head[action_die].slot;
+  assign last_address = (count[2:0] == 3'd4);
+  assign last_data    = (count == 12'(LAST_DATA_BYTE));
+
+  always_comb begin
+    case (count[2:0] + 3'd1)
+      3'd2:    address_byte = head_row[7:0];
+      3'd3:    address_byte = head_row[15:8];
+      3'd4:    address_byte = head_row[23:16];
+      default: address_byte = 8'h00;
+    endcase
+  end
+
+  assign confirm_now = cycle_ready &&
+                       ((phase == SEQ_CONFIRM) ||
+                        ((phase == SEQ_COMMAND) &&
+                         ((action == ACT_HOST_RESET) || (action == ACT_OWN_RESET))));
+  assign status_now  = (phase == SEQ_STATUS_WAIT) && read_valid;
+  assign release_now = cycle_ready && (phase == SEQ_DATA) && (action == ACT_PROGRAM) && last_data;
+  assign park_now    = quiesce_req && (phase != SEQ_PARKED);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase      <= SEQ_IDLE;
+      action     <= ACT_POLL;
+      action_die <= 2'd0;
+      count      <= 12'd0;
+      last_read  <= 1'b0;
+      cyc_valid  <= 1'b0;
+      cyc_kind   <= BUS_COMMAND;
+      cyc_byte   <= 8'h00;
+      cyc_ce     <= 4'd0;
+      cyc_gap    <= 8'd0;
+    end else if (park_now) begin
+      phase     <= SEQ_PARKED;
+      cyc_valid <= 1'b0;
+      cyc_ce    <= 4'd0;
+    end else begin
+      if (cycle_ready) begin
+        last_read <= (cyc_kind == BUS_READ);
+      end
+
+      case (phase)
+        SEQ_IDLE: begin
+          if (take) begin
+            phase      <= SEQ_COMMAND;
+            action     <= take_action;
+            action_die <= take_die;
+            cyc_valid  <= 1'b1;
+            cyc_kind   <= BUS_COMMAND;
+            cyc_byte   <= first_byte_of(take_action);
+            cyc_ce     <= 4'b0001 << take_die;
+            cyc_gap    <= opening_gap;
+          end
+        end
+
+        SEQ_COMMAND: begin
+          if (cycle_ready) begin
+            cyc_gap <= 8'd0;
+            case (action)
+              ACT_READ, ACT_PROGRAM: begin
+                phase    <= SEQ_ADDRESS;
+                count    <= 12'd0;
+                cyc_kind <= BUS_ADDRESS;
+                cyc_byte <= 8'h00;
+              end
+              ACT_ERASE: begin
+                phase    <= SEQ_ADDRESS;
+                count    <= 12'd2;
+                cyc_kind <= BUS_ADDRESS;
+                cyc_byte <= head_row[7:0];
+              end
+              ACT_POLL: begin
+                phase    <= SEQ_STATUS_CYCLE;
+                cyc_kind <= BUS_READ;
+                cyc_gap  <= timing.t_whr;
+              end
+              ACT_DATA_OUT: begin
+                phase    <= SEQ_DATA;
+                count    <= 12'd0;
+                cyc_kind <= BUS_READ;
+                cyc_gap  <= timing.t_whr;
+              end
+              default: begin
+                phase     <= SEQ_IDLE;
+                cyc_valid <= 1'b0;
+                cyc_ce    <= 4'd0;
+              end
+            endcase
+          end
+        end
+
+        SEQ_ADDRESS: begin
+          if (cycle_ready) begin
+            if (!last_address) begin
+              count    <= count + 12'd1;
+              cyc_byte <= address_byte;
+            end else if (action == ACT_PROGRAM) begin
+              phase    <= SEQ_DATA;
+              count    <= 12'd0;
+              cyc_kind <= BUS_WRITE;
+              cyc_gap  <= timing.t_adl;
+            end else begin
+              phase    <= SEQ_CONFIRM;
+              cyc_kind <= BUS_COMMAND;
+              cyc_byte <= (action == ACT_READ) ? ONFI_READ_CONFIRM : ONFI_ERASE_START;
+            end
+          end
+        end
+
+        SEQ_DATA: begin
+          if (cycle_ready) begin
+            cyc_gap <= 8'd0;
+            if (!last_data) begin
+              count <= count + 12'd1;
+            end else if (action == ACT_PROGRAM) begin
+              phase    <= SEQ_CONFIRM;
+              cyc_kind <= BUS_COMMAND;
+              cyc_byte <= ONFI_PROGRAM_START;
+            end else begin
+              phase     <= SEQ_FILL_WAIT;
+              cyc_valid <= 1'b0;
+            end
+          end
+        end
+
+        SEQ_CONFIRM: begin
+          if (cycle_ready) begin
+            phase     <= SEQ_IDLE;
+            cyc_valid <= 1'b0;
+            cyc_ce    <= 4'd0;
+          end
+        end
+
+        SEQ_STATUS_CYCLE: begin
+          if (cycle_ready) begin
+            phase     <= SEQ_STATUS_WAIT;
+            cyc_valid <= 1'b0;
+          end
+        end
+
+        SEQ_STATUS_WAIT: begin
+          if (read_valid) begin
+            phase  <= SEQ_IDLE;
+            cyc_ce <= 4'd0;
+          end
+        end
+
+        SEQ_FILL_WAIT: begin
+          if (fill_done) begin
+            phase  <= SEQ_IDLE;
+            cyc_ce <= 4'd0;
+          end
+        end
+
+        default: begin
+          cyc_valid <= 1'b0;
+          cyc_ce    <= 4'd0;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status evaluation
+  // --------------------------------------------------------------------------
+
+  logic       status_ready;
+  logic       status_fail;
+  logic       status_expired;
+  logic       eval_complete;
+  cpl_code_e  eval_code;
+
+  assign status_ready   = read_byte[STATUS_READY_BIT];
+  assign status_fail    = read_byte[STATUS_FAIL_BIT];
+  assign status_expired = status_now && !status_ready && timed_out[action_die];
+
+  always_comb begin
+    eval_complete = 1'b0;
+    eval_code     = CPL_OK;
+    if (status_now) begin
+      case (busy_action[action_die])
+        ACT_PROGRAM, ACT_ERASE: begin
+          eval_complete = status_ready || status_expired;
+          if (!status_ready) begin
+            eval_code = CPL_DIE_TIMEOUT;
+          end else if (status_fail) begin
+            eval_code = CPL_STATUS_FAIL;
+          end
+        end
+        ACT_READ, ACT_HOST_RESET: begin
+          eval_complete = (status_ready && (busy_action[action_die] == ACT_HOST_RESET)) ||
+                          status_expired;
+          if (!status_ready) begin
+            eval_code = CPL_DIE_TIMEOUT;
+          end
+        end
+        default: begin
+          eval_complete = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Completions
+  // --------------------------------------------------------------------------
+
+  logic       cpl_free;
+  logic       cpl_direct;
+  logic       cpl_from_done;
+  logic [1:0] done_die;
+  logic [3:0] done_candidate;
+  logic       cpl_taken;
+  logic       page_taken;
+
+  for (genvar d = 0; d < 4; d++) begin : g_done
+    assign done_candidate[d] = (die_state[d] == DIE_DONE);
+  end
+
+  always_comb begin
+    done_die = 2'd0;
+    for (int d = 3; d >= 0; d--) begin
+      if (done_candidate[d]) begin
+        done_die = 2'(d);
+      end
+    end
+  end
+
+  // A completion from a poll goes straight into the output register when
+  // it is free, which keeps the pop and the next command to the same die
+  // inside the five-cycle turnaround.
+  assign cpl_free      = !cpl_valid || cpl_ready;
+  assign cpl_direct    = eval_complete && cpl_free;
+  assign cpl_from_done = !cpl_direct && cpl_free && (done_candidate != 4'd0);
+  assign cpl_taken     = cpl_valid && cpl_ready;
+  assign page_taken    = page_ready_valid && page_ready_ready;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cpl_valid <= 1'b0;
+      cpl       <= '{tag: '0, code: CPL_OK};
+      cpl_die   <= 2'd0;
+    end else if (cpl_direct) begin
+      cpl_valid <= 1'b1;
+      cpl.tag   <= head_tag;
+      cpl.code  <= eval_code;
+      cpl_die   <= action_die;
+    end else if (cpl_from_done) begin
+      cpl_valid <= 1'b1;
+      cpl.tag   <= queue_head[done_die].tag;
+      cpl.code  <= die_code[done_die];
+      cpl_die   <= done_die;
+    end else if (cpl_taken) begin
+      cpl_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_ready_valid <= 1'b0;
+      page_ready_slot  <= SLOT_READ_A0;
+      page_die         <= 2'd0;
+    end else if (fill_done) begin
+      page_ready_valid <= 1'b1;
+      page_ready_slot  <= fill_slot;
+      page_die         <= action_die;
+    end else if (page_taken) begin
+      page_ready_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot hand-offs
+  // --------------------------------------------------------------------------
+
+  logic       out_take;
+  logic       claim_now;
+  logic [3:0] flush_candidate;
+  logic [1:0] flush_die;
+  logic       flush_go;
+  slot_t      take_read_slot;
+
+  assign out_take       = take && (take_action == ACT_DATA_OUT);
+  assign claim_now      = take && (take_action == ACT_PROGRAM);
+  assign take_read_slot = slot_t'(2 * CHANNEL) + (read_slot_free[0] ? 4'd0 : 4'd1);
+
+  for (genvar d = 0; d < 4; d++) begin : g_flush
+    assign flush_candidate[d] = (die_state[d] == DIE_FLUSH) && queue_head_valid[d];
+  end
+
+  always_comb begin
+    flush_die = 2'd0;
+    for (int d = 3; d >= 0; d--) begin
+      if (flush_candidate[d]) begin
+        flush_die = 2'(d);
+      end
+    end
+  end
+
+  // A flushed program frees its slot on the release port, which the
+  // sequencer's own claim and release must not meet in the same cycle.
+  assign flush_go = (flush_candidate != 4'd0) && !claim_now && !release_now;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_take            <= 1'b0;
+      read_take_slot       <= SLOT_READ_A0;
+      read_take_tag        <= '0;
+      program_claim        <= 1'b0;
+      program_claim_slot   <= SLOT_PROG_FIRST;
+      program_release      <= 1'b0;
+      program_release_slot <= SLOT_PROG_FIRST;
+      fill_slot            <= SLOT_READ_A0;
+    end else begin
+      read_take     <= out_take;
+      program_claim <= claim_now;
+      if (out_take) begin
+        read_take_slot <= take_read_slot;
+        read_take_tag  <= queue_head[take_die].tag;
+        fill_slot      <= take_read_slot;
+      end
+      if (claim_now) begin
+        program_claim_slot <= queue_head[take_die].slot;
+      end
+      program_release <= release_now ||
+                         (flush_go && (queue_head[flush_die].op == OP_PROGRAM));
+      if (release_now) begin
+        program_release_slot <= head_slot;
+      end else if (flush_go) begin
+        program_release_slot <= queue_head[flush_die].slot;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready order
+  // --------------------------------------------------------------------------
+
+  // A die is in this list at most once, from the poll that found its page
+  // ready until its data-out starts.
+  logic ready_push;
+
+  assign ready_push = status_now && status_ready && (busy_action[action_die] == ACT_READ);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_count <= 3'd0;
+      for (int i = 0; i < 4; i++) begin
+        ready_order[i] <= 2'd0;
+      end
+    end else if (out_take) begin
+      ready_count <= ready_count - 3'd1;
+      for (int i = 0; i < 3; i++) begin
+        ready_order[i] <= ready_order[i + 1];
+      end
+    end else if (ready_push) begin
+      ready_count              <= ready_count + 3'd1;
+      ready_order[ready_count[1:0]] <= action_die;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Die states
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_due <= 4'hF;
+      unsure    <= 4'hF;
+      flushing  <= 4'h0;
+      queue_pop <= 4'h0;
+      for (int d = 0; d < 4; d++) begin
+        die_state[d]   <= DIE_IDLE;
+        busy_action[d] <= ACT_OWN_RESET;
+        die_code[d]    <= CPL_OK;
+      end
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        queue_pop[d] <= 1'b0;
+
+        case (die_state[d])
+          DIE_IDLE: begin
+            if (take && (take_die == 2'(d)) && (take_action != ACT_POLL)) begin
+              busy_action[d] <= take_action;
+            end
+            if (confirm_now && (action_die == 2'(d))) begin
+              die_state[d] <= DIE_BUSY;
+            end
+          end
+
+          DIE_BUSY: begin
+            if (status_now && (action_die == 2'(d))) begin
+              if (status_ready) begin
+                case (busy_action[d])
+                  ACT_READ: begin
+                    die_state[d] <= DIE_READY;
+                  end
+                  ACT_OWN_RESET: begin
+                    die_state[d] <= DIE_IDLE;
+                    reset_due[d] <= 1'b0;
+                    unsure[d]    <= 1'b0;
+                  end
+                  default: begin
+                    die_state[d] <= cpl_direct ? DIE_CPL : DIE_DONE;
+                    die_code[d]  <= eval_code;
+                  end
+                endcase
+              end else if (status_expired) begin
+                unsure[d] <= 1'b1;
+                if (busy_action[d] == ACT_OWN_RESET) begin
+                  die_state[d] <= DIE_FLUSH;
+                  reset_due[d] <= 1'b0;
+                  flushing[d]  <= 1'b1;
+                end else begin
+                  die_state[d] <= cpl_direct ? DIE_CPL : DIE_DONE;
+                  die_code[d]  <= CPL_DIE_TIMEOUT;
+                end
+              end
+            end
+          end
+
+          DIE_READY: begin
+            if (out_take && (take_die == 2'(d))) begin
+              die_state[d] <= DIE_XFER;
+            end
+          end
+
+          DIE_XFER: begin
+            if (page_taken && (page_die == 2'(d))) begin
+              die_state[d] <= DIE_POP;
+              queue_pop[d] <= 1'b1;
+            end
+          end
+
+          DIE_DONE: begin
+            if (cpl_from_done && (done_die == 2'(d))) begin
+              die_state[d] <= DIE_CPL;
+            end
+          end
+
+          DIE_CPL: begin
+            if (cpl_taken && (cpl_die == 2'(d))) begin
+              die_state[d] <= DIE_POP;
+              queue_pop[d] <= 1'b1;
+            end
+          end
+
+          DIE_POP: begin
+            die_state[d] <= flushing[d] ? DIE_FLUSH : DIE_IDLE;
+          end
+
+          DIE_FLUSH: begin
+            if (!queue_head_valid[d]) begin
+              die_state[d] <= DIE_IDLE;
+              flushing[d]  <= 1'b0;
+            end else if (flush_go && (flush_die == 2'(d))) begin
+              die_state[d] <= DIE_DONE;
+              die_code[d]  <= CPL_DIE_TIMEOUT;
+            end
+          end
+
+          default: begin
+            die_state[d] <= DIE_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Poll and time-out timers
+  // --------------------------------------------------------------------------
+
+  // The time-out is loaded on the edge that raises the confirm strobe,
+  // two cycles after the confirm bus cycle starts.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      confirm_stage1  <= 1'b0;
+      confirm_stage2  <= 1'b0;
+      confirm_die1    <= 2'd0;
+      confirm_die2    <= 2'd0;
+      confirm_action1 <= ACT_OWN_RESET;
+      confirm_action2 <= ACT_OWN_RESET;
+    end else begin
+      confirm_stage1  <= confirm_now;
+      confirm_stage2  <= confirm_stage1;
+      confirm_die1    <= action_die;
+      confirm_die2    <= confirm_die1;
+      confirm_action1 <= action;
+      confirm_action2 <= confirm_action1;
+    end
+  end
+
+  logic [23:0] timeout_load;
+
+  always_comb begin
+    case (confirm_action2)
+      ACT_READ:    timeout_load = timing.t_read_timeout;
+      ACT_PROGRAM: timeout_load = timing.t_program_timeout;
+      ACT_ERASE:   timeout_load = timing.t_erase_timeout;
+      default:     timeout_load = timing.t_reset_timeout;
+    endcase
+  end
+
+  // The first poll may start T_WB idle cycles after the confirm cycle ends.
+  // The timer is loaded at the confirm start, and a poll started from a
+  // zero timer reaches the bus two cycles later at the earliest.
+  logic [15:0] wb_load;
+
+  assign wb_load = 16'(timing.t_wb) + 16'd1;
+
+  for (genvar d = 0; d < 4; d++) begin : g_timer
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        poll_timer[d]    <= 16'd0;
+        timeout_timer[d] <= 24'd0;
+      end else begin
+        if (confirm_now && (action_die == 2'(d))) begin
+          poll_timer[d] <= wb_load;
+        end else if (cycle_ready && (phase == SEQ_COMMAND) && (action == ACT_POLL) &&
+                     (action_die == 2'(d))) begin
+          poll_timer[d] <= timing.t_poll;
+        end else if (!poll_due[d]) begin
+          poll_timer[d] <= poll_timer[d] - 16'd1;
+        end
+
+        if (confirm_stage2 && (confirm_die2 == 2'(d))) begin
+          timeout_timer[d] <= timeout_load;
+        end else if (!timed_out[d]) begin
+          timeout_timer[d] <= timeout_timer[d] - 24'd1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status outputs
+  // --------------------------------------------------------------------------
+
+  logic all_dies_idle;
+
+  always_comb begin
+    all_dies_idle = 1'b1;
+    for (int d = 0; d < 4; d++) begin
+      if (die_state[d] != DIE_IDLE) begin
+        all_dies_idle = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle          <= 1'b0;
+      timeout_pulse <= 1'b0;
+      quiesce_ack   <= 1'b0;
+    end else begin
+      idle          <= (phase == SEQ_IDLE) && all_dies_idle && (reset_due == 4'd0) &&
+                       (queue_head_valid == 4'd0) && !cpl_valid && !page_ready_valid;
+      timeout_pulse <= status_expired;
+      quiesce_ack   <= (phase == SEQ_PARKED) && boundary && (pad_ce_n == 4'hF) && !cyc_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(program_claim && program_release))
+    else $error("chan_sched: claim and release in one cycle");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(read_take && out_take))
+    else $error("chan_sched: read_take in consecutive cycles");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(fill_done && page_ready_valid))
+    else $error("chan_sched: page hand-off still pending at the next fill end");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(ready_push && (ready_count == 3'd4)))
+    else $error("chan_sched: ready order overflow");
+
+endmodule
