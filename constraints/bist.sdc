@@ -1,0 +1,27 @@
+# ------------------------------------------------------------------
+# bist.sdc : memory BIST at speed
+# ------------------------------------------------------------------
+
+set constraint_dir [file dirname [info script]]
+
+# ==================================================================
+# Mode
+# ==================================================================
+
+# Test mode off, functional clocks at the domain roots
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# The macros' BIST ports are selected: A_BIST_EN is held at 1, as
+# u_mbist sets it for the macro under test. The macro Liberty conditions no
+# arc on this pin, so both ports stay timed on core_clk.
+set_case_analysis 1 [get_pins {u_core.g_bank*.u_port.u_sram.u_macro/A_BIST_EN
+                               u_core.u_spare.u_sram.u_macro/A_BIST_EN}]
+
+# ==================================================================
+# Clocks and ports
+# ==================================================================
+
+source [file join $constraint_dir environment.tcl]
+source [file join $constraint_dir functional.tcl]

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# environment.tcl : drivers, loads, limits and derates for every mode
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Units
+# ==================================================================
+
+set_units -time ns -capacitance pF
+
+# ==================================================================
+# Drivers and board loads
+# ==================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set_load 10.0 [all_outputs]
+set_load 20.0 [get_ports nand_wp_n]
+
+# ==================================================================
+# Design limits
+# ==================================================================
+
+set_max_fanout 8 [current_design]
+
+# The board nets reach about 3.8 ns at 10 pF (IOPadOut16mA and
+# IOPadInOut16mA) and 4.2 ns at 20 pF (IOPadOut30mA) at the slow corner.
+# The design limit sits above them, and the core keeps the cells' own
+# Liberty limits (2.5 ns, 1 ns at the SRAM pins).
+set_max_transition 4.5 [current_design]
+
+# ==================================================================
+# On-chip variation
+# ==================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The analog supply pads have one placeholder model for all corners, so
+# they count as typical-only and take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]

@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------
+# functional.tcl : clocks and interface timing for func and bist
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Clocks
+# ==================================================================
+
+create_clock -name core_clk -period   7.5 [get_ports core_clk]
+create_clock -name hrx_clk  -period  10.0 [get_ports hrx_clk]
+create_clock -name spi_sck  -period 100.0 [get_ports spi_sck]
+
+# hrx_clk forwarded back to the host through u_htx_clk_buf and its pad
+create_generated_clock -name htx_clk -source [get_ports hrx_clk] -divide_by 1 [get_ports htx_clk]
+
+set_clock_uncertainty -setup 0.225 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.3   [get_clocks {hrx_clk htx_clk}]
+set_clock_uncertainty -setup 3.0   [get_clocks spi_sck]
+set_clock_uncertainty -hold  0.05  [all_clocks]
+
+# ==================================================================
+# Host link
+# ==================================================================
+
+set host_inputs  [get_ports {hrx_data* hrx_valid}]
+set host_outputs [get_ports {htx_data* htx_valid hrx_ready}]
+
+set_input_delay  -clock hrx_clk -max 4.5 $host_inputs
+set_input_delay  -clock hrx_clk -min 0.0 $host_inputs
+
+set_output_delay -clock htx_clk -max 4.5 $host_outputs
+set_output_delay -clock htx_clk -min 0.0 $host_outputs
+
+# ==================================================================
+# NAND channels
+# ==================================================================
+
+set channel_outputs [get_ports {cha_dq* cha_cle cha_ale cha_we_n cha_ce_n*
+                                chb_dq* chb_cle chb_ale chb_we_n chb_ce_n*}]
+set read_strobes    [get_ports {cha_re_n chb_re_n}]
+set channel_data    [get_ports {cha_dq* chb_dq*}]
+
+# Outputs against the core clock at the pins
+set_output_delay -clock core_clk -max 10.0 $channel_outputs
+set_output_delay -clock core_clk -min  0.0 $channel_outputs
+
+# Read capture loop, RE# half. RE# must reach its pin between 1.5 and
+# 6.5 ns after its launching edge, so that the DQ window below holds for
+# a die with tREA 16 ns and tRLOH 5 ns.
+set_output_delay -clock core_clk -max 16.0 $read_strobes
+set_output_delay -clock core_clk -min -1.5 $read_strobes
+
+# Read capture loop, DQ half. Read data is valid at the pin from 15.5 ns
+# after the rising edge that follows the RE# launch and is taken on the
+# falling edge 18.75 ns after that edge.
+set_input_delay  -clock core_clk -max 15.5 $channel_data
+set_input_delay  -clock core_clk -min -1.0 $channel_data
+
+# Channel outputs are three-cycle paths. DQ, CLE, ALE and CE# change
+# only at the start of a 22.5 ns bus cycle, and WE# and RE# keep fixed
+# phases in it (fall at the start, rise two core cycles later), so the
+# dies see edge spacings that the matched pads keep. The testbench
+# asserts the boundary rule and the strobe phases.
+set_multicycle_path -setup 3 -to $channel_outputs
+set_multicycle_path -hold  2 -to $channel_outputs
+set_multicycle_path -setup 3 -to $read_strobes
+set_multicycle_path -hold  2 -to $read_strobes
+
+# Read data is three-cycle from the rising edge after the RE# launch to
+# the falling-edge capture register 26.25 ns after the launch. The hold
+# check pairs each byte with the capture before it, because the die keeps
+# a byte until 5 ns after the next RE# fall. The testbench asserts the
+# capture point (retimed four rising edges after the RE# launch).
+set_multicycle_path -setup 3 -from $channel_data
+set_multicycle_path -hold  2 -from $channel_data
+
+# ==================================================================
+# Write protect
+# ==================================================================
+
+set_output_delay -clock core_clk -max 10.0 [get_ports nand_wp_n]
+set_output_delay -clock core_clk -min  0.0 [get_ports nand_wp_n]
+
+# nand_wp_n is given the channel budget as a three-cycle path. Its
+# register loads only on an SPI write of the control register, and
+# requests arrive at least 16 spi_sck cycles (1.6 us) apart.
+set_multicycle_path -setup 3 -to [get_ports nand_wp_n]
+set_multicycle_path -hold  2 -to [get_ports nand_wp_n]
+
+# ==================================================================
+# SPI
+# ==================================================================
+
+# Mode 0: the master changes spi_mosi and spi_cs_n after the falling
+# edge and samples spi_miso on the rising edge.
+set_input_delay  -clock spi_sck -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock spi_sck -clock_fall -min  0.0 [get_ports {spi_mosi spi_cs_n}]
+
+set_output_delay -clock spi_sck -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
+
+# ==================================================================
+# Clock-domain crossings
+# ==================================================================
+
+# Host link into the core: Gray pointers of both FIFOs, frames_sent_gray,
+# link_live and hrx_ready, each into a sync_2ff, and the receive FIFO
+# words read behind the write pointer. The bound keeps pointer skew under
+# one core period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hrx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hrx_clk] -to [get_clocks core_clk]
+
+# Core into the host link: Gray pointers of both FIFOs, link_hold,
+# fifo_released and the link soft reset, each into a sync_2ff, and the
+# transmit FIFO words read behind the write pointer.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hrx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hrx_clk]
+
+# SPI request into the core: req_toggle into a sync_2ff in u_cfg, with
+# the request fields held in u_spi until the next request.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
+
+# SPI read data: rd_data is held in u_cfg and loaded into the shifter at
+# bit 24, at least 700 ns after it settles.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sck]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]
+
+# ==================================================================
+# Reset
+# ==================================================================
+
+# rst_n is asserted asynchronously and released through u_rst_sync_core
+# and u_rst_sync_hrx. It also clears the SPI toggle and held data
+# directly while spi_sck is idle. It has no clock, so it gets a bound.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
