@@ -44,6 +44,8 @@ signoff: route
 
 -include flow/flow.mk
 -include model/model.mk
+-include tests/reset/reset.mk
+-include tb/bench.mk
 
 clean:
 	rm -rf $(BUILD)/*
