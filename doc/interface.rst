@@ -892,10 +892,14 @@ sent again, including a read page.
 A receive frame cut off by the reset is not run. If it was a program frame
 whose header had been decided, it completes with aborted by reset, which
 frees its slot, its tag and returns its credit. A frame cut off before its
-header was decided leaves no trace. After release the bridge sends a link
-reset frame, after every frame already waiting, read data frames included.
-When it arrives, a host that has seen no aborted completion for the frame it
-was sending knows that the frame was not taken, and sends it again.
+header was decided leaves no trace, and this includes a frame that the host had sent in
+full but that was still in the receive FIFO. FRAMES_RECEIVED stops changing
+while LINK_RESET is set, and the host must read it before it starts a frame
+after the release. The frames that the host sent since rst_n or the last core
+reset beyond that count, in the order sent, were not taken: their tags are
+free and the credits that they spent return to the host's own count. After
+release the bridge sends a link reset frame, after every frame already
+waiting, read data frames included.
 
 A core reset asserted while a link reset is in progress cancels its link
 reset frame, and only the core reset frame is sent. The link reset frame is

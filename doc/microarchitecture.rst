@@ -152,8 +152,9 @@ output follows rst_n directly and every soft reset term below is forced off.
      - core_rst_n and not link_back_reset. Core (write) half of u_tx_fifo
    * - hrx_rst_n
      - hrx_sys_rst_n and not link_front_reset synchronized by
-       u_sync_hrx_reset. host_rx, host_tx, hrx halves of both FIFOs. The soft
-       term asserts on an hrx_clk edge
+       u_sync_hrx_reset and delayed by one hrx_clk register. host_rx,
+       host_tx, hrx halves of both FIFOs. The soft term asserts on an hrx_clk
+       edge, one edge after the synchronizer output has stopped u_host_tx
    * - spi reset
      - rst_n directly for the toggle and held data. spi_cs_n high clears
        the bit counter and shifter
@@ -814,7 +815,8 @@ u_slots holds slot_state_e for the ten slots and is the only writer of it.
    * - program_take
      - in
      - 1
-     - u_decode pulse, program_next becomes SLOT_HOST_WRITE
+     - u_decode pulse, the slot on host_write_slot (program_next as u_decode
+       saw it at the decision) becomes SLOT_HOST_WRITE
    * - host_write_done, host_write_slot
      - in
      - 1, slot_t
@@ -1032,7 +1034,9 @@ link_live, a register that is low while hrx_rst_n is asserted.
 u_host_tx reads u_tx_fifo and drives htx_data and htx_valid from output
 registers, inserts one idle cycle between frames, and advances
 frames_sent_gray at the edge that ends each frame's last byte. The count has
-its own reset (count_rst_n, hrx_sys_rst_n).
+its own reset (count_rst_n, hrx_sys_rst_n). Its input stop (the u_sync_hrx_reset
+output, low in test_mode) ends reading at once, so htx_valid falls on an
+hrx_clk edge before the soft reset clears the unit.
 
 async_fifo has the parameters WIDTH and DEPTH and the ports scan_en, wr_clk,
 wr_rst_n, wr_en, wr_data, wr_free (count), rd_clk, rd_rst_n, rd_en, rd_data

@@ -275,3 +275,79 @@ run with its state count and time. It fails when a model does not build,
 finds an error or runs past 300 s. A copy of the model with rule M10 removed
 was seen to fail with ``invariant "no traffic during BIST" failed``, and a
 limit of 5 s was seen to stop protocol_link with ``past 5 s``.
+
+9 Rules in the specification and the RTL
+========================================
+
+The external interface specification was written alongside the models and
+closes most of the holes by its own mechanisms. Where it does, its mechanism
+is kept. The table below gives, for each rule, the sections of the external
+interface specification that state it and the units that implement it.
+
+====  ==========================================  ==================================================
+Rule  Specification                               RTL
+====  ==========================================  ==================================================
+M1    8.3 and 7.2. The host reads                 cmd_decode stops reading at link_front_reset, so
+      FRAMES_RECEIVED during the reset, in place  frames_received is frozen. cfg_regs serves 44h
+      of a count in the link reset frame (85h)    during a link reset
+M2    3.8 and 8.3. A frame is sent at the         host_tx stops at an hrx_clk edge one edge before
+      hrx_clk edge that ends its last byte, and   hrx_rst_n asserts. Its frame count and the
+      a frame not sent is sent again in full      synchronizers in cpl_queue are cleared by rst_n
+                                                  alone. cpl_queue holds the build pointer at the
+                                                  retire pointer while link_back_reset is high
+M3    3.6 and 3.7. A credit is counted in the     cmd_decode (host_credits, decode_credit)
+      bridge once its frame has been sent
+M4    3.6 (no credit) and 3.7                     cmd_decode
+M5    3.8 and 4.1. Tag and read slot are freed    cpl_queue frees tag and read slot on the same
+      when the frame has been sent, and the host  retire. The tag is matched at the page hand-over
+      response arrives later (testbench           and held in the entry for a resend
+      assertion)
+M6    3.6, 3.8 and 11. A repeat decided after     cmd_decode checks the busy bit at the decision
+      the frame has been sent is a new command
+M7    3.8 (a rejection's event is its header      cpl_queue appends u_decode first. die_queue and
+      decision) and 4.5                           the engines keep queue order
+M8    3.6 (07h), 4.5 and 8.3. A program enters    cmd_decode completes it with 07h and frees its
+      its die queue only at its frame end, so an  slot through host_write_abort
+      aborted program holds no queue place
+M9    5.6                                         chan_sched (DIE_FLUSH)
+M10   3.3 (4 hrx_clk cycles) and 9 (32 core       mbist_ctrl waits BIST_ENTRY_WAIT cycles, then
+      cycles, then the idle conditions)           for the registered idle conditions
+M11   4.2 and 4.3. Read slots belong to one       slot_pool is the only writer, and the program
+      engine, program slots to decode             take uses the slot that cmd_decode latched
+M12   not stated, internal                        Header decisions are at least three core cycles
+                                                  apart, and the busy bit and queue full are seen
+                                                  two cycles after a decision. host_credits is
+                                                  written at the decision edge
+M13   4.6 (48 entries, hold at 5 rejects)         cpl_queue (CPL_DEPTH, reject_hold, decode_ready)
+====  ==========================================  ==================================================
+
+For M1 the specification keeps the link reset frame at two bytes. A host
+that has sent more frames since rst_n or the last core reset than
+FRAMES_RECEIVED shows treats the rest as never taken, which covers both C1
+and a frame cut before its header. For M5 and M6 the tag is freed when its
+frame has been sent, not when it starts, so a repeat decided between the two
+still gets "tag in use". The directed cases are run in the specification's
+form: tag_in_use_after_completion.txt holds its repeat until the pass frame
+has been sent, and link_reset_lost_frame.txt reads FRAMES_RECEIVED during the
+reset in place of a count in the link reset frame, which follows any frame
+already waiting.
+
+For M10 the registers between mbist_ctrl and the first byte of a late frame
+in the core were counted from the RTL: link_hold in nb_core, the synchronizer
+and hrx_ready in host_rx, three host cycles, the input and hold registers,
+and the write pointer synchronizer of the receive FIFO. They add up to about
+160 ns, or 22 core cycles, which is inside the wait of 32. This figure was
+not simulated.
+
+Two faults of the model's kind were found in the RTL and fixed. In slot_pool
+the program take used program_next of the cycle after the decision, so a
+lower program slot freed in the decision cycle was taken while cmd_decode
+wrote the payload into the slot that it had latched (P1). A unit bench showed
+slot 4 owned by host write and the payload aimed at slot 5 before the change,
+and slot 5 owned after it. In host_tx the soft reset cleared htx_valid
+asynchronously just after an hrx_clk edge. That path runs through the
+flop's clear pin and was not checked against the host's sampling edge, so
+the host could take a last byte that the frame count never saw (C2).
+host_tx now stops on the edge before the reset, and a unit bench showed the
+host's frame count and frames_sent_gray agree for a stop on either side of
+the last byte.

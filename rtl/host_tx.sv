@@ -10,6 +10,7 @@ module host_tx
   input  logic                          hrx_clk,
   input  logic                          rst_n,
   input  logic                          count_rst_n,
+  input  logic                          stop,
 
   input  link_byte_t                    fifo_data,
   input  logic                          fifo_empty,
@@ -48,7 +49,11 @@ module host_tx
                   && !fifo_empty
                   && (fifo_used >= bytes_needed);
 
-  assign fifo_read = (in_frame && !fifo_empty) || can_start;
+  // stop comes one edge ahead of the soft reset, so htx_valid falls on a
+  // clock edge that the frame count also sees. An asynchronous clear alone
+  // could reach the pin after the host samples a last byte that is never
+  // counted, and the frame would be sent twice.
+  assign fifo_read = !stop && ((in_frame && !fifo_empty) || can_start);
 
   // --------------------------------------------------------------------------
   // Output registers

@@ -89,6 +89,8 @@ module nb_core
   logic link_front_reset;
   logic link_back_reset;
   logic hrx_soft_reset;
+  logic hrx_soft_reset_late;
+  logic htx_stop;
   logic core_rst_n;
   logic core_rx_rst_n;
   logic core_tx_rst_n;
@@ -115,11 +117,22 @@ module nb_core
     .q     (hrx_soft_reset)
   );
 
+  // The host domain enters its soft reset one hrx_clk edge after u_host_tx
+  // has been told to stop, so that a frame ends on a byte boundary.
+  always_ff @(posedge hrx_root or negedge hrx_sys_rst_n) begin
+    if (!hrx_sys_rst_n) begin
+      hrx_soft_reset_late <= 1'b0;
+    end else begin
+      hrx_soft_reset_late <= hrx_soft_reset;
+    end
+  end
+
   // soft resets are held off in test mode, so that scan sees rst_n alone
   assign core_rst_n    = sys_rst_n && (test_mode || !core_reset_applied);
   assign core_rx_rst_n = core_rst_n && (test_mode || !link_front_reset);
   assign core_tx_rst_n = core_rst_n && (test_mode || !link_back_reset);
-  assign hrx_rst_n     = hrx_sys_rst_n && (test_mode || !hrx_soft_reset);
+  assign hrx_rst_n     = hrx_sys_rst_n && (test_mode || !hrx_soft_reset_late);
+  assign htx_stop      = !test_mode && hrx_soft_reset;
 
   // ==========================================================================
   // Nets between units
@@ -346,6 +359,7 @@ module nb_core
     .hrx_clk          (hrx_root),
     .rst_n            (hrx_rst_n),
     .count_rst_n      (hrx_sys_rst_n),
+    .stop             (htx_stop),
     .fifo_data        (tx_read_data),
     .fifo_empty       (tx_empty),
     .fifo_used        (tx_used),

@@ -54,7 +54,9 @@ module slot_pool
   always_comb begin
     state_next = slot_state;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      if (program_take && program_next == slot_t'(s)) begin
+      // Take the slot that u_decode latched at its decision. program_next
+      // may already name a lower slot freed in the decision cycle.
+      if (program_take && host_write_slot == slot_t'(s)) begin
         state_next[s] = SLOT_HOST_WRITE;
       end
       if (host_write_done && host_write_slot == slot_t'(s)) begin
@@ -151,7 +153,7 @@ module slot_pool
   // --------------------------------------------------------------------------
 
   program_take_free: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !program_take || program_available);
+    !program_take || slot_state[host_write_slot] == SLOT_FREE);
 
   read_take_free: assert property (@(posedge core_clk) disable iff (!rst_n)
     (!read_take_a || slot_state[read_take_a_slot] == SLOT_FREE)
