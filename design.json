@@ -32,24 +32,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "hrx_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hrx_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tb_sittellon_nb",
-    "files": [],
+    "files": [
+      "tb/tb_pkg.sv",
+      "tb/nand_die.sv",
+      "tb/nand_bus_monitor.sv",
+      "tb/host_link.sv",
+      "tb/spi_master.sv",
+      "tb/tb_sittellon_nb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=errors",
+      "+test=timeout",
+      "+test=order",
+      "+test=flood",
+      "+test=bist",
+      "+test=testmode",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nb_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_read_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1155 @@
+// ----------------------------------------------------------------------------
+// tb_sittellon_nb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_sittellon_nb;
+
+  import tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Pins
+  // --------------------------------------------------------------------------
+
+  logic       core_clk;
+  logic       hrx_clk;
+  logic       rst_n;
+  logic       test_mode;
+  logic       scan_en;
+
+  wire  [7:0] hrx_data;
+  wire        hrx_valid;
+  wire        hrx_ready;
+  wire        htx_clk;
+  wire  [7:0] htx_data;
+  wire        htx_valid;
+
+  wire  [7:0] cha_dq;
+  wire        cha_cle;
+  wire        cha_ale;
+  wire        cha_we_n;
+  wire        cha_re_n;
+  wire  [3:0] cha_ce_n;
+  wire  [7:0] chb_dq;
+  wire        chb_cle;
+  wire        chb_ale;
+  wire        chb_we_n;
+  wire        chb_re_n;
+  wire  [3:0] chb_ce_n;
+
+  wire        spi_sck;
+  wire        spi_cs_n;
+  wire        spi_mosi;
+  wire        spi_miso;
+  wire        nand_wp_n;
+
+  // Undriven DQ reads as FFh.
+  pullup pull_a[7:0] (cha_dq);
+  pullup pull_b[7:0] (chb_dq);
+
+  // Scan inputs in test_mode
+  logic       scan_drive;
+  logic [7:0] scan_data;
+  assign cha_dq = scan_drive ? scan_data : 8'bz;
+
+  // --------------------------------------------------------------------------
+  // Design
+  // --------------------------------------------------------------------------
+
+  sittellon_nb dut (
+    .hrx_clk   (hrx_clk),
+    .hrx_data  (hrx_data),
+    .hrx_valid (hrx_valid),
+    .hrx_ready (hrx_ready),
+    .htx_clk   (htx_clk),
+    .htx_data  (htx_data),
+    .htx_valid (htx_valid),
+    .cha_dq    (cha_dq),
+    .cha_cle   (cha_cle),
+    .cha_ale   (cha_ale),
+    .cha_we_n  (cha_we_n),
+    .cha_re_n  (cha_re_n),
+    .cha_ce_n  (cha_ce_n),
+    .chb_dq    (chb_dq),
+    .chb_cle   (chb_cle),
+    .chb_ale   (chb_ale),
+    .chb_we_n  (chb_we_n),
+    .chb_re_n  (chb_re_n),
+    .chb_ce_n  (chb_ce_n),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .nand_wp_n (nand_wp_n)
+  );
+
+  // --------------------------------------------------------------------------
+  // Models
+  // --------------------------------------------------------------------------
+
+  host_link host (
+    .hrx_clk   (hrx_clk),
+    .hrx_data  (hrx_data),
+    .hrx_valid (hrx_valid),
+    .hrx_ready (hrx_ready),
+    .htx_clk   (htx_clk),
+    .htx_data  (htx_data),
+    .htx_valid (htx_valid)
+  );
+
+  spi_master spi (
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : g_die_a
+    nand_die die (
+      .die_id (3'(i)),
+      .dq   (cha_dq),
+      .cle  (cha_cle),
+      .ale  (cha_ale),
+      .we_n (cha_we_n),
+      .re_n (cha_re_n),
+      .ce_n (cha_ce_n[i]),
+      .wp_n (nand_wp_n)
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_die_b
+    nand_die die (
+      .die_id (3'(4 + i)),
+      .dq   (chb_dq),
+      .cle  (chb_cle),
+      .ale  (chb_ale),
+      .we_n (chb_we_n),
+      .re_n (chb_re_n),
+      .ce_n (chb_ce_n[i]),
+      .wp_n (nand_wp_n)
+    );
+  end
+
+  nand_bus_monitor monitor_a (
+    .channel (1'b0),
+    .ce_n (cha_ce_n),
+    .cle  (cha_cle),
+    .ale  (cha_ale),
+    .we_n (cha_we_n),
+    .re_n (cha_re_n),
+    .dq   (cha_dq)
+  );
+
+  nand_bus_monitor monitor_b (
+    .channel (1'b1),
+    .ce_n (chb_ce_n),
+    .cle  (chb_cle),
+    .ale  (chb_ale),
+    .we_n (chb_we_n),
+    .re_n (chb_re_n),
+    .dq   (chb_dq)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  string test_name;
+  real   hrx_offset;
+
+  initial begin
+    real period;
+    period = 7.5;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    core_offset = core_period / 2.0;
+    core_clk = 0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    hrx_clk = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    hrx_offset = 1.3 + 0.7 * (test_name.len() % 5);
+    #(hrx_offset);
+    forever #5.0 hrx_clk = ~hrx_clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ports of logic in reset
+  // --------------------------------------------------------------------------
+
+  real reset_low_since;
+  int  ready_low_run;
+  int  ready_low_longest;
+
+  initial begin
+    reset_low_since = 0.0;
+    ready_low_run = 0;
+    ready_low_longest = 0;
+  end
+
+  always @(negedge hrx_clk) begin
+    if (!hrx_ready && checks_on && !chip_in_reset && !core_in_reset && !link_in_reset) begin
+      ready_low_run++;
+      if (ready_low_run > ready_low_longest)
+        ready_low_longest = ready_low_run;
+    end else begin
+      ready_low_run = 0;
+    end
+  end
+
+  always @(negedge rst_n) reset_low_since = $realtime;
+
+  function automatic bit channels_idle();
+    return cha_ce_n == 4'hF && chb_ce_n == 4'hF && cha_we_n && chb_we_n && cha_re_n && chb_re_n
+        && !cha_cle && !chb_cle && !cha_ale && !chb_ale;
+  endfunction
+
+  bit ready_flagged;
+  bit valid_flagged;
+  bit channel_flagged;
+  bit pins_flagged;
+
+  initial begin
+    ready_flagged = 0;
+    valid_flagged = 0;
+    channel_flagged = 0;
+    pins_flagged = 0;
+  end
+
+  // Each level check reports once per episode.
+  always @(negedge hrx_clk) begin
+    bit    chip_held;
+    bit    bad;
+    string cause;
+    chip_held = !rst_n && $realtime - reset_low_since > 40.0;
+    if (chip_held)
+      cause = "rst_n is low";
+    else if (core_in_reset)
+      cause = "the core is in reset";
+    else
+      cause = "the host link is in reset";
+
+    bad = !test_mode_on && (chip_held || (checks_on && (core_in_reset || link_in_reset))) && hrx_ready;
+    if (bad && !ready_flagged)
+      fail({"hrx_ready high while ", cause});
+    ready_flagged = bad;
+
+    bad = !test_mode_on && (chip_held || (checks_on && (core_in_reset || link_in_reset))) && htx_valid;
+    if (bad && !valid_flagged)
+      fail({"htx_valid high while ", cause});
+    valid_flagged = bad;
+
+    bad = !test_mode_on && (chip_held || (checks_on && core_in_reset))
+          && (!channels_idle() || cha_dq !== 8'hFF || chb_dq !== 8'hFF);
+    if (bad && !channel_flagged)
+      fail({"channel outputs or DQ active while ", cause});
+    channel_flagged = bad;
+
+    bad = checks_on && test_mode_on
+          && (cha_ce_n != 4'hF || chb_ce_n != 4'hF || !cha_we_n || !chb_we_n || !cha_re_n || !chb_re_n
+              || nand_wp_n);
+    if (bad && !pins_flagged)
+      fail("test_mode with a CE#, WE# or RE# low or nand_wp_n high");
+    pins_flagged = bad;
+  end
+
+  // --------------------------------------------------------------------------
+  // Common steps
+  // --------------------------------------------------------------------------
+
+  task automatic chip_reset_assert();
+    counters_valid = 0;
+    reset_window_open();
+    chip_in_reset = 1;
+    rst_n = 0;
+  endtask
+
+  task automatic chip_reset_release();
+    host_clear();
+    for (int d = 0; d < 8; d++)
+      die_expect_reset[d] = 1;
+    reg_t_rhw = 24;
+    reg_t_cs = 8;
+    reg_timeout = '{0, 133334, 1333334, 13333334, 1333334};
+    expect_core_frame = 1;
+    core_frame_optional = 1;
+    programs_after_release = 0;
+    rst_n = 1;
+    chip_in_reset = 0;
+    reset_window_close();
+  endtask
+
+  task automatic boot();
+    logic [31:0] id;
+    rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_drive = 0;
+    scan_data = 8'h00;
+    chip_in_reset = 1;
+    reset_window_open();
+    #(253.1);
+    checks_on = 1;
+    chip_reset_release();
+    spi_read(REG_ID, id);
+    if (id[31:8] != 24'h534E42 || id[7:4] != 4'h1 || id[3:0] < 3 || id[3:0] > 6)
+      fail($sformatf("ID reads %08h", id));
+    queue_depth = id[3:0] >= 3 && id[3:0] <= 6 ? id[3:0] : 4;
+    note($sformatf("ID %08h, queue depth %0d", id, queue_depth));
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    counters_valid = 1;
+  endtask
+
+  task automatic die_timing();
+    spi_write(REG_T_CS, 2);
+    spi_write(REG_T_WHR, 10);
+    spi_write(REG_T_RHW, 13);
+    spi_write(REG_T_ADL, 7);
+    spi_write(REG_T_WB, 13);
+    spi_write(REG_T_POLL, 133);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Read stream
+  // --------------------------------------------------------------------------
+
+  bit feeding;
+  int feed_limit;
+  int feed_last_tag;
+  int feed_row[8];
+
+  initial begin
+    feeding = 0;
+    feed_limit = 3;
+    feed_last_tag = 25;
+    foreach (feed_row[d])
+      feed_row[d] = 16'h0100 * (d + 1);
+  end
+
+  initial begin : feeder
+    int die;
+    die = 0;
+    forever begin
+      #(200.0);
+      if (feeding) begin
+        for (int n = 0; n < 8; n++) begin
+          int tag;
+          die = (die + 1) % 8;
+          tag = free_tag(0, feed_last_tag);
+          if (tag >= 0 && die_outstanding(die) < feed_limit) begin
+            void'(send_read(tag, die, feed_row[die]));
+            feed_row[die]++;
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core and host link soft resets
+  // --------------------------------------------------------------------------
+
+  task automatic core_reset_on();
+    counters_valid = 0;
+    reset_window_open();
+    expect_core_frame = 1;
+    core_frame_optional = 0;
+    programs_after_release = 0;
+    spi_write(REG_CONTROL, CTRL_CORE_RESET | CTRL_WP_N);
+    #(300.0);
+    core_in_reset = 1;
+    for (int c = 0; c < 2; c++) begin
+      pages_in_flight[c] = 0;
+      ready_order[c].delete();
+      turn_die[c] = -1;
+    end
+    for (int d = 0; d < 8; d++)
+      die_expect_reset[d] = 1;
+    spi_expect(REG_STATUS, 32'h1, 32'h1, "STATUS during a core reset");
+    spi_expect(REG_CREDITS, 32'hFFFFFFFF, 0, "CREDITS during a core reset");
+  endtask
+
+  // The first access is written in the frame that clears the reset.
+  task automatic core_reset_off();
+    logic [31:0] status;
+    int polls;
+    core_in_reset = 0;
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 20);
+    if (status[0])
+      fail("CORE_IN_RESET stays set after CORE_RESET is cleared");
+    reset_window_close();
+  endtask
+
+  task automatic link_reset_on();
+    counters_valid = 0;
+    reset_window_open();
+    spi_write(REG_CONTROL, CTRL_LINK_RESET | CTRL_WP_N);
+    link_reset_hits();
+    link_frame_due = 1;
+    #(300.0);
+    link_in_reset = 1;
+    spi_expect(REG_STATUS, 32'h2, 32'h2, "STATUS during a link reset");
+  endtask
+
+  task automatic link_reset_off();
+    logic [31:0] status;
+    int polls;
+    link_in_reset = 0;
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] && polls < 20);
+    if (status[1])
+      fail("LINK_IN_RESET stays set after LINK_RESET is cleared");
+    reset_window_close();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  // ==========================================================================
+  // workload: both channels streaming reads, then the full-duplex peak
+  // ==========================================================================
+
+  bit slot_watch;
+
+  // Read slots hold only their own channel's pages, program slots never a read.
+  task automatic watch_slots();
+    logic [31:0] slots;
+    while (slot_watch) begin
+      spi_read(REG_SLOTS, slots);
+      for (int s = 0; s < 10; s++) begin
+        int state = (slots >> (3 * s)) & 7;
+        bit legal;
+        if (s < 2)
+          legal = state == 0 || state == 3 || state == 5;
+        else if (s < 4)
+          legal = state == 0 || state == 4 || state == 5;
+        else
+          legal = state <= 4;
+        if (!legal)
+          fail($sformatf("slot %0d in state %0d", s, state));
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    real    read_start;
+    real    read_end;
+    longint bytes_start;
+    longint bytes_end;
+    real    mbps;
+    int     programs_before;
+    int     reads_before;
+    real    peak_start;
+    real    peak_end;
+    int     peak_dies[6] = '{0, 4, 1, 5, 2, 6};
+
+    for (int d = 0; d < 8; d++) begin
+      die_read_ns[d] = 25000.0;
+      die_program_ns[d] = 30000.0;
+    end
+    boot();
+    die_timing();
+
+    // One read per die keeps a channel streaming, because each die's page
+    // read is hidden behind the data-out of the other three.
+    feed_limit = 1;
+    feed_last_tag = 25;
+    feeding = 1;
+    wait_pages(0, 1, 300000.0);
+    wait_pages(1, 1, 300000.0);
+    read_start = $realtime;
+    bytes_start = data_bytes_out[0] + data_bytes_out[1];
+    #(120000.0);
+    read_end = $realtime;
+    bytes_end = data_bytes_out[0] + data_bytes_out[1];
+    mbps = real'(bytes_end - bytes_start) * 1000.0 / (read_end - read_start);
+    $display("FIGURE read_mbps %0.2f", mbps);
+    $display("FIGURE read_start_ns %0.1f", read_start);
+    $display("FIGURE read_end_ns %0.1f", read_end);
+    if (ready_low_longest > 100)
+      fail($sformatf("hrx_ready low for %0d cycles in a row during the read window", ready_low_longest));
+
+    // six back-to-back program frames while the reads go on
+    programs_before = host.programs_done;
+    reads_before = read_frames;
+    slot_watch = 1;
+    fork
+      watch_slots();
+    join_none
+    for (int i = 0; i < 6; i++)
+      void'(send_program(26 + i, peak_dies[i], 24'h8000 + 64 * i, 100 + i));
+    while (host.programs_started == programs_before)
+      @(posedge hrx_clk);
+    peak_start = host.program_first_byte;
+    while (host.programs_done < programs_before + 6)
+      @(posedge hrx_clk);
+    peak_end = host.program_last_byte;
+    slot_watch = 0;
+    $display("FIGURE peak_start_ns %0.1f", peak_start);
+    $display("FIGURE peak_end_ns %0.1f", peak_end);
+    if (read_frames - reads_before < 2)
+      fail($sformatf("only %0d read pages left during the peak window", read_frames - reads_before));
+
+    feeding = 0;
+    #(20000.0);
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic run_resets();
+    int          peak_dies[5] = '{6, 3, 7, 0, 4};
+    int          tag;
+    int          short_before;
+    real         program_start;
+    real         deadline;
+    logic [31:0] poll;
+
+    boot();
+
+    // ---- core soft reset ----------------------------------------------------
+    feed_limit = 1;
+    feed_last_tag = 7;
+    feeding = 1;
+    void'(send_program(24, 1, 24'h2000, 1));
+    void'(send_program(25, 5, 24'h2000, 2));
+    while (pages_in_flight[0] == 0)
+      #(100.0);
+    #(13000.0);
+    feeding = 0;
+    core_reset_on();
+    #(2000.0);
+
+    // first access: a program that goes at the first edge with hrx_ready high
+    tag = free_tag(26, 31);
+    void'(send_program(tag, 2, 24'h3000, 3));
+    core_reset_off();
+    deadline = $realtime + 100000.0;
+    while (expect_core_frame && $realtime < deadline)
+      #(100.0);
+    if (expect_core_frame)
+      fail("no core reset frame after the core reset");
+    spi_expect(REG_CREDITS, 32'h77, host_credits, "credits after the core reset");
+
+    // six programs with no credit returned in between (R28)
+    for (int i = 0; i < 5; i++) begin
+      tag = free_tag(0, 31);
+      void'(send_program(tag, peak_dies[i], 24'h3040 + 64 * i, 10 + i));
+    end
+    wait_idle(400000.0, "after the core reset");
+    check_quiet("after the core reset");
+
+    // ---- host link soft reset -----------------------------------------------
+    short_before = short_frames;
+    feed_limit = 1;
+    feed_last_tag = 3;
+    feeding = 1;
+    void'(send_erase(24, 3, 24'h0400));
+    void'(send_erase(25, 7, 24'h0400));
+    while (!(host.rx_bytes.size() > 0 && host.rx_bytes[0] == 8'h81))
+      @(posedge hrx_clk);
+    feeding = 0;
+    void'(send_program(26, 0, 24'h5000, 7));
+    program_start = $realtime;
+    #(1000.0);
+    link_reset_on();
+    void'(send_read(27, 4, 24'h5100));
+    void'(send_erase(28, 6, 24'h0440));
+    while ($realtime < program_start + 25000.0)
+      #(100.0);
+    link_reset_off();
+    deadline = $realtime + 200000.0;
+    while ((link_frame_due || tag_owner[26] >= 0) && $realtime < deadline)
+      #(100.0);
+    if (link_frame_due)
+      fail("no link reset frame after the link reset");
+    if (short_frames == short_before)
+      fail("the link reset cut no read page, so the resend went untested");
+    void'(send_program(26, 0, 24'h5000, 7));
+    wait_idle(400000.0, "after the link reset");
+    check_quiet("after the link reset");
+
+    // ---- SPI frames cut by spi_cs_n -----------------------------------------
+    spi_read(REG_T_POLL, poll);
+    spi_cut_write(REG_T_POLL, 32'h0000_0055, 30);
+    spi_expect(REG_T_POLL, 32'hFFFF, poll, "T_POLL after a write cut at bit 30");
+    spi_cut_write(REG_T_POLL, 32'h0000_0066, 47);
+    spi_expect(REG_T_POLL, 32'hFFFF, poll, "T_POLL after a write cut at bit 47");
+    spi_cut_read(REG_ID, 20);
+    spi_expect(REG_ID, 32'hFFFFFFF0, 32'h534E4210, "ID after a read cut at bit 20");
+    spi_cut_read(REG_ID, 40);
+    spi_write(REG_T_POLL, 140);
+    spi_expect(REG_T_POLL, 32'hFFFF, 140, "T_POLL after a read cut at bit 40");
+
+    // ---- rst_n --------------------------------------------------------------
+    feed_limit = 1;
+    feed_last_tag = 7;
+    feeding = 1;
+    void'(send_program(24, 6, 24'h6000, 20));
+    while (pages_in_flight[1] == 0)
+      #(100.0);
+    #(9137.3);
+    feeding = 0;
+    chip_reset_assert();
+    spi_write(REG_T_POLL, 16'h0222);
+    #(611.7);
+    chip_reset_release();
+
+    // first accesses: SPI at once, and a read at the first hrx_ready edge
+    void'(send_read(0, 1, 24'h0700));
+    spi_expect(REG_T_POLL, 32'hFFFF, 1333, "T_POLL written while rst_n was low");
+    spi_expect(REG_ID, 32'hFFFFFFF0, 32'h534E4210, "ID right after rst_n");
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    wait_idle(300000.0, "after rst_n");
+    check_quiet("after rst_n");
+  endtask
+
+  // ==========================================================================
+  // errors: rejections, failures and limits
+  // ==========================================================================
+
+  task automatic run_errors();
+    int full_before;
+    int credit_before;
+
+    boot();
+
+    // ---- tag in use, bad die, bad frames ------------------------------------
+    die_erase_ns[1] = 20000.0;
+    void'(send_erase(3, 1, 24'h0040));
+    void'(send_read(3, 2, 24'h0100));
+    void'(send_read(4, 9, 24'h0100));
+    void'(send_bad('{8'h07, 8'h0A, 8'h01, 8'h00, 8'h00, 8'h00}, 10, 6));
+    void'(send_bad('{8'h01, 8'h2B, 8'h02, 8'h00, 8'h01, 8'h00}, 11, 6));
+    void'(send_bad('{8'h01, 8'h0C, 8'h02, 8'h00}, 12, 4));
+    void'(send_bad('{8'h01}, 0, 1));
+    wait_idle(100000.0, "tag and frame errors");
+
+    // ---- eight rejected programs in a row -----------------------------------
+    void'(send_program(20, 8, 24'h0100, 31));
+    void'(send_program(21, 15, 24'h0100, 32));
+    void'(send_program(22, 0, 24'h0200, 33, 0, 300));
+    void'(send_program(23, 1, 24'h0200, 34, 0, 2119));
+    void'(send_program(24, 2, 24'h0200, 35, 0, 100));
+    void'(send_program(25, 3, 24'h0200, 36, 0, 7));
+    wait_idle(200000.0, "rejected programs");
+    void'(send_program(26, 9, 24'h0100, 37));
+    void'(send_program(27, 1, 24'h0100, 38, 0, 6));
+    wait_idle(100000.0, "rejected programs");
+    check_quiet("after eight rejected programs");
+
+    // ---- normal traffic, one program failing with the FAIL bit --------------
+    die_fail_programs[2] = 1;
+    void'(send_program(15, 2, 24'h0280, 42));
+    void'(send_program(20, 4, 24'h0240, 41));
+    void'(send_read(22, 0, 24'h0240));
+    void'(send_read(23, 4, 24'h0240));
+    wait_idle(300000.0, "traffic after rejected programs");
+
+    // ---- write protect ------------------------------------------------------
+    spi_write(REG_CONTROL, 0);
+    #(200.0);
+    if (nand_wp_n)
+      fail("nand_wp_n high with WP_N clear");
+    void'(send_erase(17, 7, 24'h0340));
+    wait_idle(100000.0, "erase under write protect");
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    #(200.0);
+    if (!nand_wp_n)
+      fail("nand_wp_n low with WP_N set");
+
+    // ---- die queue full -----------------------------------------------------
+    full_before = full_completions;
+    die_erase_ns[6] = 8000.0;
+    for (int i = 0; i < queue_depth + 2; i++)
+      void'(send_erase(i, 6, 24'h0400 + 64 * i));
+    void'(send_program(10, 6, 24'h0800, 44));
+    wait_idle(200000.0, "full die queue");
+    if (full_completions != full_before + 3)
+      fail($sformatf("%0d die queue full completions for die 6, expected 3", full_completions - full_before));
+
+    // ---- no credit ----------------------------------------------------------
+    // Six programs wait behind erases that stall on dies 0 and 4, whose
+    // recovery Resets stall too, so the programs are flushed with time-outs
+    // and never need their data phases.
+    credit_before = credit_rejections;
+    spi_write(REG_T_ERASE, 19000);
+    spi_write(REG_T_RESET, 2000);
+    die_hang_ops[0] = 1;
+    die_hang_ops[4] = 1;
+    die_hang_resets[0] = 1;
+    die_hang_resets[4] = 1;
+    void'(send_erase(10, 0, 24'h0C00));
+    void'(send_erase(11, 4, 24'h0C00));
+    for (int i = 0; i < 6; i++)
+      void'(send_program(20 + i, i % 2 == 0 ? 0 : 4, 24'h0C40 + i, 50 + i));
+    // the rejection leaves at once, not behind the read queued on its die
+    die_read_ns[5] = 20000.0;
+    void'(send_read(28, 5, 24'h0C40));
+    void'(send_program(26, 5, 24'h0C40, 56));
+    done_tags.delete();
+    wait_idle(400000.0, "programs without credit");
+    if (credit_rejections != credit_before + 1)
+      fail($sformatf("%0d no-credit rejections, expected 1", credit_rejections - credit_before));
+    expect_sequence('{26, 28}, "no-credit rejection against the read on die 5");
+    die_read_ns[5] = 5000.0;
+    die_hang_resets[0] = 0;
+    die_hang_resets[4] = 0;
+    count_check = 1;
+    check_quiet("after programs without credit");
+  endtask
+
+  // ==========================================================================
+  // timeout: dies that never become ready
+  // ==========================================================================
+
+  task automatic run_timeout();
+    boot();
+    spi_write(REG_T_POLL, 133);
+    spi_write(REG_T_READ, 4000);
+    spi_write(REG_T_PROGRAM, 4000);
+    spi_write(REG_T_RESET, 2000);
+
+    // Die 2 stalls once and takes a program and a read-back after it. Die 5
+    // stalls and its recovery Reset stalls too, so its queue is flushed.
+    die_hang_ops[2] = 1;
+    die_hang_ops[5] = 1;
+    die_hang_resets[5] = 1;
+    void'(send_program(1, 2, 24'h0400, 60));
+    for (int i = 0; i < 4; i++)
+      void'(send_program(4 + i, 5, 24'h0500 + 64 * i, 62 + i));
+    void'(send_program(2, 2, 24'h0440, 61));
+    void'(send_read(3, 2, 24'h0440));
+    wait_idle(400000.0, "stalls on dies 2 and 5");
+
+    // die 5 recovers at its next command; a page read on die 3 stalls
+    die_hang_resets[5] = 0;
+    die_hang_ops[3] = 1;
+    void'(send_read(8, 5, 24'h0100));
+    void'(send_program(9, 5, 24'h0600, 66));
+    void'(send_read(10, 3, 24'h0200));
+    void'(send_read(11, 3, 24'h0200));
+    wait_idle(300000.0, "recovery of die 5 and the read stall");
+    check_quiet("after the read stall");
+  endtask
+
+  // ==========================================================================
+  // order: ready-first data-out, queue order, completion order, slot reuse
+  // ==========================================================================
+
+  task automatic expect_sequence(int tags[$], string what);
+    int seen[$];
+    foreach (done_tags[i])
+      foreach (tags[j])
+        if (done_tags[i] == tags[j])
+          seen.push_back(done_tags[i]);
+    if (seen.size() != tags.size()) begin
+      fail($sformatf("%s: %0d of %0d frames seen", what, seen.size(), tags.size()));
+      return;
+    end
+    foreach (tags[i])
+      if (seen[i] != tags[i]) begin
+        fail($sformatf("%s: frame %0d carries tag %0d, expected tag %0d", what, i, seen[i], tags[i]));
+        return;
+      end
+  endtask
+
+  task automatic run_order();
+    int bytes_before;
+
+    boot();
+
+    // ---- ready-first across the dies of each channel ------------------------
+    done_tags.delete();
+    die_read_ns[0] = 110000.0;
+    die_read_ns[1] = 5000.0;
+    die_read_ns[2] = 57000.0;
+    die_read_ns[4] = 108000.0;
+    die_read_ns[5] = 4000.0;
+    die_read_ns[6] = 55000.0;
+    void'(send_read(0, 0, 24'h1000));
+    void'(send_read(1, 1, 24'h1000));
+    void'(send_read(2, 2, 24'h1000));
+    void'(send_read(4, 4, 24'h1000));
+    void'(send_read(5, 5, 24'h1000));
+    void'(send_read(6, 6, 24'h1000));
+
+    // queue order within die 3 and completion order of erases, meanwhile
+    die_erase_ns[7] = 30000.0;
+    die_erase_ns[3] = 3000.0;
+    void'(send_erase(10, 3, 24'h0800));
+    void'(send_program(11, 3, 24'h0800, 70));
+    void'(send_read(12, 3, 24'h0800));
+    void'(send_erase(13, 7, 24'h0840));
+    wait_idle(400000.0, "ready-first reads");
+    expect_sequence('{1, 2, 0}, "channel A data-out order");
+    expect_sequence('{5, 6, 4}, "channel B data-out order");
+    expect_sequence('{10, 11, 12}, "queue order on die 3");
+    for (int d = 0; d < 8; d++)
+      die_read_ns[d] = 5000.0;
+
+    // ---- a program slot reused within tPROG, reads matched by row (R1) ------
+    // Tag 6 takes the slot that tag 5 freed when its data went in, and both
+    // tags stay busy through tPROG while two read pages leave. Tag 12 last
+    // served a read.
+    done_tags.delete();
+    die_program_ns[1] = 100000.0;
+    bytes_before = program_bytes_in[0];
+    void'(send_program(5, 1, 24'h0900, 71));
+    while (program_bytes_in[0] < bytes_before + PAGE_BYTES)
+      #(500.0);
+    #(1000.0);
+    void'(send_read(9, 6, 24'h0900));
+    void'(send_read(20, 0, 24'h0900));
+    void'(send_program(6, 5, 24'h0900, 72));
+    void'(send_program(12, 2, 24'h0900, 73));
+    while (tag_owner[9] >= 0 || tag_owner[20] >= 0)
+      #(500.0);
+    if (tag_owner[5] < 0 || tag_owner[6] < 0)
+      fail("the read pages left after the programs sharing a slot had completed");
+    wait_idle(300000.0, "slot reuse");
+    expect_sequence('{5, 6}, "completions of the programs sharing a slot");
+    count_check = 1;
+    check_quiet("after the order run");
+  endtask
+
+  // ==========================================================================
+  // flood: programs on every credit while reads go on
+  // ==========================================================================
+
+  task automatic run_flood();
+    int  die;
+    int  row;
+    int  pages_before[2];
+    int  programs_before;
+    real deadline;
+
+    boot();
+    feed_limit = 1;
+    feed_last_tag = 19;
+    feeding = 1;
+    wait_pages(0, 1, 200000.0);
+    pages_before[0] = pages_done[0];
+    pages_before[1] = pages_done[1];
+    programs_before = host.programs_done;
+    ready_low_longest = 0;
+    die = 0;
+    row = 24'h0A00;
+    deadline = $realtime + 130000.0;
+    // A returned credit is spent at the first edge after its frame ends.
+    while ($realtime < deadline) begin
+      int tag = free_tag(20, 31);
+      if (tag >= 0 && host_credits > 0 && die_outstanding(die) < 2) begin
+        void'(send_program(tag, die, row, row));
+        row++;
+      end
+      die = (die + 3) % 8;
+      if (host_credits == 0)
+        while (host_credits == 0 && $realtime < deadline)
+          @(posedge hrx_clk);
+      else
+        #(1000.0);
+    end
+    if (ready_low_longest > 100)
+      fail($sformatf("hrx_ready low for %0d cycles in a row during the flood", ready_low_longest));
+    if (pages_done[0] - pages_before[0] < 1 || pages_done[1] - pages_before[1] < 1)
+      fail("reads stalled during the program flood");
+    if (host.programs_done - programs_before < 6)
+      fail($sformatf("only %0d program frames sent in the flood", host.programs_done - programs_before));
+    feeding = 0;
+    wait_idle(500000.0, "program flood");
+    check_quiet("after the program flood");
+  endtask
+
+  // ==========================================================================
+  // bist: alone with a late frame, and during a program frame
+  // ==========================================================================
+
+  // hrx_ready may rise only when the run has ended.
+  task automatic bist_finish(string what);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + 500000.0;
+    while (hrx_ready && $realtime < deadline)
+      #(10.0);
+    while (!hrx_ready && $realtime < deadline)
+      #(10.0);
+    spi_read(REG_STATUS, status);
+    if (!status[3] || status[2] || status[4])
+      fail($sformatf("%s: STATUS %08h when hrx_ready rises", what, status));
+    spi_expect(REG_BIST_RES, 32'h07FF07FF, 32'h07FF0000, {what, ", BIST_RESULT"});
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    int          id;
+
+    boot();
+
+    // ---- requested during a program frame -----------------------------------
+    void'(send_program(7, 1, 24'h0900, 80));
+    while (host.programs_started == 0)
+      @(posedge hrx_clk);
+    #(2000.0);
+    spi_write(REG_BIST_CTRL, 1);
+    spi_read(REG_STATUS, status);
+    if (!status[2])
+      fail($sformatf("STATUS %08h right after START", status));
+    bist_finish("BIST during a program frame");
+    wait_idle(100000.0, "program around the BIST");
+
+    // ---- a program frame started in the last legal cycle --------------------
+    // Its data must reach the die before the run starts; a core reset then
+    // ends the run, and DONE shows only the macros that finished.
+    id = send_program(9, 4, 24'h0940, 81, 4);
+    spi_write(REG_BIST_CTRL, 3);
+    spi_expect(REG_BIST_RES, 32'h07FF07FF, 0, "BIST_RESULT right after START");
+    while (!commands[id].done)
+      #(100.0);
+    if (commands[id].sent_start > 1.0e11)
+      fail("the late program frame never started");
+    #(20000.0);
+    spi_read(REG_STATUS, status);
+    if (!status[2] || hrx_ready)
+      fail($sformatf("STATUS %08h, hrx_ready %b during the second run", status, hrx_ready));
+    core_reset_on();
+    spi_read(REG_BIST_RES, status);
+    if (status[10:0] != 0 || status[26:16] == 0 || status[26:16] == 11'h7FF)
+      fail($sformatf("BIST_RESULT %08h after a core reset ended the run", status));
+    core_reset_off();
+    while (expect_core_frame)
+      #(100.0);
+    spi_read(REG_STATUS, status);
+    if (status[2])
+      fail($sformatf("STATUS %08h after a core reset during the BIST", status));
+    check_quiet("after the BIST run");
+  endtask
+
+  // ==========================================================================
+  // testmode: pins forced by test_mode
+  // ==========================================================================
+
+  task automatic run_testmode();
+    boot();
+    void'(send_read(0, 0, 24'h0100));
+    void'(send_read(1, 4, 24'h0100));
+    while (pages_in_flight[0] == 0)
+      #(100.0);
+    #(3001.1);
+
+    test_mode_on = 1;
+    test_mode = 1;
+    scan_drive = 1;
+    for (int i = 0; i < 400; i++) begin
+      @(posedge core_clk);
+      #(1.0);
+      scan_data = byte'(rand32());
+      scan_en = i % 50 < 40;
+    end
+    scan_en = 0;
+
+    chip_reset_assert();
+    #(100.0);
+    test_mode = 0;
+    scan_drive = 0;
+    #(100.0);
+    test_mode_on = 0;
+    chip_reset_release();
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    void'(send_read(2, 0, 24'h0100));
+    wait_idle(300000.0, "traffic after test_mode");
+    check_quiet("after test_mode");
+  endtask
+
+  // ==========================================================================
+  // protocol: the protocol model's counterexamples, driven from the pins
+  // ==========================================================================
+
+  task automatic run_protocol();
+    int          id;
+    int          results_before;
+    int          tag_one;
+    logic [31:0] value;
+
+    boot();
+    spi_write(REG_T_POLL, 133);
+    spi_write(REG_T_READ, 4000);
+    spi_write(REG_T_RESET, 2000);
+
+    // ---- back_to_back_same_tag ----------------------------------------------
+    void'(send_erase(0, 0, 24'h1100));
+    void'(send_erase(0, 0, 24'h1140));
+
+    // ---- tag_in_use_after_completion ----------------------------------------
+    // The repeat on tag 1 is sent when die 4's final status is read, so it
+    // meets the completion of tag 1 on its way out; either outcome is legal.
+    done_tags.delete();
+    results_before = die_results[4].size();
+    void'(send_erase(1, 4, 24'h1200));
+    void'(send_erase(2, 0, 24'h1200));
+    while (die_results[4].size() == results_before)
+      #(7.5);
+    id = send_erase(1, 4, 24'h1240);
+    commands[id].maybe_tag = 1;
+    wait_idle(200000.0, "tag_in_use_after_completion");
+    tag_one = 0;
+    foreach (done_tags[i])
+      if (done_tags[i] == 1)
+        tag_one++;
+    if (tag_one != 2)
+      fail($sformatf("tag_in_use_after_completion: %0d completions carry tag 1", tag_one));
+
+    // ---- tag_reuse_after_completion -----------------------------------------
+    die_hang_ops[4] = 1;
+    void'(send_read(1, 4, 24'h1300));
+    while (tag_owner[1] >= 0)
+      @(negedge hrx_clk);
+    prompt_next = 1;
+    void'(send_read(1, 4, 24'h1300));
+    wait_idle(200000.0, "tag_reuse_after_completion");
+
+    // ---- slot_grant_collision -----------------------------------------------
+    // The program's header is decided about when channel A's poll finds die 0
+    // ready and asks for a read slot; the cycle cannot be forced from the pins.
+    die_read_ns[0] = 3000.0;
+    void'(send_read(0, 0, 24'h1500));
+    while (die_confirm_time[0] < $realtime - 1000.0)
+      #(7.5);
+    #(2950.0);
+    void'(send_program(1, 4, 24'h1500, 121));
+    wait_idle(200000.0, "slot_grant_collision");
+    die_read_ns[0] = 5000.0;
+
+    // ---- link_reset_lost_frame ----------------------------------------------
+    // The program starts in the last legal cycle after hrx_ready falls for
+    // the reset, so no header of it is decided.
+    counters_valid = 0;
+    reset_window_open();
+    link_frame_due = 1;
+    id = send_program(1, 4, 24'h1400, 120, 4);
+    commands[id].cut = 1;
+    spi_write(REG_CONTROL, CTRL_LINK_RESET | CTRL_WP_N);
+    #(300.0);
+    link_in_reset = 1;
+    #(3000.0);
+    link_reset_off();
+    wait_idle(200000.0, "link_reset_lost_frame");
+    if (link_frame_due)
+      fail("link_reset_lost_frame: no link reset frame");
+
+    // ---- link_reset_frame_left ----------------------------------------------
+    // The reset is set right after the tag-in-use completion has left.
+    spi_write(REG_T_RESET, 8000);
+    die_reset_ns[4] = 40000.0;
+    void'(send_die_reset(1, 4));
+    void'(send_program(0, 4, 24'h1600, 122));
+    id = send_program(0, 4, 24'h1640, 123);
+    fork
+      spi_write_held(REG_CONTROL, CTRL_LINK_RESET | CTRL_WP_N);
+      begin
+        reset_window_open();
+        while (!commands[id].done)
+          @(negedge hrx_clk);
+        link_frame_due = 1;
+        spi_go = 1;
+      end
+    join
+    #(300.0);
+    link_in_reset = 1;
+    #(2000.0);
+    link_reset_off();
+    wait_idle(300000.0, "link_reset_frame_left");
+    die_reset_ns[4] = 3000.0;
+    if (link_frame_due)
+      fail("link_reset_frame_left: no link reset frame");
+    check_quiet("after link_reset_frame_left");
+
+    // ---- bist_entry_in_flight -----------------------------------------------
+    // A read starts in the cycle in which the host first sees hrx_ready low.
+    // It must finish before the run starts, and a core reset then ends the
+    // run early.
+    void'(send_read(1, 4, 24'h1700));
+    send_queue[send_queue.size() - 1].late = 1;
+    send_queue[send_queue.size() - 1].not_before = 0;
+    spi_write(REG_BIST_CTRL, 3);
+    wait_idle(200000.0, "bist_entry_in_flight");
+    spi_read(REG_STATUS, value);
+    if (!value[2])
+      fail($sformatf("bist_entry_in_flight: STATUS %08h after the read", value));
+    core_reset_on();
+    spi_expect(REG_BIST_RES, 32'h7FF, 0, "BIST_RESULT after a core reset during the run");
+    core_reset_off();
+    while (expect_core_frame)
+      #(100.0);
+    spi_read(REG_STATUS, value);
+    if (value[2])
+      fail($sformatf("STATUS %08h after a core reset during the BIST", value));
+    check_quiet("after bist_entry_in_flight");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Watchdog and verdict
+  // --------------------------------------------------------------------------
+
+  real watchdog_ns;
+
+  initial begin
+    watchdog_ns = 1500000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL: %0d failures", fail_count);
+    $finish;
+  end
+
+  initial begin
+    #(0.1);
+    for (int t = 0; t < 32; t++)
+      tag_owner[t] = -1;
+    trace_frames = $test$plusargs("trace_frames");
+    note($sformatf("run %s, core_clk %0.3f ns", test_name, core_period));
+    case (test_name)
+      "workload":  run_workload();
+      "resets":    run_resets();
+      "errors":    run_errors();
+      "timeout":   run_timeout();
+      "order":     run_order();
+      "flood":     run_flood();
+      "bist":      run_bist();
+      "testmode":  run_testmode();
+      "protocol":  run_protocol();
+      default:     fail($sformatf("no run named %s", test_name));
+    endcase
+    #(1000.0);
+    note($sformatf("%0d frames received, %0d read pages, %0d completions, %0d credits returned",
+                   frames_received, read_frames, completions, credits_received));
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      foreach (fail_kinds[kind])
+        $display("BENCH FAIL: %0d x %s", fail_kinds[kind], kind);
+      $display("BENCH FAIL: %0d failures", fail_count);
+    end
+    $finish;
+  end
+
+endmodule
