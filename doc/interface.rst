@@ -343,8 +343,14 @@ a program frame that spent a credit is rejected. A rejection returns only a
 credit that was spent. A program frame rejected for bad frame, tag in use or
 bad die while the host held no credit returns none. A credit counts as
 returned in the bridge when the frame that carries it has been sent (section
-3.8). A credit is never returned for a slot freed by a core reset, and the
-core reset frame sets the host's count to six instead.
+3.8). A credit is never returned for a slot freed by a core reset.
+
+After a core reset the bridge's copy is six when hrx_ready rises, and the
+host may send program frames before the core reset frame reaches it. Each of
+them spends a credit as usual. When the host receives the core reset frame
+it sets its count to six less the program frames that it has started since
+hrx_ready rose. The credits byte of that frame (06h) is the count at the rise
+of hrx_ready.
 
 Which frame carries a freed credit, and when a credit frame is made, depend
 on timing. Every freed credit is returned in the next completion or link
@@ -487,14 +493,20 @@ bridge never stalls a frame inside its payload.
 Each channel moves one byte per bus cycle of three core cycles (22.5 ns).
 WE# or RE# falls at the start of a bus cycle and rises two core cycles later,
 giving 15 ns low and 7.5 ns high at the registers. DQ, CLE, ALE and CE#
-change only at the start of a bus cycle. Bus cycles are not free-running: a
-new one starts when its byte is ready and the timing registers allow it. The
-output pads and their registers are matched, so the phase offsets at the pins
-equal those at the registers within the pad skew.
+change only at a bus-cycle boundary, which is the start of a bus cycle or its
+end three core cycles after the start. CLE or ALE rises with the byte of a
+command or address cycle and returns low at the end of that cycle, and the
+bridge stops driving DQ at the end of every WE# cycle. When the next bus
+cycle starts at that same boundary, its own values are set instead. Bus
+cycles are not free-running: a new one starts when its byte is ready and the
+timing registers allow it. The output pads and their registers are matched,
+so the phase offsets at the pins equal those at the registers within the pad
+skew.
 
 A gap register gives the number of idle core cycles between the end of one
-bus cycle and the start of the next. A strobe rise is therefore 7.5 (1 + G)
-ns before the next strobe fall, for a gap of G.
+bus cycle and the start of the next. For a gap of G, a strobe rise is
+therefore 7.5 (1 + G) ns before the next strobe fall, and CLE and ALE have
+been low for at least 7.5 G ns when it falls.
 
 5.2 Sequences
 -------------
@@ -600,6 +612,11 @@ of hold. If the high time at the pin misses 7 ns at any corner, the rising
 strobe edge is launched from a falling-edge register, giving 11.25 ns each
 way.
 
+CLE, ALE and DQ are held for 7.5 ns after the strobe rise. The first RE#
+cycle of a poll or a data-out follows its command cycle after a gap of T_WHR,
+so CLE and ALE are low for 7.5 T_WHR ns before RE# falls. That is 75 ns at
+the dies' own setting, which meets tCLR and tAR.
+
 5.6 Time-outs and recovery
 --------------------------
 
@@ -639,8 +656,8 @@ and no program traffic runs.
 
 The timing registers below are in core cycles. The reset values are safe for
 slow dies, and the workload writes the dies' own values before it measures.
-The dies' figures are tWHR 80 ns, tRHW 100 ns, tADL 70 ns, tWB 100 ns and
-tCS 20 ns.
+The dies' figures are tWHR 80 ns, tRHW 100 ns, tADL 70 ns, tWB 100 ns,
+tCS 20 ns, and tCLR and tAR 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -877,8 +894,8 @@ outputs are idle (CE#, WE# and RE# high, CLE and ALE low, DQ not driven). A
 transmit frame in progress ends early. After release the engines reset every
 die (section 5.2). The first transmit frame is a core reset frame with
 credits 06h. The host must treat every command it had outstanding as lost,
-free all its tags and set its credit count to six when it receives that
-frame.
+free all its tags and set its credit count as section 3.7 gives when it
+receives that frame.
 
 8.3 Host link reset
 -------------------

@@ -413,8 +413,11 @@ later. It captures DQ on the falling edge 26.25 ns after the RE# launch and
 retimes it on the next rising edge. CE# changes only at a boundary. It takes
 a new nonzero cycle_ce in the first boundary cycle in which that cycle is
 offered, so that T_CS runs before the strobe falls, or the two change
-together when cycle_gap is zero. Every CE# rises at a boundary with
-cycle_valid low and cycle_ce zero, and CLE, ALE and dq_oe go low with it.
+together when cycle_gap is zero. CLE, ALE and dq_oe are cleared at the
+first boundary that starts no new bus cycle, which is the end of their own
+bus cycle when a gap follows. Every CE# rises at a boundary with cycle_valid low
+and cycle_ce zero. chan_sched holds cycle_ce for one cycle after a status
+byte, so an action that it then chooses for the same die keeps CE# low.
 The status turnaround uses at most one cycle in chan_phy on each side and
 three in chan_sched, for five in all. The falling-edge capture flops are
 scan flops on the inverted clock and are placed last in their chain.

@@ -176,11 +176,14 @@ module cfg_regs
   // --------------------------------------------------------------------------
 
   // The results are sticky here, so that a core reset that ends a run
-  // leaves DONE showing the macros that finished.
+  // leaves DONE showing the macros that finished. u_mbist and u_mbist_cmp
+  // clear their own flags two cycles after START, so the old flags are not
+  // collected until then.
   logic [NUM_MACROS-1:0] result_fail;
   logic [NUM_MACROS-1:0] result_done;
   logic                  result_finished;
   logic                  start_request;
+  logic                  start_settle;
 
   assign start_request = write_access
                       && (req_addr == REG_BIST_CONTROL)
@@ -191,12 +194,14 @@ module cfg_regs
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_start      <= 1'b0;
+      start_settle    <= 1'b0;
       result_fail     <= '0;
       result_done     <= '0;
       result_finished <= 1'b0;
     end else begin
-      bist_start <= start_request;
-      if (start_request) begin
+      bist_start   <= start_request;
+      start_settle <= bist_start;
+      if (start_request || bist_start || start_settle) begin
         result_fail     <= '0;
         result_done     <= '0;
         result_finished <= 1'b0;

@@ -86,16 +86,20 @@ module chan_phy
       phase <= 2'd0;
       we_n  <= 1'b1;
       re_n  <= 1'b1;
-    end else if (ce_switch) begin
-      idle_cycles <= 8'd1;
-      ce_n        <= ~cycle_ce;
     end else begin
-      idle_cycles <= idle_next;
-      if (park) begin
-        ce_n  <= 4'hF;
-        cle   <= 1'b0;
-        ale   <= 1'b0;
-        dq_oe <= 1'b0;
+      // CLE, ALE and DQ are released at the end of their bus cycle, so the
+      // gap before an RE# cycle also gives tCLR, tAR and the bus turnaround.
+      cle   <= 1'b0;
+      ale   <= 1'b0;
+      dq_oe <= 1'b0;
+      if (ce_switch) begin
+        idle_cycles <= 8'd1;
+        ce_n        <= ~cycle_ce;
+      end else begin
+        idle_cycles <= idle_next;
+        if (park) begin
+          ce_n <= 4'hF;
+        end
       end
     end
   end

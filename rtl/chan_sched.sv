@@ -244,7 +244,9 @@ module chan_sched
   // --------------------------------------------------------------------------
 
   // CE# rises between actions, so every action opens with T_CS, and with
-  // T_RHW as well when the bus last carried a read.
+  // T_RHW as well when the bus last carried a read. After a status read the
+  // die stays selected for one cycle, and an action chosen then for the same
+  // die keeps CE# low and runs T_RHW from the end of the RE# cycle.
   logic [7:0] opening_gap;
 
   assign opening_gap = (last_read && (timing.t_rhw > timing.t_cs)) ? timing.t_rhw : timing.t_cs;
@@ -315,6 +317,8 @@ module chan_sched
             cyc_byte   <= first_byte_of(take_action);
             cyc_ce     <= 4'b0001 << take_die;
             cyc_gap    <= opening_gap;
+          end else begin
+            cyc_ce <= 4'd0;
           end
         end
 
@@ -405,8 +409,7 @@ module chan_sched
 
         SEQ_STATUS_WAIT: begin
           if (read_valid) begin
-            phase  <= SEQ_IDLE;
-            cyc_ce <= 4'd0;
+            phase <= SEQ_IDLE;
           end
         end
 

@@ -225,6 +225,7 @@ module cpl_queue
   // --------------------------------------------------------------------------
 
   logic            fix_credits;
+  logic            fix_carrier;
   credit_count_t   fix_value;
 
   cpl_entry_kind_e entry_kind    [CPL_DEPTH];
@@ -381,7 +382,11 @@ module cpl_queue
   assign build_start       = build_idle && !link_back_reset
                           && ((core_frame_due && !core_frame_built) || build_entry_start);
   assign fix_credits       = build_entry_start && (built_count == fixed_count);
-  assign fix_value         = pending_credits;
+
+  // A read data frame has no credits byte. It is fixed at zero and leaves
+  // the waiting credits to the next frame that carries them.
+  assign fix_carrier       = fix_credits && (entry_kind[build_index] != ENTRY_READ_DATA);
+  assign fix_value         = fix_carrier ? pending_credits : credit_count_t'(0);
   assign fifo_space        = (tx_free != FREE_BITS'(0));
 
   // header bytes
@@ -508,7 +513,7 @@ module cpl_queue
         build_core    <= !build_entry_start;
         build_kind    <= entry_kind[build_index];
         header_index  <= 2'd0;
-        frame_credits <= fix_credits ? pending_credits : entry_credits[build_index];
+        frame_credits <= fix_credits ? fix_value : entry_credits[build_index];
         fetch_index   <= '0;
         payload_left  <= 12'(FRAME_PAYLOAD);
       end
@@ -652,7 +657,7 @@ module cpl_queue
                     - count_t'(entry_retire && retire_kind == ENTRY_REJECT);
       reject_hold  <= (reject_count >= count_t'(CPL_REJECT_HOLD));
 
-      pending_credits <= (fix_credits ? credit_count_t'(0) : pending_credits)
+      pending_credits <= (fix_carrier ? credit_count_t'(0) : pending_credits)
                        + credit_count_t'(credit_return)
                        + credit_count_t'(decode_credit);
       credits_unsent  <= credits_unsent

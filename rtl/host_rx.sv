@@ -55,9 +55,11 @@ module host_rx
     pad_data <= hrx_data;
   end
 
+  // pad_valid resets high, so that framing waits for a low sample taken
+  // after the release and not for the reset value.
   always_ff @(posedge hrx_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pad_valid <= 1'b0;
+      pad_valid <= 1'b1;
     end else begin
       pad_valid <= hrx_valid;
     end
