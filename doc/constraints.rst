@@ -210,7 +210,7 @@ verifies the structure behind each bound.
     1 in bist                                macro Liberty conditions no arc on       is low for a cycle on each side of
                                              A_BIST_EN, so both ports stay timed      every A_BIST_EN change
 3   Three-cycle paths to DQ, CLE, ALE,       DQ, CLE, ALE and CE# change only at      Testbench assertions of the boundary
-    CE#, WE# and RE# (func, bist)            the start of a bus cycle. WE# and RE#    rule and of the strobe phases.
+    CE#, WE# and RE# (func, bist)            a bus-cycle boundary. WE# and RE#        rule and of the strobe phases.
                                              fall at its start and rise two cycles    Signoff's port skew check keeps the
                                              later. The dies see only the spacing     pad registers within 2% of the period
                                              of edges at the pins, which the          of their mean arrival

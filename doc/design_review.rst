@@ -126,7 +126,7 @@ has run yet.
      - serious
      - Fixed strobe phases: fall at the start, rise two core cycles later,
        falling-edge launch if the high time misses the dies' minimum. DQ, CLE,
-       ALE and CE# change only at the start of a bus cycle. Channel outputs
+       ALE and CE# change only at a bus-cycle boundary. Channel outputs
        are three-cycle paths. Pads and registers are matched.
      - Assertions of the strobe phases and the boundary rule in every run.
        signoff slack of the channel ports. workload run, ``read_mbps``.

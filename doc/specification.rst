@@ -626,7 +626,7 @@ Status turnaround   five core cycles (37.5 ns)                    input pad regi
 Every channel output is a three-cycle path from its launching edge. WE# or RE#
 falls at the start of a bus cycle and rises two core cycles later, which gives
 15 ns low and 7.5 ns high at the registers. DQ, CLE, ALE and CE# change only at
-the start of a bus cycle. The output pads and their registers are matched, so
+a bus-cycle boundary, the start or the end of a bus cycle. The output pads and their registers are matched, so
 the dies' setup and hold follow from the phase offsets. The pads' edges leave
 about 7.3 ns high at the pin at the slow corner. If that misses a die's
 minimum high time at any corner, the rising edge is launched from a
