@@ -46,6 +46,7 @@ signoff: route
 -include model/model.mk
 -include tests/reset/reset.mk
 -include tb/bench.mk
+-include tests/scan/scan.mk
 
 clean:
 	rm -rf $(BUILD)/*

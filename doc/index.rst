@@ -17,5 +17,10 @@ documents are listed below.
    microarchitecture
    reference_model
    protocol_model
+   constraints
+   floorplan
+   backend
+   verification
+   scan_test
    integration
    design_review
