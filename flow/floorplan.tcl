@@ -1,0 +1,343 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : die, pad ring, bank column, keep-out and rows
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+read_lefs
+read_libraries
+read_verilog $build_dir/synth.v
+link_design sittellon_nb
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# ABC buffers
+hold_wrappers 1
+set abc_buffers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
+    lappend abc_buffers [$inst getName]
+  }
+}
+puts "ABC buffers: [llength $abc_buffers]"
+if {[llength $abc_buffers] > 0} {
+  remove_buffers {*}$abc_buffers
+}
+hold_wrappers 0
+
+# Tie cells
+# Flops without a reset have RESET_B tied high, and the macros' mask and
+# delay pins too, so one tie cell can drive thousands of pins. Each load
+# gets its own tie cell.
+foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$pin
+}
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+# Replacing the flops here keeps the swap ahead of the power grid, where
+# scan_replace crashes on this kit.
+scan_replace
+
+# ============================================================================
+# Core and die size
+# ============================================================================
+
+set utilization  0.52
+set keepout_side 300.0
+set die_margin   390.0
+set site_width   0.48
+set row_height   3.78
+
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+
+set core_raw [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_side ** 2)}]
+set core_width  [snap $core_raw $site_width]
+set core_height [snap $core_raw $row_height]
+
+# The north row holds 24 pads of 80 um with a gap of at least 1 um beside
+# each, because some supply pads break the kit's rules when they abut.
+set pad_limited [expr {24 * 80 + 25 * 1 + 2 * 180 + 2 * 140}]
+set die_side [expr {max(ceil(($core_raw + 2 * $die_margin) / 5.0) * 5, ceil($pad_limited / 5.0) * 5)}]
+set core_x0 [snap [expr {($die_side - $core_width) / 2}] $site_width]
+set core_y0 [snap [expr {($die_side - $core_height) / 2}] $row_height]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+puts [format "Cells:       %d, %.0f um2" $cell_count $cell_area]
+puts [format "Macros:      %.0f um2" $macro_area]
+puts [format "Core:        %.2f x %.2f um at (%.2f, %.2f)" $core_width $core_height $core_x0 $core_y0]
+puts [format "Die:         %.0f x %.0f um" $die_side $die_side]
+puts [format "Utilization: %.1f%% of core less keep-out" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_side ** 2)}]]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_side $die_side] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site CoreSite
+
+# ============================================================================
+# Pad ring
+# ============================================================================
+
+set pad_offset 140
+set pad_length 180
+set pad_width  80
+
+add_global_connection -net VDD   -pin_pattern {^vdd$}   -power
+add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+make_fake_io_site -name IOLibSite  -width 1 -height $pad_length
+make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
+  -corner_site IOLibCSite -offset $pad_offset
+
+# North and south rows run west to east, west and east rows north to south.
+set north_pads {
+  pad_hrx_clk pad_hrx_valid
+  pad_hrx_data_0 pad_hrx_data_1 pad_hrx_data_2 pad_hrx_data_3
+  pad_hrx_data_4 pad_hrx_data_5 pad_hrx_data_6 pad_hrx_data_7
+  pad_vdd_n0 pad_vss_n0
+  pad_hrx_ready pad_htx_clk pad_htx_valid
+  pad_htx_data_0 pad_htx_data_1 pad_htx_data_2 pad_htx_data_3
+  pad_iovss_n0
+  pad_htx_data_4 pad_htx_data_5 pad_htx_data_6 pad_htx_data_7
+}
+set west_pads {
+  pad_cha_ce_n_0 pad_cha_ce_n_1 pad_cha_ce_n_2 pad_cha_ce_n_3
+  pad_cha_cle pad_cha_ale pad_cha_we_n pad_cha_re_n
+  pad_iovdd_w0
+  pad_cha_dq_7 pad_cha_dq_6 pad_cha_dq_5 pad_cha_dq_4
+  pad_cha_dq_3 pad_cha_dq_2 pad_cha_dq_1 pad_cha_dq_0
+  pad_iovss_w0 pad_vdd_w0 pad_vss_w0
+}
+set east_pads {
+  pad_chb_ce_n_0 pad_chb_ce_n_1 pad_chb_ce_n_2 pad_chb_ce_n_3
+  pad_chb_cle pad_chb_ale pad_chb_we_n pad_chb_re_n
+  pad_vdd_e0 pad_vss_e0 pad_iovdd_e0
+  pad_chb_dq_7 pad_chb_dq_6 pad_chb_dq_5 pad_chb_dq_4
+  pad_chb_dq_3 pad_chb_dq_2 pad_chb_dq_1 pad_chb_dq_0
+  pad_iovss_e0
+}
+set south_analog_pads {pad_ana_s0 pad_ana_s1}
+set south_pads {
+  pad_vdd_s0 pad_vss_s0
+  pad_spi_sck pad_spi_cs_n pad_spi_mosi pad_spi_miso
+  pad_iovdd_s0 pad_nand_wp_n pad_scan_en pad_test_mode pad_rst_n pad_core_clk
+  pad_vdd_s1 pad_vss_s1
+}
+
+# place_pad takes the pad's lower edge along the row, not its centre.
+proc spread_pads {row pads start end} {
+  global pad_width
+  set pitch [expr {double($end - $start) / [llength $pads]}]
+  set index 0
+  foreach pad $pads {
+    set centre [expr {$start + ($index + 0.5) * $pitch}]
+    place_pad -row $row -location [expr {round($centre - $pad_width / 2)}] $pad
+    incr index
+  }
+}
+
+set row_start [expr {$pad_offset + $pad_length}]
+set row_end   [expr {$die_side - $pad_offset - $pad_length}]
+
+spread_pads IO_NORTH $north_pads $row_start $row_end
+spread_pads IO_WEST  [lreverse $west_pads] $row_start $row_end
+spread_pads IO_EAST  [lreverse $east_pads] $row_start $row_end
+
+# The analog pads sit under the keep-out so that the analog group reaches
+# them without crossing our ring.
+set analog_centres [list [expr {round($core_x0 + 100)}] [expr {round($core_x0 + 200)}]]
+foreach pad $south_analog_pads centre $analog_centres {
+  place_pad -row IO_SOUTH -location [expr {$centre - $pad_width / 2}] $pad
+}
+spread_pads IO_SOUTH $south_pads [expr {round($core_x0 + $keepout_side + 10)}] $row_end
+
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 pad_* -offset {5.0 -70.0}
+remove_io_rows
+
+# ============================================================================
+# Analog keep-out
+# ============================================================================
+
+set analog_boxes {}
+foreach pad $south_analog_pads {
+  set box [[$block findInst $pad] getBBox]
+  lappend analog_boxes [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+set keepout_core [list $core_x0 $core_y0 [expr {$core_x0 + $keepout_side}] [expr {$core_y0 + $keepout_side}]]
+set keepout_channel [list [tcl::mathfunc::min {*}$analog_boxes] $row_start \
+  [tcl::mathfunc::max {*}$analog_boxes] $core_y0]
+
+odb::dbBlockage_create $block {*}[lmap value $keepout_core {um $value}]
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  foreach box [list $keepout_core $keepout_channel] {
+    odb::dbObstruction_create $block $layer {*}[lmap value $box {um $value}]
+  }
+}
+puts [format "Keep-out:    core (%.2f %.2f %.2f %.2f), channel (%.2f %.2f %.2f %.2f)" \
+  {*}$keepout_core {*}$keepout_channel]
+
+# ============================================================================
+# Bank column
+# ============================================================================
+
+set macro_height 118.78
+set bank_width   784.48
+set spare_width  416.64
+set corridor     80.0
+set back_gap     12.0
+set north_strip  100.0
+set side_halo    30.0
+set pin_halo     2.0
+
+set column_x0 [snap [expr {$core_x0 + ($core_width - $bank_width) / 2}] $site_width]
+set column_x1 [expr {$column_x0 + $bank_width}]
+
+set banks {}
+set spare {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      error "bank index not found in [$inst getName]"
+    }
+    lappend banks [list $index $inst]
+  } elseif {$master eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    set spare $inst
+  }
+}
+if {[llength $banks] != 10 || $spare eq ""} {
+  error "expected ten 256x64 macros and one 256x32, found [llength $banks] and [llength $spare]"
+}
+
+# The spare sits beside the column's north-east corner, level with the
+# top bank, with its pins up toward the host logic in the north strip.
+set spare_y [snap [expr {$core_y1 - $north_strip - $macro_height}] 0.42]
+set spare_x [snap [expr {$column_x1 + 2 * $side_halo}] $site_width]
+$spare setOrient MX
+$spare setLocation [um $spare_x] [um $spare_y]
+$spare setPlacementStatus FIRM
+
+# Stack from the top down in five facing pairs. Each pair has its upper
+# macro in R0 (pins on the bottom edge) and its lower macro in MX, so that
+# both pin edges face the corridor between them.
+set top [expr {$core_y1 - $north_strip + $back_gap}]
+foreach bank [lsort -integer -decreasing -index 0 $banks] {
+  lassign $bank index inst
+  if {$index % 2} {
+    set y [snap [expr {$top - $back_gap - $macro_height}] 0.42]
+    $inst setOrient R0
+  } else {
+    set y [snap [expr {$top - $corridor - $macro_height}] 0.42]
+    $inst setOrient MX
+  }
+  $inst setLocation [um $column_x0] [um $y]
+  $inst setPlacementStatus FIRM
+  set top $y
+}
+set column_y0 $top
+if {$column_y0 < $core_y0 + 10} {
+  error [format "bank column starts %.1f um above the core edge" [expr {$column_y0 - $core_y0}]]
+}
+puts [format "Column:      x %.2f to %.2f, y %.2f to %.2f" $column_x0 $column_x1 $column_y0 [expr {$core_y1 - $north_strip}]]
+
+# ============================================================================
+# Halos and corridors
+# ============================================================================
+
+# Hard halos on the side edges keep the column's edges free for the vertical
+# host buses. Pin edges get a narrow halo for pin access only.
+foreach inst [concat [lmap bank $banks {lindex $bank 1}] [list $spare]] {
+  set box [$inst getBBox]
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  set x0 [expr {[$box xMin] / double($dbu) - $side_halo}]
+  set x1 [expr {[$box xMax] / double($dbu) + $side_halo}]
+  set y0 [expr {[$box yMin] / double($dbu) - ($pins_up ? $back_gap : $pin_halo)}]
+  set y1 [expr {[$box yMax] / double($dbu) + ($pins_up ? $pin_halo : $back_gap)}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
+# Corridors take pin escapes, A_DOUT buffers and hold cells, not logic.
+# The blockages are soft: global placement keeps logic out, while repair
+# buffers may still be legalized there. A partial blockage traps the
+# placer's cells in the middle of the column, out of the legalizer's reach.
+foreach bank $banks {
+  lassign $bank index inst
+  if {$index % 2 == 0} {
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMax] / double($dbu) + $pin_halo}]
+    set y1 [expr {$y0 + $corridor - 2 * $pin_halo}]
+    create_blockage -region [list $column_x0 $y0 $column_x1 $y1] -soft
+  }
+}
+
+# ============================================================================
+# Rows and tracks
+# ============================================================================
+
+cut_rows -halo_width_x $side_halo -halo_width_y $pin_halo
+
+set keepout_top   [um [expr {$core_y0 + $keepout_side}]]
+set keepout_right [um [expr {$core_x0 + $keepout_side}]]
+set site_dbu      [um $site_width]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_top || [$box xMin] >= $keepout_right} {
+    continue
+  }
+  set first [expr {int(ceil(double($keepout_right - [$box xMin]) / $site_dbu))}]
+  set sites [expr {[$row getSiteCount] - $first}]
+  set name  [$row getName]
+  set site  [$row getSite]
+  set orient [$row getOrient]
+  set origin_x [expr {[$box xMin] + $first * $site_dbu}]
+  set origin_y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_dbu
+  }
+}
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+save_stage 2_floorplan

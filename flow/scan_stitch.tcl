@@ -1,0 +1,292 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl : eight placed scan chains with lockup latches
+# ----------------------------------------------------------------------------
+
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set chain_count 8
+set slice_width 150.0
+
+# ============================================================================
+# Netlist helpers
+# ============================================================================
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Walk back from a clock pin through buffers, inverters and clock gates to
+# the pad or clock mux that roots its tree.
+proc clock_root {clock_pin} {
+  set net [$clock_pin getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc pad_net {pad pin} {
+  set iterm [[[ord::get_db_block] findInst $pad] findITerm $pin]
+  return [$iterm getNet]
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc new_cell {master_name name near} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  lassign [$near getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# ============================================================================
+# Scan flops and their roots
+# ============================================================================
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCE] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+if {[llength $flops] == 0} {
+  error "no scan flops found"
+}
+
+array set root {}
+foreach inst $flops {
+  set root([$inst getName]) [clock_root [$inst findITerm CLK]]
+}
+
+# A synchronizer's first stage takes D from a tie cell, a pad or another
+# root, and its Q feeds exactly one D pin. No chain may end on one.
+proc first_stage {inst} {
+  global root
+  set q [[$inst findITerm Q] getNet]
+  if {$q eq "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$q getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return 0
+  }
+  set d [[$inst findITerm D] getNet]
+  if {$d eq "NULL" || [llength [$d getBTerms]] > 0} {
+    return 1
+  }
+  set driver [net_driver $d]
+  if {$driver eq ""} {
+    return 1
+  }
+  set source [$driver getInst]
+  set master [[$source getMaster] getName]
+  if {[string match sg13g2_tie* $master] || [[$source getMaster] isPad]} {
+    return 1
+  }
+  if {[info exists root([$source getName])] && $root([$source getName]) ne $root([$inst getName])} {
+    return 1
+  }
+  return 0
+}
+
+# ============================================================================
+# Bands and order
+# ============================================================================
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Nearest neighbour within west-to-east slices, as in the reordering method
+# of the reference on scan chain reordering after physical design (section 3).
+# The slices keep each chain moving toward its scan output on the east side.
+proc order_group {members start_x start_y} {
+  global slice_width
+  set points {}
+  foreach inst $members {
+    lassign [centre $inst] x y
+    lappend points [list $x $y $inst]
+  }
+  set points [lsort -real -index 0 $points]
+  set order {}
+  set cx $start_x
+  set cy $start_y
+  while {[llength $points] > 0} {
+    set limit [expr {[lindex $points 0 0] + $slice_width}]
+    set slice {}
+    set rest {}
+    foreach point $points {
+      if {[lindex $point 0] < $limit} {
+        lappend slice $point
+      } else {
+        lappend rest $point
+      }
+    }
+    set points $rest
+    while {[llength $slice] > 0} {
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach point $slice {
+        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set point [lindex $slice $best]
+      set slice [lreplace $slice $best $best]
+      lassign $point cx cy inst
+      lappend order $inst
+    }
+  }
+  return $order
+}
+
+set by_height {}
+foreach inst $flops {
+  lassign [centre $inst] x y
+  lappend by_height [list $y $x $inst]
+}
+set by_height [lsort -real -index 0 $by_height]
+set total [llength $by_height]
+
+set scan_en_net   [pad_net pad_scan_en p2c]
+set test_mode_net [pad_net pad_test_mode p2c]
+set report [open $build_dir/scan_chains.txt w]
+puts $report [format "%-6s %-7s %-8s %-10s %s" chain flops lockups roots "last flop"]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lmap entry [lrange $by_height $first $last] {lindex $entry 2}]
+
+  # Root groups run west to east in the order of their mean x.
+  array unset group
+  foreach inst $members {
+    lappend group($root([$inst getName])) $inst
+  }
+  set groups {}
+  foreach name [array names group] {
+    set sum 0.0
+    foreach inst $group($name) {
+      set sum [expr {$sum + [lindex [centre $inst] 0]}]
+    }
+    lappend groups [list [expr {$sum / [llength $group($name)]}] $name]
+  }
+
+  set scan_in [pad_net pad_cha_dq_$chain p2c]
+  set pad_box [[$block findInst pad_cha_dq_$chain] getBBox]
+  set cx [expr {[$pad_box xMax] / double($dbu)}]
+  set cy [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / $dbu}]
+  set order {}
+  foreach entry [lsort -real -index 0 $groups] {
+    set part [order_group $group([lindex $entry 1]) $cx $cy]
+    lassign [centre [lindex $part end]] cx cy
+    lappend order {*}$part
+  }
+
+  if {[first_stage [lindex $order end]]} {
+    set keep [expr {[llength $order] - 2}]
+    while {$keep > 0 && [first_stage [lindex $order $keep]]} {
+      incr keep -1
+    }
+    set order [concat [lreplace $order $keep $keep] [list [lindex $order $keep]]]
+  }
+
+  # Stitch, with a lockup latch wherever the chain changes clock root.
+  set net $scan_in
+  set previous ""
+  set lockups 0
+  foreach inst $order {
+    if {$previous ne "" && $root([$previous getName]) ne $root([$inst getName])} {
+      set latch [new_cell sg13g2_dllrq_1 scan_lockup_${chain}_$lockups $previous]
+      set tie   [new_cell sg13g2_tiehi scan_lockup_tie_${chain}_$lockups $previous]
+      attach $latch D $net
+      attach $latch GATE_N [[$previous findITerm CLK] getNet]
+      attach $tie L_HI [new_net scan_lockup_high_${chain}_$lockups]
+      attach $latch RESET_B [[$tie findITerm L_HI] getNet]
+      set net [new_net scan_lockup_q_${chain}_$lockups]
+      attach $latch Q $net
+      incr lockups
+    }
+    attach $inst SCD $net
+    attach $inst SCE $scan_en_net
+    set net [output_net $inst Q]
+    set previous $inst
+  }
+
+  # The chain's output takes the channel B pad in test_mode.
+  set pad [$block findInst pad_chb_dq_$chain]
+  set functional [[$pad findITerm c2p] getNet]
+  set mux [new_cell sg13g2_mux2_1 scan_out_mux_$chain $previous]
+  lassign [centre $pad] px py
+  $mux setLocation [expr {[[$block getCoreArea] xMax] - [um 20]}] [um $py]
+  attach $mux A0 $functional
+  attach $mux A1 $net
+  attach $mux S $test_mode_net
+  set out [new_net scan_out_pad_$chain]
+  attach $mux X $out
+  attach $pad c2p $out
+
+  puts $report [format "%-6d %-7d %-8d %-10d %s" $chain [llength $order] $lockups [llength $groups] [[lindex $order end] getName]]
+}
+close $report
+
+# Flops that kept their SCE tied would shift nothing, so every one is checked.
+foreach inst $flops {
+  if {[[$inst findITerm SCE] getNet] ne $scan_en_net} {
+    error "scan flop [$inst getName] is not on scan_en"
+  }
+}
+puts "Scan: [llength $flops] flops in $chain_count chains"
