@@ -17,8 +17,9 @@ export TMPDIR := /tmp
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test bench ci-flow floorplan-check early
+ci: bench ci-flow floorplan-check early test
 
+# Own tests; the scan shift test reads the stitched database of ci-flow
 test:
 	$(PYTEST) -q tests
 
@@ -26,7 +27,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/$(DESIGN)/4_place.odb
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
