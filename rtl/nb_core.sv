@@ -5,7 +5,7 @@
 module nb_core
   import nb_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 3
 ) (
   input  logic       core_clk,
   input  logic       rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sittellon_nb #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 3
 ) (
   // host receive, north
   input  wire       hrx_clk,

@@ -85,6 +85,12 @@ module host_link (
           commands[f.id].sent_start = $realtime;
           if (link_in_reset || chip_in_reset)
             commands[f.id].cut = 1;
+
+          // The code is predicted when the frame is queued. A credit that
+          // came back since then makes a no-credit prediction wrong.
+          if (commands[f.id].expect_code == CODE_CREDIT && host_credits > 0)
+            fail($sformatf("bench: tag %0d was predicted without credit, but the host holds %0d as the frame starts",
+                           commands[f.id].tag, host_credits));
         end
         if (f.bytes[0] == 8'h02) begin
           programs_started++;

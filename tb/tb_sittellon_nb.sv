@@ -630,6 +630,8 @@ module tb_sittellon_nb;
   task automatic run_errors();
     int full_before;
     int credit_before;
+    int stall_die[3] = '{0, 4, 1};
+    int stalled;
 
     boot();
 
@@ -690,18 +692,21 @@ module tb_sittellon_nb;
     // ---- no credit ----------------------------------------------------------
     // Six programs wait behind erases that stall on dies 0 and 4, whose
     // recovery Resets stall too, so the programs are flushed with time-outs
-    // and never need their data phases.
+    // and never need their data phases. Die 1 stalls as well when two queues
+    // cannot hold the six programs, because a queue-full rejection would
+    // return its credit before the program on die 5 is sent.
     credit_before = credit_rejections;
+    stalled = (6 + queue_depth - 2) / (queue_depth - 1);
     spi_write(REG_T_ERASE, 19000);
     spi_write(REG_T_RESET, 2000);
-    die_hang_ops[0] = 1;
-    die_hang_ops[4] = 1;
-    die_hang_resets[0] = 1;
-    die_hang_resets[4] = 1;
-    void'(send_erase(10, 0, 24'h0C00));
-    void'(send_erase(11, 4, 24'h0C00));
+    for (int d = 0; d < stalled; d++) begin
+      die_hang_ops[stall_die[d]] = 1;
+      die_hang_resets[stall_die[d]] = 1;
+    end
+    for (int d = 0; d < stalled; d++)
+      void'(send_erase(10 + d, stall_die[d], 24'h0C00));
     for (int i = 0; i < 6; i++)
-      void'(send_program(20 + i, i % 2 == 0 ? 0 : 4, 24'h0C40 + i, 50 + i));
+      void'(send_program(20 + i, stall_die[i % stalled], 24'h0C40 + i, 50 + i));
     // the rejection leaves at once, not behind the read queued on its die
     die_read_ns[5] = 20000.0;
     void'(send_read(28, 5, 24'h0C40));
@@ -712,8 +717,8 @@ module tb_sittellon_nb;
       fail($sformatf("%0d no-credit rejections, expected 1", credit_rejections - credit_before));
     expect_sequence('{26, 28}, "no-credit rejection against the read on die 5");
     die_read_ns[5] = 5000.0;
-    die_hang_resets[0] = 0;
-    die_hang_resets[4] = 0;
+    for (int d = 0; d < stalled; d++)
+      die_hang_resets[stall_die[d]] = 0;
     count_check = 1;
     check_quiet("after programs without credit");
   endtask
