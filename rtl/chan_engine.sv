@@ -199,7 +199,13 @@ module chan_engine
 
   always_ff @(posedge core_clk) begin
     if (fill_byte) begin
-      word_current[8 * lane +: 8] <= read_byte;
+      // Lanes decoded one by one: Yosys writes a variable part-select write
+      // back as a select with a negative base, which Verilator 5.046 misreads.
+      for (int i = 0; i < 8; i++) begin
+        if (lane == 3'(i)) begin
+          word_current[8 * i +: 8] <= read_byte;
+        end
+      end
       if (in_spare && lane_last) begin
         word_next[31:0] <= {read_byte, word_current[23:0]};
       end

@@ -396,7 +396,13 @@ module cmd_decode
 
   always_ff @(posedge core_clk) begin
     if (payload_write) begin
-      gather[8*payload_count[2:0] +: 8] <= current.data;
+      // Lanes decoded one by one: Yosys writes a variable part-select write
+      // back as a select with a negative base, which Verilator 5.046 misreads.
+      for (int i = 0; i < 8; i++) begin
+        if (payload_count[2:0] == 3'(i)) begin
+          gather[8 * i +: 8] <= current.data;
+        end
+      end
     end
     if (payload_write && word_done && !spare_byte) begin
       hw_addr <= payload_count[10:3];
