@@ -45,15 +45,16 @@ set_output_delay -clock core_clk -max 10.0 $channel_outputs
 set_output_delay -clock core_clk -min  0.0 $channel_outputs
 
 # Read capture loop, RE# half. RE# must reach its pin between 1.5 and
-# 6.5 ns after its launching edge, so that the DQ window below holds for
-# a die with tREA 16 ns and tRLOH 5 ns.
-set_output_delay -clock core_clk -max 16.0 $read_strobes
+# 8.3 ns after its launching edge at the core_clk port, so that the DQ
+# window below holds for a die with tREA 16 ns and tRLOH 5 ns.
+set_output_delay -clock core_clk -max 14.2 $read_strobes
 set_output_delay -clock core_clk -min -1.5 $read_strobes
 
-# Read capture loop, DQ half. Read data is valid at the pin from 15.5 ns
+# Read capture loop, DQ half. Read data is valid at the pin from 17.3 ns
 # after the rising edge that follows the RE# launch and is taken on the
-# falling edge 18.75 ns after that edge.
-set_input_delay  -clock core_clk -max 15.5 $channel_data
+# falling edge 18.75 ns after that edge. The capture register's clock
+# insertion is most of the margin on this side.
+set_input_delay  -clock core_clk -max 17.3 $channel_data
 set_input_delay  -clock core_clk -min -1.0 $channel_data
 
 # Channel outputs are three-cycle paths. DQ, CLE, ALE and CE# change

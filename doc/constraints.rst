@@ -47,8 +47,14 @@ spi_sck     port ``spi_sck``                    100.0     3.0      0.05    func,
 ``sg13g2_IOPadOut16mA``, and its latency at the pin is propagated from the
 ``hrx_clk`` port. No generated clock is placed on the clock muxes, because
 test_mode is held by case analysis in every mode and only one input of each
-mux is live. The tree builder therefore sees one clock per mux, and no
-clock-group exception is needed.
+mux is live, so no clock-group exception is needed.
+
+The ``htx_clk`` port has no output delay, because it carries the generated
+clock itself. The host outputs are timed against ``htx_clk`` at this pin, and
+an output delay on it would time the clock as data against itself.
+OpenSTA's ``check_setup`` lists the port as an unconstrained endpoint in func
+and bist. Signoff's constrained check takes a port that carries a declared
+generated clock as that clock and passes it.
 
 2.2 Modes
 ---------
@@ -68,6 +74,29 @@ In shift and capture the ``hrx_clk`` and ``spi_sck`` domains run on
 ``core_clk`` through their clock muxes, so ``hrx_clk``, ``spi_sck`` and
 ``htx_clk`` are not defined there. The ``htx_clk`` pin then carries
 ``core_clk`` and is timed as data against the tester strobe.
+
+The case analysis is set on the ``test_mode`` and ``scan_en`` ports. The
+constants pass through the input pads (``sg13g2_IOPadIn``, whose ``p2c``
+function is ``pad``) and reach the select pins of ``u_hrx_clk_mux.u_cell``
+and ``u_spi_clk_mux.u_cell``, so no case analysis is needed on the pads'
+``p2c`` pins. The clocks seen at the register clock pins of the placed
+database at the slow corner are listed below.
+
+=================  ==========  =========  =========  =======================
+Mode               core_clk    hrx_clk    spi_sck    Pins with two clocks
+=================  ==========  =========  =========  =======================
+func, bist         6,096       416        99         0
+shift, capture     6,611       0          0          0
+=================  ==========  =========  =========  =======================
+
+Note that OpenSTA's ``check_setup`` still reports 515 register and latch
+pins with multiple clocks in func and bist. Its clock network ignores case
+analysis: a test netlist of one input pad, one ``sg13g2_mux2_2`` and one
+flip-flop gives the same warning with the case analysis on the port, on
+``p2c`` or on the mux's S pin, and loses it only when the unused mux arc is
+disabled. The count above comes from the timer's own clock arrivals at each
+pin. Signoff's early run lists the same clocks at its 6,600 sinks, which
+leave out the 11 macros.
 
 3 Port budgets
 ==============
@@ -105,10 +134,10 @@ in the specification, section 9, and the interface specification, section
      - 5.5 ns from the edge
    * - ``cha_dq*``, ``chb_dq*``
      - core_clk, rise
-     - -1.0, 15.5
+     - -1.0, 17.3
      -
      - 3
-     - 2.8 ns to the falling-edge capture
+     - 1.45 ns to the falling-edge capture, plus its clock insertion
    * - ``cha_dq*``, ``cha_cle``, ``cha_ale``, ``cha_we_n``, ``cha_ce_n*`` and
        the same on channel B
      - core_clk, rise
@@ -119,9 +148,9 @@ in the specification, section 9, and the interface specification, section
    * - ``cha_re_n``, ``chb_re_n``
      - core_clk, rise
      -
-     - -1.5, 16
+     - -1.5, 14.2
      - 3
-     - 1.5 to 6.5 ns from the edge
+     - 1.5 to 8.3 ns from the edge
    * - ``nand_wp_n``
      - core_clk, rise
      -
@@ -142,25 +171,9 @@ in the specification, section 9, and the interface specification, section
      - 10 ns from the falling launch
 
 The read strobes and read data are tighter than the specification's 10 ns
-channel budget, because they also bound the loop from the RE# launch (edge
-E0) to the capture of the byte on the falling edge E0 + 26.25 ns. With a die
-access time of 16 ns, 0.5 ns of flight and RE# at its pin no later than
-6.5 ns after E0, the byte is valid at the DQ pin 15.5 ns after the next
-rising edge E0 + 7.5 ns. The die holds the byte until 5 ns after the next
-RE# fall, at E0 + 22.5 ns plus the RE# delay. The RE# output's hold check
-keeps that delay at 1.5 ns or more, which puts the end of the byte at
-E0 + 29 ns or later, 1.0 ns before the next byte's reference edge.
-
-``rst_n`` has no clock in func and bist and is bounded instead (section 4).
-``test_mode`` and ``scan_en`` are held by case analysis.
-
-Note that ``cha_dq`` and ``chb_dq`` are inout ports, so the input driver of
-section 3.3 also carries their 10 pF board load. The timer adds the delay of
-``sg13g2_buf_4`` into 10 pF (10.0 ns, with a 12.8 ns edge that slows the pad
-input to 10.3 ns) after the input delay at the pin. Before layout the read
-capture then misses setup by about 17.5 ns at the slow corner, and the capture
-mode's falling-edge path misses by 7.0 ns. The specification's port limits
-fix both the driver and the load of these pins.
+channel budget, because together they bound the read capture loop (section
+3.4). ``rst_n`` has no clock in func and bist and is bounded instead (section
+4). ``test_mode`` and ``scan_en`` are held by case analysis.
 
 3.2 Scan modes
 --------------
@@ -191,6 +204,113 @@ On-chip variation         5% early and late on cell and net delays, 10% on the t
                           every corner
 ========================  ============================================================
 
+3.4 Read capture loop
+---------------------
+
+RE# is launched at the rising edge E0, and the byte it fetches is taken by
+the falling-edge register ``dq_capture`` at E0 + 26.25 ns. The interface
+specification, section 5.3, bounds the loop at o + d <= 9.3 ns, where o runs
+from E0 at the ``core_clk`` port to RE# at its pin and d from the DQ pin to
+the capture register, less the capture register's clock insertion. The
+launch register's insertion therefore counts in o, while the same insertion
+at the capture register is a credit in d. The two registers sit on the same
+tree next to their pads, and signoff's clock check keeps the registers on
+port paths close to their mean arrival.
+
+The split is taken from the placed database at the slow corner. The figures
+below are the worst of both channels. The DQ input is timed there with a
+1.2 ns edge at the pin (the pad's own slew limit) in place of the locked
+driver, for the reason given in section 3.5.
+
+=============================================  ==============
+Quantity                                       Value (ns)
+=============================================  ==============
+RE# register to pin, ideal clock (chb_re_n)    5.67
+Clock insertion expected at the pad registers  1.5 to 2.0
+o expected                                     7.2 to 7.7
+DQ pin to capture register (chb_dq[1])         1.78
+Setup of ``sg13g2_sdfrbpq_1``                  0.42 to 0.51
+=============================================  ==============
+
+The split is o <= 8.3 ns and d <= 1.0 ns. RE# takes an output delay of
+22.5 - 8.3 = 14.2 ns. The byte is then valid at the DQ pin 8.3 + 0.5 + 16 =
+24.8 ns after E0, which is an input delay of 17.3 ns against the next rising
+edge. The timer charges the 0.225 ns setup uncertainty to each half and uses
+the register's own setup time, so the two halves together are slightly
+tighter than the loop bound.
+
+The worst margins at the ends of the insertion range are given below.
+
+===========  ============================================  ==============
+Half         Worst case                                    Margin (ns)
+===========  ============================================  ==============
+RE#          2.0 ns insertion, 8.3 - 0.225 - 2.0 - 5.67    0.41
+DQ           1.5 ns insertion,                             0.44
+             18.75 + 1.5 - 0.225 - 0.51 - 17.3 - 1.78
+===========  ============================================  ==============
+
+The RE# half therefore holds for an insertion of up to 2.4 ns at the RE#
+registers, and the DQ half for an insertion of 1.1 ns or more at the capture
+registers. Before the clock tree is built the DQ half has no insertion credit
+and misses by about 1.1 ns, which is expected.
+
+The hold side is unchanged. The RE# output's hold check keeps o at 1.5 ns or
+more, so the die (tRLOH 5 ns) holds each byte until E0 + 22.5 + 1.5 + 5 =
+E0 + 29 ns or later, 1.0 ns before the next byte's reference edge
+E0 + 30 ns. That is the DQ input's minimum delay of -1.0 ns.
+
+3.5 DQ input misstatement
+-------------------------
+
+The specification's port entries for ``cha_*`` and ``chb_*`` give every
+channel pin both the ``sg13g2_buf_4`` input driver and the 10 pF board load.
+The DQ pins are inout, so the timer applies both to their input side, and
+the buffer drives 10 pF ahead of the pin. The requirements intend neither.
+They give the 10 ns budget at the pin and the 10 pF load for the chip's own
+outputs, and a die's output driver is not an ``sg13g2_buf_4`` driving its own
+load through the chip's input. The SDC keeps the locked values, because it
+must not be easier than the specification's, and this is recorded as a known
+misstatement of the limits.
+
+The read capture path from ``cha_dq[3]`` in func at the slow corner, as
+``report_checks -fields {slew cap input_pin}`` gives it on the placed
+database, is shown below.
+
+.. code-block:: text
+
+     Cap     Slew    Delay     Time   Description
+                    17.300   17.300 v input external delay
+  10.288   12.825   10.017   27.317 v cha_dq[3] (inout)
+           17.100    0.000   27.317 v pad_cha_dq_3/pad (sg13g2_IOPadInOut16mA)
+   0.066    0.284   10.370   37.687 v pad_cha_dq_3/p2c (sg13g2_IOPadInOut16mA)
+            0.220    0.027   37.713 v u_core.u_chan_a.u_phy.dq_capture[3]$_DFF_N_/D
+                             18.109   data required time
+                            -19.604   slack (VIOLATED)
+
+``report_dcalc`` on the ``sg13g2_buf_4`` arc from A to X into 10 pF at the
+slow corner gives 10.97 ns rising with a 15.56 ns edge and 9.35 ns falling
+with a 12.47 ns edge. Its Liberty tables end at 1.2 pF, so both figures are
+extrapolated about eight times past the table. The slow edge then reaches
+the pad, whose input stage takes 10.37 ns instead of 1.53 ns. The same path
+with a 1.2 ns edge at the pin and no load on the input side is compared
+below (slow corner, func, ideal clocks).
+
+================================  ====================  ====================
+Quantity                          Locked driver, load   1.2 ns edge at pin
+================================  ====================  ====================
+Pin to ``p2c`` (``cha_dq[3]``)    20.39 ns              1.53 ns
+Edge at the DQ pads' pad pins     21.35 ns              1.60 to 2.86 ns
+Worst ``dq_capture`` slack        -19.91 ns             -1.06 ns
+================================  ====================  ====================
+
+The misstatement fails the setup check on the 16 ``dq_capture`` endpoints at
+every corner in func and bist (-19.9, -11.7 and -7.4 ns at the slow, typical
+and fast corners before the clock tree) and at the slow corner in capture
+(-7.6 ns against the tester timing). It also fails the slew limits at
+``pad_cha_dq_*/pad`` and ``pad_chb_dq_*/pad`` (21.35 ns) and at the DQ ports
+(16.02 ns). These failures are independent of the design and remain until
+the port entries are corrected.
+
 4 Timing exceptions
 ===================
 
@@ -215,7 +335,7 @@ verifies the structure behind each bound.
                                              later. The dies see only the spacing     pad registers within 2% of the period
                                              of edges at the pins, which the          of their mean arrival
                                              matched pads keep
-4   Three-cycle paths from ``cha_dq*``       The byte is valid from 15.5 ns after     Testbench assertion of the capture
+4   Three-cycle paths from ``cha_dq*``       The byte is valid from 17.3 ns after     Testbench assertion of the capture
     and ``chb_dq*`` (func, bist)             E0 + 7.5 ns and is taken by the          point (the byte retimed four rising
                                              falling-edge register at E0 +            edges after the RE# launch). The die
                                              26.25 ns. Hold stays at the falling      models check tREA and tRLOH

@@ -583,11 +583,15 @@ conditions at that edge are:
      - o + d >= -1.1 ns
 
 The hold condition is met by any positive delay. For setup, o is allotted
-6.5 ns at most and d 2.8 ns at most, against about 5.3 ns expected for o at
-the slow corner (clock-to-output, wire and a 4.3 ns pad at 10 pF). Timing
-sign-off bounds the two halves of the loop separately. cha_re_n and chb_re_n
-have an output delay of 16.0 ns (22.5 - 6.5) as three-cycle paths. cha_dq and
-chb_dq have an input delay of at most 15.5 ns and at least -1.0 ns against
+8.3 ns at most and d 1.0 ns at most. Because o counts from E0 at the core_clk
+pin, it contains the clock tree's insertion at the RE# register (about 1.5 to
+2.0 ns at the slow corner) on top of about 5.7 ns of clock-to-output, gating
+and a 4.8 ns pad at 10 pF, so about 7.2 to 7.7 ns is expected. The same
+insertion at the capture register is subtracted in d, which is then about
+1.8 ns of pad and wire less the insertion, or -0.2 to 0.3 ns. Timing sign-off bounds the
+two halves of the loop separately. cha_re_n and chb_re_n have an output delay
+of 14.2 ns (22.5 - 8.3) as three-cycle paths. cha_dq and chb_dq have an input
+delay of at most 17.3 ns (8.3 + 0.5 + 16 - 7.5) and at least -1.0 ns against
 the rising edge E0 + 7.5, captured on the falling edge 18.75 ns later. Both
 constraints are tighter than the specification's 10 ns port budgets. The
 last byte of a page is captured the same way, because the die holds it for

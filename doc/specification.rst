@@ -647,16 +647,17 @@ next RE# fall comes 22.5 ns after E0, and the capture is valid when
 where tREA is the die's access time from RE# low and tRLOH its hold of the
 previous data after the next RE# fall. The interface specification, section
 5.3, takes the die figures, places t_c on the falling edge 26.25 ns after E0
-and splits the loop into o of at most 6.5 ns and d of at most 2.8 ns. Both
+and splits the loop into o of at most 8.3 ns and d of at most 1.0 ns. Both
 conditions are checked at the slow and fast corners with extracted
 parasitics.
 
 The channel pad registers take the clock after the tree's insertion delay,
-which counts in o. With the estimated 2.0 ns of insertion, RE# reaches its
-pin about 6.9 ns after E0 at the slow corner, over the 6.5 ns allotted. The
-clock tree must therefore keep the insertion at the RE# registers under about
-1.6 ns at the slow corner, or the split moves toward d, where the same
-insertion at the capture register is a credit.
+which counts in o, while the same insertion at the capture register is a
+credit to d. The split therefore gives o the larger share: RE# reaches its
+pin about 5.7 ns after its register's clock, which leaves room for up to
+about 2.4 ns of insertion, and the capture registers need at least about
+1.1 ns of insertion for d. Equal insertion at the RE# and capture registers
+is what keeps the sum within the loop bound, and the clock report checks it.
 
 Crossings are bounded by ``set_max_delay`` as given in section 3.1, and every
 timing exception has its written reason in the SDC.
