@@ -10,9 +10,9 @@ Sittellon-NB verification
 ===========
 
 The testbench ``tb_sittellon_nb`` drives ``sittellon_nb`` at its pins only.
-It was written from the interface specification without reading the RTL
-below the top module, and it neither overrides a parameter nor refers to any
-signal inside ``dut``. Every run builds the same bench and picks its case with
+Every check is stated from the interface specification. The RTL below the
+top module was read only to see what a surviving mutant changes. The bench
+neither overrides a parameter nor refers to any signal inside ``dut``. Every run builds the same bench and picks its case with
 ``+test=NAME``. core_clk takes its period from ``+period_ns``, hrx_clk runs at
 10 ns and spi_sck at 100 ns during SPI frames. The bench writes no file and
 uses no DPI.
@@ -27,7 +27,8 @@ The files of the bench are listed below.
      - Contents
    * - ``tb/tb_sittellon_nb.sv``
      - Top: clocks, reset, the design, eight dies, two bus monitors, the
-       level checks of ports in reset and in test_mode, and the runs
+       level checks of ports in reset and in test_mode, the transmit link
+       clock checks, and the runs
    * - ``tb/tb_pkg.sv``
      - Die figures, host state, scoreboard, host command procedures, SPI
        requests and waits
@@ -63,6 +64,10 @@ response time after hrx_ready falls. Frames are separated by one idle cycle,
 and hrx_data carries random bytes while hrx_valid is low. A frame sent in
 answer to a received one starts at the edge after the edge that took the
 last byte, which is the earliest response a registered host can make.
+
+Reads from the background stream take their tags in turn from a range of
+the table, and each run starts the turn at a different tag, so that the
+stream does not keep using the lowest free tags.
 
 The host keeps its credit count as the interface specification's section on
 program credits describes. A program spends a credit when the count is not
@@ -191,7 +196,8 @@ Every other command is predicted accepted. Then:
 
 The pin assertions run in every run. They are judged only after rst_n has
 been released, except the checks of ports in reset, which start 40 ns after
-rst_n falls. They are listed below.
+rst_n falls. The two checks of the transmit link are also held off in
+test_mode, where htx_clk carries core_clk. The assertions are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +230,12 @@ rst_n falls. They are listed below.
      - No port accepts a transfer while the logic behind it is in reset
    * - Each read data frame carries the tag of the read whose page it holds
      - At most one tag row matches a slot
+   * - Every htx_clk edge follows the same edge of hrx_clk within 2.5 ns
+     - htx_clk is hrx_clk forwarded, not inverted. The models have no delay,
+       so a quarter period is ample
+   * - htx_data, htx_valid and hrx_ready change only within 5.5 ns after an
+       htx_clk rise
+     - The host samples them at the next rise with 4.5 ns of setup
 
 4 Runs
 ======
@@ -254,13 +266,16 @@ where a run sets its own.
    * - resets
      - Core reset in mid data-out with two programs in flight, then a
        program at the first hrx_ready edge, CORE_IN_RESET polled, CREDITS read
-       and six programs with no credit returned between. Link reset while a
+       and six programs with no credit returned between. Their dies take 80 us
+       over the start-up Reset, so the programs fill slots 4 to 9 in order,
+       starting on channel B, and SLOT_STATE is read during each frame as in
+       flood. Link reset while a
        read page leaves and a program frame arrives, a read and an erase at
        the first edge after release, the cut page resent in full, aborted by
        reset for the program and its credit. SPI frames cut after 30, 47, 20
        and 40 bits. rst_n in mid data-out with a SPI write while it is low
        and accesses at once after release
-     - 3.7, 7.1, 7.2, 8
+     - 3.7, 4.2, 4.3, 7.1, 7.2, 8
      - R4, R5, R7, R25, R28
    * - errors
      - Tag in use, bad die, four kinds of bad frame. Eight rejected programs
@@ -286,11 +301,18 @@ where a run sets its own.
      - 3.8, 4.1, 5.2, 11
      - R1
    * - flood
-     - Programs on every credit for 150 us, each new credit spent at the
-       first edge after its frame, while one read per die continues. Both
-       channels must move pages and hrx_ready must not stay low for 100
-       cycles
-     - 3.3, 3.7
+     - Six erases of 100 us, then six programs to dies 0, 4, 1, 5, 2 and 6,
+       which take slots 4 to 9 in order because no slot can free before the
+       last header. SLOT_STATE is read during each frame: the newest slot is
+       in host write, the older ones are full, and from the fifth frame they
+       may also be owned by their own channel. Reads on dies 3 and 7 (tags 27
+       and 26) go between the third and fourth programs, so that read slots
+       fill while every program slot holds its spare bytes. Then programs on
+       every credit until 200 us, each new credit spent at the first edge
+       after its frame, while one read per die continues. Both channels must
+       move pages, at least eight programs must be sent and hrx_ready must
+       not stay low for 100 cycles
+     - 3.3, 3.7, 4.2, 4.3
      - R3
    * - bist
      - BIST started 2 us into a program frame. The page must reach the die and
@@ -301,7 +323,11 @@ where a run sets its own.
      - R6, R12, R26
    * - testmode
      - test_mode raised during a page read, with scan data on cha_dq and
-       scan_en toggling, then rst_n and normal traffic
+       scan_en toggling. Then rst_n is pulsed with test_mode still high and
+       scan_en low: hrx_ready and htx_valid must be low while rst_n is low,
+       and hrx_ready must be high 20 core cycles after it rises, because
+       every domain runs on core_clk and takes rst_n directly. Then rst_n
+       with test_mode low and normal traffic
      - 10
      - R8
    * - protocol
@@ -355,140 +381,224 @@ says so.
 5 Results
 =========
 
-The runs below were made with ``make -f tb/bench.mk sim`` on the RTL in
-``rtl/`` as it stood at the time of writing, Verilator 5.046, core_clk at
-7.5 ns, four runs at a time. Every run fails, so the RTL does not pass the
-bench yet. The rows give the failures other than those common to all runs
-(section 5.1).
+5.1 Runs
+--------
+
+The results below are from ``signoff run signoff/sittellon_nb.toml --only
+design,bench,mutants -j 4`` on the RTL of commit 0a45467 (the same as
+0aa6a5e) with the testbench of this revision, Verilator 5.046, core_clk at
+7.5 ns. The design and bench checks passed, and every run printed BENCH PASS.
+The runs are listed below with their simulated and wall times.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 12 64
+   :widths: 16 18 16 50
 
    * - Run
      - Simulated
      - Wall
-     - Failures besides tCLR and the turnaround
+     - Change against the previous bench
    * - workload
      - 383 us
-     - 2.4 s
+     - 2.3 s
      - none
    * - resets
-     - 832 us
-     - 4.1 s
-     - host holds 5 credits, CREDITS reads 6 (R25)
+     - 874 us
+     - 4.6 s
+     - ordered slot fill after the core reset, 43 us longer
    * - errors
-     - 673 us
-     - 2.8 s
+     - 662 us
+     - 3.6 s
      - none
    * - timeout
      - 450 us
-     - 3.0 s
+     - 2.4 s
      - none
    * - order
      - 534 us
-     - 2.3 s
+     - 2.8 s
      - none
    * - flood
-     - 452 us
+     - 460 us
      - 2.3 s
-     - none
+     - ordered slot fill, 8 us longer
    * - bist
      - 486 us
-     - 2.5 s
-     - BIST_RESULT not cleared by START
+     - 2.4 s
+     - none
    * - testmode
      - 142 us
-     - 0.8 s
-     - none
+     - 0.7 s
+     - rst_n pulse in test_mode
    * - protocol
      - 626 us
-     - 3.5 s
-     - two bad-frame completions after link resets
+     - 3.0 s
+     - none
 
-The runs take 4.3 ms of simulated time and about 24 s of wall time
-together. Under ``signoff run --only design,bench`` the design check passed
-and the bench check failed on the tCLR finding in all runs. The workload
-printed the figures below.
+The runs take 4.62 ms of simulated time (4.57 ms before) and signoff
+counted 24.0 s of simulation against the limit of 40 s. The previous bench
+was counted at 35.1 s in a run made while the machine carried more load, so
+the wall figures compare only within one run. ``make -f tb/bench.mk sim``
+passes all nine runs as well. The workload printed the figures below, which
+the changes leave as they were.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 25 45
 
    * - FIGURE
      - Value
      - Note
    * - read_mbps
-     - 87.77
+     - 87.72
      - goal 87.0, bus limit 88.9
    * - read_start_ns, read_end_ns
-     - 115203.2, 235203.2
+     - 115003.2, 235003.2
      -
    * - peak_start_ns, peak_end_ns
-     - 235218.4, 362348.4
+     - 235018.4, 362148.4
      - six program frames, 127 us
 
-5.1 Misses in the RTL
----------------------
+5.2 Mutants
+-----------
 
-The misses below are listed with the run, the time and the line the bench
-printed. The tests stay as they are until the design is fixed.
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+The draw is the same for the previous bench and this one, since the RTL did
+not change. The counts are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 42
+   :widths: 22 26 26 26
 
-   * - Miss
-     - Evidence
-     - Rule
-   * - CLE falls at the same edge as RE#
-     - Every run, first at 873.75 ns during the start-up Reset poll:
-       ``die 0: tCLR 0.00 ns``. CLE stays high through the T_WHR gap after
-       70h and 00h and drops when the RE# cycle starts
-     - ONFI tCLR 10 ns. The interface specification lets CLE change only at
-       the start of a bus cycle, which forbids the fix, so that rule needs a
-       change as well
-   * - Data-out command 4 cycles late after a ready status
-     - workload at 67218.75 ns: ``die 1: data-out command 20 cycles after
-       the status read, limit 16``. RE# falls at 67053.75 ns, CE# rises 6
-       cycles later and falls at 7, and 00h follows at 20 cycles, where the
-       end of T_RHW (13) allows 16. With the reset T_RHW of 24 it is 31
-       against 27
-     - Status turnaround, interface specification section 5.4, and the gap
-       definition of section 5.1
-   * - Credit of an aborted program lost
-     - resets: the page of tag 0 is cut at 585 bytes (412252 ns) and sent
-       again in full, which is correct. The program on tag 26, cut by the
-       same reset, completes at 478852 ns with ``82 1a 07 00``, the link
-       reset frame at 478882 ns carries 00, and no later frame returns the
-       credit. At 567307 ns CREDITS reads 6 while the host holds 5
-     - Section 8.3: aborted by reset returns its credit (R25)
-   * - Rest of a frame in progress at link reset release is decoded
-     - protocol at 260723.40 ns: completion ``82 18 08 00``, a bad frame with
-       tag 24 that the host never sent, after the program frame that spanned
-       the link reset. The same at 389183.40 ns with tag 21
-     - Section 8.4: the receiver drops bytes until hrx_valid has been low
-       for a cycle (R4)
-   * - BIST_RESULT not cleared by START
-     - bist at 328029.10 ns: BIST_RESULT reads 07FF0000 right after START,
-       and still 07FF0000 after a core reset ended the second run
-     - Section 7.2, BIST_RESULT cleared by START
+   * - Draw
+     - Previous bench
+     - This bench
+     - Bar
+   * - All modules
+     - 19 of 30
+     - 26 of 30
+     - 26
+   * - Control logic
+     - 15 of 20
+     - 16 of 20
+     - 14
 
-5.2 Checks seen to fail
+The mutants caught by the new checks are listed below with the first failure
+that each printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Mutant
+     - Run
+     - First failure
+   * - ``sittellon_nb.sv:159``, hrx_clk inverted at its pad
+     - every run
+     - ``htx_clk rises 5.00 ns after hrx_clk rises``
+   * - ``clk_mux.sv:12``, A0 of ``u_hrx_clk_mux`` inverted
+     - every run
+     - the same
+   * - ``clk_buf.sv:10``, input of ``u_htx_clk_buf`` inverted
+     - every run
+     - the same
+   * - ``rst_sync.sv:26``, rst_n stuck at 0 in test_mode in
+       ``u_rst_sync_core``
+     - testmode
+     - ``hrx_ready still low 20 core cycles after rst_n rises``
+   * - ``tag_table.sv:50``, bind_b_here of row 26 stuck at 0
+     - flood
+     - ``read data frame for tag 0, which has no open page read``
+   * - ``bank_xbar.sv:75``, ca_req inverted in hit_ca of bank 8
+     - flood
+     - ``die 2 row 000f00 tag 10: program byte 0 is 1e, host sent 76``
+   * - ``spare_port.sv:119``, bit 7 of the host write address stuck at 1
+     - flood
+     - ``die 2 row 000f00 tag 10: program byte 2048 is 4e, host sent 9e``
+   * - ``slot_pool.sv:63``, SLOT_PROG_FULL bit 0 inverted for slot 6
+       (control)
+     - flood
+     - ``program 4 of six: slot 6 in state 3``
+
+The survivors are listed below with the reason that each is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Reason
+   * - ``cpl_queue.sv:191``, page_taken set when the link reset entry is
+       appended
+     - A finished page is dropped only if the link reset entry is appended
+       in the one cycle in which that page waits to be appended. The pins
+       can place a link reset only to within a few cycles, because the
+       CONTROL write crosses from spi_sck into the core and then through the
+       host domain and back, so a test needs a sweep of link resets at page
+       ends of about 50 us each. It is reachable and not tested
+   * - ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
+     - With A_BIST_EN high this adds reads only in BIST write cycles, where
+       the kit model writes through to A_DOUT, and the port loads A_DOUT only
+       in the cycle after a BIST read. No pin can change
+   * - ``slot_pool.sv:93``, SLOT_FREE bit 2 inverted for slot 8 on
+       read_release
+     - read_release names the slot of a read data frame, which is always a
+       read slot (0 to 3), so slot 8 never takes this branch
+   * - ``clk_gate.sv:12``, CLK inverted in the gate of tag row 28
+     - The row's slot register is then loaded at the falling core edge
+       instead of the next rising one, with the same value, while the row's
+       slot-valid bit is still clear. Zero-delay simulation cannot see this
+       and no pin changes
+   * - ``cpl_queue.sv:246``, append stuck at 1 in the gate of entry 13
+       (control)
+     - Entry 13 is also loaded while write_index points at it and nothing
+       is appended, which is while it is free. It would hold a live frame
+       only in a full queue, which the completion reserve prevents
+   * - ``slot_pool.sv:62``, host_write_done inverted for slot 0 (control)
+     - host_write_slot names slot 0 only before the first program after
+       power-up, because rst_n does not clear it and programs take slots 4
+       to 9. No pin input can set that value
+   * - ``chan_engine.sv:258``, program_claim inverted for words_held of
+       channel A (control)
+     - words_held is then cleared in every cycle without a drain instead of
+       at the start of one. It changes only while draining and every drain
+       ends with it at zero, so no pin changes
+   * - ``cpl_queue.sv:253``, compare inverted in the credits gate of entry
+       33 (control)
+     - The credits of entry 33 are then overwritten whenever another entry
+       is fixed. They are read again only when a link reset makes the
+       builder send entry 33 a second time, so the fault shows only if a
+       link reset cuts the link while the 34th frame since a core reset
+       carries credits and a later frame has been built. It is reachable and
+       not tested
+
+5.3 Coverage of tags and slots
+------------------------------
+
+A build of the bench with a probe on the tag table and the slot pool, kept
+outside the repository, was used to see which tag rows and program slots the
+runs reach. Every program slot (4 to 9) is drained by both channels: flood
+gives channel A slots 4, 6 and 8 and channel B slots 5, 7 and 9, and resets
+the other way round. Read pages bind 28 of the 64 pairs of tag and channel,
+because all runs together send 39 read pages. Binding all 64 would need
+about 1.5 ms of page transfers, which does not fit the time limit.
+
+5.4 Checks seen to fail
 -----------------------
 
-Besides the misses above, which show the tCLR, turnaround, credit and
-register checks failing, two faults were put into the bench for one run
-each and then removed. A data window 10.5 ns late made the status bytes
-read wrong, and the dies failed the commands that followed. A core clock
-edge offset of 1 ns made every channel output fail the phase assertions.
+The new checks were seen to fail on the mutants listed in section 5.2. Two
+faults were also put into the earlier bench for one run each and then
+removed. A data window 10.5 ns late made the status bytes read wrong, and
+the dies failed the commands that followed. A core clock edge offset of 1 ns
+made every channel output fail the phase assertions.
 
 6 Open items
 ============
 
-- Nothing in the bench is judged against a gate-level netlist yet, and the
-  mutant and coverage checks of signoff have not been run, because no run
-  passes on the RTL.
+- The gatesim and coverage checks were not run with this bench.
+- The page_taken and entry 33 survivors of section 5.2 are reachable and
+  have no test.
+- 36 of the 64 pairs of tag and channel are never bound by a read page.
 - The status turnaround limit of c + 5 is never the binding one at legal
   die timing, since T_RHW of 13 cycles ends later. The assertion checks the
   gap end in practice.

@@ -225,6 +225,7 @@ package tb_pkg;
   command_t commands[int];
   int       next_id = 0;
   int       tag_owner[32];
+  int       tag_cursor = 31;
   int       rejects[$];           // ids of commands expected to be rejected
   int       host_credits = 6;
   int       credits_received = 0;
@@ -440,6 +441,18 @@ package tb_pkg;
       for (int t = low; t <= high; t++)
         if (tag_owner[t] < 0)
           return t;
+      return -1;
+    endfunction
+
+    // Tags are handed out in turn, so that reads spread over the table.
+    static function int next_tag(int low, int high);
+      for (int n = 1; n <= 32; n++) begin
+        int t = (tag_cursor + n) % 32;
+        if (t >= low && t <= high && tag_owner[t] < 0) begin
+          tag_cursor = t;
+          return t;
+        end
+      end
       return -1;
     endfunction
 
@@ -1130,6 +1143,10 @@ package tb_pkg;
 
   function automatic int free_tag(int low, int high);
     return bench::free_tag(low, high);
+  endfunction
+
+  function automatic int next_tag(int low, int high);
+    return bench::next_tag(low, high);
   endfunction
 
   function automatic int die_outstanding(int die);

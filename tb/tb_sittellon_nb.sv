@@ -262,6 +262,46 @@ module tb_sittellon_nb;
   end
 
   // --------------------------------------------------------------------------
+  // Forwarded clock and transmit launch
+  // --------------------------------------------------------------------------
+
+  real hrx_rise;
+  real hrx_fall;
+  real htx_rise;
+
+  initial begin
+    hrx_rise = -1.0e6;
+    hrx_fall = -1.0e6;
+    htx_rise = -1.0e6;
+  end
+
+  function automatic bit link_judged();
+    return checks_on && !test_mode_on && rst_n && $realtime - reset_low_since > 40.0;
+  endfunction
+
+  always @(posedge hrx_clk) hrx_rise = $realtime;
+  always @(negedge hrx_clk) hrx_fall = $realtime;
+
+  // The models have no delay, so 2.5 ns of skew (a quarter period) is
+  // generous, and an inverted htx_clk rises a half period off.
+  always @(posedge htx_clk) begin
+    htx_rise = $realtime;
+    if (link_judged() && (!hrx_clk || $realtime - hrx_rise > 2.5))
+      fail($sformatf("htx_clk rises %0.2f ns after hrx_clk rises", $realtime - hrx_rise));
+  end
+
+  always @(negedge htx_clk) begin
+    if (link_judged() && (hrx_clk || $realtime - hrx_fall > 2.5))
+      fail($sformatf("htx_clk falls %0.2f ns after hrx_clk falls", $realtime - hrx_fall));
+  end
+
+  // 4.5 ns of setup at the next rising edge leaves 5.5 ns after a rise.
+  always @(htx_data or htx_valid or hrx_ready) begin
+    if (link_judged() && $realtime - htx_rise > 5.5)
+      fail($sformatf("transmit link output changes %0.2f ns after htx_clk rises", $realtime - htx_rise));
+  end
+
+  // --------------------------------------------------------------------------
   // Common steps
   // --------------------------------------------------------------------------
 
@@ -323,12 +363,14 @@ module tb_sittellon_nb;
 
   bit feeding;
   int feed_limit;
+  int feed_first_tag;
   int feed_last_tag;
   int feed_row[8];
 
   initial begin
     feeding = 0;
     feed_limit = 3;
+    feed_first_tag = 0;
     feed_last_tag = 25;
     foreach (feed_row[d])
       feed_row[d] = 16'h0100 * (d + 1);
@@ -343,7 +385,7 @@ module tb_sittellon_nb;
         for (int n = 0; n < 8; n++) begin
           int tag;
           die = (die + 1) % 8;
-          tag = free_tag(0, feed_last_tag);
+          tag = next_tag(feed_first_tag, feed_last_tag);
           if (tag >= 0 && die_outstanding(die) < feed_limit) begin
             void'(send_read(tag, die, feed_row[die]));
             feed_row[die]++;
@@ -422,6 +464,33 @@ module tb_sittellon_nb;
   // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
+
+  // Program k of six back-to-back programs must be in host write in slot
+  // 4 + k, with the older ones full, because their dies are still busy.
+  // Late in the sixth frame a die may have taken its program, so from the
+  // fifth frame an older slot may also be owned by its own channel.
+  task automatic check_slot_fill(int dies[6], int programs_before);
+    logic [31:0] slots;
+    for (int i = 0; i < 6; i++) begin
+      while (host.programs_started < programs_before + i + 1)
+        @(posedge hrx_clk);
+      #(1000.0);
+      spi_read(REG_SLOTS, slots);
+      for (int s = 4; s < 10; s++) begin
+        int state = (slots >> (3 * s)) & 7;
+        int owner = dies[s - 4] < 4 ? 3 : 4;
+        bit legal;
+        if (s < 4 + i)
+          legal = state == 2 || (i > 3 && state == owner);
+        else if (s == 4 + i)
+          legal = state == 1;
+        else
+          legal = state == 0;
+        if (!legal)
+          fail($sformatf("program %0d of six: slot %0d in state %0d", i + 1, s, state));
+      end
+    end
+  endtask
 
   // ==========================================================================
   // workload: both channels streaming reads, then the full-duplex peak
@@ -517,7 +586,7 @@ module tb_sittellon_nb;
   // ==========================================================================
 
   task automatic run_resets();
-    int          peak_dies[5] = '{6, 3, 7, 0, 4};
+    int          slot_dies[6] = '{6, 2, 7, 3, 4, 0};
     int          tag;
     int          short_before;
     real         program_start;
@@ -539,9 +608,17 @@ module tb_sittellon_nb;
     core_reset_on();
     #(2000.0);
 
+    // The start-up Resets of the six program dies outlast the sixth header,
+    // so the programs take slots 4 to 9 in turn, channel B first.
+    for (int i = 0; i < 6; i++)
+      die_reset_ns[slot_dies[i]] = 80000.0;
+
     // first access: a program that goes at the first edge with hrx_ready high
     tag = free_tag(26, 31);
-    void'(send_program(tag, 2, 24'h3000, 3));
+    void'(send_program(tag, slot_dies[0], 24'h3000, 3));
+    fork
+      check_slot_fill(slot_dies, host.programs_started);
+    join_none
     core_reset_off();
     deadline = $realtime + 100000.0;
     while (expect_core_frame && $realtime < deadline)
@@ -551,11 +628,13 @@ module tb_sittellon_nb;
     spi_expect(REG_CREDITS, 32'h77, host_credits, "credits after the core reset");
 
     // six programs with no credit returned in between (R28)
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 1; i < 6; i++) begin
       tag = free_tag(0, 31);
-      void'(send_program(tag, peak_dies[i], 24'h3040 + 64 * i, 10 + i));
+      void'(send_program(tag, slot_dies[i], 24'h3040 + 64 * i, 10 + i));
     end
     wait_idle(400000.0, "after the core reset");
+    for (int i = 0; i < 6; i++)
+      die_reset_ns[slot_dies[i]] = 3000.0;
     check_quiet("after the core reset");
 
     // ---- host link soft reset -----------------------------------------------
@@ -842,6 +921,7 @@ module tb_sittellon_nb;
   // ==========================================================================
 
   task automatic run_flood();
+    int  slot_dies[6] = '{0, 4, 1, 5, 2, 6};
     int  die;
     int  row;
     int  pages_before[2];
@@ -849,20 +929,44 @@ module tb_sittellon_nb;
     real deadline;
 
     boot();
+
+    // ---- program slots in number order --------------------------------------
+    // Erases keep six dies busy past the sixth program's header, so no program
+    // slot is freed before it and the programs take slots 4 to 9 in turn,
+    // alternating between the channels. Reads on dies 3 and 7 go between the
+    // third and fourth programs, so that their pages fill read slots while
+    // the later program slots hold their spare bytes.
     feed_limit = 1;
-    feed_last_tag = 19;
-    feeding = 1;
-    wait_pages(0, 1, 200000.0);
+    feed_first_tag = 12;
+    feed_last_tag = 31;
     pages_before[0] = pages_done[0];
     pages_before[1] = pages_done[1];
-    programs_before = host.programs_done;
+    programs_before = host.programs_started;
     ready_low_longest = 0;
+    deadline = $realtime + 200000.0;
+    for (int i = 0; i < 6; i++) begin
+      die_erase_ns[slot_dies[i]] = 100000.0;
+      void'(send_erase(i, slot_dies[i], 24'h0E00 + 64 * i));
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (i == 3) begin
+        void'(send_read(27, 3, 24'h0E00));
+        void'(send_read(26, 7, 24'h0E00));
+      end
+      void'(send_program(6 + i, slot_dies[i], 24'h0E00 + 64 * i, 200 + i));
+    end
+
+    check_slot_fill(slot_dies, programs_before);
+    for (int i = 0; i < 6; i++)
+      die_erase_ns[slot_dies[i]] = 10000.0;
+    feeding = 1;
+
+    // ---- programs on every credit -------------------------------------------
     die = 0;
     row = 24'h0A00;
-    deadline = $realtime + 130000.0;
     // A returned credit is spent at the first edge after its frame ends.
     while ($realtime < deadline) begin
-      int tag = free_tag(20, 31);
+      int tag = free_tag(0, 11);
       if (tag >= 0 && host_credits > 0 && die_outstanding(die) < 2) begin
         void'(send_program(tag, die, row, row));
         row++;
@@ -878,8 +982,8 @@ module tb_sittellon_nb;
       fail($sformatf("hrx_ready low for %0d cycles in a row during the flood", ready_low_longest));
     if (pages_done[0] - pages_before[0] < 1 || pages_done[1] - pages_before[1] < 1)
       fail("reads stalled during the program flood");
-    if (host.programs_done - programs_before < 6)
-      fail($sformatf("only %0d program frames sent in the flood", host.programs_done - programs_before));
+    if (host.programs_started - programs_before < 8)
+      fail($sformatf("only %0d program frames sent in the flood", host.programs_started - programs_before));
     feeding = 0;
     wait_idle(500000.0, "program flood");
     check_quiet("after the program flood");
@@ -972,7 +1076,16 @@ module tb_sittellon_nb;
     end
     scan_en = 0;
 
+    // rst_n acts directly in test_mode, and every domain runs on core_clk
     chip_reset_assert();
+    #(100.0);
+    if (hrx_ready || htx_valid)
+      fail($sformatf("test_mode: hrx_ready %b, htx_valid %b while rst_n is low", hrx_ready, htx_valid));
+    rst_n = 1;
+    repeat (20) @(posedge core_clk);
+    if (!hrx_ready)
+      fail("test_mode: hrx_ready still low 20 core cycles after rst_n rises");
+    rst_n = 0;
     #(100.0);
     test_mode = 0;
     scan_drive = 0;
@@ -1131,6 +1244,11 @@ module tb_sittellon_nb;
     for (int t = 0; t < 32; t++)
       tag_owner[t] = -1;
     trace_frames = $test$plusargs("trace_frames");
+
+    // Each run starts its tag rotation elsewhere, to spread reads over the table.
+    foreach (test_name[i])
+      tag_cursor += test_name[i];
+    tag_cursor %= 32;
     note($sformatf("run %s, core_clk %0.3f ns", test_name, core_period));
     case (test_name)
       "workload":  run_workload();
