@@ -27,7 +27,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 early: $(BUILD)/$(DESIGN)/4_place.odb
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------
+.. floorplan.rst : floorplan, power grid, placement and scan chains
+.. ---------------------------------------------------------------------
+
 ==========================
 Sittellon-NB floorplan
 ==========================
@@ -10,24 +14,28 @@ square core, which holds a central column of ten SRAM macros, the spare RAM
 beside the column's north-east corner, two side bands of logic and the
 analog group's keep-out in the core's south-west corner.
 ``flow/floorplan.tcl`` sizes the core from the synthesized netlist and finds
-every pad and macro by name, so the floorplan follows the netlist. The
-regions of run R4 (section 8) are listed below.
+every pad, macro and port register by name, so the floorplan follows the
+netlist. The regions of run R10 (section 9) are listed below.
 
 =====================  ===============================  =========================================
 Region                 Size                             Contents
 =====================  ===============================  =========================================
 Die                    2,585 x 2,585 um                 seal ring space, bond pads, pad ring
-Core                   1,804.80 x 1,806.84 um at        standard cells and macros
-                       (390.24, 389.34)
+Core                   1,771.68 x 1,772.82 um at        standard cells and macros
+                       (407.04, 408.24)
 Pad-to-core channel    70 um                            core ring, pad feeds
-Bank column            784.48 x 1,634.56 um, centred    ten 256x64 macros in five facing pairs
+Bank column            784.48 x 1,634.18 um, centred    ten 256x64 macros in five facing pairs
                        in x, 100 um below the core top
 Corridors              80 um between the pin edges of   pin escapes, tie cells, A_DOUT buffers,
-                       a pair                           hold cells
+                       a pair, rows only beside the     hold cells
+                       pin edges
+Port register blocks   about 160 x 160 um (west) and    bank port registers of one pair
+                       151 x 160 um (east) at each
+                       corridor end
 Spare RAM              416.64 x 118.78 um, 60 um east   spare areas of all ten slots
                        of the column's top
-North strip            100 um above the column          host link registers
-West and east bands    about 500 um each                channel engines, queues, bank port halves
+North strip            100 um above the column          host link registers, spare port registers
+West and east bands    about 490 um each                channel engines, queues, crossbar selects
 Analog keep-out        300 x 300 um at the core's       nothing of ours
                        south-west corner, and the
                        channel to the two analog pads
@@ -38,33 +46,35 @@ Analog keep-out        300 x 300 um at the core's       nothing of ours
 
 The core is sized at 52% utilization over the core area less the keep-out,
 from the netlist as it enters placement: after ABC's buffers are removed,
-when every tied reset and macro pin has its own tie cell and every flop is
-a scan flop. The side is
+with one tie cell for every eight tied pins and every flop a scan flop.
+The side is
 
     S = sqrt((A_cells + A_macros) / 0.52 + 300^2)
 
 rounded up to the 0.48 um site in x and the 3.78 um row in y. The figures
-of run R4 are given below.
+of run R10 are given below.
 
 =================================  ========================
-Quantity                           Run R4
+Quantity                           Run R10
 =================================  ========================
-Logic cells, without ABC buffers   29,337
-Tie cells                          5,975
-Standard-cell area                 665,106 um2
+Logic cells, without ABC buffers   28,495
+Tied pins                          5,695
+Tie cells allowed for              712
+Standard-cell area                 603,304 um2
 Macro area                         981,294 um2
-Core side S                        1,804.5 um
-Core (site and row grid)           1,804.80 x 1,806.84 um
+Core side S                        1,771.2 um
+Core (site and row grid)           1,771.68 x 1,772.82 um
 Utilization at floorplan           51.9%
 =================================  ========================
 
 The die follows from the core and from the north row. A margin of 390 um on
 each side holds the seal ring spacing (70 um), the bond pads (70 um), the
 pad cells (180 um) and 70 um for the core ring and the pad feeds, which
-gives 2,584.5 um. The north row holds 24 pads of 80 um between corner cells
+gives 2,551.2 um. The north row holds 24 pads of 80 um between corner cells
 of 180 um, with a gap of at least 1 um beside every pad because some of the
 kit's supply pads break its rules where they abut. That needs
-24 x 80 + 25 + 2 x 180 + 2 x 140 = 2,585 um, which sets the die.
+24 x 80 + 25 + 2 x 180 + 2 x 140 = 2,585 um, which sets the die. The core
+is centred in it.
 
 3 Pad ring
 ==========
@@ -124,39 +134,43 @@ pad in x.
 =====  ==============  ============  ===========
 No.    Pad             Cell          Centre um
 =====  ==============  ============  ===========
-1      pad_ana_s0      IOPadAnalog   490
-2      pad_ana_s1      IOPadAnalog   590
-3      pad_vdd_s0      IOPadVdd      756
-4      pad_vss_s0      IOPadVss      868
-5      spi_sck         IOPadIn       979
-6      spi_cs_n        IOPadIn       1,091
-7      spi_mosi        IOPadIn       1,203
-8      spi_miso        IOPadOut16mA  1,315
-9      pad_iovdd_s0    IOPadIOVdd    1,427
-10     nand_wp_n       IOPadOut30mA  1,538
-11     scan_en         IOPadIn       1,650
-12     test_mode       IOPadIn       1,762
-13     rst_n           IOPadIn       1,874
-14     core_clk        IOPadIn       1,986
-15     pad_vdd_s1      IOPadVdd      2,097
-16     pad_vss_s1      IOPadVss      2,209
+1      pad_ana_s0      IOPadAnalog   507
+2      pad_ana_s1      IOPadAnalog   607
+3      pad_vdd_s0      IOPadVdd      772
+4      pad_vss_s0      IOPadVss      883
+5      spi_sck         IOPadIn       993
+6      spi_cs_n        IOPadIn       1,104
+7      spi_mosi        IOPadIn       1,215
+8      spi_miso        IOPadOut16mA  1,325
+9      pad_iovdd_s0    IOPadIOVdd    1,436
+10     nand_wp_n       IOPadOut30mA  1,546
+11     scan_en         IOPadIn       1,657
+12     test_mode       IOPadIn       1,767
+13     rst_n           IOPadIn       1,878
+14     core_clk        IOPadIn       1,989
+15     pad_vdd_s1      IOPadVdd      2,099
+16     pad_vss_s1      IOPadVss      2,210
 =====  ==============  ============  ===========
 
 4 Bank column
 =============
 
-4.1 Placement
--------------
+4.1 Macros
+----------
 
 The macros are found by master name, and each bank's index is taken from
 its instance name (``g_bank[i]``). Bank 2k is the lower macro of pair k and
 is mirrored (MX), so that its pin edge faces up. Bank 2k+1 is placed in R0
 above it, with its pin edge facing down, so the two pin edges face one
 corridor. The pairs are stacked from bank 0 at the bottom with their backs
-12 um apart, and the top of bank 9 is 100 um below the core's top edge. The
-spare RAM is placed in MX beside the column's north-east corner, level with
-bank 9 and 60 um east of it, with its pins facing the north strip and the
-host logic.
+12 um apart, and the top of bank 9 is 100 um below the core's top edge.
+
+The spare RAM is placed in MX beside the column's north-east corner, level
+with bank 9 and 60 um east of it, with its pins facing the north strip and
+the host logic. It is kept beside the column rather than above it, because
+the 80 um corridors of section 4.3 leave no room for it in the column, and
+because its port registers then sit in the north strip above its own pin
+edge, next to the host logic that fills most of its slots.
 
 Every macro has a hard placement halo of 30 um on its west and east edges,
 12 um on its back and 2 um on its pin edge. The side halos keep a vertical
@@ -165,16 +179,38 @@ channel along each edge of the column for the host write and read buses:
 usable tracks per um on Metal2 and Metal4 at the router's reserves, which
 needs 29 um.
 
-Each corridor is covered by a soft blockage, so that global placement
-keeps logic out while repair buffers and hold cells can still be legalized
-there. Two cell moves follow repair and precede legalization. A tie cell
-that holds a single macro pin (the bit masks and A_DLY) is moved to its
-pin, just inside the corridor. Any other cell that repair left inside the
-column and that touches no macro pin is moved to the nearer side of the
-column.
-
-4.2 Corridor width
+4.2 Port registers
 ------------------
+
+Each pin edge carries the data bits in order, bit 0 at its west end and
+bit 63 at its east end, with the address in the middle. The registers of a
+bank port are therefore split by name between the two ends of their pair's
+corridor, as listed below. The address registers go to the east end,
+although they are controls. Their pins lie mid-edge, as far from either
+end, and with them at the west end that mouth carried 32 wires more than
+the east one (run R8). Every block is set out in rows at 50% density, with
+25% added for packing, centred on its corridor and 160 um tall, and is
+held fixed through global placement, so that the logic around it is drawn
+to the corridor ends. Placement releases the registers before repair and
+legalization.
+
+========================  ==========================================  =======  =========
+Block                     Registers                                   Cells    Width um
+========================  ==========================================  =======  =========
+West end of corridor k    ``*_low_q``, their clock gates and every    162-174  159-171
+                          control register of banks 2k and 2k+1
+                          except ``addr_q``
+East end of corridor k    ``*_high_q``, their clock gates and         154      151
+                          ``addr_q`` of banks 2k and 2k+1
+North strip over the      every register of ``u_spare``               97       416.64
+spare RAM                 (37.8 um tall)
+========================  ==========================================  =======  =========
+
+The source selects for writes and the destination selects for reads stay
+in the side bands, where global placement puts them beside the blocks.
+
+4.3 Corridors
+-------------
 
 The corridor width comes from the number of wires that cross its mouth and
 the horizontal tracks that the global router leaves in it. The low half of
@@ -182,18 +218,32 @@ each macro's A_DIN and A_DOUT pins is served from the west end and the high
 half from the east end, so a mouth takes 2 x 64 data wires, about 32
 address and BIST address wires and about 10 strobes and gated clocks, which
 is about 170. Metal3 and Metal5 each have 2.38 tracks per um, of which the
-router keeps 50% on Metal3 and 85% on Metal5, so 3.2 tracks per um are
-usable and 170 wires need 53 um. The routing tile at each pin edge (7.2 um)
+router reserves 40% on Metal3 and 15% on Metal5, so 3.4 tracks per um are
+usable and 170 wires need 50 um. The routing tile at each pin edge (7.2 um)
 is taken by the pins' own vias, and each pin edge has a 2 um halo, so the
-corridor must be at least 71.6 um. It is set at 80 um, which also holds the
-tie cells and A_DOUT buffers.
+corridor must be at least 68.4 um. It is set at 80 um.
+
+A corridor keeps only the three rows next to each pin edge, for the tie
+cells, the A_DOUT buffers and hold cells. Its middle 13 rows are cut from
+the west side halo to the east one, because their follow-pins would take
+a via stack to every TopMetal1 strap that crosses the corridor, and each
+such stack blocks Metal3 and Metal5 tracks in the tiles that the pin
+escapes need (runs R7 and R8).
+Each corridor is also covered by a soft blockage, so that global placement
+keeps logic out.
+
+Repair puts buffers along the nets' Steiner trees, so some land in the
+column. Any cell inside the column that touches no macro pin is moved to
+the nearer side band, past the 30 um side halo, before legalization.
+Left inside the halo, which has no rows, it would be legalized back into
+the nearest corridor.
 
 5 Analog keep-out
 =================
 
 The keep-out is the 300 x 300 um square at the core's south-west corner,
 together with the channel between the core's south edge and the pad ring
-across the two analog pads (x from 450 to 630 um in run R4). It holds a
+across the two analog pads (x from 467 to 647 um in run R10). It holds a
 placement blockage, a routing obstruction on every routing layer from
 Metal1 to TopMetal2, and no rows. The power grid generator cuts its shapes
 at the obstructions, so no ring, strap, follow-pin or via lies in it.
@@ -217,13 +267,20 @@ VSS pad feed       TopMetal2   30         -          TopVia2 array (2 um pitch) 
                                                      below the VDD ring
 Follow-pins        Metal1      0.44       7.56       every row, joined to the ring at the
                                                      core's west and east edges
-Core straps        TopMetal1   6          100        vertical, VDD and VSS 50 um apart, via
-                                                     stacks of at most four cuts a level
+Core straps        TopMetal1   6          100        vertical, VDD and VSS 50 um apart, first
+                                                     VDD strap 37.5 um from the core's west
+                                                     edge, via stacks of at most four cuts a
+                                                     level
 SRAM straps        Metal5      1.6        30         over each macro, crossing its Metal4
                                                      VDD!, VDDARRAY! and VSS! pins
 =================  ==========  =========  =========  ===========================================
 
-A 30 um pitch from a 10 um offset puts a VDD strap over both the periphery
+The core straps' offset puts one strap in each side halo of the bank
+column, about 6 um west of its west edge and 10 um east of its east edge,
+and none in the first 40 um of a corridor. A strap in a corridor mouth
+takes a via stack at every follow-pin there, and those stacks block the
+horizontal tracks that the pin escapes need (run R9). A 30 um pitch from a
+10 um offset puts a VDD strap over both the periphery
 band (VDD!, the 38.8 um beside the pin edge) and the array band (VDDARRAY!,
 the other 73.3 um) of a macro, in R0 and in MX. The via stacks from the
 follow-pins to TopMetal1 are held to four cuts a level, because a
@@ -241,9 +298,11 @@ is 33.3 mA per rail. The specification's limit is 1.6% (19.2 mV) per rail
 at that power. Sheet resistances are the technology LEF's: 0.135 ohm for
 Metal1, 0.103 ohm for Metal5, 0.021 ohm for TopMetal1 and 0.0145 ohm for
 TopMetal2. The current density over the core less the keep-out is
-J = 33.3 mA / 3.17 mm2 = 10.5 nA/um2, and four active macros at 6 mA give
+J = 33.3 mA / 3.05 mm2 = 10.9 nA/um2, and four active macros at 6 mA give
 about twice that in the bank column. The estimated drop along the worst
-path of each rail is given below.
+path of each rail is given below. The rows were worked out for the core of
+run R4, which was 33 um longer on each side, and the smaller core of run
+R10 shortens every path.
 
 ====================================  =====================================  =========
 Part                                  Model                                  Drop mV
@@ -285,7 +344,35 @@ Follow-pin, 0.44 um       0.01 mA                   0.31 mA        3%
 No element comes near its limit, so the widths are set by the static drop
 and by the routing tracks that the straps and via stacks take.
 
-7 Scan chains
+7 Placement
+===========
+
+7.1 Tie cells
+-------------
+
+Every reset-less flop has its RESET_B tied high, and every macro has its
+64 A_BM and 64 A_BIST_BM mask pins and A_DLY tied high. Synthesis leaves
+one tie cell for all of them. After global placement and scan stitching,
+``flow/place.tcl`` shares these 5,709 pins out among tie cells of at most
+eight loads, the kit's fanout limit. Seeds are taken in serpentine order
+through strips of the core, and each takes its nearest free loads within
+60 um. The tie cell is placed at the median of its loads. A macro pin
+shares only with pins of its own macro, and its tie cell sits in the
+corridor just off the pin edge, so that no tie net runs along the corridor
+past other pins. The lockup latches' RESET_B pins are shared out the same
+way. Run R10 has 778 tie cells, of which 642 drive eight loads, against
+5,980 in run R4.
+
+7.2 Global placement and repair
+-------------------------------
+
+Global placement runs at a target density of 0.55, with one site of
+padding on each side of every cell and with the port registers fixed. Its
+timing-driven mode stays off, as it does on this kit whenever the netlist
+holds scan flops. ``repair_design`` then fixes slew, capacitance and
+fanout at 20% margins. Timing repair waits for the clock trees.
+
+8 Scan chains
 =============
 
 Every flop is swapped for its scan twin in the floorplan stage, ahead of
@@ -295,125 +382,179 @@ eight bands of equal count, and chain i runs through the i-th band from the
 bottom, from scan_in[i] (cha_dq[i], west) to scan_out[i] (chb_dq[i], east).
 Within a band the flops are grouped by clock root (core_clk pad, hrx_clk
 mux, spi_sck mux), the groups run west to east by their mean x, and each
-group is ordered by the nearest-neighbour method of the reference on scan
-chain reordering after physical design (section 3), in slices of 150 um
-from west to east. A lockup latch (sg13g2_dllrq_1, RESET_B tied high, gated
-by the launching flop's clock) joins two groups. A chain that would end on
-the first stage of a synchronizer ends on another flop of its band instead.
-The last flop reaches the chb_dq[i] pad through a mux on test_mode, which
-the stitching adds because synthesis has removed the tied-low scan_out.
+group is ordered by the nearest-neighbour method of *Optimalizace propojení
+řetězce scan po ukončení fyzického návrhu* (scan chain reordering after
+physical design), section 3, in slices of 150 um from west to east. The
+last flop reaches the chb_dq[i] pad through a mux on test_mode, which the
+stitching adds because synthesis has removed the tied-low scan_out.
 
-The chains of run R4 are given below.
+A lockup latch (sg13g2_dllrq_1, open while the launching flop's clock is
+low) is placed wherever the next flop would take data on the same clock
+edge as the flop before it, so that the pair would shift as one stage.
+The cases are listed below. The 17 falling-edge flops are the
+``dq_capture`` registers of both channel PHYs and ``u_spi.spi_miso``.
+
+=================================  =================================  =========
+From                               To                                 Lockup
+=================================  =================================  =========
+rising edge                        rising edge, same root             no
+rising edge                        falling edge, any root             yes
+rising edge                        rising edge, other root            yes
+falling edge                       falling edge, other root           yes
+falling edge                       rising edge, any root              no
+falling edge                       falling edge, same root            no
+=================================  =================================  =========
+
+A step from a falling to a rising edge has half a shift period (25 ns)
+against the skew between roots, so it needs no latch. A chain that would
+end on the first stage of a synchronizer ends on another flop of its band
+instead. The chains of run R10 are given below.
 
 =====  =====  =======  ===========
 Chain  Flops  Lockups  Clock roots
 =====  =====  =======  ===========
-0      824    1        2
-1      824    1        2
-2      825    2        3
-3      824    0        1
-4      824    0        1
-5      825    0        1
-6      824    0        1
-7      825    1        2
+0      789    2        2
+1      789    1        2
+2      790    7        1
+3      789    1        1
+4      789    0        1
+5      790    1        1
+6      789    1        2
+7      790    1        2
 =====  =====  =======  ===========
 
-8 Runs
+``make scan-shift`` passes on the global-route database of run R10. Every
+chain shifts in as many cycles as it has flops, and none loses a bit.
+
+9 Runs
 ======
 
-8.1 Results
+9.1 Results
 -----------
 
-Every run used the complete RTL (QUEUE_DEPTH 4) and the func mode SDC.
 Global route is judged on the placed database with the layer adjustments
 of ``flow/groute.tcl``, and without the clock nets, which have no trees
-yet. The figures of run R4, the floorplan described above, are given below.
-The layout picture and the congestion map of the judging stage are written
-to ``build/sittellon_nb/layout.png`` and ``congestion.png``, with the
-overflow boxes in ``reports/congestion.rpt`` beside them.
+yet. The layout picture and the congestion map of the judging stage are
+written to ``build/sittellon_nb/layout.png`` and ``congestion.png``, with
+the overflow boxes in ``reports/congestion.rpt`` beside them. Timing is
+read at the slow corner with ideal clocks, at placement and at global
+route, by clock group (``reports/place_func.txt`` and the like). The runs
+of this floorplan are recorded in ``runs/``, and their figures are given
+below.
+
+=====  ==========================================  ======  =====  =====  ========  =========
+Run    Change                                      Placed  Ties   Util.  Overflow  WNS ns
+=====  ==========================================  ======  =====  =====  ========  =========
+R4     round-one floorplan, QUEUE_DEPTH 4          42,455  5,980  54.2%  1,326     -29.0
+R5     lockups, shared ties, port registers at     36,478  1,264  54.3%  246       -9.58
+       corridor ends, QUEUE_DEPTH 3
+R6     stray cells kept out of the corridors,      35,996  782    54.2%  221       -
+       nearest-neighbour tie groups
+R7     Metal3 reserve 40%                          35,996  782    54.2%  174       -9.81
+R8     middle corridor rows cut, new RTL           35,988  781    54.2%  144       -8.85
+R9     address registers at the east ends          36,162  780    54.3%  55        -9.04
+R10    strap offset 37.5 um, rows cut through      36,164  778    54.3%  0         -7.61
+       the halos, 30 rip-up passes
+=====  ==========================================  ======  =====  =====  ========  =========
+
+Overflow is the global router's total after its rip-up passes (ten up to
+run R9, thirty in run R10). WNS is that of the core_clk register paths at
+global route, func mode, slow corner, ideal clocks, except in run R4,
+where it covers every endpoint. Run R10 routed with 30 overflow after ten
+passes. The figures of run R10 are given below.
 
 =============================  =========================
-Figure                         Run R4
+Figure                         Run R10
 =============================  =========================
-Die                            2,585 x 2,585 um
-Core                           1,804.80 x 1,806.84 um
-Logic cells after synthesis    29,337
-Placed cells                   42,455
-Of which tie cells             5,980
-Of which repair buffers        7,125
-Utilization after repair       54.2%
-Global-route overflow          1,326
-Synthesis                      72 s
-Floorplan                      4 s
-Power grid                     6 s
-Placement, scan and repair     187 s
-Global route (10 passes)       300 s
+Logic cells after synthesis    28,495
+Placed cells                   36,164
+Of which tie cells             778
+Of which repair buffers        6,870
+Of which lockup latches        14
+Utilization after repair       54.3%
+Global-route overflow          0
+Synthesis                      65 s
+Floorplan                      3 s
+Power grid                     3 s
+Placement, scan and repair     106 s
+Global route (30 passes)       169 s
 =============================  =========================
 
-The global-route passes that decided the bank column are given below.
+9.2 Timing
+----------
 
-===  ==================================================  ======  ========
-Run  Placement                                           Passes  Overflow
-===  ==================================================  ======  ========
-R1   60 um corridors, spare on top, clock nets included  1       43,881
-R1   clock nets left out, ties moved to macro pins       1       21,831
-R1   as above                                            20      22,550
-R2   80 um corridors, spare beside the column            1       10,465
-R3   side halos of 30 um                                 1       10,454
-R4   repair's cells moved out of the column              1       8,927
-R4   judging stage                                       10      1,326
-===  ==================================================  ======  ========
+The slack of run R10 is given below by clock group, in func mode at the
+slow corner, with ideal clocks and estimated wires, at placement and at
+global route. Each endpoint counts once, with its worst path. The bist
+mode gives the same figures, because it differs from func only in
+A_BIST_EN, on which the macros' Liberty conditions no arc. Timing repair
+has not run.
 
-8.2 Diagnosis
--------------
+=====================  ==========  ===========  ==========  ===========  ==========
+Group                  Place WNS   Place TNS    Route WNS   Route TNS    Failing
+=====================  ==========  ===========  ==========  ===========  ==========
+core_clk               -6.86       -3,661.0     -7.61       -4,883.6     2,022
+hrx_clk                0.00        0.0          -0.27       -0.6         5
+htx_clk                -1.27       -5.1         -1.29       -4.9         10
+spi_sck                0.00        0.0          0.00        0.0          0
+Asynchronous bounds    -0.21       -1.7         -0.57       -7.7         20
+DQ inputs              -30.98      -459.9       -31.00      -459.2       24
+=====================  ==========  ===========  ==========  ===========  ==========
 
-The first global route of R1 overflowed by 43,881 after one pass, and the
-congestion map showed the overflow over the bank column alone, with 151 in
-the side bands:
+Two groups are set aside. The DQ inputs (read data into ``dq_capture`` and
+the scan inputs into the first flop of each chain) carry an artefact of
+the specification's port entry for the channel pins, which gives the
+inout DQ pins both the buf_4 driver and the 10 pF board load, so the
+timer has a buf_4 driving 10 pF on their input side (about 10 ns at the
+pin and 10 ns more in the pad). The host outputs (htx_clk) are timed
+before the hrx_clk tree and the forwarded clock's buffer are built. The
+asynchronous bounds are the set_max_delay paths between domains and from
+rst_n.
 
-    Metal3          571603        198224           34.68%            10 /  1 / 12527
-    Metal5          978339        147191           15.04%            12 /  1 / 16083
-    Total          2715077        655435           24.14%            24 / 13 / 43881
+The core_clk register paths that miss are real logic paths of 20 to 30
+gate levels, with fanout trees and long wires that repair has not yet
+sized, and their data arrives 13 to 15 ns after the clock. The worst path
+of each register pair at global route is listed below.
 
-Each tied macro pin (64 A_BM, 64 A_BIST_BM and A_DLY) had its own tie cell,
-which the placer kept out of the corridor, so 129 tie nets a macro ran
-along it. Moving these tie cells to their pins, and leaving out the clock
-nets, halved the overflow to 21,831. Twenty passes did not reduce it
-further. The 60 um corridors had been sized against the full track count
-of Metal3 and Metal5, while the router keeps half of Metal3, so the mouths
-filled and the rest of the overflow went through the macros, where Metal1
-to Metal4 are blocked. R2 widened the corridors to 80 um (section 4.2),
-which the core holds only with the spare RAM beside the column, and halved
-the overflow again.
+========  ============================================  ============================================
+Slack ns  Start                                         End
+========  ============================================  ============================================
+-7.61     u_chan_a.u_sched.die_state[2]                 u_chan_a.u_sched.die_code[9]
+-7.57     u_chan_a.u_sched.die_state[2]                 u_chan_a.u_sched.die_state[9]
+-7.30     u_chan_a.words_held[0]                        u_chan_a.u_sched.poll_timer[8]
+-7.25     u_decode.cpl_valid                            u_cpl.errors[15]
+-6.99     u_chan_a.words_held[0]                        u_chan_a.word_next[21]
+-6.90     u_chan_a.u_sched.die_state[2]                 u_chan_a.u_sched.program_release_slot[2]
+-6.75     u_chan_a.u_sched.die_state[2]                 u_chan_a.u_sched.cyc_byte[6]
+-6.38     u_slots.slot_state[13]                        u_chan_b.bank_wdata[11]
+-6.30     u_slots.slot_state[13]                        u_chan_b.word_next[14]
+-6.11     u_chan_a.words_held[0]                        u_chan_a.bank_wdata[9]
+========  ============================================  ============================================
 
-The congestion map of R2 showed vertical stripes through the macros. Their
-nets were repair buffers that had been legalized into the corridors and
-drove loads in both side bands, and bank port registers that the placer
-had put in the strips above and below the column, straight across a macro
-from their pins. Wider side halos (R3) changed nothing. Moving the
-repair's cells out of the column (R4) took the overflow to 8,927. Moving
-every cell that touches a bank macro to its corridor end was also tried,
-and raised the overflow to 15,136 because the side bands beside the
-corridors were already full, so it was not kept.
+The scheduler paths run from the die state through the next-state and
+die-code decode. ``cpl_valid`` reaches ``errors`` through a decode and a
+16-bit ripple increment. ``words_held`` feeds the word assembly and the
+poll timer. ``slot_state`` feeds the crossbar's ownership decode, its
+ten-way AND-OR read return and the channel's word mux in one cycle
+(``bank_wdata`` is the channel's word register). Other pairs seen in
+earlier runs run from ``u_cpl.build_index`` through the host read slot
+compare and ``bank_en`` to the bank ports' strobe registers and clock
+gates.
 
-The judging stage of R4 ends with the report below. Ten passes cleared
-most of the first pass's overflow:
-
-    Metal2          340714        115676           33.95%             0 /  2 / 250
-    Metal3          571488        205805           36.01%             3 /  0 / 126
-    Metal4          829231        223307           26.93%             0 /  2 / 738
-    Metal5          978563        185479           18.95%             4 /  0 / 212
-    Total          2719996        730267           26.85%             7 /  4 / 1326
-
-8.3 Open
+9.3 Open
 --------
 
-The remaining overflow lies over bank 9 and the spare RAM, where nets from
-the north strip cross to their pins, and at a few corridor mouths.
-Placement regions that hold each bank port's halves at its corridor ends,
-as the plan puts them, are the next step. Clock tree synthesis, timing
-repair and detailed routing were not run, and the slack read at global
-route (WNS -29.0 ns, TNS -6,531 ns, ideal clocks) has had no repair. The
-static drop and current density of the built grid rest on the estimate of
-section 6 until signoff's grid and drop checks run on a routed database.
-The scan shift through the stitched chains was not simulated.
+The following were not run or not judged here:
+
+* clock trees, timing repair, detailed routing and hold, which follow in
+  the back-end stages,
+* signoff's grid, drop and current-density checks, so the figures of
+  section 6 remain estimates from the R4 core,
+* the fast corner.
+
+The core_clk paths of section 9.2 need RTL work (pipelining the decode
+ahead of each register, or registering the slot ownership), and cannot
+be closed by placement. The small hrx_clk and asynchronous misses at
+global route (up to 0.57 ns, none at placement) were not traced. The
+router's region adjustment is not used, because it raised the overflow
+(run R6).

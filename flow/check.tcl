@@ -51,11 +51,51 @@ set setup_report $build_dir/reports/check_setup.txt
 file mkdir [file dirname $setup_report]
 check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
 set channel [open $setup_report]
-set setup_text [string trim [read $channel]]
+set setup_lines [split [string trim [read $channel]] \n]
 close $channel
-if {$setup_text ne ""} {
-  fail "check_setup reports problems, see $setup_report"
-  puts [join [lrange [split $setup_text \n] 0 20] \n]
+
+# A port that carries a generated clock of the SDC (htx_clk, forwarded from
+# hrx_clk) is the clock's own source and no endpoint, although check_setup
+# lists it as an unconstrained one. Exactly such ports are taken out of
+# the list. Every other line of the report is a failure.
+set clock_ports {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      if {[$source is_top_level_port]} {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
+}
+
+set unconstrained {}
+set other {}
+set expected -1
+foreach line $setup_lines {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> expected]} {
+    set section endpoints
+  } elseif {[regexp {^Warning: } $line]} {
+    set section other
+    lappend other $line
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && [info exists section] && $section eq "endpoints"} {
+    lappend unconstrained $name
+  } elseif {[string trim $line] ne ""} {
+    lappend other $line
+  }
+}
+if {$expected >= 0 && $expected != [llength $unconstrained]} {
+  fail "check_setup gives $expected unconstrained endpoints but lists [llength $unconstrained]"
+}
+foreach name $unconstrained {
+  if {$name in $clock_ports} {
+    puts "FLOW CHECK NOTE: $name carries a generated clock and is no endpoint"
+  } else {
+    fail "unconstrained endpoint $name"
+  }
+}
+foreach line $other {
+  fail "check_setup: $line"
 }
 
 # ============================================================================

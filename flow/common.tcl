@@ -93,3 +93,90 @@ proc um {value} {
 proc snap {value pitch} {
   return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
+
+# ============================================================================
+# Timing summary
+# ============================================================================
+
+# Slow-corner setup slack by clock group, one worst path per endpoint.
+# htx_clk is hrx_clk forwarded, so a path between the two is no crossing.
+# Paths between domains and from rst_n carry a set_max_delay bound and
+# are summed apart. Paths from the DQ pins (read data and scan inputs)
+# are also apart, because the port entry gives the inout pins a buf_4
+# driver and the 10 pF board load together, so the timer sees a buf_4
+# driving 10 pF on their input side.
+proc clock_domain {clock} {
+  if {$clock eq "htx_clk"} {
+    return hrx_clk
+  }
+  return $clock
+}
+
+proc report_timing_summary {mode path} {
+  set ends [find_timing_paths -path_delay max -corner slow \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  array set worst {}
+  array set total {}
+  array set failing {}
+  array set count {}
+  set registers {}
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set start [get_property $end startpoint]
+    set stop  [get_property $end endpoint]
+    set start_clock [get_property $end startpoint_clock]
+    set end_clock   [get_property $end endpoint_clock]
+    set start_name [expr {$start_clock in {"" NULL} ? "" : [get_name $start_clock]}]
+    set end_name   [expr {$end_clock in {"" NULL} ? "" : [get_name $end_clock]}]
+    set start_port [$start is_top_level_port]
+    set stop_port  [$stop is_top_level_port]
+    if {$start_port && [string match {ch[ab]_dq*} [get_full_name $start]]} {
+      set group "DQ inputs"
+    } elseif {$start_name eq "" || [clock_domain $start_name] ne [clock_domain $end_name]} {
+      set group "asynchronous bounds"
+    } else {
+      set group $end_name
+    }
+    if {![info exists worst($group)] || $slack < $worst($group)} {
+      set worst($group) $slack
+    }
+    incr count($group)
+    if {$slack < 0} {
+      set total($group) [expr {[info exists total($group)] ? $total($group) + $slack : $slack}]
+      incr failing($group)
+    }
+    if {$group eq "core_clk" && !$start_port && !$stop_port} {
+      lappend registers [list $slack [get_full_name $start] [get_full_name $stop]]
+    }
+  }
+
+  set channel [open $path w]
+  puts $channel [format "%-22s %9s %11s %9s %9s" "group ($mode)" wns_ns tns_ns failing endpoints]
+  foreach group {core_clk hrx_clk htx_clk spi_sck "asynchronous bounds" "DQ inputs"} {
+    if {![info exists worst($group)]} {
+      puts $channel [format "%-22s %9s" $group "none"]
+      continue
+    }
+    puts $channel [format "%-22s %9.3f %11.3f %9d %9d" $group [expr {min($worst($group), 0.0)}] \
+      [expr {[info exists total($group)] ? $total($group) : 0.0}] \
+      [expr {[info exists failing($group)] ? $failing($group) : 0}] $count($group)]
+  }
+  puts $channel ""
+  # Register paths are listed by register pair, bits and pins aside, so
+  # that one wide bus does not fill the list.
+  array set pair_worst {}
+  foreach entry [lsort -real -index 0 $registers] {
+    lassign $entry slack start stop
+    set pair [regsub -all {\[\d+\]|\$_\w+/\w+} "$start $stop" ""]
+    if {![info exists pair_worst($pair)]} {
+      set pair_worst($pair) $entry
+    }
+  }
+  set worst_pairs [lsort -real -index 0 [lmap pair [array names pair_worst] {set pair_worst($pair)}]]
+  puts $channel "Worst core_clk register paths, one per register pair"
+  foreach entry [lrange $worst_pairs 0 9] {
+    puts $channel [format "%8.3f  %s  ->  %s" {*}$entry]
+  }
+  close $channel
+  puts "Timing summary ($mode): $path"
+}

@@ -31,13 +31,19 @@ if {[llength $abc_buffers] > 0} {
 }
 hold_wrappers 0
 
-# Tie cells
-# Flops without a reset have RESET_B tied high, and the macros' mask and
-# delay pins too, so one tie cell can drive thousands of pins. Each load
-# gets its own tie cell.
-foreach {cell pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 0 $library/$cell/$pin
+# Tie loads
+# Synthesis leaves one tie cell for every reset-less flop's RESET_B and the
+# macros' mask and A_DLY pins. Placement shares the loads out among tie
+# cells of eight loads at most, so the core is sized for that many.
+set tie_loads 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr tie_loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+  }
 }
 
 # ============================================================================
@@ -72,6 +78,12 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
+
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_cells  [expr {($tie_loads + 7) / 8}]
+set cell_area  [expr {$cell_area + $tie_cells * double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
+incr cell_count $tie_cells
+puts [format "Tie loads:   %d, sized for %d tie cells" $tie_loads $tie_cells]
 
 set core_raw [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_side ** 2)}]
 set core_width  [snap $core_raw $site_width]
@@ -334,10 +346,154 @@ foreach row [$block getRows] {
   }
 }
 
+# Corridor rows
+# Only the rows next to each pin edge are kept in a corridor, for the tie
+# cells, A_DOUT buffers and hold cells. The middle rows go, through the
+# side halos too, because their follow-pins would take via stacks to every
+# TopMetal1 strap that crosses the corridor, and those stacks block the
+# horizontal tracks that the pin escapes need at the corridor mouths.
+set edge_rows 3
+set corridor_bands {}
+foreach bank $banks {
+  lassign $bank index inst
+  if {$index % 2 == 0} {
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMax] + [um [expr {$pin_halo + $edge_rows * $row_height}]]}]
+    set y1 [expr {$y0 + [um [expr {$corridor - 2 * ($pin_halo + $edge_rows * $row_height)}]]}]
+    lappend corridor_bands [list $y0 $y1]
+  }
+}
+set column_x0_dbu [um [expr {$column_x0 - $side_halo}]]
+set column_x1_dbu [um [expr {$column_x1 + $side_halo}]]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set middle 0
+  foreach band $corridor_bands {
+    lassign $band y0 y1
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set middle 1
+    }
+  }
+  if {!$middle || [$box xMax] <= $column_x0_dbu || [$box xMin] >= $column_x1_dbu} {
+    continue
+  }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set x0     [$box xMin]
+  set x1     [$box xMax]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  incr removed
+  set west_sites [expr {($column_x0_dbu - $x0) / $site_dbu}]
+  set east_sites [expr {($x1 - $column_x1_dbu) / $site_dbu}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_dbu
+  }
+  if {$east_sites > 0} {
+    set east_x [expr {$x1 - $east_sites * $site_dbu}]
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_dbu
+  }
+}
+puts "Corridor rows: $removed cut at the column"
+
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Each corridor end holds the registers of both banks of its pair that
+# serve the pins nearer to it: the low halves and the controls at the west
+# end, the high halves at the east end. The address registers go east
+# too. Their pins lie mid-edge, as far from either end, and with them the
+# west mouth carried 32 wires more than the east one and overflowed. The spare RAM's port registers sit
+# over its pin edge. They are set out in rows at the density below and
+# held fixed through global placement, so that the logic around them is
+# drawn to the corridor ends. Placement releases them before repair.
+set port_density 0.50
+set port_height  160.0
+
+array unset row_orient
+foreach row [$block getRows] {
+  set row_orient([[$row getBBox] yMin]) [$row getOrient]
+}
+
+proc members_area {members} {
+  global dbu
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Members fill the box row by row from the bottom, each followed by
+# enough empty sites to keep the density.
+proc set_out {name box members} {
+  global row_orient port_density site_width row_height
+  lassign [lmap value $box {um $value}] x0 y0 x1 y1
+  set x $x0
+  set y $y0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x1} {
+      set x $x0
+      set y [expr {$y + [um $row_height]}]
+    }
+    if {$y + [um $row_height] > $y1 || ![info exists row_orient($y)]} {
+      error "$name: no room for [$inst getName] in its box"
+    }
+    $inst setOrient $row_orient($y)
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set step [expr {int(ceil($width / $port_density / [um $site_width])) * [um $site_width]}]
+    set x [expr {$x + $step}]
+  }
+  puts [format "Port cells:  %-12s %4d in (%.2f %.2f %.2f %.2f)" $name [llength $members] {*}$box]
+}
+
+array unset port_cells
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {g_bank\\?\[(\d+)\\?\]\.u_port\.(.*)$} [$inst getName] -> index rest]} {
+    set half [expr {[regexp {_high_q|_high\.|^addr_q} $rest] ? "east" : "west"}]
+    lappend port_cells([expr {$index / 2}],$half) $inst
+  } elseif {[string match {u_core.u_spare.*} [$inst getName]]} {
+    lappend port_cells(spare) $inst
+  }
+}
+
+foreach pair {0 1 2 3 4} {
+  set lower [lindex [lsearch -index 0 -inline $banks [expr {2 * $pair}]] 1]
+  set corridor_mid [expr {[[$lower getBBox] yMax] / double($dbu) + $corridor / 2}]
+  set y0 [snap [expr {$corridor_mid - $port_height / 2}] $row_height]
+  set y1 [expr {$y0 + $port_height}]
+  foreach half {west east} {
+    set members $port_cells($pair,$half)
+    set width [snap [expr {1.25 * [members_area $members] / $port_density / $port_height}] $site_width]
+    if {$half eq "west"} {
+      set box [list [expr {$column_x0 - $side_halo - $width}] $y0 [expr {$column_x0 - $side_halo}] $y1]
+    } else {
+      set box [list [expr {$column_x1 + $side_halo}] $y0 [expr {$column_x1 + $side_halo + $width}] $y1]
+    }
+    set_out port_${pair}_$half $box $members
+  }
+}
+
+set spare_box [$spare getBBox]
+set spare_x0  [expr {[$spare_box xMin] / double($dbu)}]
+set spare_x1  [expr {[$spare_box xMax] / double($dbu)}]
+set spare_top [snap [expr {[$spare_box yMax] / double($dbu) + $pin_halo}] $row_height]
+set height [snap [expr {1.25 * [members_area $port_cells(spare)] / $port_density / ($spare_x1 - $spare_x0)}] $row_height]
+set_out port_spare [list $spare_x0 $spare_top $spare_x1 [expr {$spare_top + $height}]] $port_cells(spare)
 
 save_stage 2_floorplan

@@ -32,8 +32,13 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal2} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+# The offset of 37.5 um puts one strap in each side halo of the bank
+# column, about 6 and 10 um outside its edges, and none in the first
+# 40 um of a corridor. A strap there takes a via stack at every
+# follow-pin, and those stacks block the tracks at the corridor mouths.
+set strap_offset 37.5
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset [expr {$strap_pitch / 4}] \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset \
   -extend_to_core_ring
 
 # Via stacks from the rails to TopMetal1 are held to four cuts a level.

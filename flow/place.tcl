@@ -22,12 +22,179 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 save_stage 4_1_gplace
 
+# Port registers
+# The floorplan set the bank and spare port registers out at the corridor
+# ends and held them there. They are released for repair and legalization.
+set block [ord::get_db_block]
+set released 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Port registers released: $released"
+
 # ============================================================================
 # Scan chains
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage 4_2_stitch
+
+# ============================================================================
+# Tie cells
+# ============================================================================
+
+# Synthesis leaves one tie cell for all the reset-less flops' RESET_B and
+# the macros' mask and A_DLY pins. Its loads are shared out here, before
+# repair sees the net, among tie cells of up to eight loads each (the
+# kit's fanout limit), each group within the reach below of its first
+# load. A macro pin shares only with pins of its own macro, and its tie
+# cell sits in the corridor just off the pin edge, because a tie net that
+# runs along the corridor takes tracks from the pin escapes.
+set dbu       [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set tie_limit 8
+set tie_reach [um 60]
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+array unset tie_loads
+set old_ties {}
+set old_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  lappend old_ties $inst
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend old_nets $net
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[[$load_inst getMaster] isBlock]} {
+        set key [list $master [$load_inst getName]]
+        lassign [box_centre [$load getBBox]] x y
+      } else {
+        set key [list $master ""]
+        lassign [box_centre [$load_inst getBBox]] x y
+      }
+      lappend tie_loads($key) [list $x $y $load]
+    }
+  }
+}
+set load_count 0
+foreach key [array names tie_loads] {
+  incr load_count [llength $tie_loads($key)]
+}
+
+foreach load [concat {*}[lmap key [array names tie_loads] {set tie_loads($key)}]] {
+  [lindex $load 2] disconnect
+}
+foreach inst $old_ties {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+
+set tie_count 0
+foreach key [lsort [array names tie_loads]] {
+  lassign $key master macro_name
+  set output [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+  set tie_master [[ord::get_db] findMaster $master]
+
+  # Seeds are taken in serpentine order through strips of the core, and
+  # each takes the nearest free loads within reach.
+  set points $tie_loads($key)
+  array unset bins
+  array unset taken
+  set ordered {}
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    lappend bins([expr {$x / $tie_reach}],[expr {$y / $tie_reach}]) $index
+    set strip [expr {$y / $tie_reach}]
+    lappend ordered [list $strip [expr {$strip % 2 ? -$x : $x}] $index]
+    incr index
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+
+  set clusters {}
+  foreach entry $ordered {
+    set seed [lindex $entry 2]
+    if {[info exists taken($seed)]} {
+      continue
+    }
+    set taken($seed) 1
+    lassign [lindex $points $seed] x0 y0
+    set bin_x [expr {$x0 / $tie_reach}]
+    set bin_y [expr {$y0 / $tie_reach}]
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {![info exists bins([expr {$bin_x + $dx}],[expr {$bin_y + $dy}])]} {
+          continue
+        }
+        foreach other $bins([expr {$bin_x + $dx}],[expr {$bin_y + $dy}]) {
+          if {[info exists taken($other)]} {
+            continue
+          }
+          lassign [lindex $points $other] x y
+          set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+          if {$distance <= $tie_reach} {
+            lappend near [list $distance $other]
+          }
+        }
+      }
+    }
+    set cluster [list [lindex $points $seed]]
+    foreach candidate [lrange [lsort -integer -index 0 $near] 0 [expr {$tie_limit - 2}]] {
+      set other [lindex $candidate 1]
+      set taken($other) 1
+      lappend cluster [lindex $points $other]
+    }
+    lappend clusters $cluster
+  }
+
+  foreach cluster $clusters {
+    set xs [lsort -integer [lmap load $cluster {lindex $load 0}]]
+    set ys [lsort -integer [lmap load $cluster {lindex $load 1}]]
+    set x [expr {[lindex $xs [expr {[llength $xs] / 2}]] - [$tie_master getWidth] / 2}]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    if {$macro_name ne ""} {
+      set macro_box [[$block findInst $macro_name] getBBox]
+      if {[[$block findInst $macro_name] getOrient] eq "MX"} {
+        set y [expr {[$macro_box yMax] + [um 3]}]
+      } else {
+        set y [expr {[$macro_box yMin] - [um 7]}]
+      }
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$tie_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$tie_master getHeight])}]
+
+    set tie [odb::dbInst_create $block $tie_master tie_$tie_count]
+    set net [odb::dbNet_create $block tie_net_$tie_count]
+    [$tie findITerm $output] connect $net
+    foreach load $cluster {
+      [lindex $load 2] connect $net
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr tie_count
+  }
+}
+puts "Tie cells: $tie_count for $load_count loads, [llength $old_ties] before"
 
 # ============================================================================
 # Repair and legalization
@@ -37,46 +204,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_design_area
 
-# Macro tie cells
-# A tie cell that holds one macro pin (mask bits, A_DLY) goes to its pin,
-# just inside the corridor. The placer keeps logic out of the corridors,
-# so these would otherwise leave 129 tie nets a macro along them.
-set block [ord::get_db_block]
-set tie_width [[[ord::get_db] findMaster sg13g2_tiehi] getWidth]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    continue
-  }
-  set macro [[lindex $loads 0] getInst]
-  set pin   [[lindex $loads 0] getBBox]
-  set box   [$macro getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax] - $tie_width) / 2}]
-  if {[$macro getOrient] eq "MX"} {
-    set y [expr {[$box yMax] + [um 3]}]
-  } else {
-    set y [expr {[$box yMin] - [um 7]}]
-  }
-  $inst setLocation $x $y
-  incr moved
-}
-puts "Macro tie cells moved to their pins: $moved"
-
 # Column clearance
 # Repair puts its buffers along the nets' Steiner trees, so some land in
 # the corridors and would be legalized there, and their nets would then
 # cross the macros, where Metal2 to Metal4 are blocked. A cell inside the
-# column that touches no macro pin is moved to the nearer side of the
-# column, and legalization takes it past the halo.
+# column that touches no macro pin is moved to the nearer side band, just
+# past the 30 um side halo of the floorplan. Left inside the halo, which
+# has no rows, it would be legalized back into the nearest corridor.
+set side_halo [um 30]
 set column {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
@@ -119,9 +254,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$x - $column_x0 < $column_x1 - $x} {
-    $inst setLocation [expr {$column_x0 - [$master getWidth]}] [$box yMin]
+    $inst setLocation [expr {$column_x0 - $side_halo - [$master getWidth]}] [$box yMin]
   } else {
-    $inst setLocation $column_x1 [$box yMin]
+    $inst setLocation [expr {$column_x1 + $side_halo}] [$box yMin]
   }
   incr evicted
 }
@@ -133,3 +268,16 @@ check_placement -verbose
 connect_supplies
 
 save_stage 4_place
+
+# ============================================================================
+# Timing at placement
+# ============================================================================
+
+# The SDCs are read again, so that func and bist hold scan_en and
+# test_mode by case analysis. bist differs from func only in A_BIST_EN.
+file mkdir $build_dir/reports
+estimate_parasitics -placement
+read_constraints
+report_timing_summary func $build_dir/reports/place_func.txt
+read_sdc [file join [file dirname $sdc_file] bist.sdc]
+report_timing_summary bist $build_dir/reports/place_bist.txt

@@ -21,28 +21,33 @@ proc net_driver {net} {
 }
 
 # Walk back from a clock pin through buffers, inverters and clock gates to
-# the pad or clock mux that roots its tree.
-proc clock_root {clock_pin} {
+# the pad or clock mux that roots its tree. The result is the root and the
+# number of inversions on the way, so a falling-edge flop shows as odd.
+proc clock_source {clock_pin} {
   set net [$clock_pin getNet]
+  set inversions 0
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+      return [list [[lindex [$net getBTerms] 0] getName] $inversions]
     }
     set driver [net_driver $net]
     if {$driver eq ""} {
-      return [$net getName]
+      return [list [$net getName] $inversions]
     }
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[regexp {^sg13g2_buf_} $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      set net [[$inst findITerm A] getNet]
+      incr inversions
     } elseif {$master eq "sg13g2_slgcp_1"} {
       set net [[$inst findITerm CLK] getNet]
     } else {
-      return [$inst getName]
+      return [list [$inst getName] $inversions]
     }
   }
-  return ""
+  return [list "" $inversions]
 }
 
 proc pad_net {pad pin} {
@@ -96,9 +101,17 @@ if {[llength $flops] == 0} {
 }
 
 array set root {}
+array set falling {}
 foreach inst $flops {
-  set root([$inst getName]) [clock_root [$inst findITerm CLK]]
+  lassign [clock_source [$inst findITerm CLK]] source inversions
+  set root([$inst getName]) $source
+  set falling([$inst getName]) [expr {$inversions % 2}]
 }
+set falling_count 0
+foreach name [array names falling] {
+  incr falling_count $falling($name)
+}
+puts "Scan: $falling_count falling-edge flops"
 
 # A synchronizer's first stage takes D from a tie cell, a pad or another
 # root, and its Q feeds exactly one D pin. No chain may end on one.
@@ -244,12 +257,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [concat [lreplace $order $keep $keep] [list [lindex $order $keep]]]
   }
 
-  # Stitch, with a lockup latch wherever the chain changes clock root.
+  # Stitch, with a lockup latch wherever the next flop would take data on
+  # the same edge as the flop before it. That is a step from a rising to a
+  # falling edge, where the pair would shift as one stage, and a step
+  # between clock roots, except from a falling to a rising edge, which has
+  # half a shift period of margin against the skew between the roots.
   set net $scan_in
   set previous ""
   set lockups 0
   foreach inst $order {
-    if {$previous ne "" && $root([$previous getName]) ne $root([$inst getName])} {
+    if {$previous ne ""} {
+      set from [$previous getName]
+      set to   [$inst getName]
+      set edge_step [expr {!$falling($from) && $falling($to)}]
+      set root_step [expr {$root($from) ne $root($to) && !($falling($from) && !$falling($to))}]
+    }
+    if {$previous ne "" && ($edge_step || $root_step)} {
       set latch [new_cell sg13g2_dllrq_1 scan_lockup_${chain}_$lockups $previous]
       set tie   [new_cell sg13g2_tiehi scan_lockup_tie_${chain}_$lockups $previous]
       attach $latch D $net

@@ -22,6 +22,7 @@ BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SPARE_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 PIN_EDGE_UP = {"MX", "R180"}
+PORT_REACH = 120.0
 
 failures = []
 
@@ -233,6 +234,49 @@ def check_macros(block, settings):
     print(f"macros: 10 banks in one column, spare {spare.getOrient()}")
 
 
+# Each bank port register sits at an end of its pair's corridor: the
+# high half and the address east of the column, the low half and the other
+# controls west of it.
+def check_port_registers(block):
+    dbu = block.getDbUnitsPerMicron()
+    banks = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == BANK_MASTER:
+            match = re.search(r"g_bank\\?\[(\d+)\\?\]", inst.getName())
+            if match:
+                banks[int(match.group(1))] = inst
+    if not banks:
+        return
+    left = min(inst.getBBox().xMin() for inst in banks.values())
+    right = max(inst.getBBox().xMax() for inst in banks.values())
+    misplaced = []
+    count = 0
+    for inst in block.getInsts():
+        if not inst.getMaster().isCore():
+            continue
+        match = re.search(r"g_bank\\?\[(\d+)\\?\]\.u_port\.(.*)$", inst.getName())
+        if not match:
+            continue
+        index = int(match.group(1))
+        pair = [banks.get(2 * (index // 2)), banks.get(2 * (index // 2) + 1)]
+        if None in pair:
+            fail("ports", f"{inst.getName()} has no bank pair")
+            continue
+        lower, upper = sorted(pair, key=lambda bank: bank.getBBox().yMin())
+        middle = (lower.getBBox().yMax() + upper.getBBox().yMin()) / 2
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        east = re.search(r"_high_q|_high\.|^addr_q", match.group(2)) is not None
+        beside = x > right if east else x < left
+        count += 1
+        if not beside or abs(y - middle) > PORT_REACH * dbu:
+            misplaced.append(inst.getName())
+    if misplaced:
+        fail("ports", f"{len(misplaced)} bank port cells are not at their corridor end, such as {misplaced[0]}")
+    print(f"ports: {count} bank port cells at their corridor ends")
+
+
 def check_layers(block):
     core = block.getCoreArea()
     margin = round(SRAM_GRID_MARGIN * block.getDbUnitsPerMicron())
@@ -428,6 +472,7 @@ def main():
     check_keepout(block, rects)
     check_pads(block, settings)
     check_macros(block, settings)
+    check_port_registers(block)
     check_layers(block)
     check_scan(block)
 

@@ -2,7 +2,7 @@
 # bench.mk : quick Verilator runs of the testbench on the RTL
 # ----------------------------------------------------------------------------
 
-TB_BUILD   := build/tb/sim
+TB_BUILD   ?= build/tb/sim
 TB_RUNS    ?= workload resets errors timeout order flood bist testmode protocol
 TB_JOBS    ?= 4
 TB_PERIOD  := 7.5

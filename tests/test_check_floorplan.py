@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# test_check_floorplan.py : floorplan check on a cell in the keep-out
+# test_check_floorplan.py : floorplan check on misplaced cells
 # ----------------------------------------------------------------------------
 
 import os
@@ -12,6 +12,8 @@ CHECK = os.path.join(REPO, "scripts", "check_floorplan.py")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LEF_DIR = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2", "lef")
 LEFS = [os.path.join(LEF_DIR, name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
+SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
+                        "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
 
 # Die and core of the stand-in floorplan, in database units. The keep-out
 # is the 300 um square at the core's south-west corner.
@@ -34,13 +36,32 @@ END DESIGN
 """
 
 
-def run_check(tmp_path, cell_x, cell_y):
+# One bank pair of the column, bank 0 mirrored below bank 1 with an 80 um
+# corridor between their pin edges (y 626.14 to 706.14 um), and one
+# register of bank 0's high half.
+PORT_TEMPLATE = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN sittellon_nb ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2585000 2585000 ) ;
+ROW row_bottom CoreSite 393600 393120 N DO 3747 BY 1 STEP 480 0 ;
+COMPONENTS 3 ;
+    - u_core.g_bank\\[0\\].u_port.u_sram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 900480 507360 ) FS ;
+    - u_core.g_bank\\[1\\].u_port.u_sram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 900480 706140 ) N ;
+    - u_core.g_bank\\[0\\].u_port.rdata_high_q\\[3\\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( {cell_x} {cell_y} ) N ;
+END COMPONENTS
+END DESIGN
+"""
+
+
+def run_check(tmp_path, cell_x, cell_y, template=DEF_TEMPLATE, lefs=LEFS):
     x0, y0, _, y1 = CORE
-    text = DEF_TEMPLATE.format(x0=x0, y0=y0, top=y1 - 3780, cell_x=cell_x, cell_y=cell_y)
+    text = template.format(x0=x0, y0=y0, top=y1 - 3780, cell_x=cell_x, cell_y=cell_y)
     path = tmp_path / "case.def"
     path.write_text(text)
     command = ["openroad", "-python", "-exit", "-no_init", CHECK, str(path)]
-    for lef in LEFS:
+    for lef in lefs:
         command += ["--lef", lef]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     return result.returncode, result.stdout + result.stderr
@@ -59,6 +80,18 @@ def test_cell_beside_keepout_is_not_flagged(tmp_path):
     assert "utilization:" in output, output
 
 
-@pytest.mark.parametrize("name", LEFS)
+def test_high_half_at_west_end_fails(tmp_path):
+    code, output = run_check(tmp_path, 800000, 660000, PORT_TEMPLATE, LEFS + [SRAM_LEF])
+    assert code == 1, output
+    assert "FAIL ports: 1 bank port cells are not at their corridor end" in output, output
+
+
+def test_high_half_at_east_end_is_not_flagged(tmp_path):
+    code, output = run_check(tmp_path, 1720000, 660000, PORT_TEMPLATE, LEFS + [SRAM_LEF])
+    assert "FAIL ports" not in output, output
+    assert "ports: 1 bank port cells at their corridor ends" in output, output
+
+
+@pytest.mark.parametrize("name", LEFS + [SRAM_LEF])
 def test_kit_files_present(name):
     assert os.path.isfile(name), name

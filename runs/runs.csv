@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,placed_cells,utilization_pct,note
+R4,2026-12-20,b4adfb3,groute,-29.0,-6531,,1326,,42455,54.2,QUEUE_DEPTH 4; one tie cell a pin; scan shift failed; all endpoints
+R5,2026-12-20,62ece3e+,groute,-9.58,-4740,,246,,36478,54.3,QUEUE_DEPTH 3; lockups; shared ties; port registers at corridor ends
+R6,2026-12-20,62ece3e+,groute,,,,221,,35996,54.2,stray cells kept out of corridors; region adjustment tried (754) and dropped; slack not kept
+R7,2026-12-20,62ece3e+,groute,-9.81,-4776,,174,,35996,54.2,Metal3 reserve 40%
+R8,2026-12-20,0a45467+,groute,-8.85,-5632,,144,,35988,54.2,middle rows of corridors cut; new RTL and constraints
+R9,2026-12-20,0a45467+,groute,-9.04,-5549,,55,,36162,54.3,address registers at the east corridor ends
+R10,2026-12-20,0a45467+,groute,-7.61,-4884,,0,,36164,54.3,strap offset 37.5 um; rows cut through halos; 30 rip-up passes; scan shift passes
