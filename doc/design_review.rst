@@ -286,3 +286,120 @@ has run yet.
        freed by the reset return no credits.
      - resets run with a core reset during programs, then six programs
        without a credit return. Credit rules in the protocol model. Planned.
+
+Findings R29 to R33 come from a review of the changes made after the trial
+placement: 80 um corridors with the spare RAM beside the column, QUEUE_DEPTH
+3, the read loop split of 8.3 and 1.0 ns, the fall of CLE, ALE and the DQ
+output enable at the end of their bus cycle, and lockup latches for the 17
+falling-edge flops. Coordinates are those of the core of run R10, with its
+south-west corner as the origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R29
+     - The east port-register block of corridor 4 is 151 um wide and 160 um
+       tall, centred on the corridor (y 1,434 to 1,594 um) and set against
+       the column's east halo (x 1,308 to 1,459 um). The spare RAM is level
+       with bank 9 (y 1,554 to 1,673 um) and starts 60 um east of the column
+       (x 1,338 um). The top 40 um of the block lies on the spare RAM and
+       12 um more in its back halo, so a third of the block has no rows. Those
+       registers are held on a macro through global placement, and
+       legalization must then move them away from the mouth that they
+       serve.
+     - minor
+     - The corridor 4 east block is moved down until its top meets the spare
+       RAM's back halo (y 1,542 um), or is cut to 108 um and widened to
+       about 224 um at the same density. The floorplan script checks that no
+       fixed block overlaps a macro or a halo.
+     - CI floorplan check with blocks clear of macros and halos. Planned.
+   * - R30
+     - The split is signed off as two port constraints, but the d half
+       cannot be checked as the pins are modelled. In run R10 the DQ input
+       group misses by up to 31.00 ns (24 endpoints, TNS -459.2 ns), because
+       the inout DQ pins carry both the buf_4 driver and the 10 pF board
+       load, so the timer sees about 10 ns of edge at the pin and 10 ns more
+       in the pad against a budget of 1.0 ns. The specification's port
+       entries give the same driver and load for every cha and chb pin.
+       Eight of the endpoints are first scan flops, timed in func mode from
+       the DQ pins.
+     - serious
+     - The DQ inputs get the die's output edge at 10 pF as their input
+       transition in place of the buf_4 driver, and the board load stays on
+       the output side. The path from the DQ pins to the first scan flops is
+       excluded in func and bist, where scan_en is low, with its reason in
+       the SDC. If signoff's port check models the inputs in the same way,
+       that miss goes into signoff/pending with its figure and cause.
+     - Placement and global-route timing of the DQ input group. Project loop
+       check on the extracted design at both corners. Planned.
+   * - R31
+     - The loop bound assumes equal insertion at the RE# register, which
+       launches on the rising edge, and at the capture registers, which take
+       the falling edge. The core_clk input pad passes a fall in 0.68 ns and
+       a rise in 0.13 ns at the slow corner (0.30 and 0.05 ns at fast, with
+       a 0.12 ns edge and 24 fF), and every capture flop adds a clock
+       inverter. The falling edge therefore reaches the capture registers
+       about 0.6 ns later at slow. A report that compares active edges finds
+       all 16 capture registers outside the 150 ps balance, and one that
+       compares rising edges hides an offset that takes 0.6 ns off d.
+     - minor
+     - The clock report compares the falling-edge arrival at each capture
+       register with the rising-edge arrival at its RE# register and expects
+       the pad's fall-to-rise difference plus the inverter, within 150 ps.
+       The loop check uses the measured arrivals. If the RE# port misses
+       once the tree is built, the split moves toward o (for example 8.8
+       and 0.5 ns).
+     - Clock tree run and its script's report. Project loop check at both
+       corners. Planned.
+   * - R32
+     - A chain that enters the spi_sck group at ``u_spi.spi_miso`` comes
+       from a rising-edge core_clk flop, so the table puts in a latch that
+       opens when core_clk falls. spi_miso takes its bit on the falling edge
+       of the spi_sck root, which in test_mode arrives through
+       ``u_spi_clk_mux`` and a tree of its own. If that edge lags core_clk by
+       more than the latch's GATE_N to Q delay (about 0.15 ns at fast and
+       0.35 ns at slow), spi_miso takes the new bit and the pair shifts as
+       one stage, leaving the chain one bit short. A falling-to-falling step
+       across roots has the same race when GATE_N is taken from the root net
+       instead of the launching flop's inverted clock pin. The scan shift
+       simulation on the global-route database has ideal clocks and cannot
+       show either case.
+     - minor
+     - No root group is entered on a falling-edge flop. ``u_spi.spi_miso``
+       is stitched last in its group, where the step to a rising-edge flop
+       needs no latch, and every lockup latch takes GATE_N from the
+       launching flop's own clock pin.
+     - Scan shift simulation on the routed netlist with clock-tree delays.
+       signoff slack (hold) in the shift mode. Planned.
+   * - R33
+     - The specification still describes the plan from before these
+       changes. Section 6.3 derives 60 um corridors holding about 16 rows of
+       cells, section 6.4 puts the spare RAM at an upper corner of the
+       column, and section 11.1 stitches the falling-edge flops ahead of the
+       rising-edge ones with latches only between roots. The interface
+       specification, section 4.5, gives QUEUE_DEPTH as 4 as built, so a test
+       written from it expects a fourth command to one die to be accepted,
+       while the chip rejects it with die queue full.
+     - minor
+     - These sections follow the floorplan document and the chosen depth:
+       80 um corridors with three rows beside each pin edge, the spare RAM
+       60 um east of the column's top, the floorplan's lockup table, and
+       QUEUE_DEPTH 3 as built.
+     - CI floorplan check. errors run filling one die queue. Planned.
+
+The following checks gave no finding. With CLE, ALE and the DQ output enable
+falling at the end of their cycle, every sequence of the interface
+specification, section 5.2, gives the dies 15 ns of tCLS, tALS and tDS,
+7.5 ns of tCLH, tALH and tDH, and 75 ns of tCLR and tAR at the dies' T_WHR,
+and the output pads' rise and fall differ by about 0.2 ns at 10 pF. At
+QUEUE_DEPTH 3 each die's page read is hidden behind the data phases of the
+other three dies (about 144 us). The per-page overhead leaves room for one
+status poll beyond the 27 bus cycles (87.4 MB/s) but not for two (86.9
+MB/s). The spare RAM's farthest client, channel A, is 2.3 to 3.2 mm from the
+spare port registers, about 1.9 ns of buffered wire within the 6.3 ns hop.
