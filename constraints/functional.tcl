@@ -75,6 +75,22 @@ set_multicycle_path -hold  2 -to $read_strobes
 set_multicycle_path -setup 3 -from $channel_data
 set_multicycle_path -hold  2 -from $channel_data
 
+# Scan chain entries
+# Each chain starts on a cha_dq pad (scan_in in nb_core). The SCD pins on
+# the pads' nets exist only once the chains are stitched, and the stages
+# before stitching read this file too.
+set scan_entries [get_pins -of_objects [get_nets -of_objects [get_pins pad_cha_dq_*/p2c]] \
+                    -filter "lib_pin_name == SCD"]
+
+if {[llength $scan_entries] > 0} {
+  # The DQ pads are not a functional path into SCD, because scan_en is
+  # held at 0 by case analysis and every scan mux passes D. The Liberty
+  # gives the SCD setup and hold arcs no condition, so the case analysis
+  # leaves them timed. The scan shift simulation covers them in shift.
+  # An entry on another clock keeps its crossing bound instead.
+  set_false_path -from [get_ports cha_dq*] -through $scan_entries -to [get_clocks core_clk]
+}
+
 # ==================================================================
 # Write protect
 # ==================================================================

@@ -309,7 +309,9 @@ and fast corners before the clock tree) and at the slow corner in capture
 (-7.6 ns against the tester timing). It also fails the slew limits at
 ``pad_cha_dq_*/pad`` and ``pad_chb_dq_*/pad`` (21.35 ns) and at the DQ ports
 (16.02 ns). These failures are independent of the design and remain until
-the port entries are corrected.
+the port entries are corrected. The same pads also feed the first flop of
+each scan chain. Exception 11 of section 4 takes those paths out of func
+and bist where the first flop is on ``core_clk``.
 
 4 Timing exceptions
 ===================
@@ -367,9 +369,44 @@ verifies the structure behind each bound.
     -ignore_clock_latency`` and              and released through ``rst_sync``. It    scheme). The testbench's reset tests
     ``set_false_path -hold`` from            also clears the SPI toggle and held
     ``rst_n`` (func, bist)                   data while ``spi_sck`` is idle
+11  ``set_false_path`` from ``cha_dq*``      ``scan_en`` is 0 by case analysis, so    Case analysis on ``scan_en``
+    through the SCD pin on each DQ pad's     every scan mux passes D. The SCD         (exception 1). The scan shift
+    net to ``core_clk`` (func, bist)         setup and hold arcs carry no Liberty     simulation covers these pins in
+                                             condition, so the case analysis alone    shift (``make scan-shift``)
+                                             leaves the paths from the DQ pads to
+                                             the first flop of each chain timed
 ==  =======================================  =======================================  =======================================
 
-There is no full false path, no clock group and no disabled arc.
+Exception 11 is the only full false path, and there is no clock group and
+no disabled arc. Its pins are found as the SCD pins on the nets of the
+``pad_cha_dq_*/p2c`` pins, because the first flop of each chain is chosen at
+stitching and changes with the placement. Before stitching there are none,
+and the exception is then left out. It is limited to flops on ``core_clk``,
+the clock of the DQ input delay, because every path between clocks must
+keep its bound. An entry on another clock stays under its crossing bound
+(exception 7 or 9) and fails it, since the DQ input delay alone exceeds
+7.5 ns.
+
+In the placed database of run R10 the chains start on seven ``core_clk``
+flops and on ``u_spi.shift_out[26]`` (``spi_sck``, chain 0). The figures
+before and after exception 11 are given below (func, slow corner, ideal
+clocks).
+
+=====================================  ======================  ===================
+Quantity                               Without exception 11    With exception 11
+=====================================  ======================  ===================
+SCD endpoints timed from ``cha_dq*``   8                       1
+Worst slack, ``core_clk`` entries      -15.71 ns               not timed
+Worst slack, ``u_spi.shift_out[26]``   -30.48 ns (7.5 ns       -30.48 ns
+                                       crossing bound)
+``dq_capture`` endpoints timed         16                      16
+=====================================  ======================  ===================
+
+The bist mode gives the same endpoints. The miss at ``u_spi.shift_out[26]``
+remains until no chain starts outside ``core_clk``. If a later stage puts a
+buffer between a DQ pad and its first flop, that SCD pin is no longer found
+and its path is timed again, so it shows as a miss rather than passing
+unnoticed.
 
 5 Sign-off configuration
 ========================

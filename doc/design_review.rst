@@ -336,8 +336,13 @@ south-west corner as the origin.
        excluded in func and bist, where scan_en is low, with its reason in
        the SDC. If signoff's port check models the inputs in the same way,
        that miss goes into signoff/pending with its figure and cause.
-     - Placement and global-route timing of the DQ input group. Project loop
-       check on the extracted design at both corners. Planned.
+     - ``constraints/functional.tcl`` takes the paths from the DQ pads to
+       the SCD pins of the chains' first ``core_clk`` flops out of func and
+       bist (timing constraints, section 4, exception 11). The DQ driver and
+       load stay as locked. The signoff early run on the placed database of
+       run R10 is PARTIAL, with every exception matching paths. The chain 0
+       entry ``u_spi.shift_out[26]`` keeps its crossing bound and misses it
+       by 30.48 ns. Project loop check planned.
    * - R31
      - The loop bound assumes equal insertion at the RE# register, which
        launches on the rising edge, and at the capture registers, which take
@@ -391,7 +396,10 @@ south-west corner as the origin.
        80 um corridors with three rows beside each pin edge, the spare RAM
        60 um east of the column's top, the floorplan's lockup table, and
        QUEUE_DEPTH 3 as built.
-     - CI floorplan check. errors run filling one die queue. Planned.
+     - The specification, sections 4, 6.1 to 6.4, 11.1 and 12, and the
+       interface specification, section 4.5, follow the floorplan document
+       and run R10. CI floorplan check and errors run filling one die queue
+       planned.
 
 The following checks gave no finding. With CLE, ALE and the DQ output enable
 falling at the end of their cycle, every sequence of the interface

@@ -466,13 +466,15 @@ data-out starts, so a read that fails before data-out holds none.
 4.5 Die queues
 --------------
 
-Each die has a queue of QUEUE_DEPTH commands (4 as built, 3 to 6 legal).
-QUEUE_DEPTH changes only the number of commands that a die can hold. A
-command enters its queue at the header decision, or for a program at the
-end of its frame. Each die runs its commands in queue order, one at a time.
-A command leaves its queue when it completes, which for a page read is the
-end of its data phase, so the running command counts toward die queue full
-and QUEUE_COUNT.
+Each die has a queue of QUEUE_DEPTH commands (3 as built, 3 to 6 legal).
+QUEUE_DEPTH changes only the number of commands that a die can hold, and
+the ID register reports it. A command enters its queue at the header
+decision, or for a program at the end of its frame. Each die runs its
+commands in queue order, one at a time. A command leaves its queue when it
+completes, which for a page read is the end of its data phase, so the
+running command counts toward die queue full and QUEUE_COUNT. As built, a
+fourth command to a die that already holds three is rejected with die queue
+full (03h).
 
 4.6 Completion reserve
 ----------------------

@@ -238,13 +238,17 @@ The synthesized total is about 29,000 cells, with about 6,000 flops. The
 fanout limit of 8 adds buffer trees on the clock, the core reset and scan_en,
 about 2,600 cells, and hold repair adds more. All these counts are estimates.
 
-QUEUE_DEPTH is the number of entries in each die queue, 4 by default and
-legal from 3 to 6. It is the sizing parameter of the chip. The trial netlist
-is synthesized at depth 4, placed and repaired, and its placed cell count is
-read. One step of QUEUE_DEPTH moves about 1,250 cells (a quarter of the die
-queue estimate), and the depth whose placed count comes nearest 31,000 is
-chosen. The count at the chosen depth is confirmed by a second trial before
-the outline is frozen.
+QUEUE_DEPTH is the number of entries in each die queue, legal from 3 to 6.
+It is the sizing parameter of the chip and is set to 3 as built. The trial
+netlist was synthesized at depth 4, placed and repaired, and placed 42,455
+cells (run R4). One step of QUEUE_DEPTH moves about 1,250 cells (a quarter
+of the die queue estimate), which puts depth 3 near 42,455 - 1,250 =
+41,200 cells. No legal depth reaches 31,000, so the smallest, 3, is the
+nearest. The second trial at depth 3 (run R5), which also shared the tie
+cells among up to eight loads, placed 36,478 cells. Run R10 places 36,164
+cells from 28,495 synthesized ones, of which 778 are tie cells and 6,870
+repair buffers. This is above the estimate of 31,000 and within the
+ceiling of 62,000.
 
 5 Memories
 ==========
@@ -338,10 +342,15 @@ The macros add 0.981 mm2. At 52% utilization over the core less the
     (0.651 + 0.981) / 0.52 + 0.090 = 3.229 mm2,
 
 a square of about 1,797 um. A standard-cell area of 0.60 to 0.70 mm2 gives a
-side of 1,769 to 1,823 um. The planned core is about 1,800 um square. The
-outline is fixed at RTL freeze from the synthesized netlist at the chosen
-QUEUE_DEPTH, with the same formula and the netlist's own cell area, and is
-snapped to whole rows and sites.
+side of 1,769 to 1,823 um. The outline is set from the synthesized netlist
+at the chosen QUEUE_DEPTH, with the same formula and the netlist's own cell
+area, and is snapped to whole rows and sites. At QUEUE_DEPTH 3 (run R10) the
+netlist has 0.603 mm2 of standard cells, so
+
+    (0.603 + 0.981) / 0.52 + 0.090 = 3.137 mm2,
+
+a side of 1,771.2 um. The core is 1,771.68 x 1,772.82 um on the site and row
+grid, and it is fixed at RTL freeze.
 
 6.2 Die size
 ------------
@@ -353,62 +362,91 @@ Each side of the die adds about 390 um to the core:
 * 180 um for the pad cell,
 * 70 um for the core ring and the pad-to-core channel.
 
-The core of about 1,800 um gives a die of about 2,580 um.
+The core of 1,771.68 um therefore needs a die of 2,551.7 um.
 
-The north row holds 24 pads, and 24 x 80 = 1,920 um must fit between its
-corner cells. With two 180 um corners and 140 um of seal ring and bond pad at
-each end, the smallest die that the ring allows is 1,920 + 2 x 180 +
-2 x 140 = 2,560 um. The north row therefore sets the smallest die, and the
-core estimate lands only 20 um above it. The die is the larger of the two
-figures at RTL freeze, about 2,580 to 2,600 um. Any spare length on a side is
-filled with I/O filler cells.
+The north row holds 24 pads of 80 um between its corner cells, with a gap
+of at least 1 um beside every pad, because some of the kit's supply pads
+break its rules where they abut. With two 180 um corners and 140 um of seal
+ring and bond pad at each end, the smallest die that the ring allows is
+24 x 80 + 25 + 2 x 180 + 2 x 140 = 2,585 um. The north row therefore sets
+the die at 2,585 um, and the core is centred in it. Any spare length on a
+side is filled with I/O filler cells.
 
 6.3 Bank column
 ---------------
 
 The ten 256x64 macros stand in a central column as five facing pairs. The
 lower macro of each pair is mirrored so that both pin edges face a shared
-corridor, and the backs of neighbouring pairs are 10 to 15 um apart. The
-column is 784.5 um wide and
+corridor, and the backs of neighbouring pairs are 12 um apart. The top of
+the column lies 100 um below the core's top edge. The column is 784.48 um
+wide and
 
-    10 x 118.78 + 5 x 60 + 4 x 12.5 = 1,538 um
+    10 x 118.78 + 5 x 80 + 4 x 12 = 1,636 um
 
-tall. The side bands left and right of it are (1,800 - 784.5) / 2 = 508 um
-wide each, or about 480 um after halos.
+tall, about 1,635 um once the macros are snapped to the track grid. The side
+bands left and right of it are (1,771.68 - 784.48) / 2 = 493.6 um wide each,
+or about 464 um after the 30 um side halos.
 
-The corridor height comes from a track count. Metal3 and Metal5 run
-horizontally at a pitch of 0.42 um, so a 60 um corridor holds 142 tracks of
-each, 284 in all. The corridor holds about 16 rows of cells, and the via stacks
-of their 16 rails take one track of each layer at every strap crossing, which
-leaves about 252 tracks. The port registers sit at the corridor ends in the
-side bands, and each end serves the half of the bits whose pins lie nearer to
-it. The write-source and read-destination selects are made in the side bands,
-so a corridor carries at most one write bus and one read bus per bank. At any
-cut this is 2 banks x (32 write + 32 read) wires plus about 30 address and
-control wires, about 160 in all, or 63% of the usable tracks. A 40 um
-corridor would leave about 168 usable tracks and be 95% full, which is why 60
-um is used.
+The corridor height comes from a track count at its mouths. The low half of
+each macro's A_DIN and A_DOUT pins is served from the west end and the high
+half from the east end, so a mouth carries 2 x 64 data wires, about 32
+address and BIST address wires and about 10 strobes and gated clocks, about
+170 in all. Metal3 and Metal5 run horizontally at a pitch of 0.42 um, or
+2.38 tracks per um each. The global router reserves 40% of Metal3 and 15% of
+Metal5, which leaves
+
+    2.38 x (0.60 + 0.85) = 3.4 tracks per um,
+
+so 170 wires need 50 um. The routing tile at each pin edge (7.2 um) is taken
+by the pins' own vias, and each pin edge has a 2 um halo, so the corridor
+must be at least
+
+    50 + 2 x 7.2 + 2 x 2 = 68.4 um
+
+high. It is set at 80 um between the pin edges.
+
+A corridor keeps only the three rows next to each pin edge, for tie cells,
+A_DOUT buffers and hold cells. Its middle 13 rows are removed across the
+column and its side halos, because their follow-pins would take a via stack
+at every TopMetal1 strap that crosses the corridor, and those stacks block
+the Metal3 and Metal5 tracks that the pin escapes need. A soft blockage over
+each corridor keeps logic out during global placement.
+
+The port registers sit at the corridor ends in the side bands, and each end
+serves the half of the bits whose pins lie nearer to it. The west end holds
+the low halves and the controls of both banks of its pair. The east end
+holds the high halves and the address registers, because the address pins
+lie mid-edge and with them at the west end that mouth carried 32 wires more
+than the east one. Each block is set out in rows 160 um tall, centred on
+its corridor, and is held fixed through global placement. The
+write-source and read-destination selects are made in the side bands, so a
+corridor carries at most one write bus and one read bus per bank. Run R10
+routes globally with no overflow.
 
 6.4 Regions
 -----------
 
 The regions of the core are listed below, with the core's south-west corner as
-the origin.
+the origin and the coordinates of run R10.
 
 =================  =====================================  ==================================================
 Region             Place                                  Contents
 =================  =====================================  ==================================================
-Bank column        centre, 784.5 x about 1,540 um         ten 256x64 macros as five facing pairs, pin edges
-                                                          toward the corridors, corridors about 60 um
-West band          about 480 um wide                      channel A engine beside its pads, queues of dies
-                                                          0 to 3, west halves of the bank ports at the
-                                                          corridor ends
-East band          about 480 um wide                      channel B engine, queues of dies 4 to 7, east
-                                                          halves of the bank ports (mirror of the west band)
-North strip        about 100 um tall                      host link pad registers beside their pads
+Bank column        x 494 to 1,278 um, y 39 to 1,673 um    ten 256x64 macros as five facing pairs, pin edges
+                                                          toward the 80 um corridors
+Spare RAM          x 1,339 to 1,755 um, y 1,554 to        spare areas of all ten slots, pin edge up toward
+                   1,673 um, 60 um east of the column's   the north strip
+                   top and level with bank 9
+West band          about 494 um wide                      channel A engine beside its pads, queues of dies
+                                                          0 to 3, low halves and controls of the bank ports
+                                                          at the corridor ends
+East band          about 494 um wide                      channel B engine, queues of dies 4 to 7, high
+                                                          halves and address registers of the bank ports
+                                                          at the corridor ends
+North strip        100 um tall, above the column          host link pad registers beside their pads, spare
+                                                          port registers over the spare RAM's pin edge
 Upper side bands   beside the column's upper end          host logic, tag table, completion queue and slot
-                                                          pool, spare RAM at one upper corner of the column
-                                                          with its pin edge toward the host logic
+                                                          pool
 Lower side bands   beside the column's lower end          SPI, ``u_cfg``, BIST controller, and in the
                                                           south-east the clock root and reset synchronizers,
                                                           clear of the keep-out
@@ -417,11 +455,13 @@ Analog keep-out    core's south-west corner, 300 x 300    no cells, signal wires
                    between the two analog supply pads
 =================  =====================================  ==================================================
 
-The vertical budget of the core is 100 um of north strip, 119 um of spare
-RAM, about 20 um of halos and 1,538 um of column, 1,777 um in all. If the
-frozen core is shorter than that, the spare RAM stands beside the column's
-upper end in a side band instead, turned so that its pin edge faces the host
-logic.
+The vertical budget of the core is 100 um of north strip and about 1,635 um
+of column, 1,735 um in all, which leaves about 38 um below the column in the
+1,772.82 um core. The spare RAM stands beside the column's top rather than
+above it, because above the column it would need another 119 um and a 12 um
+halo, 1,866 um in all. Beside the column its port registers sit in the north
+strip over its own pin edge, next to the host logic that fills most of its
+slots.
 
 The host write and read buses reach the side bands along the column's west
 and east edges on Metal2 to Metal4. Pad registers sit within about 100 um of
@@ -433,15 +473,17 @@ The sketch below shows the core, not to scale.
 ::
 
     +--------------------------------------------------------------+
-    |                north strip: host link registers              |
-    |  upper west band   [spare RAM]               upper east band |
-    |  host logic       +-------------------+     tags, cpl, slots |
-    |                   |  bank 0 (mirrored)|                      |
-    |  channel A        |== corridor =======|          channel B   |
-    |  dies 0-3 queues  |  bank 1           |    dies 4-7 queues   |
-    |  west halves of   |  ...  five pairs  |      east halves of  |
-    |  the bank ports   |  bank 9           |       the bank ports |
-    +---------+         +-------------------+                      |
+    |  north strip: host link registers, spare port registers      |
+    |  upper west band  +-------------------+  [spare RAM]         |
+    |  host logic       |  bank 9           |  upper east band     |
+    |                   |== corridor 4 =====|  tags, cpl, slots    |
+    |                   |  bank 8 (mirrored)|                      |
+    |  channel A        |  ...  five pairs  |           channel B  |
+    |  dies 0-3 queues  |  bank 1           |     dies 4-7 queues  |
+    |  low halves and   |== corridor 0 =====|    high halves and   |
+    |  controls of the  |  bank 0 (mirrored)|    addresses of the  |
+    |  bank ports       +-------------------+          bank ports  |
+    +---------+                                                    |
     | analog  |  SPI, cfg, BIST          clock root, reset sync    |
     | keep-out|                                                    |
     +---------+----------------------------------------------------+
@@ -690,28 +732,47 @@ own timing set over SPI.
 
 Full scan uses mux-D scan flops in eight chains. In test_mode, ``cha_dq[i]``
 is scan input i and ``chb_dq[i]`` is scan output i, and ``nb_core`` carries
-them as ``scan_in[7:0]`` and ``scan_out[7:0]``. Shift runs at 20 MHz. With
-about 6,000 flops a chain holds about 750, and one load takes 37.5 us.
+them as ``scan_in[7:0]`` and ``scan_out[7:0]``. Shift runs at 20 MHz. Run
+R10 has 6,315 scan flops, 789 or 790 to a chain, so one load takes
+790 x 50 ns = 39.5 us.
 
-The chains are stitched after global placement. The core is cut into eight
-horizontal bands that hold equal numbers of flops, to within 1%, and chain i
-runs from its scan input on the west side through the i-th band from the
-bottom to its scan output on the east side. Within a band the flops are
-ordered by the nearest-neighbour rule of *Optimalizace propojení řetězce scan
-po ukončení fyzického návrhu* (scan chain reordering after physical design),
-section 3, starting from the west end. This keeps most scan wires short, which
-matters here because Metal5 is shared with the grid.
+The chains are stitched after global placement. The scan flops are sorted
+by height and cut into eight bands of equal count, and chain i runs through
+the i-th band from the bottom, from its scan input on the west side to its
+scan output on the east side. Within a band the flops are grouped by clock
+root (the ``core_clk`` pad, ``u_hrx_clk_mux`` and ``u_spi_clk_mux``), the
+groups run west to east in the order of their mean x, and each group is
+ordered by the nearest-neighbour rule of *Optimalizace propojení řetězce
+scan po ukončení fyzického návrhu* (scan chain reordering after physical
+design), section 3, in slices of 150 um from west to east. This keeps most
+scan wires short, which matters here because Metal5 is shared with the
+grid. The last flop of a chain reaches its ``chb_dq`` pad through a mux on
+test_mode that the stitching adds.
 
-A lockup latch (``sg13g2_dllrq_1``) is placed where a chain passes from one
-clock root to another, because the ``hrx_clk`` and ``spi_sck`` roots reach
-``core_clk`` through their clock muxes and are skewed against it. No chain
-ends on the first stage of a synchronizer, so that stage drives nothing but
-its second stage and a nearby scan input and keeps its resolution time.
-Clock gates take scan_en on SCE, so the gated registers shift. The
-falling-edge capture flops of the read data are stitched ahead of every
-rising-edge flop of their chain, because a step from a rising-edge flop to a
-falling-edge one passes the same bit to both in one shift cycle and leaves
-the chain one bit short.
+A lockup latch (``sg13g2_dllrq_1``, open while the launching flop's clock is
+low) is placed wherever a chain passes to a register that captures on the
+same clock edge as the register before it, because the pair would
+otherwise shift as one stage. The 17 falling-edge flops are the
+``dq_capture`` registers of both channel PHYs and ``u_spi.spi_miso``. The
+cases are listed below.
+
+=================================  =================================  =========
+From                               To                                 Lockup
+=================================  =================================  =========
+rising edge                        rising edge, same root             no
+rising edge                        falling edge, any root             yes
+rising edge                        rising edge, other root            yes
+falling edge                       falling edge, other root           yes
+falling edge                       rising edge, any root              no
+falling edge                       falling edge, same root            no
+=================================  =================================  =========
+
+A step from a falling to a rising edge has half a shift period (25 ns)
+against the skew between roots, so it needs no latch. Run R10 has 14 lockup
+latches. No chain ends on the first stage of a synchronizer, so that stage
+drives nothing but its second stage and a nearby scan input and keeps its
+resolution time. Clock gates take scan_en on SCE, so the gated registers
+shift.
 
 11.2 Memory BIST
 ----------------
@@ -735,19 +796,22 @@ three times the streaming peak, which the grid is not sized for.
 12 Figures from runs
 ====================
 
-The following figures are estimates in this document and will be replaced by
-the runs named beside them. None of these runs has been made yet.
+The following figures are estimates in this document until the runs named
+beside them replace them. The trial placement and its global route have
+been made, and the floorplan document, section 9, gives their figures.
 
-=============================================  ==========================================
-Figure                                         Run
-=============================================  ==========================================
-Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair
-Core and die outline                           synthesized netlist at RTL freeze
-Peak power                                     signoff power on the peak window
-IR drop                                        signoff ir at the peak power
-Current density                                project script on signoff's current files
-BIST power                                     project power run on the BIST workload
-Clock insertion, macro clock offset            clock tree run and its script's report
-Read throughput                                workload run, ``read_mbps``
-Corridor congestion                            global route at the trial placement
-=============================================  ==========================================
+=============================================  ==========================================  ===============================
+Figure                                         Run                                         Status
+=============================================  ==========================================  ===============================
+Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
+Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
+                                                                                           (R10), not frozen
+Peak power                                     signoff power on the peak window            no run recorded
+IR drop                                        signoff ir at the peak power                no run recorded
+Current density                                project script on signoff's current files   no run recorded
+BIST power                                     project power run on the BIST workload      no run recorded
+Clock insertion, macro clock offset            clock tree run and its script's report      no run recorded
+Read throughput                                workload run, ``read_mbps``                 no run recorded
+Corridor congestion                            global route at the trial placement         no overflow after 30 passes
+                                                                                           (R10)
+=============================================  ==========================================  ===============================
