@@ -472,8 +472,11 @@ that cycle.
 
 u_xbar joins four requesters (host write from u_decode, host read from
 u_cpl, channel A and channel B) to the ten bank ports. For bank s it takes
-the requester that slot_state[s] from u_slots names as owner, and it routes
-read data back to the owner of the bank that returns it. The owners are
+the requester that u_slots names as owner, and it routes read data back to
+the owner of the bank that returns it. u_slots decodes the owners from the
+next slot state into registers of their own (one bit per bank and
+requester), so that no state decode lies between a slot register and the
+wide request and return selects. The owners are
 SLOT_HOST_WRITE (host write), SLOT_CHAN_A (channel A, fill or drain),
 SLOT_CHAN_B (channel B) and SLOT_HOST_READ (host read). SLOT_FREE and
 SLOT_PROG_FULL have no owner. A request to a slot that its requester does
@@ -505,11 +508,12 @@ output is combinational.
      - 1
      - core_clk
      - Clock and core_rst_n, used by the assertions only
-   * - slot_state
+   * - own_hw, own_hr, own_ca, own_cb
      - in
-     - slot_state_e [9:0]
+     - 10, 10, 10, 10
      - core_clk
-     - Slot states from u_slots, registered there
+     - Bank s owned by host write, host read, channel A or channel B,
+       registered in u_slots
    * - hw_req
      - in
      - 1
@@ -574,7 +578,7 @@ output is combinational.
      - out
      - [9:0][63:0]
      - core_clk
-     - Write data per bank, selected by slot_state alone
+     - Write data per bank, selected by the owner bits alone
    * - bank_rvalid, bank_rdata
      - in
      - 10, [9:0][63:0]
@@ -851,7 +855,12 @@ u_slots holds slot_state_e for the ten slots and is the only writer of it.
    * - slot_state
      - out
      - 10 x slot_state_e
-     - Registered, to u_xbar and SPI
+     - Registered, to SPI
+   * - own_host_write, own_host_read, own_chan_a, own_chan_b
+     - out
+     - 10 each
+     - Registered owner bits, high where slot_state is SLOT_HOST_WRITE,
+       SLOT_HOST_READ, SLOT_CHAN_A or SLOT_CHAN_B, to u_xbar
    * - read_free
      - out
      - 4
@@ -925,7 +934,9 @@ sent. A retire pointer, a build pointer and a write pointer walk the queue.
 A link reset sets the build pointer back to the retire pointer and appends
 one link reset entry. After a core reset the queue is empty and the builder
 sends the core reset frame before any entry. A credit entry is appended
-when credits are waiting and nothing else is left to build.
+when credits are waiting and nothing else is left to build. The ERRORS
+counts are raised one cycle after the append or time-out pulse that they
+count.
 
 .. list-table::
    :header-rows: 1

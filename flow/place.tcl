@@ -204,6 +204,26 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_design_area
 
+# Setup repair
+# Repair runs in mission mode. The DQ inputs (a buf_4 driving the 10 pF
+# board load on the timer's input side) and the host outputs (no clock
+# tree yet) are taken out while it runs, because it cannot mend them and
+# would spend its passes there. The margin covers most of the loss seen
+# between placement and global route. The wrapper cells are held so
+# that the clock gates and muxes stay as the RTL gives them.
+read_constraints
+set repair_inputs  [get_ports {cha_dq* chb_dq*}]
+set repair_outputs [get_ports {htx_data* htx_valid hrx_ready}]
+set_false_path -setup -from $repair_inputs
+set_false_path -setup -to $repair_outputs
+hold_wrappers 1
+repair_timing -setup -setup_margin 0.3
+hold_wrappers 0
+unset_path_exceptions -setup -from $repair_inputs
+unset_path_exceptions -setup -to $repair_outputs
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_design_area
+
 # Column clearance
 # Repair puts its buffers along the nets' Steiner trees, so some land in
 # the corridors and would be legalized there, and their nets would then

@@ -7,7 +7,10 @@ module bank_xbar
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
-  input  slot_state_e [NUM_SLOTS-1:0]   slot_state,
+  input  logic [NUM_SLOTS-1:0]          own_hw,
+  input  logic [NUM_SLOTS-1:0]          own_hr,
+  input  logic [NUM_SLOTS-1:0]          own_ca,
+  input  logic [NUM_SLOTS-1:0]          own_cb,
 
   input  logic                          hw_req,
   input  slot_t                         hw_slot,
@@ -43,22 +46,6 @@ module bank_xbar
   input  logic [NUM_SLOTS-1:0]          bank_rvalid,
   input  logic [NUM_SLOTS-1:0][63:0]    bank_rdata
 );
-
-  // --------------------------------------------------------------------------
-  // Owners
-  // --------------------------------------------------------------------------
-
-  logic [NUM_SLOTS-1:0] own_hw;
-  logic [NUM_SLOTS-1:0] own_hr;
-  logic [NUM_SLOTS-1:0] own_ca;
-  logic [NUM_SLOTS-1:0] own_cb;
-
-  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_owner
-    assign own_hw[s] = slot_state[s] == SLOT_HOST_WRITE;
-    assign own_hr[s] = slot_state[s] == SLOT_HOST_READ;
-    assign own_ca[s] = slot_state[s] == SLOT_CHAN_A;
-    assign own_cb[s] = slot_state[s] == SLOT_CHAN_B;
-  end
 
   // --------------------------------------------------------------------------
   // Write side, per bank

@@ -185,16 +185,24 @@ module chan_engine
   logic        word_in;
   logic [63:0] word_in_data;
   logic        fetch_ok;
+  logic        byte_taken;
+  logic [1:0]  words_held_next;
+  logic        drain_ready;
 
-  assign fill_byte    = filling && read_valid;
-  assign word_done    = data_take && lane_last;
-  assign word_in      = draining && (bank_rvalid || spare_rvalid);
-  assign word_in_data = bank_rvalid ? bank_rdata : {32'd0, spare_rdata};
-  assign fetch_ok     = draining && (fetch_index != FETCH_END) && (words_space != 2'd0) && !spare_req;
+  // A byte taken by the phy is retired one cycle later. The next bus cycle
+  // is three cycles away at the earliest, so the drain word, lane and
+  // count are settled in time, and the wide word registers stay off the
+  // path through cycle_ready.
+  assign fill_byte       = filling && read_valid;
+  assign word_done       = byte_taken && lane_last;
+  assign word_in         = draining && (bank_rvalid || spare_rvalid);
+  assign word_in_data    = bank_rvalid ? bank_rdata : {32'd0, spare_rdata};
+  assign fetch_ok        = draining && (fetch_index != FETCH_END) && (words_space != 2'd0) && !spare_req;
+  assign words_held_next = words_held + 2'(word_in) - 2'(word_done);
 
   assign bank_wdata  = word_current;
   assign spare_wdata = word_next[31:0];
-  assign drain_valid = (words_held != 2'd0);
+  assign drain_valid = drain_ready;
   assign drain_byte  = word_current[8 * lane +: 8];
 
   always_ff @(posedge core_clk) begin
@@ -235,6 +243,8 @@ module chan_engine
       fetch_index <= 9'd0;
       words_held  <= 2'd0;
       words_space <= 2'd0;
+      drain_ready <= 1'b0;
+      byte_taken  <= 1'b0;
       bank_req    <= 1'b0;
       bank_write  <= 1'b0;
       bank_slot   <= SLOT_READ_A0;
@@ -243,7 +253,8 @@ module chan_engine
       spare_write <= 1'b0;
       spare_addr  <= 8'd0;
     end else begin
-      bank_req <= 1'b0;
+      bank_req   <= 1'b0;
+      byte_taken <= data_take;
       if (spare_req && spare_grant) begin
         spare_req <= 1'b0;
       end
@@ -261,6 +272,7 @@ module chan_engine
         fetch_index <= 9'd0;
         words_held  <= 2'd0;
         words_space <= 2'd2;
+        drain_ready <= 1'b0;
         bank_slot   <= program_claim_slot;
       end
 
@@ -300,10 +312,11 @@ module chan_engine
         end
       end
       if (draining) begin
-        words_held  <= words_held + 2'(word_in) - 2'(word_done);
+        words_held  <= words_held_next;
         words_space <= words_space - 2'(fetch_ok) + 2'(word_done);
+        drain_ready <= (words_held_next != 2'd0);
       end
-      if (data_take) begin
+      if (byte_taken) begin
         byte_index <= byte_index + 12'd1;
         if (byte_index == 12'(FRAME_PAYLOAD - 1)) begin
           draining <= 1'b0;

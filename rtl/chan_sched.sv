@@ -179,8 +179,6 @@ module chan_sched
   logic       out_candidate;
 
   for (genvar d = 0; d < 4; d++) begin : g_candidate
-    assign poll_due[d]        = (poll_timer[d] == 16'd0);
-    assign timed_out[d]       = (timeout_timer[d] == 24'd0);
     assign start_candidate[d] = (die_state[d] == DIE_IDLE) && (reset_due[d] || queue_head_valid[d]);
     assign poll_candidate[d]  = (die_state[d] == DIE_BUSY) && poll_due[d];
   end
@@ -777,25 +775,35 @@ module chan_sched
 
   assign wb_load = 16'(timing.t_wb) + 16'd1;
 
+  // poll_due and timed_out are kept as flags beside their timers, set on
+  // the edge at which the timer reaches zero, so that the wide zero
+  // compares stay out of the action choice and status evaluation.
   for (genvar d = 0; d < 4; d++) begin : g_timer
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
         poll_timer[d]    <= 16'd0;
+        poll_due[d]      <= 1'b1;
         timeout_timer[d] <= 24'd0;
+        timed_out[d]     <= 1'b1;
       end else begin
         if (confirm_now && (action_die == 2'(d))) begin
           poll_timer[d] <= wb_load;
+          poll_due[d]   <= 1'b0;
         end else if (cycle_ready && (phase == SEQ_COMMAND) && (action == ACT_POLL) &&
                      (action_die == 2'(d))) begin
           poll_timer[d] <= timing.t_poll;
+          poll_due[d]   <= (timing.t_poll == 16'd0);
         end else if (!poll_due[d]) begin
           poll_timer[d] <= poll_timer[d] - 16'd1;
+          poll_due[d]   <= (poll_timer[d] == 16'd1);
         end
 
         if (confirm_stage2 && (confirm_die2 == 2'(d))) begin
           timeout_timer[d] <= timeout_load;
+          timed_out[d]     <= (timeout_load == 24'd0);
         end else if (!timed_out[d]) begin
           timeout_timer[d] <= timeout_timer[d] - 24'd1;
+          timed_out[d]     <= (timeout_timer[d] == 24'd1);
         end
       end
     end

@@ -150,6 +150,8 @@ module cpl_queue
   logic          link_entry_held;
   logic          link_entry_due;
   logic          link_reset_seen;
+  logic          error_append;
+  logic [1:0]    timeout_count;
 
   logic          queue_full;
 
@@ -491,6 +493,7 @@ module cpl_queue
       fetch_index      <= '0;
       payload_left     <= '0;
       hr_req           <= 1'b0;
+      hr_slot          <= '0;
       hr_addr          <= '0;
       sr_req           <= 1'b0;
       sr_addr          <= '0;
@@ -512,6 +515,7 @@ module cpl_queue
         build_state   <= BUILD_HEADER;
         build_core    <= !build_entry_start;
         build_kind    <= entry_kind[build_index];
+        hr_slot       <= entry_field[build_index];
         header_index  <= 2'd0;
         frame_credits <= fix_credits ? fix_value : entry_credits[build_index];
         fetch_index   <= '0;
@@ -596,8 +600,6 @@ module cpl_queue
     return index > 9'(BANK_WORDS);
   endfunction
 
-  assign hr_slot = entry_field[build_index];
-
   // --------------------------------------------------------------------------
   // Pointers and counts
   // --------------------------------------------------------------------------
@@ -625,6 +627,8 @@ module cpl_queue
       reject_hold       <= 1'b0;
       credits_unsent    <= '0;
       errors            <= '0;
+      error_append      <= 1'b0;
+      timeout_count     <= 2'd0;
     end else begin
       if (append) begin
         write_index <= index_next(write_index);
@@ -684,11 +688,14 @@ module cpl_queue
         link_entry_held <= 1'b0;
       end
 
-      if (append && (append_kind == ENTRY_COMPLETION || append_kind == ENTRY_REJECT)
-          && append_field != 4'(CPL_OK)) begin
+      // Error counts land one cycle after the event, off the append path.
+      error_append  <= append && (append_kind == ENTRY_COMPLETION || append_kind == ENTRY_REJECT)
+                       && append_field != 4'(CPL_OK);
+      timeout_count <= 2'(timeout_a) + 2'(timeout_b);
+      if (error_append) begin
         errors[15:0] <= errors[15:0] + 16'd1;
       end
-      errors[31:16] <= errors[31:16] + 16'(timeout_a) + 16'(timeout_b);
+      errors[31:16] <= errors[31:16] + 16'(timeout_count);
     end
   end
 

@@ -219,6 +219,10 @@ module nb_core
 
   // slots
   slot_state_e [NUM_SLOTS-1:0] slot_state;
+  logic [NUM_SLOTS-1:0]        own_host_write;
+  logic [NUM_SLOTS-1:0]        own_host_read;
+  logic [NUM_SLOTS-1:0]        own_chan_a;
+  logic [NUM_SLOTS-1:0]        own_chan_b;
   logic [3:0]                  read_free;
   logic [1:0]                  credit_return;
   logic                        slot_held;
@@ -469,6 +473,10 @@ module nb_core
     .read_release           (read_release),
     .read_release_slot      (read_release_slot),
     .slot_state             (slot_state),
+    .own_host_write         (own_host_write),
+    .own_host_read          (own_host_read),
+    .own_chan_a             (own_chan_a),
+    .own_chan_b             (own_chan_b),
     .read_free              (read_free),
     .credit_return          (credit_return),
     .any_held               (slot_held)
@@ -691,7 +699,10 @@ module nb_core
   bank_xbar u_xbar (
     .core_clk    (core_clk),
     .rst_n       (core_rst_n),
-    .slot_state  (slot_state),
+    .own_hw      (own_host_write),
+    .own_hr      (own_host_read),
+    .own_ca      (own_chan_a),
+    .own_cb      (own_chan_b),
     .hw_req      (hw_req),
     .hw_slot     (hw_slot),
     .hw_addr     (hw_addr),

@@ -40,6 +40,10 @@ module slot_pool
   input  slot_t                       read_release_slot,
 
   output slot_state_e [NUM_SLOTS-1:0] slot_state,
+  output logic [NUM_SLOTS-1:0]        own_host_write,
+  output logic [NUM_SLOTS-1:0]        own_host_read,
+  output logic [NUM_SLOTS-1:0]        own_chan_a,
+  output logic [NUM_SLOTS-1:0]        own_chan_b,
   output logic [3:0]                  read_free,
   output logic [1:0]                  credit_return,
   output logic                        any_held
@@ -133,6 +137,10 @@ module slot_pool
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state        <= {NUM_SLOTS{SLOT_FREE}};
+      own_host_write    <= '0;
+      own_host_read     <= '0;
+      own_chan_a        <= '0;
+      own_chan_b        <= '0;
       program_available <= 1'b1;
       program_next      <= SLOT_PROG_FIRST;
       read_free         <= 4'hF;
@@ -140,6 +148,12 @@ module slot_pool
       credit_return     <= 2'd0;
     end else begin
       slot_state        <= state_next;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        own_host_write[s] <= (state_next[s] == SLOT_HOST_WRITE);
+        own_host_read[s]  <= (state_next[s] == SLOT_HOST_READ);
+        own_chan_a[s]     <= (state_next[s] == SLOT_CHAN_A);
+        own_chan_b[s]     <= (state_next[s] == SLOT_CHAN_B);
+      end
       program_available <= next_available;
       program_next      <= next_slot;
       read_free         <= read_free_next;
