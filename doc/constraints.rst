@@ -327,10 +327,10 @@ verifies the structure behind each bound.
 1   ``set_case_analysis`` on ``test_mode``   Selects the mode. It also selects the    Mode definition. The pad ring's test
     and ``scan_en`` (all modes)              clock mux inputs and the reset bypass    gates depend on the ``test_mode`` pin
                                              of ``rst_sync``                          alone
-2   ``set_case_analysis`` on every           Selects the macros' functional port      Testbench assertion that A_BIST_EN is
-    ``u_macro/A_BIST_EN``, 0 in func and     in func and the BIST port in bist. The   low outside a BIST run and that A_MEN
-    1 in bist                                macro Liberty conditions no arc on       is low for a cycle on each side of
-                                             A_BIST_EN, so both ports stay timed      every A_BIST_EN change
+2   ``set_case_analysis`` on every           Selects the macros' functional port      RTL assertion in each bank port that no
+    ``u_macro/A_BIST_EN``, 0 in func and     in func and the BIST port in bist. The   functional access comes while the BIST
+    1 in bist                                macro Liberty conditions no arc on       owns the macro, active in every bench
+                                             A_BIST_EN, so both ports stay timed      run. The A_MEN guard is not asserted
 3   Three-cycle paths to DQ, CLE, ALE,       DQ, CLE, ALE and CE# change only at      Testbench assertions of the boundary
     CE#, WE# and RE# (func, bist)            a bus-cycle boundary. WE# and RE#        rule and of the strobe phases.
                                              fall at its start and rise two cycles    Signoff's port skew check keeps the

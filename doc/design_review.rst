@@ -12,9 +12,19 @@ the design's own hazards. Findings R1 to R22 came from the first reading and
 are fixed in the specification. Findings R23 to R28 came from a second reading
 of the fixed plan and are fixed there as well. Each finding is listed below
 with its failing case, its severity, the fix, and the testbench run,
-assertion, sign-off check or flow run that covers it. The testbench runs are
-workload, resets, errors, order, bist and scan. Nothing in the cover column
-has run yet.
+assertion, sign-off check or flow run that covers it, with its result where
+it has run.
+
+The testbench runs are workload, resets, errors, timeout, order, flood,
+bist, testmode and protocol. All nine pass with the testbench of commit
+e37686b on the RTL of commit 0a45467 (Sittellon-NB verification, section
+5.1), with the pin assertions of the bench and the assertions written in the
+RTL active in each run. Run R11 repeated the nine runs and the four-state
+reset run on the RTL of commit c461d3d with the same result. The protocol
+model results are those of commit 3fc6bfa. No simulation has used a
+gate-level netlist, and the sign-off checks that need the routed database
+(slack, electrical, power, ir, grid, drc and lvs) have not run, so those
+parts of the cover are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +43,12 @@ has run yet.
      - serious
      - Each tag row has a slot-valid bit, set when a read takes a slot and
        cleared when the slot is freed. Only valid rows are compared.
-     - Assertion of at most one matching row in every run. Directed case in
-       the order run. The same case in the protocol model. Planned.
+     - Each read data frame carries the tag of its read, and the tag table's
+       at_most_one_match assertion holds, in every run at commit e37686b. The
+       order run gives tag 6 the program slot that tag 5 freed within tPROG
+       while two read pages leave, and passes. ``make model`` at commit
+       3fc6bfa finds no slot held by two valid rows in any configuration.
+       Covered.
    * - R2
      - Four programs to a die that never becomes ready take four slots, time
        out and complete with errors. No release condition fires, the host
@@ -43,9 +57,13 @@ has run yet.
      - A program slot is freed on every exit: data written into the die,
        error completion, time-out, rejection at decode and core reset. A
        rejected program frame takes no slot.
-     - errors run with a die that never becomes ready and with eight rejected
-       programs, then normal traffic. Protocol model with a stuck die.
-       Planned.
+     - The errors run sends eight rejected programs and then normal traffic.
+       The timeout run stalls dies 2 and 5, and the recovery Reset of die 5
+       stalls as well. Both pass at commit e37686b, and each case ends with
+       SLOT_STATE at zero and six credits at the host. Core reset exits are
+       taken in the resets run. The protocol model runs with die faults at
+       commit 3fc6bfa find no error, including the liveness of completions and
+       credits. Covered.
    * - R3
      - Six program frames and four read pages hold all ten slots. A seventh
        program frame has no slot although a started frame must be taken in
@@ -55,9 +73,13 @@ has run yet.
      - Two read slots are kept per engine. Six program slots are metered by
        credits returned to the host. hrx_ready covers only the link. A
        program without a credit is dropped with an error completion.
-     - workload run at full duplex with a slot-occupancy assertion. errors
-       run flooding program frames while reads continue. Credit rules in the
-       protocol model. Planned.
+     - The workload run reads SLOT_STATE through the full-duplex peak and
+       finds each read slot empty or holding its own channel's page. The flood
+       run spends each credit as it returns while reads continue, and the
+       errors run drops a program without a credit with an error completion.
+       The workload and flood runs also fail if hrx_ready stays low for 100
+       cycles. All pass at commit e37686b. The credit invariants hold in
+       ``make model`` at commit 3fc6bfa. Covered.
    * - R4
      - A core reset clears only the core halves of the FIFOs, so the core
        sees stale entries as new and the host half sends stale bytes. After a
@@ -68,8 +90,13 @@ has run yet.
        state. FIFO entries carry a frame-start mark. hrx_ready stays low until
        both halves are released. host_rx drops bytes until hrx_valid has been
        low for a cycle. A page cut by a host link reset is sent again in full.
-     - resets run: each domain alone, mid-frame in both directions, and an
-       access in the first cycle after each reset ends. Planned.
+     - The resets run resets the core in mid data-out, the host link while a
+       read page leaves and a program frame arrives, and rst_n in mid
+       data-out, each followed by an access at the first edge after release.
+       The cut page is sent again in full. It passes at commit e37686b. A
+       frame that the host finished just before a link reset and that was
+       still in the receive FIFO is not tested, because the runs keep the host
+       idle around the reset.
    * - R5
      - If spi_cs_n resets the request toggle, the core sees a second edge and
        repeats the access. If nothing resets it, it is unknown after rst_n. A
@@ -80,9 +107,12 @@ has run yet.
        handshake and ``u_cfg``. spi_cs_n clears only the bit counter and
        shifter. Soft resets hold while their bit is set. A core-in-reset bit
        is readable, and other accesses are dropped while it is set.
-     - resets run: back-to-back SPI accesses, a soft reset written and
-       released over SPI, an access in the first cycle after it. Four-state
-       reset run. Planned.
+     - The resets run cuts SPI frames after 30, 47, 20 and 40 bits, writes and
+       releases a core reset over SPI with CORE_IN_RESET polled and a program
+       at the first hrx_ready edge, and makes a SPI write while rst_n is low
+       with accesses at once after release. It passes at commit e37686b. The
+       four-state reset run passes in func and test_mode at commit d2bb524 and
+       again in run R11 (commit c461d3d). Covered.
    * - R6
      - The old BIST start condition (no busy tag) holds for about 120 ns
        after a program frame starts. BIST runs while the frame's data is
@@ -92,16 +122,21 @@ has run yet.
      - BIST entry lowers hrx_ready and waits for a frame boundary, empty
        FIFOs, no busy tag and no held slot. A_MEN is low for a cycle on each
        side of every A_BIST_EN change.
-     - bist run requesting BIST during a program frame, checking the page and
-       the BIST result. Planned.
+     - The bist run requests BIST 2 us into a program frame. The page reaches
+       the die and all eleven macros pass and finish, with the RTL assertions
+       against a functional access to a bank or the spare RAM during BIST
+       active. It passes at commit e37686b. No run checks that A_MEN is low
+       for a cycle on each side of an A_BIST_EN change, because the bench sees
+       only the pins.
    * - R7
      - A soft reset at the end of the first core cycle of a write bus cycle
        raises WE# after 7.5 ns and changes DQ, CLE and ALE on the same edge.
      - serious
      - On a soft reset each engine finishes its bus cycle and raises CE# at a
        boundary first. Only rst_n may cut a bus cycle.
-     - resets run with a core reset in mid-traffic and the die models' timing
-       checks on. Planned.
+     - The resets run resets the core over SPI in mid data-out with two
+       programs in flight, with the die models' timing checks and the strobe
+       phase assertions on. It passes at commit e37686b. Covered.
    * - R8
      - The channel pad registers are scan flops, so CE# and RE# toggle during
        shift. A selected die drives chb_dq, which carries scan-out, and the
@@ -110,15 +145,23 @@ has run yet.
      - serious
      - test_mode forces every CE#, WE# and RE# high and nand_wp_n low at the
        pads, independent of any scan flop.
-     - scan run checks these pins during shift. Four-state reset run.
-       Planned.
+     - ``make scan-shift`` passes on the databases of runs R8 and R10, and
+       checks at each strobe that CE#, WE# and RE# are high, nand_wp_n is low
+       and cha_dq is not driven. The testmode run raises test_mode during a
+       page read and passes at commit e37686b, and the test-mode pin assertion
+       is active in all runs. The four-state reset run in test_mode passes at
+       commit d2bb524. Covered.
    * - R9
      - In the bist mode the host domain runs on hrx_clk, which the bist SDC
        did not define, so its registers are unclocked.
      - serious
      - The bist mode defines all functional clocks and selects the macros'
        BIST ports by case analysis.
-     - signoff slack and constrained in the bist mode. Planned.
+     - The signoff early run on the placed database of run R10, with the
+       constraints of commit 6d53ef1, ends PARTIAL with no check failed. Its
+       sdc, constrained and exceptions checks therefore pass in bist, where
+       hrx_clk reaches 416 register clock pins (timing constraints, section
+       2.2). signoff slack needs the routed database and is planned.
    * - R10
      - WE# and RE# need a fall and a rise in every 22.5 ns bus cycle. With
        one edge per boundary a page takes 12,672 cycles and two channels give
@@ -128,9 +171,11 @@ has run yet.
        falling-edge launch if the high time misses the dies' minimum. DQ, CLE,
        ALE and CE# change only at a bus-cycle boundary. Channel outputs
        are three-cycle paths. Pads and registers are matched.
-     - Assertions of the strobe phases and the boundary rule in every run.
-       signoff slack of the channel ports. workload run, ``read_mbps``.
-       Planned.
+     - The strobe phase and boundary rule assertions hold in every run at
+       commit e37686b, and a core clock edge offset of 1 ns was seen to fail
+       them. The workload run gives read_mbps 87.72 against the goal of 87.0.
+       signoff slack of the channel ports needs the routed database and is
+       planned.
    * - R11
      - The bidirectional DQ pads are characterized only up to 10 pF, so a
        15 pF board load fails the electrical check on all sixteen DQ pins.
@@ -139,23 +184,30 @@ has run yet.
      - Channel board load of 10 pF as a package requirement. nand_wp_n on
        ``sg13g2_IOPadOut30mA`` at 20 pF. Board-loaded pad pins listed under
        ``[[timing.macro_pin]]``.
-     - signoff electrical. Planned.
+     - signoff electrical needs the routed database and is planned. At
+       placement the locked input driver already fails the slew limit at the
+       DQ pads (21.35 ns, timing constraints, section 3.5), and that will
+       remain until the port entries are corrected.
    * - R12
      - March C- on all eleven macros at once takes 595 pJ per cycle, about
        79 mW at 133.3 MHz and three times the streaming peak, so IR drop would
        reach 4.5 to 6% and the straps would pass their current limit.
      - serious
      - BIST runs on one macro at a time, about 28,600 cycles a pass.
-     - bist run on the final netlist (signoff gatesim). Project power and IR
-       run on the BIST workload. Planned.
+     - The bist run passes on the RTL at commit e37686b. All eleven macros
+       pass, and a core reset during the second run finds some macros done and
+       the rest not, as it must when they run in turn. signoff gatesim on the
+       final netlist and the project power and IR run on the BIST workload
+       have not run. Planned.
    * - R13
      - Metal1 and Metal5 both run horizontally, so a Metal5 strap lands vias
        only on the rail under it and five of every six rails float.
      - serious
      - Vertical TopMetal1 straps join the follow-pins through via stacks.
        Metal5 straps only over the SRAMs, crossing their Metal4 supply pins.
-     - Unconnected-supply check of the CI flow run. signoff grid and ir.
-       Planned.
+     - ``make ci-flow`` found both supply grids connected and no unconnected
+       supply pin on the placement of run R10. signoff grid and ir have not
+       run. Planned.
    * - R14
      - Six 64-bit buses and two bank ports in a 60 um corridor need about 230
        wires through a cut against 192 usable tracks, at about 70% cell
@@ -166,8 +218,10 @@ has run yet.
        registers sit at the corridor ends, each end serving the nearer half of
        the bits. Selects are made in the side bands. Corridor height comes
        from a track count.
-     - Global route at the trial placement with no overflow, congestion map
-       in the run record. Planned.
+     - Global route of run R10 (RTL of commit 0a45467) ends with no overflow
+       after thirty rip-up passes, and run R11 (commit c461d3d) also ends at
+       zero. The run records give the router's layer table and the worst
+       tiles, but no congestion map.
    * - R15
      - A_DIN needs 0.99 ns of hold at the slow corner against a scan flop's
        clock to output of 0.33 ns, so 793 pins would need 800 to 1,600 delay
@@ -176,52 +230,64 @@ has run yet.
      - Macro clock pins are tapped about 0.8 ns ahead of their port
        registers, set and checked by the clock tree script. This also
        lengthens the read budget.
-     - signoff slack (hold) at both corners. Clock tree script's report of
-       the macro clock offset. Planned.
+     - signoff slack (hold) at both corners and the clock tree script's report
+       of the macro clock offset need the clock tree, which no recorded run
+       has built. Planned.
    * - R16
      - With outputs changing only at free-running boundaries, the five-cycle
        status turnaround is really three cycles.
      - minor
      - Bus cycles start when their byte is ready. The turnaround is measured
        from the input pad register to the output pad register.
-     - Assertion of the five-cycle latency at every phase in the workload
-       run. Planned.
+     - The status turnaround assertion holds in every run at commit e37686b.
+       Its limit of c + 5 cycles never binds at legal die timing, because the
+       T_RHW gap of 13 cycles ends later, so no run shows the five-cycle
+       latency itself.
    * - R17
      - An error completion for a busy tag could retire that tag.
      - minor
      - A tag-in-use error leaves the tag table unchanged and has its own code.
-     - errors run reusing a busy tag and checking both completions. Planned.
+     - The errors run reuses busy tag 3 and checks both completions. The
+       protocol run repeats tag 0 in consecutive frames and tag 1 around its
+       completion. Both pass at commit e37686b. Covered.
    * - R18
      - The throughput goal has little margin at the safe reset timing values.
      - minor
      - The workload sets the dies' own timing over SPI and measures over a
        steady window. The per-page overhead is stated.
-     - workload run, ``read_mbps``, and signoff goals. Planned.
+     - The workload run sets the dies' timing over SPI and gives read_mbps
+       87.72 over a 120 us window at commit e37686b, against the goal of 87.0.
+       signoff goals has not run. Planned.
    * - R19
      - VSS pads have no TopMetal2 pin on their core side.
      - minor
      - VSS pads are joined through TopVia2 arrays onto the pad's TopMetal1
        bus, counted in the current-density check. ``power.sources`` where the
        pad feed misses the straps.
-     - signoff grid and ir. Current-density script. Planned.
+     - signoff grid and ir have not run, and the current-density script is not
+       written yet. Planned.
    * - R20
      - The placed-cell estimate left out the fanout-8 buffer trees and the
        hold cells.
      - minor
      - QUEUE_DEPTH is chosen from the placed count after repair.
-     - Trial placement's cell count in the run record. Planned.
+     - Run R4 placed 42,455 cells at QUEUE_DEPTH 4, and QUEUE_DEPTH 3 was set
+       from it in commit 62ece3e. Runs R5 to R11 place 35,988 to 36,709 cells
+       at QUEUE_DEPTH 3, as the table of runs records. Covered.
    * - R21
      - spi_miso on a 4 mA pad missed the SPI output budget.
      - minor
      - ``sg13g2_IOPadOut16mA``.
-     - signoff slack of spi_miso. Planned.
+     - signoff slack of spi_miso needs the routed database and is planned.
    * - R22
      - A protocol model with two slots cannot exercise the slot reserve.
      - minor
      - Two dies on different channels, two tags, one program slot and one
        read slot per engine. The protocol model document states what this
        size leaves out.
-     - ``make model``. Planned.
+     - ``make model`` at commit 3fc6bfa runs the four protocol configurations
+       and the pipeline model at this size and finds no error. The protocol
+       model document, section 2, states what the size leaves out. Covered.
    * - R23
      - A program to die 2 times out and completes with an error while the die
        is still busy. The next program to die 2 is issued, the busy die
@@ -231,8 +297,10 @@ has run yet.
      - After a time-out the engine sends the die a Reset and polls it until
        ready before its next command. If that also times out, the die's queue
        is completed with errors.
-     - errors run with a die model that overruns the time-out once, then a
-       program and a read-back to that die. Planned.
+     - The timeout run stalls die 2 past the time-out once and then sends it a
+       program and a read-back. Die 5 stalls with its recovery Reset as well,
+       so its queue is flushed. The die models fail any command other than 70h
+       or FFh while busy. The run passes at commit e37686b. Covered.
    * - R24
      - Each direction of the read loop is checked against its own 12.5 ns,
        but nothing bounds the loop from the RE# launch through the die's
@@ -243,8 +311,11 @@ has run yet.
      - The loop's minimum and maximum are derived from the die timing and
        checked at the slow and fast corners with extracted parasitics. If no
        rising edge fits, the data is captured on a falling edge.
-     - Project loop check on the extracted design at both corners. Assertion
-       of the capture point in every run. Planned.
+     - The die models drive the complement of each byte outside its data
+       window. All runs pass at commit e37686b, which shows each byte captured
+       inside its window, and a window 10.5 ns late was seen to fail. The
+       project loop check is not written yet and needs the extracted design at
+       both corners. Planned.
    * - R25
      - A host link reset clears both FIFOs while completions and credit
        returns are waiting in the transmit FIFO, so they are lost and the
@@ -254,8 +325,16 @@ has run yet.
      - Completions and credits stay in the core until their frame has left,
        and are sent again after release. A cut-off program is aborted with an
        error completion that frees its slot and returns its credit.
-     - resets run with a host link reset during completions and during a
-       program payload, then a count of credits and slots. Planned.
+     - The resets run resets the host link while a read page leaves and a
+       program frame arrives, and the program completes as aborted by reset
+       with its credit returned. The protocol run sets LINK_RESET just after a
+       completion has left, and resends a program whose header was never
+       decided. Both end with SLOT_STATE at zero and six credits at the host,
+       and pass at commit e37686b. Two reachable faults of the resend path
+       survive as mutants and are not tested. One drops a finished page when
+       the link reset entry is appended in the cycle in which the page waits,
+       and the other overwrites the credits of completion entry 33 before a
+       resend.
    * - R26
      - The host legally starts a frame in the last cycle in which it sees
        hrx_ready high. BIST entry lowers hrx_ready and finds the FIFOs empty
@@ -264,8 +343,12 @@ has run yet.
      - serious
      - BIST entry waits the host's longest response to hrx_ready plus the
        crossing delays before it checks for idle.
-     - bist run with a frame started in the last cycle before hrx_ready
-       falls. Planned.
+     - The bist run starts a program frame in the fourth hrx_clk cycle after
+       hrx_ready falls, the last that the host may use, and its data reaches
+       the die before BIST starts. The protocol run starts a read in the first
+       cycle in which the host sees hrx_ready low. Both pass at commit
+       e37686b, and ``make model`` at commit 3fc6bfa finds no error with BIST
+       entry. Covered.
    * - R27
      - The sustained read workload sends only read commands on the receive
        link, so the full-duplex peak never occurs in it. Power, IR drop and
@@ -274,8 +357,10 @@ has run yet.
      - The workload has a separate peak window with six back-to-back program
        frames while both channels stream. It alone is used for IR drop and
        current density.
-     - workload run, peak window. signoff power and ir on that window.
-       Current-density script. Planned.
+     - The workload run's peak window holds six back-to-back program frames
+       over 127 us while reads continue, at commit e37686b. signoff power and
+       ir on that window have not run, and the current-density script is not
+       written yet. Planned.
    * - R28
      - A core reset clears the slots while the host still counts two credits
        and four programs in flight. If the chip restarts at six and also
@@ -284,8 +369,12 @@ has run yet.
      - serious
      - Host and chip both restart at six credits after a core reset. Slots
        freed by the reset return no credits.
-     - resets run with a core reset during programs, then six programs
-       without a credit return. Credit rules in the protocol model. Planned.
+     - The resets run resets the core with two programs in flight, reads
+       CREDITS, and sends six programs with no credit returned between, which
+       take slots 4 to 9 in order. It passes at commit e37686b, and the
+       protocol model's core reset run at commit 3fc6bfa finds no error. The
+       host model counts off programs sent between the rise of hrx_ready and
+       the core reset frame, which the interface specification leaves open.
 
 Findings R29 to R33 come from a review of the changes made after the trial
 placement: 80 um corridors with the spare RAM beside the column, QUEUE_DEPTH
@@ -318,7 +407,13 @@ south-west corner as the origin.
        RAM's back halo (y 1,542 um), or is cut to 108 um and widened to
        about 224 um at the same density. The floorplan script checks that no
        fixed block overlaps a macro or a halo.
-     - CI floorplan check with blocks clear of macros and halos. Planned.
+     - ``flow/floorplan.tcl`` shapes the blocks of corridor 0 west and
+       corridor 4 east clear of the keep-out and the spare RAM's halo
+       (floorplan document, section 4.2). ``scripts/check_floorplan.py``
+       fails on a fixed cell over a macro, a halo or the keep-out, or off
+       the rows, and ``tests/test_check_floorplan.py`` shows it failing on a
+       register in a halo. Run R13: 1,687 fixed cells clear and on rows,
+       floorplan check passed.
    * - R30
      - The split is signed off as two port constraints, but the d half
        cannot be checked as the pins are modelled. In run R10 the DQ input
@@ -380,8 +475,14 @@ south-west corner as the origin.
        is stitched last in its group, where the step to a rising-edge flop
        needs no latch, and every lockup latch takes GATE_N from the
        launching flop's own clock pin.
-     - Scan shift simulation on the routed netlist with clock-tree delays.
-       signoff slack (hold) in the shift mode. Planned.
+     - ``flow/scan_stitch.tcl`` starts every chain on a rising-edge core_clk
+       flop, enters no group on a falling edge and ends no chain on one,
+       and takes GATE_N from the launching flop's CLK net, which
+       ``scripts/check_floorplan.py`` checks. Run R13: all eight chains
+       start on core_clk, the DQ input group holds only the 16
+       ``dq_capture`` endpoints, scan shift passes with ideal clocks. Scan
+       shift on the routed netlist with clock-tree delays and signoff slack
+       (hold) in the shift mode planned.
    * - R33
      - The specification still describes the plan from before these
        changes. Section 6.3 derives 60 um corridors holding about 16 rows of
@@ -397,9 +498,11 @@ south-west corner as the origin.
        60 um east of the column's top, the floorplan's lockup table, and
        QUEUE_DEPTH 3 as built.
      - The specification, sections 4, 6.1 to 6.4, 11.1 and 12, and the
-       interface specification, section 4.5, follow the floorplan document
-       and run R10. CI floorplan check and errors run filling one die queue
-       planned.
+       interface specification, section 4.5, follow the floorplan document and
+       run R10. ``make floorplan-check`` passed on the placement of run R10.
+       The errors run fills the queue of die 6 at QUEUE_DEPTH 3, read from the
+       ID register, and gets three die-queue-full rejections. It passes at
+       commit e37686b.
 
 The following checks gave no finding. With CLE, ALE and the DQ output enable
 falling at the end of their cycle, every sequence of the interface
