@@ -31,7 +31,8 @@ Corridors              80 um between the pin edges of   pin escapes, tie cells, 
                        pin edges
 Port register blocks   about 160 x 160 um (west) and    bank port registers of one pair
                        151 x 160 um (east) at each
-                       corridor end
+                       corridor end, two shaped to
+                       clear obstacles (section 4.2)
 Spare RAM              416.64 x 118.78 um, 60 um east   spare areas of all ten slots
                        of the column's top
 North strip            100 um above the column          host link registers, spare port registers
@@ -209,6 +210,40 @@ spare RAM                 (37.8 um tall)
 The source selects for writes and the destination selects for reads stay
 in the side bands, where global placement puts them beside the blocks.
 
+No block may overlap a macro, a halo or the keep-out, and every cell of a
+block must lie on a row. A register held over a macro through global
+placement draws its logic there, and legalization then moves it away from
+the mouth that it serves. A block whose corridor mouth is level with an
+obstacle is narrowed to the space left and made taller. A block that meets
+an obstacle above or below the corridor middle keeps its far edge, ends at
+the obstacle and is widened at the same density. The two blocks shaped in
+this way are listed below, with the sizes of run R13.
+
+========================  ==================================  ==============  ==============
+Block                     Obstacle                            Default um      Shaped um
+========================  ==================================  ==============  ==============
+West end of corridor 0    keep-out, level with the corridor   171.4 x 160     165.6 x 166.3
+East end of corridor 4    spare RAM's back halo, 27.9 um      151.2 x 160     228.0 x 105.8
+                          above the corridor middle
+========================  ==================================  ==============  ==============
+
+The space between the keep-out and the column's west halo is
+
+    W = (S_x - 784.48) / 2 - 30 - 300
+
+where S_x is the core's width. It is 165.5 um for the core of run R13
+(S_x = 1,775.52 um), and 165.6 um once the column and the block's edge
+are put on the site grid. That is less than the 171.4 um that the block
+of corridor 0 needs at 160 um, so it is 44 rows tall. The spare RAM is
+level with bank 9, so its back halo starts 12 um below the corridor's
+upper pin edge. A block slid down below the halo instead would put its
+lowest registers about 133 um from the corridor middle, beyond the 120 um
+that the floorplan check allows for a port register.
+
+``make floorplan-check`` judges the blocks on the floorplan database
+(``2_floorplan.odb``) beside the placed one, where they are still fixed,
+and fails when that database is missing.
+
 4.3 Corridors
 -------------
 
@@ -381,50 +416,70 @@ the power grid. The chains are stitched after global placement by
 eight bands of equal count, and chain i runs through the i-th band from the
 bottom, from scan_in[i] (cha_dq[i], west) to scan_out[i] (chb_dq[i], east).
 Within a band the flops are grouped by clock root (core_clk pad, hrx_clk
-mux, spi_sck mux), the groups run west to east by their mean x, and each
-group is ordered by the nearest-neighbour method of *Optimalizace propojení
-řetězce scan po ukončení fyzického návrhu* (scan chain reordering after
-physical design), section 3, in slices of 150 um from west to east. The
-last flop reaches the chb_dq[i] pad through a mux on test_mode, which the
-stitching adds because synthesis has removed the tied-low scan_out.
+mux, spi_sck mux). The core_clk group comes first, and the others follow
+west to east by their mean x. Each group is ordered by the
+nearest-neighbour method of *Optimalizace propojení řetězce scan po
+ukončení fyzického návrhu* (scan chain reordering after physical design),
+section 3, in slices of 150 um from west to east. It starts on the
+rising-edge flop of its westmost slice that lies nearest to the end of the
+group before, or to the cha_dq pad. The last flop reaches the chb_dq[i] pad through a mux on test_mode,
+which the stitching adds because synthesis has removed the tied-low
+scan_out.
 
-A lockup latch (sg13g2_dllrq_1, open while the launching flop's clock is
-low) is placed wherever the next flop would take data on the same clock
-edge as the flop before it, so that the pair would shift as one stage.
-The cases are listed below. The 17 falling-edge flops are the
-``dq_capture`` registers of both channel PHYs and ``u_spi.spi_miso``.
+The stitching stops with an error if a chain breaks one of these rules:
+
+* The first flop is a rising-edge core_clk flop. The functional
+  constraints take the paths from the DQ pads out of func and bist only
+  where the first flop is on core_clk (timing constraints, section 4,
+  exception 11). An entry on another clock keeps its 7.5 ns crossing
+  bound, which the DQ input delay alone exceeds.
+* No clock-root group is entered on a falling-edge flop, so every
+  falling-edge flop follows a rising-edge flop of its own root.
+  ``u_spi.spi_miso`` therefore never takes a bit from a latch opened by
+  core_clk.
+* The last flop is a rising-edge flop and not the first stage of a
+  synchronizer. Such a chain ends on another flop of its last group.
+
+A lockup latch (sg13g2_dllrq_1) is placed wherever the next flop would take
+data on the same clock edge as the flop before it, so that the pair would
+shift as one stage. GATE_N is wired to the net on the launching flop's own
+CLK pin, behind its clock gate or clock inverter, so that the latch opens
+on that flop's edge and not on its root's. The cases are listed below.
+The 17 falling-edge flops are the ``dq_capture`` registers of both
+channel PHYs and ``u_spi.spi_miso``.
 
 =================================  =================================  =========
 From                               To                                 Lockup
 =================================  =================================  =========
 rising edge                        rising edge, same root             no
-rising edge                        falling edge, any root             yes
+rising edge                        falling edge, same root            yes
 rising edge                        rising edge, other root            yes
-falling edge                       falling edge, other root           yes
 falling edge                       rising edge, any root              no
 falling edge                       falling edge, same root            no
 =================================  =================================  =========
 
 A step from a falling to a rising edge has half a shift period (25 ns)
-against the skew between roots, so it needs no latch. A chain that would
-end on the first stage of a synchronizer ends on another flop of its band
-instead. The chains of run R10 are given below.
+against the skew between roots, so it needs no latch. Under the entry rule
+no step reaches a falling-edge flop of another root. The chains of run R13
+are given below.
 
-=====  =====  =======  ===========
-Chain  Flops  Lockups  Clock roots
-=====  =====  =======  ===========
-0      789    2        2
-1      789    1        2
-2      790    7        1
-3      789    1        1
-4      789    0        1
-5      790    1        1
-6      789    1        2
-7      790    1        2
-=====  =====  =======  ===========
+=====  =====  =======  ===========  ==========================================
+Chain  Flops  Lockups  Clock roots  First flop
+=====  =====  =======  ===========  ==========================================
+0      800    2        2            ``u_chan_a.u_sched.cycle_gap[3]``
+1      800    1        2            ``u_chan_a.u_sched.timeout_timer[40]``
+2      800    2        1            ``u_chan_b.u_sched.busy_action[9]``
+3      800    5        1            ``g_queue[7].u_queue.g_entry[1].value[14]``
+4      800    2        1            ``g_queue[7].u_queue.g_entry[2].value[18]``
+5      800    2        1            ``g_queue[5].u_queue.g_entry[2].value[7]``
+6      800    1        2            ``u_chan_a.u_phy.dq_out[7]``
+7      801    1        2            ``g_queue[2].u_queue.g_entry[2].value[12]``
+=====  =====  =======  ===========  ==========================================
 
-``make scan-shift`` passes on the global-route database of run R10. Every
-chain shifts in as many cycles as it has flops, and none loses a bit.
+``make floorplan-check`` traces every chain on the placed database and
+fails when a lockup latch's GATE_N is not on the clock net of the flop
+before it. The scan shift result of run R13 is given in the scan test
+document, section 5.
 
 9 Runs
 ======
@@ -455,6 +510,10 @@ R8     middle corridor rows cut, new RTL           35,988  781    54.2%  144    
 R9     address registers at the east ends          36,162  780    54.3%  55        -9.04
 R10    strap offset 37.5 um, rows cut through      36,164  778    54.3%  0         -7.61
        the halos, 30 rip-up passes
+R11    setup repair at placement, shorter core     36,709  -      53%    0         -1.63
+       paths in the RTL
+R13    port register blocks clear of obstacles,    36,585  775    54.4%  0         -1.35
+       chains entered on rising core_clk flops
 =====  ==========================================  ======  =====  =====  ========  =========
 
 Overflow is the global router's total after its rip-up passes (ten up to

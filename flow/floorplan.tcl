@@ -412,10 +412,11 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # serve the pins nearer to it: the low halves and the controls at the west
 # end, the high halves at the east end. The address registers go east
 # too. Their pins lie mid-edge, as far from either end, and with them the
-# west mouth carried 32 wires more than the east one and overflowed. The spare RAM's port registers sit
-# over its pin edge. They are set out in rows at the density below and
-# held fixed through global placement, so that the logic around them is
-# drawn to the corridor ends. Placement releases them before repair.
+# west mouth carried 32 wires more than the east one and overflowed. The
+# spare RAM's port registers sit over its pin edge. They are set out in
+# rows at the density below and held fixed through global placement, so
+# that the logic around them is drawn to the corridor ends. Placement
+# releases them before repair.
 set port_density 0.50
 set port_height  160.0
 
@@ -472,18 +473,96 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Blocks stay clear of every macro, halo and the keep-out. A block whose
+# corridor mouth is level with an obstacle is narrowed to the space left
+# and made taller (corridor 0 west, beside the keep-out). One that meets
+# an obstacle above or below the corridor middle is cut at it and widened
+# (corridor 4 east, under the spare RAM's back halo). Sliding that block
+# down instead would put its lowest rows beyond the reach of the pins.
+set obstacles {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend obstacles [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc blocking {box} {
+  global obstacles
+  lassign $box x0 y0 x1 y1
+  set found {}
+  foreach obstacle $obstacles {
+    lassign $obstacle ox0 oy0 ox1 oy1
+    if {$x0 < $ox1 - 0.001 && $x1 > $ox0 + 0.001 && $y0 < $oy1 - 0.001 && $y1 > $oy0 + 0.001} {
+      lappend found $obstacle
+    }
+  }
+  return $found
+}
+
 foreach pair {0 1 2 3 4} {
   set lower [lindex [lsearch -index 0 -inline $banks [expr {2 * $pair}]] 1]
   set corridor_mid [expr {[[$lower getBBox] yMax] / double($dbu) + $corridor / 2}]
-  set y0 [snap [expr {$corridor_mid - $port_height / 2}] $row_height]
-  set y1 [expr {$y0 + $port_height}]
   foreach half {west east} {
     set members $port_cells($pair,$half)
-    set width [snap [expr {1.25 * [members_area $members] / $port_density / $port_height}] $site_width]
+    set area [expr {1.25 * [members_area $members] / $port_density}]
     if {$half eq "west"} {
-      set box [list [expr {$column_x0 - $side_halo - $width}] $y0 [expr {$column_x0 - $side_halo}] $y1]
+      set anchor [snap_down [expr {$column_x0 - $side_halo}] $site_width]
     } else {
-      set box [list [expr {$column_x1 + $side_halo}] $y0 [expr {$column_x1 + $side_halo + $width}] $y1]
+      set anchor [snap [expr {$column_x1 + $side_halo}] $site_width]
+    }
+
+    # Width left along the corridor mouth
+    set reach Inf
+    foreach obstacle $obstacles {
+      lassign $obstacle ox0 oy0 ox1 oy1
+      if {$oy0 >= $corridor_mid || $oy1 <= $corridor_mid} {
+        continue
+      }
+      if {$half eq "west" && $ox1 <= $anchor} {
+        set reach [expr {min($reach, $anchor - $ox1)}]
+      } elseif {$half eq "east" && $ox0 >= $anchor} {
+        set reach [expr {min($reach, $ox0 - $anchor)}]
+      }
+    }
+    set height $port_height
+    set width  [snap [expr {$area / $height}] $site_width]
+    if {$width > $reach} {
+      set width  [snap_down $reach $site_width]
+      set height [snap [expr {$area / $width}] $row_height]
+    }
+    set y0 [snap [expr {$corridor_mid - $height / 2}] $row_height]
+    if {$half eq "west"} {
+      set box [list [expr {$anchor - $width}] $y0 $anchor [expr {$y0 + $height}]]
+    } else {
+      set box [list $anchor $y0 [expr {$anchor + $width}] [expr {$y0 + $height}]]
+    }
+
+    # Cut at obstacles above or below, and widen to keep the density
+    foreach obstacle [blocking $box] {
+      lassign $obstacle ox0 oy0 ox1 oy1
+      lassign $box x0 y0 x1 y1
+      if {$oy0 > $corridor_mid} {
+        set y1 [expr {$y0 + [snap_down [expr {$oy0 - $y0}] $row_height]}]
+      } elseif {$oy1 < $corridor_mid} {
+        set y0 [expr {$y1 - [snap_down [expr {$y1 - $oy1}] $row_height]}]
+      } else {
+        break
+      }
+      set width [snap [expr {$area / ($y1 - $y0)}] $site_width]
+      if {$half eq "west"} {
+        set box [list [expr {$anchor - $width}] $y0 $anchor $y1]
+      } else {
+        set box [list $anchor $y0 [expr {$anchor + $width}] $y1]
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    if {[llength [blocking $box]] > 0 || $y0 > $corridor_mid || $y1 < $corridor_mid} {
+      error [format "port_${pair}_$half: no clear place for the block (%.2f %.2f %.2f %.2f)" {*}$box]
     }
     set_out port_${pair}_$half $box $members
   }

@@ -162,17 +162,43 @@ proc centre {inst} {
 # Nearest neighbour within west-to-east slices, as in the reordering method
 # of the reference on scan chain reordering after physical design (section 3).
 # The slices keep each chain moving toward its scan output on the east side.
+# A group is entered on its rising-edge flop nearest the start, because an
+# entry on a falling edge would race the root's own tree against the
+# lockup latch in front of it.
 proc order_group {members start_x start_y} {
-  global slice_width
+  global slice_width falling
   set points {}
   foreach inst $members {
     lassign [centre $inst] x y
     lappend points [list $x $y $inst]
   }
   set points [lsort -real -index 0 $points]
-  set order {}
-  set cx $start_x
-  set cy $start_y
+
+  set entry ""
+  set best_distance Inf
+  set limit [expr {[lindex $points 0 0] + $slice_width}]
+  foreach pass {slice group} {
+    set index 0
+    foreach point $points {
+      lassign $point x y inst
+      set distance [expr {abs($x - $start_x) + abs($y - $start_y)}]
+      if {!$falling([$inst getName]) && ($pass eq "group" || $x < $limit) && $distance < $best_distance} {
+        set entry $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$entry ne ""} {
+      break
+    }
+  }
+  if {$entry eq ""} {
+    error "clock group of [[lindex $members 0] getName] has no rising-edge flop"
+  }
+  lassign [lindex $points $entry] cx cy first
+  set points [lreplace $points $entry $entry]
+  set order [list $first]
+
   while {[llength $points] > 0} {
     set limit [expr {[lindex $points 0 0] + $slice_width}]
     set slice {}
@@ -214,6 +240,13 @@ foreach inst $flops {
 set by_height [lsort -real -index 0 $by_height]
 set total [llength $by_height]
 
+proc group_entry {order index} {
+  global root
+  set name [[lindex $order $index] getName]
+  return [expr {$index == 0 || $root($name) ne $root([[lindex $order [expr {$index - 1}]] getName])}]
+}
+
+set core_root [lindex [clock_source [[$block findInst pad_core_clk] findITerm p2c]] 0]
 set scan_en_net   [pad_net pad_scan_en p2c]
 set test_mode_net [pad_net pad_test_mode p2c]
 set report [open $build_dir/scan_chains.txt w]
@@ -224,10 +257,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last  [expr {($chain + 1) * $total / $chain_count - 1}]
   set members [lmap entry [lrange $by_height $first $last] {lindex $entry 2}]
 
-  # Root groups run west to east in the order of their mean x.
+  # Root groups
+  # The core_clk group comes first, because exception 11 of the functional
+  # constraints removes the DQ pad paths only to core_clk flops, and an
+  # entry on another clock keeps its 7.5 ns crossing bound. The other
+  # groups follow west to east in the order of their mean x.
   array unset group
   foreach inst $members {
     lappend group($root([$inst getName])) $inst
+  }
+  if {![info exists group($core_root)]} {
+    error "chain $chain has no core_clk flop to start on"
   }
   set groups {}
   foreach name [array names group] {
@@ -235,7 +275,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach inst $group($name) {
       set sum [expr {$sum + [lindex [centre $inst] 0]}]
     }
-    lappend groups [list [expr {$sum / [llength $group($name)]}] $name]
+    set mean [expr {$name eq $core_root ? -Inf : $sum / [llength $group($name)]}]
+    lappend groups [list $mean $name]
   }
 
   set scan_in [pad_net pad_cha_dq_$chain p2c]
@@ -249,12 +290,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend order {*}$part
   }
 
-  if {[first_stage [lindex $order end]]} {
+  # A chain ending on a synchronizer's first stage takes the nearest
+  # earlier rising-edge flop that is neither a first stage nor a group
+  # entry as its last flop instead. So does one ending on a falling-edge
+  # flop, which would leave only 15 ns to the tester's strobe.
+  if {[first_stage [lindex $order end]] || $falling([[lindex $order end] getName])} {
     set keep [expr {[llength $order] - 2}]
-    while {$keep > 0 && [first_stage [lindex $order $keep]]} {
+    while {$keep > 0 && ([first_stage [lindex $order $keep]] || [group_entry $order $keep]
+                         || $falling([[lindex $order $keep] getName]))} {
       incr keep -1
     }
     set order [concat [lreplace $order $keep $keep] [list [lindex $order $keep]]]
+  }
+
+  set head [[lindex $order 0] getName]
+  if {$root($head) ne $core_root || $falling($head)} {
+    error "chain $chain starts on $head, not on a rising-edge core_clk flop"
+  }
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[group_entry $order $index] && $falling([[lindex $order $index] getName])} {
+      error "chain $chain enters a clock group on the falling-edge flop [[lindex $order $index] getName]"
+    }
   }
 
   # Stitch, with a lockup latch wherever the next flop would take data on
@@ -262,6 +318,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # falling edge, where the pair would shift as one stage, and a step
   # between clock roots, except from a falling to a rising edge, which has
   # half a shift period of margin against the skew between the roots.
+  # GATE_N is taken from the net on the launching flop's own CLK pin, not
+  # from its root, so that the latch opens on that flop's edge, inverter
+  # included.
   set net $scan_in
   set previous ""
   set lockups 0

@@ -277,6 +277,71 @@ def check_port_registers(block):
     print(f"ports: {count} bank port cells at their corridor ends")
 
 
+# ============================================================================
+# Port register blocks
+# ============================================================================
+
+# The blocks are fixed only until placement releases them, so they are
+# judged on the floorplan database beside the placed one.
+def floorplan_block(args, block):
+    if not args.design.endswith(".odb"):
+        return block
+    path = args.blocks or os.path.join(os.path.dirname(os.path.abspath(args.design)), "2_floorplan.odb")
+    if os.path.abspath(path) == os.path.abspath(args.design):
+        return block
+    if not os.path.isfile(path):
+        fail("blocks", f"no floorplan database {path}, so the port register blocks are unchecked")
+        return None
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None:
+        fail("blocks", f"no block in {path}")
+        return None
+    return db.getChip().getBlock()
+
+
+def check_fixed_blocks(block):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    obstacles = []
+    for inst in macros:
+        box = inst.getBBox()
+        obstacles.append((f"macro {inst.getName()}", (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    for blockage in block.getBlockages():
+        if blockage.isSoft():
+            continue
+        box = blockage.getBBox()
+        rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        inside = [inst.getName() for inst in macros if rect[0] <= inst.getBBox().xMin()
+                  and rect[2] >= inst.getBBox().xMax() and rect[1] <= inst.getBBox().yMin()
+                  and rect[3] >= inst.getBBox().yMax()]
+        obstacles.append((f"the halo of {inside[0]}" if inside else "the keep-out or a hard blockage", rect))
+
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+
+    fixed = [inst for inst in block.getInsts() if inst.getMaster().isCore() and inst.isFixed()]
+    if not fixed:
+        fail("blocks", "no fixed port register cells in the floorplan")
+        return
+    hits = {}
+    off_rows = []
+    for inst in fixed:
+        box = inst.getBBox()
+        for name, rect in obstacles:
+            if overlaps(box, rect):
+                hits.setdefault(name, []).append(inst.getName())
+        if not any(x0 <= box.xMin() and box.xMax() <= x1 for x0, x1 in rows.get(box.yMin(), [])):
+            off_rows.append(inst.getName())
+    for name, cells in hits.items():
+        fail("blocks", f"{len(cells)} fixed cells overlap {name}, such as {cells[0]}")
+    if off_rows:
+        fail("blocks", f"{len(off_rows)} fixed cells lie on no row, such as {off_rows[0]}")
+    if not hits and not off_rows:
+        print(f"blocks: {len(fixed)} fixed cells on rows, clear of macros, halos and the keep-out")
+
+
 def check_layers(block):
     core = block.getCoreArea()
     margin = round(SRAM_GRID_MARGIN * block.getDbUnitsPerMicron())
@@ -399,7 +464,13 @@ def check_scan(block):
             if steps[0].getMTerm().getName() == "A1":
                 ended = True
                 break
-            if inst.getMaster().getName() != LOCKUP_MASTER:
+            if inst.getMaster().getName() == LOCKUP_MASTER:
+                gate = pin_net(inst, "GATE_N")
+                clock = pin_net(last, "CLK") if last is not None else None
+                if gate is None or clock is None or gate.getName() != clock.getName():
+                    fail("scan", f"lockup {inst.getName()} in chain {chain} is not opened by the clock pin "
+                                 f"of the flop before it")
+            else:
                 if inst.getName() in seen:
                     fail("scan", f"{inst.getName()} is on chains {seen[inst.getName()]} and {chain}")
                     break
@@ -452,6 +523,8 @@ def main():
     parser.add_argument("design", help="placed database (.odb) or DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF file, technology first (DEF only)")
     parser.add_argument("--floorplan", default=os.path.join(REPO, "flow", "floorplan.tcl"))
+    parser.add_argument("--blocks", help="floorplan database for the port register blocks, "
+                        "default 2_floorplan.odb beside an .odb design")
     args = parser.parse_args()
 
     settings = tcl_settings(args.floorplan)
@@ -473,6 +546,9 @@ def main():
     check_pads(block, settings)
     check_macros(block, settings)
     check_port_registers(block)
+    blocks = floorplan_block(args, block)
+    if blocks is not None:
+        check_fixed_blocks(blocks)
     check_layers(block)
     check_scan(block)
 

@@ -55,6 +55,30 @@ END DESIGN
 """
 
 
+# The same bank pair with its 30 um side halos and 12 um back halos as
+# placement blockages, rows at the corridor and just above it, and one
+# fixed register of bank 1's high half.
+BLOCK_TEMPLATE = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN sittellon_nb ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2585000 2585000 ) ;
+ROW row_corridor CoreSite 393600 661500 N DO 3747 BY 1 STEP 480 0 ;
+ROW row_upper CoreSite 393600 710640 N DO 3747 BY 1 STEP 480 0 ;
+COMPONENTS 3 ;
+    - u_core.g_bank\\[0\\].u_port.u_sram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 900480 507360 ) FS ;
+    - u_core.g_bank\\[1\\].u_port.u_sram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 900480 706140 ) N ;
+    - u_core.g_bank\\[1\\].u_port.wdata_high_q\\[27\\]$_DFF_P_ sg13g2_sdfrbpq_1 + FIXED ( {cell_x} {cell_y} ) N ;
+END COMPONENTS
+BLOCKAGES 2 ;
+    - PLACEMENT RECT ( 870480 495360 ) ( 1714960 628140 ) ;
+    - PLACEMENT RECT ( 870480 704140 ) ( 1714960 836920 ) ;
+END BLOCKAGES
+END DESIGN
+"""
+
+
 def run_check(tmp_path, cell_x, cell_y, template=DEF_TEMPLATE, lefs=LEFS):
     x0, y0, _, y1 = CORE
     text = template.format(x0=x0, y0=y0, top=y1 - 3780, cell_x=cell_x, cell_y=cell_y)
@@ -90,6 +114,38 @@ def test_high_half_at_east_end_is_not_flagged(tmp_path):
     code, output = run_check(tmp_path, 1720000, 660000, PORT_TEMPLATE, LEFS + [SRAM_LEF])
     assert "FAIL ports" not in output, output
     assert "ports: 1 bank port cells at their corridor ends" in output, output
+
+
+def test_fixed_register_in_halo_fails(tmp_path):
+    code, output = run_check(tmp_path, 1700160, 710640, BLOCK_TEMPLATE, LEFS + [SRAM_LEF])
+    assert code == 1, output
+    assert "FAIL blocks: 1 fixed cells overlap the halo of u_core.g_bank" in output, output
+
+
+def test_fixed_register_past_halo_is_not_flagged(tmp_path):
+    code, output = run_check(tmp_path, 1720320, 661500, BLOCK_TEMPLATE, LEFS + [SRAM_LEF])
+    assert "FAIL blocks" not in output, output
+    assert "blocks: 1 fixed cells on rows, clear of macros, halos and the keep-out" in output, output
+
+
+def test_placed_database_without_floorplan_fails(tmp_path):
+    x0, y0, _, y1 = CORE
+    definition = tmp_path / "case.def"
+    definition.write_text(DEF_TEMPLATE.format(x0=x0, y0=y0, top=y1 - 3780, cell_x=1000000, cell_y=1000000))
+    placed = tmp_path / "4_place.odb"
+    script = tmp_path / "convert.py"
+    script.write_text("import odb\n"
+                      "db = odb.dbDatabase.create()\n"
+                      + "".join(f"odb.read_lef(db, {lef!r})\n" for lef in LEFS)
+                      + f"odb.read_def(db.getTech(), {str(definition)!r})\n"
+                      + f"odb.write_db(db, {str(placed)!r})\n")
+    subprocess.run(["openroad", "-python", "-exit", "-no_init", str(script)], capture_output=True, timeout=300)
+    assert placed.is_file()
+    result = subprocess.run(["openroad", "-python", "-exit", "-no_init", CHECK, str(placed)],
+                            capture_output=True, text=True, timeout=300)
+    output = result.stdout + result.stderr
+    assert result.returncode == 1, output
+    assert "FAIL blocks: no floorplan database" in output, output
 
 
 @pytest.mark.parametrize("name", LEFS + [SRAM_LEF])
