@@ -144,7 +144,8 @@ output follows rst_n directly and every soft reset term below is forced off.
    * - sys_rst_n
      - u_cfg, u_spi handshake side in the core, the quiesce logic
    * - core_rst_n
-     - sys_rst_n and not core_reset_applied (a u_cfg register). All other
+     - sys_rst_n and not core_reset_applied (a u_cfg register), made once
+       per unit group from a copy of that register (table below). All other
        core logic
    * - core_rx_rst_n
      - core_rst_n and not link_front_reset. Core (read) half of u_rx_fifo
@@ -168,6 +169,48 @@ only then is the core write half of u_tx_fifo reset. core_reset_applied
 likewise waits for both quiesce_ack and for the host domain to be in reset.
 Release runs in the opposite order. fifo_released goes high one cycle after
 link_front_reset, link_back_reset and core_reset_applied are all low.
+
+core_rst_n is not one net. nb_core holds eight registers
+(``g_core_reset[0..7].applied``) that load ``core_reset_next``, the next
+state of core_reset_applied from u_cfg, and are cleared by sys_rst_n. Each
+copy therefore equals core_reset_applied in every cycle, and each drives the
+reset of one group of units, so that no single register spreads its reset
+over the whole core. The copies carry the keep attribute so that synthesis
+does not merge them. The groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Copy
+     - Net
+     - Units
+   * - 0
+     - chan_a_rst_n
+     - u_chan_a
+   * - 1
+     - chan_b_rst_n
+     - u_chan_b
+   * - 2
+     - queue_a_rst_n
+     - g_queue[0..3]
+   * - 3
+     - queue_b_rst_n
+     - g_queue[4..7]
+   * - 4
+     - bank_low_rst_n
+     - g_bank[0..4]
+   * - 5
+     - bank_high_rst_n
+     - g_bank[5..9], u_spare
+   * - 6
+     - host_side_rst_n
+     - u_decode, u_tags, u_slots, u_cpl, u_xbar, the link_hold register,
+       and through core_rx_rst_n and core_tx_rst_n the core halves of both
+       FIFOs
+   * - 7
+     - bist_rst_n
+     - u_mbist, u_mbist_cmp
 
 u_decode uses link_front_reset, and u_cpl uses link_back_reset, as a
 synchronous clear of their frame state, so their queues and counts stay
@@ -339,7 +382,10 @@ The rules at these ports are:
   sends on its own after a reset or a time-out have no queue entry.
 - A fill writes each page word once, in order, and each spare word once. A
   drain may read ahead, but never more than four words outstanding. An
-  engine accesses only a slot that it owns, which u_xbar asserts.
+  engine accesses only a slot that it owns, which u_xbar asserts. The
+  engine takes a drain word three cycles after its bank request or spare
+  grant by its own count, and asserts that bank_rvalid and spare_rvalid
+  agree with that count while it drains.
 - read_take is made only for a slot whose read_slot_free bit is high in that
   cycle, and never in two consecutive cycles. The tag row is bound in the
   same cycle from the same pulse.
@@ -873,7 +919,8 @@ u_slots holds slot_state_e for the ten slots and is the only writer of it.
    * - any_held
      - out
      - 1
-     - Some slot is not free, for BIST entry
+     - Some slot is not free, for BIST entry. Registered from slot_state,
+       so it follows a change one cycle later
 
 4.3 tag_table
 -------------
@@ -936,7 +983,7 @@ one link reset entry. After a core reset the queue is empty and the builder
 sends the core reset frame before any entry. A credit entry is appended
 when credits are waiting and nothing else is left to build. The ERRORS
 counts are raised one cycle after the append or time-out pulse that they
-count.
+count. FRAMES_SENT is raised one cycle after the retire.
 
 .. list-table::
    :header-rows: 1
@@ -1230,8 +1277,10 @@ timing (nb_timing_t), wp_n (to the nand_wp_n pad), quiesce_req to both
 engines, bist_start and bist_background. It applies the core reset
 (core_reset_applied) once both quiesce_ack are high, or at once if
 CORE_RESET is set while the engines are already in reset, and in both cases
-only once the host domain is seen in reset (section 2.3). BIST_RESULT and
-BIST_DONE are held sticky in u_cfg and cleared by START.
+only once the host domain is seen in reset (section 2.3). It also drives
+core_reset_next, the combinational next state of core_reset_applied, for
+the reset copies in nb_core. BIST_RESULT and BIST_DONE are held sticky in
+u_cfg and cleared by START.
 
 5 Pipelines and latencies
 =========================

@@ -30,6 +30,7 @@ module cfg_regs
   input  logic [1:0]             quiesce_ack,
   input  logic                   link_live,
   output logic                   core_reset_applied,
+  output logic                   core_reset_next,
   output logic                   link_front_reset,
   output logic                   link_back_reset,
   output logic                   fifo_released,
@@ -160,13 +161,14 @@ module cfg_regs
     end else begin
       link_front_reset   <= core_reset_bit || link_reset_bit;
       link_back_reset    <= link_front_reset && (link_back_reset || !live_sync);
-      core_reset_applied <= core_reset_bit
-                         && (core_reset_applied || (&quiesce_ack && !live_sync));
+      core_reset_applied <= core_reset_next;
       fifo_released      <= !link_front_reset && !link_back_reset && !core_reset_applied;
       core_episode       <= core_reset_bit
                          || (core_episode && (core_reset_applied || link_in_reset || !fifo_released));
     end
   end
+
+  assign core_reset_next = core_reset_bit && (core_reset_applied || (&quiesce_ack && !live_sync));
 
   assign link_in_reset = link_reset_bit || link_front_reset || link_back_reset || !live_sync;
   assign core_in_reset = core_reset_bit || core_episode;

@@ -188,22 +188,50 @@ module chan_engine
   logic        byte_taken;
   logic [1:0]  words_held_next;
   logic        drain_ready;
+  logic        drain_shown;
+  logic [7:0]  drain_byte_q;
 
   // A byte taken by the phy is retired one cycle later. The next bus cycle
   // is three cycles away at the earliest, so the drain word, lane and
   // count are settled in time, and the wide word registers stay off the
   // path through cycle_ready.
+  // A drain read returns exactly three cycles after its bank request or
+  // spare grant, so the engine counts its own returns. The returned valid
+  // flags come through the crossbar from across the chip and are only
+  // checked against these. The returned word is registered before it is
+  // placed, which the two-word buffer absorbs.
+  logic [2:0]  bank_return;
+  logic [2:0]  spare_return;
+  logic        bank_word_in;
+  logic        spare_word_in;
+  logic        return_valid;
+  logic [63:0] return_word;
+
+  assign bank_word_in    = bank_return[2];
+  assign spare_word_in   = spare_return[2];
   assign fill_byte       = filling && read_valid;
   assign word_done       = byte_taken && lane_last;
-  assign word_in         = draining && (bank_rvalid || spare_rvalid);
-  assign word_in_data    = bank_rvalid ? bank_rdata : {32'd0, spare_rdata};
+  assign word_in         = return_valid;
+  assign word_in_data    = return_word;
+
+  always_ff @(posedge core_clk) begin
+    return_word <= bank_word_in ? bank_rdata : {32'd0, spare_rdata};
+  end
   assign fetch_ok        = draining && (fetch_index != FETCH_END) && (words_space != 2'd0) && !spare_req;
   assign words_held_next = words_held + 2'(word_in) - 2'(word_done);
 
   assign bank_wdata  = word_current;
   assign spare_wdata = word_next[31:0];
-  assign drain_valid = drain_ready;
-  assign drain_byte  = word_current[8 * lane +: 8];
+  assign drain_valid = drain_ready && drain_shown;
+  assign drain_byte  = drain_byte_q;
+
+  // The program byte is offered from a register, because it goes to the DQ
+  // pad registers at the die edge. It is current three cycles after a take,
+  // in time for the next boundary, and drain_shown holds drain_valid back
+  // for the one cycle it needs after the buffer was empty.
+  always_ff @(posedge core_clk) begin
+    drain_byte_q <= word_current[8 * lane +: 8];
+  end
 
   always_ff @(posedge core_clk) begin
     if (fill_byte) begin
@@ -236,25 +264,33 @@ module chan_engine
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      filling     <= 1'b0;
-      draining    <= 1'b0;
-      fill_last   <= 1'b0;
-      byte_index  <= 12'd0;
-      fetch_index <= 9'd0;
-      words_held  <= 2'd0;
-      words_space <= 2'd0;
-      drain_ready <= 1'b0;
-      byte_taken  <= 1'b0;
-      bank_req    <= 1'b0;
-      bank_write  <= 1'b0;
-      bank_slot   <= SLOT_READ_A0;
-      bank_addr   <= 8'd0;
-      spare_req   <= 1'b0;
-      spare_write <= 1'b0;
-      spare_addr  <= 8'd0;
+      filling      <= 1'b0;
+      draining     <= 1'b0;
+      fill_last    <= 1'b0;
+      byte_index   <= 12'd0;
+      fetch_index  <= 9'd0;
+      words_held   <= 2'd0;
+      words_space  <= 2'd0;
+      drain_ready  <= 1'b0;
+      drain_shown  <= 1'b0;
+      byte_taken   <= 1'b0;
+      bank_return  <= 3'd0;
+      spare_return <= 3'd0;
+      return_valid <= 1'b0;
+      bank_req     <= 1'b0;
+      bank_write   <= 1'b0;
+      bank_slot    <= SLOT_READ_A0;
+      bank_addr    <= 8'd0;
+      spare_req    <= 1'b0;
+      spare_write  <= 1'b0;
+      spare_addr   <= 8'd0;
     end else begin
-      bank_req   <= 1'b0;
-      byte_taken <= data_take;
+      bank_req     <= 1'b0;
+      byte_taken   <= data_take;
+      drain_shown  <= drain_ready;
+      bank_return  <= {bank_return[1:0], bank_req && !bank_write};
+      spare_return <= {spare_return[1:0], spare_req && spare_grant && !spare_write};
+      return_valid <= draining && (bank_word_in || spare_word_in);
       if (spare_req && spare_grant) begin
         spare_req <= 1'b0;
       end
@@ -335,5 +371,9 @@ module chan_engine
     else $error("chan_engine: drain buffer overrun");
   assert property (@(posedge core_clk) disable iff (!rst_n) !(filling && draining))
     else $error("chan_engine: fill and drain at once");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !draining || bank_rvalid == bank_word_in)
+    else $error("chan_engine: bank word returned out of step");
+  assert property (@(posedge core_clk) disable iff (!rst_n) !draining || spare_rvalid == spare_word_in)
+    else $error("chan_engine: spare word returned out of step");
 
 endmodule

@@ -41,9 +41,12 @@ module chan_phy
   logic       ce_match;
   logic       ce_switch;
   logic       park;
+  logic [3:0] ce_select;
 
+  // The compare reads ce_select, a core-side copy of CE#, because the CE#
+  // registers sit at the pads and cycle_ready fans out into the scheduler.
   assign boundary = (phase == 2'd0);
-  assign ce_match = (ce_n == ~cycle_ce);
+  assign ce_match = (ce_select == cycle_ce);
 
   // A gap is counted from the end of the previous bus cycle, or from the
   // CE# change when the die changes, whichever is later.
@@ -68,10 +71,12 @@ module chan_phy
       we_n        <= 1'b1;
       re_n        <= 1'b1;
       ce_n        <= 4'hF;
+      ce_select   <= 4'h0;
     end else if (cycle_ready) begin
       phase       <= 2'd2;
       idle_cycles <= 8'd0;
       ce_n        <= ~cycle_ce;
+      ce_select   <= cycle_ce;
       cle         <= (cycle_kind == BUS_COMMAND);
       ale         <= (cycle_kind == BUS_ADDRESS);
       dq_oe       <= (cycle_kind != BUS_READ);
@@ -95,10 +100,12 @@ module chan_phy
       if (ce_switch) begin
         idle_cycles <= 8'd1;
         ce_n        <= ~cycle_ce;
+        ce_select   <= cycle_ce;
       end else begin
         idle_cycles <= idle_next;
         if (park) begin
-          ce_n <= 4'hF;
+          ce_n      <= 4'hF;
+          ce_select <= 4'h0;
         end
       end
     end

@@ -152,7 +152,6 @@ module chan_sched
   logic [1:0]  confirm_die1;
   logic [1:0]  confirm_die2;
   action_e     confirm_action1;
-  action_e     confirm_action2;
 
 
   // --------------------------------------------------------------------------
@@ -746,26 +745,40 @@ module chan_sched
       confirm_die1    <= 2'd0;
       confirm_die2    <= 2'd0;
       confirm_action1 <= ACT_OWN_RESET;
-      confirm_action2 <= ACT_OWN_RESET;
     end else begin
       confirm_stage1  <= confirm_now;
       confirm_stage2  <= confirm_stage1;
       confirm_die1    <= action_die;
       confirm_die2    <= confirm_die1;
       confirm_action1 <= action;
-      confirm_action2 <= confirm_action1;
     end
   end
 
   logic [23:0] timeout_load;
+  logic        timeout_zero;
+  logic [23:0] timeout_ahead;
 
   always_comb begin
-    case (confirm_action2)
-      ACT_READ:    timeout_load = timing.t_read_timeout;
-      ACT_PROGRAM: timeout_load = timing.t_program_timeout;
-      ACT_ERASE:   timeout_load = timing.t_erase_timeout;
-      default:     timeout_load = timing.t_reset_timeout;
+    case (confirm_action1)
+      ACT_READ:    timeout_ahead = timing.t_read_timeout;
+      ACT_PROGRAM: timeout_ahead = timing.t_program_timeout;
+      ACT_ERASE:   timeout_ahead = timing.t_erase_timeout;
+      default:     timeout_ahead = timing.t_reset_timeout;
     endcase
+  end
+
+  // The load value and its zero test are registered from the first confirm
+  // stage, so that the 24-bit compare stays off the timer flags.
+  always_ff @(posedge core_clk) begin
+    timeout_load <= timeout_ahead;
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_zero <= 1'b0;
+    end else begin
+      timeout_zero <= (timeout_ahead == 24'd0);
+    end
   end
 
   // The first poll may start T_WB idle cycles after the confirm cycle ends.
@@ -800,7 +813,7 @@ module chan_sched
 
         if (confirm_stage2 && (confirm_die2 == 2'(d))) begin
           timeout_timer[d] <= timeout_load;
-          timed_out[d]     <= (timeout_load == 24'd0);
+          timed_out[d]     <= timeout_zero;
         end else if (!timed_out[d]) begin
           timeout_timer[d] <= timeout_timer[d] - 24'd1;
           timed_out[d]     <= (timeout_timer[d] == 24'd1);

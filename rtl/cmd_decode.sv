@@ -85,59 +85,70 @@ module cmd_decode
   // Header fields, the current byte included
   // --------------------------------------------------------------------------
 
+  // The opcode and tag are decoded as they are stored, and the checks read
+  // those flags. A frame that decides at its opcode or tag byte is too short
+  // and fails the length check, so no check needs the byte in flight.
   logic [2:0]  index;
-  logic [7:0]  opcode_q;
-  logic [7:0]  tag_q;
-  logic [7:0]  die_q;
+  logic [1:0]  opcode_q;
+  tag_t        tag_q;
+  logic [2:0]  die_q;
   logic [15:0] row_q;
+  logic        known_q;
+  logic        program_q;
+  logic        reset_q;
+  logic        tag_high_q;
+  logic        die_high_q;
 
-  logic [7:0]  opcode;
-  logic [7:0]  tag_byte;
-  logic [7:0]  die_byte;
-  logic [2:0]  header_last;
+  logic        at_opcode;
+  logic        at_tag;
+  logic        at_die;
+  logic [2:0]  die_select;
+  logic        header_end;
   logic        in_header;
   logic        decision;
 
-  assign opcode      = (index == 3'd0) ? current.data : opcode_q;
-  assign tag_byte    = (index == 3'd1) ? current.data : tag_q;
-  assign die_byte    = (index == 3'd2) ? current.data : die_q;
-  assign header_last = (opcode == RX_DIE_RESET) ? 3'd2 : 3'd5;
-  assign in_header   = (state == PARSE_HEADER) || (state == PARSE_IDLE && current.start);
-  assign decision    = in_header && (current.last || index == header_last);
+  assign at_opcode  = (index == 3'd0);
+  assign at_tag     = (index == 3'd1);
+  assign at_die     = (index == 3'd2);
+  assign die_select = at_die ? current.data[2:0] : die_q;
+  assign header_end = reset_q ? at_die : (index == 3'd5);
+  assign in_header  = (state == PARSE_HEADER) || (state == PARSE_IDLE && current.start);
+  assign decision   = in_header && (current.last || header_end);
 
   // --------------------------------------------------------------------------
   // Checks, in the order of the completion codes
   // --------------------------------------------------------------------------
 
-  logic      known;
   logic      is_program;
-  logic      tag_received;
   tag_t      tag;
   logic      length_bad;
   logic      bad_frame;
+  logic      tag_in_use;
+  logic      die_bad;
+  logic      die_full;
   logic      credited;
   cpl_code_e code;
   logic      accept;
 
-  assign known        = (opcode == RX_PAGE_READ) || (opcode == RX_PAGE_PROGRAM)
-                     || (opcode == RX_BLOCK_ERASE) || (opcode == RX_DIE_RESET);
-  assign is_program   = (opcode == RX_PAGE_PROGRAM);
-  assign tag_received = (index != 3'd0);
-  assign tag          = tag_received ? tag_byte[4:0] : tag_t'(0);
-  assign length_bad   = (index != header_last) || (is_program == current.last);
-  assign bad_frame    = !known || (tag_received && tag_byte[7:5] != 3'd0) || length_bad;
-  assign credited     = is_program && (host_credits != '0);
+  assign is_program = at_opcode ? (current.data == RX_PAGE_PROGRAM) : program_q;
+  assign tag        = at_opcode ? tag_t'(0) : (at_tag ? current.data[4:0] : tag_q);
+  assign length_bad = !header_end || (program_q == current.last);
+  assign bad_frame  = !known_q || tag_high_q || length_bad;
+  assign tag_in_use = tag_busy[tag_q];
+  assign die_bad    = at_die ? (current.data[7:3] != 5'd0) : die_high_q;
+  assign die_full   = queue_full[die_select];
+  assign credited   = is_program && (host_credits != '0);
 
   always_comb begin
     if (bad_frame) begin
       code = CPL_BAD_FRAME;
-    end else if (tag_busy[tag]) begin
+    end else if (tag_in_use) begin
       code = CPL_TAG_IN_USE;
-    end else if (die_byte > 8'd7) begin
+    end else if (die_bad) begin
       code = CPL_BAD_DIE;
-    end else if (is_program && !credited) begin
+    end else if (program_q && (host_credits == '0)) begin
       code = CPL_NO_CREDIT;
-    end else if (queue_full[die_byte[2:0]]) begin
+    end else if (die_full) begin
       code = CPL_QUEUE_FULL;
     end else begin
       code = CPL_OK;
@@ -207,7 +218,7 @@ module cmd_decode
               payload_count <= '0;
               if (current.last) begin
                 state <= PARSE_IDLE;
-              end else if (accept && is_program) begin
+              end else if (accept && program_q) begin
                 state <= PARSE_PAYLOAD;
               end else begin
                 state <= PARSE_DRAIN;
@@ -242,13 +253,33 @@ module cmd_decode
     end
     if (consume && in_header) begin
       case (index)
-        3'd0:    opcode_q      <= current.data;
-        3'd1:    tag_q         <= current.data;
-        3'd2:    die_q         <= current.data;
-        3'd3:    row_q[7:0]    <= current.data;
-        3'd4:    row_q[15:8]   <= current.data;
+        3'd0: begin
+          opcode_q  <= current.data[1:0];
+          known_q   <= (current.data == RX_PAGE_READ) || (current.data == RX_PAGE_PROGRAM)
+                    || (current.data == RX_BLOCK_ERASE) || (current.data == RX_DIE_RESET);
+          program_q <= (current.data == RX_PAGE_PROGRAM);
+        end
+        3'd1: begin
+          tag_q      <= current.data[4:0];
+          tag_high_q <= (current.data[7:5] != 3'd0);
+        end
+        3'd2: begin
+          die_q      <= current.data[2:0];
+          die_high_q <= (current.data[7:3] != 5'd0);
+        end
+        3'd3:    row_q[7:0]  <= current.data;
+        3'd4:    row_q[15:8] <= current.data;
         default: ;
       endcase
+    end
+  end
+
+  // Header length flag
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= 1'b0;
+    end else if (consume && in_header && at_opcode) begin
+      reset_q <= (current.data == RX_DIE_RESET);
     end
   end
 
@@ -308,11 +339,11 @@ module cmd_decode
       if (decided) begin
         if (accept) begin
           tag_alloc <= 1'b1;
-          if (is_program) begin
+          if (program_q) begin
             program_active <= 1'b1;
             program_take   <= 1'b1;
           end else begin
-            queue_push[die_byte[2:0]] <= 1'b1;
+            queue_push[die_select] <= 1'b1;
           end
         end else begin
           cpl_valid     <= 1'b1;
@@ -359,22 +390,25 @@ module cmd_decode
   // Command to the die queues
   // --------------------------------------------------------------------------
 
+  // The command is loaded at every decision, rejected ones included, so
+  // that accept stays off the enable of these registers. Nothing reads them
+  // after a rejection, and no decision falls inside a program frame.
   always_ff @(posedge core_clk) begin
-    if (decided && accept) begin
-      tag_alloc_tag <= tag;
-      queue_cmd.tag <= tag;
-      queue_cmd.die <= die_byte[2:0];
+    if (decided) begin
+      tag_alloc_tag <= tag_q;
+      queue_cmd.tag <= tag_q;
+      queue_cmd.die <= die_select;
       queue_cmd.row <= {current.data, row_q[15:0]};
-      case (opcode[1:0])
+      case (opcode_q)
         2'd1:    queue_cmd.op <= OP_READ;
         2'd2:    queue_cmd.op <= OP_PROGRAM;
         2'd3:    queue_cmd.op <= OP_ERASE;
         default: queue_cmd.op <= OP_RESET;
       endcase
-      queue_cmd.slot <= is_program ? program_next : slot_t'(0);
+      queue_cmd.slot <= program_q ? program_next : slot_t'(0);
     end
-    if (decided && accept && is_program) begin
-      program_tag  <= tag;
+    if (decided && program_q) begin
+      program_tag  <= tag_q;
       program_slot <= program_next;
     end
   end
@@ -441,7 +475,7 @@ module cmd_decode
   // --------------------------------------------------------------------------
 
   credited_program_has_slot: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !(decided && accept && is_program) || program_available);
+    !(decided && accept && program_q) || program_available);
 
   spare_word_granted_in_time: assert property (@(posedge core_clk) disable iff (!rst_n)
     !(payload_write && word_done && spare_byte) || !sw_req || sw_grant);

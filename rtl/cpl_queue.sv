@@ -330,6 +330,7 @@ module cpl_queue
   // --------------------------------------------------------------------------
 
   logic            entry_retire;
+  logic            retire_seen;
   cpl_entry_kind_e retire_kind;
 
   assign retire_kind  = entry_kind[read_index];
@@ -342,6 +343,7 @@ module cpl_queue
       read_release      <= 1'b0;
       read_release_slot <= '0;
       credits_sent      <= '0;
+      retire_seen       <= 1'b0;
       frames_sent       <= '0;
     end else begin
       tag_free          <= entry_retire
@@ -350,7 +352,10 @@ module cpl_queue
       read_release      <= entry_retire && (retire_kind == ENTRY_READ_DATA);
       read_release_slot <= entry_field[read_index];
       credits_sent      <= entry_retire ? entry_credits[read_index] : credit_count_t'(0);
-      if (retire_event) begin
+      // FRAMES_SENT counts a cycle after the retire, off the synchronizer
+      // path.
+      retire_seen       <= retire_event;
+      if (retire_seen) begin
         frames_sent <= frames_sent + 32'd1;
       end
     end
@@ -517,9 +522,15 @@ module cpl_queue
         build_kind    <= entry_kind[build_index];
         hr_slot       <= entry_field[build_index];
         header_index  <= 2'd0;
-        frame_credits <= fix_credits ? fix_value : entry_credits[build_index];
         fetch_index   <= '0;
         payload_left  <= 12'(FRAME_PAYLOAD);
+      end
+
+      // The credits are read back from the entry while the type byte waits.
+      // They are fixed into it at the start, and the first byte that carries
+      // them is the second.
+      if (build_state == BUILD_HEADER && header_index == 2'd0) begin
+        frame_credits <= entry_credits[build_index];
       end
 
       // header and payload bytes

@@ -32,6 +32,7 @@ module host_tx
   // A read data frame starts once 16 of its bytes are buffered, a short frame
   // once all of it is, so that no frame pauses on the link.
   logic [COUNT_BITS-1:0] bytes_needed;
+  logic [COUNT_BITS-1:0] head_needed;
   logic                  in_frame;
   logic                  out_last;
   logic                  can_start;
@@ -44,10 +45,14 @@ module host_tx
     endcase
   end
 
+  // The start compare uses the head's need registered a cycle earlier, to
+  // keep the FIFO read mux off the path. That value is current whenever
+  // htx_valid is low, because nothing was read in the previous cycle, and a
+  // newly written head shows only after its write pointer has crossed.
   assign can_start = !in_frame
                   && !htx_valid
                   && !fifo_empty
-                  && (fifo_used >= bytes_needed);
+                  && (fifo_used >= head_needed);
 
   // stop comes one edge ahead of the soft reset, so htx_valid falls on a
   // clock edge that the frame count also sees. An asynchronous clear alone
@@ -65,12 +70,14 @@ module host_tx
 
   always_ff @(posedge hrx_clk or negedge rst_n) begin
     if (!rst_n) begin
-      htx_valid <= 1'b0;
-      out_last  <= 1'b0;
-      in_frame  <= 1'b0;
+      htx_valid   <= 1'b0;
+      out_last    <= 1'b0;
+      in_frame    <= 1'b0;
+      head_needed <= COUNT_BITS'(2);
     end else begin
-      htx_valid <= fifo_read;
-      out_last  <= fifo_read && fifo_data.last;
+      head_needed <= bytes_needed;
+      htx_valid   <= fifo_read;
+      out_last    <= fifo_read && fifo_data.last;
       if (fifo_read) begin
         in_frame <= !fifo_data.last;
       end

@@ -86,12 +86,20 @@ module nb_core
   logic sys_rst_n;
   logic hrx_sys_rst_n;
   logic core_reset_applied;
+  logic core_reset_next;
   logic link_front_reset;
   logic link_back_reset;
   logic hrx_soft_reset;
   logic hrx_soft_reset_late;
   logic htx_stop;
-  logic core_rst_n;
+  logic chan_a_rst_n;
+  logic chan_b_rst_n;
+  logic queue_a_rst_n;
+  logic queue_b_rst_n;
+  logic bank_low_rst_n;
+  logic bank_high_rst_n;
+  logic host_side_rst_n;
+  logic bist_rst_n;
   logic core_rx_rst_n;
   logic core_tx_rst_n;
   logic hrx_rst_n;
@@ -127,10 +135,50 @@ module nb_core
     end
   end
 
-  // soft resets are held off in test mode, so that scan sees rst_n alone
-  assign core_rst_n    = sys_rst_n && (test_mode || !core_reset_applied);
-  assign core_rx_rst_n = core_rst_n && (test_mode || !link_front_reset);
-  assign core_tx_rst_n = core_rst_n && (test_mode || !link_back_reset);
+  // Core reset copies
+  // Each group of units takes its core reset from its own copy of
+  // core_reset_applied, loaded from the same next state, so that no single
+  // register drives the reset of the whole core across the die. The keep
+  // attribute stops synthesis from merging the copies, which share one input.
+  localparam int RESET_CHAN_A    = 0;
+  localparam int RESET_CHAN_B    = 1;
+  localparam int RESET_QUEUE_A   = 2;
+  localparam int RESET_QUEUE_B   = 3;
+  localparam int RESET_BANK_LOW  = 4;
+  localparam int RESET_BANK_HIGH = 5;
+  localparam int RESET_HOST_SIDE = 6;
+  localparam int RESET_BIST      = 7;
+  localparam int RESET_COPIES    = 8;
+
+  logic [RESET_COPIES-1:0] unit_rst_n;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_core_reset
+    logic applied;
+
+    (* keep *)
+    always_ff @(posedge core_clk or negedge sys_rst_n) begin
+      if (!sys_rst_n) begin
+        applied <= 1'b0;
+      end else begin
+        applied <= core_reset_next;
+      end
+    end
+
+    // soft resets are held off in test mode, so that scan sees rst_n alone
+    assign unit_rst_n[copy] = sys_rst_n && (test_mode || !applied);
+  end
+
+  assign chan_a_rst_n    = unit_rst_n[RESET_CHAN_A];
+  assign chan_b_rst_n    = unit_rst_n[RESET_CHAN_B];
+  assign queue_a_rst_n   = unit_rst_n[RESET_QUEUE_A];
+  assign queue_b_rst_n   = unit_rst_n[RESET_QUEUE_B];
+  assign bank_low_rst_n  = unit_rst_n[RESET_BANK_LOW];
+  assign bank_high_rst_n = unit_rst_n[RESET_BANK_HIGH];
+  assign host_side_rst_n = unit_rst_n[RESET_HOST_SIDE];
+  assign bist_rst_n      = unit_rst_n[RESET_BIST];
+
+  assign core_rx_rst_n = host_side_rst_n && (test_mode || !link_front_reset);
+  assign core_tx_rst_n = host_side_rst_n && (test_mode || !link_back_reset);
   assign hrx_rst_n     = hrx_sys_rst_n && (test_mode || !hrx_soft_reset_late);
   assign htx_stop      = !test_mode && hrx_soft_reset;
 
@@ -374,8 +422,8 @@ module nb_core
   );
 
   // one register ahead of the synchronizer in u_host_rx
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge host_side_rst_n) begin
+    if (!host_side_rst_n) begin
       link_hold <= 1'b0;
     end else begin
       link_hold <= reject_hold || bist_link_hold;
@@ -384,7 +432,7 @@ module nb_core
 
   cmd_decode u_decode (
     .core_clk          (core_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (host_side_rst_n),
     .link_reset        (link_front_reset),
     .rx_data           (rx_read_data),
     .rx_empty          (rx_empty),
@@ -426,7 +474,7 @@ module nb_core
 
   tag_table u_tags (
     .core_clk       (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (host_side_rst_n),
     .scan_en        (scan_en),
     .alloc          (tag_alloc),
     .alloc_tag      (tag_alloc_tag),
@@ -447,7 +495,7 @@ module nb_core
 
   slot_pool u_slots (
     .core_clk               (core_clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (host_side_rst_n),
     .program_available      (program_available),
     .program_next           (program_next),
     .program_take           (program_take),
@@ -485,7 +533,7 @@ module nb_core
   cpl_queue u_cpl (
     .core_clk           (core_clk),
     .sys_rst_n          (sys_rst_n),
-    .rst_n              (core_rst_n),
+    .rst_n              (host_side_rst_n),
     .scan_en            (scan_en),
     .core_reset_applied (core_reset_applied),
     .link_reset         (link_reset),
@@ -548,7 +596,7 @@ module nb_core
       .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .core_clk   (core_clk),
-      .rst_n      (core_rst_n),
+      .rst_n      ((die < 4) ? queue_a_rst_n : queue_b_rst_n),
       .scan_en    (scan_en),
       .push       (queue_push[die]),
       .push_cmd   (queue_cmd),
@@ -594,7 +642,7 @@ module nb_core
     .CHANNEL (0)
   ) u_chan_a (
     .core_clk             (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (chan_a_rst_n),
     .timing               (timing),
     .queue_head_valid     (head_valid[0]),
     .queue_head           (head[0]),
@@ -645,7 +693,7 @@ module nb_core
     .CHANNEL (1)
   ) u_chan_b (
     .core_clk             (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (chan_b_rst_n),
     .timing               (timing),
     .queue_head_valid     (head_valid[1]),
     .queue_head           (head[1]),
@@ -698,7 +746,7 @@ module nb_core
 
   bank_xbar u_xbar (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (host_side_rst_n),
     .own_hw      (own_host_write),
     .own_hr      (own_host_read),
     .own_ca      (own_chan_a),
@@ -737,7 +785,7 @@ module nb_core
   for (genvar bank = 0; bank < NUM_SLOTS; bank++) begin : g_bank
     bank_port u_port (
       .core_clk      (core_clk),
-      .rst_n         (core_rst_n),
+      .rst_n         ((bank < NUM_SLOTS / 2) ? bank_low_rst_n : bank_high_rst_n),
       .scan_en       (scan_en),
       .en            (bank_en[bank]),
       .write         (bank_port_write[bank]),
@@ -757,7 +805,7 @@ module nb_core
 
   spare_port u_spare (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_high_rst_n),
     .scan_en       (scan_en),
     .hw_req        (sw_req),
     .hw_addr       (sw_addr),
@@ -795,7 +843,7 @@ module nb_core
 
   mbist_ctrl u_mbist (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bist_rst_n),
     .start         (bist_start),
     .background    (bist_background),
     .decode_idle   (decode_idle),
@@ -820,7 +868,7 @@ module nb_core
 
   mbist_cmp u_mbist_cmp (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bist_rst_n),
     .clear         (bist_clear),
     .macro_done    (macro_done),
     .bist_mismatch (bist_mismatch),
@@ -864,6 +912,7 @@ module nb_core
     .quiesce_ack        (quiesce_ack),
     .link_live          (link_live),
     .core_reset_applied (core_reset_applied),
+    .core_reset_next    (core_reset_next),
     .link_front_reset   (link_front_reset),
     .link_back_reset    (link_back_reset),
     .fifo_released      (fifo_released),

@@ -55,9 +55,31 @@ module slot_pool
 
   slot_state_e [NUM_SLOTS-1:0] state_next;
 
+  // Read slot events touch only slots 0 to 3 and program slot events only
+  // slots 4 to 9, which keeps each slot's next state small. Within a slot,
+  // a later event in the list wins.
   always_comb begin
     state_next = slot_state;
-    for (int s = 0; s < NUM_SLOTS; s++) begin
+
+    for (int s = 0; s < int'(SLOT_PROG_FIRST); s++) begin
+      if (read_take_a && read_take_a_slot == slot_t'(s)) begin
+        state_next[s] = SLOT_CHAN_A;
+      end
+      if (read_take_b && read_take_b_slot == slot_t'(s)) begin
+        state_next[s] = SLOT_CHAN_B;
+      end
+      if (page_ready_take_a && page_ready_take_a_slot == slot_t'(s)) begin
+        state_next[s] = SLOT_HOST_READ;
+      end
+      if (page_ready_take_b && page_ready_take_b_slot == slot_t'(s)) begin
+        state_next[s] = SLOT_HOST_READ;
+      end
+      if (read_release && read_release_slot == slot_t'(s)) begin
+        state_next[s] = SLOT_FREE;
+      end
+    end
+
+    for (int s = int'(SLOT_PROG_FIRST); s <= int'(SLOT_PROG_LAST); s++) begin
       // Take the slot that u_decode latched at its decision. program_next
       // may already name a lower slot freed in the decision cycle.
       if (program_take && host_write_slot == slot_t'(s)) begin
@@ -69,12 +91,6 @@ module slot_pool
       if (host_write_abort && host_write_slot == slot_t'(s)) begin
         state_next[s] = SLOT_FREE;
       end
-      if (read_take_a && read_take_a_slot == slot_t'(s)) begin
-        state_next[s] = SLOT_CHAN_A;
-      end
-      if (read_take_b && read_take_b_slot == slot_t'(s)) begin
-        state_next[s] = SLOT_CHAN_B;
-      end
       if (program_claim_a && program_claim_a_slot == slot_t'(s)) begin
         state_next[s] = SLOT_CHAN_A;
       end
@@ -85,15 +101,6 @@ module slot_pool
         state_next[s] = SLOT_FREE;
       end
       if (program_release_b && program_release_b_slot == slot_t'(s)) begin
-        state_next[s] = SLOT_FREE;
-      end
-      if (page_ready_take_a && page_ready_take_a_slot == slot_t'(s)) begin
-        state_next[s] = SLOT_HOST_READ;
-      end
-      if (page_ready_take_b && page_ready_take_b_slot == slot_t'(s)) begin
-        state_next[s] = SLOT_HOST_READ;
-      end
-      if (read_release && read_release_slot == slot_t'(s)) begin
         state_next[s] = SLOT_FREE;
       end
     end
@@ -124,10 +131,13 @@ module slot_pool
   logic [3:0] read_free_next;
   logic       held_next;
 
+  // any_held follows slot_state a cycle late. It only gates BIST entry,
+  // and every event that takes a slot keeps u_decode or an engine busy in
+  // that cycle.
   always_comb begin
     held_next = 1'b0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
-      held_next = held_next || (state_next[s] != SLOT_FREE);
+      held_next = held_next || (slot_state[s] != SLOT_FREE);
     end
     for (int s = 0; s < 4; s++) begin
       read_free_next[s] = (state_next[s] == SLOT_FREE);
@@ -176,6 +186,18 @@ module slot_pool
   claim_full: assert property (@(posedge core_clk) disable iff (!rst_n)
     (!program_claim_a || slot_state[program_claim_a_slot] == SLOT_PROG_FULL)
     && (!program_claim_b || slot_state[program_claim_b_slot] == SLOT_PROG_FULL));
+
+  events_in_their_slots: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (!(program_take || host_write_done || host_write_abort) || host_write_slot >= SLOT_PROG_FIRST)
+    && (!program_claim_a || program_claim_a_slot >= SLOT_PROG_FIRST)
+    && (!program_claim_b || program_claim_b_slot >= SLOT_PROG_FIRST)
+    && (!program_release_a || program_release_a_slot >= SLOT_PROG_FIRST)
+    && (!program_release_b || program_release_b_slot >= SLOT_PROG_FIRST)
+    && (!read_take_a || read_take_a_slot < SLOT_PROG_FIRST)
+    && (!read_take_b || read_take_b_slot < SLOT_PROG_FIRST)
+    && (!page_ready_take_a || page_ready_take_a_slot < SLOT_PROG_FIRST)
+    && (!page_ready_take_b || page_ready_take_b_slot < SLOT_PROG_FIRST)
+    && (!read_release || read_release_slot < SLOT_PROG_FIRST));
 
   release_read: assert property (@(posedge core_clk) disable iff (!rst_n)
     !read_release || slot_state[read_release_slot] == SLOT_HOST_READ);

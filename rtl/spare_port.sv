@@ -51,15 +51,18 @@ module spare_port (
   logic bist_select_q;
   logic bist_pin_q;
   logic func_allowed;
+  logic func_open_q;
   logic bist_allowed;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_select_q <= 1'b0;
       bist_pin_q    <= 1'b0;
+      func_open_q   <= 1'b1;
     end else begin
       bist_select_q <= bist_en;
       bist_pin_q    <= bist_select_q;
+      func_open_q   <= !bist_en && !bist_select_q;
     end
   end
 
@@ -79,7 +82,11 @@ module spare_port (
   logic [1:0]            winner;
   logic                  granted;
 
-  assign request = {cb_req, ca_req, hr_req, hw_req} & {REQUESTERS{func_allowed}};
+  // The mask leaves out the live bist_en, which comes from u_mbist across
+  // the die and would lie on the grant path. BIST starts only with every
+  // requester idle, which the check at the end of this module asserts
+  // against the full func_allowed.
+  assign request = {cb_req, ca_req, hr_req, hw_req} & {REQUESTERS{func_open_q}};
 
   always_comb begin
     winner  = last_q;

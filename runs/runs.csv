@@ -7,4 +7,5 @@ R8,2026-12-20,0a45467+,groute,-8.85,-5632,,144,,35988,54.2,middle rows of corrid
 R9,2026-12-20,0a45467+,groute,-9.04,-5549,,55,,36162,54.3,address registers at the east corridor ends
 R10,2026-12-20,0a45467+,groute,-7.61,-4884,,0,,36164,54.3,strap offset 37.5 um; rows cut through halos; 30 rip-up passes; scan shift passes
 R11,2026-12-20,9efaa07+,groute,-1.63,-350,,0,,36709,53,setup repair at placement (0.3 ns margin); drain retire and timer flags; registered slot owners; hr_slot and error counts registered
+R12,2026-12-20,c461d3d+,groute,-2.55,-130,,0,,37370,53,decoder flags; credits read back; own drain count and registered return; reset copies per unit group; rebuffer chains cut; placement -0.14 ns
 R13,2026-12-20,c461d3d+,groute,-1.345,-54.7,,0,,36585,54.4,port register blocks clear of macros halos and keep-out; chains start on rising core_clk flops; no group entered on a falling edge; scan shift passes; RTL of the working tree
