@@ -36,7 +36,7 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-signoff: route
+signoff: gds views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
 
 # ----------------------------------------------------------------------------
@@ -44,6 +44,7 @@ signoff: route
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/model.mk
 -include tests/reset/reset.mk
 -include tb/bench.mk

@@ -1,0 +1,353 @@
+.. ---------------------------------------------------------------------
+.. backend.rst : clock trees, routing, finishing and hand-off
+.. ---------------------------------------------------------------------
+
+=========================
+Sittellon-NB back end
+=========================
+
+1 Design
+========
+
+The back end takes the placed database of ``sittellon_nb`` (``4_place.odb``)
+to the routed, filled and sealed chip and to its hand-off views. Every stage
+is an OpenROAD or KLayout session run from ``flow/backend.mk``, reads the
+database of the stage before it from ``build/sittellon_nb/`` and writes its
+own there. A stage reruns when the content of one of its inputs changes. The
+stages are listed below.
+
+=======  ===================  ========================  ==================================================
+Target   Script               Writes                    Work
+=======  ===================  ========================  ==================================================
+cts      ``flow/cts.tcl``     ``5_cts.odb``             clock trees, clock taps, port register balance,
+                                                        setup and hold repair (func), hold repair (shift,
+                                                        capture), clock report
+route    ``flow/route.tcl``   ``6_groute.odb``,         global route, repair on its parasitics, antenna
+                              ``7_route.odb``           repair, detailed route
+finish   ``flow/finish.tcl``  ``8_finish.odb``          filler cells, supplies, checks
+eco      ``flow/eco.tcl``     ``final.odb``,            last repair on extracted parasitics, incremental
+                              ``final.def``             reroute
+gds      ``flow/gds.py``      ``final.gds``             stream-out, seal ring, metal and front-end fill
+views    ``flow/views.tcl``   ``views/``                LEF, Liberty and SPEF per corner, netlist, SDC per
+                                                        mode, final clock report
+=======  ===================  ========================  ==================================================
+
+The sessions run with 6 threads (``BACKEND_THREADS``). The tree stage runs
+three times, once for the functional mode and once each for the hold of the
+shift and capture modes, because one session holds the SDC of one mode.
+
+2 Clock trees
+=============
+
+2.1 Trees
+---------
+
+``core_clk``, ``hrx_clk`` and ``spi_sck`` each get a tree from their root
+net (the ``core_clk`` pad and the two clock muxes). The tree builder's
+settings are given below. The leaf cluster and the clock-gate cluster stay
+at the IHP fanout limit of 8. Left to itself, the builder groups clock
+gates over up to 1.5 mm, and those leaf nets then take about 0.8 ns.
+
+==============================  =====================================
+Setting                         Value
+==============================  =====================================
+Buffers                         ``sg13g2_buf_4``, ``_8``, ``_16``
+Root buffer                     ``sg13g2_buf_16``
+Leaf cluster                    8 sinks, 60 um across
+Clock-gate cluster              8 gates, 100 um across
+Distance between buffers        200 um
+==============================  =====================================
+
+The falling-edge read capture registers of both channels share one clock
+inverter in the netlist. Each gets its own copy beside it before the tree is
+built, so that the 16 registers are balanced with the rest.
+
+2.2 Loads kept off the trees
+----------------------------
+
+Some clock loads must not be balanced with the registers. They are taken off
+their nets before the tree is built and hung on taps of the finished tree
+afterwards. The loads are listed below.
+
+========================================  ==============================================  =====================
+Load                                      Tap                                             Target at slow
+========================================  ==============================================  =====================
+``A_CLK``, ``A_BIST_CLK`` of each macro   one buffer per macro beside its clock pins      1.0 ns before the
+                                                                                          mean of its port
+                                                                                          registers
+``re_n`` registers of both channels       one buffer each                                 1.6 ns insertion
+``A1`` of ``u_hrx_clk_mux`` and           one buffer each                                 the mean of the port
+``u_spi_clk_mux``                                                                         registers, less the
+                                                                                          mux and its tree
+``A`` of ``u_htx_clk_buf``                ``u_core.hrx_root``, the mux output             none
+clock inverter of ``spi_miso``            ``u_core.spi_root``, the mux output             none
+========================================  ==============================================  =====================
+
+A tap is a ``sg13g2_buf_8`` beside the load, driven from the tree net that
+gives the latest arrival not past the target. The arrival is the driver's
+arrival plus the Elmore delay of the branch on the clock RC and 0.15 ns per
+buffer. A branch longer than 300 um gets a second buffer at the tree net, so
+that the tree sees one buffer input and not the wire. Where no tree net is
+early enough, the earliest one within 1,200 um serves.
+
+The macro offset is aimed at 1.0 ns so that routing can move it either way
+inside the window of 0.8 to 1.5 ns that the specification allows
+(specification, section 5.3). A macro's port registers are the registers of
+its bank port that launch its inputs or capture ``A_DOUT``.
+
+The read strobe must reach its pin within 8.3 ns of its launching edge. The
+test-mode gate and the pad take about 5.6 ns into the 10 pF board load, and
+with 0.225 ns of uncertainty, about 0.45 ns of clock to output and 0.3 ns of
+margin the ``re_n`` registers need an insertion of 1.6 ns, where the
+balanced leaves arrive near 3 ns. They are therefore clocked apart from the
+port registers, as the specification, section 9, foresees.
+
+``htx_clk`` leaves from the root of the ``hrx_clk`` tree, ahead of the
+transmit registers. The forwarded clock and the transmit data pass through
+pads of the same kind, so the difference of their insertions is the hold
+margin of the host outputs, and the 5.5 ns budget leaves room for it. The
+``spi_miso`` register launches on the falling edge and has half of the
+100 ns period for its pad, so its clock inverter hangs on the mux output.
+
+2.3 Port register balance
+-------------------------
+
+The port registers are the registers on paths to and from the chip's pads
+and the bank port registers of each macro. They are balanced together to
+within 2% of the period of their mean arrival (150 ps on ``core_clk``).
+After the tree is built, the registers behind each leaf driver or clock gate
+are compared with the common mean. Where a group lies more than 50 ps off,
+its clock gate (for gated registers) or its leaf driver (for free ones)
+moves to a tap that makes up the difference. Tap estimates miss by up to a
+few tenths of a nanosecond when many points move at once, so the balance is
+measured and corrected in up to five rounds. A balance tap starts on its
+load's own side of the bank column, because no layer crosses the column
+vertically. The gated high halves of the bank ports otherwise arrive about
+0.5 ns after the low halves.
+
+The macro clock taps follow the balance, so that each offset is taken from
+the balanced mean of its port registers. The trees carry no wide-spacing
+rule. At the corridor mouths the global router gives up such rules one net
+at a time, with a full round of congestion iterations after each, and took
+over 50 minutes that way.
+
+2.4 Clock report
+----------------
+
+``scripts/clock_report.py`` reads the arrival files that the tree stage and
+the views write (one per corner) and prints the port register skew, the
+registers clocked apart and the macro clock offsets. It fails on a port
+register more than 2% of the period from its clock's mean, on a macro clock
+pin outside 0.8 to 1.5 ns ahead of its port registers at the slow corner, on
+a macro clock pin that is not ahead at another corner, and on any line or
+section that it cannot read.
+
+3 Timing repair
+===============
+
+Repair runs in the tree stage on placement parasitics and in the route
+stage on global-route parasitics. Setup is repaired at the slow corner with
+a margin of 0.1 ns after the tree and 0.05 ns after global route, and hold
+at both corners with 0.08 ns. The shift and capture modes get hold repair
+in sessions of their own, each with its own SDC.
+
+Two groups of paths are hidden from repair by exceptions that exist in
+these sessions only. Sign-off reads the committed SDC and times both in
+full. The reasons are given below.
+
+===========================================  ============================================================
+Paths                                        Reason
+===========================================  ============================================================
+from ``cha_dq*`` and ``chb_dq*``             the board driver model (``sg13g2_buf_4`` into the 10 pF of
+                                             the inout) delays the read data by about 10 ns before the
+                                             pad, so these paths miss by about 15 ns whatever the core
+                                             does
+to ``htx_data*``, ``htx_valid``,             with slow and fast libraries in one session, the latency of
+``hrx_ready``                                the generated ``htx_clk`` mixes both corners, and repair
+                                             would chase misses that a one-corner analysis does not show
+===========================================  ============================================================
+
+4 Routing
+=========
+
+Signals and clocks route on Metal2 to Metal5. The global router keeps a
+reserve on the lower layers for the detailed router, which is slow on this
+kit when Metal2 and Metal3 are crowded. The adjustments are given below.
+
+==========  ==========
+Layer       Adjustment
+==========  ==========
+Metal2      0.65
+Metal3      0.50
+Metal4      0.15
+Metal5      0.15
+==========  ==========
+
+The global router runs five congestion iterations. On this placement 20
+took 20 minutes and left about twice the overflow of five, because no layer
+crosses the bank column vertically and more iterations only lengthen the
+detours.
+
+Antennas are repaired with ``sg13g2_antennanp`` diodes after global route
+(ratio margin 30%) and again after detailed route, for up to three rounds.
+
+Detailed routing starts only from a global route with no overflow, a setup
+slack of -0.3 ns or better at the slow corner and a hold slack of -0.05 ns
+or better at both corners, because a detailed route of this chip takes most
+of an hour. The route stage stops with an error otherwise and leaves
+``6_groute.odb`` for inspection. The detailed router runs at most 40
+iterations. A detailed route that ends with violations is written as
+``7_route_failed.odb`` and the stage stops, so that make never takes it for
+a finished stage.
+
+5 Finishing
+===========
+
+Filler cells are ``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1``. The kit's
+decap cells break M1.b next to wires and are not used. The stage then
+connects every supply pin, checks that every signal net has wires, checks
+antennas and the power grid of VDD and VSS, and writes ``8_finish.odb``.
+
+6 GDS
+=====
+
+The GDS is built in KLayout from ``final.def``, in the steps listed below.
+
+==  ======================================  ==================================================
+#   Step                                    Result
+==  ======================================  ==================================================
+1   stream-out (``gds.py``, stream)         the DEF with the cells' GDS, the router's vias and
+                                            the kit's seal ring (``sealring`` of ``SG13_dev``)
+                                            around the die
+2   keep-out (``gds.py``, keepout)          no-fill markers (datatype 23) on Activ, GatPoly and
+                                            every metal over the analog keep-out, read from
+                                            the DEF's TopMetal2 obstructions
+3   metal fill (kit ``filler.py``)          Metal1 to TopMetal2 fill inside the seal ring
+4   blockage (``gds.py``, blockage)         a light layout of the seal ring, the keep-out and
+                                            every placed cell outline grown by 1.5 um
+5   front-end fill (kit ``filler.py``)      Activ and GatPoly fill on that light layout
+6   merge (``gds.py``, merge)               the fill of step 5 added to the chip of step 3
+==  ======================================  ==================================================
+
+The kit's Activ and GatPoly fill needs most of an hour and 14 GB on the
+whole chip, because it sizes every shape of every cell. On the light layout
+it takes seconds. The 1.5 um margin around each cell outline covers the
+largest spacing that the fill rules ask from Activ, GatPoly, Cont and NWell
+(1.1 um). The layers are those of the kit's map, so pins are on datatype 2
+and their labels on datatype 25.
+
+7 ECO
+=====
+
+The ECO stage reads ``8_finish.odb`` and sign-off's extracted parasitics of
+the slow and fast corners (``build/signoff/sittellon_nb/parasitics/``) once a
+full sign-off run has left them. Before that it extracts its own with the
+kit's rules. Where setup, hold, slew or capacitance misses remain, it removes
+the filler, repairs design and timing, legalizes with every other cell
+locked, removes the wires of each net whose pins were added, removed or
+moved, routes them again globally and in detail, repairs antennas, fills and
+connects the supplies. Without misses it writes the finished database
+unchanged. It writes ``final.odb`` and ``final.def`` and its before and
+after figures to ``reports/9_eco.txt``.
+
+8 Views
+=======
+
+The views are written from ``final.odb``, each corner and each mode in an
+OpenROAD session of its own, so that no view mixes two corners or two
+modes. They are listed below.
+
+===========================================  ======================================
+File in ``build/sittellon_nb/views/``         Content
+===========================================  ======================================
+``sittellon_nb.lef``                          abstract of the chip
+``sittellon_nb.v``, ``sittellon_nb_power.v``  final netlist without filler cells,
+                                              without and with supply pins
+``sittellon_nb_CORNER.lib``                   timing model of the chip in the func
+                                              mode, one per corner
+``sittellon_nb_CORNER.spef``                  extracted parasitics, one per corner
+``sittellon_nb_MODE.sdc``                     the SDC of each mode as read, with
+                                              propagated clocks
+``clock_CORNER.tsv``                          clock arrivals for the clock report
+===========================================  ======================================
+
+The kit's extraction rules hold one model, so the three SPEF files carry the
+same parasitics.
+
+9 Results
+=========
+
+9.1 Tree stage
+--------------
+
+The tree stage was run on the trial placement at QUEUE_DEPTH 4 (42,436 cells,
+before run R5). The
+functional session took 11.6 minutes on 3 threads, and the shift and capture
+sessions 35 s each. Its figures, on placement parasitics and with the
+session exceptions of section 3, are given below.
+
+=======  =======  =============  ============  ============
+Mode     Corner   Setup WNS ns   Setup TNS ns  Hold WNS ns
+=======  =======  =============  ============  ============
+func     slow     -0.689         -99.6         0.195
+func     fast     2.027          0             0.053
+shift    slow     -4.387         -64.2         0.195
+shift    fast     6.588          0             0.080
+capture  slow     -4.387         -64.2         0.195
+capture  fast     6.588          0             0.080
+=======  =======  =============  ============  ============
+
+The setup misses of shift and capture are the DQ read paths behind the board
+driver model alone. In func, about 750 endpoints still miss after repair.
+Their paths are 20 to 30 cells deep (for example
+``u_chan_b.u_sched.poll_timer`` to ``cyc_byte``, and ``u_decode.current``
+to ``queue_cmd``), so repair of cell sizes and buffers cannot close them.
+
+The clock figures of the same run, at the slow corner, are given below.
+
+===============================  ==================  ===========
+Figure                           Value               Limit
+===============================  ==================  ===========
+core_clk port registers          1,557, mean 3.04 ns
+core_clk port register skew      0.160 ns            0.150 ns
+hrx_clk port register skew       0.093 ns            0.200 ns
+``re_n`` insertion, A and B      1.94 ns, 1.14 ns    1.2 ns (run)
+Macro clock offset               0.99 to 1.18 ns     0.8 to 1.5 ns
+===============================  ==================  ===========
+
+Before the balance, the port register skew was 0.367 ns and the setup TNS
+-327 ns. The balance moved 128 leaf drivers and clock gates in its first
+round and 17 in its fifth. The run aimed the ``re_n`` registers at 1.2 ns,
+for the earlier budget of 6.5 ns. The tap of channel A comes from the
+earliest tree net within reach, which arrives 0.74 ns after that target.
+Against the present budget of 8.3 ns, RE# of channel A meets with 0.03 ns
+and of channel B with 0.91 ns, and the target is now 1.6 ns. ``spi_miso``
+misses by 0.15 ns.
+
+9.2 Global route
+----------------
+
+With five congestion iterations, the global route of the tree stage's
+database ends with the overflow given below. Most of it is vertical, on
+Metal4 over the upper three pairs of banks and the top macro, where nets
+cross the column that no vertical layer crosses.
+
+=======  ========
+Layer    Overflow
+=======  ========
+Metal2   509
+Metal3   695
+Metal4   3,191
+Metal5   584
+Total    4,979
+=======  ========
+
+The same route of the placed database alone gives 3,679. The trees add
+about 850 and the taps about 950. The nets with the most overflow come from
+repair buffers of the placement stage that sit in the corridor of one pair
+and drive pins of another pair (``wire11058``, in the corridor at
+y = 1,905 um, drives a pin of ``g_bank[7]`` at y = 1,648 um), and from
+``A_DOUT`` nets that run from the macro straight to their register in a side
+band. Before repair, the global route gives a setup WNS of -1.889 ns (TNS
+-515 ns) and a hold WNS of -0.273 ns at the fast corner. Detailed routing
+was therefore not started.

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# backend.mk : clock trees, routing, finishing, ECO and views
+# ----------------------------------------------------------------------------
+
+# Included after flow.mk, whose stage folder, stamps and timer it uses.
+
+BACKEND_THREADS ?= 6
+BACKEND_OPENROAD = openroad -exit -no_init -threads $(BACKEND_THREADS)
+BACKEND_TCL      = flow/common.tcl
+REPORTS          = $(STAGE_DIR)/reports
+VIEWS            = $(STAGE_DIR)/views
+SIGNOFF_SPEF     = $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef)
+VIEW_CORNERS     = slow typ fast
+VIEW_MODES       = func bist shift capture
+
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
+
+.PHONY: cts route finish eco gds views cts-clock-report clock-report
+
+cts:    $(STAGE_DIR)/5_cts.odb
+route:  $(STAGE_DIR)/7_route.odb
+finish: $(STAGE_DIR)/8_finish.odb
+eco:    $(STAGE_DIR)/final.odb
+gds:    $(STAGE_DIR)/final.gds
+views:  $(VIEWS)/$(DESIGN).lef
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+$(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/cts.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/route.tcl))
+$(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
+$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/eco.tcl $(CONSTRAINTS) $(SIGNOFF_SPEF)))
+$(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py))
+$(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/views.tcl $(CONSTRAINTS) \
+  $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# The tree stage runs once for the functional mode and again for the hold
+# of each scan mode, since a session holds one mode's SDC.
+$(STAGE_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/5_1_cts.time $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_cts.log
+	set -o pipefail; CTS_MODE=shift $(TIMED) $(FLOW_LOGS)/5_2_cts.time $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_cts.log
+	set -o pipefail; CTS_MODE=capture $(TIMED) $(FLOW_LOGS)/5_3_cts.time $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_cts.log
+	@test -f $@
+
+$(STAGE_DIR)/6_groute.odb: $(FLOW_STAMPS)/groute_be.sha
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; ROUTE_STEP=global $(TIMED) $(FLOW_LOGS)/6_groute.time $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_groute.log
+	@test -f $@
+
+$(STAGE_DIR)/7_route.odb: $(FLOW_STAMPS)/droute.sha
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; ROUTE_STEP=detailed $(TIMED) $(FLOW_LOGS)/7_route.time $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/7_route.log
+	@test -f $@
+
+$(STAGE_DIR)/8_finish.odb: $(FLOW_STAMPS)/finish.sha
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/8_finish.time $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/8_finish.log
+	@test -f $@
+
+# The ECO reads sign-off's own parasitics once a full run has left them,
+# and extracts its own before that.
+$(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
+	@mkdir -p $(FLOW_LOGS)
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/9_eco.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/9_eco.log
+	@test -f $@
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# Stream-out and seal ring, keep-out markers, the kit's metal fill on the
+# chip, the kit's Activ and GatPoly fill on a blockage layout, and the
+# merge of both fills.
+GDS_STEPS = $(STAGE_DIR)/gds
+
+$(STAGE_DIR)/final.gds: $(FLOW_STAMPS)/gds.sha
+	@mkdir -p $(GDS_STEPS) $(FLOW_LOGS)
+	$(KLAYOUT_RUN) -r flow/gds.py -rd step=stream -rd def_file=$(STAGE_DIR)/final.def \
+	  -rd output=$(GDS_STEPS)/1_stream.gds 2>&1 | tee $(FLOW_LOGS)/10_gds.log
+	$(KLAYOUT_RUN) -r flow/gds.py -rd step=keepout -rd input=$(GDS_STEPS)/1_stream.gds \
+	  -rd def_file=$(STAGE_DIR)/final.def -rd output=$(GDS_STEPS)/2_keepout.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
+	$(TIMED) $(FLOW_LOGS)/10_metal_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/3_metal_fill.gds \
+	  -rd no_activ $(GDS_STEPS)/2_keepout.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
+	$(KLAYOUT_RUN) -r flow/gds.py -rd step=blockage -rd input=$(GDS_STEPS)/2_keepout.gds \
+	  -rd output=$(GDS_STEPS)/4_blockage.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
+	$(TIMED) $(FLOW_LOGS)/10_front_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/5_front_fill.gds \
+	  -rd no_metal -rd no_topmetal $(GDS_STEPS)/4_blockage.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
+	$(KLAYOUT_RUN) -r flow/gds.py -rd step=merge -rd input=$(GDS_STEPS)/3_metal_fill.gds \
+	  -rd fill=$(GDS_STEPS)/5_front_fill.gds -rd output=$@ 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
+	@test -f $@
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# Each corner's Liberty and SPEF, and each mode's SDC, come from a session
+# of their own, so that no view mixes two corners or two modes.
+$(VIEWS)/$(DESIGN).lef: $(FLOW_STAMPS)/views.sha
+	@mkdir -p $(VIEWS) $(FLOW_LOGS)
+	set -o pipefail; VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/11_views.log
+	set -o pipefail; for corner in $(VIEW_CORNERS); do \
+	  VIEW=corner VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log; \
+	done
+	set -o pipefail; for mode in $(VIEW_MODES); do \
+	  VIEW=mode VIEW_MODE=$$mode $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log; \
+	done
+	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv) \
+	  | tee $(REPORTS)/final_clock.txt
+	@test -f $@
+
+# The tree stage's own figures rest on placement parasitics. The views
+# give the judged ones, from extracted parasitics at every corner.
+cts-clock-report: $(STAGE_DIR)/5_cts.odb
+	python3 scripts/clock_report.py $(REPORTS)/5_cts_clock_slow.tsv | tee $(REPORTS)/5_cts_clock.txt
+
+clock-report: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)

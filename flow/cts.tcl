@@ -1,0 +1,583 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, macro clock taps and timing repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set mode        [expr {[info exists ::env(CTS_MODE)] ? $::env(CTS_MODE) : "func"}]
+set report_dir  $build_dir/reports
+set hold_margin 0.08
+file mkdir $report_dir
+
+# Database names keep the netlist's escapes, so they serve as patterns.
+# Names from the timer do not, and get their brackets escaped.
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc escaped {name} {
+  return [string map {\[ \\[ \] \\]} $name]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Clock latency at a pin on the slow corner. The smaller of the two edge
+# arrivals is the one launched by the rising source edge, also behind a
+# clock inverter.
+proc arrival {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq "" || $fall eq "" || abs($rise) > 1e6 || abs($fall) > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {min($rise, $fall)}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc timing_summary {file mode} {
+  set channel [open $file w]
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    puts $channel [format "%-8s %-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" \
+      $mode $scene \
+      [expr {1e9 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+  close $channel
+  puts [exec cat $file]
+}
+
+# ============================================================================
+# Test-mode hold
+# ============================================================================
+
+# Each scan mode has its own SDC and a session holds one, so the stage
+# runs again for shift and for capture on the database of the run before.
+if {$mode ne "func"} {
+  set stages {shift {5_1_cts 5_2_cts} capture {5_2_cts 5_cts}}
+  lassign [dict get $stages $mode] source_stage target_stage
+  load_stage $source_stage
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement
+  check_placement -verbose
+  connect_supplies
+
+  estimate_parasitics -placement
+  timing_summary $report_dir/${target_stage}_$mode.txt $mode
+  save_stage $target_stage
+  exit
+}
+
+load_stage 4_place
+read_constraints
+set block [ord::get_db_block]
+
+# ============================================================================
+# Loads kept off the trees
+# ============================================================================
+
+# The macro clock pins, the test inputs of the clock muxes and the htx_clk
+# buffer must not be balanced with the registers. They come off their nets
+# here and are hung on taps of the finished trees.
+set core_root [[[$block findInst pad_core_clk] findITerm p2c] getNet]
+set hrx_mux   [$block findInst u_core.u_hrx_clk_mux.u_cell]
+set spi_mux   [$block findInst u_core.u_spi_clk_mux.u_cell]
+set hrx_root  [[$hrx_mux findITerm X] getNet]
+set spi_root  [[$spi_mux findITerm X] getNet]
+set htx_input [[$block findInst u_core.u_htx_clk_buf.u_cell] findITerm A]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    foreach pin {A_CLK A_BIST_CLK} {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+foreach mux [list $hrx_mux $spi_mux] {
+  [$mux findITerm A1] disconnect
+}
+$htx_input disconnect
+
+# The RE# registers launch the read strobe, which must reach its pin
+# within 8.3 ns of the edge through the test-mode gate and a pad that take
+# about 5.6 ns into the board load. A balanced leaf arrives near 3.0 ns,
+# so these two are clocked early from a tap as well.
+set strobe_registers {}
+foreach pin [get_fanin -to [get_ports {cha_re_n chb_re_n}] -startpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {[string match */CLK $name]} {
+    set iterm [$block findITerm [escaped $name]]
+    lappend strobe_registers $iterm
+    $iterm disconnect
+  }
+}
+
+# The falling-edge capture registers of both channels share one clock
+# inverter, so each gets its own next to its register.
+repair_clock_inverters
+
+# spi_miso launches on the falling edge and its pad has only the half
+# period, so its clock inverter stays at the root of the SPI tree.
+set miso_clock [[[$block findInst {u_core.u_spi.spi_miso$_DFF_NN0_}] findITerm CLK] getNet]
+foreach iterm [$miso_clock getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set miso_inverter [[$iterm getInst] findITerm A]
+  }
+}
+$miso_inverter disconnect
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# Leaves and clock-gate clusters stay at the fanout limit of 8. Left to
+# itself, the builder clusters the clock gates up to 1.5 mm across. The
+# trees get no wide-spacing rule: at the corridor mouths the global router
+# gives up such rules one net at a time, with a full round of congestion
+# iterations after each, and took over 50 minutes that way.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -apply_ndr none \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 200 \
+  -repair_clock_nets
+
+$htx_input connect $hrx_root
+$miso_inverter connect $spi_root
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Registers on paths to and from the chip's ports, by their clock pins.
+set inputs  [get_ports {hrx_data* hrx_valid cha_dq* chb_dq* spi_mosi spi_cs_n}]
+set outputs [get_ports {htx_data* htx_valid hrx_ready cha_* chb_* spi_miso nand_wp_n}]
+
+set port_pins {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {[string match */D $name]} {
+    lappend port_pins [string range $name 0 end-2]/CLK
+  }
+}
+foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+  set name [get_full_name $pin]
+  if {[string match */CLK $name]} {
+    lappend port_pins $name
+  }
+}
+
+set strobe_pins [lmap iterm $strobe_registers {plain "[[$iterm getInst] getName]/CLK"}]
+set port_arrivals [dict create]
+set sinks {}
+foreach name [lsort -unique $port_pins] {
+  if {$name in $strobe_pins} {
+    continue
+  }
+  set pin   [get_pins [escaped $name]]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  dict lappend port_arrivals $clock [arrival $pin]
+  lappend sinks [list port $clock $clock $name]
+}
+dict for {clock values} $port_arrivals {
+  puts [format "Port registers %-8s %3d  mean %.3f  min %.3f  max %.3f ns" $clock [llength $values] \
+    [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# A macro's own port registers launch its inputs or capture A_DOUT, and
+# sit in its bank port.
+set macro_registers [dict create]
+foreach macro $macros {
+  set name [plain [$macro getName]]
+  set port [regsub {\.u_sram\.u_macro$} $name {}]
+  set registers {}
+  foreach pin [get_fanin -to [get_pins [$macro getName]/A_*] -startpoints_only -flat] {
+    set pin_name [get_full_name $pin]
+    if {[string first $port. $pin_name] == 0 && [string match */CLK $pin_name]} {
+      lappend registers $pin_name
+    }
+  }
+  foreach pin [get_fanout -from [get_pins [$macro getName]/A_DOUT*] -endpoints_only -flat] {
+    set pin_name [get_full_name $pin]
+    if {[string first $port. $pin_name] == 0 && [string match */D $pin_name]} {
+      lappend registers [string range $pin_name 0 end-2]/CLK
+    }
+  }
+  dict set macro_registers $name [lsort -unique $registers]
+  foreach register [dict get $macro_registers $name] {
+    lappend sinks [list register core_clk $name $register]
+  }
+  lappend sinks [list macro core_clk $name $name/A_CLK] [list macro core_clk $name $name/A_BIST_CLK]
+}
+
+# ============================================================================
+# Clock taps
+# ============================================================================
+
+# Nets of a tree reachable from its root through buffers, each with the
+# place and the arrival of its driver and of every load. A branch starts
+# from the nearest of them, so the arrival there already holds the wire
+# of the tree net. Taps are private branches and are not offered again.
+proc tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [concat [iterm_location $iterm] [arrival [sta_pin $iterm]]]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+          && ![regexp {^clk(tap|rep)_} [$inst getName]]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+    lappend nets [list $net $places]
+  }
+  return $nets
+}
+
+# A tap is a buffer beside the pins, driven from a tree net. A branch
+# longer than the repeater length gets a second buffer at the tree net, so
+# that the tree sees one buffer input and not the long wire. Branch delays
+# are Elmore estimates on the clock RC with the buffer's drive.
+set tap_buffer       sg13g2_buf_8
+set tap_buffer_delay 0.15
+set repeater_length  300.0
+set branch_limit     1200.0
+set dbu_per_um       [$block getDbUnitsPerMicron]
+
+# No layer crosses the bank column vertically, since the macros block
+# Metal2 and Metal4. The many balance taps therefore start on their load's
+# own side of the column, and a load inside the column takes a branch from
+# a side band or from its own corridor. The few macro, strobe and test taps
+# may start anywhere, because only the tree's trunk is early enough.
+set column_x0 1e12
+set column_x1 -1e12
+foreach macro $macros {
+  set box [$macro getBBox]
+  set column_x0 [expr {min($column_x0, [$box xMin])}]
+  set column_x1 [expr {max($column_x1, [$box xMax])}]
+}
+set corridor_reach [expr {40 * $dbu_per_um}]
+
+proc column_side {x} {
+  global column_x0 column_x1
+  return [expr {$x < $column_x0 ? "west" : ($x > $column_x1 ? "east" : "column")}]
+}
+
+proc reachable {side x y px py} {
+  global corridor_reach
+  set place_side [column_side $px]
+  if {$side ne "column"} {
+    return [expr {$place_side eq $side}]
+  }
+  return [expr {$place_side ne "column" || abs($py - $y) <= $corridor_reach}]
+}
+
+proc branch_delay {length} {
+  set r 2.486
+  set c 0.1448e-15
+  set drive 500.0
+  return [expr {(0.5 * $r * $c * $length * $length + $drive * $c * $length) * 1e9}]
+}
+
+proc add_buffer {name x y input} {
+  global block tap_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+# Hang a group of pins on the tree net that brings the latest arrival not
+# past the target. Where no net is early enough, the earliest one serves.
+proc hang_on_tap {nets pins target name {keep_side 0}} {
+  global tap_buffer_delay repeater_length branch_limit dbu_per_um
+  lassign [iterm_location [lindex $pins 0]] x y
+  set side [column_side $x]
+  set best ""
+  set earliest ""
+  foreach entry $nets {
+    lassign $entry net places
+    set distance 1e9
+    foreach place $places {
+      lassign $place px py place_arrival
+      if {$keep_side && ![reachable $side $x $y $px $py]} {
+        continue
+      }
+      set length [expr {(abs($px - $x) + abs($py - $y)) / $dbu_per_um}]
+      if {$length < $distance} {
+        set distance $length
+        set nearest [list $px $py]
+        set start $place_arrival
+      }
+    }
+    if {$distance > $branch_limit} {
+      continue
+    }
+    set buffers [expr {$distance > $repeater_length ? 2 : 1}]
+    set estimate [expr {$start + [branch_delay $distance] + $buffers * $tap_buffer_delay}]
+    set candidate [list $net $estimate $distance $nearest]
+    if {$estimate <= $target && ($best eq "" || $estimate > [lindex $best 1])} {
+      set best $candidate
+    }
+    if {$earliest eq "" || $estimate < [lindex $earliest 1]} {
+      set earliest $candidate
+    }
+  }
+  if {$best eq ""} {
+    if {$earliest eq ""} {
+      error "no tree net within $branch_limit um of $name"
+    }
+    set best $earliest
+  }
+  lassign $best net estimate distance nearest
+  set tree_net [$net getName]
+  if {$distance > $repeater_length} {
+    set net [add_buffer clkrep_$name {*}$nearest $net]
+  }
+  set output [add_buffer clktap_$name $x $y $net]
+  foreach pin $pins {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $output
+  }
+  puts [format "Tap %-12s %5.0f um from %-36s estimate %.3f  target %.3f ns" \
+    $name $distance $tree_net $estimate $target]
+}
+
+# ============================================================================
+# Port register balance
+# ============================================================================
+
+# Port registers are the chip's pad registers and the bank port registers.
+# Where the registers behind one leaf driver or clock gate sit off their
+# common mean, that driver's input moves to a tap that makes up the
+# difference. The gated halves of the bank ports come out late otherwise.
+set balance_tolerance 0.05
+set balanced_pins {}
+foreach sink $sinks {
+  lassign $sink kind clock group name
+  if {$clock eq "core_clk" && $kind in {port register}} {
+    lappend balanced_pins $name
+  }
+}
+
+# The point that moves is the clock gate above a gated register, so that
+# gating is kept, and the leaf driver above a free one.
+proc balance_point {iterm} {
+  set point ""
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      return [$driver findITerm CLK]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      break
+    }
+    if {$point eq ""} {
+      set point [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $point
+}
+
+# A point that already hangs on a tap of its own loses that tap before it
+# moves again.
+proc drop_tap {point} {
+  set block [ord::get_db_block]
+  set net [$point getNet]
+  $point disconnect
+  foreach prefix {clktap_ clkrep_} {
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      return
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match $prefix* [$driver getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Tap estimates miss by up to a few tenths of a nanosecond where many
+# points move at once, so the balance is measured and corrected in rounds,
+# each against the mean that the round before left.
+set balance_rounds 5
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set port_mean [mean [lmap name $balanced_pins {arrival [get_pins [escaped $name]]}]]
+  set points [dict create]
+  foreach name $balanced_pins {
+    set point [balance_point [$block findITerm [escaped $name]]]
+    if {$point ne ""} {
+      dict lappend points $point [arrival [get_pins [escaped $name]]]
+    }
+  }
+  set moves {}
+  dict for {point values} $points {
+    set deviation [expr {[mean $values] - $port_mean}]
+    if {abs($deviation) > $balance_tolerance} {
+      lappend moves [list $point [expr {[arrival [sta_pin $point]] - $deviation}]]
+    }
+  }
+  puts [format "Balance round %d: %d of %d points off the mean %.3f ns" \
+    $round [llength $moves] [dict size $points] $port_mean]
+  if {[llength $moves] == 0} {
+    break
+  }
+  set core_nets [tree_nets $core_root]
+  set index 0
+  foreach move $moves {
+    lassign $move point target
+    drop_tap $point
+    hang_on_tap $core_nets [list $point] $target balance_${round}_$index 1
+    incr index
+  }
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# Macro, strobe and test taps
+# ============================================================================
+
+set core_nets [tree_nets $core_root]
+
+# Macro clock pins, ahead of their port registers by the offset. The
+# specification allows 0.8 to 1.5 ns at the slow corner, and the taps aim
+# at 1.0 so that routing can move them either way.
+set macro_offset 1.0
+foreach macro $macros {
+  set name [plain [$macro getName]]
+  set registers [dict get $macro_registers $name]
+  set register_mean [mean [lmap pin $registers {arrival [get_pins [escaped $pin]]}]]
+  regexp {(g_bank\[\d+\]|u_spare)} $name -> short
+  hang_on_tap $core_nets [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]] \
+    [expr {$register_mean - $macro_offset}] [string map {[ _ ] {}} $short]
+}
+
+# Read strobe registers, each on its own tap. The target leaves 0.3 ns of
+# the 8.3 ns after 0.225 ns of uncertainty, 0.45 ns of clock to output,
+# 0.6 ns of gate and 5.0 ns of pad.
+set strobe_target 1.6
+foreach iterm $strobe_registers {
+  regexp {u_chan_(a|b)} [[$iterm getInst] getName] -> channel
+  hang_on_tap $core_nets [list $iterm] $strobe_target re_n_$channel
+}
+foreach name $strobe_pins {
+  lappend sinks [list offset core_clk core_clk $name]
+}
+
+# Test inputs of the clock muxes. In test_mode core_clk reaches the host
+# and SPI registers through the mux, and this tap lines them up with the
+# core's port registers as far as the tree allows.
+foreach {mux clock name} [list $hrx_mux hrx_clk hrx_mux $spi_mux spi_sck spi_mux] {
+  set subtree [expr {[mean [dict get $port_arrivals $clock]] - [arrival [sta_pin [$mux findITerm A0]]]}]
+  hang_on_tap $core_nets [list [$mux findITerm A1]] [expr {$port_mean - $subtree}] $name
+}
+
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# These exceptions hold in this session only, and sign-off times both
+# groups in full. The DQ read paths start behind the board driver model
+# on 10 pF and miss by about 15 ns whatever the core does. The host
+# outputs are timed against htx_clk, whose latency mixes the slow and
+# fast corners when both are loaded, so repair would chase false misses.
+set_false_path -from [get_ports {cha_dq* chb_dq*}]
+set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
+
+set setup_margin 0.1
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Clock sinks for the clock report, with their arrival on this database.
+# The views stage reads the same list for each corner.
+set channel [open $report_dir/clock_sinks.tsv w]
+puts $channel "kind\tclock\tgroup\tpin"
+foreach sink $sinks {
+  puts $channel [join $sink \t]
+}
+close $channel
+
+set channel [open $report_dir/5_cts_clock_slow.tsv w]
+puts $channel "# corner slow"
+foreach clock [all_clocks] {
+  puts $channel "# period [get_name $clock] [get_property $clock period]"
+}
+puts $channel "kind\tclock\tgroup\tpin\tarrival_ns"
+foreach sink $sinks {
+  lassign $sink kind clock group name
+  puts $channel [format "%s\t%s\t%s\t%s\t%.4f" $kind $clock $group $name [arrival [get_pins [escaped $name]]]]
+}
+close $channel
+
+timing_summary $report_dir/5_1_cts_func.txt func
+report_clock_skew > $report_dir/5_cts_skew.txt
+
+save_stage 5_1_cts

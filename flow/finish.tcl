@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# finish.tcl : filler cells, supplies and the finished database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 7_route
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ============================================================================
+# Filler
+# ============================================================================
+
+# Plain fill only. The kit's decap cells break M1.b once wires are in place.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+connect_supplies
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    puts "Unrouted: [$net getName]"
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "$unrouted signal nets have no wires"
+}
+
+check_antennas -report_file $report_dir/8_antennas.rpt
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/8_power_grid_$net.rpt
+}
+
+# ============================================================================
+# Database
+# ============================================================================
+
+save_stage 8_finish
+write_def $build_dir/8_finish.def

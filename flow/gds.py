@@ -1,0 +1,214 @@
+# ----------------------------------------------------------------------------
+# gds.py : stream-out, seal ring and fill blockages in KLayout
+# ----------------------------------------------------------------------------
+#
+# klayout -n sg13g2 -zz -r flow/gds.py -rd step=stream   -rd def_file=F -rd output=F
+# klayout -n sg13g2 -zz -r flow/gds.py -rd step=keepout  -rd input=F -rd def_file=F -rd output=F
+# klayout -n sg13g2 -zz -r flow/gds.py -rd step=blockage -rd input=F -rd output=F
+# klayout -n sg13g2 -zz -r flow/gds.py -rd step=merge    -rd input=F -rd fill=F -rd output=F
+#
+# The kit's filler.py runs between these steps: the metal fill on the
+# whole chip, and the Activ and GatPoly fill on a blockage layout only,
+# because on the whole chip it needs most of an hour and 14 GB.
+
+import os
+import re
+import sys
+
+import pya
+
+DESIGN = "sittellon_nb"
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+
+LEFS = [os.path.join(PLATFORM, "lef", name)
+        for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+LEFS += [os.path.join(KIT, "libs.ref", "sg13g2_sram", "lef", f"{name}.lef") for name in SRAMS]
+GDS = [os.path.join(PLATFORM, "gds", name) for name in ("sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds")]
+GDS += [os.path.join(KIT, "libs.ref", "sg13g2_sram", "gds", f"{name}.gds") for name in SRAMS]
+
+# The macros' bit-cell kit holds cells without layout of their own.
+EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
+                           r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
+
+SEAL_LAYER = (39, 0)
+ACTIV_NOFILL = (1, 23)
+GATPOLY_NOFILL = (5, 23)
+METAL_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23), (134, 23)]
+FRONT_FILL = [(1, 22), (5, 22)]
+
+# Cell outlines grown by this margin keep the front-end fill clear of
+# every Activ, GatPoly, Cont and NWell shape inside them (AFil.c, AFil.d,
+# GFil.d and GFil.e need at most 1.1 um).
+OUTLINE_MARGIN = 1.5
+
+
+def fail(message):
+    print(f"[ERROR] {message}")
+    sys.exit(1)
+
+
+def argument(name):
+    value = globals().get(name)
+    if value is None or callable(value):
+        fail(f"missing -rd {name}=...")
+    return value
+
+
+def save(layout, path):
+    options = pya.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(path, options)
+    print(f"[INFO] wrote {path}")
+
+
+# ============================================================================
+# Stream-out
+# ============================================================================
+
+def stream():
+    technology = pya.Technology()
+    technology.load(os.path.join(PLATFORM, "sg13g2.lyt"))
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = LEFS
+    options.lefdef_config.map_file = os.path.join(KIT, "libs.tech", "klayout", "tech", "sg13g2.map")
+
+    layout = pya.Layout()
+    layout.read(argument("def_file"), options)
+    top = layout.cell(DESIGN)
+    if top is None:
+        fail(f"no cell {DESIGN} in the DEF")
+
+    # Cells from the LEF views are emptied and read again from their GDS.
+    # The router's vias stay, since they exist only here.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for path in GDS:
+        layout.read(path)
+
+    result = pya.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(DESIGN).copy_tree(layout.cell(DESIGN))
+    top = result.cell(DESIGN)
+
+    errors = 0
+    for cell in result.each_cell():
+        if cell.is_empty() and not EMPTY_ALLOWED.match(cell.name):
+            print(f"[ERROR] cell {cell.name} has no layout")
+            errors += 1
+        if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
+            print(f"[ERROR] orphan cell {cell.name}")
+            errors += 1
+    if errors:
+        fail(f"{errors} cells without layout or parent")
+
+    # Seal ring
+    library = pya.Library.library_by_name("SG13_dev")
+    if library is None:
+        fail("the kit's SG13_dev library is not loaded (klayout -n sg13g2, KLAYOUT_PATH)")
+    declaration = library.layout().pcell_declaration("sealring")
+    defaults = declaration.params_as_hash(declaration.get_parameters())
+    edge = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
+    die = top.bbox().to_dtype(result.dbu)
+    width = die.width() - 2 * edge
+    height = die.height() - 2 * edge
+    seal = result.add_pcell_variant(library, declaration.id(), {"w": f"{width}u", "l": f"{height}u"})
+    top.insert(pya.DCellInstArray(seal, pya.DTrans(die.left, die.bottom)))
+    print(f"[INFO] seal ring {width:.2f} x {height:.2f} um inside a die of {die.width():.2f} x {die.height():.2f} um")
+
+    save(result, argument("output"))
+
+
+# ============================================================================
+# Analog keep-out
+# ============================================================================
+
+# The keep-out is read from the DEF, where every routing layer has an
+# obstruction over it. It gets no-fill markers on every fill layer, so
+# that no fill of ours lands in the analog group's corner.
+def keepout():
+    layout = pya.Layout()
+    layout.read(argument("input"))
+    top = layout.cell(DESIGN)
+    units = None
+    boxes = []
+    pattern = re.compile(r"-\s+LAYER\s+TopMetal2\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(argument("def_file")) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = pattern.search(line)
+            if match:
+                boxes.append([int(value) for value in match.groups()])
+    if units is None or not boxes:
+        fail("no units or no keep-out obstruction in the DEF")
+    scale = 1.0 / units
+    for layer in [ACTIV_NOFILL, GATPOLY_NOFILL] + METAL_NOFILL:
+        index = layout.layer(*layer)
+        for x0, y0, x1, y1 in boxes:
+            top.shapes(index).insert(pya.DBox(x0 * scale, y0 * scale, x1 * scale, y1 * scale))
+    print(f"[INFO] keep-out: {len(boxes)} boxes")
+    save(layout, argument("output"))
+
+
+# ============================================================================
+# Front-end fill blockage
+# ============================================================================
+
+# A light layout for the kit's Activ and GatPoly fill: the seal ring, the
+# keep-out markers and the outline of every placed cell.
+def blockage():
+    layout = pya.Layout()
+    layout.read(argument("input"))
+    top = layout.cell(DESIGN)
+
+    result = pya.Layout()
+    result.dbu = layout.dbu
+    target = result.create_cell(DESIGN)
+
+    seal = pya.Region(top.begin_shapes_rec(layout.layer(*SEAL_LAYER)))
+    target.shapes(result.layer(*SEAL_LAYER)).insert(seal)
+    if seal.is_empty():
+        fail("no seal ring in the input")
+
+    outlines = pya.Region()
+    count = 0
+    margin = int(round(OUTLINE_MARGIN / layout.dbu))
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA_") or "sealring" in name.lower():
+            continue
+        outlines.insert(instance.bbox().enlarged(margin, margin))
+        count += 1
+    for layer in (ACTIV_NOFILL, GATPOLY_NOFILL):
+        target.shapes(result.layer(*layer)).insert(outlines)
+        target.shapes(result.layer(*layer)).insert(pya.Region(top.begin_shapes_rec(layout.layer(*layer))))
+    print(f"[INFO] blockage from {count} cell outlines")
+    save(result, argument("output"))
+
+
+# ============================================================================
+# Merge
+# ============================================================================
+
+def merge():
+    layout = pya.Layout()
+    layout.read(argument("input"))
+    top = layout.cell(DESIGN)
+    fill = pya.Layout()
+    fill.read(argument("fill"))
+    fill_top = fill.cell(DESIGN)
+    for layer in FRONT_FILL:
+        region = pya.Region(fill_top.begin_shapes_rec(fill.layer(*layer)))
+        top.shapes(layout.layer(*layer)).insert(region)
+        print(f"[INFO] fill {layer[0]}/{layer[1]}: {region.count()} shapes")
+    save(layout, argument("output"))
+
+
+steps = {"stream": stream, "keepout": keepout, "blockage": blockage, "merge": merge}
+step_name = argument("step")
+if step_name not in steps:
+    fail(f"unknown step {step_name}")
+steps[step_name]()

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# views.tcl : hand-off views of the finished chip
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set view       $::env(VIEW)
+set view_dir   $build_dir/views
+set report_dir $build_dir/reports
+set design     sittellon_nb
+file mkdir $view_dir
+
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p2V_3p3V_25C    typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc read_corner {name} {
+  global corners kit_ref sram_cells
+  lassign [dict get $corners $name] cells pads srams
+  define_corners $name
+  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  read_liberty $kit_ref/sg13g2_io/lib/sg13g2_io_$pads.lib
+  foreach cell $sram_cells {
+    read_liberty $kit_ref/sg13g2_sram/lib/${cell}_$srams.lib
+  }
+  return $cells
+}
+
+# ============================================================================
+# Abstract and netlist
+# ============================================================================
+
+if {$view eq "abstract"} {
+  read_corner typ
+  read_db $build_dir/final.odb
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+  set fill {}
+  foreach master {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} {
+    lappend fill $master
+  }
+  write_verilog -remove_cells $fill $view_dir/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $fill $view_dir/${design}_power.v
+  exit
+}
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+if {$view eq "mode"} {
+  set mode $::env(VIEW_MODE)
+  read_corner slow
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
+  exit
+}
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+set corner  $::env(VIEW_CORNER)
+set library [read_corner $corner]
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# The kit's extraction rules hold one model, so every corner's SPEF
+# carries the same parasitics under its own corner's libraries.
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $view_dir/${design}_$library.spef
+read_spef $view_dir/${design}_$library.spef
+
+write_timing_model -library_name ${design}_$library $view_dir/${design}_$library.lib
+
+# Clock arrivals at the sinks that the tree stage listed, for the clock
+# report. The smaller edge arrival belongs to the rising source edge.
+set channel [open $view_dir/clock_$corner.tsv w]
+puts $channel "# corner $library"
+foreach clock [all_clocks] {
+  puts $channel "# period [get_name $clock] [get_property $clock period]"
+}
+puts $channel "kind\tclock\tgroup\tpin\tarrival_ns"
+set sinks [open $report_dir/clock_sinks.tsv]
+gets $sinks
+while {[gets $sinks line] >= 0} {
+  lassign [split $line \t] kind clock group name
+  set pin [get_pins [string map {\[ \\[ \] \\]} $name]]
+  set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  puts $channel [format "%s\t%s\t%s\t%s\t%.4f" $kind $clock $group $name $arrival]
+}
+close $sinks
+close $channel
+
+set channel [open $view_dir/timing_$corner.txt w]
+puts $channel [format "func %s setup_wns %.3f hold_wns %.3f" $library \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
+close $channel
