@@ -257,19 +257,19 @@ The views are written from ``final.odb``, each corner and each mode in an
 OpenROAD session of its own, so that no view mixes two corners or two
 modes. They are listed below.
 
-===========================================  ======================================
-File in ``build/sittellon_nb/views/``         Content
-===========================================  ======================================
-``sittellon_nb.lef``                          abstract of the chip
-``sittellon_nb.v``, ``sittellon_nb_power.v``  final netlist without filler cells,
-                                              without and with supply pins
-``sittellon_nb_CORNER.lib``                   timing model of the chip in the func
-                                              mode, one per corner
-``sittellon_nb_CORNER.spef``                  extracted parasitics, one per corner
-``sittellon_nb_MODE.sdc``                     the SDC of each mode as read, with
-                                              propagated clocks
-``clock_CORNER.tsv``                          clock arrivals for the clock report
-===========================================  ======================================
+==============================================  ======================================
+File in ``build/sittellon_nb/views/``           Content
+==============================================  ======================================
+``sittellon_nb.lef``                            abstract of the chip
+``sittellon_nb.v``, ``sittellon_nb_power.v``    final netlist without filler cells,
+                                                without and with supply pins
+``sittellon_nb_CORNER.lib``                     timing model of the chip in the func
+                                                mode, one per corner
+``sittellon_nb_CORNER.spef``                    extracted parasitics, one per corner
+``sittellon_nb_MODE.sdc``                       the SDC of each mode as read, with
+                                                propagated clocks
+``clock_CORNER.tsv``                            clock arrivals for the clock report
+==============================================  ======================================
 
 The kit's extraction rules hold one model, so the three SPEF files carry the
 same parasitics.
@@ -305,15 +305,15 @@ to ``queue_cmd``), so repair of cell sizes and buffers cannot close them.
 
 The clock figures of the same run, at the slow corner, are given below.
 
-===============================  ==================  ===========
-Figure                           Value               Limit
-===============================  ==================  ===========
+===============================  ====================  ===========
+Figure                           Value                 Limit
+===============================  ====================  ===========
 core_clk port registers          1,557, mean 3.04 ns
-core_clk port register skew      0.160 ns            0.150 ns
-hrx_clk port register skew       0.093 ns            0.200 ns
-``re_n`` insertion, A and B      1.94 ns, 1.14 ns    1.2 ns (run)
-Macro clock offset               0.99 to 1.18 ns     0.8 to 1.5 ns
-===============================  ==================  ===========
+core_clk port register skew      0.160 ns              0.150 ns
+hrx_clk port register skew       0.093 ns              0.200 ns
+``re_n`` insertion, A and B      1.94 ns, 1.14 ns      1.2 ns (run)
+Macro clock offset               0.99 to 1.18 ns       0.8 to 1.5 ns
+===============================  ====================  ===========
 
 Before the balance, the port register skew was 0.367 ns and the setup TNS
 -327 ns. The balance moved 128 leaf drivers and clock gates in its first
