@@ -76,7 +76,8 @@ the sign-off command, which judges every result.
 | `make model` | the Murphi protocol models (about five minutes, outside CI) |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run |
 
-`.ci/run` installs what CI needs and calls `make ci`. The build folder
+`.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
+an empty HOME it took 19 minutes at commit f9a8d3f. The build folder
 `build/` holds every generated file and is never committed.
 
 ## Documents
