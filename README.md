@@ -53,9 +53,10 @@ four-state reset run, the scan shift run, the constraints of the four
 modes with the early sign-off passing, and the flow through global route
 with no overflow and core_clk within 5% of the period at placement.
 
-Open: the clock trees, detailed routing, fill, seal ring and GDS (the
-stages are being written, see `doc/backend.rst` where present), and with
-them every sign-off check that reads the routed database: timing at the
+Open: the clock trees, detailed routing, fill, seal ring, GDS and views.
+Their stages are in `flow/backend.mk` (see `doc/backend.rst`) and were tried
+on the trial placement only, so `make signoff` has not completed. With them
+open are every sign-off check that reads the routed database: timing at the
 corners with parasitics, electrical checks, power, IR drop, the
 current-density script, DRC and LVS. The locked port entry for the
 channels gives the bidirectional DQ pins a buf_4 driver and the 10 pF load
