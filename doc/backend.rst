@@ -21,7 +21,7 @@ Target   Script               Writes                    Work
 =======  ===================  ========================  ==================================================
 cts      ``flow/cts.tcl``     ``5_cts.odb``             clock trees, clock taps, port register balance,
                                                         setup and hold repair (func), hold repair (shift,
-                                                        capture), clock report
+                                                        capture), clock arrivals
 route    ``flow/route.tcl``   ``6_groute.odb``,         global route, repair on its parasitics, antenna
                               ``7_route.odb``           repair, detailed route
 finish   ``flow/finish.tcl``  ``8_finish.odb``          filler cells, supplies, checks
@@ -140,7 +140,9 @@ registers clocked apart and the macro clock offsets. It fails on a port
 register more than 2% of the period from its clock's mean, on a macro clock
 pin outside 0.8 to 1.5 ns ahead of its port registers at the slow corner, on
 a macro clock pin that is not ahead at another corner, and on any line or
-section that it cannot read.
+section that it cannot read. ``make cts-clock-report`` judges the tree
+stage's file, on placement parasitics, and the views stage judges the three
+corners of the finished chip, on extracted parasitics.
 
 3 Timing repair
 ===============
@@ -281,16 +283,16 @@ same parasitics.
 --------------
 
 The tree stage was run on the trial placement at QUEUE_DEPTH 4 (42,436 cells,
-before run R5). The
-functional session took 11.6 minutes on 3 threads, and the shift and capture
-sessions 35 s each. Its figures, on placement parasitics and with the
-session exceptions of section 3, are given below.
+before run R5). The functional session of the script as it stands took
+7 minutes on 6 threads, and the shift and capture sessions 35 s each. Its
+figures, on placement parasitics and with the session exceptions of
+section 3, are given below.
 
 =======  =======  =============  ============  ============
 Mode     Corner   Setup WNS ns   Setup TNS ns  Hold WNS ns
 =======  =======  =============  ============  ============
-func     slow     -0.689         -99.6         0.195
-func     fast     2.027          0             0.053
+func     slow     -0.689         -99.2         0.195
+func     fast     2.025          0             0.053
 shift    slow     -4.387         -64.2         0.195
 shift    fast     6.588          0             0.080
 capture  slow     -4.387         -64.2         0.195
@@ -301,28 +303,29 @@ The setup misses of shift and capture are the DQ read paths behind the board
 driver model alone. In func, about 750 endpoints still miss after repair.
 Their paths are 20 to 30 cells deep (for example
 ``u_chan_b.u_sched.poll_timer`` to ``cyc_byte``, and ``u_decode.current``
-to ``queue_cmd``), so repair of cell sizes and buffers cannot close them.
+to ``queue_cmd``). The repair at global route takes them down to 52
+endpoints (section 9.2).
 
 The clock figures of the same run, at the slow corner, are given below.
 
 ===============================  ====================  ===========
 Figure                           Value                 Limit
 ===============================  ====================  ===========
-core_clk port registers          1,557, mean 3.04 ns
+core_clk port registers          1,557, mean 3.02 ns
 core_clk port register skew      0.160 ns              0.150 ns
 hrx_clk port register skew       0.093 ns              0.200 ns
-``re_n`` insertion, A and B      1.94 ns, 1.14 ns      1.2 ns (run)
+``re_n`` insertion, A and B      1.91 ns, 1.25 ns      1.6 ns
 Macro clock offset               0.99 to 1.18 ns       0.8 to 1.5 ns
 ===============================  ====================  ===========
 
 Before the balance, the port register skew was 0.367 ns and the setup TNS
 -327 ns. The balance moved 128 leaf drivers and clock gates in its first
-round and 17 in its fifth. The run aimed the ``re_n`` registers at 1.2 ns,
-for the earlier budget of 6.5 ns. The tap of channel A comes from the
-earliest tree net within reach, which arrives 0.74 ns after that target.
-Against the present budget of 8.3 ns, RE# of channel A meets with 0.03 ns
-and of channel B with 0.91 ns, and the target is now 1.6 ns. ``spi_miso``
-misses by 0.15 ns.
+round and 17 in its fifth. The tap of the channel A ``re_n`` register
+comes from the earliest tree net within reach and arrives 0.31 ns after its
+target. The global route below was made on a tree whose ``re_n`` taps aimed
+at 1.2 ns (1.94 ns and 1.14 ns), for an earlier budget of 6.5 ns. On that
+tree RE# of channel A met its 8.3 ns by 0.03 ns and channel B by 0.91 ns,
+and ``spi_miso`` missed by 0.15 ns.
 
 9.2 Global route
 ----------------
@@ -345,9 +348,28 @@ Total    4,979
 The same route of the placed database alone gives 3,679. The trees add
 about 850 and the taps about 950. The nets with the most overflow come from
 repair buffers of the placement stage that sit in the corridor of one pair
-and drive pins of another pair (``wire11058``, in the corridor at
-y = 1,905 um, drives a pin of ``g_bank[7]`` at y = 1,648 um), and from
+and drive pins of another pair (in one run ``wire11058``, in the corridor at
+y = 1,905 um, drove a pin of ``g_bank[7]`` at y = 1,648 um), and from
 ``A_DOUT`` nets that run from the macro straight to their register in a side
-band. Before repair, the global route gives a setup WNS of -1.889 ns (TNS
--515 ns) and a hold WNS of -0.273 ns at the fast corner. Detailed routing
-was therefore not started.
+band.
+
+The timing of the stage at its steps is given below. The whole stage took
+15 minutes on 6 threads.
+
+==========================  ============  ============  ==========  ============
+Global route                Setup WNS ns  Setup TNS ns  Endpoints   Hold WNS ns
+==========================  ============  ============  ==========  ============
+before repair               -1.889        -515.3        about 1700  -0.273
+after repair                -0.360        -1.8          52          0.008
+after antennas and reroute  -1.226        -60.0
+after a last repair         -0.649        -3.0                      0.014
+==========================  ============  ============  ==========  ============
+
+Antenna repair found 268 violations and inserted 616 diodes and 140
+jumpers, after which none remained. The diodes and the detours of the
+reroute after them cost up to 0.9 ns on a few nets (an ``and2_1`` in
+``u_cpl`` came to drive 0.44 pF), so the stage repairs once more after the
+antennas. Each reroute of the congested nets takes some of that back. The
+last report of the router holds 4,904 overflow boxes. Detailed routing was
+not started, because overflow remains and the setup slack is below
+-0.3 ns.

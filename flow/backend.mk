@@ -67,6 +67,9 @@ $(STAGE_DIR)/8_finish.odb: $(FLOW_STAMPS)/finish.sha
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/8_finish.time $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/8_finish.log
 	@test -f $@
 
+$(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
+	@test -f $@
+
 # The ECO reads sign-off's own parasitics once a full run has left them,
 # and extracts its own before that.
 $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
@@ -85,17 +88,17 @@ GDS_STEPS = $(STAGE_DIR)/gds
 
 $(STAGE_DIR)/final.gds: $(FLOW_STAMPS)/gds.sha
 	@mkdir -p $(GDS_STEPS) $(FLOW_LOGS)
-	$(KLAYOUT_RUN) -r flow/gds.py -rd step=stream -rd def_file=$(STAGE_DIR)/final.def \
+	set -o pipefail; $(KLAYOUT_RUN) -r flow/gds.py -rd step=stream -rd def_file=$(STAGE_DIR)/final.def \
 	  -rd output=$(GDS_STEPS)/1_stream.gds 2>&1 | tee $(FLOW_LOGS)/10_gds.log
-	$(KLAYOUT_RUN) -r flow/gds.py -rd step=keepout -rd input=$(GDS_STEPS)/1_stream.gds \
+	set -o pipefail; $(KLAYOUT_RUN) -r flow/gds.py -rd step=keepout -rd input=$(GDS_STEPS)/1_stream.gds \
 	  -rd def_file=$(STAGE_DIR)/final.def -rd output=$(GDS_STEPS)/2_keepout.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
-	$(TIMED) $(FLOW_LOGS)/10_metal_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/3_metal_fill.gds \
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/10_metal_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/3_metal_fill.gds \
 	  -rd no_activ $(GDS_STEPS)/2_keepout.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
-	$(KLAYOUT_RUN) -r flow/gds.py -rd step=blockage -rd input=$(GDS_STEPS)/2_keepout.gds \
+	set -o pipefail; $(KLAYOUT_RUN) -r flow/gds.py -rd step=blockage -rd input=$(GDS_STEPS)/2_keepout.gds \
 	  -rd output=$(GDS_STEPS)/4_blockage.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
-	$(TIMED) $(FLOW_LOGS)/10_front_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/5_front_fill.gds \
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/10_front_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/5_front_fill.gds \
 	  -rd no_metal -rd no_topmetal $(GDS_STEPS)/4_blockage.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
-	$(KLAYOUT_RUN) -r flow/gds.py -rd step=merge -rd input=$(GDS_STEPS)/3_metal_fill.gds \
+	set -o pipefail; $(KLAYOUT_RUN) -r flow/gds.py -rd step=merge -rd input=$(GDS_STEPS)/3_metal_fill.gds \
 	  -rd fill=$(GDS_STEPS)/5_front_fill.gds -rd output=$@ 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
 	@test -f $@
 
@@ -104,24 +107,26 @@ $(STAGE_DIR)/final.gds: $(FLOW_STAMPS)/gds.sha
 # ============================================================================
 
 # Each corner's Liberty and SPEF, and each mode's SDC, come from a session
-# of their own, so that no view mixes two corners or two modes.
+# of their own, so that no view mixes two corners or two modes. The LEF,
+# which names the target, is written last.
 $(VIEWS)/$(DESIGN).lef: $(FLOW_STAMPS)/views.sha
 	@mkdir -p $(VIEWS) $(FLOW_LOGS)
-	set -o pipefail; VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/11_views.log
+	rm -f $@
 	set -o pipefail; for corner in $(VIEW_CORNERS); do \
-	  VIEW=corner VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log; \
+	  VIEW=corner VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log || exit 1; \
 	done
 	set -o pipefail; for mode in $(VIEW_MODES); do \
-	  VIEW=mode VIEW_MODE=$$mode $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log; \
+	  VIEW=mode VIEW_MODE=$$mode $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log || exit 1; \
 	done
-	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv) \
+	set -o pipefail; python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv) \
 	  | tee $(REPORTS)/final_clock.txt
+	set -o pipefail; VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log
 	@test -f $@
 
 # The tree stage's own figures rest on placement parasitics. The views
 # give the judged ones, from extracted parasitics at every corner.
 cts-clock-report: $(STAGE_DIR)/5_cts.odb
-	python3 scripts/clock_report.py $(REPORTS)/5_cts_clock_slow.tsv | tee $(REPORTS)/5_cts_clock.txt
+	set -o pipefail; python3 scripts/clock_report.py $(REPORTS)/5_cts_clock_slow.tsv | tee $(REPORTS)/5_cts_clock.txt
 
 clock-report: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)

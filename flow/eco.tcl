@@ -124,7 +124,7 @@ if {$misses} {
 
   detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
   }
   filler_placement $fill_cells

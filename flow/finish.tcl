@@ -21,10 +21,13 @@ connect_supplies
 # Checks
 # ============================================================================
 
+# Port nets join each pad to its bond pad by abutment and are special, so
+# only ordinary signal nets are held to having wires.
 set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
   if {[$net getWire] eq "NULL"} {

@@ -59,16 +59,14 @@ if {$step eq "global"} {
   set_false_path -from [get_ports {cha_dq* chb_dq*}]
   set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
-  # Metal2 and Metal3 keep a reserve for the detailed router, which is
-  # slow on this kit when they are crowded. Five congestion iterations are
-  # enough: on this placement 20 took 20 minutes and left twice the
-  # overflow of five.
+  # Reserves as in the judging route of placement. Thirty rip-up passes
+  # clear the last track or two a tile at the corridor mouths.
   set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.50
+  set_global_routing_layer_adjustment Metal3 0.40
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 
-  global_route -allow_congestion -verbose -congestion_iterations 5 \
+  global_route -allow_congestion -verbose -congestion_iterations 30 \
     -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
   timing_summary $report_dir/6_groute_before_repair.txt
@@ -84,16 +82,25 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.08 -verbose
-  # The incremental route rewrites the first route's report, and only
-  # where overflow remains, so the report goes before the last one.
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+  # Antennas
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+  check_placement -verbose
+
+  # The diodes and the detours of the last reroute load some nets again,
+  # and one round took the setup slack from -0.36 to -1.23 ns. The
+  # incremental route rewrites the first route's report, and only where
+  # overflow remains, so the report goes before the last one.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -verbose
   global_route -start_incremental
   detailed_placement
   file delete -force $congestion_report
   global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-  # Antennas
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  check_placement -verbose
   check_antennas -report_file $report_dir/6_antennas.rpt
   connect_supplies
 
@@ -136,7 +143,7 @@ detailed_route \
 
 # Antenna repair after routing costs another detailed route each round.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
   detailed_route \
     -output_drc $report_dir/7_route_drc.rpt \
     -droute_end_iter 40 \

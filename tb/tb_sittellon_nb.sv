@@ -329,7 +329,11 @@ module tb_sittellon_nb;
 
   task automatic boot();
     logic [31:0] id;
+
+    // test_mode falls only once the reset has acted, so that registers from
+    // before the reset never reach the channel pins.
     rst_n = 0;
+    #(1.0);
     test_mode = 0;
     scan_en = 0;
     scan_drive = 0;
