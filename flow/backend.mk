@@ -32,7 +32,7 @@ views:  $(VIEWS)/$(DESIGN).lef
 
 $(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/cts.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/route.tcl))
+$(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
 $(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/eco.tcl $(CONSTRAINTS) $(SIGNOFF_SPEF)))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py))
@@ -54,12 +54,12 @@ $(STAGE_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
 
 $(STAGE_DIR)/6_groute.odb: $(FLOW_STAMPS)/groute_be.sha
 	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; ROUTE_STEP=global $(TIMED) $(FLOW_LOGS)/6_groute.time $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_groute.log
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/6_groute.time $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_groute.log
 	@test -f $@
 
 $(STAGE_DIR)/7_route.odb: $(FLOW_STAMPS)/droute.sha
 	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; ROUTE_STEP=detailed $(TIMED) $(FLOW_LOGS)/7_route.time $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/7_route.log
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/7_route.time $(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_LOGS)/7_route.log
 	@test -f $@
 
 $(STAGE_DIR)/8_finish.odb: $(FLOW_STAMPS)/finish.sha

@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
-# route.tcl : global route, antenna repair and detailed route
+# route.tcl : global route, repair and antenna diodes
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 
-set step       [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -44,120 +43,67 @@ proc overflow_count {file} {
 # Global route
 # ============================================================================
 
-if {$step eq "global"} {
-  set congestion_report $report_dir/6_congestion.rpt
-  file delete -force $congestion_report
-  load_stage 5_cts
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
-
-  # Session-only exceptions, as in the tree stage: the DQ read paths
-  # behind the board driver model, and the host outputs whose forwarded
-  # clock mixes both corners in one session.
-  set_false_path -from [get_ports {cha_dq* chb_dq*}]
-  set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
-
-  # Reserves as in the judging route of placement. Thirty rip-up passes
-  # clear the last track or two a tile at the corridor mouths.
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.40
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
-
-  global_route -allow_congestion -verbose -congestion_iterations 30 \
-    -congestion_report_file $congestion_report
-  estimate_parasitics -global_routing
-  timing_summary $report_dir/6_groute_before_repair.txt
-
-  # Repair on global-route parasitics. The incremental routes keep the
-  # congestion allowance, without which they ran for over 30 minutes on
-  # overflow that the first route had left.
-  repair_design -slew_margin 10 -cap_margin 10
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 0.08 -verbose
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-  # Antennas
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
-  check_placement -verbose
-
-  # The diodes and the detours of the last reroute load some nets again,
-  # and one round took the setup slack from -0.36 to -1.23 ns. The
-  # incremental route rewrites the first route's report, and only where
-  # overflow remains, so the report goes before the last one.
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -verbose
-  global_route -start_incremental
-  detailed_placement
-  file delete -force $congestion_report
-  global_route -end_incremental -allow_congestion -congestion_iterations 5
-  check_antennas -report_file $report_dir/6_antennas.rpt
-  connect_supplies
-
-  estimate_parasitics -global_routing
-  timing_summary $report_dir/6_groute_func.txt
-  set overflow [overflow_count $congestion_report]
-  puts "Global-route overflow boxes: $overflow"
-  save_stage 6_groute
-  exit
-}
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-load_stage 6_groute
+set congestion_report $report_dir/6_congestion.rpt
+file delete -force $congestion_report
+load_stage 5_cts
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Session-only exceptions, as in the tree stage: the DQ read paths
+# behind the board driver model, and the host outputs whose forwarded
+# clock mixes both corners in one session.
 set_false_path -from [get_ports {cha_dq* chb_dq*}]
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
-# Detailed routing starts only on a clean global route with timing close
-# to met, because each pass costs most of an hour at this size.
-set overflow [overflow_count $report_dir/6_congestion.rpt]
+# Reserves as in the judging route of placement. Thirty rip-up passes
+# clear the last track or two a tile at the corridor mouths.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+  -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-set hold_wns  [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], \
-                               [sta::worst_slack_scene [sta::find_scene fast] min])}]
-puts [format "Before detailed route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup_wns $hold_wns]
-if {$overflow > 0 || $setup_wns < -0.3 || $hold_wns < -0.05} {
-  error "global route is not ready for detailed routing"
-}
+timing_summary $report_dir/6_groute_before_repair.txt
 
-detailed_route \
-  -output_drc $report_dir/7_route_drc.rpt \
-  -droute_end_iter 40 \
-  -verbose 1
+# Repair on global-route parasitics. The incremental routes keep the
+# congestion allowance, without which they ran for over 30 minutes on
+# overflow that the first route had left.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 
-# Antenna repair after routing costs another detailed route each round.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-  detailed_route \
-    -output_drc $report_dir/7_route_drc.rpt \
-    -droute_end_iter 40 \
-    -verbose 1
-}
-check_antennas -report_file $report_dir/7_antennas.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+
+# The diodes and the detours of the last reroute load some nets again,
+# and one round took the setup slack from -0.36 to -1.23 ns. The
+# incremental route rewrites the first route's report, and only where
+# overflow remains, so the report goes before the last one.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+check_antennas -report_file $report_dir/6_antennas.rpt
 connect_supplies
 
-# A route that ends with violations is kept for inspection under its own
-# name, so that make does not take it for a finished stage.
-set violations [drt::detailed_route_num_drvs]
-puts "Detailed-route violations: $violations"
-if {$violations > 0} {
-  save_stage 7_route_failed
-  error "detailed route ends with $violations violations"
-}
-save_stage 7_route
+estimate_parasitics -global_routing
+timing_summary $report_dir/6_groute_func.txt
+set overflow [overflow_count $congestion_report]
+puts "Global-route overflow boxes: $overflow"
+save_stage 6_groute

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl : detailed route and antenna repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+load_stage 6_groute
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports {cha_dq* chb_dq*}]
+set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
+
+# Detailed routing starts only on a clean global route with timing close
+# to met, because each pass costs most of an hour at this size. Setup
+# reads up to half a nanosecond worse on global-route estimates than on
+# extracted wires here, so the bar is about 5% of the period.
+set overflow 0
+if {[file exists $report_dir/6_congestion.rpt]} {
+  set channel [open $report_dir/6_congestion.rpt]
+  set overflow [regexp -all {bbox} [read $channel]]
+  close $channel
+}
+estimate_parasitics -global_routing
+set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set hold_wns  [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], \
+                               [sta::worst_slack_scene [sta::find_scene fast] min])}]
+puts [format "Before detailed route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup_wns $hold_wns]
+if {$overflow > 0 || $setup_wns < -0.4 || $hold_wns < -0.05} {
+  error "global route is not ready for detailed routing"
+}
+
+detailed_route \
+  -output_drc $report_dir/7_route_drc.rpt \
+  -droute_end_iter 40 \
+  -verbose 1
+
+# Antenna repair after routing costs another detailed route each round.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  detailed_route \
+    -output_drc $report_dir/7_route_drc.rpt \
+    -droute_end_iter 40 \
+    -verbose 1
+}
+check_antennas -report_file $report_dir/7_antennas.rpt
+connect_supplies
+
+# A route that ends with violations is kept for inspection under its own
+# name, so that make does not take it for a finished stage.
+set violations [drt::detailed_route_num_drvs]
+puts "Detailed-route violations: $violations"
+if {$violations > 0} {
+  save_stage 7_route_failed
+  error "detailed route ends with $violations violations"
+}
+save_stage 7_route
