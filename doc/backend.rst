@@ -16,21 +16,22 @@ database of the stage before it from ``build/sittellon_nb/`` and writes its
 own there. A stage reruns when the content of one of its inputs changes. The
 stages are listed below.
 
-=======  ===================  ========================  ==================================================
-Target   Script               Writes                    Work
-=======  ===================  ========================  ==================================================
-cts      ``flow/cts.tcl``     ``5_cts.odb``             clock trees, clock taps, port register balance,
-                                                        setup and hold repair (func), hold repair (shift,
-                                                        capture), clock arrivals
-route    ``flow/route.tcl``   ``6_groute.odb``,         global route, repair on its parasitics, antenna
-                              ``7_route.odb``           repair, detailed route
-finish   ``flow/finish.tcl``  ``8_finish.odb``          filler cells, supplies, checks
-eco      ``flow/eco.tcl``     ``final.odb``,            last repair on extracted parasitics, incremental
-                              ``final.def``             reroute
-gds      ``flow/gds.py``      ``final.gds``             stream-out, seal ring, metal and front-end fill
-views    ``flow/views.tcl``   ``views/``                LEF, Liberty and SPEF per corner, netlist, SDC per
-                                                        mode, final clock report
-=======  ===================  ========================  ==================================================
+=======  ==========================  ==================  ==================================================
+Target   Script                      Writes              Work
+=======  ==========================  ==================  ==================================================
+cts      ``flow/cts.tcl``            ``5_cts.odb``       clock trees, clock taps, port register balance,
+                                                         setup and hold repair (func), hold repair (shift,
+                                                         capture), clock arrivals
+route    ``flow/route.tcl``          ``6_groute.odb``    global route, repair on its parasitics, antenna
+                                                         diodes
+route    ``flow/detail_route.tcl``   ``7_route.odb``     detailed route, antenna repair
+finish   ``flow/finish.tcl``         ``8_finish.odb``    filler cells, supplies, checks
+eco      ``flow/eco.tcl``            ``final.odb``,      last repair on extracted parasitics, incremental
+                                     ``final.def``       reroute
+gds      ``flow/gds.py``             ``final.gds``       stream-out, seal ring, metal and front-end fill
+views    ``flow/views.tcl``          ``views/``          LEF, Liberty and SPEF per corner, netlist, SDC per
+                                                         mode, final clock report
+=======  ==========================  ==================  ==================================================
 
 The sessions run with 6 threads (``BACKEND_THREADS``). The tree stage runs
 three times, once for the functional mode and once each for the hold of the
@@ -241,16 +242,17 @@ and their labels on datatype 25.
 7 ECO
 =====
 
-The ECO stage reads ``8_finish.odb`` and sign-off's extracted parasitics of
-the slow and fast corners (``build/signoff/sittellon_nb/parasitics/``) once a
-full sign-off run has left them. Before that it extracts its own with the
-kit's rules. Where setup, hold, slew or capacitance misses remain, it removes
-the filler, repairs design and timing, legalizes with every other cell
-locked, removes the wires of each net whose pins were added, removed or
-moved, routes them again globally and in detail, repairs antennas, fills and
+The ECO stage reads ``8_finish.odb`` and parasitics extracted from it with
+the kit's rules. The extraction runs in an OpenROAD session of its own,
+because ``extract_parasitics`` drops the router's patches from the database
+that it reads. Where setup or hold misses remain, the stage removes the
+filler, repairs design and timing, legalizes with every other cell locked,
+removes the wires of each net whose pins were added, removed or moved,
+routes them again globally and in detail, repairs antennas, fills and
 connects the supplies. Without misses it writes the finished database
-unchanged. It writes ``final.odb`` and ``final.def`` and its before and
-after figures to ``reports/9_eco.txt``.
+unchanged. It writes ``final.odb`` and ``final.def``, and a last session
+extracts ``final.odb`` and adds its figures to the before and after figures
+in ``reports/9_eco.txt``.
 
 8 Views
 =======

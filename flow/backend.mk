@@ -9,7 +9,6 @@ BACKEND_OPENROAD = openroad -exit -no_init -threads $(BACKEND_THREADS)
 BACKEND_TCL      = flow/common.tcl
 REPORTS          = $(STAGE_DIR)/reports
 VIEWS            = $(STAGE_DIR)/views
-SIGNOFF_SPEF     = $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/*.spef)
 VIEW_CORNERS     = slow typ fast
 VIEW_MODES       = func bist shift capture
 
@@ -34,7 +33,7 @@ $(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/cts
 $(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
-$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/eco.tcl $(CONSTRAINTS) $(SIGNOFF_SPEF)))
+$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/eco.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py))
 $(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/views.tcl $(CONSTRAINTS) \
   $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
@@ -70,11 +69,13 @@ $(STAGE_DIR)/8_finish.odb: $(FLOW_STAMPS)/finish.sha
 $(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
 	@test -f $@
 
-# The ECO reads sign-off's own parasitics once a full run has left them,
-# and extracts its own before that.
+# The ECO extracts the finished database, repairs on those parasitics and
+# extracts the result, each extraction in a session of its own.
 $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
 	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; $(TIMED) $(FLOW_LOGS)/9_eco.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/9_eco.log
+	set -o pipefail; ECO_STEP=extract $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/9_eco.log
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/9_eco.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
+	set -o pipefail; ECO_STEP=check $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
 	@test -f $@
 
 # ============================================================================

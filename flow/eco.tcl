@@ -5,10 +5,46 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set report_dir $build_dir/reports
-set spef_dir   [file normalize $build_dir/../signoff/sittellon_nb/parasitics]
-set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set step       [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 file mkdir $report_dir
+
+proc summary {label} {
+  set line [format "%-8s setup %8.3f ns  hold slow %8.3f ns  hold fast %8.3f ns  slew %d  cap %d" $label \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] min]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  return $line
+}
+
+# ============================================================================
+# Extraction sessions
+# ============================================================================
+
+# Before the repair on the finished database, and after it on the final
+# one, each in a session that writes only a SPEF.
+if {$step in {extract check}} {
+  load_stage [expr {$step eq "extract" ? "8_finish" : "final"}]
+  define_process_corner -ext_model_index 0 $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  if {$step eq "extract"} {
+    write_spef $build_dir/9_eco_before.spef
+    exit
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_false_path -from [get_ports {cha_dq* chb_dq*}]
+  set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
+  set line [summary final]
+  set channel [open $report_dir/9_eco.txt a]
+  puts $channel $line
+  close $channel
+  exit
+}
 
 load_stage 8_finish
 set block [ord::get_db_block]
@@ -26,32 +62,11 @@ set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 # Parasitics
 # ============================================================================
 
-# Sign-off's own extraction of this database is used where a full run has
-# left it. Before the first run the kit's rules serve for both corners.
-define_process_corner -ext_model_index 0 $rcx_rules
-set spef_files [dict create slow $spef_dir/slow_1p08V_125C.spef fast $spef_dir/fast_1p32V_m40C.spef]
-if {[file exists [dict get $spef_files slow]] && [file exists [dict get $spef_files fast]]} {
-  dict for {corner file} $spef_files {
-    read_spef -corner $corner $file
-  }
-  set source "sign-off parasitics"
-} else {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/9_eco_own.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/9_eco_own.spef
-  }
-  set source "own extraction"
-}
-
-proc summary {label} {
-  set line [format "%-8s setup %8.3f ns  hold slow %8.3f ns  hold fast %8.3f ns  slew %d  cap %d" $label \
-    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
-    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] min]}] \
-    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts $line
-  return $line
+# extract_parasitics drops the router's patches from the database, so the
+# extraction runs in a session of its own that saves nothing, and this
+# session reads its SPEF for both corners. The kit's rules hold one model.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/9_eco_before.spef
 }
 
 # The pads' own slew and capacitance limits lie below the board loads, so
@@ -130,13 +145,7 @@ if {$misses} {
   filler_placement $fill_cells
   check_placement -verbose
   connect_supplies
-
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/9_eco_own.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/9_eco_own.spef
-  }
-  set after [summary after]
+  set after "after    repaired, see the ECO check stage"
 } else {
   set after "after    no repair needed"
 }
@@ -146,7 +155,6 @@ if {$misses} {
 # ============================================================================
 
 set channel [open $report_dir/9_eco.txt w]
-puts $channel "parasitics: $source"
 puts $channel $before
 puts $channel $after
 close $channel
