@@ -296,7 +296,16 @@ reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock
 # Power
 # ==================================================================
 
+# The streaming peak by default. The BIST run's power comes from the same
+# configuration with -D power_run=test=bist -D power_from=bist_start_ns
+# -D power_to=bist_end_ns.
+[vars]
+power_run  = "test=workload"
+power_from = "peak_start_ns"
+power_to   = "peak_end_ns"
+
 [power]
-mode    = "func"
-from_ns = "peak_start_ns"
-to_ns   = "peak_end_ns"
+mode     = "func"
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"

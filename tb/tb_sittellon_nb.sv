@@ -997,6 +997,10 @@ module tb_sittellon_nb;
   // bist: alone with a late frame, and during a program frame
   // ==========================================================================
 
+  // The first run's window gives the power of the BIST workload.
+  real bist_start;
+  real bist_ready;
+
   // hrx_ready may rise only when the run has ended.
   task automatic bist_finish(string what);
     logic [31:0] status;
@@ -1006,6 +1010,7 @@ module tb_sittellon_nb;
       #(10.0);
     while (!hrx_ready && $realtime < deadline)
       #(10.0);
+    bist_ready = $realtime;
     spi_read(REG_STATUS, status);
     if (!status[3] || status[2] || status[4])
       fail($sformatf("%s: STATUS %08h when hrx_ready rises", what, status));
@@ -1024,10 +1029,13 @@ module tb_sittellon_nb;
       @(posedge hrx_clk);
     #(2000.0);
     spi_write(REG_BIST_CTRL, 1);
+    bist_start = $realtime;
     spi_read(REG_STATUS, status);
     if (!status[2])
       fail($sformatf("STATUS %08h right after START", status));
     bist_finish("BIST during a program frame");
+    $display("FIGURE bist_start_ns %0.1f", bist_start);
+    $display("FIGURE bist_end_ns %0.1f", bist_ready);
     wait_idle(100000.0, "program around the BIST");
 
     // ---- a program frame started in the last legal cycle --------------------
