@@ -272,19 +272,25 @@ where a run sets its own.
        flood. Link reset while a
        read page leaves and a program frame arrives, a read and an erase at
        the first edge after release, the cut page resent in full, aborted by
-       reset for the program and its credit. SPI frames cut after 30, 47, 20
-       and 40 bits. rst_n in mid data-out with a SPI write while it is low
-       and accesses at once after release
+       reset for the program and its credit. Two more link resets, one on
+       each channel, whose SPI write ends 4.5 core cycles before the last
+       RE# rise of a page, so that the link reset frame is queued as the
+       page is handed over. Both pages must still leave. SPI frames cut
+       after 30, 47, 20 and 40 bits. rst_n in mid data-out with a SPI write
+       while it is low and accesses at once after release
      - 3.7, 4.2, 4.3, 7.1, 7.2, 8
      - R4, R5, R7, R25, R28
    * - errors
      - Tag in use, bad die, four kinds of bad frame. Eight rejected programs
        in a row (bad die, too short, too long) and normal traffic after them.
-       A program failing with FAIL, an erase under write protect. A die queue
-       filled with erases and two more, plus a program. Six programs held
-       behind stalled erases, then a program without credit, which must
-       complete before an older read on its own die
-     - 3.6, 3.7, 4.4, 4.5, 5.7
+       Then 24 pairs of a 7-byte program and a one-byte bad frame, whose
+       completions carry a returned credit and none in turn, through all 48
+       entries of the completion queue. A program failing with FAIL, an
+       erase under write protect. A die queue filled with erases and two
+       more, plus a program. Six programs held behind stalled erases, then a
+       program without credit, which must complete before an older read on
+       its own die
+     - 3.6, 3.7, 4.4, 4.5, 4.6, 5.7
      - R2, R3, R17
    * - timeout
      - A program stall on die 2 followed by a program and a read-back of the

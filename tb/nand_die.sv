@@ -503,6 +503,7 @@ module nand_die (
         end else begin
           value = page_register[column];
           column++;
+          page_column[CHANNEL] = column < PAGE_BYTES ? column : 0;
           data_bytes_out[CHANNEL]++;
           if (column == PAGE_BYTES) begin
             die_page_served(DIE, row, page_register, now);

@@ -22,7 +22,8 @@ module spi_master (
   end
 
   // Requests come from bench::spi_transfer; cs_n rises after stop_after
-  // rising edges, and spi_miso is taken at each rising edge.
+  // rising edges, and spi_miso is taken at each rising edge. A held edge
+  // goes at spi_rise_at when that is set before spi_go.
   initial begin : server
     spi_request_t request;
     logic [55:0]  bits_in;
@@ -42,6 +43,9 @@ module spi_master (
             #(10.0);
           spi_go = 0;
           spi_waiting = 0;
+          if (spi_rise_at > $realtime + HALF)
+            #(spi_rise_at - HALF - $realtime);
+          spi_rise_at = 0.0;
         end
         #(HALF);
         bits_in[55 - i] = spi_miso;

@@ -173,6 +173,7 @@ package tb_pkg;
   real    last_strobe_fall[2] = '{-1.0e6, -1.0e6};
   real    prev_strobe_fall[2] = '{-1.0e6, -1.0e6};
   int     program_bytes_in[2] = '{0, 0};
+  int     page_column[2] = '{0, 0};
 
   // status read that found a die ready with a page waiting
   int     turn_die[2]   = '{-1, -1};
@@ -306,6 +307,7 @@ package tb_pkg;
   int           spi_done = 0;
   bit           spi_waiting = 0;
   bit           spi_go = 0;
+  real          spi_rise_at = 0.0;
 
   // ==========================================================================
   // Scoreboard and host procedures

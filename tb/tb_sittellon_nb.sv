@@ -465,6 +465,43 @@ module tb_sittellon_nb;
     reset_window_close();
   endtask
 
+  // The write that sets LINK_RESET is held before its last SPI edge, which
+  // then goes the given number of core cycles and a half before the last
+  // RE# rise of the page leaving on the channel.
+  task automatic link_reset_at_page_end(int channel, int cycles);
+    real deadline;
+    real last_rise;
+    real rise_at;
+    counters_valid = 0;
+    fork
+      spi_write_held(REG_CONTROL, CTRL_LINK_RESET | CTRL_WP_N);
+    join_none
+    deadline = $realtime + 100000.0;
+    while ((!spi_waiting || page_column[channel] < PAGE_BYTES - 40) && $realtime < deadline)
+      #(100.0);
+    if (!spi_waiting || page_column[channel] < PAGE_BYTES - 40)
+      fail($sformatf("no page near its end on channel %0d for a link reset", channel));
+    if (channel == 0)
+      @(posedge cha_re_n);
+    else
+      @(posedge chb_re_n);
+    last_rise = $realtime + (PAGE_BYTES - page_column[channel]) * 3.0 * core_period;
+    reset_window_open();
+    link_frame_due = 1;
+    rise_at = last_rise - (cycles + 0.5) * core_period;
+    if (rise_at < $realtime + 100.0)
+      fail($sformatf("link reset at a page end on channel %0d placed too late", channel));
+    spi_rise_at = rise_at;
+    spi_go = 1;
+    while ($realtime < rise_at)
+      #(10.0);
+    link_reset_hits();
+    #(300.0);
+    link_in_reset = 1;
+    #(1000.0);
+    link_reset_off();
+  endtask
+
   // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
@@ -671,6 +708,20 @@ module tb_sittellon_nb;
     wait_idle(400000.0, "after the link reset");
     check_quiet("after the link reset");
 
+    // ---- link resets at page ends -------------------------------------------
+    // Each reset is timed so that its link reset frame is queued in the cycle
+    // in which the finished page is handed over. That holds at three of the
+    // four phases of hrx_clk against the page end, so each channel gets a try.
+    // Channel B's page ends 30 us after channel A's, so that the first link
+    // reset frame has left before the second reset.
+    die_read_ns[4] = 35000.0;
+    void'(send_read(8, 0, 24'h5200));
+    void'(send_read(9, 4, 24'h5200));
+    link_reset_at_page_end(0, 4);
+    link_reset_at_page_end(1, 4);
+    wait_idle(200000.0, "after link resets at page ends");
+    die_read_ns[4] = 5000.0;
+
     // ---- SPI frames cut by spi_cs_n -----------------------------------------
     spi_read(REG_T_POLL, poll);
     spi_cut_write(REG_T_POLL, 32'h0000_0055, 30);
@@ -741,6 +792,18 @@ module tb_sittellon_nb;
     void'(send_program(27, 1, 24'h0100, 38, 0, 6));
     wait_idle(100000.0, "rejected programs");
     check_quiet("after eight rejected programs");
+
+    // ---- credits in every completion queue entry ----------------------------
+    // Short programs return their credit and one-byte bad frames return none.
+    // In turn, 48 of them fill every entry of the completion queue once with
+    // a count that differs from the entry before it.
+    for (int i = 0; i < 24; i++) begin
+      void'(send_program(16 + i % 8, i % 8, 24'h0300, 90 + i, 0, 7));
+      void'(send_bad('{8'h01}, 0, 1));
+      while (rejects.size() > 0)
+        #(100.0);
+    end
+    check_quiet("after alternating credits");
 
     // ---- normal traffic, one program failing with the FAIL bit --------------
     die_fail_programs[2] = 1;
