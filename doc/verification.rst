@@ -391,62 +391,62 @@ says so.
 --------
 
 The results below are from ``signoff run signoff/sittellon_nb.toml --only
-design,bench,mutants -j 4`` on the RTL of commit 0a45467 (the same as
-0aa6a5e) with the testbench of this revision, Verilator 5.046, core_clk at
-7.5 ns. The design and bench checks passed, and every run printed BENCH PASS.
-The runs are listed below with their simulated and wall times.
+bench,coverage,mutants -j 4`` on the RTL of commit 4888c37 with the
+testbench of commit 8ccff36, Verilator 5.046 and core_clk at 7.5 ns. The
+bench, coverage and mutant checks passed, and every run printed BENCH PASS.
+The other checks, gatesim among them, were not part of this run. The runs
+are listed below with the simulated and wall times from their logs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 16 50
+   :widths: 30 35 35
 
    * - Run
      - Simulated
      - Wall
-     - Change against the previous bench
    * - workload
      - 383 us
-     - 2.3 s
-     - none
+     - 3.4 s
    * - resets
-     - 874 us
-     - 4.6 s
-     - ordered slot fill after the core reset, 43 us longer
+     - 993 us
+     - 6.5 s
    * - errors
-     - 662 us
-     - 3.6 s
-     - none
+     - 687 us
+     - 4.6 s
    * - timeout
      - 450 us
-     - 2.4 s
-     - none
+     - 3.2 s
    * - order
      - 534 us
-     - 2.8 s
-     - none
+     - 4.5 s
    * - flood
      - 460 us
-     - 2.3 s
-     - ordered slot fill, 8 us longer
+     - 3.3 s
    * - bist
      - 486 us
-     - 2.4 s
-     - none
+     - 4.0 s
    * - testmode
      - 142 us
-     - 0.7 s
-     - rst_n pulse in test_mode
+     - 1.2 s
    * - protocol
      - 626 us
-     - 3.0 s
-     - none
+     - 4.4 s
 
-The runs take 4.62 ms of simulated time (4.57 ms before) and signoff
-counted 24.0 s of simulation against the limit of 40 s. The previous bench
-was counted at 35.1 s in a run made while the machine carried more load, so
-the wall figures compare only within one run. ``make -f tb/bench.mk sim``
-passes all nine runs as well. The workload printed the figures below, which
-the changes leave as they were.
+The runs take 4.76 ms of simulated time, and signoff counted 35.0 s of
+simulation against its limit of 40 s for all runs together. Wall times
+depend on the load of the machine and compare only within one run.
+
+Three commits changed the bench after the RTL of commit 4888c37. In commit
+b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
+the same step. When both fell together, a start from all ones (as in the
+gatesim check) showed register values from before the reset on the channel
+pins for a moment, and the die models took them for a read cycle. Commit
+f3b9d93 makes the bist run print the window of its first BIST, which a power
+run of the BIST workload uses. Commit 8ccff36 adds the link resets at page
+ends to the resets run and the fill of all 48 completion entries to the
+errors run (section 4).
+
+The workload and bist runs printed the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -459,74 +459,89 @@ the changes leave as they were.
      - 87.72
      - goal 87.0, bus limit 88.9
    * - read_start_ns, read_end_ns
-     - 115003.2, 235003.2
-     -
+     - 115004.2, 235004.2
+     - 120 us window
    * - peak_start_ns, peak_end_ns
      - 235018.4, 362148.4
      - six program frames, 127 us
+   * - bist_start_ns, bist_end_ns
+     - 18179.1, 303479.1
+     - first BIST of the bist run, 285 us
 
-5.2 Mutants
+5.2 Coverage
+------------
+
+The coverage check of the same signoff run counts the lines and branches of
+the RTL that all nine runs reach together, as given below. Eleven points in
+constant functions or in code that constants switch off are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 20 25
+
+   * - Measure
+     - Covered
+     - Share
+     - Bar
+   * - Lines
+     - 1,607 of 1,612
+     - 99.69 %
+     - 90 %
+   * - Branches
+     - 671 of 682
+     - 98.39 %
+     - 90 %
+
+5.3 Mutants
 -----------
 
-The mutant check draws 30 mutants over all modules and 20 in control logic.
-The draw is the same for the previous bench and this one, since the RTL did
-not change. The counts are given below.
+The mutant check of the same signoff run draws 30 mutants over all modules
+and 20 in control logic. In the control draw, mutant 91 was proved
+equivalent. Mutant 107 was set aside without proof by the check's rule for
+changes to a RAM's idle pins or unused reads. Both were redrawn. The counts
+are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 30 35 35
 
    * - Draw
-     - Previous bench
-     - This bench
+     - Caught
      - Bar
    * - All modules
-     - 19 of 30
-     - 26 of 30
+     - 28 of 30 (93.3 %)
      - 26
    * - Control logic
-     - 15 of 20
-     - 16 of 20
+     - 18 of 20 (90 %)
      - 14
 
-The mutants caught by the new checks are listed below with the first failure
-that each printed.
+Two mutants that survived the bench before commit 8ccff36 are now caught,
+as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 20 44
+   :widths: 36 14 50
 
    * - Mutant
      - Run
-     - First failure
-   * - ``sittellon_nb.sv:159``, hrx_clk inverted at its pad
-     - every run
-     - ``htx_clk rises 5.00 ns after hrx_clk rises``
-   * - ``clk_mux.sv:12``, A0 of ``u_hrx_clk_mux`` inverted
-     - every run
-     - the same
-   * - ``clk_buf.sv:10``, input of ``u_htx_clk_buf`` inverted
-     - every run
-     - the same
-   * - ``rst_sync.sv:26``, rst_n stuck at 0 in test_mode in
-       ``u_rst_sync_core``
-     - testmode
-     - ``hrx_ready still low 20 core cycles after rst_n rises``
-   * - ``tag_table.sv:50``, bind_b_here of row 26 stuck at 0
-     - flood
-     - ``read data frame for tag 0, which has no open page read``
-   * - ``bank_xbar.sv:75``, ca_req inverted in hit_ca of bank 8
-     - flood
-     - ``die 2 row 000f00 tag 10: program byte 0 is 1e, host sent 76``
-   * - ``spare_port.sv:119``, bit 7 of the host write address stuck at 1
-     - flood
-     - ``die 2 row 000f00 tag 10: program byte 2048 is 4e, host sent 9e``
-   * - ``slot_pool.sv:63``, SLOT_PROG_FULL bit 0 inverted for slot 6
-       (control)
-     - flood
-     - ``program 4 of six: slot 6 in state 3``
+     - How it is caught
+   * - 2, ``cpl_queue.sv:193``, page_taken set when the link reset entry is
+       appended
+     - resets
+     - Both pages of the link resets at page ends must leave. The mutant
+       drops a page only when the link reset frame lands in the cycle of the
+       page hand-over, which depends on the phase of hrx_clk against the
+       page end. In this run channel A's attempt hits that cycle and channel
+       B's falls in the fourth phase and misses it (section 6)
+   * - 111, ``cpl_queue.sv:255``, compare inverted in the credits gate of
+       entry 33 (control)
+     - errors
+     - 24 pairs of a 7-byte program and a one-byte bad frame fill all 48
+       completion entries with alternating credit counts
 
-The survivors are listed below with the reason that each is left.
+The survivors are listed below with the reason that each is left. The
+reasons come from reading the RTL and from simulating each mutated netlist
+over all nine runs. They are not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -534,77 +549,44 @@ The survivors are listed below with the reason that each is left.
 
    * - Survivor
      - Reason
-   * - ``cpl_queue.sv:191``, page_taken set when the link reset entry is
-       appended
-     - A finished page is dropped only if the link reset entry is appended
-       in the one cycle in which that page waits to be appended. The pins
-       can place a link reset only to within a few cycles, because the
-       CONTROL write crosses from spi_sck into the core and then through the
-       host domain and back, so a test needs a sweep of link resets at page
-       ends of about 50 us each. It is reachable and not tested
-   * - ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
-     - With A_BIST_EN high this adds reads only in BIST write cycles, where
-       the kit model writes through to A_DOUT, and the port loads A_DOUT only
-       in the cycle after a BIST read. No pin can change
-   * - ``slot_pool.sv:93``, SLOT_FREE bit 2 inverted for slot 8 on
-       read_release
-     - read_release names the slot of a read data frame, which is always a
-       read slot (0 to 3), so slot 8 never takes this branch
-   * - ``clk_gate.sv:12``, CLK inverted in the gate of tag row 28
-     - The row's slot register is then loaded at the falling core edge
-       instead of the next rising one, with the same value, while the row's
-       slot-valid bit is still clear. Zero-delay simulation cannot see this
-       and no pin changes
-   * - ``cpl_queue.sv:246``, append stuck at 1 in the gate of entry 13
-       (control)
-     - Entry 13 is also loaded while write_index points at it and nothing
-       is appended, which is while it is free. It would hold a live frame
-       only in a full queue, which the completion reserve prevents
-   * - ``slot_pool.sv:62``, host_write_done inverted for slot 0 (control)
-     - host_write_slot names slot 0 only before the first program after
-       power-up, because rst_n does not clear it and programs take slots 4
-       to 9. No pin input can set that value
-   * - ``chan_engine.sv:258``, program_claim inverted for words_held of
-       channel A (control)
-     - words_held is then cleared in every cycle without a drain instead of
-       at the start of one. It changes only while draining and every drain
-       ends with it at zero, so no pin changes
-   * - ``cpl_queue.sv:253``, compare inverted in the credits gate of entry
-       33 (control)
-     - The credits of entry 33 are then overwritten whenever another entry
-       is fixed. They are read again only when a link reset makes the
-       builder send entry 33 a second time, so the fault shows only if a
-       link reset cuts the link while the 34th frame since a core reset
-       carries credits and a later frame has been built. It is reachable and
-       not tested
-
-5.3 Coverage of tags and slots
-------------------------------
-
-A build of the bench with a probe on the tag table and the slot pool, kept
-outside the repository, was used to see which tag rows and program slots the
-runs reach. Every program slot (4 to 9) is drained by both channels: flood
-gives channel A slots 4, 6 and 8 and channel B slots 5, 7 and 9, and resets
-the other way round. Read pages bind 28 of the 64 pairs of tag and channel,
-because all runs together send 39 read pages. Binding all 64 would need
-about 1.5 ms of page transfers, which does not fit the time limit.
+   * - 12, ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
+     - In functional mode A_BIST_EN is low. In BIST the port loads A_DOUT
+       only in the cycle after a BIST read, so the write-through of the kit
+       model is never captured
+   * - 21, ``clk_gate.sv:12``, CLK inverted at the gate of tag row 28
+     - The row's slot register loads half a cycle early with the same value,
+       and it is read only behind the row's slot-valid bit
+   * - 93, ``cpl_queue.sv:248``, completion entry 13 loaded whenever the
+       write pointer is on it (control)
+     - The entry is free whenever the write pointer is on it, and the
+       completion reserve of the interface specification (section 4.6)
+       keeps the queue from filling
+   * - 109, ``chan_engine.sv:305``, program_claim inverted for words_held
+       of channel A (control)
+     - words_held is zero whenever no drain runs, and the drain branch sets
+       it either way
 
 5.4 Checks seen to fail
 -----------------------
 
-The new checks were seen to fail on the mutants listed in section 5.2. Two
-faults were also put into the earlier bench for one run each and then
-removed. A data window 10.5 ns late made the status bytes read wrong, and
-the dies failed the commands that followed. A core clock edge offset of 1 ns
-made every channel output fail the phase assertions.
+The two sections added in commit 8ccff36 were seen to fail in the signoff
+run of section 5.1, the resets run on mutant 2 and the errors run on mutant
+111.
 
 6 Open items
 ============
 
-- The gatesim and coverage checks were not run with this bench.
-- The page_taken and entry 33 survivors of section 5.2 are reachable and
-  have no test.
-- 36 of the 64 pairs of tag and channel are never bound by a read page.
+- The gatesim check was not run with this bench, so the boot change of
+  commit b3e8261 has not been seen to pass from an all-ones start under
+  signoff.
+- The page_taken mutant is caught only because channel A's link reset lands
+  in the cycle of the page hand-over. A later bench change that moves the
+  phase of hrx_clk against the page end can lose it, and the resets run
+  should then be checked against that mutant again.
+- The reasons given for the four survivors of section 5.3 are not proofs.
+- The tag rows and program slots that the runs reach were not probed with
+  this bench. All runs together receive 41 read pages, so not every one of
+  the 64 pairs of tag and channel can be bound by a read page.
 - The status turnaround limit of c + 5 is never the binding one at legal
   die timing, since T_RHW of 13 cycles ends later. The assertion checks the
   gap end in practice.
