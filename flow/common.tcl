@@ -42,12 +42,34 @@ proc read_libraries {} {
 # Stage databases
 # ============================================================================
 
+# Sign-off times the slow corner with the extracted capacitance times 1.12
+# and the fast corner with 0.88. The platform's wire estimates are scaled
+# the same way, so that repair sees the parasitics that sign-off will; at
+# nominal capacitance the routed chip came out 0.6 ns worse than its
+# global-route estimate.
+proc set_corner_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set channel [open $platform_dir/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $scale}]
+      }
+    }
+  }
+}
+
 proc load_stage {name} {
-  global build_dir platform_dir dont_use
+  global build_dir dont_use
   read_libraries
   read_db $build_dir/$name.odb
   set_dont_use $dont_use
-  source $platform_dir/setRC.tcl
+  set_corner_rc
 }
 
 proc read_constraints {} {

@@ -275,6 +275,9 @@ proc tree_nets {root} {
 # longer than the repeater length gets a second buffer at the tree net, so
 # that the tree sees one buffer input and not the long wire. Branch delays
 # are Elmore estimates on the clock RC with the buffer's drive.
+# A tap adds a load to its tree net, whose driver is held to the fanout
+# limit of 8 like any other.
+set max_fanout       8
 set tap_buffer       sg13g2_buf_8
 set tap_buffer_delay 0.15
 set repeater_length  300.0
@@ -338,6 +341,9 @@ proc hang_on_tap {nets pins target name {keep_side 0}} {
   set earliest ""
   foreach entry $nets {
     lassign $entry net places
+    if {[llength [$net getITerms]] > $::max_fanout} {
+      continue
+    }
     set distance 1e9
     foreach place $places {
       lassign $place px py place_arrival

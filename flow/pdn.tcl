@@ -224,9 +224,31 @@ proc free_span {pad side} {
   return [list [expr {$middle - $width / 2}] [expr {$middle + $width / 2}]]
 }
 
+# The ring's via stacks down to the rails land on TopMetal1, so those of
+# the other net go where an underpass runs beneath the ring.
+proc clear_stacks {net rect} {
+  global dbu
+  lassign $rect x0 y0 x1 y1
+  set margin [expr {2 * $dbu}]
+  set doomed {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box xMax] > $x0 - $margin && [$box xMin] < $x1 + $margin
+          && [$box yMax] > $y0 - $margin && [$box yMin] < $y1 + $margin} {
+        lappend doomed $box
+      }
+    }
+  }
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+  }
+  return [llength $doomed]
+}
+
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
 set feeds 0
+set cleared 0
 foreach pad [$block getInsts] {
   set master [[$pad getMaster] getName]
   if {$master eq "sg13g2_IOPadVdd"} {
@@ -251,12 +273,14 @@ foreach pad [$block getInsts] {
     set strap_end [expr {[lindex $other 0] - 2.5}]
     set under_end [expr {[lindex $own 0] + 6}]
     odb::dbSBox_create $wire $top_metal2 {*}[side_rect $pad $side $along [list $start $strap_end]] STRIPE
-    odb::dbSBox_create $wire $top_metal1 {*}[side_rect $pad $side $along [list [expr {$strap_end - 6}] $under_end]] STRIPE
+    set under [side_rect $pad $side $along [list [expr {$strap_end - 6}] $under_end]]
+    odb::dbSBox_create $wire $top_metal1 {*}$under STRIPE
+    incr cleared [clear_stacks [expr {$net eq $vdd_net ? $vss_net : $vdd_net}] $under]
     via_array $wire [side_rect $pad $side $along [list [expr {$strap_end - 6}] $strap_end]]
     via_array $wire [side_rect $pad $side $along [list [lindex $own 0] $under_end]]
   }
   incr feeds
 }
-puts "Pad feeds: $feeds"
+puts "Pad feeds: $feeds, ring vias cleared from underpasses: $cleared"
 
 save_stage 3_pdn
