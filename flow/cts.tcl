@@ -24,13 +24,19 @@ proc plain {name} {
 }
 
 # Clock latency at a pin on the slow corner. The smaller of the two edge
-# arrivals is the one launched by the rising source edge, also behind a
-# clock inverter.
+# arrivals is the one launched by the rising source edge. A register
+# samples on the rising edge at its own pin, which behind a clock inverter
+# comes from the source's falling edge half a period later. Pad and buffers
+# make that edge about 0.7 ns slower than the rising one here.
 proc arrival {pin} {
   set rise [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
   if {$rise eq "" || $fall eq "" || abs($rise) > 1e6 || abs($fall) > 1e6} {
     error "no clock arrival at [get_full_name $pin]"
+  }
+  if {[get_property $pin is_register_clock] && $rise > $fall} {
+    set period [get_property [lindex [get_property $pin clocks] 0] period]
+    return [expr {$rise - $period / 2.0}]
   }
   return [expr {min($rise, $fall)}]
 }

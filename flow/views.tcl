@@ -83,7 +83,9 @@ read_spef $view_dir/${design}_$library.spef
 write_timing_model -library_name ${design}_$library $view_dir/${design}_$library.lib
 
 # Clock arrivals at the sinks that the tree stage listed, for the clock
-# report. The smaller edge arrival belongs to the rising source edge.
+# report. The smaller edge arrival belongs to the rising source edge, but a
+# register behind a clock inverter samples on the falling one, half a
+# period later.
 set channel [open $view_dir/clock_$corner.tsv w]
 puts $channel "# corner $library"
 foreach clock [all_clocks] {
@@ -95,7 +97,12 @@ gets $sinks
 while {[gets $sinks line] >= 0} {
   lassign [split $line \t] kind clock group name
   set pin [get_pins [string map {\[ \\[ \] \\]} $name]]
-  set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  set arrival [expr {min($rise, $fall)}]
+  if {[get_property $pin is_register_clock] && $rise > $fall} {
+    set arrival [expr {$rise - [get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
+  }
   puts $channel [format "%s\t%s\t%s\t%s\t%.4f" $kind $clock $group $name $arrival]
 }
 close $sinks
