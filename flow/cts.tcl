@@ -544,6 +544,30 @@ foreach {mux clock name} [list $hrx_mux hrx_clk hrx_mux $spi_mux spi_sck spi_mux
 estimate_parasitics -placement
 
 # ============================================================================
+# Host output delay
+# ============================================================================
+
+# The host outputs are timed against the forwarded htx_clk, whose pad edge
+# rises later than a data pad's falls, so at the fast corner the data
+# changed up to 0.1 ns ahead of the clock (output hold). A delay cell ahead
+# of each pad adds about 0.3 ns there and 0.7 ns at the slow corner, where
+# the outputs keep over 2.7 ns of setup slack.
+foreach port [get_ports {htx_data* htx_valid}] {
+  set pad_name pad_[string map {[ _ ] {}} [get_name $port]]
+  set pad_input [$block findITerm $pad_name/c2p]
+  foreach iterm [[$pad_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pad_name/c2p] \
+    -buffer_name hold_$pad_name -location [list [expr {$x / double($dbu_per_um)}] [expr {$y / double($dbu_per_um)}]]]
+  set_dont_touch $buffer
+  puts "Delay cell [get_full_name $buffer] ahead of $pad_name"
+}
+estimate_parasitics -placement
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
