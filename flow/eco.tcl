@@ -137,8 +137,12 @@ if {$misses} {
   puts "ECO nets rerouted: $touched"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
+  # Diodes go in on the global routes, ahead of the one detailed route.
+  # Inserted after it, 17 diodes on a routed chip left 829 markers and a
+  # round of detailed routing each.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
   detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
   }
