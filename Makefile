@@ -49,6 +49,7 @@ signoff: gds views
 -include tests/reset/reset.mk
 -include tb/bench.mk
 -include tests/scan/scan.mk
+-include tests/power/power.mk
 
 clean:
 	rm -rf $(BUILD)/*

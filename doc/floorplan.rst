@@ -379,6 +379,82 @@ Follow-pin, 0.44 um       0.01 mA                   0.31 mA        3%
 No element comes near its limit, so the widths are set by the static drop
 and by the routing tracks that the straps and via stacks take.
 
+6.4 Current-density check
+-------------------------
+
+signoff's ir check writes the current of every resistor of its grid model
+at the workload's peak power, but it does not judge them. The project's
+``scripts/current_density.py`` (``make current-density``) does. It reads
+``VDD.current.csv`` and ``VSS.current.csv`` from signoff's ``ir`` directory,
+the routed database that signoff read, and the DCCURRENTDENSITY AVERAGE of
+every layer from the kit's technology LEF at run time. Each current is
+multiplied by 1.25 and must stay within 70% of the LEF limit times the
+width of the shape that carries it, or times the cuts of its vias.
+
+A row on one layer is a wire segment. It takes the width across its
+direction of the narrowest shape that holds both of its ends, with the
+grid's own wires taking precedence over via metal and pins. A segment that
+runs over several abutting shapes, as along the pad ring's supply buses,
+must be covered by them from end to end. A row between two layers joins
+the vias of its net between those layers that hold one of its nodes. The
+solver puts several single-cut TopVia2 of an array onto one pair of nodes,
+so a via that holds no node joins the row with the nearest node. Each
+row's current is shared over the cuts of its vias, and a via is judged on
+the sum of its shares.
+
+The rows are sorted into the classes below.
+
+==================  ===========================================  =========
+Class               Shapes                                       Judged
+==================  ===========================================  =========
+pad connections     pad feed straps and underpasses outside the  yes
+                    rings
+ring                core ring                                    yes
+straps              TopMetal1 core straps, Metal5 SRAM straps    yes
+vias                every supply via and its metal, except the   yes
+                    pad landings
+pad landings        TopVia2 arrays on the VSS pads' TopMetal1    yes
+                    buses
+pad cells           bond pads and the pad ring's supply buses    yes
+rails               Metal1 follow-pins                           no
+SRAM pins           the macros' Metal4 supply pins               no
+cell pins           standard-cell supply pins                    no
+==================  ===========================================  =========
+
+The check fails when a judged class is over 70%, when any row lies on no
+shape or via, when a file, a column, a net or a layer limit is missing,
+and when a net has no rows.
+
+The worst row of each class in run R14 is given below. These figures come
+from signoff's ir check on the finished database, at the streaming peak of
+57.5 mW, which is above the 40 mW that section 6.2 assumes.
+
+================  =========================================  ========  ============  =======
+Class             Worst place                                mA        Width, cuts   % limit
+================  =========================================  ========  ============  =======
+pad connections   TopMetal1 underpass of pad_vss_n0          21.96     30 um         4.9
+ring              VSS ring, TopMetal2, north side            14.33     20 um         4.5
+straps            Metal5 VSS strap over bank 0               0.495     1.6 um        15.5
+straps            TopMetal1 VSS core strap                   3.19      6 um          3.5
+vias              TopVia2 at the ring end of the north       1.89      1 cut         18.9
+                  VSS underpass
+vias              TopVia1 over bank 0                        1.07      6 cuts        12.8
+vias              Via1 to Via4 stack from a VSS strap        0.216     4 cuts        13.5
+pad landings      TopVia2 on pad_vss_n0                      1.20      1 cut         12.0
+pad cells         TopMetal1 bus of pad_vss_n0                12.16     18 um         4.5
+rails             Metal1 follow-pin below bank 0             0.400     0.44 um       90.9
+SRAM pins         Metal4 VSS! pin of bank 0                  0.268     2.81 um       4.8
+cell pins         Metal1 pin of a fanout buffer              0.288     0.25 um       115.2
+================  =========================================  ========  ============  =======
+
+Every judged class stays below 19% of the LEF limit, so the check passes.
+The follow-pins, SRAM pins and cell pins are given for information only.
+The current files show that the solver joins all shapes of one pin
+without resistance, so along a row of abutting cells a follow-pin's
+current crosses the short gaps between cell pins, and a pin stub can carry
+current that its cell does not draw. The VSS stub of fanout5829 carries
+0.23 mA at peak power, while the cell draws 0.1 nW.
+
 7 Placement
 ===========
 
