@@ -36,8 +36,11 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
+# The current-density check reads the current files of the ir check, and
+# runs even where sign-off fails elsewhere.
 signoff: gds views
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
+	$(MAKE) --no-print-directory current-density || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Stages
