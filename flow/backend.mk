@@ -16,7 +16,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish eco gds views cts-clock-report clock-report
+.PHONY: cts route finish eco gds views picture cts-clock-report clock-report
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
@@ -24,6 +24,7 @@ finish: $(STAGE_DIR)/8_finish.odb
 eco:    $(STAGE_DIR)/final.odb
 gds:    $(STAGE_DIR)/final.gds
 views:  $(VIEWS)/$(DESIGN).lef
+picture: $(STAGE_DIR)/final.png
 
 # ============================================================================
 # Content stamps
@@ -77,6 +78,10 @@ $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/9_eco.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
 	set -o pipefail; ECO_STEP=check $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
 	@test -f $@
+
+# The picture of the final database, as kept in the run records.
+$(STAGE_DIR)/final.png: $(STAGE_DIR)/final.odb flow/layout_image.py
+	klayout -zz -rd def_file=$(STAGE_DIR)/final.def -rd lefs="$(FLOW_LEFS)" -rd image=$@ -rd size=800 -r flow/layout_image.py
 
 # ============================================================================
 # GDS

@@ -51,4 +51,5 @@ if "box" in globals():
     view.zoom_box(pya.DBox(*[float(value) for value in box.split()]))
 else:
     view.zoom_fit()
-view.save_image(image, 1400, 1400)
+pixels = int(size) if "size" in globals() else 1400
+view.save_image(image, pixels, pixels)
