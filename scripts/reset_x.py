@@ -125,6 +125,13 @@ def main():
         if not os.path.isfile(netlist):
             sys.exit("reset_x: FAIL, no netlist " + netlist)
         view = "netlist"
+
+        # Behind a clock tree, zero-delay flops take a neighbour's new Q in
+        # the same time step. The scan shift check's cell models give every
+        # flop and latch output a small delay, and hold the bond pads.
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        from scan_shift import delayed_cell_models
+        models["cells"] = delayed_cell_models(models, arguments.out)
     else:
         netlist = flatten_rtl(os.path.abspath(arguments.root), arguments.out, models)
         view = "rtl"
