@@ -18,12 +18,26 @@ check_placement -verbose
 connect_supplies
 
 # ============================================================================
+# Analog pads
+# ============================================================================
+
+# The analog group's supply pads carry no port of this design, so the pad
+# pin and its abutting bond pad were two unconnected pins on one piece of
+# metal, which LVS reports as a short. They share a net of their own.
+set block [ord::get_db_block]
+foreach pad {pad_ana_s0 pad_ana_s1} {
+  set net [odb::dbNet_create $block ${pad}_bond]
+  $net setSpecial
+  [[$block findInst $pad] findITerm pad] connect $net
+  [[$block findInst IO_BOND_$pad] findITerm pad] connect $net
+}
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 # Port nets join each pad to its bond pad by abutment and are special, so
 # only ordinary signal nets are held to having wires.
-set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
