@@ -13,6 +13,7 @@ module tb_reset_x;
   localparam int RESET_SPI_CYCLES   = 5;
   localparam int SETTLE_CORE_CYCLES = 16;
   localparam int CHECK_CORE_CYCLES  = 400;
+  localparam int SCAN_LOAD_CYCLES   = 900;
   localparam int REPORT_LIMIT       = 200;
 
   // ==========================================================================
@@ -263,6 +264,20 @@ module tb_reset_x;
     forcing = test_mode;
 
     repeat (RESET_SPI_CYCLES) @(negedge spi_sck);
+
+    // In test_mode the chain ends drive chb_dq, and channel B reads those
+    // pads back. The chains are loaded from the cha_dq pull-ups first, as a
+    // tester would, since a chain that ends on a flop without reset would
+    // otherwise feed an unknown status byte into channel B. The longest
+    // chain holds 825 flops and latches.
+    if (test_mode) begin
+      @(negedge core_clk);
+      scan_en = 1'b1;
+      repeat (SCAN_LOAD_CYCLES) @(posedge core_clk);
+      @(negedge core_clk);
+      scan_en = 1'b0;
+    end
+
     @(negedge core_clk);
     rst_n = 1'b1;
     $display("tb_reset_x: rst_n released at %0.2f ns", $realtime);
