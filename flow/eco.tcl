@@ -30,9 +30,20 @@ if {$step in {extract check}} {
   load_stage [expr {$step eq "extract" ? "8_finish" : "final"}]
   define_process_corner -ext_model_index 0 $rcx_rules
   extract_parasitics -ext_model_file $rcx_rules
+
+  # Sign-off's slow corner takes the capacitance times 1.12 and its fast
+  # corner 0.88, so each corner gets its own scaled copy. Each adjust_rc
+  # scales the extracted values, not those of the call before.
+  set prefix [expr {$step eq "extract" ? "9_eco" : "9_final"}]
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $build_dir/${prefix}_$corner.spef
+  }
   if {$step eq "extract"} {
-    write_spef $build_dir/9_eco_before.spef
     exit
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${prefix}_$corner.spef
   }
   set ::clock_tree_built 1
   read_constraints
@@ -64,9 +75,9 @@ set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
 # extract_parasitics drops the router's patches from the database, so the
 # extraction runs in a session of its own that saves nothing, and this
-# session reads its SPEF for both corners. The kit's rules hold one model.
+# session reads its SPEF files.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/9_eco_before.spef
+  read_spef -corner $corner $build_dir/9_eco_$corner.spef
 }
 
 # The pads' own slew and capacitance limits lie below the board loads, so
