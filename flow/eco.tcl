@@ -110,6 +110,24 @@ proc net_pins {} {
   return $pins
 }
 
+# Wires go from every net whose pins were added, removed or moved.
+proc clear_changed {before after} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $after $name]} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
 if {$misses} {
   remove_fillers
   set pins_before [net_pins]
@@ -134,27 +152,35 @@ if {$misses} {
     $inst setPlacementStatus PLACED
   }
 
-  set touched 0
   set pins_after [net_pins]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr touched
-    }
-  }
-  puts "ECO nets rerouted: $touched"
+  puts "ECO nets rerouted: [clear_changed $pins_before $pins_after]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
   # Diodes go in on the global routes, ahead of the one detailed route.
   # Inserted after it, 17 diodes on a routed chip left 829 markers and a
-  # round of detailed routing each.
+  # round of detailed routing each. Every other cell is locked meanwhile:
+  # a neighbour that the diodes' legalization moved kept its old wires and
+  # stopped the detailed route on a pin without access (DRT-1231).
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+  puts "ECO nets with diodes: [clear_changed $pins_after [net_pins]]"
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
+
   detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
   }
   filler_placement $fill_cells
