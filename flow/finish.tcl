@@ -15,22 +15,16 @@ file mkdir $report_dir
 # Plain fill only. The kit's decap cells break M1.b once wires are in place.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
-connect_supplies
 
-# ============================================================================
-# Analog pads
-# ============================================================================
-
-# The analog group's supply pads carry no port of this design, so the pad
-# pin and its abutting bond pad were two unconnected pins on one piece of
-# metal, which LVS reports as a short. They share a net of their own.
+# global_connect skips dont_touch cells, which left the supply pins of the
+# host output delay cells on no net. Nothing is held any more after routing.
 set block [ord::get_db_block]
-foreach pad {pad_ana_s0 pad_ana_s1} {
-  set net [odb::dbNet_create $block ${pad}_bond]
-  $net setSpecial
-  [[$block findInst $pad] findITerm pad] connect $net
-  [[$block findInst IO_BOND_$pad] findITerm pad] connect $net
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
 }
+connect_supplies
 
 # ============================================================================
 # Checks
