@@ -20,22 +20,28 @@ stages are listed below.
 Target   Script                      Writes              Work
 =======  ==========================  ==================  ==================================================
 cts      ``flow/cts.tcl``            ``5_cts.odb``       clock trees, clock taps, port register balance,
-                                                         setup and hold repair (func), hold repair (shift,
-                                                         capture), clock arrivals
+                                                         host output delay cells, setup and hold repair
+                                                         (func), hold repair (shift, capture), clock
+                                                         arrivals
 route    ``flow/route.tcl``          ``6_groute.odb``    global route, repair on its parasitics, antenna
                                                          diodes
 route    ``flow/detail_route.tcl``   ``7_route.odb``     detailed route, antenna repair
 finish   ``flow/finish.tcl``         ``8_finish.odb``    filler cells, supplies, checks
-eco      ``flow/eco.tcl``            ``final.odb``,      last repair on extracted parasitics, incremental
-                                     ``final.def``       reroute
+eco      ``flow/eco.tcl``            ``final.odb``,      extraction, last repair on extracted parasitics,
+                                     ``final.def``       incremental reroute, extraction of the result
 gds      ``flow/gds.py``             ``final.gds``       stream-out, seal ring, metal and front-end fill
 views    ``flow/views.tcl``          ``views/``          LEF, Liberty and SPEF per corner, netlist, SDC per
                                                          mode, final clock report
+picture  ``flow/layout_image.py``    ``final.png``       picture of ``final.def``, 800 pixels square, as
+                                                         kept in the run records
 =======  ==========================  ==================  ==================================================
 
 The sessions run with 6 threads (``BACKEND_THREADS``). The tree stage runs
 three times, once for the functional mode and once each for the hold of the
 shift and capture modes, because one session holds the SDC of one mode.
+The global and the detailed route each have a script and a content stamp
+of their own, so a change to the detailed route does not repeat the global
+route. The ECO stage runs in three sessions (section 7).
 
 2 Clock trees
 =============
@@ -89,7 +95,9 @@ gives the latest arrival not past the target. The arrival is the driver's
 arrival plus the Elmore delay of the branch on the clock RC and 0.15 ns per
 buffer. A branch longer than 300 um gets a second buffer at the tree net, so
 that the tree sees one buffer input and not the wire. Where no tree net is
-early enough, the earliest one within 1,200 um serves.
+early enough, the earliest one within 1,200 um serves. A tap adds a load to
+its tree net, so only tree nets with room for one more load are offered, and
+every tree driver stays within the fanout limit of 8.
 
 The macro offset is aimed at 1.0 ns so that routing can move it either way
 inside the window of 0.8 to 1.5 ns that the specification allows
@@ -106,8 +114,16 @@ port registers, as the specification, section 9, foresees.
 ``htx_clk`` leaves from the root of the ``hrx_clk`` tree, ahead of the
 transmit registers. The forwarded clock and the transmit data pass through
 pads of the same kind, so the difference of their insertions is the hold
-margin of the host outputs, and the 5.5 ns budget leaves room for it. The
-``spi_miso`` register launches on the falling edge and has half of the
+margin of the host outputs, and the 5.5 ns budget leaves room for it. At
+the fast corner, however, the rising edge of the ``htx_clk`` pad comes later
+than the falling edge of a data pad, and the data would change up to 0.1 ns
+ahead of the clock. A ``sg13g2_dlygate4sd3_1`` is therefore placed ahead of
+each ``htx_data`` and ``htx_valid`` pad, beside the cell that drives the
+pad, and is kept out of repair. It adds about 0.3 ns at the fast corner and
+0.7 ns at the slow corner, where the outputs keep over 2.7 ns of setup
+slack.
+
+The ``spi_miso`` register launches on the falling edge and has half of the
 100 ns period for its pad, so its clock inverter hangs on the mux output.
 
 2.3 Port register balance
@@ -126,6 +142,14 @@ load's own side of the bank column, because no layer crosses the column
 vertically. The gated high halves of the bank ports otherwise arrive about
 0.5 ns after the low halves.
 
+A register's latency is taken on the edge that it samples on. The DQ
+capture registers sample on the falling edge of ``core_clk`` through their
+own clock inverters, so the rising edge at their clock pins comes from the
+source's falling edge, half a period after the rising one. Their latency is
+that arrival less half a period. Pad and buffers make the falling edge
+about 0.7 ns slower than the rising one, and a balance on the rising edge
+would leave these registers that far from the mean.
+
 The macro clock taps follow the balance, so that each offset is taken from
 the balanced mean of its port registers. The trees carry no wide-spacing
 rule. At the corridor mouths the global router gives up such rules one net
@@ -136,14 +160,15 @@ over 50 minutes that way.
 ----------------
 
 ``scripts/clock_report.py`` reads the arrival files that the tree stage and
-the views write (one per corner) and prints the port register skew, the
-registers clocked apart and the macro clock offsets. It fails on a port
-register more than 2% of the period from its clock's mean, on a macro clock
-pin outside 0.8 to 1.5 ns ahead of its port registers at the slow corner, on
-a macro clock pin that is not ahead at another corner, and on any line or
-section that it cannot read. ``make cts-clock-report`` judges the tree
-stage's file, on placement parasitics, and the views stage judges the three
-corners of the finished chip, on extracted parasitics.
+the views write (one per corner), in which a register's arrival is taken on
+the edge that it samples on, as in the balance. It prints the port register
+skew, the registers clocked apart and the macro clock offsets. It fails on a
+port register more than 2% of the period from its clock's mean, on a macro
+clock pin outside 0.8 to 1.5 ns ahead of its port registers at the slow
+corner, on a macro clock pin that is not ahead at another corner, and on any
+line or section that it cannot read. ``make cts-clock-report`` judges the
+tree stage's file, on placement parasitics, and the views stage judges the
+three corners of the finished chip, on extracted parasitics.
 
 3 Timing repair
 ===============
@@ -153,6 +178,13 @@ stage on global-route parasitics. Setup is repaired at the slow corner with
 a margin of 0.1 ns after the tree and 0.05 ns after global route, and hold
 at both corners with 0.08 ns. The shift and capture modes get hold repair
 in sessions of their own, each with its own SDC.
+
+Placement and global-route parasitics are estimated from the platform's
+resistance and capacitance for each layer. The capacitance is multiplied by
+1.12 at the slow corner and by 0.88 at the fast corner, the factors that
+sign-off applies to its extracted capacitance, so that repair works on the
+parasitics that sign-off will see. At nominal capacitance the routed chip
+came out 0.6 ns worse than its global-route estimate.
 
 Two groups of paths are hidden from repair by exceptions that exist in
 these sessions only. Sign-off reads the committed SDC and times both in
@@ -181,27 +213,33 @@ kit when Metal2 and Metal3 are crowded. The adjustments are given below.
 Layer       Adjustment
 ==========  ==========
 Metal2      0.65
-Metal3      0.50
+Metal3      0.40
 Metal4      0.15
 Metal5      0.15
 ==========  ==========
 
-The global router runs five congestion iterations. On this placement 20
-took 20 minutes and left about twice the overflow of five, because no layer
-crosses the bank column vertically and more iterations only lengthen the
-detours.
+These are the adjustments of the placement stage's judging route. The
+first global route runs 30 congestion iterations, which clear the last
+track or two in a tile at the corridor mouths, and each incremental route
+after a repair runs five.
 
-Antennas are repaired with ``sg13g2_antennanp`` diodes after global route
-(ratio margin 30%) and again after detailed route, for up to three rounds.
+Antenna diodes (``sg13g2_antennanp``) are inserted on the global routes
+with a ratio margin of 30%, with congestion allowed. The diodes and the
+detours of the reroute after them load some nets again, so the route stage
+repairs slew, capacitance and setup once more before its last incremental
+route. After detailed route, antennas are repaired for up to three more
+rounds, each followed by another detailed route.
 
-Detailed routing starts only from a global route with no overflow, a setup
-slack of -0.3 ns or better at the slow corner and a hold slack of -0.05 ns
-or better at both corners, because a detailed route of this chip takes most
-of an hour. The route stage stops with an error otherwise and leaves
-``6_groute.odb`` for inspection. The detailed router runs at most 40
-iterations. A detailed route that ends with violations is written as
-``7_route_failed.odb`` and the stage stops, so that make never takes it for
-a finished stage.
+Detailed routing (``flow/detail_route.tcl``) starts only from a global
+route with no overflow, a setup slack of -0.6 ns or better at the slow
+corner and a hold slack of -0.1 ns or better at both corners, because a
+detailed route of this chip takes most of an hour. The setup bar is 8% of
+the 7.5 ns period. The slacks are read on the corner-scaled estimates of
+section 3, and the ECO stage repairs what remains on extracted wires. The
+stage stops with an error otherwise and leaves ``6_groute.odb`` for
+inspection. The detailed router runs at most 40 iterations. A detailed
+route that ends with violations is written as ``7_route_failed.odb`` and
+the stage stops, so that make never takes it for a finished stage.
 
 5 Finishing
 ===========
@@ -210,6 +248,20 @@ Filler cells are ``sg13g2_fill_8``, ``_4``, ``_2`` and ``_1``. The kit's
 decap cells break M1.b next to wires and are not used. The stage then
 connects every supply pin, checks that every signal net has wires, checks
 antennas and the power grid of VDD and VSS, and writes ``8_finish.odb``.
+
+The stage clears every dont_touch mark before it connects the supplies,
+because ``global_connect`` skips such cells and left the supply pins of the
+host output delay cells on no net. The port nets join each pad to its bond
+pad by abutment and are special, so the wire check covers only ordinary
+signal nets.
+
+The two analog supply pads (``pad_ana_s0`` and ``pad_ana_s1``) carry no
+port of this design, and their ``pad`` pins stay unconnected. LVS reports
+each such pin and its abutting bond pad as two unconnected pins on one
+piece of metal. Joined on a net of their own, they turned sign-off's model
+of ``sg13g2_IOPadAnalog`` (``assign pad = pad``) into a loop that stopped
+the power and IR benches from building, so the LVS item is listed as open
+instead.
 
 6 GDS
 =====
@@ -242,24 +294,29 @@ and their labels on datatype 25.
 7 ECO
 =====
 
-The ECO stage reads ``8_finish.odb`` and parasitics extracted from it with
-the kit's rules. The extraction runs in an OpenROAD session of its own,
-because ``extract_parasitics`` drops the router's patches from the database
-that it reads. Where setup or hold misses remain, the stage removes the
-filler, repairs design and timing, legalizes with every other cell locked,
-removes the wires of each net whose pins were added, removed or moved,
-routes them again globally and in detail, repairs antennas, fills and
-connects the supplies. Without misses it writes the finished database
-unchanged. It writes ``final.odb`` and ``final.def``, and a last session
-extracts ``final.odb`` and adds its figures to the before and after figures
-in ``reports/9_eco.txt``.
+The ECO stage runs in three OpenROAD sessions. The first extracts
+``8_finish.odb`` with the kit's rules and writes only a SPEF, because
+``extract_parasitics`` drops the router's patches from the database that it
+reads. The second reads that SPEF for both corners. Where setup or hold
+misses remain, it removes the filler, repairs design and timing, legalizes
+with every other cell locked, removes the wires of each net whose pins were
+added, removed or moved, and routes those nets again globally. Antenna
+diodes are inserted on these global routes before the one detailed route,
+because a diode added to the routed chip costs another detailed route.
+Up to two more rounds of antenna repair follow the detailed route. The
+session then fills, connects the supplies and writes ``final.odb`` and
+``final.def``. Without misses it writes the finished database unchanged.
+The third session extracts ``final.odb`` and adds its figures to the
+before and after figures in ``reports/9_eco.txt``. The stage's inputs are
+the finished database and committed files only.
 
 8 Views
 =======
 
 The views are written from ``final.odb``, each corner and each mode in an
 OpenROAD session of its own, so that no view mixes two corners or two
-modes. They are listed below.
+modes. The LEF, which make takes as the stage's result, is written last,
+and a failed session stops the stage. The views are listed below.
 
 ==============================================  ======================================
 File in ``build/sittellon_nb/views/``           Content
@@ -373,5 +430,5 @@ reroute after them cost up to 0.9 ns on a few nets (an ``and2_1`` in
 ``u_cpl`` came to drive 0.44 pF), so the stage repairs once more after the
 antennas. Each reroute of the congested nets takes some of that back. The
 last report of the router holds 4,904 overflow boxes. Detailed routing was
-not started, because overflow remains and the setup slack is below
--0.3 ns.
+not started from this route, because overflow remains and the setup slack
+is below the bar of section 4.

@@ -324,6 +324,11 @@ ring's corners are kept by building the grid without trimming, and the
 short TopMetal1 stubs that this leaves between the keep-out and the ring
 are removed.
 
+The ring's via stacks down to the follow-pins land on TopMetal1. Where a
+VSS underpass runs below the VDD ring, the VDD ring's stacks over it would
+short VDD to VSS on TopMetal1, so they are removed. The grid of the
+current floorplan loses 30 vias in this way.
+
 6.2 Static drop
 ---------------
 
@@ -390,6 +395,8 @@ the routed database that signoff read, and the DCCURRENTDENSITY AVERAGE of
 every layer from the kit's technology LEF at run time. Each current is
 multiplied by 1.25 and must stay within 70% of the LEF limit times the
 width of the shape that carries it, or times the cuts of its vias.
+``make signoff`` runs the check after the sign-off run, also when sign-off
+fails elsewhere, and fails when either fails.
 
 A row on one layer is a wire segment. It takes the width across its
 direction of the narrowest shape that holds both of its ends, with the
