@@ -177,25 +177,31 @@ proc via_array {wire rect} {
 }
 
 # TopMetal1 straps reach into the north and south rings, so a VSS underpass
-# there takes the widest gap between them inside the pad's span.
+# there takes the widest gap between them inside the pad's span. A feed
+# also keeps clear of the rings that cross its row at the die corners,
+# where the last pad's feed once landed VSS vias on the VDD ring.
 proc free_span {pad side} {
   global block dbu feed_width
   set box [$pad getBBox]
-  if {$side in {west east}} {
+  set across [expr {$side in {west east}}]
+  if {$across} {
     set low [expr {[$box yMin] / double($dbu)}]
   } else {
     set low [expr {[$box xMin] / double($dbu)}]
-  }
-  set centre [expr {$low + 40.0}]
-  set span [list [expr {$centre - $feed_width / 2}] [expr {$centre + $feed_width / 2}]]
-  if {$side in {west east}} {
-    return $span
   }
   set blocked {}
   foreach name {VDD VSS} {
     foreach wire [[$block findNet $name] getSWires] {
       foreach strap [$wire getWires] {
-        if {![$strap isVia] && [[$strap getTechLayer] getName] eq "TopMetal1" && [$strap getDY] > [$strap getDX]} {
+        if {[$strap isVia]} {
+          continue
+        }
+        set layer [[$strap getTechLayer] getName]
+        set upright [expr {[$strap getDY] > [$strap getDX]}]
+        if {$across && $layer eq "TopMetal2" && !$upright && [$strap getWireShapeType] eq "RING"} {
+          lappend blocked [list [expr {[$strap yMin] / double($dbu) - 2}] [expr {[$strap yMax] / double($dbu) + 2}]]
+        } elseif {!$across && $upright && ($layer eq "TopMetal1"
+                  || ($layer eq "TopMetal2" && [$strap getWireShapeType] eq "RING"))} {
           lappend blocked [list [expr {[$strap xMin] / double($dbu) - 2}] [expr {[$strap xMax] / double($dbu) + 2}]]
         }
       }
