@@ -9,3 +9,5 @@ R10,2026-12-20,0a45467+,groute,-7.61,-4884,,0,,36164,54.3,strap offset 37.5 um; 
 R11,2026-12-20,9efaa07+,groute,-1.63,-350,,0,,36709,53,setup repair at placement (0.3 ns margin); drain retire and timer flags; registered slot owners; hr_slot and error counts registered
 R12,2026-12-20,c461d3d+,groute,-2.55,-130,,0,,37370,53,decoder flags; credits read back; own drain count and registered return; reset copies per unit group; rebuffer chains cut; placement -0.14 ns
 R13,2026-12-20,c461d3d+,groute,-1.345,-54.7,,0,,36585,54.4,port register blocks clear of macros halos and keep-out; chains start on rising core_clk flops; no group entered on a falling edge; scan shift passes; RTL of the working tree
+R14,2026-12-20,c501136,finish,-16.35,,-0.099,0,,42923,57.4,first pass to a routed and filled chip; routing 0 markers; sign-off on the finished database: short in the grid; DQ capture (port entry); recovery -1.02 ns; port skew 0.75 ns; IR 1.10%; ECO stopped
+R15,2026-12-21,a4abf97,finish,-17.10,,-0.199,0,,43073,57.6,R14 fixes; corner-scaled estimates; grid short moved to TopMetal2 corner (fixed after); port skew and fanout pass; recovery -1.20 ns; ECO stopped on DRT-1231

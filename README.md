@@ -11,74 +11,115 @@ the spare areas. Configuration, status and the memory BIST are reached over
 SPI. The core runs at 133.3 MHz inside an 80-pad ring. The chip is one flat
 level, `sittellon_nb`, so the sign-off timing is the flat timing.
 
-![Layout after global route, run R12](runs/R12.png)
+![Routed chip, run R14](runs/R14.png)
 
-The picture is the globally routed database of run R12: the pad ring, the
-bank column of five facing SRAM pairs with the spare RAM beside its top, the
-channel A logic in the west band, channel B in the east band, and the
-analog keep-out empty at the southwest corner of the core.
+The picture is the routed and filled database of run R14: the pad ring,
+the bank column of five facing SRAM pairs with the spare RAM beside its
+top, the channel A logic in the west band, channel B in the east band,
+and the analog keep-out empty at the southwest corner of the core.
+
+## RTL freeze
+
+The RTL is frozen at commit 4888c37 (`rtl/` and `design.json`, QUEUE_DEPTH
+3). Every run since then has used that RTL. A later RTL change needs a
+reason from a report, a review or a failing test, and is named in the
+commit that makes it.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far. The RTL, bench and flow figures come from commit 4888c37;
-the run records in `runs/` give the detail.
+measured so far, with the run or check that measured it. The bench,
+coverage and mutant figures come from commit 9329f42, and each run's
+commit stands in `runs/runs.csv`. The run records in `runs/` give the
+detail.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Read throughput, both channels | at least 87.0 MB/s | 87.72 MB/s | bench run `test=workload` |
-| Bench runs on the RTL | all pass | 9 of 9 pass | signoff `bench` |
-| Line and branch coverage | 90% each | 99.7% lines, 98.1% branches | signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff `mutants` |
+| Read throughput, both channels | at least 87.0 MB/s | 87.72 MB/s | signoff `bench`, commit 9329f42 |
+| Bench runs on the RTL | all pass | 9 of 9 pass | signoff `bench`, commit 9329f42 |
+| Line and branch coverage | 90% each | 99.69% lines, 98.39% branches | signoff `coverage`, commit 9329f42 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff `mutants`, commit 9329f42 |
+| Bench runs on both netlists, random and all-ones starts | all pass | 18 of 18 | signoff `gatesim`, run R14 |
+| Netlist equal to the RTL and to synthesis | proved | pass | signoff `rtl`, `equiv`, run R14 |
 | Protocol model check | no error | 5 configurations clean | `make model` |
-| Four-state reset run | no unknown control output | pass | `scripts/reset_x.py` |
-| Scan shift through every chain | all chains | 8 of 8 pass (R13 stitching) | `make scan-shift` |
-| Cells | about 31,000 placed, 62,000 ceiling | 37,370 placed at QUEUE_DEPTH 3 | R12 |
-| Starting utilization | 52% | 51.9% at floorplan, 53% placed | R10, R12 |
-| core_clk setup at placement, slow corner | within 5% of 7.5 ns | -0.14 ns in func and bist | R12 |
-| core_clk setup at global route | no negative slack | -2.55 ns (spare grant loop) | R12 |
-| Global-route overflow | none | 0 | R12 |
-| Timing sign-off in every mode and corner | no negative slack | not run: no routed database | |
-| Static IR drop per rail at peak power | at most 1.6% | not run | |
-| Supply current density at 1.25 x peak | at most 70% of the LEF limit | not run | |
-| DRC and LVS | clean | not run | |
+| Four-state reset run | no unknown control output | pass on the RTL and the routed netlist | `scripts/reset_x.py`, run R14 |
+| Scan shift through every chain | all chains | 8 of 8 on the routed netlist, 6,595 flops | `scripts/scan_shift.py`, run R14 |
+| Cells | about 31,000 placed, 62,000 ceiling | 29,465 logic cells, 42,923 placed with tree, repair and diodes | signoff `size`, `placement`, run R14 |
+| Starting utilization | 52% | 51.9% at floorplan, 57.4% routed | R10, R14 |
+| Timing in every mode and corner | no negative slack | fails: DQ capture (port entry), reset recovery -1.20 ns, hold in shift and capture -0.20 ns, func hold -0.08 ns, output hold -0.04 ns | signoff `slack`, run R15 finished database |
+| Clocks: port register skew, fanout, slew | within the limits | skew and fanout pass; one clock pin at 155 ps (150 ps) | signoff `clocks`, `electrical`, run R15 |
+| Static IR drop per rail at peak power | at most 1.6% | 1.10% (13.2 mV) | signoff `ir`, run R14 |
+| Supply current density at 1.25 x peak | at most 70% of the LEF limit | 18.9% worst (a TopVia2 of a VSS underpass) | `make current-density`, run R14 |
+| Routing | no marker, open or short | 0 router markers; fails on a VDD-VSS short at a corner pad feed (fixed in the scripts after R15) and on ports above Metal5 (listed) | signoff `routing`, run R15 |
+| DRC and LVS | clean | LVS fails on the grid short and on the analog pads' pins (open); DRC not finished | signoff `lvs`, `drc`, run R14 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and microarchitecture documents, the
 design review table (R1 to R33) with what covers each finding, the Murphi
-protocol models, the reference model and its tests, the RTL at
-QUEUE_DEPTH 3, the testbench with coverage and mutants passing, the
-four-state reset run, the scan shift run, the constraints of the four
-modes with the early sign-off passing, and the flow through global route
-with no overflow and core_clk within 5% of the period at placement.
+protocol models, the reference model and its tests, the frozen RTL, the
+testbench with coverage and mutants above their bars, the four-state reset
+run and the scan shift run on the routed netlist of run R14, the
+constraints of the four modes, the stages from synthesis to a routed and
+filled chip, and the sign-off checks that the finished database of run
+R14 passed: gate-level simulation from random and all-ones starts,
+equivalence with the RTL and with synthesis, structure, crossings,
+placement, macros, grid, antennas, parasitics, corners, SDC, exceptions,
+power and IR drop, and the project's current-density check.
 
-Open: the clock trees, detailed routing, fill, seal ring, GDS and views.
-Their stages are in `flow/backend.mk` (see `doc/backend.rst`) and were tried
-on the trial placement only, so `make signoff` has not completed. With them
-open are every sign-off check that reads the routed database: timing at the
-corners with parasitics, electrical checks, power, IR drop, the
-current-density script, DRC and LVS. The locked port entry for the
-channels gives the bidirectional DQ pins a buf_4 driver and the 10 pF load
-together, which fails the DQ capture setup and slew checks whatever the
-design does; `signoff/pending` lists it with the other known misses. The
-chip is not signed off.
+Open: the chip is not signed off. Runs R14 and R15 are the first two
+passes through the back end; their records in `runs/` give every miss and
+its cause. Sign-off ran on their finished databases, before the ECO,
+because the ECO stage did not complete: in run R14 its detailed route
+stayed at 13 markers, and in run R15 it stopped on pins without access
+points (DRT-1231). The stage now reroutes the nets beside every new cell;
+that version was still running when this was written. The misses that the
+scripts have not yet met are these:
+
+- a VDD-VSS short where the last south VSS pad's feed crossed the east VDD
+  ring, fixed in `flow/pdn.tcl` after run R15 and not yet through a run;
+- setup on the reset fan-out (recovery, -1.20 ns over 160 registers) and
+  on four clock-gate enables of the transmit FIFO (-0.23 ns after the
+  ECO's repair), hold in the shift and capture modes on the transmit
+  FIFO's synchronizer inputs (-0.20 ns), and one clock pin at 155 ps;
+- LVS reports each analog supply pad's unconnected pin and its abutting
+  bond pad as a short. Joining them on a net turns sign-off's model of
+  `sg13g2_IOPadAnalog` (`assign pad = pad`) into a loop that stops the
+  power and IR benches, so the pins stay unconnected and the item open;
+- the slew of those two pins (200 ns, no driver) in the electrical check;
+- the shift and capture modes repeat the DQ driver and load in this
+  project's own port entries, which fails DQ capture setup in those modes
+  (a fault of the configuration, not yet corrected);
+- the project's clock report holds port registers to 2% of the period,
+  the plan's target, and the tree stage reaches 0.215 ns against 0.150 ns;
+- DRC on the full chip did not finish within this round.
+
+Two items come from the locked limits and stand in `signoff/pending`: the
+port entry for the channels gives the bidirectional DQ pins a buf_4 driver
+and the 10 pF load together, which fails DQ capture setup and the DQ
+capacitance whatever the design does, and the routing limit counts the
+bond pads' TopMetal2 pins, which are the chip's ports, as signal nets
+above Metal5, while the requirements place pad connections on TopMetal2.
 
 ## Building and testing
 
 The project needs the installed tools of this machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`), and `signoff`,
-the sign-off command, which judges every result.
+Icarus Verilog, KLayout, Magic and Netgen, the IHP SG13G2 kit
+(`$PDK_ROOT`), and `signoff`, the sign-off command, which judges every
+result.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test command: bench, coverage and mutants through `signoff`, synthesis and the flow through placement, the floorplan check, the early sign-off on the placed database, and the project's own tests |
 | `make model` | the Murphi protocol models (about five minutes, outside CI) |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run |
+| `make signoff` | every stage from a clean checkout to GDS and views, the whole sign-off run, then the current-density check |
+| `make scan-shift SCAN_SHIFT_NETLIST=F` | the scan shift simulation through every chain of a netlist or database |
+| `make reset-x RESET_X_NETLIST=F` | the four-state reset run on the RTL or a netlist |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
-an empty HOME it took 19 minutes at commit f9a8d3f. The build folder
+an empty HOME it passed in 26 minutes at commit 7d140e4, at low priority
+beside a flow run. The build folder
 `build/` holds every generated file and is never committed.
 
 ## Documents
