@@ -92,9 +92,12 @@ corner. Setup repair reached -0.231 ns (four clock-gate enables of the
 transmit FIFO), and hold repair +0.051 ns with 28 buffers. Its first
 detailed route stopped on DRT-1231 (pin ``_39824_/A1`` and a clock leaf
 buffer without an access point) after 118 diodes went in. With the other
-cells locked around the diodes, it stopped again on the same pins. The
-stage now also reroutes the nets of every cell within 3 um of a new one
-(2,701 nets here).
+cells locked around the diodes, it stopped again on the same pins. With
+the nets of every cell within 3 um of a new one rerouted as well (2,701
+nets), ``_39824_/A1`` routed, and the stage stopped on the clock leaf
+buffer ``clkbuf_leaf_225_core_clk_core_regs/X`` alone. The cause at that
+buffer was not found in this round, so the stage stays open and no final
+database came from this run.
 
 4 Unchecked
 ===========

@@ -72,8 +72,9 @@ passes through the back end; their records in `runs/` give every miss and
 its cause. Sign-off ran on their finished databases, before the ECO,
 because the ECO stage did not complete: in run R14 its detailed route
 stayed at 13 markers, and in run R15 it stopped on pins without access
-points (DRT-1231). The stage now reroutes the nets beside every new cell;
-that version was still running when this was written. The misses that the
+points (DRT-1231). With the nets beside every new cell rerouted too, it
+still stops on one clock leaf buffer's output pin, whose cause is not yet
+found. The misses that the
 scripts have not yet met are these:
 
 - a VDD-VSS short where the last south VSS pad's feed crossed the east VDD
