@@ -97,6 +97,8 @@ def check_utilization(block, settings, keepout_area):
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.isFiller():
+            continue
         if master.isBlock() or master.isCore():
             area += microns(master.getWidth(), dbu) * microns(master.getHeight(), dbu)
     free = microns(core.dx(), dbu) * microns(core.dy(), dbu) - keepout_area
@@ -254,7 +256,7 @@ def check_port_registers(block):
     for inst in block.getInsts():
         if not inst.getMaster().isCore():
             continue
-        match = re.search(r"g_bank\\?\[(\d+)\\?\]\.u_port\.(.*)$", inst.getName())
+        match = re.match(r"u_core\.g_bank\\?\[(\d+)\\?\]\.u_port\.(.*)$", inst.getName())
         if not match:
             continue
         index = int(match.group(1))
@@ -465,9 +467,9 @@ def check_scan(block):
                 ended = True
                 break
             if inst.getMaster().getName() == LOCKUP_MASTER:
-                gate = pin_net(inst, "GATE_N")
-                clock = pin_net(last, "CLK") if last is not None else None
-                if gate is None or clock is None or gate.getName() != clock.getName():
+                gate = clock_source(pin_net(inst, "GATE_N"))
+                clock = clock_source(pin_net(last, "CLK")) if last is not None else None
+                if gate is None or clock is None or gate != clock:
                     fail("scan", f"lockup {inst.getName()} in chain {chain} is not opened by the clock pin "
                                  f"of the flop before it")
             else:
@@ -495,6 +497,27 @@ def check_scan(block):
         lengths[chain] = lengths.get(chain, 0) + 1
     if lengths and max(lengths.values()) - min(lengths.values()) > 1 + max(lengths.values()) // 100:
         fail("scan", f"chain lengths are unbalanced: {sorted(lengths.values())}")
+
+
+# The net above a clock pin's tree buffers, and the parity of the
+# inverters on the way. After the clock trees a lockup and the flop before
+# it sit on different leaves of one tree.
+def clock_source(net):
+    inverted = False
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        inst = drivers[0].getInst()
+        name = inst.getMaster().getName()
+        if not is_buffer(inst) and not name.startswith("sg13g2_inv_"):
+            break
+        if name.startswith("sg13g2_inv_"):
+            inverted = not inverted
+        net = pin_net(inst, "A")
+    if net is None:
+        return None
+    return (net.getName(), inverted)
 
 
 def synchronizer_first_stage(inst):
