@@ -36,11 +36,13 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 # Full sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-# The current-density check reads the current files of the ir check, and
-# runs even where sign-off fails elsewhere.
+# The project's own checks of the final database run even where sign-off
+# fails elsewhere: current density on the current files of the ir check,
+# and skew and offsets at the port registers and macro clock pins.
 signoff: gds views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
-	$(MAKE) --no-print-directory current-density || status=1; exit $$status
+	$(MAKE) --no-print-directory current-density || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -95,12 +95,32 @@ buffer without an access point) after 118 diodes went in. With the other
 cells locked around the diodes, it stopped again on the same pins. With
 the nets of every cell within 3 um of a new one rerouted as well (2,701
 nets), ``_39824_/A1`` routed, and the stage stopped on the clock leaf
-buffer ``clkbuf_leaf_225_core_clk_core_regs/X`` alone. The cause at that
-buffer was not found in this round, so the stage stays open and no final
-database came from this run.
+buffer ``clkbuf_leaf_225_core_clk_core_regs/X`` alone. The buffer, its
+neighbours and the wires of its input and output nets are the same in the
+database that the detailed route started from as in ``8_finish.odb``, so
+the cause at that buffer was not found in this round. The stage stays
+open and no final database came from this run.
 
-4 Unchecked
+4 Views
+=======
+
+The corner sessions of ``flow/views.tcl`` ran on a copy of the finished
+database in place of ``final.odb``, and wrote the Liberty, SPEF and clock
+arrival files of the three corners. The project's clock report on those
+arrivals, with extracted wires, gave the figures below at the slow corner.
+
+    core_clk port registers  1557  mean 3.075  min 2.715  max 3.628  skew 0.553  limit 0.150 ns
+    hrx_clk  port registers    19  mean 2.117  skew 0.010 ns
+    macro clock offsets      0.766 (spare) to 1.244 (bank 4) ns ahead of their port registers, allowed 0.8 to 1.5
+    RE# launch registers     1.437 and 1.977 ns ahead of the mean
+
+The report counts the bank port registers with the pad registers, which
+sign-off does not, and holds them to the plan's 2% of the period. Banks 9
+and the spare RAM sit just under the 0.8 ns offset.
+
+5 Unchecked
 ===========
 
-DRC and LVS did not run on this run's GDS. The views and the scan shift
-and reset runs on this run's netlist were not run.
+DRC and LVS did not run on this run's GDS, and the scan shift and reset
+runs did not run on this run's netlist. The views' mode sessions and LEF
+abstract were still running when this record was written.
