@@ -48,6 +48,8 @@ detail.
 | Starting utilization | 52% | 51.9% at floorplan, 57.4% routed | R10, R14 |
 | Timing in every mode and corner | no negative slack | fails: DQ capture (port entry), reset recovery -1.20 ns, hold in shift and capture -0.20 ns, func hold -0.08 ns, output hold -0.04 ns | signoff `slack`, run R15 finished database |
 | Clocks: port register skew, fanout, slew | within the limits | skew and fanout pass; one clock pin at 155 ps (150 ps) | signoff `clocks`, `electrical`, run R15 |
+| Port register skew and macro clock offset (own clock report) | 2% of the period; macros 0.8 to 1.5 ns early | 0.553 ns over 1,557 bank and pad port registers; offsets 0.766 to 1.244 ns | `scripts/clock_report.py` on the views of run R15 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written by `flow/views.tcl` and `flow/gds.py`, from finished databases (R14 GDS, R15 views) | runs R14, R15 |
 | Static IR drop per rail at peak power | at most 1.6% | 1.10% (13.2 mV) | signoff `ir`, run R14 |
 | Supply current density at 1.25 x peak | at most 70% of the LEF limit | 18.9% worst (a TopVia2 of a VSS underpass) | `make current-density`, run R14 |
 | Routing | no marker, open or short | 0 router markers; fails on a VDD-VSS short at a corner pad feed (fixed in the scripts after R15) and on ports above Metal5 (listed) | signoff `routing`, run R15 |
