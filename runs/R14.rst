@@ -82,7 +82,7 @@ The failing items were these, for the func mode at the corner named:
     capacitance: cha_dq[0] 10,292 fF (at most 1,200), 177 pins at slow
 
 The DRC and LVS decks ran on the streamed GDS. Their results are in
-section 4.
+section 5.
 
 3 Causes and fixes
 ==================
@@ -134,14 +134,41 @@ load. Both are listed in ``signoff/pending``. The 200 ns slew is on the
 pad pins of the two analog supply pads, which belong to the analog group
 and have no driver in this design.
 
-4 Decks
+4 Power of the BIST workload
+============================
+
+The same configuration ran the power and IR checks on the bist run's
+window (``-D power_run=test=bist -D power_from=bist_start_ns -D
+power_to=bist_end_ns``, 18.2 to 303.5 us). The BIST draws less in all but
+more in the core, since the streaming peak's power is mostly the pads
+driving their board loads, which the IR check leaves out.
+
+==========================  ==============  ==============
+Figure                      Streaming peak  BIST
+==========================  ==============  ==============
+Power                       184.4 mW        94.8 mW
+Of it, pads                 126.9 mW        33.0 mW
+Core (power less pads)      57.5 mW         61.8 mW
+Static IR drop              1.10% (13.2 mV) 1.22% (14.6 mV)
+Current density, worst      18.9% (TopVia2) 20.8% (Metal5 SRAM strap)
+==========================  ==============  ==============
+
+So the design review's premise that the BIST draws less than the
+streaming peak (finding R12) holds for the chip's power and not for the
+core grid, which carries 7% more current in the BIST. Both stay within
+the IR limit of 1.6% and the current-density bar of 70%.
+
+5 Decks
 =======
 
-DRC and LVS had not finished when this record was written.
+LVS failed one item of 28, on shorts: VDD with VSS, and each analog
+supply pad's unconnected pin with its abutting bond pad. DRC had not
+finished when this record was written.
 
-5 Unchecked
+6 Unchecked
 ===========
 
-The ECO stage did not finish, so no final database, views or scan shift
-on the routed netlist came from this run. The fixes above were run in
-run R15.
+The ECO stage did not finish, so no final database or views came from
+this run. The scan shift simulation (6,595 flops in 8 chains) and the
+four-state reset run (with the chains loaded in test_mode) passed on the
+finished database's netlist. The fixes above were run in run R15.

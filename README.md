@@ -50,8 +50,9 @@ detail.
 | Clocks: port register skew, fanout, slew | within the limits | skew and fanout pass; one clock pin at 155 ps (150 ps) | signoff `clocks`, `electrical`, run R15 |
 | Port register skew and macro clock offset (own clock report) | 2% of the period; macros 0.8 to 1.5 ns early | 0.553 ns over 1,557 bank and pad port registers; offsets 0.766 to 1.244 ns | `scripts/clock_report.py` on the views of run R15 |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written by `flow/views.tcl` and `flow/gds.py`, from finished databases (R14 GDS, R15 views) | runs R14, R15 |
-| Static IR drop per rail at peak power | at most 1.6% | 1.10% (13.2 mV) | signoff `ir`, run R14 |
-| Supply current density at 1.25 x peak | at most 70% of the LEF limit | 18.9% worst (a TopVia2 of a VSS underpass) | `make current-density`, run R14 |
+| Static IR drop per rail at peak power | at most 1.6% | 1.10% (13.2 mV) streaming; 1.22% (14.6 mV) in the BIST | signoff `ir`, run R14 |
+| Supply current density at 1.25 x peak | at most 70% of the LEF limit | 18.9% worst streaming (a TopVia2 of a VSS underpass); 20.8% in the BIST | `make current-density`, run R14 |
+| BIST below the streaming peak | less power | 94.8 mW against 184.4 mW, but 61.8 mW against 57.5 mW in the core | signoff `power` with `-D power_run=test=bist`, run R14 |
 | Routing | no marker, open or short | 0 router markers; fails on a VDD-VSS short at a corner pad feed (fixed in the scripts after R15) and on ports above Metal5 (listed) | signoff `routing`, run R15 |
 | DRC and LVS | clean | LVS fails on the grid short and on the analog pads' pins (open); DRC not finished | signoff `lvs`, `drc`, run R14 |
 
@@ -95,6 +96,10 @@ scripts have not yet met are these:
   (a fault of the configuration, not yet corrected);
 - the project's clock report holds port registers to 2% of the period,
   the plan's target, and the tree stage reaches 0.215 ns against 0.150 ns;
+- the BIST draws less power than the streaming peak, as the design
+  review assumed, but 7% more in the core, because the streaming peak's
+  power is mostly the pads driving their board loads; both IR drops and
+  current densities stay within their limits;
 - DRC on the full chip did not finish within this round.
 
 Two items come from the locked limits and stand in `signoff/pending`: the
