@@ -196,9 +196,13 @@ parts of the cover are still planned.
      - BIST runs on one macro at a time, about 28,600 cycles a pass.
      - The bist run passes on the RTL at commit e37686b. All eleven macros
        pass, and a core reset during the second run finds some macros done and
-       the rest not, as it must when they run in turn. signoff gatesim on the
-       final netlist and the project power and IR run on the BIST workload
-       have not run. Planned.
+       the rest not, as it must when they run in turn. signoff gatesim
+       passed the bist run on the finished netlist of run R14 from three
+       random starts and all ones. Power and IR on the bist run's window
+       (run R14): 94.8 mW against the streaming peak's 184.4 mW, but 61.8
+       against 57.5 mW in the core, so the core grid carries 7% more in the
+       BIST (IR drop 1.22% against 1.10%, worst current density 20.8% against
+       18.9%), within both limits.
    * - R13
      - Metal1 and Metal5 both run horizontally, so a Metal5 strap lands vias
        only on the rail under it and five of every six rails float.
