@@ -126,8 +126,8 @@ result.
 | `make reset-x RESET_X_NETLIST=F` | the four-state reset run on the RTL or a netlist |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
-an empty HOME it passed in 26 minutes at commit 7d140e4, at low priority
-beside a flow run. The build folder
+an empty HOME it passed in 22 minutes at commit 7fdea11, beside a flow
+run. The build folder
 `build/` holds every generated file and is never committed.
 
 ## Documents
