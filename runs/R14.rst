@@ -163,7 +163,23 @@ the IR limit of 1.6% and the current-density bar of 70%.
 
 LVS failed one item of 28, on shorts: VDD with VSS, and each analog
 supply pad's unconnected pin with its abutting bond pad. DRC had not
-finished when this record was written.
+finished when this record was written: its largest deck had run for over
+80 minutes. The decks that had finished left the markers below in their
+reports, which are not sign-off's verdict.
+
+=======  =======  ==================================================
+Deck     Markers  Largest rules
+=======  =======  ==================================================
+back     1,252    Pad.fR_M2 570, TM2.b 176, Pad.fR_TM2 104,
+                  Pad.fR_TM1, M3, M4 and M5 80 each, TM2.a 75
+front    264      AFil.c1 260, GFil.d 4
+density  13       M2Fil.h 6, M3Fil.h 3, M5Fil.h 3, M4Fil.h 1
+wells    0
+=======  =======  ==================================================
+
+The Pad rules fall on the 80 pads, about seven for each metal layer, and
+the TopMetal2 rules on the ring, pad feeds or bond pads. They were not
+examined further in this round.
 
 6 Unchecked
 ===========
