@@ -143,15 +143,15 @@ power_to=bist_end_ns``, 18.2 to 303.5 us). The BIST draws less in all but
 more in the core, since the streaming peak's power is mostly the pads
 driving their board loads, which the IR check leaves out.
 
-==========================  ==============  ==============
-Figure                      Streaming peak  BIST
-==========================  ==============  ==============
-Power                       184.4 mW        94.8 mW
-Of it, pads                 126.9 mW        33.0 mW
-Core (power less pads)      57.5 mW         61.8 mW
-Static IR drop              1.10% (13.2 mV) 1.22% (14.6 mV)
-Current density, worst      18.9% (TopVia2) 20.8% (Metal5 SRAM strap)
-==========================  ==============  ==============
+========================  ==================  ==========================
+Figure                    Streaming peak      BIST
+========================  ==================  ==========================
+Power                     184.4 mW            94.8 mW
+Of it, pads               126.9 mW            33.0 mW
+Core (power less pads)    57.5 mW             61.8 mW
+Static IR drop            1.10% (13.2 mV)     1.22% (14.6 mV)
+Current density, worst    18.9% (TopVia2)     20.8% (Metal5 SRAM strap)
+========================  ==================  ==========================
 
 So the design review's premise that the BIST draws less than the
 streaming peak (finding R12) holds for the chip's power and not for the
