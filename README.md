@@ -129,8 +129,8 @@ result.
 | `make reset-x RESET_X_NETLIST=F` | the four-state reset run on the RTL or a netlist |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
-an empty HOME it passed in 22 minutes at commit 7fdea11, beside a flow
-run. The build folder
+an empty HOME it passed in 21 minutes at commit 16e2d8e, beside a flow
+run; the commits after it change only documents and run records. The build folder
 `build/` holds every generated file and is never committed.
 
 ## Documents
