@@ -162,24 +162,29 @@ the IR limit of 1.6% and the current-density bar of 70%.
 =======
 
 LVS failed one item of 28, on shorts: VDD with VSS, and each analog
-supply pad's unconnected pin with its abutting bond pad. DRC had not
-finished when this record was written: its largest deck had run for over
-80 minutes. The decks that had finished left the markers below in their
-reports, which are not sign-off's verdict.
+supply pad's unconnected pin with its abutting bond pad. DRC ran for 172
+minutes and passed 3 of its 13 items. The failing rules are listed below.
 
-=======  =======  ==================================================
-Deck     Markers  Largest rules
-=======  =======  ==================================================
-back     1,252    Pad.fR_M2 570, TM2.b 176, Pad.fR_TM2 104,
-                  Pad.fR_TM1, M3, M4 and M5 80 each, TM2.a 75
-front    264      AFil.c1 260, GFil.d 4
-density  13       M2Fil.h 6, M3Fil.h 3, M5Fil.h 3, M4Fil.h 1
-wells    0
-=======  =======  ==================================================
+=========  =======  ===================================================
+Rule       Markers  Place
+=========  =======  ===================================================
+AFil.c1    247      Activ fill against Activ, along the die edge
+GFil.d     4        GatPoly fill near the die corners
+M2Fil.h    6        Metal2 density in 800 um windows
+M3Fil.h    3        Metal3 density in 800 um windows
+M4Fil.h    1        Metal4 density in an 800 um window
+M5Fil.h    3        Metal5 density in 800 um windows
+TM1.b      5        TopMetal1 spacing at the east VSS underpass (2204, 1331)
+TM2.a      42       TopMetal2 width, at the southeast ring corner (2211, 379)
+TM2.b      128      TopMetal2 spacing, at the same corner
+TM2.bR     2        wide TopMetal2 spacing on the west ring (373, 1292)
+=========  =======  ===================================================
 
-The Pad rules fall on the 80 pads, about seven for each metal layer, and
-the TopMetal2 rules on the ring, pad feeds or bond pads. They were not
-examined further in this round.
+The TopMetal1 and TopMetal2 markers sit at the two VDD-VSS overlaps that
+runs R14 and R15 found in the grid, both fixed in ``flow/pdn.tcl`` since.
+The fill rules belong to the GDS stage's fill, which left Activ fill too
+close to the seal ring region and four windows of metal below 25%. They
+were not examined further in this round.
 
 6 Unchecked
 ===========

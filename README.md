@@ -54,7 +54,7 @@ detail.
 | Supply current density at 1.25 x peak | at most 70% of the LEF limit | 18.9% worst streaming (a TopVia2 of a VSS underpass); 20.8% in the BIST | `make current-density`, run R14 |
 | BIST below the streaming peak | less power | 94.8 mW against 184.4 mW, but 61.8 mW against 57.5 mW in the core | signoff `power` with `-D power_run=test=bist`, run R14 |
 | Routing | no marker, open or short | 0 router markers; fails on a VDD-VSS short at a corner pad feed (fixed in the scripts after R15) and on ports above Metal5 (listed) | signoff `routing`, run R15 |
-| DRC and LVS | clean | LVS fails on the grid short and on the analog pads' pins (open); DRC not finished, over 1,500 markers in its finished decks | signoff `lvs`, `drc`, run R14 |
+| DRC and LVS | clean | LVS fails on the grid short and on the analog pads' pins (open); DRC fails 10 of 13 items (grid overlaps, fill spacing, fill density) | signoff `lvs`, `drc`, run R14 |
 
 ## What is closed and what is open
 
@@ -100,10 +100,10 @@ scripts have not yet met are these:
   review assumed, but 7% more in the core, because the streaming peak's
   power is mostly the pads driving their board loads; both IR drops and
   current densities stay within their limits;
-- DRC on the full chip did not finish within this round. Its finished
-  decks reported over 1,500 markers on run R14's GDS, mostly pad rules
-  on the 80 pads, TopMetal2 spacing and width, Activ fill spacing and
-  metal fill density (see `runs/R14.rst`).
+- DRC on run R14's GDS fails 10 of 13 items: TopMetal1 and TopMetal2
+  width and spacing at the two grid overlaps (fixed in `flow/pdn.tcl`
+  since), Activ and GatPoly fill spacing (251 markers) and metal fill
+  density in 13 windows of 800 um (see `runs/R14.rst`).
 
 Two items come from the locked limits and stand in `signoff/pending`: the
 port entry for the channels gives the bidirectional DQ pins a buf_4 driver
