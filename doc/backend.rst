@@ -278,11 +278,31 @@ The GDS is built in KLayout from ``final.def``, in the steps listed below.
                                             every metal over the analog keep-out, read from
                                             the DEF's TopMetal2 obstructions
 3   metal fill (kit ``filler.py``)          Metal1 to TopMetal2 fill inside the seal ring
+3a  metal refill (``gds.py``, metal_fill)   the kit's Metal2 to Metal5 fill replaced by a
+                                            denser one of 2 um and 1 um squares
 4   blockage (``gds.py``, blockage)         a light layout of the seal ring, the keep-out and
-                                            every placed cell outline grown by 1.5 um
+                                            every placed cell outline grown by 1.5 um, and
+                                            the seal ring's Activ, GatPoly, Cont, implant
+                                            and well shapes grown by 1.5 um
 5   front-end fill (kit ``filler.py``)      Activ and GatPoly fill on that light layout
 6   merge (``gds.py``, merge)               the fill of step 5 added to the chip of step 3
 ==  ======================================  ==================================================
+
+The kit's metal fill keeps 1.5 to 2 um between its squares. On run R14 it
+left Metal2 to Metal5 under the 25% that MFil.h asks in 13 of the 800 um
+windows over the core (Metal2 at 20.0 to 21.5%). Step 3a removes the kit's
+Metal2 to Metal5 squares and fills again with 2 um squares, then 1 um
+squares in what is left, 0.6 um apart (MFil.b), 0.42 um from drawn metal
+(MFil.c) and 1 um from TRANS, inside the seal ring and off the no-fill and
+slit markers, in 100 um tiles that each read the shapes around them.
+
+On run R14 the blockage layout held only the seal ring's outline layer, so
+the Activ fill came within 0.42 um of the seal ring's own Activ along the
+north edge (AFil.c1, 247) and the GatPoly fill within 1.1 um of it at the
+four corners (GFil.d, 4). The seal ring's front-end shapes are now part of
+the blockage. A separation check of the fill against the seal ring's
+shapes, run on run R14's layouts with KLayout, found 247 and 4 such pairs
+before the change and none after it; the decks' verdict is sign-off's.
 
 The kit's Activ and GatPoly fill needs most of an hour and 14 GB on the
 whole chip, because it sizes every shape of every cell. On the light layout
@@ -294,21 +314,42 @@ and their labels on datatype 25.
 7 ECO
 =====
 
-The ECO stage runs in three OpenROAD sessions. The first extracts
-``8_finish.odb`` with the kit's rules and writes only a SPEF, because
-``extract_parasitics`` drops the router's patches from the database that it
-reads. The second reads that SPEF for both corners. Where setup or hold
-misses remain, it removes the filler, repairs design and timing, legalizes
-with every other cell locked, removes the wires of each net whose pins were
-added, removed or moved, and routes those nets again globally. Antenna
-diodes are inserted on these global routes before the one detailed route,
-because a diode added to the routed chip costs another detailed route.
-Up to two more rounds of antenna repair follow the detailed route. The
-session then fills, connects the supplies and writes ``final.odb`` and
-``final.def``. Without misses it writes the finished database unchanged.
-The third session extracts ``final.odb`` and adds its figures to the
-before and after figures in ``reports/9_eco.txt``. The stage's inputs are
-the finished database and committed files only.
+The ECO stage runs in OpenROAD sessions of its own. The first extracts
+``8_finish.odb`` with the kit's rules and writes only a SPEF for each
+corner, scaled as sign-off scales it (capacitance times 1.12 at slow, 1.0
+at typical, 0.88 at fast), because ``extract_parasitics`` drops the
+router's patches from the database that it reads.
+
+Nine probe sessions follow, three at a time: the shift, capture and func
+modes at the slow, typical and fast corners, each session with one mode
+and one corner loaded. Each writes the endpoints whose hold slack is under
+0.05 ns to ``reports/9_eco_probe_MODE_CORNER.tsv``: every endpoint in
+shift and capture, where the clock muxes put both sides of the clock
+crossings on core_clk (the synchronizers' first stages of the two FIFOs,
+-0.25 ns on run R15's finished database), and the host outputs in func,
+whose forwarded clock mixes corners in a session that loads two (hrx_ready,
+-0.05 ns at fast on run R15).
+
+The repair session reads the SPEF for the slow and fast corners and the
+func SDC. Where setup or hold misses remain or a probe listed an endpoint,
+it removes the filler, repairs design and timing, puts a delay cell
+(``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.23 ns)
+ahead of each probed endpoint or ahead of the pad of a probed output,
+legalizes with every other cell locked, removes the wires of each net whose
+pins were added, removed or moved, and routes those nets again globally. A
+missing or unfinished probe file, or an unparsed line in one, stops the
+stage. Antenna diodes are inserted on these global routes before the one
+detailed route, because a diode added to the routed chip costs another
+detailed route. Where the detailed route stops on a pin without an access
+point (DRT-1231, which met a clock leaf buffer that the ECO had not
+touched in run R15), the stage reads the pin from the router's log,
+removes the wires of every net on that pin's cell and routes again, up to
+four times. Up to two more rounds of antenna repair follow the detailed
+route. The session then fills, connects the supplies and writes
+``final.odb`` and ``final.def``. Without misses it writes the finished
+database unchanged. The last session extracts ``final.odb`` and adds its
+figures to the before and after figures in ``reports/9_eco.txt``. The
+stage's inputs are the finished database and committed files only.
 
 8 Views
 =======

@@ -294,7 +294,7 @@ The grid elements are listed below.
 =================  ==========  =========  =========  ===========================================
 Element            Layer       Width um   Pitch um   Notes
 =================  ==========  =========  =========  ===========================================
-Core ring          TopMetal2   20         -          VDD outer, VSS inner, 4 um apart, 6 um
+Core ring          TopMetal2   20         -          VDD outer, VSS inner, 5 um apart (TM2.bR), 6 um
                                                      from the core, open across the keep-out
 VDD pad feed       TopMetal2   30         -          overlaps the pad's TopMetal2 vdd pin
 VSS pad feed       TopMetal2   30         -          TopVia2 array (2 um pitch) on the pad's

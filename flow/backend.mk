@@ -34,9 +34,9 @@ $(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/cts
 $(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
-$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/eco.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py))
-$(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/views.tcl $(CONSTRAINTS) \
+$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/eco.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py flow/backend.mk))
+$(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/corners.tcl flow/views.tcl $(CONSTRAINTS) \
   $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
 
 # ============================================================================
@@ -70,11 +70,20 @@ $(STAGE_DIR)/8_finish.odb: $(FLOW_STAMPS)/finish.sha
 $(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
 	@test -f $@
 
-# The ECO extracts the finished database, repairs on those parasitics and
-# extracts the result, each extraction in a session of its own.
+# The ECO extracts the finished database, probes hold in the scan modes
+# and at the host outputs one mode and corner a session (three at a
+# time), repairs on those parasitics and extracts the result, each
+# extraction in a session of its own.
+ECO_PROBES = $(foreach mode,shift capture func,$(foreach corner,slow typ fast,$(mode):$(corner)))
+
 $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; ECO_STEP=extract $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/9_eco.log
+	rm -f $(REPORTS)/9_eco_probe_*.tsv
+	echo $(ECO_PROBES) | tr ' ' '\n' | xargs -P 3 -I{} sh -c 'probe={}; \
+	  ECO_STEP=probe ECO_MODE=$${probe%%:*} ECO_CORNER=$${probe##*:} \
+	  openroad -exit -no_init -threads 2 flow/eco.tcl > $(FLOW_LOGS)/9_eco_probe_$${probe%%:*}_$${probe##*:}.log 2>&1 \
+	  || { echo "ECO probe {} failed"; exit 255; }'
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/9_eco.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
 	set -o pipefail; ECO_STEP=check $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
 	@test -f $@
@@ -88,8 +97,8 @@ $(STAGE_DIR)/final.png: $(STAGE_DIR)/final.odb flow/layout_image.py
 # ============================================================================
 
 # Stream-out and seal ring, keep-out markers, the kit's metal fill on the
-# chip, the kit's Activ and GatPoly fill on a blockage layout, and the
-# merge of both fills.
+# chip with a denser fill of our own on Metal2 to Metal5, the kit's Activ
+# and GatPoly fill on a blockage layout, and the merge of both fills.
 GDS_STEPS = $(STAGE_DIR)/gds
 
 $(STAGE_DIR)/final.gds: $(FLOW_STAMPS)/gds.sha
@@ -100,11 +109,13 @@ $(STAGE_DIR)/final.gds: $(FLOW_STAMPS)/gds.sha
 	  -rd def_file=$(STAGE_DIR)/final.def -rd output=$(GDS_STEPS)/2_keepout.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/10_metal_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/3_metal_fill.gds \
 	  -rd no_activ $(GDS_STEPS)/2_keepout.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
+	set -o pipefail; $(TIMED) $(FLOW_LOGS)/10_metal_refill.time $(KLAYOUT_RUN) -r flow/gds.py -rd step=metal_fill \
+	  -rd input=$(GDS_STEPS)/3_metal_fill.gds -rd output=$(GDS_STEPS)/3_metal_refill.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
 	set -o pipefail; $(KLAYOUT_RUN) -r flow/gds.py -rd step=blockage -rd input=$(GDS_STEPS)/2_keepout.gds \
 	  -rd output=$(GDS_STEPS)/4_blockage.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/10_front_fill.time $(KLAYOUT_RUN) -r $(KIT_FILLER) -rd output_file=$(GDS_STEPS)/5_front_fill.gds \
 	  -rd no_metal -rd no_topmetal $(GDS_STEPS)/4_blockage.gds 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
-	set -o pipefail; $(KLAYOUT_RUN) -r flow/gds.py -rd step=merge -rd input=$(GDS_STEPS)/3_metal_fill.gds \
+	set -o pipefail; $(KLAYOUT_RUN) -r flow/gds.py -rd step=merge -rd input=$(GDS_STEPS)/3_metal_refill.gds \
 	  -rd fill=$(GDS_STEPS)/5_front_fill.gds -rd output=$@ 2>&1 | tee -a $(FLOW_LOGS)/10_gds.log
 	@test -f $@
 

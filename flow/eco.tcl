@@ -3,11 +3,20 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set report_dir $build_dir/reports
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set step       [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set hold_margin  0.05
+set delay_cell   sg13g2_dlygate4sd3_1
+# The probes: each scan mode at every corner, and the host outputs in the
+# functional mode, whose forwarded clock mixes corners in a two-corner
+# session. Each probe runs in a session of its own with one corner.
+set probe_modes   {shift capture func}
+set probe_corners {slow typ fast}
+set host_outputs  {htx_data* htx_valid hrx_ready}
 file mkdir $report_dir
 
 proc summary {label} {
@@ -35,7 +44,7 @@ if {$step in {extract check}} {
   # corner 0.88, so each corner gets its own scaled copy. Each adjust_rc
   # scales the extracted values, not those of the call before.
   set prefix [expr {$step eq "extract" ? "9_eco" : "9_final"}]
-  foreach {corner factor} {slow 1.12 fast 0.88} {
+  foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
     adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $build_dir/${prefix}_$corner.spef
   }
@@ -55,6 +64,176 @@ if {$step in {extract check}} {
   puts $channel $line
   close $channel
   exit
+}
+
+
+# ============================================================================
+# Hold probes
+# ============================================================================
+
+# The repair session holds the functional mode at the slow and fast
+# corners. Hold in shift and capture, where the clock muxes put the
+# crossings' registers on one clock, and at the host outputs, is probed
+# here, one mode and one corner a session, and mended in the repair
+# session by delay cells at the endpoints that the probes list.
+if {$step eq "probe"} {
+  set mode   $::env(ECO_MODE)
+  set corner $::env(ECO_CORNER)
+  read_corner $corner
+  read_db $build_dir/8_finish.odb
+  read_spef $build_dir/9_eco_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+  set_propagated_clock [all_clocks]
+  set outputs {}
+  foreach port [get_ports $host_outputs] {
+    lappend outputs [get_full_name $port]
+  }
+  set channel [open $report_dir/9_eco_probe_${mode}_$corner.tsv w]
+  puts $channel "# hold endpoints under $hold_margin ns, mode $mode, corner $corner"
+  set count 0
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin  [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {$mode eq "func" && [lsearch -exact $outputs $name] < 0} {
+      continue
+    }
+    puts $channel [format "%s\t%.4f" $name [get_property $end slack]]
+    incr count
+  }
+  puts $channel "# end, $count endpoints"
+  close $channel
+  puts "ECO probe $mode $corner: $count hold endpoints under $hold_margin ns"
+  exit
+}
+
+
+# ============================================================================
+# Probe results
+# ============================================================================
+
+# The worst slack of every endpoint that a probe listed. A probe file that
+# is missing or unfinished stops the stage.
+proc probe_endpoints {} {
+  global report_dir probe_modes probe_corners
+  set worst [dict create]
+  foreach mode $probe_modes {
+    foreach corner $probe_corners {
+      set file $report_dir/9_eco_probe_${mode}_$corner.tsv
+      if {![file exists $file]} {
+        error "ECO: probe $file missing"
+      }
+      set channel [open $file]
+      set lines [split [string trim [read $channel]] \n]
+      close $channel
+      if {![string match "# end, *" [lindex $lines end]]} {
+        error "ECO: probe $file unfinished"
+      }
+      foreach line $lines {
+        if {[string match #* $line]} {
+          continue
+        }
+        if {![regexp {^(\S+)\t(-?[0-9.]+)$} $line -> name slack]} {
+          error "ECO: unparsed probe line in $file: $line"
+        }
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+          dict set worst $name $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# A delay cell ahead of each listed endpoint, or ahead of the pad of a
+# listed output port; two in series where one (about 0.3 ns at the fast
+# corner) would not reach the margin.
+proc insert_hold_delays {worst} {
+  global hold_margin delay_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {name slack} $worst {
+    if {[string first / $name] < 0} {
+      set load [$block findITerm pad_[string map {[ _ ] {}} $name]/c2p]
+    } else {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for probe endpoint $name"
+      }
+      set load [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    }
+    if {$load eq "NULL"} {
+      error "ECO: no pin for probe endpoint $name"
+    }
+    set cells [expr {($hold_margin - $slack) > 0.28 ? 2 : 1}]
+    lassign [[$load getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    for {set i 0} {$i < $cells} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [string map {\[ \\[ \] \\]} $pin_name]] \
+        -buffer_name eco_hold_$count -location $location
+      incr count
+    }
+    puts [format "ECO hold delay: %d x %s ahead of %s (probe slack %.3f ns)" $cells $delay_cell $pin_name $slack]
+  }
+  return $count
+}
+
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# The pins that the router found without an access point, from its log.
+proc access_misses {log} {
+  set pins {}
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231, on a clock leaf buffer in run R15). The
+# wires of every net on that pin's cell go, and the route runs again.
+proc route_eco {report_dir attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set log $report_dir/9_eco_droute_$attempt.log
+    if {![catch {tee -file $log {detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1}} message]} {
+      puts "ECO detailed route: attempt $attempt finished"
+      return
+    }
+    set pins [access_misses $log]
+    puts "ECO detailed route: attempt $attempt stopped ($message) on [llength $pins] pins: $pins"
+    if {$pins eq {}} {
+      error "ECO detailed route stopped: $message"
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO detailed route: no instance for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          puts "ECO detailed route: wires of [$net getName] cleared"
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+  }
+  error "ECO detailed route: pins without access after $attempts attempts"
 }
 
 load_stage 8_finish
@@ -84,9 +263,12 @@ foreach corner {slow fast} {
 # those counts never reach zero and only timing misses start a round.
 # The round repairs slew and capacitance wherever a cell can.
 set before [summary before]
+set probed [probe_endpoints]
+puts "ECO probes: [dict size $probed] endpoints under $hold_margin ns"
 set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
                   || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
-                  || [sta::worst_slack_scene [sta::find_scene fast] min] < 0}]
+                  || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
+                  || [dict size $probed] > 0}]
 
 # ============================================================================
 # Repair
@@ -180,7 +362,8 @@ if {$misses} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.03 -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  puts "ECO hold delay cells: [insert_hold_delays $probed]"
 
   # Only new and resized cells move in legalization.
   foreach inst $locked {
@@ -216,7 +399,7 @@ if {$misses} {
   puts "ECO nets beside new cells: [clear_neighbours $locked 3.0]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
-  detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
+  route_eco $report_dir 4
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     foreach inst $locked {
       $inst setPlacementStatus LOCKED
@@ -225,7 +408,7 @@ if {$misses} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1
+    route_eco $report_dir 4
   }
   filler_placement $fill_cells
   check_placement -verbose

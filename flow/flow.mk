@@ -34,13 +34,14 @@ groute:    $(STAGE_DIR)/5_groute.odb
 # Content stamps
 # ============================================================================
 
-# A stamp holds the hash of its inputs' contents and is rewritten only when
-# that hash changes, so a stage reruns on new content and never on a new
-# date alone. A missing input stops the build.
+# A stamp holds the hash of its inputs' contents, without their paths, and
+# is rewritten only when that hash changes, so a stage reruns on new
+# content and never on a new date or a moved build folder alone. A
+# missing input stops the build.
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) | sha256sum > $$@.new
+	@sha256sum $(2) | cut -d' ' -f1 | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 

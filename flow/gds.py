@@ -5,6 +5,7 @@
 # klayout -n sg13g2 -zz -r flow/gds.py -rd step=stream   -rd def_file=F -rd output=F
 # klayout -n sg13g2 -zz -r flow/gds.py -rd step=keepout  -rd input=F -rd def_file=F -rd output=F
 # klayout -n sg13g2 -zz -r flow/gds.py -rd step=blockage -rd input=F -rd output=F
+# klayout -n sg13g2 -zz -r flow/gds.py -rd step=metal_fill -rd input=F -rd output=F
 # klayout -n sg13g2 -zz -r flow/gds.py -rd step=merge    -rd input=F -rd fill=F -rd output=F
 #
 # The kit's filler.py runs between these steps: the metal fill on the
@@ -42,6 +43,8 @@ FRONT_FILL = [(1, 22), (5, 22)]
 # every Activ, GatPoly, Cont and NWell shape inside them (AFil.c, AFil.d,
 # GFil.d and GFil.e need at most 1.1 um).
 OUTLINE_MARGIN = 1.5
+# Activ, GatPoly, Cont, nSD, pSD, SalBlock, NWell and nBuLay
+SEAL_FRONT_LAYERS = {1, 5, 6, 7, 14, 28, 31, 32}
 
 
 def fail(message):
@@ -176,17 +179,137 @@ def blockage():
     outlines = pya.Region()
     count = 0
     margin = int(round(OUTLINE_MARGIN / layout.dbu))
+    seal_front = 0
     for instance in top.each_inst():
         name = instance.cell.name
-        if name.startswith("VIA_") or "sealring" in name.lower():
+        if name.startswith("VIA_"):
+            continue
+        if "sealring" in name.lower():
+            # The seal ring's own Activ, GatPoly, Cont, implants and wells
+            # keep the fill away too (AFil.c1 and GFil.d along its edges).
+            for info in layout.layer_infos():
+                if info.layer in SEAL_FRONT_LAYERS and info.datatype == 0:
+                    iterator = pya.RecursiveShapeIterator(layout, instance.cell, layout.layer(info))
+                    shapes = pya.Region(iterator).transformed(instance.cplx_trans)
+                    seal_front += shapes.count()
+                    outlines += shapes.sized(margin)
             continue
         outlines.insert(instance.bbox().enlarged(margin, margin))
         count += 1
+    if seal_front == 0:
+        fail("no front-end shapes in the seal ring")
+    print(f"[INFO] blockage from {seal_front} seal ring shapes")
     for layer in (ACTIV_NOFILL, GATPOLY_NOFILL):
         target.shapes(result.layer(*layer)).insert(outlines)
         target.shapes(result.layer(*layer)).insert(pya.Region(top.begin_shapes_rec(layout.layer(*layer))))
     print(f"[INFO] blockage from {count} cell outlines")
     save(result, argument("output"))
+
+
+# ============================================================================
+# Metal fill
+# ============================================================================
+
+# The kit's metal fill keeps 1.5 to 2 um between its squares, which left
+# Metal2 to Metal5 under the 25% coverage of MFil.h in 800 um windows
+# over the core. Its Metal2 to Metal5 squares are replaced here by a
+# denser fill: 2 um squares where room allows, then 1 um squares, each
+# 0.6 um from the next fill (MFil.b), 0.42 um from drawn metal (MFil.c)
+# and 1 um from TRANS, inside the seal ring and off the no-fill and slit
+# markers. Metal1 and the top metals keep the kit's fill.
+FILL_METALS = [10, 30, 50, 67]
+FILL_SPACE = 0.6
+FILL_TO_METAL = 0.42
+FILL_TO_TRANS = 1.0
+FILL_SQUARES = [2.0, 1.0]
+FILL_TILE = 100.0
+TRANS_LAYER = (26, 0)
+NO_METAL_FILL = (160, 0)
+KIT_FILL_CELL = re.compile(r"Met(\d)_[SM]_FILL_CELL")
+
+
+def metal_fill():
+    layout = pya.Layout()
+    layout.read(argument("input"))
+    top = layout.cell(DESIGN)
+    dbu = layout.dbu
+
+    def shapes(layer, box=None):
+        index = layout.layer(*layer)
+        if box is None:
+            return pya.Region(top.begin_shapes_rec(index))
+        return pya.Region(top.begin_shapes_rec_overlapping(index, box))
+
+    seal = shapes(SEAL_LAYER)
+    if seal.is_empty():
+        fail("no seal ring in the input")
+    inside = seal.holes()
+
+    # The kit's squares on Metal2 to Metal5 go.
+    removed = 0
+    for instance in list(top.each_inst()):
+        match = KIT_FILL_CELL.match(instance.cell.name)
+        if match and int(match.group(1)) in (2, 3, 4, 5):
+            instance.delete()
+            removed += 1
+    print(f"[INFO] removed {removed} kit fill instances on Metal2 to Metal5")
+
+    # Each fill cell's footprint carries half the fill spacing all round,
+    # so the keep-outs shrink by that half. The chip is filled in tiles,
+    # each reading the shapes around it, since one region for the whole
+    # chip took a quarter of an hour a layer.
+    halo = int(round(FILL_SPACE / 2 / dbu))
+    keep = int(round(FILL_TO_METAL / dbu)) - halo
+    keep_trans = int(round(FILL_TO_TRANS / dbu)) - halo
+    reach = int(round(2.0 / dbu))
+    tile = int(round(FILL_TILE / dbu))
+    area = inside.bbox()
+
+    # The fill is built in a layout of its own and joined at the end: a
+    # chip cell changed between tiles sorts its instances again for each
+    # tile's query.
+    fill = pya.Layout()
+    fill.dbu = dbu
+    fill_top = fill.create_cell("METAL_FILL")
+    for number in FILL_METALS:
+        index = fill.layer(number, 22)
+        cells = []
+        for size in FILL_SQUARES:
+            side = int(round(size / dbu))
+            cell = fill.create_cell(f"M{number}_FILL_{size:.0f}UM")
+            cell.shapes(index).insert(pya.Box(0, 0, side, side))
+            cells.append((cell, pya.Box(-halo, -halo, side + halo, side + halo)))
+        for x in range(area.left, area.right, tile):
+            for y in range(area.bottom, area.top, tile):
+                box = pya.Box(x, y, min(x + tile, area.right), min(y + tile, area.top))
+                near = box.enlarged(reach, reach)
+                drawn = shapes((number, 0), near) + shapes((number, 2), near)
+                region = ((inside & pya.Region(box)) - drawn.sized(keep)
+                          - shapes(TRANS_LAYER, near).sized(keep_trans) - shapes(NO_METAL_FILL, near)
+                          - shapes((number, 23), near) - shapes((number, 24), near))
+                for cell, footprint in cells:
+                    if region.is_empty():
+                        break
+                    remaining = pya.Region()
+                    fill_top.fill_region(region, cell.cell_index(), footprint, None, remaining,
+                                         pya.Vector(), None, pya.Box())
+                    region = remaining
+    counts = {}
+    for instance in fill_top.each_inst():
+        counts[instance.cell.name] = counts.get(instance.cell.name, 0) + instance.size()
+    for number in FILL_METALS:
+        placed = 0
+        for size in FILL_SQUARES:
+            name = f"M{number}_FILL_{size:.0f}UM"
+            placed += counts.get(name, 0)
+            print(f"[INFO] layer {number}/22: {counts.get(name, 0)} squares of {size} um")
+        if placed == 0:
+            fail(f"no fill placed on layer {number}")
+
+    target = layout.create_cell("METAL_FILL")
+    target.copy_tree(fill_top)
+    top.insert(pya.CellInstArray(target.cell_index(), pya.Trans()))
+    save(layout, argument("output"))
 
 
 # ============================================================================
@@ -207,7 +330,8 @@ def merge():
     save(layout, argument("output"))
 
 
-steps = {"stream": stream, "keepout": keepout, "blockage": blockage, "merge": merge}
+steps = {"stream": stream, "keepout": keepout, "blockage": blockage, "metal_fill": metal_fill,
+         "merge": merge}
 step_name = argument("step")
 if step_name not in steps:
     fail(f"unknown step {step_name}")

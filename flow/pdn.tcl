@@ -21,8 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
+# The two rings stand 5 um apart: TopMetal2 lines wider than 5 um with a
+# parallel run over 50 um need that much (TM2.bR); 4 um failed it.
 set ring_width    20.0
-set ring_spacing  4.0
+set ring_spacing  5.0
 set ring_offset   6.0
 set strap_width   6.0
 set strap_pitch   100.0

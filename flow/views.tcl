@@ -3,31 +3,14 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set view       $::env(VIEW)
 set view_dir   $build_dir/views
 set report_dir $build_dir/reports
 set design     sittellon_nb
 file mkdir $view_dir
-
-set corners {
-  slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
-  typ  {typ_1p20V_25C   typ_1p2V_3p3V_25C    typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-proc read_corner {name} {
-  global corners kit_ref sram_cells
-  lassign [dict get $corners $name] cells pads srams
-  define_corners $name
-  read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-  read_liberty $kit_ref/sg13g2_io/lib/sg13g2_io_$pads.lib
-  foreach cell $sram_cells {
-    read_liberty $kit_ref/sg13g2_sram/lib/${cell}_$srams.lib
-  }
-  return $cells
-}
 
 # ============================================================================
 # Abstract and netlist
