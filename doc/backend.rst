@@ -323,7 +323,7 @@ router's patches from the database that it reads.
 Nine probe sessions follow, three at a time: the shift, capture and func
 modes at the slow, typical and fast corners, each session with one mode
 and one corner loaded. Each writes the endpoints whose hold slack is under
-0.05 ns to ``reports/9_eco_probe_MODE_CORNER.tsv``: every endpoint in
+0.03 ns to ``reports/9_eco_probe_MODE_CORNER.tsv``: every endpoint in
 shift and capture, where the clock muxes put both sides of the clock
 crossings on core_clk (the synchronizers' first stages of the two FIFOs,
 -0.25 ns on run R15's finished database), and the host outputs in func,
@@ -333,7 +333,7 @@ whose forwarded clock mixes corners in a session that loads two (hrx_ready,
 The repair session reads the SPEF for the slow and fast corners and the
 func SDC. Where setup or hold misses remain or a probe listed an endpoint,
 it removes the filler, repairs design and timing, puts a delay cell
-(``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.23 ns)
+(``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.25 ns)
 ahead of each probed endpoint or ahead of the pad of a probed output,
 legalizes with every other cell locked, removes the wires of each net whose
 pins were added, removed or moved, and routes those nets again globally. A

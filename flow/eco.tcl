@@ -10,6 +10,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set step       [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 set hold_margin  0.05
+# Probed endpoints get a delay cell under this hold slack. On run R15's
+# finished database 0.05 ns listed 113 scan endpoints at the fast corner,
+# 28 of them missing; the probes read parasitics scaled as sign-off's and
+# came out 0.05 ns more pessimistic than sign-off there.
+set probe_margin 0.03
 set delay_cell   sg13g2_dlygate4sd3_1
 # The probes: each scan mode at every corner, and the host outputs in the
 # functional mode, whose forwarded clock mixes corners in a two-corner
@@ -90,9 +95,9 @@ if {$step eq "probe"} {
     lappend outputs [get_full_name $port]
   }
   set channel [open $report_dir/9_eco_probe_${mode}_$corner.tsv w]
-  puts $channel "# hold endpoints under $hold_margin ns, mode $mode, corner $corner"
+  puts $channel "# hold endpoints under $probe_margin ns, mode $mode, corner $corner"
   set count 0
-  foreach end [find_timing_paths -path_delay min -slack_max $hold_margin \
+  foreach end [find_timing_paths -path_delay min -slack_max $probe_margin \
                  -group_path_count 100000 -endpoint_path_count 1] {
     set pin  [get_property $end endpoint]
     set name [get_full_name $pin]
@@ -104,7 +109,7 @@ if {$step eq "probe"} {
   }
   puts $channel "# end, $count endpoints"
   close $channel
-  puts "ECO probe $mode $corner: $count hold endpoints under $hold_margin ns"
+  puts "ECO probe $mode $corner: $count hold endpoints under $probe_margin ns"
   exit
 }
 
@@ -150,34 +155,30 @@ proc probe_endpoints {} {
 # listed output port; two in series where one (about 0.3 ns at the fast
 # corner) would not reach the margin.
 proc insert_hold_delays {worst} {
-  global hold_margin delay_cell
+  global probe_margin delay_cell
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   dict for {name slack} $worst {
+    # Probe names are the timer's: brackets in instance names are literal.
     if {[string first / $name] < 0} {
-      set load [$block findITerm pad_[string map {[ _ ] {}} $name]/c2p]
+      set pattern pad_[string map {[ _ ] {}} $name]/c2p
     } else {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for probe endpoint $name"
-      }
-      set load [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      set pattern [string map {[ \\[ ] \\]} $name]
     }
-    if {$load eq "NULL"} {
-      error "ECO: no pin for probe endpoint $name"
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] != 1} {
+      error "ECO: no single pin for probe endpoint $name"
     }
-    set cells [expr {($hold_margin - $slack) > 0.28 ? 2 : 1}]
+    set load [sta::sta_to_db_pin $pin]
+    set cells [expr {($probe_margin - $slack) > 0.28 ? 2 : 1}]
     lassign [[$load getInst] getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set pin_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
     for {set i 0} {$i < $cells} {incr i} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [string map {\[ \\[ \] \\]} $pin_name]] \
-        -buffer_name eco_hold_$count -location $location
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$count -location $location
       incr count
     }
-    puts [format "ECO hold delay: %d x %s ahead of %s (probe slack %.3f ns)" $cells $delay_cell $pin_name $slack]
+    puts [format "ECO hold delay: %d x %s ahead of %s (probe slack %.3f ns)" $cells $delay_cell [get_full_name $pin] $slack]
   }
   return $count
 }
@@ -264,7 +265,7 @@ foreach corner {slow fast} {
 # The round repairs slew and capacitance wherever a cell can.
 set before [summary before]
 set probed [probe_endpoints]
-puts "ECO probes: [dict size $probed] endpoints under $hold_margin ns"
+puts "ECO probes: [dict size $probed] endpoints under $probe_margin ns"
 set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
                   || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
                   || [sta::worst_slack_scene [sta::find_scene fast] min] < 0

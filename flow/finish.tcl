@@ -27,6 +27,22 @@ foreach inst [$block getInsts] {
 connect_supplies
 
 # ============================================================================
+# Analog pads
+# ============================================================================
+
+# The analog group's supply pads carry no port of this design, so each
+# pad pin and its abutting bond pad were two unconnected pins on one
+# piece of metal, which LVS reports as a short. They share a net of their
+# own. (Sign-off 1.6d builds its power bench with these nets; an earlier
+# version stopped on the analog pad's model, so run R15 left them open.)
+foreach pad {pad_ana_s0 pad_ana_s1} {
+  set net [odb::dbNet_create $block ${pad}_bond]
+  $net setSpecial
+  [[$block findInst $pad] findITerm pad] connect $net
+  [[$block findInst IO_BOND_$pad] findITerm pad] connect $net
+}
+
+# ============================================================================
 # Checks
 # ============================================================================
 
