@@ -164,7 +164,9 @@ proc insert_hold_delays {worst} {
     if {[string first / $name] < 0} {
       set pattern pad_[string map {[ _ ] {}} $name]/c2p
     } else {
-      set pattern [string map {[ \\[ ] \\]} $name]
+      # The instance's brackets are escaped, a bus pin's subscript is not.
+      set slash [string last / $name]
+      set pattern [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]
     }
     set pin [get_pins -quiet $pattern]
     if {[llength $pin] != 1} {
