@@ -38,11 +38,19 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 
 # The project's own checks of the final database run even where sign-off
 # fails elsewhere: current density on the current files of the ir check,
-# and skew and offsets at the port registers and macro clock pins.
+# skew and offsets at the port registers and macro clock pins, the scan
+# shift through every chain and the four-state reset run on the final
+# netlist, and utilization, keep-out and pad order on the final database.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: gds views
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
 	$(MAKE) --no-print-directory current-density || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; exit $$status
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(STAGE_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
+	openroad -python -exit -no_init scripts/check_floorplan.py $(STAGE_DIR)/final.odb || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -155,23 +155,20 @@ output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
-# Scan modes, tester timing. The tester's drivers are modelled by
-# sg13g2_buf_16, the library's strongest buffer: with sg13g2_buf_4 on the
-# 10 pF of a DQ pin the input edge took 12.8 ns at the slow corner, and
-# the DQ capture registers missed setup by 4.8 ns in shift and capture
-# (run R15's finished database), on pins that the tester drives itself.
+# Scan modes, tester timing. Inputs keep the plan's sg13g2_buf_4 driver
+# and outputs the board loads, as in the functional mode.
 [[timing.port]]
 name     = "rst_n"
 modes    = ["shift", "capture"]
 input_ns = [5.0, 10.0]
-driver   = "sg13g2_buf_16"
+driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = "hrx_*"
 modes     = ["shift", "capture"]
 input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_16"
+driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 [[timing.port]]
@@ -185,7 +182,7 @@ name      = "cha_*"
 modes     = ["shift", "capture"]
 input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_16"
+driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 [[timing.port]]
@@ -193,7 +190,7 @@ name      = "chb_*"
 modes     = ["shift", "capture"]
 input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_16"
+driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 [[timing.port]]
@@ -201,7 +198,7 @@ name      = "spi_*"
 modes     = ["shift", "capture"]
 input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_16"
+driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 [[timing.port]]
