@@ -256,12 +256,11 @@ pad by abutment and are special, so the wire check covers only ordinary
 signal nets.
 
 The two analog supply pads (``pad_ana_s0`` and ``pad_ana_s1``) carry no
-port of this design, and their ``pad`` pins stay unconnected. LVS reports
-each such pin and its abutting bond pad as two unconnected pins on one
-piece of metal. Joined on a net of their own, they turned sign-off's model
-of ``sg13g2_IOPadAnalog`` (``assign pad = pad``) into a loop that stopped
-the power and IR benches from building, so the LVS item is listed as open
-instead.
+port of this design. Each pad's ``pad`` pin abuts its bond pad, so the
+stage joins the two on a net of their own (``pad_ana_s0_bond``,
+``pad_ana_s1_bond``), which LVS needs. Their Liberty model has one timing
+arc, from the ``pad`` pin to itself, which sign-off's modes disable in
+``constraints/signoff/analog_pads.sdc``.
 
 6 GDS
 =====

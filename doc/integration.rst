@@ -83,7 +83,7 @@ ring between the two analog supply pads on the south side. The bridge places
 no cells, signal wires or grid metal there, and its core ring is open where
 the keep-out reaches the pad ring. The two analog pads are
 ``sg13g2_IOPadAnalog`` cells whose ``pad`` and ``padres`` terminals are joined
-to no net of the bridge. The pad ring's own supply buses pass through them as
+to no net of the bridge, other than each ``pad`` pin to its own bond pad. The pad ring's own supply buses pass through them as
 through every pad cell. The monitor's supply therefore comes only through
 these two pads, and its quiescent current can be measured apart from the
 bridge, which a supply shared with the rest of the chip would prevent (see
