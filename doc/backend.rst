@@ -327,11 +327,17 @@ shift and capture, where the clock muxes put both sides of the clock
 crossings on core_clk (the synchronizers' first stages of the two FIFOs,
 -0.25 ns on run R15's finished database), and the host outputs in func,
 whose forwarded clock mixes corners in a session that loads two (hrx_ready,
--0.05 ns at fast on run R15).
+-0.05 ns at fast on run R15). The typical probe of func also lists every
+register clock pin whose slew exceeds 135 ps, against sign-off's 150 ps.
+On runs R15 and R16 one bank port register (``bist_ren_q`` of bank 3),
+which the tree stage had hung on a tree net 900 um away for its arrival,
+read 155 ps on that wire alone.
 
 The repair session reads the SPEF for the slow and fast corners and the
 func SDC. Where setup or hold misses remain or a probe listed an endpoint,
-it removes the filler, repairs design and timing, puts a delay cell
+it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
+each listed clock pin (99 ps at that pin on run R16, with placement
+parasitics), repairs design and timing, puts a delay cell
 (``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.25 ns)
 ahead of each probed endpoint or ahead of the pad of a probed output,
 legalizes with every other cell locked, removes the wires of each net whose

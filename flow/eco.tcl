@@ -15,6 +15,7 @@ set hold_margin  0.05
 # 28 of them missing; the probes read parasitics scaled as sign-off's and
 # came out 0.05 ns more pessimistic than sign-off there.
 set probe_margin 0.03
+set clock_slew_limit 0.135
 set delay_cell   sg13g2_dlygate4sd3_1
 # The probes: each scan mode at every corner, and the host outputs in the
 # functional mode, whose forwarded clock mixes corners in a two-corner
@@ -110,6 +111,25 @@ if {$step eq "probe"} {
   puts $channel "# end, $count endpoints"
   close $channel
   puts "ECO probe $mode $corner: $count hold endpoints under $probe_margin ns"
+
+  # Sign-off holds clock pins to 150 ps at the typical corner. A port
+  # register that the tree stage hung on a distant tree net for its
+  # arrival can miss that on the wire alone (155 ps over 900 um in runs
+  # R15 and R16).
+  if {$mode eq "func" && $corner eq "typ"} {
+    set channel [open $report_dir/9_eco_clock_slew.tsv w]
+    puts $channel "# register clock pins over $clock_slew_limit ns at typical"
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $clock_slew_limit} {
+        puts $channel [format "%s\t%.4f" [get_full_name $pin] [get_property $pin slew_max]]
+        incr count
+      }
+    }
+    puts $channel "# end, $count pins"
+    close $channel
+    puts "ECO probe clock slew: $count register clock pins over $clock_slew_limit ns"
+  }
   exit
 }
 
@@ -185,6 +205,62 @@ proc insert_hold_delays {worst} {
   return $count
 }
 
+
+# The register clock pins that the typical probe listed.
+proc clock_slew_pins {} {
+  global report_dir
+  set file $report_dir/9_eco_clock_slew.tsv
+  if {![file exists $file]} {
+    error "ECO: clock slew probe $file missing"
+  }
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {![string match "# end, *" [lindex $lines end]]} {
+    error "ECO: clock slew probe $file unfinished"
+  }
+  set names {}
+  foreach line $lines {
+    if {[string match #* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)/CLK\t[0-9.]+$} $line -> name]} {
+      error "ECO: unparsed clock slew line: $line"
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+# A buffer halfway along the wire to each listed clock pin, ahead of the
+# timing repair, which then sees its delay.
+proc split_clock_wires {names} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach name $names {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
+    if {[llength $pin] != 1} {
+      error "ECO: no single clock pin for $name"
+    }
+    set sink [[sta::sta_to_db_pin $pin] getInst]
+    set driver NULL
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "ECO: no driver on the clock net of $name"
+    }
+    lassign [$sink getLocation] x0 y0
+    lassign [$driver getLocation] x1 y1
+    set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name eco_clock_$count -location $location
+    puts "ECO clock buffer eco_clock_$count ahead of [get_full_name $pin] at $location"
+    incr count
+  }
+  return $count
+}
 
 # ============================================================================
 # Detailed route
@@ -267,11 +343,13 @@ foreach corner {slow fast} {
 # The round repairs slew and capacitance wherever a cell can.
 set before [summary before]
 set probed [probe_endpoints]
+set clock_pins [clock_slew_pins]
 puts "ECO probes: [dict size $probed] endpoints under $probe_margin ns"
 set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
                   || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
                   || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
-                  || [dict size $probed] > 0}]
+                  || [dict size $probed] > 0
+                  || [llength $clock_pins] > 0}]
 
 # ============================================================================
 # Repair
@@ -363,6 +441,7 @@ if {$misses} {
   }
 
   global_route -start_incremental
+  puts "ECO clock buffers: [split_clock_wires $clock_pins]"
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.03 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
