@@ -391,45 +391,6 @@ proc clear_changed {before after} {
   return $count
 }
 
-proc clear_neighbours {kept reach} {
-  set block [ord::get_db_block]
-  set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
-  foreach inst $kept {
-    set old($inst) 1
-  }
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {![info exists old($inst)] && ![[$inst getMaster] isFiller]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-  }
-  set count 0
-  foreach inst $kept {
-    set box [$inst getBBox]
-    set near 0
-    foreach zone $boxes {
-      lassign $zone x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
 if {$misses} {
   remove_fillers
   set pins_before [net_pins]
@@ -472,13 +433,12 @@ if {$misses} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # A kept wire beside a new cell can leave a pin without an access point
-  # (DRT-1231 on _39824_/A1 and a clock leaf in run R15), so the nets of
-  # every cell within 3 um of a new one are routed again too.
+  # A pin left without an access point (DRT-1231) is handled in
+  # route_eco. Rerouting the nets of every cell within 3 um of a new one
+  # as well, as run R15 did, gave over 20,000 markers a pass.
   global_route -start_incremental
   set pins_now [net_pins]
   puts "ECO nets with diodes: [clear_changed $pins_after $pins_now]"
-  puts "ECO nets beside new cells: [clear_neighbours $locked 3.0]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
   route_eco $report_dir 4
