@@ -337,7 +337,9 @@ The repair session reads the SPEF for the slow and fast corners and the
 func SDC. Where setup or hold misses remain or a probe listed an endpoint,
 it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
 each listed clock pin (99 ps at that pin on run R16, with placement
-parasitics), repairs design and timing, puts a delay cell
+parasitics), repairs the design, puts a ``sg13g2_buf_8`` beside the driver
+of each clock-gate enable whose setup slack is under 0.1 ns, repairs
+timing, puts a delay cell
 (``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.25 ns)
 ahead of each probed endpoint or ahead of the pad of a probed output,
 legalizes with every other cell locked, removes the wires of each net whose

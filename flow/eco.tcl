@@ -262,6 +262,45 @@ proc split_clock_wires {names} {
   return $count
 }
 
+# The tree stage moves clock gates to balance their branches, which left
+# some far from their enable logic: the tx_fifo entry gates' enables came
+# over 149 fF from a nor4_2 with a 1.96 ns edge, and repair_timing left
+# them at -0.47 ns on run R17. A buffer beside each such driver takes the
+# wire, ahead of the timing repair.
+proc buffer_gate_enables {margin} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set enable [$inst findITerm GATE]
+    # The database's names escape their brackets, as the timer's patterns do.
+    set pin [get_pins -quiet "[$inst getName]/GATE"]
+    if {[llength $pin] != 1} {
+      error "ECO: no single GATE pin on [$inst getName]"
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $margin} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [[$enable getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name eco_gate_$count \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr count
+  }
+  return $count
+}
+
 # ============================================================================
 # Detailed route
 # ============================================================================
@@ -404,6 +443,7 @@ if {$misses} {
   global_route -start_incremental
   puts "ECO clock buffers: [split_clock_wires $clock_pins]"
   repair_design -slew_margin 10 -cap_margin 10
+  puts "ECO clock-gate enable buffers: [buffer_gate_enables 0.1]"
   repair_timing -setup -setup_margin 0.03 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO hold delay cells: [insert_hold_delays $probed]"
