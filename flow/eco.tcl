@@ -318,23 +318,71 @@ proc access_misses {log} {
   return [lsort -unique $pins]
 }
 
+# The nets that the router's marker report names.
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    error "ECO: no marker report $report"
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend nets [string range $source 4 end]
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+proc clear_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+        && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # The router can stop on a pin without an access point on a net that the
 # ECO did not touch (DRT-1231, on a clock leaf buffer in run R15). The
 # wires of every net on that pin's cell go, and the route runs again.
+# Markers that a pass leaves (28 after eleven passes of the stubborn-tile
+# search on run R17, each taking seven minutes) are met the same way: the
+# nets that the report names lose their wires and are routed afresh.
 proc route_eco {report_dir attempts} {
   set block [ord::get_db_block]
+  set report $report_dir/9_eco_drc.rpt
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log $report_dir/9_eco_droute_$attempt.log
-    if {![catch {tee -file $log {detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter 30 -verbose 1}} message]} {
-      puts "ECO detailed route: attempt $attempt finished"
-      return
+    file delete $report
+    if {![catch {tee -file $log {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1}} message]} {
+      set markers [drt::detailed_route_num_drvs]
+      puts "ECO detailed route: attempt $attempt finished with $markers markers"
+      if {$markers == 0} {
+        return 0
+      }
+      set nets [marker_nets $report]
+      if {$attempt == $attempts || $nets eq {}} {
+        return $markers
+      }
+      global_route -start_incremental
+      puts "ECO detailed route: wires of [clear_wires $nets] nets with markers cleared: $nets"
+      global_route -end_incremental -allow_congestion -congestion_iterations 5
+      continue
     }
     set pins [access_misses $log]
     puts "ECO detailed route: attempt $attempt stopped ($message) on [llength $pins] pins: $pins"
     if {$pins eq {}} {
       error "ECO detailed route stopped: $message"
     }
-    global_route -start_incremental
+    set names {}
     foreach pin $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -342,13 +390,13 @@ proc route_eco {report_dir attempts} {
         error "ECO detailed route: no instance for pin $pin"
       }
       foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          puts "ECO detailed route: wires of [$net getName] cleared"
-          odb::dbWire_destroy [$net getWire]
+        if {[$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
         }
       }
     }
+    global_route -start_incremental
+    puts "ECO detailed route: wires of [clear_wires $names] nets cleared: $names"
     global_route -end_incremental -allow_congestion -congestion_iterations 5
   }
   error "ECO detailed route: pins without access after $attempts attempts"
@@ -481,7 +529,9 @@ if {$misses} {
   puts "ECO nets with diodes: [clear_changed $pins_after $pins_now]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
-  route_eco $report_dir 4
+  # Kept for reruns of the route alone.
+  write_db $build_dir/9_eco_pre_route.odb
+  set markers [route_eco $report_dir 5]
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     foreach inst $locked {
       $inst setPlacementStatus LOCKED
@@ -490,12 +540,12 @@ if {$misses} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    route_eco $report_dir 4
+    set markers [route_eco $report_dir 3]
   }
   filler_placement $fill_cells
   check_placement -verbose
   connect_supplies
-  set after "after    repaired, see the ECO check stage"
+  set after "after    repaired, $markers router markers left, see the ECO check stage"
 } else {
   set after "after    no repair needed"
 }
