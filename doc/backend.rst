@@ -343,7 +343,9 @@ timing, puts a delay cell
 (``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.25 ns)
 ahead of each probed endpoint or ahead of the pad of a probed output,
 legalizes with every other cell locked, removes the wires of each net whose
-pins were added, removed or moved, and routes those nets again globally. A
+pins were added, removed or moved, and routes those nets again globally.
+It saves ``9_eco_repaired.odb``, which a route session of its own routes
+in detail, so that the route can run again without the repair. A
 missing or unfinished probe file, or an unparsed line in one, stops the
 stage. Antenna diodes are inserted on these global routes before the one
 detailed route, because a diode added to the routed chip costs another

@@ -72,8 +72,8 @@ $(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
 
 # The ECO extracts the finished database, probes hold in the scan modes
 # and at the host outputs one mode and corner a session (three at a
-# time), repairs on those parasitics and extracts the result, each
-# extraction in a session of its own.
+# time), repairs on those parasitics, routes the repair and extracts the
+# result, each in a session of its own.
 ECO_PROBES = $(foreach mode,shift capture func,$(foreach corner,slow typ fast,$(mode):$(corner)))
 
 $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
@@ -85,6 +85,7 @@ $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
 	  openroad -exit -no_init -threads 2 flow/eco.tcl > $(FLOW_LOGS)/9_eco_probe_$${probe%%:*}_$${probe##*:}.log 2>&1 \
 	  || { echo "ECO probe {} failed"; exit 255; }'
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/9_eco.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
+	set -o pipefail; ECO_STEP=route $(TIMED) $(FLOW_LOGS)/9_eco_route.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
 	set -o pipefail; ECO_STEP=check $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
 	@test -f $@
 

@@ -362,7 +362,8 @@ proc route_eco {report_dir attempts} {
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log $report_dir/9_eco_droute_$attempt.log
     file delete $report
-    if {![catch {tee -file $log {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1}} message]} {
+    set command [list detailed_route -output_drc $report -droute_end_iter 10 -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
       set markers [drt::detailed_route_num_drvs]
       puts "ECO detailed route: attempt $attempt finished with $markers markers"
       if {$markers == 0} {
@@ -400,6 +401,56 @@ proc route_eco {report_dir attempts} {
     global_route -end_incremental -allow_congestion -congestion_iterations 5
   }
   error "ECO detailed route: pins without access after $attempts attempts"
+}
+
+# ============================================================================
+# Route session
+# ============================================================================
+
+# The repaired database is routed in a session of its own, so that the
+# route can run again without the repair.
+if {$step eq "route"} {
+  set channel [open $report_dir/9_eco.txt]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[llength $lines] != 2} {
+    error "ECO: $report_dir/9_eco.txt is not the repair session's"
+  }
+  set before [lindex $lines 0]
+  if {[lindex $lines 1] eq "after    no repair needed"} {
+    load_stage 8_finish
+    set after [lindex $lines 1]
+  } else {
+    load_stage 9_eco_repaired
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+      }
+    }
+    set markers [route_eco $report_dir 5]
+    for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+      foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+      }
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set markers [route_eco $report_dir 3]
+    }
+    filler_placement $fill_cells
+    check_placement -verbose
+    connect_supplies
+    set after "after    repaired, $markers router markers left, see the ECO check stage"
+  }
+  set channel [open $report_dir/9_eco.txt w]
+  puts $channel $before
+  puts $channel $after
+  close $channel
+  save_stage final
+  write_def $build_dir/final.def
+  exit
 }
 
 load_stage 8_finish
@@ -529,35 +580,18 @@ if {$misses} {
   puts "ECO nets with diodes: [clear_changed $pins_after $pins_now]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
-  # Kept for reruns of the route alone.
-  write_db $build_dir/9_eco_pre_route.odb
-  set markers [route_eco $report_dir 5]
-  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    foreach inst $locked {
-      $inst setPlacementStatus LOCKED
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    set markers [route_eco $report_dir 3]
-  }
-  filler_placement $fill_cells
-  check_placement -verbose
   connect_supplies
-  set after "after    repaired, $markers router markers left, see the ECO check stage"
+  save_stage 9_eco_repaired
+  set after "after    repaired, routed in the route session"
 } else {
   set after "after    no repair needed"
 }
 
 # ============================================================================
-# Final database
+# Repair summary
 # ============================================================================
 
 set channel [open $report_dir/9_eco.txt w]
 puts $channel $before
 puts $channel $after
 close $channel
-
-save_stage final
-write_def $build_dir/final.def
