@@ -352,13 +352,12 @@ detailed route, because a diode added to the routed chip costs another
 detailed route. Where the detailed route stops on a pin without an access
 point (DRT-1231, which met a clock leaf buffer that the ECO had not
 touched in run R15), the stage reads the pin from the router's log,
-removes the wires of every net on that pin's cell and routes again. Each
-pass of the detailed route stops after ten iterations. Where it leaves
-markers, the nets that the marker report names lose their wires and are
-routed again, up to five passes in all, because on run R17 the router's
-stubborn-tile search held 28 markers for eleven passes of seven minutes
-each. Markers that remain are counted in ``reports/9_eco.txt`` and left
-to sign-off's routing check. Up to two more rounds of antenna repair follow the detailed
+removes the wires of every net on that pin's cell and routes again. The
+detailed route stops after ten iterations, because on run R17 its
+stubborn-tile search held 28 markers for eleven more iterations of seven
+minutes each, and routing the nets that they named afresh gave 53 after
+ten more. Markers that remain are counted in ``reports/9_eco.txt`` and
+left to sign-off's routing check. Up to two more rounds of antenna repair follow the detailed
 route. The session then fills, connects the supplies and writes
 ``final.odb`` and ``final.def``. Without misses it writes the finished
 database unchanged. The last session extracts ``final.odb`` and adds its

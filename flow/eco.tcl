@@ -353,9 +353,10 @@ proc clear_wires {names} {
 # The router can stop on a pin without an access point on a net that the
 # ECO did not touch (DRT-1231, on a clock leaf buffer in run R15). The
 # wires of every net on that pin's cell go, and the route runs again.
-# Markers that a pass leaves (28 after eleven passes of the stubborn-tile
-# search on run R17, each taking seven minutes) are met the same way: the
-# nets that the report names lose their wires and are routed afresh.
+# A route that ends stops after ten iterations, with the markers that it
+# leaves: on run R17 its stubborn-tile search held 28 for eleven more
+# passes of seven minutes each, and routing the nets that they name
+# afresh gave 53 after ten passes.
 proc route_eco {report_dir attempts} {
   set block [ord::get_db_block]
   set report $report_dir/9_eco_drc.rpt
@@ -366,17 +367,10 @@ proc route_eco {report_dir attempts} {
     if {![catch {tee -file $log $command} message]} {
       set markers [drt::detailed_route_num_drvs]
       puts "ECO detailed route: attempt $attempt finished with $markers markers"
-      if {$markers == 0} {
-        return 0
+      if {$markers > 0} {
+        puts "ECO detailed route: nets with markers: [marker_nets $report]"
       }
-      set nets [marker_nets $report]
-      if {$attempt == $attempts || $nets eq {}} {
-        return $markers
-      }
-      global_route -start_incremental
-      puts "ECO detailed route: wires of [clear_wires $nets] nets with markers cleared: $nets"
-      global_route -end_incremental -allow_congestion -congestion_iterations 5
-      continue
+      return $markers
     }
     set pins [access_misses $log]
     puts "ECO detailed route: attempt $attempt stopped ($message) on [llength $pins] pins: $pins"
