@@ -70,40 +70,39 @@ equivalence with the RTL and with synthesis, structure, crossings,
 placement, macros, grid, antennas, parasitics, corners, SDC, exceptions,
 power and IR drop, and the project's current-density check.
 
-Open: the chip is not signed off. Runs R14 and R15 are the first two
-passes through the back end; their records in `runs/` give every miss and
-its cause. Sign-off ran on their finished databases, before the ECO,
-because the ECO stage did not complete: in run R14 its detailed route
-stayed at 13 markers, and in run R15 it stopped on pins without access
-points (DRT-1231). With the nets beside every new cell rerouted too, it
-still stops on one clock leaf buffer's output pin, whose cause is not yet
-found. The misses that the
-scripts have not yet met are these:
+Open: the chip is not signed off. Run R17 (commit de8f776) is the first
+pass with every stage through make, the ECO included; its full sign-off
+run is recorded in `runs/R17.rst` once it has finished. The figures in the
+table above are still those of runs R14 and R15 (finished databases,
+before the ECO) where no later run has measured them. What run R17 and the
+ECO trials of run R16 changed:
 
-- a VDD-VSS short where the last south VSS pad's feed crossed the east VDD
-  ring, fixed in `flow/pdn.tcl` after run R15 and not yet through a run;
-- setup on the reset fan-out (recovery, -1.20 ns over 160 registers) and
-  on four clock-gate enables of the transmit FIFO (-0.23 ns after the
-  ECO's repair), hold in the shift and capture modes on the transmit
-  FIFO's synchronizer inputs (-0.20 ns), and one clock pin at 155 ps;
-- LVS reports each analog supply pad's unconnected pin and its abutting
-  bond pad as a short. Joining them on a net turns sign-off's model of
-  `sg13g2_IOPadAnalog` (`assign pad = pad`) into a loop that stops the
-  power and IR benches, so the pins stay unconnected and the item open;
-- the slew of those two pins (200 ns, no driver) in the electrical check;
-- the shift and capture modes repeat the DQ driver and load in this
-  project's own port entries, which fails DQ capture setup in those modes
-  (a fault of the configuration, not yet corrected);
-- the project's clock report holds port registers to 2% of the period,
-  the plan's target, and the tree stage reaches 0.215 ns against 0.150 ns;
-- the BIST draws less power than the streaming peak, as the design
-  review assumed, but 7% more in the core, because the streaming peak's
-  power is mostly the pads driving their board loads; both IR drops and
-  current densities stay within their limits;
-- DRC on run R14's GDS fails 10 of 13 items: TopMetal1 and TopMetal2
-  width and spacing at the two grid overlaps (fixed in `flow/pdn.tcl`
-  since), Activ and GatPoly fill spacing (251 markers) and metal fill
-  density in 13 windows of 800 um (see `runs/R14.rst`).
+- the ECO stage completes. It probes hold in shift, capture and at the
+  host outputs one mode and corner a session and puts delay cells at the
+  probed endpoints, splits the wire to a clock pin over 135 ps at
+  typical, buffers clock-gate enables whose wires cross the chip, and
+  reroutes after a DRT-1231 stop. Its detailed route ends after ten
+  iterations and keeps the markers that it leaves (28 on run R17), which
+  sign-off's routing check reports;
+- the core rings stand 5 um apart (TM2.bR), the seal ring's own shapes
+  keep the Activ and GatPoly fill away (AFil.c1, GFil.d), and a denser
+  fill of our own replaces the kit's on Metal2 to Metal5 (MFil.h, 29 to
+  55% in the windows that read 20 to 23% on run R14's layout);
+- each analog supply pad's pin is joined to its bond pad again, since
+  sign-off 1.6d builds its power bench with those nets (183.95 mW on run
+  R15's finished database); their Liberty loop is disabled in a sign-off
+  SDC with its reason;
+- the kit's extra DRC rules are left out of the full run, as a release run
+  leaves them out over 10,000 cells. They gave no marker on run R14's
+  GDS in 160 minutes.
+
+The misses that remain known are these:
+
+- the DQ ports' capture setup and capacitance in every mode, from the
+  port entries that give the bidirectional DQ pins the plan's buf_4
+  driver and the 10 pF board load together (the scan modes' own entries
+  follow the plan's driver and loads too);
+- the ECO's router markers, and any miss that run R17's sign-off finds.
 
 Two items come from the locked limits and stand in `signoff/pending`: the
 port entry for the channels gives the bidirectional DQ pins a buf_4 driver
@@ -129,8 +128,9 @@ result.
 | `make reset-x RESET_X_NETLIST=F` | the four-state reset run on the RTL or a netlist |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
-an empty HOME it passed in 21 minutes at commit 16e2d8e, beside a flow
-run; the commits after it change only documents and run records. The build folder
+an empty HOME it passed in 15 minutes at commit 716d31b, beside a flow
+run; the commits after it change the ECO script, documents and run
+records, none of which CI runs. The build folder
 `build/` holds every generated file and is never committed.
 
 ## Documents
