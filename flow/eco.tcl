@@ -526,10 +526,10 @@ proc clear_changed {before after} {
 if {$misses} {
   remove_fillers
   set pins_before [net_pins]
-  set locked {}
+  set masters [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked $inst
+      dict set masters [$inst getName] [[$inst getMaster] getName]
     }
   }
 
@@ -541,7 +541,16 @@ if {$misses} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO hold delay cells: [insert_hold_delays $probed]"
 
-  # Only new and resized cells move in legalization.
+  # Only new and resized cells move in legalization. A resized cell held
+  # in place overlapped its neighbours, and the router then kept 28
+  # markers beside such cells (run R17).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      lappend locked $inst
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
@@ -549,6 +558,7 @@ if {$misses} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
   set pins_after [net_pins]
   puts "ECO nets rerouted: [clear_changed $pins_before $pins_after]"
