@@ -260,7 +260,12 @@ port of this design. Each pad's ``pad`` pin abuts its bond pad, so the
 stage joins the two on a net of their own (``pad_ana_s0_bond``,
 ``pad_ana_s1_bond``), which LVS needs. Their Liberty model has one timing
 arc, from the ``pad`` pin to itself, which sign-off's modes disable in
-``constraints/signoff/analog_pads.sdc``.
+``constraints/signoff/analog_pads.sdc``. Sign-off's simulation model of the
+pad is ``assign pad = pad``, which makes each of these nets a loop, so its
+power and IR benches do not build on the finished database (signoff
+1.6d, run R17). That item is listed as the tool's in ``signoff/pending``,
+and the power and IR figures come from a scratch copy of the database
+without the two nets, which carry no digital signal.
 
 6 GDS
 =====

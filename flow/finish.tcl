@@ -33,8 +33,9 @@ connect_supplies
 # The analog group's supply pads carry no port of this design, so each
 # pad pin and its abutting bond pad were two unconnected pins on one
 # piece of metal, which LVS reports as a short. They share a net of their
-# own. (Sign-off 1.6d builds its power bench with these nets; an earlier
-# version stopped on the analog pad's model, so run R15 left them open.)
+# own. Sign-off's model of the pad is "assign pad = pad", a loop on such a
+# net, so its power and IR benches do not build on this database; that
+# item is listed as the tool's in signoff/pending.
 foreach pad {pad_ana_s0 pad_ana_s1} {
   set net [odb::dbNet_create $block ${pad}_bond]
   $net setSpecial

@@ -88,10 +88,13 @@ ECO trials of run R16 changed:
   keep the Activ and GatPoly fill away (AFil.c1, GFil.d), and a denser
   fill of our own replaces the kit's on Metal2 to Metal5 (MFil.h, 29 to
   55% in the windows that read 20 to 23% on run R14's layout);
-- each analog supply pad's pin is joined to its bond pad again, since
-  sign-off 1.6d builds its power bench with those nets (183.95 mW on run
-  R15's finished database); their Liberty loop is disabled in a sign-off
-  SDC with its reason;
+- each analog supply pad's pin is joined to its bond pad again, which
+  LVS needs, and the pads' Liberty loop is disabled in a sign-off SDC
+  with its reason. Sign-off's simulation model of the pad (`assign pad =
+  pad`) makes those nets loops, so its power and IR benches stop on run
+  R17's database. That item is the tool's and stands in
+  `signoff/pending`; the power and IR figures come from a scratch copy of
+  the database without the two nets, which carry no digital signal;
 - the kit's extra DRC rules are left out of the full run, as a release run
   leaves them out over 10,000 cells. They gave no marker on run R14's
   GDS in 160 minutes.
