@@ -12,3 +12,4 @@ R13,2026-12-20,c461d3d+,groute,-1.345,-54.7,,0,,36585,54.4,port register blocks 
 R14,2026-12-20,c501136,finish,-16.35,,-0.099,0,,42923,57.4,first pass to a routed and filled chip; routing 0 markers; sign-off on the finished database: short in the grid; DQ capture (port entry); recovery -1.02 ns; port skew 0.75 ns; IR 1.10%; ECO stopped
 R15,2026-12-21,a4abf97,finish,-17.10,,-0.199,0,,43073,57.6,R14 fixes; corner-scaled estimates; grid short moved to TopMetal2 corner (fixed after); port skew and fanout pass; recovery -1.20 ns; ECO stopped on DRT-1231
 R16,2026-12-21,90e7069,droute,-0.508,-1.98,-0.062,0,,,,third pass; routed with 0 markers; ECO trials on its finished database and on R15's: DRT-1231 retry; hold probes; clock wire split; not signed off
+R17,2026-12-21,ee2b812,eco,-17.23,,0.048,0,,43429,57.7,fourth pass through make with the ECO; 0 router markers; hold met everywhere; recovery -0.468 ns; DQ capture (port entries); LVS pass on finished DB; power 184.1 mW and IR 1.29% on a copy without analog nets; final gatesim fails from seed 2

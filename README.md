@@ -11,9 +11,9 @@ the spare areas. Configuration, status and the memory BIST are reached over
 SPI. The core runs at 133.3 MHz inside an 80-pad ring. The chip is one flat
 level, `sittellon_nb`, so the sign-off timing is the flat timing.
 
-![Routed chip, run R14](runs/R14.png)
+![Final chip, run R17](runs/R17.png)
 
-The picture is the routed and filled database of run R14: the pad ring,
+The picture is the final database of run R17, after the ECO: the pad ring,
 the bank column of five facing SRAM pairs with the spare RAM beside its
 top, the channel A logic in the west band, channel B in the east band,
 and the analog keep-out empty at the southwest corner of the core.
@@ -28,91 +28,95 @@ commit that makes it.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run or check that measured it. The bench,
+measured last, with the run or check that measured it. The bench,
 coverage and mutant figures come from commit 9329f42, and each run's
-commit stands in `runs/runs.csv`. The run records in `runs/` give the
-detail.
+commit stands in `runs/runs.csv`. Run R17's final database is the ECO's
+output (commit ee2b812); its sign-off ran without the decks, and the decks
+ran on its finished database before the ECO. The run records in `runs/`
+give the detail.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Read throughput, both channels | at least 87.0 MB/s | 87.72 MB/s | signoff `bench`, commit 9329f42 |
-| Bench runs on the RTL | all pass | 9 of 9 pass | signoff `bench`, commit 9329f42 |
+| Bench runs on the RTL | all pass | 9 of 9 pass | signoff `bench`, run R17 |
 | Line and branch coverage | 90% each | 99.69% lines, 98.39% branches | signoff `coverage`, commit 9329f42 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff `mutants`, commit 9329f42 |
-| Bench runs on both netlists, random and all-ones starts | all pass | 18 of 18 | signoff `gatesim`, run R14 |
-| Netlist equal to the RTL and to synthesis | proved | pass | signoff `rtl`, `equiv`, run R14 |
+| Bench runs on both netlists, random and all-ones starts | all pass | synthesized netlist 9 of 9; the final netlist's bench does not build (analog pad model, tool item); on a copy without the two analog nets, all nine final-netlist runs fail from random start 2 (see below) | signoff `gatesim`, run R17 |
+| Netlist equal to the RTL and to synthesis | proved | equiv pass | signoff `equiv`, run R17 final |
 | Protocol model check | no error | 5 configurations clean | `make model` |
-| Four-state reset run | no unknown control output | pass on the RTL and the routed netlist | `scripts/reset_x.py`, run R14 |
-| Scan shift through every chain | all chains | 8 of 8 on the routed netlist, 6,595 flops | `scripts/scan_shift.py`, run R14 |
-| Cells | about 31,000 placed, 62,000 ceiling | 29,465 logic cells, 42,923 placed with tree, repair and diodes | signoff `size`, `placement`, run R14 |
-| Starting utilization | 52% | 51.9% at floorplan, 57.4% routed | R10, R14 |
-| Timing in every mode and corner | no negative slack | fails: DQ capture (port entry), reset recovery -1.20 ns, hold in shift and capture -0.20 ns, func hold -0.08 ns, output hold -0.04 ns | signoff `slack`, run R15 finished database |
-| Clocks: port register skew, fanout, slew | within the limits | skew and fanout pass; one clock pin at 155 ps (150 ps) | signoff `clocks`, `electrical`, run R15 |
-| Port register skew and macro clock offset (own clock report) | 2% of the period; macros 0.8 to 1.5 ns early | 0.553 ns over 1,557 bank and pad port registers; offsets 0.766 to 1.244 ns | `scripts/clock_report.py` on the views of run R15 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written by `flow/views.tcl` and `flow/gds.py`, from finished databases (R14 GDS, R15 views) | runs R14, R15 |
-| Static IR drop per rail at peak power | at most 1.6% | 1.10% (13.2 mV) streaming; 1.22% (14.6 mV) in the BIST | signoff `ir`, run R14 |
-| Supply current density at 1.25 x peak | at most 70% of the LEF limit | 18.9% worst streaming (a TopVia2 of a VSS underpass); 20.8% in the BIST | `make current-density`, run R14 |
+| Four-state reset run | no unknown control output | pass in func and test_mode on run R17's final netlist | `scripts/reset_x.py`, run R17 final |
+| Scan shift through every chain | all chains | 8 of 8, 6,595 flops, on run R17's finished database | `scripts/scan_shift.py`, run R17 |
+| Cells | about 31,000 placed, 62,000 ceiling | 29,465 logic cells; 43,429 placed with tree, repair, ECO cells and diodes | signoff `size`, `placement`, run R17 final |
+| Starting utilization | 52% | 51.9% at floorplan; 57.7% routed (sign-off), 59.3% of the core less the keep-out on R17's finished database | R10, signoff `placement`, `scripts/check_floorplan.py`, run R17 |
+| Timing in every mode and corner | no negative slack | hold passes in every mode and corner; fails on DQ capture setup (port entries, listed), reset recovery -0.468 ns over 102 registers and 32 other setup endpoints at slow | signoff `slack`, run R17 final |
+| Clocks: port register skew, fanout, slew | within the limits | pass, 32 of 32; clock pin slew 91 ps at typical | signoff `clocks`, run R17 final |
+| Port register skew and macro clock offset (own clock report) | 0.150 ns (plan); macros 0.8 to 1.5 ns early | fails at slow: 1,557 core_clk port registers within 1.079 ns of the mean; macro offsets 0.696 (spare) to 1.269 ns | `scripts/clock_report.py` on the views of run R17 final |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written for run R17's final database | `flow/views.tcl`, `flow/gds.py` |
+| Static IR drop per rail at peak power | at most 1.6% | 1.29% (15.4 mV) VSS, 0.92% VDD at 184.1 mW, on a copy without the two analog nets | signoff `power`, `ir`, run R17 final |
+| Supply current density at 1.25 x peak | at most 70% of the LEF limit | 21.1% worst (a TopVia2 of a VSS pad feed), streaming; 20.8% in the BIST on run R14 | `make current-density`, run R17 final |
 | BIST below the streaming peak | less power | 94.8 mW against 184.4 mW, but 61.8 mW against 57.5 mW in the core | signoff `power` with `-D power_run=test=bist`, run R14 |
-| Routing | no marker, open or short | 0 router markers; fails on a VDD-VSS short at a corner pad feed (fixed in the scripts after R15) and on ports above Metal5 (listed) | signoff `routing`, run R15 |
-| DRC and LVS | clean | LVS fails on the grid short and on the analog pads' pins (open); DRC fails 10 of 13 items (grid overlaps, fill spacing, fill density) | signoff `lvs`, `drc`, run R14 |
+| Routing | no marker, open or short | no marker, open or short; fails only on the ports above Metal5 (listed) | signoff `routing`, run R17 final |
+| LVS | clean | 28 of 28 items pass | signoff `lvs`, run R17 finished database |
+| DRC | clean | see the run record | signoff `drc`, run R17 finished database |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and microarchitecture documents, the
 design review table (R1 to R33) with what covers each finding, the Murphi
 protocol models, the reference model and its tests, the frozen RTL, the
-testbench with coverage and mutants above their bars, the four-state reset
-run and the scan shift run on the routed netlist of run R14, the
-constraints of the four modes, the stages from synthesis to a routed and
-filled chip, and the sign-off checks that the finished database of run
-R14 passed: gate-level simulation from random and all-ones starts,
-equivalence with the RTL and with synthesis, structure, crossings,
-placement, macros, grid, antennas, parasitics, corners, SDC, exceptions,
-power and IR drop, and the project's current-density check.
+testbench with coverage and mutants above their bars, the constraints of
+the four modes, and every stage from synthesis to a final database
+through make, the ECO included (run R17). On run R17's final database
+sign-off passes design, bench, coverage, size, equivalence, structure,
+crossings, placement, macros, grid, antennas, parasitics and corners,
+routing but for the listed port layer, and hold in every mode and corner.
+LVS passes on its finished database. Scan shift through all eight chains
+and the floorplan check (utilization, keep-out, pad order, port blocks,
+scan) pass on its finished database.
 
-Open: the chip is not signed off. Run R17 (commit de8f776) is the first
-pass with every stage through make, the ECO included; its full sign-off
-run is recorded in `runs/R17.rst` once it has finished. The figures in the
-table above are still those of runs R14 and R15 (finished databases,
-before the ECO) where no later run has measured them. What run R17 and the
-ECO trials of run R16 changed:
+Open: the chip is not signed off, and `make signoff` has not run end to
+end. Run R17's final database was judged by `signoff run` with every
+check but the decks, on a copy of the configuration that names its build
+folder, and the decks ran on its finished database; `runs/R17.rst` gives
+the figures. The misses are these:
 
-- the ECO stage completes. It probes hold in shift, capture and at the
-  host outputs one mode and corner a session and puts delay cells at the
-  probed endpoints, splits the wire to a clock pin over 135 ps at
-  typical, buffers clock-gate enables whose wires cross the chip, and
-  reroutes after a DRT-1231 stop. Its detailed route ends after ten
-  iterations and keeps the markers that it leaves (28 on run R17), which
-  sign-off's routing check reports;
-- the core rings stand 5 um apart (TM2.bR), the seal ring's own shapes
-  keep the Activ and GatPoly fill away (AFil.c1, GFil.d), and a denser
-  fill of our own replaces the kit's on Metal2 to Metal5 (MFil.h, 29 to
-  55% in the windows that read 20 to 23% on run R14's layout);
-- each analog supply pad's pin is joined to its bond pad again, which
-  LVS needs, and the pads' Liberty loop is disabled in a sign-off SDC
-  with its reason. Sign-off's simulation model of the pad (`assign pad =
-  pad`) makes those nets loops, so its power and IR benches stop on run
-  R17's database. That item is the tool's and stands in
-  `signoff/pending`; the power and IR figures come from a scratch copy of
-  the database without the two nets, which carry no digital signal;
-- the kit's extra DRC rules are left out of the full run, as a release run
-  leaves them out over 10,000 cells. They gave no marker on run R14's
-  GDS in 160 minutes.
+- reset recovery at the slow corner, -0.468 ns over 102 registers of the
+  channel B scheduler, fed by the reset fan-out from
+  `u_rst_sync_core.stage2`, and 32 more setup endpoints at slow;
+- the DQ capture setup and the DQ ports' capacitance in every mode, from
+  the port entries that give the bidirectional DQ pins the plan's buf_4
+  driver and the 10 pF board load together (listed for func and bist;
+  the scan modes' own entries follow the plan's driver and loads too, and
+  miss by 4.95 ns at slow);
+- slew on two SRAM data inputs (`A_DIN[60]` of bank 8 and `A_DIN[58]` of
+  bank 7, 1.5 ns against 0.6 ns at slow): the ECO put their hold delay
+  cells at the macro's origin instead of beside the pin;
+- the final netlist's gate-level runs: sign-off's model of the analog pad
+  stops the bench from building (a tool item, listed), and on a copy
+  without the two analog nets all nine runs fail from random start 2,
+  with a channel output or DQ active while rst_n is low and DQ read as
+  ff while a die drives it. The synthesized netlist passes from every
+  start. The cause is not yet found;
+- power and IR on the final database rest on the same copy without the
+  analog nets, since sign-off's benches do not build with them (listed);
+- the kit's extra DRC rules did not run on run R17 (they gave no marker
+  on run R14's GDS in 160 minutes), and the decks did not run on the
+  final GDS;
+- the own clock report on run R17's views: one bank port register 1.08 ns
+  from the mean at slow (plan 0.150 ns; sign-off's port skew passes), and
+  the spare SRAM's clock 0.696 ns ahead of its port registers (plan 0.8 to
+  1.5 ns).
 
-The misses that remain known are these:
-
-- the DQ ports' capture setup and capacitance in every mode, from the
-  port entries that give the bidirectional DQ pins the plan's buf_4
-  driver and the 10 pF board load together (the scan modes' own entries
-  follow the plan's driver and loads too);
-- the ECO's router markers, and any miss that run R17's sign-off finds.
-
-Two items come from the locked limits and stand in `signoff/pending`: the
-port entry for the channels gives the bidirectional DQ pins a buf_4 driver
-and the 10 pF load together, which fails DQ capture setup and the DQ
-capacitance whatever the design does, and the routing limit counts the
+The locked limits misstate two items, which stand in `signoff/pending`:
+the port entry for the channels gives the bidirectional DQ pins a buf_4
+driver and the 10 pF load together, which fails DQ capture setup and the
+DQ capacitance whatever the design does, and the routing limit counts the
 bond pads' TopMetal2 pins, which are the chip's ports, as signal nets
 above Metal5, while the requirements place pad connections on TopMetal2.
+Three items are the sign-off command's and stand in `signoff/pending`
+with reasons that start with 'tool:': its model of `sg13g2_IOPadAnalog`
+(`assign pad = pad`) stops the power, IR and final gate-level benches once
+each analog pad's pin is on a net with its bond pad, as LVS needs.
 
 ## Building and testing
 
