@@ -298,7 +298,10 @@ windows over the core (Metal2 at 20.0 to 21.5%). Step 3a removes the kit's
 Metal2 to Metal5 squares and fills again with 2 um squares, then 1 um
 squares in what is left, 0.6 um apart (MFil.b), 0.42 um from drawn metal
 (MFil.c) and 1 um from TRANS, inside the seal ring and off the no-fill and
-slit markers, in 100 um tiles that each read the shapes around them.
+slit markers, in 100 um tiles that each read the shapes around them. The
+raster of every tile starts at the chip's origin, so that each square
+lies on the 5 nm grid; on run R17's finished database, rasters started at
+each tile's corner left 8,588 squares on Metal3 to Metal5 off it.
 
 On run R14 the blockage layout held only the seal ring's outline layer, so
 the Activ fill came within 0.42 um of the seal ring's own Activ along the

@@ -255,7 +255,9 @@ def metal_fill():
     print(f"[INFO] removed {removed} kit fill instances on Metal2 to Metal5")
 
     # Each fill cell's footprint carries half the fill spacing all round,
-    # so the keep-outs shrink by that half. The chip is filled in tiles,
+    # so the keep-outs shrink by that half. The raster starts at the
+    # chip's origin, so that every square lies on the 5 nm grid: rasters
+    # from each tile's own corner left 8,588 squares off it on run R17. The chip is filled in tiles,
     # each reading the shapes around it, since one region for the whole
     # chip took a quarter of an hour a layer.
     halo = int(round(FILL_SPACE / 2 / dbu))
@@ -291,7 +293,7 @@ def metal_fill():
                     if region.is_empty():
                         break
                     remaining = pya.Region()
-                    fill_top.fill_region(region, cell.cell_index(), footprint, None, remaining,
+                    fill_top.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), remaining,
                                          pya.Vector(), None, pya.Box())
                     region = remaining
     counts = {}
