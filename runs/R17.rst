@@ -154,3 +154,29 @@ drives it. In the resets run, seeds 1 and 3 and all ones pass, and the
 synthesized netlist passes every run from every start. The cause was not
 found. The recovery misses sit on the reset fan-out of
 ``u_rst_sync_core.stage2`` into channel B's scheduler timers.
+
+4 Decks
+=======
+
+LVS passed all 28 items on the finished database's GDS, with each analog
+pad's pin on a net with its bond pad and the grid short of run R15 gone.
+The DRC decks on the same GDS, without the kit's extra rules, gave the
+results below. The front-end and well decks found nothing, so the
+seal ring's shapes in the fill blockage cleared AFil.c1 and GFil.d.
+
+=======================  =======  ==========================================
+Rule                     Markers  Place
+=======================  =======  ==========================================
+TM2.b                    67       TopMetal2 spacing, near (400, 300) um
+TM2.a                    36       TopMetal2 width, in the grid
+TM1.b                    4        TopMetal1 spacing, in the grid
+Metal3 to Metal5 fill    8,588    fill squares off the 5 nm grid
+=======================  =======  ==========================================
+
+The fill squares lay off the grid because each 100 um tile started its
+raster at its own corner; ``flow/gds.py`` now starts every raster at the
+chip's origin, and a count of the fill positions on the final layout found
+none off the grid after the change (2,147 instances before). The
+Metal2 to Metal5 windows that read 20 to 23% on run R14's layout read 26
+to 36% with the change. The density deck had not finished when this
+record was written, and the decks on the final GDS were still running.
