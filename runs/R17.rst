@@ -160,23 +160,25 @@ found. The recovery misses sit on the reset fan-out of
 
 LVS passed all 28 items on the finished database's GDS, with each analog
 pad's pin on a net with its bond pad and the grid short of run R15 gone.
-The DRC decks on the same GDS, without the kit's extra rules, gave the
-results below. The front-end and well decks found nothing, so the
-seal ring's shapes in the fill blockage cleared AFil.c1 and GFil.d.
+The DRC decks on the same GDS, without the kit's extra rules, passed 3 of
+9 items: the density rules in every 800 um window, the front-end deck
+(AFil.c1 and GFil.d are gone with the seal ring's shapes in the fill
+blockage) and the wells. The failing items are given below, with the
+counts that sign-off gives.
 
 =======================  =======  ==========================================
 Rule                     Markers  Place
 =======================  =======  ==========================================
-TM2.b                    67       TopMetal2 spacing, near (400, 300) um
-TM2.a                    36       TopMetal2 width, in the grid
-TM1.b                    4        TopMetal1 spacing, in the grid
+TM2.b                    47       south-west ring corner, near (377, 342) um
+TM2.a                    18       south-west ring corner, near (378, 345) um
+TM1.b                    4        east underpass, x 2204 um, y 1331 to 1346 um
 Metal3 to Metal5 fill    8,588    fill squares off the 5 nm grid
 =======================  =======  ==========================================
 
-The fill squares lay off the grid because each 100 um tile started its
-raster at its own corner; ``flow/gds.py`` now starts every raster at the
-chip's origin, and a count of the fill positions on the final layout found
-none off the grid after the change (2,147 instances before). The
-Metal2 to Metal5 windows that read 20 to 23% on run R14's layout read 26
-to 36% with the change. The density deck had not finished when this
-record was written, and the decks on the final GDS were still running.
+The TopMetal1 markers sit where run R14 had five. The fill squares lay off
+the grid because each 100 um tile started its raster at its own corner;
+``flow/gds.py`` now starts every raster at the chip's origin, and a count
+of the fill positions on the final layout found none off the grid after
+the change (2,147 instances before). The Metal2 to Metal5 windows that
+read 20 to 23% on run R14's layout read 26 to 36% with the change. The
+decks on the final GDS were still running when this record was written.

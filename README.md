@@ -57,7 +57,7 @@ give the detail.
 | BIST below the streaming peak | less power | 94.8 mW against 184.4 mW, but 61.8 mW against 57.5 mW in the core | signoff `power` with `-D power_run=test=bist`, run R14 |
 | Routing | no marker, open or short | no marker, open or short; fails only on the ports above Metal5 (listed) | signoff `routing`, run R17 final |
 | LVS | clean | 28 of 28 items pass | signoff `lvs`, run R17 finished database |
-| DRC | clean | front-end deck and wells clean (AFil.c1 and GFil.d gone); fails TM2.b 67, TM2.a 36, TM1.b 4 at the grid, and 8,588 fill squares off the 5 nm grid (fixed in `flow/gds.py` after the run, not yet through the decks); density deck not finished at this commit | signoff `drc`, run R17 finished database |
+| DRC | clean | 3 of 9 items pass: density (every 800 um window), front end and wells clean; fails TM2.b 47 and TM2.a 18 at the south-west ring corner, TM1.b 4 at an east underpass, and 8,588 fill squares off the 5 nm grid (fixed in `flow/gds.py` after the run, not yet through the decks) | signoff `drc`, run R17 finished database |
 
 ## What is closed and what is open
 
@@ -100,9 +100,10 @@ the figures. The misses are these:
 - power and IR on the final database rest on the same copy without the
   analog nets, since sign-off's benches do not build with them (listed);
 - DRC on run R17's finished database: TopMetal2 width and spacing
-  (TM2.a 36, TM2.b 67, most at the south-west ring corner near
-  (400, 300) um) and TopMetal1 spacing (TM1.b 4) in the grid, and the
-  fill squares off the 5 nm grid (fixed in the scripts since). The kit's
+  (TM2.a 18, TM2.b 47) at the south-west ring corner near (377, 343) um,
+  TopMetal1 spacing (TM1.b 4) at the east underpass near (2204, 1338) um,
+  where run R14 had them too, and the fill squares off the 5 nm grid
+  (fixed in the scripts since). The density rules pass. The kit's
   extra rules did not run on run R17 (they gave no marker on run R14's
   GDS in 160 minutes), and the decks on the final GDS had not finished at
   this commit;
