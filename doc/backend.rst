@@ -41,7 +41,7 @@ three times, once for the functional mode and once each for the hold of the
 shift and capture modes, because one session holds the SDC of one mode.
 The global and the detailed route each have a script and a content stamp
 of their own, so a change to the detailed route does not repeat the global
-route. The ECO stage runs in three sessions (section 7).
+route. The ECO stage runs in sessions of its own (section 7).
 
 2 Clock trees
 =============
