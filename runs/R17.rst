@@ -116,7 +116,7 @@ The figures are given below.
 Item                                   Finished database         Final database
 =====================================  ========================  ========================
 Routing                                top_layer only (listed)   top_layer only (listed)
-LVS                                    pass, 28 of 28            not run
+LVS                                    pass, 28 of 28            pass, 28 of 28
 Reset recovery, slow                   -0.671 ns, 193 over       -0.468 ns, 102 over
 Setup, func slow, besides DQ           201 endpoints             32 endpoints
 DQ capture setup, func slow            -17.24 ns                 -17.23 ns
@@ -180,5 +180,7 @@ the grid because each 100 um tile started its raster at its own corner;
 ``flow/gds.py`` now starts every raster at the chip's origin, and a count
 of the fill positions on the final layout found none off the grid after
 the change (2,147 instances before). The Metal2 to Metal5 windows that
-read 20 to 23% on run R14's layout read 26 to 36% with the change. The
-decks on the final GDS were still running when this record was written.
+read 20 to 23% on run R14's layout read 26 to 36% with the change.
+
+On the final GDS, LVS passed all 28 items as well. Its DRC was still
+running when this record was written.

@@ -56,7 +56,7 @@ give the detail.
 | Supply current density at 1.25 x peak | at most 70% of the LEF limit | 21.1% worst (a TopVia2 of a VSS pad feed), streaming; 20.8% in the BIST on run R14 | `make current-density`, run R17 final |
 | BIST below the streaming peak | less power | 94.8 mW against 184.4 mW, but 61.8 mW against 57.5 mW in the core | signoff `power` with `-D power_run=test=bist`, run R14 |
 | Routing | no marker, open or short | no marker, open or short; fails only on the ports above Metal5 (listed) | signoff `routing`, run R17 final |
-| LVS | clean | 28 of 28 items pass | signoff `lvs`, run R17 finished database |
+| LVS | clean | 28 of 28 items pass on the final database and on the finished one | signoff `lvs`, run R17 final |
 | DRC | clean | 3 of 9 items pass: density (every 800 um window), front end and wells clean; fails TM2.b 47 and TM2.a 18 at the south-west ring corner, TM1.b 4 at an east underpass, and 8,588 fill squares off the 5 nm grid (fixed in `flow/gds.py` after the run, not yet through the decks) | signoff `drc`, run R17 finished database |
 
 ## What is closed and what is open
@@ -70,7 +70,7 @@ through make, the ECO included (run R17). On run R17's final database
 sign-off passes design, bench, coverage, size, equivalence, structure,
 crossings, placement, macros, grid, antennas, parasitics and corners,
 routing but for the listed port layer, and hold in every mode and corner.
-LVS passes on its finished database. Scan shift through all eight chains
+LVS passes on its final database. Scan shift through all eight chains
 and the floorplan check (utilization, keep-out, pad order, port blocks,
 scan) pass on its finished database.
 
@@ -105,8 +105,8 @@ the figures. The misses are these:
   where run R14 had them too, and the fill squares off the 5 nm grid
   (fixed in the scripts since). The density rules pass. The kit's
   extra rules did not run on run R17 (they gave no marker on run R14's
-  GDS in 160 minutes), and the decks on the final GDS had not finished at
-  this commit;
+  GDS in 160 minutes), and DRC on the final GDS had not finished at this
+  commit (LVS passed on it);
 - the own clock report on run R17's views: one bank port register 1.08 ns
   from the mean at slow (plan 0.150 ns; sign-off's port skew passes), and
   the spare SRAM's clock 0.696 ns ahead of its port registers (plan 0.8 to
