@@ -232,6 +232,27 @@ proc free_span {pad side} {
   return [list [expr {$middle - $width / 2}] [expr {$middle + $width / 2}]]
 }
 
+# Span of a net's ring along one side, in um: the extent of its upright
+# ring line on the west and east sides, of its level one on the others.
+proc ring_along {net side} {
+  global dbu
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      set vertical [expr {[$box getDY] > [$box getDX]}]
+      if {$side in {west east} && $vertical} {
+        return [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+      if {$side in {south north} && !$vertical} {
+        return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+  error "no [$net getName] ring on the $side side"
+}
+
 # The ring's via stacks down to the rails land on TopMetal1, so those of
 # the other net go where an underpass runs beneath the ring.
 proc clear_stacks {net rect} {
@@ -256,6 +277,7 @@ proc clear_stacks {net rect} {
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
 set feeds 0
+set skipped 0
 set cleared 0
 foreach pad [$block getInsts] {
   set master [[$pad getMaster] getName]
@@ -268,6 +290,15 @@ foreach pad [$block getInsts] {
   }
   set side  [pad_side $pad]
   set along [free_span $pad $side]
+  # A corner pad's free span can lie beyond the end of its ring, where the
+  # feed would join nothing and its via landings would stand alone (TM2.a,
+  # TM2.b). Such a pad feeds the core through the pad ring's buses only.
+  lassign [ring_along $net $side] ring_low ring_high
+  if {[lindex $along 0] < $ring_low + 2 || [lindex $along 1] > $ring_high - 2} {
+    puts "Pad feed skipped: [$pad getName] ($side), span [lindex $along 0] to [lindex $along 1] um outside its ring ($ring_low to $ring_high um)"
+    incr skipped
+    continue
+  }
   set own   [ring_depth $net $side $pad]
   set other [ring_depth [expr {$net eq $vdd_net ? $vss_net : $vdd_net}] $side $pad]
   set start [expr {$net eq $vdd_net ? [lindex $vdd_pin 0] : [lindex $vss_bus 0]}]
@@ -279,16 +310,18 @@ foreach pad [$block getInsts] {
     odb::dbSBox_create $wire $top_metal2 {*}[side_rect $pad $side $along [list $start [lindex $own 1]]] STRIPE
   } else {
     set strap_end [expr {[lindex $other 0] - 2.5}]
-    set under_end [expr {[lindex $own 0] + 6}]
+    # The underpass runs across the whole own ring, so that it covers the
+    # ring's via stacks instead of ending 0.1 um short of them (TM1.b).
+    set under_end [lindex $own 1]
     odb::dbSBox_create $wire $top_metal2 {*}[side_rect $pad $side $along [list $start $strap_end]] STRIPE
     set under [side_rect $pad $side $along [list [expr {$strap_end - 6}] $under_end]]
     odb::dbSBox_create $wire $top_metal1 {*}$under STRIPE
     incr cleared [clear_stacks [expr {$net eq $vdd_net ? $vss_net : $vdd_net}] $under]
     via_array $wire [side_rect $pad $side $along [list [expr {$strap_end - 6}] $strap_end]]
-    via_array $wire [side_rect $pad $side $along [list [lindex $own 0] $under_end]]
+    via_array $wire [side_rect $pad $side $along [list [lindex $own 0] [expr {[lindex $own 0] + 6}]]]
   }
   incr feeds
 }
-puts "Pad feeds: $feeds, ring vias cleared from underpasses: $cleared"
+puts "Pad feeds: $feeds, skipped: $skipped, ring vias cleared from underpasses: $cleared"
 
 save_stage 3_pdn
