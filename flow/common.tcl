@@ -77,6 +77,18 @@ proc read_constraints {} {
   read_sdc $sdc_file
 }
 
+# The repair sessions hold every net to a 1.0 ns edge, below the
+# library's 2.5 ns. On run R17 the reset mux after the core reset
+# synchronizer (an o21ai_1) drove 140 fF with a 2.1 ns edge and 1.85 ns
+# of delay, inside the library's limit, so no repair took it, and 102
+# registers missed recovery by up to 0.47 ns at the slow corner. The
+# limit is the flow's own and stays out of the hand-off SDC.
+set flow_max_transition 1.0
+proc flow_slew_limit {} {
+  global flow_max_transition
+  set_max_transition $flow_max_transition [current_design]
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

@@ -452,6 +452,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+flow_slew_limit
 
 # Session-only exceptions, as in the tree and route stages: the DQ read
 # paths behind the board driver model, and the host outputs whose

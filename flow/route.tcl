@@ -50,6 +50,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+flow_slew_limit
 
 # Session-only exceptions, as in the tree stage: the DQ read paths
 # behind the board driver model, and the host outputs whose forwarded
