@@ -194,8 +194,11 @@ proc insert_hold_delays {worst} {
     }
     set load [sta::sta_to_db_pin $pin]
     set cells [expr {($probe_margin - $slack) > 0.28 ? 2 : 1}]
-    lassign [[$load getInst] getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    # At the pin, not at the cell's origin: an SRAM's origin lies up to
+    # 400 um from its data pins, and delay cells placed there drove that
+    # wire with a 1.5 ns edge (run R17).
+    set box [$load getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     for {set i 0} {$i < $cells} {incr i} {
       insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$count -location $location
       incr count
