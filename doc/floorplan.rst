@@ -327,7 +327,12 @@ are removed.
 The ring's via stacks down to the follow-pins land on TopMetal1. Where a
 VSS underpass runs below the VDD ring, the VDD ring's stacks over it would
 short VDD to VSS on TopMetal1, so they are removed. The grid of the
-current floorplan loses 30 vias in this way.
+current floorplan loses 30 vias in this way. Each underpass runs across
+the whole width of the VSS ring, so that it covers that ring's own stacks
+instead of ending 0.1 um short of them (TM1.b). The free span of
+pad_vss_w0, the last pad before the south-west corner, lies below the end
+of the rings, so that pad gets no feed and reaches the core through the
+pad ring's supply buses alone. Nine supply pads are fed.
 
 6.2 Static drop
 ---------------

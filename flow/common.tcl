@@ -77,12 +77,14 @@ proc read_constraints {} {
   read_sdc $sdc_file
 }
 
-# The repair sessions hold every net to a 1.0 ns edge, below the
-# library's 2.5 ns. On run R17 the reset mux after the core reset
+# The repair sessions after the tree hold every net to a 1.0 ns edge,
+# below the library's 2.5 ns. On run R17 the reset mux after the core reset
 # synchronizer (an o21ai_1) drove 140 fF with a 2.1 ns edge and 1.85 ns
 # of delay, inside the library's limit, so no repair took it, and 102
 # registers missed recovery by up to 0.47 ns at the slow corner. The
-# limit is the flow's own and stays out of the hand-off SDC.
+# limit is the flow's own and stays out of the hand-off SDC. At placement
+# it kept repair_design busy for over 20 minutes without an end (run R18),
+# so that stage keeps the library's limit.
 set flow_max_transition 1.0
 proc flow_slew_limit {} {
   global flow_max_transition

@@ -179,7 +179,6 @@ $miso_inverter connect $spi_root
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-flow_slew_limit
 estimate_parasitics -placement
 
 # ============================================================================

@@ -201,7 +201,6 @@ puts "Tie cells: $tie_count for $load_count loads, [llength $old_ties] before"
 # ============================================================================
 
 estimate_parasitics -placement
-flow_slew_limit
 repair_design -slew_margin 20 -cap_margin 20
 report_design_area
 
