@@ -532,7 +532,9 @@ module nand_die (
         automatic int unsigned my_seq = fall_seq;
         automatic logic [7:0] my_value = value;
         #(T_RLOH);
-        if (fall_seq == my_seq) begin
+        // A die with CE# high never drives, so an RE# pulse that ends with
+        // CE# high before tRLOH (a zero-time glitch at start-up) is dropped.
+        if (fall_seq == my_seq && !ce_n) begin
           drive_on = 1;
           drive_value = ~my_value;
         end
