@@ -44,12 +44,32 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 signoff: gds views
+	$(MAKE) --no-print-directory standin > $(BUILD)/standin.log 2>&1 & standin=$$!; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
+	wait $$standin || { echo "stand-in checks failed, see $(BUILD)/standin.log"; status=1; }; \
 	$(MAKE) --no-print-directory current-density || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(STAGE_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
 	openroad -python -exit -no_init scripts/check_floorplan.py $(STAGE_DIR)/final.odb || status=1; \
+	exit $$status
+
+# The power, IR and final gate-level benches do not build with the analog
+# pads joined (signoff/pending). The same checks, and the BIST workload's
+# power and IR, run on a copy of the final database without those nets.
+STANDIN         = $(BUILD)/standin
+STANDIN_ODB     = $(STANDIN)/final_noana.odb
+STANDIN_CONFIG  = $(STANDIN)/$(DESIGN).toml
+STANDIN_THREADS ?= 4
+
+.PHONY: standin
+standin: $(STAGE_DIR)/final.odb
+	@mkdir -p $(STANDIN)
+	FINAL_ODB=$(STAGE_DIR)/final.odb STANDIN_ODB=$(STANDIN_ODB) openroad -exit -no_init flow/standin.tcl
+	sed 's|^odb *=.*|odb   = "$(STANDIN_ODB)"|' $(CONFIG) > $(STANDIN_CONFIG)
+	grep -q '^odb   = "$(STANDIN_ODB)"' $(STANDIN_CONFIG)
+	signoff run $(STANDIN_CONFIG) --only power,ir,gatesim -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin; status=$$?; \
+	signoff run $(STANDIN_CONFIG) --only power,ir -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin_bist || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

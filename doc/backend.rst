@@ -227,7 +227,17 @@ Antenna diodes (``sg13g2_antennanp``) are inserted on the global routes
 with a ratio margin of 30%, with congestion allowed. The diodes and the
 detours of the reroute after them load some nets again, so the route stage
 repairs slew, capacitance and setup once more before its last incremental
-route. After detailed route, antennas are repaired for up to three more
+route.
+
+From global route on, the repair sessions hold every net to a 1.0 ns edge,
+against the library's 2.5 ns. On run R17 the reset mux after the core
+reset synchronizer (an ``o21ai_1``) drove 140 fF with a 2.1 ns edge and
+1.85 ns of delay, inside the library's limit, and 102 registers missed
+recovery by up to 0.47 ns at the slow corner. The limit is the flow's own
+and is not written into the hand-off SDC. Placement keeps the library's
+limit, because with 1.0 ns its repair ran for over 20 minutes without an
+end (first start of run R18), whereas on run R17's placed database it took 110 s and
+1,113 buffers. After detailed route, antennas are repaired for up to three more
 rounds, each followed by another detailed route.
 
 Detailed routing (``flow/detail_route.tcl``) starts only from a global
@@ -262,10 +272,13 @@ stage joins the two on a net of their own (``pad_ana_s0_bond``,
 arc, from the ``pad`` pin to itself, which sign-off's modes disable in
 ``constraints/signoff/analog_pads.sdc``. Sign-off's simulation model of the
 pad is ``assign pad = pad``, which makes each of these nets a loop, so its
-power and IR benches do not build on the finished database (signoff
-1.6d, run R17). That item is listed as the tool's in ``signoff/pending``,
-and the power and IR figures come from a scratch copy of the database
-without the two nets, which carry no digital signal.
+power, IR and final gate-level benches do not build (signoff 1.6d, runs
+R17 finished and final). That item is listed as the tool's in
+``signoff/pending``. ``make standin`` (part of ``make signoff``) writes a
+copy of ``final.odb`` without the two nets, which carry no digital signal
+(``flow/standin.tcl``), and runs those three checks on it, with the
+streaming workload and again with the BIST workload. The project's
+current-density check reads that run's current files.
 
 6 GDS
 =====
@@ -342,14 +355,16 @@ which the tree stage had hung on a tree net 900 um away for its arrival,
 read 155 ps on that wire alone.
 
 The repair session reads the SPEF for the slow and fast corners and the
-func SDC. Where setup or hold misses remain or a probe listed an endpoint,
+func SDC. On run R17 the delay cells went to the cell's origin, which for
+an SRAM lies up to 750 um from its data pins, and two A_DIN pins then saw
+1.5 ns edges against their 0.6 ns limit, so the cells now go to the pin. Where setup or hold misses remain or a probe listed an endpoint,
 it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
 each listed clock pin (99 ps at that pin on run R16, with placement
 parasitics), repairs the design, puts a ``sg13g2_buf_8`` beside the driver
 of each clock-gate enable whose setup slack is under 0.1 ns, repairs
 timing, puts a delay cell
 (``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.25 ns)
-ahead of each probed endpoint or ahead of the pad of a probed output,
+beside each probed endpoint pin or the pad pin of a probed output,
 legalizes with every other cell locked, removes the wires of each net whose
 pins were added, removed or moved, and routes those nets again globally.
 It saves ``9_eco_repaired.odb``, which a route session of its own routes
