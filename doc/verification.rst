@@ -93,7 +93,8 @@ program or erase with nand_wp_n low ends with FAIL after 1 us.
 
 The die drives DQ with the byte only from tREA after RE# falls (or tCEA
 after CE# falls, if later) plus 0.5 ns of flight, until tRLOH after the next
-RE# fall or tRHOH after RE# rises. Outside that window it drives the
+RE# fall or tRHOH after RE# rises. A die whose CE# is high by tRLOH after
+an RE# fall never drives. Outside that window it drives the
 complement of the byte and releases DQ 30 ns after RE# rises, so a capture
 on the wrong edge reads a wrong byte and the scoreboard fails the page. Each
 channel has a pull-up, so an idle bus reads FFh.
@@ -436,7 +437,7 @@ The runs take 4.76 ms of simulated time, and signoff counted 35.0 s of
 simulation against its limit of 40 s for all runs together. Wall times
 depend on the load of the machine and compare only within one run.
 
-Three commits changed the bench after the RTL of commit 4888c37. In commit
+Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
 the same step. When both fell together, a start from all ones (as in the
 gatesim check) showed register values from before the reset on the channel
@@ -444,7 +445,15 @@ pins for a moment, and the die models took them for a read cycle. Commit
 f3b9d93 makes the bist run print the window of its first BIST, which a power
 run of the BIST workload uses. Commit 8ccff36 adds the link resets at page
 ends to the resets run and the fill of all 48 completion entries to the
-errors run (section 4).
+errors run (section 4). Commit e466f6a makes a die drive only when CE# is
+still low at tRLOH. From random start values (gatesim's second seed) the
+chip's CE# and RE# registers of channel A started low and the asynchronous
+reset lifted them in the same time step. Two dies took that zero-width
+pulse as a read, drove DQ from 5 ns on with CE# high and kept driving until
+their first CE# rise, so every run of run R17's final netlist failed with
+a channel output or DQ active while rst_n was low. No chip register failed
+to reset. With the change, all nine runs of that netlist pass from that
+start, and the RTL runs and coverage pass as before.
 
 The workload and bist runs printed the figures below.
 
