@@ -452,8 +452,9 @@ reset lifted them in the same time step. Two dies took that zero-width
 pulse as a read, drove DQ from 5 ns on with CE# high and kept driving until
 their first CE# rise, so every run of run R17's final netlist failed with
 a channel output or DQ active while rst_n was low. No chip register failed
-to reset. With the change, all nine runs of that netlist pass from that
-start, and the RTL runs and coverage pass as before.
+to reset. With the change, all nine runs of run R17's finished netlist
+and the resets run of its final netlist pass from that start, and the RTL
+runs and coverage pass as before.
 
 The workload and bist runs printed the figures below.
 
