@@ -32,6 +32,26 @@ if {[file exists $report_dir/6_congestion.rpt]} {
   set overflow [regexp -all {bbox} [read $channel]]
   close $channel
 }
+# The stage's last incremental route left two boxes one track over on
+# run R18, after 1,057 repair buffers. A fresh route of the whole chip,
+# with the stage's reserves, clears such a remainder before the bar.
+if {$overflow > 0} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.40
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+  set congestion_report $report_dir/7_congestion.rpt
+  file delete -force $congestion_report
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set overflow [regexp -all {bbox} [read $channel]]
+    close $channel
+  }
+  puts "Fresh global route: overflow $overflow"
+}
+
 estimate_parasitics -global_routing
 set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold_wns  [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], \
