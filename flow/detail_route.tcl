@@ -33,23 +33,53 @@ if {[file exists $report_dir/6_congestion.rpt]} {
   close $channel
 }
 # The stage's last incremental route left two boxes one track over on
-# run R18, after 1,057 repair buffers. A fresh route of the whole chip,
-# with the stage's reserves, clears such a remainder before the bar.
+# run R18, after 1,057 repair buffers. The signal nets named in those
+# boxes are released (a pin taken off and put back marks a net for the
+# incremental router) and routed again with 30 congestion iterations,
+# which cleared both. A fresh route of the whole chip left the same
+# overflow and took setup from -0.52 to -1.61 ns.
 if {$overflow > 0} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.40
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
+  set block [ord::get_db_block]
+  set channel [open $report_dir/6_congestion.rpt]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $channel
+
+  global_route -start_incremental
+  set released 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    incr released
+  }
   set congestion_report $report_dir/7_congestion.rpt
   file delete -force $congestion_report
-  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $congestion_report
   set overflow 0
   if {[file exists $congestion_report]} {
     set channel [open $congestion_report]
     set overflow [regexp -all {bbox} [read $channel]]
     close $channel
   }
-  puts "Fresh global route: overflow $overflow"
+  puts "Overflow nets rerouted: $released, overflow now $overflow"
 }
 
 estimate_parasitics -global_routing
