@@ -13,7 +13,7 @@ VIEW_CORNERS     = slow typ fast
 VIEW_MODES       = func bist shift capture
 
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
 .PHONY: cts route finish eco gds views picture cts-clock-report clock-report
