@@ -63,9 +63,9 @@ STANDIN_CONFIG  = $(STANDIN)/$(DESIGN).toml
 STANDIN_THREADS ?= 4
 
 .PHONY: standin
-standin: $(STAGE_DIR)/final.odb
+standin: $(BUILD)/$(DESIGN)/final.odb
 	@mkdir -p $(STANDIN)
-	FINAL_ODB=$(STAGE_DIR)/final.odb STANDIN_ODB=$(STANDIN_ODB) openroad -exit -no_init flow/standin.tcl
+	FINAL_ODB=$(BUILD)/$(DESIGN)/final.odb STANDIN_ODB=$(STANDIN_ODB) openroad -exit -no_init flow/standin.tcl
 	sed 's|^odb *=.*|odb   = "$(STANDIN_ODB)"|' $(CONFIG) > $(STANDIN_CONFIG)
 	grep -q '^odb   = "$(STANDIN_ODB)"' $(STANDIN_CONFIG)
 	signoff run $(STANDIN_CONFIG) --only power,ir,gatesim -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin; status=$$?; \
