@@ -586,9 +586,11 @@ run of section 5.1, the resets run on mutant 2 and the errors run on mutant
 6 Open items
 ============
 
-- The gatesim check was not run with this bench, so the boot change of
-  commit b3e8261 has not been seen to pass from an all-ones start under
-  signoff.
+- Sign-off's gatesim check runs this bench on the synthesized netlist
+  only, because its model of the analog pad stops the final netlist's
+  build. On run R18 all 18 runs (both netlists, random and all-ones
+  starts) passed on the stand-in copy of the final database without the
+  two analog pad nets, so the final netlist is judged on that copy alone.
 - The page_taken mutant is caught only because channel A's link reset lands
   in the cycle of the page hand-over. A later bench change that moves the
   phase of hrx_clk against the page end can lose it, and the resets run

@@ -13,3 +13,4 @@ R14,2026-12-20,c501136,finish,-16.35,,-0.099,0,,42923,57.4,first pass to a route
 R15,2026-12-21,a4abf97,finish,-17.10,,-0.199,0,,43073,57.6,R14 fixes; corner-scaled estimates; grid short moved to TopMetal2 corner (fixed after); port skew and fanout pass; recovery -1.20 ns; ECO stopped on DRT-1231
 R16,2026-12-21,90e7069,droute,-0.508,-1.98,-0.062,0,,,,third pass; routed with 0 markers; ECO trials on its finished database and on R15's: DRT-1231 retry; hold probes; clock wire split; not signed off
 R17,2026-12-21,ee2b812,eco,-17.23,,0.048,0,,43429,57.7,fourth pass through make with the ECO; 0 router markers; hold met everywhere; recovery -0.468 ns; DQ capture (port entries); LVS pass on finished DB; power 184.1 mW and IR 1.29% on a copy without analog nets; final gatesim fails from seed 2
+R18,2026-12-21,68bef54,signoff,-17.23,,0.029,0,0,44289,58.3,first make signoff from an empty build folder; DRC and LVS pass; ECO took setup from -0.33 to -1.99 ns and recovery to -1.137 ns (repairs judged new nets without parasitics); antenna 1 net; stand-in power 184.3 mW IR 1.29% gatesim 18 of 18
