@@ -115,6 +115,12 @@ Open: the chip is not signed off. The misses of run R18 are these:
 - the kit's extra DRC rules did not run on run R18 (they gave no marker
   on run R14's GDS in 160 minutes and are left out of the full run).
 
+Run R18's verdict was SIGNOFF FAIL. Every miss above now stands in
+`signoff/pending` with its figure and its cause, under sign-off's key or,
+for the project's own checks, under a key of their own (`clock_report`,
+`floorplan_check`, `bist_power`); these rows record misses to be fixed,
+not waivers.
+
 The locked limits misstate two items, which stand in `signoff/pending`:
 the port entry for the channels gives the bidirectional DQ pins a buf_4
 driver and the 10 pF load together, which fails DQ capture setup and the
