@@ -247,7 +247,12 @@ detailed route of this chip takes most of an hour. The setup bar is 8% of
 the 7.5 ns period. The slacks are read on the corner-scaled estimates of
 section 3, and the ECO stage repairs what remains on extracted wires. The
 stage stops with an error otherwise and leaves ``6_groute.odb`` for
-inspection. The detailed router runs at most 40 iterations. A detailed
+inspection. Where the global-route stage's last incremental route left
+overflow (two boxes one track over on run R18), the stage first releases
+the signal nets that the congestion report names and routes them again
+with 30 congestion iterations, which cleared run R18's boxes and left its
+timing as it was. A fresh global route of the whole chip had left the
+same boxes and cost 1.1 ns of setup. The detailed router runs at most 40 iterations. A detailed
 route that ends with violations is written as ``7_route_failed.odb`` and
 the stage stops, so that make never takes it for a finished stage.
 
