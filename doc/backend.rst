@@ -229,7 +229,7 @@ detours of the reroute after them load some nets again, so the route stage
 repairs slew, capacitance and setup once more before its last incremental
 route.
 
-From global route on, the repair sessions hold every net to a 1.0 ns edge,
+The global-route stage's repairs hold every net to a 1.0 ns edge,
 against the library's 2.5 ns. On run R17 the reset mux after the core
 reset synchronizer (an ``o21ai_1``) drove 140 fF with a 2.1 ns edge and
 1.85 ns of delay, inside the library's limit, and 102 registers missed
@@ -362,7 +362,15 @@ read 155 ps on that wire alone.
 The repair session reads the SPEF for the slow and fast corners and the
 func SDC. On run R17 the delay cells went to the cell's origin, which for
 an SRAM lies up to 750 um from its data pins, and two A_DIN pins then saw
-1.5 ns edges against their 0.6 ns limit, so the cells now go to the pin. Where setup or hold misses remain or a probe listed an endpoint,
+1.5 ns edges against their 0.6 ns limit, so the cells now go to the pin.
+The SPEF holds no net that a repair creates, so the resizer judges such a
+net by its pin loads alone (EST-0027). On run R18, with the 1.0 ns edge
+limit in this session, repair_design put a ``sg13g2_buf_1`` on 368 fF of
+the reset fan-out and a pin swap rerouted a ``nand4_1`` net to 158 fF,
+and the stage took setup from -0.33 to -1.99 ns. The session now keeps
+the library's slew limit, and its setup repair only resizes cells, whose
+nets keep their parasitics. This form has not yet run through the
+stage's route. Where setup or hold misses remain or a probe listed an endpoint,
 it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
 each listed clock pin (99 ps at that pin on run R16, with placement
 parasitics), repairs the design, puts a ``sg13g2_buf_8`` beside the driver

@@ -455,7 +455,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-flow_slew_limit
 
 # Session-only exceptions, as in the tree and route stages: the DQ read
 # paths behind the board driver model, and the host outputs whose
@@ -541,7 +540,14 @@ if {$misses} {
   puts "ECO clock buffers: [split_clock_wires $clock_pins]"
   repair_design -slew_margin 10 -cap_margin 10
   puts "ECO clock-gate enable buffers: [buffer_gate_enables 0.1]"
-  repair_timing -setup -setup_margin 0.03 -verbose
+  # The SPEF holds no net that a repair creates, so the resizer judges
+  # such a net by its pin loads alone (EST-0027). On run R18 the 1.0 ns
+  # edge limit here put a buf_1 on 368 fF of the reset fan-out, and a pin
+  # swap rerouted a nand4_1 net to 158 fF: setup went from -0.33 to
+  # -1.99 ns. The setup repair therefore only resizes cells, whose nets
+  # keep their parasitics, and the library's slew limit stands.
+  repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO hold delay cells: [insert_hold_delays $probed]"
 
