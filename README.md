@@ -89,7 +89,9 @@ Open: the chip is not signed off. The misses of run R18 are these:
   (368 fF, 2.3 ns edge; recovery -1.137 ns over 157 registers) and a pin
   swap rerouted a `nand4_1` net to 158 fF (setup -1.988 ns). The same
   buffer's net breaks the antenna rule, and the long edges give most of
-  the 12 slew pins;
+  the 12 slew pins. Since commit 821cc8a the ECO keeps the library's slew
+  limit and repairs setup by resizing alone; that form has not yet run
+  through `make signoff`;
 - the DQ capture setup and the DQ ports' capacitance in every mode, from
   the port entries that give the bidirectional DQ pins the plan's buf_4
   driver and the 10 pF board load together (listed for func and bist;
@@ -154,9 +156,9 @@ result.
 | `make reset-x RESET_X_NETLIST=F` | the four-state reset run on the RTL or a netlist |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
-an empty HOME it passed in 15 minutes at commit 716d31b, beside a flow
-run; the commits after it change the ECO script, documents and run
-records, none of which CI runs. The build folder
+an empty HOME it passed in 21 minutes at commit c5823eb, beside other
+runs; the commits after it change the ECO script, pending rows and
+documents, none of which CI runs. The build folder
 `build/` holds every generated file and is never committed.
 
 ## Documents
