@@ -198,7 +198,18 @@ create them: an estimate from the incremental global route for changed
 nets, no 1.0 ns limit in the ECO, or no pin swaps there. The antenna
 net, most slew pins and the moved port register come from the same
 repairs. The DQ port entries and the routing layer stand as listed
-items. The own clock report needs port registers balanced across banks,
+items.
+
+After the run the ECO was changed to keep the library's slew limit and to
+repair setup by resizing alone (commit 821cc8a). Its repair session ran
+on a scratch copy of this run's finished database: setup -0.286 ns on the
+session's parasitics, 15 buffers from repair_design, 28 hold buffers, 37
+delay cells and 271 nets to reroute (1,312 on this run). Its route
+session, in the same scratch folder, held 15,505, 15,439 and 15,433
+markers after its first three iterations, where this run's ECO route had
+2,730 after its first, and it was stopped. The cause was not found, so
+this form of the ECO is not yet shown to route, and the next run must
+judge it in the build folder. The own clock report needs port registers balanced across banks,
 which the tree stage does not do yet. The BIST draws 61.6 mW in the core
 against 57.4 mW streaming and drops 1.33% against 1.29%. Every miss of
 this run stands in ``signoff/pending`` with its figure.

@@ -90,8 +90,10 @@ Open: the chip is not signed off. The misses of run R18 are these:
   swap rerouted a `nand4_1` net to 158 fF (setup -1.988 ns). The same
   buffer's net breaks the antenna rule, and the long edges give most of
   the 12 slew pins. Since commit 821cc8a the ECO keeps the library's slew
-  limit and repairs setup by resizing alone; that form has not yet run
-  through `make signoff`;
+  limit and repairs setup by resizing alone; its repair session ran on a
+  scratch copy of run R18's finished database, but its route there held
+  over 15,000 markers after three iterations and was stopped, cause not
+  found, so that form is not yet shown to route;
 - the DQ capture setup and the DQ ports' capacitance in every mode, from
   the port entries that give the bidirectional DQ pins the plan's buf_4
   driver and the 10 pF board load together (listed for func and bist;
