@@ -369,8 +369,10 @@ limit in this session, repair_design put a ``sg13g2_buf_1`` on 368 fF of
 the reset fan-out and a pin swap rerouted a ``nand4_1`` net to 158 fF,
 and the stage took setup from -0.33 to -1.99 ns. The session now keeps
 the library's slew limit, and its setup repair only resizes cells, whose
-nets keep their parasitics. This form has not yet run through the
-stage's route. Where setup or hold misses remain or a probe listed an endpoint,
+nets keep their parasitics. A trial of this form on a scratch copy of
+run R18's finished database repaired cleanly, but its route held over
+15,000 markers after three iterations and was stopped, with the cause
+not found, so the form is not yet shown to route. Where setup or hold misses remain or a probe listed an endpoint,
 it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
 each listed clock pin (99 ps at that pin on run R16, with placement
 parasitics), repairs the design, puts a ``sg13g2_buf_8`` beside the driver
