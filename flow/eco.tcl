@@ -551,6 +551,21 @@ if {$misses} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO hold delay cells: [insert_hold_delays $probed]"
 
+  # A bank port cell stays at its corridor's end. One that the repair had
+  # resized was unlocked for legalization, and on run R18 it went 83 um
+  # away among the locked cells; a resized port cell gets its old master
+  # back, so that it keeps its place.
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_core\.g_bank\\?\[\d+\\?\]\.u_port\.} $name]
+        && [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+      incr restored
+    }
+  }
+  puts "ECO bank port cells given their old master back: $restored"
+
   # Only new and resized cells move in legalization. A resized cell held
   # in place overlapped its neighbours, and the router then kept 28
   # markers beside such cells (run R17).
@@ -589,9 +604,17 @@ if {$misses} {
   # A pin left without an access point (DRT-1231) is handled in
   # route_eco. Rerouting the nets of every cell within 3 um of a new one
   # as well, as run R15 did, gave over 20,000 markers a pass.
+  # With most nets detail-routed, repair_antennas reads the chip as
+  # detail-routed (GRT-0121) and leaves the global routes that it turned
+  # into wires on the rerouted nets: coarse wires off the tracks, which
+  # the router then kept as routing. On a trial from run R18's finished
+  # database, 15,505 markers (shorts, spacing, off-grid, minimum area)
+  # stood still through three iterations. Every net changed since the
+  # repair began loses its wires again here.
   global_route -start_incremental
   set pins_now [net_pins]
   puts "ECO nets with diodes: [clear_changed $pins_after $pins_now]"
+  puts "ECO nets cleared after the antenna repair: [clear_changed $pins_before $pins_now]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
   connect_supplies
