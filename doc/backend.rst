@@ -370,9 +370,20 @@ the reset fan-out and a pin swap rerouted a ``nand4_1`` net to 158 fF,
 and the stage took setup from -0.33 to -1.99 ns. The session now keeps
 the library's slew limit, and its setup repair only resizes cells, whose
 nets keep their parasitics. A trial of this form on a scratch copy of
-run R18's finished database repaired cleanly, but its route held over
-15,000 markers after three iterations and was stopped, with the cause
-not found, so the form is not yet shown to route. Where setup or hold misses remain or a probe listed an endpoint,
+run R18's finished database repaired cleanly, but its route held 15,505
+markers (shorts, spacing, off-grid and minimum-area markers) through
+three iterations. The cause was the antenna repair: with most nets
+detail-routed it reads the chip as detail-routed (GRT-0121) and turns the
+global routes of the rerouted nets into wires, which it leaves behind
+(``net2337`` had 275 wire entries in the finished database and 678 off
+the tracks after the repair), and the router kept them as routing. Every
+net changed since the repair began now loses its wires again after the
+antenna repair; with that, the stage's route on run R18's finished
+database went from 2,417 markers after its first iteration to none
+after its fifth. A bank port
+cell that the repair resized was unlocked for legalization and went
+83 um from its corridor's end on run R18; such a cell now gets its old
+master back and keeps its place. Where setup or hold misses remain or a probe listed an endpoint,
 it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
 each listed clock pin (99 ps at that pin on run R16, with placement
 parasitics), repairs the design, puts a ``sg13g2_buf_8`` beside the driver

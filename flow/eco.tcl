@@ -17,6 +17,8 @@ set hold_margin  0.05
 set probe_margin 0.03
 set clock_slew_limit 0.135
 set delay_cell   sg13g2_dlygate4sd3_1
+# Setup slack that a probed endpoint with met hold needs for a delay cell.
+set hold_setup_room 1.0
 # The probes: each scan mode at every corner, and the host outputs in the
 # functional mode, whose forwarded clock mixes corners in a two-corner
 # session. Each probe runs in a session of its own with one corner.
@@ -191,6 +193,16 @@ proc insert_hold_delays {worst} {
     set pin [get_pins -quiet $pattern]
     if {[llength $pin] != 1} {
       error "ECO: no single pin for probe endpoint $name"
+    }
+    # An endpoint whose hold is met, only under the probes' margin, gets
+    # no delay cell where its setup slack at the slow corner could not
+    # take one (about 0.7 ns there): on run R18's finished database a
+    # delay cell for a probe slack of 0.011 ns took a return_word
+    # register's setup to -0.474 ns.
+    set setup [get_property $pin slack_max]
+    if {$slack >= 0 && $setup ne "INF" && $setup < $::hold_setup_room} {
+      puts [format "ECO hold delay: none ahead of %s (probe slack %.3f ns, setup slack %.3f ns)" [get_full_name $pin] $slack $setup]
+      continue
     }
     set load [sta::sta_to_db_pin $pin]
     set cells [expr {($probe_margin - $slack) > 0.28 ? 2 : 1}]
