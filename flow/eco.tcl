@@ -316,6 +316,58 @@ proc buffer_gate_enables {margin} {
   return $count
 }
 
+# On the paths that still miss setup after the resizing, a stage whose
+# output edge at the slow corner is over $slew_limit ns and whose delay is
+# over $delay_limit ns drives more wire than it can. On run R18's finished
+# database, with the ECO of commit 764a9de, the worst path (a nor3_2 onto
+# 82 fF, 0.82 ns) and a bank write-data path (a buf_1 onto 184 fF,
+# 1.01 ns) were of this kind, and resizing alone did not mend them. A
+# buffer becomes a sg13g2_buf_8, which keeps its net and so its
+# parasitics; any other cell but a register, clock gate or macro gets a
+# sg13g2_buf_8 beside it for all its loads, which takes the wire.
+proc mend_slow_stages {margin slew_limit delay_limit changed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set done [dict create]
+  set resized 0
+  set buffered 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set input_arrival ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+        set input_arrival $arrival
+        continue
+      }
+      set delay [expr {$input_arrival eq "" ? 0 : $arrival - $input_arrival}]
+      set slew [get_property $pin slew_max]
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {$slew <= $slew_limit || $delay <= $delay_limit || [dict exists $done $name]
+          || [dict exists $changed [[$iterm getNet] getName]]} {
+        continue
+      }
+      dict set done $name 1
+      if {[regexp {^sg13g2_buf_[124]$} $master]} {
+        $inst swapMaster $buffer_master
+        puts [format "ECO slow stage: %s %s -> sg13g2_buf_8 (edge %.3f ns, delay %.3f ns)" $name $master $slew $delay]
+        incr resized
+      } elseif {[[$inst getMaster] isCore] && ![regexp {dfr|dll|lgcp|dly|buf_8|buf_16} $master]} {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_stage_$buffered
+        puts [format "ECO slow stage: eco_stage_%d after %s %s (edge %.3f ns, delay %.3f ns)" $buffered $name $master $slew $delay]
+        incr buffered
+      }
+    }
+  }
+  return [list $resized $buffered]
+}
+
 # ============================================================================
 # Detailed route
 # ============================================================================
@@ -363,6 +415,29 @@ proc clear_wires {names} {
     }
   }
   return $count
+}
+
+# The length of every signal net's wire, to find the wires that an
+# antenna repair changed.
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set lengths [$net getName] [[$net getWire] getLength]
+    }
+  }
+  return $lengths
+}
+
+# The nets whose wires differ from those recorded.
+proc changed_wires {before} {
+  set names {}
+  dict for {name length} [wire_lengths] {
+    if {[dict exists $before $name] && [dict get $before $name] != $length} {
+      lappend names $name
+    }
+  }
+  return $names
 }
 
 # The router can stop on a pin without an access point on a net that the
@@ -442,9 +517,16 @@ if {$step eq "route"} {
       foreach inst $locked {
         $inst setPlacementStatus LOCKED
       }
-      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+      set wires [wire_lengths]
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
       foreach inst $locked {
         $inst setPlacementStatus PLACED
+      }
+      set names [changed_wires $wires]
+      if {$names ne {}} {
+        global_route -start_incremental
+        puts "ECO antenna repair changed the wires of [clear_wires $names] nets, cleared: $names"
+        global_route -end_incremental -allow_congestion -congestion_iterations 5
       }
       set markers [route_eco $report_dir 3]
     }
@@ -540,6 +622,7 @@ proc clear_changed {before after} {
 
 if {$misses} {
   remove_fillers
+  set wires_start [wire_lengths]
   set pins_before [net_pins]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -560,6 +643,18 @@ if {$misses} {
   # keep their parasitics, and the library's slew limit stands.
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -verbose
+  # A net that the repairs above changed has stale or no parasitics, so
+  # its edge says nothing: the clock-gate enable drivers, whose long wires
+  # now hang on the new enable buffers, still read as slow.
+  set pins_repaired [net_pins]
+  set changed [dict create]
+  dict for {name pins} $pins_repaired {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  lassign [mend_slow_stages 0.05 0.5 0.35 $changed] resized buffered
+  puts "ECO slow stages: $resized buffers resized, $buffered buffers added"
   repair_timing -hold -hold_margin $hold_margin -verbose
   puts "ECO hold delay cells: [insert_hold_delays $probed]"
 
@@ -609,7 +704,12 @@ if {$misses} {
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+  # Diodes only. On run R19 the detailed wire of a net whose pins had not
+  # changed (net669) came out of this session longer, the router kept it,
+  # and sign-off found the net open; the repair's jumpers are the one step
+  # here meant to change a wire. Any wire that differs from the finished
+  # database's all the same is cleared below and routed again.
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -627,6 +727,8 @@ if {$misses} {
   set pins_now [net_pins]
   puts "ECO nets with diodes: [clear_changed $pins_after $pins_now]"
   puts "ECO nets cleared after the antenna repair: [clear_changed $pins_before $pins_now]"
+  set names [changed_wires $wires_start]
+  puts "ECO nets whose wires changed in this session, cleared: [clear_wires $names] $names"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
   connect_supplies
