@@ -417,13 +417,15 @@ proc clear_wires {names} {
   return $count
 }
 
-# The length of every signal net's wire, to find the wires that an
-# antenna repair changed.
+# A signature of every signal net's wire (its shape and data counts), to
+# find the wires that a step changed. The wire's getLength returns a
+# pointer in Tcl, a new one at each call, so it serves no comparison.
 proc wire_lengths {} {
   set lengths [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      dict set lengths [$net getName] [[$net getWire] getLength]
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+      dict set lengths [$net getName] "[$wire count] [$wire length]"
     }
   }
   return $lengths
@@ -432,8 +434,8 @@ proc wire_lengths {} {
 # The nets whose wires differ from those recorded.
 proc changed_wires {before} {
   set names {}
-  dict for {name length} [wire_lengths] {
-    if {[dict exists $before $name] && [dict get $before $name] != $length} {
+  dict for {name signature} [wire_lengths] {
+    if {[dict exists $before $name] && [dict get $before $name] ne $signature} {
       lappend names $name
     }
   }
@@ -728,7 +730,7 @@ if {$misses} {
   puts "ECO nets with diodes: [clear_changed $pins_after $pins_now]"
   puts "ECO nets cleared after the antenna repair: [clear_changed $pins_before $pins_now]"
   set names [changed_wires $wires_start]
-  puts "ECO nets whose wires changed in this session, cleared: [clear_wires $names] $names"
+  puts "ECO nets whose wires changed in this session, cleared: [clear_wires $names] [lrange $names 0 49]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
 
   connect_supplies
