@@ -388,15 +388,34 @@ it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
 each listed clock pin (99 ps at that pin on run R16, with placement
 parasitics), repairs the design, puts a ``sg13g2_buf_8`` beside the driver
 of each clock-gate enable whose setup slack is under 0.1 ns, repairs
-timing, puts a delay cell
+timing by resizing, and then mends the slow stages of the paths still
+under 0.05 ns of setup: a stage whose edge at slow is over 0.5 ns and
+whose delay is over 0.35 ns becomes a ``sg13g2_buf_8`` if it is a smaller
+buffer, which keeps its net and its parasitics, or gets a ``sg13g2_buf_8``
+beside it for all its loads if it is another logic cell. Nets that the
+repairs before changed are skipped, because their parasitics are stale
+(the clock-gate enable drivers still read their old long wires). On run
+R19's database this took the cpl clock-gate enable path (a ``nor3_2``
+onto 82 fF) and the channel B write-data path (a ``buf_1`` onto 184 fF)
+from -0.331 and -0.013 ns to met, and left the stage's own setup at
+-0.011 ns (spi_miso). The session then puts a delay cell
 (``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.25 ns)
-beside each probed endpoint pin or the pad pin of a probed output,
-legalizes with every other cell locked, removes the wires of each net whose
-pins were added, removed or moved, and routes those nets again globally.
+beside each probed endpoint pin or the pad pin of a probed output, but
+none where the probe's hold is met and the pin's setup slack is under
+1.0 ns, legalizes with every other cell locked, removes the wires of each
+net whose pins were added, removed or moved, and routes those nets again
+globally.
 It saves ``9_eco_repaired.odb``, which a route session of its own routes
 in detail, so that the route can run again without the repair. A
 missing or unfinished probe file, or an unparsed line in one, stops the
-stage. Antenna diodes are inserted on these global routes before the one
+stage. On run R19, 13 nets whose pins had not changed left this session
+with other wires than the finished database's, and one of them
+(``net669``) came out of the route open; the cause inside the session is
+not found. The session therefore records every wire's signature (its
+shape and data counts) after removing the filler, and before saving
+clears every wire that differs, so that the router routes it again; on
+run R20 it cleared the same 13 nets. Antenna repairs insert diodes only,
+since jumpers rewrite wires. Antenna diodes are inserted on these global routes before the one
 detailed route, because a diode added to the routed chip costs another
 detailed route. Where the detailed route stops on a pin without an access
 point (DRT-1231, which met a clock leaf buffer that the ECO had not
