@@ -410,12 +410,16 @@ in detail, so that the route can run again without the repair. A
 missing or unfinished probe file, or an unparsed line in one, stops the
 stage. On run R19, 13 nets whose pins had not changed left this session
 with other wires than the finished database's, and one of them
-(``net669``) came out of the route open; the cause inside the session is
-not found. The session therefore records every wire's signature (its
-shape and data counts) after removing the filler, and before saving
-clears every wire that differs, so that the router routes it again; on
-run R20 it cleared the same 13 nets. Antenna repairs insert diodes only,
-since jumpers rewrite wires. Antenna diodes are inserted on these global routes before the one
+(``net669``) came out of the route open. A check after each step of the
+session on a scratch copy of the finished database found the cause in the
+antenna repair: reading the chip as detail-routed, it rewrites the wires
+of nets that it visits, diodes only or not, and the pin comparison does
+not see a net whose pins stay. The session therefore records every
+wire's signature (its shape and data counts) after removing the filler,
+and before saving clears every wire that differs, so that the router
+routes it again; on run R20 it cleared the same 13 nets. Antenna repairs
+insert diodes only, and the route session clears and routes again any
+wire that its antenna repair changes. Antenna diodes are inserted on these global routes before the one
 detailed route, because a diode added to the routed chip costs another
 detailed route. Where the detailed route stops on a pin without an access
 point (DRT-1231, which met a clock leaf buffer that the ECO had not
