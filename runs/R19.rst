@@ -72,9 +72,11 @@ failures:
   not reach ``rebuffer7512/A``). Its pins did not change in the ECO, but
   its wire left the repair session longer than in the finished database
   (52 to 56 entries), and the router kept it. Twelve more nets had changed
-  wires the same way. The cause inside the session is not found; from
-  commit 74cc037 the session compares every wire with the finished
-  database's and clears any that changed. Routing's other item is the
+  wires the same way. A check after each step of the session, run
+  afterwards on a scratch copy, put the change in the antenna repair,
+  which rewrites the wires of nets that it visits when it reads the chip
+  as detail-routed. From commit 43687da the session compares every wire
+  with the finished database's and clears any that changed. Routing's other item is the
   listed top layer.
 - slack: setup at slow in func and bist, the 16 DQ captures (-17.26 ns,
   port entries) and the three endpoints above; spi_miso output setup
