@@ -15,3 +15,4 @@ R16,2026-12-21,90e7069,droute,-0.508,-1.98,-0.062,0,,,,third pass; routed with 0
 R17,2026-12-21,ee2b812,eco,-17.23,,0.048,0,,43429,57.7,fourth pass through make with the ECO; 0 router markers; hold met everywhere; recovery -0.468 ns; DQ capture (port entries); LVS pass on finished DB; power 184.1 mW and IR 1.29% on a copy without analog nets; final gatesim fails from seed 2
 R18,2026-12-21,68bef54,signoff,-17.23,,0.029,0,0,44289,58.3,first make signoff from an empty build folder; DRC and LVS pass; ECO took setup from -0.33 to -1.99 ns and recovery to -1.137 ns (repairs judged new nets without parasitics); antenna 1 net; stand-in power 184.3 mW IR 1.29% gatesim 18 of 18
 R19,2026-12-21,76d12e5,signoff,-17.26,,0.052,0,0,43944,58.2,ECO new form on R18 finished DB: setup besides DQ -0.331 ns (3 endpoints) and spi_miso -0.011 ns; recovery and antenna pass; net669 open (wire changed in the ECO repair session); floorplan check pass; stand-in power 184.2 mW IR 1.30% gatesim 18 of 18
+R20,2026-12-21,6e86a8e,signoff,-17.26,,0.052,0,0,43946,58.2,ECO with slow-stage repair and wire check on R18 finished DB: SIGNOFF OPEN with no failed check (23 pass); setup misses only the 16 DQ captures (port entries) and spi_miso -0.011 ns; LVS DRC antenna parasitics pass; stand-in power 184.2 mW IR 1.30% gatesim 18 of 18
