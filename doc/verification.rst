@@ -588,7 +588,7 @@ run of section 5.1, the resets run on mutant 2 and the errors run on mutant
 
 - Sign-off's gatesim check runs this bench on the synthesized netlist
   only, because its model of the analog pad stops the final netlist's
-  build. On run R18 all 18 runs (both netlists, random and all-ones
+  build. On runs R18 to R20 all 18 runs (both netlists, random and all-ones
   starts) passed on the stand-in copy of the final database without the
   two analog pad nets, so the final netlist is judged on that copy alone.
 - The page_taken mutant is caught only because channel A's link reset lands
