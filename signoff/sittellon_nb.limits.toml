@@ -116,13 +116,15 @@ load_ff   = 10000
 against   = "pin"
 
 # NAND channels, against core_clk, three-cycle paths; the bidirectional
-# pads are characterized up to 10 pF, which the package must hold
+# pads are characterized up to 10 pF, which the package must hold. No
+# driver is given: a die drives DQ into the same 10 pF board load, which
+# no core cell of drive 8 or less can model, so the constraints give the
+# die's edge at the pin
 [[timing.port]]
 name      = "cha_*"
 modes     = ["func"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
 load_ff   = 10000
 against   = "pin"
 
@@ -131,7 +133,6 @@ name      = "chb_*"
 modes     = ["func"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
 load_ff   = 10000
 against   = "pin"
 
@@ -165,3 +166,9 @@ against   = "pin"
 [[goal]]
 figure = "bench_read_mbps"
 min    = 87.0
+
+# outline fixed at RTL freeze: a 1,783.68 x 1,784.16 um core at 52% of
+# the core less the analog keep-out, inside a 2,585 um square die
+[[goal]]
+figure = "die_area_um2"
+max    = 6682225
