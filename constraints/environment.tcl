@@ -12,7 +12,22 @@ set_units -time ns -capacitance pF
 # Drivers and board loads
 # ==================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The dies drive DQ into the same 10 pF board load as the chip's own
+# bidirectional pads, so DQ gets their edge at the pin rather than a core
+# cell's. Setup takes the slowest edge that the pad's input is
+# characterized for (3.5 ns, 10 to 90%), about the 16 mA pad's own edge
+# at 10 pF at the slow corner, and hold its edge at the fast corner.
+set die_outputs  [get_ports {cha_dq* chb_dq*}]
+set board_inputs {}
+foreach port [all_inputs] {
+  if {![string match ch?_dq* [get_full_name $port]]} {
+    lappend board_inputs $port
+  }
+}
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
+set_input_transition -max 3.5 $die_outputs
+set_input_transition -min 1.6 $die_outputs
 
 set_load 10.0 [all_outputs]
 set_load 20.0 [get_ports nand_wp_n]

@@ -44,17 +44,34 @@ set channel_data    [get_ports {cha_dq* chb_dq*}]
 set_output_delay -clock core_clk -max 10.0 $channel_outputs
 set_output_delay -clock core_clk -min  0.0 $channel_outputs
 
-# Read capture loop, RE# half. RE# must reach its pin between 1.5 and
-# 8.3 ns after its launching edge at the core_clk port, so that the DQ
-# window below holds for a die with tREA 16 ns and tRLOH 5 ns.
-set_output_delay -clock core_clk -max 14.2 $read_strobes
+# Read capture loop
+# RE# must reach its pin at most o after its launching edge at the
+# core_clk port, and read data is then valid at the DQ pin from o + 0.5 +
+# 16 ns after that edge (tREA 16 ns, 0.5 ns of package flight), and is
+# taken on the falling edge 26.25 ns after it. The loop needs o + d <=
+# 9.3 ns at each corner, d being the DQ pin to capture delay less its
+# clock insertion. The chip's own delays shrink at the faster corners
+# while the die's edge at the DQ pin does not, so o is split off by
+# corner. Sign-off sets SIGNOFF_ROLE, the flow's one-corner sessions
+# FLOW_CORNER_ROLE, and sessions holding both corners take the slow split.
+if {[info exists ::SIGNOFF_ROLE]} {
+  set loop_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set loop_role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(FLOW_CORNER_ROLE)]} {
+  set loop_role $::env(FLOW_CORNER_ROLE)
+} else {
+  set loop_role slow
+}
+set strobe_budget [dict get {slow 7.8 typical 6.0 fast 5.0} $loop_role]
+
+# RE# half, a three-cycle path to the pin, at least 1.5 ns after the edge
+set_output_delay -clock core_clk -max [expr {22.5 - $strobe_budget}] $read_strobes
 set_output_delay -clock core_clk -min -1.5 $read_strobes
 
-# Read capture loop, DQ half. Read data is valid at the pin from 17.3 ns
-# after the rising edge that follows the RE# launch and is taken on the
-# falling edge 18.75 ns after that edge. The capture register's clock
-# insertion is most of the margin on this side.
-set_input_delay  -clock core_clk -max 17.3 $channel_data
+# DQ half, against the rising edge that follows the RE# launch. The
+# capture register's clock insertion is most of the margin on this side.
+set_input_delay  -clock core_clk -max [expr {$strobe_budget + 0.5 + 16.0 - 7.5}] $channel_data
 set_input_delay  -clock core_clk -min -1.0 $channel_data
 
 # Channel outputs are three-cycle paths. DQ, CLE, ALE and CE# change

@@ -216,3 +216,46 @@ proc report_timing_summary {mode path} {
   close $channel
   puts "Timing summary ($mode): $path"
 }
+
+# ============================================================================
+# Wire checks
+# ============================================================================
+
+proc clear_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+        && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# A signature of every signal net's wire (its shape and data counts), to
+# find the wires that a step changed. The wire's getLength returns a
+# pointer in Tcl, a new one at each call, so it serves no comparison.
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+      dict set lengths [$net getName] "[$wire count] [$wire length]"
+    }
+  }
+  return $lengths
+}
+
+# The nets whose wires differ from those recorded.
+proc changed_wires {before} {
+  set names {}
+  dict for {name signature} [wire_lengths] {
+    if {[dict exists $before $name] && [dict get $before $name] ne $signature} {
+      lappend names $name
+    }
+  }
+  return $names
+}

@@ -13,6 +13,7 @@ set corners {
 proc read_corner {name} {
   global corners kit_ref sram_cells
   lassign [dict get $corners $name] cells pads srams
+  set ::env(FLOW_CORNER_ROLE) [dict get {slow slow typ typical fast fast} $name]
   define_corners $name
   read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
   read_liberty $kit_ref/sg13g2_io/lib/sg13g2_io_$pads.lib

@@ -295,9 +295,16 @@ set dbu_per_um       [$block getDbUnitsPerMicron]
 # own side of the column, and a load inside the column takes a branch from
 # a side band or from its own corridor. The few macro, strobe and test taps
 # may start anywhere, because only the tree's trunk is early enough.
+# The column is the ten banks alone. With the spare RAM counted, it
+# reached the core's east edge, the east band lost its side, and balance
+# taps for its registers were drawn from west-band tree nets across the
+# column (0.73 pF and 1.3 ns on one branch, run R20).
 set column_x0 1e12
 set column_x1 -1e12
 foreach macro $macros {
+  if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    continue
+  }
   set box [$macro getBBox]
   set column_x0 [expr {min($column_x0, [$box xMin])}]
   set column_x1 [expr {max($column_x1, [$box xMax])}]
@@ -510,15 +517,20 @@ set core_nets [tree_nets $core_root]
 
 # Macro clock pins, ahead of their port registers by the offset. The
 # specification allows 0.8 to 1.5 ns at the slow corner, and the taps aim
-# at 1.0 so that routing can move them either way.
-set macro_offset 1.0
+# at the middle, since routing moved the offsets by -0.12 to +0.21 ns
+# from their estimates (run R20).
+set macro_offset 1.15
 foreach macro $macros {
   set name [plain [$macro getName]]
   set registers [dict get $macro_registers $name]
   set register_mean [mean [lmap pin $registers {arrival [get_pins [escaped $pin]]}]]
   regexp {(g_bank\[\d+\]|u_spare)} $name -> short
+
+  # The spare RAM stands in the east band, and a branch from the far side
+  # of the column ran 0.28 ns later once routed (run R20).
+  set keep_side [expr {$short eq "u_spare"}]
   hang_on_tap $core_nets [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]] \
-    [expr {$register_mean - $macro_offset}] [string map {[ _ ] {}} $short]
+    [expr {$register_mean - $macro_offset}] [string map {[ _ ] {}} $short] $keep_side
 }
 
 # Read strobe registers, each on its own tap. The target leaves 0.3 ns of
@@ -571,12 +583,10 @@ estimate_parasitics -placement
 # Timing repair
 # ============================================================================
 
-# These exceptions hold in this session only, and sign-off times both
-# groups in full. The DQ read paths start behind the board driver model
-# on 10 pF and miss by about 15 ns whatever the core does. The host
-# outputs are timed against htx_clk, whose latency mixes the slow and
-# fast corners when both are loaded, so repair would chase false misses.
-set_false_path -from [get_ports {cha_dq* chb_dq*}]
+# The host outputs are timed against htx_clk, whose latency mixes the
+# slow and fast corners when both are loaded, so repair would chase false
+# misses. The exception holds in this session only, and sign-off times
+# them in full.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
 set setup_margin 0.1

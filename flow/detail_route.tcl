@@ -16,7 +16,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_false_path -from [get_ports {cha_dq* chb_dq*}]
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
 # Detailed routing starts only on a clean global route with timing close
@@ -97,8 +96,18 @@ detailed_route \
   -verbose 1
 
 # Antenna repair after routing costs another detailed route each round.
+# It inserts diodes only, and yet rewrites the detailed wires of nets
+# that it visits (seen in the ECO, run R19), so every wire that it changed
+# is cleared and routed again from a fresh global route.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  set wires [wire_lengths]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
+  set names [changed_wires $wires]
+  if {$names ne {}} {
+    global_route -start_incremental
+    puts "Antenna repair changed the wires of [clear_wires $names] nets, cleared"
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+  }
   detailed_route \
     -output_drc $report_dir/7_route_drc.rpt \
     -droute_end_iter 40 \

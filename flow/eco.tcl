@@ -65,7 +65,6 @@ if {$step in {extract check}} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  set_false_path -from [get_ports {cha_dq* chb_dq*}]
   set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
   set line [summary final]
   set channel [open $report_dir/9_eco.txt a]
@@ -403,45 +402,6 @@ proc marker_nets {report} {
   return [lsort -unique $nets]
 }
 
-proc clear_wires {names} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
-        && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
-# A signature of every signal net's wire (its shape and data counts), to
-# find the wires that a step changed. The wire's getLength returns a
-# pointer in Tcl, a new one at each call, so it serves no comparison.
-proc wire_lengths {} {
-  set lengths [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-      dict set lengths [$net getName] "[$wire count] [$wire length]"
-    }
-  }
-  return $lengths
-}
-
-# The nets whose wires differ from those recorded.
-proc changed_wires {before} {
-  set names {}
-  dict for {name signature} [wire_lengths] {
-    if {[dict exists $before $name] && [dict get $before $name] ne $signature} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
 # The router can stop on a pin without an access point on a net that the
 # ECO did not touch (DRT-1231, on a clock leaf buffer in run R15). The
 # wires of every net on that pin's cell go, and the route runs again.
@@ -552,10 +512,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Session-only exceptions, as in the tree and route stages: the DQ read
-# paths behind the board driver model, and the host outputs whose
-# forwarded clock mixes both corners in one session.
-set_false_path -from [get_ports {cha_dq* chb_dq*}]
+# Session-only exception, as in the tree and route stages: the host
+# outputs, whose forwarded clock mixes both corners in one session.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
 # ============================================================================
@@ -706,11 +664,11 @@ if {$misses} {
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
-  # Diodes only. On run R19 the detailed wire of a net whose pins had not
-  # changed (net669) came out of this session longer, the router kept it,
-  # and sign-off found the net open; the repair's jumpers are the one step
-  # here meant to change a wire. Any wire that differs from the finished
-  # database's all the same is cleared below and routed again.
+  # Diodes only. The repair still rewrites the detailed wires of nets that
+  # it visits: on run R19 the wire of a net whose pins had not changed
+  # (net669) came out of this session longer, the router kept it, and
+  # sign-off found the net open. Every wire that differs from the finished
+  # database's is therefore cleared below and routed again.
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
   foreach inst $locked {
     $inst setPlacementStatus PLACED

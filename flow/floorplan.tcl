@@ -58,7 +58,6 @@ scan_replace
 # Core and die size
 # ============================================================================
 
-set utilization  0.52
 set keepout_side 300.0
 set die_margin   390.0
 set site_width   0.48
@@ -85,18 +84,27 @@ set cell_area  [expr {$cell_area + $tie_cells * double([$tie_master getWidth]) *
 incr cell_count $tie_cells
 puts [format "Tie loads:   %d, sized for %d tie cells" $tie_loads $tie_cells]
 
-set core_raw [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_side ** 2)}]
-set core_width  [snap $core_raw $site_width]
-set core_height [snap $core_raw $row_height]
+# The outline was fixed at RTL freeze, at 52% of the core less the
+# keep-out for the netlist of that day, and no longer follows the
+# netlist's area.
+set core_x0     400.80
+set core_y0     400.68
+set core_width  1783.68
+set core_height 1784.16
+set die_side    2585
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
 
 # The north row holds 24 pads of 80 um with a gap of at least 1 um beside
 # each, because some supply pads break the kit's rules when they abut.
 set pad_limited [expr {24 * 80 + 25 * 1 + 2 * 180 + 2 * 140}]
-set die_side [expr {max(ceil(($core_raw + 2 * $die_margin) / 5.0) * 5, ceil($pad_limited / 5.0) * 5)}]
-set core_x0 [snap [expr {($die_side - $core_width) / 2}] $site_width]
-set core_y0 [snap [expr {($die_side - $core_height) / 2}] $row_height]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+if {$die_side < $pad_limited || $core_x1 + $die_margin > $die_side || $core_y1 + $die_margin > $die_side} {
+  error "outline: die $die_side um does not hold the pad row ($pad_limited um) or the core"
+}
+if {abs($core_x0 / $site_width - round($core_x0 / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "outline: core not on the site and row grid"
+}
 
 puts [format "Cells:       %d, %.0f um2" $cell_count $cell_area]
 puts [format "Macros:      %.0f um2" $macro_area]
@@ -574,5 +582,54 @@ set spare_x1  [expr {[$spare_box xMax] / double($dbu)}]
 set spare_top [snap [expr {[$spare_box yMax] / double($dbu) + $pin_halo}] $row_height]
 set height [snap [expr {1.25 * [members_area $port_cells(spare)] / $port_density / ($spare_x1 - $spare_x0)}] $row_height]
 set_out port_spare [list $spare_x0 $spare_top $spare_x1 [expr {$spare_top + $height}]] $port_cells(spare)
+
+# ============================================================================
+# SPI clock root and output register
+# ============================================================================
+
+# spi_miso launches on the falling spi_sck edge and has half the period
+# for its clock insertion and the pad's 4.5 ns into the board load. With
+# the clock mux placed among the SPI logic, 1.4 mm from the sck pad, the
+# insertion came to 1.9 ns. The mux therefore sits at the sck pad and the
+# register with its clock inverter at the miso pad, in the rows between
+# the core's south edge and the bank column.
+proc pad_driver {pad pin} {
+  global block
+  foreach iterm [[[[$block findInst $pad] findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver on $pad/$pin"
+}
+
+proc place_at_pad {inst pad row} {
+  global block core_y0 row_height row_orient dbu
+  set box [[$block findInst $pad] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set site [um 0.48]
+  set x [expr {(($centre - $width / 2) / $site) * $site}]
+  set y [um [expr {$core_y0 + $row * $row_height}]]
+  $inst setOrient $row_orient($y)
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "SPI cell:    %-40s at (%.2f, %.2f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set spi_mux [$block findInst u_core.u_spi_clk_mux.u_cell]
+set miso_register [pad_driver pad_spi_miso c2p]
+set miso_inverter ""
+foreach iterm [[[$miso_register findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set miso_inverter [$iterm getInst]
+  }
+}
+if {$miso_inverter eq "" || ![string match sg13g2_inv_* [[$miso_inverter getMaster] getName]]} {
+  error "spi_miso register [$miso_register getName] has no clock inverter"
+}
+place_at_pad $spi_mux pad_spi_sck 0
+place_at_pad $miso_register pad_spi_miso 1
+place_at_pad $miso_inverter pad_spi_miso 0
 
 save_stage 2_floorplan

@@ -197,6 +197,90 @@ foreach key [lsort [array names tie_loads]] {
 puts "Tie cells: $tie_count for $load_count loads, [llength $old_ties] before"
 
 # ============================================================================
+# SRAM data pin buffers
+# ============================================================================
+
+# A_DOUT may carry 64 fF, and its nets run along the corridor to the port
+# registers at the corridor ends, so each A_DOUT pin drives a buffer placed
+# beside it. An A_DIN pin far from its port register gets a buffer beside
+# it as well, because the register alone brought the corridor wire to
+# 0.66 ns at the pin against the macro's 0.595 ns limit (run R20). The
+# buffers sit just off the pin edge, where the corridor keeps its rows.
+set dout_buffer  [[ord::get_db] findMaster sg13g2_buf_4]
+set din_buffer   [[ord::get_db] findMaster sg13g2_buf_2]
+set din_reach    [um 300]
+set pin_buffers  0
+
+proc buffer_beside_pin {iterm master name} {
+  global block
+  set macro [$iterm getInst]
+  set macro_box [$macro getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+  if {[$macro getOrient] eq "MX"} {
+    set y [expr {[$macro_box yMax] + [um 3]}]
+  } else {
+    set y [expr {[$macro_box yMin] - [um 7]}]
+  }
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  if {[$iterm isOutputSignal]} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+  } else {
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+  }
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  regexp {(g_bank\\?\[\d+\\?\]|u_spare)} [$macro getName] -> short
+  set short [string map {\\ {} [ _ ] {} . _} $short]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^A_(DOUT|DIN)\[(\d+)\]$} $pin -> kind bit]} {
+      continue
+    }
+    if {$kind eq "DOUT"} {
+      buffer_beside_pin $iterm $dout_buffer dout_${short}_$bit
+      incr pin_buffers
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_box [[$driver getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
+    if {$distance > $din_reach} {
+      buffer_beside_pin $iterm $din_buffer din_${short}_$bit
+      incr pin_buffers
+    }
+  }
+}
+puts "SRAM pin buffers: $pin_buffers"
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 
@@ -205,12 +289,13 @@ repair_design -slew_margin 20 -cap_margin 20
 report_design_area
 
 # Setup repair
-# Repair runs in mission mode. The DQ inputs (a buf_4 driving the 10 pF
-# board load on the timer's input side) and the host outputs (no clock
-# tree yet) are taken out while it runs, because it cannot mend them and
-# would spend its passes there. The margin covers most of the loss seen
-# between placement and global route. The wrapper cells are held so
-# that the clock gates and muxes stay as the RTL gives them.
+# Repair runs in mission mode. The DQ inputs and the host outputs are
+# taken out while it runs, because their margin comes from the clock tree
+# (the capture registers' insertion and the forwarded htx_clk), which is
+# not built yet, so repair cannot mend them and would spend its passes
+# there. The margin covers most of the loss seen between placement and
+# global route. The wrapper cells are held so that the clock gates and
+# muxes stay as the RTL gives them.
 read_constraints
 set repair_inputs  [get_ports {cha_dq* chb_dq*}]
 set repair_outputs [get_ports {htx_data* htx_valid hrx_ready}]

@@ -52,10 +52,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 flow_slew_limit
 
-# Session-only exceptions, as in the tree stage: the DQ read paths
-# behind the board driver model, and the host outputs whose forwarded
-# clock mixes both corners in one session.
-set_false_path -from [get_ports {cha_dq* chb_dq*}]
+# Session-only exception, as in the tree stage: the host outputs, whose
+# forwarded clock mixes both corners in one session.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
 # Reserves as in the judging route of placement. Thirty rip-up passes

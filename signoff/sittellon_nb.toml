@@ -144,7 +144,6 @@ name      = "cha_*"
 modes     = ["bist"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 [[timing.port]]
@@ -152,11 +151,12 @@ name      = "chb_*"
 modes     = ["bist"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 # Scan modes, tester timing. Inputs keep the plan's sg13g2_buf_4 driver
-# and outputs the board loads, as in the functional mode.
+# and outputs the board loads, as in the functional mode. DQ has no
+# driver, as in the functional entries: the constraints give it the edge
+# of a driver into its 10 pF board load.
 [[timing.port]]
 name     = "rst_n"
 modes    = ["shift", "capture"]
@@ -182,7 +182,6 @@ name      = "cha_*"
 modes     = ["shift", "capture"]
 input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 [[timing.port]]
@@ -190,7 +189,6 @@ name      = "chb_*"
 modes     = ["shift", "capture"]
 input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
 load_ff   = 10000
 
 [[timing.port]]
