@@ -134,10 +134,11 @@ in the specification, section 9, and the interface specification, section
      - 5.5 ns from the edge
    * - ``cha_dq*``, ``chb_dq*``
      - core_clk, rise
-     - -1.0, 17.3
+     - -1.0, 16.8 (slow), 15.0 (typical), 14.0 (fast)
      -
      - 3
-     - 1.45 ns to the falling-edge capture, plus its clock insertion
+     - 1.95, 3.75 and 4.75 ns to the falling-edge capture, plus its clock
+       insertion
    * - ``cha_dq*``, ``cha_cle``, ``cha_ale``, ``cha_we_n``, ``cha_ce_n*`` and
        the same on channel B
      - core_clk, rise
@@ -148,9 +149,9 @@ in the specification, section 9, and the interface specification, section
    * - ``cha_re_n``, ``chb_re_n``
      - core_clk, rise
      -
-     - -1.5, 14.2
+     - -1.5, 14.7 (slow), 16.5 (typical), 17.5 (fast)
      - 3
-     - 1.5 to 8.3 ns from the edge
+     - 1.5 ns to 7.8, 6.0 and 5.0 ns from the edge
    * - ``nand_wp_n``
      - core_clk, rise
      -
@@ -193,7 +194,9 @@ The environment below applies in every mode.
 ========================  ============================================================
 Item                      Value
 ========================  ============================================================
-Input driver              ``sg13g2_buf_4`` on every input and inout, clocks included
+Input driver              ``sg13g2_buf_4`` on every input, clocks included
+DQ input edge             3.5 ns (10 to 90%) for setup and 1.6 ns for hold at
+                          ``cha_dq*`` and ``chb_dq*`` (section 3.5)
 Board load                10 pF on every output and inout, 20 pF on ``nand_wp_n``
 Maximum fanout            8
 Maximum transition        4.5 ns for the design. The board nets reach about 3.8 ns at
@@ -212,106 +215,63 @@ the falling-edge register ``dq_capture`` at E0 + 26.25 ns. The interface
 specification, section 5.3, bounds the loop at o + d <= 9.3 ns, where o runs
 from E0 at the ``core_clk`` port to RE# at its pin and d from the DQ pin to
 the capture register, less the capture register's clock insertion. The
-launch register's insertion therefore counts in o, while the same insertion
-at the capture register is a credit in d. The two registers sit on the same
-tree next to their pads, and signoff's clock check keeps the registers on
-port paths close to their mean arrival.
+launch register's insertion therefore counts in o, while the insertion at
+the capture register is a credit in d.
 
-The split is taken from the placed database at the slow corner. The figures
-below are the worst of both channels. The DQ input is timed there with a
-1.2 ns edge at the pin (the pad's own slew limit) in place of the locked
-driver, for the reason given in section 3.5.
+Sign-off bounds the two halves separately, o by the RE# output delay
+22.5 - o and d by the DQ input delay o + 0.5 + 16 - 7.5 against the rising
+edge E0 + 7.5 ns. The chip's own delays scale with the corner, but the die's
+access time and its edge at the DQ pin do not, so a split taken at the slow
+corner leaves the faster corners short on the DQ side. On run R20's routed
+database, with the 3.5 ns DQ edge of section 3.5 and the old split
+(o <= 8.3 ns at every corner), the DQ half missed by 0.16, 0.58 and 0.72 ns
+at the slow, typical and fast corners while RE# reached its pin 1.14, 3.84
+and 5.1 ns inside its bound. The split is therefore set for each corner, and
+the loop bound holds at each.
 
-=============================================  ==============
-Quantity                                       Value (ns)
-=============================================  ==============
-RE# register to pin, ideal clock (chb_re_n)    5.67
-Clock insertion expected at the pad registers  1.5 to 2.0
-o expected                                     7.2 to 7.7
-DQ pin to capture register (chb_dq[1])         1.78
-Setup of ``sg13g2_sdfrbpq_1``                  0.42 to 0.51
-=============================================  ==============
+========  ==========  ==========  ================  ===============
+Corner    o (ns)      d (ns)      RE# output (ns)   DQ input (ns)
+========  ==========  ==========  ================  ===============
+slow      <= 7.8      <= 1.5      14.7              16.8
+typical   <= 6.0      <= 3.3      16.5              15.0
+fast      <= 5.0      <= 4.3      17.5              14.0
+========  ==========  ==========  ================  ===============
 
-The split is o <= 8.3 ns and d <= 1.0 ns. RE# takes an output delay of
-22.5 - 8.3 = 14.2 ns. The byte is then valid at the DQ pin 8.3 + 0.5 + 16 =
-24.8 ns after E0, which is an input delay of 17.3 ns against the next rising
-edge. The timer charges the 0.225 ns setup uncertainty to each half and uses
-the register's own setup time, so the two halves together are slightly
-tighter than the loop bound.
+The SDC takes the corner from sign-off's ``SIGNOFF_ROLE`` or, in the flow's
+one-corner sessions, from ``FLOW_CORNER_ROLE``. Flow sessions that hold both
+corners take the slow split. The timer charges the 0.225 ns setup
+uncertainty to each half and uses the register's own setup time, so the two
+halves together are slightly tighter than the loop bound.
 
-The worst margins at the ends of the insertion range are given below.
+The hold side is the same at every corner. The RE# output's hold check keeps
+o at 1.5 ns or more, so the die (tRLOH 5 ns) holds each byte until
+E0 + 22.5 + 1.5 + 5 = E0 + 29 ns or later, 1.0 ns before the next byte's
+reference edge E0 + 30 ns. That is the DQ input's minimum delay of -1.0 ns.
 
-===========  ============================================  ==============
-Half         Worst case                                    Margin (ns)
-===========  ============================================  ==============
-RE#          2.0 ns insertion, 8.3 - 0.225 - 2.0 - 5.67    0.41
-DQ           1.5 ns insertion,                             0.44
-             18.75 + 1.5 - 0.225 - 0.51 - 17.3 - 1.78
-===========  ============================================  ==============
+3.5 DQ input edge
+-----------------
 
-The RE# half therefore holds for an insertion of up to 2.4 ns at the RE#
-registers, and the DQ half for an insertion of 1.1 ns or more at the capture
-registers. Before the clock tree is built the DQ half has no insertion credit
-and misses by about 1.1 ns, which is expected.
+The dies drive DQ into the same 10 pF board load that the chip's pads
+drive, so the constraints give the DQ inputs the edge of such a driver at
+the pin rather than a core cell's. The specification's channel entries name
+no driver for this reason. The input arc of ``sg13g2_IOPadInOut16mA`` is
+characterized for edges up to 3.5 ns (10 to 90%), and the same pad's own
+output reaches the edges below into 10 pF.
 
-The hold side is unchanged. The RE# output's hold check keeps o at 1.5 ns or
-more, so the die (tRLOH 5 ns) holds each byte until E0 + 22.5 + 1.5 + 5 =
-E0 + 29 ns or later, 1.0 ns before the next byte's reference edge
-E0 + 30 ns. That is the DQ input's minimum delay of -1.0 ns.
+==========  =======================  ========================
+Corner      Rising edge at 10 pF     Falling edge at 10 pF
+==========  =======================  ========================
+slow        3.76 ns                  3.54 ns
+typical     2.45 ns                  2.26 ns
+fast        1.73 ns                  1.61 ns
+==========  =======================  ========================
 
-3.5 DQ input misstatement
--------------------------
-
-The specification's port entries for ``cha_*`` and ``chb_*`` give every
-channel pin both the ``sg13g2_buf_4`` input driver and the 10 pF board load.
-The DQ pins are inout, so the timer applies both to their input side, and
-the buffer drives 10 pF ahead of the pin. The requirements intend neither.
-They give the 10 ns budget at the pin and the 10 pF load for the chip's own
-outputs, and a die's output driver is not an ``sg13g2_buf_4`` driving its own
-load through the chip's input. The SDC keeps the locked values, because it
-must not be easier than the specification's, and this is recorded as a known
-misstatement of the limits.
-
-The read capture path from ``cha_dq[3]`` in func at the slow corner, as
-``report_checks -fields {slew cap input_pin}`` gives it on the placed
-database, is shown below.
-
-.. code-block:: text
-
-     Cap     Slew    Delay     Time   Description
-                    17.300   17.300 v input external delay
-  10.288   12.825   10.017   27.317 v cha_dq[3] (inout)
-           17.100    0.000   27.317 v pad_cha_dq_3/pad (sg13g2_IOPadInOut16mA)
-   0.066    0.284   10.370   37.687 v pad_cha_dq_3/p2c (sg13g2_IOPadInOut16mA)
-            0.220    0.027   37.713 v u_core.u_chan_a.u_phy.dq_capture[3]$_DFF_N_/D
-                             18.109   data required time
-                            -19.604   slack (VIOLATED)
-
-``report_dcalc`` on the ``sg13g2_buf_4`` arc from A to X into 10 pF at the
-slow corner gives 10.97 ns rising with a 15.56 ns edge and 9.35 ns falling
-with a 12.47 ns edge. Its Liberty tables end at 1.2 pF, so both figures are
-extrapolated about eight times past the table. The slow edge then reaches
-the pad, whose input stage takes 10.37 ns instead of 1.53 ns. The same path
-with a 1.2 ns edge at the pin and no load on the input side is compared
-below (slow corner, func, ideal clocks).
-
-================================  ====================  ====================
-Quantity                          Locked driver, load   1.2 ns edge at pin
-================================  ====================  ====================
-Pin to ``p2c`` (``cha_dq[3]``)    20.39 ns              1.53 ns
-Edge at the DQ pads' pad pins     21.35 ns              1.60 to 2.86 ns
-Worst ``dq_capture`` slack        -19.91 ns             -1.06 ns
-================================  ====================  ====================
-
-The misstatement fails the setup check on the 16 ``dq_capture`` endpoints at
-every corner in func and bist (-19.9, -11.7 and -7.4 ns at the slow, typical
-and fast corners before the clock tree) and at the slow corner in capture
-(-7.6 ns against the tester timing). It also fails the slew limits at
-``pad_cha_dq_*/pad`` and ``pad_chb_dq_*/pad`` (21.35 ns) and at the DQ ports
-(16.02 ns). These failures are independent of the design and remain until
-the port entries are corrected. The same pads also feed the first flop of
-each scan chain. Exception 11 of section 4 takes those paths out of func
-and bist where the first flop is on ``core_clk``.
+Setup takes 3.5 ns, the slowest edge within the pad's characterization and
+about the 16 mA driver's own at the slow corner. Hold takes 1.6 ns, its edge
+at the fast corner. A die whose edge at the pin is slower than 3.5 ns lies
+outside the pad's characterization, and the integration notes require the
+dies' DQ edges to stay within it. The scan modes use the same edges for the
+tester's drive of ``cha_dq``.
 
 4 Timing exceptions
 ===================
@@ -337,13 +297,13 @@ verifies the structure behind each bound.
                                              later. The dies see only the spacing     pad registers within 2% of the period
                                              of edges at the pins, which the          of their mean arrival
                                              matched pads keep
-4   Three-cycle paths from ``cha_dq*``       The byte is valid from 17.3 ns after     Testbench assertion of the capture
-    and ``chb_dq*`` (func, bist)             E0 + 7.5 ns and is taken by the          point (the byte retimed four rising
-                                             falling-edge register at E0 +            edges after the RE# launch). The die
-                                             26.25 ns. Hold stays at the falling      models check tREA and tRLOH
-                                             edge before, because the die keeps
-                                             the byte until 5 ns after the next
-                                             RE# fall
+4   Three-cycle paths from ``cha_dq*``       The byte is valid from 16.8 ns or less   Testbench assertion of the capture
+    and ``chb_dq*`` (func, bist)             after E0 + 7.5 ns (section 3.4) and is   point (the byte retimed four rising
+                                             taken by the falling-edge register at    edges after the RE# launch). The die
+                                             E0 + 26.25 ns. Hold stays at the         models check tREA and tRLOH
+                                             falling edge before, because the die
+                                             keeps the byte until 5 ns after the
+                                             next RE# fall
 5   Three-cycle path to ``nand_wp_n``        The write-protect register loads only    Proof by construction: its one load
     (func, bist)                             on an SPI write of the control           enable is the SPI write strobe, and
                                              register                                 two requests are at least 16 spi_sck

@@ -584,20 +584,30 @@ conditions at that edge are:
      - 22.5 + o + 5 + d >= 26.25 + 0.05 + 0.1 hold
      - o + d >= -1.1 ns
 
-The hold condition is met by any positive delay. For setup, o is allotted
-8.3 ns at most and d 1.0 ns at most. Because o counts from E0 at the core_clk
-pin, it contains the clock tree's insertion at the RE# register (about 1.5 to
-2.0 ns at the slow corner) on top of about 5.7 ns of clock-to-output, gating
-and a 4.8 ns pad at 10 pF, so about 7.2 to 7.7 ns is expected. The same
-insertion at the capture register is subtracted in d, which is then about
-1.8 ns of pad and wire less the insertion, or -0.2 to 0.3 ns. Timing sign-off bounds the
-two halves of the loop separately. cha_re_n and chb_re_n have an output delay
-of 14.2 ns (22.5 - 8.3) as three-cycle paths. cha_dq and chb_dq have an input
-delay of at most 17.3 ns (8.3 + 0.5 + 16 - 7.5) and at least -1.0 ns against
-the rising edge E0 + 7.5, captured on the falling edge 18.75 ns later. Both
-constraints are tighter than the specification's 10 ns port budgets. The
-last byte of a page is captured the same way, because the die holds it for
-15 ns after RE# rises.
+The hold condition is met by any positive delay. Both o and d contain the
+chip's own delays, which scale with its corner, while the die's tREA and its
+edge at the DQ pin do not, so the setup bound is split between the two by
+corner. Timing sign-off bounds each half separately.
+
+========  ==========  ==========  ====================  ===================
+Corner    o (ns)      d (ns)      cha_re_n, chb_re_n    cha_dq, chb_dq
+                                  output delay (ns)     input delay (ns)
+========  ==========  ==========  ====================  ===================
+slow      <= 7.8      <= 1.5      14.7                  16.8
+typical   <= 6.0      <= 3.3      16.5                  15.0
+fast      <= 5.0      <= 4.3      17.5                  14.0
+========  ==========  ==========  ====================  ===================
+
+The RE# output delay is 22.5 - o as a three-cycle path, and the DQ input delay
+is o + 0.5 + 16 - 7.5 against the rising edge E0 + 7.5, captured on the
+falling edge 18.75 ns later. At the slow corner o contains the clock tree's
+insertion at the RE# register, clock-to-output, the test-mode gate and a
+pad of about 4.8 ns at 10 pF. The same insertion at the capture register is
+subtracted in d. The hold side keeps o at 1.5 ns or more and the DQ input's
+minimum delay at -1.0 ns. The dies must drive DQ with edges of at most 3.5 ns
+(10 to 90%) at the pin into 10 pF, the range over which the DQ pad's input is
+characterized. The last byte of a page is captured the same way, because the
+die holds it for 15 ns after RE# rises.
 
 5.4 Status turnaround
 ---------------------

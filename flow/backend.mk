@@ -16,7 +16,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish eco gds views picture cts-clock-report clock-report
+.PHONY: cts route finish eco gds views picture cts-clock-report clock-report cell-origin origin-picture
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
@@ -148,3 +148,13 @@ cts-clock-report: $(STAGE_DIR)/5_cts.odb
 
 clock-report: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)
+
+# Placed cells by origin, for the run records
+cell-origin: $(STAGE_DIR)/final.odb
+	@mkdir -p $(REPORTS)
+	openroad -python -exit -no_init scripts/cell_origin.py $< --out $(REPORTS)/cell_origin.txt
+
+# Placed cells coloured by origin, the supply grid left out
+origin-picture: $(STAGE_DIR)/final.odb flow/origin_image.py
+	klayout -zz -rd def_file=$(STAGE_DIR)/final.def -rd lefs="$(FLOW_LEFS)" -rd image=$(STAGE_DIR)/final_origins.png \
+	  -rd size=900 -r flow/origin_image.py
