@@ -45,15 +45,16 @@ set_output_delay -clock core_clk -max 10.0 $channel_outputs
 set_output_delay -clock core_clk -min  0.0 $channel_outputs
 
 # Read capture loop
-# RE# must reach its pin at most o after its launching edge at the
-# core_clk port, and read data is then valid at the DQ pin from o + 0.5 +
-# 16 ns after that edge (tREA 16 ns, 0.5 ns of package flight), and is
-# taken on the falling edge 26.25 ns after it. The loop needs o + d <=
-# 9.3 ns at each corner, d being the DQ pin to capture delay less its
-# clock insertion. The chip's own delays shrink at the faster corners
-# while the die's edge at the DQ pin does not, so o is split off by
-# corner. Sign-off sets SIGNOFF_ROLE, the flow's one-corner sessions
-# FLOW_CORNER_ROLE, and sessions holding both corners take the slow split.
+# RE# must reach its pin between o_min and o after its launching edge at
+# the core_clk port. Read data is then valid at the DQ pin from o + 0.5 +
+# 16 ns after that edge (tREA 16 ns, 0.5 ns of package flight) until
+# 22.5 + o_min + 5 ns (tRLOH 5 ns), and is taken on the falling edge
+# 26.25 ns after it. The chip's own delays shrink at the faster corners
+# while the die's timing and its edge at the DQ pin do not, so the loop is
+# split by corner. Sign-off sets SIGNOFF_ROLE and the flow's one-corner
+# sessions FLOW_CORNER_ROLE. Sessions that hold both corners take the
+# slow corner's setup split and the fast corner's hold split.
+set loop_split {slow {7.8 2.5} typical {6.0 2.5} fast {5.0 1.5}}
 if {[info exists ::SIGNOFF_ROLE]} {
   set loop_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -61,18 +62,23 @@ if {[info exists ::SIGNOFF_ROLE]} {
 } elseif {[info exists ::env(FLOW_CORNER_ROLE)]} {
   set loop_role $::env(FLOW_CORNER_ROLE)
 } else {
-  set loop_role slow
+  set loop_role ""
 }
-set strobe_budget [dict get {slow 7.8 typical 6.0 fast 5.0} $loop_role]
+if {$loop_role eq ""} {
+  set strobe_late  [lindex [dict get $loop_split slow] 0]
+  set strobe_early [lindex [dict get $loop_split fast] 1]
+} else {
+  lassign [dict get $loop_split $loop_role] strobe_late strobe_early
+}
 
-# RE# half, a three-cycle path to the pin, at least 1.5 ns after the edge
-set_output_delay -clock core_clk -max [expr {22.5 - $strobe_budget}] $read_strobes
-set_output_delay -clock core_clk -min -1.5 $read_strobes
+# RE# half, a three-cycle path to the pin
+set_output_delay -clock core_clk -max [expr {22.5 - $strobe_late}] $read_strobes
+set_output_delay -clock core_clk -min [expr {-$strobe_early}] $read_strobes
 
 # DQ half, against the rising edge that follows the RE# launch. The
 # capture register's clock insertion is most of the margin on this side.
-set_input_delay  -clock core_clk -max [expr {$strobe_budget + 0.5 + 16.0 - 7.5}] $channel_data
-set_input_delay  -clock core_clk -min -1.0 $channel_data
+set_input_delay  -clock core_clk -max [expr {$strobe_late + 0.5 + 16.0 - 7.5}] $channel_data
+set_input_delay  -clock core_clk -min [expr {$strobe_early + 5.0 - 7.5}] $channel_data
 
 # Channel outputs are three-cycle paths. DQ, CLE, ALE and CE# change
 # only at the start of a 22.5 ns bus cycle, and WE# and RE# keep fixed

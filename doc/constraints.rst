@@ -134,7 +134,7 @@ in the specification, section 9, and the interface specification, section
      - 5.5 ns from the edge
    * - ``cha_dq*``, ``chb_dq*``
      - core_clk, rise
-     - -1.0, 16.8 (slow), 15.0 (typical), 14.0 (fast)
+     - 0, 16.8 (slow); 0, 15.0 (typical); -1.0, 14.0 (fast)
      -
      - 3
      - 1.95, 3.75 and 4.75 ns to the falling-edge capture, plus its clock
@@ -149,9 +149,9 @@ in the specification, section 9, and the interface specification, section
    * - ``cha_re_n``, ``chb_re_n``
      - core_clk, rise
      -
-     - -1.5, 14.7 (slow), 16.5 (typical), 17.5 (fast)
+     - -2.5, 14.7 (slow); -2.5, 16.5 (typical); -1.5, 17.5 (fast)
      - 3
-     - 1.5 ns to 7.8, 6.0 and 5.0 ns from the edge
+     - 2.5 to 7.8, 2.5 to 6.0 and 1.5 to 5.0 ns from the edge
    * - ``nand_wp_n``
      - core_clk, rise
      -
@@ -229,24 +229,30 @@ at the slow, typical and fast corners while RE# reached its pin 1.14, 3.84
 and 5.1 ns inside its bound. The split is therefore set for each corner, and
 the loop bound holds at each.
 
-========  ==========  ==========  ================  ===============
-Corner    o (ns)      d (ns)      RE# output (ns)   DQ input (ns)
-========  ==========  ==========  ================  ===============
-slow      <= 7.8      <= 1.5      14.7              16.8
-typical   <= 6.0      <= 3.3      16.5              15.0
-fast      <= 5.0      <= 4.3      17.5              14.0
-========  ==========  ==========  ================  ===============
+The hold side is split the same way. RE# reaches its pin no earlier than
+o_min, so the die (tRLOH 5 ns) holds each byte until E0 + 22.5 + o_min + 5
+or later, which is a DQ minimum input delay of o_min - 2.5 ns against the
+next byte's reference edge E0 + 30 ns. At the slow corner a bound of 1.5 ns
+left the DQ hold check 0.05 ns short after the tree stage of run R21, while
+RE# reached its pin 5.9 ns after the edge on run R20. The specification's
+entries hold the DQ minimum input delay at 0 ns or below, which sets o_min
+to 2.5 ns at the slow and typical corners.
+
+========  ==========  ==========  ====================  ===================
+Corner    o (ns)      o_min (ns)  RE# output (ns),      DQ input (ns),
+                                  min, max              min, max
+========  ==========  ==========  ====================  ===================
+slow      7.8         2.5         -2.5, 14.7            0, 16.8
+typical   6.0         2.5         -2.5, 16.5            0, 15.0
+fast      5.0         1.5         -1.5, 17.5            -1.0, 14.0
+========  ==========  ==========  ====================  ===================
 
 The SDC takes the corner from sign-off's ``SIGNOFF_ROLE`` or, in the flow's
 one-corner sessions, from ``FLOW_CORNER_ROLE``. Flow sessions that hold both
-corners take the slow split. The timer charges the 0.225 ns setup
-uncertainty to each half and uses the register's own setup time, so the two
-halves together are slightly tighter than the loop bound.
-
-The hold side is the same at every corner. The RE# output's hold check keeps
-o at 1.5 ns or more, so the die (tRLOH 5 ns) holds each byte until
-E0 + 22.5 + 1.5 + 5 = E0 + 29 ns or later, 1.0 ns before the next byte's
-reference edge E0 + 30 ns. That is the DQ input's minimum delay of -1.0 ns.
+corners take the slow corner's o and the fast corner's o_min. The timer
+charges the 0.225 ns setup uncertainty to each half and uses the register's
+own setup time, so the two halves together are slightly tighter than the
+loop bound.
 
 3.5 DQ input edge
 -----------------

@@ -584,27 +584,28 @@ conditions at that edge are:
      - 22.5 + o + 5 + d >= 26.25 + 0.05 + 0.1 hold
      - o + d >= -1.1 ns
 
-The hold condition is met by any positive delay. Both o and d contain the
-chip's own delays, which scale with its corner, while the die's tREA and its
-edge at the DQ pin do not, so the setup bound is split between the two by
-corner. Timing sign-off bounds each half separately.
+Both o and d contain the chip's own delays, which scale with its corner,
+while the die's tREA, tRLOH and its edge at the DQ pin do not, so the loop
+is split between the two halves by corner, with o between o_min and o_max.
+Timing sign-off bounds each half separately.
 
 ========  ==========  ==========  ====================  ===================
-Corner    o (ns)      d (ns)      cha_re_n, chb_re_n    cha_dq, chb_dq
-                                  output delay (ns)     input delay (ns)
+Corner    o_max (ns)  o_min (ns)  cha_re_n, chb_re_n    cha_dq, chb_dq
+                                  output delay (ns),    input delay (ns),
+                                  min, max              min, max
 ========  ==========  ==========  ====================  ===================
-slow      <= 7.8      <= 1.5      14.7                  16.8
-typical   <= 6.0      <= 3.3      16.5                  15.0
-fast      <= 5.0      <= 4.3      17.5                  14.0
+slow      7.8         2.5         -2.5, 14.7            0, 16.8
+typical   6.0         2.5         -2.5, 16.5            0, 15.0
+fast      5.0         1.5         -1.5, 17.5            -1.0, 14.0
 ========  ==========  ==========  ====================  ===================
 
-The RE# output delay is 22.5 - o as a three-cycle path, and the DQ input delay
-is o + 0.5 + 16 - 7.5 against the rising edge E0 + 7.5, captured on the
-falling edge 18.75 ns later. At the slow corner o contains the clock tree's
+The RE# output delay is 22.5 - o_max as a three-cycle path, and the DQ input
+delay is o_max + 0.5 + 16 - 7.5 against the rising edge E0 + 7.5, captured
+on the falling edge 18.75 ns later. The DQ minimum input delay is
+o_min + 22.5 + 5 - 30, against the byte's own reference edge E0 + 30. At the slow corner o contains the clock tree's
 insertion at the RE# register, clock-to-output, the test-mode gate and a
 pad of about 4.8 ns at 10 pF. The same insertion at the capture register is
-subtracted in d. The hold side keeps o at 1.5 ns or more and the DQ input's
-minimum delay at -1.0 ns. The dies must drive DQ with edges of at most 3.5 ns
+subtracted in d. The dies must drive DQ with edges of at most 3.5 ns
 (10 to 90%) at the pin into 10 pF, the range over which the DQ pad's input is
 characterized. The last byte of a page is captured the same way, because the
 die holds it for 15 ns after RE# rises.

@@ -259,3 +259,67 @@ proc changed_wires {before} {
   }
   return $names
 }
+
+# ============================================================================
+# Rebuffer chains
+# ============================================================================
+
+# Setup repair can leave long strings of single-load rebuffer cells on a
+# side path (55 in a row before the spare port's reader register after
+# placement, 48 after the tree stage's repair on run R21), each adding
+# about 0.1 ns. A run of four or more is cut back to its first cell, which
+# then drives the load at the end of the run. The list is checked before
+# the call, because remove_buffers with no names strips every buffer in
+# the design, the clock trees too.
+proc single_rebuffer_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [$other getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+        && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      return [lindex $loads 0]
+    }
+  }
+  return ""
+}
+
+proc remove_rebuffer_chains {} {
+  set chain_next [dict create]
+  set chain_fed  [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      set next [single_rebuffer_load $inst]
+      if {$next ne ""} {
+        dict set chain_next [$inst getName] $next
+        dict set chain_fed [$next getName] 1
+      }
+    }
+  }
+  set chain_buffers {}
+  dict for {head next} $chain_next {
+    if {[dict exists $chain_fed $head]} {
+      continue
+    }
+    set run {}
+    set name $head
+    while {[dict exists $chain_next $name]} {
+      set name [[dict get $chain_next $name] getName]
+      lappend run $name
+    }
+    if {[llength $run] >= 3} {
+      lappend chain_buffers {*}$run
+    }
+  }
+  puts "Rebuffer chain cells removed: [llength $chain_buffers]"
+  if {[llength $chain_buffers] > 0} {
+    remove_buffers {*}$chain_buffers
+  }
+}

@@ -160,6 +160,10 @@ $miso_inverter disconnect
 # trees get no wide-spacing rule: at the corridor mouths the global router
 # gives up such rules one net at a time, with a full round of congestion
 # iterations after each, and took over 50 minutes that way.
+# The SPI clock mux stays at its pad, where the floorplan put it. The
+# builder otherwise moved it 0.9 mm, to the middle of its sinks (run R21).
+$spi_mux setPlacementStatus LOCKED
+
 estimate_parasitics -placement
 clock_tree_synthesis \
   -apply_ndr none \
@@ -175,6 +179,21 @@ clock_tree_synthesis \
 
 $htx_input connect $hrx_root
 $miso_inverter connect $spi_root
+$spi_mux setPlacementStatus PLACED
+
+# The SPI tree's root buffer goes beside the mux, so that the mux drives
+# only that buffer and the spi_miso register's clock inverter, and the
+# buffer the long wire to the SPI logic.
+lassign [$spi_mux getLocation] mux_x mux_y
+set root_buffers 0
+foreach iterm [$spi_root getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {$mux_x + [[$spi_mux getMaster] getWidth]}] $mux_y
+    incr root_buffers
+  }
+}
+puts "SPI root buffers beside the mux: $root_buffers"
 
 set ::clock_tree_built 1
 read_constraints
@@ -403,6 +422,7 @@ proc hang_on_tap {nets pins target name {keep_side 0}} {
   }
   puts [format "Tap %-12s %5.0f um from %-36s estimate %.3f  target %.3f ns" \
     $name $distance $tree_net $estimate $target]
+  return [list $estimate $output]
 }
 
 # ============================================================================
@@ -548,9 +568,23 @@ foreach name $strobe_pins {
 # Test inputs of the clock muxes. In test_mode core_clk reaches the host
 # and SPI registers through the mux, and this tap lines them up with the
 # core's port registers as far as the tree allows.
+# Only trunk nets have room for another load near the muxes, and on run
+# R21 the SPI tap came out 0.38 ns early, so that hold repair in the scan
+# modes strung delay cells on SPI-to-core paths and broke their functional
+# bound. A tap that is early by more than a buffer is lengthened by
+# buffers in series, which serve the test clock alone.
 foreach {mux clock name} [list $hrx_mux hrx_clk hrx_mux $spi_mux spi_sck spi_mux] {
   set subtree [expr {[mean [dict get $port_arrivals $clock]] - [arrival [sta_pin [$mux findITerm A0]]]}]
-  hang_on_tap $core_nets [list [$mux findITerm A1]] [expr {$port_mean - $subtree}] $name
+  set target [expr {$port_mean - $subtree}]
+  lassign [hang_on_tap $core_nets [list [$mux findITerm A1]] $target $name] estimate tap_net
+  set extra [expr {int(round(($target - $estimate) / $tap_buffer_delay))}]
+  lassign [$mux getLocation] x y
+  for {set index 0} {$index < $extra} {incr index} {
+    set tap_net [add_buffer clkpad_${name}_$index $x $y $tap_net]
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect $tap_net
+  }
+  puts "Test clock tap $name: $extra buffers added"
 }
 
 estimate_parasitics -placement
@@ -591,6 +625,7 @@ set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
 set setup_margin 0.1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement

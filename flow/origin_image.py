@@ -37,7 +37,7 @@ ORIGINS = [
 MASTER_RULES = [("other", r"^sg13g2_(antennanp|tiehi|tielo|s?lgcp_\d+)$")]
 NAME_RULES = [
     ("other", r"^(eco_|scan_|tie_)"),
-    ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_)"),
+    ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_|clkpad_)"),
     ("tree", r"^_\d+__\d+$"),
     ("hold", r"^hold(\d+|_pad_)"),
     ("SRAM pin buffers", r"^d(out|in)_"),

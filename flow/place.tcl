@@ -309,64 +309,9 @@ unset_path_exceptions -setup -to $repair_outputs
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Rebuffer chains
-# Repair can leave long strings of single-load rebuffer cells on a side
-# path (55 in a row before the spare port's reader register), each adding
-# about 0.1 ns. A run of four or more is cut back to its first cell, which
-# then drives the load at the end of the run. The list is checked before
-# the call, because remove_buffers with no names strips every buffer in
-# the design.
-proc single_rebuffer_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set loads {}
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
-        lappend loads [$other getInst]
-      }
-    }
-    if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
-        && [string match rebuffer* [[lindex $loads 0] getName]]} {
-      return [lindex $loads 0]
-    }
-  }
-  return ""
-}
-
-array unset chain_next
-array unset chain_fed
-foreach inst [$block getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    set next [single_rebuffer_load $inst]
-    if {$next ne ""} {
-      set chain_next([$inst getName]) $next
-      set chain_fed([$next getName]) 1
-    }
-  }
-}
-set chain_buffers {}
-foreach head [array names chain_next] {
-  if {[info exists chain_fed($head)]} {
-    continue
-  }
-  set run {}
-  set name $head
-  while {[info exists chain_next($name)]} {
-    set name [$chain_next($name) getName]
-    lappend run $name
-  }
-  if {[llength $run] >= 3} {
-    lappend chain_buffers {*}$run
-  }
-}
-puts "Rebuffer chain cells removed: [llength $chain_buffers]"
-if {[llength $chain_buffers] > 0} {
-  hold_wrappers 1
-  remove_buffers {*}$chain_buffers
-  hold_wrappers 0
-}
+hold_wrappers 1
+remove_rebuffer_chains
+hold_wrappers 0
 report_design_area
 
 # Column clearance

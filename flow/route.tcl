@@ -78,6 +78,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.08 -verbose
 global_route -start_incremental
 detailed_placement
@@ -94,6 +95,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -verbose
+remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion_report

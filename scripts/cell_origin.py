@@ -18,7 +18,7 @@ MASTER_RULES = [
 NAME_RULES = [
     ("ECO", r"^eco_"),
     ("scan", r"^scan_(lockup|out_mux)_"),
-    ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_)"),
+    ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_|clkpad_)"),
     ("tree", r"^_\d+__\d+$"),
     ("hold", r"^hold(\d+|_pad_)"),
     ("SRAM pin buffers", r"^d(out|in)_"),
