@@ -558,3 +558,232 @@ antennas. Each reroute of the congested nets takes some of that back. The
 last report of the router holds 4,904 overflow boxes. Detailed routing was
 not started from this route, because overflow remains and the setup slack
 is below the bar of section 4.
+
+10 Supply grid at 1.25 times peak power
+=======================================
+
+The figures in this section come from the stand-in copy of run R20's final
+database (section 5), at the typical corner, and are recorded in
+``runs/R20_grid.rst``. ``make grid-report`` (``tests/power/power.mk``)
+makes the tables and the drop maps from the stand-in runs' sign-off
+folders with ``scripts/grid_report.py`` and ``scripts/drop_map.py``.
+
+10.1 Workload windows
+---------------------
+
+The grid is judged on three windows of the bench's runs, listed below. The
+first is the streaming peak, and the other two are windows of the BIST
+run.
+
+==========  =============  ======================  ============================================
+Window      Bench run      Window, us              Activity
+==========  =============  ======================  ============================================
+streaming   test=workload  235.0 to 362.1 (127.1)  six back-to-back program frames while both
+                                                   channels stream reads (``peak_start_ns`` to
+                                                   ``peak_end_ns``)
+bist        test=bist      18.2 to 303.5 (285.3)   the whole BIST run (``bist_start_ns`` to
+                                                   ``bist_end_ns``)
+bist_bank4  test=bist      170.0 to 186.5 (16.5)   March C- on bank 4 alone
+==========  =============  ======================  ============================================
+
+Averaged over the whole BIST run, the accesses of the macro under test
+are spread over all eleven macros and largely lost (section 10.2), so the
+BIST is also judged over one macro's pass. A pass takes 2,570 cycles
+(19.3 us), the passes run in macro order, and the last ends just before
+``bist_end_ns``, which puts bank 4's pass at about 168.5 to 187.8 us. The
+power check confirms the window: bank 4 draws 7.04 mW in it and every
+other bank 0.754 mW. Bank 4 is one of the two banks nearest the
+middle of the core (y = 1,109 to 1,228 um, the middle at 1,293 um). The passes of the other
+ten macros were not run as windows of their own. ``make
+standin-bist-bank4`` runs this window on the stand-in copy.
+
+10.2 Power by group
+-------------------
+
+The power check's own groups are given below for each window, in mW. The
+registers and the clock tree are split at the clock gates by
+``scripts/grid_report.py``, and its instance sums agree with the power
+check's groups to within 0.05 mW.
+
+==========================  ==========  ==========  ==========
+Group                       streaming   bist        bist_bank4
+==========================  ==========  ==========  ==========
+Core logic                  22.02       19.56       20.07
+   registers behind gates   1.57        1.21        1.34
+   other registers          16.08       16.38       16.76
+   other logic              4.36        1.97        1.98
+Clock tree                  35.14       35.02       35.09
+   ahead of the gates       34.38       34.33       34.33
+   clock gates              0.53        0.51        0.51
+   behind the gates         0.23        0.19        0.25
+Macros                      0.17        6.89        14.01
+Core                        57.33       61.48       69.18
+Pads                        126.89      33.02       28.91
+Total                       184.21      94.50       98.09
+Core at 1.25 x              71.66       76.85       86.47
+==========================  ==========  ==========  ==========
+
+The pads carry most of the streaming power, so streaming is the peak of
+the chip, but the BIST draws more in the core. The difference lies in the
+macros. The clock tree draws the same in every window, almost all of it
+ahead of the clock gates, which sit at the leaves. The registers behind
+the gates draw less in the BIST than in streaming, so the BIST does not
+hold more gates open. Other logic drops by 2.4 mW.
+
+The macro power of the whole BIST window is almost all in the BIST data
+pins. ``u_mbist`` drives its two pattern nets to the A_BIST_DIN pins of all
+eleven macros, and the SRAM Liberty charges 0.232 pJ per rising and
+0.098 pJ per falling edge on each of those pins whether the macro is
+enabled or not. In the bank 4 window the 64 data pins of an idle bank see
+4.57e9 edges per second, which gives the 0.754 mW of each idle bank. The
+clock pins of an idle macro cost nothing, because the Liberty gives 0 for
+A_CLK and A_BIST_CLK with the enables and strobes low.
+
+The power check takes a macro's access energy from the average state of
+each enable and strobe pin as if the pins were independent. Over the whole
+BIST window a macro's A_BIST_MEN is high 6.7% of the time and each strobe
+3.4%, so the product keeps almost none of the March accesses: each bank
+draws about 0.05 mW besides its data pins, where its own pass would give
+0.47 mW. In the bank 4 window A_BIST_MEN is high throughout and bank 4
+draws 6.28 mW besides its data pins. March C- makes five reads and five
+writes per address, which at the Liberty's 49.6 and 63.4 pJ gives 7.5 mW,
+so this window still misses about 1.2 mW. The streaming window loses the
+same way: its macros draw 0.17 mW, where the SRAM traffic of the
+specification, section 7.2, gives 2.2 mW.
+
+Each of the two analog pads draws 8.24 mW in every window, although their
+``pad`` pins have no net in the stand-in copy, and ``pad_htx_clk`` draws
+12.37 mW, because the forwarded clock runs in every window. The IR check
+leaves the pads' own current out.
+
+10.3 Static drop
+----------------
+
+The worst static drop of each rail is given below, at the window's power
+and scaled to 1.25 times it, because a static drop is linear in current.
+The limit is 1.6% at the window's power, which is 2% at 1.25 times.
+
+==========  =====  =======  ===========  ===========  ===================================
+Window      Net    Drop mV  % at window  % at 1.25 x  Worst node, um
+==========  =====  =======  ===========  ===========  ===================================
+streaming   VDD    10.95    0.913        1.141        (869.28, 540.54)
+streaming   VSS    15.54    1.295        1.619        (774.00, 922.32)
+bist        VDD    12.46    1.039        1.298        (865.89, 540.71)
+bist        VSS    16.05    1.337        1.672        (774.00, 922.32)
+bist_bank4  VDD    13.03    1.086        1.357        (865.89, 540.71)
+bist_bank4  VSS    17.04    1.420        1.775        (774.00, 922.32)
+==========  =====  =======  ===========  ===========  ===================================
+
+Every window passes on both rails, and the bank 4 window is the worst.
+The worst VSS node lies in the west side band, 73 um east of the
+keep-out's east edge and 222 um north of its north edge, between the
+levels of banks 2 and 3. The worst VDD node lies 35 um west of bank 0,
+165 um east of the keep-out. Both lie in the south-west quarter of the
+core, which the south and west pads feed around the keep-out.
+
+The drop maps of the three windows are shown below. Each bin of 20 um
+shows the worst node in it, in eight bands up to the limit of 19.2 mV.
+VDD pads are red, VSS pads blue, the analog pads black, and the keep-out
+is hatched.
+
+.. figure:: ../runs/R20_drop_streaming_VDD.png
+
+   VDD, streaming
+
+.. figure:: ../runs/R20_drop_streaming_VSS.png
+
+   VSS, streaming
+
+.. figure:: ../runs/R20_drop_bist_VDD.png
+
+   VDD, whole BIST run
+
+.. figure:: ../runs/R20_drop_bist_VSS.png
+
+   VSS, whole BIST run
+
+.. figure:: ../runs/R20_drop_bist_bank4_VDD.png
+
+   VDD, BIST of bank 4
+
+.. figure:: ../runs/R20_drop_bist_bank4_VSS.png
+
+   VSS, BIST of bank 4
+
+10.4 Current density
+--------------------
+
+``scripts/current_density.py`` judges each window's current files at
+1.25 times their currents against 70% of the technology LEF's
+DCCURRENTDENSITY (``make current-density`` for streaming, ``make
+current-density-bist`` for the two BIST windows), and all three pass.
+The worst segment of each class is given below, with its use in percent
+of the LEF limit. The place and the current are those of the bank 4
+window, which is the worst in every class. The LEF limit is in mA per um
+of width for wires and is read per cut for vias, as the check reads it.
+
+================  =========  =============================  ======  =======  =====  =====  ======
+Class             LEF limit  Worst segment (bank 4)         mA      Width,   strm   bist   bank 4
+                                                                    cuts     %      %      %
+================  =========  =============================  ======  =======  =====  =====  ======
+Pad connections   15         TopMetal1 underpass of         29.81   30 um    5.4    5.9    6.6
+                             pad_vss_n0
+Pad buses         15         TopMetal1 bus of pad_vss_n0    16.40   18 um    5.0    5.4    6.1
+Core ring         16         VSS ring, north side           19.73   20 um    5.2    5.5    6.2
+TopMetal1 straps  15         VSS strap at x = 938.3 um,     3.55    6 um     3.8    3.7    3.9
+                             south end
+Metal5 straps     2          VSS strap over bank 0, west    0.933   1.6 um   17.1   22.4   29.2
+                             end
+Follow-pins       1          Metal1 rail at y = 430.92 um,  0.455   0.44 um  97.4   99.7   103.5
+                             x = 889 to 923 um
+TopVia2           10         ring end of the north VSS      2.607   1 cut    21.4   23.1   26.1
+                             underpass
+Pad landings      10         TopVia2 on pad_vss_n0's bus    2.068   1 cut    16.9   18.3   20.7
+TopVia1           1.4        over bank 0, x = 938.3 um      2.016   6 cuts   14.1   18.5   24.0
+Via4              0.4        stack at (938.3, 430.9) um     0.243   4 cuts   14.2   14.4   15.2
+Via3              0.4        same stack                     0.243   4 cuts   14.2   14.4   15.2
+Via2              0.4        same stack                     0.243   4 cuts   14.2   14.4   15.2
+Via1              0.4        same stack                     0.243   4 cuts   14.2   14.4   15.2
+================  =========  =============================  ======  =======  =====  =====  ======
+
+Every judged class stays below 30% of the LEF limit. The follow-pins are
+not judged by the check (floorplan document, section 6.4), and they exceed
+70% of the limit in every window. The worst is the rail of the row below
+the west end of bank 0, which carries 0.36 mA at the window's power
+between x = 889 and 923 um, beside the via stack at x = 938.3 um. At
+1.25 times that is over 70% of the limit in every window and over the
+limit itself in the bank 4 window. Cell pins
+read up to 125% for the reason given in the floorplan document, section
+6.4.
+
+The specification, section 7.4, reads the cut figures per um2 of cut
+instead. Under that reading the Via1 to Via4 stacks (0.036 um2 a cut) use
+0.061 mA per cut against 0.0144 mA, 421% of the limit, and the TopVia1
+arrays (0.176 um2 a cut) 136%. TopVia2 (0.81 um2) stays at 32%. The two
+readings differ by a factor of 28 on Via1 to Via4, and the check and the
+specification disagree on which one applies.
+
+10.5 Basis and omissions
+------------------------
+
+The figures rest on the following:
+
+- the stand-in copy of run R20's final database without the two analog
+  pad nets, because sign-off's power and IR benches do not build on the
+  final database itself (section 5);
+- the typical corner alone, with the kit's typical SRAM and pad Liberty
+  models, so the macro and pad figures are estimates;
+- activity from runs without cell delays, so glitch power is left out;
+- the power check's state-probability model of the SRAM access energy,
+  which loses about 2 mW in the streaming window and 1.2 mW in the
+  bank 4 window (section 10.2).
+
+Scaled by its core power, the bank 4 window with the missing 1.2 mW would
+drop about 1.44% on VSS at its power, 1.81% at 1.25 times. This is an
+estimate and was not run.
+
+The following were not run: a dynamic or vector-based drop analysis, the
+BIST passes of the other ten macros as windows of their own, the slow and
+fast corners, and the I/O supplies (IOVDD and IOVSS), which the IR check
+does not analyse. The follow-pin currents over 70% and the reading of
+the cut limits stand open.

@@ -514,9 +514,25 @@ around it, one way each. Signoff feeds the grid at the pads alone, with
 Peak power comes with both channels streaming reads and the host link full
 duplex, that is six back-to-back program frames arriving while read pages
 leave. The workload run has a separate peak window of this kind (interface
-specification, section 12), and the power, IR drop and current density are
-taken over that window alone. The BIST, one macro at a time, draws less,
-and a project power run on the BIST workload shows it.
+specification, section 12). That window is the peak of the chip as a
+whole, but not of the core. The pads draw most of the streaming power, and
+in the BIST the macros draw more, because the BIST data pins of all eleven
+macros toggle and one macro is accessed in every cycle. The power, IR drop
+and current density are therefore taken over the streaming window, over
+the whole BIST run and over one macro's BIST pass, and the grid is signed
+off at the highest of them. The measured figures of run R20 are given
+below, in mW, at the typical corner.
+
+===================  ===========  ===========  ===========
+Window               Core         Pads         Total
+===================  ===========  ===========  ===========
+Streaming peak       57.3         126.9        184.2
+Whole BIST run       61.5         33.0         94.5
+BIST pass of bank 4  69.2         28.9         98.1
+===================  ===========  ===========  ===========
+
+The BIST pass of one macro is the peak of the core, and the grid carries
+1.25 x 69.2 = 86.5 mW in the core (backend document, section 10).
 
 The estimate below is for the typical corner at 1.2 V and 133.3 MHz. It
 assumes a data activity of 0.1 transitions per net per cycle, 3,000 ungated
@@ -537,9 +553,12 @@ Leakage             31,000 cells, Liberty                                       
 Total                                                                               27.8 mW
 ==================  ================================================  ============  =========
 
-This is an estimate. The measured figure comes from signoff's power check on
-the final netlist with the workload's activity and replaces it. The grid is
-designed for 1.25 x 27.8 = 34.7 mW, which is 28.9 mA per rail at 1.2 V.
+This is an estimate. The grid was designed for 1.25 x 27.8 = 34.7 mW,
+which is 28.9 mA per rail at 1.2 V. The measured core power of the
+streaming window is twice the estimate, mostly in the clock tree (35.1 mW
+against 19.6 mW). The SRAM figure above is the better one, because the
+power check loses most of the SRAM access energy at low duty (backend
+document, section 10.2).
 
 7.3 IR budget
 -------------
@@ -806,10 +825,14 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            no run recorded
-IR drop                                        signoff ir at the peak power                no run recorded
-Current density                                project script on signoff's current files   no run recorded
-BIST power                                     project power run on the BIST workload      no run recorded
+Peak power                                     signoff power on the peak window            57.3 mW core, 184.2 mW in all
+                                                                                           (R20 stand-in)
+IR drop                                        signoff ir at the peak power                1.30% VSS streaming, 1.42% VSS
+                                                                                           BIST of bank 4 (R20 stand-in)
+Current density                                project script on signoff's current files   29.2% worst judged class at
+                                                                                           1.25 x (R20 stand-in)
+BIST power                                     project power run on the BIST workload      61.5 mW core whole run, 69.2 mW
+                                                                                           bank 4 pass (R20 stand-in)
 Clock insertion, macro clock offset            clock tree run and its script's report      no run recorded
 Read throughput                                workload run, ``read_mbps``                 no run recorded
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes
