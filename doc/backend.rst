@@ -718,8 +718,9 @@ is hatched.
 DCCURRENTDENSITY (``make current-density`` for streaming, ``make
 current-density-bist`` for the two BIST windows), and all three pass.
 The worst segment of each class is given below, with its use in percent
-of the LEF limit. The place and the current are those of the bank 4
-window, which is the worst in every class. The LEF limit is in mA per um
+of the LEF limit. The place and the current (at 1.25 times) are those of
+the bank 4 window, which is the worst in every class. Pad buses are the
+check's pad cells class. The LEF limit is in mA per um
 of width for wires and is read per cut for vias, as the check reads it.
 
 ================  =========  =============================  ======  =======  =====  =====  ======
@@ -747,14 +748,12 @@ Via1              0.4        same stack                     0.243   4 cuts   14.
 ================  =========  =============================  ======  =======  =====  =====  ======
 
 Every judged class stays below 30% of the LEF limit. The follow-pins are
-not judged by the check (floorplan document, section 6.4), and they exceed
-70% of the limit in every window. The worst is the rail of the row below
-the west end of bank 0, which carries 0.36 mA at the window's power
-between x = 889 and 923 um, beside the via stack at x = 938.3 um. At
-1.25 times that is over 70% of the limit in every window and over the
-limit itself in the bank 4 window. Cell pins
-read up to 125% for the reason given in the floorplan document, section
-6.4.
+not judged by the check (floorplan document, section 6.4), but they exceed
+70% of the limit in every window and the limit itself in the bank 4
+window. The worst is the rail of the row below the west end of bank 0,
+which carries 0.36 mA at the window's power between x = 889 and 923 um,
+beside the via stack at x = 938.3 um. Cell pins read up to 125% for the
+reason given in the floorplan document, section 6.4.
 
 The specification, section 7.4, reads the cut figures per um2 of cut
 instead. Under that reading the Via1 to Via4 stacks (0.036 um2 a cut) use
