@@ -83,6 +83,7 @@ standin: $(BUILD)/$(DESIGN)/final.odb
 -include tb/bench.mk
 -include tests/scan/scan.mk
 -include tests/power/power.mk
+-include tests/bist/bist.mk
 
 clean:
 	rm -rf $(BUILD)/*
