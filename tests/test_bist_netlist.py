@@ -36,7 +36,7 @@ def rewire(text, instance, pin, net):
     assert head, "instance {} not found".format(instance)
     tail = text.index(";", head.end())
     body = text[head.end():tail]
-    connection = re.compile(r"\." + pin + r"\((\\\S+\s|[^)\s]+)\s*\)")
+    connection = re.compile(r"\." + pin + r"\((\{[^}]*\}|\\\S+\s|[^)\s]+)\s*\)")
     match = connection.search(body)
     assert match, "pin {} of {} not found".format(pin, instance)
     body = body[:match.start()] + ".{}({} )".format(pin, net) + body[match.end():]
@@ -90,6 +90,18 @@ def test_short_march_fails():
     assert "macro 4: element steps [256, 512, 512, 512, 512, 255], expected [256, 512, 512, 512, 512, 256]" in problems
 
 
+def test_enable_faults_fail():
+    good = "order 0 data 0 mismatches 0 enables 1 hazards 0"
+    bad = "order 3 data 1 mismatches 2 enables 2 hazards 1"
+    lines = [line.replace(good, bad) if line.startswith("macro 9 ") else line for line in transcript()]
+    problems = bist_netlist.judge("clean", lines, None)[0]
+    assert "macro 9: 3 steps out of order, 1 with wrong data" in problems
+    assert "macro 9: A_BIST_EN rose 2 times" in problems
+    assert "macro 9: 1 A_BIST_EN changes with a memory enable high beside them" in problems
+    assert "macro 9: 2 reads differ at the pins" in problems
+    assert len(problems) == 4
+
+
 def test_missed_macro_fails():
     lines = [line for line in transcript() if not line.startswith("macro 7 ")]
     problems = bist_netlist.judge("clean", lines, None)[0]
@@ -135,14 +147,22 @@ def test_netlist_without_spare_ram_fails(tmp_path, netlist):
     assert "bist_netlist: FAIL" in result.stdout.splitlines()
 
 
-def test_bank_without_bist_writes_fails(tmp_path, netlist):
-    text = rewire(open(netlist).read(), "\\u_core.g_bank[3].u_port.u_sram.u_macro", "A_BIST_WEN", "1'b0")
-    broken = tmp_path / "no_write.v"
+# Three banks broken in one netlist: bank 2 holds A_MEN high across the
+# A_BIST_EN changes, bank 3 never writes and bank 5 writes zeros.
+def test_broken_bist_pins_fail(tmp_path, netlist):
+    text = open(netlist).read()
+    text = rewire(text, "\\u_core.g_bank[2].u_port.u_sram.u_macro", "A_MEN", "1'b1")
+    text = rewire(text, "\\u_core.g_bank[3].u_port.u_sram.u_macro", "A_BIST_WEN", "1'b0")
+    text = rewire(text, "\\u_core.g_bank[5].u_port.u_sram.u_macro", "A_BIST_DIN", "64'd0")
+    broken = tmp_path / "broken_pins.v"
     broken.write_text(text)
 
     result = run_check(broken, tmp_path / "build", "--runs", "clean")
     assert result.returncode != 0, result.stdout
+    assert re.search(r"macro 2: [1-9]\d* A_BIST_EN changes with a memory enable high beside them", result.stdout)
     assert "macro 3: 1280 steps (1280 reads, 0 writes), March C- has 2560 (1280 and 1280)" in result.stdout
+    assert re.search(r"macro 5: 0 steps out of order, [1-9]\d* with wrong data", result.stdout)
+    assert not re.search(r"clean run: macro (0|1|4|6|7|8|9|10):", result.stdout)
     assert "bist_netlist: FAIL" in result.stdout
 
 
