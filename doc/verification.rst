@@ -583,6 +583,197 @@ The two sections added in commit 8ccff36 were seen to fail in the signoff
 run of section 5.1, the resets run on mutant 2 and the errors run on mutant
 111.
 
+5.5 Memory BIST on the final netlist
+------------------------------------
+
+``make bist-netlist`` runs ``scripts/bist_netlist.py`` on the final netlist
+(``build/sittellon_nb/views/sittellon_nb.v``), or on the netlist given as
+``BIST_NETLIST``. It simulates ``tests/bist/tb_bist.sv`` in Icarus with the
+cell, pad and SRAM models of the scan shift check (scan shift check
+document, section 2). Icarus builds the analog pads, so this check runs on the final
+netlist itself and needs no stand-in. The script finds the eleven macros in
+the netlist by their masters and writes an include with one
+``march_monitor`` (``tests/bist/march_monitor.sv``) on the pins of each and
+one force for the planted fault. The include, the logs and the compiled
+bench go to ``build/bist_netlist/``.
+
+No dies are fitted, so DQ rests on pull-ups and the start-up Resets
+end at their first poll. After rst_n it reads STATUS until both engines are
+idle, checks register access over SPI, writes START with the checkerboard
+background and reads STATUS every 10 us until BIST_DONE is set. It then
+reads BIST_RESULT. Each monitor takes every BIST operation at A_BIST_CLK and
+compares it with the next step of March C- (interface specification,
+section 9) in kind (read or write), word address and write data. It also compares the data
+that each read leaves on A_DOUT with the value that the step expects. One
+compile serves two runs, which run in parallel. In the fault run A_DOUT[17]
+of bank 6 is forced to 1 from the start, so every read of a word whose bit
+17 should be 0 differs at the pins.
+
+The script passes the two runs only under the rules below. A run that does
+not reach its end, a missing or unparsed line, a macro without a count, a
+failed compile or a run past 3,600 s fails the check, and it exits non-zero
+on any fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - Register access
+     - ID reads 534E42h with revision 1. CONTROL reads 4 with nand_wp_n high
+       after WP_N is written, and 0 with nand_wp_n low after it is cleared.
+       BIST_CONTROL reads 2 after a write of 2. BIST_RESULT reads 0 before
+       the first run
+   * - Entry
+     - Both engine idle bits are set before START. The STATUS read after
+       START shows BIST_BUSY, with hrx_ready low. hrx_ready falls once and
+       rises once in the run
+   * - Steps per macro
+     - 2,560 (1,280 reads and 1,280 writes) in elements of 256, 512, 512,
+       512, 512 and 256 steps, every step in order with its word address and
+       write data. A_BIST_EN rises once
+   * - Enable change
+     - A_MEN and A_BIST_MEN are low at the A_BIST_CLK edges on both sides of
+       every change of A_BIST_EN
+   * - Reads at the pins
+     - No read differs from March C-, except on bank 6 in the fault run,
+       where at least one must
+   * - Result over SPI
+     - Clean run: STATUS shows BIST_DONE without BIST_BUSY or BIST_FAIL, and
+       BIST_RESULT reads 07FF0000h. Fault run: STATUS also shows BIST_FAIL,
+       and BIST_RESULT reads 07FF0040h, which sets FAIL for bank 6 alone
+
+The check ran with ``make bist-netlist``, with the script and testbench of
+commit cc46d10, on run R20's final netlist, which the views of commit
+6e86a8e wrote from the RTL of commit 4888c37 (SHA-256 of ``sittellon_nb.v``
+beginning 6803fc2764b2). Both runs passed. Every macro took the same
+count, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 18 18
+
+   * - Macro
+     - Width
+     - Steps
+     - Reads
+     - Writes
+     - Differing reads, clean
+     - Differing reads, fault
+   * - Banks 0 to 5, 7 to 9
+     - 64
+     - 2,560
+     - 1,280
+     - 1,280
+     - 0
+     - 0
+   * - Bank 6
+     - 64
+     - 2,560
+     - 1,280
+     - 1,280
+     - 0
+     - 640
+   * - Spare RAM (10)
+     - 32
+     - 2,560
+     - 1,280
+     - 1,280
+     - 0
+     - 0
+
+In both runs hrx_ready stayed low for 28,302 core cycles, which is the
+28,270 cycles of a pass (microarchitecture document, section 4.6) and the
+32-cycle entry wait, because the chip was already quiet at START. The first
+differing read of the fault run was word 0 of bank 6 (5555555555575555h
+against 5555555555555555h). The same script was also run on the netlists
+below, with the results and wall times given. Wall times include a compile
+of 5 to 7 s and depend on the load of the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 10 10
+
+   * - Netlist of run R20
+     - Background
+     - BIST_RESULT, clean
+     - BIST_RESULT, fault
+     - Bank 6 reads differing
+     - Wall
+   * - Final (views), ``make bist-netlist``
+     - checkerboard
+     - 07FF0000h
+     - 07FF0040h
+     - 640
+     - 147 s
+   * - Final (views), ``--solid``
+     - solid
+     - 07FF0000h
+     - 07FF0040h
+     - 768
+     - 150 s
+   * - Stand-in (``final_noana.odb``, written by ``write_verilog``)
+     - checkerboard
+     - 07FF0000h
+     - 07FF0040h
+     - 640
+     - 207 s
+   * - Synthesized (``synth.v``)
+     - checkerboard
+     - 07FF0000h
+     - 07FF0040h
+     - 640
+     - 96 s
+
+The stand-in netlist holds the same cells as the final one, counted by
+master, and 83,334 filler cells, which make its run slower. The bench's own
+bist run and its other eight runs, each of which writes and reads registers
+over SPI, passed on run R20's stand-in final netlist in the gatesim check of
+``make standin`` from three random starts and from all ones. The bist run from the first
+random start took 40.8 s there.
+
+``tests/test_bist_netlist.py`` shows the check failing on bad inputs. One
+case gives no netlist, three edit the synthesized netlist (or the one in
+``BIST_NETLIST``) and run the script on it, and six judge transcripts built
+in the test, one of them whole. The netlist cases fail, and are not skipped,
+when the netlist is missing. At commit 6eec6f6 all ten cases passed in 187 s
+on run R20's synthesized netlist. The bad inputs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Bad input
+     - Seen to fail with
+   * - No netlist
+     - ``no netlist``
+   * - The spare RAM's master renamed
+     - ``macro 10 is not in the netlist``, before any simulation
+   * - Bank 2 with A_MEN tied high, bank 3 with A_BIST_WEN tied low, bank 5
+       with A_BIST_DIN tied to zero, clean run only
+     - ``macro 2: 2 A_BIST_EN changes with a memory enable high beside
+       them``, ``macro 3: 1280 steps (1280 reads, 0 writes)``, ``macro 5: 0
+       steps out of order, 1280 with wrong data``, and BIST_RESULT read as
+       07FF002Xh, an unparsed line
+   * - The FAIL flag of bank 6 (``u_mbist_cmp.fail[6]``) with D tied low,
+       fault run only
+     - ``BIST_RESULT 07ff0000, expected 07ff0040``, although 640 reads of
+       bank 6 differed at the pins
+   * - Transcripts built in the test: one step short on bank 4, bank 7's
+       count missing, the fault not reported, a cut run, and order, data,
+       enable and read faults on bank 9
+     - The message of the rule that each one breaks
+
+The check leaves the following unexercised. The planted fault is a stuck
+output bit, so it shows March C- reading and comparing, but no fault inside
+the array, no coupling fault and no address decoder fault was planted. The
+simulation has zero delay and the kit's behavioural SRAM model, so the BIST
+at 133.3 MHz rests on the bist mode's timing sign-off. A core reset during a
+run and a run requested during traffic are covered only by the bench's
+bist run (section 4), not by this check. ``make signoff`` does not run
+this check yet.
+
 6 Open items
 ============
 
