@@ -336,7 +336,10 @@ def main():
         stop("macro {} has no bit {}".format(arguments.fault_macro, arguments.fault_bit))
 
     os.makedirs(arguments.out, exist_ok=True)
-    files = kit_files()
+    try:
+        files = kit_files()
+    except SystemExit:
+        stop("a kit model is missing")
     netlist = os.path.abspath(arguments.netlist)
     if not os.path.isfile(netlist):
         stop("no netlist " + netlist)

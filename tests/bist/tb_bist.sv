@@ -212,6 +212,10 @@ module tb_bist;
       #(POLL_NS);
       spi_read(REG_STATUS, value);
     end
+
+    // hrx_ready is released through the host-domain synchronizer a few
+    // cycles after BIST_DONE, so its rise is awaited before counting stops.
+    #(1000.0);
     running = 1'b0;
     $display("status done %h hrx_ready %b", value, hrx_ready);
     $display("hrx_ready falls %0d rises %0d low cycles %0d", ready_falls, ready_rises,
