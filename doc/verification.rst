@@ -645,7 +645,7 @@ on any fault.
        and BIST_RESULT reads 07FF0040h, which sets FAIL for bank 6 alone
 
 The check ran with ``make bist-netlist``, with the script and testbench of
-commit cc46d10, on run R20's final netlist, which the views of commit
+commit 865c4ed, on run R20's final netlist, which the views of commit
 6e86a8e wrote from the RTL of commit 4888c37 (SHA-256 of ``sittellon_nb.v``
 beginning 6803fc2764b2). Both runs passed. Every macro took the same
 count, as given below.
@@ -688,8 +688,10 @@ In both runs hrx_ready stayed low for 28,302 core cycles, which is the
 32-cycle entry wait, because the chip was already quiet at START. The first
 differing read of the fault run was word 0 of bank 6 (5555555555575555h
 against 5555555555555555h). The same script was also run on the netlists
-below, with the results and wall times given. Wall times include a compile
-of 5 to 7 s and depend on the load of the machine.
+below, with the results and wall times given. The runs other than the first
+used commit cc46d10, whose testbench stopped counting hrx_ready at the
+BIST_DONE poll. Wall times include a compile of 5 to 8 s and depend on the
+load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +708,7 @@ of 5 to 7 s and depend on the load of the machine.
      - 07FF0000h
      - 07FF0040h
      - 640
-     - 147 s
+     - 172 s
    * - Final (views), ``--solid``
      - solid
      - 07FF0000h
@@ -737,7 +739,7 @@ random start took 40.8 s there.
 case gives no netlist, three edit the synthesized netlist (or the one in
 ``BIST_NETLIST``) and run the script on it, and six judge transcripts built
 in the test, one of them whole. The netlist cases fail, and are not skipped,
-when the netlist is missing. At commit 6eec6f6 all ten cases passed in 187 s
+when the netlist is missing. At commit 865c4ed all ten cases passed in 186 s
 on run R20's synthesized netlist. The bad inputs are listed below.
 
 .. list-table::

@@ -29,7 +29,7 @@ are in the verification document, section 5.5.
 =========
 
 The check ran on run R20's final netlist (``views/sittellon_nb.v``) with
-the script of commit cc46d10, two simulations in parallel. It ended as
+the script of commit 865c4ed, two simulations in parallel. It ended as
 follows:
 
 ::
@@ -40,7 +40,7 @@ follows:
     bist_netlist: clean run, BIST_RESULT 07ff0000, hrx_ready low 28302 core cycles
     bist_netlist: fault run, BIST_RESULT 07ff0040, hrx_ready low 28302 core cycles
     bist_netlist: March C- 2560 steps per macro (1280 reads, 1280 writes)
-    bist_netlist: compile 5 s, simulation 141 s
+    bist_netlist: compile 8 s, simulation 164 s
     bist_netlist: PASS (clean, fault)
 
 The figures before and after the check are given below.
@@ -54,14 +54,16 @@ Macros with March steps counted        none                    11 of 11
 Steps per macro at the pins            not counted             2,560
 BIST_RESULT over SPI, clean            07FF0000h               07FF0000h
 Planted macro fault                    none                    bank 6, 07FF0040h
-Wall time of the BIST simulation       40.8 s (bist run)       147 s (both runs)
+Wall time of the BIST simulation       40.8 s (bist run)       172 s (both runs)
 =====================================  ======================  ======================
 
-The same check passed on the stand-in netlist (207 s), on the synthesized
-netlist (96 s) and with the solid background on the final netlist
-(150 s, 768 reads of bank 6 differing in the fault run). Its test
-failed as intended on a missing netlist, a netlist without the spare RAM,
-three banks with broken BIST pins and a FAIL flag tied low.
+With the script of commit cc46d10 the same check passed on the stand-in
+netlist (207 s), on the synthesized netlist (96 s) and with the solid
+background on the final netlist (150 s, 768 reads of bank 6 differing in
+the fault run). The cases of ``tests/test_bist_netlist.py`` saw the check
+fail on a missing netlist, a netlist without the spare RAM, three banks with
+broken BIST pins and a FAIL flag tied low (186 s on the synthesized
+netlist).
 
 3 Unchecked
 ===========
