@@ -37,10 +37,11 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 # ----------------------------------------------------------------------------
 
 # The project's own checks of the final database run even where sign-off
-# fails elsewhere: current density on the current files of the ir check,
-# skew and offsets at the port registers and macro clock pins, the scan
-# shift through every chain and the four-state reset run on the final
-# netlist, and utilization, keep-out and pad order on the final database.
+# fails elsewhere: current density on the current files of the ir checks
+# and the grid report, skew and offsets at the port registers and macro
+# clock pins, the scan shift through every chain, the four-state reset
+# run and the memory BIST over SPI on the final netlist, and utilization,
+# keep-out and pad order on the final database.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 signoff: gds views
@@ -48,9 +49,13 @@ signoff: gds views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); status=$$?; \
 	wait $$standin || { echo "stand-in checks failed, see $(BUILD)/standin.log"; status=1; }; \
 	$(MAKE) --no-print-directory current-density || status=1; \
+	$(MAKE) --no-print-directory current-density-bist || status=1; \
+	$(MAKE) --no-print-directory grid-report || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(STAGE_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
+	$(MAKE) --no-print-directory bist-netlist BIST_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
+	$(MAKE) --no-print-directory cell-origin || status=1; \
 	openroad -python -exit -no_init scripts/check_floorplan.py $(STAGE_DIR)/final.odb || status=1; \
 	exit $$status
 
@@ -70,6 +75,7 @@ standin: $(BUILD)/$(DESIGN)/final.odb
 	grep -q '^odb   = "$(STANDIN_ODB)"' $(STANDIN_CONFIG)
 	signoff run $(STANDIN_CONFIG) --only power,ir,gatesim -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin; status=$$?; \
 	signoff run $(STANDIN_CONFIG) --only power,ir -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin_bist || status=1; \
+	$(MAKE) --no-print-directory standin-bist-bank4 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
