@@ -57,7 +57,7 @@ $(TB_BUILD)/cells.v: | $(TB_BUILD)
 # ----------------------------------------------------------------------------
 
 $(TB_BUILD)/vbench: $(TB_FILES) $(TB_RTL) $(TB_BUILD)/cells.v
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
 	  -DFUNCTIONAL --top tb_sittellon_nb -Mdir $(TB_BUILD)/obj -o ../vbench \
 	  $(TB_RTL) $(TB_BUILD)/cells.v $(TB_MODELS) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
 	  || (grep -A3 Error $(TB_BUILD)/build.log; exit 1)
