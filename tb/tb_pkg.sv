@@ -246,7 +246,6 @@ package tb_pkg;
   real      last_frame_end = 0.0;
   real      order_floor = 0.0;
   bit       expect_core_frame = 0;
-  bit       core_frame_optional = 0;
   int       programs_after_release = 0;
   bit       link_frame_due = 0;
 
@@ -740,10 +739,10 @@ package tb_pkg;
         return;
       end
 
-      if (expect_core_frame && frame[0] != 8'h84 && !core_frame_optional)
+      if (expect_core_frame && frame[0] != 8'h84) begin
         fail($sformatf("first frame after the core reset is type %02h", frame[0]));
-      if (expect_core_frame && frame[0] != 8'h84)
         expect_core_frame = 0;
+      end
 
       case (frame[0])
         8'h81: read_frame(frame, t_end);
@@ -772,7 +771,12 @@ package tb_pkg;
               if (commands[rejects[i]].sent_start < since)
                 rejects.delete(i);
           end
+          // A program still waiting in the host keeps the credit it took.
           host_credits = 6 - programs_after_release;
+          foreach (send_queue[i])
+            if (commands.exists(send_queue[i].id) && commands[send_queue[i].id].op == OP_PROGRAM
+                && commands[send_queue[i].id].credited)
+              host_credits--;
           note($sformatf("core reset frame, host restarts at %0d credits", host_credits));
         end
         8'h85: begin

@@ -319,8 +319,7 @@ module tb_sittellon_nb;
     reg_t_rhw = 24;
     reg_t_cs = 8;
     reg_timeout = '{0, 133334, 1333334, 13333334, 1333334};
-    expect_core_frame = 1;
-    core_frame_optional = 1;
+    expect_core_frame = 0;
     programs_after_release = 0;
     rst_n = 1;
     chip_in_reset = 0;
@@ -407,7 +406,6 @@ module tb_sittellon_nb;
     counters_valid = 0;
     reset_window_open();
     expect_core_frame = 1;
-    core_frame_optional = 0;
     programs_after_release = 0;
     spi_write(REG_CONTROL, CTRL_CORE_RESET | CTRL_WP_N);
     #(300.0);
@@ -622,6 +620,139 @@ module tb_sittellon_nb;
     #(20000.0);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Frames and credits at the edges of the resets
+  // --------------------------------------------------------------------------
+
+  // rst_n during a core reset clears CORE_RESET, and no core reset frame
+  // follows it.
+  task automatic rst_n_in_core_reset();
+    int frames_before;
+    int core_frames_before;
+
+    core_reset_on();
+    #(2000.0);
+    chip_reset_assert();
+    core_in_reset = 0;
+    #(500.0);
+    chip_reset_release();
+    foreach (reset_to[i])
+      if (reset_to[i] > 1.0e11)
+        reset_to[i] = $realtime + 1000.0;
+    spi_expect(REG_CONTROL, 32'h7, 0, "CONTROL after rst_n during a core reset");
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    frames_before = frames_received;
+    core_frames_before = core_reset_frames;
+    done_tags.delete();
+    void'(send_erase(3, 2, 24'h2100));
+    wait_idle(100000.0, "erase after rst_n during a core reset");
+    if (core_reset_frames != core_frames_before || frames_received != frames_before + 1)
+      fail($sformatf("%0d frames and %0d core reset frames after rst_n during a core reset",
+                     frames_received - frames_before, core_reset_frames - core_frames_before));
+    expect_sequence('{3}, "first frame after rst_n during a core reset");
+    check_quiet("after rst_n during a core reset");
+  endtask
+
+  // An erase frame ends close to the SPI edge that sets LINK_RESET. The host
+  // reads FRAMES_RECEIVED while the reset is held and sends again the frame
+  // that the count leaves out. The receiver is reset some cycles after that
+  // edge, so a frame still on the pins may be taken. A frame that had fully
+  // crossed the pins but was still in the receive FIFO must be left out at
+  // least once, and one frame must be taken.
+  task automatic frame_in_receive_fifo();
+    logic [31:0] received;
+    logic [31:0] base;
+    int          id;
+    int          taken;
+    int          whole_lost;
+    bit          whole;
+    real         rise_at;
+
+    taken = 0;
+    whole_lost = 0;
+    for (int step = 0; step < 6; step++) begin
+      counters_valid = 0;
+      spi_read(REG_RECEIVED, base);
+      fork
+        spi_write_held(REG_CONTROL, CTRL_LINK_RESET | CTRL_WP_N);
+      join_none
+      while (!spi_waiting)
+        #(50.0);
+      id = send_erase(8 + step, step, 24'h2200 + 64 * step);
+      while (commands[id].sent_start > 1.0e11)
+        @(posedge hrx_clk);
+
+      // The last byte is taken at sent_start + 60 ns.
+      rise_at = commands[id].sent_start + 42.0 + 10.0 * step;
+      reset_window_open();
+      link_frame_due = 1;
+      spi_rise_at = rise_at;
+      spi_go = 1;
+      while ($realtime < rise_at)
+        #(1.0);
+      whole = !host_sending;
+      #(300.0);
+      link_in_reset = 1;
+      spi_read(REG_RECEIVED, received);
+      if (received == base + 1) begin
+        taken++;
+      end else if (received == base) begin
+        commands[id].cut = 1;
+        if (whole)
+          whole_lost++;
+      end else begin
+        fail($sformatf("FRAMES_RECEIVED moves from %0d to %0d over one frame", base, received));
+      end
+      note($sformatf("link reset %0d ns after the erase frame starts: frame %s",
+                     int'(rise_at - commands[id].sent_start), received == base ? "left out" : "taken"));
+      #(1000.0);
+      link_reset_off();
+      wait_idle(100000.0, "frame left in the receive FIFO");
+      if (link_frame_due)
+        fail("no link reset frame after a link reset at a frame end");
+    end
+    if (taken == 0 || whole_lost == 0)
+      fail($sformatf("link resets at frame ends: %0d frames taken, %0d whole frames left out", taken,
+                     whole_lost));
+    check_quiet("after link resets at frame ends");
+  endtask
+
+  // The core reset frame leaves as hrx_ready rises. A program goes at the
+  // first edge with hrx_ready high, at the edge after the frame and one
+  // frame later. The host holds six less the programs started before the
+  // frame arrived, and the bridge must agree.
+  task automatic programs_at_core_frame();
+    int id;
+    bit released;
+
+    for (int variant = 0; variant < 3; variant++) begin
+      core_reset_on();
+      #(2000.0);
+      if (variant == 0)
+        id = send_program(20 + variant, variant, 24'h2300, 130 + variant);
+      released = 0;
+      fork
+        begin
+          core_reset_off();
+          released = 1;
+        end
+      join_none
+      if (variant > 0) begin
+        while (expect_core_frame)
+          @(negedge hrx_clk);
+        prompt_next = variant == 1;
+        id = send_program(20 + variant, variant, 24'h2300, 130 + variant);
+      end
+      while (!released || commands[id].sent_start > 1.0e11)
+        @(posedge hrx_clk);
+      note($sformatf("program starts %0.1f ns after the core reset frame ends, host at %0d credits",
+                     commands[id].sent_start - last_frame_end, host_credits));
+      spi_expect(REG_CREDITS, 32'h7, host_credits, "credits with a program at the core reset frame");
+      wait_idle(100000.0, "program at the core reset frame");
+    end
+    check_quiet("after programs at the core reset frame");
+  endtask
+
   // ==========================================================================
   // resets: each reset alone in mid-traffic
   // ==========================================================================
@@ -755,6 +886,12 @@ module tb_sittellon_nb;
     spi_write(REG_CONTROL, CTRL_WP_N);
     wait_idle(300000.0, "after rst_n");
     check_quiet("after rst_n");
+
+    // ---- frames and credits at the edges of the resets ----------------------
+    spi_write(REG_T_POLL, 133);
+    rst_n_in_core_reset();
+    frame_in_receive_fifo();
+    programs_at_core_frame();
   endtask
 
   // ==========================================================================
@@ -1306,7 +1443,7 @@ module tb_sittellon_nb;
   real watchdog_ns;
 
   initial begin
-    watchdog_ns = 1500000.0;
+    watchdog_ns = 2500000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));

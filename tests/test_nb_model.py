@@ -121,6 +121,8 @@ def apply(bridge, event, problems, where):
         bridge.preload(number(event["die"]), number(event["row"]), payload(event["data"]))
     elif kind == "bist_done":
         bridge.bist_finish(number(event.get("fail_mask", 0)))
+    elif kind == "chip_reset":
+        bridge.chip_reset()
     elif kind == "idle":
         bridge.check_idle()
     elif kind == "check":
