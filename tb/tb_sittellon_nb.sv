@@ -898,6 +898,53 @@ module tb_sittellon_nb;
   // errors: rejections, failures and limits
   // ==========================================================================
 
+  // One-byte bad frames go back to back while a read page holds the
+  // transmit link, so no rejection can leave. When hrx_ready falls, the next
+  // two wait for the last legal edges (2 and 4 after the last high sample).
+  // Once the host has stopped and every frame is decided, the rejections
+  // sent and not yet answered are the reject entries waiting in the
+  // completion queue, which the completion reserve holds to 13.
+  task automatic reserve_flood();
+    int  outstanding;
+    int  most;
+    int  stops;
+    bit  falling;
+
+    void'(send_read(27, 5, 24'h0500));
+    while (!(host.rx_bytes.size() > 0 && host.rx_bytes[0] == 8'h81))
+      @(posedge hrx_clk);
+    for (int i = 0; i < 24; i++)
+      void'(send_bad('{8'h01}, 0, 1));
+    most = 0;
+    stops = 0;
+    while (send_queue.size() > 0 || host_sending) begin
+      @(posedge hrx_clk);
+      #(3.0);
+      falling = host_edges == host.last_high + 1;
+      if (falling && send_queue.size() > 0 && send_queue[0].late == 0) begin
+        stops++;
+        send_queue[0].late = 2;
+        if (send_queue.size() > 1)
+          send_queue[1].late = 4;
+      end
+
+      // every frame that the host has sent is decided 200 ns after it stops
+      if (host_edges == host.last_high + 20 && !host_sending) begin
+        outstanding = 0;
+        foreach (rejects[i])
+          if (commands[rejects[i]].sent_start < 1.0e11)
+            outstanding++;
+        if (outstanding > most)
+          most = outstanding;
+      end
+    end
+    note($sformatf("completion reserve: %0d rejections waiting at most, %0d stops of the host", most, stops));
+    if (stops == 0 || most > 13)
+      fail($sformatf("completion reserve: %0d rejections waiting after %0d stops of the host", most, stops));
+    wait_idle(200000.0, "bad frames behind a read page");
+    check_quiet("after the completion reserve");
+  endtask
+
   task automatic run_errors();
     int full_before;
     int credit_before;
@@ -941,6 +988,9 @@ module tb_sittellon_nb;
         #(100.0);
     end
     check_quiet("after alternating credits");
+
+    // ---- completion reserve at the host's slowest response ------------------
+    reserve_flood();
 
     // ---- normal traffic, one program failing with the FAIL bit --------------
     die_fail_programs[2] = 1;
