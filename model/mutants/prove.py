@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# prove.py : formal proofs for the mutants that no test reaches
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+HERE = os.path.dirname(os.path.abspath(__file__))
+PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
+SRAM_MODELS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+# Each mutant is the change that the mutant check makes, written back into
+# the source: file, line, text on that line and its replacement. The
+# mutated modules are renamed with a _mutant suffix.
+DRAIN_WIRES = [f"chan_engine/{wire}" for wire in
+               ("draining", "filling", "words_held", "data_take", "drain_valid", "byte_index",
+                "fetch_index", "words_space", "bank_return", "spare_return", "return_valid",
+                "drain_ready", "byte_taken")]
+
+CPL_WIRES = [f"cpl_queue/{wire}" for wire in
+             ("write_index", "read_index", "build_index", "total_count", "built_count", "entry_retire",
+              "retire_event", "build_entry_start", "build_state", "build_core", "core_frame_due",
+              "core_frame_built")]
+
+MUTANTS = {
+    "12": {
+        "what": "A_BIST_REN of a bank macro stuck at 1",
+        "rtl": ["rtl/clk_gate.sv", "rtl/sram_256x64.sv", "rtl/bank_port.sv"],
+        "miter": "bank_capture.sv",
+        "cut": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+        "cut_models": [os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_256x64_c2_bm_bist.v")],
+        "expose": ["bank_port/read_load", "bank_port/men_q", "bank_port/wen_q", "bank_port/ren_q",
+                   "bank_port/bist_pin_q", "bank_port/bist_men_q", "bank_port/bist_wen_q",
+                   "bank_port/bist_ren_q"],
+    },
+    # Control: read data also taken after a BIST write, which must fail.
+    "12-control": {
+        "what": "read data taken after any BIST access (control, must fail)",
+        "edits": [("rtl/bank_port.sv", 110, "assign read_load  = func_read_q || bist_read_q;",
+                   "assign read_load  = func_read_q || bist_read_q || bist_men_q;")],
+        "rtl": ["rtl/clk_gate.sv", "rtl/sram_256x64.sv"],
+        "miter": "bank_capture.sv",
+        "cut": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+        "cut_models": [os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_256x64_c2_bm_bist.v")],
+        "expose": ["bank_port/read_load", "bank_port/men_q", "bank_port/wen_q", "bank_port/ren_q",
+                   "bank_port/bist_pin_q", "bank_port/bist_men_q", "bank_port/bist_wen_q",
+                   "bank_port/bist_ren_q"],
+        "expect": "FAIL",
+    },
+    "21": {
+        "what": "CLK inverted at the clock gate of tag row 28",
+        "edits": [("rtl/tag_table.sv", 71, ".clk     (core_clk),",
+                   ".clk     (row == 28 ? !core_clk : core_clk),")],
+        "modules": ["tag_table"],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/tag_table.sv"],
+        "miter": "tag_row.sv",
+    },
+    # Control: a visible change in the same miter, which must fail.
+    "21-control": {
+        "what": "every tag row loaded at every edge (control, must fail)",
+        "edits": [("rtl/tag_table.sv", 72, ".enable  (bind_a_here || bind_b_here),", ".enable  (1'b1),")],
+        "modules": ["tag_table"],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/tag_table.sv"],
+        "miter": "tag_row.sv",
+        "expect": "FAIL",
+    },
+    "93": {
+        "what": "completion entry 13 loaded whenever the write pointer is on it",
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/sync_2ff.sv", "rtl/cpl_queue.sv"],
+        "miter": "cpl_reads.sv",
+        "expose": CPL_WIRES,
+        "engine": "smtbmc yices",
+        "depth": 12,
+    },
+    # Control: a retire on an empty queue, which must fail.
+    "93-control": {
+        "what": "retire taken on an empty queue (control, must fail)",
+        "edits": [("rtl/cpl_queue.sv", 337,
+                   "assign entry_retire = retire_event && !core_frame_retire && (total_count != '0);",
+                   "assign entry_retire = retire_event && !core_frame_retire;")],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/sync_2ff.sv"],
+        "miter": "cpl_reads.sv",
+        "expose": CPL_WIRES,
+        "engine": "smtbmc yices",
+        "depth": 12,
+        "expect": "FAIL",
+    },
+    # The mutant differs from chan_engine only where words_held is not zero
+    # while draining is low, so the proof is that of that invariant on the
+    # frozen module, with the scheduler and phy in place.
+    "109": {
+        "what": "program_claim inverted for words_held of channel A",
+        "rtl": ["rtl/nb_pkg.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
+        "miter": "drain_words.sv",
+        "expose": DRAIN_WIRES,
+        "engine": "smtbmc yices",
+        "depth": 16,
+    },
+    # The same with the scheduler cut out and its contract assumed.
+    "109-cut": {
+        "what": "words_held outside a drain, scheduler contract assumed",
+        "rtl": ["rtl/nb_pkg.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
+        "miter": "drain_words.sv",
+        "expose": DRAIN_WIRES,
+        "cut": ["chan_sched"],
+        "parameters": {"SCHEDULER_CUT": 1},
+        "engine": "smtbmc yices",
+        "depth": 16,
+    },
+}
+
+# ============================================================================
+# Steps
+# ============================================================================
+
+
+def mutate(name, spec, work):
+    copies = {}
+    for path, line, old, new in spec.get("edits", []):
+        if path not in copies:
+            with open(os.path.join(ROOT, path)) as handle:
+                copies[path] = handle.read().split("\n")
+        lines = copies[path]
+        if lines[line - 1].strip() != old:
+            raise RuntimeError(f"mutant {name}: {path}:{line} reads '{lines[line - 1].strip()}'")
+        indent = lines[line - 1][:len(lines[line - 1]) - len(lines[line - 1].lstrip())]
+        lines[line - 1] = indent + new if new else ""
+    files = []
+    for path, lines in copies.items():
+        text = "\n".join(lines)
+        for module in spec.get("modules", []):
+            text, count = re.subn(rf"^module {module}\b", f"module {module}_mutant", text, flags=re.M)
+            if count > 1:
+                raise RuntimeError(f"mutant {name}: module {module} found {count} times in {path}")
+        target = os.path.join(work, "mutant_" + os.path.basename(path))
+        with open(target, "w") as handle:
+            handle.write(text)
+        files.append(target)
+    return files
+
+
+def sby_file(name, spec, work, mutant_files, depth):
+    rtl = [os.path.join(ROOT, path) for path in spec["rtl"]]
+    reads = rtl + mutant_files + [os.path.join(HERE, "cells.sv")]
+    top = os.path.splitext(spec["miter"])[0]
+    cut = spec.get("cut", [])
+
+    # The kit's SRAM models are read first, so that read_slang keeps their
+    # instances and does not take the celldefine modules for blackboxes.
+    script = []
+    if spec.get("models"):
+        script += ["read_verilog -DFUNCTIONAL " + " ".join(spec["models"])]
+    if spec.get("cut_models"):
+        script += ["read_verilog -lib -DFUNCTIONAL " + " ".join(spec["cut_models"])]
+    blackboxes = "".join(f"--blackboxed-module {module} " for module in cut if module.startswith("chan"))
+    script += ["read_slang -DFUNCTIONAL " + blackboxes + " ".join(reads)]
+    script += ["chformal -remove"]
+    for wire in spec.get("expose", []):
+        script += [f"expose {wire}"]
+    parameters = "".join(f" -chparam {key} {value}" for key, value in spec.get("parameters", {}).items())
+    script += [f"read_verilog -sv -formal {os.path.join(HERE, spec['miter'])}",
+               f"hierarchy -top {top}{parameters}"]
+    if cut:
+        script += ["cutpoint -blackbox"]
+    script += ["proc", "flatten", "memory_map", "opt_clean", "setundef -zero -init"]
+    return "\n".join([
+        "[options]",
+        "mode prove",
+        "multiclock on",
+        f"depth {spec.get('depth', depth)}",
+        "",
+        "[engines]",
+        spec.get("engine", "abc pdr"),
+        "",
+        "[script]",
+        *script,
+        "",
+    ])
+
+
+def prove(name, spec, build, depth, limit):
+    work = os.path.join(build, f"mutant_{name}")
+    if os.path.exists(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
+    mutant_files = mutate(name, spec, work)
+    sby = os.path.join(work, f"mutant_{name}.sby")
+    with open(sby, "w") as handle:
+        handle.write(sby_file(name, spec, work, mutant_files, depth))
+    start = time.time()
+    # sby runs in its own process group, so that a time-out also stops its solvers.
+    process = subprocess.Popen(["sby", "-f", sby], cwd=work, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=limit)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.communicate()
+        return "UNDECIDED", f"no result within {limit} s", time.time() - start
+    with open(os.path.join(work, "sby.log"), "w") as handle:
+        handle.write(output)
+    status = re.findall(r"DONE \((\w+), rc=(\d+)\)", output)
+    if not status:
+        return "ERROR", "sby gave no status line", time.time() - start
+    verdict = status[-1][0]
+    return verdict, output.strip().split("\n")[-1], time.time() - start
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutants", nargs="*", default=list(MUTANTS))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutants"))
+    parser.add_argument("--depth", type=int, default=40)
+    parser.add_argument("--limit", type=int, default=1800)
+    args = parser.parse_args()
+
+    failed = 0
+    for name in args.mutants:
+        if name not in MUTANTS:
+            print(f"PROOF {name}: ERROR no such mutant")
+            failed += 1
+            continue
+        try:
+            verdict, line, seconds = prove(name, MUTANTS[name], args.build, args.depth, args.limit)
+        except (RuntimeError, OSError) as error:
+            verdict, line, seconds = "ERROR", str(error), 0.0
+        expected = MUTANTS[name].get("expect", "PASS")
+        print(f"PROOF {name}: {verdict} in {seconds:.0f} s, {expected} expected ({MUTANTS[name]['what']}): {line}")
+        if verdict != expected:
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
