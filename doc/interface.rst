@@ -350,7 +350,14 @@ host may send program frames before the core reset frame reaches it. Each of
 them spends a credit as usual. When the host receives the core reset frame
 it sets its count to six less the program frames that it has started since
 hrx_ready rose. The credits byte of that frame (06h) is the count at the rise
-of hrx_ready.
+of hrx_ready. A program frame that the host has prepared but not yet started
+when the frame arrives spends its credit from the new count when it starts.
+The count is therefore the same whether a program starts just before or just
+after the core reset frame arrives. The core reset frame leaves as hrx_ready
+rises, so in practice only a program started at the first edge with
+hrx_ready high is counted off.
+
+After rst_n the host holds six credits and no core reset frame is sent.
 
 Which frame carries a freed credit, and when a credit frame is made, depend
 on timing. Every freed credit is returned in the next completion or link
@@ -903,6 +910,11 @@ credits 06h. The host must treat every command it had outstanding as lost,
 free all its tags and set its credit count as section 3.7 gives when it
 receives that frame.
 
+Only the release of CORE_RESET makes a core reset frame. rst_n clears
+CORE_RESET and every frame waiting, so rst_n during a core reset leaves no
+core reset frame to send. The first transmit frame after rst_n is that of
+the first event after it.
+
 8.3 Host link reset
 -------------------
 
@@ -915,10 +927,16 @@ sent again, including a read page.
 A receive frame cut off by the reset is not run. If it was a program frame
 whose header had been decided, it completes with aborted by reset, which
 frees its slot, its tag and returns its credit. A frame cut off before its
-header was decided leaves no trace, and this includes a frame that the host had sent in
-full but that was still in the receive FIFO. FRAMES_RECEIVED stops changing
-while LINK_RESET is set, and the host must read it before it starts a frame
-after the release. The frames that the host sent since rst_n or the last core
+header was decided leaves no trace. The receiver is reset some core cycles
+after the SPI edge that sets LINK_RESET, and a frame is decided some cycles
+after its last byte has crossed the pins. A frame that the host finished
+shortly before that SPI edge can therefore still be in the receive FIFO and
+be dropped, and a frame still on the pins at that edge can be taken. In the
+testbench's resets run, a 6-byte frame whose last byte was taken 2 or 12 ns
+before the SPI edge was dropped and one taken 22 ns or more before it was
+run. The host cannot tell the outcome from its own timing. FRAMES_RECEIVED
+stops changing while LINK_RESET is set, and the host must read it before it
+starts a frame after the release. The frames that the host sent since rst_n or the last core
 reset beyond that count, in the order sent, were not taken: their tags are
 free and the credits that they spent return to the host's own count. After
 release the bridge sends a link reset frame, after every frame already

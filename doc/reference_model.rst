@@ -75,7 +75,8 @@ sent to every die. Its event methods are listed below.
    * - ``bist_finish(fail_mask=0)``
      - The March C- run has ended
    * - ``chip_reset()``
-     - rst_n
+     - rst_n, which also clears CORE_RESET and every frame waiting, so no
+       core reset frame follows it
 
 The builders ``read_frame``, ``program_frame``, ``erase_frame`` and
 ``die_reset_frame`` make receive frames, and ``pattern(seed)`` makes a page
@@ -164,6 +165,14 @@ rules that the model applies are listed below.
        64.
    * - Core and link reset together
      - A core reset during a link reset removes the link reset frame.
+   * - Frame left in the receive FIFO by a link reset
+     - The receive event is the header decision, so a frame that the link
+       reset drops is never given to the model. FRAMES_RECEIVED leaves it
+       out, and the host sends it again after the link reset frame.
+   * - Programs before the core reset frame
+     - Each program decided after the release of CORE_RESET spends from six.
+       The core reset frame carries six, and the host counts off the
+       programs it started before that frame arrived.
    * - Engine idle bits
      - An engine is idle when every die of its channel is idle with an empty
        queue. Both bits read 0 during a core reset.
@@ -235,5 +244,16 @@ are listed below.
    * - 16_wrong_expectation
      - Case 01 with a wrong tag and page expected, which the test must
        report as a failure
+   * - 17_link_reset_frame_count
+     - Read frame cut before its header decision by a link reset, found by
+       FRAMES_RECEIVED
+   * - 18_link_reset_frame_in_fifo
+     - Whole erase frame dropped from the receive FIFO by a link reset,
+       found by FRAMES_RECEIVED and sent again
+   * - 19_chip_reset_in_core_reset
+     - rst_n while CORE_RESET is set, with no core reset frame after it
+   * - 20_program_before_core_frame
+     - Program decided before the core reset frame is sent, with the
+       bridge's copy at five and six credits at the end
 
 Run them with ``/usr/bin/python3 -m pytest -q tests``.

@@ -71,9 +71,13 @@ stream does not keep using the lowest free tags.
 
 The host keeps its credit count as the interface specification's section on
 program credits describes. A program spends a credit when the count is not
-zero. A core reset frame sets the count to six less the programs sent since
-hrx_ready rose. After a link reset frame, a frame that the reset cut off
-without an aborted completion is sent again with its credit restored.
+zero. A core reset frame sets the count to six less the programs started
+since hrx_ready rose, and less the programs that are still waiting in the
+host, which keep the credit they took. After rst_n the count is six and no
+core reset frame may arrive. After a link reset frame, a frame that the
+reset cut off without an aborted completion is sent again with its credit
+restored. Where a run reads FRAMES_RECEIVED during the link reset, the frames
+beyond that count are the ones sent again.
 
 The transmit parser takes a frame as complete when it reaches the length of
 its type. A shorter frame is dropped and is a failure unless a reset window
@@ -278,7 +282,8 @@ where a run sets its own.
        RE# rise of a page, so that the link reset frame is queued as the
        page is handed over. Both pages must still leave. SPI frames cut
        after 30, 47, 20 and 40 bits. rst_n in mid data-out with a SPI write
-       while it is low and accesses at once after release
+       while it is low and accesses at once after release. Then the cases
+       of section 4.2
      - 3.7, 4.2, 4.3, 7.1, 7.2, 8
      - R4, R5, R7, R25, R28
    * - errors
@@ -286,7 +291,11 @@ where a run sets its own.
        in a row (bad die, too short, too long) and normal traffic after them.
        Then 24 pairs of a 7-byte program and a one-byte bad frame, whose
        completions carry a returned credit and none in turn, through all 48
-       entries of the completion queue. A program failing with FAIL, an
+       entries of the completion queue. 24 one-byte bad frames back to back
+       while a read page holds the transmit link, the host taking edges 2
+       and 4 after each fall of hrx_ready: the rejections sent and not yet
+       answered once the host has stopped may not exceed 13 (completion
+       reserve, 4.6). A program failing with FAIL, an
        erase under write protect. A die queue filled with erases and two
        more, plus a program. Six programs held behind stalled erases, then a
        program without credit, which must complete before an older read on
@@ -385,6 +394,36 @@ says so.
        after START. It must complete before the run, which a core reset then
        ends
 
+4.2 Reset-edge cases
+--------------------
+
+The resets run ends with the three cases below, which the interface
+specification settles in its sections on program credits, the core reset
+and the host link reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - How the bench drives it and what it checks
+   * - rst_n during a core reset
+     - rst_n is pulsed 2 us after CORE_RESET is set. CONTROL must read 0,
+       and the first frame after rst_n must be the completion of the next
+       erase. In every run, a core reset frame after rst_n is a failure
+   * - Frame in the receive FIFO at a link reset
+     - The SPI edge that sets LINK_RESET is placed 42, 52, 62, 72, 82 and
+       92 ns after the start of a 6-byte erase frame, whose last byte is
+       taken at 60 ns. The host reads FRAMES_RECEIVED during the reset and
+       sends again the frame that the count leaves out. The scoreboard fails
+       a frame run twice or never. At least one frame that had fully crossed
+       the pins must be left out, and at least one must be taken
+   * - Programs at the core reset frame
+     - Three core resets, each with one program: at the first edge with
+       hrx_ready high (before the core reset frame ends), at the edge after
+       that frame and one frame later. CREDITS must equal the host's count
+       once the program has started, and both must end at six
+
 5 Results
 =========
 
@@ -392,11 +431,11 @@ says so.
 --------
 
 The results below are from ``signoff run signoff/sittellon_nb.toml --only
-bench,coverage,mutants -j 4`` on the RTL of commit 4888c37 with the
-testbench of commit 8ccff36, Verilator 5.046 and core_clk at 7.5 ns. The
-bench, coverage and mutant checks passed, and every run printed BENCH PASS.
-The other checks, gatesim among them, were not part of this run. The runs
-are listed below with the simulated and wall times from their logs.
+lock,design,bench,coverage,mutants -j 3`` on commit 7cfa183 (the bench of
+commit d0a9990 on the frozen RTL), Verilator 5.046 and core_clk at 7.5 ns.
+Every check passed and every run printed BENCH PASS. The other checks,
+gatesim among them, were not part of this run. The runs are listed below
+with the simulated and wall times from their logs.
 
 .. list-table::
    :header-rows: 1
@@ -407,35 +446,39 @@ are listed below with the simulated and wall times from their logs.
      - Wall
    * - workload
      - 383 us
-     - 3.4 s
+     - 3.0 s
    * - resets
-     - 993 us
-     - 6.5 s
+     - 1,620 us
+     - 8.2 s
    * - errors
-     - 687 us
-     - 4.6 s
+     - 789 us
+     - 3.9 s
    * - timeout
      - 450 us
-     - 3.2 s
+     - 2.4 s
    * - order
      - 534 us
-     - 4.5 s
+     - 2.9 s
    * - flood
      - 460 us
-     - 3.3 s
+     - 2.3 s
    * - bist
      - 486 us
-     - 4.0 s
+     - 2.2 s
    * - testmode
      - 142 us
-     - 1.2 s
+     - 0.7 s
    * - protocol
      - 626 us
-     - 4.4 s
+     - 3.4 s
 
-The runs take 4.76 ms of simulated time, and signoff counted 35.0 s of
-simulation against its limit of 40 s for all runs together. Wall times
-depend on the load of the machine and compare only within one run.
+The runs take 5.49 ms of simulated time and 29.0 s of wall time together,
+against the limit of 40 s for all runs. The bench check took 105 s with its
+build, coverage 116 s and the mutant check 503 s, and the whole signoff run
+8 min 24 s on three threads. The reset-edge cases of section 4.2 add 627 us
+to the resets run and the completion reserve adds 102 us to the errors run.
+Wall times depend on the load of the machine and compare only within one
+run.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
@@ -549,39 +592,102 @@ as listed below.
      - 24 pairs of a 7-byte program and a one-byte bad frame fill all 48
        completion entries with alternating credit counts
 
-The survivors are listed below with the reason that each is left. The
-reasons come from reading the RTL and from simulating each mutated netlist
-over all nine runs. They are not proofs.
+The four survivors cannot be caught at the pins, as each changes a value
+that no output uses. Each has a formal proof in ``model/mutants/``, run with
+``python3 model/mutants/prove.py`` outside CI. The script writes the
+mutation back into a copy of the RTL under ``build/mutants/``, checks that
+the changed line reads as expected, and runs SBY (multiclock, core_clk
+toggled as an input, inputs changing only after its rising edge, scan_en
+low, registers starting at zero after a reset). The clock gate cell takes
+the same stand-in as the quick bench build. A proof that times out or ends
+undecided is a failure. The proofs are listed below with the condition each
+rests on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 24 46 30
 
    * - Survivor
-     - Reason
+     - Proof
+     - Conditions and result
    * - 12, ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
-     - In functional mode A_BIST_EN is low. In BIST the port loads A_DOUT
-       only in the cycle after a BIST read, so the write-through of the kit
-       model is never captured
+     - ``bank_capture``: in bank_port with the macro cut out, the read data
+       registers load A_DOUT only in the cycle after an edge at which the
+       macro pins, as the frozen RTL drives them, make a read (MEN and REN
+       high, WEN low, after the A_BIST_EN select). The mutant changes REN
+       only in BIST cycles that write or are idle, so at such an edge it
+       makes the same read, and it writes the same words
+     - None on the inputs. The step from the pins to A_DOUT is read from
+       the kit's behavioural SRAM model, not proved. PASS (abc pdr, 1 s)
    * - 21, ``clk_gate.sv:12``, CLK inverted at the gate of tag row 28
-     - The row's slot register loads half a cycle early with the same value,
-       and it is read only behind the row's slot-valid bit
+     - ``tag_row``: the frozen tag_table and the mutant, given the same
+       inputs, drive equal busy, match_tag, match_hit and match_multiple at
+       every half cycle
+     - A row is not bound to a slot again while its slot-valid bit is set,
+       since a read binds its tag once and the tag is freed before its next
+       command. PASS (abc pdr, 22 s)
    * - 93, ``cpl_queue.sv:248``, completion entry 13 loaded whenever the
        write pointer is on it (control)
-     - The entry is free whenever the write pointer is on it, and the
-       completion reserve of the interface specification (section 4.6)
-       keeps the queue from filling
+     - ``cpl_reads``: in the frozen cpl_queue, while write_index is 13, no
+       retire reads entry 13, no frame starts on it and no frame header or
+       payload fetch reads it, with four pointer relations proved alongside.
+       The mutant differs from the frozen module only in entry 13 while
+       write_index is 13. tag_free_tag, read_release_slot and hr_slot also
+       read it, but nb_core and bank_xbar use them only with tag_free,
+       read_release and hr_req
+     - The queue never holds 48 entries (completion reserve, measured at
+       12 rejections waiting at most in the errors run), and a retire comes
+       only for a built frame or during a link reset. PASS (k-induction,
+       12 steps, 4 s)
    * - 109, ``chan_engine.sv:305``, program_claim inverted for words_held
        of channel A (control)
-     - words_held is zero whenever no drain runs, and the drain branch sets
-       it either way
+     - ``drain_words``: in the frozen chan_engine, with its scheduler and
+       phy, words_held is zero whenever draining is low. Seven drain
+       bookkeeping relations and eleven relations between the scheduler's
+       phase and count and the engine's drain and fill are proved
+       alongside. The mutated line gives the frozen next value whenever
+       draining is high or words_held is zero
+     - None on the inputs. PASS (k-induction, 16 steps, 4 s)
+
+Each proof set-up was seen to fail on a control. Control 12 takes read data
+after any BIST access, control 21 loads every tag row at every edge,
+control 93 retires an entry from an empty queue and control 109 resets
+words_held to one. All four give FAIL with a trace. The eight proofs take
+about 45 s on one thread.
 
 5.4 Checks seen to fail
 -----------------------
 
-The two sections added in commit 8ccff36 were seen to fail in the signoff
-run of section 5.1, the resets run on mutant 2 and the errors run on mutant
-111.
+The checks added in commits 19c2b98 and d0a9990 were seen to fail on a bad
+input, as listed below. The scratch copies were built under ``build/faults/`` and are not
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Check
+     - Bad input
+     - Failure seen
+   * - No core reset frame after rst_n (every run)
+     - cpl_queue with core_frame_due set by rst_n
+     - resets run, three times: "core reset frame without a core reset"
+   * - Frame in the receive FIFO at a link reset
+     - Host that does not send again the frames that FRAMES_RECEIVED
+       leaves out
+     - resets run: "frame left in the receive FIFO: tag 8 ... never
+       completed"
+   * - Programs at the core reset frame
+     - Host that sets six credits at the core reset frame
+     - resets run: "credits with a program at the core reset frame:
+       register 40 reads 00000005, expected 00000006"
+   * - Completion reserve at the host's slowest response
+     - CPL_REJECT_HOLD raised from 5 to 7
+     - errors run: "14 rejections waiting after 2 stops of the host"
+
+The mutant proofs were seen to fail through their controls (section 5.3).
+The two sections added in commit 8ccff36 were seen to fail in the earlier
+signoff run, the resets run on mutant 2 and the errors run on mutant 111.
 
 6 Open items
 ============
@@ -595,7 +701,15 @@ run of section 5.1, the resets run on mutant 2 and the errors run on mutant
   in the cycle of the page hand-over. A later bench change that moves the
   phase of hrx_clk against the page end can lose it, and the resets run
   should then be checked against that mutant again.
-- The reasons given for the four survivors of section 5.3 are not proofs.
+- Three of the four survivors of section 5.3 are proved only under
+  conditions that are not proved themselves. For mutant 93, the completion
+  reserve was measured in one run at one phase of hrx_clk (12 rejections
+  waiting against the 13 the queue allows), not proved, and the retire
+  condition was not checked against host_tx. For mutant 21 the binding rule
+  comes from the interface specification's tag and slot rules and was not
+  checked in chan_sched. For mutant 12 the kit model's read and
+  write-through were read from its source. The signoff mutant check still
+  counts all four as survivors, and ``prove.py`` is not part of CI.
 - The tag rows and program slots that the runs reach were not probed with
   this bench. All runs together receive 41 read pages, so not every one of
   the 64 pairs of tag and channel can be bound by a read page.
@@ -604,12 +718,19 @@ run of section 5.1, the resets run on mutant 2 and the errors run on mutant
   gap end in practice.
 - DQ driven by the bridge while a die drives is caught only where the two
   values differ in a way that the simulator's resolution shows.
-- After a link reset, a frame that the host finished just before the reset
-  and that was still in the receive FIFO is lost without a trace, and the
-  interface specification gives the host no way to learn of it. The runs keep
-  the host idle around the reset, so this is not tested.
-- After rst_n the bench accepts a core reset frame as the first transmit
-  frame but does not require it. The interface specification does not say.
-- A credit-count reset at the core reset frame is ambiguous when the host
-  sends programs between the rise of hrx_ready and that frame. The host model
-  counts them off, as section 2.1 says.
+- The window in which a link reset drops a frame from the receive FIFO
+  (interface specification, host link reset) was measured in the resets
+  run only, with a 6-byte frame and one phase of hrx_clk against core_clk.
+- rst_n between the release of CORE_RESET and the sending of the core reset
+  frame was not run. Only rst_n while CORE_RESET is set was.
+- The core reset frame leaves as hrx_ready rises, so only a program started
+  at the first edge with hrx_ready high is counted off at that frame. One
+  program per core reset was run, not several.
+- Until commit 19c2b98 the host model set its credits at a core reset frame
+  without the programs that it had queued but not yet started. No run had
+  met that case. The model now keeps their credits.
+- The host marks a frame as cut when it is still on the pins at the SPI
+  edge that sets LINK_RESET, but the receiver is reset some cycles later, so
+  a short frame can still be taken. The mid-frame link resets of the resets
+  and protocol runs cut program frames thousands of bytes long, so they are
+  not affected. The reset-edge case decides by FRAMES_RECEIVED instead.

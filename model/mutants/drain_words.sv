@@ -3,10 +3,9 @@
 // ----------------------------------------------------------------------------
 
 // The mutant differs from the engine only where words_held is not zero
-// while no drain runs, so the proof shows that this never happens.
-module drain_words #(
-  parameter bit SCHEDULER_CUT = 1'b0
-) (
+// while no drain runs, so the proof shows that this never happens, with the
+// scheduler and phy in place and their relations to the drain proved along.
+module drain_words (
   input logic         core_clk,
   input logic         rst_n,
   input logic [151:0] timing,
@@ -45,6 +44,12 @@ module drain_words #(
   logic        return_valid;
   logic        drain_ready;
   logic        byte_taken;
+  logic [3:0]  sched_phase;
+  logic [2:0]  sched_action;
+  logic [11:0] sched_count;
+  logic [1:0]  sched_kind;
+  logic        sched_valid;
+  logic [1:0]  phy_phase;
 
   chan_engine u_engine (
     .core_clk             (core_clk),
@@ -105,6 +110,12 @@ module drain_words #(
     .spare_return         (spare_return),
     .return_valid         (return_valid),
     .drain_ready          (drain_ready),
+    .\u_sched.phase       (sched_phase),
+    .\u_sched.action      (sched_action),
+    .\u_sched.count       (sched_count),
+    .\u_sched.cyc_kind    (sched_kind),
+    .\u_sched.cyc_valid   (sched_valid),
+    .\u_phy.phase         (phy_phase),
     .byte_taken           (byte_taken)
   );
 
@@ -118,9 +129,7 @@ module drain_words #(
                    + 9'(bank_return[2]) + 9'(spare_req && !spare_write) + 9'(spare_return[0])
                    + 9'(spare_return[1]) + 9'(spare_return[2]) + 9'(return_valid);
 
-  // ---- scheduler contract, where the scheduler is cut out ----
-  // A bus cycle starts at a boundary and lasts three cycles, so program
-  // bytes are taken at least three cycles apart, and only when offered.
+  // ---- last two program byte takes ----
   logic take_1;
   logic take_2;
 
@@ -146,22 +155,12 @@ module drain_words #(
         assume ($stable({rst_n, timing, queue_head_valid, queue_head, bank_rvalid, bank_rdata,
                          spare_grant, spare_rvalid, spare_rdata, read_slot_free, page_ready_ready,
                          cpl_ready, quiesce_req}));
-        if (SCHEDULER_CUT) begin
-          assume ($stable({read_take, program_claim, data_take}));
-        end
       end
-    end
-    if (SCHEDULER_CUT) begin
-      assume (!program_claim || (!draining && !filling));
-      assume (!read_take || (!draining && !filling && !program_claim));
-      assume (!data_take || (drain_valid && !take_1 && !take_2));
-    end else if (rst_n) begin
-      assert (!program_claim || (!draining && !filling));
-      assert (!read_take || (!draining && !filling && !program_claim));
-      assert (!data_take || (drain_valid && !take_1 && !take_2));
     end
     if (rst_n) begin
       assert (draining || words_held == 2'd0);
+
+      // drain bookkeeping
       assert (words_held <= 2'd2);
       assert (!(draining && filling));
       if (draining) begin
@@ -174,6 +173,46 @@ module drain_words #(
       end
       if (byte_taken) begin
         assert (words_held != 2'd0);
+      end
+
+      // The scheduler takes a command only while no fill or drain runs, and
+      // a program byte only when it is offered, three cycles after the last.
+      // A drain runs from the program's command phase to its confirm, one
+      // byte behind the scheduler's count, and a fill from the data-out
+      // command to the fill wait. Phases: 0 idle, 1 command, 2 address,
+      // 3 data, 4 confirm, 7 fill wait, 8 parked. Actions: 1 program,
+      // 6 data-out. Bus kind 2 is a data write.
+      assert (!program_claim || (!draining && !filling));
+      assert (!read_take || (!draining && !filling && !program_claim));
+      assert (!data_take || (drain_valid && !take_1 && !take_2));
+      assert (!data_take || (sched_phase == 4'd3 && sched_action == 3'd1));
+      assert (!byte_taken || phy_phase == 2'd2);
+      assert (phy_phase != 2'd3);
+      if (sched_action == 3'd1 && sched_phase == 4'd3) begin
+        assert (sched_kind == 2'd2);
+      end
+      if (sched_kind == 2'd2) begin
+        assert (sched_action == 3'd1 && sched_phase == 4'd3 || sched_phase == 4'd8);
+      end
+      if (sched_phase == 4'd8) begin
+        assert (!sched_valid);
+      end
+      if (draining) begin
+        assert ((sched_action == 3'd1
+                 && ((sched_phase == 4'd1 || sched_phase == 4'd2) && byte_index == 12'd0 && !byte_taken
+                     || sched_phase == 4'd3 && sched_count == byte_index + 12'(byte_taken)
+                     || sched_phase == 4'd4 && byte_taken && byte_index == 12'd2111))
+                || sched_phase == 4'd8);
+      end
+      if (sched_action == 3'd1 && (sched_phase == 4'd2 || sched_phase == 4'd3)) begin
+        assert (draining);
+      end
+      if (sched_action == 3'd1 && sched_phase == 4'd1) begin
+        assert (draining || program_claim);
+      end
+      if (filling) begin
+        assert (sched_action == 3'd6 && (sched_phase == 4'd1 || sched_phase == 4'd3 || sched_phase == 4'd7)
+                || sched_phase == 4'd8);
       end
     end
   end

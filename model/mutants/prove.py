@@ -21,9 +21,7 @@ SRAM_MODELS = os.path.join(PDK, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 # Mutants
 # ============================================================================
 
-# Each mutant is the change that the mutant check makes, written back into
-# the source: file, line, text on that line and its replacement. The
-# mutated modules are renamed with a _mutant suffix.
+# Internal wires that the proofs read, made ports by yosys expose
 DRAIN_WIRES = [f"chan_engine/{wire}" for wire in
                ("draining", "filling", "words_held", "data_take", "drain_valid", "byte_index",
                 "fetch_index", "words_space", "bank_return", "spare_return", "return_valid",
@@ -34,6 +32,14 @@ CPL_WIRES = [f"cpl_queue/{wire}" for wire in
               "retire_event", "build_entry_start", "build_state", "build_core", "core_frame_due",
               "core_frame_built")]
 
+SCHEDULER_WIRES = [f"chan_engine/{wire}" for wire in
+                   ("u_sched.phase", "u_sched.action", "u_sched.count", "u_sched.cyc_kind",
+                    "u_sched.cyc_valid", "u_phy.phase")]
+
+# An entry with edits writes the mutant back into a copy of the source:
+# file, line, text on that line and its replacement. Modules listed under
+# modules are renamed with a _mutant suffix, so that the miter holds both.
+# An entry without edits proves a property of the frozen module alone.
 MUTANTS = {
     "12": {
         "what": "A_BIST_REN of a bank macro stuck at 1",
@@ -104,20 +110,20 @@ MUTANTS = {
         "what": "program_claim inverted for words_held of channel A",
         "rtl": ["rtl/nb_pkg.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
         "miter": "drain_words.sv",
-        "expose": DRAIN_WIRES,
+        "expose": DRAIN_WIRES + SCHEDULER_WIRES,
         "engine": "smtbmc yices",
         "depth": 16,
     },
-    # The same with the scheduler cut out and its contract assumed.
-    "109-cut": {
-        "what": "words_held outside a drain, scheduler contract assumed",
-        "rtl": ["rtl/nb_pkg.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
+    # Control: words_held left at one by the reset, which must fail.
+    "109-control": {
+        "what": "words_held reset to one (control, must fail)",
+        "edits": [("rtl/chan_engine.sv", 272, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv"],
         "miter": "drain_words.sv",
-        "expose": DRAIN_WIRES,
-        "cut": ["chan_sched"],
-        "parameters": {"SCHEDULER_CUT": 1},
+        "expose": DRAIN_WIRES + SCHEDULER_WIRES,
         "engine": "smtbmc yices",
         "depth": 16,
+        "expect": "FAIL",
     },
 }
 
@@ -157,21 +163,17 @@ def sby_file(name, spec, work, mutant_files, depth):
     top = os.path.splitext(spec["miter"])[0]
     cut = spec.get("cut", [])
 
-    # The kit's SRAM models are read first, so that read_slang keeps their
-    # instances and does not take the celldefine modules for blackboxes.
+    # The SRAM macro is read as a blackbox first, so that read_slang keeps
+    # its instances, and the blackbox is then made a cut point.
     script = []
-    if spec.get("models"):
-        script += ["read_verilog -DFUNCTIONAL " + " ".join(spec["models"])]
     if spec.get("cut_models"):
         script += ["read_verilog -lib -DFUNCTIONAL " + " ".join(spec["cut_models"])]
-    blackboxes = "".join(f"--blackboxed-module {module} " for module in cut if module.startswith("chan"))
-    script += ["read_slang -DFUNCTIONAL " + blackboxes + " ".join(reads)]
+    script += ["read_slang -DFUNCTIONAL " + " ".join(reads)]
     script += ["chformal -remove"]
     for wire in spec.get("expose", []):
         script += [f"expose {wire}"]
-    parameters = "".join(f" -chparam {key} {value}" for key, value in spec.get("parameters", {}).items())
     script += [f"read_verilog -sv -formal {os.path.join(HERE, spec['miter'])}",
-               f"hierarchy -top {top}{parameters}"]
+               f"hierarchy -top {top}"]
     if cut:
         script += ["cutpoint -blackbox"]
     script += ["proc", "flatten", "memory_map", "opt_clean", "setundef -zero -init"]
