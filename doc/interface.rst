@@ -936,11 +936,11 @@ testbench's resets run, a 6-byte frame whose last byte was taken 2 or 12 ns
 before the SPI edge was dropped and one taken 22 ns or more before it was
 run. The host cannot tell the outcome from its own timing. FRAMES_RECEIVED
 stops changing while LINK_RESET is set, and the host must read it before it
-starts a frame after the release. The frames that the host sent since rst_n or the last core
-reset beyond that count, in the order sent, were not taken: their tags are
-free and the credits that they spent return to the host's own count. After
-release the bridge sends a link reset frame, after every frame already
-waiting, read data frames included.
+starts a frame after the release. The frames that the host sent since rst_n
+or the last core reset beyond that count, in the order sent, were not taken:
+their tags are free and the credits that they spent return to the host's own
+count. After release the bridge sends a link reset frame, after every frame
+already waiting, read data frames included.
 
 A core reset asserted while a link reset is in progress cancels its link
 reset frame, and only the core reset frame is sent. The link reset frame is
