@@ -11,7 +11,7 @@ PYTEST  := /usr/bin/python3 -m pytest
 
 export TMPDIR := /tmp
 
-.PHONY: ci test lock bench mutants coverage early signoff model clean
+.PHONY: ci test lock bench mutants coverage early signoff model mutant-proofs clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -25,6 +25,10 @@ test:
 
 lock:
 	signoff lock
+
+# Equivalence proofs of the surviving mutants, outside CI
+mutant-proofs:
+	python3 model/mutants/prove.py
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci

@@ -349,8 +349,10 @@ netlist has 0.603 mm2 of standard cells, so
 
     (0.603 + 0.981) / 0.52 + 0.090 = 3.137 mm2,
 
-a side of 1,771.2 um. The core is 1,771.68 x 1,772.82 um on the site and row
-grid, and it is fixed at RTL freeze.
+a side of 1,771.2 um. The netlist of RTL freeze gave 1,783.68 x 1,784.16 um
+on the site and row grid, with its lower-left corner at (400.80, 400.68) um
+in a 2,585 um square die. That outline is fixed, and the floorplan script
+holds it as numbers, so that it no longer follows the netlist's area.
 
 6.2 Die size
 ------------
