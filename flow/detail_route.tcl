@@ -81,10 +81,13 @@ if {$overflow > 0} {
   puts "Overflow nets rerouted: $released, overflow now $overflow"
 }
 
+# Hold is judged at the fast corner. A session that holds both corners
+# takes the fast corner's early bound of the read loop, so the slow
+# corner's DQ hold reads about 1 ns short of its own (constraints
+# document, section 3.4), and sign-off times each corner on its own.
 estimate_parasitics -global_routing
 set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-set hold_wns  [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], \
-                               [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set hold_wns  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
 puts [format "Before detailed route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $setup_wns $hold_wns]
 if {$overflow > 0 || $setup_wns < -0.6 || $hold_wns < -0.15} {
   error "global route is not ready for detailed routing"
