@@ -24,6 +24,23 @@ LOCKUP_MASTER = "sg13g2_dllrq_1"
 PIN_EDGE_UP = {"MX", "R180"}
 PORT_REACH = 120.0
 
+# Outline of RTL freeze, in um
+DIE_SIDE = 2585.0
+CORE_ORIGIN = (400.80, 400.68)
+CORE_SIZE = (1783.68, 1784.16)
+
+PAD_COUNT = 80
+BOND_MASTER = "bondpad_70x70"
+BOND_PREFIX = "IO_BOND_"
+BOND_CENTRE_TOLERANCE = 0.5
+ANALOG_MASTER = "sg13g2_IOPadAnalog"
+SUPPLY_PADS = {
+    "sg13g2_IOPadVdd": "VDD",
+    "sg13g2_IOPadVss": "VSS",
+    "sg13g2_IOPadIOVdd": "IOVDD",
+    "sg13g2_IOPadIOVss": "IOVSS",
+}
+
 failures = []
 
 
@@ -142,9 +159,9 @@ def check_keepout(block, rects):
                     break
         wire = net.getWire()
         if wire is not None:
-            for shape in wire_boxes(wire):
+            for layer, shape in wire_boxes(wire):
                 if any(overlaps(shape, rect) for rect in rects):
-                    fail("keep-out", f"signal {net.getName()} is routed through the keep-out")
+                    fail("keep-out", f"signal {net.getName()} is routed through the keep-out on {layer}")
                     break
 
 
@@ -155,8 +172,130 @@ def layer_name(box):
     return box.getTechLayer().getName()
 
 
+# Segments and vias of a routed wire as (layer, box) pairs. The path
+# iterator reuses its shape object, so each box is copied at once.
 def wire_boxes(wire):
-    return wire.getGeometry() if hasattr(wire, "getGeometry") else []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    boxes = []
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            boxes.append((layer_name(shape), odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return boxes
+
+
+# Every layer that a wire touches, read from its encoding, so that points,
+# patches and the upper layer of each via count too.
+SEGMENT_OPCODES = {odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                   odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT,
+                   odb.dbWireDecoder.RECT}
+
+
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = decoder.getVia()
+        elif opcode in SEGMENT_OPCODES:
+            layers.add(decoder.getLayer().getName())
+            continue
+        else:
+            continue
+        layers.add(via.getBottomLayer().getName())
+        layers.add(via.getTopLayer().getName())
+
+
+def check_outline(block):
+    dbu = block.getDbUnitsPerMicron()
+    expected = {
+        "die": (0.0, 0.0, DIE_SIDE, DIE_SIDE),
+        "core": (CORE_ORIGIN[0], CORE_ORIGIN[1], CORE_ORIGIN[0] + CORE_SIZE[0], CORE_ORIGIN[1] + CORE_SIZE[1]),
+    }
+    found = {"die": block.getDieArea(), "core": block.getCoreArea()}
+    held = True
+    for name, (x0, y0, x1, y1) in expected.items():
+        box = found[name]
+        if (box.xMin(), box.yMin(), box.xMax(), box.yMax()) != tuple(round(value * dbu) for value in (x0, y0, x1, y1)):
+            held = False
+            fail("outline", f"{name} is {microns(box.dx(), dbu):.2f} x {microns(box.dy(), dbu):.2f} um at "
+                            f"({microns(box.xMin(), dbu):.2f}, {microns(box.yMin(), dbu):.2f}), not "
+                            f"{x1 - x0:.2f} x {y1 - y0:.2f} um at ({x0:.2f}, {y0:.2f})")
+    if held:
+        print(f"outline: die {DIE_SIDE:.2f} um square, core {CORE_SIZE[0]:.2f} x {CORE_SIZE[1]:.2f} um "
+              f"at ({CORE_ORIGIN[0]:.2f}, {CORE_ORIGIN[1]:.2f})")
+
+
+# Bus pads carry the bit as a suffix (pad_cha_dq_0 for cha_dq[0]).
+def port_of_pad(name):
+    base = name[len("pad_"):] if name.startswith("pad_") else name
+    match = re.fullmatch(r"(.*)_(\d+)", base)
+    return f"{match.group(1)}[{match.group(2)}]" if match else base
+
+
+def iterm_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    return iterm.getNet() if iterm is not None else None
+
+
+# The bond pad abuts the pad's outer edge and is centred on it.
+def check_bond_pad(block, inst, side):
+    dbu = block.getDbUnitsPerMicron()
+    name = inst.getName()
+    bond = block.findInst(BOND_PREFIX + name)
+    if bond is None or bond.getMaster().getName() != BOND_MASTER:
+        fail("pads", f"{name} has no {BOND_MASTER} named {BOND_PREFIX}{name}")
+        return None
+    pad = inst.getBBox()
+    box = bond.getBBox()
+    outer = {
+        "north": box.yMin() == pad.yMax(),
+        "south": box.yMax() == pad.yMin(),
+        "west": box.xMax() == pad.xMin(),
+        "east": box.xMin() == pad.xMax(),
+    }[side]
+    if side in ("north", "south"):
+        offset = (box.xMin() + box.xMax()) / 2 - (pad.xMin() + pad.xMax()) / 2
+    else:
+        offset = (box.yMin() + box.yMax()) / 2 - (pad.yMin() + pad.yMax()) / 2
+    if not outer or abs(offset) > BOND_CENTRE_TOLERANCE * dbu:
+        fail("pads", f"bond pad of {name} is not centred on the pad's {side} edge")
+    return bond
+
+
+# Supply pads bond to their supply, signal pads to the port of their name
+# through one net with the pad pin, and the analog pads to no net of ours.
+def check_pad_net(inst, bond):
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    bond_net = iterm_net(bond, "pad")
+    if master in SUPPLY_PADS:
+        supply = SUPPLY_PADS[master]
+        if bond_net is None or bond_net.getName() != supply or not any(
+                term.getName() == supply for term in bond_net.getBTerms()):
+            fail("pads", f"bond pad of {name} is not on the {supply} port")
+        return
+    pad_net = iterm_net(inst, "pad")
+    if inst.findITerm("pad") is None or (pad_net is None) != (bond_net is None) or (
+            pad_net is not None and pad_net.getName() != bond_net.getName()):
+        fail("pads", f"{name} and its bond pad are not on one net")
+        return
+    if master == ANALOG_MASTER:
+        if pad_net is not None and (list(pad_net.getBTerms()) or len(list(pad_net.getITerms())) != 2):
+            fail("pads", f"analog pad {name} shares its net {pad_net.getName()}")
+        return
+    port = port_of_pad(name)
+    if pad_net is None or not any(term.getName() == port for term in pad_net.getBTerms()):
+        fail("pads", f"{name} is not on port {port}")
 
 
 def check_pads(block, settings):
@@ -168,9 +307,13 @@ def check_pads(block, settings):
         "south": settings["south_analog_pads"] + settings["south_pads"],
     }
     listed = set()
+    count = 0
     for side, names in rows.items():
         positions = []
         for name in names:
+            count += 1
+            if name in listed:
+                fail("pads", f"{name} is listed twice")
             listed.add(name)
             inst = block.findInst(name)
             if inst is None:
@@ -181,12 +324,22 @@ def check_pads(block, settings):
             if found != side:
                 fail("pads", f"{name} is on the {found} side, not the {side}")
             positions.append(box.xMin() if side in ("north", "south") else -box.yMin())
+            bond = check_bond_pad(block, inst, found)
+            if bond is not None:
+                check_pad_net(inst, bond)
         if positions != sorted(positions):
             fail("pads", f"{side} pads are not in their listed order")
+    if count != PAD_COUNT:
+        fail("pads", f"the floorplan script lists {count} pads, not {PAD_COUNT}")
+    placed = 0
     for inst in block.getInsts():
-        if inst.getMaster().getName().startswith("sg13g2_IOPad") and inst.getName() not in listed:
-            fail("pads", f"{inst.getName()} is not in the pad order")
-    print(f"pads: {len(listed)} listed")
+        if inst.getMaster().getName().startswith("sg13g2_IOPad"):
+            placed += 1
+            if inst.getName() not in listed:
+                fail("pads", f"{inst.getName()} is not in the pad order")
+    if placed != PAD_COUNT:
+        fail("pads", f"the design has {placed} pads, not {PAD_COUNT}")
+    print(f"pads: {len(listed)} listed, {placed} in the design")
 
 
 def check_macros(block, settings):
@@ -348,6 +501,7 @@ def check_layers(block):
     core = block.getCoreArea()
     margin = round(SRAM_GRID_MARGIN * block.getDbUnitsPerMicron())
     srams = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    routed = 0
     for net in block.getNets():
         for wire in net.getSWires():
             for box in wire.getWires():
@@ -376,10 +530,14 @@ def check_layers(block):
             continue
         wire = net.getWire()
         if wire is not None:
-            for shape in wire_boxes(wire):
-                if not shape.isVia() and shape.getTechLayer().getName() not in SIGNAL_LAYERS:
-                    fail("layers", f"signal {net.getName()} on {shape.getTechLayer().getName()}")
-                    break
+            routed += 1
+            above = sorted(wire_layers(wire) - SIGNAL_LAYERS)
+            if above:
+                fail("layers", f"signal {net.getName()} on {', '.join(above)}")
+    if routed:
+        print(f"layers: {routed} routed signal and clock nets read")
+    else:
+        print("layers: no routed signal net, so only the grid is judged")
 
 
 # ============================================================================
@@ -563,6 +721,7 @@ def main():
         fail("design", f"no block in {args.design}")
         return 1
 
+    check_outline(block)
     rects, keepout_area = keepout_rects(block, settings)
     check_utilization(block, settings, keepout_area)
     check_keepout(block, rects)
