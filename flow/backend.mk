@@ -16,7 +16,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish eco gds views picture cts-clock-report clock-report
+.PHONY: cts route finish eco gds views picture cts-clock-report clock-report pad-order
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
@@ -140,6 +140,16 @@ $(VIEWS)/$(DESIGN).lef: $(FLOW_STAMPS)/views.sha
 	  > $(REPORTS)/final_clock.txt || echo "clock report failed, see $(REPORTS)/final_clock.txt"
 	set -o pipefail; VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log
 	@test -f $@
+
+# The pad order table of the integration notes, committed with its
+# generator. PAD_ORDER_RUN names the run in the table's header.
+PAD_ORDER_ODB ?= $(STAGE_DIR)/final.odb
+PAD_ORDER_RUN ?=
+
+pad-order:
+	@test -f $(PAD_ORDER_ODB) || { echo "no database $(PAD_ORDER_ODB)"; exit 1; }
+	openroad -python -exit -no_init -threads 1 scripts/pad_order.py $(PAD_ORDER_ODB) \
+	  --run "$(PAD_ORDER_RUN)" --output doc/pad_order.rst
 
 # The tree stage's own figures rest on placement parasitics. The views
 # give the judged ones, from extracted parasitics at every corner.
