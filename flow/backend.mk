@@ -16,7 +16,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish eco gds views picture cts-clock-report clock-report pad-order
+.PHONY: cts route finish eco gds views picture cts-clock-report clock-report pad-order views-check
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
@@ -140,6 +140,11 @@ $(VIEWS)/$(DESIGN).lef: $(FLOW_STAMPS)/views.sha
 	  > $(REPORTS)/final_clock.txt || echo "clock report failed, see $(REPORTS)/final_clock.txt"
 	set -o pipefail; VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log
 	@test -f $@
+
+# The views against the netlist's ports, corners and modes, the netlists
+# linked in OpenSTA, and the GDS's seal ring and fill.
+views-check: $(VIEWS)/$(DESIGN).lef $(STAGE_DIR)/final.gds
+	python3 scripts/check_views.py $(VIEWS) --gds $(STAGE_DIR)/final.gds
 
 # The pad order table of the integration notes, committed with its
 # generator. PAD_ORDER_RUN names the run in the table's header.

@@ -1,0 +1,221 @@
+# ----------------------------------------------------------------------------
+# test_check_views.py : views check on small faulty views
+# ----------------------------------------------------------------------------
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECK = os.path.join(REPO, "scripts", "check_views.py")
+DESIGN = "sittellon_nb"
+
+# A chip of two signal ports and the four supplies, with the supply bond
+# pads of the real ring (5 VDD, 5 VSS, 3 IOVDD, 3 IOVSS).
+BONDS = {"VDD": 5, "VSS": 5, "IOVDD": 3, "IOVSS": 3}
+CORNERS = {"slow_1p08V_125C": (1.08, 125, 1.12), "typ_1p20V_25C": (1.2, 25, 1.0),
+           "fast_1p32V_m40C": (1.32, -40, 0.88)}
+MODES = {"func": 7.5, "bist": 7.5, "shift": 50.0, "capture": 50.0}
+
+NETLIST = """module sittellon_nb (rst_n,
+    nand_wp_n{supplies});
+ input rst_n;
+ output nand_wp_n;
+{supply_lines}
+ sg13g2_inv_1 u_inv (.A(rst_n),
+    .Y(nand_wp_n){cell_supplies});
+{extra}endmodule
+"""
+
+
+def netlist(power, extra=""):
+    supplies = "".join(f",\n    {name}" for name in BONDS) if power else ""
+    supply_lines = "".join(f" inout {name};\n" for name in BONDS) if power else ""
+    cell_supplies = ",\n    .VDD(VDD),\n    .VSS(VSS)" if power else ""
+    return NETLIST.format(supplies=supplies, supply_lines=supply_lines, cell_supplies=cell_supplies, extra=extra)
+
+
+def lef(pins=("rst_n", "nand_wp_n"), bonds=BONDS, layers=("Metal1", "Metal2", "Metal3", "Metal4", "Metal5",
+                                                          "TopMetal1", "TopMetal2"), size=2585):
+    lines = ["VERSION 5.8 ;", f"MACRO {DESIGN}", "  CLASS BLOCK ;", f"  SIZE {size} BY {size} ;"]
+    offset = 0
+    for name in list(pins) + list(bonds):
+        lines += [f"  PIN {name}", "    DIRECTION INOUT ;"]
+        for _ in range(bonds.get(name, 1)):
+            offset += 100
+            lines += ["    PORT", "      LAYER TopMetal2 ;", f"        RECT  70 {offset} 140 {offset + 70} ;", "    END"]
+        lines += [f"  END {name}"]
+    lines += ["  OBS"]
+    for layer in layers:
+        lines += [f"    LAYER {layer} ;", "     RECT  70 70 2515 2515 ;"]
+    lines += ["  END", f"END {DESIGN}", "END LIBRARY", ""]
+    return "\n".join(lines)
+
+
+def liberty(corner, pins=("rst_n", "nand_wp_n"), timing=True, voltage=None):
+    volts, degrees, _ = CORNERS[corner]
+    lines = [f"library ({DESIGN}_{corner}) {{", f"  nom_voltage : {voltage or volts};",
+             f"  nom_temperature : {degrees};", f"  cell ({DESIGN}) {{"]
+    for name in list(pins) + list(BONDS):
+        lines += [f'    pin("{name}") {{', "      direction : inout;"]
+        if timing and name == "nand_wp_n":
+            lines += ["      timing() {", '        related_pin : "rst_n";', "      }"]
+        lines += ["    }"]
+    lines += ["  }", "}", ""]
+    return "\n".join(lines)
+
+
+def spef(scale):
+    return "\n".join(['*SPEF "ieee 1481-1999"', f'*DESIGN "{DESIGN}"', "", "*D_NET *1 " + f"{0.5 * scale:.6f}",
+                      "*END", "*D_NET *2 " + f"{0.25 * scale:.6f}", "*END", ""])
+
+
+def sdc(mode, clocks=None):
+    lines = ["current_design sittellon_nb", f"create_clock -name core_clk -period {MODES[mode]:.4f} [get_ports {{core_clk}}]"]
+    if mode in ("func", "bist") and clocks is None:
+        lines += ["create_clock -name hrx_clk -period 10.0000 [get_ports {hrx_clk}]",
+                  "create_clock -name spi_sck -period 100.0000 [get_ports {spi_sck}]",
+                  "create_generated_clock -name htx_clk -source [get_ports {hrx_clk}] -divide_by 1 [get_ports {htx_clk}]"]
+    lines += ["set_propagated_clock [get_clocks {core_clk}]", ""]
+    return "\n".join(lines)
+
+
+def write_views(folder, change=None):
+    files = {f"{DESIGN}.v": netlist(False), f"{DESIGN}_power.v": netlist(True), f"{DESIGN}.lef": lef()}
+    for corner, (_, _, scale) in CORNERS.items():
+        files[f"{DESIGN}_{corner}.lib"] = liberty(corner)
+        files[f"{DESIGN}_{corner}.spef"] = spef(scale)
+    for mode in MODES:
+        files[f"{DESIGN}_{mode}.sdc"] = sdc(mode)
+    if change:
+        change(files)
+    folder.mkdir(exist_ok=True)
+    for name, text in files.items():
+        if text is not None:
+            (folder / name).write_text(text)
+    return folder
+
+
+def run_check(folder, *options):
+    command = [sys.executable, CHECK, str(folder), *options]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_good_views_pass(tmp_path):
+    code, output = run_check(write_views(tmp_path / "views"))
+    assert code == 0, output
+    assert "netlist: sittellon_nb.v links, 1 instances and 2 ports" in output, output
+    assert "netlist: sittellon_nb_power.v links" in output, output
+    assert "VIEWS CHECK PASS" in output, output
+
+
+def test_unknown_cell_fails_read_back(tmp_path):
+    def change(files):
+        files[f"{DESIGN}.v"] = netlist(False, " bondpad_70x70 IO_BOND_pad_rst_n (.pad(rst_n));\n")
+    code, output = run_check(write_views(tmp_path / "views", change))
+    assert code == 1, output
+    assert "FAIL netlist: the timing netlist holds bondpad_70x70" in output, output
+    assert "FAIL netlist: sittellon_nb.v links with 1 warnings" in output, output
+
+
+def drop_power_ports(files):
+    files[f"{DESIGN}_power.v"] = netlist(False)
+
+
+def lef_missing_pin(files):
+    files[f"{DESIGN}.lef"] = lef(pins=("rst_n",))
+
+
+def lef_short_of_bonds(files):
+    files[f"{DESIGN}.lef"] = lef(bonds=dict(BONDS, VDD=4))
+
+
+def lef_without_topmetal1(files):
+    files[f"{DESIGN}.lef"] = lef(layers=("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal2"))
+
+
+def lef_wrong_size(files):
+    files[f"{DESIGN}.lef"] = lef(size=2580)
+
+
+def liberty_missing_port(files):
+    files[f"{DESIGN}_fast_1p32V_m40C.lib"] = liberty("fast_1p32V_m40C", pins=("rst_n",))
+
+
+def liberty_wrong_voltage(files):
+    files[f"{DESIGN}_slow_1p08V_125C.lib"] = liberty("slow_1p08V_125C", voltage=1.2)
+
+
+def liberty_without_arcs(files):
+    files[f"{DESIGN}_typ_1p20V_25C.lib"] = liberty("typ_1p20V_25C", timing=False)
+
+
+def spef_unscaled(files):
+    files[f"{DESIGN}_slow_1p08V_125C.spef"] = spef(1.0)
+
+
+def spef_missing(files):
+    files[f"{DESIGN}_fast_1p32V_m40C.spef"] = None
+
+
+def sdc_missing_clock(files):
+    files[f"{DESIGN}_bist.sdc"] = sdc("bist", clocks=["core_clk"])
+
+
+@pytest.mark.parametrize("change, message", [
+    (drop_power_ports, "FAIL netlist: the supply netlist adds ports [], not ['IOVDD', 'IOVSS', 'VDD', 'VSS']"),
+    (lef_missing_pin, "FAIL lef: pins differ from the netlist's ports (missing ['nand_wp_n'], extra [])"),
+    (lef_short_of_bonds, "FAIL lef: pin VDD has 4 bond pad shapes on TopMetal2, not 5"),
+    (lef_without_topmetal1, "FAIL lef: no obstruction on TopMetal1"),
+    (lef_wrong_size, "FAIL lef: macro sittellon_nb is not 2585 um square"),
+    (liberty_missing_port, "FAIL liberty: fast_1p32V_m40C: no pin for ['nand_wp_n']"),
+    (liberty_wrong_voltage, "FAIL liberty: slow_1p08V_125C: not characterized at 1.08 V and 125 C"),
+    (liberty_without_arcs, "FAIL liberty: typ_1p20V_25C: no timing arc"),
+    (spef_unscaled, "FAIL spef: slow_1p08V_125C: 2 nets at 1.000 times typical, not 2 at 1.12"),
+    (spef_missing, "FAIL spef: no file"),
+    (sdc_missing_clock, "FAIL sdc: bist: clocks {'core_clk': 7.5}"),
+])
+def test_faulty_view_fails(tmp_path, change, message):
+    code, output = run_check(write_views(tmp_path / "views", change), "--no-read-back")
+    assert code == 1, output
+    assert message in output, output
+
+
+def write_gds(path, seal=True, fill=True):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(DESIGN)
+    if seal:
+        top.shapes(layout.layer(39, 0)).insert(db.Box(0, 0, 1000, 1000))
+    if fill:
+        for layer in (1, 5, 8, 10, 30, 50, 67, 126, 134):
+            top.shapes(layout.layer(layer, 22)).insert(db.Box(2000, 2000, 3000, 3000))
+    layout.write(str(path))
+
+
+def test_gds_with_seal_ring_and_fill_passes(tmp_path):
+    gds = tmp_path / "chip.gds"
+    write_gds(gds)
+    code, output = run_check(write_views(tmp_path / "views"), "--no-read-back", "--gds", str(gds))
+    assert code == 0, output
+    assert "gds: seal ring 1, Activ 1" in output, output
+
+
+def test_gds_without_seal_ring_fails(tmp_path):
+    gds = tmp_path / "chip.gds"
+    write_gds(gds, seal=False)
+    code, output = run_check(write_views(tmp_path / "views"), "--no-read-back", "--gds", str(gds))
+    assert code == 1, output
+    assert "FAIL gds: no seal ring shapes" in output, output
+
+
+def test_gds_without_fill_fails(tmp_path):
+    gds = tmp_path / "chip.gds"
+    write_gds(gds, fill=False)
+    code, output = run_check(write_views(tmp_path / "views"), "--no-read-back", "--gds", str(gds))
+    assert code == 1, output
+    assert "FAIL gds: no fill on Metal1" in output, output
