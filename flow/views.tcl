@@ -21,11 +21,14 @@ if {$view eq "abstract"} {
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
-  set fill {}
-  foreach master {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} {
-    lappend fill $master
-  }
-  write_verilog -remove_cells $fill $view_dir/$design.v
+  set fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+  # The pad ring's fillers, corners and bond pads have no timing model, so
+  # the netlist for timing and simulation leaves them out. The netlist with
+  # supply pins keeps them for layout comparison.
+  set ring {sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000
+            sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_Corner bondpad_70x70}
+  write_verilog -remove_cells [concat $fill $ring] $view_dir/$design.v
   write_verilog -include_pwr_gnd -remove_cells $fill $view_dir/${design}_power.v
   exit
 }
@@ -56,10 +59,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The kit's extraction rules hold one model, so every corner's SPEF
-# carries the same parasitics under its own corner's libraries.
+# The kit's extraction rules hold one model. Each corner's capacitance is
+# scaled as sign-off scales it (1.12 at slow, 0.88 at fast), as in the ECO.
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
+set rc_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $rc_factor -gndc_factor $rc_factor
 write_spef $view_dir/${design}_$library.spef
 read_spef $view_dir/${design}_$library.spef
 
