@@ -37,7 +37,7 @@ $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/
 $(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/eco.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py flow/backend.mk))
 $(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/corners.tcl flow/views.tcl $(CONSTRAINTS) \
-  $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
+  constraints/signoff/analog_pads.sdc $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
 
 # ============================================================================
 # Stages

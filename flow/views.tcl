@@ -43,6 +43,7 @@ if {$view eq "mode"} {
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
   read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+  read_sdc [file join [file dirname $sdc_file] signoff analog_pads.sdc]
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
   exit
