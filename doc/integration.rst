@@ -9,18 +9,43 @@ Integration notes
 1 Chip
 ======
 
-Sittellon-NB is an 80-pad chip in IHP SG13G2, about 2,580 to 2,600 um square,
-that bridges an SSD controller's host link to eight SLC NAND dies on two ONFI
-asynchronous channels. It is meant to sit in the same package as the dies. The
-core runs from VDD at 1.2 V (1.08 to 1.32 V over the signed-off corners) and
-the pads from IOVDD at 3.3 V (3.0 to 3.6 V). The exact outline is fixed at
-RTL freeze and given with the hand-off views.
+Sittellon-NB is an 80-pad chip in IHP SG13G2 that bridges an SSD
+controller's host link to eight SLC NAND dies on two ONFI asynchronous
+channels. It is meant to sit in the same package as the dies. The core runs
+from VDD at 1.2 V (1.08 to 1.32 V over the signed-off corners) and the pads
+from IOVDD at 3.3 V (3.0 to 3.6 V).
+
+The outline was fixed at RTL freeze and is given below. The floorplan
+check (``scripts/check_floorplan.py``) holds every placed and routed
+database to it.
+
+============================  ======================================
+Item                          Value
+============================  ======================================
+Die                           2,585 x 2,585 um, origin at (0, 0)
+Core                          1,783.68 x 1,784.16 um, lower-left
+                              corner at (400.80, 400.68) um
+Seal ring                     the kit's ``sealring`` cell, inside the
+                              70 um between the die edge and the bond
+                              pads
+Bond pads                     70 x 70 um, centres 105 um from the die
+                              edge
+Pad cells                     80 x 180 um, between corner cells of
+                              180 x 180 um
+============================  ======================================
+
+The chip is not signed off. The views of section 9 were last built on run
+R20, whose sign-off verdict is SIGNOFF OPEN, and the README lists the open
+items.
 
 2 Pads and supplies
 ===================
 
-Every side carries core and I/O supply pads. The interfaces and supply pads of
-each side are listed below.
+2.1 Sides
+---------
+
+Every side carries core and I/O supply pads. The interfaces and supply pads
+of each side are listed below.
 
 ======  =====================================  ==============  ================  ========
 Side    Signal pads                            Core supply     I/O supply        Analog
@@ -28,37 +53,78 @@ Side    Signal pads                            Core supply     I/O supply       
 North   host receive (10), host transmit (11)  1 VDD, 1 VSS    1 IOVSS           none
 West    channel A (16)                         1 VDD, 1 VSS    1 IOVDD, 1 IOVSS  none
 East    channel B (16)                         1 VDD, 1 VSS    1 IOVDD, 1 IOVSS  none
-South   SPI (4), clock, reset and test (5)     2 VDD, 2 VSS    1 IOVDD           2
+South   SPI (4), clock, reset, test and write  2 VDD, 2 VSS    1 IOVDD           2
+        protect (5)
 ======  =====================================  ==============  ================  ========
 
-All five VDD pads and all five VSS pads must be bonded, because the core grid
-is fed from every side and the pads next to the analog keep-out feed the core
-ring around it one way only. The pad order on each side is the one written by
-the floorplan script and delivered with the views.
+2.2 Supplies and bonding
+------------------------
+
+The supply pads and what each must be bonded to are listed below. Every
+supply pad must be bonded. The core grid is fed from every side, and the
+VDD and VSS pads next to the analog keep-out (``pad_vdd_w0``,
+``pad_vss_w0``, ``pad_vdd_s0`` and ``pad_vss_s0``) feed the core ring around
+the keep-out from one side only.
+
+=========  ========================================  ====================  ==========================
+Supply     Pads                                      Cell                  Bond to
+=========  ========================================  ====================  ==========================
+VDD        ``pad_vdd_n0``, ``pad_vdd_e0``,           ``IOPadVdd``          core supply, 1.2 V
+           ``pad_vdd_w0``, ``pad_vdd_s0``,
+           ``pad_vdd_s1``
+VSS        ``pad_vss_n0``, ``pad_vss_e0``,           ``IOPadVss``          core ground
+           ``pad_vss_w0``, ``pad_vss_s0``,
+           ``pad_vss_s1``
+IOVDD      ``pad_iovdd_w0``, ``pad_iovdd_e0``,       ``IOPadIOVdd``        pad supply, 3.3 V
+           ``pad_iovdd_s0``
+IOVSS      ``pad_iovss_n0``, ``pad_iovss_w0``,       ``IOPadIOVss``        pad ground
+           ``pad_iovss_e0``
+Analog     ``pad_ana_s0``, ``pad_ana_s1``            ``IOPadAnalog``       the analog group's monitor
+                                                                           supplies (section 7)
+=========  ========================================  ====================  ==========================
+
+The four supplies of the pad ring (VDD, VSS, IOVDD and IOVSS) run as
+continuous buses through every pad cell, the two analog pads included, and
+each is a port with one pin per bond pad. The LEF of section 9 shows the
+VDD and VSS pins with five bond pads each and IOVDD and IOVSS with three.
+
+2.3 Pad order
+-------------
+
+The pads are numbered along each side from its west corner on the north and
+south sides and from its north corner on the west and east sides, as the
+floorplan script lists them. Every pad has its bond pad centred on its
+outer edge. Cell names are given without their ``sg13g2_`` prefix. The
+table below is generated from the final database of run R20 by
+``make pad-order`` (``scripts/pad_order.py``), and the floorplan check holds
+every database to the order of the floorplan script, to its bond pads and
+to the port or supply of each pad.
+
+.. include:: pad_order.rst
 
 3 Board and package loads
 =========================
 
-The pad timing is signed off with the loads listed below, driven on inputs by
-the equivalent of ``sg13g2_buf_4``.
+The pad timing is signed off with the loads listed below. Inputs other than
+the DQ pins are driven by the equivalent of ``sg13g2_buf_4``. The DQ pins
+are driven by the dies (section 8).
 
-=================  ==========================================  =====  =========================
-Interface          Pins                                        Load   Output pad
-=================  ==========================================  =====  =========================
-Host link          ``hrx_*``, ``htx_*``                        10 pF  ``sg13g2_IOPadOut16mA``
-Channel A          ``cha_*``                                   10 pF  ``sg13g2_IOPadInOut16mA``,
-                                                                      ``sg13g2_IOPadOut16mA``
-Channel B          ``chb_*``                                   10 pF  as channel A
-SPI                ``spi_*``                                   10 pF  ``sg13g2_IOPadOut16mA``
-Write protect      ``nand_wp_n``                               20 pF  ``sg13g2_IOPadOut30mA``
-=================  ==========================================  =====  =========================
+=================  ======================  =====  ===========================================
+Interface          Pins                    Load   Output pad
+=================  ======================  =====  ===========================================
+Host link          ``hrx_*``, ``htx_*``    10 pF  ``IOPadOut16mA``
+Channel A          ``cha_*``               10 pF  ``IOPadInOut16mA`` (DQ), ``IOPadOut16mA``
+Channel B          ``chb_*``               10 pF  as channel A
+SPI                ``spi_*``               10 pF  ``IOPadOut16mA``
+Write protect      ``nand_wp_n``           20 pF  ``IOPadOut30mA``
+=================  ======================  =====  ===========================================
 
 The package must hold each channel pin at 10 pF or less, counting its trace
 and every die input on it, because the bidirectional pads are characterized
-only up to 10 pF. A larger load is outside the pad data and is not covered by
-the sign-off. ``nand_wp_n`` is one output that the package joins to the write
-protect of all eight dies. There are no ready/busy pins, because the bridge
-polls the dies with Read Status.
+only up to 10 pF. A larger load is outside the pad data and is not covered
+by the sign-off. ``nand_wp_n`` is one output that the package joins to the
+write protect of all eight dies. There are no ready/busy pins, because the
+bridge polls the dies with Read Status.
 
 The interface timing that the board and the package must meet is listed
 below. Each figure is the external delay at the chip's pins.
@@ -68,68 +134,63 @@ Interface          Delay at the pins                           Reference
 =================  ==========================================  ======================================
 Host receive       4.5 ns input delay                          ``hrx_clk`` at its pin
 Host transmit      4.5 ns output delay                         ``htx_clk`` at its pin
-Channels           10 ns input and output delay                ``core_clk``, three-cycle paths in the
-                                                               22.5 ns bus cycle
+Channels           10 ns input and output delay, tighter on    ``core_clk``, three-cycle paths in the
+                   RE# and DQ (section 8)                      22.5 ns bus cycle
 SPI                40 ns input and output delay                ``spi_sck``, ``spi_miso`` launched on
                                                                the falling edge
 =================  ==========================================  ======================================
 
-4 Analog keep-out
-=================
-
-The analog group's process monitor and temperature sensor sit in the core's
-south-west corner, in a keep-out of 300 x 300 um that extends out to the pad
-ring between the two analog supply pads on the south side. The bridge places
-no cells, signal wires or grid metal there, and its core ring is open where
-the keep-out reaches the pad ring. The two analog pads are
-``sg13g2_IOPadAnalog`` cells whose ``pad`` and ``padres`` terminals are joined
-to no net of the bridge, other than each ``pad`` pin to its own bond pad. The pad ring's own supply buses pass through them as
-through every pad cell. The monitor's supply therefore comes only through
-these two pads, and its quiescent current can be measured apart from the
-bridge, which a supply shared with the rest of the chip would prevent (see
-*Zvyšovanie účinnosti parametrických testov zmiešaných IO*, section 3.3).
-
-5 Clocks
+4 Clocks
 ========
 
-The three clock inputs are mutually asynchronous and need no phase relation.
-They are listed below.
+The three clock inputs are mutually asynchronous and need no phase
+relation. They are listed below.
 
-==========  ===========  =========================================================
-Clock       Frequency    Requirement
-==========  ===========  =========================================================
-core_clk    133.3 MHz    from a pad on the south side, 20 MHz during scan
-hrx_clk     100 MHz      forwarded by the host with the receive data
-htx_clk     100 MHz      output, ``hrx_clk`` forwarded back with the transmit data
-spi_sck     10 MHz       50% duty cycle, because ``spi_miso`` leaves on the falling
-                         edge
-==========  ===========  =========================================================
+==========  ===========  ==============  ======================================================
+Clock       Frequency    Jitter          Requirement
+                         allowance
+==========  ===========  ==============  ======================================================
+core_clk    133.3 MHz    225 ps          from a pad on the south side, 20 MHz during scan
+                         (1.5 ns in
+                         scan)
+hrx_clk     100 MHz      300 ps          forwarded by the host with the receive data
+htx_clk     100 MHz      as hrx_clk      output, ``hrx_clk`` forwarded back with the transmit
+                                         data
+spi_sck     10 MHz       3 ns            50% duty cycle, because ``spi_miso`` leaves on the
+                                         falling edge
+==========  ===========  ==============  ======================================================
 
-The setup uncertainty of each clock is 3% of its period (225 ps on core_clk,
-300 ps on hrx_clk and 3 ns on spi_sck). The jitter of each source must fit
-within it. ``htx_clk`` runs only while ``hrx_clk`` does, so the host must keep
-its forwarded clock running whenever it expects transmit data.
+The jitter allowance is the setup uncertainty of each clock, 3% of its
+period, and the jitter of each source must fit within it. Hold is timed
+with 50 ps of uncertainty. ``htx_clk`` runs only while ``hrx_clk`` does, so the host must
+keep its forwarded clock running whenever it expects transmit data.
 
-6 Reset
+5 Reset
 =======
 
 ``rst_n`` is asserted asynchronously and released through synchronizers in
-the core and host domains, so it may rise at any time relative to the clocks.
-It must be held low until both supplies are within their range and
-``core_clk`` runs. The host domain leaves reset only on ``hrx_clk`` edges, and
-``hrx_ready`` stays low until both the core and the host domain are out of
-reset, so the host must not start a frame before it sees ``hrx_ready`` high.
-After release every die receives a Reset command before any host command.
-``rst_n`` is also the only reset of the SPI port and the configuration
-registers. The soft resets of the core and the host link are written over SPI,
-and the outcome of each reset at the ports is given in the interface
-specification.
+the core and host domains, so it may rise at any time relative to the
+clocks. It must be held low until both supplies are within their range and
+``core_clk`` runs. The host domain leaves reset only on ``hrx_clk`` edges,
+and ``hrx_ready`` stays low until both the core and the host domain are out
+of reset, so the host must not start a frame before it sees ``hrx_ready``
+high. After release every die receives a Reset command before any host
+command. ``rst_n`` is also the only reset of the SPI port and the
+configuration registers, and the first SPI access may start with the next
+``spi_cs_n`` fall. The soft resets of the core and the host link are
+written over SPI, and the outcome of each reset at the ports is given in the
+interface specification, section 8. In test_mode every reset follows
+``rst_n`` directly, and the tester drives it as an ordinary input.
 
-7 Test access
+6 Test access
 =============
 
+6.1 Scan
+--------
+
 ``test_mode`` and ``scan_en`` must be tied low in mission use. With
-``test_mode`` high the chip is in scan, and the pins are used as listed below.
+``test_mode`` high the chip is in scan, and the pins are used as listed
+below.
 
 ==================  =====================================================
 Pins                Use in test_mode
@@ -138,32 +199,191 @@ Pins                Use in test_mode
 ``chb_dq[7:0]``     scan outputs of chains 0 to 7, driven by the chip
 ``scan_en``         high for shift, low for capture
 ``core_clk``        scan clock, 20 MHz (50 ns) in shift and capture
+``rst_n``           reset of every register, driven by the tester
 CE#, WE#, RE#       held high on both channels
 ``nand_wp_n``       held low
 ==================  =====================================================
 
-The forced pins keep every die deselected and write-protected during scan, so
-the dies neither drive DQ nor take commands. Because scan needs the channel DQ
-pins, it can run at wafer sort, or in the package only if the package brings
-``cha_dq`` and ``chb_dq`` out. The memory BIST needs only the SPI pins and
-runs in the package.
+The tester drives every input except the clocks between 5 and 10 ns after
+each ``core_clk`` edge and strobes every output 10 ns before the next edge.
+The chains of run R20 are listed below. Chain i runs from ``cha_dq[i]`` to
+``chb_dq[i]``, and the scan shift simulation passed through all eight on
+its final database.
 
-8 Hand-off views
+=====  =====  =======
+Chain  Flops  Lockups
+=====  =====  =======
+0      824    2
+1      824    3
+2      825    2
+3      824    1
+4      824    3
+5      825    0
+6      824    0
+7      825    1
+=====  =====  =======
+
+The forced pins keep every die deselected and write-protected during scan,
+so the dies neither drive DQ nor take commands. Because scan needs the
+channel DQ pins, it can run at wafer sort, or in the package only if the
+package brings ``cha_dq`` and ``chb_dq`` out.
+
+6.2 Memory BIST and SPI
+-----------------------
+
+The memory BIST needs only the SPI pins and runs in the package. The SPI
+port is a mode 0 slave (``spi_sck`` idles low, ``spi_mosi`` is sampled on
+the rising edge, ``spi_miso`` changes on the falling edge) at up to 10 MHz,
+and every frame is sent most significant bit first inside one low period of
+``spi_cs_n``. The frames are listed below.
+
+=======  =====  ===================================================================
+Frame    Bits   Bytes on ``spi_mosi``
+=======  =====  ===================================================================
+Write    48     02h, address, data[31:24], data[23:16], data[15:8], data[7:0]
+Read     56     03h, address, one dummy byte, then four bytes during which
+                ``spi_miso`` carries data[31:0]
+=======  =====  ===================================================================
+
+The BIST is entered by writing 1 to START (bit 0 of BIST_CONTROL, address
+03h), with BACKGROUND (bit 1) selecting a checkerboard (0) or solid (1)
+background. The chip then drives ``hrx_ready`` low, waits until the host
+link and both channels are idle, and runs March C- over the ten banks and
+the spare RAM, which takes about 28,600 core cycles (0.21 ms at 133.3 MHz).
+BIST_BUSY, BIST_DONE and BIST_FAIL are bits 2 to 4 of STATUS (02h), and
+BIST_RESULT (04h) holds a FAIL bit per macro in bits 10 to 0 and a DONE bit
+per macro in bits 26 to 16. ``hrx_ready`` is released when the run ends.
+
+7 Analog keep-out
+=================
+
+The analog group's process monitor and temperature sensor sit in the core's
+south-west corner, in a keep-out of 300 x 300 um (x from 400.80 to
+700.80 um, y from 400.68 to 700.68 um) that extends out to the pad ring
+between the two analog supply pads on the south side (x from 461 to
+641 um). The bridge places no cells, signal wires or grid metal there, and
+its core ring is open where the keep-out reaches the pad ring. The GDS
+carries no-fill markers over the keep-out, so it holds no fill either. The
+two analog pads are ``sg13g2_IOPadAnalog`` cells whose ``pad`` and
+``padres`` terminals are joined to no net of the bridge, other than each
+``pad`` pin to its own bond pad (nets ``pad_ana_s0_bond`` and
+``pad_ana_s1_bond``). The pad ring's own supply buses pass through them as
+through every pad cell. The monitor's supply therefore comes only through
+these two pads, and its quiescent current can be measured apart from the
+bridge, which a supply shared with the rest of the chip would prevent (see
+*Zvyšovanie účinnosti parametrických testov zmiešaných IO*, section 3.3).
+The analog bond pads are not ports of the chip and are not pins of its LEF.
+Their positions are in the pad order (section 2.3).
+
+8 NAND die timing
+=================
+
+The channel timing assumes dies with the figures below (interface
+specification, section 5). A die that is slower in any of them is outside
+the sign-off.
+
+==============================================  ================  ==========================
+Die parameter                                   Assumed           Used for
+==============================================  ================  ==========================
+Access time from RE# low to data (tREA)         16 ns at most     read capture setup
+Data held after the next RE# fall (tRLOH)       5 ns at least     read capture hold
+Last byte held after RE# rises                  15 ns at least    capture of the last byte
+Flight time, RE# pin to die and back to DQ pin  0.5 ns at most    read capture setup
+DQ edge at the pin into 10 pF, 10 to 90%        3.5 ns at most    read capture setup
+DQ edge at the pin into 10 pF, 10 to 90%        1.6 ns taken as   read capture hold
+                                                the fastest
+==============================================  ================  ==========================
+
+The 3.5 ns edge is the slowest that the input of the DQ pad
+(``IOPadInOut16mA``) is characterized for, and the constraints time the DQ
+inputs for setup with it. The dies must drive DQ at least that fast at the
+pin with the package's full load on it. The views of run R20 were written
+before this change, and their SDC still drives the DQ pins with
+``sg13g2_buf_4`` (constraints document, section 3.5).
+
+The read loop is split between the two halves of the chip. RE# leaves with
+an output delay of 14.2 ns against the three-cycle bus cycle, so it reaches
+its pin within 8.3 ns of its launching edge. The byte is then valid at the
+DQ pin from 8.3 + 0.5 + 16 = 24.8 ns after that edge, an input delay of
+17.3 ns at most against the next rising edge, and the hold side allows an
+input delay down to -1.0 ns.
+
+The write side meets the dies' write timing as listed below (interface
+specification, section 5.5), with 7.5 ns steps of ``core_clk``.
+
+=========================  ============  ==========================================
+Die requirement            Value         Bus cycle of the bridge
+=========================  ============  ==========================================
+tWP, WE# low               10 ns         15 ns
+tWH, WE# high              7 ns          about 7.3 ns at the pin at the slow corner
+tWC, write cycle           20 ns         22.5 ns
+tDS, data setup            7 ns          15 ns
+tDH, data hold             5 ns          7.5 ns
+tCLS, tALS                 10 ns         15 ns
+tCLR, tAR                  per die       7.5 x T_WHR ns, 75 ns at the dies' own
+                                         setting
+=========================  ============  ==========================================
+
+9 Hand-off views
 ================
 
-The Makefile builds the views below from the signed-off routed database.
+The views are built by make from the routed database (``final.odb``) and
+written to ``build/sittellon_nb/``. Each corner and each mode is written in
+an OpenROAD session of its own. They are listed below.
 
-===============  ======================================================================
-View             Content
-===============  ======================================================================
-GDS              full chip with seal ring and metal fill
-LEF              abstract of the chip with its outline and pad pins
-Liberty          timing model of the chip at slow_1p08V_125C, typ_1p20V_25C and
-                 fast_1p32V_m40C
-Netlist          final gate-level Verilog, after any ECO
-SPEF             extracted parasitics at maximum, nominal and minimum RC
-SDC              one file per mode: func, bist, shift and capture
-===============  ======================================================================
+==================  ==================================  ======================  ==========================================
+View                File                                Corner or mode          Made by
+==================  ==================================  ======================  ==========================================
+GDS                 ``final.gds``                       none                    ``make gds``: stream-out of ``final.def``
+                                                                                in KLayout with the kit's seal ring, the
+                                                                                kit's metal fill with a denser refill on
+                                                                                Metal2 to Metal5, and the kit's Activ and
+                                                                                GatPoly fill (backend document, section 6)
+LEF                 ``views/sittellon_nb.lef``          none                    ``write_abstract_lef
+                                                                                -bloat_occupied_layers``
+Liberty             ``views/sittellon_nb_CORNER.lib``   slow_1p08V_125C,        ``write_timing_model`` in func mode, on
+                                                        typ_1p20V_25C,          that corner's SPEF
+                                                        fast_1p32V_m40C
+Netlist             ``views/sittellon_nb.v``            none                    ``write_verilog`` without filler cells and
+                                                                                the pad ring's fillers, corners and bond
+                                                                                pads
+Netlist, supplies   ``views/sittellon_nb_power.v``      none                    ``write_verilog -include_pwr_gnd`` without
+                                                                                filler cells
+SPEF                ``views/sittellon_nb_CORNER.spef``  slow (capacitance x     ``extract_parasitics`` with the kit's
+                                                        1.12), typ, fast (x     rules, scaled with ``adjust_rc``
+                                                        0.88)
+SDC                 ``views/sittellon_nb_MODE.sdc``     func, bist, shift,      ``write_sdc`` of the mode's SDC and the
+                                                        capture                 analog pads' arc cut, with propagated
+                                                                                clocks
+==================  ==================================  ======================  ==========================================
 
-The pad order, the IR drop and current-density results at the peak workload,
-and the BIST simulation on the final netlist are delivered with these views.
+The LEF has one pin for each of the 62 signal ports on its bond pad on
+TopMetal2, the four supplies with one pin shape per bond pad, and
+obstructions over the die inside 70 um on every layer from Metal1 to
+TopMetal2. The obstructions cover the bond pads as well, so the LEF places
+the chip and does not serve routing to it. The Liberty models hold every
+port and are made in func mode only, with the board loads of section 3.
+The netlist without supplies is the one for timing and simulation, and the
+netlist with supplies keeps every physical cell of the pad ring for layout
+comparison.
+
+``make views-check`` runs ``scripts/check_views.py`` on the views and the
+GDS. It holds the LEF's pins and obstructions, each corner's Liberty and
+SPEF, each mode's clocks, the top cell, the seal ring and the fill of each
+layer, and links both netlists in OpenSTA against the kit's typical
+libraries. On run R20's own views it failed four items, which the views
+script now writes differently: the three SPEF files carried the same
+capacitance (952.9 pF), and the netlist held the pad ring's fillers,
+corners and bond pads, which have no timing model. A views session on
+run R20's final database with the script of this change gave 1,067.2,
+952.9 and 838.5 pF and a netlist that links with no black box, and the
+views check passed on it. Run R20's GDS has eight unreferenced cells of
+the kit's metal fill (``Met2_S_FILL_CELL`` to ``Met5_M_FILL_CELL``) beside
+the chip's top cell, which the views check fails. The GDS step that
+replaces the kit's Metal2 to Metal5 fill deletes their instances but leaves
+the cells, and until it removes them the GDS is not ready to hand off. A
+copy of run R20's GDS with the eight cells removed passed the check, with
+24 seal ring shapes and fill on Activ, GatPoly and every metal.
+
+The IR drop and current-density results at the peak workload and the BIST
+simulation on the final netlist are delivered with these views.
