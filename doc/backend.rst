@@ -336,6 +336,15 @@ largest spacing that the fill rules ask from Activ, GatPoly, Cont and NWell
 (1.1 um). The layers are those of the kit's map, so pins are on datatype 2
 and their labels on datatype 25.
 
+Step 3a deletes the instances of the kit's Metal2 to Metal5 fill cells but
+not the cells, so run R20's GDS holds eight unreferenced cells
+(``Met2_S_FILL_CELL`` to ``Met5_M_FILL_CELL``, one square each) as top cells
+beside ``sittellon_nb``. Sign-off's decks read the design's top cell and
+do not see them, but the views check fails the GDS on them, and a GDS for
+hand-off must have one top cell. A copy of run R20's GDS with the eight
+cells pruned in KLayout passed the views check. The step must prune them
+after it deletes their instances, which ``flow/gds.py`` does not yet do.
+
 7 ECO
 =====
 
@@ -448,18 +457,61 @@ and a failed session stops the stage. The views are listed below.
 File in ``build/sittellon_nb/views/``           Content
 ==============================================  ======================================
 ``sittellon_nb.lef``                            abstract of the chip
-``sittellon_nb.v``, ``sittellon_nb_power.v``    final netlist without filler cells,
-                                                without and with supply pins
+``sittellon_nb.v``                              final netlist without filler cells and
+                                                the pad ring's fillers, corners and
+                                                bond pads
+``sittellon_nb_power.v``                        final netlist with supply pins,
+                                                without filler cells
 ``sittellon_nb_CORNER.lib``                     timing model of the chip in the func
                                                 mode, one per corner
 ``sittellon_nb_CORNER.spef``                    extracted parasitics, one per corner
 ``sittellon_nb_MODE.sdc``                       the SDC of each mode as read, with
-                                                propagated clocks
+                                                sign-off's cut of the analog pads'
+                                                arc and propagated clocks
 ``clock_CORNER.tsv``                            clock arrivals for the clock report
 ==============================================  ======================================
 
-The kit's extraction rules hold one model, so the three SPEF files carry the
-same parasitics.
+The kit's extraction rules hold one model. Each corner session scales the
+extracted capacitance as sign-off does (1.12 at slow, 0.88 at fast, as in
+the ECO) before it writes the SPEF, and its Liberty model and clock
+arrivals rest on the scaled parasitics. Up to run R20 the three SPEF files
+carried the same parasitics (952.9 pF in all), so the slow and fast models
+were made on typical wires. The pad ring's fillers, corners and bond pads
+have no timing model, and OpenSTA linked them as black boxes in run R20's
+netlist, so the netlist without supplies now leaves them out.
+
+``make views-check`` (``scripts/check_views.py``) judges the views and the
+GDS, as listed below. It fails on any file, section or line that it cannot
+read.
+
+==========  ================================================================
+View        Held to
+==========  ================================================================
+Netlists    the same signal ports, the four supplies added in the supply
+            netlist, no filler or pad ring cell in the timing netlist, and
+            both linked in OpenSTA against the kit's typical libraries (the
+            supply netlist may miss only supply pins and pad ring cells)
+LEF         a 2,585 um square macro, one pin for each netlist port with one
+            70 um bond pad shape on TopMetal2 (five for VDD and VSS, three
+            for IOVDD and IOVSS), and obstructions on Metal1 to TopMetal2
+Liberty     each corner's library name, voltage and temperature, a pin for
+            every port and at least one timing arc
+SPEF        each corner's design name, the same nets, and a total
+            capacitance of 1.12 and 0.88 times typical at slow and fast,
+            within 0.5%
+SDC         the clocks and periods of each mode, propagated
+GDS         one top cell, the seal ring, and fill on Activ, GatPoly and
+            every metal
+==========  ================================================================
+
+The check failed on run R20's views as written by that run (the SPEF
+scale and the netlist's black boxes). A views session on run R20's final
+database with the scripts of commits 99c72a6 and 7f59775 took 180 s on two
+threads, and the check passed on its views (1,067.2, 952.9 and 838.5 pF,
+44,037 instances in the timing netlist). The clock report on those
+arrivals fails as before, at 1.194 ns of core_clk port register spread at
+slow (1.064 ns on typical wires) and a spare RAM offset of 0.666 ns
+(0.685 ns).
 
 9 Results
 =========
