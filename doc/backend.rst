@@ -467,7 +467,8 @@ File in ``build/sittellon_nb/views/``           Content
 ``sittellon_nb_CORNER.spef``                    extracted parasitics, one per corner
 ``sittellon_nb_MODE.sdc``                       the SDC of each mode as read, with
                                                 sign-off's cut of the analog pads'
-                                                arc and propagated clocks
+                                                arc and propagated clocks, its lib
+                                                cells named by pattern
 ``clock_CORNER.tsv``                            clock arrivals for the clock report
 ==============================================  ======================================
 
@@ -478,7 +479,11 @@ arrivals rest on the scaled parasitics. Up to run R20 the three SPEF files
 carried the same parasitics (952.9 pF in all), so the slow and fast models
 were made on typical wires. The pad ring's fillers, corners and bond pads
 have no timing model, and OpenSTA linked them as black boxes in run R20's
-netlist, so the netlist without supplies now leaves them out.
+netlist, so the netlist without supplies now leaves them out. The mode
+sessions load the slow libraries, and ``write_sdc`` names that library in
+the derate of the analog pads (``sg13g2_io_slow_1p08V_3p0V_125C/...``),
+which OpenSTA cannot find at another corner. The session writes ``*/`` in
+its place.
 
 ``make views-check`` (``scripts/check_views.py``) judges the views and the
 GDS, as listed below. It fails on any file, section or line that it cannot
@@ -499,15 +504,17 @@ Liberty     each corner's library name, voltage and temperature, a pin for
 SPEF        each corner's design name, the same nets, and a total
             capacitance of 1.12 and 0.88 times typical at slow and fast,
             within 0.5%
-SDC         the clocks and periods of each mode, propagated
+SDC         the clocks and periods of each mode, propagated, and each
+            mode's SDC read on the timing netlist at the typical corner
+            without a warning
 GDS         one top cell, the seal ring, and fill on Activ, GatPoly and
             every metal
 ==========  ================================================================
 
 The check failed on run R20's views as written by that run (the SPEF
-scale and the netlist's black boxes). A views session on run R20's final
-database with the scripts of commits 99c72a6 and 7f59775 took 180 s on two
-threads, and the check passed on its views (1,067.2, 952.9 and 838.5 pF,
+scale, the netlist's black boxes and the slow library in each SDC). A views
+session on run R20's final database with the views script of this change
+took 180 s on two threads, and the check passed on its views (1,067.2, 952.9 and 838.5 pF,
 44,037 instances in the timing netlist). The clock report on those
 arrivals fails as before, at 1.194 ns of core_clk port register spread at
 slow (1.064 ns on typical wires) and a spare RAM offset of 0.666 ns

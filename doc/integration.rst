@@ -354,7 +354,7 @@ SPEF                ``views/sittellon_nb_CORNER.spef``  slow (capacitance x     
                                                         0.88)
 SDC                 ``views/sittellon_nb_MODE.sdc``     func, bist, shift,      ``write_sdc`` of the mode's SDC and the
                                                         capture                 analog pads' arc cut, with propagated
-                                                                                clocks
+                                                                                clocks and lib cells named by pattern
 ==================  ==================================  ======================  ==========================================
 
 The LEF has one pin for each of the 62 signal ports on its bond pad on
@@ -371,10 +371,12 @@ comparison.
 GDS. It holds the LEF's pins and obstructions, each corner's Liberty and
 SPEF, each mode's clocks, the top cell, the seal ring and the fill of each
 layer, and links both netlists in OpenSTA against the kit's typical
-libraries. On run R20's own views it failed four items, which the views
-script now writes differently: the three SPEF files carried the same
-capacitance (952.9 pF), and the netlist held the pad ring's fillers,
-corners and bond pads, which have no timing model. A views session on
+libraries, with each mode's SDC read on the timing netlist. On run R20's
+own views it failed items that the views script now writes differently:
+the three SPEF files carried the same capacitance (952.9 pF), the netlist
+held the pad ring's fillers, corners and bond pads, which have no timing
+model, and each SDC named the slow pad library, which no other corner
+loads. A views session on
 run R20's final database with the script of this change gave 1,067.2,
 952.9 and 838.5 pF and a netlist that links with no black box, and the
 views check passed on it. Run R20's GDS has eight unreferenced cells of

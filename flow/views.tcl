@@ -45,7 +45,17 @@ if {$view eq "mode"} {
   read_sdc [file join [file dirname $sdc_file] $mode.sdc]
   read_sdc [file join [file dirname $sdc_file] signoff analog_pads.sdc]
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
+  set path $view_dir/${design}_$mode.sdc
+  write_sdc -no_timestamp $path
+
+  # write_sdc names this session's slow library in every lib cell it
+  # writes. A pattern in its place lets the SDC read at every corner.
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set channel [open $path w]
+  puts -nonewline $channel [regsub -all {get_lib_cells \{[^/\}]+/} $text "get_lib_cells \{*/"]
+  close $channel
   exit
 }
 

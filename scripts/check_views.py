@@ -107,28 +107,36 @@ def check_netlists(view_dir):
     return power_ports
 
 
-# Each netlist is linked in OpenSTA against the kit's typical libraries.
-# The supply netlist may only miss the supply pins, which the kit's
-# Liberty does not list, and the pad ring's cells without a timing model.
+# Each netlist is linked in OpenSTA against the kit's typical libraries,
+# and each mode's SDC is read on the timing netlist. The supply netlist may
+# only miss the supply pins, which the kit's Liberty does not list, and the
+# pad ring's cells without a timing model.
 def read_back(view_dir, libraries):
     script = ["set libraries {" + " ".join(libraries) + "}",
               "foreach library $libraries { read_liberty $library }",
               "read_verilog $::env(NETLIST)",
               f"link_design {DESIGN}",
-              'puts "linked [llength [get_cells *]] instances [llength [get_ports *]] ports"']
+              'puts "linked [llength [get_cells *]] instances [llength [get_ports *]] ports"',
+              "foreach {mode sdc} $::env(SDCS) {",
+              '  puts "section sdc $mode"',
+              '  if {[catch {read_sdc $sdc} message]} { puts "Error: $message" }',
+              "}"]
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write("\n".join(script) + "\n")
+    modes = [mode for mode in MODE_CLOCKS if os.path.isfile(os.path.join(view_dir, f"{DESIGN}_{mode}.sdc"))]
     for name, allowed in ((f"{DESIGN}.v", False), (f"{DESIGN}_power.v", True)):
         path = os.path.join(view_dir, name)
         if not os.path.isfile(path):
             continue
+        sdcs = " ".join(f"{mode} {os.path.join(view_dir, f'{DESIGN}_{mode}.sdc')}" for mode in modes) if not allowed else ""
         try:
             result = subprocess.run(["sta", "-no_init", "-exit", handle.name], capture_output=True, text=True,
-                                    timeout=900, env=dict(os.environ, NETLIST=path))
+                                    timeout=900, env=dict(os.environ, NETLIST=path, SDCS=sdcs))
         except (OSError, subprocess.TimeoutExpired) as error:
             fail("netlist", f"{name} was not read back: {error}")
             continue
-        output = result.stdout + result.stderr
+        parts = re.split(r"^section sdc (\S+)$", result.stdout + result.stderr, flags=re.M)
+        output = parts[0]
         linked = re.search(r"^linked (\d+) instances (\d+) ports", output, re.M)
         if result.returncode != 0 or linked is None or re.search(r"^Error", output, re.M):
             fail("netlist", f"{name} does not link: {output.strip().splitlines()[-1] if output.strip() else 'no output'}")
@@ -146,6 +154,16 @@ def read_back(view_dir, libraries):
             fail("netlist", f"{name} links with {len(unexpected)} warnings, such as {unexpected[0]}")
         else:
             print(f"netlist: {name} links, {linked.group(1)} instances and {linked.group(2)} ports")
+        read = dict(zip(parts[1::2], parts[2::2]))
+        for mode in (modes if not allowed else []):
+            if mode not in read:
+                fail("sdc", f"{mode}: not read on the timing netlist")
+                continue
+            problems = [line for line in read[mode].splitlines() if line.startswith(("Warning", "Error"))]
+            if problems:
+                fail("sdc", f"{mode}: {len(problems)} warnings or errors on the timing netlist, such as {problems[0]}")
+            else:
+                print(f"sdc: {mode} reads on the timing netlist")
     os.unlink(handle.name)
 
 

@@ -12,16 +12,25 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(REPO, "scripts", "check_views.py")
 DESIGN = "sittellon_nb"
 
-# A chip of two signal ports and the four supplies, with the supply bond
+# A chip of six signal ports and the four supplies, with the supply bond
 # pads of the real ring (5 VDD, 5 VSS, 3 IOVDD, 3 IOVSS).
+PORTS = ("rst_n", "core_clk", "hrx_clk", "spi_sck", "htx_clk", "nand_wp_n")
 BONDS = {"VDD": 5, "VSS": 5, "IOVDD": 3, "IOVSS": 3}
 CORNERS = {"slow_1p08V_125C": (1.08, 125, 1.12), "typ_1p20V_25C": (1.2, 25, 1.0),
            "fast_1p32V_m40C": (1.32, -40, 0.88)}
 MODES = {"func": 7.5, "bist": 7.5, "shift": 50.0, "capture": 50.0}
 
 NETLIST = """module sittellon_nb (rst_n,
+    core_clk,
+    hrx_clk,
+    spi_sck,
+    htx_clk,
     nand_wp_n{supplies});
  input rst_n;
+ input core_clk;
+ input hrx_clk;
+ input spi_sck;
+ output htx_clk;
  output nand_wp_n;
 {supply_lines}
  sg13g2_inv_1 u_inv (.A(rst_n),
@@ -37,7 +46,7 @@ def netlist(power, extra=""):
     return NETLIST.format(supplies=supplies, supply_lines=supply_lines, cell_supplies=cell_supplies, extra=extra)
 
 
-def lef(pins=("rst_n", "nand_wp_n"), bonds=BONDS, layers=("Metal1", "Metal2", "Metal3", "Metal4", "Metal5",
+def lef(pins=PORTS, bonds=BONDS, layers=("Metal1", "Metal2", "Metal3", "Metal4", "Metal5",
                                                           "TopMetal1", "TopMetal2"), size=2585):
     lines = ["VERSION 5.8 ;", f"MACRO {DESIGN}", "  CLASS BLOCK ;", f"  SIZE {size} BY {size} ;"]
     offset = 0
@@ -54,7 +63,7 @@ def lef(pins=("rst_n", "nand_wp_n"), bonds=BONDS, layers=("Metal1", "Metal2", "M
     return "\n".join(lines)
 
 
-def liberty(corner, pins=("rst_n", "nand_wp_n"), timing=True, voltage=None):
+def liberty(corner, pins=PORTS, timing=True, voltage=None):
     volts, degrees, _ = CORNERS[corner]
     lines = [f"library ({DESIGN}_{corner}) {{", f"  nom_voltage : {voltage or volts};",
              f"  nom_temperature : {degrees};", f"  cell ({DESIGN}) {{"]
@@ -107,7 +116,8 @@ def run_check(folder, *options):
 def test_good_views_pass(tmp_path):
     code, output = run_check(write_views(tmp_path / "views"))
     assert code == 0, output
-    assert "netlist: sittellon_nb.v links, 1 instances and 2 ports" in output, output
+    assert "netlist: sittellon_nb.v links, 1 instances and 6 ports" in output, output
+    assert "sdc: capture reads on the timing netlist" in output, output
     assert "netlist: sittellon_nb_power.v links" in output, output
     assert "VIEWS CHECK PASS" in output, output
 
@@ -121,12 +131,22 @@ def test_unknown_cell_fails_read_back(tmp_path):
     assert "FAIL netlist: sittellon_nb.v links with 1 warnings" in output, output
 
 
+def test_sdc_naming_one_corner_fails_read_back(tmp_path):
+    def change(files):
+        files[f"{DESIGN}_func.sdc"] = sdc("func") + ("set_timing_derate -cell_delay -early 0.9 "
+                                                    "[get_lib_cells {sg13g2_io_slow_1p08V_3p0V_125C/sg13g2_IOPadAnalog}]\n")
+    code, output = run_check(write_views(tmp_path / "views", change))
+    assert code == 1, output
+    assert "FAIL sdc: func: 1 warnings or errors on the timing netlist" in output, output
+    assert "sdc: bist reads on the timing netlist" in output, output
+
+
 def drop_power_ports(files):
     files[f"{DESIGN}_power.v"] = netlist(False)
 
 
 def lef_missing_pin(files):
-    files[f"{DESIGN}.lef"] = lef(pins=("rst_n",))
+    files[f"{DESIGN}.lef"] = lef(pins=PORTS[:-1])
 
 
 def lef_short_of_bonds(files):
@@ -142,7 +162,7 @@ def lef_wrong_size(files):
 
 
 def liberty_missing_port(files):
-    files[f"{DESIGN}_fast_1p32V_m40C.lib"] = liberty("fast_1p32V_m40C", pins=("rst_n",))
+    files[f"{DESIGN}_fast_1p32V_m40C.lib"] = liberty("fast_1p32V_m40C", pins=PORTS[:-1])
 
 
 def liberty_wrong_voltage(files):
