@@ -513,7 +513,7 @@ GDS         one top cell, the seal ring, and fill on Activ, GatPoly and
 
 The check failed on run R20's views as written by that run (the SPEF
 scale, the netlist's black boxes and the slow library in each SDC). A views
-session on run R20's final database with the views script of this change
+session on run R20's final database with the views script of commit e2651e8
 took 180 s on two threads, and the check passed on its views (1,067.2, 952.9 and 838.5 pF,
 44,037 instances in the timing netlist). The clock report on those
 arrivals fails as before, at 1.194 ns of core_clk port register spread at

@@ -376,10 +376,9 @@ own views it failed items that the views script now writes differently:
 the three SPEF files carried the same capacitance (952.9 pF), the netlist
 held the pad ring's fillers, corners and bond pads, which have no timing
 model, and each SDC named the slow pad library, which no other corner
-loads. A views session on
-run R20's final database with the script of this change gave 1,067.2,
-952.9 and 838.5 pF and a netlist that links with no black box, and the
-views check passed on it. Run R20's GDS has eight unreferenced cells of
+loads. A views session on run R20's final database with the views script
+of commit e2651e8 gave 1,067.2, 952.9 and 838.5 pF and a netlist that
+links with no black box, and the views check passed on it. Run R20's GDS has eight unreferenced cells of
 the kit's metal fill (``Met2_S_FILL_CELL`` to ``Met5_M_FILL_CELL``) beside
 the chip's top cell, which the views check fails. The GDS step that
 replaces the kit's Metal2 to Metal5 fill deletes their instances but leaves
