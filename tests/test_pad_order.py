@@ -5,7 +5,7 @@
 import os
 import subprocess
 
-from test_check_floorplan import BOND_LEF, LEFS, find, pad_lists, pad_nets, pad_places, pad_ring_def
+from test_check_floorplan import BOND_LEF, LEFS, drop_bond, find, pad_lists, pad_nets, pad_places, pad_ring_def
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(REPO, "scripts", "pad_order.py")
@@ -64,4 +64,11 @@ def test_ring_short_of_80_pads_fails(tmp_path):
     code, log, output = write_table(tmp_path, ring_database(tmp_path, missing_pad))
     assert code == 1, log
     assert "79 pads in" in log, log
+    assert not output.exists()
+
+
+def test_pad_without_bond_pad_fails(tmp_path):
+    code, log, output = write_table(tmp_path, ring_database(tmp_path, drop_bond))
+    assert code == 1, log
+    assert "pad_spi_sck has no bond pad" in log, log
     assert not output.exists()
