@@ -336,6 +336,16 @@ largest spacing that the fill rules ask from Activ, GatPoly, Cont and NWell
 (1.1 um). The layers are those of the kit's map, so pins are on datatype 2
 and their labels on datatype 25.
 
+The kit's extra rules are left out of the full sign-off run, as a release
+run leaves them out over 10,000 cells. They ran once on run R20's final GDS
+in a run of their own (``runs/R20_extra_drc.rst``), from a copy of the
+sign-off configuration with ``extra_rules = true`` and ``--only drc``. The
+drc check passed (863 KLayout rules against 591 in the full run, 0 markers
+counted) in 6,748 s, of which the extra deck took 6,274 s. Its 292 rules
+gave no marker, and the only markers of the run were the 994 Pad.fR
+markers inside the kit's pad cells that every run shows and sign-off does
+not count.
+
 Step 3a deletes the instances of the kit's Metal2 to Metal5 fill cells but
 not the cells, so run R20's GDS holds eight unreferenced cells
 (``Met2_S_FILL_CELL`` to ``Met5_M_FILL_CELL``, one square each) as top cells

@@ -386,5 +386,8 @@ the cells, and until it removes them the GDS is not ready to hand off. A
 copy of run R20's GDS with the eight cells removed passed the check, with
 24 seal ring shapes and fill on Activ, GatPoly and every metal.
 
-The IR drop and current-density results at the peak workload and the BIST
-simulation on the final netlist are delivered with these views.
+Run R20's GDS passed LVS and the kit's DRC decks in its sign-off run, and
+the kit's extra DRC rules in a run of their own with no marker
+(``runs/R20_extra_drc.rst``). The IR drop and current-density results at
+the peak workload and the BIST simulation on the final netlist are
+delivered with these views.
