@@ -16,7 +16,8 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish eco gds views picture cts-clock-report clock-report cell-origin origin-picture
+.PHONY: cts route finish eco gds views picture cts-clock-report clock-report cell-origin origin-picture \
+        pad-order views-check
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
@@ -37,7 +38,7 @@ $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/
 $(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/eco.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py flow/backend.mk))
 $(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/corners.tcl flow/views.tcl $(CONSTRAINTS) \
-  $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
+  constraints/signoff/analog_pads.sdc $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
 
 # ============================================================================
 # Stages
@@ -140,6 +141,21 @@ $(VIEWS)/$(DESIGN).lef: $(FLOW_STAMPS)/views.sha
 	  > $(REPORTS)/final_clock.txt || echo "clock report failed, see $(REPORTS)/final_clock.txt"
 	set -o pipefail; VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log
 	@test -f $@
+
+# The views against the netlist's ports, corners and modes, the netlists
+# linked in OpenSTA, and the GDS's seal ring and fill.
+views-check: $(VIEWS)/$(DESIGN).lef $(STAGE_DIR)/final.gds
+	python3 scripts/check_views.py $(VIEWS) --gds $(STAGE_DIR)/final.gds
+
+# The pad order table of the integration notes, committed with its
+# generator. PAD_ORDER_RUN names the run in the table's header.
+PAD_ORDER_ODB ?= $(STAGE_DIR)/final.odb
+PAD_ORDER_RUN ?=
+
+pad-order:
+	@test -f $(PAD_ORDER_ODB) || { echo "no database $(PAD_ORDER_ODB)"; exit 1; }
+	openroad -python -exit -no_init -threads 1 scripts/pad_order.py $(PAD_ORDER_ODB) \
+	  --run "$(PAD_ORDER_RUN)" --output doc/pad_order.rst
 
 # The tree stage's own figures rest on placement parasitics. The views
 # give the judged ones, from extracted parasitics at every corner.
