@@ -254,6 +254,12 @@ def metal_fill():
             removed += 1
     print(f"[INFO] removed {removed} kit fill instances on Metal2 to Metal5")
 
+    # Their cells would stay behind as extra top cells (eight on run R20).
+    for cell in list(layout.top_cells()):
+        match = KIT_FILL_CELL.fullmatch(cell.name)
+        if match and int(match.group(1)) in (2, 3, 4, 5):
+            cell.prune_cell()
+
     # Each fill cell's footprint carries half the fill spacing all round,
     # so the keep-outs shrink by that half. The raster starts at the
     # chip's origin, so that every square lies on the 5 nm grid: rasters
