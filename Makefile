@@ -60,6 +60,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory bist-netlist BIST_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory cell-origin || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	openroad -python -exit -no_init scripts/check_floorplan.py $(STAGE_DIR)/final.odb || status=1; \
 	exit $$status
 

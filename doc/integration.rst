@@ -64,7 +64,10 @@ The supply pads and what each must be bonded to are listed below. Every
 supply pad must be bonded. The core grid is fed from every side, and the
 VDD and VSS pads next to the analog keep-out (``pad_vdd_w0``,
 ``pad_vss_w0``, ``pad_vdd_s0`` and ``pad_vss_s0``) feed the core ring around
-the keep-out from one side only.
+the keep-out from one side only. ``pad_vss_w0`` lies beyond the end of the
+core ring's west side, so it has no feed of its own into the ring and feeds
+the core through the pad ring's VSS bus only. Nine of the ten core supply
+pads therefore feed the ring directly.
 
 =========  ========================================  ====================  ==========================
 Supply     Pads                                      Cell                  Bond to
