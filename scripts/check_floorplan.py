@@ -24,7 +24,8 @@ LOCKUP_MASTER = "sg13g2_dllrq_1"
 PIN_EDGE_UP = {"MX", "R180"}
 PORT_REACH = 120.0
 
-# Outline of RTL freeze, in um
+# Outline of RTL freeze, in um, sized at 52% of the core less the keep-out
+SIZING_UTILIZATION = 0.52
 DIE_SIDE = 2585.0
 CORE_ORIGIN = (400.80, 400.68)
 CORE_SIZE = (1783.68, 1784.16)
@@ -120,7 +121,7 @@ def check_utilization(block, settings, keepout_area):
             area += microns(master.getWidth(), dbu) * microns(master.getHeight(), dbu)
     free = microns(core.dx(), dbu) * microns(core.dy(), dbu) - keepout_area
     percent = 100.0 * area / free
-    floor = 100.0 * settings["utilization"]
+    floor = 100.0 * SIZING_UTILIZATION
     print(f"utilization: {percent:.1f}% of the core less the keep-out (sized at {floor:.0f}%)")
     if percent < floor - 1.0:
         fail("utilization", f"{percent:.1f}% is below the {floor:.0f}% that sized the core")
@@ -709,7 +710,7 @@ def main():
     args = parser.parse_args()
 
     settings = tcl_settings(args.floorplan)
-    needed = ["utilization", "keepout_side", "corridor", "north_pads", "west_pads", "east_pads", "south_analog_pads", "south_pads"]
+    needed = ["keepout_side", "corridor", "north_pads", "west_pads", "east_pads", "south_analog_pads", "south_pads"]
     absent = [name for name in needed if name not in settings]
     if absent:
         fail("settings", f"not found in {args.floorplan}: {', '.join(absent)}")
