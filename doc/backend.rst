@@ -79,12 +79,12 @@ afterwards. The loads are listed below.
 ========================================  ==============================================  =====================
 Load                                      Tap                                             Target at slow
 ========================================  ==============================================  =====================
-``A_CLK``, ``A_BIST_CLK`` of each macro   one buffer per macro beside its clock pins      1.0 ns before the
+``A_CLK``, ``A_BIST_CLK`` of each macro   one buffer per macro beside its clock pins      1.15 ns before the
                                                                                           mean of its port
                                                                                           registers
 ``re_n`` registers of both channels       one buffer each                                 1.6 ns insertion
-``A1`` of ``u_hrx_clk_mux`` and           one buffer each                                 the mean of the port
-``u_spi_clk_mux``                                                                         registers, less the
+``A1`` of ``u_hrx_clk_mux`` and           one buffer each, lengthened by buffers in       the mean of the port
+``u_spi_clk_mux``                         series where it comes out early                 registers, less the
                                                                                           mux and its tree
 ``A`` of ``u_htx_clk_buf``                ``u_core.hrx_root``, the mux output             none
 clock inverter of ``spi_miso``            ``u_core.spi_root``, the mux output             none
@@ -99,9 +99,13 @@ early enough, the earliest one within 1,200 um serves. A tap adds a load to
 its tree net, so only tree nets with room for one more load are offered, and
 every tree driver stays within the fanout limit of 8.
 
-The macro offset is aimed at 1.0 ns so that routing can move it either way
-inside the window of 0.8 to 1.5 ns that the specification allows
-(specification, section 5.3). A macro's port registers are the registers of
+The macro offset is aimed at 1.15 ns, the middle of the window of 0.8 to
+1.5 ns that the specification allows (specification, section 5.3), because
+routing moved the offsets by -0.12 to +0.21 ns from their estimates on run
+R20. The spare RAM stands in the east band, and its tap starts on that side
+of the bank column. On run R20 its branch came from the west band across
+the column and arrived 0.28 ns later once routed, which left the spare's
+offset at 0.685 ns. A macro's port registers are the registers of
 its bank port that launch its inputs or capture ``A_DOUT``.
 
 The read strobe must reach its pin within 8.3 ns of its launching edge. The
@@ -124,7 +128,25 @@ pad, and is kept out of repair. It adds about 0.3 ns at the fast corner and
 slack.
 
 The ``spi_miso`` register launches on the falling edge and has half of the
-100 ns period for its pad, so its clock inverter hangs on the mux output.
+100 ns period for its clock insertion and its pad, which takes 4.5 ns into
+the 10 pF board load. Its clock inverter therefore hangs on the mux output.
+The floorplan places ``u_spi_clk_mux`` in the rows under the bank column
+beside the ``spi_sck`` pad, and the register with its clock inverter beside
+the ``spi_miso`` pad. The tree builder moves a mux to the middle of its
+sinks, 0.9 mm away on run R21's first tree, so the mux is locked while the
+tree is built, and the SPI tree's root buffer is then moved beside it. The
+mux drives only that buffer and the inverter, and the buffer drives the
+long wire to the SPI logic. On run R20, with the mux among the SPI logic,
+the launch saw 1.93 ns of insertion (input pad 0.97 ns into 146 fF, mux
+0.59 ns) and spi_miso missed its output setup by 0.011 ns.
+
+The test inputs of the clock muxes can only take trunk nets near the muxes,
+since the leaf nets are full. On run R21's first tree the SPI tap came out
+0.38 ns early, hold repair in the scan modes then put six delay cells on
+SPI-to-core paths, and those paths missed their functional bound of 7.5 ns
+by 1.24 ns. A test tap that comes out early by more than a buffer delay is
+now lengthened by ``sg13g2_buf_8`` cells in series, which serve the test
+clock alone.
 
 2.3 Port register balance
 -------------------------
@@ -140,7 +162,12 @@ few tenths of a nanosecond when many points move at once, so the balance is
 measured and corrected in up to five rounds. A balance tap starts on its
 load's own side of the bank column, because no layer crosses the column
 vertically. The gated high halves of the bank ports otherwise arrive about
-0.5 ns after the low halves.
+0.5 ns after the low halves. The column for this purpose is the ten banks
+alone. On run R20 the spare RAM was counted in it, which moved its east
+edge to the core's edge, so that the whole east band counted as column and
+could take branches from the west band. One such branch carried 0.73 pF and
+1.3 ns once routed, and the port registers spread to 1.064 ns from their
+mean at the slow corner.
 
 A register's latency is taken on the edge that it samples on. The DQ
 capture registers sample on the falling edge of ``core_clk`` through their
@@ -186,21 +213,32 @@ sign-off applies to its extracted capacitance, so that repair works on the
 parasitics that sign-off will see. At nominal capacitance the routed chip
 came out 0.6 ns worse than its global-route estimate.
 
-Two groups of paths are hidden from repair by exceptions that exist in
-these sessions only. Sign-off reads the committed SDC and times both in
-full. The reasons are given below.
+One group of paths is hidden from repair by an exception that exists in
+these sessions only. Sign-off reads the committed SDC and times it in full.
+The host outputs (``htx_data*``, ``htx_valid``, ``hrx_ready``) are timed
+against the generated ``htx_clk``, whose latency mixes both corners when
+the slow and fast libraries share a session, so repair would chase misses
+that a one-corner analysis does not show. Placement also leaves the DQ
+inputs out of its setup repair, because their margin is the capture
+registers' clock insertion, which the tree only provides. Until run R20 the
+DQ inputs were left out of every repair, because the channel entries' board
+driver model (``sg13g2_buf_4`` into 10 pF) made them miss by about 15 ns
+whatever the core did.
 
-===========================================  ============================================================
-Paths                                        Reason
-===========================================  ============================================================
-from ``cha_dq*`` and ``chb_dq*``             the board driver model (``sg13g2_buf_4`` into the 10 pF of
-                                             the inout) delays the read data by about 10 ns before the
-                                             pad, so these paths miss by about 15 ns whatever the core
-                                             does
-to ``htx_data*``, ``htx_valid``,             with slow and fast libraries in one session, the latency of
-``hrx_ready``                                the generated ``htx_clk`` mixes both corners, and repair
-                                             would chase misses that a one-corner analysis does not show
-===========================================  ============================================================
+Setup repair can string long runs of single-load ``rebuffer`` cells on a
+side path: 55 before the spare port's reader register after placement on
+run R10, and 48 before ``u_spare.men_q`` after the tree stage's repair on
+run R21, which took that path to -1.55 ns. After every setup repair, a run
+of four or more is cut back to its first cell, which then drives the load
+at the end of the run.
+
+Placement puts a ``sg13g2_buf_4`` beside each of the 672 ``A_DOUT`` pins
+(specification, section 5.2) and a ``sg13g2_buf_2`` beside each ``A_DIN``
+pin that lies over 300 um from its port register (330 pins on run R21),
+just off the pin edge, where the corridors keep their rows. On run R20,
+without them, 18 ``A_DOUT`` pins carried up to 74 fF against the macro's
+64 fF, and 7 ``A_DIN`` pins, each driven straight by its bank port register,
+saw up to 0.660 ns against 0.595 ns at the slow corner.
 
 4 Routing
 =========
@@ -238,11 +276,15 @@ and is not written into the hand-off SDC. Placement keeps the library's
 limit, because with 1.0 ns its repair ran for over 20 minutes without an
 end (first start of run R18), whereas on run R17's placed database it took 110 s and
 1,113 buffers. After detailed route, antennas are repaired for up to three more
-rounds, each followed by another detailed route.
+rounds, each followed by another detailed route. These repairs insert
+diodes only. Even so the repair rewrites the detailed wires of nets that it
+visits (found in the ECO, section 7), so each round compares every signal
+net's wire with its state before the repair, clears the wires that
+changed, and routes them again from a fresh incremental global route.
 
 Detailed routing (``flow/detail_route.tcl``) starts only from a global
 route with no overflow, a setup slack of -0.6 ns or better at the slow
-corner and a hold slack of -0.1 ns or better at both corners, because a
+corner and a hold slack of -0.15 ns or better at the fast corner, because a
 detailed route of this chip takes most of an hour. The setup bar is 8% of
 the 7.5 ns period. The slacks are read on the corner-scaled estimates of
 section 3, and the ECO stage repairs what remains on extracted wires. The
@@ -252,7 +294,11 @@ overflow (two boxes one track over on run R18), the stage first releases
 the signal nets that the congestion report names and routes them again
 with 30 congestion iterations, which cleared run R18's boxes and left its
 timing as it was. A fresh global route of the whole chip had left the
-same boxes and cost 1.1 ns of setup. The detailed router runs at most 40 iterations. A detailed
+same boxes and cost 1.1 ns of setup. Hold is judged at the fast corner
+alone, because a session with both corners takes the fast corner's early
+bound of the read loop (constraints document, section 3.4), so the slow
+corner's DQ hold reads about 1 ns short of its own there. The detailed
+router runs at most 40 iterations. A detailed
 route that ends with violations is written as ``7_route_failed.odb`` and
 the stage stops, so that make never takes it for a finished stage.
 
