@@ -683,6 +683,17 @@ database (section 5), at the typical corner, and are recorded in
 makes the tables and the drop maps from the stand-in runs' sign-off
 folders with ``scripts/grid_report.py`` and ``scripts/drop_map.py``.
 
+``make signoff`` runs the same report on every full run. On run R21
+(``runs/R21.rst``, drop maps ``runs/R21_drop_*.png``) the windows drew
+191.9, 96.7 and 100.0 mW in all and 59.3, 63.4 and 71.1 mW in the core,
+the worst static drop was 1.33% on VSS streaming and 1.46% on VSS in bank
+4's BIST pass (1.82% at 1.25 times, limit 2%), and the worst judged current
+density was 29.3% of the LEF limit (a Metal5 strap in bank 4's pass). The
+VSS follow-pin at (929.67, 408.24), in the rows under the bank column's
+west end beside the via stack at x = 938.30 um, carried 97.8, 99.4 and
+104.3% of the limit at 1.25 times. The follow-pins are reported as
+information by the project's check, and this one stands open.
+
 10.1 Workload windows
 ---------------------
 

@@ -250,6 +250,15 @@ cells from 28,495 synthesized ones, of which 778 are tie cells and 6,870
 repair buffers. This is above the estimate of 31,000 and within the
 ceiling of 62,000.
 
+The planned size is therefore corrected to the routed chip. Run R21's final
+database holds 44,514 placed cells: 29,204 logic cells (6,595 of them scan
+flops), 257 clock gates, 800 ties, 7,838 design repair buffers (the fanout
+limit of 8 and long nets), 1,002 SRAM pin buffers, 3,238 tree cells, 1,351
+hold cells, 570 antenna diodes, 23 scan cells and 231 ECO cells
+(``make cell-origin``). The logic alone is near the 29,000 of the units
+above. The rest serves the kit's limits, the tree and hold, and no cell was
+removed or added to reach a size.
+
 5 Memories
 ==========
 
