@@ -24,3 +24,4 @@ documents are listed below.
    scan_test
    integration
    design_review
+   release_notes

@@ -887,9 +887,11 @@ this check yet.
 
 - Sign-off's gatesim check runs this bench on the synthesized netlist
   only, because its model of the analog pad stops the final netlist's
-  build. On runs R18 to R20 all 18 runs (both netlists, random and all-ones
+  build. On runs R18 to R21 all 18 runs (both netlists, random and all-ones
   starts) passed on the stand-in copy of the final database without the
-  two analog pad nets, so the final netlist is judged on that copy alone.
+  two analog pad nets, so the bench's runs on the final netlist are judged
+  on that copy alone. The memory BIST check of section 5.5 runs on the
+  final netlist itself, in Icarus.
 - The page_taken mutant is caught only because channel A's link reset lands
   in the cycle of the page hand-over. A later bench change that moves the
   phase of hrx_clk against the page end can lose it, and the resets run
