@@ -98,7 +98,7 @@ The pads are numbered along each side from its west corner on the north and
 south sides and from its north corner on the west and east sides, as the
 floorplan script lists them. Every pad has its bond pad centred on its
 outer edge. Cell names are given without their ``sg13g2_`` prefix. The
-table below is generated from the final database of run R20 by
+table below is generated from the final database of run R21 by
 ``make pad-order`` (``scripts/pad_order.py``), and the floorplan check holds
 every database to the order of the floorplan script, to its bond pads and
 to the port or supply of each pad.
@@ -300,9 +300,8 @@ DQ edge at the pin into 10 pF, 10 to 90%        1.6 ns taken as   read capture h
 The 3.5 ns edge is the slowest that the input of the DQ pad
 (``IOPadInOut16mA``) is characterized for, and the constraints time the DQ
 inputs for setup with it. The dies must drive DQ at least that fast at the
-pin with the package's full load on it. The views of run R20 were written
-before this change, and their SDC still drives the DQ pins with
-``sg13g2_buf_4`` (constraints document, section 3.5).
+pin with the package's full load on it. The views of run R21 carry this
+edge in each mode's SDC (constraints document, section 3.5).
 
 The read loop is split between the two halves of the chip. RE# leaves with
 an output delay of 14.2 ns against the three-cycle bus cycle, so it reaches
@@ -387,9 +386,13 @@ the chip's top cell, which the views check fails. The GDS step that
 replaces the kit's Metal2 to Metal5 fill deletes their instances but leaves
 the cells, and until it removes them the GDS is not ready to hand off. A
 copy of run R20's GDS with the eight cells removed passed the check, with
-24 seal ring shapes and fill on Activ, GatPoly and every metal.
+24 seal ring shapes and fill on Activ, GatPoly and every metal. The GDS
+step now removes them, and on run R21 the views check passed on the views
+and GDS that make built (SPEF of 1,078.2, 962.7 and 847.2 pF at the slow,
+typical and fast corners).
 
-Run R20's GDS passed LVS and the kit's DRC decks in its sign-off run, and
+Run R21's GDS passed LVS (28 of 28) and the kit's DRC decks (3 of 3) in
+its sign-off run. Run R20's GDS passed them as well, and
 the kit's extra DRC rules in a run of their own with no marker
 (``runs/R20_extra_drc.rst``). The IR drop and current-density results at
 the peak workload and the BIST simulation on the final netlist are
