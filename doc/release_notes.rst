@@ -26,7 +26,7 @@ Run                                         Verdict
                                             electrical stay open on listed rows
 ``signoff run --release`` on run R21's      RELEASE
 database
-``.ci/run`` in a fresh clone, empty HOME    pass in 18.5 minutes at commit ffbb014
+``.ci/run`` in a fresh clone, empty HOME    pass in 20.3 minutes at commit dcd4b2e
 ==========================================  ============================================
 
 Run R21 ran from the floorplan onwards on the synthesized netlist of run

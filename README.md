@@ -82,7 +82,7 @@ result.
 | `make model`, `make mutant-proofs` | the Murphi protocol models and the surviving mutants' proofs (outside CI) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
-an empty HOME it passed in 18.5 minutes at commit ffbb014; later commits
+an empty HOME it passed in 20.3 minutes at commit dcd4b2e; later commits
 change records, pending rows and documents. The build folder `build/` holds
 every generated file and is never committed.
 
