@@ -24,8 +24,10 @@ Run                                         Verdict
 ``make signoff SIGNOFF_FLAGS=--record``     ``SIGNOFF FAIL``: 22 checks pass; antenna and
 (run R21)                                   slack fail; gatesim, routing, power, ir and
                                             electrical stay open on listed rows
-``signoff run --release`` on run R21's      RELEASE
-database
+``signoff run --release`` on run R21's      ``SIGNOFF FAIL``: 23 checks pass (record
+database                                    included); gatesim, routing, antenna, power,
+                                            ir, slack and electrical fail, since the
+                                            release bars admit no open row
 ``.ci/run`` in a fresh clone, empty HOME    pass in 20.3 minutes at commit dcd4b2e
 ==========================================  ============================================
 

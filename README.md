@@ -17,6 +17,9 @@ with 22 checks passed, three new misses left by its ECO, and the open items
 listed below. Every figure here comes from run R21 (`make signoff
 SIGNOFF_FLAGS=--record` on the scripts of commit ffbb014 and the RTL of
 commit 4888c37, record in `runs/R21.rst`) unless another run is named.
+`signoff run --release` on the same database also ends `SIGNOFF FAIL`,
+since its bars admit no open row. Release 1.0 (tag `v1.0`, notes in
+`doc/release_notes.rst`) hands the chip over in this state.
 
 ## Targets and results
 
