@@ -12,7 +12,7 @@ set_units -time ns -capacitance pF
 # Drivers and board loads
 # ==================================================================
 
-# The dies drive DQ into the same 10 pF board load as the chip's own
+# The dies drive DQ into the same board load (at most 9.6 pF) as the chip's own
 # bidirectional pads, so DQ gets their edge at the pin rather than a core
 # cell's. Setup takes the slowest edge that the pad's input is
 # characterized for (3.5 ns, 10 to 90%), about the 16 mA pad's own edge
@@ -29,7 +29,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
 set_input_transition -max 3.5 $die_outputs
 set_input_transition -min 1.6 $die_outputs
 
+# Package rule: at most 9.6 pF on each DQ net, since the bidirectional
+# pad's tables end at 10 pF at its pin and the pad adds its own 0.27 pF
+# there; 10 pF on every other channel pin, 20 pF on nand_wp_n.
 set_load 10.0 [all_outputs]
+set_load 9.6 [get_ports {cha_dq* chb_dq*}]
 set_load 20.0 [get_ports nand_wp_n]
 
 # ==================================================================

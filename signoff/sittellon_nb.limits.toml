@@ -116,10 +116,28 @@ load_ff   = 10000
 against   = "pin"
 
 # NAND channels, against core_clk, three-cycle paths; the bidirectional
-# pads are characterized up to 10 pF, which the package must hold. No
-# driver is given: a die drives DQ into the same 10 pF board load, which
-# no core cell of drive 8 or less can model, so the constraints give the
-# die's edge at the pin
+# pads are characterized up to 10 pF at their pin, which the package must
+# hold. Their own input capacitance (0.27 pF) sits on that pin, so the
+# package, board and dies may add at most 9.6 pF to each DQ net. No
+# driver is given: a die drives DQ into the same load, which no core cell
+# of drive 8 or less can model, so the constraints give the die's edge at
+# the pin
+[[timing.port]]
+name      = "cha_dq*"
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff   = 9600
+against   = "pin"
+
+[[timing.port]]
+name      = "chb_dq*"
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff   = 9600
+against   = "pin"
+
 [[timing.port]]
 name      = "cha_*"
 modes     = ["func"]

@@ -140,6 +140,20 @@ output_ns = [0.0, 4.5]
 load_ff   = 10000
 
 [[timing.port]]
+name      = "cha_dq*"
+modes     = ["bist"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff   = 9600
+
+[[timing.port]]
+name      = "chb_dq*"
+modes     = ["bist"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff   = 9600
+
+[[timing.port]]
 name      = "cha_*"
 modes     = ["bist"]
 input_ns  = [0.0, 10.0]
@@ -156,7 +170,9 @@ load_ff   = 10000
 # Scan modes, tester timing. Inputs keep the plan's sg13g2_buf_4 driver
 # and outputs the board loads, as in the functional mode. DQ has no
 # driver, as in the functional entries: the constraints give it the edge
-# of a driver into its 10 pF board load.
+# of a driver into its load. DQ carries the package's 9.6 pF, which with
+# the pad's own 0.27 pF stays inside the pad's 10 pF tables; every other
+# channel pin carries 10 pF.
 [[timing.port]]
 name     = "rst_n"
 modes    = ["shift", "capture"]
@@ -176,6 +192,20 @@ name      = "htx_*"
 modes     = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 load_ff   = 10000
+
+[[timing.port]]
+name      = "cha_dq*"
+modes     = ["shift", "capture"]
+input_ns  = [5.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff   = 9600
+
+[[timing.port]]
+name      = "chb_dq*"
+modes     = ["shift", "capture"]
+input_ns  = [5.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff   = 9600
 
 [[timing.port]]
 name      = "cha_*"
