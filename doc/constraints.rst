@@ -197,7 +197,8 @@ Item                      Value
 Input driver              ``sg13g2_buf_4`` on every input, clocks included
 DQ input edge             3.5 ns (10 to 90%) for setup and 1.6 ns for hold at
                           ``cha_dq*`` and ``chb_dq*`` (section 3.5)
-Board load                10 pF on every output and inout, 20 pF on ``nand_wp_n``
+Board load                9.6 pF on ``cha_dq*`` and ``chb_dq*``, 10 pF on every
+                          other output, 20 pF on ``nand_wp_n`` (package rule below)
 Maximum fanout            8
 Maximum transition        4.5 ns for the design. The board nets reach about 3.8 ns at
                           10 pF and 4.2 ns at 20 pF at the slow corner. The cells keep
@@ -206,6 +207,11 @@ On-chip variation         5% early and late on cell and net delays, 10% on the t
                           ``sg13g2_IOPadAnalog`` pads, whose model is the same in
                           every corner
 ========================  ============================================================
+
+The package must hold each DQ net to at most 9.6 pF and every other channel
+pin to at most 10 pF. The bidirectional pad's tables end at 10 pF at its
+pin, and the pad's own 0.27 pF input capacitance sits on that pin, which
+leaves 9.6 pF for the package, board and dies.
 
 3.4 Read capture loop
 ---------------------
@@ -257,8 +263,8 @@ loop bound.
 3.5 DQ input edge
 -----------------
 
-The dies drive DQ into the same 10 pF board load that the chip's pads
-drive, so the constraints give the DQ inputs the edge of such a driver at
+The dies drive DQ into the same board load (at most 9.6 pF) that the
+chip's pads drive, so the constraints give the DQ inputs the edge of such a driver at
 the pin rather than a core cell's. The specification's channel entries name
 no driver for this reason. The input arc of ``sg13g2_IOPadInOut16mA`` is
 characterized for edges up to 3.5 ns (10 to 90%), and the same pad's own

@@ -112,21 +112,24 @@ The pad timing is signed off with the loads listed below. Inputs other than
 the DQ pins are driven by the equivalent of ``sg13g2_buf_4``. The DQ pins
 are driven by the dies (section 8).
 
-=================  ======================  =====  ===========================================
-Interface          Pins                    Load   Output pad
-=================  ======================  =====  ===========================================
-Host link          ``hrx_*``, ``htx_*``    10 pF  ``IOPadOut16mA``
-Channel A          ``cha_*``               10 pF  ``IOPadInOut16mA`` (DQ), ``IOPadOut16mA``
-Channel B          ``chb_*``               10 pF  as channel A
-SPI                ``spi_*``               10 pF  ``IOPadOut16mA``
-Write protect      ``nand_wp_n``           20 pF  ``IOPadOut30mA``
-=================  ======================  =====  ===========================================
+=================  ======================  ======  ===========================================
+Interface          Pins                    Load    Output pad
+=================  ======================  ======  ===========================================
+Host link          ``hrx_*``, ``htx_*``    10 pF   ``IOPadOut16mA``
+Channel A DQ       ``cha_dq*``             9.6 pF  ``IOPadInOut16mA``
+Channel A control  other ``cha_*``         10 pF   ``IOPadOut16mA``
+Channel B          ``chb_*``               as A    as channel A
+SPI                ``spi_*``               10 pF   ``IOPadOut16mA``
+Write protect      ``nand_wp_n``           20 pF   ``IOPadOut30mA``
+=================  ======================  ======  ===========================================
 
-The package must hold each channel pin at 10 pF or less, counting its trace
-and every die input on it, because the bidirectional pads are characterized
-only up to 10 pF. A larger load is outside the pad data and is not covered
-by the sign-off. ``nand_wp_n`` is one output that the package joins to the
-write protect of all eight dies. There are no ready/busy pins, because the
+The package must hold each DQ net at 9.6 pF or less and every other channel
+pin at 10 pF or less, counting its trace and every die pin on it. The
+bidirectional pad's tables end at 10 pF at its pin, and the pad adds its
+own 0.27 pF input capacitance there, so 9.6 pF is what the package, board
+and dies may add to a DQ net. A larger load is outside the pad data and is
+not covered by the sign-off. ``nand_wp_n`` is one output that the package
+joins to the write protect of all eight dies. There are no ready/busy pins, because the
 bridge polls the dies with Read Status.
 
 The interface timing that the board and the package must meet is listed

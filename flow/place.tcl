@@ -22,6 +22,42 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 save_stage 4_1_gplace
 
+# Tag match registers
+# The match compares match_slot with the slot of every tag row and
+# registers the result as match_tag within one core cycle. Global
+# placement put both registers about 1.1 mm west of the rows, beside the
+# completion queue's append logic, so the path crossed the core twice and
+# missed by 0.419 ns once routed (run R21). They are moved to the centre
+# of the rows' slot registers, and the full-cycle paths to the append
+# logic carry the distance instead.
+set block [ord::get_db_block]
+set row_x {}
+set row_y {}
+set match_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_core\.u_tags\.g_row\\?\[\d+\\?\]\.slot} $name]} {
+    set box [$inst getBBox]
+    lappend row_x [$box xMin]
+    lappend row_y [$box yMin]
+  } elseif {[regexp {^u_core\.(u_cpl\.match_slot|u_tags\.match_(tag|hit|multiple))} $name]} {
+    lappend match_registers $inst
+  }
+}
+if {[llength $row_x] == 0 || [llength $match_registers] == 0} {
+  error "tag match: [llength $row_x] row slot registers, [llength $match_registers] match registers"
+}
+set row_x [lsort -integer $row_x]
+set row_y [lsort -integer $row_y]
+set centre_x [lindex $row_x [expr {[llength $row_x] / 2}]]
+set centre_y [lindex $row_y [expr {[llength $row_y] / 2}]]
+foreach inst $match_registers {
+  $inst setLocation $centre_x $centre_y
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "Tag match registers moved to the rows' centre (%.1f, %.1f): %d" \
+  [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] [llength $match_registers]]
+
 # Port registers
 # The floorplan set the bank and spare port registers out at the corridor
 # ends and held them there. They are released for repair and legalization.
@@ -351,28 +387,103 @@ proc touches_macro {inst} {
   return 0
 }
 
-set evicted 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isCore]} {
-    continue
+proc clear_column {} {
+  global block column_x0 column_y0 column_x1 column_y1 side_halo
+  set evicted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$inst getPlacementStatus] ni {PLACED NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x <= $column_x0 || $x >= $column_x1 || $y <= $column_y0 || $y >= $column_y1 || [touches_macro $inst]} {
+      continue
+    }
+    if {$x - $column_x0 < $column_x1 - $x} {
+      $inst setLocation [expr {$column_x0 - $side_halo - [$master getWidth]}] [$box yMin]
+    } else {
+      $inst setLocation [expr {$column_x1 + $side_halo}] [$box yMin]
+    }
+    incr evicted
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x <= $column_x0 || $x >= $column_x1 || $y <= $column_y0 || $y >= $column_y1 || [touches_macro $inst]} {
-    continue
-  }
-  if {$x - $column_x0 < $column_x1 - $x} {
-    $inst setLocation [expr {$column_x0 - $side_halo - [$master getWidth]}] [$box yMin]
-  } else {
-    $inst setLocation [expr {$column_x1 + $side_halo}] [$box yMin]
-  }
-  incr evicted
+  puts "Cells moved out of the bank column: $evicted"
 }
-puts "Cells moved out of the bank column: $evicted"
+
+clear_column
 
 detailed_placement
+
+# Second setup repair
+# Moving the repair buffers out of the column and legalizing cost up to
+# 0.37 ns on paths that the first repair had met (-0.243 ns at slow into
+# u_decode.payload_count, run R22's first placement). Repair runs again on
+# the legal placement, and its new cells are cleared from the column and
+# legalized in turn.
+estimate_parasitics -placement
+set_false_path -setup -from $repair_inputs
+set_false_path -setup -to $repair_outputs
+hold_wrappers 1
+repair_timing -setup -setup_margin 0.3
+remove_rebuffer_chains
+hold_wrappers 0
+unset_path_exceptions -setup -from $repair_inputs
+unset_path_exceptions -setup -to $repair_outputs
+unset_case_analysis [get_ports {scan_en test_mode}]
+clear_column
+detailed_placement
+
+# A_DIN drivers
+# An A_DIN pin within the reach above hangs on its port register alone.
+# On run R21 four such pins reached 0.711 ns once routed against the
+# macro's 0.595 ns, where placement had estimated at most 0.475 ns, so
+# the routed edge came out about 1.5 times the estimate. Each net is
+# judged by its estimated edge at the slow corner on the legal
+# placement: a drive-1 register over the bar becomes the drive-2 flop,
+# and any other driver gets a buffer beside the pin.
+estimate_parasitics -placement
+set din_bar    0.25
+set din_flop   [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set din_swaps  0
+set din_extra  0
+# The nets are listed before any change, since a swapped master leaves
+# the timer's edges stale for the pins read after it.
+set din_slow {}
+foreach pin [get_pins -hierarchical */A_DIN*] {
+  if {[get_property $pin slew_max] > $din_bar} {
+    lappend din_slow [sta::sta_to_db_pin $pin]
+  }
+}
+foreach iterm $din_slow {
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    $driver swapMaster $din_flop
+    incr din_swaps
+  } else {
+    regexp {(g_bank\\?\[\d+\\?\]|u_spare)} [[$iterm getInst] getName] -> short
+    set short [string map {\\ {} [ _ ] {} . _} $short]
+    buffer_beside_pin $iterm $din_buffer din_${short}_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+    incr din_extra
+  }
+}
+puts "A_DIN nets over $din_bar ns: $din_swaps registers to drive 2, $din_extra pin buffers"
+detailed_placement
+estimate_parasitics -placement
+set din_worst 0.0
+set din_pin ""
+foreach pin [get_pins -hierarchical */A_DIN*] {
+  if {[get_property $pin slew_max] > $din_worst} {
+    set din_worst [get_property $pin slew_max]
+    set din_pin [get_full_name $pin]
+  }
+}
+puts [format "A_DIN worst estimated edge at slow: %.3f ns at %s" $din_worst $din_pin]
 optimize_mirroring
 check_placement -verbose
 connect_supplies
