@@ -99,11 +99,27 @@ set_multicycle_path -setup 3 -from $channel_data
 set_multicycle_path -hold  2 -from $channel_data
 
 # Scan chain entries
-# Each chain starts on a cha_dq pad (scan_in in nb_core). The SCD pins on
-# the pads' nets exist only once the chains are stitched, and the stages
-# before stitching read this file too.
-set scan_entries [get_pins -of_objects [get_nets -of_objects [get_pins pad_cha_dq_*/p2c]] \
-                    -filter "lib_pin_name == SCD"]
+# Each chain starts on a cha_dq pad (scan_in in nb_core). The SCD pins
+# exist only once the chains are stitched, and the stages before
+# stitching read this file too. Repair can put buffers and delay cells
+# between a pad and its chain's first SCD pin, which then left the pad's
+# net and the exception below (run R22's global route, 4 delay cells on
+# cha_dq[7]), so the pins are followed through such cells.
+set scan_entries {}
+set scan_drivers [get_pins pad_cha_dq_*/p2c]
+for {set depth 0} {$depth < 16 && [llength $scan_drivers] > 0} {incr depth} {
+  set next_drivers {}
+  foreach driver $scan_drivers {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if {[get_property $load lib_pin_name] eq "SCD"} {
+        lappend scan_entries $load
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend next_drivers {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      }
+    }
+  }
+  set scan_drivers $next_drivers
+}
 
 if {[llength $scan_entries] > 0} {
   # The DQ pads are not a functional path into SCD, because scan_en is
