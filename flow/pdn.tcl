@@ -103,6 +103,91 @@ foreach name {VDD VSS} {
 }
 
 # ============================================================================
+# Follow-pin bridges
+# ============================================================================
+
+# Below the bank column's west end the follow-pins join the first strap
+# inside bank 0's halo to the side-band strap before it, and the column's
+# current headed for the south-west pads runs along them between the two
+# stacks (run R21: 104% of the Metal1 limit at 1.25 times). Each of those
+# rails gets a Metal5 bridge between the two straps' via stacks, which
+# overlaps the stacks' Metal5 and takes that current off Metal1. The
+# south band holds no pin escapes, so the Metal5 tracks are free there.
+set bridge_width 1.6
+set metal5       [$tech findLayer Metal5]
+
+set bank0 ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"
+      && ($bank0 eq "" || [[$inst getBBox] yMin] < [[$bank0 getBBox] yMin])} {
+    set bank0 $inst
+  }
+}
+set bank0_box [$bank0 getBBox]
+set halo_x0 ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= [$bank0_box xMin] && [$box xMax] >= [$bank0_box xMax]
+      && [$box yMin] <= [$bank0_box yMin] && [$box yMax] >= [$bank0_box yMax]} {
+    set halo_x0 [$box xMin]
+  }
+}
+if {$halo_x0 eq ""} {
+  error "no halo found around [$bank0 getName]"
+}
+
+set bridges 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  set rails {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "TopMetal1" && [$box getWireShapeType] eq "STRIPE"
+          && [$box yMin] <= [$core_box yMin] && [$box yMax] >= [$bank0_box yMax]} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      } elseif {$layer eq "Metal1" && [$box getWireShapeType] eq "FOLLOWPIN"
+                && [$box yMax] <= [$bank0_box yMin]} {
+        lappend rails $box
+      }
+    }
+  }
+  set west {}
+  set east {}
+  foreach strap [lsort -integer -index 0 $straps] {
+    if {[lindex $strap 0] < $halo_x0} {
+      set west $strap
+    } elseif {$east eq ""} {
+      set east $strap
+    }
+  }
+  if {$west eq "" || $east eq ""} {
+    error "$name: no strap pair across the halo edge at [expr {$halo_x0 / double($dbu)}] um"
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  foreach rail $rails {
+    if {[$rail xMin] > [lindex $west 0] || [$rail xMax] < [lindex $east 1]} {
+      continue
+    }
+    set middle [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    set half   [expr {[um $bridge_width] / 2}]
+    odb::dbSBox_create $wire $metal5 [lindex $west 0] [expr {$middle - $half}] \
+      [lindex $east 1] [expr {$middle + $half}] STRIPE
+    incr count
+  }
+  if {$count == 0} {
+    error "$name: no follow-pin below [$bank0 getName] spans its strap pair"
+  }
+  incr bridges $count
+}
+puts "Follow-pin bridges: $bridges"
+
+# ============================================================================
 # Pad feeds
 # ============================================================================
 
