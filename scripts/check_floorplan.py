@@ -17,6 +17,7 @@ SPARE_REACH = 100.0
 BACK_GAP_RANGE = (10.0, 15.0)
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SRAM_GRID_MARGIN = 5.0
+BRIDGE_WIDTH = 1.6
 SCAN_CHAINS = 8
 BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SPARE_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -498,12 +499,28 @@ def check_fixed_blocks(block):
         print(f"blocks: {len(fixed)} fixed cells on rows, clear of macros, halos and the keep-out")
 
 
+# Metal5 outside the SRAMs is allowed only as a rail bridge: a strap no
+# wider than BRIDGE_WIDTH along a follow-pin of its own net, centred on it,
+# below the bank column.
+def is_bridge(box, rails, column_bottom, dbu):
+    if box.yMax() > column_bottom or box.yMax() - box.yMin() > round(BRIDGE_WIDTH * dbu):
+        return False
+    middle = (box.yMin() + box.yMax()) // 2
+    return any(abs(middle - rail_middle) <= 1 and x0 <= box.xMin() and box.xMax() <= x1
+               for rail_middle, x0, x1 in rails)
+
+
 def check_layers(block):
     core = block.getCoreArea()
-    margin = round(SRAM_GRID_MARGIN * block.getDbUnitsPerMicron())
+    dbu = block.getDbUnitsPerMicron()
+    margin = round(SRAM_GRID_MARGIN * dbu)
     srams = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    column_bottom = min((sram.yMin() for sram in srams), default=core.yMin())
     routed = 0
     for net in block.getNets():
+        rails = [((box.yMin() + box.yMax()) // 2, box.xMin(), box.xMax())
+                 for wire in net.getSWires() for box in wire.getWires()
+                 if not box.isVia() and box.getWireShapeType() == "FOLLOWPIN"]
         for wire in net.getSWires():
             for box in wire.getWires():
                 if box.isVia():
@@ -521,7 +538,8 @@ def check_layers(block):
                                                       and box.xMax() <= sram.xMax() + margin
                                                       and box.yMin() >= sram.yMin() - margin
                                                       and box.yMax() <= sram.yMax() + margin
-                                                      for sram in srams):
+                                                      for sram in srams) \
+                            and not is_bridge(box, rails, column_bottom, dbu):
                         fail("layers", f"{net.getName()} Metal5 strap outside the SRAMs")
                     elif layer == "TopMetal2" and inside:
                         fail("layers", f"{net.getName()} TopMetal2 strap inside the core")

@@ -232,6 +232,42 @@ def test_wire_on_topmetal1_fails(tmp_path):
     assert "FAIL layers: signal n1 on TopMetal1" in output, output
 
 
+# Bank 0 with a VSS follow-pin below it and a Metal5 strap, on the rail
+# as a bridge or one row off it.
+BRIDGE_TEMPLATE = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN sittellon_nb ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2585000 2585000 ) ;
+ROW row_bottom CoreSite 400800 400680 N DO 3716 BY 1 STEP 480 0 ;
+COMPONENTS 1 ;
+    - u_core.g_bank\\[0\\].u_port.u_sram.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 900480 507360 ) FS ;
+END COMPONENTS
+SPECIALNETS 1 ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED Metal1 440 + SHAPE FOLLOWPIN ( 701020 408240 ) ( 2235480 408240 )
+      NEW Metal5 1600 + SHAPE STRIPE ( 835300 {y} ) ( 941300 {y} ) ;
+END SPECIALNETS
+END DESIGN
+"""
+
+
+def test_rail_bridge_is_not_flagged(tmp_path):
+    path = tmp_path / "case.def"
+    path.write_text(BRIDGE_TEMPLATE.format(y=408240))
+    output = run_file(path, LEFS + [SRAM_LEF])
+    assert "Metal5 strap outside the SRAMs" not in output, output
+    assert "layers: no routed signal net" in output, output
+
+
+def test_metal5_strap_off_the_rail_fails(tmp_path):
+    path = tmp_path / "case.def"
+    path.write_text(BRIDGE_TEMPLATE.format(y=412020))
+    output = run_file(path, LEFS + [SRAM_LEF])
+    assert "FAIL layers: VSS Metal5 strap outside the SRAMs" in output, output
+
+
 def test_wire_in_keepout_fails(tmp_path):
     path = tmp_path / "case.def"
     path.write_text(ROUTE_TEMPLATE.format(layer="Metal3").replace("( 1000500 1002000 ) ( 1100500 * )",
