@@ -691,8 +691,11 @@ the worst static drop was 1.33% on VSS streaming and 1.46% on VSS in bank
 density was 29.3% of the LEF limit (a Metal5 strap in bank 4's pass). The
 VSS follow-pin at (929.67, 408.24), in the rows under the bank column's
 west end beside the via stack at x = 938.30 um, carried 97.8, 99.4 and
-104.3% of the limit at 1.25 times. The follow-pins are reported as
-information by the project's check, and this one stands open.
+104.3% of the limit at 1.25 times. The project's check reported the
+follow-pins as information on that run. It now judges them at 70% like
+the other classes, and the grid carries Metal5 bridges over the rails
+below the column's west end (floorplan document, section 6.1). No full run
+has measured them yet.
 
 10.1 Workload windows
 ---------------------
@@ -873,12 +876,13 @@ Via2              0.4        same stack                     0.243   4 cuts   14.
 Via1              0.4        same stack                     0.243   4 cuts   14.2   14.4   15.2
 ================  =========  =============================  ======  =======  =====  =====  ======
 
-Every judged class stays below 30% of the LEF limit. The follow-pins are
-not judged by the check (floorplan document, section 6.4), but they exceed
-70% of the limit in every window and the limit itself in the bank 4
-window. The worst is the rail of the row below the west end of bank 0,
-which carries 0.36 mA at the window's power between x = 889 and 923 um,
-beside the via stack at x = 938.3 um. Cell pins read up to 125% for the
+Every class that the check judged on run R20 stays below 30% of the LEF
+limit. The follow-pins were not judged then, and they exceed 70% of the
+limit in every window and the limit itself in the bank 4 window. The worst
+is the rail of the row below the west end of bank 0, which carries 0.36 mA
+at the window's power between x = 889 and 923 um, beside the via stack at
+x = 938.3 um. Its cause and the Metal5 bridges that followed are described
+in the record "Run R21, follow-pins below the bank column", section 1. Cell pins read up to 125% for the
 reason given in the floorplan document, section 6.4.
 
 The specification, section 7.4, reads the cut figures per um2 of cut
@@ -911,4 +915,5 @@ The following were not run: a dynamic or vector-based drop analysis, the
 BIST passes of the other ten macros as windows of their own, the slow and
 fast corners, and the I/O supplies (IOVDD and IOVSS), which the IR check
 does not analyse. The follow-pin currents over 70% and the reading of
-the cut limits stand open.
+the cut limits stand open. The follow-pins now fail the check until a full
+run on the bridged grid shows them below 70%.

@@ -437,7 +437,10 @@ the figures of run R21 where a sign-off check bears on a finding.
        draws more in the core (71.1 mW) than this window. The Metal1
        follow-pin at (929.67, 408.24) um under the bank column's west end
        reaches 97.8% of the limit in this window and up to 104.3% in bank 4's
-       BIST pass, and is listed as open.
+       BIST pass, and is listed as open. The check now judges the
+       follow-pins at 70% and fails on a rail over it, and the grid adds
+       Metal5 bridges over the rails there, which no full run has measured
+       yet.
    * - R28
      - A core reset clears the slots while the host still counts two credits
        and four programs in flight. If the chip restarts at six and also

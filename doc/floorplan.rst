@@ -328,6 +328,9 @@ Core straps        TopMetal1   6          100        vertical, VDD and VSS 50 um
                                                      level
 SRAM straps        Metal5      1.6        30         over each macro, crossing its Metal4
                                                      VDD!, VDDARRAY! and VSS! pins
+Rail bridges       Metal5      1.6        7.56       over each follow-pin below bank 0, from
+                                                     the side-band strap west of bank 0's
+                                                     halo to the first strap inside it
 =================  ==========  =========  =========  ===========================================
 
 The core straps' offset puts one strap in each side halo of the bank
@@ -343,6 +346,22 @@ full-width stack would block 6 um of Metal2 and Metal4 at every rail. The
 ring's corners are kept by building the grid without trimming, and the
 short TopMetal1 stubs that this leaves between the keep-out and the ring
 are removed.
+
+Below the bank column's west end the follow-pins cross two straps of each
+net, the side-band strap (VSS at x = 838.3 um, VDD at 788.3 um) and the
+first strap inside bank 0's halo (938.3 and 888.3 um). The second one
+carries the current of the column's west end toward the south-west pads,
+and part of that current runs along the rails from its via stacks to those
+of the side-band strap. On run R21 a VSS rail there carried 104% of the
+Metal1 limit at 1.25 times. Each of the 13 follow-pins between the core's
+south edge and bank 0 therefore carries a Metal5 bridge between the two
+stacks, which overlaps the stacks' own Metal5 and takes the current off
+Metal1. The floorplan check accepts Metal5 outside the SRAMs only as
+such a bridge, centred on a follow-pin of its own net below the column and
+at most 1.6 um wide. The band holds no pin escapes. Each bridge takes
+about five Metal5 tracks over its 106 um. Between x = 835 and 891 um, where
+the VDD and VSS bridges overlap, they take 65 of the 110 tracks of the
+46 um band.
 
 The ring's via stacks down to the follow-pins land on TopMetal1. Where a
 VSS underpass runs below the VDD ring, the VDD ring's stacks over it would
@@ -407,7 +426,10 @@ Follow-pin, 0.44 um       0.01 mA                   0.31 mA        3%
 ========================  ========================  =============  ======
 
 No element comes near its limit, so the widths are set by the static drop
-and by the routing tracks that the straps and via stacks take.
+and by the routing tracks that the straps and via stacks take. The
+follow-pin figure counts only the cells of the rail's own rows. A rail that
+joins two straps of one net at different potentials also carries current
+from one stack to the other, as below the column's west end (section 6.1).
 
 6.4 Current-density check
 -------------------------
@@ -443,12 +465,13 @@ pad connections     pad feed straps and underpasses outside the  yes
                     rings
 ring                core ring                                    yes
 straps              TopMetal1 core straps, Metal5 SRAM straps    yes
+                    and rail bridges
 vias                every supply via and its metal, except the   yes
                     pad landings
 pad landings        TopVia2 arrays on the VSS pads' TopMetal1    yes
                     buses
 pad cells           bond pads and the pad ring's supply buses    yes
-rails               Metal1 follow-pins                           no
+rails               Metal1 follow-pins                           yes
 SRAM pins           the macros' Metal4 supply pins               no
 cell pins           standard-cell supply pins                    no
 ==================  ===========================================  =========
@@ -479,8 +502,10 @@ SRAM pins         Metal4 VSS! pin of bank 0                  0.268     2.81 um  
 cell pins         Metal1 pin of a fanout buffer              0.288     0.25 um       115.2
 ================  =========================================  ========  ============  =======
 
-Every judged class stays below 19% of the LEF limit, so the check passes.
-The follow-pins, SRAM pins and cell pins are given for information only.
+Every class that the check judged on that run stays below 19% of the LEF
+limit. The follow-pins were given for information only up to run R21, and
+their 90.9% would fail the check now. The SRAM pins and cell pins are given
+for information only.
 The current files show that the solver joins all shapes of one pin
 without resistance, so along a row of abutting cells a follow-pin's
 current crosses the short gaps between cell pins, and a pin stub can carry

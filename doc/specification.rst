@@ -514,6 +514,8 @@ ring. Inside the core, TopMetal1 straps run vertically from the north side of
 the ring to the south side and join the Metal1 follow-pins through via stacks
 at every crossing. Over each SRAM, horizontal Metal5 straps cross the Metal4
 VDD!, VDDARRAY! and VSS! stripes and join the TopMetal1 straps through TopVia1.
+Below the column's west end, Metal5 bridges over the follow-pins join the
+via stacks of the side-band strap and the first strap inside bank 0's halo.
 The TopMetal1 straps above the keep-out end at its north edge and are fed
 from the north alone. The south and west supply pads nearest the keep-out feed the ring
 around it, one way each. Signoff feeds the grid at the pads alone, with
@@ -639,7 +641,8 @@ in which one macro is accessed in every cycle. That macro draws
 256x64 macro carries two 4 um Metal5 straps over its VDD! stripes, two over
 its VDDARRAY! stripes and three for VSS!. With 20 cuts at each pin crossing
 this gives at least 2,560 Via4 cuts per supply group. The current density is checked by a project script on
-signoff's current files, not by signoff itself.
+signoff's current files, not by signoff itself, and that script holds the
+Metal1 follow-pins to the same 70%.
 
 The grid is set by the IR budget everywhere. The current-density limits need
 far less metal than the IR budget gives, except at Via1, where a rail crossing

@@ -29,7 +29,7 @@ CLASSES = [
     ("vias",            True),
     ("pad landings",    True),
     ("pad cells",       True),
-    ("rails",           False),
+    ("rails",           True),
     ("SRAM pins",       False),
     ("cell pins",       False),
 ]

@@ -41,6 +41,14 @@ def test_strap_over_the_bar_fails():
     assert last_line(output) == "CURRENT DENSITY FAIL"
 
 
+def test_rail_over_the_bar_fails():
+    code, output = run(os.path.join(CASES, "rail_over"))
+    assert code == 1, output
+    assert "FAIL rails: 104.3% of the LEF limit, VSS 0.459 mA at (240.00, 203.78)" in output
+    assert "(information)" not in output.split("rails", 1)[1].splitlines()[0]
+    assert last_line(output) == "CURRENT DENSITY FAIL"
+
+
 def test_landing_array_over_the_bar_fails():
     code, output = run(os.path.join(CASES, "via_array_over"))
     assert code == 1, output

@@ -62,7 +62,9 @@ Open, each with its row in `signoff/pending`:
 - the own clock report (spread 0.415 ns, bank 4 and 5 offsets up to
   1.595 ns);
 - the Metal1 rail under the bank column's west end, 104% of the LEF limit at
-  1.25 times in one macro's BIST pass;
+  1.25 times in one macro's BIST pass; the grid has since gained Metal5
+  bridges over those rails and the current-density check now judges the
+  rails, neither yet measured in a full run;
 - limits item: the DQ pad pins' 10 pF board load plus the pad's own input
   capacitance passes the pad tables' range;
 - tool items: power, IR and the final netlist's gate-level bench, which
