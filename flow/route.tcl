@@ -76,8 +76,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 
+# The detailed route needs 0.05 ns of core_clk setup in hand at slow.
+# Repair to a 0.05 ns margin left 0.027 ns after the incremental routes
+# (run R22), so it aims at 0.15 ns.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.08 -verbose
 global_route -start_incremental
@@ -94,7 +97,7 @@ check_placement -verbose
 # overflow remains, so the report goes before the last one.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.15 -verbose
 remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
