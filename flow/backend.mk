@@ -17,7 +17,7 @@ KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
 .PHONY: cts route finish eco gds views picture cts-clock-report clock-report cell-origin origin-picture \
-        pad-order views-check
+        pad-order views-check tree-report
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
@@ -164,6 +164,18 @@ cts-clock-report: $(STAGE_DIR)/5_cts.odb
 
 clock-report: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)
+
+# The core_clk tree by purpose and level, with every driver's load on
+# placement estimates, or on TREE_SPEF (a slow-corner SPEF) when given.
+# TREE_ODB=$(STAGE_DIR)/final.odb reports the finished chip.
+TREE_ODB  ?= $(STAGE_DIR)/5_cts.odb
+TREE_SPEF ?=
+
+tree-report: $(TREE_ODB)
+	@mkdir -p $(REPORTS)
+	openroad -python -exit -no_init -threads 1 scripts/tree_report.py $(TREE_ODB) \
+	  $(if $(TREE_SPEF),--spef $(TREE_SPEF)) --cells $(REPORTS)/tree_$(basename $(notdir $(TREE_ODB))).tsv \
+	  --output $(REPORTS)/tree_$(basename $(notdir $(TREE_ODB))).txt
 
 # Placed cells by origin, for the run records
 cell-origin: $(STAGE_DIR)/final.odb

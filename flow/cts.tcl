@@ -164,11 +164,17 @@ $miso_inverter disconnect
 # builder otherwise moved it 0.9 mm, to the middle of its sinks (run R21).
 $spi_mux setPlacementStatus LOCKED
 
+# Leaves are built as buf_4 and sized to their load after the tree. The
+# builder's own choice, buf_16 everywhere, and its dummy loads gave 3,238
+# tree cells of 115,267 um2 on run R21. The dummy loads are left out,
+# because only the port registers have a skew target and taps balance them.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -apply_ndr none \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -dont_use_dummy_load \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -198,6 +204,170 @@ puts "SPI root buffers beside the mux: $root_buffers"
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Leaf drivers
+# ============================================================================
+
+# Load of a net at the slow corner in fF, pins and estimated wire.
+proc net_load {net} {
+  set scene [sta::find_scene slow]
+  set sta_net [get_nets [$net getName]]
+  return [expr {1e15 * ([$sta_net pin_capacitance $scene max] + [$sta_net wire_capacitance $scene max])}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# A leaf is a builder buffer with no other buffer behind it.
+proc tree_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [net_loads $net] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+# The builder gives a clock gate's registers an H-tree without sink
+# clustering, and a die-queue entry's registers spread over 700 um, so
+# a leaf there drove five registers over 650 um of wire (110 fF on
+# placement estimates, 0.34 pF once routed on run R21). A leaf over the
+# load limit has its registers cut into groups along their longer side,
+# each group with a copy of the buffer at its middle, as far as its
+# parent's fanout allows.
+set max_fanout      8
+set leaf_load_limit 50.0
+set split_count 0
+set unsplit {}
+foreach leaf [tree_leaves] {
+  set net  [output_net $leaf]
+  set load [net_load $net]
+  if {$load <= $leaf_load_limit} {
+    continue
+  }
+  set input [[$leaf findITerm A] getNet]
+  set sinks [net_loads $net]
+  set room  [expr {$max_fanout - [llength [net_loads $input]]}]
+  set parts [expr {min(int(ceil($load / $leaf_load_limit)), [llength $sinks], $room + 1)}]
+  if {$parts < 2} {
+    lappend unsplit [$leaf getName]
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [iterm_location $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [iterm_location $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [iterm_location $a] $axis] - [lindex [iterm_location $b] $axis]}
+  }} $axis] $sinks]
+  set size [expr {int(ceil([llength $ordered] / double($parts)))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {[llength $group] == 0} {
+      break
+    }
+    set x [expr {round([mean [lmap iterm $group {lindex [iterm_location $iterm] 0}]])}]
+    set y [expr {round([mean [lmap iterm $group {lindex [iterm_location $iterm] 1}]])}]
+    if {$part == 0} {
+      $leaf setLocation $x $y
+      continue
+    }
+    set name clkbuf_split_$split_count
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input
+    set copy_net [odb::dbNet_create $block clknet_split_$split_count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr split_count
+  }
+}
+puts "Leaf buffers added by splitting: $split_count"
+puts "Leaves over $leaf_load_limit fF without fanout room: [llength $unsplit] $unsplit"
+estimate_parasitics -placement
+
+# Buffers between a clock gate and its leaves. A buf_16 there drove two
+# buf_4 leaves and put 16 fF on the slgcp_1.
+proc gated_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set queue [list [output_net $inst]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [net_loads $net] {
+        set load [$iterm getInst]
+        if {[string match clkbuf_* [$load getName]]} {
+          lappend buffers $load
+          lappend queue [output_net $load]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# Leaves, then the gate subtrees from their leaves up, get the smallest
+# buffer whose edge stays within 0.15 ns at the slow corner on twice the
+# estimated load, since the worst routed leaf load was three times the
+# largest estimate. That keeps the register clock pins clear of the ECO's
+# 135 ps probe at the typical corner. The limits follow from each size's
+# output slope in the library.
+set leaf_sizes {sg13g2_buf_4 40.0 sg13g2_buf_8 85.0 sg13g2_buf_16 1e9}
+set sized [dict create]
+set leaves [tree_leaves]
+set gate_trunk [lreverse [lmap buffer [gated_buffers] {expr {$buffer in $leaves ? [continue] : $buffer}}]]
+foreach buffer [concat $leaves $gate_trunk] {
+  set load [net_load [output_net $buffer]]
+  foreach {master limit} $leaf_sizes {
+    if {$load <= $limit} {
+      break
+    }
+  }
+  if {[[$buffer getMaster] getName] ne $master} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  dict incr sized $master
+}
+puts "Leaf and gate subtree buffer sizes: $sized"
 estimate_parasitics -placement
 
 # ============================================================================
@@ -302,7 +472,6 @@ proc tree_nets {root} {
 # are Elmore estimates on the clock RC with the buffer's drive.
 # A tap adds a load to its tree net, whose driver is held to the fanout
 # limit of 8 like any other.
-set max_fanout       8
 set tap_buffer       sg13g2_buf_8
 set tap_buffer_delay 0.15
 set repeater_length  300.0
@@ -496,7 +665,7 @@ proc drop_tap {point} {
 # Tap estimates miss by up to a few tenths of a nanosecond where many
 # points move at once, so the balance is measured and corrected in rounds,
 # each against the mean that the round before left.
-set balance_rounds 5
+set balance_rounds 8
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set port_mean [mean [lmap name $balanced_pins {arrival [get_pins [escaped $name]]}]]
   set points [dict create]
