@@ -60,9 +60,41 @@ Setting                         Value
 ==============================  =====================================
 Buffers                         ``sg13g2_buf_4``, ``_8``, ``_16``
 Root buffer                     ``sg13g2_buf_16``
+Sink buffer                     ``sg13g2_buf_4``, sized after the tree
+Dummy loads                     none
 Leaf cluster                    8 sinks, 60 um across
 Clock-gate cluster              8 gates, 100 um across
 Distance between buffers        200 um
+==============================  =====================================
+
+Left to its defaults, the builder took ``sg13g2_buf_16`` for every buffer
+and added dummy loads to the lighter branches, which gave 3,238 tree cells
+of 115,267 um2 on run R21. The leaves are now built as ``sg13g2_buf_4`` and
+sized to their load once the tree stands. No dummy loads are added, because
+only the port registers have a skew target, and taps balance them
+(section 2.3).
+
+The builder gives the registers behind a clock gate an H-tree without sink
+clustering. The 40 registers of a die-queue entry spread over about 700 um,
+so each leaf there drove five registers over about 650 um of wire, 0.11 pF
+on placement estimates and up to 0.34 pF once routed on run R21. Their
+clocks arrived late, and hold repair behind them took most of that run's
+global route. A leaf whose estimated load exceeds 50 fF is therefore split.
+Its registers are cut into groups along the longer side of their spread,
+and each group gets a copy of the leaf at its middle, as far as the fanout
+limit of 8 at the parent allows. Every leaf, and every buffer between a
+clock gate and its leaves, then gets the smallest buffer whose edge stays
+within 0.15 ns at the slow corner on twice its estimated load. The factor
+covers the routed loads, and the edge keeps the register clock pins clear
+of the ECO's 135 ps probe at the typical corner (section 7). The limits
+below follow from each buffer's output slope in the slow library.
+
+==============================  =====================================
+Estimated load                  Buffer
+==============================  =====================================
+up to 40 fF                     ``sg13g2_buf_4``
+40 to 85 fF                     ``sg13g2_buf_8``
+over 85 fF                      ``sg13g2_buf_16``
 ==============================  =====================================
 
 The falling-edge read capture registers of both channels share one clock
@@ -97,16 +129,22 @@ buffer. A branch longer than 300 um gets a second buffer at the tree net, so
 that the tree sees one buffer input and not the wire. Where no tree net is
 early enough, the earliest one within 1,200 um serves. A tap adds a load to
 its tree net, so only tree nets with room for one more load are offered, and
-every tree driver stays within the fanout limit of 8.
+every tree driver stays within the fanout limit of 8. A tap that comes out
+earlier than its target by more than half a buffer delay gets
+``sg13g2_buf_8`` cells in series beside its pins, one for each 0.15 ns of
+the shortfall. The read strobe taps are not lengthened, because their
+target is a latest arrival.
 
-The macro offset is aimed at 1.15 ns, the middle of the window of 0.8 to
-1.5 ns that the specification allows (specification, section 5.3), because
+The macro offset is aimed at 1.15 ns, the middle of the window of 0.8 to 1.5
+ns that the specification allows (specification, section 5.3), because
 routing moved the offsets by -0.12 to +0.21 ns from their estimates on run
-R20. The spare RAM stands in the east band, and its tap starts on that side
-of the bank column. On run R20 its branch came from the west band across
-the column and arrived 0.28 ns later once routed, which left the spare's
-offset at 0.685 ns. A macro's port registers are the registers of
-its bank port that launch its inputs or capture ``A_DOUT``.
+R20. Before the taps were lengthened, the nearest tree nets left the bank 4
+and 5 taps 0.11 and 0.17 ns early, and those two offsets reached 1.595 and
+1.585 ns once routed on run R21. The spare RAM stands in the east band, and
+its tap starts on that side of the bank column. On run R20 its branch came
+from the west band across the column and arrived 0.28 ns later once routed,
+which left the spare's offset at 0.685 ns. A macro's port registers are the
+registers of its bank port that launch its inputs or capture ``A_DOUT``.
 
 The read strobe must reach its pin within 8.3 ns of its launching edge. The
 test-mode gate and the pad take about 5.6 ns into the 10 pF board load, and
@@ -159,7 +197,7 @@ are compared with the common mean. Where a group lies more than 50 ps off,
 its clock gate (for gated registers) or its leaf driver (for free ones)
 moves to a tap that makes up the difference. Tap estimates miss by up to a
 few tenths of a nanosecond when many points move at once, so the balance is
-measured and corrected in up to five rounds. A balance tap starts on its
+measured and corrected in up to eight rounds. A balance tap starts on its
 load's own side of the bank column, because no layer crosses the column
 vertically. The gated high halves of the bank ports otherwise arrive about
 0.5 ns after the low halves. The column for this purpose is the ten banks
@@ -176,6 +214,19 @@ source's falling edge, half a period after the rising one. Their latency is
 that arrival less half a period. Pad and buffers make the falling edge
 about 0.7 ns slower than the rising one, and a balance on the rising edge
 would leave these registers that far from the mean.
+
+Placement estimates give every clock wire the platform's one clock RC. Once
+routed, long branches ride Metal4 and Metal5, whose resistance is about a
+quarter of that figure, and short ones pick up the higher capacitance of
+Metal2 and Metal3. On a global route of the tree stage's database (scripts
+of commit a537374), the port registers on branches of 900 to 1,300 um
+arrived 0.33 ns earlier against the mean than estimated, those on branches
+of 300 to 600 um 0.12 ns later, and the spread grew from 0.089 to 0.498 ns.
+That is the growth from 0.148 ns at the tree stage to 0.415 ns in the views
+that run R21 showed. The balance still works on placement estimates, so this
+growth stands open. A balance on the tree stage's own global route was
+tried, and its results are given in the record "Run R21, clock trees",
+section 3.
 
 The macro clock taps follow the balance, so that each offset is taken from
 the balanced mean of its port registers. The trees carry no wide-spacing
@@ -196,6 +247,23 @@ corner, on a macro clock pin that is not ahead at another corner, and on any
 line or section that it cannot read. ``make cts-clock-report`` judges the
 tree stage's file, on placement parasitics, and the views stage judges the
 three corners of the finished chip, on extracted parasitics.
+
+2.5 Tree report
+---------------
+
+``scripts/tree_report.py`` (``make tree-report``) follows the ``core_clk``
+tree from the pad's output and lists its cells by purpose and by level,
+with their masters, area and power at the slow corner with every clock
+running. It also gives the load of every driver, as pin and estimated wire
+capacitance and fanout, and writes one line per tree cell to
+``reports/tree_5_cts.tsv``. A builder buffer is a leaf when no other buffer
+hangs on it, and it belongs to a gate subtree when a clock gate lies above
+it. Taps, dummy loads, clock inverters and repair buffers are known by
+their names. The report fails on a missing database, a root without a
+clock net and a tree cell of no known purpose, and with ``--leaf-limit``
+on a leaf over that load. ``TREE_ODB`` names another database, such as
+``final.odb``, and ``TREE_SPEF`` a slow-corner SPEF to use in place of the
+placement estimates.
 
 3 Timing repair
 ===============

@@ -454,7 +454,7 @@ proc tree_nets {root} {
       set inst [$iterm getInst]
       lappend places [concat [iterm_location $iterm] [arrival [sta_pin $iterm]]]
       if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
-          && ![regexp {^clk(tap|rep)_} [$inst getName]]} {
+          && ![regexp {^clk(tap|rep|pad)_} [$inst getName]]} {
         set next [[$inst findITerm X] getNet]
         if {$next ne "NULL"} {
           lappend queue $next
@@ -594,6 +594,24 @@ proc hang_on_tap {nets pins target name {keep_side 0}} {
   return [list $estimate $output]
 }
 
+# Buffers in series ahead of the pins of a tap that came out early, one
+# for each buffer delay of the shortfall.
+proc lengthen_tap {pins estimate target output name} {
+  global tap_buffer_delay
+  set extra [expr {max(int(round(($target - $estimate) / $tap_buffer_delay)), 0)}]
+  lassign [iterm_location [lindex $pins 0]] x y
+  for {set index 0} {$index < $extra} {incr index} {
+    set output [add_buffer clkpad_${name}_$index $x $y $output]
+  }
+  if {$extra > 0} {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+  }
+  return $extra
+}
+
 # ============================================================================
 # Port register balance
 # ============================================================================
@@ -644,15 +662,11 @@ proc balance_point {iterm} {
 # A point that already hangs on a tap of its own loses that tap before it
 # moves again.
 proc drop_tap {point} {
-  set block [ord::get_db_block]
   set net [$point getNet]
   $point disconnect
-  foreach prefix {clktap_ clkrep_} {
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-      return
-    }
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     set driver [[lindex [$net getITerms] 0] getInst]
-    if {![string match $prefix* [$driver getName]]} {
+    if {![regexp {^clk(pad|tap|rep)_} [$driver getName]]} {
       return
     }
     set input [[$driver findITerm A] getNet]
@@ -664,7 +678,9 @@ proc drop_tap {point} {
 
 # Tap estimates miss by up to a few tenths of a nanosecond where many
 # points move at once, so the balance is measured and corrected in rounds,
-# each against the mean that the round before left.
+# each against the mean that the round before left. Where the nearest
+# tree nets leave a tap early, it is lengthened by buffers in series.
+# Without them two channel B DQ capture registers stayed 0.155 ns early.
 set balance_rounds 8
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set port_mean [mean [lmap name $balanced_pins {arrival [get_pins [escaped $name]]}]]
@@ -692,7 +708,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   foreach move $moves {
     lassign $move point target
     drop_tap $point
-    hang_on_tap $core_nets [list $point] $target balance_${round}_$index 1
+    set name balance_${round}_$index
+    lassign [hang_on_tap $core_nets [list $point] $target $name 1] estimate output
+    lengthen_tap [list $point] $estimate $target $output $name
     incr index
   }
   estimate_parasitics -placement
@@ -707,7 +725,10 @@ set core_nets [tree_nets $core_root]
 # Macro clock pins, ahead of their port registers by the offset. The
 # specification allows 0.8 to 1.5 ns at the slow corner, and the taps aim
 # at the middle, since routing moved the offsets by -0.12 to +0.21 ns
-# from their estimates (run R20).
+# from their estimates (run R20). A tap that comes out early is lengthened
+# like a balance tap, since the nearest tree nets left the bank 4 and 5
+# taps 0.11 and 0.17 ns early, and those two reached 1.595 and 1.585 ns
+# once routed on run R21.
 set macro_offset 1.15
 foreach macro $macros {
   set name [plain [$macro getName]]
@@ -718,8 +739,11 @@ foreach macro $macros {
   # The spare RAM stands in the east band, and a branch from the far side
   # of the column ran 0.28 ns later once routed (run R20).
   set keep_side [expr {$short eq "u_spare"}]
-  hang_on_tap $core_nets [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]] \
-    [expr {$register_mean - $macro_offset}] [string map {[ _ ] {}} $short] $keep_side
+  set pins   [list [$macro findITerm A_CLK] [$macro findITerm A_BIST_CLK]]
+  set target [expr {$register_mean - $macro_offset}]
+  set tap    [string map {[ _ ] {}} $short]
+  lassign [hang_on_tap $core_nets $pins $target $tap $keep_side] estimate output
+  lengthen_tap $pins $estimate $target $output $tap
 }
 
 # Read strobe registers, each on its own tap. The target leaves 0.3 ns of
@@ -745,15 +769,9 @@ foreach name $strobe_pins {
 foreach {mux clock name} [list $hrx_mux hrx_clk hrx_mux $spi_mux spi_sck spi_mux] {
   set subtree [expr {[mean [dict get $port_arrivals $clock]] - [arrival [sta_pin [$mux findITerm A0]]]}]
   set target [expr {$port_mean - $subtree}]
-  lassign [hang_on_tap $core_nets [list [$mux findITerm A1]] $target $name] estimate tap_net
-  set extra [expr {int(round(($target - $estimate) / $tap_buffer_delay))}]
-  lassign [$mux getLocation] x y
-  for {set index 0} {$index < $extra} {incr index} {
-    set tap_net [add_buffer clkpad_${name}_$index $x $y $tap_net]
-    [$mux findITerm A1] disconnect
-    [$mux findITerm A1] connect $tap_net
-  }
-  puts "Test clock tap $name: $extra buffers added"
+  set pins [list [$mux findITerm A1]]
+  lassign [hang_on_tap $core_nets $pins $target $name] estimate output
+  puts "Test clock tap $name: [lengthen_tap $pins $estimate $target $output $name] buffers added"
 }
 
 estimate_parasitics -placement

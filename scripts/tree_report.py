@@ -19,7 +19,9 @@ DELAY_CELL = re.compile(r"^sg13g2_dlygate")
 # tree instead.
 NAME_RULES = [
     ("offset taps", r"^clk(tap|rep)_(g_bank_\d+|u_spare|re_n_[ab])$"),
+    ("offset taps", r"^clkpad_(g_bank_\d+|u_spare)_\d+$"),
     ("balance taps", r"^clk(tap|rep)_balance_\d+_\d+$"),
+    ("balance taps", r"^clkpad_balance_\d+_\d+_\d+$"),
     ("test taps", r"^clk(tap|rep)_(hrx|spi)_mux$"),
     ("test taps", r"^clkpad_(hrx|spi)_mux_\d+$"),
     ("dummy loads", r"^clkload\d+$"),
