@@ -42,6 +42,13 @@ proc read_libraries {} {
 # Stage databases
 # ============================================================================
 
+# Clock nets are routed on Metal4 and Metal5 alone and estimated with
+# those layers' RC. With the platform's one clock RC and clock routing
+# on Metal2 to Metal5, the router put long branches on the upper layers
+# and short ones lower, and the port registers spread from about 0.12 ns
+# on the tree's estimates to 0.47 ns on global-route parasitics (0.285 ns
+# with the layers held, run R22's trial).
+#
 # Sign-off times the slow corner with the extracted capacitance times 1.12
 # and the fast corner with 0.88. The platform's wire estimates are scaled
 # the same way, so that repair sees the parasitics that sign-off will; at
@@ -61,6 +68,7 @@ proc set_corner_rc {} {
         set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $scale}]
       }
     }
+    set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
   }
 }
 

@@ -12,7 +12,7 @@ file mkdir $report_dir
 # ============================================================================
 
 load_stage 6_groute
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -17,7 +17,7 @@ file mkdir $build_dir/reports
 # 40% rather than half, because the corridor mouths need its horizontal
 # tracks. A reserve set for the corridors alone by region adjustment
 # raised their overflow instead of lowering it.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15

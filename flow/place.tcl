@@ -11,7 +11,7 @@ read_constraints
 # scan enable tree and shift paths are timed. The sign-off modes hold them
 # by case analysis.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # ============================================================================
 # Global placement

@@ -46,7 +46,7 @@ proc overflow_count {file} {
 set congestion_report $report_dir/6_congestion.rpt
 file delete -force $congestion_report
 load_stage 5_cts
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
