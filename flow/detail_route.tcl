@@ -101,7 +101,9 @@ proc core_setup {} {
   return $worst
 }
 
-set core_setup_bar 0.05
+# A run may start the route below the bar only by setting
+# DROUTE_SETUP_BAR, which its record must then give.
+set core_setup_bar [expr {[info exists ::env(DROUTE_SETUP_BAR)] ? $::env(DROUTE_SETUP_BAR) : 0.05}]
 estimate_parasitics -global_routing
 set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold_wns  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
@@ -113,8 +115,8 @@ set core_bist [core_setup]
 read_constraints
 set_propagated_clock [all_clocks]
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
-puts [format "Before detailed route: overflow %d, setup %.3f ns, core_clk setup %.3f ns (func) %.3f ns (bist), hold %.3f ns" \
-  $overflow $setup_wns $core_func $core_bist $hold_wns]
+puts [format "Before detailed route: overflow %d, setup %.3f ns, core_clk setup %.3f ns (func) %.3f ns (bist) against %.3f ns, hold %.3f ns" \
+  $overflow $setup_wns $core_func $core_bist $core_setup_bar $hold_wns]
 if {$overflow > 0 || $core_func < $core_setup_bar || $core_bist < $core_setup_bar
     || $setup_wns < -0.6 || $hold_wns < -0.15} {
   error "global route is not ready for detailed routing"

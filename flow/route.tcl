@@ -70,8 +70,11 @@ timing_summary $report_dir/6_groute_before_repair.txt
 
 # Repair on global-route parasitics. The incremental routes keep the
 # congestion allowance, without which they ran for over 30 minutes on
-# overflow that the first route had left.
-repair_design -slew_margin 10 -cap_margin 10
+# overflow that the first route had left. Wires are cut at 800 um: a
+# buf_8 on 0.685 pF of wire into an inv_1 (1.7 ns) set the worst path at
+# -0.72 ns, and the cut took it to -0.30 ns on the same database (run
+# R22, 1,556 buffers).
+repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5
