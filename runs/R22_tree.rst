@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------
-.. R21_tree.rst : clock trees after run R21, leaves and spread
+.. R22_tree.rst : clock tree trials of run R22, leaves and spread
 .. ---------------------------------------------------------------------
 
 ==========================================
-Run R21, clock trees
+Run R22, clock trees
 ==========================================
 
 Run R21 left three clock findings open. The clock-gate tree's leaf buffers

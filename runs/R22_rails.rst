@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------
-.. R21_rails.rst : follow-pins below the bank column's west end
+.. R22_rails.rst : follow-pins below the bank column's west end
 .. ---------------------------------------------------------------------
 
 ==============================================
-Run R21, follow-pins below the bank column
+Run R22, follow-pins below the bank column
 ==============================================
 
 Run R21's stand-in IR runs put a VSS follow-pin at (929.67, 408.24) um at
