@@ -27,8 +27,8 @@ route    ``flow/route.tcl``          ``6_groute.odb``    global route, repair on
                                                          diodes
 route    ``flow/detail_route.tcl``   ``7_route.odb``     detailed route, antenna repair
 finish   ``flow/finish.tcl``         ``8_finish.odb``    filler cells, supplies, checks
-eco      ``flow/eco.tcl``            ``final.odb``,      extraction, last repair on extracted parasitics,
-                                     ``final.def``       incremental reroute, extraction of the result
+eco      ``flow/eco.tcl``            ``final.odb``,      repair rounds on extracted parasitics, each
+                                     ``final.def``       measured in every mode and corner
 gds      ``flow/gds.py``             ``final.gds``       stream-out, seal ring, metal and front-end fill
 views    ``flow/views.tcl``          ``views/``          LEF, Liberty and SPEF per corner, netlist, SDC per
                                                          mode, final clock report
@@ -404,102 +404,179 @@ after it deletes their instances, which ``flow/gds.py`` does not yet do.
 7 ECO
 =====
 
-The ECO stage runs in OpenROAD sessions of its own. The first extracts
-``8_finish.odb`` with the kit's rules and writes only a SPEF for each
-corner, scaled as sign-off scales it (capacitance times 1.12 at slow, 1.0
-at typical, 0.88 at fast), because ``extract_parasitics`` drops the
-router's patches from the database that it reads.
+7.1 Rounds
+----------
 
-Nine probe sessions follow, three at a time: the shift, capture and func
-modes at the slow, typical and fast corners, each session with one mode
-and one corner loaded. Each writes the endpoints whose hold slack is under
-0.03 ns to ``reports/9_eco_probe_MODE_CORNER.tsv``: every endpoint in
-shift and capture, where the clock muxes put both sides of the clock
-crossings on core_clk (the synchronizers' first stages of the two FIFOs,
--0.25 ns on run R15's finished database), and the host outputs in func,
-whose forwarded clock mixes corners in a session that loads two (hrx_ready,
--0.05 ns at fast on run R15). The typical probe of func also lists every
-register clock pin whose slew exceeds 135 ps, against sign-off's 150 ps.
-On runs R15 and R16 one bank port register (``bist_ren_q`` of bank 3),
-which the tree stage had hung on a tree net 900 um away for its arrival,
-read 155 ps on that wire alone.
+The ECO stage repairs the finished database (``8_finish.odb``) in rounds,
+with every step in an OpenROAD session of its own. Round 0 measures the
+finished database. Each later round repairs the database of the round
+before it, routes the repair in detail and measures the result. The steps
+of round N are listed below.
 
-The repair session reads the SPEF for the slow and fast corners and the
-func SDC. On run R17 the delay cells went to the cell's origin, which for
-an SRAM lies up to 750 um from its data pins, and two A_DIN pins then saw
-1.5 ns edges against their 0.6 ns limit, so the cells now go to the pin.
-The SPEF holds no net that a repair creates, so the resizer judges such a
-net by its pin loads alone (EST-0027). On run R18, with the 1.0 ns edge
-limit in this session, repair_design put a ``sg13g2_buf_1`` on 368 fF of
-the reset fan-out and a pin swap rerouted a ``nand4_1`` net to 158 fF,
-and the stage took setup from -0.33 to -1.99 ns. The session now keeps
-the library's slew limit, and its setup repair only resizes cells, whose
-nets keep their parasitics. A trial of this form on a scratch copy of
-run R18's finished database repaired cleanly, but its route held 15,505
-markers (shorts, spacing, off-grid and minimum-area markers) through
-three iterations. The cause was the antenna repair: with most nets
-detail-routed it reads the chip as detail-routed (GRT-0121) and turns the
-global routes of the rerouted nets into wires, which it leaves behind
-(``net2337`` had 275 wire entries in the finished database and 678 off
-the tracks after the repair), and the router kept them as routing. Every
-net changed since the repair began now loses its wires again after the
-antenna repair; with that, the stage's route on run R18's finished
-database went from 2,417 markers after its first iteration to none
-after its fifth. A bank port
-cell that the repair resized was unlocked for legalization and went
-83 um from its corridor's end on run R18; such a cell now gets its old
-master back and keeps its place. Where setup or hold misses remain or a probe listed an endpoint,
-it removes the filler, puts a ``sg13g2_buf_8`` halfway along the wire to
-each listed clock pin (99 ps at that pin on run R16, with placement
-parasitics), repairs the design, puts a ``sg13g2_buf_8`` beside the driver
-of each clock-gate enable whose setup slack is under 0.1 ns, repairs
-timing by resizing, and then mends the slow stages of the paths still
-under 0.05 ns of setup: a stage whose edge at slow is over 0.5 ns and
-whose delay is over 0.35 ns becomes a ``sg13g2_buf_8`` if it is a smaller
-buffer, which keeps its net and its parasitics, or gets a ``sg13g2_buf_8``
-beside it for all its loads if it is another logic cell. Nets that the
-repairs before changed are skipped, because their parasitics are stale
-(the clock-gate enable drivers still read their old long wires). On run
-R19's database this took the cpl clock-gate enable path (a ``nor3_2``
-onto 82 fF) and the channel B write-data path (a ``buf_1`` onto 184 fF)
-from -0.331 and -0.013 ns to met, and left the stage's own setup at
--0.011 ns (spi_miso). The session then puts a delay cell
-(``sg13g2_dlygate4sd3_1``, two where the probe's miss is over 0.25 ns)
-beside each probed endpoint pin or the pad pin of a probed output, but
-none where the probe's hold is met and the pin's setup slack is under
-1.0 ns, legalizes with every other cell locked, removes the wires of each
-net whose pins were added, removed or moved, and routes those nets again
-globally.
-It saves ``9_eco_repaired.odb``, which a route session of its own routes
-in detail, so that the route can run again without the repair. A
-missing or unfinished probe file, or an unparsed line in one, stops the
-stage. On run R19, 13 nets whose pins had not changed left this session
-with other wires than the finished database's, and one of them
-(``net669``) came out of the route open. A check after each step of the
-session on a scratch copy of the finished database found the cause in the
-antenna repair: reading the chip as detail-routed, it rewrites the wires
-of nets that it visits, diodes only or not, and the pin comparison does
-not see a net whose pins stay. The session therefore records every
-wire's signature (its shape and data counts) after removing the filler,
-and before saving clears every wire that differs, so that the router
-routes it again; on run R20 it cleared the same 13 nets. Antenna repairs
-insert diodes only, and the route session clears and routes again any
-wire that its antenna repair changes. Antenna diodes are inserted on these global routes before the one
-detailed route, because a diode added to the routed chip costs another
-detailed route. Where the detailed route stops on a pin without an access
-point (DRT-1231, which met a clock leaf buffer that the ECO had not
-touched in run R15), the stage reads the pin from the router's log,
-removes the wires of every net on that pin's cell and routes again. The
-detailed route stops after ten iterations, because on run R17 its
-stubborn-tile search held 28 markers for eleven more iterations of seven
-minutes each, and routing the nets that they named afresh gave 53 after
-ten more. Markers that remain are counted in ``reports/9_eco.txt`` and
-left to sign-off's routing check. Up to two more rounds of antenna repair follow the detailed
-route. The session then fills, connects the supplies and writes
-``final.odb`` and ``final.def``. Without misses it writes the finished
-database unchanged. The last session extracts ``final.odb`` and adds its
-figures to the before and after figures in ``reports/9_eco.txt``. The
-stage's inputs are the finished database and committed files only.
+=======  ===================================  =====================================================
+Step     Session                              Writes
+=======  ===================================  =====================================================
+repair   func SDC, slow and fast corners      ``9_eco_N_repaired.odb``, ``reports/9_eco_roundN_repair.txt``
+route    no timing                            ``9_eco_N.odb``, ``9_eco_N.def``,
+                                              ``reports/9_eco_roundN_route.txt``
+extract  no timing                            ``reports/9_eco_roundN_antennas.tsv``,
+                                              ``9_eco_roundN_CORNER.spef``
+timing   one for each mode and corner, 12     ``reports/9_eco_roundN_MODE_CORNER.tsv``
+judge    ``scripts/eco_rounds.py``            ``reports/9_eco.txt``, ``reports/9_eco_rounds.tsv``,
+                                              ``reports/9_eco_roundN_misses.tsv``
+=======  ===================================  =====================================================
+
+The judge reads six figures of each round, taken over the four modes at the
+three corners: the worst setup slack, the worst hold slack, the core pins
+over their slew limit, the core pins over their capacitance limit, the nets
+that break an antenna rule and the markers left by the round's detailed
+route. The loop stops in one of the three ways given below.
+
+==============  ==================================================  ================
+Stop            Condition                                           Final database
+==============  ==================================================  ================
+clean           both slacks at least 0 and the four counts at 0     this round's
+no improvement  a figure worse than in the round before, or none    the round before
+                better (a slack change under 1 ps counts as none)
+limit           ``ECO_ROUNDS`` repair rounds done (3)               this round's
+==============  ==================================================  ================
+
+The final database is copied to ``final.odb`` and ``final.def``.
+``reports/9_eco.txt`` holds the table of rounds, the misses that the final
+database keeps and, as its last line, the verdict, which the stage also
+prints: ``ECO CLEAN`` or ``ECO FAILED`` with those misses. The stage ends
+without an error in both cases, so that ``make signoff`` goes on to GDS and
+sign-off, which then reports the misses. ``reports/9_eco_rounds.tsv`` gives
+the figures of every session. A session that fails, or a round file that is
+missing, unfinished or holds a line that the judge does not parse, stops
+the stage. ``tests/test_eco_rounds.py`` holds the judge to these rules on
+the round files in ``tests/cases/eco_rounds/``.
+
+The stage's inputs are the finished database and committed files only. The
+repair, route and extraction sessions run on ``BACKEND_THREADS`` threads,
+and the timing sessions run ``ECO_TIMING_JOBS`` at a time (3), each on
+``ECO_TIMING_THREADS`` threads (2).
+
+7.2 Measure
+-----------
+
+The extraction session first checks every net with ``check_antennas`` as
+sign-off checks them, by the technology LEF's rules and with no ratio
+margin. The check comes before the extraction, because
+``extract_parasitics`` drops the router's patches from the database that it
+reads. The session then writes a SPEF for each corner, scaled as sign-off
+scales it (capacitance times 1.12 at slow, 1.0 at typical and 0.88 at
+fast), and saves no database.
+
+Each timing session loads one corner's libraries, the round's database, that
+corner's SPEF and one mode's SDC together with sign-off's
+``constraints/signoff/analog_pads.sdc``. It writes the worst setup and hold
+slack, every setup endpoint that misses, every hold endpoint under 0.03 ns
+(the probe margin) and every pin over its slew or capacitance limit. The
+pads' outside pins (``pad_*/pad``) carry the board loads, which exceed
+their Liberty limits, and sign-off holds them to their tables' range
+instead (timing constraints, section 5.2). They are listed apart as board
+pins and not judged. Counted with them, the finished database of run R21
+read 53 slew and 48 capacitance misses in the ECO's repair session.
+
+The typical session of func also lists every register clock pin whose slew
+exceeds 135 ps, against sign-off's 150 ps. On runs R15 and R16 one bank
+port register (``bist_ren_q`` of bank 3), which the tree stage had hung on
+a tree net 900 um away for its arrival, read 155 ps on that wire alone.
+
+7.3 Repair
+----------
+
+The repair session reads the database of the round before, the func SDC
+with the session exception of section 3, and the SPEF of the slow and fast
+corners. It repairs where the judge found a setup, hold, slew or
+capacitance miss or where a clock pin was listed. Antenna nets and router
+markers alone are left to the route session, and the database is then
+saved as it is.
+
+Hold in shift and capture, where the clock muxes put both sides of the
+clock crossings on core_clk (the synchronizers' first stages of the two
+FIFOs, -0.25 ns on run R15's finished database), is mended by delay cells
+at the endpoints that the timing sessions listed under the probe margin.
+In func and bist the host outputs get delay cells in the same way, because
+their forwarded clock mixes corners in a session that loads two
+(``hrx_ready``, -0.05 ns at fast on run R15), and so does every other
+endpoint that misses hold there. The steps of the repair are listed below
+in their order.
+
+=============================  =============================================  ==========================================
+Step                           Work                                           Reason
+=============================  =============================================  ==========================================
+filler                         removed, and every wire's signature (shape     the antenna repair rewrites wires that
+                               and data counts) recorded                      the pin comparison does not see
+clock wires                    a ``sg13g2_buf_8`` halfway along the wire to   99 ps at such a pin on run R16
+                               each listed clock pin
+design repair                  ``repair_design`` with 10% margins
+gate enables                   a ``sg13g2_buf_8`` beside the driver of each   tx_fifo gate enables at -0.47 ns over
+                               clock-gate enable under 0.1 ns of setup, one   149 fF on run R17
+                               for each enable over all rounds
+setup                          ``repair_timing`` by resizing only             new nets have no parasitics (EST-0027);
+                                                                              buffering took setup from -0.33 to
+                                                                              -1.99 ns on run R18
+slow stages                    on paths under 0.05 ns, a stage with an edge   a ``nor3_2`` onto 82 fF and a ``buf_1``
+                               over 0.5 ns and a delay over 0.35 ns becomes   onto 184 fF on run R18, which resizing
+                               a ``sg13g2_buf_8`` or gets one beside it;      did not mend
+                               nets changed above are skipped
+hold                           ``repair_timing`` with a 0.05 ns margin
+delay cells                    ``sg13g2_dlygate4sd3_1`` at the pin of each    an SRAM's origin lies up to 750 um from
+                               listed endpoint, two where the miss is over    its data pins (1.5 ns edges on run R17)
+                               0.28 ns
+bank port cells                a resized port cell gets its old master back   one went 83 um from its corridor's end
+                                                                              on run R18
+legalization                   new and resized cells only, the rest locked    a resized cell held in place left 28
+                                                                              markers on run R17
+global route                   the nets whose pins changed, incrementally
+antenna diodes                 on these global routes, with a 30% margin,     a diode on the routed chip costs another
+                               every other cell locked                        detailed route
+wire check                     every net changed since the repair began,      see below
+                               and every wire whose signature changed, is
+                               cleared and routed again globally
+=============================  =============================================  ==========================================
+
+An endpoint whose hold is met, only under the probe margin, gets no delay
+cell where its setup slack is under 1.0 ns, because on run R18's finished
+database a delay cell for a probe slack of 0.011 ns took a ``return_word``
+register's setup to -0.474 ns. An endpoint whose net the hold repair has
+already changed gets none either, since a hold buffer then stands ahead of
+it, and a later round sees what is left. The cells that a round adds are
+named ``eco_N_hold_*``, ``eco_N_clock_*``, ``eco_N_gate_*`` and
+``eco_N_stage_*``.
+
+The wire check has two causes. With most nets detail-routed,
+``repair_antennas`` reads the chip as detail-routed (GRT-0121) and turns
+the global routes of the rerouted nets into wires off the tracks, which
+the router then kept as routing: a trial on run R18's finished database
+held 15,505 markers through three iterations. The antenna repair also
+rewrites the detailed wires of nets that it visits, diodes only or not.
+On run R19, 13 nets whose pins had not changed left the repair with other
+wires than the finished database's, and one of them (``net669``) came out
+of the route open.
+
+7.4 Route
+---------
+
+The route session routes the repaired database in detail, at most ten
+iterations at a time. On run R17 the router's stubborn-tile search held 28
+markers for eleven more iterations of seven minutes each. Where the router
+stops on a pin without an access point (DRT-1231, met on a clock leaf
+buffer that the ECO had not touched in run R15), the session reads the pin
+from the router's log, clears the wires of every net on that pin's cell and
+routes again.
+
+Antennas are checked after every detailed route, the last one included,
+and repaired with diodes for at most two passes, each followed by another
+detailed route. Each pass clears and routes again every wire that its
+repair changed. Run R21's route checked only ahead of its second pass, and
+the route of that pass left ``net9297`` at a ratio of 255.8 against 200.
+The session then fills, connects the supplies and writes
+``9_eco_N.odb`` and ``9_eco_N.def``. The markers and antenna nets that
+remain are counted in ``reports/9_eco_roundN_route.txt``, and the round's
+measure checks the saved database again.
 
 8 Views
 =======

@@ -35,7 +35,8 @@ $(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/cts
 $(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
-$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/eco.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/eco.tcl scripts/eco_rounds.py \
+  $(CONSTRAINTS) constraints/signoff/analog_pads.sdc))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py flow/backend.mk))
 $(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/corners.tcl flow/views.tcl $(CONSTRAINTS) \
   constraints/signoff/analog_pads.sdc $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
@@ -71,24 +72,49 @@ $(STAGE_DIR)/8_finish.odb: $(FLOW_STAMPS)/finish.sha
 $(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
 	@test -f $@
 
-# The ECO extracts the finished database, probes hold in the scan modes
-# and at the host outputs one mode and corner a session (three at a
-# time), repairs on those parasitics, routes the repair and extracts the
-# result, each in a session of its own.
-ECO_PROBES = $(foreach mode,shift capture func,$(foreach corner,slow typ fast,$(mode):$(corner)))
+# The ECO runs in rounds. Round 0 measures the finished database, and
+# each later round repairs the database before it, routes the repair and
+# measures the result, every step in a session of its own. A measure is
+# an extraction with the antenna check, then one timing session for each
+# mode and corner. The judge stops the loop when a database is clean,
+# when a round does not improve on the one before, or after ECO_ROUNDS
+# repair rounds, and names the database that becomes final.odb. A
+# database that keeps misses still becomes final.odb, so that GDS and
+# sign-off go on, and the report's last line says ECO FAILED.
+ECO_ROUNDS         ?= 3
+ECO_TIMING_JOBS    ?= 3
+ECO_TIMING_THREADS ?= 2
+ECO_MODES           = func bist shift capture
+ECO_CORNERS         = slow typ fast
+ECO_SESSIONS        = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(mode):$(corner)))
+ECO_RUN             = ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)"
+ECO_JUDGE           = python3 scripts/eco_rounds.py $(REPORTS) --rounds $(ECO_ROUNDS) \
+                      --modes "$(ECO_MODES)" --corners "$(ECO_CORNERS)"
 
 $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
-	@mkdir -p $(FLOW_LOGS)
-	set -o pipefail; ECO_STEP=extract $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/9_eco.log
-	rm -f $(REPORTS)/9_eco_probe_*.tsv
-	echo $(ECO_PROBES) | tr ' ' '\n' | xargs -P 3 -I{} sh -c 'probe={}; \
-	  ECO_STEP=probe ECO_MODE=$${probe%%:*} ECO_CORNER=$${probe##*:} \
-	  openroad -exit -no_init -threads 2 flow/eco.tcl > $(FLOW_LOGS)/9_eco_probe_$${probe%%:*}_$${probe##*:}.log 2>&1 \
-	  || { echo "ECO probe {} failed"; exit 255; }'
-	set -o pipefail; $(TIMED) $(FLOW_LOGS)/9_eco.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
-	set -o pipefail; ECO_STEP=route $(TIMED) $(FLOW_LOGS)/9_eco_route.time $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
-	set -o pipefail; ECO_STEP=check $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log
-	@test -f $@
+	@mkdir -p $(FLOW_LOGS) $(REPORTS)
+	rm -f $(STAGE_DIR)/9_eco_* $(REPORTS)/9_eco* $(FLOW_LOGS)/9_eco* $@ $(STAGE_DIR)/final.def
+	set -o pipefail; round=0; \
+	while true; do \
+	  if [ $$round -gt 0 ]; then \
+	    ECO_STEP=repair ECO_ROUND=$$round $(ECO_RUN) $(TIMED) $(FLOW_LOGS)/9_eco_round$${round}_repair.time \
+	      $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log || exit 1; \
+	    ECO_STEP=route ECO_ROUND=$$round $(ECO_RUN) $(TIMED) $(FLOW_LOGS)/9_eco_round$${round}_route.time \
+	      $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log || exit 1; \
+	  fi; \
+	  ECO_STEP=extract ECO_ROUND=$$round $(ECO_RUN) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee -a $(FLOW_LOGS)/9_eco.log || exit 1; \
+	  echo $(ECO_SESSIONS) | tr ' ' '\n' | ECO_ROUND=$$round $(ECO_RUN) xargs -P $(ECO_TIMING_JOBS) -I{} sh -c 'session={}; \
+	    ECO_STEP=timing ECO_MODE=$${session%%:*} ECO_CORNER=$${session##*:} \
+	    openroad -exit -no_init -threads $(ECO_TIMING_THREADS) flow/eco.tcl \
+	      > $(FLOW_LOGS)/9_eco_round$${ECO_ROUND}_$${session%%:*}_$${session##*:}.log 2>&1 \
+	    || { echo "ECO timing session {} of round $$ECO_ROUND failed"; exit 255; }' || exit 1; \
+	  $(ECO_JUDGE) $$round | tee -a $(FLOW_LOGS)/9_eco.log || exit 1; \
+	  next=$$(cat $(REPORTS)/9_eco_next.txt); \
+	  [ "$$next" = repair ] || break; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(STAGE_DIR)/$$next.def $(STAGE_DIR)/final.def && cp $(STAGE_DIR)/$$next.odb $@
+	@tail -n 1 $(REPORTS)/9_eco.txt
 
 # The picture of the final database, as kept in the run records.
 $(STAGE_DIR)/final.png: $(STAGE_DIR)/final.odb flow/layout_image.py

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : last timing and electrical repair on the routed chip
+# eco.tcl : repair rounds on the routed chip
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -8,7 +8,10 @@ source [file join [file dirname [info script]] corners.tcl]
 set report_dir $build_dir/reports
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set step       [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set step           $::env(ECO_STEP)
+set round          $::env(ECO_ROUND)
+set timing_modes   $::env(ECO_MODES)
+set timing_corners $::env(ECO_CORNERS)
 set hold_margin  0.05
 # Probed endpoints get a delay cell under this hold slack. On run R15's
 # finished database 0.05 ns listed 113 scan endpoints at the fast corner,
@@ -19,106 +22,178 @@ set clock_slew_limit 0.135
 set delay_cell   sg13g2_dlygate4sd3_1
 # Setup slack that a probed endpoint with met hold needs for a delay cell.
 set hold_setup_room 1.0
-# The probes: each scan mode at every corner, and the host outputs in the
-# functional mode, whose forwarded clock mixes corners in a two-corner
-# session. Each probe runs in a session of its own with one corner.
-set probe_modes   {shift capture func}
-set probe_corners {slow typ fast}
+# The host outputs' forwarded clock mixes corners in a two-corner session,
+# so their hold is taken from the one-corner sessions.
 set host_outputs  {htx_data* htx_valid hrx_ready}
 file mkdir $report_dir
 
-proc summary {label} {
-  set line [format "%-8s setup %8.3f ns  hold slow %8.3f ns  hold fast %8.3f ns  slew %d  cap %d" $label \
-    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
-    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] min]}] \
-    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts $line
-  return $line
+# ============================================================================
+# Round files
+# ============================================================================
+
+# Round 0 measures the finished database, and round N repairs the
+# database of round N-1 and measures its own.
+proc round_database {number} {
+  return [expr {$number == 0 ? "8_finish" : "9_eco_$number"}]
+}
+
+proc round_file {number name} {
+  global report_dir
+  return $report_dir/9_eco_round${number}_$name
+}
+
+proc round_spef {number corner} {
+  global build_dir
+  return $build_dir/9_eco_round${number}_$corner.spef
+}
+
+# The data lines of a round file. A file that is missing or lacks its
+# end line stops the session.
+proc round_lines {file} {
+  if {![file exists $file]} {
+    error "ECO: $file missing"
+  }
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {![string match "# end*" [lindex $lines end]]} {
+    error "ECO: $file unfinished"
+  }
+  return [lsearch -all -inline -not -glob $lines #*]
 }
 
 # ============================================================================
-# Extraction sessions
+# Extraction and antenna check
 # ============================================================================
 
-# Before the repair on the finished database, and after it on the final
-# one, each in a session that writes only a SPEF.
-if {$step in {extract check}} {
-  load_stage [expr {$step eq "extract" ? "8_finish" : "final"}]
-  define_process_corner -ext_model_index 0 $rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
+# The round's database is checked for antennas as sign-off checks it, by
+# the technology LEF's rules with no margin, on every net. The check comes
+# first, because extract_parasitics drops the router's patches, and the
+# session saves nothing.
+if {$step eq "extract"} {
+  set database [round_database $round]
+  load_stage $database
+
+  set antennas [check_antennas -report_file [round_file $round antennas.rpt]]
+  set channel [open [round_file $round antennas.tsv] w]
+  puts $channel "# antenna check of $database"
+  puts $channel "antennas\t$antennas"
+  if {$antennas > 0} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [ant::check_net_violation [$net getName]]} {
+        puts $channel "net\t[$net getName]"
+      }
+    }
+  }
+  puts $channel "# end"
+  close $channel
+  puts "ECO round $round: $antennas antenna nets in $database"
 
   # Sign-off's slow corner takes the capacitance times 1.12 and its fast
   # corner 0.88, so each corner gets its own scaled copy. Each adjust_rc
   # scales the extracted values, not those of the call before.
-  set prefix [expr {$step eq "extract" ? "9_eco" : "9_final"}]
+  define_process_corner -ext_model_index 0 $rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
   foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
     adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $build_dir/${prefix}_$corner.spef
+    write_spef [round_spef $round $corner]
   }
-  if {$step eq "extract"} {
-    exit
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${prefix}_$corner.spef
-  }
-  set ::clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
-  set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
-  set line [summary final]
-  set channel [open $report_dir/9_eco.txt a]
-  puts $channel $line
-  close $channel
   exit
 }
 
-
 # ============================================================================
-# Hold probes
+# Timing sessions
 # ============================================================================
 
-# The repair session holds the functional mode at the slow and fast
-# corners. Hold in shift and capture, where the clock muxes put the
-# crossings' registers on one clock, and at the host outputs, is probed
-# here, one mode and one corner a session, and mended in the repair
-# session by delay cells at the endpoints that the probes list.
-if {$step eq "probe"} {
-  set mode   $::env(ECO_MODE)
-  set corner $::env(ECO_CORNER)
+# The pads' outside pins carry the board load, which their Liberty limits
+# do not cover. Sign-off holds them to their tables' range instead, so
+# they are listed apart.
+proc board_pin {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  return [expr {$slash > 0 && $inst ne "NULL" && [string match sg13g2_IOPad* [[$inst getMaster] getName]]
+                && [string range $name [expr {$slash + 1}] end] eq "pad"}]
+}
+
+# Pins over their slew or capacitance limit, from the timer's check
+# report, in which every line must be a heading or a violation.
+proc limit_violations {kind} {
+  global report_dir
+  set file $report_dir/9_eco_checks_[pid].txt
+  report_check_types -max_$kind -violators -max_count 1000000 -digits 4 > $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  file delete $file
+  set found {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin limit value]} {
+      lappend found $pin $value $limit
+    } elseif {![regexp {^(|max slew|max capacitance|Pin\s+Limit\s+\S+\s+Slack|-+)$} $line]} {
+      error "ECO: unparsed $kind check line: $line"
+    }
+  }
+  return $found
+}
+
+proc slack_ns {seconds} {
+  return [expr {$seconds > 1.0 ? "inf" : [format %.4f [expr {1e9 * $seconds}]]}]
+}
+
+# One mode at one corner a session, as sign-off times them: worst slacks,
+# every setup endpoint that misses, every hold endpoint under the probe
+# margin, and every pin over its slew or capacitance limit.
+if {$step eq "timing"} {
+  set mode     $::env(ECO_MODE)
+  set corner   $::env(ECO_CORNER)
+  set database [round_database $round]
   read_corner $corner
-  read_db $build_dir/8_finish.odb
-  read_spef $build_dir/9_eco_$corner.spef
+  read_db $build_dir/$database.odb
+  read_spef [round_spef $round $corner]
   set ::clock_tree_built 1
   read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+  read_sdc [file join [file dirname $sdc_file] signoff analog_pads.sdc]
   set_propagated_clock [all_clocks]
-  set outputs {}
-  foreach port [get_ports $host_outputs] {
-    lappend outputs [get_full_name $port]
-  }
-  set channel [open $report_dir/9_eco_probe_${mode}_$corner.tsv w]
-  puts $channel "# hold endpoints under $probe_margin ns, mode $mode, corner $corner"
-  set count 0
-  foreach end [find_timing_paths -path_delay min -slack_max $probe_margin \
-                 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin  [get_property $end endpoint]
-    set name [get_full_name $pin]
-    if {$mode eq "func" && [lsearch -exact $outputs $name] < 0} {
-      continue
+
+  set scene [sta::find_scene $corner]
+  set channel [open [round_file $round ${mode}_$corner.tsv] w]
+  puts $channel "# $database, mode $mode, corner $corner"
+  puts $channel "worst\tsetup\t[slack_ns [sta::worst_slack_scene $scene max]]"
+  puts $channel "worst\thold\t[slack_ns [sta::worst_slack_scene $scene min]]"
+  set counts [dict create setup 0 hold 0 slew 0 capacitance 0]
+  foreach {kind delay slack_max} [list setup max 0 hold min $probe_margin] {
+    foreach end [find_timing_paths -path_delay $delay -slack_max $slack_max \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      puts $channel [format "%s\t%s\t%.4f" $kind [get_full_name [get_property $end endpoint]] $slack]
+      if {$slack < 0} {
+        dict incr counts $kind
+      }
     }
-    puts $channel [format "%s\t%.4f" $name [get_property $end slack]]
-    incr count
   }
-  puts $channel "# end, $count endpoints"
+  foreach kind {slew capacitance} {
+    foreach {pin value limit} [limit_violations $kind] {
+      if {[board_pin $pin]} {
+        puts $channel "board_$kind\t$pin\t$value\t$limit"
+      } else {
+        puts $channel "$kind\t$pin\t$value\t$limit"
+        dict incr counts $kind
+      }
+    }
+  }
+  puts $channel "# end"
   close $channel
-  puts "ECO probe $mode $corner: $count hold endpoints under $probe_margin ns"
+  puts [format "ECO round %d, %s at %s: setup %s ns, hold %s ns, %d setup and %d hold endpoints miss, %d slew and %d capacitance pins over" \
+    $round $mode $corner [slack_ns [sta::worst_slack_scene $scene max]] [slack_ns [sta::worst_slack_scene $scene min]] \
+    [dict get $counts setup] [dict get $counts hold] [dict get $counts slew] [dict get $counts capacitance]]
 
   # Sign-off holds clock pins to 150 ps at the typical corner. A port
   # register that the tree stage hung on a distant tree net for its
   # arrival can miss that on the wire alone (155 ps over 900 um in runs
   # R15 and R16).
   if {$mode eq "func" && $corner eq "typ"} {
-    set channel [open $report_dir/9_eco_clock_slew.tsv w]
+    set channel [open [round_file $round clock_slew.tsv] w]
     puts $channel "# register clock pins over $clock_slew_limit ns at typical"
     set count 0
     foreach pin [get_pins -hierarchical */CLK] {
@@ -129,7 +204,7 @@ if {$step eq "probe"} {
     }
     puts $channel "# end, $count pins"
     close $channel
-    puts "ECO probe clock slew: $count register clock pins over $clock_slew_limit ns"
+    puts "ECO round $round clock slew: $count register clock pins over $clock_slew_limit ns"
   }
   exit
 }
@@ -139,29 +214,29 @@ if {$step eq "probe"} {
 # Probe results
 # ============================================================================
 
-# The worst slack of every endpoint that a probe listed. A probe file that
-# is missing or unfinished stops the stage.
-proc probe_endpoints {} {
-  global report_dir probe_modes probe_corners
+# The worst hold slack of every endpoint that gets a delay cell: in shift
+# and capture, every endpoint that a session listed, where the clock muxes
+# put both sides of the clock crossings on core_clk; in func and bist,
+# the host outputs and every endpoint that misses.
+proc probe_endpoints {number} {
+  global timing_modes timing_corners host_outputs
+  set outputs {}
+  foreach port [get_ports $host_outputs] {
+    lappend outputs [get_full_name $port]
+  }
   set worst [dict create]
-  foreach mode $probe_modes {
-    foreach corner $probe_corners {
-      set file $report_dir/9_eco_probe_${mode}_$corner.tsv
-      if {![file exists $file]} {
-        error "ECO: probe $file missing"
-      }
-      set channel [open $file]
-      set lines [split [string trim [read $channel]] \n]
-      close $channel
-      if {![string match "# end, *" [lindex $lines end]]} {
-        error "ECO: probe $file unfinished"
-      }
-      foreach line $lines {
-        if {[string match #* $line]} {
+  foreach mode $timing_modes {
+    foreach corner $timing_corners {
+      set file [round_file $number ${mode}_$corner.tsv]
+      foreach line [round_lines $file] {
+        if {![string match hold\t* $line]} {
           continue
         }
-        if {![regexp {^(\S+)\t(-?[0-9.]+)$} $line -> name slack]} {
-          error "ECO: unparsed probe line in $file: $line"
+        if {![regexp {^hold\t(\S+)\t(-?[0-9.]+)$} $line -> name slack]} {
+          error "ECO: unparsed line in $file: $line"
+        }
+        if {$mode in {func bist} && $slack >= 0 && [lsearch -exact $outputs $name] < 0} {
+          continue
         }
         if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
           dict set worst $name $slack
@@ -172,26 +247,40 @@ proc probe_endpoints {} {
   return $worst
 }
 
+# The timer's pin for a probe endpoint, or the pad pin of an output port.
+proc probe_pin {name} {
+  if {[string first / $name] < 0} {
+    set pattern pad_[string map {[ _ ] {}} $name]/c2p
+  } else {
+    # The instance's brackets are escaped, a bus pin's subscript is not.
+    set slash [string last / $name]
+    set pattern [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]
+  }
+  set pin [get_pins -quiet $pattern]
+  if {[llength $pin] != 1} {
+    error "ECO: no single pin for probe endpoint $name"
+  }
+  return $pin
+}
+
+proc pin_net {pin} {
+  return [[[sta::sta_to_db_pin $pin] getNet] getName]
+}
+
 # A delay cell ahead of each listed endpoint, or ahead of the pad of a
 # listed output port; two in series where one (about 0.3 ns at the fast
-# corner) would not reach the margin.
-proc insert_hold_delays {worst} {
-  global probe_margin delay_cell
+# corner) would not reach the margin. An endpoint whose net the hold
+# repair has changed already has a hold buffer ahead of it.
+proc insert_hold_delays {worst nets} {
+  global probe_margin delay_cell round
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   dict for {name slack} $worst {
-    # Probe names are the timer's: brackets in instance names are literal.
-    if {[string first / $name] < 0} {
-      set pattern pad_[string map {[ _ ] {}} $name]/c2p
-    } else {
-      # The instance's brackets are escaped, a bus pin's subscript is not.
-      set slash [string last / $name]
-      set pattern [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]
-    }
-    set pin [get_pins -quiet $pattern]
-    if {[llength $pin] != 1} {
-      error "ECO: no single pin for probe endpoint $name"
+    set pin [probe_pin $name]
+    if {[pin_net $pin] ne [dict get $nets $name]} {
+      puts [format "ECO hold delay: none ahead of %s, buffered by the hold repair (probe slack %.3f ns)" $name $slack]
+      continue
     }
     # An endpoint whose hold is met, only under the probes' margin, gets
     # no delay cell where its setup slack at the slow corner could not
@@ -211,7 +300,7 @@ proc insert_hold_delays {worst} {
     set box [$load getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     for {set i 0} {$i < $cells} {incr i} {
-      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$count -location $location
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_${round}_hold_$count -location $location
       incr count
     }
     puts [format "ECO hold delay: %d x %s ahead of %s (probe slack %.3f ns)" $cells $delay_cell [get_full_name $pin] $slack]
@@ -219,36 +308,36 @@ proc insert_hold_delays {worst} {
   return $count
 }
 
-
-# The register clock pins that the typical probe listed.
-proc clock_slew_pins {} {
-  global report_dir
-  set file $report_dir/9_eco_clock_slew.tsv
-  if {![file exists $file]} {
-    error "ECO: clock slew probe $file missing"
-  }
-  set channel [open $file]
-  set lines [split [string trim [read $channel]] \n]
-  close $channel
-  if {![string match "# end, *" [lindex $lines end]]} {
-    error "ECO: clock slew probe $file unfinished"
-  }
+# The register clock pins that the typical session listed.
+proc clock_slew_pins {number} {
+  set file [round_file $number clock_slew.tsv]
   set names {}
-  foreach line $lines {
-    if {[string match #* $line]} {
-      continue
-    }
+  foreach line [round_lines $file] {
     if {![regexp {^(\S+)/CLK\t[0-9.]+$} $line -> name]} {
-      error "ECO: unparsed clock slew line: $line"
+      error "ECO: unparsed clock slew line in $file: $line"
     }
     lappend names $name
   }
   return $names
 }
 
+# The kinds of miss that the judge of the rounds found in a database.
+proc miss_kinds {number} {
+  set file [round_file $number misses.tsv]
+  set kinds {}
+  foreach line [round_lines $file] {
+    if {![regexp {^(setup|hold|slew|capacitance|antenna|markers)\t} $line -> kind]} {
+      error "ECO: unparsed line in $file: $line"
+    }
+    lappend kinds $kind
+  }
+  return [lsort -unique $kinds]
+}
+
 # A buffer halfway along the wire to each listed clock pin, ahead of the
 # timing repair, which then sees its delay.
 proc split_clock_wires {names} {
+  global round
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   foreach name $names {
@@ -269,8 +358,8 @@ proc split_clock_wires {names} {
     lassign [$sink getLocation] x0 y0
     lassign [$driver getLocation] x1 y1
     set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name eco_clock_$count -location $location
-    puts "ECO clock buffer eco_clock_$count ahead of [get_full_name $pin] at $location"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name eco_${round}_clock_$count -location $location
+    puts "ECO clock buffer eco_${round}_clock_$count ahead of [get_full_name $pin] at $location"
     incr count
   }
   return $count
@@ -280,8 +369,10 @@ proc split_clock_wires {names} {
 # some far from their enable logic: the tx_fifo entry gates' enables came
 # over 149 fF from a nor4_2 with a 1.96 ns edge, and repair_timing left
 # them at -0.47 ns on run R17. A buffer beside each such driver takes the
-# wire, ahead of the timing repair.
+# wire, ahead of the timing repair. An enable that an earlier round
+# buffered keeps its one buffer.
 proc buffer_gate_enables {margin} {
+  global round
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -303,12 +394,12 @@ proc buffer_gate_enables {margin} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [string match eco_*_gate_* [$driver getName]]} {
       continue
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name eco_gate_$count \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name eco_${round}_gate_$count \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr count
   }
@@ -325,6 +416,7 @@ proc buffer_gate_enables {margin} {
 # parasitics; any other cell but a register, clock gate or macro gets a
 # sg13g2_buf_8 beside it for all its loads, which takes the wire.
 proc mend_slow_stages {margin slew_limit delay_limit changed} {
+  global round
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -357,9 +449,10 @@ proc mend_slow_stages {margin slew_limit delay_limit changed} {
         incr resized
       } elseif {[[$inst getMaster] isCore] && ![regexp {dfr|dll|lgcp|dly|buf_8|buf_16} $master]} {
         lassign [$inst getLocation] x y
+        set buffer eco_${round}_stage_$buffered
         insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_stage_$buffered
-        puts [format "ECO slow stage: eco_stage_%d after %s %s (edge %.3f ns, delay %.3f ns)" $buffered $name $master $slew $delay]
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer
+        puts [format "ECO slow stage: %s after %s %s (edge %.3f ns, delay %.3f ns)" $buffer $name $master $slew $delay]
         incr buffered
       }
     }
@@ -409,11 +502,12 @@ proc marker_nets {report} {
 # leaves: on run R17 its stubborn-tile search held 28 for eleven more
 # passes of seven minutes each, and routing the nets that they name
 # afresh gave 53 after ten passes.
-proc route_eco {report_dir attempts} {
+proc route_eco {attempts} {
+  global round
   set block [ord::get_db_block]
-  set report $report_dir/9_eco_drc.rpt
+  set report [round_file $round drc.rpt]
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set log $report_dir/9_eco_droute_$attempt.log
+    set log [round_file $round droute_$attempt.log]
     file delete $report
     set command [list detailed_route -output_drc $report -droute_end_iter 10 -verbose 1]
     if {![catch {tee -file $log $command} message]} {
@@ -454,59 +548,67 @@ proc route_eco {report_dir attempts} {
 # ============================================================================
 
 # The repaired database is routed in a session of its own, so that the
-# route can run again without the repair.
+# route can run again without the repair. Antennas are checked after
+# every detailed route, the last one too, and repaired with diodes for at
+# most two passes. Run R21 checked only ahead of its second pass, and the
+# route of that pass left net9297 at a ratio of 255.8 against 200.
 if {$step eq "route"} {
-  set channel [open $report_dir/9_eco.txt]
-  set lines [split [string trim [read $channel]] \n]
-  close $channel
-  if {[llength $lines] != 2} {
-    error "ECO: $report_dir/9_eco.txt is not the repair session's"
-  }
-  set before [lindex $lines 0]
-  if {[lindex $lines 1] eq "after    no repair needed"} {
-    load_stage 8_finish
-    set after [lindex $lines 1]
-  } else {
-    load_stage 9_eco_repaired
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
-      }
+  load_stage 9_eco_${round}_repaired
+  # A database that the repair session saved as it was still has its
+  # filler, which leaves the antenna diodes no room.
+  remove_fillers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
     }
-    set markers [route_eco $report_dir 5]
-    for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-      foreach inst $locked {
-        $inst setPlacementStatus LOCKED
-      }
-      set wires [wire_lengths]
-      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
-      foreach inst $locked {
-        $inst setPlacementStatus PLACED
-      }
-      set names [changed_wires $wires]
-      if {$names ne {}} {
-        global_route -start_incremental
-        puts "ECO antenna repair changed the wires of [clear_wires $names] nets, cleared: $names"
-        global_route -end_incremental -allow_congestion -congestion_iterations 5
-      }
-      set markers [route_eco $report_dir 3]
-    }
-    filler_placement $fill_cells
-    check_placement -verbose
-    connect_supplies
-    set after "after    repaired, $markers router markers left, see the ECO check stage"
   }
-  set channel [open $report_dir/9_eco.txt w]
-  puts $channel $before
-  puts $channel $after
+  set markers [route_eco 5]
+  set antennas [check_antennas]
+  for {set pass 0} {$pass < 2 && $antennas > 0} {incr pass} {
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
+    set wires [wire_lengths]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set names [changed_wires $wires]
+    if {$names ne {}} {
+      global_route -start_incremental
+      puts "ECO antenna repair changed the wires of [clear_wires $names] nets, cleared: $names"
+      global_route -end_incremental -allow_congestion -congestion_iterations 5
+    }
+    set markers [route_eco 3]
+    set antennas [check_antennas]
+  }
+  filler_placement $fill_cells
+  check_placement -verbose
+  connect_supplies
+
+  set channel [open [round_file $round route.txt] w]
+  puts $channel "# route of 9_eco_$round"
+  puts $channel "markers\t$markers"
+  puts $channel "antennas\t$antennas"
+  puts $channel "# end"
   close $channel
-  save_stage final
-  write_def $build_dir/final.def
+  puts "ECO round $round route: $markers router markers, $antennas antenna nets"
+  save_stage 9_eco_$round
+  write_def $build_dir/9_eco_$round.def
   exit
 }
 
-load_stage 8_finish
+# ============================================================================
+# Repair session
+# ============================================================================
+
+if {$step ne "repair"} {
+  error "ECO: unknown step $step"
+}
+set previous [expr {$round - 1}]
+set source   [round_database $previous]
+load_stage $source
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -516,29 +618,33 @@ set_propagated_clock [all_clocks]
 # outputs, whose forwarded clock mixes both corners in one session.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
-# ============================================================================
-# Parasitics
-# ============================================================================
-
 # extract_parasitics drops the router's patches from the database, so the
 # extraction runs in a session of its own that saves nothing, and this
 # session reads its SPEF files.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/9_eco_$corner.spef
+  read_spef -corner $corner [round_spef $previous $corner]
 }
 
-# The pads' own slew and capacitance limits lie below the board loads, so
-# those counts never reach zero and only timing misses start a round.
-# The round repairs slew and capacitance wherever a cell can.
+proc summary {label} {
+  set line [format "%-8s setup %8.3f ns  hold slow %8.3f ns  hold fast %8.3f ns  slew %d  cap %d" $label \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] min]}] \
+    [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+  return $line
+}
+
+# The round's judge decides that a repair is due. Timing, slew and
+# capacitance misses, or clock pins over the probe's limit, start the
+# timing repair below. Antennas and router markers alone go to the route
+# session, which checks and repairs antennas after its route.
 set before [summary before]
-set probed [probe_endpoints]
-set clock_pins [clock_slew_pins]
-puts "ECO probes: [dict size $probed] endpoints under $probe_margin ns"
-set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
-                  || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
-                  || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
-                  || [dict size $probed] > 0
-                  || [llength $clock_pins] > 0}]
+set kinds [miss_kinds $previous]
+set probed [probe_endpoints $previous]
+set clock_pins [clock_slew_pins $previous]
+puts "ECO round $round on $source: misses [join $kinds {, }]; [dict size $probed] probe endpoints, [llength $clock_pins] clock pins"
+set misses [expr {[llength $clock_pins] > 0 || [llength [lsearch -all -regexp $kinds {^(setup|hold|slew|capacitance)$}]] > 0}]
 
 # ============================================================================
 # Repair
@@ -615,8 +721,9 @@ if {$misses} {
   }
   lassign [mend_slow_stages 0.05 0.5 0.35 $changed] resized buffered
   puts "ECO slow stages: $resized buffers resized, $buffered buffers added"
+  set probe_nets [dict map {name slack} $probed {pin_net [probe_pin $name]}]
   repair_timing -hold -hold_margin $hold_margin -verbose
-  puts "ECO hold delay cells: [insert_hold_delays $probed]"
+  puts "ECO hold delay cells: [insert_hold_delays $probed $probe_nets]"
 
   # A bank port cell stays at its corridor's end. One that the repair had
   # resized was unlocked for legalization, and on run R18 it went 83 um
@@ -654,7 +761,7 @@ if {$misses} {
 
   set pins_after [net_pins]
   puts "ECO nets rerouted: [clear_changed $pins_before $pins_after]"
-  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file [round_file $round congestion.rpt]
 
   # Diodes go in on the global routes, ahead of the one detailed route.
   # Inserted after it, 17 diodes on a routed chip left 829 markers and a
@@ -689,20 +796,22 @@ if {$misses} {
   puts "ECO nets cleared after the antenna repair: [clear_changed $pins_before $pins_now]"
   set names [changed_wires $wires_start]
   puts "ECO nets whose wires changed in this session, cleared: [clear_wires $names] [lrange $names 0 49]"
-  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/9_eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file [round_file $round congestion.rpt]
 
   connect_supplies
-  save_stage 9_eco_repaired
-  set after "after    repaired, routed in the route session"
+  set after "after    repaired"
 } else {
-  set after "after    no repair needed"
+  set after "after    no timing repair, antennas and markers to the route session"
 }
+save_stage 9_eco_${round}_repaired
 
 # ============================================================================
 # Repair summary
 # ============================================================================
 
-set channel [open $report_dir/9_eco.txt w]
+set channel [open [round_file $round repair.txt] w]
 puts $channel $before
 puts $channel $after
+puts $channel "# end"
 close $channel
+puts $after
