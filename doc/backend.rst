@@ -264,8 +264,14 @@ after a repair runs five.
 Antenna diodes (``sg13g2_antennanp``) are inserted on the global routes
 with a ratio margin of 30%, with congestion allowed. The diodes and the
 detours of the reroute after them load some nets again, so the route stage
-repairs slew, capacitance and setup once more before its last incremental
-route.
+repairs slew, capacitance and setup once more. The setup repair, the
+rebuffer-chain cuts and the legalization and reroute after that round change
+nets again, and no stage before the ECO repairs, so ``repair_design`` runs a
+last time on the new estimates, followed by one more incremental route. On
+run R22's global route, without that last repair, three SRAM
+``A_BIST_ADDR`` pins stood over the fast corner's 0.38 ns limit (up to
+0.444 ns). The SRAM input pins are held to 0.595 ns at slow, 0.476 ns at
+typical and 0.38 ns at fast, and the fast corner binds on their long wires.
 
 The global-route stage's repairs hold every net to a 1.0 ns edge,
 against the library's 2.5 ns. On run R17 the reset mux after the core

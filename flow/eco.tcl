@@ -20,7 +20,7 @@ set hold_margin  0.05
 set probe_margin 0.03
 set clock_slew_limit 0.135
 set delay_cell   sg13g2_dlygate4sd3_1
-# Setup slack that a probed endpoint with met hold needs for a delay cell.
+# Setup slack at the slow corner that each delay cell needs.
 set hold_setup_room 1.0
 # The host outputs' forwarded clock mixes corners in a two-corner session,
 # so their hold is taken from the one-corner sessions.
@@ -282,18 +282,21 @@ proc insert_hold_delays {worst nets} {
       puts [format "ECO hold delay: none ahead of %s, buffered by the hold repair (probe slack %.3f ns)" $name $slack]
       continue
     }
-    # An endpoint whose hold is met, only under the probes' margin, gets
-    # no delay cell where its setup slack at the slow corner could not
-    # take one (about 0.7 ns there): on run R18's finished database a
-    # delay cell for a probe slack of 0.011 ns took a return_word
-    # register's setup to -0.474 ns.
+    # Each delay cell needs 1.0 ns of setup slack at the slow corner (it
+    # takes about 0.7 ns there), and an endpoint gets only as many as its
+    # setup can take, whether its hold misses or not. On run R18's
+    # finished database a delay cell for a probe slack of 0.011 ns took a
+    # return_word register's setup to -0.474 ns.
     set setup [get_property $pin slack_max]
-    if {$slack >= 0 && $setup ne "INF" && $setup < $::hold_setup_room} {
+    set cells [expr {($probe_margin - $slack) > 0.28 ? 2 : 1}]
+    if {$setup ne "INF"} {
+      set cells [expr {min($cells, int(floor($setup / $::hold_setup_room)))}]
+    }
+    if {$cells <= 0} {
       puts [format "ECO hold delay: none ahead of %s (probe slack %.3f ns, setup slack %.3f ns)" [get_full_name $pin] $slack $setup]
       continue
     }
     set load [sta::sta_to_db_pin $pin]
-    set cells [expr {($probe_margin - $slack) > 0.28 ? 2 : 1}]
     # At the pin, not at the cell's origin: an SRAM's origin lies up to
     # 400 um from its data pins, and delay cells placed there drove that
     # wire with a 1.5 ns edge (run R17).

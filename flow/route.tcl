@@ -98,6 +98,20 @@ repair_timing -setup -setup_margin 0.05 -verbose
 remove_rebuffer_chains
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# Last design repair
+# The setup repair, the chain cuts and the reroute after them change nets
+# that the repair_design above had judged, and no later stage repairs
+# before the ECO. Run R22's global route left three SRAM A_BIST_ADDR pins
+# over the fast corner's 0.38 ns limit (up to 0.444 ns). The margins are
+# 20% here, because the bank port nets on Metal5 beside the straps still
+# extract up to 1.24 times their estimate: three of them reached 0.30 to
+# 0.32 pF against 0.3 pF in run R22's finished database.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 check_antennas -report_file $report_dir/6_antennas.rpt
