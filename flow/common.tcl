@@ -54,8 +54,15 @@ proc read_libraries {} {
 # the same way, so that repair sees the parasitics that sign-off will; at
 # nominal capacitance the routed chip came out 0.6 ns worse than its
 # global-route estimate.
+#
+# Metal5 takes this chip's own capacitance. The platform's 8.57e-5 pF/um
+# comes from designs without a Metal5 grid, and here the crossbar runs on
+# Metal5 beside the straps: a fit of the kit's extraction of run R22's
+# finished database (43,046 nets, 1,265 mm of Metal5) gave 1.97e-4 pF/um
+# on Metal5 and Metal2 to Metal4 within 12% of the platform.
+set layer_capacitance {Metal5 1.97E-04}
 proc set_corner_rc {} {
-  global platform_dir
+  global platform_dir layer_capacitance
   source $platform_dir/setRC.tcl
   set channel [open $platform_dir/setRC.tcl]
   set lines [split [read $channel] \n]
@@ -63,6 +70,9 @@ proc set_corner_rc {} {
   foreach {corner scale} {slow 1.12 fast 0.88} {
     foreach line $lines {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        if {[dict exists $layer_capacitance $layer]} {
+          set cap [dict get $layer_capacitance $layer]
+        }
         set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
       } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
         set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $scale}]

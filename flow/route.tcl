@@ -70,11 +70,10 @@ timing_summary $report_dir/6_groute_before_repair.txt
 
 # Repair on global-route parasitics. The incremental routes keep the
 # congestion allowance, without which they ran for over 30 minutes on
-# overflow that the first route had left. Wires are cut at 800 um: a
-# buf_8 on 0.685 pF of wire into an inv_1 (1.7 ns) set the worst path at
-# -0.72 ns, and the cut took it to -0.30 ns on the same database (run
-# R22, 1,556 buffers).
-repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
+# overflow that the first route had left. Wires are not cut by length:
+# an 800 um cut added 2,325 buffers, left 1,241 overflow boxes and 55
+# Metal5 shorts after the detailed route (run R23).
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5
@@ -102,6 +101,20 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -verbose
 remove_rebuffer_chains
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# Last design repair
+# The setup repair, the chain cuts and the reroute after them change nets
+# that the repair_design above had judged, and no later stage repairs
+# before the ECO. Run R22's global route left three SRAM A_BIST_ADDR pins
+# over the fast corner's 0.38 ns limit (up to 0.444 ns). The margins are
+# 20% here, because the bank port nets on Metal5 beside the straps still
+# extract up to 1.24 times their estimate: three of them reached 0.30 to
+# 0.32 pF against 0.3 pF in run R22's finished database.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion_report

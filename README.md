@@ -12,14 +12,21 @@ runs at 133.3 MHz inside an 80-pad ring on a 2,585 um square die.
 
 ![Final chip, run R21](runs/R21.png)
 
-The chip is not signed off. The last full run, R21, ended `SIGNOFF FAIL`
-with 22 checks passed, three new misses left by its ECO, and the open items
-listed below. Every figure here comes from run R21 (`make signoff
+The chip is not signed off. The last full run that reached sign-off, R21,
+ended `SIGNOFF FAIL` with 22 checks passed and the open items listed below.
+Every figure in the table comes from run R21 (`make signoff
 SIGNOFF_FLAGS=--record` on the scripts of commit ffbb014 and the RTL of
 commit 4888c37, record in `runs/R21.rst`) unless another run is named.
-`signoff run --release` on the same database also ends `SIGNOFF FAIL`,
-since its bars admit no open row. Release 1.0 (tag `v1.0`, notes in
-`doc/release_notes.rst`) hands the chip over in this state.
+`signoff run --release` on the same database also ends `SIGNOFF FAIL`.
+Release 1.0 (notes in `doc/release_notes.rst`) hands the chip over in this
+state, and no later release has been made.
+
+The scripts have changed since run R21 (trials in `runs/R22.rst`), and the
+run meant to close the chip on them, R23 from an empty build folder at
+commit 9c2de78, stopped in the detailed route with 55 Metal5 shorts
+(`runs/R23.rst`). Its cause, a wire-length cut in the global route, is
+taken out at the commit that records it. None of the changes below has yet
+been through a full run to sign-off.
 
 ## Targets and results
 
@@ -53,20 +60,43 @@ SRAM A_DOUT loads, the spare RAM's clock offset, BIST power (the grid passes
 at the highest window), LVS, DRC, the extra DRC rules, the views check and
 the floorplan check with the pad order and the frozen outline.
 
-Open, each with its row in `signoff/pending`:
+Changed after run R21 and measured only up to global route (runs R22 and
+R23):
+
+- the locked limits give DQ 9.6 pF, which with the pad's own 0.27 pF stays
+  inside the pad's 10 pF tables; the constraints, the project's bist, shift
+  and capture entries and the integration notes follow;
+- the tag match registers sit at the tag rows, so the one-cycle match has
+  +1.69 ns at placement (was +0.47 ns) and +1.56 ns after the tree;
+- a second setup repair on the legal placement meets core_clk there
+  (+0.236 ns, was -0.243 ns), and 206 A_DIN port registers are judged by
+  their estimated edge and take the drive-2 flop (worst estimate 0.272 ns);
+- the scan entry exception follows the DQ pads' nets through buffers and
+  delay cells;
+- the tree has 2,574 cells and 50,021 um2 (was 3,219 and 109,508 on the
+  same placement), with buf_4 leaves sized to their load and no dummy
+  loads, and clock nets are routed on Metal4 and Metal5 and estimated with
+  their RC (port-register spread 0.285 ns on a plain global route, was
+  0.468 ns); hold at global route is met;
+- the grid has Metal5 bridges over the rails below the bank column, and the
+  current-density check judges the rails at 70%;
+- the ECO runs in rounds, each route extracted and timed in every mode and
+  corner and checked for antennas, until clean, no gain or three rounds.
+
+Open, each with its row in `signoff/pending` (figures of run R21):
 
 - setup at slow, -0.419 ns on 4 endpoints, and hold on one scan path,
-  -0.091 ns, both left by the ECO;
+  -0.091 ns, both left by the ECO; on the new scripts the global route ends
+  at -0.72 ns (one long net) with the completion queue's clock-gate
+  enables next at about -0.30 ns, short of the detailed route's +0.05 ns bar;
 - one antenna net after the ECO;
 - slew on 4 A_DIN pins that lie within 300 um of their registers;
 - the own clock report (spread 0.415 ns, bank 4 and 5 offsets up to
   1.595 ns);
 - the Metal1 rail under the bank column's west end, 104% of the LEF limit at
-  1.25 times in one macro's BIST pass; the grid has since gained Metal5
-  bridges over those rails and the current-density check now judges the
-  rails, neither yet measured in a full run;
-- limits item: the DQ pad pins' 10 pF board load plus the pad's own input
-  capacitance passes the pad tables' range;
+  1.25 times in one macro's BIST pass;
+- limits item: the DQ pad pins' capacitance (10.29 pF on run R21, before
+  the 9.6 pF load);
 - tool items: power, IR and the final netlist's gate-level bench, which
   sign-off's model of the analog pad stops (the stand-in copy runs them),
   and the routing check's top layer, which counts the bond pads (the
@@ -87,8 +117,8 @@ result.
 | `make model`, `make mutant-proofs` | the Murphi protocol models and the surviving mutants' proofs (outside CI) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone with
-an empty HOME it passed in 20.3 minutes at commit dcd4b2e; later commits
-change records, pending rows and documents. The build folder `build/` holds
+an empty HOME it passed in 20.3 minutes at commit dcd4b2e. It has not been
+run since the flow changes of runs R22 and R23. The build folder `build/` holds
 every generated file and is never committed.
 
 ## Documents
