@@ -213,6 +213,31 @@ sign-off applies to its extracted capacitance, so that repair works on the
 parasitics that sign-off will see. At nominal capacitance the routed chip
 came out 0.6 ns worse than its global-route estimate.
 
+Metal5 takes this chip's own capacitance in the global-route estimates,
+1.97e-4 pF/um against the platform's 8.57e-5 pF/um, which comes from
+designs without a Metal5 grid. Here the crossbar funnels onto Metal5
+beside the straps. The values below come from a least-squares fit of the
+kit's extraction of run R22's finished database (43,046 nets) on each
+net's routed length per layer.
+
+==========  ==============  ===============  ===============
+Layer       Routed length   Platform pF/um   Extracted pF/um
+==========  ==============  ===============  ===============
+Metal2      876 mm          1.69e-4          1.50e-4
+Metal3      1,630 mm        1.83e-4          1.81e-4
+Metal4      1,512 mm        1.66e-4          1.73e-4
+Metal5      1,265 mm        0.86e-4          1.97e-4
+==========  ==============  ===============  ===============
+
+On the platform's values, run R22's global route read a setup slack of
++0.027 ns at the slow corner and its finished database -0.912 ns once
+extracted, and the bank port nets on Metal5 extracted at up to 2.9 times
+their estimate. With this chip's Metal5 value the same global route reads
+-0.765 ns, the extracted wire capacitance of the nets over 150 fF is
+1.01 times the estimate at the median, and the 99th percentile of all
+nets falls from 2.48 to 1.27 times. The placement and tree stages estimate
+from the placement, not from these layer values.
+
 One group of paths is hidden from repair by an exception that exists in
 these sessions only. Sign-off reads the committed SDC and times it in full.
 The host outputs (``htx_data*``, ``htx_valid``, ``hrx_ready``) are timed
@@ -483,7 +508,10 @@ pads' outside pins (``pad_*/pad``) carry the board loads, which exceed
 their Liberty limits, and sign-off holds them to their tables' range
 instead (timing constraints, section 5.2). They are listed apart as board
 pins and not judged. Counted with them, the finished database of run R21
-read 53 slew and 48 capacitance misses in the ECO's repair session.
+read 53 slew and 48 capacitance misses in the ECO's repair session. On run
+R22's finished database the same count read 49 and 47, while the timing
+sessions found 45 board pins, no core pin over its slew limit and three
+driver pins at 0.30 to 0.32 pF against the library's 0.3 pF.
 
 The typical session of func also lists every register clock pin whose slew
 exceeds 135 ps, against sign-off's 150 ps. On runs R15 and R16 one bank
@@ -544,10 +572,11 @@ wire check                     every net changed since the repair began,      se
                                cleared and routed again globally
 =============================  =============================================  ==========================================
 
-An endpoint whose hold is met, only under the probe margin, gets no delay
-cell where its setup slack is under 1.0 ns, because on run R18's finished
-database a delay cell for a probe slack of 0.011 ns took a ``return_word``
-register's setup to -0.474 ns. An endpoint whose net the hold repair has
+Each delay cell needs 1.0 ns of setup slack at the slow corner, and an
+endpoint gets only as many as its setup can take, whether its hold misses
+or not, because on run R18's finished database a delay cell for a probe
+slack of 0.011 ns took a ``return_word`` register's setup to -0.474 ns. An
+endpoint whose net the hold repair has
 already changed gets none either, since a hold buffer then stands ahead of
 it, and a later round sees what is left. The cells that a round adds are
 named ``eco_N_hold_*``, ``eco_N_clock_*``, ``eco_N_gate_*`` and

@@ -690,6 +690,10 @@ proc clear_changed {before after} {
 }
 
 if {$misses} {
+  # The report's name is held in a variable, as in the other stages.
+  # Given as a command's result, it came out as a garbled file name in the
+  # working folder in the trials on run R22's databases.
+  set congestion_report [round_file $round congestion.rpt]
   remove_fillers
   set wires_start [wire_lengths]
   set pins_before [net_pins]
@@ -764,7 +768,7 @@ if {$misses} {
 
   set pins_after [net_pins]
   puts "ECO nets rerouted: [clear_changed $pins_before $pins_after]"
-  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file [round_file $round congestion.rpt]
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report
 
   # Diodes go in on the global routes, ahead of the one detailed route.
   # Inserted after it, 17 diodes on a routed chip left 829 markers and a
@@ -799,7 +803,7 @@ if {$misses} {
   puts "ECO nets cleared after the antenna repair: [clear_changed $pins_before $pins_now]"
   set names [changed_wires $wires_start]
   puts "ECO nets whose wires changed in this session, cleared: [clear_wires $names] [lrange $names 0 49]"
-  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file [round_file $round congestion.rpt]
+  global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report
 
   connect_supplies
   set after "after    repaired"
