@@ -89,6 +89,9 @@ Open, each with its row in `signoff/pending` (figures of run R21):
   -0.091 ns, both left by the ECO; on the new scripts the global route ends
   at -0.72 ns (one long net) with the completion queue's clock-gate
   enables next at about -0.30 ns, short of the detailed route's +0.05 ns bar;
+  an ECO trial on the new scripts (`runs/R22_eco.rst`) kept -0.303 ns on
+  8 endpoints with hold, slew, capacitance and antennas met, and found the
+  clock nets extracting at 0.77 to 0.80 times their global-route estimate;
 - one antenna net after the ECO;
 - slew on 4 A_DIN pins that lie within 300 um of their registers;
 - the own clock report (spread 0.415 ns, bank 4 and 5 offsets up to
