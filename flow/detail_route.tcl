@@ -40,8 +40,8 @@ if {[file exists $report_dir/6_congestion.rpt]} {
 if {$overflow > 0} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.40
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment Metal5 0.0
   set block [ord::get_db_block]
   set channel [open $report_dir/6_congestion.rpt]
   set names {}

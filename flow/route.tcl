@@ -56,12 +56,23 @@ flow_slew_limit
 # forwarded clock mixes both corners in one session.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
-# Reserves as in the judging route of placement. Thirty rip-up passes
-# clear the last track or two a tile at the corridor mouths.
+# Reserves on Metal2 and Metal3 as in the judging route of placement.
+# Thirty rip-up passes clear the last track or two a tile at the corridor
+# mouths. Metal4 and Metal5 keep no reserve: the clock nets may use only
+# those two layers, and with 15% held back on both, the router sent clock
+# nets that cross the bank column round by the die's north edge, up to
+# 2.9 times their span (clknet_7_71, 1,097 um apart, 3,132 um of route).
+# Once estimated, such a leaf driver took 1.08 ns, and the worst setup
+# path at the end of run R24's global route (-0.580 ns) was launched
+# 1.2 ns late behind one. On run R24's tree database, a plain route
+# without the reserve cut the clock nets routed at over 1.5 times their
+# span (of those over 200 um) from 79 to 44, and the rise of the
+# registers' clock latency over the tree stage's estimate at the 99th
+# percentile from 1.11 to 0.42 ns, with no overflow either way.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.40
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file $congestion_report
