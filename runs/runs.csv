@@ -19,3 +19,4 @@ R20,2026-12-21,6e86a8e,signoff,-17.26,,0.052,0,0,43946,58.2,ECO with slow-stage 
 R21,2026-12-22,ffbb014,signoff,-0.419,,-0.091,0,0,44514,58.5,rerun from the floorplan (tree side fix, SPI clock root at its pads, SRAM pin buffers, DQ edge and read loop by corner): SIGNOFF FAIL, 22 pass; DQ and spi_miso met; setup -0.419 ns at slow on 4 tag-match and gate-enable endpoints; hold -0.091 ns on one scan path; antenna 1 net; LVS DRC pass; stand-in power 191.9 mW IR 1.33% (1.46% in a BIST pass) gatesim 18 of 18
 R22,2026-12-22,9c2de78,groute,-0.720,,0.063,0,,41886,,trials from an empty build folder: tag match registers at the rows (+1.69 ns at placement); second placement repair; A_DIN drivers by edge; scan entry exception through delay cells; new tree (2574 cells); clocks on Metal4 and Metal5; G1 to G6 in R22.rst; none reached +0.05 ns of core_clk setup with hold met
 R23,2026-12-22,9c2de78,droute,-0.333,-2.671,-0.014,0,55,,,closing run attempt from an empty build folder: 800 um wire cut at global route added 2325 buffers and 1241 overflow boxes; 55 Metal5 shorts to the straps after 40 detailed-route iterations; stopped; cut removed
+R24,2026-12-22,01f2e14,groute,-0.580,-15.137,-0.387,21,,,,closing run attempt from an empty build folder with the Metal5 capacitance and the last design repair: clock nets on Metal4 and Metal5 with a 15% reserve routed round the bank column (up to 2.9 times their span); stopped at the detailed route gate on hold
