@@ -336,23 +336,32 @@ saw up to 0.660 ns against 0.595 ns at the slow corner.
 4 Routing
 =========
 
-Signals and clocks route on Metal2 to Metal5. The global router keeps a
-reserve on the lower layers for the detailed router, which is slow on this
-kit when Metal2 and Metal3 are crowded. The adjustments are given below.
+Signals route on Metal2 to Metal5 and clock nets on Metal4 and Metal5
+(section 2). The global router keeps a reserve on the lower layers for
+the detailed router, which is slow on this kit when Metal2 and Metal3 are
+crowded. The adjustments are given below.
 
-==========  ==========
-Layer       Adjustment
-==========  ==========
-Metal2      0.65
-Metal3      0.40
-Metal4      0.15
-Metal5      0.15
-==========  ==========
+==========  ======================  =====================================
+Layer       Placement's judging     Route stage and the detailed route's
+            route                   reroute of overflow boxes
+==========  ======================  =====================================
+Metal2      0.65                    0.65
+Metal3      0.40                    0.40
+Metal4      0.15                    0
+Metal5      0.15                    0
+==========  ======================  =====================================
 
-These are the adjustments of the placement stage's judging route. The
-first global route runs 30 congestion iterations, which clear the last
-track or two in a tile at the corridor mouths, and each incremental route
-after a repair runs five.
+Metal4 and Metal5 keep no reserve in the route stage, because the clock
+nets may use no other layer. With 15% held back on both, run R24's global
+route sent clock nets that cross the bank column up to the core's edge
+and back, up to 2.9 times their span, and the worst setup path at the end
+of that stage (-0.580 ns) was launched 1.2 ns late behind such a net. On
+run R24's tree database, a plain global route without the reserve cut the
+rise of the registers' clock latency over the tree stage's estimate from
+1.106 to 0.416 ns at the 99th percentile, with no overflow (run record
+R24, section 2). The first global route runs 30 congestion iterations,
+which clear the last track or two in a tile at the corridor mouths, and
+each incremental route after a repair runs five.
 
 Antenna diodes (``sg13g2_antennanp``) are inserted on the global routes
 with a ratio margin of 30%, with congestion allowed. The diodes and the
