@@ -79,6 +79,29 @@ if {$overflow > 0} {
     close $channel
   }
   puts "Overflow nets rerouted: $released, overflow now $overflow"
+
+  # The rerouted nets come back longer, some across the bank column by
+  # the die's edge. On run R25 one such net, a buf_2 driving 0.739 pF
+  # with a 2.26 ns edge, made the gate's worst setup path (-0.647 ns) after
+  # the route stage's last design repair had passed it. Slew and
+  # capacitance are therefore repaired once more on the rerouted
+  # estimates, with the route stage's last margins, and the repair is
+  # routed like the stage's own, overflow counted again.
+  flow_slew_limit
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  file delete -force $congestion_report
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $congestion_report
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set overflow [regexp -all {bbox} [read $channel]]
+    close $channel
+  }
+  puts "Design repaired after the reroute, overflow now $overflow"
 }
 
 # Hold is judged at the fast corner. A session that holds both corners
