@@ -872,19 +872,33 @@ database (section 5), at the typical corner, and are recorded in
 makes the tables and the drop maps from the stand-in runs' sign-off
 folders with ``scripts/grid_report.py`` and ``scripts/drop_map.py``.
 
-``make signoff`` runs the same report on every full run. On run R21
-(``runs/R21.rst``, drop maps ``runs/R21_drop_*.png``) the windows drew
-191.9, 96.7 and 100.0 mW in all and 59.3, 63.4 and 71.1 mW in the core,
-the worst static drop was 1.33% on VSS streaming and 1.46% on VSS in bank
-4's BIST pass (1.82% at 1.25 times, limit 2%), and the worst judged current
-density was 29.3% of the LEF limit (a Metal5 strap in bank 4's pass). The
-VSS follow-pin at (929.67, 408.24), in the rows under the bank column's
-west end beside the via stack at x = 938.30 um, carried 97.8, 99.4 and
-104.3% of the limit at 1.25 times. The project's check reported the
-follow-pins as information on that run. It now judges them at 70% like
-the other classes, and the grid carries Metal5 bridges over the rails
-below the column's west end (floorplan document, section 6.1). No full run
-has measured them yet.
+``make signoff`` runs the same report on every full run. The closing run
+R25 (``runs/R25.rst``) gave the figures below, with run R21's beside them.
+The subsections that follow keep run R20's tables and maps.
+
+=====================================  ==================  ==================
+Figure (stand-in, typical corner)      Run R21             Run R25
+=====================================  ==================  ==================
+Core power: streaming, BIST, bank 4    59.3, 63.4,         44.24, 48.61,
+                                       71.1 mW             56.32 mW
+Clock tree power, streaming            37.1 mW             22.45 mW (21.82
+                                                           ahead of the gates)
+Worst static drop at window power      1.46% VSS,          0.972% VSS,
+                                       bank 4's BIST pass  bank 4's BIST pass
+Worst static drop at 1.25 times        1.82%               1.214%
+Worst judged current density           29.3% (Metal5       48.2% (Metal1
+at 1.25 times                          strap)              rails, VDD)
+Metal1 rail at (929.67, 408.24)        97.8 to 104.3%      within the rails'
+                                       (not judged then)   48.2%
+=====================================  ==================  ==================
+
+Run R21's core and clock tree power are those of a clean rebuild of commit
+7683973, which repeated run R21. The tree lost 684 cells and 65,790 um2
+(section 2), and its power fell by 14.7 mW. The project's check now judges
+the follow-pins at 70% like the other classes, and the grid carries Metal5
+bridges over the rails below the column's west end (floorplan document,
+section 6.1); on run R25 the worst rail carries 48.2% of the LEF limit at
+1.25 times, at (788.44, 1682.10) on VDD.
 
 10.1 Workload windows
 ---------------------

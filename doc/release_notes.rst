@@ -1,6 +1,115 @@
 .. ---------------------------------------------------------------------
-.. release_notes.rst : release 1.0 of Sittellon-NB
+.. release_notes.rst : releases of Sittellon-NB
 .. ---------------------------------------------------------------------
+
+#############
+Release notes
+#############
+
+=======================
+Release notes, v1.1
+=======================
+
+1 Release
+=========
+
+Release 1.1 hands Sittellon-NB to chip integration as it stands after the
+closing run R25 (``runs/R25.rst``). The chip is not signed off: sign-off
+ends ``SIGNOFF OPEN``, with every check passed but the four that stay open
+on 'tool:' rows, where the ``signoff`` command's own model or rule cannot
+serve this padded chip. The release commit is the commit tagged ``v1.1``,
+which holds the record of run R25. The RTL is that of commit 4888c37
+(unchanged since release 1.0), and the flow scripts are those of commit
+955c6e3; the commits after it change records and documents only.
+
+The verdicts behind this release are given below.
+
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+``make signoff SIGNOFF_FLAGS=--record``     ``SIGNOFF OPEN``: 25 checks pass; gatesim,
+(run R25, third call, commit 955c6e3)       routing, power and ir open on 'tool:' rows;
+                                            ``make`` itself exits 1, since the
+                                            project's clock report fails
+``signoff run --release`` on run R25's      ``SIGNOFF FAIL``: 26 checks pass (record
+database                                    included); gatesim, routing, power and ir
+                                            fail, since the release bars admit no open
+                                            row
+Kit's extra DRC rules on run R25's GDS      no marker (``runs/R25_extra_drc.rst``)
+``.ci/run``                                 passed in 976 s on the landing of commit
+                                            01f2e14; not run by hand on the release
+                                            commit
+==========================================  ============================================
+
+Run R25 is one build folder and three calls of ``make signoff``: from an
+empty folder at commit 2c6b6ff, which the detailed route's gate stopped;
+again at commit b18c5e6, which went on from the saved global route; and
+again at commit 955c6e3, which reran only sign-off and the project's
+checks after taking out pending rows that nothing failed under any more.
+A single ``make signoff`` from an empty build folder at the release commit
+was not run for this release.
+
+2 Changes since release 1.0
+===========================
+
+- Locked limits: each DQ pin takes a 9.6 pF load, so that with the pad's
+  own 0.27 pF it stays inside the pad's 10 pF tables; the project's bist,
+  shift and capture entries, the constraints and the integration notes
+  follow.
+- Tag match registers at the tag rows, a second setup repair on the legal
+  placement, and A_DIN drivers chosen by estimated edge.
+- Clock tree: leaves built as ``buf_4`` and sized to their load, no dummy
+  loads; clock nets routed on Metal4 and Metal5, with no route reserve on
+  those layers.
+- Global route: the estimates take this chip's Metal5 capacitance, and a
+  last design repair; the detailed route starts only with +0.05 ns of
+  core_clk setup and repairs slew and capacitance after its own reroute of
+  overflow boxes.
+- ECO in rounds, each route extracted and timed in every mode and corner
+  and checked for antennas, until clean, no gain or three rounds.
+- Supply grid: Metal5 bridges over the rails under the bank column; the
+  project's current-density check judges the rails at 70%.
+
+3 Open items
+============
+
+==================================  ===========================================================
+Item                                Figure and cause
+==================================  ===========================================================
+Power, IR, final gate-level bench   sign-off's model of the analog pad is "assign pad = pad",
+                                    and the flattened bench holds "assign n = n" for the two
+                                    analog nets, which Verilator refuses (tool item, tried
+                                    again on run R25); the stand-in copy without those nets
+                                    passes all three (44.24 mW in the core, 0.972% worst drop,
+                                    18 of 18)
+Routing top layer                   the check counts the bond pads' TopMetal2 pins as nets
+                                    above Metal5 (tool item, 62 nets); the floorplan check's
+                                    wire test finds no signal wire above Metal5
+Clock report (project's own)        port registers from 0.381 ns before to 0.230 ns after their
+                                    mean at slow (plan 0.150 ns; channel B DQ capture register
+                                    earliest), and bank 5's macro clock 1.543 ns ahead of its
+                                    registers (plan 0.8 to 1.5 ns); the tree balances on
+                                    placement estimates and the routed clock nets move
+                                    arrivals by up to 0.4 ns; sign-off's clock checks pass
+==================================  ===========================================================
+
+4 Known weaknesses
+==================
+
+- The ECO's own timing reads the worst setup endpoint
+  (``u_cpl.ahead_word[15]``) at -0.014 ns, where sign-off reads
+  +0.095 ns. The 0.109 ns between them was not traced.
+- The tree report (``make tree-report``) stops on a clock buffer that the
+  ECO adds, so the tree of the final database is reported before the ECO.
+- Hold at sign-off has +0.050 ns at fast, and setup +0.095 ns at slow:
+  small margins.
+- Three of the four mutant proofs rest on conditions that are measured or
+  read, not proved (verification document, section 6).
+- The memory BIST check plants one stuck output bit only, in a zero-delay
+  simulation with the kit's behavioural SRAM model.
+- The power check takes each macro's access energy from independent pin
+  states, so the BIST and streaming windows miss part of the macros'
+  access power (backend document, section 10.2).
 
 =======================
 Release notes, v1.0
