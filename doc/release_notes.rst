@@ -17,8 +17,8 @@ Release 1.1 hands Sittellon-NB to chip integration as it stands after the
 closing run R25 (``runs/R25.rst``). The chip is not signed off: sign-off
 ends ``SIGNOFF OPEN``, with every check passed but the four that stay open
 on 'tool:' rows, where the ``signoff`` command's own model or rule cannot
-serve this padded chip. The release commit is the commit tagged ``v1.1``,
-which holds the record of run R25. The RTL is that of commit 4888c37
+serve this padded chip. The release commit is fd35e29 (tagged ``v1.1`` in
+the repository where it was made), which holds the record of run R25. The RTL is that of commit 4888c37
 (unchanged since release 1.0), and the flow scripts are those of commit
 955c6e3; the commits after it change records and documents only.
 

@@ -21,8 +21,8 @@ is named: `make signoff SIGNOFF_FLAGS=--record` in one build folder, begun
 empty at commit 2c6b6ff, continued from the saved global route at commit
 b18c5e6 and signed off again on the same database at commit 955c6e3, with
 the RTL of commit 4888c37. A single call from an empty folder at one commit
-has not been made on these scripts. Release 1.1 (notes in
-`doc/release_notes.rst`) hands the chip over in this state.
+has not been made on these scripts. Release 1.1, commit fd35e29 (notes in
+`doc/release_notes.rst`), hands the chip over in this state.
 
 ## Targets and results
 
