@@ -151,6 +151,30 @@ Hold, fast, worst                            +0.050 ns     ``g_bank[6].u_port.rd
                                                            ``u_chan_a.return_word[47]``
 ===========================================  ============  =======================================
 
+The tag match path (``u_cpl.match_slot`` to ``u_tags.match_tag``, one
+core cycle) at each stage of run R25 is given below, at slow in func, with
+run R21's figures beside it. The stage figures were read on the run's
+databases with the flow's estimates (ideal clocks at placement, then the
+tree's clocks), in sessions of their own.
+
+==========================  ============  ============
+Stage                       Run R21       Run R25
+==========================  ============  ============
+Placement                   -0.24 ns      +1.691 ns
+Tree                        (not read)    +1.574 ns
+Global route                -0.112 ns     +1.024 ns
+Before the ECO              -0.17 ns      (not read)
+Sign-off                    -0.419 ns     +0.765 ns
+==========================  ============  ============
+
+The worst slew at an SRAM input pin of the final database at slow in func,
+read in the same way on the views' slow SPEF, is 0.381 ns at an A_DIN pin
+(``g_bank[8]`` ``A_DIN[59]``, 64% of its 0.5952 ns limit), 0.461 ns at the
+spare RAM's ``A_REN`` (77%) and 0.648 ns at its ``A_BIST_EN``, whose limit
+is 1 ns (65%). Every macro input is therefore below 90% of its limit in
+that mode; the other modes were not read this way, and sign-off's
+electrical check passes in all four.
+
 The project's own checks gave the results below.
 
 ==========================  ==============================================
