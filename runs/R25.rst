@@ -309,10 +309,14 @@ the third call.
   stand-ins passing.
 - The project's clock report: the port registers spread 0.381 ns from
   their mean at slow against 0.150 ns, and bank 5's macro clock leads its
-  registers by 1.543 ns against 1.5 ns. The tree stage balances on
-  placement estimates; the routed clock nets still move arrivals by up to
-  0.4 ns. Sign-off's own clock checks (32 of 32) and every timing check
-  pass.
+  registers by 1.543 ns against 1.5 ns. The tree stage itself ends over
+  the limit: ``make cts-clock-report`` on this run's tree database reads
+  0.160 ns (earliest ``u_chan_b.u_phy.dq_capture[4]``), and its balance
+  rounds did not converge (points off the mean by over 0.05 ns: 153, 60,
+  41, 34, 29, 31, 34 and 41 in rounds 1 to 8). Routing then moved the
+  port registers by up to another 0.2 ns against the tree's placement
+  estimates. Sign-off's own clock checks (32 of 32) and every timing
+  check pass.
 - Weaknesses: the ECO's timing reads 0.109 ns more pessimistic than
   sign-off on the worst endpoint (not traced); the tree report cannot
   classify ECO clock buffers; the run is three calls of ``make signoff``
