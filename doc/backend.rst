@@ -391,18 +391,26 @@ net's wire with its state before the repair, clears the wires that
 changed, and routes them again from a fresh incremental global route.
 
 Detailed routing (``flow/detail_route.tcl``) starts only from a global
-route with no overflow, a setup slack of -0.6 ns or better at the slow
-corner and a hold slack of -0.15 ns or better at the fast corner, because a
-detailed route of this chip takes most of an hour. The setup bar is 8% of
-the 7.5 ns period. The slacks are read on the corner-scaled estimates of
-section 3, and the ECO stage repairs what remains on extracted wires. The
-stage stops with an error otherwise and leaves ``6_groute.odb`` for
-inspection. Where the global-route stage's last incremental route left
-overflow (two boxes one track over on run R18), the stage first releases
-the signal nets that the congestion report names and routes them again
-with 30 congestion iterations, which cleared run R18's boxes and left its
-timing as it was. A fresh global route of the whole chip had left the
-same boxes and cost 1.1 ns of setup. Hold is judged at the fast corner
+route with no overflow, a core_clk setup slack of +0.05 ns or better at the
+slow corner in func and in bist, a worst setup slack of -0.6 ns or better
+at the slow corner and a hold slack of -0.15 ns or better at the fast
+corner, because each detailed route costs a large part of the run. A run
+may start below the core_clk bar only by setting ``DROUTE_SETUP_BAR``,
+which its record must then give. The slacks are read on the corner-scaled
+estimates of section 3, and the ECO stage repairs what remains on
+extracted wires. The stage stops with an error otherwise and leaves
+``6_groute.odb`` for inspection. Where the global-route stage's last
+incremental route left overflow (two boxes one track over on run R18, 11
+on run R25), the stage first releases the signal nets that the congestion
+report names and routes them again with 30 congestion iterations, which
+cleared the boxes of both runs. A fresh global route of the whole chip had
+left run R18's boxes and cost 1.1 ns of setup. The rerouted nets come back
+longer, and on run R25 one of them, a ``buf_2`` on 0.739 pF after the
+reroute, made the gate's worst path (-0.647 ns). The stage therefore
+repairs slew and capacitance once more after the reroute, with the route
+stage's last margins and the flow's 1.0 ns edge, routes that repair
+incrementally and counts overflow again; on run R25 that took the gate to
++0.113 ns with no overflow. Hold is judged at the fast corner
 alone, because a session with both corners takes the fast corner's early
 bound of the read loop (constraints document, section 3.4), so the slow
 corner's DQ hold reads about 1 ns short of its own there. The detailed
