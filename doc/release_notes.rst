@@ -36,9 +36,9 @@ database                                    included); gatesim, routing, power a
                                             fail, since the release bars admit no open
                                             row
 Kit's extra DRC rules on run R25's GDS      no marker (``runs/R25_extra_drc.rst``)
-``.ci/run``                                 passed in 976 s on the landing of commit
-                                            01f2e14; not run by hand on the release
-                                            commit
+``.ci/run`` in a fresh clone, empty HOME   pass in 696 s at commit 5e47b1c, whose
+                                            scripts and tests are those of the
+                                            release commit
 ==========================================  ============================================
 
 Run R25 is one build folder and three calls of ``make signoff``: from an

@@ -100,9 +100,9 @@ result.
 | `make signoff` | every stage from a clean checkout to GDS and views, the whole sign-off run with the stand-in beside it, then the project's own checks |
 | `make model`, `make mutant-proofs` | the Murphi protocol models and the surviving mutants' proofs (outside CI) |
 
-`.ci/run` installs what CI needs and calls `make ci`. It passed in 976 s on
-the landing of commit 01f2e14, and in a fresh clone with an empty HOME in
-20.3 minutes at commit dcd4b2e. The build folder `build/` holds every
+`.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
+with an empty HOME it passed in 696 s at commit 5e47b1c (141 own tests
+passed). The build folder `build/` holds every
 generated file and is never committed.
 
 ## Documents
