@@ -31,6 +31,9 @@ Run                                         Verdict
 (run R25, third call, commit 955c6e3)       routing, power and ir open on 'tool:' rows;
                                             ``make`` itself exits 1, since the
                                             project's clock report fails
+``make signoff SIGNOFF_FLAGS=--record``     ``SIGNOFF OPEN``: the same 25 checks pass
+(run R26, one call from an empty build      and the same four stay open; every figure
+folder at commit fd35e29)                   as on run R25
 ``signoff run --release`` on run R25's      ``SIGNOFF FAIL``: 26 checks pass (record
 database                                    included); gatesim, routing, power and ir
                                             fail, since the release bars admit no open
@@ -46,8 +49,10 @@ empty folder at commit 2c6b6ff, which the detailed route's gate stopped;
 again at commit b18c5e6, which went on from the saved global route; and
 again at commit 955c6e3, which reran only sign-off and the project's
 checks after taking out pending rows that nothing failed under any more.
-A single ``make signoff`` from an empty build folder at the release commit
-was not run for this release.
+Run R26 (``runs/R26.rst``) then ran ``make signoff SIGNOFF_FLAGS=--record``
+once, from an empty build folder at the release commit fd35e29, and
+repeated run R25 figure for figure with the same verdict, ``SIGNOFF
+OPEN`` with 25 checks passed.
 
 2 Changes since release 1.0
 ===========================

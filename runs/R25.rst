@@ -27,7 +27,8 @@ THREADS=11 BACKEND_THREADS=8 STANDIN_THREADS=4``:
 The run is therefore not one call from an empty folder at one commit.
 Commits 2c6b6ff to 955c6e3 change no file that the stages before the
 detailed route read, so a single call at commit 955c6e3 would run the same
-scripts on the same inputs. That single call has not been made.
+scripts on the same inputs. Run R26 (``runs/R26.rst``) later made that
+single call at commit fd35e29 and repeated every figure below.
 
 The pictures are ``R25.png`` (layout) and ``R25_origins.png`` (placed
 cells by origin, without the supply grid; grey logic, blue design repair,
@@ -320,4 +321,4 @@ the third call.
 - Weaknesses: the ECO's timing reads 0.109 ns more pessimistic than
   sign-off on the worst endpoint (not traced); the tree report cannot
   classify ECO clock buffers; the run is three calls of ``make signoff``
-  in one folder, not one call from an empty folder.
+  in one folder, not one call from an empty folder (run R26 is).

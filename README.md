@@ -20,8 +20,9 @@ the table comes from run R25 (record in `runs/R25.rst`) unless another run
 is named: `make signoff SIGNOFF_FLAGS=--record` in one build folder, begun
 empty at commit 2c6b6ff, continued from the saved global route at commit
 b18c5e6 and signed off again on the same database at commit 955c6e3, with
-the RTL of commit 4888c37. A single call from an empty folder at one commit
-has not been made on these scripts. Release 1.1, commit fd35e29 (notes in
+the RTL of commit 4888c37. Run R26, one call of the same command from an empty
+build folder at the release commit fd35e29 (`runs/R26.rst`), repeated every
+one of these figures and the same verdict. Release 1.1, commit fd35e29 (notes in
 `doc/release_notes.rst`), hands the chip over in this state.
 
 ## Targets and results
