@@ -39,7 +39,7 @@ database                                    included); gatesim, routing, power a
                                             fail, since the release bars admit no open
                                             row
 Kit's extra DRC rules on run R25's GDS      no marker (``runs/R25_extra_drc.rst``)
-``.ci/run`` in a fresh clone, empty HOME   pass in 696 s at commit 5e47b1c, whose
+``.ci/run``, fresh clone, empty HOME        pass in 696 s at commit 5e47b1c, whose
                                             scripts and tests are those of the
                                             release commit
 ==========================================  ============================================
