@@ -14,7 +14,8 @@ runs at 133.3 MHz inside an 80-pad ring on a 2,585 um square die.
 
 The chip is not signed off, because four checks stay open on rows of
 `signoff/pending` that name a fault of the `signoff` command itself; every
-other check passes. The closing run, R25, ended `SIGNOFF OPEN` with 25
+other sign-off check passes. Of the project's own checks, the clock report
+still fails (see Open). The closing run, R25, ended `SIGNOFF OPEN` with 25
 checks passed and only gatesim, routing, power and ir open. Every figure in
 the table comes from run R25 (record in `runs/R25.rst`) unless another run
 is named: `make signoff SIGNOFF_FLAGS=--record` in one build folder, begun
