@@ -27,6 +27,8 @@ route    ``flow/route.tcl``          ``6_groute.odb``    global route, repair on
                                                          diodes
 route    ``flow/detail_route.tcl``   ``7_route.odb``     detailed route, antenna repair
 finish   ``flow/finish.tcl``         ``8_finish.odb``    filler cells, supplies, checks
+balance  ``flow/balance.tcl``        ``8_balance.odb``   clock balance rounds on the routed chip, each
+                                                         measured at every corner
 eco      ``flow/eco.tcl``            ``final.odb``,      repair rounds on extracted parasitics, each
                                      ``final.def``       measured in every mode and corner
 gds      ``flow/gds.py``             ``final.gds``       stream-out, seal ring, metal and front-end fill
@@ -41,7 +43,8 @@ three times, once for the functional mode and once each for the hold of the
 shift and capture modes, because one session holds the SDC of one mode.
 The global and the detailed route each have a script and a content stamp
 of their own, so a change to the detailed route does not repeat the global
-route. The ECO stage runs in sessions of its own (section 7).
+route. The clock balance (section 2.6) and the ECO stage (section 7) run in
+sessions of their own.
 
 2 Clock trees
 =============
@@ -223,10 +226,10 @@ of commit a537374), the port registers on branches of 900 to 1,300 um
 arrived 0.33 ns earlier against the mean than estimated, those on branches
 of 300 to 600 um 0.12 ns later, and the spread grew from 0.089 to 0.498 ns.
 That is the growth from 0.148 ns at the tree stage to 0.415 ns in the views
-that run R21 showed. The balance still works on placement estimates, so this
-growth stands open. A balance on the tree stage's own global route was
+that run R21 showed. A balance on the tree stage's own global route was
 tried, and its results are given in the record "Run R21, clock trees",
-section 3.
+section 3. The balance stage on the routed chip (section 2.6) now corrects
+this growth where it arises.
 
 The macro clock taps follow the balance, so that each offset is taken from
 the balanced mean of its port registers. The trees carry no wide-spacing
@@ -237,9 +240,11 @@ over 50 minutes that way.
 2.4 Clock report
 ----------------
 
-``scripts/clock_report.py`` reads the arrival files that the tree stage and
-the views write (one per corner), in which a register's arrival is taken on
-the edge that it samples on, as in the balance. It prints the port register
+``scripts/clock_report.py`` reads the arrival files that the tree stage, the
+balance stage and the views write (one per corner), in which a register's
+arrival is taken on the edge that it samples on, as in the balance. The
+balance stage and the views write them with one procedure
+(``flow/clock_arrivals.tcl``). It prints the port register
 skew, the registers clocked apart and the macro clock offsets. It fails on a
 port register more than 2% of the period from its clock's mean, on a macro
 clock pin outside 0.8 to 1.5 ns ahead of its port registers at the slow
@@ -259,11 +264,75 @@ capacitance and fanout, and writes one line per tree cell to
 ``reports/tree_5_cts.tsv``. A builder buffer is a leaf when no other buffer
 hangs on it, and it belongs to a gate subtree when a clock gate lies above
 it. Taps, dummy loads, clock inverters and repair buffers are known by
-their names. The report fails on a missing database, a root without a
-clock net and a tree cell of no known purpose, and with ``--leaf-limit``
+their names, and so are the balance stage's delay buffers (``bal_*``) and
+the ECO's clock buffers (``eco_*_clock_*``). The report fails on a missing
+database, a root without a clock net and a tree cell of no known purpose, and with ``--leaf-limit``
 on a leaf over that load. ``TREE_ODB`` names another database, such as
 ``final.odb``, and ``TREE_SPEF`` a slow-corner SPEF to use in place of the
 placement estimates.
+
+2.6 Balance on the routed chip
+------------------------------
+
+The balance stage (``make balance``) corrects the port register groups and
+the macro clock taps on the detailed-routed database, ahead of the ECO's
+hold repair. It runs in rounds, with every step in a session of its own.
+Round 0 measures the finished database. Each later round corrects the
+database of the round before it, routes the change and measures the
+result. A measure is an extraction, scaled per corner as sign-off scales it,
+and one session for each corner that writes the clock report's arrival file
+(``reports/8_balance_roundN_clock_CORNER.tsv``) and the functional mode's
+worst slacks. ``scripts/balance_rounds.py`` judges each round with the
+clock report's own rules and stops the loop when the report passes, when a
+round does not improve on the best before it, or after ``BALANCE_ROUNDS``
+repair rounds (3). The best database becomes ``8_balance.odb``, and its
+figures are in ``reports/8_balance.txt``.
+
+A group is the port registers behind one balance point, as in section 2.3.
+Wire delay does not scale between corners as cell delay does, so a group on
+a long branch can be early at the slow corner and late at the fast one. The
+correction is therefore the shift that, scaled from the slow corner to the
+others as the port register mean scales, leaves the group's largest
+deviation over the three corners smallest. A group is corrected when that
+deviation is over 80 ps and the shift takes at least 20 ps off it. The
+corrections are listed below.
+
+==========  ==================================================  =====================================
+Direction   Correction                                          Cell
+==========  ==================================================  =====================================
+later       delay buffers on the output side of the point's     ``sg13g2_buf_4`` (``bal_R_N``), about
+            cell (leaf driver, clock inverter or clock gate),   0.1 ns each at the slow corner
+            driving all its loads, added one at a time until
+            the timer puts the registers within half a buffer
+            of the shift
+earlier     the tap, lengthening buffer or delay buffer that    the tree stage's ``sg13g2_buf_8`` or
+            drives the point alone from within 30 um, taken    an earlier round's delay buffer
+            out
+earlier     where no such buffer exists, the leaf driver one    ``sg13g2_buf_8`` or ``sg13g2_buf_16``
+            or two sizes up, as the timer finds best
+macro       delay buffers ahead of a macro's clock pins that    ``sg13g2_buf_2``
+            are more than 1.45 ns ahead of its port registers,
+            aiming at 1.30 ns
+==========  ==================================================  =====================================
+
+Delay buffers go on the output side of the point so that the branch wire
+above it keeps its route. A rerouted branch can come out twice as long: on
+a trial on run R26's database, a delay buffer ahead of the bank 4 write
+gate made its 500 um branch be routed again at 1,138 um (518 um before),
+and the group moved 0.3 ns where 0.1 ns was intended. For the same reason a
+repeater at the far end of a branch is never taken out, since the tree net
+would then drive the branch's wire: on that trial the bank 8 port register
+behind one moved 0.27 ns at slow and 0.13 ns at fast. The incremental route
+keeps the route stages' layers (clock nets on Metal4 and Metal5) and
+reserves.
+
+New buffers are placed beside the cell that they follow or at the macro
+pin, and legalized with every other cell but the resized ones locked. Only the nets whose pins changed lose their wires, and the
+change is routed incrementally and in detail as in the ECO. The new nets
+carry no parasitics until the next extraction, so the timer's figure for
+a delay buffer is an estimate, which the next round measures. Each round
+writes its corrections to ``reports/8_balance_roundN_changes.tsv`` and the
+router's markers and antenna count to ``reports/8_balance_roundN_route.txt``.
 
 3 Timing repair
 ===============
@@ -523,9 +592,9 @@ after it deletes their instances, which ``flow/gds.py`` does not yet do.
 7.1 Rounds
 ----------
 
-The ECO stage repairs the finished database (``8_finish.odb``) in rounds,
+The ECO stage repairs the balanced database (``8_balance.odb``) in rounds,
 with every step in an OpenROAD session of its own. Round 0 measures the
-finished database. Each later round repairs the database of the round
+balanced database. Each later round repairs the database of the round
 before it, routes the repair in detail and measures the result. The steps
 of round N are listed below.
 
@@ -586,9 +655,26 @@ fast), and saves no database.
 
 Each timing session loads one corner's libraries, the round's database, that
 corner's SPEF and one mode's SDC together with sign-off's
-``constraints/signoff/analog_pads.sdc``. It writes the worst setup and hold
-slack, every setup endpoint that misses, every hold endpoint under 0.03 ns
-(the probe margin) and every pin over its slew or capacitance limit. The
+``constraints/signoff/analog_pads.sdc``, and times as sign-off does, with
+on-chip variation, recovery and removal checks and gated clock checks. It
+writes the worst setup and hold slack, the 20 worst setup and hold
+endpoints, every setup endpoint that misses, every hold endpoint under
+0.03 ns (the probe margin) and every pin over its slew or capacitance limit.
+
+The standard cells' Liberty in these sessions, in the balance stage and in
+the views is the platform's (revision 0.1.3), which the flow's other
+sessions and sign-off read. Until release 1.1 the single-corner sessions
+read the kit's copy under ``libs.ref``, a later revision (0.1.4) with other
+pin capacitances and delays. On run R26's final database the judge then read
+``u_cpl.ahead_word[15]`` at -0.014 ns in func at slow and printed ECO
+FAILED, while sign-off read +0.095 ns. The same session with the platform's
+Liberty reads +0.0949 ns on the ECO's own SPEF and on sign-off's, so the
+parasitics, derates, pessimism removal and SRAM models were not the cause.
+``scripts/timer_compare.py`` (``make timer-compare``, run by ``make
+signoff``) compares the final round's 20 worst setup and hold endpoints of
+each mode and corner with sign-off's slacks for the same endpoints and
+fails on a difference over 10 ps or an endpoint that one timer lists and the
+other cannot time. The
 pads' outside pins (``pad_*/pad``) carry the board loads, which exceed
 their Liberty limits, and sign-off holds them to their tables' range
 instead (timing constraints, section 5.2). They are listed apart as board

@@ -16,12 +16,13 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish eco gds views picture cts-clock-report clock-report cell-origin origin-picture \
-        pad-order views-check tree-report
+.PHONY: cts route finish balance eco gds views picture cts-clock-report clock-report cell-origin origin-picture \
+        pad-order views-check tree-report timer-compare
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
 finish: $(STAGE_DIR)/8_finish.odb
+balance: $(STAGE_DIR)/8_balance.odb
 eco:    $(STAGE_DIR)/final.odb
 gds:    $(STAGE_DIR)/final.gds
 views:  $(VIEWS)/$(DESIGN).lef
@@ -31,14 +32,16 @@ picture: $(STAGE_DIR)/final.png
 # Content stamps
 # ============================================================================
 
-$(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/cts.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/clock_arrivals.tcl flow/cts.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
-$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/eco.tcl scripts/eco_rounds.py \
-  $(CONSTRAINTS) constraints/signoff/analog_pads.sdc))
+$(eval $(call content_stamp,balance,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/clock_arrivals.tcl \
+  flow/reroute.tcl flow/balance.tcl scripts/balance_rounds.py scripts/clock_report.py $(CONSTRAINTS) $(REPORTS)/clock_sinks.tsv))
+$(eval $(call content_stamp,eco,$(STAGE_DIR)/8_balance.odb $(BACKEND_TCL) flow/corners.tcl flow/reroute.tcl flow/eco.tcl \
+  scripts/eco_rounds.py $(CONSTRAINTS) constraints/signoff/analog_pads.sdc))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py flow/backend.mk))
-$(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/corners.tcl flow/views.tcl $(CONSTRAINTS) \
+$(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/corners.tcl flow/clock_arrivals.tcl flow/views.tcl $(CONSTRAINTS) \
   constraints/signoff/analog_pads.sdc $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
 
 # ============================================================================
@@ -72,7 +75,38 @@ $(STAGE_DIR)/8_finish.odb: $(FLOW_STAMPS)/finish.sha
 $(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
 	@test -f $@
 
-# The ECO runs in rounds. Round 0 measures the finished database, and
+# The clock balance runs in rounds on the routed chip. Round 0 measures
+# the finished database, and each later round corrects the database
+# before it at the port register groups' and macros' own taps, routes the
+# change and measures the result. A measure is an extraction, then one
+# session for each corner that writes the clock report's arrival file.
+# The judge stops the loop when the clock report passes, when a round
+# does not improve on the best before it, or after BALANCE_ROUNDS repair
+# rounds, and names the database that becomes 8_balance.odb.
+BALANCE_ROUNDS ?= 3
+
+$(STAGE_DIR)/8_balance.odb: $(FLOW_STAMPS)/balance.sha
+	@mkdir -p $(FLOW_LOGS) $(REPORTS)
+	rm -f $(STAGE_DIR)/8_balance* $(REPORTS)/8_balance* $(FLOW_LOGS)/8_balance*
+	set -o pipefail; round=0; \
+	while true; do \
+	  if [ $$round -gt 0 ]; then \
+	    BALANCE_STEP=repair BALANCE_ROUND=$$round $(TIMED) $(FLOW_LOGS)/8_balance_round$${round}_repair.time \
+	      $(BACKEND_OPENROAD) flow/balance.tcl 2>&1 | tee -a $(FLOW_LOGS)/8_balance.log || exit 1; \
+	  fi; \
+	  BALANCE_STEP=extract BALANCE_ROUND=$$round $(BACKEND_OPENROAD) flow/balance.tcl 2>&1 | tee -a $(FLOW_LOGS)/8_balance.log || exit 1; \
+	  echo $(VIEW_CORNERS) | tr ' ' '\n' | BALANCE_ROUND=$$round xargs -P 3 -I{} sh -c 'BALANCE_STEP=measure BALANCE_CORNER={} \
+	    openroad -exit -no_init -threads 2 flow/balance.tcl > $(FLOW_LOGS)/8_balance_round$${BALANCE_ROUND}_{}.log 2>&1 \
+	    || { echo "clock balance measurement {} of round $$BALANCE_ROUND failed"; exit 255; }' || exit 1; \
+	  python3 scripts/balance_rounds.py $(REPORTS) $$round --rounds $(BALANCE_ROUNDS) | tee -a $(FLOW_LOGS)/8_balance.log || exit 1; \
+	  next=$$(cat $(REPORTS)/8_balance_next.txt); \
+	  [ "$$next" = repair ] || break; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(STAGE_DIR)/$$next.def $(STAGE_DIR)/8_balance.def && cp $(STAGE_DIR)/$$next.odb $@
+	@tail -n 1 $(REPORTS)/8_balance.txt
+
+# The ECO runs in rounds. Round 0 measures the balanced database, and
 # each later round repairs the database before it, routes the repair and
 # measures the result, every step in a session of its own. A measure is
 # an extraction with the antenna check, then one timing session for each
@@ -190,6 +224,15 @@ cts-clock-report: $(STAGE_DIR)/5_cts.odb
 
 clock-report: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)
+
+# The ECO's own timing of its final round against sign-off's, on the 20
+# worst setup and hold endpoints of each mode and corner.
+timer-compare:
+	@test -f $(REPORTS)/9_eco.txt || { echo "no ECO report $(REPORTS)/9_eco.txt"; exit 1; }
+	set -o pipefail; final=$$(sed -n 's/^Final database: //p' $(REPORTS)/9_eco.txt); \
+	case "$$final" in 8_balance) round=0 ;; 9_eco_*) round=$${final#9_eco_} ;; *) echo "no final ECO database"; exit 1 ;; esac; \
+	python3 scripts/timer_compare.py $(REPORTS) $$round $(BUILD)/signoff/$(DESIGN)/timing \
+	  --modes "$(ECO_MODES)" --corners "$(ECO_CORNERS)" --output $(REPORTS)/timer_compare.txt
 
 # The core_clk tree by purpose and level, with every driver's load on
 # placement estimates, or on TREE_SPEF (a slow-corner SPEF) when given.

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set mode        [expr {[info exists ::env(CTS_MODE)] ? $::env(CTS_MODE) : "func"}]
 set report_dir  $build_dir/reports
@@ -627,36 +628,6 @@ foreach sink $sinks {
   if {$clock eq "core_clk" && $kind in {port register}} {
     lappend balanced_pins $name
   }
-}
-
-# The point that moves is the clock gate above a gated register, so that
-# gating is kept, and the leaf driver above a free one.
-proc balance_point {iterm} {
-  set point ""
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-      return [$driver findITerm CLK]
-    }
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-      break
-    }
-    if {$point eq ""} {
-      set point [$driver findITerm A]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $point
 }
 
 # A point that already hangs on a tap of its own loses that tap before it

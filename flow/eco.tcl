@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set report_dir $build_dir/reports
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -31,10 +32,10 @@ file mkdir $report_dir
 # Round files
 # ============================================================================
 
-# Round 0 measures the finished database, and round N repairs the
+# Round 0 measures the balanced database, and round N repairs the
 # database of round N-1 and measures its own.
 proc round_database {number} {
-  return [expr {$number == 0 ? "8_finish" : "9_eco_$number"}]
+  return [expr {$number == 0 ? "8_balance" : "9_eco_$number"}]
 }
 
 proc round_file {number name} {
@@ -155,6 +156,7 @@ if {$step eq "timing"} {
   read_sdc [file join [file dirname $sdc_file] $mode.sdc]
   read_sdc [file join [file dirname $sdc_file] signoff analog_pads.sdc]
   set_propagated_clock [all_clocks]
+  signoff_analysis
 
   set scene [sta::find_scene $corner]
   set channel [open [round_file $round ${mode}_$corner.tsv] w]
@@ -170,6 +172,13 @@ if {$step eq "timing"} {
       if {$slack < 0} {
         dict incr counts $kind
       }
+    }
+  }
+  # The 20 worst endpoints of each kind, for the comparison with
+  # sign-off's timer.
+  foreach {kind delay} {setup max hold min} {
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+      puts $channel [format "rank\t%s\t%s\t%.4f" $kind [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     }
   }
   foreach kind {slew capacitance} {
@@ -464,89 +473,6 @@ proc mend_slow_stages {margin slew_limit delay_limit changed} {
 }
 
 # ============================================================================
-# Detailed route
-# ============================================================================
-
-# The pins that the router found without an access point, from its log.
-proc access_misses {log} {
-  set pins {}
-  set channel [open $log]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $channel
-  return [lsort -unique $pins]
-}
-
-# The nets that the router's marker report names.
-proc marker_nets {report} {
-  set nets {}
-  if {![file exists $report]} {
-    error "ECO: no marker report $report"
-  }
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {net:\S+} $sources] {
-        lappend nets [string range $source 4 end]
-      }
-    }
-  }
-  close $channel
-  return [lsort -unique $nets]
-}
-
-# The router can stop on a pin without an access point on a net that the
-# ECO did not touch (DRT-1231, on a clock leaf buffer in run R15). The
-# wires of every net on that pin's cell go, and the route runs again.
-# A route that ends stops after ten iterations, with the markers that it
-# leaves: on run R17 its stubborn-tile search held 28 for eleven more
-# passes of seven minutes each, and routing the nets that they name
-# afresh gave 53 after ten passes.
-proc route_eco {attempts} {
-  global round
-  set block [ord::get_db_block]
-  set report [round_file $round drc.rpt]
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set log [round_file $round droute_$attempt.log]
-    file delete $report
-    set command [list detailed_route -output_drc $report -droute_end_iter 10 -verbose 1]
-    if {![catch {tee -file $log $command} message]} {
-      set markers [drt::detailed_route_num_drvs]
-      puts "ECO detailed route: attempt $attempt finished with $markers markers"
-      if {$markers > 0} {
-        puts "ECO detailed route: nets with markers: [marker_nets $report]"
-      }
-      return $markers
-    }
-    set pins [access_misses $log]
-    puts "ECO detailed route: attempt $attempt stopped ($message) on [llength $pins] pins: $pins"
-    if {$pins eq {}} {
-      error "ECO detailed route stopped: $message"
-    }
-    set names {}
-    foreach pin $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO detailed route: no instance for pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend names [[$iterm getNet] getName]
-        }
-      }
-    }
-    global_route -start_incremental
-    puts "ECO detailed route: wires of [clear_wires $names] nets cleared: $names"
-    global_route -end_incremental -allow_congestion -congestion_iterations 5
-  }
-  error "ECO detailed route: pins without access after $attempts attempts"
-}
-
-# ============================================================================
 # Route session
 # ============================================================================
 
@@ -557,6 +483,7 @@ proc route_eco {attempts} {
 # route of that pass left net9297 at a ratio of 255.8 against 200.
 if {$step eq "route"} {
   load_stage 9_eco_${round}_repaired
+  routing_layers
   # A database that the repair session saved as it was still has its
   # filler, which leaves the antenna diodes no room.
   remove_fillers
@@ -612,10 +539,12 @@ if {$step ne "repair"} {
 set previous [expr {$round - 1}]
 set source   [round_database $previous]
 load_stage $source
+routing_layers
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+signoff_analysis
 
 # Session-only exception, as in the tree and route stages: the host
 # outputs, whose forwarded clock mixes both corners in one session.
@@ -653,42 +582,9 @@ set misses [expr {[llength $clock_pins] > 0 || [llength [lsearch -all -regexp $k
 # Repair
 # ============================================================================
 
-# Cells and connections are recorded first, so that only the nets whose
-# pins were added, removed or moved lose their wires.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Wires go from every net whose pins were added, removed or moved.
-proc clear_changed {before after} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![dict exists $after $name]} {
-      continue
-    }
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr count
-    }
-  }
-  return $count
-}
-
+# net_pins and clear_changed (reroute.tcl) record cells and connections
+# first, so that only the nets whose pins were added, removed or moved
+# lose their wires.
 if {$misses} {
   # The report's name is held in a variable, as in the other stages.
   # Given as a command's result, it came out as a garbled file name in the
@@ -747,24 +643,7 @@ if {$misses} {
   }
   puts "ECO bank port cells given their old master back: $restored"
 
-  # Only new and resized cells move in legalization. A resized cell held
-  # in place overlapped its neighbours, and the router then kept 28
-  # markers beside such cells (run R17).
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      lappend locked $inst
-    }
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  set locked [legalize_changed $masters]
 
   set pins_after [net_pins]
   puts "ECO nets rerouted: [clear_changed $pins_before $pins_after]"

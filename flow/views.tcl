@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set view       $::env(VIEW)
 set view_dir   $build_dir/views
@@ -69,6 +70,7 @@ read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+signoff_analysis
 
 # The kit's extraction rules hold one model. Each corner's capacitance is
 # scaled as sign-off scales it (1.12 at slow, 0.88 at fast), as in the ECO.
@@ -82,30 +84,8 @@ read_spef $view_dir/${design}_$library.spef
 write_timing_model -library_name ${design}_$library $view_dir/${design}_$library.lib
 
 # Clock arrivals at the sinks that the tree stage listed, for the clock
-# report. The smaller edge arrival belongs to the rising source edge, but a
-# register behind a clock inverter samples on the falling one, half a
-# period later.
-set channel [open $view_dir/clock_$corner.tsv w]
-puts $channel "# corner $library"
-foreach clock [all_clocks] {
-  puts $channel "# period [get_name $clock] [get_property $clock period]"
-}
-puts $channel "kind\tclock\tgroup\tpin\tarrival_ns"
-set sinks [open $report_dir/clock_sinks.tsv]
-gets $sinks
-while {[gets $sinks line] >= 0} {
-  lassign [split $line \t] kind clock group name
-  set pin [get_pins [string map {\[ \\[ \] \\]} $name]]
-  set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  set arrival [expr {min($rise, $fall)}]
-  if {[get_property $pin is_register_clock] && $rise > $fall} {
-    set arrival [expr {$rise - [get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
-  }
-  puts $channel [format "%s\t%s\t%s\t%s\t%.4f" $kind $clock $group $name $arrival]
-}
-close $sinks
-close $channel
+# report.
+write_clock_arrivals $view_dir/clock_$corner.tsv $library $report_dir/clock_sinks.tsv
 
 set channel [open $view_dir/timing_$corner.txt w]
 puts $channel [format "func %s setup_wns %.3f hold_wns %.3f" $library \

@@ -55,6 +55,8 @@ def read_session(path):
             worst[fields[1]] = to_number(fields[2], path, line)
         elif kind in TIMING_KINDS and len(fields) == 3:
             ends[kind][fields[1]] = to_number(fields[2], path, line)
+        elif kind == "rank" and len(fields) == 4 and fields[1] in TIMING_KINDS:
+            to_number(fields[3], path, line)
         elif kind in LIMIT_KINDS and len(fields) == 4:
             pins[kind][fields[1]] = (to_number(fields[2], path, line), to_number(fields[3], path, line))
         else:
@@ -92,7 +94,7 @@ def read_counts(path, keys):
 # ============================================================================
 
 def database(number):
-    return "8_finish" if number == 0 else f"9_eco_{number}"
+    return "8_balance" if number == 0 else f"9_eco_{number}"
 
 
 def round_path(reports, number, name):

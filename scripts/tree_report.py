@@ -26,14 +26,15 @@ NAME_RULES = [
     ("test taps", r"^clkpad_(hrx|spi)_mux_\d+$"),
     ("dummy loads", r"^clkload\d+$"),
     ("clock inverters", r"^_\d+__\d+$"),
-    ("ECO clock buffers", r"^eco_clock_\d+$"),
+    ("balance delays", r"^bal_\d+_\d+$"),
+    ("ECO clock buffers", r"^eco_\d+_clock_\d+$"),
     ("repair buffers", r"^(wire|split|fanout|rebuffer|max_cap|max_length|load_slew|buffer|hold)\d+$"),
 ]
 PURPOSES = ["trunk", "leaves", "gate trunk", "gate leaves", "balance taps", "offset taps",
             "test taps", "clock inverters", "delay cells", "dummy loads", "repair buffers",
-            "ECO clock buffers"]
+            "balance delays", "ECO clock buffers"]
 LEAF_PURPOSES = ["leaves", "gate leaves", "balance taps", "offset taps", "test taps",
-                 "clock inverters", "repair buffers", "ECO clock buffers", "delay cells"]
+                 "clock inverters", "repair buffers", "balance delays", "ECO clock buffers", "delay cells"]
 
 
 class BadInput(Exception):

@@ -49,9 +49,9 @@ def test_clean_round_ends_the_loop(tmp_path):
 def test_round_without_gain_keeps_the_one_before(tmp_path):
     code, output, next_step, _ = judge(tmp_path, "no_gain", 1)
     assert code == 0, output
-    assert next_step == "8_finish"
+    assert next_step == "8_balance"
     last = output.strip().splitlines()[-1]
-    assert last.startswith("ECO FAILED: round 1 did not improve on 8_finish")
+    assert last.startswith("ECO FAILED: round 1 did not improve on 8_balance")
     assert "hold -0.091 ns on 1 endpoint" in last
 
 

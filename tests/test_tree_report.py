@@ -65,6 +65,15 @@ def test_small_tree_is_classified(tmp_path):
     assert float(gate_leaf[6]) > 1.0 and float(gate_leaf[7]) > 0.0
 
 
+def test_balance_and_eco_cells_are_classified(tmp_path):
+    database = tree_database(tmp_path, lambda text: text.replace("clktap_balance_1_0", "bal_2_0")
+                             .replace("clkbuf_leaf_1_core_clk_core_regs ", "eco_1_clock_0 "))
+    code, output, _ = report(tmp_path, database)
+    assert code == 0, output
+    assert row(output, "balance delays")[2:3] == ["1"]
+    assert row(output, "ECO clock buffers")[3:4] == ["1"]
+
+
 def test_unknown_tree_cell_fails(tmp_path):
     database = tree_database(tmp_path, lambda text: text.replace("clktap_balance_1_0", "spare_buffer_0"))
     code, output, _ = report(tmp_path, database)

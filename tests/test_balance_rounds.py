@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# test_balance_rounds.py : clock balance verdicts on small round files
+# ----------------------------------------------------------------------------
+
+import os
+import shutil
+import subprocess
+import sys
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+JUDGE = os.path.join(REPO, "scripts", "balance_rounds.py")
+CASES = os.path.join(REPO, "tests", "cases", "balance_rounds")
+
+
+def judge(tmp_path, case, number, rounds=3):
+    reports = tmp_path / case
+    shutil.copytree(os.path.join(CASES, case), reports)
+    result = subprocess.run([sys.executable, JUDGE, str(reports), str(number), "--rounds", str(rounds)],
+                            capture_output=True, text=True, timeout=60)
+    next_step = None
+    if (reports / "8_balance_next.txt").exists():
+        next_step = (reports / "8_balance_next.txt").read_text().strip()
+    return result.returncode, result.stdout + result.stderr, next_step
+
+
+def test_balanced_chip_ends_at_once(tmp_path):
+    code, output, next_step = judge(tmp_path, "clean", 0)
+    assert code == 0, output
+    assert next_step == "8_finish"
+    assert "CLOCK BALANCE PASSED in round 0" in output
+
+
+def test_skew_starts_a_repair_round(tmp_path):
+    code, output, next_step = judge(tmp_path, "converges", 0)
+    assert code == 0, output
+    assert next_step == "repair"
+    assert "repair round 1 follows" in output
+
+
+def test_round_that_meets_the_report_is_kept(tmp_path):
+    code, output, next_step = judge(tmp_path, "converges", 1)
+    assert code == 0, output
+    assert next_step == "8_balance_1"
+    assert "improved" in output
+
+
+def test_round_without_gain_keeps_the_best(tmp_path):
+    code, output, next_step = judge(tmp_path, "no_gain", 1)
+    assert code == 0, output
+    assert next_step == "8_finish"
+    assert "did not improve on 8_finish" in output
+    assert "is 0.200 ns from the mean" in output
+
+
+def test_last_round_ends_the_loop(tmp_path):
+    code, output, next_step = judge(tmp_path, "no_gain", 0, rounds=0)
+    assert code == 0, output
+    assert next_step == "8_finish"
+    assert "ENDED after 0 repair rounds" in output
+
+
+def test_unfinished_timing_file_fails(tmp_path):
+    code, output, next_step = judge(tmp_path, "unfinished", 0)
+    assert code == 1, output
+    assert next_step is None
+    assert "unfinished" in output
+
+
+def test_missing_round_fails(tmp_path):
+    code, output, next_step = judge(tmp_path, "clean", 1)
+    assert code == 1, output
+    assert "bad input" in output
