@@ -17,7 +17,7 @@ KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
 .PHONY: cts route finish balance eco gds views picture cts-clock-report clock-report cell-origin origin-picture \
-        pad-order views-check tree-report timer-compare
+        pad-order views-check tree-report timer-compare clock-agreement
 
 cts:    $(STAGE_DIR)/5_cts.odb
 route:  $(STAGE_DIR)/7_route.odb
@@ -224,6 +224,20 @@ cts-clock-report: $(STAGE_DIR)/5_cts.odb
 
 clock-report: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)
+
+# The balance stage's last measurement against the views' own sessions
+# run on the same database, sink by sink, in a folder of its own.
+AGREEMENT = $(STAGE_DIR)/agreement
+
+clock-agreement: $(STAGE_DIR)/8_balance.odb
+	rm -rf $(AGREEMENT) && mkdir -p $(AGREEMENT)/reports
+	ln -s ../8_balance.odb $(AGREEMENT)/final.odb
+	cp $(REPORTS)/clock_sinks.tsv $(AGREEMENT)/reports/
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_BUILD=$(abspath $(AGREEMENT)) VIEW=corner VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl \
+	    > $(AGREEMENT)/$$corner.log 2>&1 || { echo "views session $$corner failed, see $(AGREEMENT)/$$corner.log"; exit 1; }; \
+	done
+	set -o pipefail; python3 scripts/clock_agreement.py $(REPORTS) $(AGREEMENT)/views | tee $(REPORTS)/clock_agreement.txt
 
 # The ECO's own timing of its final round against sign-off's, on the 20
 # worst setup and hold endpoints of each mode and corner.

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# make_cases.py : writes the clock balance round files of these cases
+# make_cases.py : writes the clock balance and agreement test cases
 # ----------------------------------------------------------------------------
 
 import os
@@ -32,3 +32,17 @@ write("converges", 1, [0.10, -0.10, 0.02, -0.02], 1.3)
 write("no_gain", 0, [0.20, -0.20, 0.02, -0.02], 1.2)
 write("no_gain", 1, [0.30, -0.30, 0.02, -0.02], 1.2)
 write("unfinished", 0, [0.05, -0.05, 0.02, -0.02], 1.2, end=False)
+
+# The clock agreement case: round 0 of the clean case, and the same
+# arrivals as the views would write them.
+agreement = os.path.join("..", "clock_agreement")
+os.makedirs(os.path.join(agreement, "reports"), exist_ok=True)
+os.makedirs(os.path.join(agreement, "views"), exist_ok=True)
+for corner in CORNERS:
+    with open(f"clean/8_balance_round0_clock_{corner}.tsv") as handle:
+        text = handle.read()
+    for path in (f"reports/8_balance_round0_clock_{corner}.tsv", f"views/clock_{corner}.tsv"):
+        with open(os.path.join(agreement, path), "w") as handle:
+            handle.write(text)
+with open(os.path.join(agreement, "reports", "8_balance_next.txt"), "w") as handle:
+    handle.write("8_finish\n")
