@@ -44,6 +44,32 @@ if "markers" in globals():
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
     print(f"congestion markers: {count}")
+# Legend of the routing layers below the die, drawn on the layers
+# themselves so that each swatch shows the layer's own colour and pattern
+if "box" not in globals():
+    cellview = view.active_cellview()
+    layout = cellview.layout()
+    die = cellview.cell.bbox()
+    text_layer = layout.layer(998, 0)
+    generator = pya.TextGenerator.default_generator()
+    unit = round(1.0 / layout.dbu)
+    swatch = 50 * unit
+    column = die.width() // 4
+    routing = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50),
+               ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)]
+    for index, (name, number) in enumerate(routing):
+        x = die.left + (index % 4) * column
+        y = die.bottom - (2 + index // 4) * 2 * swatch
+        cellview.cell.shapes(layout.layer(number, 0)).insert(pya.Box(x, y, x + swatch, y + swatch))
+        label = generator.text(name, layout.dbu, 65.0)
+        cellview.cell.shapes(text_layer).insert(label.moved(x + 3 * swatch // 2, y))
+    node = pya.LayerPropertiesNode()
+    node.source = "998/0@1"
+    node.fill_color = 0x000000
+    node.frame_color = 0x000000
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -37,7 +37,7 @@ ORIGINS = [
 MASTER_RULES = [("other", r"^sg13g2_(antennanp|tiehi|tielo|s?lgcp_\d+)$")]
 NAME_RULES = [
     ("other", r"^(eco_|scan_|tie_)"),
-    ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_|clkpad_)"),
+    ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_|clkpad_|bal_)"),
     ("tree", r"^_\d+__\d+$"),
     ("hold", r"^hold(\d+|_pad_)"),
     ("SRAM pin buffers", r"^d(out|in)_"),
@@ -80,6 +80,20 @@ for instance in top.each_inst():
     canvas.shapes(layers[kind]).insert(pya.Box(box))
 print("cells drawn: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
 
+# Legend below the die, drawn as shapes so that it scales with the picture
+legend = drawing.layer(1200, 0)
+generator = pya.TextGenerator.default_generator()
+die = canvas.bbox()
+unit = round(1.0 / drawing.dbu)
+swatch = 50 * unit
+column = die.width() // 2
+for index, (kind, colour) in enumerate(ORIGINS):
+    x = die.left + (index % 2) * column
+    y = die.bottom - (2 + (index // 2)) * 2 * swatch
+    canvas.shapes(layers[kind]).insert(pya.Box(x, y, x + swatch, y + swatch))
+    label = generator.text(f"{kind} ({counts[kind]:,})", drawing.dbu, 65.0)
+    canvas.shapes(legend).insert(label.moved(x + 3 * swatch // 2, y))
+
 view = pya.LayoutView()
 index = view.create_layout(True)
 view.active_cellview().layout().assign(drawing)
@@ -91,6 +105,12 @@ for number, (kind, colour) in enumerate(ORIGINS):
     node.frame_color = colour
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
+node = pya.LayerPropertiesNode()
+node.source = "1200/0@1"
+node.fill_color = 0x000000
+node.frame_color = 0x000000
+node.dither_pattern = 0
+view.insert_layer(view.end_layers(), node)
 node = pya.LayerPropertiesNode()
 node.source = "1100/0@1"
 node.frame_color = 0x000000
