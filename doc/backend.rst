@@ -306,7 +306,7 @@ later       delay buffers on the output side of the point's     ``sg13g2_buf_4``
             the timer puts the registers within half a buffer
             of the shift
 earlier     the tap, lengthening buffer or delay buffer that    the tree stage's ``sg13g2_buf_8`` or
-            drives the point alone from within 30 um, taken    an earlier round's delay buffer
+            drives the point alone from within 30 um, taken     an earlier round's delay buffer
             out
 earlier     where no such buffer exists, the leaf driver one    ``sg13g2_buf_8`` or ``sg13g2_buf_16``
             or two sizes up, as the timer finds best
@@ -333,6 +333,13 @@ carry no parasitics until the next extraction, so the timer's figure for
 a delay buffer is an estimate, which the next round measures. Each round
 writes its corrections to ``reports/8_balance_roundN_changes.tsv`` and the
 router's markers and antenna count to ``reports/8_balance_roundN_route.txt``.
+
+``make clock-agreement`` runs the views' corner sessions on ``8_balance.odb``
+in a folder of its own and compares every clock sink's arrival with the
+balance stage's last round file (``scripts/clock_agreement.py``). It fails on
+a difference over 1 ps, on a sink that one file lists and the other does
+not, and on a missing file, so it shows that the balance reads each
+register as the clock report does.
 
 3 Timing repair
 ===============
@@ -967,32 +974,34 @@ makes the tables and the drop maps from the stand-in runs' sign-off
 folders with ``scripts/grid_report.py`` and ``scripts/drop_map.py``.
 
 ``make signoff`` runs the same report on every full run. The closing run
-R25 (``runs/R25.rst``) gave the figures below, with run R21's beside them.
-The subsections that follow keep run R20's tables and maps.
+R27 (``runs/R27.rst``) gave the figures below, with those of runs R21 and
+R25 beside them. The subsections that follow keep run R20's tables and maps.
 
-=====================================  ==================  ==================
-Figure (stand-in, typical corner)      Run R21             Run R25
-=====================================  ==================  ==================
-Core power: streaming, BIST, bank 4    59.3, 63.4,         44.24, 48.61,
-                                       71.1 mW             56.32 mW
-Clock tree power, streaming            37.1 mW             22.45 mW (21.82
-                                                           ahead of the gates)
-Worst static drop at window power      1.46% VSS,          0.972% VSS,
-                                       bank 4's BIST pass  bank 4's BIST pass
-Worst static drop at 1.25 times        1.82%               1.214%
-Worst judged current density           29.3% (Metal5       48.2% (Metal1
-at 1.25 times                          strap)              rails, VDD)
-Metal1 rail at (929.67, 408.24)        97.8 to 104.3%      within the rails'
-                                       (not judged then)   48.2%
-=====================================  ==================  ==================
+=====================================  ==================  ==================  ==================
+Figure (stand-in, typical corner)      Run R21             Run R25             Run R27
+=====================================  ==================  ==================  ==================
+Core power: streaming, BIST, bank 4    59.3, 63.4,         44.24, 48.61,       44.06, 48.44,
+                                       71.1 mW             56.32 mW            56.14 mW
+Clock tree power, streaming            37.1 mW             22.45 mW (21.82     22.28 mW (21.65
+                                                           ahead of gates)     ahead of gates)
+Worst static drop at window power      1.46% VSS,          0.972% VSS,         0.966% VSS,
+                                       bank 4's BIST pass  bank 4's BIST pass  bank 4's BIST pass
+Worst static drop at 1.25 times        1.82%               1.214%              1.208%
+Worst judged current density           29.3% (Metal5       48.2% (Metal1       48.2% (Metal1
+at 1.25 times                          strap)              rails, VDD)         rails, VDD)
+Metal1 rail at (929.67, 408.24)        97.8 to 104.3%      within the rails'   within the rails'
+                                       (not judged then)   48.2%               48.2%
+=====================================  ==================  ==================  ==================
 
 Run R21's core and clock tree power are those of a clean rebuild of commit
 7683973, which repeated run R21. The tree lost 684 cells and 65,790 um2
 (section 2), and its power fell by 14.7 mW. The project's check now judges
 the follow-pins at 70% like the other classes, and the grid carries Metal5
 bridges over the rails below the column's west end (floorplan document,
-section 6.1); on run R25 the worst rail carries 48.2% of the LEF limit at
-1.25 times, at (788.44, 1682.10) on VDD.
+section 6.1); on runs R25 and R27 the worst rail carries 48.2% of the LEF
+limit at 1.25 times, at (788.44, 1682.10) on VDD. On run R27 the clock
+balance added 66 delay buffers and took 45 taps out, and the tree drew
+0.17 mW less while streaming than on run R25.
 
 10.1 Workload windows
 ---------------------

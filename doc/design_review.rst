@@ -23,29 +23,29 @@ RTL active in each run. Run R11 repeated the nine runs and the four-state
 reset run on the RTL of commit c461d3d with the same result. The bench was
 later extended with three reset-edge cases in the resets run and a
 completion-reserve case in the errors run. All of them pass in sign-off's
-bench check on run R25, which passes 14 of 14 and reads 87.72 MB/s against
+bench check on run R27, which passes 14 of 14 and reads 87.72 MB/s against
 the goal of 87 MB/s. The protocol model results are those of commit 3fc6bfa.
 
-Runs R18 to R21 and R25 ran ``make signoff`` with every sign-off check on
-the routed database. The closing run is run R25 (``runs/R25.rst``), with the
-scripts of commit 955c6e3 and the RTL of commit 4888c37, made by three
-calls of ``make signoff`` in one build folder. Its verdict is SIGNOFF OPEN,
-not signed off, with 25 checks passed and the gatesim, routing, power and
-ir checks open on 'tool:' rows. Among the passed checks, slack passes 84 of
-84 (worst setup +0.095 ns at slow, worst hold +0.050 ns at fast),
-electrical 37 of 37, antenna 1 of 1, lvs 28 of 28 and drc 3 of 3, and the
-kit's extra DRC rules ran separately on run R25's GDS with no marker. The
-routing check is open only on its top-layer item, which counts the bond
-pads' TopMetal2 pins as nets above Metal5, and the project's floorplan
-check on run R25's final database finds no signal wire above Metal5.
-Sign-off's model of the analog pad stops the benches of the power, ir and
-final gatesim checks. Their figures below come from a stand-in copy of run
-R25's final database without the two analog pad nets, on which the
-gate-level runs pass 18 of 18. ``make signoff`` on run R25 also ran the
-four-state reset run on the final netlist, which passes in func and
-test_mode. The covers below give the figures of run R25 where a sign-off
-check bears on a finding, and those of run R21 where no later run measured
-the finding.
+Runs R18 to R21, R25 to R27 ran ``make signoff`` with every sign-off check
+on the routed database. The closing run is run R27 (``runs/R27.rst``), one
+call of ``make signoff`` from an empty build folder at commit c189c42, with
+the RTL of commit 4888c37. Its verdict is SIGNOFF OPEN, not signed off,
+with 25 checks passed and the gatesim, routing, power and ir checks open on
+'tool:' rows. Among the passed checks, slack passes 84 of 84 (worst setup
++0.106 ns at slow, worst hold +0.031 ns at fast), electrical 37 of 37,
+antenna 1 of 1, lvs 28 of 28 and drc 3 of 3. The kit's extra DRC rules ran
+separately on run R25's GDS with no marker, and were not run on run R27's.
+The routing check is open only on its top-layer item, which counts the bond
+pads' TopMetal2 pins as nets above Metal5, and the project's floorplan check
+on run R27's final database finds no signal wire above Metal5. Sign-off's
+model of the analog pad stops the benches of the power, ir and final
+gatesim checks. Their figures below come from a stand-in copy of run R27's
+final database without the two analog pad nets, on which the gate-level
+runs pass 18 of 18. ``make signoff`` on run R27 also ran the four-state
+reset run on the final netlist, which passes in func and test_mode, and the
+project's clock report, which passes at all three corners. The covers below
+give the figures of run R27 where a sign-off check bears on a finding, and
+those of earlier runs where no later run measured the finding.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ the finding.
        constraints of commit 6d53ef1, ends PARTIAL with no check failed. Its
        sdc, constrained and exceptions checks therefore pass in bist, where
        hrx_clk reaches 416 register clock pins (timing constraints, section
-       2.2). On run R25 the sdc (44 of 44), clocks (32 of 32), constrained
+       2.2). On run R27 the sdc (44 of 44), clocks (32 of 32), constrained
        (33 of 33) and exceptions checks pass, and signoff slack meets setup
        and hold in bist at every corner, as in every other mode (run R21
        missed by 0.419 ns on the tag match and two clock-gate enables, and
@@ -199,7 +199,7 @@ the finding.
      - The strobe phase and boundary rule assertions hold in every run at
        commit e37686b, and a core clock edge offset of 1 ns was seen to fail
        them. The workload run gives read_mbps 87.72 against the goal of 87.0.
-       On run R25 signoff slack finds no setup or hold miss at the channel
+       On run R27 signoff slack finds no setup or hold miss at the channel
        ports in func or bist at any corner, and sign-off's port skew check
        passes.
    * - R11
@@ -213,7 +213,7 @@ the finding.
      - The locked limits give each DQ pin 9.6 pF, so that with the pad's own
        0.27 pF it stays inside the pad's 10 pF tables, and the package rule
        is stated in the integration notes (run R21 read 10.29 pF at 10 pF).
-       On run R25 signoff electrical passes 37 of 37. No other board-loaded pin is
+       On run R27 signoff electrical passes 37 of 37. No other board-loaded pin is
        over its limit, and the DQ pads no longer fail the slew limit, because
        the DQ inputs now take the die's edge at the pin in place of the
        locked input driver (timing constraints, section 3.5).
@@ -231,16 +231,16 @@ the finding.
        (run R14): 94.8 mW against the streaming peak's 184.4 mW, but 61.8
        against 57.5 mW in the core, so the core grid carries 7% more in the
        BIST (IR drop 1.22% against 1.10%, worst current density 20.8% against
-       18.9%), within both limits. On the stand-in copy of run R25 the BIST
-       draws 81.8 mW over the whole run (48.6 mW in the core) and 85.2 mW in
-       bank 4's pass (56.3 mW in the core, the core's peak), against
-       175.2 mW streaming (44.2 mW in the core). Bank 4's pass drops 0.972%
+       18.9%), within both limits. On the stand-in copy of run R27 the BIST
+       draws 81.7 mW over the whole run (48.4 mW in the core) and 85.1 mW in
+       bank 4's pass (56.1 mW in the core, the core's peak), against
+       175.1 mW streaming (44.1 mW in the core). Bank 4's pass drops 0.966%
        on VSS against the limit of 1.6%, and every class of the
        current-density check, the Metal1 rails included (48.2% at worst),
        stays below 70% of the LEF limit at 1.25 times the power (run R21: a
        rail under the bank column's west end at 104.3%). Covered. Memory
        BIST over SPI (``make bist-netlist``) passes on the final netlist of
-       run R25, with all eleven macros through
+       run R27, with all eleven macros through
        2,560 March C- steps each and a planted stuck A_DOUT bit caught and
        reported over SPI.
    * - R13
@@ -250,10 +250,10 @@ the finding.
      - Vertical TopMetal1 straps join the follow-pins through via stacks.
        Metal5 straps only over the SRAMs, crossing their Metal4 supply pins.
      - ``make ci-flow`` found both supply grids connected and no unconnected
-       supply pin on the placement of run R10. On run R25 signoff grid passes
+       supply pin on the placement of run R10. On run R27 signoff grid passes
        11 of 11. Sign-off's ir check stays open, because its model of the
-       analog pad stops the bench. On the stand-in copy of run R25 the static
-       drop is 0.870% on VSS and 0.801% on VDD while streaming and 0.972% on
+       analog pad stops the bench. On the stand-in copy of run R27 the static
+       drop is 0.865% on VSS and 0.797% on VDD while streaming and 0.966% on
        VSS in bank 4's BIST pass, against the limit of 1.6%.
    * - R14
      - Six 64-bit buses and two bank ports in a 60 um corridor need about 230
@@ -275,16 +275,16 @@ the finding.
        cells in the corridors.
      - serious
      - Macro clock pins are tapped about 0.8 ns ahead of their port
-       registers, set and checked by the clock tree script. This also
-       lengthens the read budget.
-     - On run R25 signoff slack meets hold at the A_DIN pins, and every
+       registers, set by the clock tree script and held by the balance
+       stage on the routed chip. This also lengthens the read budget.
+     - On run R27 signoff slack meets hold at the A_DIN pins, and every
        other hold, in every mode and at every corner (run R21 missed one
        scan path in bank 3's port by up to 0.091 ns). The clock report of
-       run R25's views puts ten macro clocks 1.022 to 1.480 ns ahead of
-       their port registers, but bank 5 at 1.543 ns, over the window of 0.8
-       to 1.5 ns (run R21: banks 4 and 5 at 1.595 and 1.585 ns), so the
-       offset is still a miss, listed as ``clock_report`` in
-       ``signoff/pending``.
+       run R27's views puts all eleven macro clocks 1.151 to 1.341 ns ahead
+       of their port registers at slow, within the window of 0.8 to 1.5 ns,
+       and 0.464 to 0.596 ns ahead at fast (run R25: bank 5 at 1.543 ns;
+       run R21: banks 4 and 5 at 1.595 and 1.585 ns). The balance stage
+       delayed the bank 4 and 5 macro clocks by about 0.2 ns each. Covered.
    * - R16
      - With outputs changing only at free-running boundaries, the five-cycle
        status turnaround is really three cycles.
@@ -309,7 +309,7 @@ the finding.
        steady window. The per-page overhead is stated.
      - The workload run sets the dies' timing over SPI and gives read_mbps
        87.72 over a 120 us window at commit e37686b, against the goal of 87.0.
-       On run R25 signoff goals passes, with the die area of 6,682,225 um2 at
+       On run R27 signoff goals passes, with the die area of 6,682,225 um2 at
        its goal, and sign-off's bench check reads 87.72 MB/s against 87 MB/s.
        Covered.
    * - R19
@@ -318,12 +318,12 @@ the finding.
      - VSS pads are joined through TopVia2 arrays onto the pad's TopMetal1
        bus, counted in the current-density check. ``power.sources`` where the
        pad feed misses the straps.
-     - On run R25 signoff grid passes 11 of 11. Sign-off's ir check stays
+     - On run R27 signoff grid passes 11 of 11. Sign-off's ir check stays
        open, because its model of the analog pad stops the bench. On the
-       stand-in copy of run R25 the project's current-density check passes,
+       stand-in copy of run R27 the project's current-density check passes,
        with the straps, vias, ring and pad connections below 21% and the
        rails below 49% of the LEF limit at 1.25 times the power in every
-       window, against its bar of 70%. The static drop is at most 0.972% on
+       window, against its bar of 70%. The static drop is at most 0.966% on
        VSS against the limit of 1.6%.
    * - R20
      - The placed-cell estimate left out the fanout-8 buffer trees and the
@@ -337,7 +337,7 @@ the finding.
      - spi_miso on a 4 mA pad missed the SPI output budget.
      - minor
      - ``sg13g2_IOPadOut16mA``.
-     - On runs R21 and R25 signoff slack meets the output setup of spi_miso, which run
+     - On runs R21, R25 and R27 signoff slack meets the output setup of spi_miso, which run
        R20 missed by 0.011 ns. Covered.
    * - R22
      - A protocol model with two slots cannot exercise the slot reserve.
@@ -379,7 +379,7 @@ the finding.
        loop o + d <= 9.3 ns is split by corner, with o at most 7.8, 6.0 and
        5.0 ns and at least 2.5, 2.5 and 1.5 ns at the slow, typical and fast
        corners (timing constraints, section 3.4, and interface
-       specification, section 5.3), and sign-off bounds each half. On runs R21 and R25
+       specification, section 5.3), and sign-off bounds each half. On runs R21, R25 and R27
        both halves are met at every corner in func and bist, and the DQ
        capture registers and the RE# outputs have no setup or hold miss. Run
        R20, with the old driver, missed the DQ capture by 17.26 ns at slow.
@@ -430,13 +430,13 @@ the finding.
      - The workload run's peak window holds six back-to-back program frames
        over 127 us while reads continue, at commit e37686b. Sign-off's power
        and ir checks stay open, because its model of the analog pad stops
-       their bench. On the stand-in copy of run R25 this window draws
-       175.2 mW (44.2 mW in the core and 131.0 mW in the pads) and drops
-       0.870% on VSS and 0.801% on VDD against the limit of 1.6%. The
+       their bench. On the stand-in copy of run R27 this window draws
+       175.1 mW (44.1 mW in the core and 131.0 mW in the pads) and drops
+       0.865% on VSS and 0.797% on VDD against the limit of 1.6%. The
        project's current-density check passes in all three windows, the
        Metal1 rails included (48.2% at worst at 1.25 times), against its bar
        of 70%. The two BIST windows are judged as well, and bank 4's pass
-       draws more in the core (56.3 mW) than this window. Run R21's rail at
+       draws more in the core (56.1 mW) than this window. Run R21's rail at
        (929.67, 408.24) um under the bank column's west end, at up to 104.3%,
        is closed by the Metal5 bridges over the rails there. Covered.
    * - R28
@@ -516,7 +516,7 @@ south-west corner as the origin.
        in place of the buf_4 driver, and the board load stays on the output
        side (timing constraints, section 3.5). Since run R13 every chain
        starts on a ``core_clk`` flop (finding R32), so no chain entry is left
-       under a crossing bound. On runs R21 and R25 the exceptions check passes, and
+       under a crossing bound. On runs R21, R25 and R27 the exceptions check passes, and
        signoff slack finds no setup or hold miss at the DQ capture registers
        in func or bist at any corner, where run R20 with the old driver
        missed by 17.26 ns at slow.
@@ -541,11 +541,13 @@ south-west corner as the origin.
        RE# and capture registers, so the later falling edge at the capture
        registers counts in d (timing constraints, section 3.4). With the
        split set for each corner, both halves are met at every corner in func
-       and bist on run R25 (finding R24). The clock report of run R25's views
-       still misses, with the core_clk port registers from 0.381 ns before
-       to 0.230 ns after their mean at slow against the plan's 0.150 ns
-       (run R21 0.415 ns, run R20 1.064 ns); the earliest is channel B's
-       ``dq_capture[1]``.
+       and bist on run R27 (finding R24). The clock report of run R27's views
+       passes, with the core_clk port registers within 0.085, 0.080 and
+       0.091 ns of their mean at slow, typical and fast against the plan's
+       0.150 ns (run R25 0.381 ns at slow, run R21 0.415 ns, run R20
+       1.064 ns). Channel B's ``dq_capture`` registers, the earliest on run
+       R25, got delay buffers behind their clock inverters from the balance
+       stage on the routed chip. Covered.
    * - R32
      - A chain that enters the spi_sck group at ``u_spi.spi_miso`` comes
        from a rising-edge core_clk flop, so the table puts in a latch that
@@ -570,8 +572,8 @@ south-west corner as the origin.
        ``scripts/check_floorplan.py`` checks. Run R13: all eight chains
        start on core_clk, the DQ input group holds only the 16
        ``dq_capture`` endpoints, scan shift passes with ideal clocks. Scan
-       shift on run R25's final database passes on all eight chains with
-       6,595 flops, still with ideal clocks. On run R25 signoff slack meets
+       shift on run R27's final database passes on all eight chains with
+       6,595 flops, still with ideal clocks. On run R27 signoff slack meets
        hold in the shift mode everywhere, at every lockup latch and at
        ``u_spi.spi_miso`` included (run R21 missed one scan path in bank 3's
        port by up to 0.091 ns).

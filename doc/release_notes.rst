@@ -7,6 +7,108 @@ Release notes
 #############
 
 =======================
+Release notes, v1.2
+=======================
+
+1 Release
+=========
+
+Release 1.2 hands Sittellon-NB to chip integration as it stands after the
+closing run R27 (``runs/R27.rst``). The chip is not signed off: sign-off
+ends ``SIGNOFF OPEN``, with every check passed but the four that stay open
+on 'tool:' rows, where the ``signoff`` command's own model or rule cannot
+serve this padded chip. Every check of the project's own now passes, the
+clock report included, and ``make signoff`` exits 0. The closing run was
+made at commit c189c42, which holds the flow scripts of this release; the
+RTL is that of commit 4888c37 (unchanged since release 1.0). The commits
+after c189c42 add the clock agreement check, the pictures' legends and the
+count of balance cells by origin, and change records and documents. The
+release commit is the one that records this entry.
+
+The verdicts behind this release are given below.
+
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+``make signoff SIGNOFF_FLAGS=--record``     ``SIGNOFF OPEN``: 25 checks pass; gatesim,
+(run R27, one call from an empty build      routing, power and ir open on 'tool:' rows;
+folder at commit c189c42)                   every project check passes, ``make`` exits 0
+Clock report of run R27's views             ``CLOCK REPORT PASS``: port registers within
+                                            0.085, 0.080 and 0.091 ns of their mean at
+                                            slow, typical and fast (limit 0.150 ns);
+                                            macro clocks 1.151 to 1.341 ns ahead at slow
+ECO against sign-off (run R27)              ``ECO CLEAN`` after one round;
+                                            ``TIMER COMPARISON PASS``, the 20 worst
+                                            endpoints of every mode and corner within
+                                            0.1 ps of sign-off's slack
+``make clock-agreement`` on run R27's       ``CLOCK AGREEMENT PASS``: the balance's
+build folder (commit 54fe7f3)               arrivals equal the views' at all 1,606 clock
+                                            sinks within 0.1 ps
+``.ci/run``, fresh clone, empty HOME        pass in 681 s at commit 54fe7f3 (165 own
+                                            tests)
+==========================================  ============================================
+
+``signoff run --release`` was not run on run R27's database, and the kit's
+extra DRC rules were not run on its GDS; on run R25 they gave ``SIGNOFF
+FAIL`` on the four tool items and no marker.
+
+2 Changes since release 1.1
+===========================
+
+- Clock balance on the routed chip (``flow/balance.tcl``, ``make
+  balance``): the detailed-routed database is measured at slow, typical
+  and fast with the clock report's own arrival procedure, and each port
+  register group and macro tap outside the window is corrected at its own
+  leaf, in rounds, ahead of the ECO. On run R27 two rounds took the port
+  register spread from 0.370 to 0.085 ns at slow.
+- The ECO's timing sessions, its repair session and the views read the
+  platform's standard-cell Liberty, as sign-off does, and time with
+  sign-off's analysis settings. The kit's later revision under
+  ``libs.ref`` made the ECO read 0.109 ns more pessimistically than
+  sign-off on run R26. ``make timer-compare`` holds the two timers together.
+- The ECO's incremental routes keep the route stages' layers and reserves.
+- The tree report classifies the balance's delay buffers and the ECO's
+  clock buffers; the cell origins count the balance's cells apart; the
+  layout and cell-origin pictures carry their legends.
+
+3 Open items
+============
+
+==================================  ===========================================================
+Item                                Figure and cause
+==================================  ===========================================================
+Power, IR, final gate-level bench   sign-off's model of the analog pad is "assign pad = pad",
+                                    and the flattened bench holds "assign n = n" for the two
+                                    analog nets, which Verilator refuses (tool item, tried
+                                    again on run R27); the stand-in copy without those nets
+                                    passes all three (44.06 mW in the core, 0.966% worst drop,
+                                    18 of 18)
+Routing top layer                   the check counts the bond pads' TopMetal2 pins as nets
+                                    above Metal5 (tool item, 62 nets); the floorplan check's
+                                    wire test finds no signal wire above Metal5
+==================================  ===========================================================
+
+4 Known weaknesses
+==================
+
+- The balance's corrections are sized on the timer's view of the unrouted
+  change, and the route decides the rest: a rerouted long clock branch can
+  move its group by several tenths of a nanosecond. The stage relies on
+  its rounds and keeps the best database.
+- Hold keeps +0.031 ns at fast in the scan modes, and setup +0.106 ns at
+  slow: small margins. The port register spread keeps 59 ps of margin at
+  fast.
+- The timer comparison takes the 20 worst endpoints of each path group;
+  endpoints further down are not compared.
+- Three of the four mutant proofs rest on conditions that are measured or
+  read, not proved (verification document, section 6).
+- The memory BIST check plants one stuck output bit only, in a zero-delay
+  simulation with the kit's behavioural SRAM model.
+- The power check takes each macro's access energy from independent pin
+  states, so the BIST and streaming windows miss part of the macros'
+  access power (backend document, section 10.2).
+
+=======================
 Release notes, v1.1
 =======================
 

@@ -330,8 +330,9 @@ macro's edge. Against a hold of 0.99 ns, 50 ps of uncertainty and about
 corner the offset shrinks to about 0.44 ns (the buffer delay ratio is about
 0.55), and 0.44 + 0.15 - 0.37 - 0.05 - 0.03 leaves 0.14 ns. The offset is
 therefore a minimum of 0.8 ns at the slow corner. The clock tree script
-holds it between 0.8 and 1.5 ns at the slow corner and reports it
-for every macro. Larger offsets stay safe up to the read hold at the fast
+sets it for every macro, and the balance stage on the routed chip holds it
+between 0.85 and 1.45 ns at the slow corner on extracted parasitics. The
+clock report checks 0.8 to 1.5 ns for every macro. Larger offsets stay safe up to the read hold at the fast
 corner (1.85 ns of clock to A_DOUT less 50 ps, about 3 ns at slow) and the
 A_MEN and A_WEN setup of 0.97 ns, so the upper limit of 1.5 ns is margin. A
 pin that still misses hold is fixed with hold cells in the corridor.
@@ -656,8 +657,12 @@ synchronizers sit in the south-east lower band. The IHP fanout limit of 8
 binds every tree. The macro clock pins are tapped early as given in
 section 5.3. Port registers, meaning the bank port registers and the channel
 pad registers, are balanced to within 2% of the period (150 ps) of their mean
-arrival. The clock tree script sets and checks the macro offset and this
-balance.
+arrival at every corner. The clock tree script balances them on placement
+estimates. Routed clock wires move arrivals by up to 0.4 ns from those
+estimates, so a balance stage measures the routed chip at the slow, typical
+and fast corners and corrects each register group and macro tap at its own
+leaf, in rounds, before the ECO's hold repair. The clock report then judges
+the finished chip's views.
 
 ``hrx_clk`` has a short tree over the host logic. ``htx_clk`` leaves through
 ``u_htx_clk_buf`` (``sg13g2_buf_8``) and an output pad of the same kind as the

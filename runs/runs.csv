@@ -22,3 +22,4 @@ R23,2026-12-22,9c2de78,droute,-0.333,-2.671,-0.014,0,55,,,closing run attempt fr
 R24,2026-12-22,01f2e14,groute,-0.580,-15.137,-0.387,21,,,,closing run attempt from an empty build folder with the Metal5 capacitance and the last design repair: clock nets on Metal4 and Metal5 with a 15% reserve routed round the bank column (up to 2.9 times their span); stopped at the detailed route gate on hold
 R25,2026-12-22,955c6e3,signoff,0.095,0,0.050,0,0,42999,57.7,closing run: empty folder at 2c6b6ff (no route reserve on Metal4 and Metal5) stopped at the gate (-0.647 ns); continued at b18c5e6 (design repair after the overflow reroute: gate +0.113 ns) and signed off again at 955c6e3 with the stale pending rows removed: SIGNOFF OPEN, 25 pass, open only the four tool rows; ECO setup -0.014 ns on its own view, sign-off +0.095 ns; own clock report fails (0.381 ns spread; bank 5 offset 1.543 ns); rails 48.2%; stand-in core 44.24 mW; extra DRC rules clean
 R26,2026-12-22,fd35e29,signoff,0.095,0,0.050,0,0,42999,57.7,closing run in one call from an empty build folder at the release commit: repeats run R25 figure for figure; SIGNOFF OPEN, 25 pass, open only the four tool rows; own clock report fails (0.381 ns, bank 5 at 1.543 ns)
+R27,2026-12-23,c189c42,signoff,0.106,0,0.031,0,0,42972,57.7,closing run from an empty build folder with the clock balance on the routed chip (two rounds: spread 0.370 to 0.085 ns at slow) and the ECO on the platform Liberty (clean after one round; its timer within 0.1 ps of sign-off); SIGNOFF OPEN, 25 pass, open only the four tool rows; own clock report passes (0.085/0.080/0.091 ns, macros 1.151 to 1.341 ns); make signoff exits 0
