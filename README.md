@@ -20,8 +20,8 @@ gatesim, routing, power and ir open, and `make signoff` exited 0. Every
 figure in the table comes from run R27 (record in `runs/R27.rst`) unless
 another run is named: `make signoff SIGNOFF_FLAGS=--record` once, from an
 empty build folder at commit c189c42, with the RTL of commit 4888c37.
-Release 1.2 (notes in `doc/release_notes.rst`) hands the chip over in this
-state.
+Release 1.2, commit bbd6c26 (notes in `doc/release_notes.rst`), hands the
+chip over in this state; its flow scripts are those of commit c189c42.
 
 ## Targets and results
 
