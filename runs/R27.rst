@@ -30,13 +30,13 @@ trials".
    TIMER COMPARISON PASS
 
 The four open checks are the 'tool:' rows of ``signoff/pending``, tried
-again on this run with the same fault, and their stand-ins pass (section
-5). Every project check that ``make signoff`` runs passed, and ``make``
-exited 0 for the first time: the clock report, the timer comparison, the
-current-density check in three windows, the grid report, scan shift, the
-four-state reset run, the memory BIST on the netlist, cell origins, the
-views check and the floorplan check. The ``clock_report`` row is removed
-from ``signoff/pending``.
+again on this run with the same fault, and their stand-ins pass (section 5).
+Every project check that ``make signoff`` runs passed, and ``make`` exited 0
+(runs R25 and R26 exited 1 on the clock report): the clock report, the timer
+comparison, the current-density check in three windows, the grid report,
+scan shift, the four-state reset run, the memory BIST on the netlist, cell
+origins, the views check and the floorplan check. The ``clock_report`` row
+is removed from ``signoff/pending``.
 
 2 Clock balance
 ===============
@@ -135,6 +135,17 @@ variation, recovery and removal checks, gated clock checks). Rerun on run
 R26's final database, the ECO's sessions then gave sign-off's slack within
 0.1 ps on the 20 worst setup and hold endpoints of every mode and corner.
 
+On run R27 the ECO started from the balanced database, repaired 100 hold
+endpoints with 112 delay cells and one clock buffer, and ended clean
+(``reports/9_eco.txt``).
+
+.. code-block:: text
+
+   round  database    setup_ns setup_ends  hold_ns hold_ends  slew   cap  board antennas markers  result
+   0      8_balance     -0.001          1   -0.268       100     0     0     45        1       0  start
+   1      9_eco_1        0.106          0    0.031         0     0     0     45        0       0  clean
+   ECO CLEAN: 9_eco_1 meets every figure after 1 repair round
+
 On run R27, ``make timer-compare`` (run by ``make signoff``) compared the
 final round's sessions with sign-off's.
 
@@ -203,6 +214,27 @@ Worst judged current density (1.25 x)       48.2% (Metal1       48.2% (Metal1
                                             rails)              rails)
 Utilization                                 57.7%               57.7%
 ==========================================  ==================  ==================
+
+The placed cells of the final database by origin are listed below
+(``scripts/cell_origin.py`` at commit 0c061f5, which counts the balance's
+cells apart), and ``runs/R27_origins.png`` draws them with their legend.
+
+=================  ======  =====  ==========
+Origin             Cells   Share  Area um2
+=================  ======  =====  ==========
+logic              29,204  68.0%  616,794
+scan               23      0.1%   586
+clock gates        257     0.6%   7,927
+ties               800     1.9%   5,806
+design repair      7,814   18.2%  92,587
+SRAM pin buffers   1,002   2.3%   12,748
+tree               2,687   6.3%   52,133
+clock balance      66      0.2%   936
+hold               450     1.0%   7,356
+antenna            556     1.3%   3,026
+ECO                113     0.3%   1,853
+placed cells       42,972  100%   801,753
+=================  ======  =====  ==========
 
 The tree report of the final database (``make tree-report
 TREE_ODB=build/sittellon_nb/final.odb``, with the ECO round's slow SPEF, run
