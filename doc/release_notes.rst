@@ -44,7 +44,7 @@ ECO against sign-off (run R27)              ``ECO CLEAN`` after one round;
 ``make clock-agreement`` on run R27's       ``CLOCK AGREEMENT PASS``: the balance's
 build folder (commit 54fe7f3)               arrivals equal the views' at all 1,606 clock
                                             sinks within 0.1 ps
-``.ci/run``, fresh clone, empty HOME        pass in 681 s at commit 54fe7f3 (165 own
+``.ci/run``, fresh clone, empty HOME        pass in 620 s at commit 2bea4be (165 own
                                             tests)
 ==========================================  ============================================
 

@@ -96,7 +96,7 @@ result.
 | `make model`, `make mutant-proofs` | the Murphi protocol models and the surviving mutants' proofs (outside CI) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 681 s at commit 54fe7f3 (165 own tests
+with an empty HOME it passed in 620 s at commit 2bea4be (165 own tests
 passed). The build folder `build/` holds every
 generated file and is never committed.
 
