@@ -30,10 +30,12 @@ NAME_RULES = [
     ("ECO clock buffers", r"^eco_\d+_clock_\d+$"),
     ("repair buffers", r"^(wire|split|fanout|rebuffer|max_cap|max_length|load_slew|buffer|hold)\d+$"),
 ]
-PURPOSES = ["trunk", "leaves", "gate trunk", "gate leaves", "balance taps", "offset taps",
+INFERRED_GATE = re.compile(r"^cgate_\d+$")
+PURPOSES = ["trunk", "leaves", "gate trunk", "gate leaves", "inferred gate trunk", "inferred gate leaves",
+            "balance taps", "offset taps",
             "test taps", "clock inverters", "delay cells", "dummy loads", "repair buffers",
             "balance delays", "ECO clock buffers"]
-LEAF_PURPOSES = ["leaves", "gate leaves", "balance taps", "offset taps", "test taps",
+LEAF_PURPOSES = ["leaves", "gate leaves", "inferred gate leaves", "balance taps", "offset taps", "test taps",
                  "clock inverters", "repair buffers", "balance delays", "ECO clock buffers", "delay cells"]
 
 
@@ -164,6 +166,8 @@ def classify(design, cells):
                 purpose = "leaves" if leaf else "trunk"
             else:
                 purpose = "gate leaves" if leaf else "gate trunk"
+                if INFERRED_GATE.match(cell["gate"]):
+                    purpose = "inferred " + purpose
         if purpose is None:
             unknown.append(f"{name} ({inst.getMaster().getName()})")
         cell["purpose"] = purpose
@@ -220,6 +224,8 @@ def report(cells, gates, sinks, dbu, leaf_limit):
     total_area = sum(area_um2(cell["inst"], dbu) for cell in cells)
     lines.append(f"core_clk tree: {len(cells)} cells, {total_area:.0f} um2, "
                  f"{len(gates)} clock gates, {sinks} sinks")
+    inferred = sum(1 for gate in gates if INFERRED_GATE.match(gate.getName()))
+    lines.append(f"clock gates: {len(gates) - inferred} from the RTL, {inferred} inferred at synthesis")
     lines.append("")
 
     lines.append("Cells by purpose")
@@ -256,7 +262,7 @@ def report(cells, gates, sinks, dbu, leaf_limit):
         worst = max(group, key=lambda cell: cell["pin_ff"] + cell["wire_ff"])
         lines.append(f"  {purpose:18} {len(group):6d} {sum(loads) / len(loads):8.1f} {max(loads):8.1f} "
                      f"{max(cell['fanout'] for cell in group):10d}  {worst['inst'].getName()}")
-        if leaf_limit is not None and purpose in ("leaves", "gate leaves"):
+        if leaf_limit is not None and purpose in ("leaves", "gate leaves", "inferred gate leaves"):
             for cell in group:
                 load = cell["pin_ff"] + cell["wire_ff"]
                 if load > leaf_limit:
@@ -312,4 +318,5 @@ def main():
     os._exit(1 if failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -52,6 +52,7 @@ def test_small_tree_is_classified(tmp_path):
     assert "TREE REPORT PASS" in output
     assert "core_clk tree: 7 cells" in output
     assert "1 clock gates, 4 sinks" in output
+    assert "clock gates: 1 from the RTL, 0 inferred at synthesis" in output
     assert row(output, "trunk")[1:2] == ["1"]
     assert row(output, "leaves")[1:2] == ["2"]
     assert row(output, "gate trunk")[2:3] == ["1"]
@@ -72,6 +73,16 @@ def test_balance_and_eco_cells_are_classified(tmp_path):
     assert code == 0, output
     assert row(output, "balance delays")[2:3] == ["1"]
     assert row(output, "ECO clock buffers")[3:4] == ["1"]
+
+
+def test_inferred_gate_subtree_is_classified(tmp_path):
+    database = tree_database(tmp_path, lambda text: text.replace("u_core.u_gate.u_cell", "cgate_0"))
+    code, output, _ = report(tmp_path, database)
+    assert code == 0, output
+    assert "clock gates: 0 from the RTL, 1 inferred at synthesis" in output
+    assert row(output, "inferred gate trunk")[3:4] == ["1"]
+    assert row(output, "inferred gate leaves")[3:4] == ["1"]
+    assert "  gate trunk " not in output
 
 
 def test_unknown_tree_cell_fails(tmp_path):

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# power.mk : current density and drop maps of the supply grid
+# power.mk : current density, drop maps and the power table
 # ----------------------------------------------------------------------------
 
 # The IR check runs on the stand-in copy (see the Makefile).
 CURRENT_DENSITY_IR  ?= $(BUILD)/signoff/standin/ir
 CURRENT_DENSITY_ODB ?= $(BUILD)/standin/final_noana.odb
 
-.PHONY: current-density current-density-bist standin-bist-bank4 grid-report
+.PHONY: current-density current-density-bist standin-bist-bank4 grid-report power-table
 
 current-density:
 	openroad -python -exit -no_init scripts/current_density.py \
@@ -64,3 +64,23 @@ grid-report:
 	for data in $(GRID_OUT)/drop_*.json; do \
 	  klayout -zz -rd drop_data=$$data -rd image=$${data%.json}.png -r scripts/drop_map.py || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Power table
+# ----------------------------------------------------------------------------
+
+# The streaming goal is the core target of the power-recovery release.
+# Run R27 drew 44.06 mW, so the table fails until that work lands.
+POWER_WINDOWS ?= $(GRID_WINDOWS)
+POWER_ODB     ?= $(GRID_ODB)
+POWER_GOALS   ?= streaming=$(CORE_POWER_GOAL_MW)
+POWER_COMPARE ?=
+POWER_TABLE   ?= $(BUILD)/power_table/power_table.txt
+
+power-table:
+	@mkdir -p $(dir $(POWER_TABLE))
+	openroad -python -exit -no_init scripts/power_table.py \
+	  $(foreach window,$(POWER_WINDOWS),--window $(window)) \
+	  $(foreach goal,$(POWER_GOALS),--goal-mw $(goal)) \
+	  $(if $(POWER_COMPARE),--compare $(POWER_COMPARE)) \
+	  --odb $(POWER_ODB) --output $(POWER_TABLE)
