@@ -41,8 +41,8 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 # ----------------------------------------------------------------------------
 
 # The project's own checks of the final database run even where sign-off
-# fails elsewhere: current density on the current files of the ir checks
-# and the grid report, skew and offsets at the port registers and macro
+# fails elsewhere: current density on the current files of the ir checks,
+# the grid report and the power table against run R27's, skew and offsets at the port registers and macro
 # clock pins, the ECO's timing against sign-off's, the scan shift through every chain, the four-state reset
 # run and the memory BIST over SPI on the final netlist, and utilization,
 # keep-out and pad order on the final database.
@@ -55,6 +55,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory current-density || status=1; \
 	$(MAKE) --no-print-directory current-density-bist || status=1; \
 	$(MAKE) --no-print-directory grid-report || status=1; \
+	$(MAKE) --no-print-directory power-table POWER_COMPARE=runs/R27_power_table.txt || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory timer-compare || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(STAGE_DIR)/final.odb || status=1; \
@@ -73,13 +74,19 @@ STANDIN_ODB     = $(STANDIN)/final_noana.odb
 STANDIN_CONFIG  = $(STANDIN)/$(DESIGN).toml
 STANDIN_THREADS ?= 4
 
+# Core power of the streaming window, judged on the stand-in as a goal of
+# its own configuration: the power-recovery target against run R27's
+# 44.06 mW. The limits' own goals need the bench and placement checks.
+CORE_POWER_GOAL_MW = 33.0
+
 .PHONY: standin
 standin: $(BUILD)/$(DESIGN)/final.odb
 	@mkdir -p $(STANDIN)
 	FINAL_ODB=$(BUILD)/$(DESIGN)/final.odb STANDIN_ODB=$(STANDIN_ODB) openroad -exit -no_init flow/standin.tcl
 	sed 's|^odb *=.*|odb   = "$(STANDIN_ODB)"|' $(CONFIG) > $(STANDIN_CONFIG)
 	grep -q '^odb   = "$(STANDIN_ODB)"' $(STANDIN_CONFIG)
-	signoff run $(STANDIN_CONFIG) --only power,ir,gatesim -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin; status=$$?; \
+	printf '\n[[goal]]\nfigure = "core_power_mw"\nvalue  = "power_mw - pad_power_mw"\nmax    = %s\n' $(CORE_POWER_GOAL_MW) >> $(STANDIN_CONFIG)
+	signoff run $(STANDIN_CONFIG) --only power,ir,gatesim,bench,placement,goals -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin; status=$$?; \
 	signoff run $(STANDIN_CONFIG) --only power,ir -D power_run=test=bist -D power_from=bist_start_ns -D power_to=bist_end_ns -j $(STANDIN_THREADS) --out $(BUILD)/signoff/standin_bist || status=1; \
 	$(MAKE) --no-print-directory standin-bist-bank4 || status=1; \
 	exit $$status

@@ -608,3 +608,176 @@ other three dies (about 144 us). The per-page overhead leaves room for one
 status poll beyond the 27 bus cycles (87.4 MB/s) but not for two (86.9
 MB/s). The spare RAM's farthest client, channel A, is 2.3 to 3.2 mm from the
 spare port registers, about 1.9 ns of buffered wire within the 6.3 ns hop.
+
+Power recovery review
+=====================
+
+The clocking plan of the power recovery (specification, sections 7.5, 8
+and 8.1) was worked through separately, from the requirements and the plan
+alone, with concrete cases for a gate's enable path, scan shift and capture
+through the new gates, memory BIST at speed, a reset of one domain in
+mid-traffic, hold at the gated subtrees and the port register groups that
+the clock report judges. Findings R34 to R52 are listed below. The covers
+name the check that bears on each finding, and the results of the closing
+run are in ``runs/R28.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R34
+     - A set of nine or more registers under one gate needs buffers behind
+       the gate, so the gated registers are clocked a subtree delay, not one
+       gate delay, from the free ones, and the plan stated both a leaf-level
+       gate and a fixed 0.15 ns lag.
+     - serious
+     - Section 8.1 states one model. The gate is a sink at leaf level with
+       its own subtree, the builder allows for that subtree coarsely, and the
+       residual lag of either sign is left to the setup and hold repair and
+       sign-off's clock-gating checks.
+     - Sign-off slack in every mode and corner, with the clock-gating checks
+       at every GATE pin. Tree report of the gate subtrees.
+   * - R35
+     - The plan said that gated registers gain hold margin. A later capture
+       clock loses hold margin, and a later launch loses setup, and gating
+       also removes the enable multiplexer from the data path.
+     - serious
+     - The text is corrected. Hold repair at the tree stage (func, shift,
+       capture) and in the ECO (every mode and corner) covers paths into
+       gated registers, and setup repair covers paths out of them.
+     - Sign-off slack, hold at fast in every mode. Hold cells counted by
+       ``make cell-origin``.
+   * - R36
+     - One enable shared by distant registers gives one gate whose subtree
+       spans the core.
+     - moderate
+     - The tree builder gives each gate's subtree its own clusters and the
+       clock tree script splits leaves over 50 fF. The tree report lists the
+       inferred gates' subtrees apart.
+     - Tree report, clock report at three corners, sign-off slack.
+   * - R37
+     - A register with a synchronous clear over its load would keep its
+       value on a clear in a cycle without a load if GATE were the load
+       alone.
+     - serious
+     - Synthesis folds the clear into the register's enable before gating,
+       so GATE is the clear or the load. Section 8.1 says so.
+     - Sign-off rtl and equiv checks on the netlist. The resets run on both
+       netlists (sign-off gatesim).
+   * - R38
+     - A falling-edge register gated by a rising-edge gate would see its
+       enable half a cycle early.
+     - moderate
+     - Only rising-edge registers are gated.
+     - ``flow/synth.tcl`` infers positive-edge gates only. Sign-off rtl check.
+   * - R39
+     - An enable from an SRAM output, an input port or an unreset register
+       can hold GCLK unknown after reset, and an exception on such a path
+       could reach a GATE pin.
+     - moderate
+     - No timing exception ends at a GATE pin. The four-state reset run is
+       made on the gated netlists.
+     - Four-state reset run on the synthesized trial netlist and on the
+       final netlist. Sign-off exceptions and slack.
+   * - R40
+     - A free register wired straight to a gated register's scan input can
+       miss hold in shift, and one chain mixes free and gated registers.
+     - serious
+     - Every gate is open in shift. The step between them is an ordinary
+       shift path, and hold repair in shift mode covers it. Chains keep one
+       clock root, so no lockup latch is needed inside core_clk.
+     - Sign-off hold in shift mode at slow and fast. Scan shift through
+       every chain on the final netlist.
+   * - R41
+     - If SCE bypassed the latch, a rise of scan_en while CLK is high would
+       give the gated registers an extra edge.
+     - minor
+     - ``sg13g2_slgcp_1`` is a pre-control gate: SCE passes the latch with
+       GATE, so no such edge occurs. Section 8.1 says so.
+     - The cell's Liberty (clock_gating_integrated_cell
+       latch_posedge_precontrol).
+   * - R42
+     - In capture, a gated register whose enable is low keeps its shifted
+       value, which a model taking the gate for a buffer would mispredict.
+     - moderate
+     - The project has no pattern generator. Capture through a gate follows
+       its enable, as it already did behind the RTL's gates.
+     - Not covered by a capture simulation. Listed as a weakness.
+   * - R43
+     - BIST registers gated at speed launch late into macro pins clocked
+       0.8 to 1.5 ns early, and the BIST pass of bank 4 must be measured.
+     - moderate
+     - The BIST registers are timed in the bist mode like any other path,
+       and the bank 4 window is measured on the closing run.
+     - Sign-off slack in bist mode, memory BIST over SPI on the final
+       netlist, the bank 4 window's power.
+   * - R44
+     - Removal at a gated register is checked against a later clock, and a
+       reset in one domain can change a GATE near a rising edge.
+     - moderate
+     - Sign-off's recovery and removal checks include every gated register.
+       Every gate and its enable logic are in core_clk, and the resets that
+       reach them are released through the core reset synchronizers.
+     - Sign-off slack (recovery and removal), crossings.
+   * - R45
+     - A port register that shares an enable with internal registers, or
+       one outside the named units, can land behind a gate and leave its
+       group. The ``nand_wp_n`` register of ``u_cfg`` did so on the first
+       trial synthesis.
+     - serious
+     - ``u_cfg.wp_n`` keeps a free clock. The clock tree stage stops when a
+       register of a judged group is behind a ``cgate_N``.
+     - ``flow/cts.tcl`` check, seen to stop on the first trial's netlist.
+       Clock report at three corners.
+   * - R46
+     - The plan named no equivalence method for the gated registers.
+     - moderate
+     - Sign-off's rtl check proves the netlist against the RTL, by proof and
+       over random cycles where the proof is incomplete. The RTL is not
+       changed, so the bench, coverage and mutants stand.
+     - Sign-off rtl, equiv and gatesim checks.
+   * - R47
+     - Sizing the trunk after the tree was built separates branch delays,
+       raises insertion delay and moves the macro offsets.
+     - moderate
+     - The trunk keeps sg13g2_buf_8 at least (sg13g2_buf_4 raised the port
+       registers' insertion from 3.0 to 3.7 ns on a trial), and the sizing
+       comes before the tap placement and its balance.
+     - Clock report at three corners, sign-off clocks and slack.
+   * - R48
+     - The estimated savings, 10.8 mW, fall short of the 11.06 mW needed
+       for 33.0 mW.
+     - moderate
+     - The closing run measures the saving. The miss, if any, is recorded
+       with its cause.
+     - Stand-in power with the 33.0 mW goal.
+   * - R49
+     - Bit change rates are a lower bound on enable rates, and the gates'
+       own power and extra leaves are not supported.
+     - moderate
+     - The power table gives each register group's load rate and power,
+       and the tree's parts, before and after.
+     - ``make power-table`` on the closing run.
+   * - R50
+     - The grid must keep the highest window's power, the BIST pass.
+     - minor
+     - Section 8.1 says that the grid is still signed off at the BIST pass
+       of one macro, with its design load unchanged.
+     - Stand-in ir on the three windows, ``make current-density``.
+   * - R51
+     - Registers behind an RTL gate could get a second gate in series.
+     - minor
+     - Only registers on the core_clk net itself are gated.
+     - The trial synthesis put all 160 new gates on ``core_clk_core``.
+   * - R52
+     - A synthesis change cannot be an ECO on the frozen database, and the
+       change adds gates and removes enable multiplexers at a fixed core.
+     - minor
+     - The change is a new release with a full run from synthesis, and its
+       cells and area are reported by origin.
+     - ``make signoff`` from an empty build folder, ``make cell-origin``.

@@ -231,6 +231,14 @@ fixing of the credits at the first build), the tag rows (slot number only,
 one per row, enabled by bind) and the entries of both host FIFOs (one per
 entry, enabled by its write).
 
+Synthesis adds further gates from the register enables of the RTL
+(specification, section 8.1). Every set of two or more core_clk registers
+that share one load enable, outside the channel pad registers, the host
+link, the host FIFOs, the bank and spare ports, the SPI shifter and the
+synchronizers, gets an ``sg13g2_slgcp_1`` named ``cgate_N`` whose GATE is
+that enable and whose SCE is scan_en. The RTL describes these registers
+with their enables as before, and the gates appear only in the netlist.
+
 3 Channel side boundary
 =======================
 

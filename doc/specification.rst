@@ -649,6 +649,53 @@ The grid is set by the IR budget everywhere. The current-density limits need
 far less metal than the IR budget gives, except at Via1, where a rail crossing
 needs two cuts.
 
+7.5 Power recovery
+------------------
+
+Release 1.2 (run R27) draws 44.06 mW in the core in the streaming window,
+on the stand-in at the typical corner, against the 27.8 mW estimated in
+section 7.2. Of that, 22.28 mW is the clock tree, 21.65 mW of it ahead of
+the clock gates, and 16.00 mW is in the 2,900 registers whose clock no gate
+switches. Those registers load new data rarely. In the streaming window a
+register bit of the channel schedulers, the decoder, the completion queue
+or the channel engines takes a new value in 1% to 4% of the cycles, and
+the configuration and BIST registers in none. Each of them still costs
+about 5.5 uW for its clock pin, and its share of the leaf buffers on top.
+The clocking is therefore changed after RTL freeze, for power alone. The
+target is at most 33.0 mW of core power in the streaming window, a cut of
+25%, with no rise in the BIST pass of bank 4 (56.14 mW on run R27).
+
+The RTL is not changed. The changes lie in synthesis and in the clock
+tree script, as listed below with the saving estimated for each from run
+R27's stand-in power.
+
+=====================================  ==============================================  ================
+Change                                 Where                                           Saving, estimate
+=====================================  ==============================================  ================
+Clock gates on register enables        synthesis: every set of two or more core_clk    7.3 mW
+                                       registers with one load enable (about 1,500
+                                       registers under 160 gates)
+Change enables on idle registers       synthesis: 37 registers (about 250 bits) that   1.3 mW
+                                       take a new next value every cycle get the
+                                       enable "next differs from present"
+Leaves behind the new gates            clock tree: the gated registers' leaf buffers   1.3 mW
+                                       stop with their gate
+Trunk sized to its loads               clock tree: the builder's sg13g2_buf_16 trunk   2.5 mW
+                                       buffers, sized bottom-up like the leaves
+New gates' own clock pins              200 x sg13g2_slgcp_1                            -0.4 mW
+Total                                                                                  12.0 mW
+=====================================  ==============================================  ================
+
+The register saving assumes that a gate is open in one cycle of ten, from
+the registers' measured load rates and the enables' fan-in. The registers
+under the new gates drew 8.1 mW on run R27. The change enables were added
+after a first trial, on which the gated chip's tree-stage estimate was
+33.4 mW and the registers listed in section 8.1 still drew 1.4 mW without
+changing in more than 0.1% of the streaming cycles. With them the estimate
+at the tree stage is 30.6 mW. The gates and the sized trunk
+are judged on estimates at the tree stage and again at global route, and
+the figures of the closing run replace these estimates in section 12.
+
 8 Clock trees
 =============
 
@@ -667,8 +714,78 @@ the finished chip's views.
 ``hrx_clk`` has a short tree over the host logic. ``htx_clk`` leaves through
 ``u_htx_clk_buf`` (``sg13g2_buf_8``) and an output pad of the same kind as the
 transmit data, so that the pad delays cancel. ``spi_sck`` has a small tree
-near its pad. The clock gates are ``sg13g2_slgcp_1`` behind ``clk_gate``, with
-SCE from scan_en.
+near its pad.
+
+8.1 Clock gates
+---------------
+
+Every clock gate is an ``sg13g2_slgcp_1``, a latch on GATE or SCE that is
+open while CLK is low, followed by an AND with CLK. SCE is scan_en, and it
+passes the latch like GATE, so a change of scan_en while CLK is high cannot
+clip a pulse. The RTL's own gates sit behind ``clk_gate`` (microarchitecture
+document, section 2.4). Synthesis adds one gate, named ``cgate_N``, for
+every set of two or more rising-edge registers on the core_clk net that
+share one load enable in the RTL, and the gate's GATE is that enable. The
+enable includes every synchronous clear that overrides the load, because
+synthesis folds the clear into the register's enable before gating. A gated
+register therefore loads in exactly the cycles in which it loaded before,
+and only the clock edges that left it unchanged are removed. Registers
+behind an RTL gate get no second gate. The netlist is proved equal to the
+RTL by sign-off's rtl check, by proof and over random cycles where the proof
+is incomplete, and the testbench runs on both netlists in its gatesim check.
+
+The registers of the following units keep a free clock, with their enables
+as multiplexers:
+
+- the channel pad registers (``u_phy``), the host link (``u_host_rx``,
+  ``u_host_tx``) and the ``nand_wp_n`` register of ``u_cfg``, which are
+  port registers that the clock report judges, or lie in the hrx_clk domain,
+- the bank and spare ports, whose macro port registers the clock report
+  judges and whose word registers are behind the RTL's gates already,
+- the host FIFOs, the SPI shifter and every synchronizer and reset stage.
+
+A few registers in the RTL take a new next value in every cycle without
+an enable, although the value nearly never changes: the slot states and
+owners of ``u_slots``, the die queue counts, the schedulers' timeout loads,
+the completion queue's counters and error flags, the decoder's queue push,
+the BIST state, done and fail flags and the configuration's BIST results.
+Synthesis gives each of them the enable "next value differs from the
+present one" before gating, which changes nothing at its output. The BIST
+registers at the macros' BIST pins are left free, because they launch into
+the early macro clock.
+
+Synthesis chooses the registers that keep a free clock by instance name. The clock tree stage
+stops when a register of a judged port or macro group is behind a
+``cgate_N``, which caught the ``nand_wp_n`` register on the first trial.
+
+A gate is a sink of the core_clk tree at its leaf level and is placed near
+its registers. The tree builder gives each gate its own subtree (gate trunk
+and gate leaves), so that a closed gate stops every buffer behind it. The
+builder allows for the subtree's delay only coarsely, so a gated register
+can be clocked some tenths of a nanosecond before or after a free register
+at the same level. Where the capture clock is the later one, the path loses
+that much hold margin, and where the launch clock is later, it loses setup.
+Hold repair at the tree stage in the func, shift and capture modes, the
+ECO's hold repair in every mode and corner and sign-off's slack check,
+including its clock-gating checks at every GATE pin, cover both. An enable
+is launched by registers at the same level as the gate, so its path has
+about the whole period less the latch setup. No timing exception ends at a
+GATE pin. In shift mode scan_en opens every gate, and the chains keep their
+order, so a step between a free and a gated register in one chain is a
+shift path that the hold repair covers. In capture mode a gate follows its
+enable, as the RTL's own gates do. Asynchronous resets need no clock edge,
+and the enables that synthesis derives from reset values are latched before
+the first edge after release.
+
+The trunk, meaning the builder's buffers above the leaves and outside the
+gate subtrees, is sized after the tree is built, from its deepest level up,
+ahead of the tap placement and its balance. A trunk buffer becomes
+sg13g2_buf_8 where its load stays within 85 fF at the slow corner, and
+keeps sg13g2_buf_16 above. Leaves keep their rule (sg13g2_buf_4 to 40 fF).
+The balance and offset taps stay sg13g2_buf_8, because the tap placement
+and the balance stage compute their delay as that size's. The power grid
+is still signed off at the highest of the three windows, the BIST pass of
+one macro, and keeps its design load of section 7.2.
 
 9 Timing budgets
 ================

@@ -49,6 +49,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 export DONT_BUFFER_PORTS      = 1
 
+# Clock gates inferred from the RTL's register enables, then ORFS's own
+# synthesis script (flow/synth.tcl).
+export SYNTH_SCRIPT = $(REPO_ROOT)/flow/synth.tcl
+
 # Pad cells are barred from mapping, because ABC otherwise takes input pads
 # for buffers. The pads in the RTL are instances and stay.
 export DONT_USE_CELLS        += sg13g2_IOPad*

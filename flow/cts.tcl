@@ -346,19 +346,64 @@ proc gated_buffers {} {
   return $buffers
 }
 
-# Leaves, then the gate subtrees from their leaves up, get the smallest
-# buffer whose edge stays within 0.15 ns at the slow corner on twice the
-# estimated load, since the worst routed leaf load was three times the
-# largest estimate. That keeps the register clock pins clear of the ECO's
-# 135 ps probe at the typical corner. The limits follow from each size's
-# output slope in the library.
+# Number of builder buffers between a buffer and its tree's root.
+proc tree_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
+  return $depth
+}
+
+# Leaves, then the gate subtrees from their leaves up, then the trunk from
+# its deepest level up, get the smallest buffer whose edge stays within
+# 0.15 ns at the slow corner on twice the estimated load, since the worst
+# routed leaf load was three times the largest estimate. That keeps the
+# register clock pins clear of the ECO's 135 ps probe at the typical
+# corner. The limits follow from each size's output slope in the library.
+# The trunk was the builder's sg13g2_buf_16 throughout (265 of its 307
+# cells on run R27) and drew 7.8 mW at slow with every clock running. A
+# trunk buffer drives one wire of at most 200 um and a few buffer inputs,
+# and sizing it bottom-up lets each level see the smaller inputs below it.
+# The trunk keeps sg13g2_buf_8 at least: with sg13g2_buf_4 allowed there,
+# the port registers' mean insertion rose from 3.0 to 3.7 ns.
 set leaf_sizes {sg13g2_buf_4 40.0 sg13g2_buf_8 85.0 sg13g2_buf_16 1e9}
 set sized [dict create]
 set leaves [tree_leaves]
-set gate_trunk [lreverse [lmap buffer [gated_buffers] {expr {$buffer in $leaves ? [continue] : $buffer}}]]
-foreach buffer [concat $leaves $gate_trunk] {
+set gated [gated_buffers]
+set gate_trunk [lreverse [lmap buffer $gated {expr {$buffer in $leaves ? [continue] : $buffer}}]]
+set not_trunk [dict create]
+foreach buffer [concat $leaves $gated] {
+  dict set not_trunk $buffer 1
+}
+set trunk {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![dict exists $not_trunk $inst]
+      && [output_net $inst] ne "NULL"} {
+    lappend trunk [list $inst [tree_depth $inst]]
+  }
+}
+set trunk [lmap entry [lsort -integer -decreasing -index 1 $trunk] {lindex $entry 0}]
+set trunk_before [dict create]
+foreach buffer $trunk {
+  dict incr trunk_before [[$buffer getMaster] getName]
+}
+set trunk_sizes {sg13g2_buf_8 85.0 sg13g2_buf_16 1e9}
+foreach buffer [concat $leaves $gate_trunk $trunk] {
   set load [net_load [output_net $buffer]]
-  foreach {master limit} $leaf_sizes {
+  set sizes [expr {$buffer in $trunk ? $trunk_sizes : $leaf_sizes}]
+  foreach {master limit} $sizes {
     if {$load <= $limit} {
       break
     }
@@ -368,7 +413,12 @@ foreach buffer [concat $leaves $gate_trunk] {
   }
   dict incr sized $master
 }
-puts "Leaf and gate subtree buffer sizes: $sized"
+set trunk_after [dict create]
+foreach buffer $trunk {
+  dict incr trunk_after [[$buffer getMaster] getName]
+}
+puts "Trunk buffer sizes: [llength $trunk] buffers, $trunk_before before, $trunk_after after"
+puts "Leaf, gate subtree and trunk buffer sizes: $sized"
 estimate_parasitics -placement
 
 # ============================================================================
@@ -434,6 +484,25 @@ foreach macro $macros {
     lappend sinks [list register core_clk $name $register]
   }
   lappend sinks [list macro core_clk $name $name/A_CLK] [list macro core_clk $name $name/A_BIST_CLK]
+}
+
+# The port and macro register groups keep a free clock or the RTL's own
+# gate. Synthesis chooses its gates by unit name, so a judged register
+# behind one of them (nand_wp_n's in u_cfg, on the first trial) stops the
+# stage here.
+set behind_inferred {}
+foreach sink $sinks {
+  lassign $sink kind clock group name
+  if {$kind eq "macro"} {
+    continue
+  }
+  set point [balance_point [$block findITerm [escaped $name]]]
+  if {$point ne "" && [string match cgate_* [[$point getInst] getName]]} {
+    lappend behind_inferred $name
+  }
+}
+if {[llength $behind_inferred] > 0} {
+  error "judged registers behind an inferred clock gate: $behind_inferred"
 }
 
 # ============================================================================
@@ -632,6 +701,30 @@ foreach sink $sinks {
 
 # A point that already hangs on a tap of its own loses that tap before it
 # moves again.
+# A point must not hang on a net of its own subtree, which would close a
+# loop. With the trunk sized down, a late point found its own leaf net.
+proc nets_below {inst} {
+  set below [dict create]
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $below $net]} {
+        continue
+      }
+      dict set below $net 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_|^sg13g2_slgcp_} [[[$load getInst] getMaster] getName]]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return $below
+}
+
 proc drop_tap {point} {
   set net [$point getNet]
   $point disconnect
@@ -680,7 +773,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     lassign $move point target
     drop_tap $point
     set name balance_${round}_$index
-    lassign [hang_on_tap $core_nets [list $point] $target $name 1] estimate output
+    set below [nets_below [$point getInst]]
+    set sources [lmap entry $core_nets {expr {[dict exists $below [lindex $entry 0]] ? [continue] : $entry}}]
+    lassign [hang_on_tap $sources [list $point] $target $name 1] estimate output
     lengthen_tap [list $point] $estimate $target $output $name
     incr index
   }

@@ -45,7 +45,7 @@ $(FLOW_STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,synth,flow/config.mk design.json $(wildcard rtl/*.sv)))
+$(eval $(call content_stamp,synth,flow/config.mk flow/synth.tcl flow/change_enable.v design.json $(wildcard rtl/*.sv)))
 $(eval $(call content_stamp,floorplan,$(STAGE_DIR)/synth.v $(STAGE_TCL) flow/floorplan.tcl))
 $(eval $(call content_stamp,pdn,$(STAGE_DIR)/2_floorplan.odb $(STAGE_TCL) flow/pdn.tcl))
 $(eval $(call content_stamp,place,$(STAGE_DIR)/3_pdn.odb $(STAGE_TCL) flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS)))

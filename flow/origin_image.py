@@ -32,9 +32,10 @@ ORIGINS = [
     ("SRAM pin buffers", 0x10a010),
     ("tree", 0xe02020),
     ("hold", 0xff9900),
+    ("clock gates", 0x00c0c0),
     ("other", 0x9040c0),
 ]
-MASTER_RULES = [("other", r"^sg13g2_(antennanp|tiehi|tielo|s?lgcp_\d+)$")]
+MASTER_RULES = [("clock gates", r"^sg13g2_s?lgcp_\d+$"), ("other", r"^sg13g2_(antennanp|tiehi|tielo)$")]
 NAME_RULES = [
     ("other", r"^(eco_|scan_|tie_)"),
     ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_|clkpad_|bal_)"),

@@ -26,12 +26,14 @@ NAME_RULES = [
     ("design repair", r"^(fanout|wire|rebuffer|split|load_slew|max_cap|max_length|buffer)\d+$"),
     ("ties", r"^tie_\d+$"),
 ]
-ORDER = ["logic", "scan", "clock gates", "ties", "design repair", "SRAM pin buffers",
+ORDER = ["logic", "scan", "clock gates", "inferred clock gates", "ties", "design repair", "SRAM pin buffers",
          "tree", "clock balance", "hold", "antenna", "ECO"]
 FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
 
 def origin(name, master):
+    if re.match(r"^cgate_\d+$", name):
+        return "inferred clock gates"
     for kind, pattern in MASTER_RULES:
         if re.match(pattern, master):
             return kind
