@@ -617,9 +617,12 @@ and 8.1) was worked through separately, from the requirements and the plan
 alone, with concrete cases for a gate's enable path, scan shift and capture
 through the new gates, memory BIST at speed, a reset of one domain in
 mid-traffic, hold at the gated subtrees and the port register groups that
-the clock report judges. Findings R34 to R52 are listed below. The covers
-name the check that bears on each finding, and the results of the closing
-run are in ``runs/R28.rst``.
+the clock report judges. Findings R34 to R52 are listed below. After a
+first trial the plan gained change enables on idle registers (section
+8.1), and that addition was worked through again in the same way, from
+the requirements and the revised plan alone, which gave findings R53 to
+R63. The covers name the check that bears on each finding, and the results
+of the closing run are in ``runs/R28.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -781,3 +784,90 @@ run are in ``runs/R28.rst``.
      - The change is a new release with a full run from synthesis, and its
        cells and area are reported by origin.
      - ``make signoff`` from an empty build folder, ``make cell-origin``.
+   * - R53
+     - A change enable is built from D, so the enable's setup at the GATE
+       pin is D's own slack less the XOR and OR tree, the latch setup and
+       the subtree delay, not the whole period. A late D would be latched
+       as no change and the register would miss its one update.
+     - serious
+     - Sign-off's clock-gating checks time every GATE pin in every mode and
+       corner, and the flow's setup repair covers them like any endpoint.
+       Registers whose D is a cross-chip path (the channels' returned words)
+       were not given change enables.
+     - Sign-off slack in func, bist and capture at slow, with the gating
+       checks.
+   * - R54
+     - A register without a reset powers up unknown in a four-state
+       simulation, its enable is then unknown, and the gate passes unknown
+       edges that keep it unknown.
+     - serious
+     - Every change-enabled register has an asynchronous reset except the
+       schedulers' ``timeout_load``, whose value is used only after a
+       confirm cycle. The four-state runs are made on the gated netlists.
+     - Four-state reset run on the trial's synthesized netlist (pass) and
+       on the final netlist. Memory BIST over SPI on the final netlist.
+   * - R55
+     - The slot states and owners feed the one-cycle tag match and launch
+       a subtree delay later once gated.
+     - moderate
+     - The tag match keeps its one-cycle budget and sign-off times it with
+       the gated launch.
+     - Sign-off setup at slow.
+   * - R56
+     - A single-bit register with a change enable gets no gate under the
+       rule of two or more registers, and keeps a useless XOR.
+     - moderate
+     - Every change-enabled register is a vector of three bits or more
+       (``change_enables.txt`` in the synthesis reports lists them), so each
+       gets its gate.
+     - Synthesis reports, ``make cell-origin``.
+   * - R57
+     - The tree-stage estimate's cut of 2.8 mW exceeds the 1.4 mW that the
+       registers drew, and the enable nets' activity does not exist in the
+       RTL simulation.
+     - moderate
+     - The estimates and the closing run take their activity from the power
+       check's own simulation of the gate netlist, in which the enable nets
+       exist. The rest of the cut came from the tree (fewer leaves and taps
+       ahead of the gates).
+     - Stand-in power of the closing run, power table.
+   * - R58
+     - Registers were chosen on the streaming window alone, and a register
+       that changes often would cost more than it saves.
+     - moderate
+     - The power table gives each register group's load and clock rates in
+       all three windows. A register that changes often is taken off the
+       list.
+     - ``make power-table`` on the closing run.
+   * - R59
+     - A hold buffer on D ahead of the XOR tap would delay the enable too.
+     - minor
+     - The gating checks run after every repair.
+     - Sign-off slack after the ECO.
+   * - R60
+     - Removal margin at gated registers shrinks by the subtree delay.
+     - minor
+     - Sign-off times recovery and removal at every register.
+     - Sign-off slack (recovery and removal).
+   * - R61
+     - Stuck-at-1 faults on the change enables' XOR and OR trees cannot be
+       seen by scan.
+     - minor
+     - The project has no ATPG. Listed as a weakness.
+     - Not covered.
+   * - R62
+     - A name in the list that no longer matches a register would pass
+       silently and its gate would vanish.
+     - minor
+     - Synthesis stops when a listed name drives no register without an
+       enable, and writes the count to its reports.
+     - ``flow/synth.tcl``, seen to stop on the tag table's names, which
+       have per-bit enables.
+   * - R63
+     - The BIST state could drive a macro BIST pin, where the exclusion of
+       the BIST pin registers must win.
+     - minor
+     - Only the BIST sequencer's state, done and fail registers are on the
+       list. The registers at the BIST pins keep a free clock.
+     - Sign-off setup and hold in bist mode, memory BIST over SPI on the
+       final netlist.

@@ -769,7 +769,9 @@ Hold repair at the tree stage in the func, shift and capture modes, the
 ECO's hold repair in every mode and corner and sign-off's slack check,
 including its clock-gating checks at every GATE pin, cover both. An enable
 is launched by registers at the same level as the gate, so its path has
-about the whole period less the latch setup. No timing exception ends at a
+about the whole period less the latch setup. A change enable is the
+exception, because it is built from the register's own D and so has D's
+slack less the compare tree and the latch setup. No timing exception ends at a
 GATE pin. In shift mode scan_en opens every gate, and the chains keep their
 order, so a step between a free and a gated register in one chain is a
 shift path that the hold repair covers. In capture mode a gate follows its
