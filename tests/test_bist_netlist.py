@@ -167,7 +167,12 @@ def test_broken_bist_pins_fail(tmp_path, netlist):
 
 
 def test_fail_flag_stuck_low_misses_the_fault(tmp_path, netlist):
-    text = rewire(open(netlist).read(), "\\u_core.u_mbist_cmp.fail[6]$_DFF_PN0_", "D", "1'b0")
+    # Synthesis names the flop after its register and its mapped type,
+    # which a change enable or a clock gate changes.
+    text = open(netlist).read()
+    flop = re.search(r"(?<=\s)(\\u_core\.u_mbist_cmp\.fail\[6\]\$\S+)\s+\(", text)
+    assert flop, "no flop of u_mbist_cmp.fail[6] in the netlist"
+    text = rewire(text, flop.group(1), "D", "1'b0")
     broken = tmp_path / "no_fail_flag.v"
     broken.write_text(text)
 
