@@ -346,64 +346,23 @@ proc gated_buffers {} {
   return $buffers
 }
 
-# Number of builder buffers between a buffer and its tree's root.
-proc tree_depth {inst} {
-  set depth 0
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
-      break
-    }
-    incr depth
-    set net [[$driver findITerm A] getNet]
-  }
-  return $depth
-}
-
-# Leaves, then the gate subtrees from their leaves up, then the trunk from
-# its deepest level up, get the smallest buffer whose edge stays within
-# 0.15 ns at the slow corner on twice the estimated load, since the worst
-# routed leaf load was three times the largest estimate. That keeps the
-# register clock pins clear of the ECO's 135 ps probe at the typical
-# corner. The limits follow from each size's output slope in the library.
-# The trunk was the builder's sg13g2_buf_16 throughout (265 of its 307
-# cells on run R27) and drew 7.8 mW at slow with every clock running. A
-# trunk buffer drives one wire of at most 200 um and a few buffer inputs,
-# and sizing it bottom-up lets each level see the smaller inputs below it.
-# The trunk keeps sg13g2_buf_8 at least: with sg13g2_buf_4 allowed there,
-# the port registers' mean insertion rose from 3.0 to 3.7 ns.
+# Leaves, then the gate subtrees from their leaves up, get the smallest
+# buffer whose edge stays within 0.15 ns at the slow corner on twice the
+# estimated load, since the worst routed leaf load was three times the
+# largest estimate. That keeps the register clock pins clear of the ECO's
+# 135 ps probe at the typical corner. The limits follow from each size's
+# output slope in the library. The trunk keeps the builder's sg13g2_buf_16:
+# sized down to its loads on run R28's first call, it saved 3.5 mW at the
+# tree stage, but the routed port registers then spread 0.198 ns at slow
+# after the balance's rounds, with late gates on long taps that no round
+# could bring in.
 set leaf_sizes {sg13g2_buf_4 40.0 sg13g2_buf_8 85.0 sg13g2_buf_16 1e9}
 set sized [dict create]
 set leaves [tree_leaves]
-set gated [gated_buffers]
-set gate_trunk [lreverse [lmap buffer $gated {expr {$buffer in $leaves ? [continue] : $buffer}}]]
-set not_trunk [dict create]
-foreach buffer [concat $leaves $gated] {
-  dict set not_trunk $buffer 1
-}
-set trunk {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && ![dict exists $not_trunk $inst]
-      && [output_net $inst] ne "NULL"} {
-    lappend trunk [list $inst [tree_depth $inst]]
-  }
-}
-set trunk [lmap entry [lsort -integer -decreasing -index 1 $trunk] {lindex $entry 0}]
-set trunk_before [dict create]
-foreach buffer $trunk {
-  dict incr trunk_before [[$buffer getMaster] getName]
-}
-set trunk_sizes {sg13g2_buf_8 85.0 sg13g2_buf_16 1e9}
-foreach buffer [concat $leaves $gate_trunk $trunk] {
+set gate_trunk [lreverse [lmap buffer [gated_buffers] {expr {$buffer in $leaves ? [continue] : $buffer}}]]
+foreach buffer [concat $leaves $gate_trunk] {
   set load [net_load [output_net $buffer]]
-  set sizes [expr {$buffer in $trunk ? $trunk_sizes : $leaf_sizes}]
-  foreach {master limit} $sizes {
+  foreach {master limit} $leaf_sizes {
     if {$load <= $limit} {
       break
     }
@@ -413,12 +372,7 @@ foreach buffer [concat $leaves $gate_trunk $trunk] {
   }
   dict incr sized $master
 }
-set trunk_after [dict create]
-foreach buffer $trunk {
-  dict incr trunk_after [[$buffer getMaster] getName]
-}
-puts "Trunk buffer sizes: [llength $trunk] buffers, $trunk_before before, $trunk_after after"
-puts "Leaf, gate subtree and trunk buffer sizes: $sized"
+puts "Leaf and gate subtree buffer sizes: $sized"
 estimate_parasitics -placement
 
 # ============================================================================
