@@ -735,8 +735,9 @@ of the closing run are in ``runs/R28.rst``.
      - serious
      - ``u_cfg.wp_n`` keeps a free clock. The clock tree stage stops when a
        register of a judged group is behind a ``cgate_N``.
-     - ``flow/cts.tcl`` check, seen to stop on the first trial's netlist.
-       Clock report at three corners.
+     - ``flow/cts.tcl`` check, seen to stop on trial 1's placed netlist
+       ("judged registers behind an inferred clock gate:
+       u_core.u_cfg.wp_n..."). Clock report at three corners.
    * - R46
      - The plan named no equivalence method for the gated registers.
      - moderate
@@ -751,7 +752,10 @@ of the closing run are in ``runs/R28.rst``.
      - The trunk keeps sg13g2_buf_8 at least (sg13g2_buf_4 raised the port
        registers' insertion from 3.0 to 3.7 ns on a trial), and the sizing
        comes before the tap placement and its balance.
-     - Clock report at three corners, sign-off clocks and slack.
+     - The finding held: on the second call of run R28 the routed port
+       registers stayed 0.198 ns from their mean at slow after the
+       balance's rounds. The trunk sizing was dropped, and the trunk keeps
+       the builder's sg13g2_buf_16 (specification, section 8.1).
    * - R48
      - The estimated savings, 10.8 mW, fall short of the 11.06 mW needed
        for 33.0 mW.

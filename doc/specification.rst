@@ -672,18 +672,17 @@ R27's stand-in power.
 =====================================  ==============================================  ================
 Change                                 Where                                           Saving, estimate
 =====================================  ==============================================  ================
-Clock gates on register enables        synthesis: every set of two or more core_clk    7.3 mW
-                                       registers with one load enable (about 1,500
-                                       registers under 160 gates)
-Change enables on idle registers       synthesis: 37 registers (about 250 bits) that   1.3 mW
+Clock gates on register enables        synthesis: every set of two or more core_clk    6.5 mW
+                                       registers with one load enable (1,376
+                                       registers under 148 gates, with the next row)
+Change enables on idle registers       synthesis: 33 registers (about 210 bits) that   1.3 mW
                                        take a new next value every cycle get the
                                        enable "next differs from present"
 Leaves behind the new gates            clock tree: the gated registers' leaf buffers   1.3 mW
                                        stop with their gate
-Trunk sized to its loads               clock tree: the builder's sg13g2_buf_16 trunk   2.5 mW
-                                       buffers, sized bottom-up like the leaves
-New gates' own clock pins              200 x sg13g2_slgcp_1                            -0.4 mW
-Total                                                                                  12.0 mW
+Trunk sized to its loads               clock tree: tried and not kept (section 8.1)    none
+New gates' own clock pins              148 x sg13g2_slgcp_1                            -0.3 mW
+Total                                                                                  8.8 mW
 =====================================  ==============================================  ================
 
 The register saving assumes that a gate is open in one cycle of ten, from
@@ -692,9 +691,9 @@ under the new gates drew 8.1 mW on run R27. The change enables were added
 after a first trial, on which the gated chip's tree-stage estimate was
 33.4 mW and the registers listed in section 8.1 still drew 1.4 mW without
 changing in more than 0.1% of the streaming cycles. With them the estimate
-at the tree stage is 30.6 mW. The gates and the sized trunk
-are judged on estimates at the tree stage and again at global route, and
-the figures of the closing run replace these estimates in section 12.
+at the tree stage is 30.6 mW. The gates were judged on estimates at the
+tree stage and again at global route, and the figures of the closing run
+replace these estimates in section 12.
 
 8 Clock trees
 =============
@@ -742,11 +741,18 @@ as multiplexers:
   port registers that the clock report judges, or lie in the hrx_clk domain,
 - the bank and spare ports, whose macro port registers the clock report
   judges and whose word registers are behind the RTL's gates already,
-- the host FIFOs, the SPI shifter and every synchronizer and reset stage.
+- the host FIFOs, the SPI shifter and every synchronizer and reset stage,
+- the schedulers' cycle, die state, busy action and poll timer registers,
+  the channels' bank write words and the completion queue's look-ahead
+  word, whose enables come from across the chip. A gate's clock arrives
+  about 0.8 ns ahead of its registers', and behind gates these enables
+  kept the first attempt of the closing run below the detailed route's
+  setup bar (``cgate_104/GATE`` at -0.507 ns with global-route
+  parasitics).
 
 A few registers in the RTL take a new next value in every cycle without
-an enable, although the value nearly never changes: the slot states and
-owners of ``u_slots``, the die queue counts, the schedulers' timeout loads,
+an enable, although the value nearly never changes: the slot states of
+``u_slots``, the die queue counts, the schedulers' timeout loads,
 the completion queue's counters and error flags, the decoder's queue push,
 the BIST state, done and fail flags and the configuration's BIST results.
 Synthesis gives each of them the enable "next value differs from the
@@ -780,14 +786,15 @@ and the enables that synthesis derives from reset values are latched before
 the first edge after release.
 
 The trunk, meaning the builder's buffers above the leaves and outside the
-gate subtrees, is sized after the tree is built, from its deepest level up,
-ahead of the tap placement and its balance. A trunk buffer becomes
-sg13g2_buf_8 where its load stays within 85 fF at the slow corner, and
-keeps sg13g2_buf_16 above. Leaves keep their rule (sg13g2_buf_4 to 40 fF).
-The balance and offset taps stay sg13g2_buf_8, because the tap placement
-and the balance stage compute their delay as that size's. The power grid
-is still signed off at the highest of the three windows, the BIST pass of
-one macro, and keeps its design load of section 7.2.
+gate subtrees, keeps the builder's sg13g2_buf_16. Sized to its loads from
+its deepest level up (sg13g2_buf_8 to 85 fF), it drew 3.5 mW less at the
+tree stage, but it spread the branches, took 35 more balance taps, and on
+the routed chip left bank port gates on long taps late by up to 0.198 ns
+at slow after the balance's rounds, which no bypass or larger leaf could
+bring in (``runs/R28_trials.rst``). Leaves keep their rule (sg13g2_buf_4
+to 40 fF), and the balance and offset taps stay sg13g2_buf_8. The power
+grid is still signed off at the highest of the three windows, the BIST
+pass of one macro, and keeps its design load of section 7.2.
 
 9 Timing budgets
 ================

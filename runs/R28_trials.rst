@@ -110,7 +110,69 @@ are left to mend it. The four-state reset run and the memory BIST over SPI
 passed on trial 3's synthesized netlist. The closing run R28 builds this
 configuration from an empty folder.
 
-4 Not done
+4 First and second calls of run R28
+===================================
+
+The first call of ``make signoff SIGNOFF_FLAGS=--record`` (commit 42c416f,
+trial 3's configuration, from an empty build folder) stopped at the
+detailed route's setup bar:
+
+.. code-block:: text
+
+   Before detailed route: overflow 0, setup -0.507 ns, core_clk setup -0.507 ns (func) -0.507 ns (bist) against 0.050 ns, hold 0.045 ns
+   Error: detail_route.tcl, 146 global route is not ready for detailed routing
+
+The worst path ran from ``u_spare.func_open_q`` across the chip to
+``cgate_104/GATE``, the enable of channel B's ``cycle_ce``. The gate's clock
+pin sits on the early branch that the builder gives a gate, 2.47 ns from
+the source against 3.27 ns at the launching register, so the enable had
+0.8 ns less than the register's own D. With placement parasitics on the
+repaired global-route database, 13 gate enables had less than 0.5 ns. Their
+registers (the schedulers' cycle, die state, busy action and poll timer
+registers, the channels' bank write words, the completion queue's
+look-ahead word and the slot owners) keep a free clock since commit
+c356730, which leaves 1,376 registers under 148 gates. A variant that kept
+the poll timers and the rest of the cycle registers gated passed the global
+route at -0.063 ns, below the bar, on an ordinary free register.
+
+The second call (commit c356730) passed the bar at +0.144 ns and was
+estimated at 33.1 mW at global route. The balance on the routed chip then
+stopped short of the clock report's limit:
+
+.. code-block:: text
+
+   round  database     skew_slo skew_typ skew_fst  off_min  off_max   excess    setup     hold  result
+   0      8_finish        0.314    0.215    0.157    0.809    1.380    0.237    0.074   -0.015  start
+   1      8_balance_1     0.239    0.169    0.136    0.975    1.396    0.108   -0.017   -0.090  improved
+   2      8_balance_2     0.198    0.148    0.119    0.974    1.400    0.048    0.059   -0.015  improved
+   3      8_balance_3     0.199    0.148    0.119    0.974    1.400    0.049    0.059   -0.015  not improved
+
+The late groups were bank port word registers behind the RTL's gates,
+each gate hung alone on the far repeater of a long tap from the sized
+trunk, and the balance could neither bypass that repeater nor size the
+gate. A trial round that sized those repeaters up to ``sg13g2_buf_16``
+reached 0.172, 0.138 and 0.114 ns, and a second such round overshot to
+0.287 ns at slow. The ECO then ended ``ECO FAILED`` with hold -0.015 ns on
+one endpoint, 10 slew pins and one antenna net. The call was stopped after
+the ECO. The stand-in power of its final database, without the other
+checks, is given below against run R27.
+
+=========================  ==============  ==============
+Core power (mW, typical)   Run R27         Second call
+=========================  ==============  ==============
+Streaming window           44.06           33.68
+  clock tree               22.28           17.84
+  registers                17.58           12.06
+  other logic              4.05            3.61
+BIST pass of bank 4        56.14           44.17
+=========================  ==============  ==============
+
+33.68 mW is the lowest streaming figure of the power recovery, 0.68 mW
+above the 33.0 mW target. The closing run (third call, commit 2123750)
+keeps the builder's ``sg13g2_buf_16`` trunk, which gives up most of the
+trunk's 3.5 mW, so that the routed balance behaves as on run R27.
+
+5 Not done
 ==========
 
 Trials 1 and 3 stopped at global route and at the tree stage. The tap
