@@ -52,15 +52,15 @@ Estimate at global route (mW)               not made      33.7
 
 At the tree stage the tree's parts read as follows (mW, estimate):
 
-=====================  ============  ============
-Part                   Run R27       Trial 1
-=====================  ============  ============
-Trunk                  9.38          5.88
-Leaves                 6.24          3.51
-Balance taps           4.22 (241)    5.54 (276)
-Inferred gate subtrees none          1.14
-Inferred gates         none          0.42
-=====================  ============  ============
+======================  ============  ============
+Part                    Run R27       Trial 1
+======================  ============  ============
+Trunk                   9.38          5.88
+Leaves                  6.24          3.51
+Balance taps            4.22 (241)    5.54 (276)
+Inferred gate subtrees  none          1.14
+Inferred gates          none          0.42
+======================  ============  ============
 
 The sized trunk moved the branches apart, and the tap balance needed 35
 more taps, many of them long, which gave back 1.3 of the trunk's 3.5 mW.
