@@ -882,6 +882,54 @@ run and a run requested during traffic are covered only by the bench's
 bist run (section 4), not by this check. ``make signoff`` does not run
 this check yet.
 
+5.6 Gated netlist
+-----------------
+
+Release 1.3 adds clock gates and change enables in synthesis
+(specification, section 8.1) and leaves the RTL as it was:
+``git diff bbd6c26 -- rtl`` is empty, so the bench, the coverage and the
+mutants judge the same RTL as in release 1.2, and no module needs its own
+proof against the earlier RTL. The gating exists only in the netlists,
+where the checks below judge it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Check
+     - What it shows
+     - Where it ran
+   * - Sign-off rtl and equiv
+     - The netlist equals the RTL, each gated register loading in the
+       cycles that its enable gives
+     - Closing run R28
+   * - Sign-off gatesim (stand-in)
+     - The bench's runs pass on both netlists from random and all-ones
+       starts
+     - Closing run R28
+   * - Four-state reset run
+     - No control output is unknown after reset with the gates' latches
+       starting unknown
+     - Synthesized netlists of trials 1 and 3, final netlist of run R28
+   * - Memory BIST over SPI
+     - March C- on all eleven macros at speed, and the planted fault is
+       caught
+     - Synthesized netlist of trial 3, final netlist of run R28
+   * - Scan shift
+     - Every chain shifts with scan_en opening every gate
+     - Final database of run R28
+
+The checks of the power recovery were each seen to fail on a bad input. The
+stand-in's core power goal failed on run R27's figures (core_power_mw
+44.064, at most 33). ``make power-table`` failed its 33.0 mW goal on run
+R27's build folder. The tree stage stopped on trial 1's placed netlist,
+whose ``nand_wp_n`` register was behind an inferred gate ("judged registers
+behind an inferred clock gate"). Synthesis stopped when a name on the list
+of change enables matched no register without an enable (the tag table's
+per-bit enabled busy bits). The BIST netlist test that ties the fail flag
+of bank 6 low now finds the flop by its register name, since gating
+renamed it, and still sees the fault missed.
+
 6 Open items
 ============
 
