@@ -26,8 +26,10 @@ completion-reserve case in the errors run. All of them pass in sign-off's
 bench check on run R27, which passes 14 of 14 and reads 87.72 MB/s against
 the goal of 87 MB/s. The protocol model results are those of commit 3fc6bfa.
 
-Runs R18 to R21, R25 to R27 ran ``make signoff`` with every sign-off check
-on the routed database. The closing run is run R27 (``runs/R27.rst``), one
+Runs R18 to R21 and R25 to R28 ran ``make signoff`` with every sign-off
+check on the routed database. Run R28, the power recovery's closing run,
+ended SIGNOFF FAIL and is described in its own section below; the covers
+of R1 to R33 keep run R27's figures, whose design release 1.2 hands over. The closing run is run R27 (``runs/R27.rst``), one
 call of ``make signoff`` from an empty build folder at commit c189c42, with
 the RTL of commit 4888c37. Its verdict is SIGNOFF OPEN, not signed off,
 with 25 checks passed and the gatesim, routing, power and ir checks open on
@@ -622,7 +624,13 @@ first trial the plan gained change enables on idle registers (section
 8.1), and that addition was worked through again in the same way, from
 the requirements and the revised plan alone, which gave findings R53 to
 R63. The covers name the check that bears on each finding, and the results
-of the closing run are in ``runs/R28.rst``.
+of the closing run are in ``runs/R28.rst``. On run R28 the gated netlist
+passes sign-off's rtl, equiv and gatesim checks, the four-state reset run,
+the memory BIST over SPI and the scan shift, and no judged register is
+behind an inferred gate. Sign-off's slack fails (setup -0.094 ns, hold
+-0.039 ns) after the ECO's round was dropped, so the covers of R34, R35,
+R53 and R59 are not met on that run, and the core power of 35.30 mW
+misses the 33.0 mW of R48.
 
 .. list-table::
    :header-rows: 1

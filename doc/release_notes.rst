@@ -7,6 +7,81 @@ Release notes
 #############
 
 =======================
+Release notes, v1.3
+=======================
+
+1 Release
+=========
+
+Release 1.3 was to be the power recovery of release 1.2, and it was not
+made. Its closing run R28 (``runs/R28.rst``) cut the core power of the
+streaming window from 44.06 to 35.30 mW and of the BIST pass of bank 4,
+the core's peak, from 56.14 to 45.80 mW, with the RTL of release 1.2
+unchanged. It missed the 33.0 mW target, and after a failed ECO round it
+ended ``SIGNOFF FAIL`` on slack, clocks, electrical and antenna, which
+passed on run R27, with the project's clock report 2 ps over its limit at
+slow. The release's condition, that every other check of run R27 stand,
+is not met, so release 1.2 (commit bbd6c26) stays the hand-off and builds
+from its own commit. The state at the head of the repository is recorded
+below for the next attempt.
+
+The verdicts of the power recovery are given below.
+
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+Run R28: one call of ``make signoff``       ``SIGNOFF FAIL``: 20 checks pass; antenna,
+from an empty build folder at commit        slack, clocks and electrical fail; gatesim,
+5c47beb, route bar set to 0.0 ns            routing, power and ir open on 'tool:' rows;
+                                            ``make`` exits 1
+Stand-in of run R28                         power, ir, gatesim (18 of 18), bench and
+                                            placement pass; the core power goal fails
+                                            at 35.305 mW against 33.0 mW
+Clock report of run R28's views             ``CLOCK REPORT FAIL``: 0.152, 0.128 and
+                                            0.118 ns at slow, typical and fast (limit
+                                            0.150 ns); macros 1.029 to 1.300 ns ahead
+Second call of run R28 (commit c356730,     stopped after ``ECO FAILED``; stand-in
+trunk sized to its loads)                   streaming core 33.68 mW, the lowest figure
+``.ci/run``, fresh clone, empty HOME        pass in 694 s at commit a83ff47 (179 own
+                                            tests)
+==========================================  ============================================
+
+2 Changes since release 1.2
+===========================
+
+- Synthesis runs ORFS's script with two steps of the project's own
+  (``flow/synth.tcl``): change enables on 33 registers that take a new
+  next value every cycle but nearly never change, and an
+  ``sg13g2_slgcp_1`` named ``cgate_N`` for every set of two or more
+  rising-edge core_clk registers with one load enable, SCE from scan_en.
+  Port, macro, host-link, FIFO, SPI and synchronizer registers, and those
+  whose enables come from across the chip, keep a free clock (148 gates
+  over 1,376 registers).
+- The tree stage stops when a judged port register is behind an inferred
+  gate, and its tap balance leaves a point's own subtree out of its
+  sources. The trunk keeps the builder's ``sg13g2_buf_16``.
+- The stand-in judges the streaming core power against a goal of 33.0 mW,
+  ``make power-table`` gives the core power by register group, tree part
+  and unit against run R27's, and the tree report and the cell origins
+  count the inferred gates apart.
+
+3 Open items
+============
+
+==================================  ===========================================================
+Item                                Figure and cause
+==================================  ===========================================================
+Streaming core power                35.30 mW against 33.0 mW; 8.31 mW stay in free registers
+                                    and 12.6 mW in the trunk and taps ahead of the gates
+Setup, hold, slew, antennas         the ECO's round made ``u_cpl.ahead_word`` 1.0 ns late and
+                                    was dropped, so the repairs that closed run R27 are missing
+                                    (setup -0.094 ns, hold -0.039 ns, 18 slew pins, 3 nets)
+Clock report                        0.152 ns at slow, 2 ps over; the balance's second round
+                                    overshot and its first was kept
+Tool items                          as in release 1.2
+==================================  ===========================================================
+
+=======================
 Release notes, v1.2
 =======================
 

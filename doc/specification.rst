@@ -534,19 +534,21 @@ in the BIST the macros draw more, because the BIST data pins of all eleven
 macros toggle and one macro is accessed in every cycle. The power, IR drop
 and current density are therefore taken over the streaming window, over
 the whole BIST run and over one macro's BIST pass, and the grid is signed
-off at the highest of them. The measured figures of run R20 are given
-below, in mW, at the typical corner.
+off at the highest of them. The measured figures of run R28 are given
+below, in mW, at the typical corner (run R20's were 57.3, 61.5 and 69.2 mW
+in the core, before the clock gates of section 8.1).
 
 ===================  ===========  ===========  ===========
 Window               Core         Pads         Total
 ===================  ===========  ===========  ===========
-Streaming peak       57.3         126.9        184.2
-Whole BIST run       61.5         33.0         94.5
-BIST pass of bank 4  69.2         28.9         98.1
+Streaming peak       35.3         131.0        166.3
+Whole BIST run       38.3         33.2         71.5
+BIST pass of bank 4  45.8         28.9         74.7
 ===================  ===========  ===========  ===========
 
 The BIST pass of one macro is the peak of the core, and the grid carries
-1.25 x 69.2 = 86.5 mW in the core (backend document, section 10).
+1.25 x 45.8 = 57.3 mW in the core (backend document, section 10). It was
+designed for run R20's 86.5 mW and keeps that design.
 
 The estimate below is for the typical corner at 1.2 V and 133.3 MHz. It
 assumes a data activity of 0.1 transitions per net per cycle, 3,000 ungated
@@ -569,8 +571,9 @@ Total                                                                           
 
 This is an estimate. The grid was designed for 1.25 x 27.8 = 34.7 mW,
 which is 28.9 mA per rail at 1.2 V. The measured core power of the
-streaming window is twice the estimate, mostly in the clock tree (35.1 mW
-against 19.6 mW). The SRAM figure above is the better one, because the
+streaming window on run R28, 35.3 mW, is 27% above the estimate. Its clock
+tree draws 19.5 mW against the 19.6 mW estimated for the whole clock
+network, and its registers 12.1 mW (section 7.5). The SRAM figure above is the better one, because the
 power check loses most of the SRAM access energy at low duty (backend
 document, section 10.2).
 
@@ -692,8 +695,28 @@ after a first trial, on which the gated chip's tree-stage estimate was
 33.4 mW and the registers listed in section 8.1 still drew 1.4 mW without
 changing in more than 0.1% of the streaming cycles. With them the estimate
 at the tree stage is 30.6 mW. The gates were judged on estimates at the
-tree stage and again at global route, and the figures of the closing run
-replace these estimates in section 12.
+tree stage and again at global route.
+
+The closing run R28 measured the result on the stand-in at the typical
+corner, as given below in mW (``runs/R28_power_table.txt``).
+
+====================  ==========  ==========  ==========  ==========
+Part                  Streaming,  Streaming,  Bank 4      Bank 4
+                      run R27     run R28     BIST, R27   BIST, R28
+====================  ==========  ==========  ==========  ==========
+Free registers        16.00       8.31        16.66       8.63
+Gated registers       1.58        3.76        1.35        2.53
+Clock tree            22.28       19.47       22.21       18.75
+Other logic           4.05        3.61        1.98        1.94
+Macros                0.16        0.16        13.93       13.93
+Core                  44.06       35.30       56.14       45.80
+====================  ==========  ==========  ==========  ==========
+
+The streaming core power fell by 8.76 mW, 2.30 mW short of the target.
+The gates are open in about a tenth of the cycles, which gives back 2.18 mW
+in the gated registers, and the trunk kept its sg13g2_buf_16 (section 8.1).
+The BIST pass of bank 4 fell by 10.34 mW.
+
 
 8 Clock trees
 =============
@@ -970,14 +993,14 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            57.3 mW core, 184.2 mW in all
-                                                                                           (R20 stand-in)
-IR drop                                        signoff ir at the peak power                1.30% VSS streaming, 1.42% VSS
-                                                                                           BIST of bank 4 (R20 stand-in)
-Current density                                project script on signoff's current files   29.2% worst judged class at
-                                                                                           1.25 x (R20 stand-in)
-BIST power                                     project power run on the BIST workload      61.5 mW core whole run, 69.2 mW
-                                                                                           bank 4 pass (R20 stand-in)
+Peak power                                     signoff power on the peak window            35.30 mW core, 166.3 mW in all
+                                                                                           (R28 stand-in)
+IR drop                                        signoff ir at the peak power                0.658% VSS streaming, 0.762% VSS
+                                                                                           BIST of bank 4 (R28 stand-in)
+Current density                                project script on signoff's current files   54.8% worst judged class at
+                                                                                           1.25 x (R28 stand-in)
+BIST power                                     project power run on the BIST workload      38.28 mW core whole run, 45.80 mW
+                                                                                           bank 4 pass (R28 stand-in)
 Clock insertion, macro clock offset            clock tree run and its script's report      no run recorded
 Read throughput                                workload run, ``read_mbps``                 no run recorded
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes

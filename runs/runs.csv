@@ -23,3 +23,8 @@ R24,2026-12-22,01f2e14,groute,-0.580,-15.137,-0.387,21,,,,closing run attempt fr
 R25,2026-12-22,955c6e3,signoff,0.095,0,0.050,0,0,42999,57.7,closing run: empty folder at 2c6b6ff (no route reserve on Metal4 and Metal5) stopped at the gate (-0.647 ns); continued at b18c5e6 (design repair after the overflow reroute: gate +0.113 ns) and signed off again at 955c6e3 with the stale pending rows removed: SIGNOFF OPEN, 25 pass, open only the four tool rows; ECO setup -0.014 ns on its own view, sign-off +0.095 ns; own clock report fails (0.381 ns spread; bank 5 offset 1.543 ns); rails 48.2%; stand-in core 44.24 mW; extra DRC rules clean
 R26,2026-12-22,fd35e29,signoff,0.095,0,0.050,0,0,42999,57.7,closing run in one call from an empty build folder at the release commit: repeats run R25 figure for figure; SIGNOFF OPEN, 25 pass, open only the four tool rows; own clock report fails (0.381 ns, bank 5 at 1.543 ns)
 R27,2026-12-23,c189c42,signoff,0.106,0,0.031,0,0,42972,57.7,closing run from an empty build folder with the clock balance on the routed chip (two rounds: spread 0.370 to 0.085 ns at slow) and the ECO on the platform Liberty (clean after one round; its timer within 0.1 ps of sign-off); SIGNOFF OPEN, 25 pass, open only the four tool rows; own clock report passes (0.085/0.080/0.091 ns, macros 1.151 to 1.341 ns); make signoff exits 0
+R28-t1,2026-12-23,b9210e4+,groute,-0.029,-0.029,-0.211,0,,,57.6,power trial: 160 gates inferred from RTL enables and the trunk sized to its loads; tree-stage estimate 33.4 mW (R27's tree stage 43.2 mW on the same estimator); nand_wp_n register found behind a gate; tap balance loop fixed
+R28-t3,2026-12-23,42c416f-,cts,-0.428,-1.981,-0.192,,,,,power trial: change enables on 37 idle registers, 197 gates; tree-stage estimate 30.6 mW; worst at cgate_104/GATE
+R28-c1,2026-12-23,42c416f,groute,-0.507,,0.045,0,,,,first call of the closing run: stopped at the detailed route's setup bar on cross-chip gate enables (cgate_104/GATE)
+R28-c2,2026-12-23,c356730,eco,0.049,,-0.015,0,0,,,second call: passed the bar (+0.144 ns); balance stuck at 0.198 ns at slow (late gates on long taps from the sized trunk); ECO failed; stand-in streaming core 33.68 mW, bank 4 BIST 44.17 mW; stopped
+R28,2026-12-23,5c47beb,signoff,-0.094,-0.3,-0.039,0,0,41749,57.6,closing run of the power recovery with the builder's buf_16 trunk (DROUTE_SETUP_BAR=0.0 at +0.021 ns): SIGNOFF FAIL, 20 pass, failed antenna/slack/clocks/electrical after the ECO failed (its round hurt ahead_word to -1.02 ns), open the four tool rows; clock report 0.152/0.128/0.118 ns; stand-in streaming core 35.30 mW (R27 44.06), bank 4 BIST 45.80 mW (R27 56.14); 148 inferred gates
