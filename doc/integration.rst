@@ -34,9 +34,13 @@ Pad cells                     80 x 180 um, between corner cells of
                               180 x 180 um
 ============================  ======================================
 
-The chip is not signed off. The views of section 9 were last built on run
-R20, whose sign-off verdict is SIGNOFF OPEN, and the README lists the open
-items.
+The chip is not signed off. The hand-off is release 1.2, whose views
+(section 9) were built on its closing run R27, with the sign-off verdict
+SIGNOFF OPEN, and the README lists the open items. The power recovery that
+followed (run R28) drew 35.3 mW in the core while streaming and 45.8 mW in
+one macro's BIST pass, against 44.1 and 56.1 mW for release 1.2, but it
+was not released, because its closing run failed sign-off's slack, clocks,
+electrical and antenna checks (specification, section 7.5).
 
 2 Pads and supplies
 ===================
