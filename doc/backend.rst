@@ -967,41 +967,45 @@ is below the bar of section 4.
 10 Supply grid at 1.25 times peak power
 =======================================
 
-The figures in this section come from the stand-in copy of run R20's final
-database (section 5), at the typical corner, and are recorded in
-``runs/R20_grid.rst``. ``make grid-report`` (``tests/power/power.mk``)
-makes the tables and the drop maps from the stand-in runs' sign-off
-folders with ``scripts/grid_report.py`` and ``scripts/drop_map.py``.
+The supply grid of the floorplan document, section 6, is judged on the
+stand-in copy of the final database (section 5), at the typical corner.
+``make grid-report`` (``tests/power/power.mk``) makes the tables and the
+drop maps of this section from the stand-in runs' sign-off folders with
+``scripts/grid_report.py`` and ``scripts/drop_map.py``, and ``make
+power-table`` (``scripts/power_table.py``) splits the core power by part.
+``make signoff`` runs both on every full run. The figures of the
+subsections are those of run R28, the closing run of the power recovery,
+and are recorded in ``runs/R28_grid.rst`` and
+``runs/R28_power_table.txt``. The ECO of run R28 ended ``ECO FAILED`` and
+kept the balanced database, so its final database and the stand-in copy
+carry no ECO repair (``runs/R28.rst``).
 
-``make signoff`` runs the same report on every full run. The closing run
-R27 (``runs/R27.rst``) gave the figures below, with those of runs R21 and
-R25 beside them. The subsections that follow keep run R20's tables and maps.
+The main figures of runs R25, R27 and R28 are compared below.
 
 =====================================  ==================  ==================  ==================
-Figure (stand-in, typical corner)      Run R21             Run R25             Run R27
+Figure (stand-in, typical corner)      Run R25             Run R27             Run R28
 =====================================  ==================  ==================  ==================
-Core power: streaming, BIST, bank 4    59.3, 63.4,         44.24, 48.61,       44.06, 48.44,
-                                       71.1 mW             56.32 mW            56.14 mW
-Clock tree power, streaming            37.1 mW             22.45 mW (21.82     22.28 mW (21.65
-                                                           ahead of gates)     ahead of gates)
-Worst static drop at window power      1.46% VSS,          0.972% VSS,         0.966% VSS,
+Core power: streaming, BIST, bank 4    44.24, 48.61,       44.06, 48.44,       35.30, 38.28,
+                                       56.32 mW            56.14 mW            45.80 mW
+Core power at 1.25 times, bank 4       70.40 mW            70.18 mW            57.25 mW
+Clock tree power, streaming            22.45 mW (21.82     22.28 mW (21.65     19.47 mW (17.38
+                                       ahead of gates)     ahead of gates)     ahead of gates)
+Worst static drop at window power      0.972% VSS,         0.966% VSS,         0.762% VSS,
                                        bank 4's BIST pass  bank 4's BIST pass  bank 4's BIST pass
-Worst static drop at 1.25 times        1.82%               1.214%              1.208%
-Worst judged current density           29.3% (Metal5       48.2% (Metal1       48.2% (Metal1
-at 1.25 times                          strap)              rails, VDD)         rails, VDD)
-Metal1 rail at (929.67, 408.24)        97.8 to 104.3%      within the rails'   within the rails'
-                                       (not judged then)   48.2%               48.2%
+Worst static drop at 1.25 times        1.214%              1.208%              0.952%
+Worst judged current density, 1.25 x   48.2% (Metal1       48.2% (Metal1       54.8% (Metal1
+                                       rails, VDD)         rails, VDD)         rails, VSS)
 =====================================  ==================  ==================  ==================
 
-Run R21's core and clock tree power are those of a clean rebuild of commit
-7683973, which repeated run R21. The tree lost 684 cells and 65,790 um2
-(section 2), and its power fell by 14.7 mW. The project's check now judges
-the follow-pins at 70% like the other classes, and the grid carries Metal5
-bridges over the rails below the column's west end (floorplan document,
-section 6.1); on runs R25 and R27 the worst rail carries 48.2% of the LEF
-limit at 1.25 times, at (788.44, 1682.10) on VDD. On run R27 the clock
-balance added 66 delay buffers and took 45 taps out, and the tree drew
-0.17 mW less while streaming than on run R25.
+The clock gates inferred at synthesis and the change enables
+(specification, section 8.1) cut the core power of run R28 by 8.76 mW in
+the streaming window and by 10.34 mW in the BIST pass of bank 4 (section
+10.2). That pass is still the peak of the core. The static drop fell by
+21% to 39% in every window and on both rails, against 18% to 21% for the
+core power, and its worst nodes moved beside banks 4 and 5 (section 10.3).
+The worst judged current density rose from 48.2% to 54.8% of the LEF
+limit, on a VSS follow-pin in the corridor between banks 4 and 5 (section
+10.4).
 
 10.1 Workload windows
 ---------------------
@@ -1026,44 +1030,60 @@ are spread over all eleven macros and largely lost (section 10.2), so the
 BIST is also judged over one macro's pass. A pass takes 2,570 cycles
 (19.3 us), the passes run in macro order, and the last ends just before
 ``bist_end_ns``, which puts bank 4's pass at about 168.5 to 187.8 us. The
-power check confirms the window: bank 4 draws 7.04 mW in it and every
-other bank 0.754 mW. Bank 4 is one of the two banks nearest the
-middle of the core (y = 1,109 to 1,228 um, the middle at 1,293 um). The passes of the other
-ten macros were not run as windows of their own. ``make
-standin-bist-bank4`` runs this window on the stand-in copy.
+power check confirms the window on run R28: bank 4 draws 6.96 mW in it and
+every other bank 0.754 mW. Bank 4 is one of the two banks nearest the
+middle of the core (y = 1,109 to 1,228 um, the middle at 1,293 um). The
+passes of the other ten macros were not run as windows of their own.
+``make standin-bist-bank4`` runs this window on the stand-in copy.
 
 10.2 Power by group
 -------------------
 
-The power check's own groups are given below for each window, in mW. The
+The power check's own groups are given below for each window of run R28,
+in mW, with run R27's streaming and bank 4 windows beside them. The
 registers and the clock tree are split at the clock gates by
 ``scripts/grid_report.py``, and its instance sums agree with the power
 check's groups to within 0.05 mW.
 
-==========================  ==========  ==========  ==========
-Group                       streaming   bist        bist_bank4
-==========================  ==========  ==========  ==========
-Core logic                  22.02       19.56       20.07
-   registers behind gates   1.57        1.21        1.34
-   other registers          16.08       16.38       16.76
-   other logic              4.36        1.97        1.98
-Clock tree                  35.14       35.02       35.09
-   ahead of the gates       34.38       34.33       34.33
-   clock gates              0.53        0.51        0.51
-   behind the gates         0.23        0.19        0.25
-Macros                      0.17        6.89        14.01
-Core                        57.33       61.48       69.18
-Pads                        126.89      33.02       28.91
-Total                       184.21      94.50       98.09
-Core at 1.25 x              71.66       76.85       86.47
-==========================  ==========  ==========  ==========
+==========================  =========  =========  =========  =========  =========
+Group                       Streaming  Streaming  BIST       Bank 4     Bank 4
+Run                         R27        R28        R28        R27        R28
+==========================  =========  =========  =========  =========  =========
+Core logic                  21.63      15.67      12.69      20.00      13.11
+   gated registers          1.58       3.76       2.35       1.35       2.53
+   free registers           16.00      8.31       8.45       16.66      8.63
+   other logic              4.05       3.61       1.89       1.98       1.94
+Clock tree                  22.28      19.47      18.75      22.21      18.75
+   ahead of the gates       21.65      17.38      17.35      21.61      17.35
+   clock gates              0.52       0.89       0.83       0.51       0.83
+   behind the gates         0.10       1.20       0.57       0.09       0.57
+Macros                      0.16       0.16       6.84       13.93      13.93
+Core                        44.06      35.30      38.28      56.14      45.80
+Pads                        130.99     130.99     33.22      28.91      28.91
+Total                       175.05     166.30     71.50      85.05      74.71
+Core at 1.25 x              55.08      44.13      47.85      70.18      57.25
+==========================  =========  =========  =========  =========  =========
 
-The pads carry most of the streaming power, so streaming is the peak of
-the chip, but the BIST draws more in the core. The difference lies in the
-macros. The clock tree draws the same in every window, almost all of it
-ahead of the clock gates, which sit at the leaves. The registers behind
-the gates draw less in the BIST than in streaming, so the BIST does not
-hold more gates open. Other logic drops by 2.4 mW.
+In the streaming window the core drew 8.76 mW less than on run R27. The
+free registers drew 7.69 mW less, because many of them now sit behind the
+gates inferred at synthesis, which stop their clock in the cycles in which
+they hold their value. The change enables give such an enable to idle
+registers that had none in the RTL. The power table counts 5,012 of the
+6,607 registers behind a gate, against 3,622 of 6,610 on run R27, and the
+gated registers drew 2.18 mW more.
+In the clock tree, the free registers' leaves drew 2.80 mW less and the
+trunk 1.71 mW less, while the 148 inferred gates and their subtrees added
+1.49 mW, and the tree as a whole fell by 2.81 mW. The grid report's split
+therefore puts 1.20 mW of the tree behind the gates, against 0.10 mW on
+run R27. The streaming core power is 2.30 mW above the 33.0 mW target of
+the specification, section 7.5, and ``make power-table`` fails on it.
+
+The gates are open less often in the BIST windows, where the tree behind
+them draws 0.57 mW. The BIST pass of bank 4 fell from 56.14 to 45.80 mW
+and remains the peak of the core, 10.50 mW above streaming, because its
+macros draw 13.93 mW. The pads draw 130.99 mW while streaming, so
+streaming is still the peak of the chip. The macros and pads draw the same
+as on run R27, to within 0.01 mW.
 
 The macro power of the whole BIST window is almost all in the BIST data
 pins. ``u_mbist`` drives its two pattern nets to the A_BIST_DIN pins of all
@@ -1077,14 +1097,13 @@ A_CLK and A_BIST_CLK with the enables and strobes low.
 The power check takes a macro's access energy from the average state of
 each enable and strobe pin as if the pins were independent. Over the whole
 BIST window a macro's A_BIST_MEN is high 6.7% of the time and each strobe
-3.4%, so the product keeps almost none of the March accesses: each bank
-draws about 0.05 mW besides its data pins, where its own pass would give
-0.47 mW. In the bank 4 window A_BIST_MEN is high throughout and bank 4
-draws 6.28 mW besides its data pins. March C- makes five reads and five
-writes per address, which at the Liberty's 49.6 and 63.4 pJ gives 7.5 mW,
-so this window still misses about 1.2 mW. The streaming window loses the
-same way: its macros draw 0.17 mW, where the SRAM traffic of the
-specification, section 7.2, gives 2.2 mW.
+3.4%, so the product keeps almost none of the March accesses. In the bank 4
+window A_BIST_MEN is high throughout, and bank 4 draws 6.20 mW more than an
+idle bank. March C- makes five reads and five writes per address, which at
+the Liberty's 49.6 and 63.4 pJ gives 7.5 mW, so this window still misses
+about 1.3 mW. The streaming window loses the same way: its macros draw
+0.16 mW, where the SRAM traffic of the specification, section 7.2, gives
+2.2 mW.
 
 Each of the two analog pads draws 8.24 mW in every window, although their
 ``pad`` pins have no net in the stand-in copy, and ``pad_htx_clk`` draws
@@ -1094,56 +1113,60 @@ leaves the pads' own current out.
 10.3 Static drop
 ----------------
 
-The worst static drop of each rail is given below, at the window's power
-and scaled to 1.25 times it, because a static drop is linear in current.
-The limit is 1.6% at the window's power, which is 2% at 1.25 times.
+The worst static drop of each rail on run R28 is given below, at the
+window's power and scaled to 1.25 times it, because a static drop is
+linear in current, with run R27's figure at 1.25 times beside it. The
+limit is 1.6% at the window's power, which is 2% at 1.25 times.
 
-==========  =====  =======  ===========  ===========  ===================================
-Window      Net    Drop mV  % at window  % at 1.25 x  Worst node, um
-==========  =====  =======  ===========  ===========  ===================================
-streaming   VDD    10.95    0.913        1.141        (869.28, 540.54)
-streaming   VSS    15.54    1.295        1.619        (774.00, 922.32)
-bist        VDD    12.46    1.039        1.298        (865.89, 540.71)
-bist        VSS    16.05    1.337        1.672        (774.00, 922.32)
-bist_bank4  VDD    13.03    1.086        1.357        (865.89, 540.71)
-bist_bank4  VSS    17.04    1.420        1.775        (774.00, 922.32)
-==========  =====  =======  ===========  ===========  ===================================
+==========  =====  =======  ===========  ===========  ===========  ====================
+Window      Net    Drop mV  % at window  % at 1.25 x  R27, % at    Worst node, um
+                                                      1.25 x
+==========  =====  =======  ===========  ===========  ===========  ====================
+streaming   VDD    6.33     0.527        0.659        0.996        (1715.52, 1311.66)
+streaming   VSS    7.89     0.658        0.822        1.081        (869.28, 1111.32)
+bist        VDD    5.77     0.481        0.601        0.981        (1715.52, 1311.66)
+bist        VSS    8.23     0.686        0.858        1.114        (869.28, 1111.32)
+bist_bank4  VDD    6.46     0.538        0.673        0.999        (867.32, 1213.83)
+bist_bank4  VSS    9.14     0.762        0.952        1.208        (869.28, 1111.32)
+==========  =====  =======  ===========  ===========  ===========  ====================
 
-Every window passes on both rails, and the bank 4 window is the worst.
-The worst VSS node lies in the west side band, 73 um east of the
-keep-out's east edge and 222 um north of its north edge, between the
-levels of banks 2 and 3. The worst VDD node lies 35 um west of bank 0,
-165 um east of the keep-out. Both lie in the south-west quarter of the
-core, which the south and west pads feed around the keep-out.
+Every window passes on both rails, and the bank 4 window is the worst, at
+0.952% on VSS against 2% at 1.25 times. The bank column spans x = 900.5 to
+1,685.0 um, with a halo of 30 um on each side, and bank 4 spans y = 1,109.2
+to 1,228.0 um. The worst VSS node is the same in all three windows, just
+outside the column's west halo and level with bank 4's south edge. The
+worst VDD node lies just outside the east halo, level with bank 5's south
+edge, while streaming and over the whole BIST run, and just outside the
+west halo, 14 um below bank 4's pin edge, in bank 4's pass. On run R27 the
+worst nodes lay at (762.96, 1073.91) on VSS and (869.28, 1682.10) on VDD.
 
-The drop maps of the three windows are shown below. Each bin of 20 um
-shows the worst node in it, in eight bands up to the limit of 19.2 mV.
-VDD pads are red, VSS pads blue, the analog pads black, and the keep-out
-is hatched.
+The drop maps of run R28 are shown below. Each bin of 20 um shows the
+worst node in it, in eight bands up to the limit of 19.2 mV, and each map
+carries its legend and marks its worst node.
 
-.. figure:: ../runs/R20_drop_streaming_VDD.png
+.. figure:: ../runs/R28_drop_streaming_VDD.png
 
-   VDD, streaming
+   VDD, streaming, run R28
 
-.. figure:: ../runs/R20_drop_streaming_VSS.png
+.. figure:: ../runs/R28_drop_streaming_VSS.png
 
-   VSS, streaming
+   VSS, streaming, run R28
 
-.. figure:: ../runs/R20_drop_bist_VDD.png
+.. figure:: ../runs/R28_drop_bist_VDD.png
 
-   VDD, whole BIST run
+   VDD, whole BIST run, run R28
 
-.. figure:: ../runs/R20_drop_bist_VSS.png
+.. figure:: ../runs/R28_drop_bist_VSS.png
 
-   VSS, whole BIST run
+   VSS, whole BIST run, run R28
 
-.. figure:: ../runs/R20_drop_bist_bank4_VDD.png
+.. figure:: ../runs/R28_drop_bist_bank4_VDD.png
 
-   VDD, BIST of bank 4
+   VDD, BIST of bank 4, run R28
 
-.. figure:: ../runs/R20_drop_bist_bank4_VSS.png
+.. figure:: ../runs/R28_drop_bist_bank4_VSS.png
 
-   VSS, BIST of bank 4
+   VSS, BIST of bank 4, run R28
 
 10.4 Current density
 --------------------
@@ -1151,75 +1174,95 @@ is hatched.
 ``scripts/current_density.py`` judges each window's current files at
 1.25 times their currents against 70% of the technology LEF's
 DCCURRENTDENSITY (``make current-density`` for streaming, ``make
-current-density-bist`` for the two BIST windows), and all three pass.
-The worst segment of each class is given below, with its use in percent
-of the LEF limit. The place and the current (at 1.25 times) are those of
-the bank 4 window, which is the worst in every class. Pad buses are the
-check's pad cells class. The LEF limit is in mA per um
-of width for wires and is read per cut for vias, as the check reads it.
+current-density-bist`` for the two BIST windows), and all three pass on
+run R28. The worst segment of each class is given below, with its use in
+percent of the LEF limit. Straps and vias are split by layer as the grid
+report splits them, and the check's pad cells class is given as pad
+buses. The place and the current (at 1.25 times) are those of the bank 4
+window. The LEF limit is in mA per um of width for wires and is read per
+cut for vias, as the check reads it.
 
-================  =========  =============================  ======  =======  =====  =====  ======
-Class             LEF limit  Worst segment (bank 4)         mA      Width,   strm   bist   bank 4
-                                                                    cuts     %      %      %
-================  =========  =============================  ======  =======  =====  =====  ======
-Pad connections   15         TopMetal1 underpass of         29.81   30 um    5.4    5.9    6.6
-                             pad_vss_n0
-Pad buses         15         TopMetal1 bus of pad_vss_n0    16.40   18 um    5.0    5.4    6.1
-Core ring         16         VSS ring, north side           19.73   20 um    5.2    5.5    6.2
-TopMetal1 straps  15         VSS strap at x = 938.3 um,     3.55    6 um     3.8    3.7    3.9
-                             south end
-Metal5 straps     2          VSS strap over bank 0, west    0.933   1.6 um   17.1   22.4   29.2
-                             end
-Follow-pins       1          Metal1 rail at y = 430.92 um,  0.455   0.44 um  97.4   99.7   103.5
-                             x = 889 to 923 um
-TopVia2           10         ring end of the north VSS      2.607   1 cut    21.4   23.1   26.1
-                             underpass
-Pad landings      10         TopVia2 on pad_vss_n0's bus    2.068   1 cut    16.9   18.3   20.7
-TopVia1           1.4        over bank 0, x = 938.3 um      2.016   6 cuts   14.1   18.5   24.0
-Via4              0.4        stack at (938.3, 430.9) um     0.243   4 cuts   14.2   14.4   15.2
-Via3              0.4        same stack                     0.243   4 cuts   14.2   14.4   15.2
-Via2              0.4        same stack                     0.243   4 cuts   14.2   14.4   15.2
-Via1              0.4        same stack                     0.243   4 cuts   14.2   14.4   15.2
-================  =========  =============================  ======  =======  =====  =====  ======
+===================  =========  ==============================  ======  =======  =====  =====  ======
+Class                LEF limit  Worst segment (bank 4)          mA      Width,   strm   bist   bank 4
+                                                                        cuts     %      %      %
+===================  =========  ==============================  ======  =======  =====  =====  ======
+Pad connections      15         TopMetal1 underpass of          19.525  30 um    3.3    3.6    4.3
+                                pad_vss_n0
+Pad buses            15         TopMetal1 bus of pad_vss_n0     10.739  18 um    3.0    3.3    4.0
+Core ring            16         VSS ring, north side            12.438  20 um    3.0    3.3    3.9
+TopMetal1 straps     15         VSS strap at x = 938.3 um,      3.800   6 um     3.1    3.5    4.2
+                                below bank 0
+TopMetal1 via metal  15         TopMetal1 of a VSS ring via on  0.023   1.9 um   0.1    0.1    0.1
+                                the east side, y = 1,141.6 um
+Metal5 straps        2          VSS strap over bank 0 at        0.567   1.6 um   11.4   12.3   17.7
+                                x = 1,040.4 um
+Metal5 via metal     2          Metal5 of the VDD stack at      0.042   0.62 um  3.3    3.4    3.4
+                                (1288.3, 1296.5) um
+Follow-pins          1          VSS rail at y = 1,300.3 um,     0.241   0.44 um  54.3   54.8   54.8
+                                x = 1,334.4 um
+TopVia2              10         ring end of the north VSS       1.703   1 cut    12.9   14.1   17.0
+                                underpass
+Pad landings         10         TopVia2 on pad_vss_n0's bus     1.354   1 cut    10.2   11.2   13.5
+TopVia1              1.4        over bank 0, x = 1,038.3 um     1.363   6 cuts   7.5    11.3   16.2
+Via4                 0.4        VDD stack at (1288.3,           0.181   4 cuts   11.2   11.3   11.3
+                                1296.5) um
+Via3                 0.4        same stack                      0.181   4 cuts   11.2   11.3   11.3
+Via2                 0.4        same stack                      0.181   4 cuts   11.2   11.3   11.3
+Via1                 0.4        same stack                      0.181   4 cuts   11.2   11.3   11.3
+SRAM pins            2          Metal4 VSS! pin of bank 0       0.334   2.81 um  2.8    4.1    5.9
+Cell pins            1          Metal1 pin of a clock gate      0.099   0.18 um  50.9   49.2   53.7
+                                of ``u_cpl.g_entry[35]``
+===================  =========  ==============================  ======  =======  =====  =====  ======
 
-Every class that the check judged on run R20 stays below 30% of the LEF
-limit. The follow-pins were not judged then, and they exceed 70% of the
-limit in every window and the limit itself in the bank 4 window. The worst
-is the rail of the row below the west end of bank 0, which carries 0.36 mA
-at the window's power between x = 889 and 923 um, beside the via stack at
-x = 938.3 um. Its cause and the Metal5 bridges that followed are described
-in the record "Run R21, follow-pins below the bank column", section 1. Cell pins read up to 125% for the
-reason given in the floorplan document, section 6.4.
+Every judged class stays below 70% of the LEF limit in every window. The
+follow-pins are the highest, at 54.3% to 54.8%, on the VSS rail at
+y = 1,300.3 um in the corridor between banks 4 and 5, 42 um east of the
+core's middle. The rows on that rail hold the first buffers of the
+core_clk tree (``clkbuf_0_core_clk_core`` and
+``clkbuf_0_core_clk_core_regs``, both ``sg13g2_buf_16``) and the macro
+clock repeaters, and the worst Via1 to Via4 stack stands beside them on
+VDD. On runs R25 and R27 the worst rail carried 48.2% at (788.44,
+1682.10) on VDD. Why the worst rail's current rose while the core power
+fell was not traced. The other classes fell with the core power, the
+Metal5 straps from 19.5% to 17.7% and TopVia2 from 20.4% to 17.0% in the
+bank 4 window. In the streaming window the worst Metal5 segment is the
+VSS rail bridge below bank 0's west end, at (839.56, 446.04) um. The SRAM
+pins and cell pins are not judged. Cell pins read up to 53.7% (81.5% on
+run R27) for the reason given in the floorplan document, section 6.4.
 
 The specification, section 7.4, reads the cut figures per um2 of cut
-instead. Under that reading the Via1 to Via4 stacks (0.036 um2 a cut) use
-0.061 mA per cut against 0.0144 mA, 421% of the limit, and the TopVia1
-arrays (0.176 um2 a cut) 136%. TopVia2 (0.81 um2) stays at 32%. The two
-readings differ by a factor of 28 on Via1 to Via4, and the check and the
-specification disagree on which one applies.
+instead. Under that reading the Via1 to Via4 stacks of run R28 (0.036 um2
+a cut) use 0.045 mA per cut against 0.0144 mA, 314% of the limit, and the
+TopVia1 arrays (0.176 um2 a cut) 92%. TopVia2 (0.81 um2) stays at 21%. The
+two readings differ by a factor of 28 on Via1 to Via4, and the check and
+the specification disagree on which one applies.
 
 10.5 Basis and omissions
 ------------------------
 
 The figures rest on the following:
 
-- the stand-in copy of run R20's final database without the two analog
+- the stand-in copy of run R28's final database without the two analog
   pad nets, because sign-off's power and IR benches do not build on the
   final database itself (section 5);
+- a final database without the ECO's repair, which run R28's ECO did not
+  keep (``runs/R28.rst``), so it lacks the hold repair that the ECO made
+  on run R27 (112 delay cells and one clock buffer);
 - the typical corner alone, with the kit's typical SRAM and pad Liberty
   models, so the macro and pad figures are estimates;
 - activity from runs without cell delays, so glitch power is left out;
 - the power check's state-probability model of the SRAM access energy,
-  which loses about 2 mW in the streaming window and 1.2 mW in the
+  which loses about 2 mW in the streaming window and 1.3 mW in the
   bank 4 window (section 10.2).
 
-Scaled by its core power, the bank 4 window with the missing 1.2 mW would
-drop about 1.44% on VSS at its power, 1.81% at 1.25 times. This is an
+Scaled by its core power, the bank 4 window with the missing 1.3 mW would
+drop about 0.78% on VSS at its power, 0.98% at 1.25 times. This is an
 estimate and was not run.
 
 The following were not run: a dynamic or vector-based drop analysis, the
 BIST passes of the other ten macros as windows of their own, the slow and
 fast corners, and the I/O supplies (IOVDD and IOVSS), which the IR check
-does not analyse. The follow-pin currents over 70% and the reading of
-the cut limits stand open. The follow-pins now fail the check until a full
-run on the bridged grid shows them below 70%.
+does not analyse. The reading of the cut limits stands open. The
+follow-pins, which exceeded 70% of the limit before the Metal5 rail
+bridges (floorplan document, section 6.1), stay below it on runs R25, R27
+and R28.
