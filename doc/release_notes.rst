@@ -40,6 +40,10 @@ Stand-in of run R28                         power, ir, gatesim (18 of 18), bench
 Clock report of run R28's views             ``CLOCK REPORT FAIL``: 0.152, 0.128 and
                                             0.118 ns at slow, typical and fast (limit
                                             0.150 ns); macros 1.029 to 1.300 ns ahead
+``signoff run --release`` on run R28's      ``SIGNOFF FAIL``: 21 checks pass; the four
+database                                    tool items and the four failed checks fail
+The kit's extra DRC rules on run R28's GDS  pass in 2,984 s, no marker outside the
+                                            black boxes
 Second call of run R28 (commit c356730,     stopped after ``ECO FAILED``; stand-in
 trunk sized to its loads)                   streaming core 33.68 mW, the lowest figure
 ``.ci/run``, fresh clone, empty HOME        pass in 694 s at commit a83ff47 (179 own

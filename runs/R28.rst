@@ -199,12 +199,29 @@ Sign-off           about 23 min, with the stand-in beside it
 6 Not run or open
 =================
 
-- ``signoff run --release`` and the kit's extra DRC rules ran beside and
-  after the run on the same database and GDS; their results are in
-  section 7.
 - The closing run does not meet the release's condition that every check
   of run R27 stands, so release 1.3 was not made, and release 1.2 stays
   the hand-off.
 - The ECO round's damage to ``ahead_word`` was not traced, and no second
   attempt at the balance or the ECO was run on this database.
 - The four 'tool:' rows stay open, with their stand-ins passing.
+
+7 Release bars and the kit's extra DRC rules
+============================================
+
+``signoff run signoff/sittellon_nb.toml --release -j 6 --out
+build/signoff/release`` ran on run R28's database after the run, in 1,572 s,
+and ended with the line below. The release bars admit no open row, so the
+four tool items count as failures there too.
+
+.. code-block:: text
+
+   SIGNOFF FAIL sittellon_nb (not signed off): 21 passed; failed: gatesim, routing, antenna, power, ir, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The kit's extra rules ran on run R28's final GDS with a copy of
+``signoff/sittellon_nb.toml`` that sets ``extra_rules = true``, started as
+soon as the GDS was written and beside the run's own sign-off (``signoff
+run build/drc_extra/sittellon_nb.toml --only drc -j 2``). They passed in
+2,984 s: 863 KLayout rules and density, the GDS held to the database (no
+shape missing, no cell differing), and the 994 markers where a bond pad
+meets its I/O cell inside black boxes not counted, as on run R25.

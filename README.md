@@ -12,7 +12,8 @@ runs at 133.3 MHz inside an 80-pad ring on a 2,585 um square die.
 
 ![Final chip, run R28](runs/R28.png)
 
-The chip is not signed off. Release 1.2 (commit bbd6c26, run R27, notes in
+The chip is not signed off. Release 1.2 (commit bbd6c26, run R27 at commit
+c189c42, notes in
 `doc/release_notes.rst`) is the hand-off: its closing run ended `SIGNOFF
 OPEN` with 25 checks passed and only the four 'tool:' rows open (gatesim,
 routing, power, ir), and every check of the project's own passed. The
@@ -43,7 +44,7 @@ figure without a run named comes from the run of its column.
 | ECO timing against sign-off | (project's own) | within 0.1 ps | pass | `make timer-compare` |
 | Electrical | within the limits | 37 of 37 | 33 of 37: 18 scan_en pins over the slew limit | signoff `electrical` |
 | Antennas | none | none | 3 nets (worst ratio 245.9) | signoff `antenna` |
-| DRC, LVS | clean | pass, pass | pass, pass | signoff `drc`, `lvs` |
+| DRC, LVS | clean | pass, pass | pass, pass; the kit's extra rules pass (2,984 s) | signoff `drc`, `lvs`; `runs/R28.rst` |
 | Routing | no marker, open or short | pass; top layer counts the bond pads (tool item) | same | signoff `routing` |
 | Static IR drop at peak power | at most 1.6% | 0.966% VSS, bank 4 BIST | 0.762% VSS, bank 4 BIST | stand-in, `make grid-report` |
 | Current density at 1.25 x peak | at most 70% of the LEF limit | 48.2% (Metal1 rails) | 54.8% (Metal1 rails) | `make current-density`, `current-density-bist` |
