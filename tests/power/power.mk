@@ -69,11 +69,12 @@ grid-report:
 # Power table
 # ----------------------------------------------------------------------------
 
-# The streaming goal is the core target of the power-recovery release.
-# Run R27 drew 44.06 mW, so the table fails until that work lands.
+# The streaming goal is the core target of the power recovery, and bank 4's
+# BIST pass may not rise above release 1.2's 56.14 mW (run R27).
+BIST_BANK4_LIMIT_MW = 56.14
 POWER_WINDOWS ?= $(GRID_WINDOWS)
 POWER_ODB     ?= $(GRID_ODB)
-POWER_GOALS   ?= streaming=$(CORE_POWER_GOAL_MW)
+POWER_GOALS   ?= streaming=$(CORE_POWER_GOAL_MW) bist_bank4=$(BIST_BANK4_LIMIT_MW)
 POWER_COMPARE ?=
 POWER_TABLE   ?= $(BUILD)/power_table/power_table.txt
 
