@@ -341,3 +341,100 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chain_buffers
   }
 }
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# The mission-mode SDCs hold scan_en at 0, and the resizer leaves a
+# constant net alone, so no repair after placement touched its tree. On
+# run R28 the tree stage moved cgate_121 and cgate_91 1.1 mm from the
+# buf_1 that fed them at placement, and those branches reached 2.715 ns
+# at slow against the library's 2.507 ns. The pin is set free for the
+# repair and held again after it.
+proc repair_design_with_scan_enable {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Pins of the tree from the pad through its buffers and inverters to the
+# scan flops, the clock-gate enables and the antenna diodes
+proc scan_enable_pins {} {
+  set root [get_pins -quiet pad_scan_en/p2c]
+  if {$root eq ""} {
+    error "no scan_en pad output"
+  }
+  set pins [list $root]
+  set drivers [list $root]
+  while {[llength $drivers] > 0} {
+    set driver [lindex $drivers 0]
+    set drivers [lrange $drivers 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      lappend pins $load
+      set cell [get_cells -of_objects $load]
+      if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend pins $output
+          lappend drivers $output
+        }
+      }
+    }
+  }
+  if {[llength $pins] < 2} {
+    error "scan_en pad drives no pins"
+  }
+  return $pins
+}
+
+# Pins over a limit from the timer's check report, in which every line
+# must be a heading or a violation
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 1000000 -digits 4
+  set report [sta::redirect_string_end]
+  set names [dict create]
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      dict set names $pin 1
+    } elseif {![regexp {^(|max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+      error "unparsed slew check line: $line"
+    }
+  }
+  return $names
+}
+
+# Worst edge of the tree at the worst corner, the pins over a bar, and
+# the pins over the limit that the session's constraints and libraries
+# give them
+proc scan_enable_slew {bar} {
+  set violators [slew_violators]
+  set worst 0.0
+  set worst_pin ""
+  set over_bar 0
+  set over_limit 0
+  set pins [scan_enable_pins]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    set name [get_full_name $pin]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+    if {$slew > $bar} {
+      incr over_bar
+    }
+    if {[dict exists $violators $name]} {
+      incr over_limit
+    }
+  }
+  return [dict create pins [llength $pins] worst $worst worst_pin $worst_pin over_bar $over_bar over_limit $over_limit]
+}
+
+proc scan_enable_line {label bar} {
+  set slew [scan_enable_slew $bar]
+  return [format "%-22s pins %5d  worst %.3f ns at %s  over %.2f ns %4d  over limit %4d" $label \
+    [dict get $slew pins] [dict get $slew worst] [dict get $slew worst_pin] $bar \
+    [dict get $slew over_bar] [dict get $slew over_limit]]
+}

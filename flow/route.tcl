@@ -78,13 +78,17 @@ global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 timing_summary $report_dir/6_groute_before_repair.txt
+set scan_enable_report [open $report_dir/6_scan_enable.txt w]
+puts $scan_enable_report [scan_enable_line "before repair" $flow_max_transition]
 
 # Repair on global-route parasitics. The incremental routes keep the
 # congestion allowance, without which they ran for over 30 minutes on
 # overflow that the first route had left. Wires are not cut by length:
 # an 800 um cut added 2,325 buffers, left 1,241 overflow boxes and 55
-# Metal5 shorts after the detailed route (run R23).
-repair_design -slew_margin 10 -cap_margin 10
+# Metal5 shorts after the detailed route (run R23). The scan_en tree is
+# repaired with the rest here, after the tree stage has moved the clock
+# gates whose enables hang on it.
+repair_design_with_scan_enable 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5
@@ -109,7 +113,7 @@ check_placement -verbose
 # incremental route rewrites the first route's report, and only where
 # overflow remains, so the report goes before the last one.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_scan_enable 10
 repair_timing -setup -setup_margin 0.15 -verbose
 remove_rebuffer_chains
 global_route -start_incremental
@@ -125,7 +129,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5
 # extract up to 1.24 times their estimate: three of them reached 0.30 to
 # 0.32 pF against 0.3 pF in run R22's finished database.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_with_scan_enable 20
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion_report
@@ -135,6 +139,9 @@ connect_supplies
 
 estimate_parasitics -global_routing
 timing_summary $report_dir/6_groute_func.txt
+puts $scan_enable_report [scan_enable_line "after repair" $flow_max_transition]
+close $scan_enable_report
+puts [exec cat $report_dir/6_scan_enable.txt]
 set overflow [overflow_count $congestion_report]
 puts "Global-route overflow boxes: $overflow"
 save_stage 6_groute
