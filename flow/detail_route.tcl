@@ -89,7 +89,7 @@ if {$overflow > 0} {
   # routed like the stage's own, overflow counted again.
   flow_slew_limit
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design_with_scan_enable 20
   global_route -start_incremental
   detailed_placement
   file delete -force $congestion_report
@@ -140,6 +140,20 @@ set_propagated_clock [all_clocks]
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 puts [format "Before detailed route: overflow %d, setup %.3f ns, core_clk setup %.3f ns (func) %.3f ns (bist) against %.3f ns, hold %.3f ns" \
   $overflow $setup_wns $core_func $core_bist $core_setup_bar $hold_wns]
+
+# The scan_en tree is held to the flow's own 1.0 ns edge, to which the
+# route stage repairs it with a 20% margin. That is 40% of the library's
+# 2.507 ns at slow, which sign-off applies, and on run R28 the tree's
+# extracted edges read up to 1.16 times their global-route estimate
+# (cgate_121/SCE, 2.339 to 2.715 ns). Its limits here are those of the
+# SDC and the libraries.
+set scan_enable [scan_enable_slew $flow_max_transition]
+puts [format "Before detailed route: scan_en tree %d pins, worst slew %.3f ns at %s, %d pins over %.2f ns, %d over their limit" \
+  [dict get $scan_enable pins] [dict get $scan_enable worst] [dict get $scan_enable worst_pin] \
+  [dict get $scan_enable over_bar] $flow_max_transition [dict get $scan_enable over_limit]]
+if {[dict get $scan_enable over_bar] > 0} {
+  error "scan_en tree is not repaired for detailed routing"
+}
 if {$overflow > 0 || $core_func < $core_setup_bar || $core_bist < $core_setup_bar
     || $setup_wns < -0.6 || $hold_wns < -0.15} {
   error "global route is not ready for detailed routing"
