@@ -701,7 +701,8 @@ a tree net 900 um away for its arrival, read 155 ps on that wire alone.
 
 The repair session reads the database of the round before, the func SDC
 with the session exception of section 3, and the SPEF of the slow and fast
-corners. It repairs where the judge found a setup, hold, slew or
+corners over a placement estimate, so that the nets that the repair
+creates or changes are timed with their wire. It repairs where the judge found a setup, hold, slew or
 capacitance miss or where a clock pin was listed. Antenna nets and router
 markers alone are left to the route session, and the database is then
 saved as it is.
@@ -719,16 +720,20 @@ in their order.
 =============================  =============================================  ==========================================
 Step                           Work                                           Reason
 =============================  =============================================  ==========================================
-filler                         removed, and every wire's signature (shape     the antenna repair rewrites wires that
-                               and data counts) recorded                      the pin comparison does not see
+filler                         removed ahead of the placement estimate, and   the antenna repair rewrites wires that
+                               every wire's signature (shape and data         the pin comparison does not see
+                               counts) recorded
 clock wires                    a ``sg13g2_buf_8`` halfway along the wire to   99 ps at such a pin on run R16
                                each listed clock pin
-design repair                  ``repair_design`` with 10% margins
+design repair                  ``repair_design`` with 10% margins, with       the resizer skips constant nets and
+                               ``scan_en`` and ``test_mode`` released from    counts diodes as loads: 18 scan_en pins
+                               case analysis and the nets over the fanout     kept their slew, and 20 nets got
+                               limit by their diodes alone held               ``sg13g2_buf_1`` cells over up to 930 um
+                                                                              on run R28
 gate enables                   a ``sg13g2_buf_8`` beside the driver of each   tx_fifo gate enables at -0.47 ns over
                                clock-gate enable under 0.1 ns of setup, one   149 fF on run R17
                                for each enable over all rounds
-setup                          ``repair_timing`` by resizing only             new nets have no parasitics (EST-0027);
-                                                                              buffering took setup from -0.33 to
+setup                          ``repair_timing`` by resizing only             buffering took setup from -0.33 to
                                                                               -1.99 ns on run R18
 slow stages                    on paths under 0.05 ns, a stage with an edge   a ``nor3_2`` onto 82 fF and a ``buf_1``
                                over 0.5 ns and a delay over 0.35 ns becomes   onto 184 fF on run R18, which resizing
@@ -742,6 +747,10 @@ bank port cells                a resized port cell gets its old master back   on
                                                                               on run R18
 legalization                   new and resized cells only, the rest locked    a resized cell held in place left 28
                                                                               markers on run R17
+setup guard                    an endpoint that misses setup at slow and      ``u_cpl.ahead_word`` went from +0.31 to
+                               lost over 0.01 ns loses the new cells on its   -1.02 ns behind a new buffer on run
+                               path, and its resized cells get their old      R28, and the round was dropped
+                               master, then legalization runs again
 global route                   the nets whose pins changed, incrementally
 antenna diodes                 on these global routes, with a 30% margin,     a diode on the routed chip costs another
                                every other cell locked                        detailed route

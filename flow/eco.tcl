@@ -26,6 +26,14 @@ set hold_setup_room 1.0
 # The host outputs' forwarded clock mixes corners in a two-corner session,
 # so their hold is taken from the one-corner sessions.
 set host_outputs  {htx_data* htx_valid hrx_ready}
+# The resizer skips nets that case analysis holds constant, and the test
+# ports are constant in every mode, so their trees kept every slew miss
+# through run R28's round (cgate_121/SCE at 2.715 ns against 2.507 ns).
+# The design repair runs with them released.
+set test_ports    {scan_en test_mode}
+set fanout_limit  8
+# Endpoints within this setup slack are recorded ahead of the repair.
+set setup_window  1.0
 file mkdir $report_dir
 
 # ============================================================================
@@ -473,6 +481,93 @@ proc mend_slow_stages {margin slew_limit delay_limit changed} {
 }
 
 # ============================================================================
+# Repair guards
+# ============================================================================
+
+# The resizer counts antenna diodes as loads, which sign-off's fanout check
+# does not. On run R28 it took 20 nets that met the limit for fanout
+# misses (net3602 held eight gates and a diode) and split each with
+# sg13g2_buf_1 cells spread over up to 930 um. Such nets are held through
+# the design repair.
+proc diode_fanout_nets {} {
+  global fanout_limit
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          incr diodes
+        }
+      }
+    }
+    if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc setup_slacks {} {
+  set slacks [dict create]
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::setup_window \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  return $slacks
+}
+
+# An endpoint that misses setup at the slow corner after the repair, and
+# lost more than 0.01 ns to it, loses the cells that the repair added on
+# its path, and the cells that it resized there get their old master.
+proc undo_setup_losses {before masters} {
+  set removed {}
+  set reverted {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : $::setup_window}]
+    if {$slack >= $old - 0.01} {
+      continue
+    }
+    set cells {}
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      if {![dict exists $masters $cell]} {
+        lappend removed $cell
+        lappend cells $cell
+      } elseif {[dict get $masters $cell] ne [[$inst getMaster] getName]} {
+        lappend reverted $cell
+        lappend cells $cell
+      }
+    }
+    puts [format "ECO setup loss: %s from %.3f to %.3f ns, cells %s" $name $old $slack [lsort -unique $cells]]
+  }
+  set removed [lsort -unique $removed]
+  set reverted [lsort -unique $reverted]
+  set block [ord::get_db_block]
+  foreach cell $reverted {
+    set inst [$block findInst $cell]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $cell]]
+  }
+  # remove_buffers with no names strips every buffer in the design.
+  if {$removed ne {}} {
+    remove_buffers {*}$removed
+  }
+  return [list [llength $removed] [llength $reverted]]
+}
+
+# ============================================================================
 # Route session
 # ============================================================================
 
@@ -484,8 +579,7 @@ proc mend_slow_stages {margin slew_limit delay_limit changed} {
 if {$step eq "route"} {
   load_stage 9_eco_${round}_repaired
   routing_layers
-  # A database that the repair session saved as it was still has its
-  # filler, which leaves the antenna diodes no room.
+  # Filler leaves the antenna diodes no room.
   remove_fillers
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -550,9 +644,18 @@ signoff_analysis
 # outputs, whose forwarded clock mixes both corners in one session.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
+# Filler goes ahead of the placement estimate. Removed after it, the
+# deleted cells left the estimator in an inconsistent state (EST-0104).
+remove_fillers
+
 # extract_parasitics drops the router's patches from the database, so the
 # extraction runs in a session of its own that saves nothing, and this
-# session reads its SPEF files.
+# session reads its SPEF files. The placement estimate comes first and
+# covers only the nets that the repair creates or changes. Without it the
+# resizer saw such nets with no wire at all (EST-0027): on run R28 it hung
+# eight loads over 446 um on a new sg13g2_buf_1 (fanout9643, 207 fF, 1.04 ns)
+# and took u_cpl.ahead_word from +0.31 to -1.02 ns at the slow corner.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [round_spef $previous $corner]
 }
@@ -590,7 +693,6 @@ if {$misses} {
   # Given as a command's result, it came out as a garbled file name in the
   # working folder in the trials on run R22's databases.
   set congestion_report [round_file $round congestion.rpt]
-  remove_fillers
   set wires_start [wire_lengths]
   set pins_before [net_pins]
   set masters [dict create]
@@ -600,21 +702,33 @@ if {$misses} {
     }
   }
 
+  set setup_before [setup_slacks]
   global_route -start_incremental
   puts "ECO clock buffers: [split_clock_wires $clock_pins]"
-  repair_design -slew_margin 10 -cap_margin 10
+
+  # Design repair
+  set diode_nets [diode_fanout_nets]
+  foreach net $diode_nets {
+    $net setDoNotTouch 1
+  }
+  unset_case_analysis [get_ports $test_ports]
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set_case_analysis 0 [get_ports $test_ports]
+  foreach net $diode_nets {
+    $net setDoNotTouch 0
+  }
+  puts "ECO design repair: [llength $diode_nets] nets over the fanout limit by their diodes alone left as they were"
+
   puts "ECO clock-gate enable buffers: [buffer_gate_enables 0.1]"
-  # The SPEF holds no net that a repair creates, so the resizer judges
-  # such a net by its pin loads alone (EST-0027). On run R18 the 1.0 ns
-  # edge limit here put a buf_1 on 368 fF of the reset fan-out, and a pin
-  # swap rerouted a nand4_1 net to 158 fF: setup went from -0.33 to
-  # -1.99 ns. The setup repair therefore only resizes cells, whose nets
-  # keep their parasitics, and the library's slew limit stands.
+  # The setup repair only resizes cells. On run R18, when new nets had no
+  # parasitics, the 1.0 ns edge limit here put a buf_1 on 368 fF of the
+  # reset fan-out, and a pin swap rerouted a nand4_1 net to 158 fF: setup
+  # went from -0.33 to -1.99 ns.
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal -verbose
-  # A net that the repairs above changed has stale or no parasitics, so
-  # its edge says nothing: the clock-gate enable drivers, whose long wires
-  # now hang on the new enable buffers, still read as slow.
+  # A net that the repairs above changed has a placement estimate only, so
+  # its edge is not judged here: the clock-gate enable drivers, whose long
+  # wires now hang on the new enable buffers, still read as slow.
   set pins_repaired [net_pins]
   set changed [dict create]
   dict for {name pins} $pins_repaired {
@@ -644,6 +758,12 @@ if {$misses} {
   puts "ECO bank port cells given their old master back: $restored"
 
   set locked [legalize_changed $masters]
+  lassign [undo_setup_losses $setup_before $masters] removed reverted
+  puts "ECO cells on paths that lost setup: $removed removed, $reverted given their old master back"
+  if {$removed + $reverted > 0} {
+    set locked [legalize_changed $masters]
+    summary undone
+  }
 
   set pins_after [net_pins]
   puts "ECO nets rerouted: [clear_changed $pins_before $pins_after]"
@@ -685,7 +805,7 @@ if {$misses} {
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report
 
   connect_supplies
-  set after "after    repaired"
+  set after [summary repaired]
 } else {
   set after "after    no timing repair, antennas and markers to the route session"
 }
