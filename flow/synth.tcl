@@ -141,9 +141,12 @@ proc add_change_enables {} {
 
 # The gates go in just ahead of flop mapping, after the register renames.
 # ORFS reaches Yosys passes through Tcl's unknown command, so a procedure of
-# the pass's name runs in its place.
+# the pass's name runs in its place. SYNTH_CLOCK_GATES=0 leaves every enable
+# as a multiplexer, for the capture check's reference netlist.
 proc dfflibmap {args} {
-  infer_clock_gates
+  if {![info exists ::env(SYNTH_CLOCK_GATES)] || $::env(SYNTH_CLOCK_GATES)} {
+    infer_clock_gates
+  }
   yosys dfflibmap {*}$args
 }
 
