@@ -43,7 +43,8 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 # The project's own checks of the final database run even where sign-off
 # fails elsewhere: current density on the current files of the ir checks,
 # the grid report and the power table against run R27's, skew and offsets at the port registers and macro
-# clock pins, the ECO's timing against sign-off's, the scan shift through every chain, the four-state reset
+# clock pins, the ECO's timing against sign-off's, the scan shift through every chain, scan capture
+# through the clock gates against the ungated netlist, the four-state reset
 # run and the memory BIST over SPI on the final netlist, and utilization,
 # keep-out and pad order on the final database.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
@@ -59,6 +60,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory timer-compare || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(STAGE_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory capture-check CAPTURE_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory bist-netlist BIST_NETLIST=$(STAGE_DIR)/views/$(DESIGN).v || status=1; \
 	$(MAKE) --no-print-directory cell-origin || status=1; \
@@ -103,6 +105,7 @@ standin: $(BUILD)/$(DESIGN)/final.odb
 -include tests/scan/scan.mk
 -include tests/power/power.mk
 -include tests/bist/bist.mk
+-include tests/capture/capture.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -918,6 +918,10 @@ where the checks below judge it.
    * - Scan shift
      - Every chain shifts with scan_en opening every gate
      - Final database of run R28
+   * - Scan capture (section 5.6.1)
+     - Every chain register captures through the gates what it captures
+       behind an enable multiplexer
+     - Final netlist of run R28
 
 The checks of the power recovery were each seen to fail on a bad input. The
 stand-in's core power goal failed on run R27's figures (core_power_mw
@@ -929,6 +933,71 @@ of change enables matched no register without an enable (the tag table's
 per-bit enabled busy bits). The BIST netlist test that ties the fail flag
 of bank 6 low now finds the flop by its register name, since gating
 renamed it, and still sees the fault missed.
+
+5.6.1 Capture through the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make capture-check`` runs ``scripts/capture_check.py`` on the final
+netlist (``build/sittellon_nb/views/sittellon_nb.v``) against a second
+synthesis of the same RTL without the inferred gates (``make
+synth-ungated``, which sets ``SYNTH_CLOCK_GATES=0`` and writes
+``build/sittellon_nb_ungated/synth.v``). In that netlist every enable stays
+a multiplexer in front of its register, and the registers keep their names.
+The testbench ``tests/capture/tb_capture.sv`` runs both netlists in Icarus
+with the cell, pad and SRAM models of the scan shift check.
+
+In test_mode the testbench loads every chain from cha_dq with its own random
+stream. Each flop of the ungated netlist is made a scan flop whose scan
+input is the register of the same name in the final netlist, so one pulse
+of the reference's own clock copies the loaded state and a second pulse
+captures with the same ports. scan_en falls 10 ns after a falling edge and
+rises 10 ns after the next one. Every register therefore sees exactly one
+capture edge, and the falling-edge registers (``dq_capture`` of both PHYs
+and ``u_spi.spi_miso``) capture after the others, as in the reference, and
+are unloaded like them. With the scan shift check's capture cycle they
+would capture first, and the last of each group would be overwritten before
+the unload. The eleven macro outputs are held at one fixed pattern in both
+netlists, and the reference's chb_dq inputs follow its own copy of each
+chain's last register, as the final netlist reads back its scan outputs.
+
+Registers are matched by instance name. A flop that synthesis numbered is
+matched by the register on its Q, and a flop with neither name by the
+registers and pads at its D. The check fails on a chain register without a
+match, on any mismatch or unknown value, on a bit that unloads other than
+the register held after the capture edge, and when fewer registers are
+compared than the chains hold. The results on run R28's final netlist are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Run R28
+   * - Chain registers compared
+     - 6,595 (6,594 by name, 1 by its D)
+   * - Mismatches, unknown values, unload faults
+     - 0, 0, 0
+   * - Registers changed by the capture edge
+     - 949
+   * - Inferred gates closed at the capture edge
+     - 105 of 148
+   * - Registers behind a closed inferred gate, all held
+     - 968
+   * - Run time on one thread
+     - 391 s
+
+``CAPTURE_TIE_GATE=cgate_121`` ties that gate's enable high in a copy of
+the netlist. The check then failed with 11 mismatches, all behind that gate,
+for example "MISMATCH u_core.u_chan_a.word_next[24]$_DFFE_PP_ chain 5 unload
+645: captured 1, ungated netlist 0, loaded 0, gate cgate_121". The gate's
+other 21 registers had a next value equal to the one they held. With one
+chain register renamed in a copy of the netlist, the check failed with
+"chain register u_core.g_bank[0].u_port.addr_q_moved[0]$_DFF_P_ has no
+register of its name in the reference". The register matching and the
+comparison are covered by ``tests/test_capture_check.py``. This check closes
+design review finding R42 for the gates of run R28. It judges logic alone
+with ideal clocks, and capture timing stays with the sign-off capture mode.
 
 6 Open items
 ============
