@@ -283,37 +283,70 @@ result. A measure is an extraction, scaled per corner as sign-off scales it,
 and one session for each corner that writes the clock report's arrival file
 (``reports/8_balance_roundN_clock_CORNER.tsv``) and the functional mode's
 worst slacks. ``scripts/balance_rounds.py`` judges each round with the
-clock report's own rules and stops the loop when the report passes, when a
-round does not improve on the best before it, or after ``BALANCE_ROUNDS``
-repair rounds (3). The best database becomes ``8_balance.odb``, and its
-figures are in ``reports/8_balance.txt``.
+clock report's own rules. It stops the loop when the report passes with
+the port register skew within ``BALANCE_MARGIN`` (0.120 ns) at every
+corner, when a round does not improve on the best before it, or after
+``BALANCE_ROUNDS`` repair rounds (4). A round improves when its excess over
+the report's limits falls, or, at the same excess, when its largest skew
+falls. The best database becomes ``8_balance.odb``, and its figures are in
+``reports/8_balance.txt``.
 
 A group is the port registers behind one balance point, as in section 2.3.
 Wire delay does not scale between corners as cell delay does, so a group on
 a long branch can be early at the slow corner and late at the fast one. The
-correction is therefore the shift that, scaled from the slow corner to the
+shift sought is therefore the one that, scaled from the slow corner to the
 others as the port register mean scales, leaves the group's largest
 deviation over the three corners smallest. A group is corrected when that
-deviation is over 80 ps and the shift takes at least 20 ps off it. The
-corrections are listed below.
+deviation is over 80 ps. The moves are listed below.
 
-==========  ==================================================  =====================================
-Direction   Correction                                          Cell
-==========  ==================================================  =====================================
-later       delay buffers on the output side of the point's     ``sg13g2_buf_4`` (``bal_R_N``), about
-            cell (leaf driver, clock inverter or clock gate),   0.1 ns each at the slow corner
-            driving all its loads, added one at a time until
-            the timer puts the registers within half a buffer
-            of the shift
-earlier     the tap, lengthening buffer or delay buffer that    the tree stage's ``sg13g2_buf_8`` or
-            drives the point alone from within 30 um, taken     an earlier round's delay buffer
-            out
-earlier     where no such buffer exists, the leaf driver one    ``sg13g2_buf_8`` or ``sg13g2_buf_16``
-            or two sizes up, as the timer finds best
-macro       delay buffers ahead of a macro's clock pins that    ``sg13g2_buf_2``
-            are more than 1.45 ns ahead of its port registers,
-            aiming at 1.30 ns
-==========  ==================================================  =====================================
+=========  =====================================================  ===========================================
+Move       Edit                                                   Predicted step at slow
+=========  =====================================================  ===========================================
+delay      one to three buffers on the output side of the         the point cell's delay into one nearby pin,
+           point's cell, of that cell's master where it is a      timed after the insertion
+           buffer (``sg13g2_buf_2`` behind a clock gate or
+           inverter); behind a cell shared with other groups,
+           a ``sg13g2_buf_2`` beside the group's own pins
+bypass     the tap, lengthening or delay buffer that drives the   that buffer's stage, from the timer
+           point alone from within 60 um, taken out
+resize     the point's cell, the repeater that drives the point   the timer's figure with the new master,
+           alone (the last repeater of a tap), or the buffer      whose nets keep their parasitics
+           that a clock gate drives alone, ``sg13g2_buf_2`` to
+           ``sg13g2_buf_16``, with no load edge over 0.15 ns
+rehang     the head of the point's branch (the first cell above   the earliest arrival at a pin of that net
+           it on a shared net) moved to the net one tree level    plus the Elmore delay of the branch from
+           up, within 250 um, under the fanout limit of 8 and     it and the side shift, against the head's
+           with a side shift of 40 ps at most, one branch a net   arrival now
+macro      delay buffers ahead of a macro's clock pins that are   the timer's figure
+           more than 1.45 ns ahead of its port registers,
+           aiming at 1.30 ns
+=========  =====================================================  ===========================================
+
+Each step is scaled by the gain that the judge measured for its move over
+the rounds so far (the median ratio of measured to predicted step, in
+``reports/8_balance_roundN_steps.tsv``), and weighed at both ends of the
+measured spread of that ratio. A group takes the move whose result over
+the three corners is smallest at either end, if that takes at least 20 ps
+off, and may then take further moves of another kind or on another cell.
+A move that would carry the group past the mean by more than the spread
+allows is thus not taken. Run R28 shows why: its delay buffers were all
+``sg13g2_buf_4``, and one behind a ``sg13g2_buf_16`` tree buffer, predicted
+at +0.057 ns on a net that had lost its parasitics, drove that buffer's
+1,035 um net and moved its group by +0.281 ns, so the round that started
+at 0.152 ns ended at 0.201 ns.
+
+A new branch loads the net one level up, so every other sink below that
+net comes later by about twice its driver's resistance times the branch's
+capacitance (the side shift). On a trial on the database of the second
+call of run R28, a branch hung 173 um from a ``sg13g2_buf_8`` tree net
+moved the untouched bank 8 read gate below that net from +0.106 to
++0.174 ns.
+
+The first rounds on the two databases of run R28 measured gains of 0.88 to
+0.92 for delay buffers, 0.67 to 0.72 for a bypass, 0.95 to 1.00 for a
+resize and 0.90 to 1.22 for a rehang. A bypass moves less than the removed
+buffer's stage because the point cell then takes the slower edge of the
+branch wire.
 
 Delay buffers go on the output side of the point so that the branch wire
 above it keeps its route. A rerouted branch can come out twice as long: on
@@ -322,17 +355,19 @@ gate made its 500 um branch be routed again at 1,138 um (518 um before),
 and the group moved 0.3 ns where 0.1 ns was intended. For the same reason a
 repeater at the far end of a branch is never taken out, since the tree net
 would then drive the branch's wire: on that trial the bank 8 port register
-behind one moved 0.27 ns at slow and 0.13 ns at fast. The incremental route
+behind one moved 0.27 ns at slow and 0.13 ns at fast. Such a branch is
+hung one level up or its repeater is sized instead. The incremental route
 keeps the route stages' layers (clock nets on Metal4 and Metal5) and
 reserves.
 
-New buffers are placed beside the cell that they follow or at the macro
-pin, and legalized with every other cell but the resized ones locked. Only the nets whose pins changed lose their wires, and the
-change is routed incrementally and in detail as in the ECO. The new nets
-carry no parasitics until the next extraction, so the timer's figure for
-a delay buffer is an estimate, which the next round measures. Each round
-writes its corrections to ``reports/8_balance_roundN_changes.tsv`` and the
-router's markers and antenna count to ``reports/8_balance_roundN_route.txt``.
+New buffers are placed beside the cell that they follow or at the pins
+that they drive, and legalized with every other cell but the resized ones
+locked. Only the nets whose pins changed lose their wires, and the change
+is routed incrementally and in detail as in the ECO. Each round writes its
+moves with their predicted steps to ``reports/8_balance_roundN_changes.tsv``,
+each corrected group's registers to ``reports/8_balance_roundN_groups.tsv``,
+and the router's markers and antenna count to
+``reports/8_balance_roundN_route.txt``.
 
 ``make clock-agreement`` runs the views' corner sessions on ``8_balance.odb``
 in a folder of its own and compares every clock sink's arrival with the

@@ -80,10 +80,15 @@ $(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
 # before it at the port register groups' and macros' own taps, routes the
 # change and measures the result. A measure is an extraction, then one
 # session for each corner that writes the clock report's arrival file.
-# The judge stops the loop when the clock report passes, when a round
-# does not improve on the best before it, or after BALANCE_ROUNDS repair
-# rounds, and names the database that becomes 8_balance.odb.
-BALANCE_ROUNDS ?= 3
+# The judge also measures each move of the round against its prediction,
+# and the next round scales its steps by that. It stops the loop when the
+# clock report passes with the port register skew within BALANCE_MARGIN
+# at every corner, when a round does not improve on the best before it,
+# or after BALANCE_ROUNDS repair rounds, and names the database that
+# becomes 8_balance.odb.
+BALANCE_ROUNDS          ?= 4
+BALANCE_MARGIN          ?= 0.120
+BALANCE_MEASURE_THREADS ?= 2
 
 $(STAGE_DIR)/8_balance.odb: $(FLOW_STAMPS)/balance.sha
 	@mkdir -p $(FLOW_LOGS) $(REPORTS)
@@ -96,9 +101,10 @@ $(STAGE_DIR)/8_balance.odb: $(FLOW_STAMPS)/balance.sha
 	  fi; \
 	  BALANCE_STEP=extract BALANCE_ROUND=$$round $(BACKEND_OPENROAD) flow/balance.tcl 2>&1 | tee -a $(FLOW_LOGS)/8_balance.log || exit 1; \
 	  echo $(VIEW_CORNERS) | tr ' ' '\n' | BALANCE_ROUND=$$round xargs -P 3 -I{} sh -c 'BALANCE_STEP=measure BALANCE_CORNER={} \
-	    openroad -exit -no_init -threads 2 flow/balance.tcl > $(FLOW_LOGS)/8_balance_round$${BALANCE_ROUND}_{}.log 2>&1 \
+	    openroad -exit -no_init -threads $(BALANCE_MEASURE_THREADS) flow/balance.tcl > $(FLOW_LOGS)/8_balance_round$${BALANCE_ROUND}_{}.log 2>&1 \
 	    || { echo "clock balance measurement {} of round $$BALANCE_ROUND failed"; exit 255; }' || exit 1; \
-	  python3 scripts/balance_rounds.py $(REPORTS) $$round --rounds $(BALANCE_ROUNDS) | tee -a $(FLOW_LOGS)/8_balance.log || exit 1; \
+	  python3 scripts/balance_rounds.py $(REPORTS) $$round --rounds $(BALANCE_ROUNDS) --margin $(BALANCE_MARGIN) \
+	    | tee -a $(FLOW_LOGS)/8_balance.log || exit 1; \
 	  next=$$(cat $(REPORTS)/8_balance_next.txt); \
 	  [ "$$next" = repair ] || break; \
 	  round=$$((round + 1)); \

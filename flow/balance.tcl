@@ -202,6 +202,60 @@ dict for {pin entry} $slow_registers {
 }
 
 # ============================================================================
+# Measured steps
+# ============================================================================
+
+# Each move's step is predicted, then scaled by the gain that the judge
+# measured for that move on the rounds before, and taken at both ends of
+# its measured spread. On run R28 a delay buffer predicted at +0.057 ns
+# moved its group by +0.281 ns, and a round that aimed at 0.152 ns ended
+# at 0.201 ns.
+set gains   [dict create]
+set spreads [dict create delay 0.3 bypass 0.4 resize 0.2 rehang 0.5]
+for {set number 1} {$number < $round} {incr number} {
+  set channel [open [round_file $number steps.tsv]]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[lindex $lines end] ne "# end"} {
+    error "balance: steps file of round $number unfinished"
+  }
+  foreach line $lines {
+    if {[string match #* $line] || [string match move\t* $line]} {
+      continue
+    }
+    if {![regexp {^(\w+)\t(\d+)\t(-?[0-9.]+)\t([0-9.]+)$} $line -> move count ratio spread]} {
+      error "balance: unparsed line in the steps file of round $number: $line"
+    }
+    dict set gains $move [expr {min(max($ratio, 0.5), 2.0)}]
+    dict set spreads $move [expr {min(max($spread, 0.1), 0.6)}]
+  }
+}
+puts "Clock balance gains: $gains, spreads: $spreads"
+
+proc expected {move step} {
+  global gains
+  if {[dict exists $gains $move]} {
+    return [expr {$step * [dict get $gains $move]}]
+  }
+  return $step
+}
+
+# Largest deviation over the corners after a step given at slow, with the
+# step at either end of its spread.
+proc step_result {devs move step} {
+  global corner_scale spreads
+  set spread [dict get $spreads $move]
+  set step [expected $move $step]
+  set worst 0.0
+  foreach factor [list [expr {1.0 - $spread}] [expr {1.0 + $spread}]] {
+    foreach value $devs scale $corner_scale {
+      set worst [expr {max($worst, abs($value + $scale * $step * $factor))}]
+    }
+  }
+  return $worst
+}
+
+# ============================================================================
 # Corrections
 # ============================================================================
 
@@ -219,19 +273,474 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# A group to be moved later gets delay buffers, and one to be moved earlier
-# loses a tap beside its point or gets a larger leaf driver. The next round
-# measures what the route made of each change.
 set tolerance    0.08
+set min_gain     0.02
+set max_buffers  3
+set sizes        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slew_limit   0.15
+set rehang_reach 250.0
+set side_limit   0.04
+set rehung_nets  [dict create]
+set max_fanout   8
 set delay_buffer sg13g2_buf_2
-set group_buffer sg13g2_buf_4
-set max_buffers  4
 set macro_window {0.85 1.45}
 set macro_target 1.30
 set changes {}
 set added 0
 set removed 0
 set resized 0
+set rehung 0
+set touched [dict create]
+
+# Delay of a buffer into a single nearby pin at slow, by master, updated
+# from every buffer that this session adds.
+set light_delay [dict create sg13g2_buf_2 0.10 sg13g2_buf_4 0.10 sg13g2_buf_8 0.10 sg13g2_buf_16 0.11]
+
+proc group_arrival {pins} {
+  return [mean [lmap pin $pins {sink_arrival [get_pins [escaped $pin]]}]]
+}
+
+proc inst_pin {inst name} {
+  return [get_pins "[$inst getName]/$name"]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc clock_input {inst} {
+  return [expr {[regexp {gcp_} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+
+proc distance {inst_a inst_b} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double($dbu)}]
+}
+
+# Elmore delay of a clock branch on Metal4 and Metal5 at slow, with the
+# tree stage's wire and drive figures.
+proc branch_delay {length} {
+  set r 2.486
+  set c [expr {0.1448e-15 * 1.12}]
+  set drive 500.0
+  return [expr {(0.5 * $r * $c * $length * $length + $drive * $c * $length) * 1e9}]
+}
+
+proc max_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [input_loads [output_net $inst]] {
+    set slew [get_property [point_pin $iterm] slew_max]
+    if {$slew ne ""} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Candidate moves
+# ----------------------------------------------------------------------------
+
+# Buffers whose size moves the group alone: the point's own cell, the
+# repeater that drives the point and nothing else (the last repeater of a
+# tap), and a buffer that a clock gate drives alone.
+proc sizing_targets {point} {
+  set inst [$point getInst]
+  set targets {}
+  if {[is_buffer $inst] && ![shared_point $point]} {
+    lappend targets $inst
+  }
+  set net [$point getNet]
+  set driver [output_driver $net]
+  if {$driver ne "NULL" && [is_buffer $driver] && [llength [input_loads $net]] == 1} {
+    lappend targets $driver
+  }
+  set below [output_net $inst]
+  if {$below ne "NULL" && [llength [input_loads $below]] == 1} {
+    set load [[lindex [input_loads $below] 0] getInst]
+    if {[is_buffer $load]} {
+      lappend targets $load
+    }
+  }
+  return $targets
+}
+
+# Every size of every target, timed on the parasitics of the round before,
+# which a new master keeps. A net that this session has edited holds no
+# parasitics, so its driver is not sized. Sizes that leave a load edge
+# over the limit are skipped, unless the edge was over it already.
+proc sizing_moves {point pins start} {
+  global sizes slew_limit touched
+  set moves {}
+  foreach inst [sizing_targets $point] {
+    if {[dict exists $touched [[output_net $inst] getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set slew_before [max_load_slew $inst]
+    foreach candidate $sizes {
+      if {$candidate eq $master} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      set step [expr {[group_arrival $pins] - $start}]
+      set slew [max_load_slew $inst]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {$slew > max($slew_limit, $slew_before)} {
+        continue
+      }
+      lappend moves [list resize $step [list $inst $candidate] "resize [$inst getName] $master -> $candidate"]
+    }
+  }
+  return $moves
+}
+
+# A point cell that also drives other clock cells is shared with other
+# groups, so it is not sized, and the group's own pins on its net get a
+# delay buffer beside them rather than one behind the cell.
+proc shared_point {point} {
+  set loads [input_loads [output_net [$point getInst]]]
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  foreach iterm $loads {
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A delay buffer behind a point cell is of that cell's master where it is
+# a buffer, so that the routed wire keeps its drive, and the step is the
+# point cell's delay into one nearby pin.
+proc delay_moves {point} {
+  global light_delay max_buffers delay_buffer
+  set inst [$point getInst]
+  set master [expr {[is_buffer $inst] ? [[$inst getMaster] getName] : $delay_buffer}]
+  if {[shared_point $point]} {
+    set master $delay_buffer
+  }
+  set moves {}
+  for {set count 1} {$count <= $max_buffers} {incr count} {
+    set step [expr {$count * [dict get $light_delay $master]}]
+    lappend moves [list delay $step [list $count $master] "delay"]
+  }
+  return $moves
+}
+
+# The buffer above the point that drives it alone from beside it. A
+# repeater at the far end of a branch stays: without it the tree net
+# drives the branch's wire, and on a trial on run R26's database the bank
+# 8 port register behind such a repeater moved by 0.27 ns at slow and
+# 0.13 ns at fast. Its step is the buffer's own stage. Legalization and
+# earlier rounds leave taps up to about 40 um from their point.
+set bypass_reach 60.0
+proc bypass_moves {point} {
+  global bypass_reach
+  set net [$point getNet]
+  set driver [output_driver $net]
+  if {$driver eq "NULL" || [llength [input_loads $net]] != 1 || ![is_buffer $driver]
+      || ![regexp {^(clktap_|clkpad_|bal_)} [$driver getName]]
+      || [distance $driver [$point getInst]] > $bypass_reach} {
+    return {}
+  }
+  set step [expr {[point_arrival $point] - [sink_arrival [inst_pin $driver A]]}]
+  return [list [list bypass [expr {-$step}] $driver "bypass [$driver getName]"]]
+}
+
+# The head of the point's branch, the first cell above it that shares its
+# input net, hung one tree level up. The step is the earliest arrival at a
+# pin of that net within the reach plus the Elmore delay of the branch
+# from it, against the head's arrival now. A tree net keeps its fanout
+# limit, and the cell passed over must be a buffer, since the net above an
+# inverter carries the other edge.
+#
+# The new branch loads the upper net, so every other sink below it comes
+# later, by about twice its driver's resistance times the branch's
+# capacitance with the slower edge. That side shift is held to 40 ps, and
+# a net takes one branch a round. On a trial on the database of run R28's
+# second call, a branch hung 173 um from a sg13g2_buf_8 tree net moved
+# the untouched bank 8 read gate below that net from +0.106 to +0.174 ns.
+proc rehang_moves {point} {
+  global rehang_reach max_fanout side_limit rehung_nets
+  set head [$point getInst]
+  set net [$point getNet]
+  while {[llength [input_loads $net]] == 1} {
+    set driver [output_driver $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      return {}
+    }
+    set head $driver
+    set net [[$head findITerm A] getNet]
+  }
+  set tree [output_driver $net]
+  if {$tree eq "NULL" || ![is_buffer $tree]} {
+    return {}
+  }
+  set upper [[$tree findITerm A] getNet]
+  set upper_driver [output_driver $upper]
+  if {$upper_driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$upper_driver getMaster] getName]]
+      || [llength [input_loads $upper]] >= $max_fanout || [dict exists $rehung_nets [$upper getName]]} {
+    return {}
+  }
+  set head_pin [clock_input $head]
+  set now [sink_arrival [inst_pin $head $head_pin]]
+  set resistance [library_figure [$upper_driver getMaster] [[[output_driver_iterm $upper_driver] getMTerm] getName] drive_resistance]
+  set pin_load [library_figure [$head getMaster] $head_pin capacitance]
+  set best ""
+  foreach iterm [$upper getITerms] {
+    set length [distance [$iterm getInst] $head]
+    set side [expr {2.0 * $resistance * ($length * 0.1448e-3 * 1.12 + $pin_load)}]
+    if {$length > $rehang_reach || $side > $side_limit} {
+      continue
+    }
+    set estimate [expr {[sink_arrival [point_pin $iterm]] + [branch_delay $length] + $side}]
+    if {$best eq "" || $estimate < $best} {
+      set best $estimate
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  return [list [list rehang [expr {$best - $now}] [list $head $head_pin $upper] \
+    "rehang [$head getName] on [$upper getName]"]]
+}
+
+# The larger of the slow and fast libraries' figures for a pin of a master
+proc library_figure {master pin property} {
+  set ports [get_lib_pins */[$master getName]/$pin]
+  if {[llength $ports] == 0} {
+    error "balance: no library pin [$master getName]/$pin"
+  }
+  return [tcl::mathfunc::max {*}[lmap port $ports {get_property $port $property}]]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+proc apply_resize {target} {
+  global resized
+  lassign $target inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr resized
+}
+
+# Delay buffers go on the output side of the point's cell and drive all
+# of its loads, so that the branch wire above the point keeps its route.
+# Rerouted, such a branch can come out twice as long: on a trial on run
+# R26's database a 500 um branch went from 518 to 1,138 um, and the group
+# behind it moved 0.3 ns in place of the 0.1 ns intended. Behind a shared
+# cell the first buffer drives the group's pins alone from beside them.
+# Each buffer's step is timed on the nets that it adds, which hold no
+# wire, and the delay of the cell ahead into it is kept for later groups.
+proc apply_delay {point pins target} {
+  global round added light_delay touched
+  lassign $target count master
+  set driver [$point getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set names {}
+  set total 0.0
+  for {set index 0} {$index < $count} {incr index} {
+    set name bal_${round}_$added
+    if {$index == 0 && [shared_point $point]} {
+      set iterm [[ord::get_db_block] findITerm [escaped [lindex $pins 0]]]
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins [lmap pin $pins {get_pins [escaped $pin]}]         -buffer_name $name -location $location]]
+      set step [expr {[group_arrival $pins] - [sink_arrival [inst_pin $buffer A]]}]
+    } else {
+      lassign [$driver getLocation] x y
+      set net [get_nets -of_objects [point_pin [output_driver_iterm $driver]]]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net $net \
+        -buffer_name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]
+      set step [expr {[sink_arrival [inst_pin $buffer A]] - [sink_arrival [inst_pin $driver [clock_input $driver]]]}]
+      if {[is_buffer $driver]} {
+        dict set light_delay [[$driver getMaster] getName] $step
+      }
+    }
+    # insert_buffer appends a number to the name that it is given.
+    $buffer rename $name
+    foreach pin {A X} {
+      set net [[$buffer findITerm $pin] getNet]
+      $net setSigType CLOCK
+      dict set touched [$net getName] 1
+    }
+    incr added
+    lappend names $name
+    set total [expr {$total + $step}]
+    set driver $buffer
+  }
+  return [list $names $total]
+}
+
+proc output_driver_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc apply_bypass {driver} {
+  global removed touched
+  set net [output_net $driver]
+  set loads [input_loads $net]
+  set input [[$driver findITerm A] getNet]
+  dict set touched [$input getName] 1
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  incr removed
+}
+
+proc apply_rehang {target} {
+  global rehung touched rehung_nets
+  lassign $target head pin upper
+  dict set rehung_nets [$upper getName] 1
+  set iterm [$head findITerm $pin]
+  dict set touched [[$iterm getNet] getName] 1
+  dict set touched [$upper getName] 1
+  $iterm disconnect
+  $iterm connect $upper
+  incr rehung
+}
+
+# ----------------------------------------------------------------------------
+# Port register groups
+# ----------------------------------------------------------------------------
+
+# Wire delay does not scale between corners as cell delay does, so a group
+# can be early at the slow corner and late at the fast one. The shift
+# sought is the one, scaled from the slow corner to the others as the port
+# register mean scales, that leaves the group's largest deviation over the
+# three corners smallest.
+proc best_shift {devs} {
+  global corner_scale
+  set best [list 0.0 1e9]
+  for {set step -80} {$step <= 80} {incr step} {
+    set shift [expr {$step * 0.005}]
+    set worst 0.0
+    foreach value $devs scale $corner_scale {
+      set worst [expr {max($worst, abs($value + $scale * $shift))}]
+    }
+    if {$worst < [lindex $best 1] - 1e-9} {
+      set best [list $shift $worst]
+    }
+  }
+  return $best
+}
+
+# A group over the tolerance takes the move whose result, at either end of
+# its spread, is smallest, where that result takes at least the minimum
+# gain off, and then the next such move of another kind or on another
+# cell. A move in the wrong direction is never taken.
+set group_file [open [round_file $round groups.tsv] w]
+puts $group_file "point\tpin"
+dict for {point pins} $groups {
+  set devs {}
+  foreach corner {slow typ fast} {
+    lappend devs [mean [lmap pin $pins {dict get $deviation $pin $corner}]]
+  }
+  lassign $devs slow typ fast
+  set label [string map {\\ {}} "[[$point getInst] getName]/[[$point getMTerm] getName]"]
+  set worst [tcl::mathfunc::max {*}[lmap value $devs {expr {abs($value)}}]]
+  lassign [best_shift $devs] shift
+  if {$worst <= $tolerance || abs($shift) < 1e-9} {
+    continue
+  }
+  set actions {}
+  set kinds {}
+  set total 0.0
+  set used {}
+  for {set pass 0} {$pass < 4 && $worst > $tolerance} {incr pass} {
+    set moves [sizing_moves $point $pins [group_arrival $pins]]
+    if {$shift > 0 && "delay" ni $kinds} {
+      set moves [concat $moves [delay_moves $point]]
+    }
+    if {$shift < 0 && "bypass" ni $kinds} {
+      set moves [concat $moves [bypass_moves $point]]
+    }
+    if {$shift < 0 && "rehang" ni $kinds} {
+      set moves [concat $moves [rehang_moves $point]]
+    }
+    set best ""
+    foreach move $moves {
+      lassign $move kind step target text
+      if {$step * $shift <= 0 || ($kind eq "resize" && [lindex $target 0] in $used)} {
+        continue
+      }
+      set result [step_result $devs $kind $step]
+      if {$result <= $worst - $min_gain && ($best eq "" || $result < [lindex $best 4])} {
+        set best [concat $move $result]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best kind step target text result
+    switch $kind {
+      resize {
+        apply_resize $target
+        lappend used [lindex $target 0]
+      }
+      delay {
+        lassign [apply_delay $point $pins $target] names step
+        set text "delay [join $names ,] [lindex $target 1]"
+      }
+      bypass {
+        apply_bypass $target
+      }
+      rehang {
+        apply_rehang $target
+      }
+    }
+    set total [expr {$total + $step}]
+    lappend actions [format "%s (%+.3f ns)" $text $step]
+    set step [expected $kind $step]
+    set devs [lmap value $devs scale $corner_scale {expr {$value + $scale * $step}}]
+    set worst [tcl::mathfunc::max {*}[lmap value $devs {expr {abs($value)}}]]
+    lappend kinds $kind
+  }
+  set kinds [lsort -unique $kinds]
+  set move [expr {[llength $kinds] == 0 ? "none" : ([llength $kinds] == 1 ? $kinds : "mixed")}]
+  if {$move eq "none"} {
+    set actions [list "none, no move with enough gain"]
+  }
+  lappend changes [list register $label [llength $pins] $slow $typ $fast $move $total \
+    [format "%s, aim %+.3f ns" [join $actions {; }] $shift]]
+  foreach pin $pins {
+    puts $group_file "$label\t$pin"
+  }
+}
+puts $group_file "# end"
+close $group_file
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
 
 # A delay buffer at the first pin's place, driving every listed pin.
 proc add_delay {iterms} {
@@ -265,53 +774,6 @@ proc delay_pins {iterms target} {
   return [list $names $arrival]
 }
 
-# Delay buffers for a port register group go on the output side of its
-# point's cell (leaf driver, clock inverter or clock gate) and drive all of
-# that cell's loads, one at a time until the registers' mean is within half
-# a buffer of the shift. The branch wire above the point then keeps its
-# route. Rerouted, such a branch can come out twice as long: on a trial on
-# run R26's database a 500 um branch went from 518 to 1,138 um, and the
-# group behind it moved 0.3 ns in place of the 0.1 ns intended.
-proc delay_group {point pins shift} {
-  global round added group_buffer max_buffers
-  set registers [lmap pin $pins {get_pins [escaped $pin]}]
-  set start [mean [lmap pin $registers {sink_arrival $pin}]]
-  set arrival $start
-  set driver [$point getInst]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set names {}
-  while {[llength $names] < $max_buffers} {
-    set output ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set output $iterm
-      }
-    }
-    lassign [$driver getLocation] x y
-    set net [get_nets -of_objects [point_pin $output]]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $group_buffer -net $net \
-      -buffer_name bal_${round}_$added -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]]
-    $buffer rename bal_${round}_$added
-    [[$buffer findITerm A] getNet] setSigType CLOCK
-    [[$buffer findITerm X] getNet] setSigType CLOCK
-    incr added
-    lappend names [$buffer getName]
-    set before $arrival
-    set arrival [mean [lmap pin $registers {sink_arrival $pin}]]
-    set driver $buffer
-    if {$arrival - $start >= $shift - ($arrival - $before) / 2.0} {
-      break
-    }
-  }
-  return [list $names [expr {$arrival - $start}]]
-}
-
-# The buffer above the pins that drives them alone from beside them, taken
-# out, and the pins joined to that buffer's input net. A repeater at the
-# far end of a branch stays: without it the tree net drives the branch's
-# wire, and on a trial on run R26's database the bank 8 port register
-# behind such a repeater moved by 0.27 ns at slow and 0.13 ns at fast.
-set bypass_reach 30.0
 proc bypass_buffer {iterms} {
   global removed bypass_reach
   set net [[lindex $iterms 0] getNet]
@@ -341,88 +803,6 @@ proc bypass_buffer {iterms} {
   return $name
 }
 
-# A leaf driver one or two sizes up, where the timer puts its group
-# nearer the mean. The net keeps its parasitics, so the timer's figure
-# holds until the next extraction.
-proc upsize_driver {point pins} {
-  global resized
-  set inst [$point getInst]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
-    return ""
-  }
-  set registers [lmap pin $pins {get_pins [escaped $pin]}]
-  set start [mean [lmap pin $registers {sink_arrival $pin}]]
-  set best [list $master 0.0]
-  foreach candidate {8 16} {
-    if {$candidate <= $size} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$candidate]
-    set shift [expr {[mean [lmap pin $registers {sink_arrival $pin}]] - $start}]
-    if {$shift < [lindex $best 1]} {
-      set best [list sg13g2_buf_$candidate $shift]
-    }
-  }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-  if {[lindex $best 0] eq $master} {
-    return ""
-  }
-  incr resized
-  return [format "resize %s %s -> %s (%+.3f ns)" [$inst getName] $master {*}$best]
-}
-
-# Port register groups. Wire delay does not scale between corners as cell
-# delay does, so a group can be early at the slow corner and late at the
-# fast one. The shift chosen is the one, scaled from the slow corner to the
-# others as the port register mean scales, that leaves the group's largest
-# deviation over the three corners smallest. A group is corrected when that
-# deviation is over the tolerance and the shift takes at least 20 ps off.
-proc best_shift {devs} {
-  global corner_scale
-  set best [list 0.0 1e9]
-  for {set step -80} {$step <= 80} {incr step} {
-    set shift [expr {$step * 0.005}]
-    set worst 0.0
-    foreach value $devs scale $corner_scale {
-      set worst [expr {max($worst, abs($value + $scale * $shift))}]
-    }
-    if {$worst < [lindex $best 1] - 1e-9} {
-      set best [list $shift $worst]
-    }
-  }
-  return $best
-}
-
-dict for {point pins} $groups {
-  set devs {}
-  foreach corner {slow typ fast} {
-    lappend devs [mean [lmap pin $pins {dict get $deviation $pin $corner}]]
-  }
-  lassign $devs slow typ fast
-  set label "[[$point getInst] getName]/[[$point getMTerm] getName]"
-  set worst [tcl::mathfunc::max {*}[lmap value $devs {expr {abs($value)}}]]
-  lassign [best_shift $devs] shift after
-  if {$worst <= $tolerance || $after > $worst - 0.02} {
-    continue
-  }
-  if {$shift > 0} {
-    lassign [delay_group $point $pins $shift] names moved
-    set action "delay [join $names ,] ([format %+.3f $moved] ns)"
-  } else {
-    set action [bypass_buffer [list $point]]
-    if {$action ne ""} {
-      set action "bypass $action"
-    } else {
-      set action [upsize_driver $point $pins]
-    }
-    if {$action eq ""} {
-      set action "none, no single-load buffer above and no larger driver"
-    }
-  }
-  lappend changes [list register $label [llength $pins] $slow $typ $fast [format "%s, aim %+.3f ns" $action $shift]]
-}
-
 # Macro clock pins, ahead of their port registers by the offset. A macro
 # outside the window at the slow corner is moved to its middle.
 set macro_groups [dict create]
@@ -450,20 +830,20 @@ dict for {group pins} $macro_groups {
     set name [bypass_buffer $iterms]
     set action [expr {$name eq "" ? "none, no single-load buffer above" : "bypass $name"}]
   }
-  lappend changes [list macro $group [llength $pins] $offset "" "" $action]
+  lappend changes [list macro $group [llength $pins] $offset "" "" macro "" $action]
 }
 
 set channel [open [round_file $round changes.tsv] w]
-puts $channel "# clock balance round $round on $database: $added buffers added, $removed removed, $resized resized"
-puts $channel "kind\tpoint\tpins\tslow_ns\ttyp_ns\tfast_ns\taction"
+puts $channel "# clock balance round $round on $database: $added buffers added, $removed removed, $resized resized, $rehung rehung"
+puts $channel "kind\tpoint\tpins\tslow_ns\ttyp_ns\tfast_ns\tmove\tstep_ns\taction"
 foreach change $changes {
-  lassign $change kind label count slow typ fast action
-  set figures [lmap value [list $slow $typ $fast] {expr {$value eq "" ? "-" : [format %.3f $value]}}]
-  puts $channel [join [concat $kind $label $count $figures [list $action]] \t]
+  lassign $change kind label count slow typ fast move step action
+  set figures [lmap value [list $slow $typ $fast $move $step] {expr {$value eq "" ? "-" : ([string is double $value] ? [format %.3f $value] : $value)}}]
+  puts $channel [join [list $kind $label $count {*}$figures $action] \t]
 }
 puts $channel "# end"
 close $channel
-puts "Clock balance round $round: [llength $changes] corrections, $added buffers added, $removed removed, $resized resized, [llength $loose] registers without a balance point"
+puts "Clock balance round $round: [llength $changes] corrections, $added buffers added, $removed removed, $resized resized, $rehung rehung, [llength $loose] registers without a balance point"
 
 # ============================================================================
 # Placement and route

@@ -13,6 +13,8 @@ import clock_report  # noqa: E402
 
 CORNERS = ["slow", "typ", "fast"]
 GAIN_NS = 0.001
+MOVES = ("delay", "bypass", "resize", "rehang")
+SMALLEST_STEP_NS = 0.01
 TIMING = re.compile(r"^func (\S+) setup_wns (-?[0-9.]+) hold_wns (-?[0-9.]+)$")
 
 
@@ -98,6 +100,101 @@ def read_round(reports, number):
 
 
 # ============================================================================
+# Measured steps
+# ============================================================================
+
+def read_table(path, header):
+    """Rows of a tab-separated round file with its header and end line."""
+    if not os.path.isfile(path):
+        raise BadInput(f"{path} missing")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if not lines or lines[-1] != "# end":
+        raise BadInput(f"{path} unfinished")
+    rows = []
+    for line in lines[:-1]:
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields == header:
+            continue
+        if len(fields) != len(header):
+            raise BadInput(f"{path}: unparsed line: {line}")
+        rows.append(dict(zip(header, fields)))
+    return rows
+
+
+def slow_deviations(reports, number):
+    path = round_path(reports, number, "clock_slow.tsv")
+    try:
+        _, _, rows = clock_report.read_arrivals(path)
+    except (clock_report.BadInput, OSError) as problem:
+        raise BadInput(f"{path}: {problem}") from None
+    values = {pin: value for kind, clock, _, pin, value in rows
+              if kind in ("port", "register") and clock == "core_clk"}
+    centre = clock_report.mean(list(values.values()))
+    return {pin: value - centre for pin, value in values.items()}
+
+
+def median(values):
+    ordered = sorted(values)
+    middle = len(ordered) // 2
+    return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
+
+
+def measure_steps(reports, number):
+    """Each move of a repair round, predicted against measured at slow."""
+    changes = read_table(round_path(reports, number, "changes.tsv"),
+                         ["kind", "point", "pins", "slow_ns", "typ_ns", "fast_ns", "move", "step_ns", "action"])
+    members = {}
+    for entry in read_table(round_path(reports, number, "groups.tsv"), ["point", "pin"]):
+        members.setdefault(entry["point"], []).append(entry["pin"])
+    before = slow_deviations(reports, number - 1)
+    after = slow_deviations(reports, number)
+    steps = []
+    for change in changes:
+        if change["kind"] != "register" or change["move"] not in MOVES:
+            continue
+        try:
+            predicted = float(change["step_ns"])
+        except ValueError:
+            raise BadInput(f"round {number}: step of {change['point']} is not a number") from None
+        pins = members.get(change["point"])
+        if not pins:
+            raise BadInput(f"round {number}: no group file entry for {change['point']}")
+        missing = [pin for pin in pins if pin not in before or pin not in after]
+        if missing:
+            raise BadInput(f"round {number}: {missing[0]} has no arrival")
+        measured = clock_report.mean([after[pin] - before[pin] for pin in pins])
+        steps.append((change["move"], change["point"], predicted, measured))
+    return steps
+
+
+def move_gains(steps):
+    """The median ratio of measured to predicted step of every kind of move,
+    and the median distance of the ratios from it, relative to it."""
+    gains = []
+    for move in MOVES:
+        ratios = [measured / predicted for kind, _, predicted, measured in steps
+                  if kind == move and abs(predicted) >= SMALLEST_STEP_NS]
+        if not ratios:
+            continue
+        ratio = median(ratios)
+        spread = median([abs(value - ratio) for value in ratios]) / max(abs(ratio), 0.1)
+        gains.append((move, len(ratios), ratio, spread))
+    return gains
+
+
+def write_gains(reports, number, gains):
+    with open(round_path(reports, number, "steps.tsv"), "w") as handle:
+        handle.write(f"# measured steps of round {number} at slow\n")
+        handle.write("move\tchanges\tratio\tspread\n")
+        for move, count, ratio, spread in gains:
+            handle.write(f"{move}\t{count}\t{ratio:.3f}\t{spread:.3f}\n")
+        handle.write("# end\n")
+
+
+# ============================================================================
 # Verdict
 # ============================================================================
 
@@ -107,18 +204,35 @@ def row(number, figures, result):
             f"{figures['total']:8.3f} {figures['slow']['setup']:8.3f} {figures['fast']['hold']:8.3f}  {result}")
 
 
+def worst_skew(figures):
+    return max(figures[corner]["skew"] for corner in CORNERS)
+
+
+def better(figures, best):
+    """Less excess, or the same excess and a smaller spread."""
+    if figures["total"] < best["total"] - GAIN_NS:
+        return True
+    return figures["total"] <= best["total"] + GAIN_NS and worst_skew(figures) < worst_skew(best) - GAIN_NS
+
+
 def main():
     parser = argparse.ArgumentParser(description="verdict on the clock balance rounds")
     parser.add_argument("reports", help="folder of the round files")
     parser.add_argument("round", type=int, help="the round just measured")
     parser.add_argument("--rounds", type=int, default=3, help="repair rounds at most")
+    parser.add_argument("--margin", type=float, default=0.120,
+                        help="port register skew in ns at every corner below which the rounds stop")
     arguments = parser.parse_args()
 
     try:
         history = [read_round(arguments.reports, number) for number in range(arguments.round + 1)]
+        measured = [measure_steps(arguments.reports, number) for number in range(1, arguments.round + 1)]
     except BadInput as problem:
         print(f"CLOCK BALANCE FAILED: bad input: {problem}")
         return 1
+    # The gains pool every round so far, since a late round moves few groups.
+    if arguments.round > 0:
+        write_gains(arguments.reports, arguments.round, move_gains([step for steps in measured for step in steps]))
 
     lines = ["Port register skew and macro offsets on extracted parasitics, in ns. Excess sums every",
              "figure beyond the clock report's limits; setup is func at slow, hold func at fast.",
@@ -126,37 +240,51 @@ def main():
              f"{'round':6} {'database':12} {'skew_slo':>8} {'skew_typ':>8} {'skew_fst':>8} {'off_min':>8} "
              f"{'off_max':>8} {'excess':>8} {'setup':>8} {'hold':>8}  result"]
     best = 0
-    verdict = None
     for number, figures in enumerate(history):
         if number == 0:
             result = "start"
-        elif figures["total"] < history[best]["total"] - GAIN_NS:
+        elif better(figures, history[best]):
             result = "improved"
+            best = number
         else:
             result = "not improved"
-        if number > 0 and result == "improved":
-            best = number
         lines.append(row(number, figures, result))
 
+    if measured:
+        lines.append("")
+        lines.append("Moves of each repair round at slow, the measured step against the predicted one.")
+        lines.append("")
+        lines.append(f"{'round':6} {'move':8} {'changes':>7} {'ratio':>7} {'spread':>7}  largest miss")
+        for number, steps in enumerate(measured, 1):
+            for move, count, ratio, spread in move_gains(steps):
+                misses = [(measured_step - predicted, point) for kind, point, predicted, measured_step in steps
+                          if kind == move]
+                miss, point = max(misses, key=lambda item: abs(item[0]))
+                lines.append(f"{number:<6} {move:8} {count:7d} {ratio:7.2f} {spread:7.2f}  {miss:+.3f} ns at {point}")
+
     last = arguments.round
-    if not history[last]["failures"]:
-        verdict = f"done {last}"
-        summary = f"CLOCK BALANCE PASSED in round {last}: {database(last)} meets the clock report"
+    passed = not history[last]["failures"]
+    if passed and worst_skew(history[last]) <= arguments.margin:
+        kept = last
+        summary = (f"CLOCK BALANCE PASSED in round {last}: {database(last)} meets the clock report "
+                   f"within the {arguments.margin:.3f} ns margin")
     elif last > 0 and best != last:
-        verdict = f"done {best}"
+        kept = best
         summary = f"CLOCK BALANCE ENDED: round {last} did not improve on {database(best)}, which is kept"
     elif last >= arguments.rounds:
-        verdict = f"done {best}"
+        kept = best
         summary = f"CLOCK BALANCE ENDED after {last} repair rounds with {database(best)}"
     else:
-        verdict = "repair"
+        kept = None
         summary = f"clock balance: repair round {last + 1} follows"
 
-    if verdict != "repair":
-        kept = int(verdict.split()[1])
+    if kept is None:
+        verdict = "repair"
+    else:
         verdict = database(kept)
         lines.append("")
-        lines.append(f"Final database: {database(kept)}")
+        lines.append(f"Final database: {database(kept)}, port register skew {worst_skew(history[kept]):.3f} ns "
+                     f"at worst against the margin of {arguments.margin:.3f} ns")
         for failure in history[kept]["failures"]:
             lines.append(f"  {failure}")
     lines.append("")

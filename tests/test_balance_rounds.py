@@ -70,3 +70,47 @@ def test_missing_round_fails(tmp_path):
     code, output, next_step = judge(tmp_path, "clean", 1)
     assert code == 1, output
     assert "bad input" in output
+
+
+def test_measured_steps_give_each_move_its_gain(tmp_path):
+    code, output, next_step = judge(tmp_path, "converges", 1)
+    assert code == 0, output
+    steps = (tmp_path / "converges" / "8_balance_round1_steps.tsv").read_text().splitlines()
+    assert "bypass\t1\t0.800\t0.000" in steps
+    assert "delay\t1\t1.250\t0.000" in steps
+    assert steps[-1] == "# end"
+    assert "+0.040 ns at leaf_b/A" in output
+
+
+def test_pass_outside_the_margin_repairs_on(tmp_path):
+    code, output, next_step = judge(tmp_path, "margin", 0)
+    assert code == 0, output
+    assert next_step == "repair"
+
+
+def test_wider_pass_keeps_the_narrower_one(tmp_path):
+    code, output, next_step = judge(tmp_path, "margin", 1)
+    assert code == 0, output
+    assert next_step == "8_finish"
+    assert "did not improve on 8_finish" in output
+    assert "skew 0.140 ns at worst" in output
+
+
+def test_move_without_its_group_fails(tmp_path):
+    code, output, next_step = judge(tmp_path, "lost_group", 1)
+    assert code == 1, output
+    assert next_step is None
+    assert "no group file entry for leaf_a/A" in output
+
+
+def test_unfinished_move_file_fails(tmp_path):
+    code, output, next_step = judge(tmp_path, "cut_moves", 1)
+    assert code == 1, output
+    assert "changes.tsv unfinished" in output
+
+
+def test_gains_pool_every_round(tmp_path):
+    code, output, next_step = judge(tmp_path, "pooled", 2)
+    assert code == 0, output
+    steps = (tmp_path / "pooled" / "8_balance_round2_steps.tsv").read_text().splitlines()
+    assert "bypass\t2\t0.525\t0.143" in steps

@@ -25,12 +25,58 @@ def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True):
                 handle.write("# end\n")
 
 
+# The moves of a repair round: point, its pins by index, move and
+# predicted step at slow.
+def write_moves(case, number, moves, end=True):
+    with open(f"{case}/8_balance_round{number}_changes.tsv", "w") as handle:
+        handle.write(f"# clock balance round {number}\n")
+        handle.write("kind\tpoint\tpins\tslow_ns\ttyp_ns\tfast_ns\tmove\tstep_ns\taction\n")
+        for point, indices, move, step in moves:
+            handle.write(f"register\t{point}\t{len(indices)}\t0.000\t0.000\t0.000\t{move}\t{step:.3f}\t{move}\n")
+        if end:
+            handle.write("# end\n")
+    with open(f"{case}/8_balance_round{number}_groups.tsv", "w") as handle:
+        handle.write("point\tpin\n")
+        for point, indices, _, _ in moves:
+            for index in indices:
+                handle.write(f"{point}\tu_bank.data_q[{index}]$_DFF_P_/CLK\n")
+        handle.write("# end\n")
+
+
 os.chdir(os.path.dirname(os.path.abspath(__file__)))
 write("clean", 0, [0.05, -0.05, 0.02, -0.02], 1.2)
 write("converges", 0, [0.30, -0.30, 0.02, -0.02], 1.6)
 write("converges", 1, [0.10, -0.10, 0.02, -0.02], 1.3)
+write_moves("converges", 1, [("leaf_a/A", [0], "bypass", -0.25), ("leaf_b/A", [1], "delay", 0.16),
+                             ("leaf_c/A", [2, 3], "none", 0.0)])
 write("no_gain", 0, [0.20, -0.20, 0.02, -0.02], 1.2)
 write("no_gain", 1, [0.30, -0.30, 0.02, -0.02], 1.2)
+write_moves("no_gain", 1, [("leaf_a/A", [0], "bypass", -0.10), ("leaf_b/A", [1], "delay", 0.10)])
+
+# Two repair rounds, whose bypasses moved 0.60 and 0.45 of their steps
+# from the mean, which moves with them.
+write("pooled", 0, [0.30, -0.30, 0.02, -0.02], 1.2)
+write("pooled", 1, [0.22, -0.30, 0.02, -0.02], 1.2)
+write("pooled", 2, [0.16, -0.30, 0.02, -0.02], 1.2)
+write_moves("pooled", 1, [("leaf_a/A", [0], "bypass", -0.10)])
+write_moves("pooled", 2, [("leaf_a/A", [0], "bypass", -0.10)])
+
+# Within the report's limit but not its margin, then a round that passes
+# with a larger spread than the first.
+write("margin", 0, [0.14, -0.14, 0.02, -0.02], 1.2)
+write("margin", 1, [0.145, -0.145, 0.02, -0.02], 1.2)
+write_moves("margin", 1, [("leaf_a/A", [0], "resize", -0.03)])
+
+# A repair round whose move names a point that its group file lacks, and
+# one whose move file ends early.
+write("lost_group", 0, [0.30, -0.30, 0.02, -0.02], 1.2)
+write("lost_group", 1, [0.10, -0.10, 0.02, -0.02], 1.2)
+write_moves("lost_group", 1, [("leaf_a/A", [0], "bypass", -0.25)])
+with open("lost_group/8_balance_round1_groups.tsv", "w") as handle:
+    handle.write("point\tpin\nleaf_z/A\tu_bank.data_q[0]$_DFF_P_/CLK\n# end\n")
+write("cut_moves", 0, [0.30, -0.30, 0.02, -0.02], 1.2)
+write("cut_moves", 1, [0.10, -0.10, 0.02, -0.02], 1.2)
+write_moves("cut_moves", 1, [("leaf_a/A", [0], "bypass", -0.25)], end=False)
 write("unfinished", 0, [0.05, -0.05, 0.02, -0.02], 1.2, end=False)
 
 # The clock agreement case: round 0 of the clean case, and the same
