@@ -153,6 +153,82 @@ foreach iterm [$miso_clock getITerms] {
 $miso_inverter disconnect
 
 # ============================================================================
+# Clock gate clusters
+# ============================================================================
+
+# Synthesis gives each enable one gate. The builder hangs gates, like
+# macros, on the shallow tree of the root net and builds an H-tree below
+# each, so on run R28's first call the clock of cgate_104 came 0.8 ns ahead
+# of its registers' and its enable lost as much against their own D. Each
+# inferred gate is copied here, one copy for every cluster of at most 8
+# registers, placed at the cluster's middle and sharing the gate's clock,
+# enable and scan enable. Below a copy the builder then puts one buffer,
+# and the gate clocks come about 0.55 ns ahead of their registers.
+set gate_cluster_size 8
+
+proc clusters {iterms size} {
+  set count [llength $iterms]
+  if {$count <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [iterm_location $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [iterm_location $a] $axis] - [lindex [iterm_location $b] $axis]}
+  }} $axis] $iterms]
+  set parts [expr {int(ceil($count / double($size)))}]
+  set cut [expr {int(round($count * ($parts / 2) / double($parts)))}]
+  return [concat [clusters [lrange $ordered 0 [expr {$cut - 1}]] $size] \
+                 [clusters [lrange $ordered $cut end] $size]]
+}
+
+set gate_copies 0
+set gates_split 0
+foreach gate [$block getInsts] {
+  set name [$gate getName]
+  if {![regexp {^cgate_\d+$} $name]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $registers] <= $gate_cluster_size} {
+    continue
+  }
+  set index 0
+  foreach cluster [clusters $registers $gate_cluster_size] {
+    set x [expr {round([mean [lmap iterm $cluster {lindex [iterm_location $iterm] 0}]])}]
+    set y [expr {round([mean [lmap iterm $cluster {lindex [iterm_location $iterm] 1}]])}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$index]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_${index}_clk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr index
+    incr gate_copies
+  }
+  incr gates_split
+}
+puts "Clock gates split by cluster: $gates_split, copies added: $gate_copies"
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
 # Trees
 # ============================================================================
 
@@ -205,6 +281,60 @@ puts "SPI root buffers beside the mux: $root_buffers"
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Branches across the bank column
+# ============================================================================
+
+# The column is the ten banks alone. With the spare RAM counted, it
+# reached the core's east edge, the east band lost its side, and balance
+# taps for its registers were drawn from west-band tree nets across the
+# column (0.73 pF and 1.3 ns on one branch, run R20).
+set column_x0 1e12
+set column_x1 -1e12
+foreach macro $macros {
+  if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    continue
+  }
+  set box [$macro getBBox]
+  set column_x0 [expr {min($column_x0, [$box xMin])}]
+  set column_x1 [expr {max($column_x1, [$box xMax])}]
+}
+
+proc column_side {x} {
+  global column_x0 column_x1
+  return [expr {$x < $column_x0 ? "west" : ($x > $column_x1 ? "east" : "column")}]
+}
+
+# H-tree branch points that fall inside the column are legalised to its
+# edge, and one on the west edge drove a leaf and two registers 1.0 to
+# 1.2 mm away on the east side (clkbuf_6_13_0, 264 ps at the die_state[9]
+# clock pin, typical corner, run R28). A builder buffer whose loads all
+# sit on the other side goes to its loads' middle, so that the long wire
+# is driven into its input by the buffer above.
+set moved_across 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set sides [lsort -unique [lmap iterm $loads {column_side [lindex [iterm_location $iterm] 0]}]]
+  lassign [$inst getLocation] x y
+  if {[llength $sides] != 1 || $sides eq "column" || $sides eq [column_side $x]
+      || [[$inst findITerm A] getNet] eq $spi_root} {
+    continue
+  }
+  set x [expr {round([mean [lmap iterm $loads {lindex [iterm_location $iterm] 0}]])}]
+  set y [expr {round([mean [lmap iterm $loads {lindex [iterm_location $iterm] 1}]])}]
+  $inst setLocation $x $y
+  incr moved_across
+}
+puts "Tree buffers moved to their loads across the column: $moved_across"
 estimate_parasitics -placement
 
 # ============================================================================
@@ -346,34 +476,82 @@ proc gated_buffers {} {
   return $buffers
 }
 
+# Number of builder buffers between a buffer and its tree's root.
+proc tree_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
+  return $depth
+}
+
+# Smallest size of a list whose limit holds the buffer's estimated load.
+proc size_to_load {buffers sizes} {
+  set counts [dict create]
+  foreach buffer $buffers {
+    set load [net_load [output_net $buffer]]
+    foreach {master limit} $sizes {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    if {[[$buffer getMaster] getName] ne $master} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    dict incr counts $master
+  }
+  return $counts
+}
+
 # Leaves, then the gate subtrees from their leaves up, get the smallest
 # buffer whose edge stays within 0.15 ns at the slow corner on twice the
 # estimated load, since the worst routed leaf load was three times the
 # largest estimate. That keeps the register clock pins clear of the ECO's
 # 135 ps probe at the typical corner. The limits follow from each size's
-# output slope in the library. The trunk keeps the builder's sg13g2_buf_16:
-# sized down to its loads on run R28's first call, it saved 3.5 mW at the
-# tree stage, but the routed port registers then spread 0.198 ns at slow
-# after the balance's rounds, with late gates on long taps that no round
-# could bring in.
+# output slope in the library.
 set leaf_sizes {sg13g2_buf_4 40.0 sg13g2_buf_8 85.0 sg13g2_buf_16 1e9}
-set sized [dict create]
 set leaves [tree_leaves]
-set gate_trunk [lreverse [lmap buffer [gated_buffers] {expr {$buffer in $leaves ? [continue] : $buffer}}]]
-foreach buffer [concat $leaves $gate_trunk] {
-  set load [net_load [output_net $buffer]]
-  foreach {master limit} $leaf_sizes {
-    if {$load <= $limit} {
-      break
+set gated [gated_buffers]
+set gate_trunk [lreverse [lmap buffer $gated {expr {$buffer in $leaves ? [continue] : $buffer}}]]
+puts "Leaf and gate subtree buffer sizes: [size_to_load [concat $leaves $gate_trunk] $leaf_sizes]"
+estimate_parasitics -placement
+
+# The trunk is the builder's sg13g2_buf_16 throughout and drew 7.9 mW in
+# the streaming window of run R28. A trunk buffer drives one wire of at
+# most 200 um and a few buffer inputs, and sizing it from its deepest level
+# up lets each level see the smaller inputs below it. The trunk keeps
+# sg13g2_buf_8 at least: with sg13g2_buf_4 allowed there, the port
+# registers' mean insertion rose from 3.0 to 3.7 ns. CTS_TRUNK_SIZED=0
+# keeps the builder's sizes.
+set trunk_sized [expr {[info exists ::env(CTS_TRUNK_SIZED)] ? $::env(CTS_TRUNK_SIZED) : 1}]
+if {$trunk_sized} {
+  set not_trunk [dict create]
+  foreach buffer [concat $leaves $gated] {
+    dict set not_trunk $buffer 1
+  }
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![dict exists $not_trunk $inst]
+        && [output_net $inst] ne "NULL"} {
+      lappend trunk [list $inst [tree_depth $inst]]
     }
   }
-  if {[[$buffer getMaster] getName] ne $master} {
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-  }
-  dict incr sized $master
+  set trunk [lmap entry [lsort -integer -decreasing -index 1 $trunk] {lindex $entry 0}]
+  set trunk_sizes {sg13g2_buf_8 85.0 sg13g2_buf_16 1e9}
+  puts "Trunk buffer sizes: [llength $trunk] buffers, [size_to_load $trunk $trunk_sizes]"
+  estimate_parasitics -placement
 }
-puts "Leaf and gate subtree buffer sizes: $sized"
-estimate_parasitics -placement
 
 # ============================================================================
 # Port registers
@@ -507,26 +685,8 @@ set dbu_per_um       [$block getDbUnitsPerMicron]
 # own side of the column, and a load inside the column takes a branch from
 # a side band or from its own corridor. The few macro, strobe and test taps
 # may start anywhere, because only the tree's trunk is early enough.
-# The column is the ten banks alone. With the spare RAM counted, it
-# reached the core's east edge, the east band lost its side, and balance
-# taps for its registers were drawn from west-band tree nets across the
-# column (0.73 pF and 1.3 ns on one branch, run R20).
-set column_x0 1e12
-set column_x1 -1e12
-foreach macro $macros {
-  if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
-    continue
-  }
-  set box [$macro getBBox]
-  set column_x0 [expr {min($column_x0, [$box xMin])}]
-  set column_x1 [expr {max($column_x1, [$box xMax])}]
-}
+# The column is the ten banks alone (see the tree section above).
 set corridor_reach [expr {40 * $dbu_per_um}]
-
-proc column_side {x} {
-  global column_x0 column_x1
-  return [expr {$x < $column_x0 ? "west" : ($x > $column_x1 ? "east" : "column")}]
-}
 
 proc reachable {side x y px py} {
   global corridor_reach
@@ -694,6 +854,14 @@ proc drop_tap {point} {
   }
 }
 
+# Taps are sized down to their loads once they are hung. A repeater on a
+# long branch keeps sg13g2_buf_8, as on run R28, since it drives another
+# buffer and no register clock pin.
+set tap_sizes {sg13g2_buf_4 40.0 sg13g2_buf_8 1e9}
+proc tap_buffers {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {expr {[regexp {^clk(tap|rep|pad)_} [$inst getName]] ? $inst : [continue]}}]
+}
+
 # Tap estimates miss by up to a few tenths of a nanosecond where many
 # points move at once, so the balance is measured and corrected in rounds,
 # each against the mean that the round before left. Where the nearest
@@ -733,6 +901,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     lengthen_tap [list $point] $estimate $target $output $name
     incr index
   }
+  estimate_parasitics -placement
+  puts "Tap buffer sizes: [size_to_load [tap_buffers] $tap_sizes]"
   estimate_parasitics -placement
 }
 
@@ -794,6 +964,8 @@ foreach {mux clock name} [list $hrx_mux hrx_clk hrx_mux $spi_mux spi_sck spi_mux
   puts "Test clock tap $name: [lengthen_tap $pins $estimate $target $output $name] buffers added"
 }
 
+estimate_parasitics -placement
+puts "Tap buffer sizes: [size_to_load [tap_buffers] $tap_sizes]"
 estimate_parasitics -placement
 
 # ============================================================================

@@ -32,7 +32,7 @@ FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
 
 def origin(name, master):
-    if re.match(r"^cgate_\d+$", name):
+    if re.match(r"^cgate_\d+(_\d+)?$", name):
         return "inferred clock gates"
     for kind, pattern in MASTER_RULES:
         if re.match(pattern, master):

@@ -37,7 +37,7 @@ GRID_CHECKS = [
     ("macros",          "macros",          None,  ("macros",)),
 ]
 RTL_GATE = re.compile(r"^u_\S*\.u_gate\w*\.u_cell$")
-INFERRED_GATE = re.compile(r"^cgate_\d+$")
+INFERRED_GATE = re.compile(r"^cgate_\d+(_\d+)?$")
 
 # Flow and synthesis cells
 LOGIC_KINDS = [

@@ -30,7 +30,7 @@ NAME_RULES = [
     ("ECO clock buffers", r"^eco_\d+_clock_\d+$"),
     ("repair buffers", r"^(wire|split|fanout|rebuffer|max_cap|max_length|load_slew|buffer|hold)\d+$"),
 ]
-INFERRED_GATE = re.compile(r"^cgate_\d+$")
+INFERRED_GATE = re.compile(r"^cgate_\d+(_\d+)?$")
 PURPOSES = ["trunk", "leaves", "gate trunk", "gate leaves", "inferred gate trunk", "inferred gate leaves",
             "balance taps", "offset taps",
             "test taps", "clock inverters", "delay cells", "dummy loads", "repair buffers",

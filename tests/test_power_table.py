@@ -204,3 +204,17 @@ def test_compare_with_unreadable_file_fails(tmp_path):
     code, output, _ = run(tmp_path, streaming, bist, "--compare", str(garbage))
     assert code == 1, output
     assert "no table 'Core power by part (mW)'" in output
+
+
+def test_cluster_copy_of_inferred_gate_counts_as_inferred(tmp_path):
+    streaming = window(tmp_path, "streaming")
+    bist = window(tmp_path, "bist")
+    for folder in (streaming, bist):
+        instances = folder / "power" / "instances.tsv"
+        instances.write_text(instances.read_text().replace("cgate_0\t", "cgate_0_1\t"))
+    layout = tmp_path / "layout.txt"
+    with open(LAYOUT) as handle:
+        layout.write_text(handle.read().replace("inst cgate_0 ", "inst cgate_0_1 "))
+    code, output, _ = run(tmp_path, streaming, bist, layout=layout)
+    assert code == 0, output
+    assert row(output, "  inferred clock gates") == ["0.05", "0.04"]

@@ -85,6 +85,14 @@ def test_inferred_gate_subtree_is_classified(tmp_path):
     assert "  gate trunk " not in output
 
 
+def test_cluster_copy_of_inferred_gate_is_classified(tmp_path):
+    database = tree_database(tmp_path, lambda text: text.replace("u_core.u_gate.u_cell", "cgate_0_1"))
+    code, output, _ = report(tmp_path, database)
+    assert code == 0, output
+    assert "clock gates: 0 from the RTL, 1 inferred at synthesis" in output
+    assert row(output, "inferred gate leaves")[3:4] == ["1"]
+
+
 def test_unknown_tree_cell_fails(tmp_path):
     database = tree_database(tmp_path, lambda text: text.replace("clktap_balance_1_0", "spare_buffer_0"))
     code, output, _ = report(tmp_path, database)
