@@ -162,8 +162,13 @@ $miso_inverter disconnect
 # of its registers' and its enable lost as much against their own D. Each
 # inferred gate is copied here, one copy for every cluster of at most 8
 # registers, placed at the cluster's middle and sharing the gate's clock,
-# enable and scan enable. Below a copy the builder then puts one buffer,
-# and the gate clocks come about 0.55 ns ahead of their registers.
+# enable and scan enable. Below a copy the builder still builds two
+# buffer levels, and the gate clocks came 0.57 ns ahead of their registers
+# on the trials of run R29. With the freed registers gated again and the
+# trunk sized, global route then read hold -0.484 ns at slow, beyond the
+# detailed route's bar, so the copies are left off by default
+# (CTS_GATE_COPIES=1 makes them).
+set gate_copies_on [expr {[info exists ::env(CTS_GATE_COPIES)] ? $::env(CTS_GATE_COPIES) : 0}]
 set gate_cluster_size 8
 
 proc clusters {iterms size} {
@@ -188,7 +193,7 @@ set gate_copies 0
 set gates_split 0
 foreach gate [$block getInsts] {
   set name [$gate getName]
-  if {![regexp {^cgate_\d+$} $name]} {
+  if {!$gate_copies_on || ![regexp {^cgate_\d+$} $name]} {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -224,9 +229,11 @@ foreach gate [$block getInsts] {
   incr gates_split
 }
 puts "Clock gates split by cluster: $gates_split, copies added: $gate_copies"
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-estimate_parasitics -placement
+if {$gate_copies > 0} {
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ============================================================================
 # Trees
@@ -532,9 +539,11 @@ estimate_parasitics -placement
 # most 200 um and a few buffer inputs, and sizing it from its deepest level
 # up lets each level see the smaller inputs below it. The trunk keeps
 # sg13g2_buf_8 at least: with sg13g2_buf_4 allowed there, the port
-# registers' mean insertion rose from 3.0 to 3.7 ns. CTS_TRUNK_SIZED=0
-# keeps the builder's sizes.
-set trunk_sized [expr {[info exists ::env(CTS_TRUNK_SIZED)] ? $::env(CTS_TRUNK_SIZED) : 1}]
+# registers' mean insertion rose from 3.0 to 3.7 ns. The sized trunk
+# clocks the registers about 0.24 ns later, and on the trials of run R29 the
+# DQ capture registers then missed hold at global route, so the builder's
+# sizes stay by default (CTS_TRUNK_SIZED=1 sizes the trunk).
+set trunk_sized [expr {[info exists ::env(CTS_TRUNK_SIZED)] ? $::env(CTS_TRUNK_SIZED) : 0}]
 if {$trunk_sized} {
   set not_trunk [dict create]
   foreach buffer [concat $leaves $gated] {
@@ -856,10 +865,20 @@ proc drop_tap {point} {
 
 # Taps are sized down to their loads once they are hung. A repeater on a
 # long branch keeps sg13g2_buf_8, as on run R28, since it drives another
-# buffer and no register clock pin.
+# buffer and no register clock pin. Their power effect stayed within the
+# trials' noise, so they keep sg13g2_buf_8 unless CTS_TAP_SIZED=1.
 set tap_sizes {sg13g2_buf_4 40.0 sg13g2_buf_8 1e9}
+set taps_sized [expr {[info exists ::env(CTS_TAP_SIZED)] ? $::env(CTS_TAP_SIZED) : 0}]
 proc tap_buffers {} {
   return [lmap inst [[ord::get_db_block] getInsts] {expr {[regexp {^clk(tap|rep|pad)_} [$inst getName]] ? $inst : [continue]}}]
+}
+
+proc size_taps {} {
+  global taps_sized tap_sizes
+  if {$taps_sized} {
+    puts "Tap buffer sizes: [size_to_load [tap_buffers] $tap_sizes]"
+    estimate_parasitics -placement
+  }
 }
 
 # Tap estimates miss by up to a few tenths of a nanosecond where many
@@ -902,8 +921,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     incr index
   }
   estimate_parasitics -placement
-  puts "Tap buffer sizes: [size_to_load [tap_buffers] $tap_sizes]"
-  estimate_parasitics -placement
+  size_taps
 }
 
 # ============================================================================
@@ -965,8 +983,7 @@ foreach {mux clock name} [list $hrx_mux hrx_clk hrx_mux $spi_mux spi_sck spi_mux
 }
 
 estimate_parasitics -placement
-puts "Tap buffer sizes: [size_to_load [tap_buffers] $tap_sizes]"
-estimate_parasitics -placement
+size_taps
 
 # ============================================================================
 # Host output delay

@@ -8,12 +8,12 @@
 
 # Registers that keep a free clock: port and macro register groups that the
 # clock report judges, the hrx_clk and spi_sck logic, the host FIFOs, and
-# every synchronizer and reset stage (specification, section 8.1). The
-# schedulers' cycle_ce and the completion queue's look-ahead word keep a
-# free clock too: their enables come from across the chip, and behind a
-# gate, whose clock runs a gate and a buffer ahead of its registers', the
-# cycle_ce enable missed by 0.81 ns at global route and the look-ahead
-# word's by up to 0.04 ns under the detailed route's bar.
+# every synchronizer and reset stage (specification, section 8.1). A gate's
+# clock arrives some 0.8 ns ahead of its registers', and the enables of the
+# schedulers' cycle and die state, the channels' bank write words and the
+# completion queue's look-ahead word come from across the chip: behind
+# gates they kept the first closing run of R28 below the detailed route's
+# setup bar (cgate_104/GATE at -0.507 ns with global-route parasitics).
 set ::gate_min_registers 2
 set ::gate_kept_free {
   u_core.u_chan_a.u_phy.*
@@ -27,7 +27,11 @@ set ::gate_kept_free {
   u_core.u_spare.*
   u_core.g_core_reset*
   u_core.u_cfg.wp_n*
-  u_core.u_chan_?.u_sched.cycle_ce*
+  u_core.u_chan_?.u_sched.cycle_*
+  u_core.u_chan_?.u_sched.die_state*
+  u_core.u_chan_?.u_sched.busy_action*
+  u_core.u_chan_?.u_sched.poll_timer*
+  u_core.u_chan_?.bank_wdata*
   u_core.u_cpl.ahead_word*
   *sync*
 }
@@ -101,7 +105,6 @@ proc infer_clock_gates {} {
 set ::change_enable_map [file join [file dirname [file normalize [info script]]] change_enable.v]
 set ::change_enabled {
   u_core.u_slots.slot_state
-  u_core.u_slots.own_*
   u_core.u_chan_?.u_sched.timeout_load
   u_core.g_queue*.u_queue.count
   u_core.u_cpl.errors
