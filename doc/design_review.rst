@@ -718,7 +718,8 @@ misses the 33.0 mW of R48.
      - moderate
      - The project has no pattern generator. Capture through a gate follows
        its enable, as it already did behind the RTL's gates.
-     - Not covered by a capture simulation. Listed as a weakness.
+     - ``make capture-check`` on the final netlist against the ungated
+       synthesized netlist, every chain register compared.
    * - R43
      - BIST registers gated at speed launch late into macro pins clocked
        0.8 to 1.5 ns early, and the BIST pass of bank 4 must be measured.
@@ -883,3 +884,110 @@ misses the 33.0 mW of R48.
        list. The registers at the BIST pins keep a free clock.
      - Sign-off setup and hold in bist mode, memory BIST over SPI on the
        final netlist.
+
+Second power recovery review
+============================
+
+The plan of the second attempt at the power target (specification,
+section 7.5) was worked through from the requirements and the plan alone,
+with concrete cases for a re-gated register against a reset in
+mid-traffic, scan shift and capture through cloned gates, a bank port
+group under one gate in the clock report, memory BIST at speed, hold at
+the gated subtrees and the enables of gates moved near their registers.
+Findings R64 to R72 are listed below. The trials that followed are in
+``runs/R29_trials.rst`` and the closing run in ``runs/R29.rst``. The
+closing run builds run R28's gates and free registers, so the findings
+on gate copies and re-gated registers are covers of the trials, not of
+the signed-off chip. No RTL was changed, so the reset cases gave no new
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R64
+     - The builder gives every gated clock net an H-tree of two buffer
+       levels, even for two sinks, so a copy made before the tree still
+       leads its registers by most of the subtree delay.
+     - serious
+     - Measured on the trials: the copies brought the lead from 0.8 to
+       0.57 ns. Collapsing the subtree to one buffer made the gated
+       registers early and hold repair gave up (trial t3). The copies stay
+       off by default.
+     - Trials t1 to t3 in ``runs/R29_trials.rst``. Not met by the
+       plan.
+   * - R65
+     - A copy driving eight register clock pins and cluster wire directly
+       would exceed the 150 ps clock pin slew, and sg13g2_slgcp_1 has one
+       size.
+     - serious
+     - The builder keeps a buffer level below each copy, so no copy drives
+       register pins. No register clock pin exceeded 150 ps at typical on
+       the trials.
+     - Tree stage of trials t1 and t2. Sign-off clocks check on the
+       closing run (copies off).
+   * - R66
+     - Enables from across the chip keep too little margin at GATE even
+       with the lead at one gate and one buffer delay.
+     - serious
+     - Each re-gated set was timed at global route. Channel B's cycle_ce
+       (-0.806 ns) and the look-ahead word (+0.009 ns) stayed free on trial
+       t2, and the closing run keeps run R28's free list. A registered
+       early enable in the RTL was not made.
+     - Global-route setup, including every GATE pin, on trials t1 and t2.
+       Sign-off slack with its clock-gating checks on the closing run.
+   * - R67
+     - The plan did not say whether the copies' registers are balanced
+       against the free registers at their level, which moves setup on
+       the bank write word paths and hold in func and shift.
+     - moderate
+     - The builder balances them coarsely as before (section 8.1), and
+       hold repair at the tree stage and in the ECO covers the rest. On
+       trial t2 hold at global route read -0.484 ns at slow, not traced
+       further.
+     - Hold at global route of the trials. Sign-off hold in every mode on
+       the closing run (copies off).
+   * - R68
+     - Copies add pins to enable and scan_en nets after placement's
+       repair, over the fanout limit of 8.
+     - moderate
+     - Design repair runs after the copies, and the global-route stage
+       repairs the scan_en tree with scan_en free of case analysis and
+       stops detailed routing above 1.0 ns on that tree.
+     - Sign-off electrical check. Scan_en line before detailed route in
+       ``runs/R29.rst``.
+   * - R69
+     - One gate at the root of a bank port group leads the group by its
+       subtree delay, and its change enable compares about 26 bits that
+       arrive over the crossbar's request hop.
+     - serious
+     - The row was dropped from the plan. Bank port registers keep a free
+       clock.
+     - Tree-stage stop on a judged register behind an inferred gate.
+   * - R70
+     - Gating a bank port group would put the BIST pin registers behind a
+       gate and contradict the free list of section 8.1.
+     - moderate
+     - Dropped with R69.
+     - As R69.
+   * - R71
+     - A balance round that moves or resizes a gate shifts its GATE check
+       after the last timing repair, and the gate cannot be sized.
+     - minor
+     - The ECO's setup and hold repair in every mode and corner follows
+       the balance, and a round that loses setup is undone by its guard.
+     - ECO table in ``runs/R29.rst``. Sign-off slack.
+   * - R72
+     - Registers of the two netlists of the capture check need not share
+       names, and an unmatched register could drop out unnoticed.
+     - minor
+     - The check matches by instance name, then by the register on the Q
+       net, and one unnamed flop by the registers at its D input. Any
+       register left unmatched fails the check.
+     - ``make capture-check``, seen to fail on a renamed register and on a
+       gate tied open. R42 is covered by it.

@@ -717,6 +717,43 @@ The gates are open in about a tenth of the cycles, which gives back 2.18 mW
 in the gated registers, and the trunk kept its sg13g2_buf_16 (section 8.1).
 The BIST pass of bank 4 fell by 10.34 mW.
 
+A second attempt gave each inferred gate a clock near its registers, so
+that the registers left free on run R28 for their enables could be gated
+again, and sized the trunk and taps to their loads. It changed no RTL.
+Its plan and the saving estimated for each change at global route, with
+OpenSTA on the stage's parasitics and the activity of sign-off's power
+check, are given below (``runs/R29_trials.rst``).
+
+=====================================  ==============================================  ================
+Change                                 Where                                           Saving, estimate
+=====================================  ==============================================  ================
+Gate copies                            clock tree: one copy of each inferred gate for  with the next
+                                       every cluster of at most 8 registers, at the    row, 1.6 mW
+                                       cluster (97 copies of 59 gates)
+Freed registers gated again            synthesis: die state, busy action, poll timer,  see above
+                                       bank write words, slot owners (cycle_ce and
+                                       look-ahead word stay free)
+Trunk sized to its loads               clock tree: sg13g2_buf_8 up to 85 fF            1.6 mW
+Taps sized down to their loads         clock tree: sg13g2_buf_4 up to 40 fF            within noise
+Bank port groups under one gate        dropped in review (design review R69, R70)      none
+Total                                                                                  3.2 mW
+=====================================  ==============================================  ================
+
+Its best trial estimated 31.78 mW at global route, against 35.02 mW for
+run R28 with the same estimator, which puts the final figure near
+32.3 mW. It met the detailed route's setup bar (+0.053 ns) but read hold
+-0.484 ns at slow on the DQ capture registers, clocked 0.24 ns later by
+the sized trunk, and -0.314 ns at fast on a gated decoder register, both
+beyond the detailed route's hold bar. The copies also led their
+registers by 0.57 ns, not one gate delay, because the builder keeps two
+buffer levels below every gate. The attempt was therefore not taken to
+the closing run. Run R29 builds run R28's gates and free registers, with
+the fixes of run R28's misses, and the copies and sizings stay in the tree
+script behind switches that are off (section 8.1). Reaching the target
+needs the enables from across the chip registered a cycle early in the
+RTL, or the builder kept from building below the copies, and the sized
+trunk's later insertion allowed for at the DQ capture registers.
+
 
 8 Clock trees
 =============
@@ -815,7 +852,14 @@ tree stage, but it spread the branches, took 35 more balance taps, and on
 the routed chip left bank port gates on long taps late by up to 0.198 ns
 at slow after the balance's rounds, which no bypass or larger leaf could
 bring in (``runs/R28_trials.rst``). Leaves keep their rule (sg13g2_buf_4
-to 40 fF), and the balance and offset taps stay sg13g2_buf_8. The power
+to 40 fF), and the balance and offset taps stay sg13g2_buf_8. The tree
+script can copy each inferred gate per cluster of 8 registers, size the
+trunk and size the taps down (``CTS_GATE_COPIES``, ``CTS_TRUNK_SIZED`` and
+``CTS_TAP_SIZED``), and leaves all three off for the reasons of section
+7.5. A builder buffer whose loads all lie across the bank column from it
+is moved to their middle, because the builder's branch points that fall
+inside the column are legalised to its edge, and on run R28 three such
+trunk nets clocked registers 1.2 mm away at 264 ps. The power
 grid is still signed off at the highest of the three windows, the BIST
 pass of one macro, and keeps its design load of section 7.2.
 
