@@ -218,3 +218,17 @@ def test_cluster_copy_of_inferred_gate_counts_as_inferred(tmp_path):
     code, output, _ = run(tmp_path, streaming, bist, layout=layout)
     assert code == 0, output
     assert row(output, "  inferred clock gates") == ["0.05", "0.04"]
+
+
+def test_eco_timing_buffers_count_as_repair_buffers(tmp_path):
+    streaming = window(tmp_path, "streaming")
+    bist = window(tmp_path, "bist")
+    for folder in (streaming, bist):
+        instances = folder / "power" / "instances.tsv"
+        instances.write_text(instances.read_text().replace("wire7\t", "eco_1_stage_7\t"))
+    layout = tmp_path / "layout.txt"
+    with open(LAYOUT) as handle:
+        layout.write_text(handle.read().replace("inst wire7 ", "inst eco_1_stage_7 "))
+    code, output, _ = run(tmp_path, streaming, bist, layout=layout)
+    assert code == 0, output
+    assert "eco_1_stage_7" not in output
