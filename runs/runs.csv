@@ -28,3 +28,9 @@ R28-t3,2026-12-23,42c416f-,cts,-0.428,-1.981,-0.192,,,,,power trial: change enab
 R28-c1,2026-12-23,42c416f,groute,-0.507,,0.045,0,,,,first call of the closing run: stopped at the detailed route's setup bar on cross-chip gate enables (cgate_104/GATE)
 R28-c2,2026-12-23,c356730,eco,0.049,,-0.015,0,0,,,second call: passed the bar (+0.144 ns); balance stuck at 0.198 ns at slow (late gates on long taps from the sized trunk); ECO failed; stand-in streaming core 33.68 mW, bank 4 BIST 44.17 mW; stopped
 R28,2026-12-23,5c47beb,signoff,-0.094,-0.3,-0.039,0,0,41749,57.6,closing run of the power recovery with the builder's buf_16 trunk (DROUTE_SETUP_BAR=0.0 at +0.021 ns): SIGNOFF FAIL, 20 pass, failed antenna/slack/clocks/electrical after the ECO failed (its round hurt ahead_word to -1.02 ns), open the four tool rows; clock report 0.152/0.128/0.118 ns; stand-in streaming core 35.30 mW (R27 44.06), bank 4 BIST 45.80 mW (R27 56.14); 148 inferred gates
+R29-t1,2026-12-23,470193a-,groute,-0.806,,-0.217,3,,,,power trial: freed registers gated again with gate copies per cluster of 8 (97 copies of 59 gates); trunk and taps sized; column fix; estimate 30.95 mW at the tree stage and 31.13 mW at global route; cgate_104/GATE -0.806 ns
+R29-t1b,2026-12-23,470193a-,groute,-0.307,,-0.018,1,,,,power trial: t1 with the builder's trunk; estimate 32.35 mW at global route
+R29-t2,2026-12-23,470193a,groute,0.053,0,-0.484,1,,,,power trial: t1 with cycle_ce and ahead_word free and taps only sized down; tree-stage spread 0.099 ns; estimate 31.78 mW at global route; hold -0.484 ns slow at the DQ capture registers and -0.314 ns fast beyond the detailed route's bar; not taken further
+R29-t2b,2026-12-23,470193a-,groute,-0.229,,-0.836,0,,,,power trial: t2 with the builder's trunk; estimate 33.40 mW at global route
+R29-t3,2026-12-23,470193a-,cts,-0.224,,-0.642,,,,,power trial: t2 with each gate copy's subtree collapsed to one buffer; hold repair gave up; rejected
+R29,2026-12-23,fef5823,signoff,0.101,0,0.040,0,0,41689,57.6,"closing run: run R28's gates and free registers with the ECO; scan_en; column and balance fixes; global route +0.151 ns at the project's +0.05 ns bar; balance 0.256 -> 0.091 ns in two rounds; ECO clean in one round; SIGNOFF OPEN, 24 pass, open only the four tool rows; clock report 0.123/0.078/0.073 ns; stand-in streaming core 35.72 mW (goal 33.0 fails), bank 4 BIST 46.22 mW"
