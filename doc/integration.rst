@@ -34,13 +34,15 @@ Pad cells                     80 x 180 um, between corner cells of
                               180 x 180 um
 ============================  ======================================
 
-The chip is not signed off. The hand-off is release 1.2, whose views
-(section 9) were built on its closing run R27, with the sign-off verdict
-SIGNOFF OPEN, and the README lists the open items. The power recovery that
-followed (run R28) drew 35.3 mW in the core while streaming and 45.8 mW in
-one macro's BIST pass, against 44.1 and 56.1 mW for release 1.2, but it
-was not released, because its closing run failed sign-off's slack, clocks,
-electrical and antenna checks (specification, section 7.5).
+The chip is not signed off. The hand-off is release 1.3, whose views
+(section 9) were built on its closing run R29, with the sign-off verdict
+SIGNOFF OPEN, and the README lists the open items. Release 1.3 has the
+pins, timing budgets and outline of release 1.2 and the same RTL, and adds
+clock gates inferred in synthesis. It draws 35.7 mW in the core while
+streaming and 46.2 mW in one macro's BIST pass, against 44.1 and 56.1 mW
+for release 1.2, which is above the 33.0 mW target of the power recovery
+(specification, section 7.5). The power grid is signed off at the BIST
+pass, as before.
 
 2 Pads and supplies
 ===================

@@ -534,20 +534,20 @@ in the BIST the macros draw more, because the BIST data pins of all eleven
 macros toggle and one macro is accessed in every cycle. The power, IR drop
 and current density are therefore taken over the streaming window, over
 the whole BIST run and over one macro's BIST pass, and the grid is signed
-off at the highest of them. The measured figures of run R28 are given
+off at the highest of them. The measured figures of run R29 are given
 below, in mW, at the typical corner (run R20's were 57.3, 61.5 and 69.2 mW
 in the core, before the clock gates of section 8.1).
 
 ===================  ===========  ===========  ===========
 Window               Core         Pads         Total
 ===================  ===========  ===========  ===========
-Streaming peak       35.3         131.0        166.3
-Whole BIST run       38.3         33.2         71.5
-BIST pass of bank 4  45.8         28.9         74.7
+Streaming peak       35.7         131.0        166.7
+Whole BIST run       38.7         33.2         71.9
+BIST pass of bank 4  46.2         28.9         75.1
 ===================  ===========  ===========  ===========
 
 The BIST pass of one macro is the peak of the core, and the grid carries
-1.25 x 45.8 = 57.3 mW in the core (backend document, section 10). It was
+1.25 x 46.2 = 57.8 mW in the core (backend document, section 10). It was
 designed for run R20's 86.5 mW and keeps that design.
 
 The estimate below is for the typical corner at 1.2 V and 133.3 MHz. It
@@ -571,8 +571,8 @@ Total                                                                           
 
 This is an estimate. The grid was designed for 1.25 x 27.8 = 34.7 mW,
 which is 28.9 mA per rail at 1.2 V. The measured core power of the
-streaming window on run R28, 35.3 mW, is 27% above the estimate. Its clock
-tree draws 19.5 mW against the 19.6 mW estimated for the whole clock
+streaming window on run R29, 35.7 mW, is 28% above the estimate. Its clock
+tree draws 19.9 mW against the 19.6 mW estimated for the whole clock
 network, and its registers 12.1 mW (section 7.5). The SRAM figure above is the better one, because the
 power check loses most of the SRAM access energy at low duty (backend
 document, section 10.2).
@@ -753,6 +753,26 @@ script behind switches that are off (section 8.1). Reaching the target
 needs the enables from across the chip registered a cycle early in the
 RTL, or the builder kept from building below the copies, and the sized
 trunk's later insertion allowed for at the DQ capture registers.
+
+The closing run R29 of release 1.3 measured the chip as built on the
+stand-in at the typical corner, as given below in mW
+(``runs/R29_power_table.txt``).
+
+====================  ==========  ==========  ==========  ==========  ==========
+Part                  Streaming,  Streaming,  Streaming,  Whole BIST  Bank 4
+                      run R27     run R28     run R29     run R29     BIST, R29
+====================  ==========  ==========  ==========  ==========  ==========
+Free registers        16.00       8.31        8.31        8.45        8.64
+Gated registers       1.58        3.76        3.76        2.34        2.53
+Clock tree            22.28       19.47       19.88       19.19       19.20
+Other logic           4.05        3.61        3.61        1.87        1.92
+Macros                0.16        0.16        0.16        6.84        13.93
+Core                  44.06       35.30       35.72       38.70       46.22
+====================  ==========  ==========  ==========  ==========  ==========
+
+The streaming core power is 2.72 mW over the target and 8.34 mW below
+release 1.2, and the BIST pass of bank 4 is 9.92 mW below it. The tree
+drew 0.41 mW more than on run R28, for the routed balance's extra taps.
 
 
 8 Clock trees
@@ -1037,14 +1057,14 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            35.30 mW core, 166.3 mW in all
-                                                                                           (R28 stand-in)
-IR drop                                        signoff ir at the peak power                0.658% VSS streaming, 0.762% VSS
-                                                                                           BIST of bank 4 (R28 stand-in)
-Current density                                project script on signoff's current files   54.8% worst judged class at
-                                                                                           1.25 x (R28 stand-in)
-BIST power                                     project power run on the BIST workload      38.28 mW core whole run, 45.80 mW
-                                                                                           bank 4 pass (R28 stand-in)
+Peak power                                     signoff power on the peak window            35.72 mW core, 166.7 mW in all
+                                                                                           (R29 stand-in)
+IR drop                                        signoff ir at the peak power                0.629% VSS streaming, 0.746% VSS
+                                                                                           BIST of bank 4 (R29 stand-in)
+Current density                                project script on signoff's current files   52.4% worst judged class at
+                                                                                           1.25 x (R29 stand-in)
+BIST power                                     project power run on the BIST workload      38.70 mW core whole run, 46.22 mW
+                                                                                           bank 4 pass (R29 stand-in)
 Clock insertion, macro clock offset            clock tree run and its script's report      no run recorded
 Read throughput                                workload run, ``read_mbps``                 no run recorded
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes
