@@ -1018,38 +1018,40 @@ drop maps of this section from the stand-in runs' sign-off folders with
 ``scripts/grid_report.py`` and ``scripts/drop_map.py``, and ``make
 power-table`` (``scripts/power_table.py``) splits the core power by part.
 ``make signoff`` runs both on every full run. The figures of the
-subsections are those of run R28, the closing run of the power recovery,
-and are recorded in ``runs/R28_grid.rst`` and
-``runs/R28_power_table.txt``. The ECO of run R28 ended ``ECO FAILED`` and
-kept the balanced database, so its final database and the stand-in copy
-carry no ECO repair (``runs/R28.rst``).
+subsections are those of run R29, the closing run of release 1.3, and are
+recorded in ``runs/R29_grid.rst`` and ``runs/R29_power_table.txt``. The
+ECO of run R29 ended ``ECO CLEAN`` and kept its first round
+(``9_eco_1``), so its final database and the stand-in copy carry the
+ECO's repair (``runs/R29.rst``).
 
-The main figures of runs R25, R27 and R28 are compared below.
+The main figures of runs R27, R28 and R29 are compared below.
 
 =====================================  ==================  ==================  ==================
-Figure (stand-in, typical corner)      Run R25             Run R27             Run R28
+Figure (stand-in, typical corner)      Run R27             Run R28             Run R29
 =====================================  ==================  ==================  ==================
-Core power: streaming, BIST, bank 4    44.24, 48.61,       44.06, 48.44,       35.30, 38.28,
-                                       56.32 mW            56.14 mW            45.80 mW
-Core power at 1.25 times, bank 4       70.40 mW            70.18 mW            57.25 mW
-Clock tree power, streaming            22.45 mW (21.82     22.28 mW (21.65     19.47 mW (17.38
+Core power: streaming, BIST, bank 4    44.06, 48.44,       35.30, 38.28,       35.72, 38.70,
+                                       56.14 mW            45.80 mW            46.22 mW
+Core power at 1.25 times, bank 4       70.18 mW            57.25 mW            57.77 mW
+Clock tree power, streaming            22.28 mW (21.65     19.47 mW (17.38     19.88 mW (17.83
                                        ahead of gates)     ahead of gates)     ahead of gates)
-Worst static drop at window power      0.972% VSS,         0.966% VSS,         0.762% VSS,
+Worst static drop at window power      0.966% VSS,         0.762% VSS,         0.746% VSS,
                                        bank 4's BIST pass  bank 4's BIST pass  bank 4's BIST pass
-Worst static drop at 1.25 times        1.214%              1.208%              0.952%
-Worst judged current density, 1.25 x   48.2% (Metal1       48.2% (Metal1       54.8% (Metal1
-                                       rails, VDD)         rails, VDD)         rails, VSS)
+Worst static drop at 1.25 times        1.208%              0.952%              0.932%
+Worst judged current density, 1.25 x   48.2% (Metal1       54.8% (Metal1       52.4% (Metal1
+                                       rails, VDD)         rails, VSS)         rails, VSS)
 =====================================  ==================  ==================  ==================
 
 The clock gates inferred at synthesis and the change enables
-(specification, section 8.1) cut the core power of run R28 by 8.76 mW in
-the streaming window and by 10.34 mW in the BIST pass of bank 4 (section
-10.2). That pass is still the peak of the core. The static drop fell by
-21% to 39% in every window and on both rails, against 18% to 21% for the
-core power, and its worst nodes moved beside banks 4 and 5 (section 10.3).
-The worst judged current density rose from 48.2% to 54.8% of the LEF
-limit, on a VSS follow-pin in the corridor between banks 4 and 5 (section
-10.4).
+(specification, section 8.1) cut the core power of run R29 against run
+R27 by 8.34 mW in the streaming window and by 9.92 mW in the BIST pass of
+bank 4 (section 10.2). That pass is still the peak of the core. The
+static drop fell by 23% to 41% in every window and on both rails, against
+18% to 20% for the core power. Against run R28 the core drew 0.42 mW
+more in every window, mostly in the clock balance's extra taps and
+delays. The worst drop at 1.25 times still fell from 0.952% to 0.932%,
+and the worst nodes moved (section 10.3). The worst judged current density fell from 54.8% to
+52.4% of the LEF limit, on the same VSS follow-pin in the corridor
+between banks 4 and 5 (section 10.4).
 
 10.1 Workload windows
 ---------------------
@@ -1074,7 +1076,7 @@ are spread over all eleven macros and largely lost (section 10.2), so the
 BIST is also judged over one macro's pass. A pass takes 2,570 cycles
 (19.3 us), the passes run in macro order, and the last ends just before
 ``bist_end_ns``, which puts bank 4's pass at about 168.5 to 187.8 us. The
-power check confirms the window on run R28: bank 4 draws 6.96 mW in it and
+power check confirms the window on run R29: bank 4 draws 6.96 mW in it and
 every other bank 0.754 mW. Bank 4 is one of the two banks nearest the
 middle of the core (y = 1,109 to 1,228 um, the middle at 1,293 um). The
 passes of the other ten macros were not run as windows of their own.
@@ -1083,51 +1085,54 @@ passes of the other ten macros were not run as windows of their own.
 10.2 Power by group
 -------------------
 
-The power check's own groups are given below for each window of run R28,
-in mW, with run R27's streaming and bank 4 windows beside them. The
-registers and the clock tree are split at the clock gates by
+The power check's own groups are given below in mW, for each window of
+run R29, with the streaming and bank 4 windows of runs R27 and R28 beside
+them. The registers and the clock tree are split at the clock gates by
 ``scripts/grid_report.py``, and its instance sums agree with the power
 check's groups to within 0.05 mW.
 
-==========================  =========  =========  =========  =========  =========
-Group                       Streaming  Streaming  BIST       Bank 4     Bank 4
-Run                         R27        R28        R28        R27        R28
-==========================  =========  =========  =========  =========  =========
-Core logic                  21.63      15.67      12.69      20.00      13.11
-   gated registers          1.58       3.76       2.35       1.35       2.53
-   free registers           16.00      8.31       8.45       16.66      8.63
-   other logic              4.05       3.61       1.89       1.98       1.94
-Clock tree                  22.28      19.47      18.75      22.21      18.75
-   ahead of the gates       21.65      17.38      17.35      21.61      17.35
-   clock gates              0.52       0.89       0.83       0.51       0.83
-   behind the gates         0.10       1.20       0.57       0.09       0.57
-Macros                      0.16       0.16       6.84       13.93      13.93
-Core                        44.06      35.30      38.28      56.14      45.80
-Pads                        130.99     130.99     33.22      28.91      28.91
-Total                       175.05     166.30     71.50      85.05      74.71
-Core at 1.25 x              55.08      44.13      47.85      70.18      57.25
-==========================  =========  =========  =========  =========  =========
+==========================  =========  =========  =========  =========  =========  =========  =========
+Group                       Streaming  Streaming  Streaming  BIST       Bank 4     Bank 4     Bank 4
+Run                         R27        R28        R29        R29        R27        R28        R29
+==========================  =========  =========  =========  =========  =========  =========  =========
+Core logic                  21.63      15.67      15.68      12.67      20.00      13.11      13.08
+   gated registers          1.58       3.76       3.76       2.34       1.35       2.53       2.53
+   free registers           16.00      8.31       8.31       8.45       16.66      8.63       8.64
+   other logic              4.05       3.61       3.61       1.87       1.98       1.94       1.92
+Clock tree                  22.28      19.47      19.88      19.19      22.21      18.75      19.20
+   ahead of the gates       21.65      17.38      17.83      17.80      21.61      17.35      17.80
+   clock gates              0.52       0.89       0.89       0.83       0.51       0.83       0.83
+   behind the gates         0.10       1.20       1.17       0.57       0.09       0.57       0.57
+Macros                      0.16       0.16       0.16       6.84       13.93      13.93      13.93
+Core                        44.06      35.30      35.72      38.70      56.14      45.80      46.22
+Pads                        130.99     130.99     130.99     33.22      28.91      28.91      28.91
+Total                       175.05     166.30     166.71     71.93      85.05      74.71      75.13
+Core at 1.25 x              55.08      44.13      44.65      48.38      70.18      57.25      57.77
+==========================  =========  =========  =========  =========  =========  =========  =========
 
-In the streaming window the core drew 8.76 mW less than on run R27. The
+In the streaming window the core drew 8.34 mW less than on run R27. The
 free registers drew 7.69 mW less, because many of them now sit behind the
 gates inferred at synthesis, which stop their clock in the cycles in which
 they hold their value. The change enables give such an enable to idle
 registers that had none in the RTL. The power table counts 5,012 of the
 6,607 registers behind a gate, against 3,622 of 6,610 on run R27, and the
-gated registers drew 2.18 mW more.
-In the clock tree, the free registers' leaves drew 2.80 mW less and the
-trunk 1.71 mW less, while the 148 inferred gates and their subtrees added
-1.49 mW, and the tree as a whole fell by 2.81 mW. The grid report's split
-therefore puts 1.20 mW of the tree behind the gates, against 0.10 mW on
-run R27. The streaming core power is 2.30 mW above the 33.0 mW target of
-the specification, section 7.5, and ``make power-table`` fails on it.
+gated registers drew 2.18 mW more. The gates and registers are those of
+run R28, and the registers draw as they did on that run.
+
+In the clock tree, against run R27, the trunk drew 1.78 mW less and the
+leaves 2.84 mW less, and the tree as a whole fell by 2.40 mW. The grid
+report's split puts 1.17 mW of the tree behind the gates, against
+0.10 mW on run R27. Against run R28 the balance's extra taps and delays
+cost 0.59 mW and the rest of the tree saved 0.18 mW, so the tree drew
+0.41 mW more. The streaming core power is 2.72 mW above the 33.0 mW target
+of the specification, section 7.5, and ``make power-table`` fails on it.
 
 The gates are open less often in the BIST windows, where the tree behind
-them draws 0.57 mW. The BIST pass of bank 4 fell from 56.14 to 45.80 mW
+them draws 0.57 mW. The BIST pass of bank 4 fell from 56.14 to 46.22 mW
 and remains the peak of the core, 10.50 mW above streaming, because its
 macros draw 13.93 mW. The pads draw 130.99 mW while streaming, so
 streaming is still the peak of the chip. The macros and pads draw the same
-as on run R27, to within 0.01 mW.
+as on runs R27 and R28, to within 0.01 mW.
 
 The macro power of the whole BIST window is almost all in the BIST data
 pins. ``u_mbist`` drives its two pattern nets to the A_BIST_DIN pins of all
@@ -1157,60 +1162,68 @@ leaves the pads' own current out.
 10.3 Static drop
 ----------------
 
-The worst static drop of each rail on run R28 is given below, at the
+The worst static drop of each rail on run R29 is given below, at the
 window's power and scaled to 1.25 times it, because a static drop is
-linear in current, with run R27's figure at 1.25 times beside it. The
-limit is 1.6% at the window's power, which is 2% at 1.25 times.
+linear in current, with run R28's figure at 1.25 times beside it. The
+limit is 1.6% at the window's power, which is 2% at 1.25 times. The worst
+node is the grid report's.
 
 ==========  =====  =======  ===========  ===========  ===========  ====================
-Window      Net    Drop mV  % at window  % at 1.25 x  R27, % at    Worst node, um
+Window      Net    Drop mV  % at window  % at 1.25 x  R28, % at    Worst node, um
                                                       1.25 x
 ==========  =====  =======  ===========  ===========  ===========  ====================
-streaming   VDD    6.33     0.527        0.659        0.996        (1715.52, 1311.66)
-streaming   VSS    7.89     0.658        0.822        1.081        (869.28, 1111.32)
-bist        VDD    5.77     0.481        0.601        0.981        (1715.52, 1311.66)
-bist        VSS    8.23     0.686        0.858        1.114        (869.28, 1111.32)
-bist_bank4  VDD    6.46     0.538        0.673        0.999        (867.32, 1213.83)
-bist_bank4  VSS    9.14     0.762        0.952        1.208        (869.28, 1111.32)
+streaming   VDD    6.22     0.518        0.648        0.659        (1716.00, 1810.62)
+streaming   VSS    7.54     0.629        0.786        0.822        (585.36, 801.36)
+bist        VDD    5.59     0.466        0.582        0.601        (1716.00, 1810.62)
+bist        VSS    7.87     0.656        0.820        0.858        (800.40, 899.64)
+bist_bank4  VDD    6.70     0.558        0.698        0.673        (1292.40, 1296.54)
+bist_bank4  VSS    8.95     0.746        0.932        0.952        (786.66, 1209.90)
 ==========  =====  =======  ===========  ===========  ===========  ====================
 
 Every window passes on both rails, and the bank 4 window is the worst, at
-0.952% on VSS against 2% at 1.25 times. The bank column spans x = 900.5 to
-1,685.0 um, with a halo of 30 um on each side, and bank 4 spans y = 1,109.2
-to 1,228.0 um. The worst VSS node is the same in all three windows, just
-outside the column's west halo and level with bank 4's south edge. The
-worst VDD node lies just outside the east halo, level with bank 5's south
-edge, while streaming and over the whole BIST run, and just outside the
-west halo, 14 um below bank 4's pin edge, in bank 4's pass. On run R27 the
-worst nodes lay at (762.96, 1073.91) on VSS and (869.28, 1682.10) on VDD.
+0.932% on VSS against 2% at 1.25 times. Only the VDD drop of the bank 4
+window rose against run R28, from 0.673% to 0.698%. The bank column spans
+x = 900.5 to 1,685.0 um, with a halo of 30 um on each side, and bank 4
+spans y = 1,109.2 to 1,228.0 um. In the bank 4 window the worst VSS node
+is the port register ``rdata_low_q[23]`` of bank 4, 84 um west of the
+column's west halo and level with the bank, and the worst VDD node lies
+at the core's middle in the corridor between banks 4 and 5, 4 um from the
+VDD via stack of section 10.4. The worst VSS nodes of the other two
+windows lie farther west of the column, at 285 um while streaming and
+70 um over the whole BIST run, and sign-off's own IR check places them at
+core_clk tree buffers (``clkbuf_6_3_0_core_clk_core_regs`` and
+``clkbuf_4_1_0_core_clk_core_regs``). Their worst VDD node lies just
+outside the east halo, 518 um north of the core's middle. On run R28 the
+worst VSS node lay at (869.28, 1111.32) in every window, and the worst VDD
+node at (1715.52, 1311.66), or (867.32, 1213.83) in bank 4's pass.
 
-The drop maps of run R28 are shown below. Each bin of 20 um shows the
+The drop maps of run R29 are shown below. Each bin of 20 um shows the
 worst node in it, in eight bands up to the limit of 19.2 mV, and each map
 carries its legend and marks its worst node.
 
-.. figure:: ../runs/R28_drop_streaming_VDD.png
+.. figure:: ../runs/R29_drop_streaming_VDD.png
 
-   VDD, streaming, run R28
+   VDD, streaming, run R29
 
-.. figure:: ../runs/R28_drop_streaming_VSS.png
+.. figure:: ../runs/R29_drop_streaming_VSS.png
 
-   VSS, streaming, run R28
+   VSS, streaming, run R29
 
-.. figure:: ../runs/R28_drop_bist_VDD.png
+.. figure:: ../runs/R29_drop_bist_VDD.png
 
-   VDD, whole BIST run, run R28
+   VDD, whole BIST run, run R29
 
-.. figure:: ../runs/R28_drop_bist_VSS.png
+.. figure:: ../runs/R29_drop_bist_VSS.png
 
-   VSS, whole BIST run, run R28
+   VSS, whole BIST run, run R29
 
-.. figure:: ../runs/R28_drop_bist_bank4_VDD.png
+.. figure:: ../runs/R29_drop_bist_bank4_VDD.png
 
-   VDD, BIST of bank 4, run R28
+   VDD, BIST of bank 4, run R29
 
-.. figure:: ../runs/R28_drop_bist_bank4_VSS.png
+.. figure:: ../runs/R29_drop_bist_bank4_VSS.png
 
-   VSS, BIST of bank 4, run R28
+   VSS, BIST of bank 4, run R29
 
 10.4 Current density
 --------------------
@@ -1219,7 +1232,7 @@ carries its legend and marks its worst node.
 1.25 times their currents against 70% of the technology LEF's
 DCCURRENTDENSITY (``make current-density`` for streaming, ``make
 current-density-bist`` for the two BIST windows), and all three pass on
-run R28. The worst segment of each class is given below, with its use in
+run R29. The worst segment of each class is given below, with its use in
 percent of the LEF limit. Straps and vias are split by layer as the grid
 report splits them, and the check's pad cells class is given as pad
 buses. The place and the current (at 1.25 times) are those of the bank 4
@@ -1230,53 +1243,54 @@ cut for vias, as the check reads it.
 Class                LEF limit  Worst segment (bank 4)          mA      Width,   strm   bist   bank 4
                                                                         cuts     %      %      %
 ===================  =========  ==============================  ======  =======  =====  =====  ======
-Pad connections      15         TopMetal1 underpass of          19.525  30 um    3.3    3.6    4.3
+Pad connections      15         TopMetal1 underpass of          19.650  30 um    3.3    3.6    4.4
                                 pad_vss_n0
-Pad buses            15         TopMetal1 bus of pad_vss_n0     10.739  18 um    3.0    3.3    4.0
-Core ring            16         VSS ring, north side            12.438  20 um    3.0    3.3    3.9
-TopMetal1 straps     15         VSS strap at x = 938.3 um,      3.800   6 um     3.1    3.5    4.2
+Pad buses            15         TopMetal1 bus of pad_vss_n0     10.805  18 um    3.0    3.3    4.0
+Core ring            16         VSS ring, north side            12.464  20 um    3.0    3.3    3.9
+TopMetal1 straps     15         VSS strap at x = 938.3 um,      3.810   6 um     3.1    3.6    4.2
                                 below bank 0
 TopMetal1 via metal  15         TopMetal1 of a VSS ring via on  0.023   1.9 um   0.1    0.1    0.1
-                                the east side, y = 1,141.6 um
-Metal5 straps        2          VSS strap over bank 0 at        0.567   1.6 um   11.4   12.3   17.7
+                                the east side, y = 1,307.9 um
+Metal5 straps        2          VSS strap over bank 0 at        0.567   1.6 um   11.5   12.3   17.7
                                 x = 1,040.4 um
-Metal5 via metal     2          Metal5 of the VDD stack at      0.042   0.62 um  3.3    3.4    3.4
+Metal5 via metal     2          Metal5 of the VDD stack at      0.047   0.62 um  3.8    3.8    3.8
                                 (1288.3, 1296.5) um
-Follow-pins          1          VSS rail at y = 1,300.3 um,     0.241   0.44 um  54.3   54.8   54.8
-                                x = 1,334.4 um
-TopVia2              10         ring end of the north VSS       1.703   1 cut    12.9   14.1   17.0
+Follow-pins          1          VSS rail at y = 1,300.3 um,     0.231   0.44 um  51.8   52.1   52.4
+                                x = 1,331.1 um
+TopVia2              10         ring end of the north VSS       1.713   1 cut    13.0   14.2   17.1
                                 underpass
-Pad landings         10         TopVia2 on pad_vss_n0's bus     1.354   1 cut    10.2   11.2   13.5
+Pad landings         10         TopVia2 on pad_vss_n0's bus     1.363   1 cut    10.3   11.3   13.6
 TopVia1              1.4        over bank 0, x = 1,038.3 um     1.363   6 cuts   7.5    11.3   16.2
-Via4                 0.4        VDD stack at (1288.3,           0.181   4 cuts   11.2   11.3   11.3
+Via4                 0.4        VDD stack at (1288.3,           0.204   4 cuts   12.7   12.7   12.8
                                 1296.5) um
-Via3                 0.4        same stack                      0.181   4 cuts   11.2   11.3   11.3
-Via2                 0.4        same stack                      0.181   4 cuts   11.2   11.3   11.3
-Via1                 0.4        same stack                      0.181   4 cuts   11.2   11.3   11.3
+Via3                 0.4        same stack                      0.204   4 cuts   12.7   12.7   12.8
+Via2                 0.4        same stack                      0.204   4 cuts   12.7   12.7   12.8
+Via1                 0.4        same stack                      0.204   4 cuts   12.7   12.7   12.8
 SRAM pins            2          Metal4 VSS! pin of bank 0       0.334   2.81 um  2.8    4.1    5.9
-Cell pins            1          Metal1 pin of a clock gate      0.099   0.18 um  50.9   49.2   53.7
+Cell pins            1          Metal1 pin of a clock gate      0.111   0.18 um  57.0   55.3   59.9
                                 of ``u_cpl.g_entry[35]``
 ===================  =========  ==============================  ======  =======  =====  =====  ======
 
 Every judged class stays below 70% of the LEF limit in every window. The
-follow-pins are the highest, at 54.3% to 54.8%, on the VSS rail at
-y = 1,300.3 um in the corridor between banks 4 and 5, 42 um east of the
-core's middle. The rows on that rail hold the first buffers of the
-core_clk tree (``clkbuf_0_core_clk_core`` and
-``clkbuf_0_core_clk_core_regs``, both ``sg13g2_buf_16``) and the macro
-clock repeaters, and the worst Via1 to Via4 stack stands beside them on
-VDD. On runs R25 and R27 the worst rail carried 48.2% at (788.44,
-1682.10) on VDD. Why the worst rail's current rose while the core power
-fell was not traced. The other classes fell with the core power, the
-Metal5 straps from 19.5% to 17.7% and TopVia2 from 20.4% to 17.0% in the
-bank 4 window. In the streaming window the worst Metal5 segment is the
-VSS rail bridge below bank 0's west end, at (839.56, 446.04) um. The SRAM
-pins and cell pins are not judged. Cell pins read up to 53.7% (81.5% on
-run R27) for the reason given in the floorplan document, section 6.4.
+follow-pins are the highest, at 51.8% to 52.4%, on the VSS rail at
+y = 1,300.3 um in the corridor between banks 4 and 5, 38 um east of the
+core's middle, and the worst Via1 to Via4 stack stands beside it on VDD.
+On run R28 the same rail carried 54.8% at x = 1,334.4 um, and on run R27
+the worst rail carried 48.2% at (788.44, 1682.10) on VDD. Why the worst
+rail's current rose on run R28 while the core power fell was not traced.
+Against run R28 the Via1 to Via4 stack rose from 11.3% to 12.8% in the
+bank 4 window and the Metal5 of that stack from 3.4% to 3.8%, and the
+other classes moved by 0.1 points at most. Against
+run R27 the Metal5 straps fell from 19.5% to 17.7% and TopVia2 from 20.4%
+to 17.1%. In the streaming window the worst Metal5 segment is the VSS rail
+bridge below bank 0's west end, at (839.56, 446.04) um. The SRAM pins and
+cell pins are not judged. Cell pins read up to 59.9% (53.7% on run R28,
+81.5% on run R27) for the reason given in the floorplan document,
+section 6.4.
 
 The specification, section 7.4, reads the cut figures per um2 of cut
-instead. Under that reading the Via1 to Via4 stacks of run R28 (0.036 um2
-a cut) use 0.045 mA per cut against 0.0144 mA, 314% of the limit, and the
+instead. Under that reading the Via1 to Via4 stacks of run R29 (0.036 um2
+a cut) use 0.051 mA per cut against 0.0144 mA, 354% of the limit, and the
 TopVia1 arrays (0.176 um2 a cut) 92%. TopVia2 (0.81 um2) stays at 21%. The
 two readings differ by a factor of 28 on Via1 to Via4, and the check and
 the specification disagree on which one applies.
@@ -1286,12 +1300,12 @@ the specification disagree on which one applies.
 
 The figures rest on the following:
 
-- the stand-in copy of run R28's final database without the two analog
+- the stand-in copy of run R29's final database without the two analog
   pad nets, because sign-off's power and IR benches do not build on the
   final database itself (section 5);
-- a final database without the ECO's repair, which run R28's ECO did not
-  keep (``runs/R28.rst``), so it lacks the hold repair that the ECO made
-  on run R27 (112 delay cells and one clock buffer);
+- a final database that carries the ECO's one kept round (``9_eco_1``),
+  which cleared the four hold endpoints and the antenna violations of the
+  balanced database with 10 cells (``runs/R29.rst``);
 - the typical corner alone, with the kit's typical SRAM and pad Liberty
   models, so the macro and pad figures are estimates;
 - activity from runs without cell delays, so glitch power is left out;
@@ -1300,7 +1314,7 @@ The figures rest on the following:
   bank 4 window (section 10.2).
 
 Scaled by its core power, the bank 4 window with the missing 1.3 mW would
-drop about 0.78% on VSS at its power, 0.98% at 1.25 times. This is an
+drop about 0.77% on VSS at its power, 0.96% at 1.25 times. This is an
 estimate and was not run.
 
 The following were not run: a dynamic or vector-based drop analysis, the
@@ -1308,5 +1322,5 @@ BIST passes of the other ten macros as windows of their own, the slow and
 fast corners, and the I/O supplies (IOVDD and IOVSS), which the IR check
 does not analyse. The reading of the cut limits stands open. The
 follow-pins, which exceeded 70% of the limit before the Metal5 rail
-bridges (floorplan document, section 6.1), stay below it on runs R25, R27
-and R28.
+bridges (floorplan document, section 6.1), stay below it on runs R27, R28
+and R29.
