@@ -50,11 +50,14 @@ Project's checks of run R29                 current density, grid report, timer
                                             four-state reset, BIST on the final
                                             netlist, cell origins, views, floorplan:
                                             pass; power table: fails on the goal
-``signoff run --release`` on run R29's      RELEASE_VERDICT
-database
-The kit's extra DRC rules on run R29's GDS  EXTRA_DRC_VERDICT
+``signoff run --release`` on run R29's      ``SIGNOFF FAIL``: 25 checks pass; only the
+database                                    four tool items fail, since the release
+                                            bars admit no open row (as for release 1.2)
+The kit's extra DRC rules on run R29's GDS  pass in 3,114 s, no marker outside the
+                                            black boxes
 Run R28 (commit 5c47beb, route bar 0.0 ns)  ``SIGNOFF FAIL``, not released
-``.ci/run``, fresh clone, empty HOME        CI_VERDICT
+``.ci/run``, fresh clone, empty HOME        pass in 561 s at commit da5724a (206 own
+                                            tests)
 ==========================================  ============================================
 
 2 Changes since release 1.2

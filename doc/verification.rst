@@ -921,7 +921,7 @@ where the checks below judge it.
    * - Scan capture (section 5.6.1)
      - Every chain register captures through the gates what it captures
        behind an enable multiplexer
-     - Final netlist of run R28
+     - Final netlists of runs R28 and R29
 
 The checks of the power recovery were each seen to fail on a bad input. The
 stand-in's core power goal failed on run R27's figures (core_power_mw
@@ -986,6 +986,10 @@ listed below.
      - 968
    * - Run time on one thread
      - 391 s
+
+On run R29, the closing run of release 1.3, ``make signoff`` ran the check
+on its final netlist with the same figures (6,595 registers, 0 mismatches,
+105 of 148 inferred gates closed, 968 registers behind them held) in 337 s.
 
 ``CAPTURE_TIE_GATE=cgate_121`` ties that gate's enable high in a copy of
 the netlist. The check then failed with 11 mismatches, all behind that gate,

@@ -182,7 +182,27 @@ GDS fills          178 s (metal), 118 s (refill), 8 s (front end)
 Sign-off           about 25 min, with the stand-in beside it
 =================  ==========
 
-6 Not run or open
+6 Release bars and the kit's extra DRC rules
+============================================
+
+``signoff run signoff/sittellon_nb.toml --release -j 6 --out
+build/signoff/release`` ran on run R29's database after the run, in
+1,358 s, and ended with the line below. The release bars admit no open
+row, so the four tool items count as failures there, as they did for
+release 1.2, and nothing else fails.
+
+.. code-block:: text
+
+   SIGNOFF FAIL sittellon_nb (not signed off): 25 passed; failed: gatesim, routing, power, ir; not applicable: lock, frozen, rebuilt, levels, faults
+
+The kit's extra rules ran on run R29's final GDS with a copy of
+``signoff/sittellon_nb.toml`` that sets ``extra_rules = true``, started as
+soon as the GDS was written (``signoff run build/drc_extra/sittellon_nb.toml
+--only drc -j 2``). They passed in 3,114 s, with the 994 markers where a
+bond pad meets its I/O cell inside black boxes not counted, as on runs R25
+and R28.
+
+7 Not run or open
 =================
 
 - The streaming core power misses 33.0 mW. This is the second

@@ -46,7 +46,7 @@ named comes from the run of its column.
 | ECO timing against sign-off | (project's own) | pass | pass | pass | `make timer-compare` |
 | Electrical | within the limits | 37 of 37 | 33 of 37 | 37 of 37 | signoff `electrical` |
 | Antennas | none | none | 3 nets | none | signoff `antenna` |
-| DRC, LVS | clean | pass, pass | pass, pass | pass, pass; the kit's extra rules: see `runs/R29.rst` | signoff `drc`, `lvs` |
+| DRC, LVS | clean | pass, pass | pass, pass | pass, pass; the kit's extra rules pass (3,114 s) | signoff `drc`, `lvs` |
 | Routing | no marker, open or short | pass; top layer counts the bond pads (tool item) | same | same | signoff `routing` |
 | Static IR drop at peak power | at most 1.6% | 0.966% | 0.762% | 0.746% VSS, bank 4 BIST | stand-in, `make grid-report` |
 | Current density at 1.25 x peak | at most 70% of the LEF limit | 48.2% | 54.8% | 52.4% (Metal1 rails) | `make current-density`, `current-density-bist` |
@@ -119,8 +119,8 @@ result.
 | `make model`, `make mutant-proofs` | the Murphi protocol models and the surviving mutants' proofs (outside CI) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 694 s at commit a83ff47 (179 own tests
-passed), beside run R28 on the same machine. The build folder `build/` holds every
+with an empty HOME it passed in 561 s at commit da5724a (206 own tests
+passed), beside run R29's release check on the same machine. The build folder `build/` holds every
 generated file and is never committed.
 
 ## Documents
