@@ -8,12 +8,12 @@
 
 # Registers that keep a free clock: port and macro register groups that the
 # clock report judges, the hrx_clk and spi_sck logic, the host FIFOs, and
-# every synchronizer and reset stage (specification, section 8.1). A gate's
-# clock arrives some 0.8 ns ahead of its registers', and the enables of the
-# schedulers' cycle and die state, the channels' bank write words and the
-# completion queue's look-ahead word come from across the chip: behind
-# gates they kept the first closing run of R28 below the detailed route's
-# setup bar (cgate_104/GATE at -0.507 ns with global-route parasitics).
+# every synchronizer and reset stage (specification, section 8.1). The
+# schedulers' cycle, die state and poll timer registers, the channels' bank
+# write and returned words and the completion queue's look-ahead word have
+# RTL gates with registered enables instead, because their load enables come
+# from across the chip (cgate_104/GATE at -0.507 ns on run R28 when gated
+# here).
 set ::gate_min_registers 2
 set ::gate_kept_free {
   u_core.u_chan_a.u_phy.*
@@ -27,12 +27,6 @@ set ::gate_kept_free {
   u_core.u_spare.*
   u_core.g_core_reset*
   u_core.u_cfg.wp_n*
-  u_core.u_chan_?.u_sched.cycle_*
-  u_core.u_chan_?.u_sched.die_state*
-  u_core.u_chan_?.u_sched.busy_action*
-  u_core.u_chan_?.u_sched.poll_timer*
-  u_core.u_chan_?.bank_wdata*
-  u_core.u_cpl.ahead_word*
   *sync*
 }
 
@@ -61,10 +55,20 @@ proc infer_clock_gates {} {
   yosys select -set gate_kept_free {*}$kept {t:$_DFFE_P*} %i
   set free [llength [cell_list @gate_kept_free]]
   yosys dffunmap -ce-only @gate_kept_free
+
+  # Registers clocked from an RTL gate keep their enable as a multiplexer,
+  # so that no second gate goes in behind the first. The selection takes
+  # every register type with an enable, because a word that loads zero in
+  # part of its load cycles becomes a synchronous-reset type ($_SDFFCE_).
+  yosys select -set behind_rtl_gate t:sg13g2_slgcp_1 %x:+\[GCLK\] %x:+\[C\] \
+    {t:$_DFFE_*} {t:$_SDFFE_*} {t:$_SDFFCE_*} {t:$_DFFSRE_*} {t:$_ALDFFE_*} %u %u %u %u %i
+  set behind [llength [cell_list @behind_rtl_gate]]
+  set behind_plain [llength [cell_list {@behind_rtl_gate t:$_DFFE_P* %i}]]
+  yosys dffunmap -ce-only @behind_rtl_gate
   yosys select -clear
   set candidates [llength [cell_list {t:$_DFFE_P*}]]
-  if {$candidates + $free != $enabled} {
-    error "clock gating: $enabled enabled registers, $free kept free, $candidates left"
+  if {$candidates + $free + $behind_plain != $enabled} {
+    error "clock gating: $enabled enabled registers, $free kept free, $behind behind RTL gates, $candidates left"
   }
   set before [cell_list t:sg13g2_slgcp_1]
   yosys clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::gate_min_registers
@@ -81,7 +85,7 @@ proc infer_clock_gates {} {
     incr index
   }
   yosys cd ..
-  set report "registers with an enable $enabled, kept free $free, gated [expr {$candidates - [llength [cell_list {t:$_DFFE_P*}]]}], gates inferred [llength $added], RTL gates [llength $before]"
+  set report "registers with an enable $enabled, kept free $free, behind RTL gates $behind, gated [expr {$candidates - [llength [cell_list {t:$_DFFE_P*}]]}], gates inferred [llength $added], RTL gates [llength $before]"
   yosys log "Clock gates: $report"
   if {[llength $added] == 0} {
     error "no clock gate inferred"

@@ -9,6 +9,7 @@ module chan_engine
 ) (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  nb_timing_t    timing,
 
@@ -80,6 +81,8 @@ module chan_engine
   logic       read_valid;
   logic [7:0] read_byte;
   logic       boundary;
+  logic       boundary_ahead;
+  logic       read_ahead;
   logic       data_take;
   logic       drain_valid;
   logic [7:0] drain_byte;
@@ -90,6 +93,7 @@ module chan_engine
   ) u_sched (
     .core_clk             (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .timing               (timing),
     .queue_head_valid     (queue_head_valid),
     .queue_head           (queue_head),
@@ -121,6 +125,8 @@ module chan_engine
     .read_valid           (read_valid),
     .read_byte            (read_byte),
     .boundary             (boundary),
+    .boundary_ahead       (boundary_ahead),
+    .read_ahead           (read_ahead),
     .pad_ce_n             (ce_n),
     .data_take            (data_take),
     .drain_valid          (drain_valid),
@@ -129,25 +135,27 @@ module chan_engine
   );
 
   chan_phy u_phy (
-    .core_clk    (core_clk),
-    .rst_n       (rst_n),
-    .cycle_valid (cycle_valid),
-    .cycle_kind  (cycle_kind),
-    .cycle_byte  (cycle_byte),
-    .cycle_ce    (cycle_ce),
-    .cycle_gap   (cycle_gap),
-    .cycle_ready (cycle_ready),
-    .read_valid  (read_valid),
-    .read_byte   (read_byte),
-    .boundary    (boundary),
-    .dq_in       (dq_in),
-    .dq_out      (dq_out),
-    .dq_oe       (dq_oe),
-    .cle         (cle),
-    .ale         (ale),
-    .we_n        (we_n),
-    .re_n        (re_n),
-    .ce_n        (ce_n)
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .cycle_valid    (cycle_valid),
+    .cycle_kind     (cycle_kind),
+    .cycle_byte     (cycle_byte),
+    .cycle_ce       (cycle_ce),
+    .cycle_gap      (cycle_gap),
+    .cycle_ready    (cycle_ready),
+    .read_valid     (read_valid),
+    .read_byte      (read_byte),
+    .boundary       (boundary),
+    .boundary_ahead (boundary_ahead),
+    .read_ahead     (read_ahead),
+    .dq_in          (dq_in),
+    .dq_out         (dq_out),
+    .dq_oe          (dq_oe),
+    .cle            (cle),
+    .ale            (ale),
+    .we_n           (we_n),
+    .re_n           (re_n),
+    .ce_n           (ce_n)
   );
 
   // --------------------------------------------------------------------------
@@ -214,9 +222,33 @@ module chan_engine
   assign word_in         = return_valid;
   assign word_in_data    = return_word;
 
-  always_ff @(posedge core_clk) begin
-    return_word <= bank_word_in ? bank_rdata : {32'd0, spare_rdata};
+  // returned word gate
+  // The return counters give each arrival a cycle ahead, so the returned
+  // word loads only on an arrival, behind a gate with a registered enable.
+  logic return_open;
+  logic return_clk;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_open <= 1'b1;
+    end else begin
+      return_open <= bank_return[1] || spare_return[1];
+    end
   end
+
+  clk_gate u_gate_return (
+    .clk     (core_clk),
+    .enable  (return_open),
+    .scan_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    if (bank_word_in || spare_word_in) begin
+      return_word <= bank_word_in ? bank_rdata : {32'd0, spare_rdata};
+    end
+  end
+
   assign fetch_ok        = draining && (fetch_index != FETCH_END) && (words_space != 2'd0) && !spare_req;
   assign words_held_next = words_held + 2'(word_in) - 2'(word_done);
 
@@ -233,7 +265,31 @@ module chan_engine
     drain_byte_q <= word_current[8 * lane +: 8];
   end
 
-  always_ff @(posedge core_clk) begin
+  // bank write word gate
+  // word_current loads on a fill byte, a returned word or a taken program
+  // byte. The phy gives the read byte a cycle ahead, and the other two are
+  // registered here one cycle before they act.
+  logic word_open;
+  logic word_clk;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_open <= 1'b1;
+    end else begin
+      word_open <= (read_ahead && (filling || read_take)) ||
+                   (draining && (bank_word_in || spare_word_in)) ||
+                   data_take;
+    end
+  end
+
+  clk_gate u_gate_word (
+    .clk     (core_clk),
+    .enable  (word_open),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (fill_byte) begin
       // Lanes decoded one by one: Yosys writes a variable part-select write
       // back as a select with a negative base, which Verilator 5.046 misreads.
@@ -242,15 +298,17 @@ module chan_engine
           word_current[8 * i +: 8] <= read_byte;
         end
       end
-      if (in_spare && lane_last) begin
-        word_next[31:0] <= {read_byte, word_current[23:0]};
-      end
     end else if (word_in && (words_held == 2'd0 || (words_held == 2'd1 && word_done))) begin
       word_current <= word_in_data;
     end else if (word_done && (words_held == 2'd2)) begin
       word_current <= word_next;
     end
+  end
 
+  always_ff @(posedge core_clk) begin
+    if (fill_byte && in_spare && lane_last) begin
+      word_next[31:0] <= {read_byte, word_current[23:0]};
+    end
     if (word_in && (words_held == 2'd2 || (words_held == 2'd1 && !word_done))) begin
       word_next <= word_in_data;
     end

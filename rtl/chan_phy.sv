@@ -18,6 +18,8 @@ module chan_phy
   output logic       read_valid,
   output logic [7:0] read_byte,
   output logic       boundary,
+  output logic       boundary_ahead,
+  output logic       read_ahead,
 
   input  logic [7:0] dq_in,
   output logic [7:0] dq_out,
@@ -42,6 +44,7 @@ module chan_phy
   logic       ce_switch;
   logic       park;
   logic [3:0] ce_select;
+  logic [3:0] read_launch;
 
   // The compare reads ce_select, a core-side copy of CE#, because the CE#
   // registers sit at the pads and cycle_ready fans out into the scheduler.
@@ -55,6 +58,11 @@ module chan_phy
   assign ce_switch    = cycle_valid && boundary && !ce_match && !cycle_ready;
   assign park         = !cycle_valid && boundary && (cycle_ce == 4'd0);
   assign idle_next    = (idle_cycles == 8'hFF) ? idle_cycles : idle_cycles + 8'd1;
+
+  // boundary and read_valid of the next cycle, for the registered gate
+  // enables of the scheduler and the engine
+  assign boundary_ahead = !cycle_ready && ((phase == 2'd1) || (phase == 2'd0));
+  assign read_ahead     = read_launch[3];
 
   // --------------------------------------------------------------------------
   // Output pad registers
@@ -123,8 +131,6 @@ module chan_phy
   always_ff @(negedge core_clk) begin
     dq_capture <= dq_in;
   end
-
-  logic [3:0] read_launch;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -9,6 +9,7 @@ module chan_sched
 ) (
   input  logic              core_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  nb_timing_t        timing,
 
@@ -48,6 +49,8 @@ module chan_sched
   input  logic              read_valid,
   input  logic [7:0]        read_byte,
   input  logic              boundary,
+  input  logic              boundary_ahead,
+  input  logic              read_ahead,
   input  logic [3:0]        pad_ce_n,
 
   output logic              data_take,
@@ -163,7 +166,7 @@ module chan_sched
   assign cycle_valid = cyc_valid && ((cyc_kind != BUS_WRITE) || drain_valid);
   assign cycle_kind  = cyc_kind;
   assign cycle_byte  = (cyc_kind == BUS_WRITE) ? drain_byte : cyc_byte;
-  assign cycle_ce    = cyc_ce;
+  assign cycle_ce    = (phase == SEQ_PARKED) ? 4'd0 : cyc_ce;
   assign cycle_gap   = cyc_gap;
   assign data_take   = cycle_ready && (cyc_kind == BUS_WRITE);
 
@@ -290,14 +293,10 @@ module chan_sched
       count      <= 12'd0;
       last_read  <= 1'b0;
       cyc_valid  <= 1'b0;
-      cyc_kind   <= BUS_COMMAND;
       cyc_byte   <= 8'h00;
-      cyc_ce     <= 4'd0;
-      cyc_gap    <= 8'd0;
     end else if (park_now) begin
       phase     <= SEQ_PARKED;
       cyc_valid <= 1'b0;
-      cyc_ce    <= 4'd0;
     end else begin
       if (cycle_ready) begin
         last_read <= (cyc_kind == BUS_READ);
@@ -310,46 +309,33 @@ module chan_sched
             action     <= take_action;
             action_die <= take_die;
             cyc_valid  <= 1'b1;
-            cyc_kind   <= BUS_COMMAND;
             cyc_byte   <= first_byte_of(take_action);
-            cyc_ce     <= 4'b0001 << take_die;
-            cyc_gap    <= opening_gap;
-          end else begin
-            cyc_ce <= 4'd0;
           end
         end
 
         SEQ_COMMAND: begin
           if (cycle_ready) begin
-            cyc_gap <= 8'd0;
             case (action)
               ACT_READ, ACT_PROGRAM: begin
                 phase    <= SEQ_ADDRESS;
                 count    <= 12'd0;
-                cyc_kind <= BUS_ADDRESS;
                 cyc_byte <= 8'h00;
               end
               ACT_ERASE: begin
                 phase    <= SEQ_ADDRESS;
                 count    <= 12'd2;
-                cyc_kind <= BUS_ADDRESS;
                 cyc_byte <= head_row[7:0];
               end
               ACT_POLL: begin
-                phase    <= SEQ_STATUS_CYCLE;
-                cyc_kind <= BUS_READ;
-                cyc_gap  <= timing.t_whr;
+                phase <= SEQ_STATUS_CYCLE;
               end
               ACT_DATA_OUT: begin
-                phase    <= SEQ_DATA;
-                count    <= 12'd0;
-                cyc_kind <= BUS_READ;
-                cyc_gap  <= timing.t_whr;
+                phase <= SEQ_DATA;
+                count <= 12'd0;
               end
               default: begin
                 phase     <= SEQ_IDLE;
                 cyc_valid <= 1'b0;
-                cyc_ce    <= 4'd0;
               end
             endcase
           end
@@ -361,13 +347,10 @@ module chan_sched
               count    <= count + 12'd1;
               cyc_byte <= address_byte;
             end else if (action == ACT_PROGRAM) begin
-              phase    <= SEQ_DATA;
-              count    <= 12'd0;
-              cyc_kind <= BUS_WRITE;
-              cyc_gap  <= timing.t_adl;
+              phase <= SEQ_DATA;
+              count <= 12'd0;
             end else begin
               phase    <= SEQ_CONFIRM;
-              cyc_kind <= BUS_COMMAND;
               cyc_byte <= (action == ACT_READ) ? ONFI_READ_CONFIRM : ONFI_ERASE_START;
             end
           end
@@ -375,12 +358,10 @@ module chan_sched
 
         SEQ_DATA: begin
           if (cycle_ready) begin
-            cyc_gap <= 8'd0;
             if (!last_data) begin
               count <= count + 12'd1;
             end else if (action == ACT_PROGRAM) begin
               phase    <= SEQ_CONFIRM;
-              cyc_kind <= BUS_COMMAND;
               cyc_byte <= ONFI_PROGRAM_START;
             end else begin
               phase     <= SEQ_FILL_WAIT;
@@ -393,7 +374,6 @@ module chan_sched
           if (cycle_ready) begin
             phase     <= SEQ_IDLE;
             cyc_valid <= 1'b0;
-            cyc_ce    <= 4'd0;
           end
         end
 
@@ -412,15 +392,121 @@ module chan_sched
 
         SEQ_FILL_WAIT: begin
           if (fill_done) begin
-            phase  <= SEQ_IDLE;
-            cyc_ce <= 4'd0;
+            phase <= SEQ_IDLE;
           end
         end
 
         default: begin
           cyc_valid <= 1'b0;
-          cyc_ce    <= 4'd0;
         end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bus cycle registers
+  // --------------------------------------------------------------------------
+
+  // Kind, chip enables and gap load only in the idle and fill-wait phases
+  // and at a bus cycle end, all of which are known one cycle ahead, so
+  // they run on a clock gate with a registered enable. The park clears no
+  // register here: CE# is held off at the port for as long as the phase
+  // stays parked, which is until the next reset.
+  logic phase_idle_ahead;
+  logic command_ahead;
+  logic cycle_open;
+  logic cycle_clk;
+
+  assign phase_idle_ahead = (phase == SEQ_IDLE) || (phase == SEQ_STATUS_WAIT) ||
+                            (phase == SEQ_FILL_WAIT) ||
+                            (cycle_ready && ((phase != SEQ_DATA) || last_data));
+  assign command_ahead    = (phase == SEQ_IDLE) || (phase == SEQ_COMMAND) ||
+                            (phase == SEQ_ADDRESS) || (phase == SEQ_CONFIRM) ||
+                            ((phase == SEQ_DATA) && last_data);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_open <= 1'b1;
+    end else begin
+      cycle_open <= phase_idle_ahead || boundary_ahead;
+    end
+  end
+
+  clk_gate u_gate_cycle (
+    .clk     (core_clk),
+    .enable  (cycle_open),
+    .scan_en (scan_en),
+    .gclk    (cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cyc_kind <= BUS_COMMAND;
+      cyc_ce   <= 4'd0;
+      cyc_gap  <= 8'd0;
+    end else if (!park_now) begin
+      case (phase)
+        SEQ_IDLE: begin
+          if (take) begin
+            cyc_kind <= BUS_COMMAND;
+            cyc_ce   <= 4'b0001 << take_die;
+            cyc_gap  <= opening_gap;
+          end else begin
+            cyc_ce <= 4'd0;
+          end
+        end
+
+        SEQ_COMMAND: begin
+          if (cycle_ready) begin
+            cyc_gap <= 8'd0;
+            case (action)
+              ACT_READ, ACT_PROGRAM, ACT_ERASE: begin
+                cyc_kind <= BUS_ADDRESS;
+              end
+              ACT_POLL, ACT_DATA_OUT: begin
+                cyc_kind <= BUS_READ;
+                cyc_gap  <= timing.t_whr;
+              end
+              default: begin
+                cyc_ce <= 4'd0;
+              end
+            endcase
+          end
+        end
+
+        SEQ_ADDRESS: begin
+          if (cycle_ready && last_address) begin
+            if (action == ACT_PROGRAM) begin
+              cyc_kind <= BUS_WRITE;
+              cyc_gap  <= timing.t_adl;
+            end else begin
+              cyc_kind <= BUS_COMMAND;
+            end
+          end
+        end
+
+        SEQ_DATA: begin
+          if (cycle_ready) begin
+            cyc_gap <= 8'd0;
+            if (last_data && (action == ACT_PROGRAM)) begin
+              cyc_kind <= BUS_COMMAND;
+            end
+          end
+        end
+
+        SEQ_CONFIRM: begin
+          if (cycle_ready) begin
+            cyc_ce <= 4'd0;
+          end
+        end
+
+        SEQ_FILL_WAIT: begin
+          if (fill_done) begin
+            cyc_ce <= 4'd0;
+          end
+        end
+
+        default: ;
       endcase
     end
   end
@@ -628,12 +714,41 @@ module chan_sched
   // Die states
   // --------------------------------------------------------------------------
 
+  // A die changes state only when the sequencer is idle, at a bus cycle
+  // end, at a status byte, with a page or completion handed over, or in
+  // the completion, pop and flush states. Each of these is known one cycle
+  // ahead, so the die states run on a clock gate with a registered enable.
+  logic [3:0] die_late;
+  logic       die_open;
+  logic       die_clk;
+
+  for (genvar d = 0; d < 4; d++) begin : g_late
+    assign die_late[d] = (die_state[d] == DIE_DONE) || (die_state[d] == DIE_CPL) ||
+                         (die_state[d] == DIE_POP) || (die_state[d] == DIE_FLUSH);
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      die_open <= 1'b1;
+    end else begin
+      die_open <= phase_idle_ahead || (boundary_ahead && command_ahead) ||
+                  (read_ahead && ((phase == SEQ_STATUS_CYCLE) || (phase == SEQ_STATUS_WAIT))) ||
+                  (die_late != 4'd0) || status_now || page_ready_valid || fill_done;
+    end
+  end
+
+  clk_gate u_gate_die (
+    .clk     (core_clk),
+    .enable  (die_open),
+    .scan_en (scan_en),
+    .gclk    (die_clk)
+  );
+
+  always_ff @(posedge die_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_due <= 4'hF;
       unsure    <= 4'hF;
       flushing  <= 4'h0;
-      queue_pop <= 4'h0;
       for (int d = 0; d < 4; d++) begin
         die_state[d]   <= DIE_IDLE;
         busy_action[d] <= ACT_OWN_RESET;
@@ -641,8 +756,6 @@ module chan_sched
       end
     end else begin
       for (int d = 0; d < 4; d++) begin
-        queue_pop[d] <= 1'b0;
-
         case (die_state[d])
           DIE_IDLE: begin
             if (take && (take_die == 2'(d)) && (take_action != ACT_POLL)) begin
@@ -693,7 +806,6 @@ module chan_sched
           DIE_XFER: begin
             if (page_taken && (page_die == 2'(d))) begin
               die_state[d] <= DIE_POP;
-              queue_pop[d] <= 1'b1;
             end
           end
 
@@ -706,7 +818,6 @@ module chan_sched
           DIE_CPL: begin
             if (cpl_taken && (cpl_die == 2'(d))) begin
               die_state[d] <= DIE_POP;
-              queue_pop[d] <= 1'b1;
             end
           end
 
@@ -728,6 +839,17 @@ module chan_sched
             die_state[d] <= DIE_IDLE;
           end
         endcase
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_pop <= 4'h0;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        queue_pop[d] <= ((die_state[d] == DIE_XFER) && page_taken && (page_die == 2'(d))) ||
+                        ((die_state[d] == DIE_CPL) && cpl_taken && (cpl_die == 2'(d)));
       end
     end
   end
@@ -769,14 +891,12 @@ module chan_sched
 
   // The load value and its zero test are registered from the first confirm
   // stage, so that the 24-bit compare stays off the timer flags.
-  always_ff @(posedge core_clk) begin
-    timeout_load <= timeout_ahead;
-  end
-
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      timeout_load <= 24'd0;
       timeout_zero <= 1'b0;
     end else begin
+      timeout_load <= timeout_ahead;
       timeout_zero <= (timeout_ahead == 24'd0);
     end
   end
@@ -791,26 +911,60 @@ module chan_sched
   // poll_due and timed_out are kept as flags beside their timers, set on
   // the edge at which the timer reaches zero, so that the wide zero
   // compares stay out of the action choice and status evaluation.
+  // A poll timer loads at its die's confirm or poll command, both at a bus
+  // cycle end, and counts while its flag is clear, so each die's timer and
+  // flag run on their own gate with a registered enable.
+  logic poll_command;
+
+  assign poll_command = cycle_ready && (phase == SEQ_COMMAND) && (action == ACT_POLL);
+
   for (genvar d = 0; d < 4; d++) begin : g_timer
+    logic poll_set;
+    logic poll_open;
+    logic poll_clk;
+
+    assign poll_set = (confirm_now || poll_command) && (action_die == 2'(d));
+
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
-        poll_timer[d]    <= 16'd0;
-        poll_due[d]      <= 1'b1;
-        timeout_timer[d] <= 24'd0;
-        timed_out[d]     <= 1'b1;
+        poll_open <= 1'b1;
+      end else begin
+        poll_open <= !poll_due[d] || poll_set ||
+                     (boundary_ahead && command_ahead &&
+                      ((phase == SEQ_IDLE) || (action_die == 2'(d))));
+      end
+    end
+
+    clk_gate u_gate_poll (
+      .clk     (core_clk),
+      .enable  (poll_open),
+      .scan_en (scan_en),
+      .gclk    (poll_clk)
+    );
+
+    always_ff @(posedge poll_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        poll_timer[d] <= 16'd0;
+        poll_due[d]   <= 1'b1;
       end else begin
         if (confirm_now && (action_die == 2'(d))) begin
           poll_timer[d] <= wb_load;
           poll_due[d]   <= 1'b0;
-        end else if (cycle_ready && (phase == SEQ_COMMAND) && (action == ACT_POLL) &&
-                     (action_die == 2'(d))) begin
+        end else if (poll_command && (action_die == 2'(d))) begin
           poll_timer[d] <= timing.t_poll;
           poll_due[d]   <= (timing.t_poll == 16'd0);
         end else if (!poll_due[d]) begin
           poll_timer[d] <= poll_timer[d] - 16'd1;
           poll_due[d]   <= (poll_timer[d] == 16'd1);
         end
+      end
+    end
 
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timeout_timer[d] <= 24'd0;
+        timed_out[d]     <= 1'b1;
+      end else begin
         if (confirm_stage2 && (confirm_die2 == 2'(d))) begin
           timeout_timer[d] <= timeout_load;
           timed_out[d]     <= timeout_zero;

@@ -590,14 +590,42 @@ module cpl_queue
     end
   end
 
+  // look-ahead word gate
+  // A returned word is taken only while a fetch is out, so the gate opens
+  // in every cycle that starts with fetch_busy set. The open flag is the
+  // next value of fetch_busy, widened by the reset and the link reset.
+  logic ahead_clk;
+  logic ahead_load;
+  logic ahead_open;
+
+  assign ahead_load = fetch_busy && (ahead_spare_next(fetch_index) ? sr_rvalid : hr_rvalid);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_open <= 1'b1;
+    end else begin
+      ahead_open <= fetch_issue || (fetch_busy && !ahead_load);
+    end
+  end
+
+  clk_gate u_gate_ahead (
+    .clk     (core_clk),
+    .enable  (ahead_open),
+    .scan_en (scan_en),
+    .gclk    (ahead_clk)
+  );
+
   // payload data, not reset
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge ahead_clk) begin
     if (hr_rvalid && fetch_busy && !ahead_spare_next(fetch_index)) begin
       ahead_word <= hr_rdata;
     end
     if (sr_rvalid && fetch_busy && ahead_spare_next(fetch_index)) begin
       ahead_word <= {32'd0, sr_rdata};
     end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (word_move) begin
       send_word <= ahead_word;
     end else if (byte_write && build_state == BUILD_PAYLOAD) begin

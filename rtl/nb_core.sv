@@ -643,6 +643,7 @@ module nb_core
   ) u_chan_a (
     .core_clk             (core_clk),
     .rst_n                (chan_a_rst_n),
+    .scan_en              (scan_en),
     .timing               (timing),
     .queue_head_valid     (head_valid[0]),
     .queue_head           (head[0]),
@@ -694,6 +695,7 @@ module nb_core
   ) u_chan_b (
     .core_clk             (core_clk),
     .rst_n                (chan_b_rst_n),
+    .scan_en              (scan_en),
     .timing               (timing),
     .queue_head_valid     (head_valid[1]),
     .queue_head           (head[1]),
