@@ -169,6 +169,9 @@ $miso_inverter disconnect
 # detailed route's bar, so the copies are left off by default
 # (CTS_GATE_COPIES=1 makes them).
 set gate_copies_on [expr {[info exists ::env(CTS_GATE_COPIES)] ? $::env(CTS_GATE_COPIES) : 0}]
+if {[info exists ::env(CTS_GATE_SUBTREES)] ? $::env(CTS_GATE_SUBTREES) : 1} {
+  set gate_copies_on 0
+}
 set gate_cluster_size 8
 
 proc clusters {iterms size} {
@@ -236,6 +239,159 @@ if {$gate_copies > 0} {
 }
 
 # ============================================================================
+# Gate subtrees
+# ============================================================================
+
+# The builder hangs every gate on a tree of its own, like a macro, and
+# builds two buffer levels below it, so a gate led its registers by
+# 0.57 ns on the trials of run R29. Trial t3 removed those levels after
+# the tree was built, but the builder had already hung each gate on its
+# macro tree early enough for the deeper subtree, so the gated registers
+# came early and hold repair gave up. Here the tree script builds each
+# core_clk gate's subtree before the tree. The registers are cut into
+# clusters of at most 8 within gate_span_limit, and a gate with clusters
+# far apart gets a copy for each one. A gate drives its cluster directly
+# up to gate_direct_load and through one buffer beyond it. The builder
+# then sees each gate as a register and puts it in a leaf with the free
+# registers, so its registers come one gate delay after theirs
+# (CTS_GATE_SUBTREES=0 leaves the gates to the builder).
+set gate_subtrees   [expr {[info exists ::env(CTS_GATE_SUBTREES)] ? $::env(CTS_GATE_SUBTREES) : 1}]
+set gate_span_limit  [expr {200 * [$block getDbUnitsPerMicron]}]
+set gate_direct_load 15.0
+set gate_lift        [expr {[info exists ::env(CTS_GATE_LIFT)] ? $::env(CTS_GATE_LIFT) : 0}]
+
+proc span_clusters {iterms size span} {
+  set count [llength $iterms]
+  set xs [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [iterm_location $iterm] 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [iterm_location $a] $axis] - [lindex [iterm_location $b] $axis]}
+  }} $axis] $iterms]
+  set parts [expr {max(int(ceil($count / double($size))), 2)}]
+  set cut [expr {min(max(int(round($count * ($parts / 2) / double($parts))), 1), $count - 1)}]
+  return [concat [span_clusters [lrange $ordered 0 [expr {$cut - 1}]] $size $span] \
+                 [span_clusters [lrange $ordered $cut end] $size $span]]
+}
+
+proc cluster_middle {iterms} {
+  return [list [expr {round([mean [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]])}] \
+               [expr {round([mean [lmap iterm $iterms {lindex [iterm_location $iterm] 1}]])}]]
+}
+
+proc add_gate_buffer {gated_net iterms} {
+  global block gate_buffer_count
+  set name gatebuf_[incr gate_buffer_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  $buffer setLocation {*}[cluster_middle $iterms]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
+}
+
+set subtree_gates {}
+set gate_buffer_count 0
+if {$gate_subtrees} {
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL" || "core_clk" ni [lmap clock [get_property [sta_pin $clock_pin] clocks] {get_name $clock}]} {
+      continue
+    }
+    set name [$gate getName]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set registers [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set parts [span_clusters $registers $gate_cluster_size $gate_span_limit]
+    set middles [lmap cluster $parts {cluster_middle $cluster}]
+    set xs [lmap middle $middles {lindex $middle 0}]
+    set ys [lmap middle $middles {lindex $middle 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $parts] == 1 || [llength $parts] > $gate_cluster_size || $spread > $gate_span_limit} {
+      set index 0
+      foreach cluster $parts {
+        if {$index == 0} {
+          $gate setLocation {*}[cluster_middle $cluster]
+          lappend subtree_gates $gate
+          incr index
+          continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$index]
+        $copy setLocation {*}[cluster_middle $cluster]
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block ${name}_${index}_clk]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $cluster {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        lappend subtree_gates $copy
+        incr index
+      }
+    } else {
+      # Clusters that lie close together share the gate, one buffer each,
+      # since a buffer behind the gate switches only while it is open and a
+      # copy's clock pin switches every cycle.
+      set buffers [lmap cluster $parts {add_gate_buffer $gated_net $cluster}]
+      $gate setLocation {*}[cluster_middle [lmap buffer $buffers {$buffer findITerm A}]]
+      lappend subtree_gates $gate
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # A cluster that loads the gate past gate_direct_load gets one buffer,
+  # because sg13g2_slgcp_1 has one size and its edge at the register
+  # clock pins would pass 150 ps at typical once routed.
+  set direct 0
+  foreach gate $subtree_gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[string match gatebuf_* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    set load [expr {1e15 * ([[get_nets [$gated_net getName]] pin_capacitance [sta::find_scene slow] max]
+                            + [[get_nets [$gated_net getName]] wire_capacitance [sta::find_scene slow] max])}]
+    if {$load > $gate_direct_load} {
+      set buffer [add_gate_buffer $gated_net $loads]
+      lassign [$buffer getLocation] x y
+      $gate setLocation $x $y
+    } else {
+      incr direct
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Gate subtrees: [llength $subtree_gates] gates and copies, $direct driving their registers directly, $gate_buffer_count buffers behind gates"
+
+  # With its output free, the builder takes a gate for a register and
+  # clusters it into a leaf, and builds nothing below it.
+  set gated_nets [dict create]
+  foreach gate $subtree_gates {
+    set output [$gate findITerm GCLK]
+    dict set gated_nets $gate [$output getNet]
+    $output disconnect
+  }
+}
+
+# ============================================================================
 # Trees
 # ============================================================================
 
@@ -252,8 +408,11 @@ $spi_mux setPlacementStatus LOCKED
 # builder's own choice, buf_16 everywhere, and its dummy loads gave 3,238
 # tree cells of 115,267 um2 on run R21. The dummy loads are left out,
 # because only the port registers have a skew target and taps balance them.
+# Without insertion delays the builder clusters the gates with the
+# registers instead of building them a tree of their own.
+set insertion_delay [expr {$gate_subtrees ? "-no_insertion_delay" : ""}]
 estimate_parasitics -placement
-clock_tree_synthesis \
+clock_tree_synthesis {*}$insertion_delay \
   -apply_ndr none \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
@@ -269,6 +428,38 @@ clock_tree_synthesis \
 
 $htx_input connect $hrx_root
 $miso_inverter connect $spi_root
+
+# Gates on the trunk
+# The gated nets are joined again. CTS_GATE_LIFT=1 moves a gate from its
+# leaf to the net that drives the leaf where that net has room, so that
+# the gate stands in for a leaf buffer. On the trials the moved gates
+# loaded those nets with long wires, and their drivers stayed
+# sg13g2_buf_16 (1.4 mW at the tree stage), so it is off.
+if {$gate_subtrees} {
+  set lifted 0
+  set unhung {}
+  foreach gate $subtree_gates {
+    [$gate findITerm GCLK] connect [dict get $gated_nets $gate]
+    set clock_pin [$gate findITerm CLK]
+    set leaf ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq ""} {
+      lappend unhung $gate
+      continue
+    }
+    set parent [[$leaf findITerm A] getNet]
+    if {$gate_lift && [llength [$parent getITerms]] <= $gate_cluster_size} {
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      incr lifted
+    }
+  }
+  puts "Gates moved from their leaf to the leaf's input net: $lifted of [llength $subtree_gates], not on a builder leaf: [llength $unhung]"
+}
 $spi_mux setPlacementStatus PLACED
 
 # The SPI tree's root buffer goes beside the mux, so that the mux drives
@@ -727,9 +918,12 @@ proc add_buffer {name x y input} {
 
 # Hang a group of pins on the tree net that brings the latest arrival not
 # past the target. Where no net is early enough, the earliest one serves.
-proc hang_on_tap {nets pins target name {keep_side 0}} {
+proc hang_on_tap {nets pins target name {keep_side 0} {place ""}} {
   global tap_buffer_delay repeater_length branch_limit dbu_per_um
   lassign [iterm_location [lindex $pins 0]] x y
+  if {$place ne ""} {
+    lassign $place x y
+  }
   set side [column_side $x]
   set best ""
   set earliest ""
@@ -881,6 +1075,107 @@ proc size_taps {} {
   }
 }
 
+# Registers behind a gate, through its buffer where it has one
+proc gate_registers {gate} {
+  set registers {}
+  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+    if {[string match gatebuf_* [[$iterm getInst] getName]]} {
+      lappend registers {*}[net_loads [output_net [$iterm getInst]]]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+if {$gate_subtrees && [llength $subtree_gates] > 0} {
+  set gate_buffers [lmap inst [$block getInsts] {expr {[string match gatebuf_* [$inst getName]] ? $inst : [continue]}}]
+  puts "Buffers behind gates: [size_to_load $gate_buffers $leaf_sizes]"
+  set free_arrivals {}
+  foreach leaf [tree_leaves] {
+    foreach iterm [net_loads [output_net $leaf]] {
+      set pin [sta_pin $iterm]
+      if {[get_property $pin is_register_clock]} {
+        lappend free_arrivals [arrival $pin]
+      }
+    }
+  }
+  set free_mean [mean $free_arrivals]
+
+  # A gate that the builder left off its leaves is hung with others near
+  # it on a tap, at the arrival that puts their registers on the free
+  # registers' mean, and rounds correct each group by the arrival
+  # measured at its registers.
+  set gate_delay 0.5
+  set gate_groups {}
+  if {[llength $unhung] > 0} {
+    set gate_groups [span_clusters [lmap gate $unhung {$gate findITerm CLK}] $gate_cluster_size $gate_span_limit]
+    foreach gate $unhung {
+      [$gate findITerm CLK] disconnect
+    }
+  }
+  set core_nets [tree_nets $core_root]
+  set index 0
+  foreach group $gate_groups {
+    set name gates_$index
+    lassign [hang_on_tap $core_nets $group [expr {$free_mean - $gate_delay}] $name 1 [cluster_middle $group]] estimate output
+    lengthen_tap $group $estimate [expr {$free_mean - $gate_delay}] $output $name
+    incr index
+  }
+  estimate_parasitics -placement
+  size_taps
+
+  set gate_rounds [expr {[llength $gate_groups] > 0 ? 3 : 0}]
+  for {set round 1} {$round <= $gate_rounds} {incr round} {
+    set moves {}
+    set deviations {}
+    set index 0
+    foreach group $gate_groups {
+      set registers [concat {*}[lmap pin $group {gate_registers [$pin getInst]}]]
+      set deviation [expr {[mean [lmap iterm $registers {arrival [sta_pin $iterm]}]] - $free_mean}]
+      lappend deviations $deviation
+      if {abs($deviation) > $balance_tolerance} {
+        set clock_arrival [mean [lmap pin $group {arrival [sta_pin $pin]}]]
+        lappend moves [list $index $group [expr {$clock_arrival - $deviation}]]
+      }
+      incr index
+    }
+    puts [format "Gate round %d: %d of %d groups off the free mean %.3f ns, worst early %.3f, worst late %.3f" \
+      $round [llength $moves] [llength $gate_groups] $free_mean \
+      [tcl::mathfunc::min {*}$deviations] [tcl::mathfunc::max {*}$deviations]]
+    if {[llength $moves] == 0} {
+      break
+    }
+    set core_nets [tree_nets $core_root]
+    foreach move $moves {
+      lassign $move index group target
+      foreach pin $group {
+        drop_tap $pin
+      }
+      set name gates_${round}_$index
+      lassign [hang_on_tap $core_nets $group $target $name 1 [cluster_middle $group]] estimate output
+      lengthen_tap $group $estimate $target $output $name
+    }
+    estimate_parasitics -placement
+    size_taps
+  }
+  if {$trunk_sized} {
+    puts "Trunk buffer sizes with the gates: [size_to_load $trunk $trunk_sizes]"
+    estimate_parasitics -placement
+  }
+
+  set leads {}
+  foreach gate $subtree_gates {
+    set registers [gate_registers $gate]
+    lappend leads [expr {[mean [lmap iterm $registers {arrival [sta_pin $iterm]}]] - [arrival [sta_pin [$gate findITerm CLK]]]}]
+  }
+  puts [format "Gate lead over its registers: mean %.3f, min %.3f, max %.3f ns over %d gates" \
+    [mean $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]]
+  set offsets [lmap gate $subtree_gates {expr {[mean [lmap iterm [gate_registers $gate] {arrival [sta_pin $iterm]}]] - $free_mean}}]
+  puts [format "Gated registers against the free mean %.3f ns: mean %+.3f, earliest %+.3f, latest %+.3f ns" \
+    $free_mean [mean $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 # Tap estimates miss by up to a few tenths of a nanosecond where many
 # points move at once, so the balance is measured and corrected in rounds,
 # each against the mean that the round before left. Where the nearest
@@ -1018,6 +1313,14 @@ estimate_parasitics -placement
 # misses. The exception holds in this session only, and sign-off times
 # them in full.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
+
+# A session that holds both corners takes the fast corner's hold split of
+# the read loop, 1 ns below the slow corner's own, so the DQ capture
+# registers read a hold miss at slow that sign-off, one corner at a time,
+# does not see (trial t2: -0.484 ns here, +0.516 ns with the slow split)
+# and that repair cannot mend without the read data's setup. Their hold
+# leaves this session, and at the fast corner it kept over 1.3 ns.
+set_false_path -hold -from [get_ports {cha_dq* chb_dq*}]
 
 set setup_margin 0.1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

@@ -56,6 +56,14 @@ flow_slew_limit
 # forwarded clock mixes both corners in one session.
 set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
 
+# A session that holds both corners takes the fast corner's hold split of
+# the read loop, 1 ns below the slow corner's own, so the DQ capture
+# registers read a hold miss at slow that sign-off, one corner at a time,
+# does not see (trial t2: -0.484 ns here, +0.516 ns with the slow split)
+# and that repair cannot mend without the read data's setup. Their hold
+# leaves this session, and at the fast corner it kept over 1.3 ns.
+set_false_path -hold -from [get_ports {cha_dq* chb_dq*}]
+
 # Reserves on Metal2 and Metal3 as in the judging route of placement.
 # Thirty rip-up passes clear the last track or two a tile at the corridor
 # mouths. Metal4 and Metal5 keep no reserve: the clock nets may use only
