@@ -301,6 +301,20 @@ proc add_gate_buffer {gated_net iterms} {
   return $buffer
 }
 
+# CTS_GATE_SUBTREE_MATCH limits the subtrees to the gates whose names
+# match one of its patterns, and the builder keeps the others.
+proc gate_subtree_selected {name} {
+  if {![info exists ::env(CTS_GATE_SUBTREE_MATCH)] || $::env(CTS_GATE_SUBTREE_MATCH) eq ""} {
+    return 1
+  }
+  foreach pattern $::env(CTS_GATE_SUBTREE_MATCH) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set subtree_gates {}
 set gate_buffer_count 0
 if {$gate_subtrees} {
@@ -313,6 +327,9 @@ if {$gate_subtrees} {
       continue
     }
     set name [$gate getName]
+    if {![gate_subtree_selected $name]} {
+      continue
+    }
     set gated_net [[$gate findITerm GCLK] getNet]
     set registers [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set parts [span_clusters $registers $gate_cluster_size $gate_span_limit]
