@@ -11,7 +11,7 @@ PYTEST  := /usr/bin/python3 -m pytest
 
 export TMPDIR := /tmp
 
-.PHONY: ci test lock bench mutants coverage early signoff model mutant-proofs clean
+.PHONY: ci test lock bench mutants coverage early signoff model mutant-proofs rtl-equiv clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -29,6 +29,11 @@ lock:
 # Equivalence proofs of the surviving mutants, outside CI
 mutant-proofs:
 	python3 model/mutants/prove.py
+
+# Gated modules against release 1.3 at their ports, with their bad-input
+# controls, outside CI
+rtl-equiv:
+	python3 model/equiv/equiv.py --build $(BUILD)/equiv
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
