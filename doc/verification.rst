@@ -1003,6 +1003,125 @@ comparison are covered by ``tests/test_capture_check.py``. This check closes
 design review finding R42 for the gates of run R28. It judges logic alone
 with ideal clocks, and capture timing stays with the sign-off capture mode.
 
+5.7 Registered early enables
+----------------------------
+
+The third power attempt moves the free register groups whose load enables
+come from across the chip behind RTL clock gates (``clk_gate``). Each group
+keeps its own load condition, and its gate takes its enable from an open
+flag, a register on the free clock that is computed one cycle ahead from
+the module's state and inputs and is reset to one. The flag may open the
+gate more often than the group loads, never less. The phy gives its next
+boundary and read byte a cycle early (``boundary_ahead``, ``read_ahead``)
+for the scheduler's and the engine's flags. Synthesis keeps every register
+behind an RTL gate free of a second gate. The groups are listed below with
+the share of core_clk cycles in which their gate was open in the streaming
+window of the workload run (235,018 to 362,148 ns, 16,950 cycles, RTL
+simulation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 30 12
+
+   * - Group
+     - Registers
+     - Open flag from
+     - Open
+   * - Scheduler cycle (each channel)
+     - ``cyc_kind``, ``cyc_ce``, ``cyc_gap`` (14)
+     - idle, status-wait and fill-wait phases, a bus cycle end, the next
+       boundary
+     - 33.9 %
+   * - Scheduler dies (each channel)
+     - ``die_state``, ``busy_action``, ``die_code``, ``reset_due``,
+       ``unsure``, ``flushing`` (52)
+     - idle phase, confirm, status byte, page hand-over, dies in done,
+       completion, pop or flush
+     - 0.6 %
+   * - Scheduler poll timer (each die)
+     - ``poll_timer``, ``poll_due`` (17)
+     - counting, a confirm or poll command of the die
+     - 0.02 to 0.9 %
+   * - Engine bank write word (each channel)
+     - ``word_current`` (64)
+     - next read byte while filling, returned word, taken program byte
+     - 33 %
+   * - Engine returned word (each channel)
+     - ``return_word`` (64)
+     - return counters one cycle before the arrival
+     - 1.8 %
+   * - Completion queue look-ahead word
+     - ``ahead_word`` (64)
+     - next value of ``fetch_busy``
+     - 31 %
+
+The scheduler's park no longer clears the cycle registers. CE# is held off
+at the scheduler's port (``cycle_ce``) while the phase is parked, which
+lasts until the next reset, so the port is as before. ``return_word`` loads
+only on an arrival instead of in every cycle, and ``timeout_load`` has a
+reset (design review finding R54).
+
+``make rtl-equiv`` runs ``model/equiv/equiv.py``, which takes the modules
+of release 1.3 (commit fef5823) from git, renames them and holds each
+changed module and its release copy on shared inputs in SBY, with core_clk
+toggled as an input, inputs changing only after its rising edge and the
+reset low over the first two steps and free after that. Every output is
+compared in every cycle. During a reset the outputs are compared in the low
+half cycle, because in the formal model a clock edge inside a reset still
+loads D for one step. The new scan_en input of the engine is left free,
+which opens every gate at once. The module instances are proved whole:
+chan_engine with its scheduler and phy, because the flags read the phy's
+next boundary. Each group is also checked against its loads: the RTL write
+condition never finds its gate closed (look-ahead word, poll timers, bank
+write word, returned word), and no register of the group in the release
+copy changes in a cycle whose gate was closed (all groups but the returned
+word, and for CE# not at the park). The engine proofs are strengthened by
+the equality of every register that both copies hold and by the relation
+that makes each open flag cover its group's loads, so that induction
+closes. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Proof
+     - Engine
+     - Result
+   * - cpl_queue
+     - signal correspondence, then PDR
+     - PASS, 41 s
+   * - chan_engine, CHANNEL 0
+     - k-induction, 8 steps, with strengthening
+     - PASS, 16 s
+   * - chan_engine, CHANNEL 1
+     - k-induction, 8 steps, with strengthening
+     - PASS, 15 s
+   * - Mutant survivor 19 (scan_en stuck at 1 at the poll gate of die 3)
+     - as chan_engine, CHANNEL 0
+     - PASS, 19 s
+
+Three controls edit a copy of the RTL. With the look-ahead word's gate
+closed in the cycle after a fetch is issued, the cpl_queue proof fails with
+a trace (step 11, the write condition of ``ahead_word``). With a poll
+timer's gate closed while its die counts down, the engine proof fails with
+a trace from reset. With the cycle registers' gate closed in the fill wait,
+the engine proof is left undecided: the base case does not reach a fill
+wait, which comes about 6,400 cycles after reset, and the induction step
+fails on the cycle gate's relation. A run that times out or ends undecided
+is not a pass. The four proofs and three controls take 2 min 20 s on one
+thread.
+
+Sign-off's design, bench, coverage and mutant checks pass on the changed
+RTL. The mutant check catches its bars and leaves four survivors. Three are
+those of section 5.3 (12, 93, and 108, which is 109 on its moved line). The
+fourth, 19, holds the poll timer gate of die 3 in channel A open and is
+proved equivalent at the engine's ports above. Synthesis reports "registers
+with an enable 2081, kept free 171, behind RTL gates 568, gated 1347, gates
+inferred 139, RTL gates 274", and no inferred gate has its clock from an
+RTL gate. The capture check, gatesim on the final netlist and sign-off's
+equiv and rtl checks need a placed or final netlist and were not run on
+this change.
+
 6 Open items
 ============
 
