@@ -461,6 +461,11 @@ here so that both can be tested alone.
      - out
      - 1
      - Cycle in which a new bus cycle may start
+   * - boundary_ahead, read_ahead
+     - out
+     - 1, 1
+     - boundary and read_valid of the next cycle, for the scheduler's and
+       the engine's registered gate enables
 
 chan_phy launches WE# or RE# low with the byte and raises it two cycles
 later. It captures DQ on the falling edge 26.25 ns after the RE# launch and
