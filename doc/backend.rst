@@ -369,6 +369,17 @@ each corrected group's registers to ``reports/8_balance_roundN_groups.tsv``,
 and the router's markers and antenna count to
 ``reports/8_balance_roundN_route.txt``.
 
+A resized tap or a new buffer can leave its clock net over the antenna
+ratio. The round's route therefore gives such nets diodes and routes them
+again, in at most two passes as in the ECO, before the round is measured.
+The extraction session of each round checks its database for antennas and
+lists the clock nets over the ratio (``reports/8_balance_roundN_antennas.tsv``),
+and the judge passes no round that has any, since the ECO would route them
+again after the last measurement. On run R29 the balance ended on
+two such nets, and the ECO's diodes and new routes took the registers below
+them up to 49 ps early, so the views read 0.123 ns at slow where the balance
+had read 0.091 ns.
+
 ``make clock-agreement`` runs the views' corner sessions on ``8_balance.odb``
 in a folder of its own and compares every clock sink's arrival with the
 balance stage's last round file (``scripts/clock_agreement.py``). It fails on

@@ -12,7 +12,7 @@
 # Round 0 measures the finished database, and round N corrects the
 # database of round N-1 and measures its own. The rounds and their end
 # are decided by scripts/balance_rounds.py.
-#   BALANCE_STEP=extract  SPEF files of the round's database, one a corner
+#   BALANCE_STEP=extract  antenna check and SPEF files of the round's database
 #   BALANCE_STEP=measure  arrival file and func timing of one corner
 #   BALANCE_STEP=repair   corrections from round N-1's arrivals, routed
 
@@ -52,6 +52,25 @@ proc round_spef {number corner} {
 # call before.
 if {$step eq "extract"} {
   load_stage [round_database $round]
+
+  # Clock nets over the antenna ratio, ahead of the extraction, which
+  # drops the router's patches. The ECO gives such a net a diode and
+  # routes it again, which moves its sinks after this stage has measured
+  # them.
+  set antennas [check_antennas]
+  set channel [open [round_file $round antennas.tsv] w]
+  puts $channel "# antenna check of [round_database $round]"
+  puts $channel "antennas\t$antennas"
+  if {$antennas > 0} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK" && [ant::check_net_violation [$net getName]]} {
+        puts $channel "clock\t[$net getName]"
+      }
+    }
+  }
+  puts $channel "# end"
+  close $channel
+
   define_process_corner -ext_model_index 0 $rcx_rules
   extract_parasitics -ext_model_file $rcx_rules
   foreach {corner factor} {slow 1.12 fast 0.88 typ 1.0} {
@@ -858,8 +877,18 @@ puts "Clock balance nets whose wires changed, cleared: [clear_wires $names]"
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file [round_file $round congestion.rpt]
 
-set markers [route_eco 5]
-set antennas [check_antennas]
+# A resized tap or a new buffer can leave its clock net over the antenna
+# ratio, so the diodes go in here, ahead of the round's measurement. On
+# run R29 round 1 took clktap_balance_1_76 and clktap_balance_3_7 down to
+# sg13g2_buf_4, their input nets reached 233 on Metal4, and the ECO's
+# diodes and reroute then took their registers up to 49 ps early.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+  }
+}
+lassign [repair_routed_antennas $locked [route_eco 5]] markers antennas
 filler_placement $fill_cells
 check_placement -verbose
 connect_supplies

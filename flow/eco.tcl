@@ -587,26 +587,7 @@ if {$step eq "route"} {
       lappend locked $inst
     }
   }
-  set markers [route_eco 5]
-  set antennas [check_antennas]
-  for {set pass 0} {$pass < 2 && $antennas > 0} {incr pass} {
-    foreach inst $locked {
-      $inst setPlacementStatus LOCKED
-    }
-    set wires [wire_lengths]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    set names [changed_wires $wires]
-    if {$names ne {}} {
-      global_route -start_incremental
-      puts "ECO antenna repair changed the wires of [clear_wires $names] nets, cleared: $names"
-      global_route -end_incremental -allow_congestion -congestion_iterations 5
-    }
-    set markers [route_eco 3]
-    set antennas [check_antennas]
-  }
+  lassign [repair_routed_antennas $locked [route_eco 5]] markers antennas
   filler_placement $fill_cells
   check_placement -verbose
   connect_supplies

@@ -160,3 +160,34 @@ proc route_eco {attempts} {
   }
   error "ECO detailed route: pins without access after $attempts attempts"
 }
+
+# ============================================================================
+# Antenna diodes after a detailed route
+# ============================================================================
+
+# Diodes go on the nets that the route leaves over the antenna ratio, at
+# most two passes, each followed by a route of the nets whose wires the
+# repair rewrote. The locked cells stay put, so that only the diodes move.
+# Returns the router's markers and the antenna nets left.
+proc repair_routed_antennas {locked markers} {
+  set antennas [check_antennas]
+  for {set pass 0} {$pass < 2 && $antennas > 0} {incr pass} {
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
+    set wires [wire_lengths]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set names [changed_wires $wires]
+    if {$names ne {}} {
+      global_route -start_incremental
+      puts "Antenna repair changed the wires of [clear_wires $names] nets, cleared: $names"
+      global_route -end_incremental -allow_congestion -congestion_iterations 5
+    }
+    set markers [route_eco 3]
+    set antennas [check_antennas]
+  }
+  return [list $markers $antennas]
+}

@@ -82,8 +82,36 @@ def read_timing(path):
     raise BadInput(f"{path}: no timing line")
 
 
+def read_antennas(path):
+    """The clock nets over the antenna ratio in a round's database."""
+    if not os.path.isfile(path):
+        raise BadInput(f"{path} missing")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if not lines or lines[-1] != "# end":
+        raise BadInput(f"{path} unfinished")
+    count = None
+    nets = []
+    for line in lines[:-1]:
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) == 2 and fields[0] == "antennas" and fields[1].isdigit() and count is None:
+            count = int(fields[1])
+        elif len(fields) == 2 and fields[0] == "clock":
+            nets.append(fields[1])
+        else:
+            raise BadInput(f"{path}: unparsed line: {line}")
+    if count is None:
+        raise BadInput(f"{path}: no antennas line")
+    if len(nets) > count:
+        raise BadInput(f"{path}: {len(nets)} clock nets listed against {count} antenna nets")
+    return nets
+
+
 def read_round(reports, number):
     figures = {"total": 0.0, "failures": []}
+    figures["antennas"] = read_antennas(round_path(reports, number, "antennas.tsv"))
     for corner in CORNERS:
         path = round_path(reports, number, f"clock_{corner}.tsv")
         try:
@@ -201,7 +229,8 @@ def write_gains(reports, number, gains):
 def row(number, figures, result):
     return (f"{number:<6} {database(number):12} {figures['slow']['skew']:8.3f} {figures['typ']['skew']:8.3f} "
             f"{figures['fast']['skew']:8.3f} {figures['slow']['low']:8.3f} {figures['slow']['high']:8.3f} "
-            f"{figures['total']:8.3f} {figures['slow']['setup']:8.3f} {figures['fast']['hold']:8.3f}  {result}")
+            f"{figures['total']:8.3f} {figures['slow']['setup']:8.3f} {figures['fast']['hold']:8.3f} "
+            f"{len(figures['antennas']):7d}  {result}")
 
 
 def worst_skew(figures):
@@ -235,10 +264,11 @@ def main():
         write_gains(arguments.reports, arguments.round, move_gains([step for steps in measured for step in steps]))
 
     lines = ["Port register skew and macro offsets on extracted parasitics, in ns. Excess sums every",
-             "figure beyond the clock report's limits; setup is func at slow, hold func at fast.",
+             "figure beyond the clock report's limits; setup is func at slow, hold func at fast;",
+             "clk_ant counts the clock nets over the antenna ratio.",
              "",
              f"{'round':6} {'database':12} {'skew_slo':>8} {'skew_typ':>8} {'skew_fst':>8} {'off_min':>8} "
-             f"{'off_max':>8} {'excess':>8} {'setup':>8} {'hold':>8}  result"]
+             f"{'off_max':>8} {'excess':>8} {'setup':>8} {'hold':>8} {'clk_ant':>7}  result"]
     best = 0
     for number, figures in enumerate(history):
         if number == 0:
@@ -262,8 +292,11 @@ def main():
                 miss, point = max(misses, key=lambda item: abs(item[0]))
                 lines.append(f"{number:<6} {move:8} {count:7d} {ratio:7.2f} {spread:7.2f}  {miss:+.3f} ns at {point}")
 
+    # A clock net over the antenna ratio gets a diode and a new route in
+    # the ECO, which moves its sinks after this measurement, so such a
+    # round is repaired on.
     last = arguments.round
-    passed = not history[last]["failures"]
+    passed = not history[last]["failures"] and not history[last]["antennas"]
     if passed and worst_skew(history[last]) <= arguments.margin:
         kept = last
         summary = (f"CLOCK BALANCE PASSED in round {last}: {database(last)} meets the clock report "
@@ -287,6 +320,8 @@ def main():
                      f"at worst against the margin of {arguments.margin:.3f} ns")
         for failure in history[kept]["failures"]:
             lines.append(f"  {failure}")
+        for net in history[kept]["antennas"]:
+            lines.append(f"  {net} is over the antenna ratio, and its sinks will move in the ECO's route")
     lines.append("")
     lines.append(summary)
     with open(os.path.join(arguments.reports, "8_balance.txt"), "w") as handle:

@@ -114,3 +114,27 @@ def test_gains_pool_every_round(tmp_path):
     assert code == 0, output
     steps = (tmp_path / "pooled" / "8_balance_round2_steps.tsv").read_text().splitlines()
     assert "bypass\t2\t0.525\t0.143" in steps
+
+
+def test_clock_net_over_the_antenna_ratio_repairs_on(tmp_path):
+    code, output, next_step = judge(tmp_path, "clock_antenna", 0)
+    assert code == 0, output
+    assert next_step == "repair"
+    assert "repair round 1 follows" in output
+    assert "0.100    0.020       1  start" in output
+
+
+def test_round_with_its_diode_passes(tmp_path):
+    code, output, next_step = judge(tmp_path, "clock_antenna", 1)
+    assert code == 0, output
+    assert next_step == "8_balance_1"
+    assert "CLOCK BALANCE PASSED in round 1" in output
+
+
+def test_missing_antenna_file_fails(tmp_path):
+    reports = tmp_path / "clean"
+    shutil.copytree(os.path.join(CASES, "clean"), reports)
+    (reports / "8_balance_round0_antennas.tsv").unlink()
+    result = subprocess.run([sys.executable, JUDGE, str(reports), "0"], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1, result.stdout
+    assert "8_balance_round0_antennas.tsv missing" in result.stdout

@@ -9,8 +9,13 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 SCALE = {"slow": 1.0, "typ": 0.7, "fast": 0.5}
 
 
-def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True):
+def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True, clock_antennas=()):
     os.makedirs(case, exist_ok=True)
+    with open(f"{case}/8_balance_round{number}_antennas.tsv", "w") as handle:
+        handle.write(f"# antenna check of round {number}\nantennas\t{len(clock_antennas) + 1}\n")
+        for net in clock_antennas:
+            handle.write(f"clock\t{net}\n")
+        handle.write("# end\n")
     for corner, name in CORNERS.items():
         scale = SCALE[corner]
         with open(f"{case}/8_balance_round{number}_clock_{corner}.tsv", "w") as handle:
@@ -78,6 +83,12 @@ write("cut_moves", 0, [0.30, -0.30, 0.02, -0.02], 1.2)
 write("cut_moves", 1, [0.10, -0.10, 0.02, -0.02], 1.2)
 write_moves("cut_moves", 1, [("leaf_a/A", [0], "bypass", -0.25)], end=False)
 write("unfinished", 0, [0.05, -0.05, 0.02, -0.02], 1.2, end=False)
+
+# Within the margin, with a tap's input net over the antenna ratio, then
+# the round whose route gave it a diode.
+write("clock_antenna", 0, [0.05, -0.05, 0.02, -0.02], 1.2, clock_antennas=["clkrep_a_net"])
+write("clock_antenna", 1, [0.09, -0.05, 0.02, -0.02], 1.2)
+write_moves("clock_antenna", 1, [("leaf_c/A", [2, 3], "none", 0.0)])
 
 # The clock agreement case: round 0 of the clean case, and the same
 # arrivals as the views would write them.
