@@ -106,6 +106,8 @@ standin: $(BUILD)/$(DESIGN)/final.odb
 -include tests/power/power.mk
 -include tests/bist/bist.mk
 -include tests/capture/capture.mk
+-include tests/lockstep/lockstep.mk
+-include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -991,3 +991,183 @@ finding.
        register left unmatched fails the check.
      - ``make capture-check``, seen to fail on a renamed register and on a
        gate tied open. R42 is covered by it.
+
+Third power recovery review
+===========================
+
+The third attempt registers the enables from across the chip a cycle early
+in the RTL, so that each gate takes its GATE from a register beside it
+(``G_open``, named ``cycle_open``, ``die_open``, ``poll_open``,
+``word_open``, ``return_open`` and ``ahead_open`` in the RTL). The plan was
+worked through from the requirements and the plan alone, and then through
+its RTL as it landed, with concrete cases for a registered enable against a
+reset of its own domain in mid-traffic and in the first cycle after it
+ends, loads that the enable must not miss, scan shift and capture through a
+gate fed by a registered enable, memory BIST at speed and hold at the gated
+subtrees. Findings R73 to R81 are listed below.
+
+Three checks were written for these cases. ``make lockstep`` runs all nine
+runs of the locked testbench with ``nb_core``, both ``chan_engine``
+instances and ``cpl_queue`` each shadowed by release 1.3's RTL on the same
+inputs, and compares every output of the release 1.3 module at both
+core_clk edges. ``make lockstep-handoff`` runs a unit testbench of
+``chan_engine`` beside release 1.3's engine for two cases that the locked
+testbench does not reach: a page handed to the completion queue in the
+second strobe cycle of an address byte for another die, and a park request
+at each of the three strobe phases of a data-out. ``make
+formal-phy-ahead`` proves by induction that ``chan_phy``'s look-ahead
+outputs equal the next cycle's ``boundary`` and ``read_valid``, and must
+refute a copy whose boundary look-ahead ignores a bus cycle starting in the
+same cycle. The three pass on the RTL of commit 840af49, with 432,028
+compared cycles in each of the four shadowed modules in the resets run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R73
+     - The plan computes ``G_open`` from the unit's own state and inputs
+       of the cycle before, which cannot see a load caused by another
+       unit's registered output. CORE_RESET sets ``quiesce_req`` at an
+       edge, and in two data-out cycles of three the scheduler's cycle gate
+       is closed in the next cycle. A copy of the RTL that clears
+       ``cyc_ce`` behind the gate on the park keeps CE# low
+       (``cha_ce_n`` e instead of f), ``quiesce_ack`` never rises and the
+       core reset is never applied. The same holds for ``bist_start`` (a
+       one-cycle pulse) in ``u_mbist``, the builder's clear on
+       ``link_back_reset``, alloc, free and bind in ``u_tags``, the slot
+       events in ``u_slots``, and the same-cycle grants ``spare_grant``,
+       ``page_ready_ready`` and ``cpl_ready``.
+     - serious
+     - The park registers (``phase``, ``cyc_valid``) keep the free clock
+       and ``cycle_ce`` reads zero while the phase is parked. The die gate
+       opens for the whole fill wait and for as long as a page or
+       completion waits for its hand-off. The tag table, slot pool and
+       BIST sequencer are not gated. Any of them gated later must take a
+       look-ahead from the source, which is the source register's next
+       value.
+     - The resets run of the locked testbench and ``make lockstep`` pass
+       on commit 840af49, and the copy fails the resets run and ``make
+       lockstep-handoff`` at two of the three strobe phases.
+   * - R74
+     - The locked testbench cannot tell whether the open terms are there.
+       Five copies of the RTL, each without one term, pass all nine runs
+       of ``make lockstep`` with no mismatch. Four of the terms are
+       redundant (fill wait and ``fill_done`` in the die and cycle gates,
+       the idle phase in the poll gates, ``fetch_issue`` in the look-ahead
+       word gate), but without ``page_ready_valid`` in the die gate a page
+       taken in the second strobe cycle of another die's address byte is
+       missed, the die stays in DIE_XFER and its next read never starts.
+       Mutants that drop a term therefore survive, and they do not only
+       hold a gate open.
+     - serious
+     - The term is in the RTL. The invariant that each gated register
+       loads only while its gate is open needs a proof for every gate, or
+       the sequential equivalence of ``chan_engine`` and ``cpl_queue``
+       with release 1.3, because no run of the locked testbench reaches
+       the cases.
+     - ``make lockstep-handoff``, which passes on commit 840af49 and fails
+       without the term (``ce_n`` f instead of e at 66,090 ns). The proof
+       for every gate is open.
+   * - R75
+     - The 15 new gates are RTL gates (``u_gate_cycle``, ``u_gate_die``,
+       four ``u_gate_poll`` in each scheduler, ``u_gate_word`` and
+       ``u_gate_return`` in each engine, ``u_gate_ahead`` in ``u_cpl``),
+       while the gate copies of the tree script and the planned gate
+       subtrees select ``cgate_N`` only. These gates then keep the
+       builder's two buffer levels and lead their registers by about
+       0.57 to 0.8 ns (R64). ``cycle_ce`` and ``cycle_gap`` launch that
+       much later into ``ce_match`` and ``cycle_ready``, which drive the
+       channel pad registers and the scheduler, and paths from free
+       registers into the gated ones lose the same hold margin.
+     - serious
+     - The tree script must build the subtrees of the RTL gates in the
+       engines and the completion queue as it does those of the inferred
+       gates, or the lead must be shown to fit.
+     - Open: the tree report's lead for each ``u_gate_*`` instance, and
+       setup and hold at global route from ``u_chan_?.u_sched.cycle_*``,
+       ``word_current`` and ``ahead_word``.
+   * - R76
+     - In a cycle held in reset the phy's look-ahead can be wrong: a bus
+       cycle offered during reset leaves ``boundary_ahead`` low while the
+       first cycle after release is a boundary.
+     - moderate
+     - Every ``G_open`` resets to 1 on the reset of its own group, so the
+       first cycle after any reset finds every gate open.
+     - ``make formal-phy-ahead`` proves the look-ahead whenever the cycle
+       before was out of reset, and without that condition it finds the
+       case in two steps. The resets run under ``make lockstep`` (core
+       reset and ``rst_n`` in mid data-out, link reset while a page
+       leaves, each with an access in the first cycle after release).
+   * - R77
+     - ``boundary_ahead`` and ``read_ahead`` are new ports of ``chan_phy``
+       and inputs of ``chan_sched``. A proof of either module at its own
+       ports either leaves them free and fails, or assumes them and proves
+       nothing about the other side.
+     - moderate
+     - Port equivalence is shown at the ports of ``chan_engine``, which
+       are release 1.3's and ``scan_en`` (low outside scan).
+     - ``make lockstep`` compares both engines at their ports. The
+       sequential proof is open.
+   * - R78
+     - An induction proof against release 1.3 meets states that no reset
+       reaches: release 1.3 clears ``cyc_ce`` in the unused phase codes 9
+       to 15, the new RTL masks it in SEQ_PARKED only, phy phase 3 gives
+       no boundary, and ``return_word`` now loads only on an arrival.
+     - moderate
+     - The proof takes as strengthening invariants the legal phase codes
+       of both modules and equality of ``return_word`` in the cycles that
+       use it.
+     - The sequential proof, open.
+   * - R79
+     - In capture a gated register loads only if its ``G_open`` was
+       loaded with 1, whatever its own load condition, and ``G_open``
+       itself captures its next value on the free clock. The capture
+       check's reference netlist keeps every RTL gate and its ``G_open``,
+       so the 15 new gates are compared against themselves, and its
+       report counts only ``cgate_N``.
+     - moderate
+     - A wrong open term is covered by the RTL checks of R74 and
+       sign-off's rtl and equiv checks of the netlist. The capture check's
+       failing case is tried on one new gate as well (``--tie-gate`` with
+       its escaped instance name).
+     - ``make capture-check`` on the new netlist, with ``cgate_N`` and
+       ``u_core.u_chan_b.u_sched.u_gate_cycle.u_cell`` tied high in turn.
+   * - R80
+     - ``cycle_ce`` now passes a multiplexer on ``phase`` before the
+       ``ce_match`` compare, one more level on the path through
+       ``cycle_ready``.
+     - minor
+     - Timed like any path.
+     - Setup at global route and sign-off slack.
+   * - R81
+     - The plan's estimate of 1.0 to 2.0 mW counts the tag table, the
+       BIST sequencer and the slot pool (0.98 mW of free registers on run
+       R29), which are not gated because each needs look-ahead ports
+       (R73). The 17 ``G_open`` registers and 15 gates add about 0.1 mW of
+       clock pins in every window, the BIST pass of bank 4 included.
+     - minor
+     - The closing run measures the saving by group. The groups gated
+       here are idle in the BIST windows.
+     - ``make power-table`` on the closing run.
+
+The following cases gave no finding on commit 840af49. In shift mode
+scan_en opens every new gate through SCE, and each ``G_open`` is an
+ordinary scan flop on the free clock. A command in the first cycle after a
+die goes ready is taken only in the idle phase, which opens the cycle, die
+and poll gates, because the status wait is counted as idle-ahead. A
+completion queue entry read in the cycle after its append sits behind its
+own RTL gate with a combinational enable, which this change leaves alone.
+The look-ahead word gate opens in every cycle that starts with a fetch out,
+and a link reset only keeps it open a cycle longer than needed. Memory BIST runs with
+both engines and the completion queue idle, so their new gates stay
+closed, and the bist run of ``make lockstep`` has no mismatch. The enable
+of each new gate is a register on the free clock. Where the gate hangs at
+the leaf level, that register is clocked a leaf buffer after the gate's
+own CLK pin, which adds to the hold margin at GATE, and sign-off's
+clock-gating checks time it in every mode.
