@@ -1018,8 +1018,14 @@ at each of the three strobe phases of a data-out. ``make
 formal-phy-ahead`` proves by induction that ``chan_phy``'s look-ahead
 outputs equal the next cycle's ``boundary`` and ``read_valid``, and must
 refute a copy whose boundary look-ahead ignores a bus cycle starting in the
-same cycle. The three pass on the RTL of commit 840af49, with 432,028
-compared cycles in each of the four shadowed modules in the resets run.
+same cycle. ``make formal-gate-open`` proves by induction, on
+``chan_engine`` from reset with free inputs and a reset possible in any
+cycle, that every register behind the cycle, die, poll, word and return
+gates keeps its value across each edge at which its ``G_open`` was low,
+with each gate modelled as passing the clock. It must refute a copy that
+clears ``cyc_ce`` behind the cycle gate on a park request. The four pass on
+the RTL of commit 840af49, with 432,028 compared cycles in each of the four
+shadowed modules in the resets run.
 
 .. list-table::
    :header-rows: 1
@@ -1051,9 +1057,10 @@ compared cycles in each of the four shadowed modules in the resets run.
        BIST sequencer are not gated. Any of them gated later must take a
        look-ahead from the source, which is the source register's next
        value.
-     - The resets run of the locked testbench and ``make lockstep`` pass
-       on commit 840af49, and the copy fails the resets run and ``make
-       lockstep-handoff`` at two of the three strobe phases.
+     - The resets run of the locked testbench, ``make lockstep`` and
+       ``make formal-gate-open`` pass on commit 840af49. The copy fails
+       the resets run, ``make lockstep-handoff`` at two of the three
+       strobe phases, and the proof at step 18 from reset.
    * - R74
      - The locked testbench cannot tell whether the open terms are there.
        Five copies of the RTL, each without one term, pass all nine runs
@@ -1067,13 +1074,15 @@ compared cycles in each of the four shadowed modules in the resets run.
        hold a gate open.
      - serious
      - The term is in the RTL. The invariant that each gated register
-       loads only while its gate is open needs a proof for every gate, or
-       the sequential equivalence of ``chan_engine`` and ``cpl_queue``
-       with release 1.3, because no run of the locked testbench reaches
-       the cases.
-     - ``make lockstep-handoff``, which passes on commit 840af49 and fails
-       without the term (``ce_n`` f instead of e at 66,090 ns). The proof
-       for every gate is open.
+       changes only while its gate is open is proved for every gate of
+       the engines, because no run of the locked testbench reaches the
+       cases. A mutant that drops the term is a survivor to be answered by
+       the hand-off bench, not a register held open.
+     - ``make lockstep-handoff`` passes on commit 840af49 and fails
+       without the term (``ce_n`` f instead of e at 66,090 ns). ``make
+       formal-gate-open`` proves the engines' gates, and without the term
+       its induction fails. The look-ahead word gate of ``u_cpl`` is
+       covered by ``make lockstep`` alone, and its proof is open.
    * - R75
      - The 15 new gates are RTL gates (``u_gate_cycle``, ``u_gate_die``,
        four ``u_gate_poll`` in each scheduler, ``u_gate_word`` and

@@ -22,3 +22,28 @@ formal-phy-ahead:
 	cd $(FORMAL_BUILD)/phy_ahead && sby -f phy_ahead.sby bad > bad.log 2>&1; \
 	  grep -q 'DONE (FAIL' bad.log || { tail -20 bad.log; echo "FORMAL FAIL: bad copy not refuted"; exit 1; }
 	@echo "FORMAL PASS: phy look-ahead proved, bad copy refuted"
+
+.PHONY: formal-gate-open
+
+# Every register behind a gate of the channel engine keeps its value across
+# an edge at which its registered enable was low, from reset with free
+# inputs and resets at any cycle. A copy that clears the chip enables
+# behind the cycle gate on a park request must fail.
+formal-gate-open:
+	rm -rf $(FORMAL_BUILD)/gate_open
+	mkdir -p $(FORMAL_BUILD)/gate_open
+	cp tests/formal/gate_open.sv tests/formal/engine_open.sby $(FORMAL_RTL)/nb_pkg.sv $(FORMAL_BUILD)/gate_open/
+	sed 's/always_ff @(negedge core_clk)/always_ff @(posedge core_clk)/' $(FORMAL_RTL)/chan_phy.sv \
+	  > $(FORMAL_BUILD)/gate_open/chan_phy.sv
+	python3 tests/formal/inject.py $(FORMAL_RTL)/chan_sched.sv tests/formal/sched_open.svh \
+	  $(FORMAL_BUILD)/gate_open/chan_sched.sv
+	python3 tests/formal/inject.py $(FORMAL_RTL)/chan_engine.sv tests/formal/engine_open.svh \
+	  $(FORMAL_BUILD)/gate_open/chan_engine.sv
+	perl -0pe 's/\(phase == SEQ_PARKED\) \? 4.d0 : cyc_ce;/cyc_ce;/; s/end else if \(!park_now\) begin/end else if (park_now) begin\n      cyc_ce <= 4\x27d0;\n    end else begin/' \
+	  $(FORMAL_BUILD)/gate_open/chan_sched.sv > $(FORMAL_BUILD)/gate_open/chan_sched_bad.sv
+	! cmp -s $(FORMAL_BUILD)/gate_open/chan_sched.sv $(FORMAL_BUILD)/gate_open/chan_sched_bad.sv
+	cd $(FORMAL_BUILD)/gate_open && sby -f engine_open.sby prove > prove.log 2>&1; \
+	  grep -q 'DONE (PASS' prove.log || { tail -20 prove.log; echo "FORMAL FAIL: engine gates not proved"; exit 1; }
+	cd $(FORMAL_BUILD)/gate_open && sby -f engine_open.sby bad > bad.log 2>&1; \
+	  grep -q 'DONE (FAIL' bad.log || { tail -20 bad.log; echo "FORMAL FAIL: bad copy not refuted"; exit 1; }
+	@echo "FORMAL PASS: engine gates proved, bad copy refuted"
