@@ -1022,8 +1022,10 @@ same cycle. ``make formal-gate-open`` proves by induction, on
 ``chan_engine`` from reset with free inputs and a reset possible in any
 cycle, that every register behind the cycle, die, poll, word and return
 gates keeps its value across each edge at which its ``G_open`` was low,
-with each gate modelled as passing the clock. It must refute a copy that
-clears ``cyc_ce`` behind the cycle gate on a park request. The four pass on
+with each gate modelled as passing the clock, and proves the same of the
+look-ahead word in ``cpl_queue``. It must refute a copy that clears
+``cyc_ce`` behind the cycle gate on a park request, and one whose
+look-ahead word gate opens only on a fetch issue. The four pass on
 the RTL of commit 840af49, with 432,028 compared cycles in each of the four
 shadowed modules in the resets run.
 
@@ -1075,14 +1077,13 @@ shadowed modules in the resets run.
      - serious
      - The term is in the RTL. The invariant that each gated register
        changes only while its gate is open is proved for every gate of
-       the engines, because no run of the locked testbench reaches the
-       cases. A mutant that drops the term is a survivor to be answered by
+       the engines and the completion queue, because no run of the locked
+       testbench reaches the cases. A mutant that drops the term is a survivor to be answered by
        the hand-off bench, not a register held open.
      - ``make lockstep-handoff`` passes on commit 840af49 and fails
        without the term (``ce_n`` f instead of e at 66,090 ns). ``make
-       formal-gate-open`` proves the engines' gates, and without the term
-       its induction fails. The look-ahead word gate of ``u_cpl`` is
-       covered by ``make lockstep`` alone, and its proof is open.
+       formal-gate-open`` proves all 15 gates, and without the term its
+       induction fails.
    * - R75
      - The 15 new gates are RTL gates (``u_gate_cycle``, ``u_gate_die``,
        four ``u_gate_poll`` in each scheduler, ``u_gate_word`` and
