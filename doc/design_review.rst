@@ -1092,9 +1092,13 @@ shadowed modules in the resets run.
        subtrees select ``cgate_N`` only. These gates then keep the
        builder's two buffer levels and lead their registers by about
        0.57 to 0.8 ns (R64). ``cycle_ce`` and ``cycle_gap`` launch that
-       much later into ``ce_match`` and ``cycle_ready``, which drive the
-       channel pad registers and the scheduler, and paths from free
-       registers into the gated ones lose the same hold margin.
+       much later into ``ce_match`` and ``cycle_ready``. On run R29, with
+       a free clock, the worst setup at slow into ``u_chan_a.u_phy.re_n``
+       (a judged pad register) starts at ``u_sched.cycle_ce[0]`` with
+       +0.629 ns, and into ``u_chan_b.u_sched.cyc_byte[5]`` (free) at
+       ``die_state[9]`` with +0.681 ns, so both go to about -0.17 to
+       +0.11 ns. Paths from free registers into the gated ones lose the
+       same hold margin.
      - serious
      - The tree script must build the subtrees of the RTL gates in the
        engines and the completion queue as it does those of the inferred
