@@ -1098,7 +1098,9 @@ shadowed modules in the resets run.
        +0.629 ns, and into ``u_chan_b.u_sched.cyc_byte[5]`` (free) at
        ``die_state[9]`` with +0.681 ns, so both go to about -0.17 to
        +0.11 ns. Paths from free registers into the gated ones lose the
-       same hold margin.
+       same hold margin, and at fast on run R29, 565 of the 584 D inputs
+       of these registers had less than 0.6 ns of hold slack (least
+       +0.087 ns).
      - serious
      - The tree script must build the subtrees of the RTL gates in the
        engines and the completion queue as it does those of the inferred
