@@ -1006,7 +1006,7 @@ ends, loads that the enable must not miss, scan shift and capture through a
 gate fed by a registered enable, memory BIST at speed and hold at the gated
 subtrees. Findings R73 to R81 are listed below.
 
-Three checks were written for these cases. ``make lockstep`` runs all nine
+Four checks were written for these cases. ``make lockstep`` runs all nine
 runs of the locked testbench with ``nb_core``, both ``chan_engine``
 instances and ``cpl_queue`` each shadowed by release 1.3's RTL on the same
 inputs, and compares every output of the release 1.3 module at both
@@ -1025,8 +1025,8 @@ gates keeps its value across each edge at which its ``G_open`` was low,
 with each gate modelled as passing the clock, and proves the same of the
 look-ahead word in ``cpl_queue``. It must refute a copy that clears
 ``cyc_ce`` behind the cycle gate on a park request, and one whose
-look-ahead word gate opens only on a fetch issue. The four pass on
-the RTL of commit 840af49, with 432,028 compared cycles in each of the four
+look-ahead word gate opens only on a fetch issue. The four pass on the RTL
+of commit 840af49, with 432,028 compared cycles in each of the four
 shadowed modules in the resets run.
 
 .. list-table::
@@ -1078,8 +1078,10 @@ shadowed modules in the resets run.
      - The term is in the RTL. The invariant that each gated register
        changes only while its gate is open is proved for every gate of
        the engines and the completion queue, because no run of the locked
-       testbench reaches the cases. A mutant that drops the term is a survivor to be answered by
-       the hand-off bench, not a register held open.
+       testbench reaches the cases. A mutant that drops the term is a
+       survivor that the locked testbench cannot catch and that does not
+       only hold a gate open, so it is listed with these two checks as its
+       cover.
      - ``make lockstep-handoff`` passes on commit 840af49 and fails
        without the term (``ce_n`` f instead of e at 66,090 ns). ``make
        formal-gate-open`` proves all 15 gates, and without the term its
@@ -1117,7 +1119,8 @@ shadowed modules in the resets run.
        first cycle after any reset finds every gate open.
      - ``make formal-phy-ahead`` proves the look-ahead whenever the cycle
        before was out of reset, and without that condition it finds the
-       case in two steps. The resets run under ``make lockstep`` (core
+       case in two steps. ``make formal-gate-open`` lets every reset fall
+       in any cycle, the link reset's clear of the frame builder included. The resets run under ``make lockstep`` (core
        reset and ``rst_n`` in mid data-out, link reset while a page
        leaves, each with an access in the first cycle after release).
    * - R77
@@ -1172,7 +1175,9 @@ shadowed modules in the resets run.
        here are idle in the BIST windows.
      - ``make power-table`` on the closing run.
 
-The following cases gave no finding on commit 840af49. In shift mode
+The following cases gave no finding on commit 840af49. The schedulers'
+``timeout_load`` now has its reset (R54), and no port of either engine
+differs from release 1.3 in any run of ``make lockstep``. In shift mode
 scan_en opens every new gate through SCE, and each ``G_open`` is an
 ordinary scan flop on the free clock. A command in the first cycle after a
 die goes ready is taken only in the idle phase, which opens the cycle, die
