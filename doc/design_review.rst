@@ -1066,10 +1066,11 @@ shadowed modules in the resets run.
    * - R74
      - The locked testbench cannot tell whether the open terms are there.
        Five copies of the RTL, each without one term, pass all nine runs
-       of ``make lockstep`` with no mismatch. Four of the terms are
-       redundant (fill wait and ``fill_done`` in the die and cycle gates,
-       the idle phase in the poll gates, ``fetch_issue`` in the look-ahead
-       word gate), but without ``page_ready_valid`` in the die gate a page
+       of ``make lockstep`` with no mismatch. Four of the terms look
+       redundant on reading (fill wait and ``fill_done`` in the die and
+       cycle gates, the idle phase in the poll gates, ``fetch_issue`` in
+       the look-ahead word gate), which the gate proof leaves undecided at
+       its depth of 6, but without ``page_ready_valid`` in the die gate a page
        taken in the second strobe cycle of another die's address byte is
        missed, the die stays in DIE_XFER and its next read never starts.
        Mutants that drop a term therefore survive, and they do not only
@@ -1120,9 +1121,10 @@ shadowed modules in the resets run.
      - ``make formal-phy-ahead`` proves the look-ahead whenever the cycle
        before was out of reset, and without that condition it finds the
        case in two steps. ``make formal-gate-open`` lets every reset fall
-       in any cycle, the link reset's clear of the frame builder included. The resets run under ``make lockstep`` (core
-       reset and ``rst_n`` in mid data-out, link reset while a page
-       leaves, each with an access in the first cycle after release).
+       in any cycle, the link reset's clear of the frame builder
+       included. The resets run under ``make lockstep`` (core reset and
+       ``rst_n`` in mid data-out, link reset while a page leaves, each
+       with an access in the first cycle after release).
    * - R77
      - ``boundary_ahead`` and ``read_ahead`` are new ports of ``chan_phy``
        and inputs of ``chan_sched``. A proof of either module at its own
@@ -1184,10 +1186,11 @@ die goes ready is taken only in the idle phase, which opens the cycle, die
 and poll gates, because the status wait is counted as idle-ahead. A
 completion queue entry read in the cycle after its append sits behind its
 own RTL gate with a combinational enable, which this change leaves alone.
-The look-ahead word gate opens in every cycle that starts with a fetch out,
-and a link reset only keeps it open a cycle longer than needed. Memory BIST runs with
-both engines and the completion queue idle, so their new gates stay
-closed, and the bist run of ``make lockstep`` has no mismatch. The enable
+The look-ahead word gate opens in every cycle that starts with a fetch
+out, and a link reset only keeps it open a cycle longer than needed.
+Memory BIST runs with both engines and the completion queue idle, so their
+new gates stay closed, and the bist run of ``make lockstep`` has no
+mismatch. The enable
 of each new gate is a register on the free clock. Where the gate hangs at
 the leaf level, that register is clocked a leaf buffer after the gate's
 own CLK pin, which adds to the hold margin at GATE, and sign-off's
