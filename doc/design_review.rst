@@ -1007,10 +1007,10 @@ gate fed by a registered enable, memory BIST at speed and hold at the gated
 subtrees. Findings R73 to R81 are listed below.
 
 Four checks were written for these cases. ``make lockstep`` runs all nine
-runs of the locked testbench with ``nb_core``, both ``chan_engine``
-instances and ``cpl_queue`` each shadowed by release 1.3's RTL on the same
-inputs, and compares every output of the release 1.3 module at both
-core_clk edges. ``make lockstep-handoff`` runs a unit testbench of
+runs of the locked testbench with every changed module (``nb_core``,
+``cpl_queue`` and both instances of ``chan_engine``, ``chan_sched`` and
+``chan_phy``) shadowed by release 1.3's RTL on the same inputs, and
+compares every output of the release 1.3 module at both core_clk edges. ``make lockstep-handoff`` runs a unit testbench of
 ``chan_engine`` beside release 1.3's engine for two cases that the locked
 testbench does not reach: a page handed to the completion queue in the
 second strobe cycle of an address byte for another die, and a park request
@@ -1026,8 +1026,8 @@ with each gate modelled as passing the clock, and proves the same of the
 look-ahead word in ``cpl_queue``. It must refute a copy that clears
 ``cyc_ce`` behind the cycle gate on a park request, and one whose
 look-ahead word gate opens only on a fetch issue. The four pass on the RTL
-of commit 840af49, with 432,028 compared cycles in each of the four
-shadowed modules in the resets run.
+of commit 840af49, with 432,028 compared cycles in each of the eight
+shadowed instances in the resets run.
 
 .. list-table::
    :header-rows: 1
@@ -1133,8 +1133,9 @@ shadowed modules in the resets run.
      - moderate
      - Port equivalence is shown at the ports of ``chan_engine``, which
        are release 1.3's and ``scan_en`` (low outside scan).
-     - ``make lockstep`` compares both engines at their ports. The
-       sequential proof is open.
+     - ``make lockstep`` compares the engines, and the schedulers and
+       phys at the ports they share with release 1.3, with no mismatch.
+       The sequential proof is open.
    * - R78
      - An induction proof against release 1.3 meets states that no reset
        reaches: release 1.3 clears ``cyc_ce`` in the unused phase codes 9

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 LOCKSTEP_REFERENCE ?= fcd9b6c
-LOCKSTEP_MODULES   ?= nb_core chan_engine cpl_queue
+LOCKSTEP_MODULES   ?= nb_core chan_engine chan_sched chan_phy cpl_queue
 LOCKSTEP_RTL       ?= .
 LOCKSTEP_RUNS      ?= $(TB_RUNS)
 LOCKSTEP_BUILD     ?= $(BUILD)/lockstep
