@@ -1145,7 +1145,12 @@ shadowed instances in the resets run.
      - The proof takes as strengthening invariants the legal phase codes
        of both modules and equality of ``return_word`` in the cycles that
        use it.
-     - The sequential proof, open.
+     - Open. An eqy run on ``chan_engine`` against release 1.3, with the
+       gates modelled as passing the clock (which R74's proof allows) and
+       ``scan_en`` low, proves 827 of its 839 partitions by name and fails
+       on exactly the 12 that hold these differences (``cyc_ce`` and the
+       ``cycle_ce`` nets, ``return_word``, and ``timeout_load``, which now
+       has a reset).
    * - R79
      - In capture a gated register loads only if its ``G_open`` was
        loaded with 1, whatever its own load condition, and ``G_open``
