@@ -1003,6 +1003,49 @@ comparison are covered by ``tests/test_capture_check.py``. This check closes
 design review finding R42 for the gates of run R28. It judges logic alone
 with ideal clocks, and capture timing stays with the sign-off capture mode.
 
+5.7 Registered gate enables
+---------------------------
+
+The gates whose enables are registered a cycle early (specification,
+section 8.1) are checked against release 1.3's RTL (commit fcd9b6c) and by
+proof. Each check takes the RTL under test from ``LOCKSTEP_RTL`` or
+``FORMAL_RTL``, and each was seen to fail on a copy with one fault. The
+checks and their results on the RTL of commit 840af49 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Target
+     - What it runs
+     - Result
+   * - ``make lockstep``
+     - The nine runs of the testbench, with every changed module shadowed
+       by a copy of release 1.3's module (names prefixed ``r13_``) on the
+       same inputs, every release 1.3 output compared at both core_clk
+       edges
+     - 9 of 9 pass, 8 shadowed instances, no mismatch
+   * - ``make lockstep-handoff``
+     - ``tests/lockstep/tb_engine_handoff.sv``: one engine beside release
+       1.3's, a page hand-off inside another die's address cycle and a park
+       request at each strobe phase of a data-out
+     - 4 of 4 pass
+   * - ``make formal-phy-ahead``
+     - Induction on ``chan_phy``: the look-ahead outputs equal the next
+       cycle's ``boundary`` and ``read_valid`` after a cycle out of reset
+     - proved
+   * - ``make formal-gate-open``
+     - Induction from reset with free inputs: every register behind the 15
+       gates keeps its value across an edge at which its registered enable
+       was low
+     - proved
+
+In the two proofs the module's own assertions on its environment are left
+out, because the inputs are free, and ``formal-gate-open`` models each gate
+as passing the clock, so that a register that would change while its gate
+is closed fails the proof. The falling-edge DQ capture is taken on the
+rising edge there, which changes nothing for a free input.
+
 6 Open items
 ============
 
