@@ -1185,7 +1185,10 @@ shadowed instances in the resets run.
 
 The following cases gave no finding on commit 840af49. The schedulers'
 ``timeout_load`` now has its reset (R54), and no port of either engine
-differs from release 1.3 in any run of ``make lockstep``. In shift mode
+differs from release 1.3 in any run of ``make lockstep``. The four-state
+reset run passes on the synthesized netlist in func and test_mode with no
+unknown control output, so every new gate's latch settles from its
+enable's reset value. In shift mode
 scan_en opens every new gate through SCE, and each ``G_open`` is an
 ordinary scan flop on the free clock. A command in the first cycle after a
 die goes ready is taken only in the idle phase, which opens the cycle, die
