@@ -47,7 +47,7 @@ early: $(BUILD)/$(DESIGN)/4_place.odb
 
 # The project's own checks of the final database run even where sign-off
 # fails elsewhere: current density on the current files of the ir checks,
-# the grid report and the power table against run R28's, skew and offsets at the port registers and macro
+# the grid report and the power table against run R29's, skew and offsets at the port registers and macro
 # clock pins, the ECO's timing against sign-off's, the scan shift through every chain, scan capture
 # through the clock gates against the ungated netlist, the four-state reset
 # run and the memory BIST over SPI on the final netlist, and utilization,
@@ -61,7 +61,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory current-density || status=1; \
 	$(MAKE) --no-print-directory current-density-bist || status=1; \
 	$(MAKE) --no-print-directory grid-report || status=1; \
-	$(MAKE) --no-print-directory power-table POWER_COMPARE=runs/R28_power_table.txt || status=1; \
+	$(MAKE) --no-print-directory power-table POWER_COMPARE=runs/R29_power_table.txt || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory timer-compare || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(STAGE_DIR)/final.odb || status=1; \

@@ -70,8 +70,8 @@ grid-report:
 # ----------------------------------------------------------------------------
 
 # The streaming goal is the core target of the power recovery, and bank 4's
-# BIST pass may not rise above release 1.2's 56.14 mW (run R27).
-BIST_BANK4_LIMIT_MW = 56.14
+# BIST pass may not rise above release 1.3's 46.22 mW (run R29).
+BIST_BANK4_LIMIT_MW = 46.22
 POWER_WINDOWS ?= $(GRID_WINDOWS)
 POWER_ODB     ?= $(GRID_ODB)
 POWER_GOALS   ?= streaming=$(CORE_POWER_GOAL_MW) bist_bank4=$(BIST_BANK4_LIMIT_MW)
