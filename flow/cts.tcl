@@ -301,13 +301,26 @@ proc add_gate_buffer {gated_net iterms} {
   return $buffer
 }
 
-# CTS_GATE_SUBTREE_MATCH limits the subtrees to the gates whose names
-# match one of its patterns, and the builder keeps the others.
+# Subtrees of the tree script's own go to the RTL gates with registered
+# enables, except the schedulers' cycle gate. With every gate and copy so
+# built (766 of them) the clock tree drew 3.6 mW more at global route.
+# With none, the die state launched 0.4 ns late into the schedulers' long
+# paths and setup ended at -0.337 ns, and with the cycle gate built here
+# too its registers came 1.27 ns after the die state's (-0.067 ns).
+# CTS_GATE_SUBTREE_MATCH replaces the list, and "*" takes every gate.
+set ::gate_subtree_match {
+  u_core.u_chan_?.u_sched.u_gate_die*
+  u_core.u_chan_?.u_sched.g_timer*
+  u_core.u_chan_?.u_gate_word*
+  u_core.u_chan_?.u_gate_return*
+  u_core.u_cpl.u_gate_ahead*
+}
+if {[info exists ::env(CTS_GATE_SUBTREE_MATCH)] && $::env(CTS_GATE_SUBTREE_MATCH) ne ""} {
+  set ::gate_subtree_match $::env(CTS_GATE_SUBTREE_MATCH)
+}
+
 proc gate_subtree_selected {name} {
-  if {![info exists ::env(CTS_GATE_SUBTREE_MATCH)] || $::env(CTS_GATE_SUBTREE_MATCH) eq ""} {
-    return 1
-  }
-  foreach pattern $::env(CTS_GATE_SUBTREE_MATCH) {
+  foreach pattern $::gate_subtree_match {
     if {[string match $pattern $name]} {
       return 1
     }
