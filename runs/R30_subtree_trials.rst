@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------
-.. gate_subtree_trials.rst : gate subtrees, sized trunk and hold causes
+.. R30_subtree_trials.rst : gate subtrees, sized trunk and hold causes
 .. ---------------------------------------------------------------------
 
 ==========================================
@@ -86,24 +86,24 @@ their mean at slow as the clock report computes it, setup and hold are at
 slow in func mode (hold also with the slow corner's own split, and at
 fast), and GATE is the worst setup slack at a clock gate's enable.
 
-====  ==========================================  =====  =====  ======  ========================  ======  ======  ========
-Run   Change                                      Stage  mW     Spread  Setup / hold / slow split  Fast    GATE    Overflow
-                                                                                                   hold
-====  ==========================================  =====  =====  ======  ========================  ======  ======  ========
-t2    builder's subtrees, copies by count         tree   31.47  0.099   -0.114 / -0.234 / n/a      +0.028  n/a
-      (``runs/R29_trials.rst``)                   GR     31.78  0.312   +0.053 / -0.484 / -0.190   -0.314  +0.153  0
-s1    subtrees by the tree script, clusters       tree   33.48  0.105   +0.002 / -0.234 / +0.213   +0.045  +0.052
-      within 200 um, gates moved up to the        GR     33.73  0.152   +0.060 / -0.304 / +0.131   +0.028  +0.140  0
+====  ==========================================  =====  =====  ======  ==========================  ======  ======  ========
+Run   Change                                      Stage  mW     Spread  Setup / hold / slow split   Fast    GATE    Overflow
+                                                                                                    hold
+====  ==========================================  =====  =====  ======  ==========================  ======  ======  ========
+t2    builder's subtrees, copies by count         tree   31.47  0.099   -0.114 / -0.234 / n/a       +0.028  n/a
+      (``runs/R29_trials.rst``)                   GR     31.78  0.312   +0.053 / -0.484 / -0.190    -0.314  +0.153  0
+s1    subtrees by the tree script, clusters       tree   33.48  0.105   +0.002 / -0.234 / +0.213    +0.045  +0.052
+      within 200 um, gates moved up to the        GR     33.73  0.152   +0.060 / -0.304 / +0.131    +0.028  +0.140  0
       leaf inputs, gates on their own tree
-s2    s1 without the move, gates in the           tree   32.39  0.071   +0.025 / +0.184 / +0.184   +0.033  +0.082
-      registers' leaves                           GR     32.65  0.179   -0.947 / +0.216 / +0.216   +0.035  -0.216  4
-s3    s2 with clusters within 400 um              tree   31.61  0.092   +0.005 / +0.211            +0.034  n/a
-      (the new defaults)                          GR     31.92  0.215   +0.047 / +0.071 / +0.071   +0.001  +0.159  0
-s4    s2 with one gate for all its clusters       tree   29.79  0.102   -0.131 / +0.099            +0.034  n/a
-                                                  GR     29.97  0.271   -0.030 / -0.034 / -0.034   +0.022  +0.134  0
-s5    s4 with the gates on their own tree         tree   n/a    n/a     -0.131 / +0.084            +0.045  n/a
-                                                  GR     31.96  0.160   -0.309 / -0.032 / -0.032   +0.006  -0.309  0
-====  ==========================================  =====  =====  ======  ========================  ======  ======  ========
+s2    s1 without the move, gates in the           tree   32.39  0.071   +0.025 / +0.184 / +0.184    +0.033  +0.082
+      registers' leaves                           GR     32.65  0.179   -0.947 / +0.216 / +0.216    +0.035  -0.216  4
+s3    s2 with clusters within 400 um              tree   31.61  0.092   +0.005 / +0.211             +0.034  n/a
+                                                  GR     31.92  0.215   +0.047 / +0.071 / +0.071    +0.001  +0.159  0
+s4    s2 with one gate for all its clusters       tree   29.79  0.102   -0.131 / +0.099             +0.034  n/a
+                                                  GR     29.97  0.271   -0.030 / -0.034 / -0.034    +0.022  +0.134  0
+s5    s4 with the gates on their own tree         tree   n/a    n/a     -0.131 / +0.084             +0.045  n/a
+                                                  GR     31.96  0.160   -0.309 / -0.032 / -0.032    +0.006  -0.309  0
+====  ==========================================  =====  =====  ======  ==========================  ======  ======  ========
 
 Trial t2's tree-stage hold and trial s1's two-corner hold at slow are the
 DQ reading of section 1. Trials s2 to s5 already take it out of the
@@ -126,9 +126,11 @@ bar, with hold within the bar and no overflow, but setup read -0.030 ns
 (``u_core.u_chan_b.u_sched.cpl[0]``), 80 ps under the detailed route's
 bar. Putting its gates on their own tree (s5) cost 2 mW and the worst
 enable (``cgate_40/GATE``, -0.309 ns). Trial s3 is the configuration
-closest to every bar and the new default. It misses the
-plan's 31.5 mW by 0.42 mW and the setup bar by 3 ps, so no trial reached
-the detailed route. Its hold is within the bar at both corners and its
+closest to every bar on this netlist. It misses the plan's 31.5 mW by
+0.42 mW and the setup bar by 3 ps, so none of these trials reached the
+detailed route. The closing run R30 builds the netlist with the RTL's
+registered enables instead, and its tree configuration was chosen on
+that netlist (``runs/R30_trials.rst``). Its hold is within the bar at both corners and its
 worst enable keeps +0.159 ns. What limits the figure is the gates' own
 clock pins (512 sg13g2_slgcp_1 at about 2.4 uW each) and the balance taps
 (5.8 to 6.1 mW, against 5.3 mW on trial t2), which the port balance adds
