@@ -89,9 +89,52 @@ if {$overflow > 0} {
   # routed like the stage's own, overflow counted again.
   flow_slew_limit
   estimate_parasitics -global_routing
+  set existing [dict create]
+  set macro_nets {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend macro_nets [$net getName]
+        }
+      }
+    }
+  }
+
+  # The SRAM pins' nets are left to the ECO. On run R30 this repair
+  # changed the net of bank 6's A_BIST_ADDR[0], and the incremental route
+  # then stopped on it (GRT-0183, heap underflow in the maze router).
+  set held [get_nets [lsort -unique $macro_nets]]
+  set_dont_touch $held
   repair_design_with_scan_enable 20
+  unset_dont_touch $held
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      lappend added [list $inst {*}[$inst getLocation]]
+    }
+  }
   global_route -start_incremental
   detailed_placement
+
+  # A repair buffer put over a macro is legalised far from its net. On
+  # run R30 one moved 302 um beside bank 6, and the incremental route then
+  # stopped on the SRAM pin's net (GRT-0183, heap underflow), so such
+  # buffers are taken out again and their nets left to the ECO.
+  set strayed {}
+  foreach entry $added {
+    lassign $entry inst x0 y0
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > 100 * [$block getDbUnitsPerMicron]} {
+      lappend strayed [$inst getName]
+    }
+  }
+  puts "Repair buffers moved over 100 um by legalisation: [llength $strayed] ([join $strayed { }])"
+  if {[llength $strayed] > 0} {
+    remove_buffers {*}$strayed
+  }
   file delete -force $congestion_report
   global_route -end_incremental -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $congestion_report
