@@ -1108,9 +1108,12 @@ shadowed instances in the resets run.
      - The tree script must build the subtrees of the RTL gates in the
        engines and the completion queue as it does those of the inferred
        gates, or the lead must be shown to fit.
-     - Open: the tree report's lead for each ``u_gate_*`` instance, and
-       setup and hold at global route from ``u_chan_?.u_sched.cycle_*``,
-       ``word_current`` and ``ahead_word``.
+     - Trials of ``runs/R30_trials.rst``: with the builder's subtrees
+       the die state launched 0.4 ns late and setup at global route read
+       -0.337 ns. The tree script now builds the subtrees of 13 of the
+       gates (the cycle gates stay with the builder), whose lead is
+       0.21 to 0.55 ns, and the closing run's global route met the
+       detailed route's setup bar at +0.152 ns with hold within its bar.
    * - R76
      - In a cycle held in reset the phy's look-ahead can be wrong: a bus
        cycle offered during reset leaves ``boundary_ahead`` low while the
@@ -1135,7 +1138,9 @@ shadowed instances in the resets run.
        are release 1.3's and ``scan_en`` (low outside scan).
      - ``make lockstep`` compares the engines, and the schedulers and
        phys at the ports they share with release 1.3, with no mismatch.
-       The sequential proof is open.
+       ``make rtl-equiv`` proves both ``chan_engine`` instances equal to
+       release 1.3 at their ports by 8-step induction, reset included
+       (verification document, section 5.7).
    * - R78
      - An induction proof against release 1.3 meets states that no reset
        reaches: release 1.3 clears ``cyc_ce`` in the unused phase codes 9
@@ -1145,7 +1150,9 @@ shadowed instances in the resets run.
      - The proof takes as strengthening invariants the legal phase codes
        of both modules and equality of ``return_word`` in the cycles that
        use it.
-     - Open. An eqy run on ``chan_engine`` against release 1.3, with the
+     - ``make rtl-equiv`` closes the induction with these invariants and
+       the equality of every register that both versions hold, and proves
+       ``chan_engine`` and ``cpl_queue``. An earlier eqy run on ``chan_engine`` against release 1.3, with the
        gates modelled as passing the clock (which R74's proof allows) and
        ``scan_en`` low, proves 827 of its 839 partitions by name and fails
        on exactly the 12 that hold these differences (``cyc_ce`` and the

@@ -774,6 +774,40 @@ The streaming core power is 2.72 mW over the target and 8.34 mW below
 release 1.2, and the BIST pass of bank 4 is 9.92 mW below it. The tree
 drew 0.41 mW more than on run R28, for the routed balance's extra taps.
 
+A third attempt changes the RTL. The register groups that were left free
+because their load enables come from across the chip are clocked by RTL
+clock gates, and each gate takes its enable from an open flag, a register
+on the free clock that is computed a cycle ahead from its unit's own state
+and reset to 1 (microarchitecture document and verification document,
+section 5.7). A group keeps its own load condition, so it loads in exactly
+the cycles in which it loaded before. Its plan and the saving estimated
+for each change at global route are given below (``runs/R30_trials.rst``,
+estimator of run R29's trials, which reads 35.11 mW on run R29's own
+global route).
+
+=====================================  ==============================================  ================
+Change                                 Where                                           Saving, estimate
+=====================================  ==============================================  ================
+Registered early enables               RTL: the schedulers' cycle, die and poll        3.17 mW
+                                       registers, the channels' bank write and
+                                       returned words and the completion queue's
+                                       look-ahead word, behind 15 RTL gates
+Subtrees of the tree script            clock tree: the new gates but the schedulers'   0.07 mW
+                                       cycle gates are placed at their registers with
+                                       at most one buffer level below them
+Subtrees for every gate                dropped, 3.6 mW more in the tree                none
+Trunk and taps sized to their loads    dropped, setup -0.276 ns at global route        none
+Tag table, BIST sequencer, slot pool   not gated, their loads are decided in the       none
+                                       same cycle by other units (design review R73)
+Total                                                                                  3.24 mW
+=====================================  ==============================================  ================
+
+The configuration taken to the closing run estimated 31.87 mW at global
+route, 0.37 mW above the plan's bar of 31.5 mW, with setup at
++0.152 ns, hold within the detailed route's bar at both corners and one
+overflow box. No trial with the sized trunk met the setup bar, so the
+run was started on it.
+
 
 8 Clock trees
 =============
@@ -822,13 +856,18 @@ as multiplexers:
 - the bank and spare ports, whose macro port registers the clock report
   judges and whose word registers are behind the RTL's gates already,
 - the host FIFOs, the SPI shifter and every synchronizer and reset stage,
-- the schedulers' cycle, die state, busy action and poll timer registers,
-  the channels' bank write words and the completion queue's look-ahead
-  word, whose enables come from across the chip. A gate's clock arrives
-  about 0.8 ns ahead of its registers', and behind gates these enables
-  kept the first attempt of the closing run below the detailed route's
-  setup bar (``cgate_104/GATE`` at -0.507 ns with global-route
-  parasitics).
+- the tag table, the BIST sequencer and the slot pool registers whose
+  loads other units decide in the same cycle.
+
+The schedulers' cycle, die state, busy action and poll timer registers,
+the channels' bank write and returned words and the completion queue's
+look-ahead word have enables that come from across the chip. Behind
+inferred gates those enables kept the first attempt of run R28 below the
+detailed route's setup bar (``cgate_104/GATE`` at -0.507 ns with
+global-route parasitics). They are therefore clocked by 15 RTL gates whose
+enables are open flags registered a cycle ahead (section 7.5). A flag may
+open its gate more often than its group loads, never less, which is
+proved against release 1.3's RTL at the ports of the changed modules.
 
 A few registers in the RTL take a new next value in every cycle without
 an enable, although the value nearly never changes: the slot states of
@@ -864,6 +903,22 @@ shift path that the hold repair covers. In capture mode a gate follows its
 enable, as the RTL's own gates do. Asynchronous resets need no clock edge,
 and the enables that synthesis derives from reset values are latched before
 the first edge after release.
+
+The tree builder hangs each gate early enough for the two buffer levels
+that it builds below it, and the registers behind the new RTL gates then
+launched about 0.4 ns after the free registers that they feed. The tree
+script therefore builds the subtrees of the RTL gates with registered
+enables itself, except the schedulers' cycle gates
+(``CTS_GATE_SUBTREE_MATCH`` lists them). Their registers are cut into
+clusters of at most 8 within 200 um, a gate drives a close cluster
+directly up to 15 fF and through one sg13g2_buf_4 above that, and a gate
+whose clusters lie further apart is copied at each one. The builder then
+sees each such gate as a register in a leaf, so that the gate leads its
+registers by 0.36 ns on average (0.21 to 0.55 ns). The repair sessions
+of the tree and route stages, which hold both corners, leave the DQ
+capture registers' hold out, because such a session takes the fast
+corner's early input bound of the read loop at slow as well (section 9),
+and the balance, the ECO and sign-off time one corner a session.
 
 The trunk, meaning the builder's buffers above the leaves and outside the
 gate subtrees, keeps the builder's sg13g2_buf_16. Sized to its loads from
