@@ -491,8 +491,9 @@ def register_at(chain, cycle):
 
 # The macros' read registers capture A_DOUT, which is unknown until the
 # address has been written, so their X after capture is expected and only
-# reported. Every other register must capture a known value.
-SRAM_READ_REGISTER = re.compile(r"u_(port|spare)\.(rdata_low_q|rdata_high_q|rdata_q)\b")
+# reported. Every other register must capture a known value. Synthesis
+# names the spare port's read register after the port's rdata output.
+SRAM_READ_REGISTER = re.compile(r"u_(port|spare)\.(rdata_low_q|rdata_high_q|rdata_q)\b|u_spare\.rdata\[")
 
 
 def unexpected_unknown(chain, cycles):

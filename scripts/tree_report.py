@@ -160,7 +160,7 @@ def classify(design, cells):
                 break
         if purpose is None and DELAY_CELL.match(inst.getMaster().getName()):
             purpose = "delay cells"
-        if purpose is None and name.startswith("clkbuf_"):
+        if purpose is None and (name.startswith("clkbuf_") or re.match(r"^gatebuf_\d+$", name)):
             leaf = name not in feeds_tree
             if cell["gate"] is None:
                 purpose = "leaves" if leaf else "trunk"

@@ -65,6 +65,16 @@ def rewire(text, instance, pin, net):
     return text[:head.end()] + body + text[tail:], match.group(1).strip()
 
 
+class OneChain:
+    distance = {"u_core.u_spare.rdata[5]$_DFF_P_": 3, "u_core.g_bank[3].u_port.rdata_low_q[0]$_DFF_P_": 4,
+                "u_core.u_cpl.ahead_word[7]$_DFFE_PP_": 5, "u_core.u_spare.rdata_seen$_DFF_P_": 6}
+
+
+def test_unknown_only_in_read_registers_is_expected():
+    assert scan_shift.unexpected_unknown(OneChain, [3, 4]) == []
+    assert scan_shift.unexpected_unknown(OneChain, [3, 5, 6]) == [5, 6]
+
+
 def test_missing_netlist_fails(tmp_path):
     result = run_check(tmp_path / "missing.v", tmp_path / "scan_chains.txt", tmp_path / "build")
     assert result.returncode != 0, result.stdout

@@ -93,6 +93,21 @@ def test_cluster_copy_of_inferred_gate_is_classified(tmp_path):
     assert row(output, "inferred gate leaves")[3:4] == ["1"]
 
 
+def test_gate_subtree_buffer_is_classified(tmp_path):
+    database = tree_database(tmp_path, lambda text: text.replace("clkbuf_1_0__f_u_core.gclk", "gatebuf_1"))
+    code, output, cells = report(tmp_path, database)
+    assert code == 0, output
+    gate_leaf = next(line.split("\t") for line in cells.read_text().splitlines() if line.startswith("gatebuf_1\t"))
+    assert gate_leaf[2] == "gate leaves"
+
+
+def test_misnamed_gate_subtree_buffer_fails(tmp_path):
+    database = tree_database(tmp_path, lambda text: text.replace("clkbuf_1_0__f_u_core.gclk", "gatebuffer_1"))
+    code, output, _ = report(tmp_path, database)
+    assert code == 1, output
+    assert "1 unclassified tree cells: gatebuffer_1 (sg13g2_buf_4)" in output
+
+
 def test_unknown_tree_cell_fails(tmp_path):
     database = tree_database(tmp_path, lambda text: text.replace("clktap_balance_1_0", "spare_buffer_0"))
     code, output, _ = report(tmp_path, database)
