@@ -23,6 +23,9 @@ RUN_SECONDS = 1800
 
 REFERENCE_TOP = "sittellon_nb_ungated"
 FLOP = re.compile(r"^sg13g2_dfrbpq_(\d+)$")
+
+# Flops and latches; the delay cells (sg13g2_dlygate*) hold no state.
+STATE_CELL = re.compile(r"^sg13g2_(s?df|dl(?!ygate))")
 AUTO_NAME = re.compile(r"^\\?_\d+_$")
 INFERRED_GATE = re.compile(r"^cgate_\d+")
 
@@ -506,7 +509,7 @@ def main():
     # Registers by name
     reference_flops = [name for name, master in reference.masters.items() if FLOP.match(master)]
     others = sorted({master for master in reference.masters.values()
-                     if re.match(r"^sg13g2_(s?df|dl)", master) and not FLOP.match(master)})
+                     if STATE_CELL.match(master) and not FLOP.match(master)})
     if others:
         fail("reference has state cells that the check cannot load: " + ", ".join(others))
     final_keys = add_support_keys(final, register_keys({instance: final.net(instance, "Q") for instance in traced}))

@@ -236,3 +236,9 @@ def test_reference_flop_left_out_fails(tmp_path):
     source.write_text(NETLIST)
     with pytest.raises(SystemExit):
         capture_check.loadable_reference(str(source), ["_4711_", "_4799_"], str(tmp_path))
+
+
+def test_delay_cells_are_not_state_cells():
+    assert capture_check.STATE_CELL.match("sg13g2_dllrq_1")
+    assert capture_check.STATE_CELL.match("sg13g2_sdfrbpq_1")
+    assert not capture_check.STATE_CELL.match("sg13g2_dlygate4sd2_1")
