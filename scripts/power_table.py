@@ -36,7 +36,7 @@ GRID_CHECKS = [
     ("other logic",     "other logic",     None,  ("other logic",)),
     ("macros",          "macros",          None,  ("macros",)),
 ]
-RTL_GATE = re.compile(r"^u_\S*\.u_gate\w*\.u_cell$")
+RTL_GATE = re.compile(r"^u_\S*\.u_gate\w*\.u_cell(_\d+)?$")
 INFERRED_GATE = re.compile(r"^cgate_\d+(_\d+)?$")
 
 # Flow and synthesis cells

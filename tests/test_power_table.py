@@ -232,3 +232,17 @@ def test_eco_timing_buffers_count_as_repair_buffers(tmp_path):
     code, output, _ = run(tmp_path, streaming, bist, layout=layout)
     assert code == 0, output
     assert "eco_1_stage_7" not in output
+
+
+def test_copy_of_rtl_gate_counts_as_rtl_gate(tmp_path):
+    streaming = window(tmp_path, "streaming")
+    bist = window(tmp_path, "bist")
+    for folder in (streaming, bist):
+        instances = folder / "power" / "instances.tsv"
+        instances.write_text(instances.read_text().replace("u_gate.u_cell\t", "u_gate.u_cell_1\t"))
+    layout = tmp_path / "layout.txt"
+    with open(LAYOUT) as handle:
+        layout.write_text(handle.read().replace("u_gate.u_cell ", "u_gate.u_cell_1 "))
+    code, output, _ = run(tmp_path, streaming, bist, layout=layout)
+    assert code == 0, output
+    assert "u_cell_1" not in output
