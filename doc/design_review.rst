@@ -1170,15 +1170,19 @@ shadowed instances in the resets run.
        sign-off's rtl and equiv checks of the netlist. The capture check's
        failing case is tried on one new gate as well (``--tie-gate`` with
        its escaped instance name).
-     - ``make capture-check`` on the new netlist, with ``cgate_N`` and
-       ``u_core.u_chan_b.u_sched.u_gate_cycle.u_cell`` tied high in turn.
+     - ``make capture-check`` on run R30's final netlist compares 6,612
+       registers with no mismatch. With ``cgate_121`` tied high it still
+       passes, and the RTL gate's name was not found in the netlist by
+       ``--tie-gate``, so the check's sensitivity to a gate is not shown
+       on run R30 (open).
    * - R80
      - ``cycle_ce`` now passes a multiplexer on ``phase`` before the
        ``ce_match`` compare, one more level on the path through
        ``cycle_ready``.
      - minor
      - Timed like any path.
-     - Setup at global route and sign-off slack.
+     - Setup at global route (+0.152 ns on run R30) and sign-off's
+       setup, +0.032 ns at slow on run R30.
    * - R81
      - The plan's estimate of 1.0 to 2.0 mW counts the tag table, the
        BIST sequencer and the slot pool (0.98 mW of free registers on run
@@ -1188,7 +1192,10 @@ shadowed instances in the resets run.
      - minor
      - The closing run measures the saving by group. The groups gated
        here are idle in the BIST windows.
-     - ``make power-table`` on the closing run.
+     - ``make power-table`` on run R30: the free registers of the
+       schedulers, engines and completion queue fell from 3.88 to
+       1.08 mW, and the RTL gates with their subtrees drew 0.46 mW more
+       than on run R29.
 
 The following cases gave no finding on commit 840af49. The schedulers'
 ``timeout_load`` now has its reset (R54), and no port of either engine

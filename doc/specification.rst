@@ -808,6 +808,25 @@ route, 0.37 mW above the plan's bar of 31.5 mW, with setup at
 overflow box. No trial with the sized trunk met the setup bar, so the
 run was started on it.
 
+The closing run R30 measured the result on the stand-in at the typical
+corner, as given below in mW (``runs/R30_power_table.txt``).
+
+====================  ==========  ==========  ==========  ==========  ==========
+Part                  Streaming,  Streaming,  Streaming,  Whole BIST  Bank 4
+                      run R27     run R29     run R30     run R30     BIST, R30
+====================  ==========  ==========  ==========  ==========  ==========
+Free registers        16.00       8.31        5.50        5.39        5.51
+Gated registers       1.58        3.76        4.17        3.77        4.06
+Clock tree            22.28       19.88       18.85       18.50       18.55
+Other logic           4.05        3.61        4.01        1.95        2.04
+Macros                0.16        0.16        0.16        6.84        13.93
+Core                  44.06       35.72       32.69       36.45       44.09
+====================  ==========  ==========  ==========  ==========  ==========
+
+The streaming core power meets the target with 0.31 mW to spare, and the
+BIST pass of bank 4 is 2.13 mW below run R29. Run R30 is not signed off,
+because its ECO round was dropped (``runs/R30.rst``).
+
 
 8 Clock trees
 =============
@@ -1112,14 +1131,14 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            35.72 mW core, 166.7 mW in all
-                                                                                           (R29 stand-in)
-IR drop                                        signoff ir at the peak power                0.629% VSS streaming, 0.746% VSS
-                                                                                           BIST of bank 4 (R29 stand-in)
-Current density                                project script on signoff's current files   52.4% worst judged class at
-                                                                                           1.25 x (R29 stand-in)
-BIST power                                     project power run on the BIST workload      38.70 mW core whole run, 46.22 mW
-                                                                                           bank 4 pass (R29 stand-in)
+Peak power                                     signoff power on the peak window            32.69 mW core, 163.7 mW in all
+                                                                                           (R30 stand-in)
+IR drop                                        signoff ir at the peak power                0.618% VSS streaming, 0.736% VSS
+                                                                                           BIST of bank 4 (R30 stand-in)
+Current density                                project script on signoff's current files   41.8% worst judged class at
+                                                                                           1.25 x (R30 stand-in)
+BIST power                                     project power run on the BIST workload      36.45 mW core whole run, 44.09 mW
+                                                                                           bank 4 pass (R30 stand-in)
 Clock insertion, macro clock offset            clock tree run and its script's report      no run recorded
 Read throughput                                workload run, ``read_mbps``                 no run recorded
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes

@@ -34,3 +34,9 @@ R29-t2,2026-12-23,470193a,groute,0.053,0,-0.484,1,,,,power trial: t1 with cycle_
 R29-t2b,2026-12-23,470193a-,groute,-0.229,,-0.836,0,,,,power trial: t2 with the builder's trunk; estimate 33.40 mW at global route
 R29-t3,2026-12-23,470193a-,cts,-0.224,,-0.642,,,,,power trial: t2 with each gate copy's subtree collapsed to one buffer; hold repair gave up; rejected
 R29,2026-12-23,fef5823,signoff,0.101,0,0.040,0,0,41689,57.6,"closing run: run R28's gates and free registers with the ECO; scan_en; column and balance fixes; global route +0.151 ns at the project's +0.05 ns bar; balance 0.256 -> 0.091 ns in two rounds; ECO clean in one round; SIGNOFF OPEN, 24 pass, open only the four tool rows; clock report 0.123/0.078/0.073 ns; stand-in streaming core 35.72 mW (goal 33.0 fails), bank 4 BIST 46.22 mW"
+R30-int1,2026-12-23,840af49,groute,-0.337,,-0.118,0,,,,trial: registered early enables with run R29's tree; estimate 31.94 mW at global route
+R30-int3,2026-12-23,840af49+e4b0f0a,groute,0.070,,0.204,0,,,,trial: tree-script subtrees for every gate (766); estimate 35.63 mW; rejected for power
+R30-int4,2026-12-23,840af49+e4b0f0a,groute,-0.067,,0.191,0,,,,trial: subtrees for the 15 RTL gates; estimate 32.11 mW
+R30-int5,2026-12-23,840af49+e4b0f0a,groute,-0.276,,0.107,0,,,,trial: int4 with trunk and taps sized; rejected
+R30-int7,2026-12-23,840af49+e4b0f0a,groute,0.152,,0.137,1,,,,trial: int4 without the cycle gates; estimate 31.87 mW; taken
+R30,2026-12-23,95a44ed,signoff,0.032,0,-0.129,0,0,43254,,"closing run: registered early enables behind 15 RTL gates, 13 tree-script subtrees; stopped once in detailed route (GRT-0183), fixed and resumed; balance 0.245 -> 0.129 ns; ECO round dropped (49 clock-net shorts); SIGNOFF FAIL, 22 pass, slack (hold -0.129 ns) and clocks (26 pins over 150 ps) fail; stand-in streaming core 32.69 mW (goal 33.0 met), bank 4 BIST 44.09 mW"
