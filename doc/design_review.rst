@@ -1171,8 +1171,9 @@ shadowed instances in the resets run.
        failing case is tried on one new gate as well (``--tie-gate`` with
        its escaped instance name).
      - ``make capture-check`` on run R30's final netlist compares 6,612
-       registers with no mismatch. With ``cgate_121`` tied high it still
-       passes, and the RTL gate's name was not found in the netlist by
+       registers with no mismatch. With ``cgate_121``, ``cgate_24`` or
+       ``cgate_38`` tied high it still passes (the first two are closed
+       at the capture edge), and the RTL gate's name was not found in the netlist by
        ``--tie-gate``, so the check's sensitivity to a gate is not shown
        on run R30 (open).
    * - R80

@@ -197,7 +197,10 @@ GDS fills          221 s (metal), 130 s (refill), 10 s (front end)
 ``signoff run --release`` and the kit's extra DRC rules were not run on
 this database, because sign-off fails and no release is made from it.
 The capture check's failing case, a gate's enable tied high, did not
-fail with ``cgate_121`` on this netlist (6,612 registers, no mismatch),
-so the check's sensitivity to a gate is not shown on run R30.
+fail on this netlist. It was tried with ``cgate_121`` and ``cgate_24``,
+both closed at the capture edge by the check's own enable vector, and
+with ``cgate_38``, and each compared 6,612 registers with no mismatch.
+The cause was not traced, so the check's sensitivity to a gate is not
+shown on run R30, and the miss is listed in the README.
 The ECO was not tried again with its clock splits
 placed clear of the straps.

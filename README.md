@@ -48,7 +48,7 @@ figure without a run named comes from the run of its column.
 | Gate-level bench on both netlists | all pass | 18 of 18 on the stand-in | 18 of 18 on the stand-in | 18 of 18 on the stand-in | stand-in, signoff `gatesim` |
 | Memory BIST over SPI, final netlist | every macro, fault seen | 11 of 11 | 11 of 11, fault caught | 11 of 11, fault caught | `make bist-netlist` |
 | Scan shift, four-state reset | every chain; no unknown | 8 of 8, 6,595 flops; pass | 8 of 8 chains, 6,595 flops; pass | 8 of 8 chains, 6,612 flops (after the check's fix); pass | `scripts/scan_shift.py`, `scripts/reset_x.py` |
-| Scan capture through the clock gates | (project's own) | not run | 6,595 registers, no mismatch | 6,612 registers, no mismatch (after the check's fix); cgate_121 tied high not caught | `make capture-check` |
+| Scan capture through the clock gates | (project's own) | not run | 6,595 registers, no mismatch | 6,612 registers, no mismatch (after the check's fix); a gate tied high not caught (listed miss) | `make capture-check` |
 | Placed cells | about 31,000 | 42,972 | 41,689 (27,601 logic, 148 inferred gates) | 43,254 (28,269 logic, 139 inferred and 15 new RTL gates) | signoff `placement`, `make cell-origin` |
 | Core power, streaming | at most 33.0 mW (power recovery) | 44.06 mW | 35.72 mW (missed) | 32.69 mW (met) | stand-in `goals`, `make power-table` |
 | Clock tree power, streaming | (reported) | 22.28 mW | 19.88 mW | 18.85 mW | `make power-table` |
@@ -90,9 +90,10 @@ Open:
 - the plan's bar of 31.5 mW at global route was missed (31.87 mW), the
   sized trunk did not meet the setup bar with the new gates, and the tag
   table, slot pool and BIST sequencer stay free (design review R73);
-- the capture check did not fail with `cgate_121` tied high on run R30's
-  netlist, and its reference keeps the RTL gates, so it does not judge the
-  new gates (R79);
+- the capture check's failing case: with `cgate_121`, `cgate_24` or
+  `cgate_38` tied high it still passed on run R30's netlist, two of them
+  closed at the capture edge, and the cause was not traced; its reference
+  keeps the RTL gates, so it does not judge the new gates (R79);
 - the detailed route stage's hold of the SRAM pin nets finds only names
   without brackets;
 - tool items, each with its row in `signoff/pending`: power, IR and the
