@@ -1033,23 +1033,27 @@ subsections are those of run R29, the closing run of release 1.3, and are
 recorded in ``runs/R29_grid.rst`` and ``runs/R29_power_table.txt``. The
 ECO of run R29 ended ``ECO CLEAN`` and kept its first round
 (``9_eco_1``), so its final database and the stand-in copy carry the
-ECO's repair (``runs/R29.rst``).
+ECO's repair (``runs/R29.rst``). Run R30, the third power attempt, is not
+released, and its figures are given in the table below and in
+``runs/R30.rst`` and ``runs/R30_power_table.txt``. Its ECO round was
+dropped, so its stand-in copy is the balanced database without the
+round's hold buffers, and the subsections were not renewed from it.
 
-The main figures of runs R27, R28 and R29 are compared below.
+The main figures of runs R27, R29 and R30 are compared below.
 
 =====================================  ==================  ==================  ==================
-Figure (stand-in, typical corner)      Run R27             Run R28             Run R29
+Figure (stand-in, typical corner)      Run R27             Run R29             Run R30
 =====================================  ==================  ==================  ==================
-Core power: streaming, BIST, bank 4    44.06, 48.44,       35.30, 38.28,       35.72, 38.70,
-                                       56.14 mW            45.80 mW            46.22 mW
-Core power at 1.25 times, bank 4       70.18 mW            57.25 mW            57.77 mW
-Clock tree power, streaming            22.28 mW (21.65     19.47 mW (17.38     19.88 mW (17.83
+Core power: streaming, BIST, bank 4    44.06, 48.44,       35.72, 38.70,       32.69, 36.45,
+                                       56.14 mW            46.22 mW            44.09 mW
+Core power at 1.25 times, bank 4       70.18 mW            57.77 mW            55.11 mW
+Clock tree power, streaming            22.28 mW (21.65     19.88 mW (17.83     18.85 mW (16.32
                                        ahead of gates)     ahead of gates)     ahead of gates)
-Worst static drop at window power      0.966% VSS,         0.762% VSS,         0.746% VSS,
+Worst static drop at window power      0.966% VSS,         0.746% VSS,         0.736% VSS,
                                        bank 4's BIST pass  bank 4's BIST pass  bank 4's BIST pass
-Worst static drop at 1.25 times        1.208%              0.952%              0.932%
-Worst judged current density, 1.25 x   48.2% (Metal1       54.8% (Metal1       52.4% (Metal1
-                                       rails, VDD)         rails, VSS)         rails, VSS)
+Worst static drop at 1.25 times        1.208%              0.932%              0.920%
+Worst judged current density, 1.25 x   48.2% (Metal1       52.4% (Metal1       41.8% (Metal1
+                                       rails, VDD)         rails, VSS)         rails, VDD)
 =====================================  ==================  ==================  ==================
 
 The clock gates inferred at synthesis and the change enables
