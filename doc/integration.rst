@@ -44,6 +44,12 @@ for release 1.2, which is above the 33.0 mW target of the power recovery
 (specification, section 7.5). The power grid is signed off at the BIST
 pass, as before.
 
+Run R30 changes the RTL with registered clock-gate enables and draws
+32.7 mW in the core while streaming, within the target, but it ended
+SIGNOFF FAIL on hold and clock pin slew and is not a hand-off. Its pins,
+timing budgets and outline are those of release 1.3, and its ports behave
+as release 1.3's cycle for cycle.
+
 2 Pads and supplies
 ===================
 
