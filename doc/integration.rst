@@ -47,8 +47,8 @@ pass, as before.
 Run R30 changes the RTL with registered clock-gate enables and draws
 32.7 mW in the core while streaming, within the target, but it ended
 SIGNOFF FAIL on hold and clock pin slew and is not a hand-off. Its pins,
-timing budgets and outline are those of release 1.3, and its ports behave
-as release 1.3's cycle for cycle.
+timing budgets and outline are those of release 1.3, and the changed
+modules are proved equal to release 1.3 at their ports.
 
 2 Pads and supplies
 ===================
