@@ -120,8 +120,9 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 868 s at commit 95a44ed (209 own tests
-passed), beside run R30's detailed route on the same machine. The build folder `build/` holds every
+with an empty HOME it passed in 739 s at commit 6190633 (214 own tests
+passed), and in 868 s at commit 95a44ed, run R30's flow, beside that
+run's detailed route. The build folder `build/` holds every
 generated file and is never committed.
 
 ## Documents
