@@ -34,7 +34,7 @@ picture: $(STAGE_DIR)/final.png
 
 $(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/clock_arrivals.tcl flow/cts.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/detail_route.tcl))
+$(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/macro_nets.tcl flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
 $(eval $(call content_stamp,balance,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/clock_arrivals.tcl \
   flow/reroute.tcl flow/balance.tcl scripts/balance_rounds.py scripts/clock_report.py $(CONSTRAINTS) $(REPORTS)/clock_sinks.tsv))

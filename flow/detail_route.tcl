@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_nets.tcl]
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -90,23 +91,14 @@ if {$overflow > 0} {
   flow_slew_limit
   estimate_parasitics -global_routing
   set existing [dict create]
-  set macro_nets {}
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
-    if {[[$inst getMaster] isBlock]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend macro_nets [$net getName]
-        }
-      }
-    }
   }
 
   # The SRAM pins' nets are left to the ECO. On run R30 this repair
   # changed the net of bank 6's A_BIST_ADDR[0], and the incremental route
   # then stopped on it (GRT-0183, heap underflow in the maze router).
-  set held [get_nets [lsort -unique $macro_nets]]
+  set held [macro_signal_nets]
   set_dont_touch $held
   repair_design_with_scan_enable 20
   unset_dont_touch $held
