@@ -32,8 +32,8 @@ picture: $(STAGE_DIR)/final.png
 # Content stamps
 # ============================================================================
 
-$(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/clock_arrivals.tcl flow/cts.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,$(STAGE_DIR)/4_place.odb $(BACKEND_TCL) flow/clock_arrivals.tcl flow/cts.tcl flow/corners.tcl flow/clock_pins.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow/route.tcl flow/corners.tcl flow/clock_pins.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/macro_nets.tcl flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
 $(eval $(call content_stamp,balance,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/clock_arrivals.tcl \
@@ -48,6 +48,15 @@ $(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/cor
 # Stages
 # ============================================================================
 
+# Clock pin edges at typical on a stage's estimates, with each pin's
+# driver distance: a record of the tree against the ECO's 0.135 ns probe.
+define clock_pins
+	CLOCK_PINS_DB=$(1) CLOCK_PINS_PARASITICS=$(2) CLOCK_PINS_REPORT=$(REPORTS)/$(1)_clock_pins.tsv \
+	  $(BACKEND_OPENROAD) flow/clock_pins.tcl > $(FLOW_LOGS)/$(1)_clock_pins.log 2>&1 \
+	  || { echo "clock pin report on $(1) failed, see $(FLOW_LOGS)/$(1)_clock_pins.log"; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/$(1)_clock_pins.log
+endef
+
 # The tree stage runs once for the functional mode and again for the hold
 # of each scan mode, since a session holds one mode's SDC.
 $(STAGE_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
@@ -55,11 +64,13 @@ $(STAGE_DIR)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/5_1_cts.time $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_cts.log
 	set -o pipefail; CTS_MODE=shift $(TIMED) $(FLOW_LOGS)/5_2_cts.time $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_cts.log
 	set -o pipefail; CTS_MODE=capture $(TIMED) $(FLOW_LOGS)/5_3_cts.time $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_cts.log
+	$(call clock_pins,5_cts,placement)
 	@test -f $@
 
 $(STAGE_DIR)/6_groute.odb: $(FLOW_STAMPS)/groute_be.sha
 	@mkdir -p $(FLOW_LOGS)
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/6_groute.time $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_groute.log
+	$(call clock_pins,6_groute,global_routing)
 	@test -f $@
 
 $(STAGE_DIR)/7_route.odb: $(FLOW_STAMPS)/droute.sha

@@ -257,7 +257,7 @@ if {$gate_copies > 0} {
 # (CTS_GATE_SUBTREES=0 leaves the gates to the builder).
 set gate_subtrees   [expr {[info exists ::env(CTS_GATE_SUBTREES)] ? $::env(CTS_GATE_SUBTREES) : 1}]
 set gate_span_limit  [expr {200 * [$block getDbUnitsPerMicron]}]
-set gate_direct_load 15.0
+set gate_direct_load 10.0
 set gate_lift        [expr {[info exists ::env(CTS_GATE_LIFT)] ? $::env(CTS_GATE_LIFT) : 0}]
 
 proc span_clusters {iterms size span} {
@@ -278,6 +278,38 @@ proc span_clusters {iterms size span} {
   return [concat [span_clusters [lrange $ordered 0 [expr {$cut - 1}]] $size $span] \
                  [span_clusters [lrange $ordered $cut end] $size $span]]
 }
+
+# Length in um of the shortest rectilinear tree over the pins' places,
+# the wire of a small clock net before the tree is built.
+proc spanning_length {iterms} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set places [lmap iterm $iterms {iterm_location $iterm}]
+  set reached [list [lindex $places 0]]
+  set left    [lrange $places 1 end]
+  set length  0
+  while {[llength $left] > 0} {
+    set best -1
+    set best_distance 1e18
+    set index 0
+    foreach place $left {
+      foreach other $reached {
+        set distance [expr {abs([lindex $place 0] - [lindex $other 0]) + abs([lindex $place 1] - [lindex $other 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+      }
+      incr index
+    }
+    lappend reached [lindex $left $best]
+    set left [lreplace $left $best $best]
+    set length [expr {$length + $best_distance}]
+  }
+  return [expr {$length / double($dbu)}]
+}
+
+# Clock wire on Metal4 and Metal5 at the slow corner, fF per um
+set clock_wire_ff 0.20
 
 proc cluster_middle {iterms} {
   return [list [expr {round([mean [lmap iterm $iterms {lindex [iterm_location $iterm] 0}]])}] \
@@ -389,7 +421,11 @@ if {$gate_subtrees} {
 
   # A cluster that loads the gate past gate_direct_load gets one buffer,
   # because sg13g2_slgcp_1 has one size and its edge at the register
-  # clock pins would pass 150 ps at typical once routed.
+  # clock pins would pass 150 ps at typical once routed. Clock nets get
+  # no wire estimate before the tree, so the wire is counted here from
+  # the spanning length of the net's pins. With the estimator's zero wire
+  # the check let 11 gates drive 27 to 51 fF directly, 0.17 to 0.20 ns at
+  # their registers on the tree stage's typical estimate.
   set direct 0
   foreach gate $subtree_gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -397,8 +433,8 @@ if {$gate_subtrees} {
     if {[string match gatebuf_* [[[lindex $loads 0] getInst] getName]]} {
       continue
     }
-    set load [expr {1e15 * ([[get_nets [$gated_net getName]] pin_capacitance [sta::find_scene slow] max]
-                            + [[get_nets [$gated_net getName]] wire_capacitance [sta::find_scene slow] max])}]
+    set load [expr {1e15 * [[get_nets [$gated_net getName]] pin_capacitance [sta::find_scene slow] max]
+                    + $clock_wire_ff * [spanning_length [concat [list [$gate findITerm GCLK]] $loads]]}]
     if {$load > $gate_direct_load} {
       set buffer [add_gate_buffer $gated_net $loads]
       lassign [$buffer getLocation] x y
@@ -782,6 +818,72 @@ if {$trunk_sized} {
   puts "Trunk buffer sizes: [llength $trunk] buffers, [size_to_load $trunk $trunk_sizes]"
   estimate_parasitics -placement
 }
+
+# ============================================================================
+# Far clock pins
+# ============================================================================
+
+# The builder hangs a lone sink straight on the H-tree buffer above its
+# cluster, wherever that stands. On run R30's tree bank 2's ren_q hung
+# 962 um from clkbuf_6_18_0 (384.5 ps once routed, typical) and the
+# scheduler's timeout_pulse 440 um from clkbuf_6_25_0, and a split leaf
+# drove two registers 376 um apart. Each clock pin farther than
+# far_pin_limit from its driver gets a buffer beside it, shared with far
+# pins of the same net close by, so that the long wire ends at a buffer
+# input. At 100 um the pass put 231 pins behind 181 buffers, and setup
+# at global route fell to -0.072 ns (trial c1 of run R31).
+set far_pin_limit [expr {150 * [$block getDbUnitsPerMicron]}]
+set far_span      [expr {60 * [$block getDbUnitsPerMicron]}]
+set far_sizes     {sg13g2_buf_2 20.0 sg13g2_buf_4 40.0 sg13g2_buf_8 1e9}
+set far_buffers {}
+set far_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf_|inv_|slgcp_)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [iterm_location $driver] x0 y0
+  set far {}
+  foreach iterm [net_loads $net] {
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_location $iterm] x y
+    if {abs($x - $x0) + abs($y - $y0) > $far_pin_limit} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  foreach group [span_clusters $far $gate_cluster_size $far_span] {
+    set name clkbuf_far_[llength $far_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    $buffer setLocation {*}[cluster_middle $group]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend far_buffers $buffer
+    incr far_pins [llength $group]
+  }
+}
+estimate_parasitics -placement
+puts "Far clock pins: $far_pins behind [llength $far_buffers] buffers, sizes [size_to_load $far_buffers $far_sizes]"
+estimate_parasitics -placement
 
 # ============================================================================
 # Port registers
@@ -1318,8 +1420,10 @@ size_taps
 # rises later than a data pad's falls, so at the fast corner the data
 # changed up to 0.1 ns ahead of the clock (output hold). A delay cell ahead
 # of each pad adds about 0.3 ns there and 0.7 ns at the slow corner, where
-# the outputs keep over 2.7 ns of setup slack.
-foreach port [get_ports {htx_data* htx_valid}] {
+# the outputs keep over 2.7 ns of setup slack. hrx_ready comes straight
+# from its register and missed output hold by 0.111 ns at fast on run R30,
+# with 3.26 ns of setup in hand at slow here, so it gets one too.
+foreach port [get_ports {htx_data* htx_valid hrx_ready}] {
   set pad_name pad_[string map {[ _ ] {}} [get_name $port]]
   set pad_input [$block findITerm $pad_name/c2p]
   foreach iterm [[$pad_input getNet] getITerms] {
