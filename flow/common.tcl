@@ -61,13 +61,13 @@ proc read_libraries {} {
 # finished database (43,046 nets, 1,265 mm of Metal5) gave 1.97e-4 pF/um
 # on Metal5 and Metal2 to Metal4 within 12% of the platform.
 set layer_capacitance {Metal5 1.97E-04}
-proc set_corner_rc {} {
+proc set_corner_rc {{scales {slow 1.12 fast 0.88}}} {
   global platform_dir layer_capacitance
   source $platform_dir/setRC.tcl
   set channel [open $platform_dir/setRC.tcl]
   set lines [split [read $channel] \n]
   close $channel
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {corner scale} $scales {
     foreach line $lines {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
         if {[dict exists $layer_capacitance $layer]} {

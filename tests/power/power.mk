@@ -6,7 +6,7 @@
 CURRENT_DENSITY_IR  ?= $(BUILD)/signoff/standin/ir
 CURRENT_DENSITY_ODB ?= $(BUILD)/standin/final_noana.odb
 
-.PHONY: current-density current-density-bist standin-bist-bank4 grid-report power-table
+.PHONY: current-density current-density-bist standin-bist-bank4 grid-report power-table power-estimate
 
 current-density:
 	openroad -python -exit -no_init scripts/current_density.py \
@@ -85,3 +85,15 @@ power-table:
 	  $(foreach goal,$(POWER_GOALS),--goal-mw $(goal)) \
 	  $(if $(POWER_COMPARE),--compare $(POWER_COMPARE)) \
 	  --odb $(POWER_ODB) --output $(POWER_TABLE)
+
+# ----------------------------------------------------------------------------
+# Trial estimate
+# ----------------------------------------------------------------------------
+
+# Streaming core power of a tree stage or global route database before any
+# detailed route, on sign-off's activity for that database's own netlist.
+POWER_ESTIMATE_ODB ?= $(STAGE_DIR)/6_groute.odb
+POWER_ESTIMATE_OUT ?= $(BUILD)/power_estimate
+
+power-estimate:
+	scripts/power_estimate.sh $(POWER_ESTIMATE_ODB) $(POWER_ESTIMATE_OUT)
