@@ -28,6 +28,10 @@ FLOP = re.compile(r"^sg13g2_dfrbpq_(\d+)$")
 STATE_CELL = re.compile(r"^sg13g2_(s?df|dl(?!ygate))")
 AUTO_NAME = re.compile(r"^\\?_\d+_$")
 INFERRED_GATE = re.compile(r"^cgate_\d+")
+RTL_GATE_CELL = re.compile(r"^(.+)\.u_cell(_\d+)?$")
+GATE_HEAD = re.compile(r"^\s*(sg13g2_s?lgcp_\d+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+GATE_PIN = re.compile(r"\.GATE\(\s*([^)]*?)\s*\)")
+INSTANCE_HEAD = re.compile(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 
 failures = []
 
@@ -189,23 +193,133 @@ def without_attributes(source, out_dir):
     return path
 
 
+def connection(net):
+    return net + " " if net.startswith("\\") else net
+
+
+def gate_group(cell):
+    """The gate a clock-gate cell belongs to.
+
+    An RTL gate keeps its clk_gate instance name for its cell u_cell and
+    for the copies u_cell_N that the tree stage made of it."""
+    name = plain(cell)
+    match = RTL_GATE_CELL.match(name)
+    return match.group(1) if match else name
+
+
 def tie_gate_high(source, gate, out_dir):
+    """Copy of the netlist with one gate's enable tied high.
+
+    gate is a cell (cgate_N, or an RTL gate's u_cell) or an RTL gate
+    instance, which ties every copy of its cell. Returns the copy's path
+    and the enable net that each tied cell had."""
     text = open(source).read()
-    head = re.search(r"(?<=\s)" + re.escape(gate) + r"\s+\(", text)
-    if not head:
-        stop("no gate {} in {}".format(gate, source))
-    tail = text.index(";", head.end())
-    body = text[head.end():tail]
-    connection = re.compile(r"\.GATE\((\\\S+\s|[^)\s]+)\s*\)")
-    match = connection.search(body)
-    if not match:
-        stop("gate {} has no GATE pin".format(gate))
-    body = body[:match.start()] + ".GATE(1'b1)" + body[match.end():]
-    path = os.path.join(out_dir, "tied_{}.v".format(gate))
+    wanted = plain(gate.strip())
+    heads = [match for match in GATE_HEAD.finditer(text)
+             if plain(match.group(2)) == wanted or gate_group(match.group(2)) == wanted]
+    if not heads:
+        stop("no clock gate {} in {}".format(gate, source))
+    edits = []
+    tied = {}
+    for head in heads:
+        tail = text.index(";", head.end())
+        match = GATE_PIN.search(text, head.end(), tail)
+        if not match or not match.group(1):
+            stop("gate {} has no enable on its GATE pin".format(plain(head.group(2))))
+        edits.append((match.start(), match.end()))
+        tied[plain(head.group(2))] = match.group(1)
+    for start, end in reversed(edits):
+        text = text[:start] + ".GATE(1'b1)" + text[end:]
+    path = os.path.join(out_dir, "tied_{}.v".format(re.sub(r"[^\w.]", "_", wanted)))
     with open(path, "w") as handle:
-        handle.write(text[:head.end()] + body + text[tail:])
-    print("capture_check: {} has GATE tied high (was {}) in {}".format(gate, match.group(1).strip(), path))
-    return path
+        handle.write(text)
+    for cell, net in sorted(tied.items()):
+        print("capture_check: {} has GATE tied high (was {}) in {}".format(cell, plain(net), path))
+    return path, tied
+
+
+def rewrite_pins(text, changes, removed=()):
+    """Text of a netlist with the given pins of some instances reconnected
+    and the removed instances left out.
+
+    changes maps an instance to a map of its pins to their new nets."""
+    pieces = []
+    last = 0
+    done = set()
+    removed = set(removed)
+    for head in INSTANCE_HEAD.finditer(text):
+        name = head.group(1)
+        if name in removed:
+            pieces.append(text[last:head.start()])
+            last = text.index(";", head.end()) + 1
+            done.add(name)
+            continue
+        pins = changes.get(name)
+        if pins is None:
+            continue
+        tail = text.index(";", head.end())
+        body = text[head.end():tail]
+        for pin, net in pins.items():
+            replacement = ".{}({})".format(pin, connection(net))
+            body, count = re.subn(r"\.{}\(\s*[^)]*\)".format(pin), lambda _: replacement, body)
+            if count != 1:
+                stop("instance {} has no single pin {}".format(plain(head.group(1)), pin))
+        pieces += [text[last:head.end()], body]
+        last = tail
+        done.add(name)
+    pieces.append(text[last:])
+    if len(done) != len(changes) + len(removed):
+        missing = sorted((set(changes) | removed) - done)
+        stop("{} instances to reconnect not found, first {}".format(len(missing), plain(missing[0])))
+    return "".join(pieces)
+
+
+# Each RTL gate of the reference becomes a load enable: its registers run
+# on the gate's own clock and take D only where the gate's latched enable
+# (GATE or SCE) is high, and take their Q otherwise. The reference then has
+# no clock gate, so the final netlist's RTL gates, their copies and their
+# clock subtrees are judged as the inferred gates are.
+def open_rtl_gates(source, netlist, out_dir):
+    """Reference copy without clock gates. Returns its path and the number
+    of gates and registers converted."""
+    gates = sorted(name for name, master in netlist.masters.items() if scan_shift.CLOCK_GATE.match(master))
+    changes = {}
+    wires = []
+    cells = []
+    for number, gate in enumerate(gates):
+        clock = netlist.net(gate, "CLK")
+        enable = [netlist.net(gate, pin) for pin in ("GATE", "SCE")]
+        loads = netlist.loads.get(netlist.net(gate, "GCLK"), [])
+        if None in enable or clock is None or not loads:
+            stop("reference gate {} has no clock, enable or load".format(plain(gate)))
+        for instance, pin in loads:
+            if pin != "CLK" or not FLOP.match(netlist.masters[instance]):
+                stop("reference gate {} drives {} pin {}, which cannot take a load enable".format(
+                    plain(gate), plain(instance), pin))
+        opened = "capture_open_{}".format(number)
+        wires.append(opened)
+        cells.append("  sg13g2_or2_1 capture_or_{} (.A({}), .B({}), .X({}));".format(
+            number, connection(enable[0]), connection(enable[1]), opened))
+        for instance, _ in loads:
+            following = "capture_next_{}".format(len(changes))
+            wires.append(following)
+            cells.append("  sg13g2_mux2_1 capture_mux_{} (.A0({}), .A1({}), .S({}), .X({}));".format(
+                len(changes), connection(netlist.net(instance, "Q")), connection(netlist.net(instance, "D")),
+                opened, following))
+            changes[instance] = {"CLK": clock, "D": following}
+
+    text = rewrite_pins(open(source).read(), changes, gates)
+    header = re.search(r"\bmodule\s+sittellon_nb\s*\(", text)
+    if not header:
+        stop("no module sittellon_nb in " + source)
+    body_start = text.index(";", header.end()) + 1
+    end = text.rindex("endmodule")
+    text = (text[:body_start] + "\n" + "".join("  wire {};\n".format(wire) for wire in wires)
+            + text[body_start:end] + "\n".join(cells) + "\n" + text[end:])
+    path = os.path.join(out_dir, "reference_open.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path, len(gates), len(changes)
 
 
 # The reference flops become scan flops whose scan input is the final
@@ -259,25 +373,35 @@ def pattern_bit(macro, bit):
     return (value >> 7) & 1
 
 
-def write_include(final, reference, pairs, reference_flops, gates, scan_outputs, out_dir):
+def write_include(final, reference, pairs, reference_flops, gates, tied, scan_outputs, out_dir):
     lines = ["// Generated by scripts/capture_check.py", ""]
     lines.append("localparam int REGISTERS = {};".format(len(reference_flops)))
     lines.append("localparam int GATES     = {};".format(max(len(gates), 1)))
     lines.append("")
 
-    # Final netlist's state, in the reference's flop order
+    # Final netlist's state and D inputs, in the reference's flop order
     lines.append("wire [REGISTERS-1:0] state;")
+    lines.append("wire [REGISTERS-1:0] next_state;")
     lines.append("wire [REGISTERS-1:0] reference_state;")
     lines.append("wire [GATES-1:0]     gate_enable;")
     source = {reference_flop: final_flop for final_flop, reference_flop in pairs}
     for number, flop in enumerate(reference_flops):
         if flop in source:
             lines.append("assign state[{}] = {};".format(number, hierarchical("dut", source[flop], "Q")))
+            lines.append("assign next_state[{}] = {};".format(number, hierarchical("dut", source[flop], "D")))
         else:
             lines.append("assign state[{}] = 1'bx;".format(number))
+            lines.append("assign next_state[{}] = 1'bx;".format(number))
         lines.append("assign reference_state[{}] = {};".format(number, hierarchical("reference", flop, "Q")))
+
+    # A tied gate is probed on the enable that it had.
     for number, gate in enumerate(gates):
-        lines.append("assign gate_enable[{}] = {};".format(number, hierarchical("dut", gate, "GATE")))
+        if plain(gate) in tied:
+            net = tied[plain(gate)]
+            probe = net if "'" in net else hierarchical("dut", net)
+        else:
+            probe = hierarchical("dut", gate, "GATE")
+        lines.append("assign gate_enable[{}] = {};".format(number, probe))
     if not gates:
         lines.append("assign gate_enable[0] = 1'b0;")
     lines.append("")
@@ -364,7 +488,7 @@ def simulate(image, load_cycles, unload_cycles, out_dir):
 # Results
 # ============================================================================
 
-VECTORS = ("loaded", "reference_loaded", "gates", "reference", "captured")
+VECTORS = ("loaded", "reference_loaded", "gates", "next", "reference", "captured")
 
 
 def read_results(lines):
@@ -437,16 +561,159 @@ def compare(registers, vectors, unloads):
 
 
 # ============================================================================
+# Gates
+# ============================================================================
+
+KINDS = {
+    "inferred": "inferred",
+    "registered": "RTL, registered enable",
+    "rtl": "RTL, other",
+}
+
+
+def registered(netlist, net):
+    """True where a net comes from a flop through buffers and inverters."""
+    for _ in range(1000):
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return False
+        master = netlist.masters[driver[0]]
+        if STATE_CELL.match(master) and driver[1] in ("Q", "Q_N"):
+            return True
+        if not (scan_shift.BUFFER.match(master) or scan_shift.INVERTER.match(master)):
+            return False
+        net = netlist.net(driver[0], "A")
+    return False
+
+
+def gate_kinds(netlist, gates, tied):
+    """Kind of each gate: inferred, RTL with a registered enable, or RTL."""
+    kinds = {}
+    for cell in gates:
+        group = gate_group(cell)
+        if INFERRED_GATE.match(group):
+            kinds[group] = "inferred"
+            continue
+        enable = tied.get(plain(cell)) or netlist.net(cell, "GATE")
+        kind = "registered" if enable and registered(netlist, enable) else "rtl"
+        if kinds.get(group, kind) != kind:
+            kind = "rtl"
+        kinds[group] = kind
+    return kinds
+
+
+class Gate:
+    """A gate with its cells' enables, and per cell the registers behind
+    it and those of them whose D differs from Q."""
+
+    def __init__(self, name, kind):
+        self.name = name
+        self.kind = kind
+        self.enable = {}
+        self.behind = {}
+        self.differing = {}
+
+    @property
+    def cells(self):
+        return sorted(self.enable)
+
+    def part(self, cells=None):
+        """Enables, registers and changing registers of some of the cells."""
+        cells = self.cells if cells is None else cells
+        return ({self.enable[cell] for cell in cells}, sum(self.behind.get(cell, 0) for cell in cells),
+                sum(self.differing.get(cell, 0) for cell in cells))
+
+    # A closed cell is seen when one of its registers would load another
+    # value with the cell open.
+    def seen_by(self, cells=None):
+        enables, _, changing = self.part(cells)
+        return enables == {"0"} and changing > 0
+
+    @property
+    def closed(self):
+        return self.part()[0] == {"0"}
+
+    @property
+    def registers(self):
+        return self.part()[1]
+
+    @property
+    def changing(self):
+        return self.part()[2]
+
+    @property
+    def seen(self):
+        return self.seen_by()
+
+
+def judge_gates(gates, kinds, registers, vectors):
+    """Gates by name, with their enables at the capture edge and the
+    registers behind them whose D differs from Q there.
+
+    gates lists the gate cells in the order of the bench's gates vector."""
+    enables = vectors.get("gates", "")
+    loaded = vectors.get("loaded", "")
+    following = vectors.get("next", "")
+    table = {}
+    for number, cell in enumerate(gates):
+        name = gate_group(cell)
+        gate = table.setdefault(name, Gate(name, kinds[name]))
+        gate.enable[plain(cell)] = enables[number] if number < len(enables) else "-"
+    for register in registers:
+        gate = table.get(gate_group(register.gate)) if register.gate else None
+        if gate is None:
+            continue
+        cell = plain(register.gate)
+        gate.behind[cell] = gate.behind.get(cell, 0) + 1
+        present = loaded[register.index:register.index + 1]
+        after = following[register.index:register.index + 1]
+        if present in ("0", "1") and after in ("0", "1") and present != after:
+            gate.differing[cell] = gate.differing.get(cell, 0) + 1
+    return table
+
+
+def tied_gates(table, tied):
+    """Report lines for the tied gates, and a failure for each that this
+    capture cannot show, being open or without a register that changes.
+    Only the tied cells of a gate count."""
+    lines = []
+    unseen = []
+    for name in sorted({gate_group(cell) for cell in tied}):
+        gate = table[name]
+        cells = sorted(cell for cell in tied if gate_group(cell) == name)
+        enables, behind, changing = gate.part(cells)
+        lines.append("tied gate           {} ({}), {} of {} cells, enable {}, {} registers, {} of them with D "
+                     "other than Q".format(name, KINDS[gate.kind], len(cells), len(gate.cells),
+                                           "/".join(sorted(enables)), behind, changing))
+        if not gate.seen_by(cells):
+            unseen.append("tied gate {} is {} at the capture edge, so its case shows nothing".format(
+                name, "closed with no register behind it changing" if enables == {"0"} else "open"))
+    return lines, unseen
+
+
+def write_gate_table(table, path):
+    columns = "{:<60} {:<10} {:>5} {:>6} {:>9} {:>8}"
+    lines = [columns.format("gate", "kind", "cells", "enable", "registers", "changing")]
+    for name in sorted(table):
+        gate = table[name]
+        lines.append(columns.format(name, gate.kind, len(gate.cells), "/".join(sorted(gate.part()[0])),
+                                    gate.registers, gate.changing))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="Capture through the clock gates against the ungated netlist.")
     parser.add_argument("netlist", help="final Verilog netlist or .odb")
-    parser.add_argument("reference", help="synthesized netlist without the inferred clock gates")
+    parser.add_argument("reference", help="netlist synthesized without the inferred clock gates")
     parser.add_argument("--chains", help="chain report, default scan_chains.txt beside the netlist's stage folder")
     parser.add_argument("--out", default=os.path.join(REPO, "build", "capture"), help="scratch folder")
-    parser.add_argument("--tie-gate", help="tie this inferred gate's enable high in a copy of the netlist")
+    parser.add_argument("--tie-gate", help="tie this gate's enable high in a copy of the netlist: cgate_N, an RTL "
+                        "gate's cell, or an RTL gate instance with every copy of its cell")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -463,8 +730,9 @@ def main():
         models = scan_shift.delayed_cell_models(files, arguments.out)
     except (SystemExit, OSError) as error:
         stop("kit models or netlist missing: {}".format(error), report_path)
+    tied = {}
     if arguments.tie_gate:
-        netlist_path = tie_gate_high(netlist_path, arguments.tie_gate, arguments.out)
+        netlist_path, tied = tie_gate_high(netlist_path, arguments.tie_gate, arguments.out)
     reference_source = without_attributes(arguments.reference, arguments.out)
 
     folder = os.path.dirname(source)
@@ -524,9 +792,9 @@ def main():
         fail("{} chain and {} reference registers unmatched in all".format(
             len(unmatched_final), len(unmatched_reference)))
 
-    gates = sorted(name for name, master in final.masters.items()
-                   if scan_shift.CLOCK_GATE.match(master) and INFERRED_GATE.match(plain(name)))
-    if not gates:
+    gates = sorted(name for name, master in final.masters.items() if scan_shift.CLOCK_GATE.match(master))
+    kinds = gate_kinds(final, gates, tied)
+    if not any(kind == "inferred" for kind in kinds.values()):
         fail("the final netlist has no inferred clock gate cgate_N")
     order = {instance: number for number, instance in enumerate(reference_flops)}
     registers = []
@@ -540,14 +808,15 @@ def main():
 
     # Load, capture and unload
     print("capture_check: writing the loadable reference of " + arguments.reference)
-    reference_path = loadable_reference(reference_source, reference_flops, arguments.out)
+    opened_path, opened_gates, opened_registers = open_rtl_gates(reference_source, reference, arguments.out)
+    reference_path = loadable_reference(opened_path, reference_flops, arguments.out)
     paired = dict(pairs)
     scan_outputs = {}
     for chain in chains:
         last = chain.elements[-1] if chain.elements else None
         if last in paired and last in traced:
             scan_outputs[chain.number] = (paired[last], traced[last][2])
-    write_include(final, reference, pairs, reference_flops, gates, scan_outputs, arguments.out)
+    write_include(final, reference, pairs, reference_flops, gates, tied, scan_outputs, arguments.out)
     print("capture_check: compiling the bench in Icarus")
     image = compile_bench(netlist_path, reference_path, models, files, arguments.out)
     longest = max(row["flops"] for row in reported.values())
@@ -558,7 +827,7 @@ def main():
         print("\n".join("  " + line for line in lines[-20:]))
         fail("simulation did not finish (exit {})".format(returncode))
     for name in VECTORS:
-        if len(vectors.get(name, "")) != (len(gates) if name == "gates" else len(reference_flops)):
+        if len(vectors.get(name, "")) != (max(len(gates), 1) if name == "gates" else len(reference_flops)):
             fail("bench gave no full {} vector".format(name))
 
     # Load as the reference saw it
@@ -573,10 +842,13 @@ def main():
 
     rows, mismatches, faults = compare(registers, vectors, unloads)
 
-    # Report
-    gate_enables = dict(zip(gates, vectors.get("gates", "")))
-    behind = [register for register in registers if register.gate in gate_enables]
-    closed = [register for register in behind if gate_enables[register.gate] == "0"]
+    # Gates that the capture can show
+    table = judge_gates(gates, kinds, registers, vectors)
+    write_gate_table(table, os.path.join(arguments.out, "capture_gates.txt"))
+    groups = list(table.values())
+    behind = [register for register in registers if register.gate and gate_group(register.gate) in table]
+    closed = [register for register in behind
+              if table[gate_group(register.gate)].enable.get(plain(register.gate)) == "0"]
     captured = vectors.get("captured", "")
     held = [register for register in closed
             if captured[register.index:register.index + 1] == loaded[register.index:register.index + 1]]
@@ -598,10 +870,25 @@ def main():
     report.append("registers traced    {} in {} chains, {} matched by name, {} by the registers at their D".format(
         len(traced), CHAINS, len(pairs) - by_support, by_support))
     report.append("registers changed   {} of {} by the capture edge (reference)".format(changed, len(registers)))
-    report.append("inferred gates      {}, {} closed at the capture edge".format(
-        len(gates), sum(1 for value in gate_enables.values() if value == "0")))
+    report.append("reference gates     {} RTL gates made load enables of {} registers".format(
+        opened_gates, opened_registers))
+    report.append("")
+    columns = "{:<24} {:>6} {:>6} {:>7} {:>30}"
+    report.append(columns.format("gates", "count", "cells", "closed", "closed, with a D other than Q"))
+    for kind in KINDS:
+        kept = [gate for gate in groups if gate.kind == kind]
+        report.append(columns.format(KINDS[kind], len(kept), sum(len(gate.cells) for gate in kept),
+                                     sum(1 for gate in kept if gate.closed), sum(1 for gate in kept if gate.seen)))
+    report.append("")
     report.append("behind those gates  {} registers, {} behind a closed gate, {} of them held".format(
         len(behind), len(closed), len(held)))
+    seen = [gate for gate in groups if gate.seen]
+    if not seen:
+        fail("no closed gate has a register whose D differs from its Q, so no gate tied open can be seen")
+    lines, unseen = tied_gates(table, tied)
+    report += lines
+    for message in unseen:
+        fail(message)
     for register, unloaded, expected, before in mismatches[:REPORT_LIMIT]:
         report.append("MISMATCH {} chain {} unload {}: captured {}, ungated netlist {}, loaded {}, gate {}".format(
             register.name, register.chain, register.distance, unloaded, expected, before, register.gate or "-"))
@@ -612,9 +899,10 @@ def main():
             register.name, register.chain, register.distance, vectors["captured"][register.index]))
     by_gate = {}
     for register, unloaded, expected, before in mismatches:
-        by_gate[register.gate or "-"] = by_gate.get(register.gate or "-", 0) + 1
+        group = gate_group(register.gate) if register.gate else "-"
+        by_gate[group] = by_gate.get(group, 0) + 1
     for gate, count in sorted(by_gate.items(), key=lambda item: -item[1])[:8]:
-        report.append("mismatches behind   {:<14} {}".format(gate, count))
+        report.append("mismatches behind   {} {}".format(gate, count))
     report.append("compared {} registers, {} mismatches, {} unknown, {:.0f} s".format(
         totals[1], totals[2], totals[3], time.time() - start))
 

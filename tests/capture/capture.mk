@@ -20,7 +20,8 @@ synth-ungated: $(UNGATED_DIR)/synth.v
 # ============================================================================
 
 # Same RTL and script as synth.v, with the clockgate step skipped, so every
-# register keeps its name and loads through a multiplexer.
+# register keeps its name and loads through a multiplexer. The check turns
+# the RTL gates of this netlist into load enables of their registers.
 ORFS_UNGATED = env SYNTH_CLOCK_GATES=0 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(UNGATED_DIR)) NUM_CORES=$(THREADS)
 
@@ -35,8 +36,11 @@ $(UNGATED_DIR)/synth.v: $(FLOW_STAMPS)/synth.sha
 # Check
 # ============================================================================
 
-# CAPTURE_TIE_GATE=cgate_N ties that gate's enable high in a copy of the
-# netlist, which the check must then fail.
+# CAPTURE_TIE_GATE ties one gate's enable high in a copy of the netlist,
+# which the check must then fail: cgate_N, or an RTL gate instance such as
+# u_core.u_chan_a.u_sched.u_gate_die, which ties every copy of its cell.
+# The gate must be closed at the capture edge with a register behind it
+# whose D differs from its Q (see capture_gates.txt of a passing run).
 capture-check: $(CAPTURE_REFERENCE)
 	/usr/bin/python3 scripts/capture_check.py $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) \
-	  --chains $(CAPTURE_CHAINS) --out $(CAPTURE_OUT) $(if $(CAPTURE_TIE_GATE),--tie-gate $(CAPTURE_TIE_GATE))
+	  --chains $(CAPTURE_CHAINS) --out $(CAPTURE_OUT) $(if $(CAPTURE_TIE_GATE),--tie-gate '$(CAPTURE_TIE_GATE)')

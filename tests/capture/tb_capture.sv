@@ -206,6 +206,7 @@ module tb_capture;
     #4.0 reference_clk = 1'b0;
     #2.0 $display("reference %b", reference_state);
     #1.0 $display("gates %b", gate_enable);
+    $display("next %b", next_state);
 
     // Capture
     @(posedge core_clk);
