@@ -1167,15 +1167,20 @@ shadowed instances in the resets run.
        report counts only ``cgate_N``.
      - moderate
      - A wrong open term is covered by the RTL checks of R74 and
-       sign-off's rtl and equiv checks of the netlist. The capture check's
-       failing case is tried on one new gate as well (``--tie-gate`` with
-       its escaped instance name).
-     - ``make capture-check`` on run R30's final netlist compares 6,612
-       registers with no mismatch. With ``cgate_121``, ``cgate_24`` or
-       ``cgate_38`` tied high it still passes (the first two are closed
-       at the capture edge), and the RTL gate's name was not found in the netlist by
-       ``--tie-gate``, so the check's sensitivity to a gate is not shown
-       on run R30 (open).
+       sign-off's rtl and equiv checks of the netlist. The capture check
+       turns every RTL gate of its reference into a load enable from the
+       gate's latched enable, so the final netlist's RTL gates, their cell
+       copies and subtrees are judged as the inferred gates are.
+       ``--tie-gate`` takes an RTL gate instance and ties every copy of
+       its cell, and the check fails on a tied gate that the capture
+       cannot show (open, or no register with D other than Q).
+     - On run R30 the tied gates could not show: ``cgate_24`` gates the
+       change-enabled ``u_cpl.built_count``, and the old tie code found
+       no escaped RTL gate name. On the global-route database of the same
+       RTL the check passes on 6,612 registers and fails with
+       ``cgate_69`` (22 mismatches), ``u_core.g_queue[0].u_queue.g_entry[0].u_gate``
+       (23) and ``u_core.u_chan_a.u_sched.u_gate_die`` (1) tied high
+       (verification, section 5.6.1). Not yet run on a final netlist.
    * - R80
      - ``cycle_ce`` now passes a multiplexer on ``phase`` before the
        ``ce_match`` compare, one more level on the path through

@@ -1003,6 +1003,77 @@ comparison are covered by ``tests/test_capture_check.py``. This check closes
 design review finding R42 for the gates of run R28. It judges logic alone
 with ideal clocks, and capture timing stays with the sign-off capture mode.
 
+The RTL gates stay in the reference synthesis, because its clockgate step
+acts on inferred gates alone. Before the run the check turns each of the
+reference's 274 RTL gates into a load enable. The registers behind the gate
+are clocked from the gate's input clock, and a multiplexer gives each of
+them its D where the gate's enable or scan enable is high and its Q
+otherwise, which is what the gate's latch passes at the rising edge. The
+reference then holds no clock gate, and the final netlist's RTL gates, the
+copies that the tree stage made of their cells and the subtrees behind
+them are judged as the inferred gates are. The load enable is the gate's
+own enable, so a wrong open term in the RTL is not found by this check. That
+is left to the proofs of section 5.8 and to sign-off's equiv check.
+
+A gate tied open can only be seen where it is closed at the capture edge
+and one of its registers has a D other than its Q. The testbench samples
+the D of every chain register of the final netlist 5 ns before the capture
+edge, and the check writes each gate with its enable, its registers and
+those of them whose D differs from Q to ``capture_gates.txt``. It fails when
+no closed gate has such a register. Gates of change-enabled registers can
+never be seen, since their enable is that very difference, and tying one
+open changes no value. ``CAPTURE_TIE_GATE`` takes ``cgate_N``, an RTL gate
+instance (every copy of its cell is tied) or a single cell. The tied gate is
+probed on the enable that it had, and the check fails with a message of its
+own when that gate is open at the capture edge or has no register that
+changes, so a case that cannot show the fault never reads as a pass.
+
+Run R30's tied cases passed for this reason. ``cgate_24`` gates
+``u_cpl.built_count``, which has a change enable, and on run R30's
+synthesis ``cgate_121`` and ``cgate_38`` gate three and four registers
+(``u_decode.index`` and four unnamed ones) rather than the 22 words that
+``cgate_121`` gated on run R28, because synthesis numbers the gates afresh.
+The check of that time also probed a tied gate on its tied pin, so the
+tied gate always read as open. The runs on the global-route database of
+the same RTL are listed below (``runs/capture_trials.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 14 12
+
+   * - Gate tied high
+     - Enable
+     - Registers, D other than Q
+     - Mismatches
+     - Result
+   * - None
+     -
+     -
+     - 0 of 6,612
+     - PASS
+   * - ``cgate_69`` (inferred, ``u_chan_b.word_next``)
+     - 0
+     - 32, 22
+     - 22
+     - FAIL
+   * - ``u_core.g_queue[0].u_queue.g_entry[0].u_gate`` (RTL)
+     - 0
+     - 35, 23
+     - 23
+     - FAIL
+   * - ``u_core.u_chan_a.u_sched.u_gate_die`` (RTL, registered enable,
+       seven cells)
+     - 0
+     - 48, 1
+     - 1
+     - FAIL
+
+On the passing run 92 of the 139 inferred gates, 8 of the 17 RTL gates
+with registered enables (the 15 new gates and the two cycle gates) and 232
+of the other 257 RTL gates were closed at the capture edge. Of these, 73,
+3 and 225 had a register whose D differed from its Q. Every one of the
+3,933 registers behind a closed gate held its value.
+
 5.7 Registered early enables
 ----------------------------
 

@@ -90,10 +90,15 @@ Open:
 - the plan's bar of 31.5 mW at global route was missed (31.87 mW), the
   sized trunk did not meet the setup bar with the new gates, and the tag
   table, slot pool and BIST sequencer stay free (design review R73);
-- the capture check's failing case: with `cgate_121`, `cgate_24` or
-  `cgate_38` tied high it still passed on run R30's netlist, two of them
-  closed at the capture edge, and the cause was not traced; its reference
-  keeps the RTL gates, so it does not judge the new gates (R79);
+- the capture check's failing case on a final netlist: on run R30 the
+  gates tied high could not show a fault (`cgate_24` gates a
+  change-enabled counter, and `cgate_121` and `cgate_38` gate three and
+  four registers, for which the check did not record whether D differed
+  from Q).
+  The check now judges the RTL gates too, names the gates that its capture
+  can show and fails on a tied gate that it cannot. It fails with one
+  inferred, one older RTL and one new RTL gate tied high on a global-route
+  database (`runs/capture_trials.txt`), but has not run on a final one (R79);
 - the detailed route stage's hold of the SRAM pin nets finds only names
   without brackets;
 - tool items, each with its row in `signoff/pending`: power, IR and the
