@@ -1,3 +1,7 @@
+// ----------------------------------------------------------------------------
+// reference_gates.v : RTL gate with a registered enable, ungated style
+// ----------------------------------------------------------------------------
+
 module sittellon_nb(core_clk_core, scan_en_core, open_d, load, d, q);
   input core_clk_core;
   input scan_en_core;
