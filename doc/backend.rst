@@ -163,10 +163,11 @@ margin of the host outputs, and the 5.5 ns budget leaves room for it. At
 the fast corner, however, the rising edge of the ``htx_clk`` pad comes later
 than the falling edge of a data pad, and the data would change up to 0.1 ns
 ahead of the clock. A ``sg13g2_dlygate4sd3_1`` is therefore placed ahead of
-each ``htx_data`` and ``htx_valid`` pad, beside the cell that drives the
-pad, and is kept out of repair. It adds about 0.3 ns at the fast corner and
-0.7 ns at the slow corner, where the outputs keep over 2.7 ns of setup
-slack.
+each ``htx_data``, ``htx_valid`` and ``hrx_ready`` pad, beside the cell
+that drives the pad, and is kept out of repair. It adds about 0.3 ns at the
+fast corner and 0.7 ns at the slow corner, where the outputs keep over
+2.5 ns of setup slack. ``hrx_ready`` got its delay cell on run R31, after
+it had missed output hold by 0.111 ns at fast on run R30.
 
 The ``spi_miso`` register launches on the falling edge and has half of the
 100 ns period for its clock insertion and its pad, which takes 4.5 ns into

@@ -930,8 +930,12 @@ script therefore builds the subtrees of the RTL gates with registered
 enables itself, except the schedulers' cycle gates
 (``CTS_GATE_SUBTREE_MATCH`` lists them). Their registers are cut into
 clusters of at most 8 within 200 um, a gate drives a close cluster
-directly up to 15 fF and through one sg13g2_buf_4 above that, and a gate
-whose clusters lie further apart is copied at each one. The builder then
+directly up to 10 fF and through one buffer sized to its load above that,
+and a gate whose clusters lie further apart is copied at each one. The
+load counts the wire from the spanning length of the net's pins, because
+a clock net has no wire estimate before the tree. Without it, 11 gate
+copies drove 27 to 51 fF directly on run R30 and their registers' clock
+pins read 0.17 to 0.21 ns at typical at global route. The builder then
 sees each such gate as a register in a leaf, so that the gate leads its
 registers by 0.36 ns on average (0.21 to 0.55 ns). The repair sessions
 of the tree and route stages, which hold both corners, leave the DQ
@@ -953,7 +957,16 @@ trunk and size the taps down (``CTS_GATE_COPIES``, ``CTS_TRUNK_SIZED`` and
 7.5. A builder buffer whose loads all lie across the bank column from it
 is moved to their middle, because the builder's branch points that fall
 inside the column are legalised to its edge, and on run R28 three such
-trunk nets clocked registers 1.2 mm away at 264 ps. The power
+trunk nets clocked registers 1.2 mm away at 264 ps. The builder also
+hangs a lone register straight on the H-tree buffer above its cluster,
+and on run R30's tree bank 2's ``ren_q`` hung 962 um from its driver and
+read 384.5 ps once routed. Every register, gate or macro clock pin more
+than 150 um from its driver therefore gets an sg13g2_buf_2 beside it,
+shared with far pins of the same net within 60 um (57 pins behind 49
+buffers on run R31). The tree and global route stages report every clock
+pin's edge at typical with its driver's distance, and on run R31 none was
+over the ECO's 0.135 ns probe at either stage (``runs/R31_trials.rst``),
+so the ECO needs no clock buffers. The power
 grid is still signed off at the highest of the three windows, the BIST
 pass of one macro, and keeps its design load of section 7.2.
 
