@@ -876,6 +876,7 @@ set names [changed_wires $wires_start]
 puts "Clock balance nets whose wires changed, cleared: [clear_wires $names]"
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file [round_file $round congestion.rpt]
+route_unrouted_nets
 
 # A resized tap or a new buffer can leave its clock net over the antenna
 # ratio, so the diodes go in here, ahead of the round's measurement. On

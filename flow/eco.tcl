@@ -749,6 +749,7 @@ if {$misses} {
   set pins_after [net_pins]
   puts "ECO nets rerouted: [clear_changed $pins_before $pins_after]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report
+  route_unrouted_nets
 
   # Diodes go in on the global routes, ahead of the one detailed route.
   # Inserted after it, 17 diodes on a routed chip left 829 markers and a
@@ -784,6 +785,7 @@ if {$misses} {
   set names [changed_wires $wires_start]
   puts "ECO nets whose wires changed in this session, cleared: [clear_wires $names] [lrange $names 0 49]"
   global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion_report
+  route_unrouted_nets
 
   connect_supplies
   set after [summary repaired]

@@ -19,6 +19,18 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment Metal5 0.0
 }
 
+# After a database is read, the incremental global route routes nothing
+# here: a net cleared between -start_incremental and -end_incremental
+# read "Routed nets: 0", so the router took every changed net on its old
+# guide or none. On run R31 a trunk net with sinks on both sides of banks
+# 3 and 4 then crossed them on Metal5 and Metal4 and kept 47 shorts
+# against the SRAM grid through ten passes (as on run R30's ECO, 49). A
+# full global route routes only the nets without wires, and with the
+# clock nets on their own layers it takes such a net round the column.
+proc route_unrouted_nets {} {
+  global_route -allow_congestion -congestion_iterations 30 -verbose
+}
+
 # Cells and connections are recorded first, so that only the nets whose
 # pins were added, removed or moved lose their wires.
 proc net_pins {} {
@@ -157,6 +169,7 @@ proc route_eco {attempts} {
     global_route -start_incremental
     puts "ECO detailed route: wires of [clear_wires $names] nets cleared: $names"
     global_route -end_incremental -allow_congestion -congestion_iterations 5
+    route_unrouted_nets
   }
   error "ECO detailed route: pins without access after $attempts attempts"
 }
@@ -185,6 +198,7 @@ proc repair_routed_antennas {locked markers} {
       global_route -start_incremental
       puts "Antenna repair changed the wires of [clear_wires $names] nets, cleared: $names"
       global_route -end_incremental -allow_congestion -congestion_iterations 5
+      route_unrouted_nets
     }
     set markers [route_eco 3]
     set antennas [check_antennas]

@@ -109,9 +109,33 @@ def read_antennas(path):
     return nets
 
 
+def read_markers(path):
+    """The router markers that a repair round's route left."""
+    if not os.path.isfile(path):
+        raise BadInput(f"{path} missing")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if not lines or lines[-1] != "# end":
+        raise BadInput(f"{path} unfinished")
+    markers = None
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        if line.startswith("#") or (len(fields) == 2 and fields[0] == "antennas" and fields[1].isdigit()):
+            continue
+        if len(fields) == 2 and fields[0] == "markers" and fields[1].isdigit() and markers is None:
+            markers = int(fields[1])
+        else:
+            raise BadInput(f"{path}: unparsed line: {line}")
+    if markers is None:
+        raise BadInput(f"{path}: no markers line")
+    return markers
+
+
 def read_round(reports, number):
     figures = {"total": 0.0, "failures": []}
     figures["antennas"] = read_antennas(round_path(reports, number, "antennas.tsv"))
+    # The finished database is the detailed route's, which keeps none.
+    figures["markers"] = read_markers(round_path(reports, number, "route.txt")) if number > 0 else 0
     for corner in CORNERS:
         path = round_path(reports, number, f"clock_{corner}.tsv")
         try:
@@ -269,10 +293,14 @@ def main():
              "",
              f"{'round':6} {'database':12} {'skew_slo':>8} {'skew_typ':>8} {'skew_fst':>8} {'off_min':>8} "
              f"{'off_max':>8} {'excess':>8} {'setup':>8} {'hold':>8} {'clk_ant':>7}  result"]
+    # A round whose route left markers is never kept: on run R31 round 1
+    # kept 47 shorts between a trunk net and the grid's via stacks.
     best = 0
     for number, figures in enumerate(history):
         if number == 0:
             result = "start"
+        elif figures["markers"]:
+            result = f"{figures['markers']} markers"
         elif better(figures, history[best]):
             result = "improved"
             best = number
@@ -296,7 +324,7 @@ def main():
     # the ECO, which moves its sinks after this measurement, so such a
     # round is repaired on.
     last = arguments.round
-    passed = not history[last]["failures"] and not history[last]["antennas"]
+    passed = not history[last]["failures"] and not history[last]["antennas"] and not history[last]["markers"]
     if passed and worst_skew(history[last]) <= arguments.margin:
         kept = last
         summary = (f"CLOCK BALANCE PASSED in round {last}: {database(last)} meets the clock report "

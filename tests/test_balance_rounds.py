@@ -138,3 +138,19 @@ def test_missing_antenna_file_fails(tmp_path):
     result = subprocess.run([sys.executable, JUDGE, str(reports), "0"], capture_output=True, text=True, timeout=60)
     assert result.returncode == 1, result.stdout
     assert "8_balance_round0_antennas.tsv missing" in result.stdout
+
+
+def test_round_with_route_markers_is_not_kept(tmp_path):
+    code, output, next_step = judge(tmp_path, "route_markers", 1)
+    assert code == 0, output
+    assert next_step == "8_finish"
+    assert "47 markers" in output
+
+
+def test_missing_route_file_fails(tmp_path):
+    reports = tmp_path / "route_markers"
+    shutil.copytree(os.path.join(CASES, "route_markers"), reports)
+    (reports / "8_balance_round1_route.txt").unlink()
+    result = subprocess.run([sys.executable, JUDGE, str(reports), "1"], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "8_balance_round1_route.txt missing" in result.stdout

@@ -9,8 +9,11 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 SCALE = {"slow": 1.0, "typ": 0.7, "fast": 0.5}
 
 
-def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True, clock_antennas=()):
+def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True, clock_antennas=(), markers=0):
     os.makedirs(case, exist_ok=True)
+    if number > 0:
+        with open(f"{case}/8_balance_round{number}_route.txt", "w") as handle:
+            handle.write(f"# route of 8_balance_{number}\nmarkers\t{markers}\nantennas\t0\n# end\n")
     with open(f"{case}/8_balance_round{number}_antennas.tsv", "w") as handle:
         handle.write(f"# antenna check of round {number}\nantennas\t{len(clock_antennas) + 1}\n")
         for net in clock_antennas:
@@ -86,6 +89,11 @@ write("unfinished", 0, [0.05, -0.05, 0.02, -0.02], 1.2, end=False)
 
 # Within the margin, with a tap's input net over the antenna ratio, then
 # the round whose route gave it a diode.
+# A round that improves the skew but whose route left shorts
+write("route_markers", 0, [0.30, -0.30, 0.02, -0.02], 1.2)
+write("route_markers", 1, [0.05, -0.05, 0.02, -0.02], 1.2, markers=47)
+write_moves("route_markers", 1, [("leaf_a/A", [0], "bypass", -0.25), ("leaf_b/A", [1], "delay", 0.25)])
+
 write("clock_antenna", 0, [0.05, -0.05, 0.02, -0.02], 1.2, clock_antennas=["clkrep_a_net"])
 write("clock_antenna", 1, [0.09, -0.05, 0.02, -0.02], 1.2)
 write_moves("clock_antenna", 1, [("leaf_c/A", [2, 3], "none", 0.0)])
