@@ -40,3 +40,6 @@ R30-int4,2026-12-23,840af49+e4b0f0a,groute,-0.067,,0.191,0,,,,trial: subtrees fo
 R30-int5,2026-12-23,840af49+e4b0f0a,groute,-0.276,,0.107,0,,,,trial: int4 with trunk and taps sized; rejected
 R30-int7,2026-12-23,840af49+e4b0f0a,groute,0.152,,0.137,1,,,,trial: int4 without the cycle gates; estimate 31.87 mW; taken
 R30,2026-12-23,95a44ed,signoff,0.032,0,-0.129,0,0,43254,,"closing run: registered early enables behind 15 RTL gates, 13 tree-script subtrees; stopped once in detailed route (GRT-0183), fixed and resumed; balance 0.245 -> 0.129 ns; ECO round dropped (49 clock-net shorts); SIGNOFF FAIL, 22 pass, slack (hold -0.129 ns) and clocks (26 pins over 150 ps) fail; stand-in streaming core 32.69 mW (goal 33.0 met), bank 4 BIST 44.09 mW"
+R31-c0,2026-12-23,571fc7b,groute,0.152,,0.137,1,,,,trial: rebuild of run R30's tree; 44 clock pins over 0.135 ns at typical (worst 0.398 ns at bank 2 ren_q); estimate 31.83 mW
+R31-c1,2026-12-23,571fc7b+tree,groute,-0.072,,0.120,0,,,,trial: wire-aware gate direct drive; far clock pins over 100 um buffered (181 buffers); clock pins worst 0.074 ns; estimate 31.07 mW; setup missed
+R31-c2,2026-12-23,accd56f,groute,0.098,,0.125,0,,,,trial: as c1 with far pins over 150 um (49 buffers) and hrx_ready delay cell; clock pins worst 0.079 ns; estimate 31.65 mW; taken
