@@ -1034,28 +1034,32 @@ subsections are those of run R29, the closing run of release 1.3, and are
 recorded in ``runs/R29_grid.rst`` and ``runs/R29_power_table.txt``. The
 ECO of run R29 ended ``ECO CLEAN`` and kept its first round
 (``9_eco_1``), so its final database and the stand-in copy carry the
-ECO's repair (``runs/R29.rst``). Run R30, the third power attempt, is not
-released, and its figures are given in the table below and in
-``runs/R30.rst`` and ``runs/R30_power_table.txt``. Its ECO round was
-dropped, so its stand-in copy is the balanced database without the
-round's hold buffers, and the subsections were not renewed from it.
+ECO's repair (``runs/R29.rst``). Runs R30 and R31 of the third power
+attempt are not released, and their figures are given in the table below
+and in ``runs/R30_grid.rst`` and ``runs/R31_grid.rst``. Run R31's ECO
+round was kept, so its stand-in copy carries the round's repair, as run
+R29's does. The subsections were not renewed from either.
 
-The main figures of runs R27, R29 and R30 are compared below.
+The main figures of runs R29, R30 and R31 are compared below.
 
 =====================================  ==================  ==================  ==================
-Figure (stand-in, typical corner)      Run R27             Run R29             Run R30
+Figure (stand-in, typical corner)      Run R29             Run R30             Run R31
 =====================================  ==================  ==================  ==================
-Core power: streaming, BIST, bank 4    44.06, 48.44,       35.72, 38.70,       32.69, 36.45,
-                                       56.14 mW            46.22 mW            44.09 mW
-Core power at 1.25 times, bank 4       70.18 mW            57.77 mW            55.11 mW
-Clock tree power, streaming            22.28 mW (21.65     19.88 mW (17.83     18.85 mW (16.32
+Core power: streaming, BIST, bank 4    35.72, 38.70,       32.69, 36.45,       32.67, 36.42,
+                                       46.22 mW            44.09 mW            44.07 mW
+Core power at 1.25 times, bank 4       57.77 mW            55.11 mW            55.09 mW
+Clock tree power, streaming            19.88 mW (17.83     18.85 mW (16.32     18.85 mW (16.30
                                        ahead of gates)     ahead of gates)     ahead of gates)
-Worst static drop at window power      0.966% VSS,         0.746% VSS,         0.736% VSS,
+Worst static drop at window power      0.746% VSS,         0.736% VSS,         0.744% VSS,
                                        bank 4's BIST pass  bank 4's BIST pass  bank 4's BIST pass
-Worst static drop at 1.25 times        1.208%              0.932%              0.920%
-Worst judged current density, 1.25 x   48.2% (Metal1       52.4% (Metal1       41.8% (Metal1
-                                       rails, VDD)         rails, VSS)         rails, VDD)
+Worst static drop at 1.25 times        0.932%              0.920%              0.930%
+Worst judged current density, 1.25 x   52.4% (Metal1       41.8% (Metal1       42.7% (Metal1
+                                       rails, VSS)         rails, VDD)         rails, VDD)
 =====================================  ==================  ==================  ==================
+
+Run R27, release 1.2, drew 44.06, 48.44 and 56.14 mW in the three windows,
+with 22.28 mW in the tree, and its worst drop was 0.966% (1.208% at 1.25
+times) with 48.2% of the current limit (``runs/R27.rst``).
 
 The clock gates inferred at synthesis and the change enables
 (specification, section 8.1) cut the core power of run R29 against run

@@ -1180,7 +1180,9 @@ shadowed instances in the resets run.
        RTL the check passes on 6,612 registers and fails with
        ``cgate_69`` (22 mismatches), ``u_core.g_queue[0].u_queue.g_entry[0].u_gate``
        (23) and ``u_core.u_chan_a.u_sched.u_gate_die`` (1) tied high
-       (verification, section 5.6.1). Not yet run on a final netlist.
+       (verification, section 5.6.1). On run R31's final netlist it
+       passes as built and fails with the same three gates tied high
+       (22, 23 and 1 mismatches).
    * - R80
      - ``cycle_ce`` now passes a multiplexer on ``phase`` before the
        ``ce_match`` compare, one more level on the path through
@@ -1224,3 +1226,71 @@ of each new gate is a register on the free clock. Where the gate hangs at
 the leaf level, that register is clocked a leaf buffer after the gate's
 own CLK pin, which adds to the hold margin at GATE, and sign-off's
 clock-gating checks time it in every mode.
+
+Closing run review
+==================
+
+Run R31 was read for the causes of run R30's clock pin slew and of the
+shorts that dropped its ECO round, with the tree stage's new clock pin
+report, the balance's and the ECO's round files and trials on copies of
+the run's databases. Findings R82 to R86 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R82
+     - Before the tree is built a clock net has no wire estimate, so the
+       gate subtrees' direct-drive check read pins alone, and 11 RTL gate
+       copies drove 27 to 51 fF (0.17 to 0.21 ns at typical at global
+       route). The builder also hangs a lone sink straight on the H-tree
+       buffer above its cluster, 962 um away for bank 2's ``ren_q``.
+     - major
+     - The check counts the wire from the pins' spanning length with a
+       10 fF bar, and every clock pin over 150 um from its driver gets a
+       local ``sg13g2_buf_2``. The tree and global route stages report
+       every clock pin's edge at typical.
+     - Trials c0 to c2 (``runs/R31_trials.rst``). Run R31: worst clock pin
+       0.073 ns at the tree stage and 0.079 ns at global route, none over
+       0.135 ns; sign-off's clock pin slew 72.7 ps at worst against 150 ps, with no ECO clock buffer.
+   * - R83
+     - In a session that reads a routed database the incremental global
+       route routes no net, so the balance's and the ECO's detailed
+       routes took each changed net on its old guide. A trunk net with
+       sinks in two corridors then crossed banks 3 and 4 and kept 47
+       shorts against the SRAM grid (49 in run R30's ECO).
+     - major
+     - A full global route after each incremental one, which routes the
+       nets without wires.
+     - Trials on a copy of the round's database: 47 markers before, 0
+       after. Run R31: every balance round and the ECO round routed with 0
+       markers.
+   * - R84
+     - The balance's judge read no router markers, and kept a round
+       whose route left 47 shorts.
+     - moderate
+     - A round with markers is never kept and never passes.
+     - ``tests/test_balance_rounds.py`` (fails on the old judge).
+   * - R85
+     - The detailed route stage held the SRAM pin nets by name, and a
+       bracketed name matched nothing.
+     - minor
+     - The nets are found from the macros' pins.
+     - ``tests/test_macro_nets.py`` (the name match misses two of four
+       nets). Run R31 left no overflow, so the hold was not exercised.
+   * - R86
+     - A balance tap drawn from a tree net 819 um away
+       (``clkrep_balance_2_94`` ahead of ``clkbuf_6_13_0``) leaves bank
+       5's ``ren_q`` within the limit at slow but 0.171 and 0.184 ns from
+       the mean at typical and fast, because the long branch's wire delay
+       does not scale with the corners as the trunk's cells do, and the
+       balance predicts its moves at slow.
+     - major
+     - Open: the balance should judge its moves at the worst corner and
+       prefer short branches.
+     - Run R31's balance report and clock report.

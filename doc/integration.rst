@@ -44,11 +44,14 @@ for release 1.2, which is above the 33.0 mW target of the power recovery
 (specification, section 7.5). The power grid is signed off at the BIST
 pass, as before.
 
-Run R30 changes the RTL with registered clock-gate enables and draws
-32.7 mW in the core while streaming, within the target, but it ended
-SIGNOFF FAIL on hold and clock pin slew and is not a hand-off. Its pins,
-timing budgets and outline are those of release 1.3, and the changed
-modules are proved equal to release 1.3 at their ports.
+Runs R30 and R31 change the RTL with registered clock-gate enables and
+draw 32.7 mW in the core while streaming, within the target. Run R30
+ended SIGNOFF FAIL on hold and clock pin slew. Run R31 passes sign-off
+with only the tool items open, but one bank port register is 0.17 to
+0.19 ns from the port registers' mean at typical and fast against the
+project's 0.150 ns, so neither is a hand-off. Their pins, timing budgets
+and outline are those of release 1.3, and the changed modules are proved
+equal to release 1.3 at their ports.
 
 2 Pads and supplies
 ===================

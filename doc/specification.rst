@@ -827,6 +827,31 @@ The streaming core power meets the target with 0.31 mW to spare, and the
 BIST pass of bank 4 is 2.13 mW below run R29. Run R30 is not signed off,
 because its ECO round was dropped (``runs/R30.rst``).
 
+Run R31 closes the same RTL with the clock pin slew repaired at the tree
+stage (section 8.1) and the reroutes of the clock balance and the ECO
+fixed (``runs/R31.rst``). Its trial estimated 31.65 mW at global route,
+against 31.83 mW for run R30's configuration with the same estimator
+(``make power-estimate``, ``runs/R31_trials.rst``). The stand-in figures
+at the typical corner are given below in mW (``runs/R31_power_table.txt``).
+
+====================  ==========  ==========  ==========  ==========  ==========
+Part                  Streaming,  Streaming,  Streaming,  Whole BIST  Bank 4
+                      run R29     run R30     run R31     run R31     BIST, R31
+====================  ==========  ==========  ==========  ==========  ==========
+Free registers        8.31        5.50        5.49        5.39        5.51
+Gated registers       3.76        4.17        4.17        3.77        4.06
+Clock tree            19.88       18.85       18.85       18.48       18.52
+Other logic           3.61        4.01        4.00        1.95        2.05
+Macros                0.16        0.16        0.16        6.84        13.93
+Core                  35.72       32.69       32.67       36.42       44.07
+====================  ==========  ==========  ==========  ==========  ==========
+
+The streaming core power meets the target with 0.33 mW to spare, and the
+BIST pass of bank 4 is 2.15 mW below run R29. Sign-off reads
+``SIGNOFF OPEN`` on run R31 with the four tool rows open, but the
+project's clock report misses its 0.150 ns limit at typical and fast on
+one bank port register, so release 1.3 stays the hand-off.
+
 
 8 Clock trees
 =============
@@ -1144,14 +1169,14 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            32.69 mW core, 163.7 mW in all
-                                                                                           (R30 stand-in)
-IR drop                                        signoff ir at the peak power                0.618% VSS streaming, 0.736% VSS
-                                                                                           BIST of bank 4 (R30 stand-in)
-Current density                                project script on signoff's current files   41.8% worst judged class at
-                                                                                           1.25 x (R30 stand-in)
-BIST power                                     project power run on the BIST workload      36.45 mW core whole run, 44.09 mW
-                                                                                           bank 4 pass (R30 stand-in)
+Peak power                                     signoff power on the peak window            32.67 mW core, 163.6 mW in all
+                                                                                           (R31 stand-in)
+IR drop                                        signoff ir at the peak power                0.633% VSS streaming, 0.744% VSS
+                                                                                           BIST of bank 4 (R31 stand-in)
+Current density                                project script on signoff's current files   42.7% worst judged class at
+                                                                                           1.25 x (R31 stand-in)
+BIST power                                     project power run on the BIST workload      36.42 mW core whole run, 44.07 mW
+                                                                                           bank 4 pass (R31 stand-in)
 Clock insertion, macro clock offset            clock tree run and its script's report      no run recorded
 Read throughput                                workload run, ``read_mbps``                 no run recorded
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes

@@ -1074,6 +1074,11 @@ of the other 257 RTL gates were closed at the capture edge. Of these, 73,
 3 and 225 had a register whose D differed from its Q. Every one of the
 3,933 registers behind a closed gate held its value.
 
+The same four runs on run R31's final netlist gave the same figures: the
+netlist as built passed with 6,612 registers compared and no mismatch
+within ``make signoff``, and the three tied copies failed with 22, 23 and
+1 mismatches (``runs/R31.rst``, section 7).
+
 5.7 Registered early enables
 ----------------------------
 
