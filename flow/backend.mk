@@ -37,7 +37,7 @@ $(eval $(call content_stamp,groute_be,$(STAGE_DIR)/5_cts.odb $(BACKEND_TCL) flow
 $(eval $(call content_stamp,droute,$(STAGE_DIR)/6_groute.odb $(BACKEND_TCL) flow/macro_nets.tcl flow/detail_route.tcl))
 $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/finish.tcl))
 $(eval $(call content_stamp,balance,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/clock_arrivals.tcl \
-  flow/reroute.tcl flow/balance.tcl scripts/balance_rounds.py scripts/clock_report.py $(CONSTRAINTS) $(REPORTS)/clock_sinks.tsv))
+  flow/reroute.tcl flow/balance.tcl flow/balance_model.tcl scripts/balance_rounds.py scripts/clock_report.py $(CONSTRAINTS) $(REPORTS)/clock_sinks.tsv))
 $(eval $(call content_stamp,eco,$(STAGE_DIR)/8_balance.odb $(BACKEND_TCL) flow/corners.tcl flow/reroute.tcl flow/eco.tcl \
   scripts/eco_rounds.py $(CONSTRAINTS) constraints/signoff/analog_pads.sdc))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py flow/backend.mk))
@@ -87,17 +87,19 @@ $(REPORTS)/clock_sinks.tsv: $(STAGE_DIR)/5_cts.odb
 	@test -f $@
 
 # The clock balance runs in rounds on the routed chip. Round 0 measures
-# the finished database, and each later round corrects the database
-# before it at the port register groups' and macros' own taps, routes the
+# the finished database, and each later round corrects the best database
+# so far at the port register groups' and macros' own taps, routes the
 # change and measures the result. A measure is an extraction, then one
 # session for each corner that writes the clock report's arrival file.
-# The judge also measures each move of the round against its prediction,
-# and the next round scales its steps by that. It stops the loop when the
-# clock report passes with the port register skew within BALANCE_MARGIN
-# at every corner, when a round does not improve on the best before it,
-# or after BALANCE_ROUNDS repair rounds, and names the database that
-# becomes 8_balance.odb.
-BALANCE_ROUNDS          ?= 4
+# The judge keeps a round only if no corner's spread grew and the worst
+# corner's shrank, and the next round starts from the best one, skipping
+# the groups that a refused round took further out. It also measures each
+# move against its prediction, and the next round scales its steps by
+# that. The loop stops when the clock report passes with the port
+# register skew within BALANCE_MARGIN at every corner, after two refused
+# rounds in a row, or after BALANCE_ROUNDS repair rounds, and names the
+# database that becomes 8_balance.odb.
+BALANCE_ROUNDS          ?= 6
 BALANCE_MARGIN          ?= 0.120
 BALANCE_MEASURE_THREADS ?= 2
 

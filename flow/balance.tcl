@@ -20,6 +20,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
+source [file join [file dirname [info script]] balance_model.tcl]
 
 set report_dir $build_dir/reports
 set rcx_rules  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -147,16 +148,39 @@ proc read_arrivals {file} {
   return [list $registers $macros]
 }
 
-set previous [expr {$round - 1}]
+# The judge names the round that this one starts from, the best so far,
+# and the points that a refused round moved the wrong way.
+proc read_lines {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[lindex $lines end] ne "# end"} {
+    error "balance: $file unfinished"
+  }
+  return [lmap line [lrange $lines 0 end-1] {expr {[string match #* $line] ? [continue] : $line}}]
+}
+
+set start_lines [read_lines [round_file $round base.txt]]
+set previous ""
+set skipped {}
+foreach line $start_lines {
+  if {[regexp {^base\t(\d+)$} $line -> number] && $previous eq "" && $number < $round} {
+    set previous $number
+  } elseif {[regexp {^skip\t(\S+)$} $line -> point]} {
+    lappend skipped $point
+  } else {
+    error "balance: unparsed line in [round_file $round base.txt]: $line"
+  }
+}
+if {$previous eq ""} {
+  error "balance: [round_file $round base.txt] names no earlier round"
+}
+puts "Clock balance round $round starts from [round_database $previous], [llength $skipped] points skipped"
+
 set deviation [dict create]
-set corner_scale {}
 foreach corner {slow typ fast} {
   lassign [read_arrivals [round_file $previous clock_$corner.tsv]] registers macros
   set port_mean [mean [lmap {pin entry} $registers {lindex $entry 1}]]
-  if {$corner eq "slow"} {
-    set slow_mean $port_mean
-  }
-  lappend corner_scale [expr {$port_mean / $slow_mean}]
   dict for {pin entry} $registers {
     dict set deviation $pin $corner [expr {[lindex $entry 1] - $port_mean}]
   }
@@ -251,27 +275,16 @@ for {set number 1} {$number < $round} {incr number} {
 }
 puts "Clock balance gains: $gains, spreads: $spreads"
 
-proc expected {move step} {
+proc gain {move} {
   global gains
-  if {[dict exists $gains $move]} {
-    return [expr {$step * [dict get $gains $move]}]
-  }
-  return $step
+  return [expr {[dict exists $gains $move] ? [dict get $gains $move] : 1.0}]
 }
 
-# Largest deviation over the corners after a step given at slow, with the
-# step at either end of its spread.
-proc step_result {devs move step} {
-  global corner_scale spreads
-  set spread [dict get $spreads $move]
-  set step [expected $move $step]
-  set worst 0.0
-  foreach factor [list [expr {1.0 - $spread}] [expr {1.0 + $spread}]] {
-    foreach value $devs scale $corner_scale {
-      set worst [expr {max($worst, abs($value + $scale * $step * $factor))}]
-    }
-  }
-  return $worst
+# Largest deviation over the corners after a step given at slow, each
+# part scaled to its corner, with the step at either end of its spread.
+proc step_result {devs move step wire} {
+  global spreads
+  return [move_result $devs $step $wire [gain $move] [dict get $spreads $move]]
 }
 
 # ============================================================================
@@ -351,13 +364,13 @@ proc distance {inst_a inst_b} {
   return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double($dbu)}]
 }
 
-# Elmore delay of a clock branch on Metal4 and Metal5 at slow, with the
-# tree stage's wire and drive figures.
-proc branch_delay {length} {
-  set r 2.486
-  set c [expr {0.1448e-15 * 1.12}]
-  set drive 500.0
-  return [expr {(0.5 * $r * $c * $length * $length + $drive * $c * $length) * 1e9}]
+# Farthest load of a cell's output net
+proc net_reach {inst} {
+  set reach 0.0
+  foreach iterm [input_loads [output_net $inst]] {
+    set reach [expr {max($reach, [distance $inst [$iterm getInst]])}]
+  }
+  return $reach
 }
 
 proc max_load_slew {inst} {
@@ -407,7 +420,7 @@ proc sizing_moves {point pins start} {
   global sizes slew_limit touched
   set moves {}
   foreach inst [sizing_targets $point] {
-    if {[dict exists $touched [[output_net $inst] getName]]} {
+    if {[dict exists $touched [[output_net $inst] getName]] || ![branch_allowed [net_reach $inst]]} {
       continue
     }
     set master [[$inst getMaster] getName]
@@ -423,7 +436,7 @@ proc sizing_moves {point pins start} {
       if {$slew > max($slew_limit, $slew_before)} {
         continue
       }
-      lappend moves [list resize $step [list $inst $candidate] "resize [$inst getName] $master -> $candidate"]
+      lappend moves [list resize $step [list $inst $candidate] "resize [$inst getName] $master -> $candidate" 0.0 $inst]
     }
   }
   return $moves
@@ -458,7 +471,7 @@ proc delay_moves {point} {
   set moves {}
   for {set count 1} {$count <= $max_buffers} {incr count} {
     set step [expr {$count * [dict get $light_delay $master]}]
-    lappend moves [list delay $step [list $count $master] "delay"]
+    lappend moves [list delay $step [list $count $master] "delay" 0.0 ""]
   }
   return $moves
 }
@@ -468,7 +481,10 @@ proc delay_moves {point} {
 # drives the branch's wire, and on a trial on run R26's database the bank
 # 8 port register behind such a repeater moved by 0.27 ns at slow and
 # 0.13 ns at fast. Its step is the buffer's own stage. Legalization and
-# earlier rounds leave taps up to about 40 um from their point.
+# earlier rounds leave taps up to about 40 um from their point. The cell
+# that drives the buffer then drives the point, and the two must lie
+# within the branch bar, since the tap at the end of a longer branch also
+# restores its edge.
 set bypass_reach 60.0
 proc bypass_moves {point} {
   global bypass_reach
@@ -479,66 +495,115 @@ proc bypass_moves {point} {
       || [distance $driver [$point getInst]] > $bypass_reach} {
     return {}
   }
+  set upstream [output_driver [[$driver findITerm A] getNet]]
+  if {$upstream eq "NULL" || ![branch_allowed [distance $upstream [$point getInst]]]} {
+    return {}
+  }
   set step [expr {[point_arrival $point] - [sink_arrival [inst_pin $driver A]]}]
-  return [list [list bypass [expr {-$step}] $driver "bypass [$driver getName]"]]
+  return [list [list bypass [expr {-$step}] $driver "bypass [$driver getName]" 0.0 $driver]]
 }
 
-# The head of the point's branch, the first cell above it that shares its
-# input net, hung one tree level up. The step is the earliest arrival at a
-# pin of that net within the reach plus the Elmore delay of the branch
-# from it, against the head's arrival now. A tree net keeps its fanout
-# limit, and the cell passed over must be a buffer, since the net above an
-# inverter carries the other edge.
+# Root net of a net's chain of buffers, and the buffers on the chain
+proc net_root {net} {
+  global chain_roots
+  set name [$net getName]
+  if {[dict exists $chain_roots $name]} {
+    return [dict get $chain_roots $name]
+  }
+  set driver [output_driver $net]
+  if {$driver eq "NULL" || ![is_buffer $driver]} {
+    set entry [list $name {}]
+  } else {
+    lassign [net_root [[$driver findITerm A] getNet]] root above
+    set entry [list $root [concat $above [list [$driver getName]]]]
+  }
+  dict set chain_roots $name $entry
+  return $entry
+}
+
+set chain_roots [dict create]
+set tap_pins {}
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [output_driver $net]
+  if {$driver eq "NULL" || ![is_buffer $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend tap_pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net $iterm]
+  }
+}
+
+# A cell on the point's branch, from the point's own cell up to the first
+# cell that shares its input net, hung on an earlier net of the same
+# clock nearby. Candidates are the nets that a buffer drives, whose chain
+# of buffers up to the root is the branch's own root, and which are not
+# below the cell itself. The step is the arrival at the nearest pin of
+# the net plus the Elmore delay of the new branch, against the cell's
+# arrival now. A tree net keeps its fanout limit.
 #
-# The new branch loads the upper net, so every other sink below it comes
-# later, by about twice its driver's resistance times the branch's
+# The new branch loads the candidate net, so every other sink below it
+# comes later, by about twice its driver's resistance times the branch's
 # capacitance with the slower edge. That side shift is held to 40 ps, and
 # a net takes one branch a round. On a trial on the database of run R28's
 # second call, a branch hung 173 um from a sg13g2_buf_8 tree net moved
 # the untouched bank 8 read gate below that net from +0.106 to +0.174 ns.
 proc rehang_moves {point} {
-  global rehang_reach max_fanout side_limit rehung_nets
-  set head [$point getInst]
+  global rehang_reach max_fanout side_limit rehung_nets tap_pins dbu
+  set heads [list [$point getInst]]
   set net [$point getNet]
   while {[llength [input_loads $net]] == 1} {
     set driver [output_driver $net]
     if {$driver eq "NULL" || ![is_buffer $driver]} {
-      return {}
+      break
     }
-    set head $driver
-    set net [[$head findITerm A] getNet]
+    lappend heads $driver
+    set net [[$driver findITerm A] getNet]
   }
-  set tree [output_driver $net]
-  if {$tree eq "NULL" || ![is_buffer $tree]} {
-    return {}
-  }
-  set upper [[$tree findITerm A] getNet]
-  set upper_driver [output_driver $upper]
-  if {$upper_driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$upper_driver getMaster] getName]]
-      || [llength [input_loads $upper]] >= $max_fanout || [dict exists $rehung_nets [$upper getName]]} {
-    return {}
-  }
-  set head_pin [clock_input $head]
-  set now [sink_arrival [inst_pin $head $head_pin]]
-  set resistance [library_figure [$upper_driver getMaster] [[[output_driver_iterm $upper_driver] getMTerm] getName] drive_resistance]
-  set pin_load [library_figure [$head getMaster] $head_pin capacitance]
-  set best ""
-  foreach iterm [$upper getITerms] {
-    set length [distance [$iterm getInst] $head]
-    set side [expr {2.0 * $resistance * ($length * 0.1448e-3 * 1.12 + $pin_load)}]
-    if {$length > $rehang_reach || $side > $side_limit} {
-      continue
+  set moves {}
+  foreach head $heads {
+    set head_pin [clock_input $head]
+    set head_net [[$head findITerm $head_pin] getNet]
+    lassign [net_root $head_net] root
+    set now [sink_arrival [inst_pin $head $head_pin]]
+    set pin_load [library_figure [$head getMaster] $head_pin capacitance]
+    lassign [$head getLocation] hx hy
+    set hx [expr {$hx / double($dbu)}]
+    set hy [expr {$hy / double($dbu)}]
+    set best ""
+    foreach entry $tap_pins {
+      lassign $entry x y net iterm
+      set length [expr {abs($x - $hx) + abs($y - $hy)}]
+      if {$length > $rehang_reach || $net eq $head_net} {
+        continue
+      }
+      lassign [net_root $net] net_root above
+      if {$net_root ne $root || [$head getName] in $above
+          || [llength [input_loads $net]] >= $max_fanout || [dict exists $rehung_nets [$net getName]]} {
+        continue
+      }
+      set net_driver [output_driver $net]
+      set resistance [library_figure [$net_driver getMaster] [[[output_driver_iterm $net_driver] getMTerm] getName] drive_resistance]
+      set side [expr {2.0 * $resistance * ($length * 0.1448e-3 * 1.12 + $pin_load)}]
+      if {$side > $side_limit} {
+        continue
+      }
+      lassign [branch_parts $length] drive wire
+      set step [expr {[sink_arrival [point_pin $iterm]] + $drive + $wire + $side - $now}]
+      if {$best eq "" || $step < [lindex $best 1]} {
+        set best [list rehang $step [list $head $head_pin $net] \
+          "rehang [$head getName] on [$net getName] ([format %.0f $length] um)" $wire $head]
+      }
     }
-    set estimate [expr {[sink_arrival [point_pin $iterm]] + [branch_delay $length] + $side}]
-    if {$best eq "" || $estimate < $best} {
-      set best $estimate
+    if {$best ne ""} {
+      lappend moves $best
     }
   }
-  if {$best eq ""} {
-    return {}
-  }
-  return [list [list rehang [expr {$best - $now}] [list $head $head_pin $upper] \
-    "rehang [$head getName] on [$upper getName]"]]
+  return $moves
 }
 
 # The larger of the slow and fast libraries' figures for a pin of a master
@@ -653,17 +718,16 @@ proc apply_rehang {target} {
 
 # Wire delay does not scale between corners as cell delay does, so a group
 # can be early at the slow corner and late at the fast one. The shift
-# sought is the one, scaled from the slow corner to the others as the port
-# register mean scales, that leaves the group's largest deviation over the
-# three corners smallest.
+# sought is the one, scaled as cell delay scales, that leaves the group's
+# largest deviation over the three corners smallest. It gives the moves'
+# direction, and each move is then judged with its own parts.
 proc best_shift {devs} {
-  global corner_scale
   set best [list 0.0 1e9]
   for {set step -80} {$step <= 80} {incr step} {
     set shift [expr {$step * 0.005}]
     set worst 0.0
-    foreach value $devs scale $corner_scale {
-      set worst [expr {max($worst, abs($value + $scale * $shift))}]
+    foreach value [shifted $devs $shift 0.0 1.0] {
+      set worst [expr {max($worst, abs($value))}]
     }
     if {$worst < [lindex $best 1] - 1e-9} {
       set best [list $shift $worst]
@@ -672,22 +736,64 @@ proc best_shift {devs} {
   return $best
 }
 
+# Deviations of every group at the three corners. A move shifts every
+# group whose point lies at or below the cell that it moves, and those
+# shifts are carried to the groups that come later in the round.
+set group_devs [dict create]
+dict for {point pins} $groups {
+  dict set group_devs $point [lmap corner {slow typ fast} {mean [lmap pin $pins {dict get $deviation $pin $corner}]}]
+}
+
+proc groups_below {inst} {
+  global group_devs
+  set found {}
+  set pin [$inst findITerm [clock_input $inst]]
+  if {$pin ne "NULL" && [dict exists $group_devs $pin]} {
+    lappend found $pin
+  }
+  set nets [list [output_net $inst]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [input_loads $net] {
+      if {[dict exists $group_devs $iterm]} {
+        lappend found $iterm
+      }
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [output_net [$iterm getInst]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # A group over the tolerance takes the move whose result, at either end of
 # its spread, is smallest, where that result takes at least the minimum
 # gain off, and then the next such move of another kind or on another
-# cell. A move in the wrong direction is never taken.
+# cell. A move in the wrong direction is never taken, nor one that takes
+# a corner of any group that it shifts further out than the tolerance.
 set group_file [open [round_file $round groups.tsv] w]
 puts $group_file "point\tpin"
 dict for {point pins} $groups {
-  set devs {}
-  foreach corner {slow typ fast} {
-    lappend devs [mean [lmap pin $pins {dict get $deviation $pin $corner}]]
-  }
-  lassign $devs slow typ fast
   set label [string map {\\ {}} "[[$point getInst] getName]/[[$point getMTerm] getName]"]
+  foreach pin $pins {
+    puts $group_file "$label\t$pin"
+  }
+  set devs [dict get $group_devs $point]
+  lassign $devs slow typ fast
   set worst [tcl::mathfunc::max {*}[lmap value $devs {expr {abs($value)}}]]
   lassign [best_shift $devs] shift
   if {$worst <= $tolerance || abs($shift) < 1e-9} {
+    continue
+  }
+  if {$label in $skipped} {
+    lappend changes [list register $label [llength $pins] $slow $typ $fast none 0.0 \
+      "none, skipped after a refused round"]
     continue
   }
   set actions {}
@@ -707,19 +813,33 @@ dict for {point pins} $groups {
     }
     set best ""
     foreach move $moves {
-      lassign $move kind step target text
+      lassign $move kind step target text wire moved
       if {$step * $shift <= 0 || ($kind eq "resize" && [lindex $target 0] in $used)} {
         continue
       }
-      set result [step_result $devs $kind $step]
-      if {$result <= $worst - $min_gain && ($best eq "" || $result < [lindex $best 4])} {
-        set best [concat $move $result]
+      set result [step_result $devs $kind $step $wire]
+      if {$result > $worst - $min_gain || ($best ne "" && $result >= [lindex $best 6])} {
+        continue
+      }
+      set shifts [expr {$moved eq "" ? [list $point] : [groups_below $moved]}]
+      if {$point ni $shifts} {
+        lappend shifts $point
+      }
+      set keeps 1
+      foreach other $shifts {
+        if {![move_keeps_corners [dict get $group_devs $other] $step $wire [gain $kind] $tolerance]} {
+          set keeps 0
+          break
+        }
+      }
+      if {$keeps} {
+        set best [concat $move $result [list $shifts]]
       }
     }
     if {$best eq ""} {
       break
     }
-    lassign $best kind step target text result
+    lassign $best kind step target text wire moved result shifts
     switch $kind {
       resize {
         apply_resize $target
@@ -737,9 +857,12 @@ dict for {point pins} $groups {
       }
     }
     set total [expr {$total + $step}]
-    lappend actions [format "%s (%+.3f ns)" $text $step]
-    set step [expected $kind $step]
-    set devs [lmap value $devs scale $corner_scale {expr {$value + $scale * $step}}]
+    set others [expr {[llength $shifts] - 1}]
+    lappend actions [format "%s (%+.3f ns%s)" $text $step [expr {$others ? ", $others more groups" : ""}]]
+    foreach other $shifts {
+      dict set group_devs $other [shifted [dict get $group_devs $other] $step $wire [gain $kind]]
+    }
+    set devs [dict get $group_devs $point]
     set worst [tcl::mathfunc::max {*}[lmap value $devs {expr {abs($value)}}]]
     lappend kinds $kind
   }
@@ -750,9 +873,6 @@ dict for {point pins} $groups {
   }
   lappend changes [list register $label [llength $pins] $slow $typ $fast $move $total \
     [format "%s, aim %+.3f ns" [join $actions {; }] $shift]]
-  foreach pin $pins {
-    puts $group_file "$label\t$pin"
-  }
 }
 puts $group_file "# end"
 close $group_file

@@ -14,6 +14,7 @@ import clock_report  # noqa: E402
 CORNERS = ["slow", "typ", "fast"]
 GAIN_NS = 0.001
 MOVES = ("delay", "bypass", "resize", "rehang")
+TOLERANCE_NS = 0.08
 SMALLEST_STEP_NS = 0.01
 TIMING = re.compile(r"^func (\S+) setup_wns (-?[0-9.]+) hold_wns (-?[0-9.]+)$")
 
@@ -131,6 +132,41 @@ def read_markers(path):
     return markers
 
 
+def read_start(reports, number):
+    """The round that a repair round starts from, and the points it skips."""
+    path = round_path(reports, number, "base.txt")
+    if not os.path.isfile(path):
+        raise BadInput(f"{path} missing")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if not lines or lines[-1] != "# end":
+        raise BadInput(f"{path} unfinished")
+    base = None
+    skipped = []
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        if line.startswith("#"):
+            continue
+        if len(fields) == 2 and fields[0] == "base" and fields[1].isdigit() and base is None:
+            base = int(fields[1])
+        elif len(fields) == 2 and fields[0] == "skip":
+            skipped.append(fields[1])
+        else:
+            raise BadInput(f"{path}: unparsed line: {line}")
+    if base is None or base >= number:
+        raise BadInput(f"{path}: no earlier round named")
+    return base, skipped
+
+
+def write_start(reports, number, base, skipped):
+    with open(round_path(reports, number, "base.txt"), "w") as handle:
+        handle.write(f"# start of clock balance round {number}\n")
+        handle.write(f"base\t{base}\n")
+        for point in skipped:
+            handle.write(f"skip\t{point}\n")
+        handle.write("# end\n")
+
+
 def read_round(reports, number):
     figures = {"total": 0.0, "failures": []}
     figures["antennas"] = read_antennas(round_path(reports, number, "antennas.tsv"))
@@ -176,8 +212,8 @@ def read_table(path, header):
     return rows
 
 
-def slow_deviations(reports, number):
-    path = round_path(reports, number, "clock_slow.tsv")
+def deviations(reports, number, corner="slow"):
+    path = round_path(reports, number, f"clock_{corner}.tsv")
     try:
         _, _, rows = clock_report.read_arrivals(path)
     except (clock_report.BadInput, OSError) as problem:
@@ -194,15 +230,21 @@ def median(values):
     return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
 
 
-def measure_steps(reports, number):
-    """Each move of a repair round, predicted against measured at slow."""
+def read_moves(reports, number):
     changes = read_table(round_path(reports, number, "changes.tsv"),
                          ["kind", "point", "pins", "slow_ns", "typ_ns", "fast_ns", "move", "step_ns", "action"])
     members = {}
     for entry in read_table(round_path(reports, number, "groups.tsv"), ["point", "pin"]):
         members.setdefault(entry["point"], []).append(entry["pin"])
-    before = slow_deviations(reports, number - 1)
-    after = slow_deviations(reports, number)
+    return changes, members
+
+
+def measure_steps(reports, number):
+    """Each move of a repair round, predicted against measured at slow."""
+    changes, members = read_moves(reports, number)
+    base, _ = read_start(reports, number)
+    before = deviations(reports, base)
+    after = deviations(reports, number)
     steps = []
     for change in changes:
         if change["kind"] != "register" or change["move"] not in MOVES:
@@ -262,10 +304,37 @@ def worst_skew(figures):
 
 
 def better(figures, best):
-    """Less excess, or the same excess and a smaller spread."""
-    if figures["total"] < best["total"] - GAIN_NS:
-        return True
-    return figures["total"] <= best["total"] + GAIN_NS and worst_skew(figures) < worst_skew(best) - GAIN_NS
+    """No corner's spread wider, the worst corner's narrower, and no more
+    excess. On run R31 round 2 was kept on less excess with the fast
+    corner's spread grown from 0.238 to 0.244 ns."""
+    if any(figures[corner]["skew"] > best[corner]["skew"] + GAIN_NS for corner in CORNERS):
+        return False
+    return worst_skew(figures) < worst_skew(best) - GAIN_NS and figures["total"] <= best["total"] + GAIN_NS
+
+
+def worsened(reports, number, base):
+    """Points of a refused round whose group some corner took further out
+    than it was, beyond the tolerance."""
+    changes, members = read_moves(reports, number)
+    before = {corner: deviations(reports, base, corner) for corner in CORNERS}
+    after = {corner: deviations(reports, number, corner) for corner in CORNERS}
+    points = []
+    for change in changes:
+        if change["kind"] != "register" or change["move"] not in MOVES + ("mixed",):
+            continue
+        pins = members.get(change["point"])
+        if not pins:
+            raise BadInput(f"round {number}: no group file entry for {change['point']}")
+        for corner in CORNERS:
+            missing = [pin for pin in pins if pin not in before[corner] or pin not in after[corner]]
+            if missing:
+                raise BadInput(f"round {number}: {missing[0]} has no arrival")
+            old = abs(clock_report.mean([before[corner][pin] for pin in pins]))
+            new = abs(clock_report.mean([after[corner][pin] for pin in pins]))
+            if new > max(old, TOLERANCE_NS) + GAIN_NS:
+                points.append(change["point"])
+                break
+    return points
 
 
 def main():
@@ -279,6 +348,7 @@ def main():
 
     try:
         history = [read_round(arguments.reports, number) for number in range(arguments.round + 1)]
+        starts = [None] + [read_start(arguments.reports, number) for number in range(1, arguments.round + 1)]
         measured = [measure_steps(arguments.reports, number) for number in range(1, arguments.round + 1)]
     except BadInput as problem:
         print(f"CLOCK BALANCE FAILED: bad input: {problem}")
@@ -294,18 +364,25 @@ def main():
              f"{'round':6} {'database':12} {'skew_slo':>8} {'skew_typ':>8} {'skew_fst':>8} {'off_min':>8} "
              f"{'off_max':>8} {'excess':>8} {'setup':>8} {'hold':>8} {'clk_ant':>7}  result"]
     # A round whose route left markers is never kept: on run R31 round 1
-    # kept 47 shorts between a trunk net and the grid's via stacks.
+    # kept 47 shorts between a trunk net and the grid's via stacks. A
+    # refused round's database is dropped, and the next starts again from
+    # the best one.
     best = 0
+    refused = []
     for number, figures in enumerate(history):
         if number == 0:
             result = "start"
-        elif figures["markers"]:
-            result = f"{figures['markers']} markers"
-        elif better(figures, history[best]):
-            result = "improved"
-            best = number
         else:
-            result = "not improved"
+            base = starts[number][0]
+            if figures["markers"]:
+                result = f"{figures['markers']} markers, from round {base}"
+            elif better(figures, history[best]):
+                result = f"kept, from round {base}"
+                best = number
+            else:
+                result = f"refused, from round {base}"
+            if best != number:
+                refused.append(number)
         lines.append(row(number, figures, result))
 
     if measured:
@@ -322,22 +399,32 @@ def main():
 
     # A clock net over the antenna ratio gets a diode and a new route in
     # the ECO, which moves its sinks after this measurement, so such a
-    # round is repaired on.
+    # round is repaired on. The balance is done only when the clock
+    # report passes at all three corners within the margin.
     last = arguments.round
     passed = not history[last]["failures"] and not history[last]["antennas"] and not history[last]["markers"]
+    twice = last >= 2 and refused[-2:] == [last - 1, last]
+    open_corners = sorted({failure.split(":")[0] for failure in history[best]["failures"]})
     if passed and worst_skew(history[last]) <= arguments.margin:
         kept = last
         summary = (f"CLOCK BALANCE PASSED in round {last}: {database(last)} meets the clock report "
                    f"within the {arguments.margin:.3f} ns margin")
-    elif last > 0 and best != last:
+    elif last >= arguments.rounds or twice:
         kept = best
-        summary = f"CLOCK BALANCE ENDED: round {last} did not improve on {database(best)}, which is kept"
-    elif last >= arguments.rounds:
-        kept = best
-        summary = f"CLOCK BALANCE ENDED after {last} repair rounds with {database(best)}"
+        reason = f"after {last} repair rounds" if last >= arguments.rounds else "after two refused rounds in a row"
+        summary = f"CLOCK BALANCE ENDED {reason} with {database(best)}, not done"
+        if open_corners:
+            summary += f": the clock report fails at {', '.join(open_corners)}"
     else:
         kept = None
-        summary = f"clock balance: repair round {last + 1} follows"
+        summary = f"clock balance: repair round {last + 1} follows from {database(best)}"
+        try:
+            skipped = sorted({point for number in refused if starts[number][0] == best
+                              for point in worsened(arguments.reports, number, best)})
+        except BadInput as problem:
+            print(f"CLOCK BALANCE FAILED: bad input: {problem}")
+            return 1
+        write_start(arguments.reports, last + 1, best, skipped)
 
     if kept is None:
         verdict = "repair"

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -41,15 +42,32 @@ def test_round_that_meets_the_report_is_kept(tmp_path):
     code, output, next_step = judge(tmp_path, "converges", 1)
     assert code == 0, output
     assert next_step == "8_balance_1"
-    assert "improved" in output
+    assert "kept, from round 0" in output
 
 
-def test_round_without_gain_keeps_the_best(tmp_path):
+def test_refused_round_repairs_again_from_the_best(tmp_path):
     code, output, next_step = judge(tmp_path, "no_gain", 1)
     assert code == 0, output
-    assert next_step == "8_finish"
-    assert "did not improve on 8_finish" in output
-    assert "is 0.200 ns from the mean" in output
+    assert next_step == "repair"
+    assert "refused, from round 0" in output
+    assert "repair round 2 follows from 8_finish" in output
+    start = (tmp_path / "no_gain" / "8_balance_round2_base.txt").read_text().splitlines()
+    assert start[1:] == ["base\t0", "skip\tleaf_a/A", "skip\tleaf_b/A", "# end"]
+
+
+def test_second_refused_round_keeps_the_best(tmp_path):
+    reports = tmp_path / "no_gain"
+    shutil.copytree(os.path.join(CASES, "no_gain"), reports)
+    for name in os.listdir(reports):
+        if name.startswith("8_balance_round1_"):
+            shutil.copy(reports / name, reports / name.replace("round1", "round2"))
+    (reports / "8_balance_round2_base.txt").write_text("base\t0\n# end\n")
+    result = subprocess.run([sys.executable, JUDGE, str(reports), "2", "--rounds", "6"],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout
+    assert (reports / "8_balance_next.txt").read_text().strip() == "8_finish"
+    assert "ENDED after two refused rounds in a row with 8_finish, not done" in result.stdout
+    assert "is 0.200 ns from the mean" in result.stdout
 
 
 def test_last_round_ends_the_loop(tmp_path):
@@ -88,11 +106,18 @@ def test_pass_outside_the_margin_repairs_on(tmp_path):
     assert next_step == "repair"
 
 
-def test_wider_pass_keeps_the_narrower_one(tmp_path):
+def test_wider_pass_is_refused(tmp_path):
     code, output, next_step = judge(tmp_path, "margin", 1)
     assert code == 0, output
+    assert next_step == "repair"
+    assert "refused, from round 0" in output
+    assert "repair round 2 follows from 8_finish" in output
+
+
+def test_wider_pass_at_the_last_round_keeps_the_narrower_one(tmp_path):
+    code, output, next_step = judge(tmp_path, "margin", 1, rounds=1)
+    assert code == 0, output
     assert next_step == "8_finish"
-    assert "did not improve on 8_finish" in output
     assert "skew 0.140 ns at worst" in output
 
 
@@ -143,8 +168,9 @@ def test_missing_antenna_file_fails(tmp_path):
 def test_round_with_route_markers_is_not_kept(tmp_path):
     code, output, next_step = judge(tmp_path, "route_markers", 1)
     assert code == 0, output
-    assert next_step == "8_finish"
-    assert "47 markers" in output
+    assert next_step == "repair"
+    assert "47 markers, from round 0" in output
+    assert "repair round 2 follows from 8_finish" in output
 
 
 def test_missing_route_file_fails(tmp_path):
@@ -154,3 +180,45 @@ def test_missing_route_file_fails(tmp_path):
     result = subprocess.run([sys.executable, JUDGE, str(reports), "1"], capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert "8_balance_round1_route.txt missing" in result.stdout
+
+
+def test_missing_start_file_fails(tmp_path):
+    reports = tmp_path / "converges"
+    shutil.copytree(os.path.join(CASES, "converges"), reports)
+    (reports / "8_balance_round1_base.txt").unlink()
+    result = subprocess.run([sys.executable, JUDGE, str(reports), "1"], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "8_balance_round1_base.txt missing" in result.stdout
+
+
+# Run R31's round 4 (0.116, 0.171 and 0.184 ns at slow, typical and fast)
+# fails the report at typical and fast. At the flow's round limit the
+# balance goes on, and at a limit of four it ends without calling the
+# balance done.
+def flow_rounds():
+    with open(os.path.join(REPO, "flow", "backend.mk")) as handle:
+        found = re.search(r"^BALANCE_ROUNDS\s*\?=\s*(\d+)", handle.read(), re.M)
+    assert found, "no BALANCE_ROUNDS in the backend makefile"
+    return int(found.group(1))
+
+
+def test_run_r31_round_four_is_repaired_on(tmp_path):
+    code, output, next_step = judge(tmp_path, "r31", 4, rounds=flow_rounds())
+    assert code == 0, output
+    assert next_step == "repair"
+    assert "repair round 5 follows from 8_balance_4" in output
+    assert "PASSED" not in output
+
+
+def test_run_r31_round_four_at_the_limit_is_not_done(tmp_path):
+    code, output, next_step = judge(tmp_path, "r31", 4, rounds=4)
+    assert code == 0, output
+    assert next_step == "8_balance_4"
+    assert "not done: the clock report fails at fast_1p32V_m40C, typ_1p20V_25C" in output
+
+
+def test_round_that_widens_a_corner_is_refused(tmp_path):
+    code, output, next_step = judge(tmp_path, "r31_second", 1, rounds=6)
+    assert code == 0, output
+    assert "refused, from round 0" in output
+    assert next_step == "repair"

@@ -9,9 +9,12 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 SCALE = {"slow": 1.0, "typ": 0.7, "fast": 0.5}
 
 
-def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True, clock_antennas=(), markers=0):
+def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True, clock_antennas=(), markers=0,
+          base=None, spreads=None):
     os.makedirs(case, exist_ok=True)
     if number > 0:
+        with open(f"{case}/8_balance_round{number}_base.txt", "w") as handle:
+            handle.write(f"# start of clock balance round {number}\nbase\t{number - 1 if base is None else base}\n# end\n")
         with open(f"{case}/8_balance_round{number}_route.txt", "w") as handle:
             handle.write(f"# route of 8_balance_{number}\nmarkers\t{markers}\nantennas\t0\n# end\n")
     with open(f"{case}/8_balance_round{number}_antennas.tsv", "w") as handle:
@@ -24,8 +27,12 @@ def write(case, number, deviations, offset, setup=0.1, hold=0.02, end=True, cloc
         with open(f"{case}/8_balance_round{number}_clock_{corner}.tsv", "w") as handle:
             handle.write(f"# corner {name}\n# period core_clk 7.5\nkind\tclock\tgroup\tpin\tarrival_ns\n")
             for index, deviation in enumerate(deviations):
+                # A spread of its own at each corner, about the same mean
+                arrival = (3.0 + deviation) * scale
+                if spreads:
+                    arrival = 3.0 * scale + deviation * spreads[corner]
                 handle.write(f"register\tcore_clk\tu_bank\tu_bank.data_q[{index}]$_DFF_P_/CLK\t"
-                             f"{(3.0 + deviation) * scale:.4f}\n")
+                             f"{arrival:.4f}\n")
             handle.write(f"macro\tcore_clk\tu_bank\tu_bank.u_macro/A_CLK\t{(3.0 - offset) * scale:.4f}\n")
         with open(f"{case}/8_balance_round{number}_timing_{corner}.txt", "w") as handle:
             handle.write(f"func {name} setup_wns {setup:.4f} hold_wns {hold:.4f}\n")
@@ -97,6 +104,19 @@ write_moves("route_markers", 1, [("leaf_a/A", [0], "bypass", -0.25), ("leaf_b/A"
 write("clock_antenna", 0, [0.05, -0.05, 0.02, -0.02], 1.2, clock_antennas=["clkrep_a_net"])
 write("clock_antenna", 1, [0.09, -0.05, 0.02, -0.02], 1.2)
 write_moves("clock_antenna", 1, [("leaf_c/A", [2, 3], "none", 0.0)])
+
+# Run R31's five rounds by their spreads at slow, typical and fast. The
+# fourth still fails the report at typical and fast, and the second
+# narrowed slow and typical but widened fast.
+R31 = [(0.364, 0.293, 0.238), (0.280, 0.262, 0.238), (0.219, 0.249, 0.244),
+       (0.124, 0.176, 0.187), (0.116, 0.171, 0.184)]
+for number, figures in enumerate(R31):
+    write("r31", number, [1.0, -1.0, 0.0, 0.0], 1.1, spreads=dict(zip(CORNERS, figures)))
+    if number:
+        write_moves("r31", number, [("leaf_a/A", [0], "bypass", -0.05)])
+write("r31_second", 0, [1.0, -1.0, 0.0, 0.0], 1.1, spreads=dict(zip(CORNERS, R31[1])))
+write("r31_second", 1, [1.0, -1.0, 0.0, 0.0], 1.1, spreads=dict(zip(CORNERS, R31[2])))
+write_moves("r31_second", 1, [("leaf_a/A", [0], "bypass", -0.05)])
 
 # The clock agreement case: round 0 of the clean case, and the same
 # arrivals as the views would write them.
