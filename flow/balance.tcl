@@ -521,22 +521,36 @@ proc net_root {net} {
   return $entry
 }
 
-set chain_roots [dict create]
-set tap_pins {}
-set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+# Pins of the clock nets that a buffer drives, gathered again after each
+# edit that destroys cells or nets
+proc tap_pins {} {
+  global tap_cache block dbu
+  if {$tap_cache ne ""} {
+    return $tap_cache
   }
-  set driver [output_driver $net]
-  if {$driver eq "NULL" || ![is_buffer $driver]} {
-    continue
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [output_driver $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend tap_cache [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net $iterm]
+    }
   }
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend tap_pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $net $iterm]
-  }
+  return $tap_cache
 }
+
+proc netlist_changed {} {
+  set ::tap_cache ""
+  set ::chain_roots [dict create]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+netlist_changed
 
 # A cell on the point's branch, from the point's own cell up to the first
 # cell that shares its input net, hung on an earlier net of the same
@@ -544,7 +558,9 @@ foreach net [$block getNets] {
 # of buffers up to the root is the branch's own root, and which are not
 # below the cell itself. The step is the arrival at the nearest pin of
 # the net plus the Elmore delay of the new branch, against the cell's
-# arrival now. A tree net keeps its fanout limit.
+# arrival now. A tree net keeps its fanout limit. Each cell takes the
+# candidate whose predicted result over the three corners is smallest,
+# the nearer one at an equal result.
 #
 # The new branch loads the candidate net, so every other sink below it
 # comes later, by about twice its driver's resistance times the branch's
@@ -552,8 +568,8 @@ foreach net [$block getNets] {
 # a net takes one branch a round. On a trial on the database of run R28's
 # second call, a branch hung 173 um from a sg13g2_buf_8 tree net moved
 # the untouched bank 8 read gate below that net from +0.106 to +0.174 ns.
-proc rehang_moves {point} {
-  global rehang_reach max_fanout side_limit rehung_nets tap_pins dbu
+proc rehang_moves {point devs} {
+  global rehang_reach max_fanout side_limit rehung_nets dbu
   set heads [list [$point getInst]]
   set net [$point getNet]
   while {[llength [input_loads $net]] == 1} {
@@ -565,6 +581,7 @@ proc rehang_moves {point} {
     set net [[$driver findITerm A] getNet]
   }
   set moves {}
+  set counts [dict create near 0 root 0 fanout 0 side 0]
   foreach head $heads {
     set head_pin [clock_input $head]
     set head_net [[$head findITerm $head_pin] getNet]
@@ -575,34 +592,46 @@ proc rehang_moves {point} {
     set hx [expr {$hx / double($dbu)}]
     set hy [expr {$hy / double($dbu)}]
     set best ""
-    foreach entry $tap_pins {
+    foreach entry [tap_pins] {
       lassign $entry x y net iterm
       set length [expr {abs($x - $hx) + abs($y - $hy)}]
       if {$length > $rehang_reach || $net eq $head_net} {
         continue
       }
+      dict incr counts near
       lassign [net_root $net] net_root above
-      if {$net_root ne $root || [$head getName] in $above
-          || [llength [input_loads $net]] >= $max_fanout || [dict exists $rehung_nets [$net getName]]} {
+      if {$net_root ne $root || [$head getName] in $above} {
         continue
       }
+      dict incr counts root
+      if {[llength [input_loads $net]] >= $max_fanout || [dict exists $rehung_nets [$net getName]]} {
+        continue
+      }
+      dict incr counts fanout
       set net_driver [output_driver $net]
       set resistance [library_figure [$net_driver getMaster] [[[output_driver_iterm $net_driver] getMTerm] getName] drive_resistance]
       set side [expr {2.0 * $resistance * ($length * 0.1448e-3 * 1.12 + $pin_load)}]
       if {$side > $side_limit} {
         continue
       }
+      dict incr counts side
       lassign [branch_parts $length] drive wire
       set step [expr {[sink_arrival [point_pin $iterm]] + $drive + $wire + $side - $now}]
-      if {$best eq "" || $step < [lindex $best 1]} {
+      if {$step >= 0.0} {
+        continue
+      }
+      set result [expr {[step_result $devs rehang $step $wire] + 1e-5 * $length}]
+      if {$best eq "" || $result < [lindex $best end]} {
         set best [list rehang $step [list $head $head_pin $net] \
-          "rehang [$head getName] on [$net getName] ([format %.0f $length] um)" $wire $head]
+          "rehang [$head getName] on [$net getName] ([format %.0f $length] um)" $wire $head $result]
       }
     }
     if {$best ne ""} {
-      lappend moves $best
+      lappend moves [lrange $best 0 end-1]
     }
   }
+  puts [format "Rehang candidates of %s: %s, best steps %s" [[$point getInst] getName] $counts \
+    [lmap move $moves {format %+.3f [lindex $move 1]}]]
   return $moves
 }
 
@@ -671,6 +700,7 @@ proc apply_delay {point pins target} {
     set total [expr {$total + $step}]
     set driver $buffer
   }
+  netlist_changed
   return [list $names $total]
 }
 
@@ -698,6 +728,7 @@ proc apply_bypass {driver} {
     $iterm connect $input
   }
   incr removed
+  netlist_changed
 }
 
 proc apply_rehang {target} {
@@ -710,6 +741,7 @@ proc apply_rehang {target} {
   $iterm disconnect
   $iterm connect $upper
   incr rehung
+  netlist_changed
 }
 
 # ----------------------------------------------------------------------------
@@ -809,7 +841,7 @@ dict for {point pins} $groups {
       set moves [concat $moves [bypass_moves $point]]
     }
     if {$shift < 0 && "rehang" ni $kinds} {
-      set moves [concat $moves [rehang_moves $point]]
+      set moves [concat $moves [rehang_moves $point $devs]]
     }
     set best ""
     foreach move $moves {
