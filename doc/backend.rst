@@ -278,46 +278,102 @@ placement estimates.
 The balance stage (``make balance``) corrects the port register groups and
 the macro clock taps on the detailed-routed database, ahead of the ECO's
 hold repair. It runs in rounds, with every step in a session of its own.
-Round 0 measures the finished database. Each later round corrects the
-database of the round before it, routes the change and measures the
-result. A measure is an extraction, scaled per corner as sign-off scales it,
-and one session for each corner that writes the clock report's arrival file
+Round 0 measures the finished database. Each later round corrects the best
+database so far, routes the change and measures the result. A measure is
+an extraction, scaled per corner as sign-off scales it, and one session for
+each corner that writes the clock report's arrival file
 (``reports/8_balance_roundN_clock_CORNER.tsv``) and the functional mode's
 worst slacks. ``scripts/balance_rounds.py`` judges each round with the
-clock report's own rules. It stops the loop when the report passes with
-the port register skew within ``BALANCE_MARGIN`` (0.120 ns) at every
-corner, when a round does not improve on the best before it, or after
-``BALANCE_ROUNDS`` repair rounds (4). A round improves when its excess over
-the report's limits falls, or, at the same excess, when its largest skew
-falls. The best database becomes ``8_balance.odb``, and its figures are in
-``reports/8_balance.txt``.
+clock report's own rules at slow, typical and fast. A round is kept only
+if no corner's port register spread is wider than on the best round
+before it, the worst corner's spread is narrower by at least 1 ps, and the
+excess over the report's limits has not grown. A refused round's database
+is dropped, and the next round starts again from the best one
+(``reports/8_balance_roundN_base.txt``), skipping the groups that the
+refused round took further out at some corner than they were, beyond the
+80 ps tolerance. The balance is done when the clock report passes at all
+three corners (0.150 ns, macros 0.8 to 1.5 ns ahead at slow) with the port
+register skew within ``BALANCE_MARGIN`` (0.120 ns) at every corner. It
+otherwise ends after two refused rounds in a row or after
+``BALANCE_ROUNDS`` repair rounds (6), and then says that it is not done
+and at which corners the report fails. The best database becomes
+``8_balance.odb``, and its figures are in ``reports/8_balance.txt``.
+
+The limit of four rounds on runs R29 to R31 was set to bound the stage's
+time (7 to 20 minutes a round at 4 threads), and the judge then ended at
+the limit whatever the report read. More rounds could not have closed
+run R31's excess, because its rounds 3 and 4 found no move for bank 5's
+``ren_q`` group (``none, no move with enough gain``, aim -0.215 ns). Its
+point, the H-tree buffer ``clkbuf_6_13_0``, was shared with other groups,
+the repeater above it was already ``sg13g2_buf_16``, and the only rehang
+then considered was one tree level up from the branch's head 800 um away.
 
 A group is the port registers behind one balance point, as in section 2.3.
-Wire delay does not scale between corners as cell delay does, so a group on
-a long branch can be early at the slow corner and late at the fast one. The
-shift sought is therefore the one that, scaled from the slow corner to the
-others as the port register mean scales, leaves the group's largest
-deviation over the three corners smallest. A group is corrected when that
-deviation is over 80 ps. The moves are listed below.
+A group is corrected when its largest deviation over the three corners is
+over 80 ps. Each move is timed at slow on the round's extracted
+parasitics and split into a cell part and a wire part, and each part takes
+its own factor at typical and fast, given in the table below. The cell
+factors are the delay ratios of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` in
+the kit's libraries at a 0.17 ns input edge and half to full rated load
+(typical 0.67 to 0.69, fast 0.45 to 0.49 of slow). The wire factors follow
+from the extraction's capacitance scaling of 1.12, 1.0 and 0.88 with the
+resistance unscaled. The port register mean of run R31 scaled by 0.656
+and 0.455, close to the cell factors, since the trunk is mostly cells.
+
+======  ===========  ===========
+Corner  Cell factor  Wire factor
+======  ===========  ===========
+slow    1.00         1.000
+typ     0.67         0.893
+fast    0.46         0.786
+======  ===========  ===========
+
+The wire part of a branch is its own Elmore delay, 0.5 r c L\ :sup:`2` with
+the tree stage's figures (2.486 ohm/um and 0.1448 fF/um times 1.12), and
+the driver's resistance into the wire counts as cell delay. A branch's
+wire part therefore parts from the trunk's scaling by 0.326 of itself at
+fast, which reaches 20 ps at a length of 552 um (the branch bar). A move
+that would leave a point driven across a longer branch, or size a buffer
+whose net reaches further, is not made. On run R31 round 1 bypassed
+``clktap_balance_2_94``, which then left ``clkbuf_6_13_0`` driven from
+``clkrep_balance_2_94`` 819 um away. Predicted at -0.216 ns, it moved bank
+5's ``ren_q`` by -0.002, +0.019 and +0.025 ns at slow, typical and fast,
+and round 2's resize of that repeater moved it by -0.061, -0.013 and
++0.007 ns. Both moves are now refused by the bar.
+
+The shift sought for a group is the cell-scaled one that leaves its
+largest deviation over the three corners smallest. It sets the direction
+of the moves, and each candidate move is then judged on its own predicted
+result at the three corners. A move also shifts every other group whose
+point lies at or below the cell that it moves, and it is not made if it
+would take any corner of any of those groups further out than it was,
+beyond the tolerance. Those shifts are carried to the groups that come
+later in the round. The moves are listed below.
 
 =========  =====================================================  ===========================================
 Move       Edit                                                   Predicted step at slow
 =========  =====================================================  ===========================================
 delay      one to three buffers on the output side of the         the point cell's delay into one nearby pin,
-           point's cell, of that cell's master where it is a      timed after the insertion
+           point's cell, of that cell's master where it is a      timed after the insertion, all cell
            buffer (``sg13g2_buf_2`` behind a clock gate or
            inverter); behind a cell shared with other groups,
            a ``sg13g2_buf_2`` beside the group's own pins
-bypass     the tap, lengthening or delay buffer that drives the   that buffer's stage, from the timer
-           point alone from within 60 um, taken out
+bypass     the tap, lengthening or delay buffer that drives the   that buffer's stage, from the timer, all
+           point alone from within 60 um, taken out, where the    cell
+           cell above it lies within the branch bar of the point
 resize     the point's cell, the repeater that drives the point   the timer's figure with the new master,
-           alone (the last repeater of a tap), or the buffer      whose nets keep their parasitics
+           alone (the last repeater of a tap), or the buffer      whose nets keep their parasitics, all cell
            that a clock gate drives alone, ``sg13g2_buf_2`` to
            ``sg13g2_buf_16``, with no load edge over 0.15 ns
-rehang     the head of the point's branch (the first cell above   the earliest arrival at a pin of that net
-           it on a shared net) moved to the net one tree level    plus the Elmore delay of the branch from
-           up, within 250 um, under the fanout limit of 8 and     it and the side shift, against the head's
-           with a side shift of 40 ps at most, one branch a net   arrival now
+           and no load beyond the branch bar
+rehang     a cell of the point's branch, from the point's own     the arrival at the candidate's nearest pin,
+           cell up to the first cell on a shared net, moved to    plus the new branch's Elmore delay (its
+           another net of the same clock root whose driver is a   wire part scaled as wire) and the side
+           buffer, which is not below that cell, within 250 um,   shift, against the cell's arrival now
+           under the fanout limit of 8 and with a side shift of
+           40 ps at most, one branch a net; the candidate with
+           the smallest predicted result is taken, the nearer
+           one at an equal result
 macro      delay buffers ahead of a macro's clock pins that are   the timer's figure
            more than 1.45 ns ahead of its port registers,
            aiming at 1.30 ns
@@ -336,7 +392,7 @@ at +0.057 ns on a net that had lost its parasitics, drove that buffer's
 1,035 um net and moved its group by +0.281 ns, so the round that started
 at 0.152 ns ended at 0.201 ns.
 
-A new branch loads the net one level up, so every other sink below that
+A new branch loads its candidate net, so every other sink below that
 net comes later by about twice its driver's resistance times the branch's
 capacitance (the side shift). On a trial on the database of the second
 call of run R28, a branch hung 173 um from a ``sg13g2_buf_8`` tree net
@@ -357,7 +413,7 @@ and the group moved 0.3 ns where 0.1 ns was intended. For the same reason a
 repeater at the far end of a branch is never taken out, since the tree net
 would then drive the branch's wire: on that trial the bank 8 port register
 behind one moved 0.27 ns at slow and 0.13 ns at fast. Such a branch is
-hung one level up or its repeater is sized instead. The incremental route
+hung on a nearer tap or its repeater is sized instead. The incremental route
 keeps the route stages' layers (clock nets on Metal4 and Metal5) and
 reserves.
 
