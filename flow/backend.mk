@@ -16,7 +16,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish balance eco gds views picture cts-clock-report clock-report cell-origin origin-picture \
+.PHONY: cts route finish balance eco gds views picture cts-clock-report groute-clock-report clock-report cell-origin origin-picture \
         pad-order views-check tree-report timer-compare clock-agreement
 
 cts:    $(STAGE_DIR)/5_cts.odb
@@ -238,6 +238,21 @@ pad-order:
 # give the judged ones, from extracted parasitics at every corner.
 cts-clock-report: $(STAGE_DIR)/5_cts.odb
 	set -o pipefail; python3 scripts/clock_report.py $(REPORTS)/5_cts_clock_slow.tsv | tee $(REPORTS)/5_cts_clock.txt
+
+# Port register arrivals at global route, each corner on the route
+# stage's own estimate, read by the clock report as the views are. The
+# balance's round 0 files give the same on the finished chip.
+groute-clock-report: $(STAGE_DIR)/6_groute.odb
+	@mkdir -p $(FLOW_LOGS)
+	for corner in $(VIEW_CORNERS); do \
+	  STAGE_ARRIVALS_CORNER=$$corner STAGE_ARRIVALS_DB=$(abspath $(STAGE_DIR))/6_groute.odb \
+	  STAGE_ARRIVALS_REPORT=$(REPORTS)/6_groute_clock_$$corner.tsv \
+	    $(BACKEND_OPENROAD) flow/stage_arrivals.tcl > $(FLOW_LOGS)/6_groute_clock_$$corner.log 2>&1 \
+	    || { echo "arrivals at $$corner failed, see $(FLOW_LOGS)/6_groute_clock_$$corner.log"; exit 1; }; \
+	  tail -n 1 $(FLOW_LOGS)/6_groute_clock_$$corner.log; \
+	done
+	set -o pipefail; python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/6_groute_clock_$(corner).tsv) \
+	  | tee $(REPORTS)/6_groute_clock.txt
 
 clock-report: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)

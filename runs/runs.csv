@@ -43,4 +43,5 @@ R30,2026-12-23,95a44ed,signoff,0.032,0,-0.129,0,0,43254,,"closing run: registere
 R31-c0,2026-12-23,571fc7b,groute,0.152,,0.137,1,,,,trial: rebuild of run R30's tree; 44 clock pins over 0.135 ns at typical (worst 0.398 ns at bank 2 ren_q); estimate 31.83 mW
 R31-c1,2026-12-23,571fc7b+tree,groute,-0.072,,0.120,0,,,,trial: wire-aware gate direct drive; far clock pins over 100 um buffered (181 buffers); clock pins worst 0.074 ns; estimate 31.07 mW; setup missed
 R31-c2,2026-12-23,accd56f,groute,0.098,,0.125,0,,,,trial: as c1 with far pins over 150 um (49 buffers) and hrx_ready delay cell; clock pins worst 0.079 ns; estimate 31.65 mW; taken
+R31-c3,2026-12-24,7a63285+tree,groute,-1.032,-14.948,0.145,287,,,,trial: port register balance and taps timed on a global route of the tree; balance did not converge (573 taps); spread at global route 0.461 ns against 0.280 ns on c2; fast hold -0.075 ns; not taken
 R31,2026-12-23,e590fc5,signoff,0.152,0,0.027,0,0,43344,56.5,"closing run: tree-stage clock pin repair (worst 72.7 ps at typical, no ECO clock buffer); stopped in the ECO on 47 balance shorts (reroute without global routes), fixed and resumed from the finished database; balance 0.364 -> 0.116/0.171/0.184 ns; ECO clean in one round; SIGNOFF OPEN (four tool rows), --release fails on those four only, extra DRC pass; clock report fails at typical and fast (bank 5 ren_q 0.172/0.185 ns); stand-in streaming core 32.67 mW, bank 4 BIST 44.07 mW; no release"
