@@ -960,8 +960,21 @@ proc bypass_buffer {iterms} {
   if {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu) > $bypass_reach} {
     return ""
   }
-  set name [$driver getName]
+
+  # The cell above must lie within the branch bar of the pins. On run R32's
+  # first call the tap of bank 7's macro was taken out, and the repeater
+  # 700 um away then drove its clock pins at 0.673 ns against the macro's
+  # 0.595 ns limit at slow, which the ECO does not repair.
   set input [[$driver findITerm A] getNet]
+  set upstream [output_driver $input]
+  if {$upstream eq "NULL"} {
+    return ""
+  }
+  lassign [$upstream getLocation] ux uy
+  if {![branch_allowed [expr {(abs([$box xMin] - $ux) + abs([$box yMin] - $uy)) / double($dbu)}]]} {
+    return ""
+  }
+  set name [$driver getName]
   foreach iterm $iterms {
     $iterm disconnect
   }
@@ -999,7 +1012,7 @@ dict for {group pins} $macro_groups {
     set action "delay [join $names ,] ([format %+.3f [expr {$arrival - $start}]] ns)"
   } else {
     set name [bypass_buffer $iterms]
-    set action [expr {$name eq "" ? "none, no single-load buffer above" : "bypass $name"}]
+    set action [expr {$name eq "" ? "none, no single-load buffer above within the branch bar" : "bypass $name"}]
   }
   lappend changes [list macro $group [llength $pins] $offset "" "" macro "" $action]
 }
