@@ -45,3 +45,5 @@ R31-c1,2026-12-23,571fc7b+tree,groute,-0.072,,0.120,0,,,,trial: wire-aware gate 
 R31-c2,2026-12-23,accd56f,groute,0.098,,0.125,0,,,,trial: as c1 with far pins over 150 um (49 buffers) and hrx_ready delay cell; clock pins worst 0.079 ns; estimate 31.65 mW; taken
 R31-c3,2026-12-24,7a63285+tree,groute,-1.032,-14.948,0.145,287,,,,trial: port register balance and taps timed on a global route of the tree; balance did not converge (573 taps); spread at global route 0.461 ns against 0.280 ns on c2; fast hold -0.075 ns; not taken
 R31,2026-12-23,e590fc5,signoff,0.152,0,0.027,0,0,43344,56.5,"closing run: tree-stage clock pin repair (worst 72.7 ps at typical, no ECO clock buffer); stopped in the ECO on 47 balance shorts (reroute without global routes), fixed and resumed from the finished database; balance 0.364 -> 0.116/0.171/0.184 ns; ECO clean in one round; SIGNOFF OPEN (four tool rows), --release fails on those four only, extra DRC pass; clock report fails at typical and fast (bank 5 ren_q 0.172/0.185 ns); stand-in streaming core 32.67 mW, bank 4 BIST 44.07 mW; no release"
+R32-T1,2026-12-24,2dfc299,balance,-0.055,,-0.059,0,,,,"trial: three-corner balance on a copy of run R31's finished database; 0.364/0.293/0.238 -> 0.089/0.075/0.074 ns in 4 rounds (round 2 refused, 0 markers); before the ECO; estimate 30.77 mW on placement parasitics against 30.91 mW for run R31's balance"
+R32,2026-12-24,57f6ba9,signoff,0.119,0,0.028,0,0,43355,56.5,"closing run of release 1.4: started at fffcc52, stopped after the ECO kept 2 slew misses at bank 7's SRAM clock pins (macro tap bypass across 700 um), fixed and resumed from the finished database; balance 0.364 -> 0.088/0.076/0.072 ns; ECO clean in one round; SIGNOFF OPEN (four tool rows); clock report pass 0.089/0.076/0.073 ns; stand-in streaming core 32.46 mW, bank 4 BIST 43.86 mW"
