@@ -376,7 +376,9 @@ rehang     a cell of the point's branch, from the point's own     the arrival at
            one at an equal result
 macro      delay buffers ahead of a macro's clock pins that are   the timer's figure
            more than 1.45 ns ahead of its port registers,
-           aiming at 1.30 ns
+           aiming at 1.30 ns; for a macro less than 0.85 ns
+           ahead, its tap taken out where the cell above lies
+           within the branch bar of its pins
 =========  =====================================================  ===========================================
 
 Each step is scaled by the gain that the judge measured for its move over
@@ -1090,26 +1092,26 @@ subsections are those of run R29, the closing run of release 1.3, and are
 recorded in ``runs/R29_grid.rst`` and ``runs/R29_power_table.txt``. The
 ECO of run R29 ended ``ECO CLEAN`` and kept its first round
 (``9_eco_1``), so its final database and the stand-in copy carry the
-ECO's repair (``runs/R29.rst``). Runs R30 and R31 of the third power
-attempt are not released, and their figures are given in the table below
-and in ``runs/R30_grid.rst`` and ``runs/R31_grid.rst``. Run R31's ECO
-round was kept, so its stand-in copy carries the round's repair, as run
-R29's does. The subsections were not renewed from either.
+ECO's repair (``runs/R29.rst``). Release 1.4's closing run R32 and run
+R31 are given in the table below and in ``runs/R31_grid.rst`` and
+``runs/R32_grid.rst``. Both kept their ECO round, so their stand-in
+copies carry the round's repair, as run R29's does. The subsections were
+not renewed from either.
 
-The main figures of runs R29, R30 and R31 are compared below.
+The main figures of runs R29, R31 and R32 are compared below.
 
 =====================================  ==================  ==================  ==================
-Figure (stand-in, typical corner)      Run R29             Run R30             Run R31
+Figure (stand-in, typical corner)      Run R29             Run R31             Run R32
 =====================================  ==================  ==================  ==================
-Core power: streaming, BIST, bank 4    35.72, 38.70,       32.69, 36.45,       32.67, 36.42,
-                                       46.22 mW            44.09 mW            44.07 mW
-Core power at 1.25 times, bank 4       57.77 mW            55.11 mW            55.09 mW
-Clock tree power, streaming            19.88 mW (17.83     18.85 mW (16.32     18.85 mW (16.30
+Core power: streaming, BIST, bank 4    35.72, 38.70,       32.67, 36.42,       32.46, 36.21,
+                                       46.22 mW            44.07 mW            43.86 mW
+Core power at 1.25 times, bank 4       57.77 mW            55.09 mW            54.83 mW
+Clock tree power, streaming            19.88 mW (17.83     18.85 mW (16.30     18.64 mW (16.09
                                        ahead of gates)     ahead of gates)     ahead of gates)
-Worst static drop at window power      0.746% VSS,         0.736% VSS,         0.744% VSS,
+Worst static drop at window power      0.746% VSS,         0.744% VSS,         0.720% VSS,
                                        bank 4's BIST pass  bank 4's BIST pass  bank 4's BIST pass
-Worst static drop at 1.25 times        0.932%              0.920%              0.930%
-Worst judged current density, 1.25 x   52.4% (Metal1       41.8% (Metal1       42.7% (Metal1
+Worst static drop at 1.25 times        0.932%              0.930%              0.900%
+Worst judged current density, 1.25 x   52.4% (Metal1       42.7% (Metal1       42.7% (Metal1
                                        rails, VSS)         rails, VDD)         rails, VDD)
 =====================================  ==================  ==================  ==================
 

@@ -1291,6 +1291,92 @@ the run's databases. Findings R82 to R86 are listed below.
        does not scale with the corners as the trunk's cells do, and the
        balance predicts its moves at slow.
      - major
-     - Open: the balance should judge its moves at the worst corner and
-       prefer short branches.
-     - Run R31's balance report and clock report.
+     - Closed on run R32 (section "Three-corner balance review", R87 to
+       R91).
+     - Run R31's balance report and clock report; run R32's clock report.
+
+Three-corner balance review
+===========================
+
+Run R31's balance rounds and clock report were read against the moves
+that each round made, and the fixed balance was run as a trial on a copy
+of run R31's finished database (``runs/R32.rst``, section 2) before
+closing run R32. The causes of the routed spread were read on run R31's
+tree stage, global route and finished databases
+(``runs/R31_trials.rst``, section 5). Findings R87 to R92 are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R87
+     - The balance predicted each move at slow and scaled it to typical
+       and fast by the port register mean's ratio. A bypass of the tap at
+       the end of an 819 um branch was predicted at -0.216 ns and moved
+       bank 5's ``ren_q`` by -0.002, +0.019 and +0.025 ns at slow,
+       typical and fast, and a resize of the repeater ahead of it moved
+       it by -0.061, -0.013 and +0.007 ns.
+     - major
+     - Each move is split into a cell part and a wire part with their own
+       corner factors (backend document, section 2.6). A move that
+       leaves a point driven across more than 552 um, where the wire part
+       parts from the trunk by 20 ps at fast, is not made.
+     - ``tests/test_balance_model.py`` (fails without the model).
+   * - R88
+     - The rehang looked only one tree level up from the head of the
+       branch and took the earliest pin, so bank 5's ``ren_q`` group had
+       no move in run R31's rounds 3 and 4 (aim -0.215 ns).
+     - major
+     - Every cell of the branch up to the first shared net may be hung on
+       a nearby net of the same clock root that is not below it, and the
+       candidate with the smallest predicted three-corner result is
+       taken.
+     - Trial T1 round 1: ``clkrep_balance_2_94`` hung 104 um away on
+       ``clknet_6_44_0``, ``ren_q`` from +0.301, +0.257 and +0.223 to
+       +0.036, +0.059 and +0.071 ns.
+   * - R89
+     - The judge kept a round on less total excess while one corner's
+       spread grew (run R31's round 2, fast from 0.238 to 0.244 ns).
+     - moderate
+     - A round is kept only if no corner's spread grows and the worst
+       corner's shrinks. The next round starts again from the best one
+       and skips the groups that the refused round took further out.
+     - ``tests/test_balance_rounds.py`` (fails on the old judge).
+   * - R90
+     - At its round limit the judge ended with the same words whether
+       or not the clock report passed, and the limit of four rounds was
+       set for run time alone.
+     - minor
+     - The limit is six rounds, two refused rounds in a row also end the
+       stage, and an end without the report's pass says "not done" with
+       the corners that fail.
+     - ``tests/test_balance_rounds.py``, run R31's round 4 figures (fails
+       on the old judge).
+   * - R91
+     - The routed port register spread starts at 0.364 ns at slow on run
+       R31 against 0.161 ns estimated at the tree stage, mostly because
+       the two level-1 links of the H-tree detour round the bank column
+       (1,155 and 814 um against spans of 267 and 269 um) and long tap
+       repeaters come out 1.35 to 1.51 times their Steiner length.
+     - moderate
+     - None in the tree: trial c3, which balanced the tree stage on a
+       global route, overflowed (287 boxes) and missed setup by 1.032 ns.
+       The routed balance corrects the spread.
+     - ``runs/R31_trials.rst``, section 5 (trial c3 not taken).
+   * - R92
+     - The balance took out the tap of bank 7's SRAM, 0.81 ns ahead of
+       its port registers, without looking at the cell above it, and the
+       repeater 700 um away then drove both clock pins at 0.673 ns against
+       the macro's 0.595 ns limit at slow. The ECO splits register clock
+       wires only, so it kept the two misses (run R32's first call).
+     - major
+     - A macro's tap is taken out only where the cell above lies within
+       the branch bar of its pins.
+     - Run R32 (resumed call): no slew miss after the ECO.
+

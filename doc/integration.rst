@@ -34,24 +34,25 @@ Pad cells                     80 x 180 um, between corner cells of
                               180 x 180 um
 ============================  ======================================
 
-The chip is not signed off. The hand-off is release 1.3, whose views
-(section 9) were built on its closing run R29, with the sign-off verdict
-SIGNOFF OPEN, and the README lists the open items. Release 1.3 has the
-pins, timing budgets and outline of release 1.2 and the same RTL, and adds
-clock gates inferred in synthesis. It draws 35.7 mW in the core while
-streaming and 46.2 mW in one macro's BIST pass, against 44.1 and 56.1 mW
-for release 1.2, which is above the 33.0 mW target of the power recovery
-(specification, section 7.5). The power grid is signed off at the BIST
-pass, as before.
+The chip is not signed off. The hand-off is release 1.4, whose views
+(section 9) were built on its closing run R32, with the sign-off verdict
+SIGNOFF OPEN on four items that the sign-off command itself cannot judge,
+and the README lists the open items. Release 1.4 has the pins, timing
+budgets and outline of releases 1.2 and 1.3, and changes the RTL with
+registered clock-gate enables, whose modules are proved equal to release
+1.3 at their ports. It draws 32.5 mW in the core while streaming and
+43.9 mW in one macro's BIST pass, against 35.7 and 46.2 mW for release
+1.3, within the 33.0 mW target of the power recovery (specification,
+section 7.5). The port registers of ``core_clk`` lie within 0.089 ns of
+their mean at every corner, and the SRAM clock pins 0.852 to 1.236 ns
+ahead of them at slow (specification, section 8.1). The power grid is
+signed off at the BIST pass, as before.
 
-Runs R30 and R31 change the RTL with registered clock-gate enables and
-draw 32.7 mW in the core while streaming, within the target. Run R30
-ended SIGNOFF FAIL on hold and clock pin slew. Run R31 passes sign-off
-with only the tool items open, but one bank port register is 0.17 to
-0.19 ns from the port registers' mean at typical and fast against the
-project's 0.150 ns, so neither is a hand-off. Their pins, timing budgets
-and outline are those of release 1.3, and the changed modules are proved
-equal to release 1.3 at their ports.
+Release 1.3 (run R29) stays available with the RTL of release 1.2. Runs
+R30 and R31 built the RTL of release 1.4 and were not released: run R30
+ended SIGNOFF FAIL on hold and clock pin slew, and on run R31 one bank
+port register was 0.17 to 0.19 ns from the port registers' mean at
+typical and fast against the project's 0.150 ns.
 
 2 Pads and supplies
 ===================

@@ -7,6 +7,89 @@ Release notes
 #############
 
 =======================
+Release notes, v1.4
+=======================
+
+1 Release
+=========
+
+Release 1.4 closes the power recovery with registered clock-gate enables
+(specification, sections 7.5 and 8.1) and a clock balance on the routed
+chip that is judged at slow, typical and fast (backend document, section
+2.6). Its closing run R32 (``runs/R32.rst``) is one ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder with the project's own
+bars. The call began at commit fffcc52 and was stopped after its ECO had
+kept two slew misses at bank 7's SRAM clock pins, which the balance's
+macro step had caused. The fix, commit 57f6ba9, changes only the balance
+stage's script, and the same call resumed from the finished database,
+which every earlier stage had built with unchanged inputs. It ended
+``SIGNOFF OPEN`` with only the four 'tool:' rows of releases 1.2 and 1.3
+open, and every check that passed on run R29 passes again. The core power
+of the streaming window fell from 35.72 to 32.46 mW, within the 33.0 mW
+target, and of the BIST pass of bank 4 from 46.22 to 43.86 mW. The
+design and flow files of the release are those of commit 57f6ba9.
+Runs R30 and R31, earlier attempts at the same RTL, were not released.
+
+The verdicts of the release are given below.
+
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+Run R32: one call of ``make signoff``       ``SIGNOFF OPEN``: 24 checks pass; gatesim,
+from an empty build folder, resumed at      routing, power and ir open on 'tool:' rows;
+commit 57f6ba9 from the finished database   ``make`` exits 0
+Stand-in of run R32                         power, ir, gatesim (18 of 18), bench,
+                                            placement and goals pass; core power
+                                            32.46 mW against 33.0 mW
+Clock report of run R32's views             ``CLOCK REPORT PASS``: 0.089, 0.076 and
+                                            0.073 ns at slow, typical and fast (limit
+                                            0.150 ns); macros 0.852 to 1.236 ns ahead
+Project's checks of run R32                 current density, grid report, power table,
+                                            timer comparison, scan shift, scan capture,
+                                            four-state reset, BIST on the final
+                                            netlist, cell origins, views, floorplan:
+                                            pass
+``signoff run --release`` on run R32's      ``SIGNOFF FAIL``: 25 checks pass; only the
+database                                    four tool items fail, since the release
+                                            bars admit no open row (as for releases
+                                            1.2 and 1.3)
+The kit's extra DRC rules on run R32's GDS  pass in 2,832 s, no marker outside the
+                                            black boxes
+``.ci/run``, fresh clone, empty HOME        pass in 660 s at commit 57f6ba9 (258 own
+                                            tests)
+==========================================  ============================================
+
+2 Changes since release 1.3
+===========================
+
+- The schedulers' cycle, die and poll registers, the channels' bank write
+  and returned words and the completion queue's look-ahead word move
+  behind 15 RTL clock gates with registered enables, and the changed
+  modules are proved equal to release 1.3 at their ports (run R30).
+- The tree stage counts the wire in the gate subtrees' direct-drive check
+  and buffers every clock pin more than 150 um from its driver, and the
+  host outputs' delay cell mends ``hrx_ready``'s output hold (run R31).
+- The balance and the ECO run a full global route after each incremental
+  one, and the balance keeps no round whose route left markers (run R31).
+- The balance splits each move into a cell part and a wire part with
+  their own corner factors, refuses a move across a branch longer than
+  552 um (a macro's tap included), hangs a branch on any nearby earlier
+  net of its own clock root, keeps a round only if no corner's spread
+  grows and the worst shrinks, and starts again from the best round after
+  a refused one, for at most six rounds (run R32).
+
+3 Open items
+============
+
+==================================  ===========================================================
+Item                                Figure and cause
+==================================  ===========================================================
+Tool items                          as in release 1.2, tried again on run R32 with signoff
+                                    1.6d
+Power at global route               31.65 mW estimated against the plan's bar of 31.5 mW
+==================================  ===========================================================
+
+=======================
 Release notes, v1.3
 =======================
 

@@ -852,6 +852,30 @@ BIST pass of bank 4 is 2.15 mW below run R29. Sign-off reads
 project's clock report misses its 0.150 ns limit at typical and fast on
 one bank port register, so release 1.3 stays the hand-off.
 
+Run R32, the closing run of release 1.4, builds the same RTL and tree with
+the clock balance on the routed chip judged at slow, typical and fast
+(section 8.1, ``runs/R32.rst``). Its stand-in figures at the typical
+corner are given below in mW (``runs/R32_power_table.txt``).
+
+====================  ==========  ==========  ==========  ==========  ==========
+Part                  Streaming,  Streaming,  Streaming,  Whole BIST  Bank 4
+                      run R29     run R31     run R32     run R32     BIST, R32
+====================  ==========  ==========  ==========  ==========  ==========
+Free registers        8.31        5.49        5.49        5.39        5.51
+Gated registers       3.76        4.17        4.17        3.77        4.06
+Clock tree            19.88       18.85       18.64       18.27       18.31
+Other logic           3.61        4.00        4.00        1.95        2.04
+Macros                0.16        0.16        0.16        6.84        13.93
+Core                  35.72       32.67       32.46       36.21       43.86
+====================  ==========  ==========  ==========  ==========  ==========
+
+The streaming core power meets the target with 0.54 mW to spare, and the
+BIST pass of bank 4 is 2.36 mW below run R29. The tree's balance taps draw
+6.37 mW against 6.54 mW on run R31, and every other part of the tree is
+within 0.03 mW of run R31's. Sign-off reads ``SIGNOFF OPEN`` on run R32
+with the four tool rows open, and the project's clock report passes at
+all three corners, so release 1.4 is the hand-off.
+
 
 8 Clock trees
 =============
@@ -991,7 +1015,20 @@ shared with far pins of the same net within 60 um (57 pins behind 49
 buffers on run R31). The tree and global route stages report every clock
 pin's edge at typical with its driver's distance, and on run R31 none was
 over the ECO's 0.135 ns probe at either stage (``runs/R31_trials.rst``),
-so the ECO needs no clock buffers. The power
+so the ECO needs no clock buffers.
+
+The routed port registers spread further than the tree stage's estimate
+(0.364 against 0.161 ns at slow on run R31), mostly because the H-tree's
+two level-1 links detour round the bank column (``runs/R31_trials.rst``,
+section 5). The balance on the routed chip corrects them, and it judges
+each move at slow, typical and fast with separate corner factors for its
+cell and wire parts (backend document, section 2.6). On run R31 it hung
+bank 5's ``ren_q`` behind an 819 um branch, whose wire part scales less
+between corners than the trunk's cells, and the register ended 0.172 and
+0.185 ns from the mean at typical and fast. A move across a branch longer
+than 552 um is therefore refused, and run R32's balance ended at 0.089,
+0.076 and 0.073 ns at slow, typical and fast, with the macros 0.852 to
+1.236 ns ahead. The power
 grid is still signed off at the highest of the three windows, the BIST
 pass of one macro, and keeps its design load of section 7.2.
 
@@ -1169,16 +1206,18 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            32.67 mW core, 163.6 mW in all
-                                                                                           (R31 stand-in)
-IR drop                                        signoff ir at the peak power                0.633% VSS streaming, 0.744% VSS
-                                                                                           BIST of bank 4 (R31 stand-in)
+Peak power                                     signoff power on the peak window            32.46 mW core, 163.4 mW in all
+                                                                                           (R32 stand-in)
+IR drop                                        signoff ir at the peak power                0.598% VSS streaming, 0.720% VSS
+                                                                                           BIST of bank 4 (R32 stand-in)
 Current density                                project script on signoff's current files   42.7% worst judged class at
-                                                                                           1.25 x (R31 stand-in)
-BIST power                                     project power run on the BIST workload      36.42 mW core whole run, 44.07 mW
-                                                                                           bank 4 pass (R31 stand-in)
-Clock insertion, macro clock offset            clock tree run and its script's report      no run recorded
-Read throughput                                workload run, ``read_mbps``                 no run recorded
+                                                                                           1.25 x (R32 stand-in)
+BIST power                                     project power run on the BIST workload      36.21 mW core whole run, 43.86 mW
+                                                                                           bank 4 pass (R32 stand-in)
+Clock insertion, macro clock offset            clock tree run and its script's report      3.420 ns core_clk port register
+                                                                                           mean at slow, macros 0.852 to
+                                                                                           1.236 ns ahead (R32 views)
+Read throughput                                workload run, ``read_mbps``                 87.72 MB/s (R32 bench)
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes
                                                                                            (R10)
 =============================================  ==========================================  ===============================
