@@ -117,8 +117,8 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 660 s at commit 57f6ba9 (258 own tests
-passed), beside run R32's balance. The build folder `build/` holds every
+with an empty HOME it passed in 462 s at commit e2f3d39 (258 own tests
+passed), and in 660 s at commit 57f6ba9 beside run R32's balance. The build folder `build/` holds every
 generated file and is never committed.
 
 ## Documents
