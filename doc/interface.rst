@@ -235,11 +235,12 @@ significant first.
 
 The column address is always zero. The bytes up to and including the row
 address form the header, and the bridge decides a frame at the last byte of
-its header, or at its end if it ends sooner. A frame whose opcode is unknown,
-whose tag byte has bits 7:5 set, or whose length differs from the table is a
-bad frame. The header of a read, erase or die reset frame is the whole
-frame. One that goes on past its table length is therefore a bad frame and
-queues nothing.
+its header, or at its end if it ends sooner. A frame whose opcode is
+unknown, whose tag byte has bits 7:5 set, or whose length differs from the
+table is a bad frame. A frame with an unknown opcode is decided at its sixth
+byte, or at its end if it ends sooner. The header of a read, erase or die
+reset frame is the whole frame. One that goes on past its table length is
+therefore a bad frame and queues nothing.
 
 3.5 Transmit frames
 -------------------
@@ -335,9 +336,10 @@ the code. A rejected frame is not queued and leaves the tag table unchanged.
 -------------------
 
 The host starts with six credits after rst_n and after every core reset. It
-spends one on every program frame it sends. The bridge keeps its own copy of
-the host's count, and a program frame spends a credit at its header decision
-if that copy is not zero. A credit comes back in the credits byte of a
+spends one on every program frame it sends, and must not start a program
+frame while its count is zero. The bridge keeps its own copy of the host's
+count, and a program frame spends a credit at its header decision if that
+copy is not zero. A credit comes back in the credits byte of a
 completion, credit or link reset frame when a program slot is freed, or when
 a program frame that spent a credit is rejected. A rejection returns only a
 credit that was spent. A program frame rejected for bad frame, tag in use or
@@ -508,14 +510,23 @@ command or address cycle and returns low at the end of that cycle, and the
 bridge stops driving DQ at the end of every WE# cycle. When the next bus
 cycle starts at that same boundary, its own values are set instead. Bus
 cycles are not free-running: a new one starts when its byte is ready and the
-timing registers allow it. The output pads and their registers are matched,
-so the phase offsets at the pins equal those at the registers within the pad
-skew.
+timing registers allow it. Every CE# rises at a boundary between two
+actions of its engine (a command up to its confirm byte, a poll or a
+data-out), except that an action chosen in the cycle after a status byte for
+the same die keeps CE# low.
+
+The output pads and their registers are matched. The RE# launch registers
+are clocked ahead of the other channel port registers by about 1.4 ns
+(run R32), so that RE# reaches its pin within the read loop of section 5.3.
+Apart from this lead of RE#, the phase offsets at the pins equal those at
+the registers within the pad skew.
 
 A gap register gives the number of idle core cycles between the end of one
 bus cycle and the start of the next. For a gap of G, a strobe rise is
 therefore 7.5 (1 + G) ns before the next strobe fall, and CLE and ALE have
-been low for at least 7.5 G ns when it falls.
+been low for at least 7.5 G ns when it falls. When the next strobe is RE#,
+both are shorter at the pins by the lead of RE#, so T_WHR must be set such
+that 7.5 (1 + T_WHR) ns less that lead is at least the die's tWHR.
 
 5.2 Sequences
 -------------
@@ -632,23 +643,23 @@ this latency.
 Against the dies' write timing (tWP 10 ns, tWH 7 ns, tWC 20 ns, tDS 7 ns, tDH
 5 ns, tCLS and tALS 10 ns), the bus cycle gives 15 ns low, about 7.3 ns high
 at the pin at the slow corner, 22.5 ns per cycle, 15 ns of setup and 7.5 ns
-of hold. If the high time at the pin misses 7 ns at any corner, the rising
-strobe edge is launched from a falling-edge register, giving 11.25 ns each
-way.
+of hold. WE# and RE# are low for two core cycles and high for one, and the
+falling-edge launch of the rising strobe edge is not used.
 
 CLE, ALE and DQ are held for 7.5 ns after the strobe rise. The first RE#
 cycle of a poll or a data-out follows its command cycle after a gap of T_WHR,
-so CLE and ALE are low for 7.5 T_WHR ns before RE# falls. That is 75 ns at
-the dies' own setting, which meets tCLR and tAR.
+so CLE and ALE are low for 7.5 T_WHR ns less the lead of RE# (section 5.1)
+before RE# falls. That is more than 70 ns at the dies' own setting, which
+meets tCLR and tAR.
 
 5.6 Time-outs and recovery
 --------------------------
 
 Each command has a time-out register counted from the rising strobe of its
-confirm byte (30h, 10h, D0h or FFh). If the die is still busy when it
-expires, the command completes with die time-out and the die is marked
-unsure. Before the next command to an unsure die, the engine sends it Reset
-and polls it against T_RESET_TIMEOUT. If it becomes ready the mark is
+confirm byte (30h, 10h, D0h or FFh). If the first poll at or after its
+expiry finds the die busy, the command completes with die time-out and the
+die is marked unsure. Before the next command to an unsure die, the engine
+sends it Reset and polls it against T_RESET_TIMEOUT. If it becomes ready the mark is
 cleared and the command runs. If that reset also times out, every command
 then in the die's queue completes with die time-out and frees its slot, and
 the mark stays, so the next command repeats the recovery. A command is never
@@ -796,7 +807,7 @@ The registers are 32 bits wide. Addresses 00h to 3Fh are in the
 configuration registers, which only rst_n resets. Addresses 40h to 7Fh are
 read from the core. While the core is in reset, accesses to 40h and above are
 dropped: writes have no effect and reads return 0. Unlisted addresses read as
-0 and ignore writes.
+0 and ignore writes, and so do the bits outside the listed fields.
 
 .. list-table::
    :header-rows: 1
@@ -868,10 +879,12 @@ dropped: writes have no effect and reads return 0. Unlisted addresses read as
 CORE_RESET and LINK_RESET hold their resets for as long as they are set.
 CORE_IN_RESET is set from the moment CORE_RESET is written 1 until the core
 and both halves of both host FIFOs are out of reset after it is written 0.
-BIST_BUSY is set from the write of START through the entry sequence and the
-run (section 9). An engine is idle when every die of its channel has an
-empty queue and no command or Reset in progress, and both engine idle bits
-read 0 during a core reset.
+LINK_IN_RESET is set while the host domain or a half of a host FIFO is in
+reset, from rst_n, CORE_RESET or LINK_RESET. BIST_BUSY is set from the write
+of START through the entry sequence and the run (section 9). An engine is
+idle when no command or Reset is waiting or in progress on any die of its
+channel, the start-up Resets included, and both engine idle bits read 0
+during a core reset.
 
 ERRORS[15:0] counts a completion when it is queued. ERRORS[31:16] counts
 every time-out that expires, including those of start-up and recovery
@@ -901,12 +914,14 @@ below.
    * - CORE_RESET
      - Each engine finishes its bus cycle and raises CE# at a boundary,
        then the core is reset: queues, tags, slots, credits, the completion
-       queue, the host domain and both halves of both host FIFOs. The
+       queue, the host domain and both halves of both host FIFOs.
+       FRAMES_RECEIVED, FRAMES_SENT and ERRORS are cleared. The
        configuration registers keep their values.
    * - LINK_RESET
      - The host domain and both halves of both host FIFOs are reset, with
        the frame state of the decoder and the frame builder. Queues, tags,
-       slots and completions are kept.
+       slots, completions and the counters FRAMES_RECEIVED, FRAMES_SENT and
+       ERRORS are kept.
    * - spi_cs_n high
      - Clears the SPI bit counter and shifter only.
 
@@ -948,17 +963,18 @@ before the SPI edge was dropped and one taken 22 ns or more before it was
 run. The host cannot tell the outcome from its own timing. FRAMES_RECEIVED
 stops changing while LINK_RESET is set, and the host must read it before it
 starts a frame after the release. The frames that the host sent since rst_n
-or the last core reset beyond that count, in the order sent, were not taken:
-their tags are free and the credits that they spent return to the host's own
-count. After release the bridge sends a link reset frame, after every frame
+or the last core reset, not counting those found not taken at an earlier
+link reset, beyond that count, in the order sent, were not taken. Their tags
+are free and the credits that they spent return to the host's own count.
+After release the bridge sends a link reset frame, after every frame
 already waiting, read data frames included.
 
 A core reset asserted while a link reset is in progress cancels its link
 reset frame, and only the core reset frame is sent. The link reset frame is
-also not sent if LINK_RESET is cleared while the core is still in reset. A
-link reset asserted in the same write as CORE_RESET, or during a core reset,
-and cleared with it or later sends its link reset frame after the core reset
-frame.
+also not sent if LINK_RESET is cleared before or in the same write as
+CORE_RESET. A link reset asserted in the same write as CORE_RESET, or during
+a core reset, and cleared in a later write sends its link reset frame after
+the core reset frame.
 
 8.4 After a reset ends
 ----------------------
@@ -967,10 +983,11 @@ hrx_ready rises only when both halves of both host FIFOs are out of reset.
 The host may start a frame at the first hrx_clk edge at which it samples
 hrx_ready high, and that frame is taken in full. The receiver also drops
 bytes until it has seen hrx_valid low for one cycle, so a frame already in
-progress at release is ignored. The first SPI access after rst_n rises may
-start with the next spi_cs_n fall. The first access after a core reset may be
-written in the frame that clears CORE_RESET, followed by reads of STATUS
-until CORE_IN_RESET is 0.
+progress at release is ignored. spi_cs_n must be high and spi_sck low while
+rst_n rises, because the SPI port takes the release without a synchronizer.
+The first SPI access after rst_n rises may start with the next spi_cs_n
+fall. The first access after a core reset may be written in the frame that
+clears CORE_RESET, followed by reads of STATUS until CORE_IN_RESET is 0.
 
 9 Memory BIST
 =============
@@ -994,7 +1011,8 @@ on odd words) or all zeros, as BACKGROUND selects, and data 1 is its
 complement. A pass over all eleven macros takes about 28,600 cycles (0.21
 ms). FAIL and DONE are set per macro in BIST_RESULT, BIST_DONE is set and
 hrx_ready is released. A core reset during a run ends it, and DONE shows the
-macros that finished.
+macros that finished. BIST_DONE is set only when a run completes, so it
+stays 0 after a run that a core reset ended.
 
 10 Test mode
 ============
@@ -1050,6 +1068,9 @@ resource.
      - Ignored.
    * - Core reset during BIST
      - The run ends and hrx_ready stays low until the reset is released.
+   * - Host link reset during BIST
+     - The run goes on, and hrx_ready stays low until both the run and the
+       link reset have ended.
    * - Core reset and link reset together
      - The core reset wins, and the first frame after release is the core
        reset frame. Whether a link reset frame follows is given in section
