@@ -191,9 +191,11 @@ keep its forwarded clock running whenever it expects transmit data.
 =======
 
 ``rst_n`` is asserted asynchronously and released through synchronizers in
-the core and host domains, so it may rise at any time relative to the
-clocks. It must be held low until both supplies are within their range and
-``core_clk`` runs. The host domain leaves reset only on ``hrx_clk`` edges,
+the core and host domains, so it may rise at any time relative to
+``core_clk`` and ``hrx_clk``. The SPI port takes the release without a
+synchronizer, so ``spi_cs_n`` must be high and ``spi_sck`` low while
+``rst_n`` rises. ``rst_n`` must be held low until both supplies are within
+their range and ``core_clk`` runs. The host domain leaves reset only on ``hrx_clk`` edges,
 and ``hrx_ready`` stays low until both the core and the host domain are out
 of reset, so the host must not start a frame before it sees ``hrx_ready``
 high. After release every die receives a Reset command before any host
@@ -322,12 +324,9 @@ inputs for setup with it. The dies must drive DQ at least that fast at the
 pin with the package's full load on it. The views of run R21 carry this
 edge in each mode's SDC (constraints document, section 3.5).
 
-The read loop is split between the two halves of the chip. RE# leaves with
-an output delay of 14.2 ns against the three-cycle bus cycle, so it reaches
-its pin within 8.3 ns of its launching edge. The byte is then valid at the
-DQ pin from 8.3 + 0.5 + 16 = 24.8 ns after that edge, an input delay of
-17.3 ns at most against the next rising edge, and the hold side allows an
-input delay down to -1.0 ns.
+The read loop is split between the RE# output and the DQ input by corner,
+with the output and input delays of the interface specification, section
+5.3, and sign-off bounds each half separately.
 
 The write side meets the dies' write timing as listed below (interface
 specification, section 5.5), with 7.5 ns steps of ``core_clk``.
@@ -341,8 +340,9 @@ tWC, write cycle           20 ns         22.5 ns
 tDS, data setup            7 ns          15 ns
 tDH, data hold             5 ns          7.5 ns
 tCLS, tALS                 10 ns         15 ns
-tCLR, tAR                  per die       7.5 x T_WHR ns, 75 ns at the dies' own
-                                         setting
+tCLR, tAR                  per die       7.5 x T_WHR ns less the lead of RE#
+                                         (interface specification, section 5.1),
+                                         more than 70 ns at the dies' own setting
 =========================  ============  ==========================================
 
 9 Hand-off views

@@ -1068,12 +1068,14 @@ Status turnaround   five core cycles (37.5 ns)                    input pad regi
 Every channel output is a three-cycle path from its launching edge. WE# or RE#
 falls at the start of a bus cycle and rises two core cycles later, which gives
 15 ns low and 7.5 ns high at the registers. DQ, CLE, ALE and CE# change only at
-a bus-cycle boundary, the start or the end of a bus cycle. The output pads and their registers are matched, so
-the dies' setup and hold follow from the phase offsets. The pads' edges leave
-about 7.3 ns high at the pin at the slow corner. If that misses a die's
-minimum high time at any corner, the rising edge is launched from a
-falling-edge register for 11.25 ns each way. The testbench asserts the strobe
-phases and the boundary rule, which back the three-cycle exceptions.
+a bus-cycle boundary, the start or the end of a bus cycle. The output pads
+and their registers are matched, so the dies' setup and hold follow from the
+phase offsets, less the lead of RE# (interface specification, section 5.1)
+in every gap that ends in an RE# fall. The pads' edges leave about 7.3 ns
+high at the pin at the slow corner. WE# and RE# are low for two core cycles
+and high for one, and the falling-edge launch is not used. The testbench
+asserts the strobe phases and the boundary rule, which back the three-cycle
+exceptions.
 
 Each direction of the read-data loop has its own port constraint, and the
 loop from the RE# launch to the read-data capture is bounded as a whole as
@@ -1089,17 +1091,16 @@ next RE# fall comes 22.5 ns after E0, and the capture is valid when
 where tREA is the die's access time from RE# low and tRLOH its hold of the
 previous data after the next RE# fall. The interface specification, section
 5.3, takes the die figures, places t_c on the falling edge 26.25 ns after E0
-and splits the loop into o of at most 8.3 ns and d of at most 1.0 ns. Both
-conditions are checked at the slow and fast corners with extracted
-parasitics.
+and splits the loop by corner, with o between o_min and o_max and d taking
+the rest. Timing sign-off bounds each half separately, with the split of the
+corner that it times and extracted parasitics.
 
 The channel pad registers take the clock after the tree's insertion delay,
-which counts in o, while the same insertion at the capture register is a
-credit to d. The split therefore gives o the larger share: RE# reaches its
-pin about 5.7 ns after its register's clock, which leaves room for up to
-about 2.4 ns of insertion, and the capture registers need at least about
-1.1 ns of insertion for d. Equal insertion at the RE# and capture registers
-is what keeps the sum within the loop bound, and the clock report checks it.
+which counts in o, while the insertion at the capture register is a credit
+to d. The split therefore gives o the larger share. RE#'s clock to output,
+test-mode gate and pad take most of o_max, more than a balanced leaf's
+insertion leaves room for, so the RE# launch registers are clocked ahead of
+the other port registers (interface specification, section 5.1).
 
 Crossings are bounded by ``set_max_delay`` as given in section 3.1, and every
 timing exception has its written reason in the SDC.
