@@ -887,8 +887,8 @@ channel, the start-up Resets included, and both engine idle bits read 0
 during a core reset.
 
 ERRORS[15:0] counts a completion when it is queued. ERRORS[31:16] counts
-every time-out that expires, including those of start-up and recovery
-Resets. Commands flushed after a failed recovery are counted in ERRORS[15:0]
+every time-out at the poll that finds it (section 5.6), including those of
+start-up and recovery Resets. Commands flushed after a failed recovery are counted in ERRORS[15:0]
 only.
 
 8 Resets
