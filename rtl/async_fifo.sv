@@ -79,7 +79,7 @@ module async_fifo #(
 
     clk_gate u_gate (
       .clk     (wr_clk),
-      .enable  (wr_take && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(i))),
+      .enable  (wr_take && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(unsigned'(i)))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );

@@ -433,7 +433,7 @@ module cmd_decode
       // Lanes decoded one by one: Yosys writes a variable part-select write
       // back as a select with a negative base, which Verilator 5.046 misreads.
       for (int i = 0; i < 8; i++) begin
-        if (payload_count[2:0] == 3'(i)) begin
+        if (payload_count[2:0] == 3'(unsigned'(i))) begin
           gather[8 * i +: 8] <= current.data;
         end
       end

@@ -394,7 +394,7 @@ module cpl_queue
   // the waiting credits to the next frame that carries them.
   assign fix_carrier       = fix_credits && (entry_kind[build_index] != ENTRY_READ_DATA);
   assign fix_value         = fix_carrier ? pending_credits : credit_count_t'(0);
-  assign fifo_space        = (tx_free != FREE_BITS'(0));
+  assign fifo_space        = (tx_free != '0);
 
   // header bytes
   logic [7:0] header_byte;
@@ -459,7 +459,7 @@ module cpl_queue
   assign fetch_spare   = fetch_index[8];
   assign fetch_issue   = (build_state != BUILD_IDLE) && (build_kind == ENTRY_READ_DATA)
                       && !build_core && !ahead_valid && !fetch_busy
-                      && (fetch_index < 9'(BANK_WORDS + SPARE_WORDS));
+                      && (fetch_index < 9'(unsigned'(BANK_WORDS + SPARE_WORDS)));
   assign word_move     = ahead_valid && (send_left == 4'd0 || (send_left == 4'd1 && byte_write
                                                                 && build_state == BUILD_PAYLOAD));
 
@@ -636,7 +636,7 @@ module cpl_queue
   // The word in flight is a spare word once the fetch index has passed the
   // last bank word.
   function automatic logic ahead_spare_next(input logic [8:0] index);
-    return index > 9'(BANK_WORDS);
+    return index > 9'(unsigned'(BANK_WORDS));
   endfunction
 
   // --------------------------------------------------------------------------

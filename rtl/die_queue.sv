@@ -48,7 +48,7 @@ module die_queue
       head_valid <= 1'b0;
     end else begin
       count      <= count_next;
-      full       <= (count_next == 3'(QUEUE_DEPTH));
+      full       <= (count_next == 3'(unsigned'(QUEUE_DEPTH)));
       head_valid <= (count_next != 3'd0);
     end
   end
@@ -64,8 +64,8 @@ module die_queue
     nb_cmd_t entry_next;
     nb_cmd_t value;
 
-    assign load_push  = push && (push_index == 3'(i));
-    assign load_shift = pop && (3'(i + 1) < count);
+    assign load_push  = push && (push_index == 3'(unsigned'(i)));
+    assign load_shift = pop && (3'(unsigned'(i + 1)) < count);
 
     if (i == QUEUE_DEPTH - 1) begin : g_last
       assign entry_next = push_cmd;

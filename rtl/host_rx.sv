@@ -113,7 +113,7 @@ module host_rx
       hrx_ready <= link_live
                 && released_sync
                 && !hold_sync
-                && (fifo_free >= ($clog2(FIFO_DEPTH)+1)'(RX_READY_FREE_MIN));
+                && (fifo_free >= ($clog2(FIFO_DEPTH)+1)'(unsigned'(RX_READY_FREE_MIN)));
     end
   end
 

@@ -110,7 +110,7 @@ module mbist_ctrl
   logic macro_last;
 
   assign start_run  = start && state_q == STATE_IDLE;
-  assign macro_last = macro_q == 4'(NUM_MACROS - 1);
+  assign macro_last = macro_q == 4'(unsigned'(NUM_MACROS - 1));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +133,7 @@ module mbist_ctrl
 
         STATE_HOLD: begin
           wait_q <= wait_q + 6'd1;
-          if (wait_q == 6'(BIST_ENTRY_WAIT - 1)) begin
+          if (wait_q == 6'(unsigned'(BIST_ENTRY_WAIT - 1))) begin
             state_q <= STATE_QUIET;
           end
         end
@@ -148,7 +148,7 @@ module mbist_ctrl
 
         STATE_ENABLE: begin
           wait_q <= wait_q + 6'd1;
-          if (wait_q == 6'(ENABLE_CYCLES - 1)) begin
+          if (wait_q == 6'(unsigned'(ENABLE_CYCLES - 1))) begin
             state_q   <= STATE_RUN;
             element_q <= 3'd0;
             phase_q   <= 1'b0;
@@ -162,7 +162,7 @@ module mbist_ctrl
           end else if (!address_last) begin
             phase_q   <= 1'b0;
             address_q <= element_down ? address_q - 8'd1 : address_q + 8'd1;
-          end else if (element_q != 3'(LAST_ELEMENT)) begin
+          end else if (element_q != 3'(unsigned'(LAST_ELEMENT))) begin
             phase_q   <= 1'b0;
             element_q <= element_q + 3'd1;
             address_q <= (element_q == 3'd2 || element_q == 3'd3) ? 8'd255 : 8'd0;
@@ -174,7 +174,7 @@ module mbist_ctrl
 
         STATE_DRAIN: begin
           wait_q <= wait_q + 6'd1;
-          if (wait_q == 6'(DRAIN_CYCLES - 1)) begin
+          if (wait_q == 6'(unsigned'(DRAIN_CYCLES - 1))) begin
             wait_q <= 6'd0;
             if (macro_last) begin
               state_q <= STATE_IDLE;
@@ -211,7 +211,7 @@ module mbist_ctrl
   logic                  run_op;
 
   assign macro_select    = NUM_MACROS'(1) << macro_q;
-  assign macro_finishing = state_q == STATE_DRAIN && wait_q == 6'(DRAIN_CYCLES - 1);
+  assign macro_finishing = state_q == STATE_DRAIN && wait_q == 6'(unsigned'(DRAIN_CYCLES - 1));
   assign run_op          = state_q == STATE_RUN;
 
   always_ff @(posedge core_clk or negedge rst_n) begin

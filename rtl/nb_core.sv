@@ -850,7 +850,7 @@ module nb_core
     .background    (bist_background),
     .decode_idle   (decode_idle),
     .rx_fifo_empty (rx_empty),
-    .tx_fifo_empty (tx_free == FIFO_BITS'(TX_FIFO_DEPTH)),
+    .tx_fifo_empty (tx_free == FIFO_BITS'(unsigned'(TX_FIFO_DEPTH))),
     .cpl_empty     (cpl_empty),
     .tag_busy      (tag_busy),
     .slot_held     (slot_held),

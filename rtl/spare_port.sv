@@ -92,8 +92,8 @@ module spare_port (
     winner  = last_q;
     granted = 1'b0;
     for (int step = 1; step <= REQUESTERS; step++) begin
-      if (!granted && request[2'(int'(last_q) + step)]) begin
-        winner  = 2'(int'(last_q) + step);
+      if (!granted && request[last_q + 2'(unsigned'(step))]) begin
+        winner  = last_q + 2'(unsigned'(step));
         granted = 1'b1;
       end
     end
