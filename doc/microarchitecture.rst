@@ -991,9 +991,12 @@ page is appended two cycles after its hand-off is seen: match_slot is
 loaded with the page's slot, and the entry takes match_tag, which stays
 right because the row keeps its slot-valid bit until the frame has been
 sent. A retire pointer, a build pointer and a write pointer walk the queue.
-A link reset sets the build pointer back to the retire pointer and appends
-one link reset entry. After a core reset the queue is empty and the builder
-sends the core reset frame before any entry. A credit entry is appended
+A link reset sets the build pointer back to the retire pointer. Its link
+reset entry is appended after the release of LINK_RESET, once every engine
+completion and read page offered at the release has been appended, and is
+not appended when CORE_RESET was written while LINK_RESET was already set.
+After a core reset the queue is empty and the builder sends the core reset
+frame before any entry. A credit entry is appended
 when credits are waiting and nothing else is left to build. The ERRORS
 counts are raised one cycle after the append or time-out pulse that they
 count. FRAMES_SENT is raised one cycle after the retire.
@@ -1026,11 +1029,11 @@ count. FRAMES_SENT is raised one cycle after the retire.
      - in
      - 2, 1
      - Credits freed, from u_slots (registered there) and u_decode
-   * - sys_rst_n, core_reset_applied, link_reset, link_back_reset
+   * - sys_rst_n, core_reset, core_reset_applied, link_reset, link_back_reset
      - in
      - 1
-     - Reset of the retire count, core reset frame due, LINK_RESET and
-       the rewind of the builder
+     - Reset of the retire count, CORE_RESET, core reset frame due,
+       LINK_RESET and the rewind of the builder
    * - timeout_a, timeout_b
      - in
      - 1

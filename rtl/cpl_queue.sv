@@ -13,6 +13,7 @@ module cpl_queue
   input  logic                          scan_en,
 
   // resets in progress
+  input  logic                          core_reset,
   input  logic                          core_reset_applied,
   input  logic                          link_reset,
   input  logic                          link_back_reset,
@@ -150,6 +151,9 @@ module cpl_queue
   logic          link_entry_held;
   logic          link_entry_due;
   logic          link_reset_seen;
+  logic          link_frame_armed;
+  logic          link_waiting;
+  logic [3:0]    link_ahead;
   logic          error_append;
   logic [1:0]    timeout_count;
 
@@ -322,6 +326,22 @@ module cpl_queue
       core_frame_due <= 1'b1;
     end else if (core_frame_retire) begin
       core_frame_due <= 1'b0;
+    end
+  end
+
+  // A core reset written while LINK_RESET is already set cancels that link
+  // reset's frame. The core reset clears the queue state, so the order of
+  // the two writes is kept here, outside it, until LINK_RESET is cleared.
+  logic link_alone;
+  logic link_before_core;
+
+  always_ff @(posedge core_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      link_alone       <= 1'b0;
+      link_before_core <= 1'b0;
+    end else begin
+      link_alone       <= link_reset && !core_reset;
+      link_before_core <= link_reset && (link_before_core || (core_reset && link_alone));
     end
   end
 
@@ -643,11 +663,25 @@ module cpl_queue
   // Pointers and counts
   // --------------------------------------------------------------------------
 
-  logic   build_entry_done;
-  logic   link_rise;
+  logic       build_entry_done;
+  logic       link_rise;
+  logic       link_release;
+  logic       link_start;
+  logic [3:0] link_sources;
+  logic [3:0] link_ahead_next;
 
   assign build_entry_done = build_done && !build_core && !link_back_reset;
   assign link_rise        = link_back_reset && link_reset && !link_reset_seen;
+  assign link_release     = link_reset_seen && !link_reset;
+
+  // The link reset entry waits at the release for the engine completions
+  // and read pages already offered then, so that their frames go first. A
+  // source counts as ahead until its valid drops, which also covers a
+  // completion that an engine reloads behind the one taken.
+  assign link_sources    = {page_ready_valid_b, page_ready_valid_a, cpl_valid_b, cpl_valid_a};
+  assign link_start      = link_release && link_frame_armed
+                        && !link_entry_held && !link_entry_due && !link_waiting;
+  assign link_ahead_next = (link_release ? 4'hf : link_ahead) & link_sources;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -663,6 +697,9 @@ module cpl_queue
       link_entry_held   <= 1'b0;
       link_entry_due    <= 1'b0;
       link_reset_seen   <= 1'b0;
+      link_frame_armed  <= 1'b0;
+      link_waiting      <= 1'b0;
+      link_ahead        <= 4'd0;
       reject_hold       <= 1'b0;
       credits_unsent    <= '0;
       errors            <= '0;
@@ -714,13 +751,17 @@ module cpl_queue
         credit_entry_held <= 1'b0;
       end
 
-      // one link reset frame per link reset, after what is already queued
+      // one link reset frame per link reset, queued after its release
       link_reset_seen <= link_back_reset && link_reset;
-      if (link_rise && !link_entry_held) begin
-        link_entry_due <= 1'b1;
-      end else if (link_append) begin
-        link_entry_due <= 1'b0;
+      if (link_rise && !link_before_core) begin
+        link_frame_armed <= 1'b1;
+      end else if (link_release) begin
+        link_frame_armed <= 1'b0;
       end
+      link_ahead     <= link_ahead_next;
+      link_waiting   <= (link_waiting || link_start) && (link_ahead_next != 4'd0);
+      link_entry_due <= (link_entry_due && !link_append)
+                     || ((link_waiting || link_start) && (link_ahead_next == 4'd0));
       if (link_append) begin
         link_entry_held <= 1'b1;
       end else if (entry_retire && retire_kind == ENTRY_LINK_RESET) begin

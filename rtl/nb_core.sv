@@ -535,6 +535,7 @@ module nb_core
     .sys_rst_n          (sys_rst_n),
     .rst_n              (host_side_rst_n),
     .scan_en            (scan_en),
+    .core_reset         (quiesce_req),
     .core_reset_applied (core_reset_applied),
     .link_reset         (link_reset),
     .link_back_reset    (link_back_reset),
