@@ -779,7 +779,9 @@ module cpl_queue
     end
   end
 
-  assign empty = (total_count == '0) && !core_frame_due && (page_stage == 2'd0);
+  // A link reset frame that is owed but not yet queued keeps the queue busy.
+  assign empty = (total_count == '0) && !core_frame_due && (page_stage == 2'd0)
+              && !link_frame_armed && !link_waiting && !link_entry_due;
 
   // --------------------------------------------------------------------------
   // Checks
