@@ -446,7 +446,12 @@ here so that both can be tested alone.
      - in
      - 8
      - Idle core cycles to insert before this cycle, counted from the end
-       of the previous bus cycle or from the CE# change, whichever is later
+       of the previous bus cycle
+   * - cycle_select_gap
+     - in
+     - 8
+     - Idle core cycles between a CE# change and this cycle (T_CS),
+       checked only when cycle_ce differs from the chip enable in use
    * - cycle_ready
      - out
      - 1
@@ -472,14 +477,30 @@ later. It captures DQ on the falling edge 26.25 ns after the RE# launch and
 retimes it on the next rising edge. CE# changes only at a boundary. It takes
 a new nonzero cycle_ce in the first boundary cycle in which that cycle is
 offered, so that T_CS runs before the strobe falls, or the two change
-together when cycle_gap is zero. CLE, ALE and dq_oe are cleared at the
-first boundary that starts no new bus cycle, which is the end of their own
-bus cycle when a gap follows. Every CE# rises at a boundary with cycle_valid low
-and cycle_ce zero. chan_sched holds cycle_ce for one cycle after a status
-byte, so an action that it then chooses for the same die keeps CE# low.
-The status turnaround uses at most one cycle in chan_phy on each side and
-three in chan_sched, for five in all. The falling-edge capture flops are
-scan flops on the inverted clock and are placed last in their chain.
+together when cycle_select_gap is zero. The two gaps run at the same time,
+so T_RHW after a read is always counted from the end of the RE# cycle, also
+when the die changes. CLE, ALE and dq_oe are cleared at the first boundary
+that starts no new bus cycle, which is the end of their own bus cycle when a
+gap follows. Every CE# rises at a boundary with cycle_valid low and cycle_ce
+zero. The falling-edge capture flops are scan flops on the inverted clock and
+are placed last in their chain.
+
+chan_sched chooses a die reset or queued command first, then a due poll,
+then a data-out. Data-out follows the order in which polls found the dies
+ready. While a data-out waits, each die is polled at most once before it
+starts. Commands and polls each rotate from the die that last won its kind,
+so a die waits for at most three others. The poll timer is loaded at the 70h
+cycle of each poll with T_POLL less T_CS + 2 (the choice, the CE# fall and
+T_CS), so that on a free bus the next 70h starts exactly T_POLL cycles after
+the previous one.
+
+After a status byte chan_sched keeps cycle_ce while the die's completion is
+taken and popped, and an action that it then chooses for the same die keeps
+CE# low, with T_RHW counted from the end of the RE# cycle. A die found still
+busy is deselected at its status byte. The status turnaround uses at most
+one cycle in chan_phy on each side and three in chan_sched, for five in all,
+when the completion queue takes the completion in the cycle after the
+status byte.
 
 3.3 die_queue
 -------------

@@ -66,7 +66,8 @@ module chan_engine
   output logic [3:0]    ce_n
 );
 
-  localparam logic [8:0] FETCH_END = 9'(BANK_WORDS + SPARE_WORDS);
+  localparam logic [8:0]  FETCH_END = 9'(BANK_WORDS + SPARE_WORDS);
+  localparam logic [11:0] LAST_BYTE = 12'(FRAME_PAYLOAD - 1);
 
   // --------------------------------------------------------------------------
   // Scheduler and phy
@@ -77,6 +78,7 @@ module chan_engine
   logic [7:0] cycle_byte;
   logic [3:0] cycle_ce;
   logic [7:0] cycle_gap;
+  logic [7:0] cycle_select_gap;
   logic       cycle_ready;
   logic       read_valid;
   logic [7:0] read_byte;
@@ -121,6 +123,7 @@ module chan_engine
     .cycle_byte           (cycle_byte),
     .cycle_ce             (cycle_ce),
     .cycle_gap            (cycle_gap),
+    .cycle_select_gap     (cycle_select_gap),
     .cycle_ready          (cycle_ready),
     .read_valid           (read_valid),
     .read_byte            (read_byte),
@@ -135,27 +138,28 @@ module chan_engine
   );
 
   chan_phy u_phy (
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .cycle_valid    (cycle_valid),
-    .cycle_kind     (cycle_kind),
-    .cycle_byte     (cycle_byte),
-    .cycle_ce       (cycle_ce),
-    .cycle_gap      (cycle_gap),
-    .cycle_ready    (cycle_ready),
-    .read_valid     (read_valid),
-    .read_byte      (read_byte),
-    .boundary       (boundary),
-    .boundary_ahead (boundary_ahead),
-    .read_ahead     (read_ahead),
-    .dq_in          (dq_in),
-    .dq_out         (dq_out),
-    .dq_oe          (dq_oe),
-    .cle            (cle),
-    .ale            (ale),
-    .we_n           (we_n),
-    .re_n           (re_n),
-    .ce_n           (ce_n)
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .cycle_valid      (cycle_valid),
+    .cycle_kind       (cycle_kind),
+    .cycle_byte       (cycle_byte),
+    .cycle_ce         (cycle_ce),
+    .cycle_gap        (cycle_gap),
+    .cycle_select_gap (cycle_select_gap),
+    .cycle_ready      (cycle_ready),
+    .read_valid       (read_valid),
+    .read_byte        (read_byte),
+    .boundary         (boundary),
+    .boundary_ahead   (boundary_ahead),
+    .read_ahead       (read_ahead),
+    .dq_in            (dq_in),
+    .dq_out           (dq_out),
+    .dq_oe            (dq_oe),
+    .cle              (cle),
+    .ale              (ale),
+    .we_n             (we_n),
+    .re_n             (re_n),
+    .ce_n             (ce_n)
   );
 
   // --------------------------------------------------------------------------
@@ -293,7 +297,7 @@ module chan_engine
     if (fill_byte) begin
       // Lanes decoded one by one: Yosys writes a variable part-select write
       // back as a select with a negative base, which Verilator 5.046 misreads.
-      for (int i = 0; i < 8; i++) begin
+      for (int unsigned i = 0; i < 8; i++) begin
         if (lane == 3'(i)) begin
           word_current[8 * i +: 8] <= read_byte;
         end
@@ -383,7 +387,7 @@ module chan_engine
           spare_write <= 1'b1;
           spare_addr  <= {bank_slot, byte_index[5:2]};
         end
-        if (byte_index == 12'(FRAME_PAYLOAD - 1)) begin
+        if (byte_index == LAST_BYTE) begin
           fill_last <= 1'b1;
         end
       end
@@ -412,7 +416,7 @@ module chan_engine
       end
       if (byte_taken) begin
         byte_index <= byte_index + 12'd1;
-        if (byte_index == 12'(FRAME_PAYLOAD - 1)) begin
+        if (byte_index == LAST_BYTE) begin
           draining <= 1'b0;
         end
       end

@@ -13,6 +13,7 @@ module chan_phy
   input  logic [7:0] cycle_byte,
   input  logic [3:0] cycle_ce,
   input  logic [7:0] cycle_gap,
+  input  logic [7:0] cycle_select_gap,
   output logic       cycle_ready,
 
   output logic       read_valid,
@@ -38,8 +39,9 @@ module chan_phy
   // phase is 2 and then 1 after a strobe falls, and 0 at a boundary
   logic [1:0] phase;
   logic [7:0] idle_cycles;
-  logic [7:0] idle_counted;
   logic [7:0] idle_next;
+  logic [7:0] select_cycles;
+  logic [7:0] select_counted;
   logic       ce_match;
   logic       ce_switch;
   logic       park;
@@ -51,10 +53,11 @@ module chan_phy
   assign boundary = (phase == 2'd0);
   assign ce_match = (ce_select == cycle_ce);
 
-  // A gap is counted from the end of the previous bus cycle, or from the
-  // CE# change when the die changes, whichever is later.
-  assign idle_counted = ce_match ? idle_cycles : 8'd0;
-  assign cycle_ready  = cycle_valid && boundary && (idle_counted >= cycle_gap);
+  // The gap is counted from the end of the previous bus cycle and the
+  // select gap from the CE# change, which both run at once.
+  assign select_counted = ce_match ? select_cycles : 8'd0;
+  assign cycle_ready    = cycle_valid && boundary && (idle_cycles >= cycle_gap) &&
+                          (select_counted >= cycle_select_gap);
   assign ce_switch    = cycle_valid && boundary && !ce_match && !cycle_ready;
   assign park         = !cycle_valid && boundary && (cycle_ce == 4'd0);
   assign idle_next    = (idle_cycles == 8'hFF) ? idle_cycles : idle_cycles + 8'd1;
@@ -105,17 +108,24 @@ module chan_phy
       cle   <= 1'b0;
       ale   <= 1'b0;
       dq_oe <= 1'b0;
+      idle_cycles <= idle_next;
       if (ce_switch) begin
-        idle_cycles <= 8'd1;
-        ce_n        <= ~cycle_ce;
-        ce_select   <= cycle_ce;
-      end else begin
-        idle_cycles <= idle_next;
-        if (park) begin
-          ce_n      <= 4'hF;
-          ce_select <= 4'h0;
-        end
+        ce_n      <= ~cycle_ce;
+        ce_select <= cycle_ce;
+      end else if (park) begin
+        ce_n      <= 4'hF;
+        ce_select <= 4'h0;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_cycles <= 8'hFF;
+    end else if (ce_switch || (cycle_ready && !ce_match)) begin
+      select_cycles <= 8'd1;
+    end else if (select_cycles != 8'hFF) begin
+      select_cycles <= select_cycles + 8'd1;
     end
   end
 

@@ -45,6 +45,7 @@ module chan_sched
   output logic [7:0]        cycle_byte,
   output logic [3:0]        cycle_ce,
   output logic [7:0]        cycle_gap,
+  output logic [7:0]        cycle_select_gap,
   input  logic              cycle_ready,
   input  logic              read_valid,
   input  logic [7:0]        read_byte,
@@ -59,7 +60,7 @@ module chan_sched
   input  logic              fill_done
 );
 
-  localparam int LAST_DATA_BYTE = FRAME_PAYLOAD - 1;
+  localparam int unsigned LAST_DATA_BYTE = FRAME_PAYLOAD - 1;
 
   // --------------------------------------------------------------------------
   // Types
@@ -118,6 +119,18 @@ module chan_sched
     endcase
   endfunction
 
+  // first candidate after last, last itself at the lowest priority
+  function automatic logic [1:0] rotate_pick(logic [3:0] candidate, logic [1:0] last);
+    logic [1:0] pick;
+    pick = last;
+    for (int unsigned step = 3; step > 0; step--) begin
+      if (candidate[last + 2'(step)]) begin
+        pick = last + 2'(step);
+      end
+    end
+    return pick;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
@@ -134,6 +147,8 @@ module chan_sched
   seq_phase_e  phase;
   action_e     action;
   logic [1:0]  action_die;
+  logic [1:0]  start_last;
+  logic [1:0]  poll_last;
   logic [11:0] count;
   logic        last_read;
 
@@ -142,6 +157,7 @@ module chan_sched
   logic [7:0]  cyc_byte;
   logic [3:0]  cyc_ce;
   logic [7:0]  cyc_gap;
+  logic [7:0]  select_gap;
 
   logic [1:0]  ready_order [4];
   logic [2:0]  ready_count;
@@ -169,6 +185,7 @@ module chan_sched
   assign cycle_ce    = (phase == SEQ_PARKED) ? 4'd0 : cyc_ce;
   assign cycle_gap   = cyc_gap;
   assign data_take   = cycle_ready && (cyc_kind == BUS_WRITE);
+  assign cycle_select_gap = select_gap;
 
   // --------------------------------------------------------------------------
   // Candidates
@@ -192,27 +209,23 @@ module chan_sched
   // --------------------------------------------------------------------------
 
   // Commands and resets go first because they are short and put dies to
-  // work during a page transfer, then data-out, then polls.
+  // work during a page transfer. A due poll goes before a waiting data-out,
+  // but only once per die until that data-out starts, so that neither can
+  // hold the other off. Starts and polls each rotate from the die that last
+  // won, so every die waits for at most three others of its kind.
+  logic [3:0] polled;
+  logic [3:0] poll_choice;
   logic       take;
+  logic       take_start;
   action_e    take_action;
   logic [1:0] take_die;
   logic [1:0] start_die;
   logic [1:0] poll_die;
 
-  always_comb begin
-    start_die = 2'd0;
-    for (int d = 3; d >= 0; d--) begin
-      if (start_candidate[d]) begin
-        start_die = 2'(d);
-      end
-    end
-    poll_die = 2'd0;
-    for (int d = 3; d >= 0; d--) begin
-      if (poll_candidate[d]) begin
-        poll_die = 2'(d);
-      end
-    end
-  end
+  assign poll_choice = poll_candidate & ~polled;
+  assign start_die   = rotate_pick(start_candidate, start_last);
+  assign poll_die    = rotate_pick(poll_choice, poll_last);
+  assign take_start  = (phase == SEQ_IDLE) && !quiesce_req && (start_candidate != 4'd0);
 
   always_comb begin
     take        = 1'b0;
@@ -227,14 +240,14 @@ module chan_sched
         end else begin
           take_action = action_of(queue_head[start_die].op);
         end
+      end else if (poll_choice != 4'd0) begin
+        take        = 1'b1;
+        take_action = ACT_POLL;
+        take_die    = poll_die;
       end else if (out_candidate) begin
         take        = 1'b1;
         take_action = ACT_DATA_OUT;
         take_die    = ready_order[0];
-      end else if (poll_candidate != 4'd0) begin
-        take        = 1'b1;
-        take_action = ACT_POLL;
-        take_die    = poll_die;
       end
     end
   end
@@ -243,13 +256,11 @@ module chan_sched
   // Sequencer steps
   // --------------------------------------------------------------------------
 
-  // CE# rises between actions, so every action opens with T_CS, and with
-  // T_RHW as well when the bus last carried a read. After a status read the
-  // die stays selected for one cycle, and an action chosen then for the same
-  // die keeps CE# low and runs T_RHW from the end of the RE# cycle.
+  // An action opens with T_RHW from the end of the bus cycle when that was
+  // a read. T_CS runs in the phy from the CE# fall and only when CE# changes.
   logic [7:0] opening_gap;
 
-  assign opening_gap = (last_read && (timing.t_rhw > timing.t_cs)) ? timing.t_rhw : timing.t_cs;
+  assign opening_gap = last_read ? timing.t_rhw : 8'd0;
 
   row_t       head_row;
   tag_t       head_tag;
@@ -290,6 +301,9 @@ module chan_sched
       phase      <= SEQ_IDLE;
       action     <= ACT_POLL;
       action_die <= 2'd0;
+      start_last <= 2'd0;
+      poll_last  <= 2'd0;
+      polled     <= 4'd0;
       count      <= 12'd0;
       last_read  <= 1'b0;
       cyc_valid  <= 1'b0;
@@ -302,6 +316,14 @@ module chan_sched
         last_read <= (cyc_kind == BUS_READ);
       end
 
+      // The mask holds only while a data-out waits, which keeps it off the
+      // path from the ready order to the action choice.
+      if (!out_candidate || (take && (take_action == ACT_DATA_OUT))) begin
+        polled <= 4'd0;
+      end else if (take && (take_action == ACT_POLL)) begin
+        polled[poll_die] <= 1'b1;
+      end
+
       case (phase)
         SEQ_IDLE: begin
           if (take) begin
@@ -310,6 +332,11 @@ module chan_sched
             action_die <= take_die;
             cyc_valid  <= 1'b1;
             cyc_byte   <= first_byte_of(take_action);
+          end
+          if (take_start) begin
+            start_last <= start_die;
+          end else if (take && (take_action == ACT_POLL)) begin
+            poll_last <= poll_die;
           end
         end
 
@@ -407,8 +434,8 @@ module chan_sched
   // Bus cycle registers
   // --------------------------------------------------------------------------
 
-  // Kind, chip enables and gap load only in the idle and fill-wait phases
-  // and at a bus cycle end, all of which are known one cycle ahead, so
+  // Kind, chip enables and gap load only in the idle, status-wait and
+  // fill-wait phases and at a bus cycle end, all known one cycle ahead, so
   // they run on a clock gate with a registered enable. The park clears no
   // register here: CE# is held off at the port for as long as the phase
   // stays parked, which is until the next reset.
@@ -416,6 +443,14 @@ module chan_sched
   logic command_ahead;
   logic cycle_open;
   logic cycle_clk;
+  logic select_hold;
+  logic select_drop;
+
+  // The die stays selected while its completion is taken and popped, so
+  // that its next command is chosen before CE# would rise. A die that is
+  // still busy is deselected at its status byte, which makes every later
+  // poll open with the same CE# fall and T_CS.
+  assign select_hold = (die_state[action_die] == DIE_CPL) || (die_state[action_die] == DIE_POP);
 
   assign phase_idle_ahead = (phase == SEQ_IDLE) || (phase == SEQ_STATUS_WAIT) ||
                             (phase == SEQ_FILL_WAIT) ||
@@ -451,7 +486,13 @@ module chan_sched
             cyc_kind <= BUS_COMMAND;
             cyc_ce   <= 4'b0001 << take_die;
             cyc_gap  <= opening_gap;
-          end else begin
+          end else if (!select_hold) begin
+            cyc_ce <= 4'd0;
+          end
+        end
+
+        SEQ_STATUS_WAIT: begin
+          if (select_drop) begin
             cyc_ce <= 4'd0;
           end
         end
@@ -524,6 +565,7 @@ module chan_sched
   assign status_ready   = read_byte[STATUS_READY_BIT];
   assign status_fail    = read_byte[STATUS_FAIL_BIT];
   assign status_expired = status_now && !status_ready && timed_out[action_die];
+  assign select_drop    = status_now && !status_ready && !timed_out[action_die];
 
   always_comb begin
     eval_complete = 1'b0;
@@ -568,14 +610,7 @@ module chan_sched
     assign done_candidate[d] = (die_state[d] == DIE_DONE);
   end
 
-  always_comb begin
-    done_die = 2'd0;
-    for (int d = 3; d >= 0; d--) begin
-      if (done_candidate[d]) begin
-        done_die = 2'(d);
-      end
-    end
-  end
+  assign done_die = rotate_pick(done_candidate, cpl_die);
 
   // A completion from a poll goes straight into the output register when
   // it is free, which keeps the pop and the next command to the same die
@@ -639,14 +674,7 @@ module chan_sched
     assign flush_candidate[d] = (die_state[d] == DIE_FLUSH) && queue_head_valid[d];
   end
 
-  always_comb begin
-    flush_die = 2'd0;
-    for (int d = 3; d >= 0; d--) begin
-      if (flush_candidate[d]) begin
-        flush_die = 2'(d);
-      end
-    end
-  end
+  assign flush_die = rotate_pick(flush_candidate, 2'd3);
 
   // A flushed program frees its slot on the release port, which the
   // sequencer's own claim and release must not meet in the same cycle.
@@ -755,7 +783,7 @@ module chan_sched
         die_code[d]    <= CPL_OK;
       end
     end else begin
-      for (int d = 0; d < 4; d++) begin
+      for (int unsigned d = 0; d < 4; d++) begin
         case (die_state[d])
           DIE_IDLE: begin
             if (take && (take_die == 2'(d)) && (take_action != ACT_POLL)) begin
@@ -847,7 +875,7 @@ module chan_sched
     if (!rst_n) begin
       queue_pop <= 4'h0;
     end else begin
-      for (int d = 0; d < 4; d++) begin
+      for (int unsigned d = 0; d < 4; d++) begin
         queue_pop[d] <= ((die_state[d] == DIE_XFER) && page_taken && (page_die == 2'(d))) ||
                         ((die_state[d] == DIE_CPL) && cpl_taken && (cpl_die == 2'(d)));
       end
@@ -908,6 +936,27 @@ module chan_sched
 
   assign wb_load = 16'(timing.t_wb) + 16'd1;
 
+  // A due poll reaches the bus T_CS + 2 cycles later when the bus is free
+  // (the choice, the CE# fall and T_CS), so the timer is shortened by that
+  // much to start the next 70h exactly T_POLL cycles after the last one.
+  logic [15:0] poll_lead;
+  logic [15:0] poll_load;
+  logic        poll_load_zero;
+
+  assign poll_lead = 16'(timing.t_cs) + 16'd2;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_gap     <= 8'd0;
+      poll_load      <= 16'd0;
+      poll_load_zero <= 1'b1;
+    end else begin
+      select_gap     <= timing.t_cs;
+      poll_load      <= (timing.t_poll > poll_lead) ? timing.t_poll - poll_lead : 16'd0;
+      poll_load_zero <= (timing.t_poll <= poll_lead);
+    end
+  end
+
   // poll_due and timed_out are kept as flags beside their timers, set on
   // the edge at which the timer reaches zero, so that the wide zero
   // compares stay out of the action choice and status evaluation.
@@ -919,11 +968,13 @@ module chan_sched
   assign poll_command = cycle_ready && (phase == SEQ_COMMAND) && (action == ACT_POLL);
 
   for (genvar d = 0; d < 4; d++) begin : g_timer
+    localparam int unsigned DIE = d;
+
     logic poll_set;
     logic poll_open;
     logic poll_clk;
 
-    assign poll_set = (confirm_now || poll_command) && (action_die == 2'(d));
+    assign poll_set = (confirm_now || poll_command) && (action_die == 2'(DIE));
 
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -931,7 +982,7 @@ module chan_sched
       end else begin
         poll_open <= !poll_due[d] || poll_set ||
                      (boundary_ahead && command_ahead &&
-                      ((phase == SEQ_IDLE) || (action_die == 2'(d))));
+                      ((phase == SEQ_IDLE) || (action_die == 2'(DIE))));
       end
     end
 
@@ -947,12 +998,12 @@ module chan_sched
         poll_timer[d] <= 16'd0;
         poll_due[d]   <= 1'b1;
       end else begin
-        if (confirm_now && (action_die == 2'(d))) begin
+        if (confirm_now && (action_die == 2'(DIE))) begin
           poll_timer[d] <= wb_load;
           poll_due[d]   <= 1'b0;
-        end else if (poll_command && (action_die == 2'(d))) begin
-          poll_timer[d] <= timing.t_poll;
-          poll_due[d]   <= (timing.t_poll == 16'd0);
+        end else if (poll_command && (action_die == 2'(DIE))) begin
+          poll_timer[d] <= poll_load;
+          poll_due[d]   <= poll_load_zero;
         end else if (!poll_due[d]) begin
           poll_timer[d] <= poll_timer[d] - 16'd1;
           poll_due[d]   <= (poll_timer[d] == 16'd1);
@@ -965,7 +1016,7 @@ module chan_sched
         timeout_timer[d] <= 24'd0;
         timed_out[d]     <= 1'b1;
       end else begin
-        if (confirm_stage2 && (confirm_die2 == 2'(d))) begin
+        if (confirm_stage2 && (confirm_die2 == 2'(DIE))) begin
           timeout_timer[d] <= timeout_load;
           timed_out[d]     <= timeout_zero;
         end else if (!timed_out[d]) begin

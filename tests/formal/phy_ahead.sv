@@ -12,6 +12,7 @@ module phy_ahead
   input  logic [7:0] cycle_byte,
   input  logic [3:0] cycle_ce,
   input  logic [7:0] cycle_gap,
+  input  logic [7:0] cycle_select_gap,
   input  logic [7:0] dq_in
 );
 
