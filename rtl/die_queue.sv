@@ -25,6 +25,8 @@ module die_queue
   // Occupancy
   // --------------------------------------------------------------------------
 
+  localparam logic [2:0] FULL_COUNT = 3'(unsigned'(QUEUE_DEPTH));
+
   logic [2:0] count_next;
   logic [2:0] push_index;
 
@@ -48,7 +50,7 @@ module die_queue
       head_valid <= 1'b0;
     end else begin
       count      <= count_next;
-      full       <= (count_next == 3'(QUEUE_DEPTH));
+      full       <= (count_next == FULL_COUNT);
       head_valid <= (count_next != 3'd0);
     end
   end
@@ -58,14 +60,16 @@ module die_queue
   // --------------------------------------------------------------------------
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    localparam int unsigned ENTRY = i;
+
     logic    load_push;
     logic    load_shift;
     logic    entry_clk;
     nb_cmd_t entry_next;
     nb_cmd_t value;
 
-    assign load_push  = push && (push_index == 3'(i));
-    assign load_shift = pop && (3'(i + 1) < count);
+    assign load_push  = push && (push_index == 3'(ENTRY));
+    assign load_shift = pop && (3'(ENTRY + 1) < count);
 
     if (i == QUEUE_DEPTH - 1) begin : g_last
       assign entry_next = push_cmd;
