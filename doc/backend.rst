@@ -117,7 +117,7 @@ Load                                      Tap                                   
 ``A_CLK``, ``A_BIST_CLK`` of each macro   one buffer per macro beside its clock pins      1.15 ns before the
                                                                                           mean of its port
                                                                                           registers
-``re_n`` registers of both channels       one buffer each                                 1.6 ns insertion
+``re_n`` registers of both channels       one buffer each                                 1.2 ns insertion
 ``A1`` of ``u_hrx_clk_mux`` and           one buffer each, lengthened by buffers in       the mean of the port
 ``u_spi_clk_mux``                         series where it comes out early                 registers, less the
                                                                                           mux and its tree
@@ -149,12 +149,34 @@ from the west band across the column and arrived 0.28 ns later once routed,
 which left the spare's offset at 0.685 ns. A macro's port registers are the
 registers of its bank port that launch its inputs or capture ``A_DOUT``.
 
-The read strobe must reach its pin within 8.3 ns of its launching edge. The
-test-mode gate and the pad take about 5.6 ns into the 10 pF board load, and
-with 0.225 ns of uncertainty, about 0.45 ns of clock to output and 0.3 ns of
-margin the ``re_n`` registers need an insertion of 1.6 ns, where the
-balanced leaves arrive near 3 ns. They are therefore clocked apart from the
-port registers, as the specification, section 9, foresees.
+The read strobe must reach its pin within o_max of its launching edge, and
+no earlier than o_min (interface specification, section 5.3). The setup
+side binds at the slow corner, where o_max is 7.8 ns. The insertion
+target of the ``re_n`` registers is derived from it as follows.
+
+=====================================================  ==========
+Term at the slow corner                                Value (ns)
+=====================================================  ==========
+o_max                                                  7.8
+Setup uncertainty                                      -0.225
+Clock to output of the ``re_n`` register               -0.45
+Test-mode gate and its wire to the pad                 -0.6
+Pad into the 10 pF board load                          -5.0
+Latest insertion                                       1.525
+Margin for routing                                     -0.325
+Insertion target                                       1.2
+=====================================================  ==========
+
+The pad term covers the Liberty's 4.59 ns at 10 pF with the 5% late
+derate, and the margin covers the -0.12 to +0.21 ns by which routing moved
+the tap offsets from their estimates on run R20. The balanced leaves arrive
+near 3 ns, so the ``re_n`` registers are clocked apart from the port
+registers, as the specification, section 9, foresees. The tree stage prints
+each strobe tap's estimate against its target and warns where it lies past
+the latest insertion, since a strobe tap cannot be lengthened the other way.
+The hold side does not bind. At the fast corner the path from the register
+to the pin takes 1.67 ns on the synthesized netlist with no insertion, which
+is already past o_min of 1.5 ns and its 0.05 ns of hold uncertainty.
 
 ``htx_clk`` leaves from the root of the ``hrx_clk`` tree, ahead of the
 transmit registers. The forwarded clock and the transmit data pass through

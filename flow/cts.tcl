@@ -125,9 +125,9 @@ foreach mux [list $hrx_mux $spi_mux] {
 $htx_input disconnect
 
 # The RE# registers launch the read strobe, which must reach its pin
-# within 8.3 ns of the edge through the test-mode gate and a pad that take
-# about 5.6 ns into the board load. A balanced leaf arrives near 3.0 ns,
-# so these two are clocked early from a tap as well.
+# within 7.8 ns of the edge at the slow corner through the test-mode gate
+# and a pad that take about 5.6 ns into the board load. A balanced leaf
+# arrives near 3.0 ns, so these two are clocked early from a tap as well.
 set strobe_registers {}
 foreach pin [get_fanin -to [get_ports {cha_re_n chb_re_n}] -startpoints_only -flat] {
   set name [get_full_name $pin]
@@ -1381,13 +1381,20 @@ foreach macro $macros {
   lengthen_tap $pins $estimate $target $output $tap
 }
 
-# Read strobe registers, each on its own tap. The target leaves 0.3 ns of
-# the 8.3 ns after 0.225 ns of uncertainty, 0.45 ns of clock to output,
-# 0.6 ns of gate and 5.0 ns of pad.
-set strobe_target 1.6
+# Read strobe registers, each on its own tap. The slow corner's o_max of
+# 7.8 ns, less the uncertainty and the path to the pin, allows at most
+# 1.525 ns of insertion, and the target keeps 0.325 ns of that for
+# routing. A tap past the latest insertion is reported, because it cannot
+# be lengthened the other way.
+set strobe_target 1.2
+set strobe_latest 1.525
 foreach iterm $strobe_registers {
   regexp {u_chan_(a|b)} [[$iterm getInst] getName] -> channel
-  hang_on_tap $core_nets [list $iterm] $strobe_target re_n_$channel
+  set estimate [lindex [hang_on_tap $core_nets [list $iterm] $strobe_target re_n_$channel] 0]
+  if {$estimate > $strobe_latest} {
+    puts [format "Warning: read strobe tap re_n_%s estimate %.3f ns, past the latest %.3f ns" \
+      $channel $estimate $strobe_latest]
+  }
 }
 foreach name $strobe_pins {
   lappend sinks [list offset core_clk core_clk $name]

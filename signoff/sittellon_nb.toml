@@ -243,11 +243,11 @@ name   = ["pad_hrx_ready/pad", "pad_htx_*/pad", "pad_cha_*/pad", "pad_chb_*/pad"
 reason = "board loads of 10 pF (20 pF on nand_wp_n) exceed the pads' Liberty limits but not their tables"
 
 # The RE# registers launch the read strobe, whose loop to the falling-edge
-# capture has 8.3 ns for the strobe half. They hang on their own early
-# clock taps, ahead of the balanced port registers.
+# capture has 7.8 ns for the strobe half at the slow corner. They hang on
+# their own early clock taps, ahead of the balanced port registers.
 [[timing.offset]]
 name   = ["u_core.u_chan_a.u_phy.re_n*", "u_core.u_chan_b.u_phy.re_n*"]
-reason = "RE# launch registers clocked about 1.4 ns early so that the strobe reaches its pin within its half of the read loop"
+reason = "RE# launch registers clocked about 1.8 ns early so that the strobe reaches its pin within its half of the read loop"
 
 # ==================================================================
 # Crossings
