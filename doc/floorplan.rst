@@ -84,8 +84,10 @@ The pads are spread evenly along each row between the corner cells, except
 on the south side. There the two analog supply pads sit under the keep-out,
 at 100 and 200 um from the core's west edge, and the other fourteen pads
 are spread from 10 um east of the keep-out to the south-east corner. The
-core supply pads nearest the keep-out are the last two of the west row and
-the first two after the analog pads on the south row. The east supply pads
+core supply pads nearest the keep-out are the two before the last of the
+west row and the first two after the analog pads on the south row. The
+last place of the west row lies below the end of the core ring, where no
+feed can join the ring, so it holds the I/O ground. The east supply pads
 sit mid-row, where they shorten the ring's path to the north-east corner.
 Every pad has a 70 um bond pad on its outer edge.
 
@@ -124,9 +126,9 @@ No.    West pad          Centre um     East pad          Centre um
 10     cha_dq[7]         1,341         pad_vss_e0        1,341
 11     cha_dq[6]         1,244         pad_iovdd_e0      1,244
 12-17  cha_dq[5:0]       1,147-660     chb_dq[7:2]       1,147-660
-18     pad_iovss_w0      563           chb_dq[1]         563
+18     pad_vss_w0        563           chb_dq[1]         563
 19     pad_vdd_w0        466           chb_dq[0]         466
-20     pad_vss_w0        369           pad_iovss_e0      369
+20     pad_iovss_w0      369           pad_iovss_e0      369
 =====  ================  ============  ================  ============
 
 The south row of run R20 is listed below from west to east, with the centre
@@ -368,10 +370,10 @@ VSS underpass runs below the VDD ring, the VDD ring's stacks over it would
 short VDD to VSS on TopMetal1, so they are removed. The grid of the
 current floorplan loses 30 vias in this way. Each underpass runs across
 the whole width of the VSS ring, so that it covers that ring's own stacks
-instead of ending 0.1 um short of them (TM1.b). The free span of
-pad_vss_w0, the last pad before the south-west corner, lies below the end
-of the rings, so that pad gets no feed and reaches the core through the
-pad ring's supply buses alone. Nine supply pads are fed.
+instead of ending 0.1 um short of them (TM1.b). All ten core supply pads
+are fed. The stage stops where a core supply pad's free span lies beyond
+the end of its ring, as the west row's last place does (334 to 348 um
+against a VSS ring from 375 um), since a feed there would join nothing.
 
 6.2 Static drop
 ---------------

@@ -77,13 +77,12 @@ South   SPI (4), clock, reset, test and write  2 VDD, 2 VSS    1 IOVDD          
 ------------------------
 
 The supply pads and what each must be bonded to are listed below. Every
-supply pad must be bonded. The core grid is fed from every side, and the
-VDD and VSS pads next to the analog keep-out (``pad_vdd_w0``,
-``pad_vss_w0``, ``pad_vdd_s0`` and ``pad_vss_s0``) feed the core ring around
-the keep-out from one side only. ``pad_vss_w0`` lies beyond the end of the
-core ring's west side, so it has no feed of its own into the ring and feeds
-the core through the pad ring's VSS bus only. Nine of the ten core supply
-pads therefore feed the ring directly.
+supply pad must be bonded. The core grid is fed from every side, and each
+of the ten core supply pads feeds the core ring directly. The VDD and VSS
+pads next to the analog keep-out (``pad_vdd_w0``, ``pad_vss_w0``,
+``pad_vdd_s0`` and ``pad_vss_s0``) feed the ring around the keep-out from
+one side only. The last place of the west row lies below the end of the
+core ring's west side, so it holds ``pad_iovss_w0``, which needs no feed.
 
 =========  ========================================  ====================  ==========================
 Supply     Pads                                      Cell                  Bond to
@@ -114,7 +113,7 @@ The pads are numbered along each side from its west corner on the north and
 south sides and from its north corner on the west and east sides, as the
 floorplan script lists them. Every pad has its bond pad centred on its
 outer edge. Cell names are given without their ``sg13g2_`` prefix. The
-table below is generated from the final database of run R21 by
+table below is generated from the database named in its header by
 ``make pad-order`` (``scripts/pad_order.py``), and the floorplan check holds
 every database to the order of the floorplan script, to its bond pads and
 to the port or supply of each pad.

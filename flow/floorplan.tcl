@@ -147,13 +147,15 @@ set north_pads {
   pad_iovss_n0
   pad_htx_data_4 pad_htx_data_5 pad_htx_data_6 pad_htx_data_7
 }
+# The west row's last place lies below the end of the core ring, where a
+# pad can get no feed, so it holds the I/O ground and not a core supply.
 set west_pads {
   pad_cha_ce_n_0 pad_cha_ce_n_1 pad_cha_ce_n_2 pad_cha_ce_n_3
   pad_cha_cle pad_cha_ale pad_cha_we_n pad_cha_re_n
   pad_iovdd_w0
   pad_cha_dq_7 pad_cha_dq_6 pad_cha_dq_5 pad_cha_dq_4
   pad_cha_dq_3 pad_cha_dq_2 pad_cha_dq_1 pad_cha_dq_0
-  pad_iovss_w0 pad_vdd_w0 pad_vss_w0
+  pad_vss_w0 pad_vdd_w0 pad_iovss_w0
 }
 set east_pads {
   pad_chb_ce_n_0 pad_chb_ce_n_1 pad_chb_ce_n_2 pad_chb_ce_n_3

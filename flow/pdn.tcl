@@ -362,7 +362,6 @@ proc clear_stacks {net rect} {
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
 set feeds 0
-set skipped 0
 set cleared 0
 foreach pad [$block getInsts] {
   set master [[$pad getMaster] getName]
@@ -375,14 +374,14 @@ foreach pad [$block getInsts] {
   }
   set side  [pad_side $pad]
   set along [free_span $pad $side]
-  # A corner pad's free span can lie beyond the end of its ring, where the
-  # feed would join nothing and its via landings would stand alone (TM2.a,
-  # TM2.b). Such a pad feeds the core through the pad ring's buses only.
+  # A pad next to a die corner can have its free span beyond the end of
+  # its ring, where a feed would join nothing and its via landings would
+  # stand alone (TM2.a, TM2.b). Every core supply pad must feed the ring,
+  # so the pad order is mended instead.
   lassign [ring_along $net $side] ring_low ring_high
   if {[lindex $along 0] < $ring_low + 2 || [lindex $along 1] > $ring_high - 2} {
-    puts "Pad feed skipped: [$pad getName] ($side), span [lindex $along 0] to [lindex $along 1] um outside its ring ($ring_low to $ring_high um)"
-    incr skipped
-    continue
+    error [format "no feed for %s (%s): span %.2f to %.2f um outside its ring (%.2f to %.2f um)" \
+      [$pad getName] $side {*}$along $ring_low $ring_high]
   }
   set own   [ring_depth $net $side $pad]
   set other [ring_depth [expr {$net eq $vdd_net ? $vss_net : $vdd_net}] $side $pad]
@@ -407,6 +406,6 @@ foreach pad [$block getInsts] {
   }
   incr feeds
 }
-puts "Pad feeds: $feeds, skipped: $skipped, ring vias cleared from underpasses: $cleared"
+puts "Pad feeds: $feeds, ring vias cleared from underpasses: $cleared"
 
 save_stage 3_pdn
