@@ -106,6 +106,7 @@ standin: $(BUILD)/$(DESIGN)/final.odb
 -include flow/backend.mk
 -include model/model.mk
 -include tests/reset/reset.mk
+-include tests/arbiter/arbiter.mk
 -include tb/bench.mk
 -include tests/scan/scan.mk
 -include tests/power/power.mk
