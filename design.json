@@ -75,7 +75,10 @@
       "+test=flood",
       "+test=bist",
       "+test=testmode",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=starve",
+      "+test=turnaround",
+      "+test=linkreset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 TB_BUILD   ?= build/tb/sim
-TB_RUNS    ?= workload resets errors timeout order flood bist testmode protocol
+TB_RUNS    ?= workload resets errors timeout order flood bist testmode protocol starve turnaround \
+              linkreset
 TB_JOBS    ?= 4
 TB_PERIOD  := 7.5
 TB_FILES   := tb/tb_pkg.sv tb/nand_die.sv tb/nand_bus_monitor.sv tb/host_link.sv \

@@ -55,6 +55,98 @@ module nand_bus_monitor (
     return count;
   endfunction
 
+  // The turnaround run sets T_RHW below the dies' tRHW, and the bridge is
+  // then held to its register instead.
+  function automatic real rhw_floor();
+    real from_register;
+    from_register = (1 + reg_t_rhw) * core_period;
+    return from_register < T_RHW ? from_register : T_RHW;
+  endfunction
+
+  function automatic int selected_die();
+    for (int i = 0; i < 4; i++)
+      if (!ce_n[i])
+        return 4 * CHANNEL + i;
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Polls and status turnaround
+  // --------------------------------------------------------------------------
+
+  // Kind of the previous bus cycle: 0 other, 1 Read Status command, 2 status
+  localparam int CYCLE_OTHER   = 0;
+  localparam int CYCLE_POLL    = 1;
+  localparam int CYCLE_STATUS  = 2;
+
+  int         last_kind;
+  real        status_fall;
+  logic [7:0] status_byte;
+  int         status_die;
+  real        poll_fall[4];
+  bit         poll_busy[4];
+
+  initial begin
+    last_kind = CYCLE_OTHER;
+    status_fall = -1.0e6;
+    status_byte = 8'h00;
+    status_die = -1;
+    foreach (poll_fall[i]) begin
+      poll_fall[i] = -1.0e6;
+      poll_busy[i] = 0;
+    end
+  end
+
+  // The status byte is valid from tREA after the RE# fall until tRHOH after
+  // its rise, so it is taken 20 ns after the fall.
+  task automatic status_cycle();
+    automatic int  die = selected_die();
+    automatic real fall = $realtime;
+    status_fall = fall;
+    status_die = die;
+    status_byte = 8'hxx;
+    last_kind = CYCLE_STATUS;
+    fork
+      begin
+        #(20.0);
+        if (status_fall == fall) begin
+          status_byte = dq;
+          if (die >= 0)
+            poll_busy[die % 4] = !dq[6];
+        end
+      end
+    join_none
+  endtask
+
+  task automatic command_cycle(logic [7:0] value);
+    automatic int die = selected_die();
+    if (last_kind == CYCLE_STATUS) begin
+      turn_sample_t sample;
+      sample.channel = CHANNEL;
+      sample.die = status_die;
+      sample.status = status_byte;
+      sample.command = value;
+      sample.cycles = cycles_between(status_fall, last_fall);
+      sample.status_fall = status_fall;
+      turn_samples.push_back(sample);
+    end
+    if (value == 8'h70 && die >= 0) begin
+      if (poll_busy[die % 4] && poll_fall[die % 4] > 0.0) begin
+        poll_gap_t gap;
+        gap.channel = CHANNEL;
+        gap.die = die;
+        gap.cycles = cycles_between(poll_fall[die % 4], last_fall);
+        gap.poll_fall = last_fall;
+        poll_gaps.push_back(gap);
+      end
+      poll_fall[die % 4] = last_fall;
+      poll_busy[die % 4] = 0;
+      last_kind = CYCLE_POLL;
+    end else begin
+      last_kind = CYCLE_OTHER;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Strobe phases
   // --------------------------------------------------------------------------
@@ -72,7 +164,7 @@ module nand_bus_monitor (
         bus_fail($sformatf("strobe high for %0.2f ns", now - last_rise));
       if (selected_count() != 1)
         bus_fail($sformatf("strobe with CE# = %04b", ce_n));
-      if (is_write && now - last_re_rise < T_RHW - 0.001)
+      if (is_write && now - last_re_rise < rhw_floor() - 0.001)
         bus_fail($sformatf("tRHW %0.2f ns", now - last_re_rise));
     end
     prev_strobe_fall[CHANNEL] = last_strobe_fall[CHANNEL];
@@ -80,6 +172,12 @@ module nand_bus_monitor (
     bus_cycles[CHANNEL]++;
     last_fall = now;
     write_cycle = is_write;
+    if (!is_write) begin
+      if (last_kind == CYCLE_POLL)
+        status_cycle();
+      else
+        last_kind = CYCLE_OTHER;
+    end
   endtask
 
   task automatic strobe_rise(bit is_write);
@@ -90,6 +188,10 @@ module nand_bus_monitor (
     last_rise = now;
     if (!is_write)
       last_re_rise = now;
+    else if (cle && !ale)
+      command_cycle(dq);
+    else
+      last_kind = CYCLE_OTHER;
     if (trace)
       $display("[%12.2f ns] bus %0d %s CE# %04b CLE %b ALE %b DQ %02h", last_fall, CHANNEL,
                is_write ? "WE#" : "RE#", ce_n, cle, ale, dq);

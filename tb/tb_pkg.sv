@@ -175,6 +175,31 @@ package tb_pkg;
   int     program_bytes_in[2] = '{0, 0};
   int     page_column[2] = '{0, 0};
 
+  // pages read out of each die
+  int     die_pages[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  real    die_page_time[8][$];
+
+  // Bus cycles after a status read and gaps between polls of one die, as
+  // seen at the pins (cycles from the previous bus cycle's strobe fall)
+  typedef struct {
+    int          channel;
+    int          die;
+    logic [7:0]  status;
+    logic [7:0]  command;
+    int          cycles;
+    real         status_fall;
+  } turn_sample_t;
+
+  typedef struct {
+    int          channel;
+    int          die;
+    int          cycles;
+    real         poll_fall;
+  } poll_gap_t;
+
+  turn_sample_t turn_samples[$];
+  poll_gap_t    poll_gaps[$];
+
   // status read that found a die ready with a page waiting
   int     turn_die[2]   = '{-1, -1};
   real    turn_fall[2]  = '{0.0, 0.0};
@@ -248,6 +273,7 @@ package tb_pkg;
   bit       expect_core_frame = 0;
   int       programs_after_release = 0;
   bit       link_frame_due = 0;
+  int       frame_types[$];
 
 
 
@@ -495,6 +521,8 @@ package tb_pkg;
 
     static function void die_page_served(int die, int row, page_t data, real event_time);
       served_t s;
+      die_pages[die]++;
+      die_page_time[die].push_back(event_time);
       s.row = row;
       s.data = data;
       s.event_time = event_time;
@@ -738,6 +766,8 @@ package tb_pkg;
         fail($sformatf("transmit frame type %02h is %0d bytes long", frame[0], frame.size()));
         return;
       end
+
+      frame_types.push_back(frame[0]);
 
       if (expect_core_frame && frame[0] != 8'h84) begin
         fail($sformatf("first frame after the core reset is type %02h", frame[0]));

@@ -369,9 +369,11 @@ module tb_sittellon_nb;
   int feed_first_tag;
   int feed_last_tag;
   int feed_row[8];
+  bit [7:0] feed_dies;
 
   initial begin
     feeding = 0;
+    feed_dies = 8'hFF;
     feed_limit = 3;
     feed_first_tag = 0;
     feed_last_tag = 25;
@@ -389,7 +391,7 @@ module tb_sittellon_nb;
           int tag;
           die = (die + 1) % 8;
           tag = next_tag(feed_first_tag, feed_last_tag);
-          if (tag >= 0 && die_outstanding(die) < feed_limit) begin
+          if (tag >= 0 && feed_dies[die] && die_outstanding(die) < feed_limit) begin
             void'(send_read(tag, die, feed_row[die]));
             feed_row[die]++;
           end
@@ -618,6 +620,12 @@ module tb_sittellon_nb;
 
     feeding = 0;
     #(20000.0);
+
+    // every die keeps a read queued, so every die must be served
+    for (int d = 0; d < 8; d++)
+      if (die_pages[d] == 0)
+        fail($sformatf("workload: die %0d read no page while its reads stayed queued", d));
+    note($sformatf("workload pages per die: %p", die_pages));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1486,6 +1494,383 @@ module tb_sittellon_nb;
     check_quiet("after bist_entry_in_flight");
   endtask
 
+  // ==========================================================================
+  // starve: a busy die of high index beside three dies that keep reading
+  // ==========================================================================
+
+  // Longest time between two pages of a die, or from the window's edges
+  task automatic check_page_gaps(int first_die, int last_die, real from_t, real to_t, real limit);
+    for (int d = first_die; d <= last_die; d++) begin
+      real last;
+      real longest;
+      int  pages;
+      last = from_t;
+      longest = 0.0;
+      pages = 0;
+      foreach (die_page_time[d][k]) begin
+        real t = die_page_time[d][k];
+        if (t > from_t && t <= to_t) begin
+          pages++;
+          if (t - last > longest)
+            longest = t - last;
+          last = t;
+        end
+      end
+      if (to_t - last > longest)
+        longest = to_t - last;
+      note($sformatf("die %0d: %0d pages, longest wait %0.0f ns", d, pages, longest));
+      if (longest > limit)
+        fail($sformatf("die %0d waits %0.0f ns for a page with reads queued, limit %0.0f ns", d, longest, limit));
+    end
+  endtask
+
+  task automatic wait_command(int id, real limit_ns, string what);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!commands[id].done && $realtime < deadline)
+      #(200.0);
+    if (!commands[id].done)
+      fail($sformatf("%s: tag %0d on die %0d still open %0.0f ns after it was sent", what, commands[id].tag,
+                     commands[id].die, $realtime - commands[id].sent_start));
+    else
+      note($sformatf("%s: tag %0d done %0.0f ns after it was sent", what, commands[id].tag,
+                     $realtime - commands[id].sent_start));
+  endtask
+
+  task automatic wait_sent(int id);
+    while (commands[id].sent_start > 1.0e11)
+      @(posedge hrx_clk);
+  endtask
+
+  // Data-out is never interrupted, so a die whose poll falls due waits for
+  // the page in progress and at most one more.
+  task automatic run_starve();
+    real page_ns;
+    real start;
+    int  id;
+
+    for (int d = 4; d < 7; d++)
+      die_read_ns[d] = 3000.0;
+    die_erase_ns[7] = 10000.0;
+    boot();
+    die_timing();
+    spi_write(REG_T_ERASE, 24'hFFFFFF);
+    page_ns = PAGE_BYTES * 3.0 * core_period;
+
+    // ---- erase on die 7, then reads kept queued on dies 4 to 6 --------------
+    id = send_erase(0, 7, 24'h0A00);
+    wait_sent(id);
+    feed_dies = 8'h70;
+    feed_limit = 2;
+    feed_first_tag = 8;
+    feed_last_tag = 31;
+    feeding = 1;
+    start = $realtime;
+    wait_command(id, die_erase_ns[7] + 2.0 * page_ns + 10000.0, "erase beside streaming reads");
+
+    // ---- a stalled erase must time out --------------------------------------
+    spi_write(REG_T_ERASE, 2000);
+    die_hang_ops[7] = 1;
+    id = send_erase(1, 7, 24'h0A40);
+    wait_sent(id);
+    wait_command(id, 2000 * core_period + 2.0 * page_ns + 10000.0, "stalled erase beside streaming reads");
+
+    // ---- recovery Reset and a further erase ---------------------------------
+    spi_write(REG_T_ERASE, 24'hFFFFFF);
+    id = send_erase(2, 7, 24'h0A80);
+    wait_sent(id);
+    wait_command(id, die_erase_ns[7] + die_reset_ns[7] + 2.0 * page_ns + 10000.0, "erase after the recovery");
+
+    while ($realtime < start + 6.0 * page_ns)
+      #(1000.0);
+    feeding = 0;
+    check_page_gaps(4, 6, start, $realtime, 4.0 * page_ns);
+    if (die_pages[7] != 0)
+      fail($sformatf("die 7 served %0d pages without a read", die_pages[7]));
+    wait_idle(300000.0, "reads after the starvation case");
+    count_check = 1;
+    check_quiet("after the starvation case");
+  endtask
+
+  // ==========================================================================
+  // turnaround: status turnaround and poll interval at the pins
+  // ==========================================================================
+
+  // c is 4 cycles after the status RE# fall E, so the next command byte is
+  // due at E + 9, or when T_RHW ends at E + 3 + T_RHW. A read's data-out
+  // needs no queue step and comes at E + 7. The status reads that find the
+  // die ready are taken in order, with the rule for each. A status read
+  // from before the step, whose die had nothing queued, is left out.
+  task automatic check_turns(int die, int rhw, real since, string whats[$], int limits[$]);
+    int ready[$];
+    foreach (turn_samples[i])
+      if (turn_samples[i].die == die && turn_samples[i].status[6] === 1'b1 && turn_samples[i].status_fall > since)
+        ready.push_back(i);
+    if (ready.size() != whats.size()) begin
+      fail($sformatf("die %0d, T_RHW %0d: %0d status reads found it ready, expected %0d", die, rhw, ready.size(),
+                     whats.size()));
+      return;
+    end
+    foreach (ready[k]) begin
+      turn_sample_t sample = turn_samples[ready[k]];
+      int limit = limits[k] > 3 + rhw ? limits[k] : 3 + rhw;
+      note($sformatf("die %0d, T_RHW %0d, after %s: %02h at E + %0d", die, rhw, whats[k], sample.command,
+                     sample.cycles));
+      if (sample.cycles > limit)
+        fail($sformatf("die %0d, T_RHW %0d: command %02h starts at E + %0d after the %s status, limit E + %0d",
+                       die, rhw, sample.command, sample.cycles, whats[k], limit));
+    end
+  endtask
+
+  task automatic check_poll_gaps(int die, int poll);
+    int count;
+    int shortest;
+    int longest;
+    count = 0;
+    shortest = 1 << 30;
+    longest = 0;
+    foreach (poll_gaps[i])
+      if (poll_gaps[i].die == die) begin
+        count++;
+        if (poll_gaps[i].cycles < shortest)
+          shortest = poll_gaps[i].cycles;
+        if (poll_gaps[i].cycles > longest)
+          longest = poll_gaps[i].cycles;
+        if (poll_gaps[i].cycles != poll)
+          fail($sformatf("die %0d: polls %0d cycles apart, T_POLL %0d", die, poll_gaps[i].cycles, poll));
+      end
+    note($sformatf("die %0d, T_POLL %0d: %0d poll intervals of %0d to %0d cycles", die, poll, count, shortest,
+                   longest));
+    if (count < 3)
+      fail($sformatf("die %0d, T_POLL %0d: only %0d poll intervals seen", die, poll, count));
+  endtask
+
+  task automatic run_turnaround();
+    int rhw_values[6] = '{0, 1, 3, 6, 7, 13};
+    int poll_values[3] = '{40, 133, 700};
+    int row;
+    real since;
+
+    for (int d = 0; d < 8; d++) begin
+      die_read_ns[d] = 3000.0;
+      die_erase_ns[d] = 3000.0;
+      die_reset_ns[d] = 3000.0;
+      die_program_ns[d] = 3000.0;
+    end
+    boot();
+    die_timing();
+
+    // ---- turnaround after an erase, a die reset and a program ---------------
+    // One die per channel is active: an erase on die 1 and a die reset on
+    // die 6, each followed by a read, or by an erase where the data-out is
+    // left out to save run time.
+    row = 24'h1000;
+    foreach (rhw_values[i]) begin
+      bit with_read = rhw_values[i] == 0 || rhw_values[i] == 7 || rhw_values[i] == 13;
+      spi_write(REG_T_RHW, rhw_values[i]);
+      turn_samples.delete();
+      since = $realtime;
+      void'(send_erase(0, 1, row));
+      void'(send_die_reset(2, 6));
+      if (with_read) begin
+        void'(send_read(1, 1, row + 1));
+        void'(send_read(3, 6, row));
+      end else begin
+        void'(send_erase(1, 1, row + 64));
+        void'(send_erase(3, 6, row));
+      end
+      wait_idle(200000.0, $sformatf("turnaround with T_RHW %0d", rhw_values[i]));
+      if (with_read) begin
+        check_turns(1, rhw_values[i], since, '{"erase", "read"}, '{9, 7});
+        check_turns(6, rhw_values[i], since, '{"die reset", "read"}, '{9, 7});
+      end else begin
+        check_turns(1, rhw_values[i], since, '{"erase"}, '{9});
+        check_turns(6, rhw_values[i], since, '{"die reset"}, '{9});
+      end
+      row += 128;
+    end
+
+    spi_write(REG_T_RHW, 1);
+    turn_samples.delete();
+    since = $realtime;
+    void'(send_program(4, 2, 24'h1400, 300));
+    void'(send_die_reset(5, 2));
+    wait_idle(200000.0, "turnaround after a program");
+    check_turns(2, 1, since, '{"program"}, '{9});
+
+    // ---- poll interval ------------------------------------------------------
+    spi_write(REG_T_RHW, 13);
+    foreach (poll_values[i]) begin
+      spi_write(REG_T_POLL, poll_values[i]);
+      die_erase_ns[3] = (5.5 * poll_values[i] + 100.0) * core_period;
+      die_erase_ns[7] = die_erase_ns[3];
+      poll_gaps.delete();
+      void'(send_erase(6, 3, 24'h1800 + 64 * i));
+      void'(send_erase(7, 7, 24'h1800 + 64 * i));
+      wait_idle(200000.0, $sformatf("polls with T_POLL %0d", poll_values[i]));
+      check_poll_gaps(3, poll_values[i]);
+      check_poll_gaps(7, poll_values[i]);
+    end
+    count_check = 1;
+    check_quiet("after the turnaround run");
+  endtask
+
+  // ==========================================================================
+  // linkreset: frame order across a link reset, core reset inside one
+  // ==========================================================================
+
+  // One CONTROL write with the bench's view of the resets kept in step.
+  task automatic control_step(int value, real hold_ns);
+    bit core_set;
+    bit link_set;
+    core_set = (value & CTRL_CORE_RESET) != 0;
+    link_set = (value & CTRL_LINK_RESET) != 0;
+    if (core_set && !core_in_reset) begin
+      counters_valid = 0;
+      expect_core_frame = 1;
+      programs_after_release = 0;
+    end
+    if (!core_set)
+      core_in_reset = 0;
+    if (!link_set)
+      link_in_reset = 0;
+    spi_write(REG_CONTROL, value | CTRL_WP_N);
+    #(300.0);
+    if (core_set && !core_in_reset) begin
+      core_in_reset = 1;
+      for (int c = 0; c < 2; c++) begin
+        pages_in_flight[c] = 0;
+        ready_order[c].delete();
+        turn_die[c] = -1;
+      end
+      for (int d = 0; d < 8; d++)
+        die_expect_reset[d] = 1;
+    end
+    if (link_set)
+      link_in_reset = 1;
+    #(hold_ns);
+  endtask
+
+  // CONTROL goes through the values in turn on an idle link. The SPI frame
+  // itself keeps each value for about 5 us.
+  task automatic control_sequence(int values[$], real hold_ns, bit link_frame, string what);
+    logic [31:0] status;
+    int          polls;
+    int          link_before;
+    int          core_before;
+
+    link_before = link_reset_frames;
+    core_before = core_reset_frames;
+    reset_window_open();
+    foreach (values[i]) begin
+      if (link_frame && i > 0 && (values[i - 1] & CTRL_CORE_RESET) && !(values[i] & CTRL_CORE_RESET))
+        link_frame_due = 1;
+      control_step(values[i], hold_ns);
+    end
+    polls = 0;
+    do begin
+      spi_read(REG_STATUS, status);
+      polls++;
+    end while ((status[0] || status[1]) && polls < 20);
+    if (status[0] || status[1])
+      fail($sformatf("%s: STATUS %08h after CONTROL is cleared", what, status));
+    reset_window_close();
+    #(20000.0);
+    if (core_reset_frames != core_before + 1)
+      fail($sformatf("%s: %0d core reset frames", what, core_reset_frames - core_before));
+    if (link_reset_frames != link_before + (link_frame ? 1 : 0))
+      fail($sformatf("%s: %0d link reset frames, expected %0d", what, link_reset_frames - link_before,
+                     link_frame ? 1 : 0));
+    link_frame_due = 0;
+    void'(send_erase(9, 0, 24'h2600));
+    wait_idle(100000.0, {what, ", then an erase"});
+    check_quiet(what);
+  endtask
+
+  task automatic run_linkreset();
+    int  reads[2];
+    int  erase;
+    int  mark;
+    int  types[$];
+    int  count_read;
+    int  count_done;
+    real deadline;
+    real edge_at;
+
+    boot();
+    die_timing();
+
+    // ---- frames whose events come during the link reset ---------------------
+    die_read_ns[1] = 4000.0;
+    die_read_ns[6] = 4000.0;
+    die_erase_ns[3] = 20000.0;
+    counters_valid = 0;
+    fork
+      spi_write_held(REG_CONTROL, CTRL_LINK_RESET | CTRL_WP_N);
+    join_none
+    while (!spi_waiting)
+      #(50.0);
+    reads[0] = send_read(4, 1, 24'h2400);
+    reads[1] = send_read(5, 6, 24'h2400);
+    erase = send_erase(6, 3, 24'h2440);
+    wait_sent(erase);
+    deadline = $realtime + 20000.0;
+    while ((die_confirm_time[1] < commands[reads[0]].sent_start
+            || die_confirm_time[6] < commands[reads[1]].sent_start
+            || die_confirm_time[3] < commands[erase].sent_start) && $realtime < deadline)
+      #(7.5);
+    edge_at = $realtime + 100.0;
+    if (edge_at > die_confirm_time[1] + die_read_ns[1] || edge_at > die_confirm_time[6] + die_read_ns[6])
+      fail("link reset order: the dies were no longer busy when LINK_RESET was set");
+    reset_window_open();
+    link_frame_due = 1;
+    spi_rise_at = edge_at;
+    spi_go = 1;
+    while ($realtime < edge_at)
+      #(10.0);
+    link_reset_hits();
+    #(300.0);
+    link_in_reset = 1;
+
+    deadline = $realtime + 200000.0;
+    while ((die_pages[1] == 0 || die_pages[6] == 0 || die_results[3].size() == 0) && $realtime < deadline)
+      #(500.0);
+    if (die_pages[1] == 0 || die_pages[6] == 0 || die_results[3].size() == 0)
+      fail("link reset order: the reads and the erase did not end while LINK_RESET was held");
+    spi_expect(REG_RECEIVED, 32'hFFFFFFFF, host_frames_sent, "FRAMES_RECEIVED during the link reset");
+    mark = frame_types.size();
+    link_reset_off();
+    wait_idle(200000.0, "frames after the link reset");
+    for (int i = mark; i < frame_types.size(); i++)
+      types.push_back(frame_types[i]);
+    count_read = 0;
+    count_done = 0;
+    foreach (types[i]) begin
+      if (types[i] == 8'h81)
+        count_read++;
+      if (types[i] == 8'h82)
+        count_done++;
+    end
+    if (types.size() != 4 || count_read != 2 || count_done != 1 || types[3] != 8'h85)
+      fail($sformatf("link reset order: frames after release are %p, expected 81h, 81h and 82h in event order, then 85h",
+                     types));
+    note($sformatf("frames after release: %p", types));
+    check_quiet("after the link reset order case");
+
+    // ---- core reset inside a link reset -------------------------------------
+    // A core reset that starts inside a link reset cancels its frame, even when
+    // LINK_RESET outlasts CORE_RESET. Set with CORE_RESET or during it and
+    // cleared later, the link reset frame follows the core reset frame.
+    control_sequence('{CTRL_LINK_RESET, CTRL_CORE_RESET | CTRL_LINK_RESET, CTRL_LINK_RESET, 0}, 0.0, 0,
+                     "core reset inside a link reset");
+    control_sequence('{CTRL_LINK_RESET, CTRL_CORE_RESET | CTRL_LINK_RESET, CTRL_LINK_RESET, 0}, 2000.0, 0,
+                     "core reset inside a link reset, held longer");
+    control_sequence('{CTRL_CORE_RESET | CTRL_LINK_RESET, CTRL_LINK_RESET, 0}, 0.0, 1,
+                     "link reset set with the core reset");
+    control_sequence('{CTRL_CORE_RESET, CTRL_CORE_RESET | CTRL_LINK_RESET, CTRL_LINK_RESET, 0}, 0.0, 1,
+                     "link reset set during the core reset");
+  endtask
+
   // --------------------------------------------------------------------------
   // Watchdog and verdict
   // --------------------------------------------------------------------------
@@ -1522,6 +1907,9 @@ module tb_sittellon_nb;
       "bist":      run_bist();
       "testmode":  run_testmode();
       "protocol":  run_protocol();
+      "starve":    run_starve();
+      "turnaround": run_turnaround();
+      "linkreset": run_linkreset();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
     #(1000.0);
