@@ -265,7 +265,8 @@ where a run sets its own.
        Then six back-to-back program frames spend every credit while reads
        continue, which is the peak window. SLOT_STATE is read throughout the
        peak, and every read slot must hold its own channel's page or none.
-       hrx_ready must not stay low for 100 cycles
+       hrx_ready must not stay low for 100 cycles, and every die must read
+       at least one page over the run
      - 3.3, 4.2, 5.1, 5.8, 12
      - R3, R10, R16, R18, R27
    * - resets
@@ -350,6 +351,41 @@ where a run sets its own.
      - The protocol model's counterexamples (section 4.1)
      - 3.8, 8.3, 9, 11
      - R1, R25, R26
+   * - starve
+     - Dies' own gaps and T_ERASE_TIMEOUT FFFFFFh. An erase on die 7 (10 us)
+       while reads (tR 3 us) are kept two deep on dies 4, 5 and 6. The erase
+       must complete within its busy time and two page times. A stalled
+       erase on die 7 with T_ERASE_TIMEOUT 2,000 must complete with die
+       time-out within that time and two page times, and a further erase
+       after the recovery Reset must complete. Over at least six page times
+       no die of 4 to 6 may wait four page times for a page
+     - 3.5, 5.2, 5.6
+     - none
+   * - turnaround
+     - One active die per channel, T_CS 2 and T_WHR 10. For T_RHW 0, 1, 3, 6,
+       7 and 13 an erase on die 1 and a die reset on die 6 are each followed
+       by a read or an erase, and a program on die 2 by a die reset. The
+       command byte after a status read that finds the erase, die reset or
+       program done must start by E + 9 or E + 3 + T_RHW, whichever is
+       later, with E the RE# fall of that status read, and a read's data-out
+       00h by E + 7 or E + 3 + T_RHW. The bus monitor holds tRHW to the
+       register where it is below the dies' 100 ns. Then polls of one busy
+       die on each channel must be exactly T_POLL apart, for T_POLL 40, 133
+       and 700
+     - 5.1, 5.2, 5.4, 6
+     - none
+   * - linkreset
+     - Reads on dies 1 and 6 (4 us) and an erase on die 3 (20 us), with
+       LINK_RESET set while all three are busy and held until both pages
+       and the final status have been read. FRAMES_RECEIVED is read before
+       the release. The frames after release must be two read data frames
+       and a completion in event order, then the link reset frame. Then, on
+       an idle link, CONTROL is written LINK_RESET, both resets,
+       LINK_RESET and 0, twice, which must send the core reset frame alone.
+       LINK_RESET set with CORE_RESET or during it and cleared in a later
+       write must send the core reset frame and then the link reset frame
+     - 3.8, 8.3, 11
+     - none
 
 4.1 Protocol cases
 ------------------
@@ -423,6 +459,20 @@ and the host link reset.
        hrx_ready high (before the core reset frame ends), at the edge after
        that frame and one frame later. CREDITS must equal the host's count
        once the program has started, and both must end at six
+
+4.3 Spare RAM grant in Icarus
+----------------------------
+
+Verilator reads a signed size cast as unsigned where IEEE 1800-2017
+(section 6.24.1) keeps it signed, and it never gives x for a select out of
+range. ``make spare-arbiter`` therefore simulates spare_port alone in Icarus
+(``tests/arbiter/tb_spare_arbiter.sv``) with the kit's spare RAM and clock
+gate models, and ``tests/test_spare_arbiter.py`` runs it. Each requester
+alone must be granted within four cycles after reset and after a grant to
+each of the four requesters. Under full contention from each last grant,
+every requester must be granted once in every four cycles. A grant must
+never be unknown, unrequested or shared. The check fails when Icarus is
+missing, and a copy whose last grant never moves must fail.
 
 5 Results
 =========
@@ -684,6 +734,35 @@ committed.
    * - Completion reserve at the host's slowest response
      - CPL_REJECT_HOLD raised from 5 to 7
      - errors run: "14 rejections waiting after 2 stops of the host"
+
+The checks of the starve, turnaround and linkreset runs, the per-die check
+of the workload run and the Icarus grant check fail on the RTL of release
+1.4, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Failure seen on release 1.4
+   * - Spare RAM grant
+     - "channel A alone, after reset: no grant in 4 cycles", and channel B
+       is never granted either
+   * - workload
+     - "workload: die 3 read no page while its reads stayed queued", and
+       the same for die 7
+   * - starve
+     - "erase beside streaming reads: tag 0 on die 7 still open 115210 ns
+       after it was sent", the stalled erase not timed out, and "die 6
+       waits 363740 ns for a page"
+   * - turnaround
+     - "die 1, T_RHW 0: command 00 starts at E + 11 after the erase status,
+       limit E + 9" (E + 11, 11, 12, 15, 16 and 22 for the six T_RHW
+       values), and "die 3: polls 55 cycles apart, T_POLL 40" (148 and 715
+       for T_POLL 133 and 700)
+   * - linkreset
+     - "frames after release are '{'h85, 'h81, 'h81, 'h82}", and "link reset frame
+       without a link reset" after the core reset inside a link reset
 
 The mutant proofs were seen to fail through their controls (section 5.3).
 The two sections added in commit 8ccff36 were seen to fail in the earlier
