@@ -461,7 +461,7 @@ and the host link reset.
        once the program has started, and both must end at six
 
 4.3 Spare RAM grant in Icarus
-----------------------------
+-----------------------------
 
 Verilator reads a signed size cast as unsigned where IEEE 1800-2017
 (section 6.24.1) keeps it signed, and it never gives x for a select out of
