@@ -1576,10 +1576,11 @@ module tb_sittellon_nb;
     wait_command(id, 2000 * core_period + 2.0 * page_ns + 10000.0, "stalled erase beside streaming reads");
 
     // ---- recovery Reset and a further erase ---------------------------------
+    // The Reset, its poll, the erase and its poll may each wait for a page.
     spi_write(REG_T_ERASE, 24'hFFFFFF);
     id = send_erase(2, 7, 24'h0A80);
     wait_sent(id);
-    wait_command(id, die_erase_ns[7] + die_reset_ns[7] + 2.0 * page_ns + 10000.0, "erase after the recovery");
+    wait_command(id, die_erase_ns[7] + die_reset_ns[7] + 4.0 * page_ns + 10000.0, "erase after the recovery");
 
     while ($realtime < start + 6.0 * page_ns)
       #(1000.0);
