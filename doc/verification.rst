@@ -754,7 +754,7 @@ of the workload run and the Icarus grant check fail on the RTL of release
    * - starve
      - "erase beside streaming reads: tag 0 on die 7 still open 115210 ns
        after it was sent", the stalled erase not timed out, and "die 6
-       waits 363740 ns for a page"
+       waits 458740 ns for a page"
    * - turnaround
      - "die 1, T_RHW 0: command 00 starts at E + 11 after the erase status,
        limit E + 9" (E + 11, 11, 12, 15, 16 and 22 for the six T_RHW
