@@ -164,7 +164,12 @@ rules that the model applies are listed below.
      - An erase clears 64 pages, from the row rounded down to a multiple of
        64.
    * - Core and link reset together
-     - A core reset during a link reset removes the link reset frame.
+     - A core reset asserted during a link reset removes the link reset
+       frame. A link reset cleared while CORE_RESET is set, or in the write
+       that clears it, sends no frame. One cleared in a later write sends its
+       frame after the core reset frame. Within one CONTROL write the core
+       reset is taken first, then the link reset, its release and the
+       release of the core.
    * - Frame left in the receive FIFO by a link reset
      - The receive event is the header decision, so a frame that the link
        reset drops is never given to the model. FRAMES_RECEIVED leaves it
@@ -255,5 +260,18 @@ are listed below.
    * - 20_program_before_core_frame
      - Program decided before the core reset frame is sent, with the
        bridge's copy at five and six credits at the end
+   * - 21_link_reset_cleared_with_core
+     - CONTROL written 03h then 00h, with the core reset frame only
+   * - 22_link_reset_in_core_cleared_with_core
+     - CONTROL written 01h, 03h, 00h, with the core reset frame only
+   * - 23_core_reset_in_link_reset
+     - CONTROL written 02h, 03h, 02h, 00h with a read page waiting, with
+       the core reset frame only
+   * - 24_link_reset_outlasts_core
+     - CONTROL written 03h, 02h, 00h, with the link reset frame after the
+       core reset frame
+   * - 25_link_reset_twice_around_core
+     - CONTROL written 02h, 03h, 01h, 03h, 02h, 00h, with one link reset
+       frame after the core reset frame
 
 Run them with ``/usr/bin/python3 -m pytest -q tests``.

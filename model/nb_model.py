@@ -367,7 +367,7 @@ class Bridge:
     def _release_link_reset(self):
         self.link_in_reset = False
 
-        # A core reset taken during the link reset replaces its frame
+        # No frame while CORE_RESET is set
         if self.link_frame_due and not self.core_in_reset:
             self.tx.append(Pending("link_reset"))
         self.link_frame_due = False
@@ -398,15 +398,16 @@ class Bridge:
         link_on = value & 2 and not old & 2
         link_off = old & 2 and not value & 2
 
-        # Core reset wins over a link reset written in the same frame
+        # The link is released before the core, so a link reset cleared in
+        # the write that clears CORE_RESET sends no frame.
         if core_on:
             self._assert_core_reset()
         if link_on:
             self._assert_link_reset()
-        if core_off:
-            self._release_core_reset()
         if link_off:
             self._release_link_reset()
+        if core_off:
+            self._release_core_reset()
 
     def spi_read(self, addr):
         if addr >= 0x40 and self.core_in_reset:
