@@ -33,7 +33,7 @@ eco      ``flow/eco.tcl``            ``final.odb``,      repair rounds on extrac
                                      ``final.def``       measured in every mode and corner
 gds      ``flow/gds.py``             ``final.gds``       stream-out, seal ring, metal and front-end fill
 views    ``flow/views.tcl``          ``views/``          LEF, Liberty and SPEF per corner, netlist, SDC per
-                                                         mode, final clock report
+                                                         mode and corner, final clock report
 picture  ``flow/layout_image.py``    ``final.png``       picture of ``final.def``, 800 pixels square, as
                                                          kept in the run records
 =======  ==========================  ==================  ==================================================
@@ -947,10 +947,11 @@ File in ``build/sittellon_nb/views/``           Content
 ``sittellon_nb_CORNER.lib``                     timing model of the chip in the func
                                                 mode, one per corner
 ``sittellon_nb_CORNER.spef``                    extracted parasitics, one per corner
-``sittellon_nb_MODE.sdc``                       the SDC of each mode as read, with
-                                                sign-off's cut of the analog pads'
-                                                arc and propagated clocks, its lib
-                                                cells named by pattern
+``sittellon_nb_MODE_CORNER.sdc``                the SDC of each mode as read at each
+                                                corner, with sign-off's cut of the
+                                                analog pads' arc and propagated
+                                                clocks, its lib cells named by
+                                                pattern
 ``clock_CORNER.tsv``                            clock arrivals for the clock report
 ==============================================  ======================================
 
@@ -961,11 +962,15 @@ arrivals rest on the scaled parasitics. Up to run R20 the three SPEF files
 carried the same parasitics (952.9 pF in all), so the slow and fast models
 were made on typical wires. The pad ring's fillers, corners and bond pads
 have no timing model, and OpenSTA linked them as black boxes in run R20's
-netlist, so the netlist without supplies now leaves them out. The mode
-sessions load the slow libraries, and ``write_sdc`` names that library in
-the derate of the analog pads (``sg13g2_io_slow_1p08V_3p0V_125C/...``),
-which OpenSTA cannot find at another corner. The session writes ``*/`` in
-its place.
+netlist, so the netlist without supplies now leaves them out.
+
+The functional constraints take the read loop's split from the corner that
+a session has read, so each mode's SDC is written once for each corner, in
+a session that has read that corner alone, and serves at that corner
+only. ``write_sdc`` names the session's library in the derate of the
+analog pads (``sg13g2_io_slow_1p08V_3p0V_125C/...`` at slow), which
+OpenSTA cannot find against another library set, so the session writes
+``*/`` in its place.
 
 ``make views-check`` (``scripts/check_views.py``) judges the views and the
 GDS, as listed below. It fails on any file, section or line that it cannot
@@ -986,9 +991,12 @@ Liberty     each corner's library name, voltage and temperature, a pin for
 SPEF        each corner's design name, the same nets, and a total
             capacitance of 1.12 and 0.88 times typical at slow and fast,
             within 0.5%
-SDC         the clocks and periods of each mode, propagated, and each
-            mode's SDC read on the timing netlist at the typical corner
-            without a warning
+SDC         one file for each mode and corner, with the clocks and
+            periods of its mode, propagated, every file read on the timing
+            netlist at the typical corner without a warning, and in func
+            and bist the RE# output and DQ input delays of its corner's
+            read loop split (22.5 - o_max and -o_min at RE#, o_max + 0.5 +
+            16 - 7.5 and o_min + 5 - 7.5 at DQ)
 GDS         one top cell, the seal ring, and fill on Activ, GatPoly and
             every metal
 ==========  ================================================================

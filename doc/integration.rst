@@ -351,31 +351,33 @@ The views are built by make from the routed database (``final.odb``) and
 written to ``build/sittellon_nb/``. Each corner and each mode is written in
 an OpenROAD session of its own. They are listed below.
 
-==================  ==================================  ======================  ==========================================
-View                File                                Corner or mode          Made by
-==================  ==================================  ======================  ==========================================
-GDS                 ``final.gds``                       none                    ``make gds``: stream-out of ``final.def``
-                                                                                in KLayout with the kit's seal ring, the
-                                                                                kit's metal fill with a denser refill on
-                                                                                Metal2 to Metal5, and the kit's Activ and
-                                                                                GatPoly fill (backend document, section 6)
-LEF                 ``views/sittellon_nb.lef``          none                    ``write_abstract_lef
-                                                                                -bloat_occupied_layers``
-Liberty             ``views/sittellon_nb_CORNER.lib``   slow_1p08V_125C,        ``write_timing_model`` in func mode, on
-                                                        typ_1p20V_25C,          that corner's SPEF
-                                                        fast_1p32V_m40C
-Netlist             ``views/sittellon_nb.v``            none                    ``write_verilog`` without filler cells and
-                                                                                the pad ring's fillers, corners and bond
-                                                                                pads
-Netlist, supplies   ``views/sittellon_nb_power.v``      none                    ``write_verilog -include_pwr_gnd`` without
-                                                                                filler cells
-SPEF                ``views/sittellon_nb_CORNER.spef``  slow (capacitance x     ``extract_parasitics`` with the kit's
-                                                        1.12), typ, fast (x     rules, scaled with ``adjust_rc``
-                                                        0.88)
-SDC                 ``views/sittellon_nb_MODE.sdc``     func, bist, shift,      ``write_sdc`` of the mode's SDC and the
-                                                        capture                 analog pads' arc cut, with propagated
-                                                                                clocks and lib cells named by pattern
-==================  ==================================  ======================  ==========================================
+==================  ======================================  ======================  ==========================================
+View                File                                    Corner or mode          Made by
+==================  ======================================  ======================  ==========================================
+GDS                 ``final.gds``                           none                    ``make gds``: stream-out of ``final.def``
+                                                                                    in KLayout with the kit's seal ring, the
+                                                                                    kit's metal fill with a denser refill on
+                                                                                    Metal2 to Metal5, and the kit's Activ and
+                                                                                    GatPoly fill (backend document, section 6)
+LEF                 ``views/sittellon_nb.lef``              none                    ``write_abstract_lef
+                                                                                    -bloat_occupied_layers``
+Liberty             ``views/sittellon_nb_CORNER.lib``       slow_1p08V_125C,        ``write_timing_model`` in func mode, on
+                                                            typ_1p20V_25C,          that corner's SPEF
+                                                            fast_1p32V_m40C
+Netlist             ``views/sittellon_nb.v``                none                    ``write_verilog`` without filler cells and
+                                                                                    the pad ring's fillers, corners and bond
+                                                                                    pads
+Netlist, supplies   ``views/sittellon_nb_power.v``          none                    ``write_verilog -include_pwr_gnd`` without
+                                                                                    filler cells
+SPEF                ``views/sittellon_nb_CORNER.spef``      slow (capacitance x     ``extract_parasitics`` with the kit's
+                                                            1.12), typ, fast (x     rules, scaled with ``adjust_rc``
+                                                            0.88)
+SDC                 ``views/sittellon_nb_MODE_CORNER.sdc``  func, bist, shift and   ``write_sdc`` of the mode's SDC and the
+                                                            capture, each at        analog pads' arc cut, read at that
+                                                            slow_1p08V_125C,        corner, with propagated clocks and lib
+                                                            typ_1p20V_25C and       cells named by pattern
+                                                            fast_1p32V_m40C
+==================  ======================================  ======================  ==========================================
 
 The LEF has one pin for each of the 62 signal ports on its bond pad on
 TopMetal2, the four supplies with one pin shape per bond pad, and
@@ -387,11 +389,29 @@ The netlist without supplies is the one for timing and simulation, and the
 netlist with supplies keeps every physical cell of the pad ring for layout
 comparison.
 
+Each SDC serves only at its own corner, with that corner's Liberty and
+SPEF. The func and bist SDCs carry the read loop's split of that corner
+(interface specification, section 5.3), as sign-off times it, and differ
+between corners only in the delays below. The shift and capture SDCs are
+the same at every corner.
+
+=================  ======================  ======================
+Corner             ``cha_re_n``,           ``cha_dq``, ``chb_dq``
+                   ``chb_re_n`` output     input delay (ns),
+                   delay (ns), min, max    min, max
+=================  ======================  ======================
+slow_1p08V_125C    -2.5, 14.7              0, 16.8
+typ_1p20V_25C      -2.5, 16.5              0, 15.0
+fast_1p32V_m40C    -1.5, 17.5              -1.0, 14.0
+=================  ======================  ======================
+
 ``make views-check`` runs ``scripts/check_views.py`` on the views and the
 GDS. It holds the LEF's pins and obstructions, each corner's Liberty and
-SPEF, each mode's clocks, the top cell, the seal ring and the fill of each
-layer, and links both netlists in OpenSTA against the kit's typical
-libraries, with each mode's SDC read on the timing netlist. On run R20's
+SPEF, the clocks of each mode's SDC at every corner, the read loop delays
+of the func and bist SDCs to the split of their corner, the top cell, the
+seal ring and the fill of each layer, and links both netlists in OpenSTA
+against the kit's typical libraries, with every SDC read on the timing
+netlist. On run R20's
 own views it failed items that the views script now writes differently:
 the three SPEF files carried the same capacitance (952.9 pF), the netlist
 held the pad ring's fillers, corners and bond pads, which have no timing

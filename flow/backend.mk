@@ -204,18 +204,18 @@ $(STAGE_DIR)/final.gds: $(FLOW_STAMPS)/gds.sha
 # Views
 # ============================================================================
 
-# Each corner's Liberty and SPEF, and each mode's SDC, come from a session
-# of their own, so that no view mixes two corners or two modes. The LEF,
-# which names the target, is written last.
+# Each corner's Liberty and SPEF, and each mode's SDC at each corner, come
+# from a session of their own, so that no view mixes two corners or two
+# modes. The LEF, which names the target, is written last.
 $(VIEWS)/$(DESIGN).lef: $(FLOW_STAMPS)/views.sha
 	@mkdir -p $(VIEWS) $(FLOW_LOGS)
-	rm -f $@
+	rm -f $@ $(VIEWS)/$(DESIGN)_*.sdc
 	set -o pipefail; for corner in $(VIEW_CORNERS); do \
 	  VIEW=corner VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log || exit 1; \
 	done
-	set -o pipefail; for mode in $(VIEW_MODES); do \
-	  VIEW=mode VIEW_MODE=$$mode $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log || exit 1; \
-	done
+	set -o pipefail; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW=mode VIEW_MODE=$$mode VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log || exit 1; \
+	done; done
 	python3 scripts/clock_report.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv) \
 	  > $(REPORTS)/final_clock.txt || echo "clock report failed, see $(REPORTS)/final_clock.txt"
 	set -o pipefail; VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl 2>&1 | tee -a $(FLOW_LOGS)/11_views.log

@@ -38,19 +38,22 @@ if {$view eq "abstract"} {
 # Modes
 # ============================================================================
 
+# One SDC for each mode and corner. The functional constraints take the
+# read loop's split from the corner that the session has read, so a view
+# written at one corner is wrong at the others.
 if {$view eq "mode"} {
-  set mode $::env(VIEW_MODE)
-  read_corner slow
+  set mode    $::env(VIEW_MODE)
+  set library [read_corner $::env(VIEW_CORNER)]
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
   read_sdc [file join [file dirname $sdc_file] $mode.sdc]
   read_sdc [file join [file dirname $sdc_file] signoff analog_pads.sdc]
   set_propagated_clock [all_clocks]
-  set path $view_dir/${design}_$mode.sdc
+  set path $view_dir/${design}_${mode}_$library.sdc
   write_sdc -no_timestamp $path
 
-  # write_sdc names this session's slow library in every lib cell it
-  # writes. A pattern in its place lets the SDC read at every corner.
+  # write_sdc names this session's library in every lib cell it writes.
+  # A pattern in its place lets the SDC read against any library set.
   set channel [open $path]
   set text [read $channel]
   close $channel

@@ -23,6 +23,24 @@ CORNERS = {
 }
 RC_TOLERANCE = 0.005
 
+# Read loop split of each corner, o_max and o_min in ns (interface
+# specification, section 5.3), and the bus figures that turn it into the
+# RE# output and DQ input delays of the func and bist views
+LOOP_SPLIT = {
+    "slow_1p08V_125C": (7.8, 2.5),
+    "typ_1p20V_25C":   (6.0, 2.5),
+    "fast_1p32V_m40C": (5.0, 1.5),
+}
+LOOP_MODES = ("func", "bist")
+BUS_CYCLE = 22.5
+CORE_PERIOD = 7.5
+ACCESS_TIME = 16.0
+FLIGHT_TIME = 0.5
+DATA_HOLD = 5.0
+READ_STROBES = ["cha_re_n", "chb_re_n"]
+READ_DATA = [f"{channel}_dq[{bit}]" for channel in ("cha", "chb") for bit in range(8)]
+DELAY_TOLERANCE = 1e-3
+
 MODE_CLOCKS = {
     "func":    {"core_clk": 7.5, "hrx_clk": 10.0, "spi_sck": 100.0, "htx_clk": None},
     "bist":    {"core_clk": 7.5, "hrx_clk": 10.0, "spi_sck": 100.0, "htx_clk": None},
@@ -123,12 +141,12 @@ def read_back(view_dir, libraries):
               "}"]
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
         handle.write("\n".join(script) + "\n")
-    modes = [mode for mode in MODE_CLOCKS if os.path.isfile(os.path.join(view_dir, f"{DESIGN}_{mode}.sdc"))]
+    modes = [view for view in sdc_views() if os.path.isfile(sdc_path(view_dir, view))]
     for name, allowed in ((f"{DESIGN}.v", False), (f"{DESIGN}_power.v", True)):
         path = os.path.join(view_dir, name)
         if not os.path.isfile(path):
             continue
-        sdcs = " ".join(f"{mode} {os.path.join(view_dir, f'{DESIGN}_{mode}.sdc')}" for mode in modes) if not allowed else ""
+        sdcs = " ".join(f"{view} {sdc_path(view_dir, view)}" for view in modes) if not allowed else ""
         try:
             result = subprocess.run(["sta", "-no_init", "-exit", handle.name], capture_output=True, text=True,
                                     timeout=900, env=dict(os.environ, NETLIST=path, SDCS=sdcs))
@@ -259,19 +277,72 @@ def check_spef(view_dir):
             fail("spef", f"{corner}: {count} nets at {total / typical:.3f} times typical, not {nets} at {scale:.2f}")
 
 
+# One SDC for each mode and corner, named MODE_CORNER
+def sdc_views():
+    return [f"{mode}_{corner}" for mode in MODE_CLOCKS for corner in CORNERS]
+
+
+def sdc_path(view_dir, view):
+    return os.path.join(view_dir, f"{DESIGN}_{view}.sdc")
+
+
+# Port delays as written by write_sdc, one port a line: for each command
+# and port, the values that bound the early and the late side.
+def port_delays(text):
+    delays = {}
+    for command, value, rest in re.findall(r"^set_(input|output)_delay\s+(-?[\d.]+)\s+(.*)$", text, re.M):
+        ports = re.findall(r"get_ports \{([^}]*)\}", rest)
+        sides = [side for side in ("min", "max") if f"-{side}" in rest.split()] or ["min", "max"]
+        for port in " ".join(ports).split():
+            for side in sides:
+                delays.setdefault((command, port, side), set()).add(float(value))
+    return delays
+
+
+def read_loop_delays(corner):
+    late, early = LOOP_SPLIT[corner]
+    expected = {}
+    for port in READ_STROBES:
+        expected[("output", port, "max")] = BUS_CYCLE - late
+        expected[("output", port, "min")] = -early
+    for port in READ_DATA:
+        expected[("input", port, "max")] = late + FLIGHT_TIME + ACCESS_TIME - CORE_PERIOD
+        expected[("input", port, "min")] = early + DATA_HOLD - CORE_PERIOD
+    return expected
+
+
+def check_read_loop(view, corner, text):
+    delays = port_delays(text)
+    wrong = []
+    for (command, port, side), value in read_loop_delays(corner).items():
+        found = delays.get((command, port, side), set())
+        if not found or any(abs(item - value) > DELAY_TOLERANCE for item in found):
+            shown = ", ".join(f"{item:g}" for item in sorted(found)) or "none"
+            wrong.append(f"{port} {command} delay -{side} {shown}, not {value:g}")
+    if wrong:
+        late, early = LOOP_SPLIT[corner]
+        fail("sdc", f"{view}: {len(wrong)} read loop delays off the split {late:g}/{early:g} ns, such as {wrong[0]}")
+    else:
+        print(f"sdc: {view}, read loop at {LOOP_SPLIT[corner][0]:g}/{LOOP_SPLIT[corner][1]:g} ns")
+
+
 def check_sdc(view_dir):
     for mode, clocks in MODE_CLOCKS.items():
-        text = read("sdc", os.path.join(view_dir, f"{DESIGN}_{mode}.sdc"))
-        if text is None:
-            continue
-        found = {name: float(period) for name, period in
-                 re.findall(r"^create_clock -name (\S+) -period ([\d.]+)", text, re.M)}
-        found.update({name: None for name in re.findall(r"^create_generated_clock -name (\S+)", text, re.M)})
-        if found != clocks:
-            fail("sdc", f"{mode}: clocks {found}, not {clocks}")
-        if "set_propagated_clock" not in text:
-            fail("sdc", f"{mode}: clocks are not propagated")
-        print(f"sdc: {mode}, {len(found)} clocks")
+        for corner in CORNERS:
+            view = f"{mode}_{corner}"
+            text = read("sdc", sdc_path(view_dir, view))
+            if text is None:
+                continue
+            found = {name: float(period) for name, period in
+                     re.findall(r"^create_clock -name (\S+) -period ([\d.]+)", text, re.M)}
+            found.update({name: None for name in re.findall(r"^create_generated_clock -name (\S+)", text, re.M)})
+            if found != clocks:
+                fail("sdc", f"{view}: clocks {found}, not {clocks}")
+            if "set_propagated_clock" not in text:
+                fail("sdc", f"{view}: clocks are not propagated")
+            print(f"sdc: {view}, {len(found)} clocks")
+            if mode in LOOP_MODES:
+                check_read_loop(view, corner, text)
 
 
 # ============================================================================
