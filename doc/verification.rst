@@ -1314,6 +1314,19 @@ checks and their results on the RTL of commit 840af49 are listed below.
        was low
      - proved
 
+Release 1.5 changes the behaviour of chan_sched, chan_phy, chan_engine
+and cpl_queue on purpose (specification, section 12), so the two lockstep
+checks against release 1.3 no longer apply to its RTL. On commit e479184
+``make lockstep`` stops every run at its first mismatches (140 lines a
+run, for example ``cycle_ce`` and ``cycle_gap`` of both schedulers at
+278 ns, where the gap now counts from the end of the bus cycle and T_CS
+runs beside it), and ``make lockstep-handoff`` fails at 55 ns on
+``ce_n`` because the rotating die choice serves another die first. Both
+stay as they are, as listed misses of release 1.5, with no reference of
+release 1.5 in their place. ``make formal-phy-ahead`` and ``make
+formal-gate-open`` pass on that commit, each with its bad copy refuted.
+``make rtl-equiv`` was not run on release 1.5.
+
 In the two proofs the module's own assertions on its environment are left
 out, because the inputs are free, and ``formal-gate-open`` models each gate
 as passing the clock, so that a register that would change while its gate
