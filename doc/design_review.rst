@@ -1380,3 +1380,94 @@ below.
        the branch bar of its pins.
      - Run R32 (resumed call): no slew miss after the ECO.
 
+
+Release 1.4 interface review
+============================
+
+Release 1.4 was checked against the interface specification, the
+requirements and IEEE 1800-2017, and its documents were read as a user of
+the chip reads them. Findings R93 to R101 are listed below. Release 1.5
+closes them on run R33 (``runs/R33.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R93
+     - The spare RAM arbiter's index ``2'(int'(last_q) + step)`` is
+       signed (IEEE 1800-2017, section 6.24.1), so channels A and B read
+       an index out of range, which is x in a simulator that follows the
+       standard, and Icarus never grants them.
+     - major
+     - The index is computed unsigned. Every size cast of a signed
+       expression that meets an unsigned value in the RTL is made
+       unsigned as well.
+     - ``make spare-arbiter`` (Icarus), ``tests/test_spare_arbiter.py``.
+   * - R94
+     - The scheduler takes the lowest die first for starts and polls, so
+       a busy die of high index beside three reading dies is never polled
+       again and its erase neither completes nor times out, and dies 2,
+       3, 6 and 7 read no page in the read workload.
+     - major
+     - Starts, polls and waiting completions rotate from the die served
+       last, and a due poll goes ahead of a waiting data-out once per die.
+     - Runs ``starve`` and ``workload`` (every die reads a page).
+   * - R95
+     - After a status read that ends a program, erase or die reset, CE#
+       rises and the next command for the same die starts T_RHW after the
+       CE# fall (E + 22 where E + 16 is due at T_RHW 13), and polls come
+       15 cycles later than T_POLL.
+     - moderate
+     - T_RHW runs from the end of the RE# cycle and T_CS from the CE#
+       change, side by side. The die stays selected while its completion
+       is taken. The poll timer counts from the start of the poll.
+     - Run ``turnaround``.
+   * - R96
+     - The link reset frame is queued when the link reset begins, so it
+       leaves ahead of frames whose events came during the link reset.
+     - moderate
+     - The frame is queued at the release, after every completion and
+       read page offered by then.
+     - Run ``linkreset``.
+   * - R97
+     - A core reset inside a link reset that outlasts it clears the link
+       reset state, and the link reset frame is sent after the core reset
+       frame.
+     - moderate
+     - The order of the two resets is kept outside the queue state until
+       LINK_RESET is cleared. The reference model's order of steps in one
+       CONTROL write is mended to match.
+     - Run ``linkreset``, model cases 21 to 25.
+   * - R98
+     - The hand-off SDCs carry the slow corner's read loop split at every
+       corner.
+     - moderate
+     - One SDC for each mode and corner (integration notes, section 9).
+     - ``scripts/check_views.py`` and its tests.
+   * - R99
+     - ``pad_vss_w0`` had no feed into the core ring, since its span lay
+       beyond the west ring's end.
+     - moderate
+     - ``pad_vss_w0`` and ``pad_iovss_w0`` swap places, and the grid stage
+       stops on a pad that it cannot feed.
+     - Grid stage of run R33 (ten feeds), floorplan check.
+   * - R100
+     - The tree stage aims the RE# taps at 1.6 ns from a superseded 8.3 ns
+       budget.
+     - minor
+     - The target is derived from the slow corner's 7.8 ns in the
+       backend document, section 2.2.
+     - Sign-off of run R33 (RE# output at slow).
+   * - R101
+     - The interface specification, the specification and the
+       integration notes leave 13 points to guess and state three things
+       that the design does not do (RE# lead, read loop budget, frames not
+       taken at a second link reset).
+     - minor
+     - The sentences are corrected in place.
+     - Reading of the three documents.
