@@ -54,6 +54,7 @@ module drain_words (
   chan_engine u_engine (
     .core_clk             (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .timing               (timing),
     .queue_head_valid     (queue_head_valid),
     .queue_head           (queue_head),

@@ -36,12 +36,15 @@ SCHEDULER_WIRES = [f"chan_engine/{wire}" for wire in
                    ("u_sched.phase", "u_sched.action", "u_sched.count", "u_sched.cyc_kind",
                     "u_sched.cyc_valid", "u_phy.phase")]
 
+POLL_WIRES = [f"chan_engine/u_sched.{wire}" for wire in
+              ("action_die", "confirm_now", "poll_command", "poll_due", "g_timer[3].poll_open")]
+
 # An entry with edits writes the mutant back into a copy of the source:
 # file, line, text on that line and its replacement. Modules listed under
 # modules are renamed with a _mutant suffix, so that the miter holds both.
 # An entry without edits proves a property of the frozen module alone.
 MUTANTS = {
-    "12": {
+    "11": {
         "what": "A_BIST_REN of a bank macro stuck at 1",
         "rtl": ["rtl/clk_gate.sv", "rtl/sram_256x64.sv", "rtl/bank_port.sv"],
         "miter": "bank_capture.sv",
@@ -52,7 +55,7 @@ MUTANTS = {
                    "bank_port/bist_ren_q"],
     },
     # Control: read data also taken after a BIST write, which must fail.
-    "12-control": {
+    "11-control": {
         "what": "read data taken after any BIST access (control, must fail)",
         "edits": [("rtl/bank_port.sv", 110, "assign read_load  = func_read_q || bist_read_q;",
                    "assign read_load  = func_read_q || bist_read_q || bist_men_q;")],
@@ -65,7 +68,7 @@ MUTANTS = {
                    "bank_port/bist_ren_q"],
         "expect": "FAIL",
     },
-    "21": {
+    "tag-row": {
         "what": "CLK inverted at the clock gate of tag row 28",
         "edits": [("rtl/tag_table.sv", 71, ".clk     (core_clk),",
                    ".clk     (row == 28 ? !core_clk : core_clk),")],
@@ -74,7 +77,7 @@ MUTANTS = {
         "miter": "tag_row.sv",
     },
     # Control: a visible change in the same miter, which must fail.
-    "21-control": {
+    "tag-row-control": {
         "what": "every tag row loaded at every edge (control, must fail)",
         "edits": [("rtl/tag_table.sv", 72, ".enable  (bind_a_here || bind_b_here),", ".enable  (1'b1),")],
         "modules": ["tag_table"],
@@ -82,7 +85,7 @@ MUTANTS = {
         "miter": "tag_row.sv",
         "expect": "FAIL",
     },
-    "93": {
+    "94": {
         "what": "completion entry 13 loaded whenever the write pointer is on it",
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/sync_2ff.sv", "rtl/cpl_queue.sv"],
         "miter": "cpl_reads.sv",
@@ -91,9 +94,9 @@ MUTANTS = {
         "depth": 12,
     },
     # Control: a retire on an empty queue, which must fail.
-    "93-control": {
+    "94-control": {
         "what": "retire taken on an empty queue (control, must fail)",
-        "edits": [("rtl/cpl_queue.sv", 337,
+        "edits": [("rtl/cpl_queue.sv", 357,
                    "assign entry_retire = retire_event && !core_frame_retire && (total_count != '0);",
                    "assign entry_retire = retire_event && !core_frame_retire;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/sync_2ff.sv"],
@@ -106,23 +109,66 @@ MUTANTS = {
     # The mutant differs from chan_engine only where words_held is not zero
     # while draining is low, so the proof is that of that invariant on the
     # frozen module, with the scheduler and phy in place.
-    "109": {
+    "110": {
         "what": "program_claim inverted for words_held of channel A",
-        "rtl": ["rtl/nb_pkg.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
         "miter": "drain_words.sv",
         "expose": DRAIN_WIRES + SCHEDULER_WIRES,
         "engine": "smtbmc yices",
         "depth": 16,
     },
     # Control: words_held left at one by the reset, which must fail.
-    "109-control": {
+    "110-control": {
         "what": "words_held reset to one (control, must fail)",
-        "edits": [("rtl/chan_engine.sv", 272, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
-        "rtl": ["rtl/nb_pkg.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv"],
+        "edits": [("rtl/chan_engine.sv", 334, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv"],
         "miter": "drain_words.sv",
         "expose": DRAIN_WIRES + SCHEDULER_WIRES,
         "engine": "smtbmc yices",
         "depth": 16,
+        "expect": "FAIL",
+    },
+    # The parked scheduler takes no action until its next reset, which
+    # clears poll_last in both the frozen module and the mutant.
+    "7": {
+        "what": "bit 1 of poll_last cleared at the park of channel B's scheduler",
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_sched.sv"],
+        "miter": "park_hold.sv",
+        "expose": ["chan_sched/phase", "chan_sched/take"],
+        "engine": "smtbmc yices",
+        "depth": 8,
+    },
+    # Control: the park left again at once, which must fail.
+    "7-control": {
+        "what": "parked phase left for idle at the next edge (control, must fail)",
+        "edits": [("rtl/chan_sched.sv", 427, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv"],
+        "miter": "park_hold.sv",
+        "expose": ["chan_sched/phase", "chan_sched/take"],
+        "engine": "smtbmc yices",
+        "depth": 8,
+        "expect": "FAIL",
+    },
+    # The poll timer of die 3 changes only at an edge with its gate open,
+    # so the mutant, which holds that gate open, loads the same values.
+    "18": {
+        "what": "SCE stuck at 1 at the poll timer gate of die 3 in channel A",
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
+        "miter": "poll_gate.sv",
+        "expose": POLL_WIRES,
+        "engine": "smtbmc yices",
+        "depth": 16,
+    },
+    # Control: the open flag no longer follows a counting timer, which must fail.
+    "18-control": {
+        "what": "poll gate closed while its timer counts (control, must fail)",
+        "edits": [("rtl/chan_sched.sv", 983, "poll_open <= !poll_due[d] || poll_set ||",
+                   "poll_open <= poll_set ||")],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_engine.sv"],
+        "miter": "poll_gate.sv",
+        "expose": POLL_WIRES,
+        "engine": "smtbmc yices",
+        "depth": 60,
         "expect": "FAIL",
     },
 }
