@@ -598,11 +598,15 @@ constant functions or in code that constants switch off are not counted.
 5.3 Mutants
 -----------
 
-The mutant check of the same signoff run draws 30 mutants over all modules
-and 20 in control logic. In the control draw, mutant 91 was proved
-equivalent. Mutant 107 was set aside without proof by the check's rule for
-changes to a RAM's idle pins or unused reads. Both were redrawn. The counts
-are given below.
+The mutant check draws 30 mutants over all modules and 20 in control logic.
+The figures below are from ``signoff run signoff/sittellon_nb.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit 1bcf222, whose RTL and
+bench are those of commit e479184 (release 1.5). It left the same survivors
+as sign-off's run on commit e479184. The mutant check took 588 s and the
+whole run 9 min 50 s on three threads. In the control draw, mutants 91, 98
+and 105 were proved equivalent by the check. Mutant 108 was set aside
+without proof by the check's rule for changes to a RAM's idle pins or
+unused reads. All four were redrawn. The counts are given below.
 
 .. list-table::
    :header-rows: 1
@@ -612,46 +616,30 @@ are given below.
      - Caught
      - Bar
    * - All modules
-     - 28 of 30 (93.3 %)
+     - 26 of 30 (86.7 %), one of them by a hang
      - 26
    * - Control logic
      - 18 of 20 (90 %)
      - 14
 
-Two mutants that survived the bench before commit 8ccff36 are now caught,
-as listed below.
+Mutant 112 (control), the compare of the credits gate of entry 33
+inverted, is caught by the errors run, in which 24 pairs of a 7-byte
+program and a one-byte bad frame fill all 48 completion entries with
+alternating credit counts.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 14 50
-
-   * - Mutant
-     - Run
-     - How it is caught
-   * - 2, ``cpl_queue.sv:193``, page_taken set when the link reset entry is
-       appended
-     - resets
-     - Both pages of the link resets at page ends must leave. The mutant
-       drops a page only when the link reset frame lands in the cycle of the
-       page hand-over, which depends on the phase of hrx_clk against the
-       page end. In this run channel A's attempt hits that cycle and channel
-       B's falls in the fourth phase and misses it (section 6)
-   * - 111, ``cpl_queue.sv:255``, compare inverted in the credits gate of
-       entry 33 (control)
-     - errors
-     - 24 pairs of a 7-byte program and a one-byte bad frame fill all 48
-       completion entries with alternating credit counts
-
-The four survivors cannot be caught at the pins, as each changes a value
-that no output uses. Each has a formal proof in ``model/mutants/``, run with
-``python3 model/mutants/prove.py`` outside CI. The script writes the
-mutation back into a copy of the RTL under ``build/mutants/``, checks that
-the changed line reads as expected, and runs SBY (multiclock, core_clk
-toggled as an input, inputs changing only after its rising edge, scan_en
-low, registers starting at zero after a reset). The clock gate cell takes
-the same stand-in as the quick bench build. A proof that times out or ends
-undecided is a failure. The proofs are listed below with the condition each
-rests on.
+Six mutants survive the bench. Five of them change no value at the pins
+and have a formal proof in ``model/mutants/``, run with ``python3
+model/mutants/prove.py`` (``make mutant-proofs``) outside CI. The script
+writes the mutation or control back into a copy of the RTL under
+``build/mutants/``, checks that the changed line reads as expected, and
+runs SBY (multiclock, core_clk toggled as an input, inputs changing only
+after its rising edge, scan_en low, registers starting at zero after a
+reset). The clock gate cell takes the same stand-in as the quick bench
+build. A proof that times out or ends undecided is a failure. Three of the
+proofs were written for earlier draws and cover the new survivors under
+their new numbers, because each mutant is the same change on a moved line
+(12 is now 11, 93 is now 94, and 109 is now 110). The proofs are listed
+below with the condition each rests on.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +648,16 @@ rests on.
    * - Survivor
      - Proof
      - Conditions and result
-   * - 12, ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
+   * - 7, ``chan_sched.sv:311``, bit 1 of poll_last cleared at the park of
+       channel B's scheduler
+     - ``park_hold``: in the frozen chan_sched, a parked scheduler stays
+       parked until its next reset and never takes an action. poll_last is
+       read only by the poll choice, whose result reaches a register or an
+       output only together with take, and the next reset clears poll_last
+       in both the frozen module and the mutant
+     - None on the inputs. The parameter CHANNEL is left at 0, since it
+       only sets the read slot numbers. PASS (k-induction, 8 steps, 2 s)
+   * - 11, ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
      - ``bank_capture``: in bank_port with the macro cut out, the read data
        registers load A_DOUT only in the cycle after an edge at which the
        macro pins, as the frozen RTL drives them, make a read (MEN and REN
@@ -669,14 +666,15 @@ rests on.
        makes the same read, and it writes the same words
      - None on the inputs. The step from the pins to A_DOUT is read from
        the kit's behavioural SRAM model, not proved. PASS (abc pdr, 1 s)
-   * - 21, ``clk_gate.sv:12``, CLK inverted at the gate of tag row 28
-     - ``tag_row``: the frozen tag_table and the mutant, given the same
-       inputs, drive equal busy, match_tag, match_hit and match_multiple at
-       every half cycle
-     - A row is not bound to a slot again while its slot-valid bit is set,
-       since a read binds its tag once and the tag is freed before its next
-       command. PASS (abc pdr, 22 s)
-   * - 93, ``cpl_queue.sv:248``, completion entry 13 loaded whenever the
+   * - 18, ``clk_gate.sv:12``, SCE stuck at 1 at the poll timer gate of
+       die 3 in channel A
+     - ``poll_gate``: in the frozen chan_engine with its scheduler and phy,
+       the open flag of die 3's poll gate is high at every rising edge at
+       which poll_timer[3] or poll_due[3] would change (a confirm or poll
+       command of die 3, or a timer that counts). The mutant clocks both
+       registers at every edge, so they take the same values
+     - None on the inputs. PASS (k-induction, 16 steps, 3 s)
+   * - 94, ``cpl_queue.sv:252``, completion entry 13 loaded whenever the
        write pointer is on it (control)
      - ``cpl_reads``: in the frozen cpl_queue, while write_index is 13, no
        retire reads entry 13, no frame starts on it and no frame header or
@@ -688,8 +686,8 @@ rests on.
      - The queue never holds 48 entries (completion reserve, measured at
        12 rejections waiting at most in the errors run), and a retire comes
        only for a built frame or during a link reset. PASS (k-induction,
-       12 steps, 4 s)
-   * - 109, ``chan_engine.sv:305``, program_claim inverted for words_held
+       12 steps, 3 s)
+   * - 110, ``chan_engine.sv:367``, program_claim inverted for words_held
        of channel A (control)
      - ``drain_words``: in the frozen chan_engine, with its scheduler and
        phy, words_held is zero whenever draining is low. Seven drain
@@ -697,13 +695,29 @@ rests on.
        phase and count and the engine's drain and fill are proved
        alongside. The mutated line gives the frozen next value whenever
        draining is high or words_held is zero
-     - None on the inputs. PASS (k-induction, 16 steps, 4 s)
+     - None on the inputs. PASS (k-induction, 16 steps, 3 s)
 
-Each proof set-up was seen to fail on a control. Control 12 takes read data
-after any BIST access, control 21 loads every tag row at every edge,
-control 93 retires an entry from an empty queue and control 109 resets
-words_held to one. All four give FAIL with a trace. The eight proofs take
-about 45 s on one thread.
+Each proof set-up was seen to fail on a control. Control 7 leaves the
+parked phase for idle at the next edge, control 11 takes read data after
+any BIST access, control 18 closes the poll gate while its timer counts,
+control 94 retires an entry from an empty queue and control 110 resets
+words_held to one. All five give FAIL with a trace. ``prove.py`` also
+keeps ``tag_row``, the proof of an earlier draw's mutant (CLK inverted at
+the clock gate of tag row 28), which the present RTL no longer draws. It
+passes and its control fails. The twelve runs take 40 s on one thread.
+
+Survivor 2 (``cpl_queue.sv:197``, page_taken set when the link reset entry
+is appended) is neither caught nor proved. Read from the RTL, it can drop a
+read page, so it is not equivalent. In release 1.5 the link reset entry is
+queued only after LINK_RESET is cleared, and it waits until every
+completion and read page offered at that release has been taken. The mutant
+then drops a page only when a page offered after the release is at the
+append stage in the cycle in which the entry is appended. This happens, for
+example, when both engines offer a completion at the release and a read
+page becomes ready in the next cycle, so that the page reaches the append
+stage just as the entry stops waiting. The link resets at page ends of the
+resets run time the setting of LINK_RESET, which no longer decides when the
+entry is queued, and no run of the bench meets that case.
 
 5.4 Checks seen to fail
 -----------------------
@@ -1343,19 +1357,20 @@ rising edge there, which changes nothing for a free input.
   two analog pad nets, so the bench's runs on the final netlist are judged
   on that copy alone. The memory BIST check of section 5.5 runs on the
   final netlist itself, in Icarus.
-- The page_taken mutant is caught only because channel A's link reset lands
-  in the cycle of the page hand-over. A later bench change that moves the
-  phase of hrx_clk against the page end can lose it, and the resets run
-  should then be checked against that mutant again.
-- Three of the four survivors of section 5.3 are proved only under
-  conditions that are not proved themselves. For mutant 93, the completion
-  reserve was measured in one run at one phase of hrx_clk (12 rejections
-  waiting against the 13 the queue allows), not proved, and the retire
-  condition was not checked against host_tx. For mutant 21 the binding rule
-  comes from the interface specification's tag and slot rules and was not
-  checked in chan_sched. For mutant 12 the kit model's read and
-  write-through were read from its source. The signoff mutant check still
-  counts all four as survivors, and ``prove.py`` is not part of CI.
+- Survivor 2 of section 5.3 (page_taken set when the link reset entry is
+  appended) is neither caught nor proved. A run that reaches it needs a
+  link reset released while both engines offer a completion, with a read
+  page ready in the next cycle, an alignment that no run of the bench
+  controls.
+- Three of the five proofs of section 5.3 rest on conditions that are not
+  proved themselves. For survivor 94, the completion reserve was measured
+  in one run at one phase of hrx_clk (12 rejections waiting against the 13
+  the queue allows), not proved, and the retire condition was not checked
+  against host_tx. For survivor 11 the kit model's read and write-through
+  were read from its source. For survivor 7, that poll_last reaches a
+  register or an output only together with take was read from the RTL.
+  The signoff mutant check still counts all five as survivors, and
+  ``prove.py`` is not part of CI.
 - The tag rows and program slots that the runs reach were not probed with
   this bench. All runs together receive 41 read pages, so not every one of
   the 64 pairs of tag and channel can be bound by a read page.
