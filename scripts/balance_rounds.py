@@ -303,11 +303,13 @@ def worst_skew(figures):
     return max(figures[corner]["skew"] for corner in CORNERS)
 
 
-def better(figures, best):
-    """No corner's spread wider, the worst corner's narrower, and no more
-    excess. On run R31 round 2 was kept on less excess with the fast
-    corner's spread grown from 0.238 to 0.244 ns."""
-    if any(figures[corner]["skew"] > best[corner]["skew"] + GAIN_NS for corner in CORNERS):
+def better(figures, best, margin):
+    """No corner's spread wider unless it stays within the margin, the
+    worst corner's narrower, and no more excess. On run R31 round 2 was
+    kept on less excess with the fast corner's spread grown from 0.238 to
+    0.244 ns. On run R33 round 4 was refused for fast growing from 0.091
+    to 0.097 ns while slow came from 0.162 to 0.110 ns."""
+    if any(figures[corner]["skew"] > max(best[corner]["skew"], margin) + GAIN_NS for corner in CORNERS):
         return False
     return worst_skew(figures) < worst_skew(best) - GAIN_NS and figures["total"] <= best["total"] + GAIN_NS
 
@@ -376,7 +378,7 @@ def main():
             base = starts[number][0]
             if figures["markers"]:
                 result = f"{figures['markers']} markers, from round {base}"
-            elif better(figures, history[best]):
+            elif better(figures, history[best], arguments.margin):
                 result = f"kept, from round {base}"
                 best = number
             else:

@@ -222,3 +222,13 @@ def test_round_that_widens_a_corner_is_refused(tmp_path):
     assert code == 0, output
     assert "refused, from round 0" in output
     assert next_step == "repair"
+
+
+# Run R33's round 4 brought slow within the report and let fast grow by
+# 6 ps, still within the margin.
+def test_round_that_widens_a_corner_within_the_margin_is_kept(tmp_path):
+    code, output, next_step = judge(tmp_path, "r33", 1, rounds=6)
+    assert code == 0, output
+    assert "kept, from round 0" in output
+    assert next_step == "8_balance_1"
+    assert "CLOCK BALANCE PASSED in round 1" in output

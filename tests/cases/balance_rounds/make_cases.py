@@ -118,6 +118,12 @@ write("r31_second", 0, [1.0, -1.0, 0.0, 0.0], 1.1, spreads=dict(zip(CORNERS, R31
 write("r31_second", 1, [1.0, -1.0, 0.0, 0.0], 1.1, spreads=dict(zip(CORNERS, R31[2])))
 write_moves("r31_second", 1, [("leaf_a/A", [0], "bypass", -0.05)])
 
+# Run R33's rounds 3 and 4: slow narrowed from 0.162 to 0.110 ns and fast
+# grew from 0.091 to 0.097 ns, within the margin.
+write("r33", 0, [1.0, -1.0, 0.0, 0.0], 1.1, spreads=dict(zip(CORNERS, (0.162, 0.102, 0.091))))
+write("r33", 1, [1.0, -1.0, 0.0, 0.0], 1.1, spreads=dict(zip(CORNERS, (0.110, 0.099, 0.097))))
+write_moves("r33", 1, [("leaf_a/A", [0], "bypass", -0.05)])
+
 # The clock agreement case: round 0 of the clean case, and the same
 # arrivals as the views would write them.
 agreement = os.path.join("..", "clock_agreement")
