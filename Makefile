@@ -107,6 +107,7 @@ standin: $(BUILD)/$(DESIGN)/final.odb
 -include model/model.mk
 -include tests/reset/reset.mk
 -include tests/arbiter/arbiter.mk
+-include tests/cpl_queue/cpl_queue.mk
 -include tb/bench.mk
 -include tests/scan/scan.mk
 -include tests/power/power.mk

@@ -474,6 +474,55 @@ every requester must be granted once in every four cycles. A grant must
 never be unknown, unrequested or shared. The check fails when Icarus is
 missing, and a copy whose last grant never moves must fail.
 
+4.4 Completion queue around a link reset
+----------------------------------------
+
+The bench cannot place an engine completion or a read page hand-off on a
+given cycle of the LINK_RESET release, so ``make cpl-queue`` drives
+cpl_queue alone in Verilator (``tests/cpl_queue/tb_cpl_queue.sv``), and
+``tests/test_cpl_queue.py`` runs it. The testbench models the engines'
+completion and page hand-offs (valid held until ready), the decoder, the tag
+match one cycle behind match_slot, bank and spare reads returning three
+cycles after the request, and the transmit FIFO with a host that reads one
+byte per 10 ns hrx_clk cycle. The host starts a frame only at its start
+level (16 bytes for 81h, the whole frame otherwise) and counts it in
+frames_sent_gray at its last byte. A link reset stops the host first and
+raises link_back_reset once that is seen back in core_clk, as u_cfg does.
+link_back_reset clears the FIFO, and a frame cut on the host side is
+dropped.
+
+Each case starts from rst_n. A read page on channel A, a completion from
+each engine and one from the decoder come before LINK_RESET is set, and the
+reset cuts the page frame. An aborted program completes from the decoder
+during the reset. LINK_RESET is held for 40 cycles. Cycle R is the first
+with LINK_RESET low. One completion from each engine and one read page on
+channel A or B are then offered at R - 3 to R + 6 each, which gives 1,000
+cases per channel. Each case must meet the checks below.
+
+- Every completion and read page offered is taken once and sent once, with
+  its code, or its tag and full 2,112-byte payload, and no other frame is
+  sent except one link reset frame (85h) with no credits.
+- Every tag is freed once, after its frame has been sent, and every read
+  slot is released once per page.
+- Every event offered at or before R is sent ahead of the link reset frame.
+- Frames leave in the order in which their events were offered, within the
+  5-cycle allowance that matches the scoreboard's 40 ns. The largest
+  overtake seen is 3 cycles, where fixed append priority lets a completion
+  pass an earlier one or a waiting read page.
+- No FIFO write is made while it is full, and no frame pauses on the link.
+- The queue is empty within 30,000 cycles of R.
+
+The sweep passes on the RTL of commit fea8858 (2,000 cases in two
+processes, 34 s including the Verilator build, 68 s for both tests of the
+pytest file). Mutant survivor 2 of section 5.3 fails
+in exactly one case per channel, "page A at R+1, completion A at R+0, B at
+R+0: read page tag 12 (slot 1, offered at R+1) sent 0 times", and the same
+for page B in slot 3. A control copy in which the link reset entry does
+not wait for the sources (link_ahead_next tied to zero) fails in 230 cases
+per channel with events offered at or before R sent after the link reset
+frame. The check fails when Verilator is missing, and the mutant copy must
+fail with the line above.
+
 5 Results
 =========
 
@@ -707,17 +756,28 @@ the clock gate of tag row 28), which the present RTL no longer draws. It
 passes and its control fails. The twelve runs take 40 s on one thread.
 
 Survivor 2 (``cpl_queue.sv:197``, page_taken set when the link reset entry
-is appended) is neither caught nor proved. Read from the RTL, it can drop a
-read page, so it is not equivalent. In release 1.5 the link reset entry is
-queued only after LINK_RESET is cleared, and it waits until every
-completion and read page offered at that release has been taken. The mutant
-then drops a page only when a page offered after the release is at the
-append stage in the cycle in which the entry is appended. This happens, for
-example, when both engines offer a completion at the release and a read
-page becomes ready in the next cycle, so that the page reaches the append
-stage just as the entry stops waiting. The link resets at page ends of the
-resets run time the setting of LINK_RESET, which no longer decides when the
-entry is queued, and no run of the bench meets that case.
+is appended) has no proof and changes values at the pins. It is caught by
+the unit test of section 4.4, not by the bench, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Survivor
+     - Test
+     - Conditions and result
+   * - 2, ``cpl_queue.sv:197``, bit 0 of the constant that the link reset
+       entry branch gives page_taken inverted
+     - The link reset entry is appended only after the release of
+       LINK_RESET, once every completion and read page offered at the
+       release has been taken. The mutant drops a read page that is at the
+       append stage in the cycle in which the entry is appended. Its
+       hand-off is taken, but no entry is written. Both engines offering a
+       completion at R and a page ready at R + 1 give that alignment
+     - cpl_queue alone, in the sweep of section 4.4. FAIL in 2 of 2,000
+       cases: "read page tag 12 (slot 1, offered at R+1) sent 0 times" for
+       page A, and slot 3 for page B. Sign-off's mutant check runs only the
+       bench and still counts it as a survivor
 
 5.4 Checks seen to fail
 -----------------------
@@ -1358,10 +1418,12 @@ rising edge there, which changes nothing for a free input.
   on that copy alone. The memory BIST check of section 5.5 runs on the
   final netlist itself, in Icarus.
 - Survivor 2 of section 5.3 (page_taken set when the link reset entry is
-  appended) is neither caught nor proved. A run that reaches it needs a
-  link reset released while both engines offer a completion, with a read
-  page ready in the next cycle, an alignment that no run of the bench
-  controls.
+  appended) is caught only by the unit test of section 4.4, which sign-off's
+  mutant check does not run. A bench run that reaches it needs a link reset
+  released while both engines offer a completion, with a read page ready in
+  the next cycle, an alignment that no run of the bench controls. The unit
+  test's engines, FIFO, host and reset sequence are models written from the
+  microarchitecture document, not the units themselves.
 - Three of the five proofs of section 5.3 rest on conditions that are not
   proved themselves. For survivor 94, the completion reserve was measured
   in one run at one phase of hrx_clk (12 rejections waiting against the 13

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# test_cpl_queue.py : completion queue alone around a link reset
+# ----------------------------------------------------------------------------
+
+import os
+import shutil
+import subprocess
+
+import pytest
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+MAKEFILE = os.path.join("tests", "cpl_queue", "cpl_queue.mk")
+
+
+def run_sweep(rtl, build):
+    if shutil.which("verilator") is None:
+        pytest.fail("verilator is needed for the completion queue sweep")
+    command = ["make", "--no-print-directory", "-f", MAKEFILE, "cpl-queue",
+               "CPL_RTL=" + str(rtl), "CPL_BUILD=" + str(build)]
+    return subprocess.run(command, cwd=REPO, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                          timeout=600)
+
+
+def test_link_reset_sweep(tmp_path):
+    result = run_sweep(os.path.join(REPO, "rtl", "cpl_queue.sv"), tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines().count("cpl_queue: PASS") == 2, result.stdout
+
+
+# Mutant survivor 2 of the sign-off mutant check: page_taken is set in the
+# branch that appends the link reset entry, which drops a read page at the
+# append stage in that cycle.
+def test_page_taken_with_link_entry_fails(tmp_path):
+    lines = open(os.path.join(REPO, "rtl", "cpl_queue.sv")).read().split("\n")
+    branch = [n for n, line in enumerate(lines) if line.strip() == "end else if (link_entry_due) begin"]
+    assert len(branch) == 1, "link reset entry branch not found once in cpl_queue.sv"
+    mark = branch[0] + 3
+    assert lines[mark].strip() == "link_append = 1'b1;", lines[mark]
+    indent = lines[mark][:len(lines[mark]) - len(lines[mark].lstrip())]
+    lines.insert(mark + 1, indent + "page_taken  = 1'b1;")
+    broken = tmp_path / "cpl_queue.sv"
+    broken.write_text("\n".join(lines))
+    result = run_sweep(broken, tmp_path / "build")
+    assert result.returncode != 0, result.stdout
+    for channel, slot in (("A", 1), ("B", 3)):
+        assert (f"cpl_queue: FAIL page {channel} at R+1, completion A at R+0, B at R+0: read page tag 12 "
+                f"(slot {slot}, offered at R+1) sent 0 times") in result.stdout, result.stdout
+    assert "cpl_queue: PASS" not in result.stdout.splitlines()
