@@ -36,8 +36,9 @@ GRID_CHECKS = [
     ("other logic",     "other logic",     None,  ("other logic",)),
     ("macros",          "macros",          None,  ("macros",)),
 ]
-RTL_GATE = re.compile(r"^u_\S*\.u_gate\w*\.u_cell(_\d+)?$")
-INFERRED_GATE = re.compile(r"^cgate_\d+(_\d+)?$")
+# Timing repair names a cloned gate clone_N_ followed by its original
+RTL_GATE = re.compile(r"^(clone_\d+_)?u_\S*\.u_gate\w*\.u_cell(_\d+)?$")
+INFERRED_GATE = re.compile(r"^(clone_\d+_)?cgate_\d+(_\d+)?$")
 
 # Flow and synthesis cells
 LOGIC_KINDS = [

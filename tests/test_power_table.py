@@ -246,3 +246,17 @@ def test_copy_of_rtl_gate_counts_as_rtl_gate(tmp_path):
     code, output, _ = run(tmp_path, streaming, bist, layout=layout)
     assert code == 0, output
     assert "u_cell_1" not in output
+
+
+def test_clone_of_inferred_gate_counts_as_inferred(tmp_path):
+    streaming = window(tmp_path, "streaming")
+    bist = window(tmp_path, "bist")
+    for folder in (streaming, bist):
+        instances = folder / "power" / "instances.tsv"
+        instances.write_text(instances.read_text().replace("cgate_0\t", "clone_1_cgate_0\t"))
+    layout = tmp_path / "layout.txt"
+    with open(LAYOUT) as handle:
+        layout.write_text(handle.read().replace("inst cgate_0 ", "inst clone_1_cgate_0 "))
+    code, output, _ = run(tmp_path, streaming, bist, layout=layout)
+    assert code == 0, output
+    assert row(output, "  inferred clock gates") == ["0.05", "0.04"]
