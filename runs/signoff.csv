@@ -1,21 +1,21 @@
 name,figure,value
-sittellon_nb,bench_bist_end_ns,303479
+sittellon_nb,bench_bist_end_ns,303159
 sittellon_nb,bench_bist_start_ns,18179.1
-sittellon_nb,bench_peak_end_ns,362148
-sittellon_nb,bench_peak_start_ns,235018
-sittellon_nb,bench_read_end_ns,235004
-sittellon_nb,bench_read_mbps,87.72
-sittellon_nb,bench_read_start_ns,115004
-sittellon_nb,cell_area_um2,816308
+sittellon_nb,bench_peak_end_ns,362348
+sittellon_nb,bench_peak_start_ns,235218
+sittellon_nb,bench_read_end_ns,235204
+sittellon_nb,bench_read_mbps,87.43
+sittellon_nb,bench_read_start_ns,115204
+sittellon_nb,cell_area_um2,827312
 sittellon_nb,core_area_um2,3.18237e+06
 sittellon_nb,die_area_um2,6.68222e+06
 sittellon_nb,excepted_endpoints,1932
 sittellon_nb,exceptions,30
-sittellon_nb,hold_slack_ns,0.027544
+sittellon_nb,hold_slack_ns,0.023579
 sittellon_nb,max_delays_ns,7.5
 sittellon_nb,multicycles,5
 sittellon_nb,period_ns,7.5
-sittellon_nb,setup_slack_ns,0.119231
-sittellon_nb,synth_cells,32105
-sittellon_nb,timed_endpoints,69848
-sittellon_nb,wire_length_um,4.83149e+06
+sittellon_nb,setup_slack_ns,0.06004
+sittellon_nb,synth_cells,32461
+sittellon_nb,timed_endpoints,70948
+sittellon_nb,wire_length_um,4.8371e+06
