@@ -1386,8 +1386,9 @@ Release 1.4 interface review
 
 Release 1.4 was checked against the interface specification, the
 requirements and IEEE 1800-2017, and its documents were read as a user of
-the chip reads them. Findings R93 to R101 are listed below. Release 1.5
-closes them on run R33 (``runs/R33.rst``).
+the chip reads them. Findings R93 to R101 come from that reading, and
+R102 and R103 from run R33, the closing run of release 1.5
+(``runs/R33.rst``). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1471,3 +1472,28 @@ closes them on run R33 (``runs/R33.rst``).
      - minor
      - The sentences are corrected in place.
      - Reading of the three documents.
+   * - R102
+     - The balance judge refused run R33's round 4, which brought the
+       port register spread at slow from 0.162 to 0.110 ns, because fast
+       grew from 0.091 to 0.097 ns, and round 5 repeated the same moves,
+       so the stage ended over the clock report's limit.
+     - major
+     - A corner may grow as long as it stays within the margin of
+       0.120 ns (commit 33c05a4). Not yet in a closing run.
+     - ``tests/test_balance_rounds.py``, case r33 (fails on the old
+       judge).
+   * - R103
+     - Bank 9's SRAM clock pins come out 0.709 ns ahead of their port
+       registers at slow on run R33 against 1.310 ns at the tree stage:
+       the routed feed from ``clkrep_g_bank_9`` to ``clktap_g_bank_9``
+       is 0.500 pF with 0.519 ns of wire delay and a 1.011 ns edge, and
+       the balance can only take a macro's tap out, which its branch bar
+       refuses.
+     - major
+     - Open: the balance's macro step now offers a cut of such a feed at
+       its routed middle or a resize of its driver. On a copy of run
+       R33's finished database the first model passed the balance in
+       round 2 (bank 9 at 0.991 ns), and the committed model brought bank
+       9 to 1.015 ns in round 1 but not the spread to a pass
+       (``runs/R33_trial_macro.rst``). Not yet in a closing run.
+     - Clock report of run R33 (fails).

@@ -7,6 +7,105 @@ Release notes
 #############
 
 =======================
+Release notes, v1.5
+=======================
+
+1 Release
+=========
+
+Release 1.5 mends five RTL defects and three hand-off items of release
+1.4 (design review R93 to R101) and is laid out once, by closing run R33
+(``runs/R33.rst``): one ``make signoff SIGNOFF_FLAGS=--record`` from an
+empty build folder, begun at commit be215fe and resumed twice at the
+detailed route's gate (commit e479184 for the route stage's last repair,
+then with ``DROUTE_SETUP_BAR=-0.05``). The design and flow files of the
+release are those of commit e479184. Sign-off reads ``SIGNOFF OPEN``
+with only the four 'tool:' rows of releases 1.2 to 1.4 open, and every
+sign-off check that passed on run R32 passes again. Two of the project's
+own bars are missed, the streaming core power (33.32 mW against 33.0 mW)
+and the clock report at slow (section 3).
+
+The verdicts of the release are given below.
+
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+Run R33: one call of ``make signoff``       ``SIGNOFF OPEN``: 24 checks pass; gatesim,
+from an empty build folder, resumed         routing, power and ir open on 'tool:' rows;
+twice at the detailed route's gate          ``make`` exits 1 on the project's misses
+Stand-in of run R33                         power, ir, gatesim (24 of 24), bench and
+                                            placement pass; goals fail on the core
+                                            power, 33.32 mW against 33.0 mW
+Clock report of run R33's views             ``CLOCK REPORT FAIL`` at slow: 0.162 ns
+                                            (limit 0.150 ns), bank 9's SRAM 0.709 ns
+                                            ahead (0.8 to 1.5 ns); typical and fast
+                                            pass (0.102 and 0.091 ns)
+Project's checks of run R33                 current density, grid report, timer
+                                            comparison, scan shift, scan capture,
+                                            four-state reset, BIST on the final
+                                            netlist, cell origins, views, floorplan:
+                                            pass; power table: fails on the
+                                            streaming goal
+The kit's extra DRC rules on run R33's GDS  EXTRA_DRC_VERDICT
+``.ci/run``, fresh clone, empty HOME        CI_VERDICT
+==========================================  ============================================
+
+2 Changes since release 1.4
+===========================
+
+- The spare RAM arbiter computes its round-robin index unsigned, so
+  channels A and B are granted in every simulator and synthesis, and
+  every size cast of a signed expression that meets an unsigned value in
+  the RTL is unsigned (R93).
+- The channel scheduler rotates starts, polls and waiting completions
+  from the die served last, and a due poll goes ahead of a waiting
+  data-out once per die, so that every die gets its polls and commands
+  (R94). Read throughput is 87.43 MB/s against 87.72 MB/s.
+- T_RHW counts from the end of the RE# cycle and T_CS from the CE#
+  change, side by side, the die stays selected while a program, erase or
+  die reset completes, and polls come exactly T_POLL apart on a free bus
+  (R95).
+- The link reset frame is queued at the release of LINK_RESET, after
+  every completion and read page offered by then, and a core reset
+  written during a link reset cancels that link reset's frame (R96,
+  R97). The reference model follows the same order of steps in one
+  CONTROL write.
+- One hand-off SDC for each mode and corner (R98).
+- ``pad_vss_w0`` and ``pad_iovss_w0`` swap places, so that all ten core
+  supply pads feed the core ring (R99).
+- The RE# taps are aimed at 1.2 ns from the slow corner's 7.8 ns o_max
+  (R100).
+- The route stage repairs setup and hold once more after its last design
+  repair.
+- The interface specification, the specification and the integration
+  notes are corrected in place (R101).
+- New checks: the runs ``starve``, ``turnaround`` and ``linkreset``, a
+  per-die check in ``workload``, the spare RAM grant in Icarus
+  (``make spare-arbiter``), a unit test of the completion queue's link
+  reset order (``make cpl-queue``), and two new mutant proofs.
+
+3 Known misses
+==============
+
+- The streaming core power is 33.32 mW against the 33.0 mW target of the
+  power recovery (release 1.4: 32.46 mW). The balance taps and delays
+  draw 0.83 mW more and the schedulers' free registers 0.28 mW more.
+- The clock report fails at slow: the port register spread is 0.162 ns
+  (the balance judge refused a round that reached 0.110 ns; mended by
+  commit 33c05a4 after the run) and bank 9's SRAM is 0.709 ns ahead of
+  its port registers against 0.8 ns (its routed feed is long; a cut of
+  the feed was tried only on a copy of the run's database). Sign-off's
+  own timing of the macros passes.
+- RE# leads the other channel B port registers by 2.4 ns at slow, so at
+  the dies' T_WHR of 10 the gap before RE# is about 80.1 ns at the pin
+  against a tWHR of 80 ns (interface specification, section 5.1).
+- ``make lockstep`` and ``make lockstep-handoff`` fail against release
+  1.3, which release 1.5 changes on purpose. Sign-off's mutant check
+  counts survivor 2, which only the completion queue's unit test
+  catches.
+- The four tool items of release 1.4 stay open.
+
+=======================
 Release notes, v1.4
 =======================
 

@@ -876,6 +876,13 @@ within 0.03 mW of run R31's. Sign-off reads ``SIGNOFF OPEN`` on run R32
 with the four tool rows open, and the project's clock report passes at
 all three corners, so release 1.4 is the hand-off.
 
+Run R33, the closing run of release 1.5, lays out the mended RTL
+(``runs/R33.rst``). Its streaming core power is 33.32 mW on the stand-in,
+0.32 mW over the target, because the balance taps and delays draw
+0.83 mW more than on run R32 and the schedulers' free registers 0.28 mW
+more, and the BIST pass of bank 4 draws 45.26 mW
+(``runs/R33_power_table.txt``).
+
 
 8 Clock trees
 =============
@@ -1207,18 +1214,18 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            32.46 mW core, 163.4 mW in all
-                                                                                           (R32 stand-in)
-IR drop                                        signoff ir at the peak power                0.598% VSS streaming, 0.720% VSS
-                                                                                           BIST of bank 4 (R32 stand-in)
-Current density                                project script on signoff's current files   42.7% worst judged class at
-                                                                                           1.25 x (R32 stand-in)
-BIST power                                     project power run on the BIST workload      36.21 mW core whole run, 43.86 mW
-                                                                                           bank 4 pass (R32 stand-in)
-Clock insertion, macro clock offset            clock tree run and its script's report      3.420 ns core_clk port register
-                                                                                           mean at slow, macros 0.852 to
-                                                                                           1.236 ns ahead (R32 views)
-Read throughput                                workload run, ``read_mbps``                 87.72 MB/s (R32 bench)
+Peak power                                     signoff power on the peak window            33.32 mW core, 162.2 mW in all
+                                                                                           (R33 stand-in)
+IR drop                                        signoff ir at the peak power                0.585% VDD streaming, 0.644% VSS
+                                                                                           BIST of bank 4 (R33 stand-in)
+Current density                                project script on signoff's current files   40.9% worst judged class at
+                                                                                           1.25 x (R33 stand-in)
+BIST power                                     project power run on the BIST workload      37.61 mW core whole run, 45.26 mW
+                                                                                           bank 4 pass (R33 stand-in)
+Clock insertion, macro clock offset            clock tree run and its script's report      3.399 ns core_clk port register
+                                                                                           mean at slow, macros 0.709 to
+                                                                                           1.338 ns ahead (R33 views)
+Read throughput                                workload run, ``read_mbps``                 87.43 MB/s (R33 bench)
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes
                                                                                            (R10)
 =============================================  ==========================================  ===============================

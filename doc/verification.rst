@@ -529,12 +529,11 @@ fail with the line above.
 5.1 Runs
 --------
 
-The results below are from ``signoff run signoff/sittellon_nb.toml --only
-lock,design,bench,coverage,mutants -j 3`` on commit 7cfa183 (the bench of
-commit d0a9990 on the frozen RTL), Verilator 5.046 and core_clk at 7.5 ns.
-Every check passed and every run printed BENCH PASS. The other checks,
-gatesim among them, were not part of this run. The runs are listed below
-with the simulated and wall times from their logs.
+The results below are from the bench check of run R33's sign-off
+(commit e479184, ``signoff run`` with 11 jobs), Verilator 5.046 and
+core_clk at 7.5 ns. Every run printed BENCH PASS, and the bench check
+passed its 17 items. The runs are listed below with the simulated and
+wall times from their logs.
 
 .. list-table::
    :header-rows: 1
@@ -547,37 +546,44 @@ with the simulated and wall times from their logs.
      - 383 us
      - 3.0 s
    * - resets
-     - 1,620 us
-     - 8.2 s
+     - 2 ms
+     - 9.5 s
    * - errors
-     - 789 us
-     - 3.9 s
+     - 786 us
+     - 4.5 s
    * - timeout
      - 450 us
-     - 2.4 s
+     - 3.2 s
    * - order
-     - 534 us
-     - 2.9 s
+     - 522 us
+     - 3.3 s
    * - flood
-     - 460 us
-     - 2.3 s
+     - 458 us
+     - 3.3 s
    * - bist
      - 486 us
-     - 2.2 s
+     - 2.0 s
    * - testmode
      - 142 us
-     - 0.7 s
+     - 1.3 s
    * - protocol
      - 626 us
-     - 3.4 s
+     - 4.8 s
+   * - starve
+     - 695 us
+     - 4.5 s
+   * - turnaround
+     - 592 us
+     - 3.2 s
+   * - linkreset
+     - 486 us
+     - 2.3 s
 
-The runs take 5.49 ms of simulated time and 29.0 s of wall time together,
-against the limit of 40 s for all runs. The bench check took 105 s with its
-build, coverage 116 s and the mutant check 503 s, and the whole signoff run
-8 min 24 s on three threads. The reset-edge cases of section 4.2 add 627 us
-to the resets run and the completion reserve adds 102 us to the errors run.
-Wall times depend on the load of the machine and compare only within one
-run.
+The runs take about 7.6 ms of simulated time and 45.0 s of wall time together
+in that run, beside ten other jobs, which is over the 40 s for all runs
+that sign-off's guide asks for. Run alone with four jobs they took 28 to
+36 s. Wall times depend on the load of the machine and compare only
+within one run.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
