@@ -396,12 +396,28 @@ rehang     a cell of the point's branch, from the point's own     the arrival at
            40 ps at most, one branch a net; the candidate with
            the smallest predicted result is taken, the nearer
            one at an equal result
-macro      delay buffers ahead of a macro's clock pins that are   the timer's figure
-           more than 1.45 ns ahead of its port registers,
-           aiming at 1.30 ns; for a macro less than 0.85 ns
-           ahead, its tap taken out where the cell above lies
-           within the branch bar of its pins
+macro      delay buffers ahead of a macro's clock pins that are   the timer's figure; for a cut, the feed's
+           more than 1.45 ns ahead of its port registers,         wire delay times (1 - (a\ :sup:`2` +
+           aiming at 1.30 ns; for a macro less than 0.85 ns       b\ :sup:`2`) / L\ :sup:`2`) for halves a and
+           ahead, its tap taken out where the cell above lies     b of its routed length L, less the new
+           within the branch bar of its pins, or else its feed    buffer's delay into one nearby pin
+           (the single-load net above its pins with the most
+           wire delay) cut by a buffer of the feed's load
+           master at the middle of its routed wire, or the
+           feed's driver sized, whichever advances it more
+           without passing 1.45 ns
 =========  =====================================================  ===========================================
+
+A macro's feed is cut at its routed middle and not on the straight line,
+because no layer crosses the bank column. On run R33 the feed of bank 9,
+from ``clkrep_g_bank_9`` in the bank 2 and 3 channel to
+``clktap_g_bank_9`` 1,053 um away, was routed around the column's west
+edge at 2,096 um (0.49 pF), and its 0.517 ns of wire delay and 1.01 ns
+edge at the tap left the macro 0.700 ns ahead at slow, where the tree
+stage had estimated 1.310 ns. A cut on the straight line would stand in
+the bank 4 and 5 channel, and both halves would then go round the column.
+The cut is placed on the free point nearest the middle, a row clear of the
+macros and hard blockages.
 
 Each step is scaled by the gain that the judge measured for its move over
 the rounds so far (the median ratio of measured to predicted step, in

@@ -987,6 +987,219 @@ proc bypass_buffer {iterms} {
   return $name
 }
 
+# Feed of a late macro whose tap stays, the single-load net with the most
+# wire delay on the chain of buffers above its pins. On run R33 bank 9's
+# feed ran 1,053 um from clkrep_g_bank_9 across the bank column to
+# clktap_g_bank_9. No layer crosses the column, so it was routed around
+# the column's west edge at 2,096 um, and took 0.517 ns of wire delay
+# and a 1.01 ns edge at the tap.
+proc wire_loads {net} {
+  return [lmap iterm [input_loads $net] {expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+}
+
+proc iterm_center {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc macro_feed {iterms} {
+  global touched
+  set load [output_driver [[lindex $iterms 0] getNet]]
+  set feed ""
+  for {set level 0} {$level < 4 && $load ne "NULL" && [is_buffer $load]} {incr level} {
+    set input [$load findITerm A]
+    set net [$input getNet]
+    set driver [output_driver $net]
+    if {$driver eq "NULL" || ![is_buffer $driver] || [llength [wire_loads $net]] != 1
+        || [dict exists $touched [$net getName]]} {
+      break
+    }
+    set output [output_driver_iterm $driver]
+    set wire [expr {[point_arrival $input] - [point_arrival $output]}]
+    if {$feed eq "" || $wire > [lindex $feed 4]} {
+      set feed [list $net $driver $output $input $wire]
+    }
+    set load $driver
+  }
+  return $feed
+}
+
+# Path of a net's routed wire between the points nearest two places, as
+# a list of points in um. A feed's wire has few nodes, so the shortest
+# path is found by a plain scan.
+proc routed_path {net from to} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points [dict create]
+  set edges [dict create]
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$op == $odb::dbWireDecoder_PATH} {
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last [expr {[dict exists $points [$decoder getJunctionValue]] ? [dict get $points [$decoder getJunctionValue]] : ""}]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set node "$x,$y"
+      dict set points [$decoder getJunctionId] $node
+      if {$last ne "" && $last ne $node} {
+        dict lappend edges $last $node
+        dict lappend edges $node $last
+      }
+      set last $node
+    }
+  }
+  if {[dict size $edges] == 0} {
+    return {}
+  }
+
+  # nearest nodes to the two ends
+  set ends {}
+  foreach target [list $from $to] {
+    lassign $target tx ty
+    set best ""
+    foreach node [dict keys $edges] {
+      lassign [split $node ,] x y
+      set gap [expr {abs($x / double($dbu) - $tx) + abs($y / double($dbu) - $ty)}]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $node $gap]
+      }
+    }
+    lappend ends [lindex $best 0]
+  }
+  lassign $ends start finish
+
+  # shortest path over the wire's segments
+  set distance [dict create $start 0.0]
+  set previous [dict create]
+  set done [dict create]
+  while {1} {
+    set node ""
+    dict for {candidate value} $distance {
+      if {![dict exists $done $candidate] && ($node eq "" || $value < [dict get $distance $node])} {
+        set node $candidate
+      }
+    }
+    if {$node eq "" || $node eq $finish} {
+      break
+    }
+    dict set done $node 1
+    lassign [split $node ,] x y
+    foreach next [dict get $edges $node] {
+      lassign [split $next ,] nx ny
+      set value [expr {[dict get $distance $node] + (abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+      if {![dict exists $distance $next] || $value < [dict get $distance $next]} {
+        dict set distance $next $value
+        dict set previous $next $node
+      }
+    }
+  }
+  if {![dict exists $distance $finish]} {
+    return {}
+  }
+  set path {}
+  for {set node $finish} {1} {set node [dict get $previous $node]} {
+    lassign [split $node ,] x y
+    set path [linsert $path 0 [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    if {$node eq $start} {
+      break
+    }
+  }
+  return $path
+}
+
+# Macros and hard blockages, grown by a row, where no repeater can stand
+proc split_obstacles {} {
+  global block dbu
+  set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  return [lmap box $boxes {list [expr {[$box xMin] / double($dbu) - $row}] [expr {[$box yMin] / double($dbu) - $row}] \
+    [expr {[$box xMax] / double($dbu) + $row}] [expr {[$box yMax] / double($dbu) + $row}]}]
+}
+
+# The feed is cut by a repeater of its load's master at the free point
+# nearest the middle of its routed wire, or its driver is sized,
+# whichever advances the pins more. A cut on the straight line would land
+# inside the column, and both halves would then go round it. The cut's
+# step is the model's, since the new nets hold no parasitics, and the
+# resize's the timer's on the kept parasitics.
+proc feed_move {iterms offset} {
+  global sizes slew_limit min_gain macro_window light_delay round added touched
+  set feed [macro_feed $iterms]
+  if {$feed eq ""} {
+    return "none, no single-load buffer above within the branch bar and no feed to cut"
+  }
+  lassign $feed net driver output input wire
+  set load [$input getInst]
+  set master [[$load getMaster] getName]
+  set moves {}
+  set path [routed_path $net [iterm_center $output] [iterm_center $input]]
+  if {[llength $path] < 2} {
+    set path [list [iterm_center $output] [iterm_center $input]]
+  }
+  set point [feed_split_point $path [split_obstacles]]
+  if {$point ne "" && [dict exists $light_delay $master]} {
+    lassign $point x y first second
+    lappend moves [list split [feed_split_step $wire $first $second [dict get $light_delay $master]] [list $x $y $first $second]]
+  }
+  set start [point_arrival [lindex $iterms 0]]
+  set current [[$driver getMaster] getName]
+  set slew_before [max_load_slew $driver]
+  foreach candidate [lrange $sizes [expr {[lsearch $sizes $current] + 1}] end] {
+    $driver swapMaster [[ord::get_db] findMaster $candidate]
+    set step [expr {[point_arrival [lindex $iterms 0]] - $start}]
+    set slew [max_load_slew $driver]
+    $driver swapMaster [[ord::get_db] findMaster $current]
+    if {$slew <= max($slew_limit, $slew_before)} {
+      lappend moves [list resize $step $candidate]
+    }
+  }
+  set best [feed_choice $offset [lindex $macro_window 1] $min_gain $moves]
+  set text [format "%s %.3f ns wire from %s" [$net getName] $wire [$driver getName]]
+  if {$best eq ""} {
+    return "none, no cut or resize of $text with enough gain"
+  }
+  lassign $best kind step detail
+  if {$kind eq "resize"} {
+    apply_resize [list $driver $detail]
+    return [format "resize %s %s -> %s on %s (%+.3f ns)" [$driver getName] $current $detail $text $step]
+  }
+  lassign $detail x y first second
+  set name bal_${round}_$added
+  set loads [lmap iterm [input_loads $net] {point_pin $iterm}]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $loads \
+    -buffer_name $name -location [list $x $y]]]
+  # insert_buffer appends a number to the name that it is given.
+  $buffer rename $name
+  foreach pin {A X} {
+    set edited [[$buffer findITerm $pin] getNet]
+    $edited setSigType CLOCK
+    dict set touched [$edited getName] 1
+  }
+  incr added
+  netlist_changed
+  return [format "split %s by %s %s at (%.0f, %.0f), %.0f + %.0f um (%+.3f ns)" $text $name $master $x $y $first $second $step]
+}
+
 # Macro clock pins, ahead of their port registers by the offset. A macro
 # outside the window at the slow corner is moved to its middle.
 set macro_groups [dict create]
@@ -1012,7 +1225,7 @@ dict for {group pins} $macro_groups {
     set action "delay [join $names ,] ([format %+.3f [expr {$arrival - $start}]] ns)"
   } else {
     set name [bypass_buffer $iterms]
-    set action [expr {$name eq "" ? "none, no single-load buffer above within the branch bar" : "bypass $name"}]
+    set action [expr {$name eq "" ? [feed_move $iterms $offset] : "bypass $name"}]
   }
   lappend changes [list macro $group [llength $pins] $offset "" "" macro "" $action]
 }

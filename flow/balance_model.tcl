@@ -80,3 +80,81 @@ set ::branch_error 0.020
 proc branch_allowed {length} {
   return [expr {$length <= [wire_bar $::branch_error]}]
 }
+
+# ----------------------------------------------------------------------------
+# Macro feed
+# ----------------------------------------------------------------------------
+
+# Free point of a feed's path, given as a list of points in um from its
+# driver to its load, that lies nearest the path's middle, with the
+# lengths of the two halves along the path. Obstacles are boxes in um
+# (macros and hard blockages, grown by a row). Empty when no point
+# between a tenth and nine tenths of the path is free.
+proc feed_split_point {path obstacles} {
+  set lengths {0.0}
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path [expr {$index - 1}]] xa ya
+    lassign [lindex $path $index] xb yb
+    lappend lengths [expr {[lindex $lengths end] + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  set total [lindex $lengths end]
+  if {$total <= 0.0} {
+    return {}
+  }
+  set best ""
+  for {set step 10} {$step <= 90} {incr step} {
+    set along [expr {$step / 100.0 * $total}]
+    set segment 1
+    while {$segment < [llength $lengths] - 1 && [lindex $lengths $segment] < $along} {
+      incr segment
+    }
+    lassign [lindex $path [expr {$segment - 1}]] xa ya
+    lassign [lindex $path $segment] xb yb
+    set span [expr {[lindex $lengths $segment] - [lindex $lengths [expr {$segment - 1}]]}]
+    set t [expr {$span > 0.0 ? ($along - [lindex $lengths [expr {$segment - 1}]]) / $span : 0.0}]
+    set x [expr {$xa + $t * ($xb - $xa)}]
+    set y [expr {$ya + $t * ($yb - $ya)}]
+    set free 1
+    foreach box $obstacles {
+      lassign $box bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($along - $total / 2.0) < abs([lindex $best 2] - $total / 2.0) - 1e-9)} {
+      set best [list $x $y $along [expr {$total - $along}]]
+    }
+  }
+  return $best
+}
+
+# Step at slow of a repeater that cuts a feed into two halves. The feed's
+# measured wire delay goes with the square of its length, as Elmore's does,
+# so the halves keep the share (a^2 + b^2) / L^2 of it, and the new
+# buffer adds its delay into a light load. The driver's resistance moves
+# from the whole wire to its first half and the new buffer takes the
+# second, so the cell part is otherwise unchanged.
+proc feed_split_step {wire first second buffer_delay} {
+  set length [expr {$first + $second}]
+  set kept [expr {($first * $first + $second * $second) / ($length * $length)}]
+  return [expr {$buffer_delay - $wire * (1.0 - $kept)}]
+}
+
+# Of the candidate moves, each {kind step} with the step at the macro's
+# pins, the one that advances the pins most, by at least the minimum
+# gain, without carrying the offset past the window's top. Empty when
+# none qualifies.
+proc feed_choice {offset high min_gain moves} {
+  set best ""
+  foreach move $moves {
+    lassign $move kind step
+    if {$step > -$min_gain || $offset - $step > $high} {
+      continue
+    }
+    if {$best eq "" || $step < [lindex $best 1]} {
+      set best $move
+    }
+  }
+  return $best
+}

@@ -59,5 +59,61 @@ def test_guard_refuses_a_step_that_overshoots_a_corner():
     assert abs(worst - max(abs(0.116 - 0.15 * 1.2), abs(0.184 - 0.15 * 0.8 * 0.46))) < 1e-9
 
 
+# Run R33's bank 9 feed ran from clkrep_g_bank_9 at (1277, 910) to
+# clktap_g_bank_9 at (1288, 1956), 1,053 um apart across the bank column
+# (banks 3 to 8, x 900 to 1684). No layer crosses the column, so it was
+# routed around its west edge at 2,096 um, took 0.517 ns of wire delay at
+# slow and left the macro 0.700 ns ahead. The path below follows that
+# route's corners. The obstacles are the six macros and the hard
+# blockages of their back gaps, each grown by a row of 3.78 um.
+R33_ROUTE = ("{1277 910} {1277 915} {986 915} {986 958} {885 958} {885 1295} {864 1295} {864 1510} "
+             "{778 1510} {778 1566} {864 1566} {864 1900} {886 1900} {886 1948} {1287 1948} {1287 1956}")
+R33_COLUMN = " ".join(
+    f"{{{900 - 3.78} {bottom - 3.78} {1684 + 3.78} {top + 3.78}}}"
+    for bottom, top in ((978, 1097), (1109, 1228), (1307, 1426), (1438, 1557), (1637, 1755), (1767, 1886),
+                        (1097, 1109), (1426, 1438), (1755, 1767)))
+
+
+def route_length(route):
+    points = [tuple(float(value) for value in point.split()) for point in route.strip("{}").split("} {")]
+    return sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:]))
+
+
+def test_feed_cut_lands_at_the_middle_of_the_routed_wire():
+    x, y, first, second = (float(value) for value in tcl(
+        f"puts [feed_split_point {{{R33_ROUTE}}} {{{R33_COLUMN}}}]"))
+    total = route_length(R33_ROUTE)
+    assert abs(first + second - total) < 1e-6
+    assert abs(first - second) <= 0.02 * total
+    assert x < 900 - 3.78
+
+
+def test_feed_cut_on_a_straight_line_avoids_the_macros():
+    x, y, first, second = (float(value) for value in tcl(
+        f"puts [feed_split_point {{{{1277 910}} {{1288 1956}}}} {{{R33_COLUMN}}}]"))
+    assert 1228 + 3.78 <= y <= 1307 - 3.78 or 1557 + 3.78 <= y <= 1637 - 3.78
+    assert abs(first + second - 1057) < 1e-6
+
+
+def test_feed_cut_fails_where_the_path_is_blocked():
+    assert tcl("puts [llength [feed_split_point {{0 0} {100 0}} {{-10 -10 110 10}}]]") == ["0"]
+
+
+def test_feed_cut_of_run_r33_bank_9_beats_the_resize():
+    x, y, first, second = (float(value) for value in tcl(
+        f"puts [feed_split_point {{{R33_ROUTE}}} {{{R33_COLUMN}}}]"))
+    step = float(tcl(f"puts [feed_split_step 0.517 {first} {second} 0.10]")[0])
+    kept = (first ** 2 + second ** 2) / (first + second) ** 2
+    assert abs(step - (0.10 - 0.517 * (1 - kept))) < 1e-9
+    assert -0.16 < step < -0.15
+    choice = tcl(f"puts [feed_choice 0.700 1.45 0.02 {{{{split {step}}} {{resize -0.05}}}}]")
+    assert choice[0] == "split"
+
+
+def test_feed_choice_keeps_the_window_top_and_the_minimum_gain():
+    assert tcl("puts [feed_choice 1.40 1.45 0.02 {{split -0.14} {resize -0.04}}]") == ["resize", "-0.04"]
+    assert tcl("puts [llength [feed_choice 0.70 1.45 0.02 {{split -0.01} {resize 0.02}}]]") == ["0"]
+
+
 def test_missing_model_fails():
     assert run("source /nonexistent/balance_model.tcl\n").returncode != 0
