@@ -396,16 +396,16 @@ rehang     a cell of the point's branch, from the point's own     the arrival at
            40 ps at most, one branch a net; the candidate with
            the smallest predicted result is taken, the nearer
            one at an equal result
-macro      delay buffers ahead of a macro's clock pins that are   the timer's figure; for a cut, the feed's
-           more than 1.45 ns ahead of its port registers,         wire delay times (1 - (a\ :sup:`2` +
-           aiming at 1.30 ns; for a macro less than 0.85 ns       b\ :sup:`2`) / L\ :sup:`2`) for halves a and
-           ahead, its tap taken out where the cell above lies     b of its routed length L, less the new
-           within the branch bar of its pins, or else its feed    buffer's delay into one nearby pin
-           (the single-load net above its pins with the most
-           wire delay) cut by a buffer of the feed's load
+macro      delay buffers ahead of a macro's clock pins that are   the timer's figure; for a cut, the
+           more than 1.45 ns ahead of its port registers,         feed driver's stage less the feed's wire
+           aiming at 1.30 ns; for a macro less than 0.85 ns       delay times (1 - (a\ :sup:`2` +
+           ahead, its tap taken out where the cell above lies     b\ :sup:`2`) / L\ :sup:`2`) for halves a and
+           within the branch bar of its pins, or else one of      b of its routed length L
+           its feeds (the single-load nets on the chain of
+           buffers above its pins) cut by a buffer of its load's
            master at the middle of its routed wire, or the
-           feed's driver sized, whichever advances it more
-           without passing 1.45 ns
+           feed's driver sized, whichever advances the pins
+           most without passing 1.45 ns
 =========  =====================================================  ===========================================
 
 A macro's feed is cut at its routed middle and not on the straight line,
@@ -417,7 +417,14 @@ edge at the tap left the macro 0.700 ns ahead at slow, where the tree
 stage had estimated 1.310 ns. A cut on the straight line would stand in
 the bank 4 and 5 channel, and both halves would then go round the column.
 The cut is placed on the free point nearest the middle, a row clear of the
-macros and hard blockages.
+macros and hard blockages. Its new buffer adds a stage about as long as
+the feed driver's, whose own stage does not shrink, because the wire's
+resistance already shields it from most of the load. On the trial of run
+R33 the cut gave bank 9's new buffer a 0.272 ns stage against the
+driver's 0.249 ns, and advanced the pins by 0.057, 0.087 and 0.091 ns at
+slow, typical and fast, where a light-load buffer delay had predicted
+0.158 ns at slow. The model, which leaves out the sharper edge at the
+load, now predicts 0.010 ns for that cut, so a resize is taken there.
 
 Each step is scaled by the gain that the judge measured for its move over
 the rounds so far (the median ratio of measured to predicted step, in

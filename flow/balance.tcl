@@ -987,12 +987,12 @@ proc bypass_buffer {iterms} {
   return $name
 }
 
-# Feed of a late macro whose tap stays, the single-load net with the most
-# wire delay on the chain of buffers above its pins. On run R33 bank 9's
-# feed ran 1,053 um from clkrep_g_bank_9 across the bank column to
-# clktap_g_bank_9. No layer crosses the column, so it was routed around
-# the column's west edge at 2,096 um, and took 0.517 ns of wire delay
-# and a 1.01 ns edge at the tap.
+# Feeds of a late macro whose tap stays, the single-load nets on the
+# chain of buffers above its pins. On run R33 bank 9's feed ran 1,053 um
+# from clkrep_g_bank_9 across the bank column to clktap_g_bank_9. No
+# layer crosses the column, so it was routed around the column's west
+# edge at 2,096 um, and took 0.517 ns of wire delay and a 1.01 ns edge at
+# the tap.
 proc wire_loads {net} {
   return [lmap iterm [input_loads $net] {expr {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
 }
@@ -1003,10 +1003,10 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-proc macro_feed {iterms} {
+proc macro_feeds {iterms} {
   global touched
   set load [output_driver [[lindex $iterms 0] getNet]]
-  set feed ""
+  set feeds {}
   for {set level 0} {$level < 4 && $load ne "NULL" && [is_buffer $load]} {incr level} {
     set input [$load findITerm A]
     set net [$input getNet]
@@ -1017,12 +1017,11 @@ proc macro_feed {iterms} {
     }
     set output [output_driver_iterm $driver]
     set wire [expr {[point_arrival $input] - [point_arrival $output]}]
-    if {$feed eq "" || $wire > [lindex $feed 4]} {
-      set feed [list $net $driver $output $input $wire]
-    }
+    set stage [expr {[point_arrival $output] - [point_arrival [$driver findITerm A]]}]
+    lappend feeds [list $net $driver $output $input $wire $stage]
     set load $driver
   }
-  return $feed
+  return $feeds
 }
 
 # Path of a net's routed wire between the points nearest two places, as
@@ -1136,54 +1135,61 @@ proc split_obstacles {} {
     [expr {[$box xMax] / double($dbu) + $row}] [expr {[$box yMax] / double($dbu) + $row}]}]
 }
 
-# The feed is cut by a repeater of its load's master at the free point
-# nearest the middle of its routed wire, or its driver is sized,
-# whichever advances the pins more. A cut on the straight line would land
-# inside the column, and both halves would then go round it. The cut's
-# step is the model's, since the new nets hold no parasitics, and the
-# resize's the timer's on the kept parasitics.
+# A feed is cut by a repeater of its load's master at the free point
+# nearest the middle of its routed wire, or its driver is sized, and the
+# move that advances the pins most is made. A cut on the straight line
+# would land inside the column, and both halves would then go round it.
+# The cut's step is the model's, since the new nets hold no parasitics,
+# with the driver's own stage as the new buffer's delay: on run R33 the
+# cut of bank 9's feed gave its new buffer a 0.272 ns stage against the
+# driver's 0.249 ns. The resize's step is the timer's on the kept
+# parasitics.
 proc feed_move {iterms offset} {
-  global sizes slew_limit min_gain macro_window light_delay round added touched
-  set feed [macro_feed $iterms]
-  if {$feed eq ""} {
-    return "none, no single-load buffer above within the branch bar and no feed to cut"
+  global sizes slew_limit min_gain macro_window round added touched
+  set feeds [macro_feeds $iterms]
+  if {[llength $feeds] == 0} {
+    return "none, no single-load buffer above within the branch bar and no feed"
   }
-  lassign $feed net driver output input wire
-  set load [$input getInst]
-  set master [[$load getMaster] getName]
-  set moves {}
-  set path [routed_path $net [iterm_center $output] [iterm_center $input]]
-  if {[llength $path] < 2} {
-    set path [list [iterm_center $output] [iterm_center $input]]
-  }
-  set point [feed_split_point $path [split_obstacles]]
-  if {$point ne "" && [dict exists $light_delay $master]} {
-    lassign $point x y first second
-    lappend moves [list split [feed_split_step $wire $first $second [dict get $light_delay $master]] [list $x $y $first $second]]
-  }
+  set obstacles [split_obstacles]
   set start [point_arrival [lindex $iterms 0]]
-  set current [[$driver getMaster] getName]
-  set slew_before [max_load_slew $driver]
-  foreach candidate [lrange $sizes [expr {[lsearch $sizes $current] + 1}] end] {
-    $driver swapMaster [[ord::get_db] findMaster $candidate]
-    set step [expr {[point_arrival [lindex $iterms 0]] - $start}]
-    set slew [max_load_slew $driver]
-    $driver swapMaster [[ord::get_db] findMaster $current]
-    if {$slew <= max($slew_limit, $slew_before)} {
-      lappend moves [list resize $step $candidate]
+  set moves {}
+  foreach feed $feeds {
+    lassign $feed net driver output input wire stage
+    set path [routed_path $net [iterm_center $output] [iterm_center $input]]
+    if {[llength $path] < 2} {
+      set path [list [iterm_center $output] [iterm_center $input]]
+    }
+    set point [feed_split_point $path $obstacles]
+    if {$point ne ""} {
+      lappend moves [list split [feed_split_step $wire {*}[lrange $point 2 3] $stage] [list $feed $point]]
+    }
+    set current [[$driver getMaster] getName]
+    set slew_before [max_load_slew $driver]
+    foreach candidate [lrange $sizes [expr {[lsearch $sizes $current] + 1}] end] {
+      $driver swapMaster [[ord::get_db] findMaster $candidate]
+      set step [expr {[point_arrival [lindex $iterms 0]] - $start}]
+      set slew [max_load_slew $driver]
+      $driver swapMaster [[ord::get_db] findMaster $current]
+      if {$slew <= max($slew_limit, $slew_before)} {
+        lappend moves [list resize $step [list $feed $candidate]]
+      }
     }
   }
   set best [feed_choice $offset [lindex $macro_window 1] $min_gain $moves]
-  set text [format "%s %.3f ns wire from %s" [$net getName] $wire [$driver getName]]
   if {$best eq ""} {
-    return "none, no cut or resize of $text with enough gain"
+    return "none, no cut or resize of [join [lmap feed $feeds {[[lindex $feed 0] getName]}] ,] with enough gain"
   }
   lassign $best kind step detail
+  lassign $detail feed target
+  lassign $feed net driver output input wire stage
+  set text [format "%s (%.3f ns wire, %.3f ns stage)" [$net getName] $wire $stage]
   if {$kind eq "resize"} {
-    apply_resize [list $driver $detail]
-    return [format "resize %s %s -> %s on %s (%+.3f ns)" [$driver getName] $current $detail $text $step]
+    set current [[$driver getMaster] getName]
+    apply_resize [list $driver $target]
+    return [format "resize %s %s -> %s on %s (%+.3f ns)" [$driver getName] $current $target $text $step]
   }
-  lassign $detail x y first second
+  lassign $target x y first second
+  set master [[[$input getInst] getMaster] getName]
   set name bal_${round}_$added
   set loads [lmap iterm [input_loads $net] {point_pin $iterm}]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $loads \

@@ -132,9 +132,10 @@ proc feed_split_point {path obstacles} {
 # Step at slow of a repeater that cuts a feed into two halves. The feed's
 # measured wire delay goes with the square of its length, as Elmore's does,
 # so the halves keep the share (a^2 + b^2) / L^2 of it, and the new
-# buffer adds its delay into a light load. The driver's resistance moves
-# from the whole wire to its first half and the new buffer takes the
-# second, so the cell part is otherwise unchanged.
+# buffer adds a stage as long as the driver's own. The driver's stage
+# does not shrink, because the wire's resistance already shields it from
+# most of the load. The sharper edge at the load is left out, so the
+# step errs on the short side.
 proc feed_split_step {wire first second buffer_delay} {
   set length [expr {$first + $second}]
   set kept [expr {($first * $first + $second * $second) / ($length * $length)}]
