@@ -421,10 +421,10 @@ macros and hard blockages. Its new buffer adds a stage about as long as
 the feed driver's, whose own stage does not shrink, because the wire's
 resistance already shields it from most of the load. On the trial of run
 R33 the cut gave bank 9's new buffer a 0.272 ns stage against the
-driver's 0.249 ns, and advanced the pins by 0.057, 0.087 and 0.091 ns at
+driver's 0.229 ns, and advanced the pins by 0.057, 0.087 and 0.091 ns at
 slow, typical and fast, where a light-load buffer delay had predicted
 0.158 ns at slow. The model, which leaves out the sharper edge at the
-load, now predicts 0.010 ns for that cut, so a resize is taken there.
+load, now predicts 0.030 ns for that cut, so a resize is taken there.
 
 Each step is scaled by the gain that the judge measured for its move over
 the rounds so far (the median ratio of measured to predicted step, in

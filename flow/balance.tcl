@@ -1142,7 +1142,7 @@ proc split_obstacles {} {
 # The cut's step is the model's, since the new nets hold no parasitics,
 # with the driver's own stage as the new buffer's delay: on run R33 the
 # cut of bank 9's feed gave its new buffer a 0.272 ns stage against the
-# driver's 0.249 ns. The resize's step is the timer's on the kept
+# driver's 0.229 ns. The resize's step is the timer's on the kept
 # parasitics.
 proc feed_move {iterms offset} {
   global sizes slew_limit min_gain macro_window round added touched

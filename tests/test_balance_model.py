@@ -100,19 +100,20 @@ def test_feed_cut_fails_where_the_path_is_blocked():
 
 
 # The trial of the cut on run R33 put bal_1_63 at the routed middle of
-# bank 9's feed. Its stage took 0.272 ns (the driver's, 0.249 ns, stayed),
+# bank 9's feed. Its stage took 0.272 ns (the driver's, 0.229 ns, stayed),
 # the halves 0.101 and 0.198 ns of wire and the tap 0.114 ns less, so the
 # pins advanced by 0.057 ns. A light-load buffer delay in the model had
-# promised 0.158 ns. With the driver's stage the cut is not worth making,
-# and the resize is taken.
+# promised 0.158 ns. With the driver's stage the cut is predicted at
+# 0.030 ns, and the resize of clkrep_g_bank_9, timed at 0.116 ns on that
+# database, is taken.
 def test_feed_cut_of_run_r33_bank_9_promises_no_more_than_measured():
     x, y, first, second = (float(value) for value in tcl(
         f"puts [feed_split_point {{{R33_ROUTE}}} {{{R33_COLUMN}}}]"))
-    step = float(tcl(f"puts [feed_split_step 0.517 {first} {second} 0.249]")[0])
+    step = float(tcl(f"puts [feed_split_step 0.517 {first} {second} 0.229]")[0])
     kept = (first ** 2 + second ** 2) / (first + second) ** 2
-    assert abs(step - (0.249 - 0.517 * (1 - kept))) < 1e-9
+    assert abs(step - (0.229 - 0.517 * (1 - kept))) < 1e-9
     assert -0.057 <= step < 0.0
-    choice = tcl(f"puts [feed_choice 0.700 1.45 0.02 {{{{split {step}}} {{resize -0.05}}}}]")
+    choice = tcl(f"puts [feed_choice 0.700 1.45 0.02 {{{{split {step}}} {{resize -0.116}}}}]")
     assert choice[0] == "resize"
 
 
