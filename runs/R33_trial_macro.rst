@@ -207,4 +207,4 @@ so it cannot foresee that, and a macro whose feed is already short on
 Metal4 and Metal5 will gain only the predicted step. The judge measures
 no gain for the macro moves, since their rows carry no predicted step.
 The cut is placed on the routed wire, but the legalizer may still move
-it (26 um on trial A).
+it (about 30 um on trial A).
