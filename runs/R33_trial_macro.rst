@@ -192,8 +192,14 @@ Round  Corner  Bank 9 offset    Every macro      Port spread      Setup / hold
 
 The clock report still failed after round 1 on the port register spread
 at every corner (0.237, 0.173 and 0.152 ns against 0.150 ns), and no
-longer on the macros. Round 2 of trial B had not finished when this
-record was written.
+longer on the macros. Round 2 of trial B, which made no macro move,
+widened the spread and was refused, and the stage was stopped there for
+time, so trial B did not reach a passing balance:
+
+.. code-block:: text
+
+   2      8_balance_2     0.240    0.199    0.161    0.971    1.338    0.150   -0.142   -0.027       0  refused, from round 1
+   clock balance: repair round 3 follows from 8_balance_1
 
 6 Weaknesses
 ============
