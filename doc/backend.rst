@@ -396,12 +396,35 @@ rehang     a cell of the point's branch, from the point's own     the arrival at
            40 ps at most, one branch a net; the candidate with
            the smallest predicted result is taken, the nearer
            one at an equal result
-macro      delay buffers ahead of a macro's clock pins that are   the timer's figure
-           more than 1.45 ns ahead of its port registers,
-           aiming at 1.30 ns; for a macro less than 0.85 ns
-           ahead, its tap taken out where the cell above lies
-           within the branch bar of its pins
+macro      delay buffers ahead of a macro's clock pins that are   the timer's figure; for a cut, the
+           more than 1.45 ns ahead of its port registers,         feed driver's stage less the feed's wire
+           aiming at 1.30 ns; for a macro less than 0.85 ns       delay times (1 - (a\ :sup:`2` +
+           ahead, its tap taken out where the cell above lies     b\ :sup:`2`) / L\ :sup:`2`) for halves a and
+           within the branch bar of its pins, or else one of      b of its routed length L
+           its feeds (the single-load nets on the chain of
+           buffers above its pins) cut by a buffer of its load's
+           master at the middle of its routed wire, or the
+           feed's driver sized, whichever advances the pins
+           most without passing 1.45 ns
 =========  =====================================================  ===========================================
+
+A macro's feed is cut at its routed middle and not on the straight line,
+because no layer crosses the bank column. On run R33 the feed of bank 9,
+from ``clkrep_g_bank_9`` in the bank 2 and 3 channel to
+``clktap_g_bank_9`` 1,053 um away, was routed around the column's west
+edge at 2,096 um (0.49 pF), and its 0.517 ns of wire delay and 1.01 ns
+edge at the tap left the macro 0.700 ns ahead at slow, where the tree
+stage had estimated 1.310 ns. A cut on the straight line would stand in
+the bank 4 and 5 channel, and both halves would then go round the column.
+The cut is placed on the free point nearest the middle, a row clear of the
+macros and hard blockages. Its new buffer adds a stage about as long as
+the feed driver's, whose own stage does not shrink, because the wire's
+resistance already shields it from most of the load. On the trial of run
+R33 the cut gave bank 9's new buffer a 0.272 ns stage against the
+driver's 0.229 ns, and advanced the pins by 0.057, 0.087 and 0.091 ns at
+slow, typical and fast, where a light-load buffer delay had predicted
+0.158 ns at slow. The model, which leaves out the sharper edge at the
+load, now predicts 0.030 ns for that cut, so a resize is taken there.
 
 Each step is scaled by the gain that the judge measured for its move over
 the rounds so far (the median ratio of measured to predicted step, in
