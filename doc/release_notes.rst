@@ -46,8 +46,10 @@ Project's checks of run R33                 current density, grid report, timer
                                             netlist, cell origins, views, floorplan:
                                             pass; power table: fails on the
                                             streaming goal
-The kit's extra DRC rules on run R33's GDS  EXTRA_DRC_VERDICT
-``.ci/run``, fresh clone, empty HOME        CI_VERDICT
+The kit's extra DRC rules on run R33's GDS  not finished when these notes were
+                                            written
+``.ci/run``, fresh clone, empty HOME        pass in 840 s at commit 357dd1e (273 own
+                                            tests)
 ==========================================  ============================================
 
 2 Changes since release 1.4

@@ -48,7 +48,7 @@ from the run of its column.
 | ECO timing against sign-off | (project's own) | pass | pass | pass | `make timer-compare` |
 | Electrical | within the limits | 37 of 37 | 37 of 37 | 37 of 37 | signoff `electrical` |
 | Antennas | none | none | none | none | signoff `antenna` |
-| DRC, LVS | clean | pass, pass; the kit's extra rules pass | pass, pass; extra rules pass (2,832 s) | pass, pass; EXTRA_DRC | signoff `drc`, `lvs` |
+| DRC, LVS | clean | pass, pass; the kit's extra rules pass | pass, pass; extra rules pass (2,832 s) | pass, pass; the extra rules had not finished at this commit | signoff `drc`, `lvs` |
 | Routing | no marker, open or short | pass; top layer counts the bond pads (tool item) | same | same | signoff `routing` |
 | Core supply pads feeding the core ring | five VDD and five VSS | 9 of 10 (`pad_vss_w0` through the pad ring only) | 9 of 10 | 10 of 10 | power grid stage, `make floorplan-check` |
 | Static IR drop at peak power | at most 1.6% | 0.746% VSS, bank 4 BIST | 0.720% VSS, bank 4 BIST | 0.644% VSS, bank 4 BIST | stand-in, `make grid-report` |
@@ -56,7 +56,7 @@ from the run of its column.
 | Gate-level bench on both netlists | all pass | 18 of 18 on the stand-in | 18 of 18 on the stand-in | 24 of 24 items on the stand-in | stand-in, signoff `gatesim` |
 | Memory BIST over SPI, final netlist | every macro, fault seen | 11 of 11, fault caught | 11 of 11, fault caught | 11 of 11, fault caught | `make bist-netlist` |
 | Scan shift, four-state reset | every chain; no unknown | 8 of 8, 6,595 flops; pass | 8 of 8, 6,612 flops; pass | 8 of 8, 6,702 flops; pass | `scripts/scan_shift.py`, `scripts/reset_x.py` |
-| Scan capture through the clock gates | fails with a gate tied open, passes as built | 6,595 registers, no mismatch (could not fail) | 6,612 registers, no mismatch; fails with three gates tied high | CAPTURE_ROW | `make capture-check` |
+| Scan capture through the clock gates | fails with a gate tied open, passes as built | 6,595 registers, no mismatch (could not fail) | 6,612 registers, no mismatch; fails with three gates tied high | 6,702 registers, no mismatch; the two gates tied high show nothing on this netlist, so the failing case was not shown | `make capture-check` |
 | Placed cells | about 31,000 | 41,689 | 43,355 (28,282 logic, 47 clock balance cells) | 43,809 (28,628 logic, 76 clock balance cells) | signoff `placement`, `make cell-origin` |
 | Core power, streaming | at most 33.0 mW (power recovery) | 35.72 mW (missed) | 32.46 mW (met) | **33.32 mW (missed)** | stand-in `goals`, `make power-table` |
 | Clock tree power, streaming | (reported) | 19.88 mW | 18.64 mW (balance taps 6.37 mW) | 19.50 mW (balance taps 7.04 mW) | `make power-table` |
@@ -142,8 +142,8 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI; the two lockstep runs fail on release 1.5's intended changes) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 462 s at commit e2f3d39 (258 own tests
-passed), and in 660 s at commit 57f6ba9 beside run R32's balance. The build folder `build/` holds every
+with an empty HOME it passed in 840 s at commit 357dd1e (273 own tests
+passed). The build folder `build/` holds every
 generated file and is never committed.
 
 ## Documents
