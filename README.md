@@ -36,7 +36,7 @@ from the run of its column.
 |---|---|---|---|---|---|
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, four tool rows | `SIGNOFF OPEN`, four tool rows; `--release` fails on those four only | `SIGNOFF OPEN`, four tool rows (24 passed) | `signoff run` |
 | Read throughput, both channels | at least 87.0 MB/s | 87.72 MB/s | 87.72 MB/s | 87.43 MB/s | signoff `bench`, `goals` |
-| Every die served, exact turnaround and poll interval, link reset frame order | interface specification 3.8, 5.2, 5.4, 8.3, 11 | not met (not checked) | not met (not checked) | met: runs `starve`, `turnaround`, `linkreset`, per-die check in `workload`, Icarus grant check, completion queue unit test | signoff `bench`, `make test` |
+| Every die served, exact turnaround and poll interval, link reset frame order | interface specification 3.8, 5.2, 5.4, 8.3, 11 | not checked | not met: the new checks fail on release 1.4's RTL | met: runs `starve`, `turnaround`, `linkreset`, per-die check in `workload`, Icarus grant check, completion queue unit test | signoff `bench`, `make test` |
 | Die area | at most 6,682,225 um2 | 6,682,225 um2 | same | same | signoff `goals` |
 | Bench on the RTL, coverage, mutants | all pass; 90% lines and branches; 26 of 30, 14 of 20 | 14 of 14, pass | 14 of 14; 99.7% and 98.5%; 28 of 30 and 18 of 20 | 17 of 17 items (12 runs); pass; 26 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` |
 | Surviving mutants | caught or proved | 4 proved equivalent at their outputs | same RTL (proofs of run R30) | 5 proved, 1 caught by the completion queue unit test (not by the bench) | `make mutant-proofs`, `make cpl-queue` |
