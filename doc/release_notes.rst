@@ -46,8 +46,8 @@ Project's checks of run R33                 current density, grid report, timer
                                             netlist, cell origins, views, floorplan:
                                             pass; power table: fails on the
                                             streaming goal
-The kit's extra DRC rules on run R33's GDS  not finished when these notes were
-                                            written
+The kit's extra DRC rules on run R33's GDS  pass in 4,022 s, no marker outside the
+                                            black boxes
 ``.ci/run``, fresh clone, empty HOME        pass in 840 s at commit 357dd1e (273 own
                                             tests)
 ==========================================  ============================================

@@ -220,6 +220,8 @@ Sign-off (DRC 2,048)            about 2,300
 
 ``signoff run --release`` and ``make clock-agreement`` were not run on
 this run, and no tied gate showed the capture check's failing case
-(section 6). The kit's extra DRC rules were started on the final GDS at
-22:12 UTC in a run of their own and had not finished when this record
-was written.
+(section 6). The kit's extra DRC rules ran on the final GDS in a run of
+their own (a copy of the configuration with ``extra_rules = true`` and
+``--only drc``, 2 jobs, beside the sign-off run) and passed in 4,022 s,
+with the 994 markers where a bond pad meets its I/O cell inside black
+boxes not counted, as on runs R25 to R32.

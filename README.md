@@ -48,7 +48,7 @@ from the run of its column.
 | ECO timing against sign-off | (project's own) | pass | pass | pass | `make timer-compare` |
 | Electrical | within the limits | 37 of 37 | 37 of 37 | 37 of 37 | signoff `electrical` |
 | Antennas | none | none | none | none | signoff `antenna` |
-| DRC, LVS | clean | pass, pass; the kit's extra rules pass | pass, pass; extra rules pass (2,832 s) | pass, pass; the extra rules had not finished at this commit | signoff `drc`, `lvs` |
+| DRC, LVS | clean | pass, pass; the kit's extra rules pass | pass, pass; extra rules pass (2,832 s) | pass, pass; extra rules pass (4,022 s) | signoff `drc`, `lvs` |
 | Routing | no marker, open or short | pass; top layer counts the bond pads (tool item) | same | same | signoff `routing` |
 | Core supply pads feeding the core ring | five VDD and five VSS | 9 of 10 (`pad_vss_w0` through the pad ring only) | 9 of 10 | 10 of 10 | power grid stage, `make floorplan-check` |
 | Static IR drop at peak power | at most 1.6% | 0.746% VSS, bank 4 BIST | 0.720% VSS, bank 4 BIST | 0.644% VSS, bank 4 BIST | stand-in, `make grid-report` |
