@@ -215,8 +215,8 @@ ECO, one round                  343
 Sign-off (DRC 2,048)            about 2,300
 ==============================  ========
 
-8 Not run
-=========
+8 Extra DRC and what was not run
+================================
 
 ``signoff run --release`` and ``make clock-agreement`` were not run on
 this run, and no tied gate showed the capture check's failing case
