@@ -48,7 +48,7 @@ Project's checks of run R33                 current density, grid report, timer
                                             streaming goal
 The kit's extra DRC rules on run R33's GDS  pass in 4,022 s, no marker outside the
                                             black boxes
-``.ci/run``, fresh clone, empty HOME        pass in 840 s at commit 357dd1e (273 own
+``.ci/run``, fresh clone, empty HOME        pass in 833 s at commit 15bf46e (278 own
                                             tests)
 ==========================================  ============================================
 

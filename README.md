@@ -142,8 +142,9 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI; the two lockstep runs fail on release 1.5's intended changes) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 840 s at commit 357dd1e (273 own tests
-passed). The build folder `build/` holds every
+with an empty HOME it passed in 833 s at commit 15bf46e (278 own tests
+passed), and in 840 s at commit 357dd1e before the balance's macro step
+was merged. The build folder `build/` holds every
 generated file and is never committed.
 
 ## Documents
