@@ -42,6 +42,9 @@ module chan_phy
   logic [7:0] idle_next;
   logic [7:0] select_cycles;
   logic [7:0] select_counted;
+  logic [7:0] select_gap_held;
+  logic [7:0] select_gap_now;
+  logic       select_start;
   logic       ce_match;
   logic       ce_switch;
   logic       park;
@@ -54,11 +57,15 @@ module chan_phy
   assign ce_match = (ce_select == cycle_ce);
 
   // The gap is counted from the end of the previous bus cycle and the
-  // select gap from the CE# change, which both run at once.
+  // select gap from the CE# change, which both run at once. The select gap
+  // is taken when CE# changes, so a T_CS written later applies to the next
+  // change and not to the gap in progress.
   assign select_counted = ce_match ? select_cycles : 8'd0;
+  assign select_gap_now = ce_match ? select_gap_held : cycle_select_gap;
   assign cycle_ready    = cycle_valid && boundary && (idle_cycles >= cycle_gap) &&
-                          (select_counted >= cycle_select_gap);
+                          (select_counted >= select_gap_now);
   assign ce_switch    = cycle_valid && boundary && !ce_match && !cycle_ready;
+  assign select_start = ce_switch || (cycle_ready && !ce_match);
   assign park         = !cycle_valid && boundary && (cycle_ce == 4'd0);
   assign idle_next    = (idle_cycles == 8'hFF) ? idle_cycles : idle_cycles + 8'd1;
 
@@ -122,10 +129,18 @@ module chan_phy
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_cycles <= 8'hFF;
-    end else if (ce_switch || (cycle_ready && !ce_match)) begin
+    end else if (select_start) begin
       select_cycles <= 8'd1;
     end else if (select_cycles != 8'hFF) begin
       select_cycles <= select_cycles + 8'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_gap_held <= 8'd0;
+    end else if (select_start) begin
+      select_gap_held <= cycle_select_gap;
     end
   end
 

@@ -139,6 +139,7 @@ module chan_sched
   action_e     busy_action   [4];
   cpl_code_e   die_code      [4];
   logic [15:0] poll_timer    [4];
+  logic [7:0]  poll_cs       [4];
   logic [23:0] timeout_timer [4];
   logic [3:0]  reset_due;
   logic [3:0]  unsure;
@@ -158,6 +159,7 @@ module chan_sched
   logic [3:0]  cyc_ce;
   logic [7:0]  cyc_gap;
   logic [7:0]  select_gap;
+  logic [7:0]  poll_select_gap;
 
   logic [1:0]  ready_order [4];
   logic [2:0]  ready_count;
@@ -185,7 +187,7 @@ module chan_sched
   assign cycle_ce    = (phase == SEQ_PARKED) ? 4'd0 : cyc_ce;
   assign cycle_gap   = cyc_gap;
   assign data_take   = cycle_ready && (cyc_kind == BUS_WRITE);
-  assign cycle_select_gap = select_gap;
+  assign cycle_select_gap = poll_select_gap;
 
   // --------------------------------------------------------------------------
   // Candidates
@@ -939,9 +941,15 @@ module chan_sched
   // A due poll reaches the bus T_CS + 2 cycles later when the bus is free
   // (the choice, the CE# fall and T_CS), so the timer is shortened by that
   // much to start the next 70h exactly T_POLL cycles after the last one.
+  // The T_CS so subtracted is kept for each die, and the poll's CE# gap is
+  // at least that long, so a T_CS lowered between two polls cannot bring
+  // the next 70h ahead of T_POLL. The phy takes the gap when CE# changes.
   logic [15:0] poll_lead;
   logic [15:0] poll_load;
   logic        poll_load_zero;
+
+  assign poll_select_gap = ((action == ACT_POLL) && (poll_cs[action_die] > select_gap))
+                         ? poll_cs[action_die] : select_gap;
 
   assign poll_lead = 16'(timing.t_cs) + 16'd2;
 
@@ -997,13 +1005,16 @@ module chan_sched
       if (!rst_n) begin
         poll_timer[d] <= 16'd0;
         poll_due[d]   <= 1'b1;
+        poll_cs[d]    <= 8'd0;
       end else begin
         if (confirm_now && (action_die == 2'(DIE))) begin
           poll_timer[d] <= wb_load;
           poll_due[d]   <= 1'b0;
+          poll_cs[d]    <= 8'd0;
         end else if (poll_command && (action_die == 2'(DIE))) begin
           poll_timer[d] <= poll_load;
           poll_due[d]   <= poll_load_zero;
+          poll_cs[d]    <= select_gap;
         end else if (!poll_due[d]) begin
           poll_timer[d] <= poll_timer[d] - 16'd1;
           poll_due[d]   <= (poll_timer[d] == 16'd1);

@@ -148,7 +148,9 @@ module cpl_queue
   count_t        reject_count;
   credit_count_t pending_credits;
   logic          credit_entry_held;
-  logic          link_entry_held;
+  logic [1:0]    link_entries;
+  logic [2:0]    link_owed;
+  logic          link_room;
   logic          link_entry_due;
   logic          link_reset_seen;
   logic          link_frame_armed;
@@ -194,7 +196,7 @@ module cpl_queue
         append_tag   = decode_cpl.tag;
         append_field = decode_cpl.code;
         decode_ready = 1'b1;
-      end else if (link_entry_due) begin
+      end else if (link_entry_due && link_room) begin
         append      = 1'b1;
         append_kind = ENTRY_LINK_RESET;
         link_append = 1'b1;
@@ -674,14 +676,20 @@ module cpl_queue
   assign link_rise        = link_back_reset && link_reset && !link_reset_seen;
   assign link_release     = link_reset_seen && !link_reset;
 
-  // The link reset entry waits at the release for the engine completions
-  // and read pages already offered then, so that their frames go first. A
-  // source counts as ahead until its valid drops, which also covers a
-  // completion that an engine reloads behind the one taken.
+  // Every release owes one link reset entry, also while entries of earlier
+  // link resets are still in the queue. The owed entries wait for the
+  // engine completions and read pages already offered at the latest
+  // release, so that their frames go first. A source counts as ahead until
+  // its valid drops, which also covers a completion that an engine reloads
+  // behind the one taken. The queue holds LINK_ENTRY_MAX link reset entries;
+  // an owed entry beyond them is appended once the oldest has been sent.
+  localparam int LINK_ENTRY_MAX = 2;
+
   assign link_sources    = {page_ready_valid_b, page_ready_valid_a, cpl_valid_b, cpl_valid_a};
-  assign link_start      = link_release && link_frame_armed
-                        && !link_entry_held && !link_entry_due && !link_waiting;
-  assign link_ahead_next = (link_release ? 4'hf : link_ahead) & link_sources;
+  assign link_start      = link_release && link_frame_armed;
+  assign link_ahead_next = (link_start ? 4'hf : link_ahead) & link_sources;
+  assign link_entry_due  = (link_owed != 3'd0) && !link_waiting;
+  assign link_room       = (link_entries != 2'(LINK_ENTRY_MAX));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -694,8 +702,8 @@ module cpl_queue
       reject_count      <= '0;
       pending_credits   <= '0;
       credit_entry_held <= 1'b0;
-      link_entry_held   <= 1'b0;
-      link_entry_due    <= 1'b0;
+      link_entries      <= 2'd0;
+      link_owed         <= 3'd0;
       link_reset_seen   <= 1'b0;
       link_frame_armed  <= 1'b0;
       link_waiting      <= 1'b0;
@@ -758,15 +766,11 @@ module cpl_queue
       end else if (link_release) begin
         link_frame_armed <= 1'b0;
       end
-      link_ahead     <= link_ahead_next;
-      link_waiting   <= (link_waiting || link_start) && (link_ahead_next != 4'd0);
-      link_entry_due <= (link_entry_due && !link_append)
-                     || ((link_waiting || link_start) && (link_ahead_next == 4'd0));
-      if (link_append) begin
-        link_entry_held <= 1'b1;
-      end else if (entry_retire && retire_kind == ENTRY_LINK_RESET) begin
-        link_entry_held <= 1'b0;
-      end
+      link_ahead   <= link_ahead_next;
+      link_waiting <= (link_waiting || link_start) && (link_ahead_next != 4'd0);
+      link_owed    <= link_owed + 3'(link_start) - 3'(link_append);
+      link_entries <= link_entries + 2'(link_append)
+                    - 2'(entry_retire && retire_kind == ENTRY_LINK_RESET);
 
       // Error counts land one cycle after the event, off the append path.
       error_append  <= append && (append_kind == ENTRY_COMPLETION || append_kind == ENTRY_REJECT)
@@ -781,7 +785,7 @@ module cpl_queue
 
   // A link reset frame that is owed but not yet queued keeps the queue busy.
   assign empty = (total_count == '0) && !core_frame_due && (page_stage == 2'd0)
-              && !link_frame_armed && !link_waiting && !link_entry_due;
+              && !link_frame_armed && !link_waiting && (link_owed == 3'd0);
 
   // --------------------------------------------------------------------------
   // Checks
@@ -792,6 +796,12 @@ module cpl_queue
 
   queue_never_full: assert property (@(posedge core_clk) disable iff (!rst_n)
     !(queue_full && decode_valid));
+
+  link_owed_bound: assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(link_start && link_owed == 3'd7));
+
+  link_entries_bound: assert property (@(posedge core_clk) disable iff (!rst_n)
+    link_entries <= 2'(LINK_ENTRY_MAX));
 
   retire_of_built_frame: assert property (@(posedge core_clk) disable iff (!rst_n)
     !retire_event || core_frame_retire || total_count != '0);

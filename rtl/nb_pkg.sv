@@ -29,7 +29,7 @@ package nb_pkg;
   localparam int RX_FIFO_DEPTH     = 32;
   localparam int TX_FIFO_DEPTH     = 32;
   localparam int RX_READY_FREE_MIN = 16;
-  localparam int CPL_DEPTH         = 48;
+  localparam int CPL_DEPTH         = 49;
   localparam int CPL_REJECT_HOLD   = 5;
   localparam int BIST_ENTRY_WAIT   = 32;
 
