@@ -143,11 +143,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 
 # Last timing repair
-# The chain cuts, the last design repair and their reroutes undo part of
-# the setup repair above. On run R33's first global route they took a
-# clock gate's enable, behind a 0.49 pF tag wire, from -0.049 to -0.353 ns
-# at slow, and hold at fast to -0.058 ns. Setup and hold are repaired once
-# more, with no design repair after them.
+# The chain cuts, the last design repair and their reroutes can undo part
+# of the setup and hold repair above, most on long nets into clock gate
+# enables. Setup and hold are repaired once more on the rerouted wires,
+# with no design repair after them.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.15 -verbose
 remove_rebuffer_chains

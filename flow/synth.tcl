@@ -100,8 +100,8 @@ proc infer_clock_gates {} {
 # ============================================================================
 
 # These registers take a new next value every cycle in the RTL, which is
-# nearly always their present one: none changed in more than 0.1% of the
-# streaming window's cycles on the first gated trial. Each gets the load
+# nearly always their present one: timing register copies, slot owners,
+# counts and flags that change a few times in a page transfer. Each gets the load
 # enable "next value differs from the present one", which changes nothing
 # at its output, so that the clock gates below can stop it. The BIST
 # registers at the macros' BIST pins are left out, because they launch into
@@ -109,7 +109,14 @@ proc infer_clock_gates {} {
 set ::change_enable_map [file join [file dirname [file normalize [info script]]] change_enable.v]
 set ::change_enabled {
   u_core.u_slots.slot_state
+  u_core.u_slots.own_chan_a
+  u_core.u_slots.own_chan_b
+  u_core.u_slots.own_host_read
+  u_core.u_slots.own_host_write
   u_core.u_chan_?.u_sched.timeout_load
+  u_core.u_chan_?.u_sched.poll_load
+  u_core.u_chan_?.u_sched.poll_load_zero
+  u_core.u_chan_?.u_sched.select_gap
   u_core.g_queue*.u_queue.count
   u_core.u_cpl.errors
   u_core.u_cpl.*_count

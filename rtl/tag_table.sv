@@ -35,6 +35,15 @@ module tag_table
 
   logic [NUM_TAGS-1:0] slot_valid;
   logic [NUM_TAGS-1:0] row_hit;
+  logic                flags_clk;
+
+  // The busy and slot-valid flags change only on a tag event.
+  clk_gate u_gate_flags (
+    .clk     (core_clk),
+    .enable  (alloc || free || bind_a || bind_b),
+    .scan_en (scan_en),
+    .gclk    (flags_clk)
+  );
 
   for (genvar row = 0; row < NUM_TAGS; row++) begin : g_row
     logic  alloc_here;
@@ -49,7 +58,7 @@ module tag_table
     assign bind_a_here = bind_a && (bind_a_tag == tag_t'(row));
     assign bind_b_here = bind_b && (bind_b_tag == tag_t'(row));
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    always_ff @(posedge flags_clk or negedge rst_n) begin
       if (!rst_n) begin
         busy[row]       <= 1'b0;
         slot_valid[row] <= 1'b0;
