@@ -79,6 +79,7 @@ module chan_engine
   logic [3:0] cycle_ce;
   logic [7:0] cycle_gap;
   logic [7:0] cycle_select_gap;
+  logic       cycle_select_none;
   logic       cycle_ready;
   logic       read_valid;
   logic [7:0] read_byte;
@@ -124,6 +125,7 @@ module chan_engine
     .cycle_ce             (cycle_ce),
     .cycle_gap            (cycle_gap),
     .cycle_select_gap     (cycle_select_gap),
+    .cycle_select_none    (cycle_select_none),
     .cycle_ready          (cycle_ready),
     .read_valid           (read_valid),
     .read_byte            (read_byte),
@@ -146,6 +148,7 @@ module chan_engine
     .cycle_ce         (cycle_ce),
     .cycle_gap        (cycle_gap),
     .cycle_select_gap (cycle_select_gap),
+    .cycle_select_none(cycle_select_none),
     .cycle_ready      (cycle_ready),
     .read_valid       (read_valid),
     .read_byte        (read_byte),

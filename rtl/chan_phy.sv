@@ -14,6 +14,7 @@ module chan_phy
   input  logic [3:0] cycle_ce,
   input  logic [7:0] cycle_gap,
   input  logic [7:0] cycle_select_gap,
+  input  logic       cycle_select_none,
   output logic       cycle_ready,
 
   output logic       read_valid,
@@ -41,9 +42,8 @@ module chan_phy
   logic [7:0] idle_cycles;
   logic [7:0] idle_next;
   logic [7:0] select_cycles;
-  logic [7:0] select_counted;
   logic [7:0] select_gap_held;
-  logic [7:0] select_gap_now;
+  logic       select_done;
   logic       select_start;
   logic       ce_match;
   logic       ce_switch;
@@ -59,11 +59,11 @@ module chan_phy
   // The gap is counted from the end of the previous bus cycle and the
   // select gap from the CE# change, which both run at once. The select gap
   // is taken when CE# changes, so a T_CS written later applies to the next
-  // change and not to the gap in progress.
-  assign select_counted = ce_match ? select_cycles : 8'd0;
-  assign select_gap_now = ce_match ? select_gap_held : cycle_select_gap;
-  assign cycle_ready    = cycle_valid && boundary && (idle_cycles >= cycle_gap) &&
-                          (select_counted >= select_gap_now);
+  // change and not to the gap in progress. A CE# change with no select gap
+  // goes with the strobe, from the scheduler's registered flag, because
+  // the gap value itself is too deep for the RE# register's early clock.
+  assign select_done    = ce_match ? (select_cycles >= select_gap_held) : cycle_select_none;
+  assign cycle_ready    = cycle_valid && boundary && (idle_cycles >= cycle_gap) && select_done;
   assign ce_switch    = cycle_valid && boundary && !ce_match && !cycle_ready;
   assign select_start = ce_switch || (cycle_ready && !ce_match);
   assign park         = !cycle_valid && boundary && (cycle_ce == 4'd0);

@@ -46,6 +46,7 @@ module chan_sched
   output logic [3:0]        cycle_ce,
   output logic [7:0]        cycle_gap,
   output logic [7:0]        cycle_select_gap,
+  output logic              cycle_select_none,
   input  logic              cycle_ready,
   input  logic              read_valid,
   input  logic [7:0]        read_byte,
@@ -160,6 +161,8 @@ module chan_sched
   logic [7:0]  cyc_gap;
   logic [7:0]  select_gap;
   logic [7:0]  poll_select_gap;
+  logic        select_gap_zero;
+  logic [3:0]  poll_cs_zero;
 
   logic [1:0]  ready_order [4];
   logic [2:0]  ready_count;
@@ -187,7 +190,8 @@ module chan_sched
   assign cycle_ce    = (phase == SEQ_PARKED) ? 4'd0 : cyc_ce;
   assign cycle_gap   = cyc_gap;
   assign data_take   = cycle_ready && (cyc_kind == BUS_WRITE);
-  assign cycle_select_gap = poll_select_gap;
+  assign cycle_select_gap  = poll_select_gap;
+  assign cycle_select_none = select_gap_zero && !((action == ACT_POLL) && !poll_cs_zero[action_die]);
 
   // --------------------------------------------------------------------------
   // Candidates
@@ -956,10 +960,12 @@ module chan_sched
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_gap     <= 8'd0;
+      select_gap_zero <= 1'b1;
       poll_load      <= 16'd0;
       poll_load_zero <= 1'b1;
     end else begin
       select_gap     <= timing.t_cs;
+      select_gap_zero <= (timing.t_cs == 8'd0);
       poll_load      <= (timing.t_poll > poll_lead) ? timing.t_poll - poll_lead : 16'd0;
       poll_load_zero <= (timing.t_poll <= poll_lead);
     end
@@ -1006,15 +1012,18 @@ module chan_sched
         poll_timer[d] <= 16'd0;
         poll_due[d]   <= 1'b1;
         poll_cs[d]    <= 8'd0;
+        poll_cs_zero[d] <= 1'b1;
       end else begin
         if (confirm_now && (action_die == 2'(DIE))) begin
           poll_timer[d] <= wb_load;
           poll_due[d]   <= 1'b0;
           poll_cs[d]    <= 8'd0;
+          poll_cs_zero[d] <= 1'b1;
         end else if (poll_command && (action_die == 2'(DIE))) begin
           poll_timer[d] <= poll_load;
           poll_due[d]   <= poll_load_zero;
           poll_cs[d]    <= select_gap;
+          poll_cs_zero[d] <= select_gap_zero;
         end else if (!poll_due[d]) begin
           poll_timer[d] <= poll_timer[d] - 16'd1;
           poll_due[d]   <= (poll_timer[d] == 16'd1);
