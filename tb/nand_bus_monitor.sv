@@ -151,8 +151,42 @@ module nand_bus_monitor (
   // Strobe phases
   // --------------------------------------------------------------------------
 
+  // --------------------------------------------------------------------------
+  // Select gap
+  // --------------------------------------------------------------------------
+
+  // A strobe comes at least T_CS cycles after the CE# fall before it, with
+  // T_CS as it was when CE# fell. A later write must not shorten that gap.
+  logic [3:0] ce_before;
+  real        ce_fall;
+  bit         ce_fresh;
+
+  initial begin
+    ce_before = 4'hF;
+    ce_fall = -1.0e6;
+    ce_fresh = 0;
+  end
+
+  task automatic select_check(real now);
+    select_gap_t sample;
+    int          floor;
+    ce_fresh = 0;
+    floor = t_cs_at(ce_fall);
+    sample.channel = CHANNEL;
+    sample.die = selected_die();
+    sample.ce_fall = ce_fall;
+    sample.cycles = int'((now - ce_fall) / core_period + 0.001);
+    sample.t_cs = floor;
+    if (select_record)
+      select_gaps.push_back(sample);
+    if (judging() && now - ce_fall < floor * core_period - 0.01)
+      bus_fail($sformatf("strobe %0d cycles after CE# fell with T_CS %0d", sample.cycles, floor));
+  endtask
+
   task automatic strobe_fall(bit is_write);
     real now = $realtime;
+    if (ce_fresh)
+      select_check(now);
     if (judging()) begin
       if (!on_core_edge(now))
         bus_fail($sformatf("%s falls off a core clock edge", is_write ? "WE#" : "RE#"));
@@ -218,6 +252,11 @@ module nand_bus_monitor (
 
   always @(ce_n) begin
     other_change("CE#");
+    if ((ce_before & ~ce_n) != 4'h0) begin
+      ce_fall = $realtime;
+      ce_fresh = 1;
+    end
+    ce_before = ce_n;
     if (trace)
       $display("[%12.2f ns] bus %0d CE# %04b", $realtime, CHANNEL, ce_n);
   end

@@ -50,6 +50,8 @@ module spi_master (
         #(HALF);
         bits_in[55 - i] = spi_miso;
         spi_sck = 1;
+        if (i == request.stop_after - 1)
+          spi_final_edge = $realtime;
         #(HALF);
         spi_sck = 0;
       end

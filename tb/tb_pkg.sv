@@ -106,6 +106,25 @@ package tb_pkg;
   int  reg_t_cs  = 8;
   int  reg_t_rhw = 24;
 
+  // T_CS around its last write, for the select gap check
+  int  t_cs_old = 8;
+  int  t_cs_new = 8;
+  real t_cs_write_start = -1.0e6;
+  real t_cs_write_edge = 1.0e12;
+  real spi_final_edge = -1.0e6;
+
+  // Select gaps seen at the pins, kept while select_record is set
+  typedef struct {
+    int          channel;
+    int          die;
+    real         ce_fall;
+    int          cycles;
+    int          t_cs;
+  } select_gap_t;
+
+  bit          select_record = 0;
+  select_gap_t select_gaps[$];
+
   // reset windows, for frames that a reset may cut short
   real reset_from[$];
   real reset_to[$];
@@ -272,7 +291,7 @@ package tb_pkg;
   real      order_floor = 0.0;
   bit       expect_core_frame = 0;
   int       programs_after_release = 0;
-  bit       link_frame_due = 0;
+  int       link_frame_due = 0;
   int       frame_types[$];
 
 
@@ -811,9 +830,10 @@ package tb_pkg;
         end
         8'h85: begin
           link_reset_frames++;
-          if (!link_frame_due)
+          if (link_frame_due == 0)
             fail("link reset frame without a link reset");
-          link_frame_due = 0;
+          else
+            link_frame_due--;
           take_credits(frame[1], "link reset frame");
         end
       endcase
@@ -1019,9 +1039,31 @@ package tb_pkg;
       spi_results.delete(r.ticket);
     endtask
 
+    // The T_CS in force at time t. A write takes effect a few core cycles
+    // after its last SPI edge, so either value is allowed for 200 ns.
+    static function int t_cs_at(real t);
+      real edge_at;
+      edge_at = t_cs_write_edge;
+      if (edge_at > 1.0e11 && spi_final_edge > t_cs_write_start)
+        edge_at = spi_final_edge;
+      if (t < edge_at)
+        return t_cs_old;
+      if (t < edge_at + 200.0)
+        return t_cs_old < t_cs_new ? t_cs_old : t_cs_new;
+      return t_cs_new;
+    endfunction
+
     static task spi_write(int address, logic [31:0] data);
       logic [55:0] unused;
+      if (address == REG_T_CS) begin
+        t_cs_old = t_cs_new;
+        t_cs_new = data[7:0];
+        t_cs_write_start = $realtime;
+        t_cs_write_edge = 1.0e12;
+      end
       spi_transfer({8'h02, 8'(address), data, 8'h00}, 48, -1, unused);
+      if (address == REG_T_CS)
+        t_cs_write_edge = spi_final_edge;
       if (address == REG_T_RHW)
         reg_t_rhw = data;
       if (address == REG_T_CS)
@@ -1047,7 +1089,17 @@ package tb_pkg;
     // A write whose 48th rising edge waits for spi_go, to place a reset
     static task spi_write_held(int address, logic [31:0] data);
       logic [55:0] unused;
+      if (address == REG_T_CS) begin
+        t_cs_old = t_cs_new;
+        t_cs_new = data[7:0];
+        t_cs_write_start = $realtime;
+        t_cs_write_edge = 1.0e12;
+      end
       spi_transfer({8'h02, 8'(address), data, 8'h00}, 48, 47, unused);
+      if (address == REG_T_CS) begin
+        t_cs_write_edge = spi_final_edge;
+        reg_t_cs = data;
+      end
     endtask
 
     static task spi_expect(int address, logic [31:0] mask, logic [31:0] value, string what);
@@ -1131,6 +1183,10 @@ package tb_pkg;
 
   function automatic int cycles_between(real from_t, real to_t);
     return bench::cycles_between(from_t, to_t);
+  endfunction
+
+  function automatic int t_cs_at(real t);
+    return bench::t_cs_at(t);
   endfunction
 
   function automatic void reset_window_open();

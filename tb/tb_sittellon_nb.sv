@@ -318,6 +318,8 @@ module tb_sittellon_nb;
       die_expect_reset[d] = 1;
     reg_t_rhw = 24;
     reg_t_cs = 8;
+    t_cs_old = 8;
+    t_cs_new = 8;
     reg_timeout = '{0, 133334, 1333334, 13333334, 1333334};
     expect_core_frame = 0;
     programs_after_release = 0;
@@ -444,7 +446,7 @@ module tb_sittellon_nb;
     reset_window_open();
     spi_write(REG_CONTROL, CTRL_LINK_RESET | CTRL_WP_N);
     link_reset_hits();
-    link_frame_due = 1;
+    link_frame_due++;
     #(300.0);
     link_in_reset = 1;
     spi_expect(REG_STATUS, 32'h2, 32'h2, "STATUS during a link reset");
@@ -987,9 +989,9 @@ module tb_sittellon_nb;
 
     // ---- credits in every completion queue entry ----------------------------
     // Short programs return their credit and one-byte bad frames return none.
-    // In turn, 48 of them fill every entry of the completion queue once with
-    // a count that differs from the entry before it.
-    for (int i = 0; i < 24; i++) begin
+    // In turn, 50 of them fill each of the 49 entries of the completion queue
+    // at least once with a count that differs from the entry before it.
+    for (int i = 0; i < 25; i++) begin
       void'(send_program(16 + i % 8, i % 8, 24'h0300, 90 + i, 0, 7));
       void'(send_bad('{8'h01}, 0, 1));
       while (rejects.size() > 0)
@@ -1646,6 +1648,88 @@ module tb_sittellon_nb;
       fail($sformatf("die %0d, T_POLL %0d: only %0d poll intervals seen", die, poll, count));
   endtask
 
+  // Polls of die 0, busy with a long erase, under T_POLL 3,000, T_CS 60. T_CS
+  // is lowered to 2 just after one poll's 70h, and no poll interval may fall
+  // short of T_POLL.
+  task automatic poll_across_t_cs();
+    int  id;
+    int  lowered;
+    int  shortest;
+    int  count;
+
+    spi_write(REG_T_POLL, 3000);
+    spi_write(REG_T_CS, 60);
+    die_erase_ns[0] = 200000.0;
+    poll_gaps.delete();
+    id = send_erase(8, 0, 24'h1C00);
+    wait_sent(id);
+    while (poll_gaps.size() == 0)
+      #(100.0);
+    spi_write(REG_T_CS, 2);
+    lowered = poll_gaps.size();
+    note($sformatf("poll interval: T_CS lowered to 2 %0d cycles after a 70h", cycles_between(
+                   poll_gaps[lowered - 1].poll_fall, spi_final_edge)));
+    wait_idle(400000.0, "polls across a lowered T_CS");
+    shortest = 1 << 30;
+    count = 0;
+    foreach (poll_gaps[i])
+      if (poll_gaps[i].die == 0) begin
+        count++;
+        if (poll_gaps[i].cycles < shortest)
+          shortest = poll_gaps[i].cycles;
+        if (poll_gaps[i].cycles < 3000)
+          fail($sformatf("poll interval: polls of die 0 %0d cycles apart with T_POLL 3000 (%s T_CS was lowered)",
+                         poll_gaps[i].cycles, i == lowered ? "just after" : i < lowered ? "before" : "after"));
+      end
+    if (poll_gaps.size() > lowered)
+      note($sformatf("poll interval: %0d cycles across the lowered T_CS, %0d intervals, shortest %0d",
+                     poll_gaps[lowered].cycles, count, shortest));
+    if (count < 4 || poll_gaps.size() <= lowered)
+      fail($sformatf("poll interval: only %0d poll intervals of die 0 seen", count));
+    die_erase_ns[0] = 10000.0;
+  endtask
+
+  // T_CS 250 is lowered to 2 some 108 cycles after CE# falls for a poll of
+  // die 0. The 70h must still come 250 cycles after the CE# fall.
+  task automatic select_gap_across_t_cs();
+    int  id;
+    real fall;
+    int  found;
+
+    spi_write(REG_T_POLL, 3000);
+    spi_write(REG_T_CS, 250);
+    die_erase_ns[0] = 200000.0;
+    poll_gaps.delete();
+    id = send_erase(9, 0, 24'h1C40);
+    wait_sent(id);
+    fork
+      spi_write_held(REG_T_CS, 2);
+    join_none
+    while (poll_gaps.size() == 0 || !spi_waiting)
+      #(100.0);
+    @(negedge cha_ce_n[0]);
+    fall = $realtime;
+    select_gaps.delete();
+    select_record = 1;
+    spi_rise_at = fall + 108.0 * core_period;
+    spi_go = 1;
+    wait_idle(400000.0, "select gap across a lowered T_CS");
+    select_record = 0;
+    found = -1;
+    foreach (select_gaps[i])
+      if (select_gaps[i].channel == 0 && select_gaps[i].ce_fall == fall)
+        found = i;
+    if (found < 0) begin
+      fail("select gap: no strobe after the poll's CE# fall");
+    end else begin
+      note($sformatf("select gap: T_CS 250 lowered to 2 %0d cycles after CE# fell, strobe %0d cycles after it",
+                     cycles_between(fall, spi_final_edge), select_gaps[found].cycles));
+      if (select_gaps[found].cycles < 250)
+        fail($sformatf("select gap: strobe %0d cycles after CE# fell with T_CS 250", select_gaps[found].cycles));
+    end
+    die_erase_ns[0] = 10000.0;
+  endtask
+
   task automatic run_turnaround();
     int rhw_values[6] = '{0, 1, 3, 6, 7, 13};
     int poll_values[3] = '{40, 133, 700};
@@ -1712,6 +1796,12 @@ module tb_sittellon_nb;
       check_poll_gaps(3, poll_values[i]);
       check_poll_gaps(7, poll_values[i]);
     end
+    // ---- poll interval and select gap across a lowered T_CS -----------------
+    poll_across_t_cs();
+    select_gap_across_t_cs();
+    spi_write(REG_T_CS, 2);
+    spi_write(REG_T_POLL, 133);
+
     count_check = 1;
     check_quiet("after the turnaround run");
   endtask
@@ -1786,6 +1876,90 @@ module tb_sittellon_nb;
     void'(send_erase(9, 0, 24'h2600));
     wait_idle(100000.0, {what, ", then an erase"});
     check_quiet(what);
+  endtask
+
+  // Four pages wait through a link reset, and a bad frame decided after the
+  // release queues its completion behind the link reset frame. A second link
+  // reset cuts the first page on the link. Its release sends the four pages
+  // again, the first link reset frame, the completion and then a link reset
+  // frame of its own, since the completion was waiting at that release.
+  task automatic link_reset_twice();
+    int  dies[4] = '{0, 1, 4, 5};
+    int  ids[4];
+    int  mark;
+    int  types[$];
+    int  expected[$];
+    real deadline;
+    bit  confirmed;
+    logic [31:0] received;
+    int  sent_before;
+
+    // FRAMES_RECEIVED counts from the last core reset.
+    spi_read(REG_RECEIVED, received);
+    sent_before = host_frames_sent;
+    foreach (dies[i])
+      die_read_ns[dies[i]] = 4000.0;
+    foreach (dies[i])
+      ids[i] = send_read(12 + i, dies[i], 24'h2800 + i);
+    foreach (ids[i])
+      wait_sent(ids[i]);
+    deadline = $realtime + 20000.0;
+    do begin
+      #(7.5);
+      confirmed = 1;
+      foreach (dies[i])
+        if (die_confirm_time[dies[i]] < commands[ids[i]].sent_start)
+          confirmed = 0;
+    end while (!confirmed && $realtime < deadline);
+    if (!confirmed)
+      fail("second link reset: the reads were not decided");
+
+    // ---- first link reset, the pages end while it is held -------------------
+    link_reset_on();
+    deadline = $realtime + 300000.0;
+    while ((die_pages[0] == 0 || die_pages[1] == 0 || die_pages[4] == 0 || die_pages[5] == 0)
+           && $realtime < deadline)
+      #(500.0);
+    if (die_pages[0] == 0 || die_pages[1] == 0 || die_pages[4] == 0 || die_pages[5] == 0)
+      fail("second link reset: the pages did not end while LINK_RESET was held");
+    #(2000.0);
+    spi_expect(REG_RECEIVED, 32'hFFFFFFFF, received + host_frames_sent - sent_before,
+               "FRAMES_RECEIVED during the first link reset");
+
+    // ---- release, then a bad frame decided at once --------------------------
+    link_in_reset = 0;
+    spi_write(REG_CONTROL, CTRL_WP_N);
+    void'(send_bad('{8'h01}, 0, 1));
+    reset_window_close();
+
+    // ---- second link reset while the first page is on the link --------------
+    deadline = $realtime + 100000.0;
+    while (!(host.rx_bytes.size() > 200 && host.rx_bytes[0] == 8'h81) && $realtime < deadline)
+      #(50.0);
+    if (host.rx_bytes.size() <= 200)
+      fail("second link reset: no read data frame on the link after the first release");
+    mark = frame_types.size();
+    link_reset_on();
+    if (host.rx_bytes.size() != 0 || frame_types.size() != mark)
+      fail("second link reset: the first read data frame ended before the reset");
+    #(5000.0);
+    spi_expect(REG_RECEIVED, 32'hFFFFFFFF, received + host_frames_sent - sent_before,
+               "FRAMES_RECEIVED during the second link reset");
+    link_reset_off();
+    wait_idle(300000.0, "frames after the second link reset");
+    #(20000.0);
+
+    for (int i = mark; i < frame_types.size(); i++)
+      types.push_back(frame_types[i]);
+    expected = '{8'h81, 8'h81, 8'h81, 8'h81, 8'h85, 8'h82, 8'h85};
+    note($sformatf("frames after the second release: %p", types));
+    if (types != expected)
+      fail($sformatf("second link reset: frames after release are %p, expected %p", types, expected));
+    if (link_frame_due != 0)
+      fail($sformatf("second link reset: %0d link reset frames missing", link_frame_due));
+    link_frame_due = 0;
+    count_check = 1;
+    check_quiet("after the second link reset");
   endtask
 
   task automatic run_linkreset();
@@ -1870,6 +2044,9 @@ module tb_sittellon_nb;
                      "link reset set with the core reset");
     control_sequence('{CTRL_CORE_RESET, CTRL_CORE_RESET | CTRL_LINK_RESET, CTRL_LINK_RESET, 0}, 0.0, 1,
                      "link reset set during the core reset");
+
+    // ---- a second release while the first link reset frame waits ------------
+    link_reset_twice();
   endtask
 
   // --------------------------------------------------------------------------
