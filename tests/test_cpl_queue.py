@@ -32,7 +32,8 @@ def test_link_reset_sweep(tmp_path):
 # append stage in that cycle.
 def test_page_taken_with_link_entry_fails(tmp_path):
     lines = open(os.path.join(REPO, "rtl", "cpl_queue.sv")).read().split("\n")
-    branch = [n for n, line in enumerate(lines) if line.strip() == "end else if (link_entry_due) begin"]
+    branch = [n for n, line in enumerate(lines)
+              if line.strip() == "end else if (link_entry_due && link_room) begin"]
     assert len(branch) == 1, "link reset entry branch not found once in cpl_queue.sv"
     mark = branch[0] + 3
     assert lines[mark].strip() == "link_append = 1'b1;", lines[mark]
@@ -46,3 +47,22 @@ def test_page_taken_with_link_entry_fails(tmp_path):
         assert (f"cpl_queue: FAIL page {channel} at R+1, completion A at R+0, B at R+0: read page tag 12 "
                 f"(slot {slot}, offered at R+1) sent 0 times") in result.stdout, result.stdout
     assert "cpl_queue: PASS" not in result.stdout.splitlines()
+
+
+# Release 1.5's rule: a release queues a link reset entry only when no
+# earlier one is held or owed. A second release while the first entry waits
+# then sends no frame of its own.
+def test_link_entry_only_when_none_held_fails(tmp_path):
+    text = open(os.path.join(REPO, "rtl", "cpl_queue.sv")).read()
+    rule = "assign link_start      = link_release && link_frame_armed;"
+    assert text.count(rule) == 1, "link_start not found once in cpl_queue.sv"
+    broken = tmp_path / "cpl_queue.sv"
+    broken.write_text(text.replace(rule, "assign link_start      = link_release && link_frame_armed"
+                                         " && (link_entries == 2'd0) && (link_owed == 3'd0) && !link_waiting;"))
+    result = run_sweep(broken, tmp_path / "build")
+    assert result.returncode != 0, result.stdout
+    for releases in (2, 3):
+        assert f"cpl_queue: FAIL {releases} releases while link reset frames wait: 1 link reset frames for " \
+               f"{releases} releases" in result.stdout, result.stdout
+    assert "cpl_queue: PASS" not in result.stdout.splitlines()
+

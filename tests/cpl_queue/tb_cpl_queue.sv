@@ -307,8 +307,19 @@ module tb_cpl_queue;
 
   int link_set_cycle;
 
+  // further link resets of a case, each from its set cycle to its release
+  int window_set     [$];
+  int window_release [$];
+
+  function automatic bit in_window(int at);
+    foreach (window_set[i])
+      if (at >= window_set[i] && at < window_release[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge core_clk) begin
-    link_reset <= rst_n && cycle + 1 >= link_set_cycle && cycle + 1 < release_cycle;
+    link_reset <= rst_n && ((cycle + 1 >= link_set_cycle && cycle + 1 < release_cycle) || in_window(cycle + 1));
     if (!rst_n) begin
       link_front_reset <= 1'b0;
       link_back_reset  <= 1'b0;
@@ -513,11 +524,64 @@ module tb_cpl_queue;
     int set_at;
     int page_tag;
     int page_slot;
-    int deadline;
-    int quiet;
 
     case_name = $sformatf("page %s at %s, completion A at %s, B at %s", page_channel ? "B" : "A",
                           offset_text(page_offset), offset_text(offset_a), offset_text(offset_b));
+    start_case();
+
+    // traffic
+    start         = cycle;
+    set_at        = start + 600;
+    release_cycle = set_at + 40;
+    page_tag      = 12;
+    page_slot     = page_channel ? int'(SLOT_READ_B1) : int'(SLOT_READ_A1);
+    add_offer(SOURCE_PAGE_A, start + 10, 1, SLOT_READ_A0);
+    add_offer(SOURCE_CPL_A, start + 20, 2, 0);
+    add_offer(SOURCE_CPL_B, start + 24, 3, 0);
+    add_offer(SOURCE_DECODE, start + 30, 4, 0);
+    add_offer(SOURCE_DECODE, set_at + 8, 5, 0);
+    add_offer(SOURCE_CPL_A, release_cycle + offset_a, 10, 0);
+    add_offer(SOURCE_CPL_B, release_cycle + offset_b, 11, 0);
+    add_offer(page_channel ? SOURCE_PAGE_B : SOURCE_PAGE_A, release_cycle + page_offset, page_tag, page_slot);
+
+    link_set_cycle = set_at;
+    while (cycle < release_cycle) @(posedge core_clk);
+    finish_case(release_cycle);
+  endtask
+
+  // Link resets in a row while a read page is sent again. Each release
+  // while an earlier link reset frame still waits, with a completion
+  // queued behind that frame, owes a link reset frame of its own after the
+  // completion. The third release finds two link reset entries queued, the
+  // most the queue holds, so its entry follows once the oldest has been sent.
+  task automatic run_repeat(int releases);
+    int    start;
+    int    at;
+    string order;
+
+    case_name = $sformatf("%0d releases while link reset frames wait", releases);
+    start_case();
+    start          = cycle;
+    link_set_cycle = start + 600;
+    release_cycle  = link_set_cycle + 40;
+    add_offer(SOURCE_PAGE_A, start + 10, 1, SLOT_READ_A0);
+    add_offer(SOURCE_CPL_A, release_cycle + 100, 2, 0);
+    at = release_cycle;
+    for (int k = 1; k < releases; k++) begin
+      window_set.push_back(at + 900);
+      window_release.push_back(at + 940);
+      at += 940;
+      add_offer(k == 1 ? SOURCE_CPL_B : SOURCE_DECODE, at + 100, 2 + k, 0);
+    end
+    while (cycle < at) @(posedge core_clk);
+    finish_case(at);
+    order = "";
+    foreach (received[i])
+      order = {order, $sformatf(" %02h", received[i].kind)};
+    $display("cpl_queue: %0d releases, frames%s", releases, order);
+  endtask
+
+  task automatic start_case();
     case_failures = 0;
 
     // reset
@@ -542,6 +606,8 @@ module tb_cpl_queue;
       pages_released[s] = 0;
     end
     received.delete();
+    window_set.delete();
+    window_release.delete();
     frames_count = 0;
     host_errors  = 0;
     write_errors = 0;
@@ -550,27 +616,14 @@ module tb_cpl_queue;
     rst_n     = 1'b1;
     sys_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
+  endtask
 
-    // traffic
-    start         = cycle;
-    set_at        = start + 600;
-    release_cycle = set_at + 40;
-    page_tag      = 12;
-    page_slot     = page_channel ? int'(SLOT_READ_B1) : int'(SLOT_READ_A1);
-    add_offer(SOURCE_PAGE_A, start + 10, 1, SLOT_READ_A0);
-    add_offer(SOURCE_CPL_A, start + 20, 2, 0);
-    add_offer(SOURCE_CPL_B, start + 24, 3, 0);
-    add_offer(SOURCE_DECODE, start + 30, 4, 0);
-    add_offer(SOURCE_DECODE, set_at + 8, 5, 0);
-    add_offer(SOURCE_CPL_A, release_cycle + offset_a, 10, 0);
-    add_offer(SOURCE_CPL_B, release_cycle + offset_b, 11, 0);
-    add_offer(page_channel ? SOURCE_PAGE_B : SOURCE_PAGE_A, release_cycle + page_offset, page_tag, page_slot);
+  // Wait for every frame and an idle queue, then check the case.
+  task automatic finish_case(int last_release);
+    int deadline;
+    int quiet;
 
-    link_set_cycle = set_at;
-    while (cycle < release_cycle) @(posedge core_clk);
-
-    // wait for every frame and an idle queue
-    deadline = release_cycle + 30000;
+    deadline = last_release + 30000;
     quiet    = 0;
     while (cycle < deadline && quiet < 200) begin
       @(posedge core_clk);
@@ -600,6 +653,8 @@ module tb_cpl_queue;
     int link_position;
     int last_time;
     int last_tag;
+    int releases [$];
+    int link_positions [$];
 
     if (host_errors != 0) begin
       fail($sformatf("%0d host errors, last: %s", host_errors, host_error));
@@ -615,6 +670,7 @@ module tb_cpl_queue;
       case (frame.kind)
         TX_LINK_RESET: begin
           link_position = (link_position < 0) ? i : link_position;
+          link_positions.push_back(i);
           if (frame.credits != 0) begin
             fail($sformatf("link reset frame carries %0d credits", frame.credits));
           end
@@ -639,13 +695,12 @@ module tb_cpl_queue;
       endcase
     end
 
-    if (link_position < 0) begin
-      fail("no link reset frame");
-    end
-    foreach (received[i]) begin
-      if (received[i].kind == TX_LINK_RESET && i != link_position) begin
-        fail($sformatf("second link reset frame at position %0d", i));
-      end
+    // one link reset frame per release
+    releases.push_back(release_cycle);
+    foreach (window_release[k])
+      releases.push_back(window_release[k]);
+    if (link_positions.size() != releases.size()) begin
+      fail($sformatf("%0d link reset frames for %0d releases", link_positions.size(), releases.size()));
     end
 
     // every event sent, freed and released exactly once
@@ -676,13 +731,15 @@ module tb_cpl_queue;
       end
     end
 
-    // events up to the release ahead of the link reset frame
-    foreach (received[i]) begin
-      int t = received[i].tag;
-      if (received[i].kind != TX_LINK_RESET && t >= 0 && t < NUM_TAGS && expected_kind[t] != KIND_NONE
-          && offer_cycle[t] <= release_cycle && link_position >= 0 && i > link_position) begin
-        fail($sformatf("tag %0d offered at %s sent after the link reset frame", t,
-                       offset_text(offer_cycle[t] - release_cycle)));
+    // events up to each release ahead of that release's link reset frame
+    foreach (releases[k]) begin
+      foreach (received[i]) begin
+        int t = received[i].tag;
+        if (received[i].kind != TX_LINK_RESET && t >= 0 && t < NUM_TAGS && expected_kind[t] != KIND_NONE
+            && offer_cycle[t] <= releases[k] && k < link_positions.size() && i > link_positions[k]) begin
+          fail($sformatf("tag %0d offered at %s sent after link reset frame %0d", t,
+                         offset_text(offer_cycle[t] - release_cycle), k + 1));
+        end
       end
     end
 
@@ -736,7 +793,7 @@ module tb_cpl_queue;
     if ($value$plusargs("channel=%d", first_channel)) begin
       last_channel = first_channel;
     end
-    cases_planned = (last_channel - first_channel + 1) * (LAST_OFFSET - FIRST_OFFSET + 1) ** 3;
+    cases_planned = (last_channel - first_channel + 1) * (LAST_OFFSET - FIRST_OFFSET + 1) ** 3 + 2;
 
     for (int channel = first_channel; channel <= last_channel; channel++) begin
       for (int page = FIRST_OFFSET; page <= LAST_OFFSET; page++) begin
@@ -747,6 +804,12 @@ module tb_cpl_queue;
           end
         end
       end
+    end
+
+    // link resets in a row
+    for (int releases = 2; releases <= 3; releases++) begin
+      run_repeat(releases);
+      cases++;
     end
 
     $finish;
