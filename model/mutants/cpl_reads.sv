@@ -131,8 +131,8 @@ module cpl_reads (
 
   assign write_sum      = {1'b0, read_index} + {1'b0, total_count};
   assign build_sum      = {1'b0, read_index} + {1'b0, built_count};
-  assign write_expected = write_sum >= 7'd48 ? write_sum[5:0] - 6'd48 : write_sum[5:0];
-  assign build_expected = build_sum >= 7'd48 ? build_sum[5:0] - 6'd48 : build_sum[5:0];
+  assign write_expected = write_sum >= 7'd49 ? write_sum[5:0] - 6'd49 : write_sum[5:0];
+  assign build_expected = build_sum >= 7'd49 ? build_sum[5:0] - 6'd49 : build_sum[5:0];
 
   // ---- clock and input timing ----
   logic started;
@@ -158,7 +158,7 @@ module cpl_reads (
     end
 
     // The completion reserve keeps the queue from filling.
-    assume (total_count != 6'd48);
+    assume (total_count != 6'd49);
 
     // A frame is counted sent after its last byte, which the builder wrote,
     // and a link reset, which empties the transmit path, lasts far longer
@@ -166,8 +166,8 @@ module cpl_reads (
     assume (!retire_event || link_back_reset || built_count != 6'd0 || (core_frame_due && core_frame_built));
 
     if (rst_n) begin
-      assert (write_index < 6'd48 && read_index < 6'd48 && build_index < 6'd48);
-      assert (total_count < 6'd48);
+      assert (write_index < 6'd49 && read_index < 6'd49 && build_index < 6'd49);
+      assert (total_count < 6'd49);
       assert (write_index == write_expected);
       assert (build_index == build_expected);
       assert (built_count <= total_count);

@@ -70,7 +70,7 @@ MUTANTS = {
     },
     "tag-row": {
         "what": "CLK inverted at the clock gate of tag row 28",
-        "edits": [("rtl/tag_table.sv", 71, ".clk     (core_clk),",
+        "edits": [("rtl/tag_table.sv", 80, ".clk     (core_clk),",
                    ".clk     (row == 28 ? !core_clk : core_clk),")],
         "modules": ["tag_table"],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/tag_table.sv"],
@@ -79,7 +79,7 @@ MUTANTS = {
     # Control: a visible change in the same miter, which must fail.
     "tag-row-control": {
         "what": "every tag row loaded at every edge (control, must fail)",
-        "edits": [("rtl/tag_table.sv", 72, ".enable  (bind_a_here || bind_b_here),", ".enable  (1'b1),")],
+        "edits": [("rtl/tag_table.sv", 81, ".enable  (bind_a_here || bind_b_here),", ".enable  (1'b1),")],
         "modules": ["tag_table"],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/tag_table.sv"],
         "miter": "tag_row.sv",
@@ -96,7 +96,7 @@ MUTANTS = {
     # Control: a retire on an empty queue, which must fail.
     "94-control": {
         "what": "retire taken on an empty queue (control, must fail)",
-        "edits": [("rtl/cpl_queue.sv", 357,
+        "edits": [("rtl/cpl_queue.sv", 359,
                    "assign entry_retire = retire_event && !core_frame_retire && (total_count != '0);",
                    "assign entry_retire = retire_event && !core_frame_retire;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/sync_2ff.sv"],
@@ -141,7 +141,7 @@ MUTANTS = {
     # Control: the park left again at once, which must fail.
     "7-control": {
         "what": "parked phase left for idle at the next edge (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 427, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
+        "edits": [("rtl/chan_sched.sv", 429, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv"],
         "miter": "park_hold.sv",
         "expose": ["chan_sched/phase", "chan_sched/take"],
@@ -162,7 +162,7 @@ MUTANTS = {
     # Control: the open flag no longer follows a counting timer, which must fail.
     "18-control": {
         "what": "poll gate closed while its timer counts (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 983, "poll_open <= !poll_due[d] || poll_set ||",
+        "edits": [("rtl/chan_sched.sv", 991, "poll_open <= !poll_due[d] || poll_set ||",
                    "poll_open <= poll_set ||")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_engine.sv"],
         "miter": "poll_gate.sv",
