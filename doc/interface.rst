@@ -373,9 +373,14 @@ is made only while credits are waiting and carries at least one.
 Completion and read data frames leave in the order in which their events
 occur. The event is the header decision for a rejected frame, the end of the
 data phase for a page read, and the reading of the final status for other
-commands. Events in the same core cycle leave in a free order. The place of a
-credit frame is given in section 3.7, and that of the reset frames in
-sections 8.2 and 8.3.
+commands. With the timing registers at the dies' values or above (section
+6), events less than 9 core cycles apart can leave in either order, because
+the completion queue takes one event per cycle in a fixed priority.
+The commands that a failed recovery completes together (section 5.6) are
+handed to the queue one at a time, at least four core cycles apart, so an
+event during that hand-over can also leave ahead of the later ones. The
+place of a credit frame is given in section 3.7, and that of the reset
+frames in sections 8.2 and 8.3.
 
 Read pages therefore leave in order of die readiness across dies and in
 queue order within a die. Each read data frame carries the tag that the tag
@@ -488,8 +493,9 @@ full (03h).
 4.6 Completion reserve
 ----------------------
 
-The completion queue holds 48 entries: one per busy tag (32), up to 13
-rejects, and one each for a credit, core reset and link reset frame. When 5
+The completion queue holds 49 entries: one per busy tag (32), up to 13
+rejects, one credit entry, two link reset entries and one spare. The core
+reset frame is sent before any entry and takes none. When 5
 or more reject entries are waiting, hrx_ready is driven low until fewer
 remain. At most 8 further frames can reach the header decision before the
 host stops, so the queue never fills and the decision never stalls. The
@@ -969,7 +975,10 @@ or the last core reset, not counting those found not taken at an earlier
 link reset, beyond that count, in the order sent, were not taken. Their tags
 are free and the credits that they spent return to the host's own count.
 After release the bridge sends a link reset frame, after every frame
-already waiting, read data frames included.
+already waiting, read data frames included. Each release sends its own link
+reset frame, also while that of an earlier link reset still waits. At most
+two link reset frames wait at a time, and a third one waits until the
+oldest has been sent, while frames of later events may pass it.
 
 A core reset asserted while a link reset is in progress cancels its link
 reset frame, and only the core reset frame is sent. The link reset frame is
@@ -1058,8 +1067,8 @@ resource.
    * - Requests to the spare RAM in one cycle
      - Round-robin among host write, host read, channel A and channel B.
        Each waits at most three cycles.
-   * - Completion events in one cycle
-     - They enter the completion queue in a free order.
+   * - Completion events less than 9 core cycles apart
+     - Their frames leave in either order (section 3.8).
    * - Credit freed while a frame carrying credits is in flight
      - It goes in a later completion, link reset or credit frame
        (section 3.7).
@@ -1082,7 +1091,9 @@ resource.
    * - SPI access to 40h or above during a core reset
      - Dropped.
    * - Timing register written during a command
-     - The new value applies to the next gap or command.
+     - The new value applies to the next gap or command. T_CS applies from
+       the next CE# change, and a poll of a busy die still starts T_POLL
+       cycles after its previous poll or later when T_CS is raised.
    * - CORE_RESET written during a bus cycle
      - The cycle is finished and CE# rises at a boundary before the reset.
 

@@ -227,9 +227,10 @@ data and one for the read data of each register group, enabled by a write
 and by a read capture, so four per bank port and two in the spare port),
 the die queue entries (one per entry, enabled by its write), the completion
 queue entries (two per entry, one enabled by the append and one by the
-fixing of the credits at the first build), the tag rows (slot number only,
-one per row, enabled by bind) and the entries of both host FIFOs (one per
-entry, enabled by its write).
+fixing of the credits at the first build), the tag rows (the slot number of
+each row, enabled by its bind, and one gate for all busy and slot-valid
+flags, enabled by any alloc, free or bind) and the entries of both host
+FIFOs (one per entry, enabled by its write).
 
 Synthesis adds further gates from the register enables of the RTL
 (specification, section 8.1). Every set of two or more core_clk registers
@@ -477,11 +478,13 @@ later. It captures DQ on the falling edge 26.25 ns after the RE# launch and
 retimes it on the next rising edge. CE# changes only at a boundary. It takes
 a new nonzero cycle_ce in the first boundary cycle in which that cycle is
 offered, so that T_CS runs before the strobe falls, or the two change
-together when cycle_select_gap is zero. The two gaps run at the same time,
-so T_RHW after a read is always counted from the end of the RE# cycle, also
-when the die changes. CLE, ALE and dq_oe are cleared at the first boundary
-that starts no new bus cycle, which is the end of their own bus cycle when a
-gap follows. Every CE# rises at a boundary with cycle_valid low and cycle_ce
+together when cycle_select_gap is zero. cycle_select_gap is taken into a
+register when CE# changes and the select gap is held to that value, so a
+T_CS written during a gap applies from the next CE# change. The two gaps
+run at the same time, so T_RHW after a read is always counted from the end
+of the RE# cycle, also when the die changes. CLE, ALE and dq_oe are cleared
+at the first boundary that starts no new bus cycle, which is the end of
+their own bus cycle when a gap follows. Every CE# rises at a boundary with cycle_valid low and cycle_ce
 zero. The falling-edge capture flops are scan flops on the inverted clock and
 are placed last in their chain.
 
@@ -492,7 +495,11 @@ starts. Commands and polls each rotate from the die that last won its kind,
 so a die waits for at most three others. The poll timer is loaded at the 70h
 cycle of each poll with T_POLL less T_CS + 2 (the choice, the CE# fall and
 T_CS), so that on a free bus the next 70h starts exactly T_POLL cycles after
-the previous one.
+the previous one. The T_CS subtracted there is kept for the die (poll_cs),
+and the select gap of its next poll is the larger of that value and T_CS at
+the CE# change. A T_CS lowered between two polls therefore leaves the
+interval at T_POLL, and a raised one lengthens it by the rise. The first
+poll after a confirm byte uses T_CS alone.
 
 After a status byte chan_sched keeps cycle_ce while the die's completion is
 taken and popped, and an action that it then chooses for the same die keeps
@@ -959,7 +966,11 @@ u_slots holds slot_state_e for the ten slots and is the only writer of it.
 4.3 tag_table
 -------------
 
-u_tags holds per row a busy bit, a slot-valid bit and a slot number.
+u_tags holds per row a busy bit, a slot-valid bit and a slot number. The
+busy and slot-valid flags of all rows are clocked by one gate
+(u_gate_flags), which opens in the cycles of a tag event (alloc, free,
+bind_a or bind_b), and the slot number of a row by a gate of its own that
+opens on a bind to that row.
 
 .. list-table::
    :header-rows: 1
@@ -1002,7 +1013,7 @@ u_tags holds per row a busy bit, a slot-valid bit and a slot number.
 4.4 cpl_queue
 -------------
 
-u_cpl keeps the 48-entry completion queue in event order, builds transmit
+u_cpl keeps the 49-entry completion queue in event order, builds transmit
 frames into u_tx_fifo and retires them on frames_sent_gray. One event is
 appended per cycle, in the priority decoder, link reset entry, engine A,
 engine B, read page, credit entry. Each entry holds its kind
@@ -1011,12 +1022,34 @@ its frame carries, which are fixed when the frame is first built. A read
 page is appended two cycles after its hand-off is seen: match_slot is
 loaded with the page's slot, and the entry takes match_tag, which stays
 right because the row keeps its slot-valid bit until the frame has been
-sent. A retire pointer, a build pointer and a write pointer walk the queue.
-A link reset sets the build pointer back to the retire pointer. Its link
-reset entry is appended after the release of LINK_RESET, once every engine
-completion and read page offered at the release has been appended, and is
-not appended when CORE_RESET was written while LINK_RESET was already set.
-After a core reset the queue is empty and the builder sends the core reset
+sent.
+
+The fixed priority lets a later event pass an earlier one by a few cycles
+(interface specification, section 3.8). A read page waits longest. It is
+appended two cycles after its hand-off, and later while the decoder, a
+link reset entry or an engine appends. Header decisions are at least three
+cycles apart. With the timing registers at the dies' values or above, the
+status reads of one channel are more than ten cycles apart, so each engine
+offers one new completion at most in that time. Link reset entries are
+appended at least three cycles apart, because each waits for a release or
+for the frame of an older one to be sent. At most seven appends (three
+from the decoder, two link reset entries and one from each engine) can
+therefore hold the page, which is appended within nine cycles of its
+hand-off, and an event offered up to eight cycles after it can go first. A
+failed recovery completes its die's queued commands through the done,
+completion and pop states, one every four cycles or more.
+
+A retire pointer, a build pointer and a write pointer walk the queue.
+A link reset sets the build pointer back to the retire pointer. Every
+release of LINK_RESET owes one link reset entry (link_owed), also while
+entries of earlier link resets are still queued. The owed entries are
+appended once every engine completion and read page offered at the latest
+release has been appended. None is owed when CORE_RESET was written while
+LINK_RESET was already set. The queue holds at most two link reset entries
+(LINK_ENTRY_MAX, counted in link_entries), and an owed entry beyond them is
+appended once the oldest has been sent, so engine completions and read
+pages can pass it meanwhile. An assertion checks that at most seven
+entries are owed. After a core reset the queue is empty and the builder sends the core reset
 frame before any entry. A credit entry is appended
 when credits are waiting and nothing else is left to build. The ERRORS
 counts are raised one cycle after the append or time-out pulse that they

@@ -318,7 +318,7 @@ M12   not stated, internal                        Header decisions are at least 
                                                   apart, and the busy bit and queue full are seen
                                                   two cycles after a decision. host_credits is
                                                   written at the decision edge
-M13   4.6 (48 entries, hold at 5 rejects)         cpl_queue (CPL_DEPTH, reject_hold, decode_ready)
+M13   4.6 (49 entries, hold at 5 rejects)         cpl_queue (CPL_DEPTH, reject_hold, decode_ready)
 ====  ==========================================  ==================================================
 
 For M1 the specification keeps the link reset frame at two bytes. A host

@@ -291,8 +291,8 @@ where a run sets its own.
      - Tag in use, bad die, four kinds of bad frame. Eight rejected programs
        in a row (bad die, too short, too long) and normal traffic after them.
        Then 24 pairs of a 7-byte program and a one-byte bad frame, whose
-       completions carry a returned credit and none in turn, through all 48
-       entries of the completion queue. 24 one-byte bad frames back to back
+       completions carry a returned credit and none in turn, through 48 of
+       the 49 entries of the completion queue. 24 one-byte bad frames back to back
        while a read page holds the transmit link, the host taking edges 2
        and 4 after each fall of hrx_ready: the rejections sent and not yet
        answered once the host has stopped may not exceed 13 (completion
@@ -592,7 +592,7 @@ gatesim check) showed register values from before the reset on the channel
 pins for a moment, and the die models took them for a read cycle. Commit
 f3b9d93 makes the bist run print the window of its first BIST, which a power
 run of the BIST workload uses. Commit 8ccff36 adds the link resets at page
-ends to the resets run and the fill of all 48 completion entries to the
+ends to the resets run and the fill of 48 completion entries to the
 errors run (section 4). Commit e466f6a makes a die drive only when CE# is
 still low at tRLOH. From random start values (gatesim's second seed) the
 chip's CE# and RE# registers of channel A started low and the asynchronous
@@ -679,7 +679,7 @@ unused reads. All four were redrawn. The counts are given below.
 
 Mutant 112 (control), the compare of the credits gate of entry 33
 inverted, is caught by the errors run, in which 24 pairs of a 7-byte
-program and a one-byte bad frame fill all 48 completion entries with
+program and a one-byte bad frame fill 48 completion entries with
 alternating credit counts.
 
 Six mutants survive the bench. Five of them change no value at the pins
@@ -738,10 +738,10 @@ below with the condition each rests on.
        write_index is 13. tag_free_tag, read_release_slot and hr_slot also
        read it, but nb_core and bank_xbar use them only with tag_free,
        read_release and hr_req
-     - The queue never holds 48 entries (completion reserve, measured at
-       12 rejections waiting at most in the errors run), and a retire comes
-       only for a built frame or during a link reset. PASS (k-induction,
-       12 steps, 3 s)
+     - The queue is never full (completion reserve, measured at 12
+       rejections waiting at most in the errors run), and a retire comes
+       only for a built frame or during a link reset. PASS on the 48-entry
+       queue of release 1.5 (k-induction, 12 steps, 3 s)
    * - 110, ``chan_engine.sv:367``, program_claim inverted for words_held
        of channel A (control)
      - ``drain_words``: in the frozen chan_engine, with its scheduler and

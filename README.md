@@ -120,10 +120,9 @@ Open:
 - weaknesses: the schedulers' worst paths (poll timers and die states of
   channel A) needed the detailed route to start at -0.040 ns at global
   route; an erase beside streaming reads waits for up to one page per bus
-  step (72.8 us for a 10 us erase); frames of events up to 3 cycles apart
-  can leave out of event order by the fixed append priority; the change
-  enables' compare trees are not observable by scan (R61); the balance's
-  predicted shift misses the measured one by up to 0.2 ns on a move.
+  step (72.8 us for a 10 us erase); the change enables' compare trees are
+  not observable by scan (R61); the balance's predicted shift misses the
+  measured one by up to 0.2 ns on a move.
 
 ## Building and testing
 
