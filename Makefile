@@ -116,5 +116,18 @@ standin: $(BUILD)/$(DESIGN)/final.odb
 -include tests/lockstep/lockstep.mk
 -include tests/formal/formal.mk
 
+# ----------------------------------------------------------------------------
+# Generated documents
+# ----------------------------------------------------------------------------
+
+# Scan chain table of the integration notes, from the stitching's listing
+SCAN_CHAINS_LISTING ?= $(BUILD)/$(DESIGN)/scan_chains.txt
+SCAN_CHAINS_RUN     ?=
+
+.PHONY: scan-chains
+scan-chains:
+	/usr/bin/python3 scripts/scan_chains.py $(SCAN_CHAINS_LISTING) --run "$(SCAN_CHAINS_RUN)" \
+	  --output doc/scan_chains.rst
+
 clean:
 	rm -rf $(BUILD)/*
