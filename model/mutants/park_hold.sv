@@ -65,6 +65,7 @@ module park_hold (
     .cycle_ce             (),
     .cycle_gap            (),
     .cycle_select_gap     (),
+    .cycle_select_none    (),
     .cycle_ready          (cycle_ready),
     .read_valid           (read_valid),
     .read_byte            (read_byte),

@@ -13,6 +13,7 @@ module phy_ahead
   input  logic [3:0] cycle_ce,
   input  logic [7:0] cycle_gap,
   input  logic [7:0] cycle_select_gap,
+  input  logic       cycle_select_none,
   input  logic [7:0] dq_in
 );
 
