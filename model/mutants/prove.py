@@ -120,7 +120,7 @@ MUTANTS = {
     # Control: words_held left at one by the reset, which must fail.
     "110-control": {
         "what": "words_held reset to one (control, must fail)",
-        "edits": [("rtl/chan_engine.sv", 334, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
+        "edits": [("rtl/chan_engine.sv", 337, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv"],
         "miter": "drain_words.sv",
         "expose": DRAIN_WIRES + SCHEDULER_WIRES,
@@ -141,7 +141,7 @@ MUTANTS = {
     # Control: the park left again at once, which must fail.
     "7-control": {
         "what": "parked phase left for idle at the next edge (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 429, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
+        "edits": [("rtl/chan_sched.sv", 433, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv"],
         "miter": "park_hold.sv",
         "expose": ["chan_sched/phase", "chan_sched/take"],
@@ -162,7 +162,7 @@ MUTANTS = {
     # Control: the open flag no longer follows a counting timer, which must fail.
     "18-control": {
         "what": "poll gate closed while its timer counts (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 991, "poll_open <= !poll_due[d] || poll_set ||",
+        "edits": [("rtl/chan_sched.sv", 997, "poll_open <= !poll_due[d] || poll_set ||",
                    "poll_open <= poll_set ||")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_engine.sv"],
         "miter": "poll_gate.sv",
