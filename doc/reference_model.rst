@@ -32,7 +32,7 @@ error classes are listed below.
      - Raised when
    * - ``InvariantError``
      - A slot has two owners, a slot matches two tag rows, a busy tag has no
-       command or two, credits leak, or the completion queue passes 48
+       command or two, credits leak, or the completion queue passes 49
        entries
    * - ``ProtocolError``
      - An event is impossible in the current state, for example a die event
@@ -273,5 +273,9 @@ are listed below.
    * - 25_link_reset_twice_around_core
      - CONTROL written 02h, 03h, 01h, 03h, 02h, 00h, with one link reset
        frame after the core reset frame
+   * - 26_link_reset_released_twice
+     - Four read pages wait through a link reset, a bad frame's completion
+       is queued behind the link reset frame, and a second link reset
+       sends its own link reset frame after that completion
 
 Run them with ``/usr/bin/python3 -m pytest -q tests``.

@@ -227,6 +227,11 @@ test_mode, where htx_clk carries core_clk. The assertions are listed below.
        9 cycles (c + 5) and the end of the T_RHW and T_CS gaps, when no other
        bus cycle comes between
      - Status turnaround
+   * - The first WE# or RE# fall after a CE# fall comes at least T_CS
+       cycles after it, with the T_CS in force at that CE# fall. Within
+       200 ns after the last SPI edge of a T_CS write either value is
+       accepted
+     - T_CS applies from the next CE# change
    * - In test_mode every CE#, WE# and RE# is high and nand_wp_n is low
      - Test-mode pin forcing
    * - While rst_n is low or CORE_RESET is set, hrx_ready and htx_valid are
@@ -290,9 +295,9 @@ where a run sets its own.
    * - errors
      - Tag in use, bad die, four kinds of bad frame. Eight rejected programs
        in a row (bad die, too short, too long) and normal traffic after them.
-       Then 24 pairs of a 7-byte program and a one-byte bad frame, whose
-       completions carry a returned credit and none in turn, through 48 of
-       the 49 entries of the completion queue. 24 one-byte bad frames back to back
+       Then 25 pairs of a 7-byte program and a one-byte bad frame, whose
+       completions carry a returned credit and none in turn, through all 49
+       entries of the completion queue. 24 one-byte bad frames back to back
        while a read page holds the transmit link, the host taking edges 2
        and 4 after each fall of hrx_ready: the rejections sent and not yet
        answered once the host has stopped may not exceed 13 (completion
@@ -371,9 +376,13 @@ where a run sets its own.
        00h by E + 7 or E + 3 + T_RHW. The bus monitor holds tRHW to the
        register where it is below the dies' 100 ns. Then polls of one busy
        die on each channel must be exactly T_POLL apart, for T_POLL 40, 133
-       and 700
-     - 5.1, 5.2, 5.4, 6
-     - none
+       and 700. Then die 0 is kept busy by a long erase under T_POLL 3,000.
+       With T_CS 60 lowered to 2 at 653 cycles after a 70h, no two 70h of
+       the die may be less than 3,000 cycles apart. With T_CS 250 lowered
+       to 2 at 108 cycles after the CE# fall of a poll, that poll's 70h
+       must start 250 cycles after the fall
+     - 5.1, 5.2, 5.4, 6, 11
+     - R105
    * - linkreset
      - Reads on dies 1 and 6 (4 us) and an erase on die 3 (20 us), with
        LINK_RESET set while all three are busy and held until both pages
@@ -383,9 +392,15 @@ where a run sets its own.
        an idle link, CONTROL is written LINK_RESET, both resets,
        LINK_RESET and 0, twice, which must send the core reset frame alone.
        LINK_RESET set with CORE_RESET or during it and cleared in a later
-       write must send the core reset frame and then the link reset frame
+       write must send the core reset frame and then the link reset frame.
+       Last, reads on dies 0, 1, 4 and 5 (tags 12 to 15) end their data
+       phases during a link reset. After its release a one-byte bad frame
+       is queued behind the link reset frame, and a second link reset cuts
+       the first read data frame. After the second release the frames must
+       be four read data frames, the link reset frame, the completion of
+       the bad frame and a second link reset frame, and nothing more
      - 3.8, 8.3, 11
-     - none
+     - R104
 
 4.1 Protocol cases
 ------------------
@@ -512,14 +527,48 @@ cases per channel. Each case must meet the checks below.
 - No FIFO write is made while it is full, and no frame pauses on the link.
 - The queue is empty within 30,000 cycles of R.
 
-The sweep passes on the RTL of commit fea8858 (2,000 cases in two
-processes, 34 s including the Verilator build, 68 s for both tests of the
-pytest file). Mutant survivor 2 of section 5.3 fails
-in exactly one case per channel, "page A at R+1, completion A at R+0, B at
-R+0: read page tag 12 (slot 1, offered at R+1) sent 0 times", and the same
-for page B in slot 3. A control copy in which the link reset entry does
-not wait for the sources (link_ahead_next tied to zero) fails in 230 cases
-per channel with events offered at or before R sent after the link reset
+Two cases of link resets in a row follow the sweep in each process. A read
+page on channel A is cut by a link reset, and a completion offered 100
+cycles after the release is queued behind the link reset frame. A second
+link reset is set 900 cycles after the release and held for 40 cycles,
+while the page is sent again and that link reset frame still waits, and
+another completion is offered 100 cycles after its release. The second
+case adds a third link reset in the same way, with a completion from the
+decoder. Each release must give a link reset frame of its own, after every
+event offered up to that release. The frame types sent are given below,
+with those of release 1.5's cpl_queue, which sends one link reset frame
+for two or three releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Releases
+     - Frames sent
+     - Release 1.5
+   * - 2
+     - 81h 85h 82h 85h 82h
+     - 81h 85h 82h 82h
+   * - 3
+     - 81h 85h 82h 85h 82h 82h 85h
+     - 81h 85h 82h 82h 82h
+
+The third release finds two link reset entries in the queue, the most it
+holds, so its entry is appended once the oldest has been sent, and the
+completion offered after that release goes ahead of its link reset frame
+(interface specification, section 8.3).
+
+On the RTL of commit be24abb both processes pass, each with 1,002 of
+1,002 cases run, no check failed and a largest overtake of 3 cycles. A
+copy with release 1.5's rule, in which a release starts a link reset
+entry only when none is held or owed, fails both cases with "1 link reset
+frames for 2 releases" and the same for 3. Mutant survivor 2 of section
+5.3 fails with "page A at R+1, completion A at R+0, B at R+0: read page tag
+12 (slot 1, offered at R+1) sent 0 times", and the same for page B in slot
+3. On the RTL of commit fea8858 that was the only failing case of each
+channel. A control copy in which the link reset entry does not wait for
+the sources (link_ahead_next tied to zero) failed there in 230 cases per
+channel with events offered at or before R sent after the link reset
 frame. The check fails when Verilator is missing, and the mutant copy must
 fail with the line above.
 
@@ -584,6 +633,11 @@ in that run, beside ten other jobs, which is over the 40 s for all runs
 that sign-off's guide asks for. Run alone with four jobs they took 28 to
 36 s. Wall times depend on the load of the machine and compare only
 within one run.
+
+On the RTL of release 1.6 (commit be24abb), with the cases added to the
+turnaround and linkreset runs, sign-off's bench check passes its 17 items
+with all twelve runs, in 55 s of wall time under load, again over the
+guide's 40 s.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
@@ -650,6 +704,9 @@ constant functions or in code that constants switch off are not counted.
      - 98.39 %
      - 90 %
 
+On the RTL of release 1.6 the coverage check passes its 3 items, with
+99.707 % of lines and 98.262 % of branches reached.
+
 5.3 Mutants
 -----------
 
@@ -678,9 +735,10 @@ unused reads. All four were redrawn. The counts are given below.
      - 14
 
 Mutant 112 (control), the compare of the credits gate of entry 33
-inverted, is caught by the errors run, in which 24 pairs of a 7-byte
-program and a one-byte bad frame fill 48 completion entries with
-alternating credit counts.
+inverted, is caught by the errors run, in which pairs of a 7-byte program
+and a one-byte bad frame fill every completion entry with alternating
+credit counts (24 pairs for the 48 entries of release 1.5, 25 pairs for
+the 49 entries now).
 
 Six mutants survive the bench. Five of them change no value at the pins
 and have a formal proof in ``model/mutants/``, run with ``python3
@@ -694,7 +752,8 @@ build. A proof that times out or ends undecided is a failure. Three of the
 proofs were written for earlier draws and cover the new survivors under
 their new numbers, because each mutant is the same change on a moved line
 (12 is now 11, 93 is now 94, and 109 is now 110). The proofs are listed
-below with the condition each rests on.
+below with the condition each rests on, and each mutant with its line in
+the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +762,7 @@ below with the condition each rests on.
    * - Survivor
      - Proof
      - Conditions and result
-   * - 7, ``chan_sched.sv:311``, bit 1 of poll_last cleared at the park of
+   * - 7, ``chan_sched.sv:317``, bit 1 of poll_last cleared at the park of
        channel B's scheduler
      - ``park_hold``: in the frozen chan_sched, a parked scheduler stays
        parked until its next reset and never takes an action. poll_last is
@@ -729,7 +788,7 @@ below with the condition each rests on.
        command of die 3, or a timer that counts). The mutant clocks both
        registers at every edge, so they take the same values
      - None on the inputs. PASS (k-induction, 16 steps, 3 s)
-   * - 94, ``cpl_queue.sv:252``, completion entry 13 loaded whenever the
+   * - 94, ``cpl_queue.sv:254``, completion entry 13 loaded whenever the
        write pointer is on it (control)
      - ``cpl_reads``: in the frozen cpl_queue, while write_index is 13, no
        retire reads entry 13, no frame starts on it and no frame header or
@@ -738,11 +797,12 @@ below with the condition each rests on.
        write_index is 13. tag_free_tag, read_release_slot and hr_slot also
        read it, but nb_core and bank_xbar use them only with tag_free,
        read_release and hr_req
-     - The queue is never full (completion reserve, measured at 12
-       rejections waiting at most in the errors run), and a retire comes
-       only for a built frame or during a link reset. PASS on the 48-entry
-       queue of release 1.5 (k-induction, 12 steps, 3 s)
-   * - 110, ``chan_engine.sv:367``, program_claim inverted for words_held
+     - The queue never holds 49 entries (completion reserve, measured at
+       12 rejections waiting at most in the errors run), and a retire
+       comes only for a built frame or during a link reset. PASS
+       (k-induction, 12 steps, 3 s). The miter of release 1.5, which takes
+       48 entries, ends UNKNOWN on the present RTL
+   * - 110, ``chan_engine.sv:370``, program_claim inverted for words_held
        of channel A (control)
      - ``drain_words``: in the frozen chan_engine, with its scheduler and
        phy, words_held is zero whenever draining is low. Seven drain
@@ -759,9 +819,10 @@ control 94 retires an entry from an empty queue and control 110 resets
 words_held to one. All five give FAIL with a trace. ``prove.py`` also
 keeps ``tag_row``, the proof of an earlier draw's mutant (CLK inverted at
 the clock gate of tag row 28), which the present RTL no longer draws. It
-passes and its control fails. The twelve runs take 40 s on one thread.
+passes and its control fails. On the RTL of commit be24abb the six
+proofs pass and the six controls fail, in 40 s on one thread.
 
-Survivor 2 (``cpl_queue.sv:197``, page_taken set when the link reset entry
+Survivor 2 (``cpl_queue.sv:199``, page_taken set when the link reset entry
 is appended) has no proof and changes values at the pins. It is caught by
 the unit test of section 4.4, not by the bench, as listed below.
 
@@ -772,7 +833,7 @@ the unit test of section 4.4, not by the bench, as listed below.
    * - Survivor
      - Test
      - Conditions and result
-   * - 2, ``cpl_queue.sv:197``, bit 0 of the constant that the link reset
+   * - 2, ``cpl_queue.sv:199``, bit 0 of the constant that the link reset
        entry branch gives page_taken inverted
      - The link reset entry is appended only after the release of
        LINK_RESET, once every completion and read page offered at the
@@ -780,9 +841,9 @@ the unit test of section 4.4, not by the bench, as listed below.
        append stage in the cycle in which the entry is appended. Its
        hand-off is taken, but no entry is written. Both engines offering a
        completion at R and a page ready at R + 1 give that alignment
-     - cpl_queue alone, in the sweep of section 4.4. FAIL in 2 of 2,000
-       cases: "read page tag 12 (slot 1, offered at R+1) sent 0 times" for
-       page A, and slot 3 for page B. Sign-off's mutant check runs only the
+     - cpl_queue alone, in the sweep of section 4.4. FAIL with "read page
+       tag 12 (slot 1, offered at R+1) sent 0 times" for page A, and slot 3
+       for page B. Sign-off's mutant check runs only the
        bench and still counts it as a survivor
 
 5.4 Checks seen to fail
@@ -843,6 +904,36 @@ of the workload run and the Icarus grant check fail on the RTL of release
    * - linkreset
      - "frames after release are '{'h85, 'h81, 'h81, 'h82}", and "link reset frame
        without a link reset" after the core reset inside a link reset
+
+The cases added for release 1.6 fail on the RTL of release 1.5 and pass
+on that of commit be24abb, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Release 1.5
+     - Commit be24abb
+   * - linkreset, second link reset
+     - The frames match up to the completion of the bad frame (82h, tag
+       0, code 08h), and no link reset frame follows it
+     - The first read data frame (tag 12) is cut after 688 of its 2,114
+       bytes. After the second release come four read data frames in full
+       (tags 12, 14, 13 and 15, from dies 0, 4, 1 and 5), 85h, the 82h
+       and a second 85h, and nothing more
+   * - turnaround, T_CS 60 lowered to 2 between two polls (T_POLL 3,000)
+     - Polls 2,942 cycles apart
+     - 9 intervals, the shortest 3,000 cycles
+   * - turnaround, T_CS 250 lowered to 2 in the select gap
+     - Strobe 113 cycles after CE# fell
+     - Strobe 250 cycles after CE# fell
+   * - ``make cpl-queue``, link resets in a row
+     - One link reset frame for two or for three releases (section 4.4)
+     - Both cases pass
+
+The poll intervals of the turnaround run at T_POLL 40, 133 and 700 stay
+exact on commit be24abb.
 
 The mutant proofs were seen to fail through their controls (section 5.3).
 The two sections added in commit 8ccff36 were seen to fail in the earlier
@@ -1405,7 +1496,10 @@ runs beside it), and ``make lockstep-handoff`` fails at 55 ns on
 stay as they are, as listed misses of release 1.5, with no reference of
 release 1.5 in their place. ``make formal-phy-ahead`` and ``make
 formal-gate-open`` pass on that commit, each with its bad copy refuted.
-``make rtl-equiv`` was not run on release 1.5.
+``make rtl-equiv`` was not run on release 1.5. On the RTL of commit
+be24abb, with the phy's new ``cycle_select_none`` port in the harness
+(commit 0e6a61b), ``make formal-phy-ahead`` and ``make formal-gate-open``
+pass, each with its bad copy refuted.
 
 In the two proofs the module's own assertions on its environment are left
 out, because the inputs are free, and ``formal-gate-open`` models each gate
@@ -1442,6 +1536,24 @@ rising edge there, which changes nothing for a free input.
 - The tag rows and program slots that the runs reach were not probed with
   this bench. All runs together receive 41 read pages, so not every one of
   the 64 pairs of tag and channel can be bound by a read page.
+- The event order window of interface specification section 3.8 (events
+  less than 9 core cycles apart may leave in either order) is derived by
+  hand from the append priority (microarchitecture document, section 4.4).
+  The unit test of section 4.4 measures overtakes of 3 cycles at most and
+  the bench's scoreboard allows 40 ns, but the 9-cycle bound is not
+  proved.
+- The select gap check of the bus monitor accepts either T_CS value at a
+  CE# fall within 200 ns after the last SPI edge of a T_CS write, because
+  the bench does not know the core cycle in which the write takes effect.
+  A gap that begins in that window is judged only against the smaller
+  value.
+- Model case 26 (two link reset releases) passes, but the reference model
+  already queued a link reset frame at every release, so the case would
+  not have failed on release 1.5, and no copy of the release 1.5 model was
+  run. ``make model`` was not run for release 1.6. The protocol model
+  queues no link reset frame and holds two completion entries, so it
+  covers neither the second link reset frame nor the limit of two link
+  reset entries.
 - The status turnaround limit of c + 5 is never the binding one at legal
   die timing, since T_RHW of 13 cycles ends later. The assertion checks the
   gap end in practice.
