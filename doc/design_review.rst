@@ -1497,3 +1497,68 @@ R102 and R103 from run R33, the closing run of release 1.5
        9 to 1.015 ns in round 1 but not the spread to a pass
        (``runs/R33_trial_macro.rst``). Not yet in a closing run.
      - Clock report of run R33 (fails).
+
+Release 1.5 review
+==================
+
+Release 1.5 was checked against the interface specification, the
+requirements and the record of run R33. Findings R104 to R106 are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R104
+     - Reads on dies 0, 1, 4 and 5 end their data phases during a link
+       reset, and after its release a bad frame's completion (82h) is
+       queued behind the link reset frame. A second link reset while the
+       first read data frame is on the link then gives four read data
+       frames, 85h and the 82h after its release, and no link reset frame
+       after the 82h, because a release started a link reset entry only
+       while none was held (interface specification, section 8.3).
+     - major
+     - Every release owes a link reset entry of its own, also while an
+       earlier one is queued, which is appended after every completion
+       and read page offered at that release. The queue holds two link
+       reset entries and has 49 entries in all, and a third owed entry is
+       appended once the oldest has been sent.
+     - Run ``linkreset`` (second link reset), ``make cpl-queue`` (two and
+       three releases), model case 26. The run and the unit test fail on
+       release 1.5.
+   * - R105
+     - With T_POLL 3,000 and T_CS 60 lowered to 2 between two polls of a
+       busy die, the next 70h starts 2,942 cycles after the previous one,
+       because the poll timer was loaded with the earlier T_CS. With T_CS
+       250 lowered to 2 inside a poll's select gap, the strobe falls 113
+       cycles after CE#, because the phy compared its select count with
+       T_CS as it ran (interface specification, sections 5.2 and 11).
+     - moderate
+     - The phy takes T_CS into a register at the CE# change and holds the
+       gap to it. The scheduler keeps for each die the T_CS subtracted
+       from its poll timer, and that die's next poll gap is at least as
+       long. A CE# change without a select gap goes with the strobe only
+       on a registered flag (``cycle_select_none``), so the gap compare
+       stays off the path into the RE# register.
+     - Run ``turnaround`` (3,000 and 250 cycles, fails on release 1.5),
+       the bus monitor's select gap check in every run, ``make
+       formal-phy-ahead``.
+   * - R106
+     - The streaming core power of run R33 is 33.32 mW against the
+       33.0 mW target that run R32 met at 32.46 mW. The balance's taps
+       and delays draw 0.83 mW more and the schedulers' free registers
+       0.28 mW more, and the tag table's busy and slot-valid flags (63
+       registers) still run on a free clock.
+     - moderate
+     - The tag table's flags are clocked by one RTL gate
+       (``u_gate_flags``) that opens on a tag event. Synthesis gives
+       change enables to the slot owner words of ``u_slots`` and to the
+       schedulers' T_CS and poll load copies, so that inferred gates stop
+       them. Free registers fall from 51 to 11 in ``u_slots``, from 68 to
+       5 in the tag table and from 68 to 44 in each scheduler.
+     - Run R34 (stand-in power and power table).
