@@ -1184,6 +1184,29 @@ and the worst nodes moved (section 10.3). The worst judged current density fell 
 52.4% of the LEF limit, on the same VSS follow-pin in the corridor
 between banks 4 and 5 (section 10.4).
 
+Release 1.6 stops three more groups of registers that ran on a free
+clock, as listed below with the free registers of each unit in synthesis
+before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Registers
+     - Clocking
+     - Free registers
+   * - ``u_tags``: busy and slot-valid flags of every row
+     - RTL gate ``u_gate_flags``, open on alloc, free, bind_a or bind_b
+     - 68 to 5
+   * - ``u_slots``: ``own_chan_a``, ``own_chan_b``, ``own_host_read``,
+       ``own_host_write``
+     - change enable, inferred gate
+     - 51 to 11
+   * - ``u_sched`` of each channel: ``select_gap``, ``poll_load``,
+       ``poll_load_zero``
+     - change enable, inferred gate
+     - 68 to 44 each
+
 10.1 Workload windows
 ---------------------
 
