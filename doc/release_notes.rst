@@ -7,6 +7,84 @@ Release notes
 #############
 
 =======================
+Release notes, v1.6
+=======================
+
+1 Release
+=========
+
+Release 1.6 mends two RTL defects of release 1.5, the link reset frame of
+a second release and the T_CS of a gap in progress, and takes further
+registers off the free clock for the streaming core power that release
+1.5 lost (design review R104 to R106). The clock balance carries the
+changes of findings R102 and R103. The release is laid out once, by
+closing run R34 (``runs/R34.rst``).
+
+.. R34 figures go here
+   How run R34 was called and resumed, the commit of the release's design
+   and flow files, the sign-off verdict, and which of the project's bars
+   are met or missed.
+
+The verdicts of the release are given below.
+
+.. R34 figures go here
+   Verdict table: run R34, its stand-in, the clock report of its views,
+   the project's checks, the kit's extra DRC rules on its GDS, and .ci/run.
+
+2 Changes since release 1.5
+===========================
+
+- Every release of LINK_RESET sends its own link reset frame after every
+  frame waiting at that release, also while that of an earlier link reset
+  still waits. The completion queue holds two link reset entries and has
+  49 entries (R104).
+- T_CS is taken for a select gap when CE# changes, so a T_CS written
+  later applies from the next CE# change, and a poll of a busy die starts
+  at least T_POLL cycles after its previous poll whatever T_CS is written
+  between them (R105). A CE# change without a select gap goes with the
+  strobe on a registered flag from the scheduler.
+- The tag table's busy and slot-valid flags are clocked by one RTL gate,
+  and synthesis gives change enables to the slot owner words and to the
+  schedulers' T_CS and poll load copies. Free registers fall from 51 to 11
+  in ``u_slots``, from 68 to 5 in the tag table and from 68 to 44 in each
+  scheduler (R106).
+- The interface specification states that events less than 9 core cycles
+  apart can leave in either order (section 3.8), and sections 4.6, 8.3
+  and 11 follow the two mends.
+- The clock balance's judge lets a corner's spread grow within the
+  margin of 0.120 ns (R102), and its macro step can cut a late macro's
+  long routed clock feed at its middle or resize the feed's driver
+  (R103).
+- The comment on the route stage's last timing repair states what the
+  step does and why.
+- The integration notes' scan chain table is generated from the
+  stitching's chain listing (``make scan-chains``), and the power table
+  counts a gate that timing repair cloned with its original.
+- New checks: a second link reset in the ``linkreset`` run, the poll
+  interval and the select gap across a lowered T_CS in the
+  ``turnaround`` run, the bus monitor's select gap check in every run,
+  link resets in a row in ``make cpl-queue`` and model case 26. The
+  ``errors`` run fills all 49 completion entries.
+
+3 Known misses
+==============
+
+.. R34 figures go here
+   The streaming core power and the clock report of run R34 against
+   33.0 mW and 0.150 ns, the RE# lead on channel B against tWHR, and the
+   tool items.
+
+- ``make lockstep`` and ``make lockstep-handoff`` compare with release
+  1.3, which release 1.5 changed on purpose, and stay listed as failing.
+  Sign-off's mutant check counts survivor 2, which only the completion
+  queue's unit test catches.
+- The window of 9 core cycles in which events can leave in either order
+  is derived by hand from the completion queue's append priority. The
+  unit test measures 3 cycles at most, and the bound is not proved.
+- ``make model`` was not run for release 1.6, and the protocol model
+  queues no link reset frame.
+
+=======================
 Release notes, v1.5
 =======================
 
