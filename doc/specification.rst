@@ -931,8 +931,12 @@ as multiplexers:
 - the bank and spare ports, whose macro port registers the clock report
   judges and whose word registers are behind the RTL's gates already,
 - the host FIFOs, the SPI shifter and every synchronizer and reset stage,
-- the tag table, the BIST sequencer and the slot pool registers whose
-  loads other units decide in the same cycle.
+- the BIST sequencer and the slot pool registers whose loads other units
+  decide in the same cycle.
+
+The tag table's busy and slot-valid flags each have an enable of their
+own, so they are clocked by one RTL gate (``u_gate_flags``) that opens in
+the cycles of a tag event.
 
 The schedulers' cycle, die state, busy action and poll timer registers,
 the channels' bank write and returned words and the completion queue's
@@ -945,8 +949,9 @@ open its gate more often than its group loads, never less, which is
 proved against release 1.3's RTL at the ports of the changed modules.
 
 A few registers in the RTL take a new next value in every cycle without
-an enable, although the value nearly never changes: the slot states of
-``u_slots``, the die queue counts, the schedulers' timeout loads,
+an enable, although the value nearly never changes: the slot states and
+owner words of ``u_slots``, the die queue counts, the schedulers' timeout
+loads, T_CS copies and poll loads,
 the completion queue's counters and error flags, the decoder's queue push,
 the BIST state, done and fail flags and the configuration's BIST results.
 Synthesis gives each of them the enable "next value differs from the
