@@ -81,8 +81,9 @@ The verdicts of the release are given below.
 - The window of 9 core cycles in which events can leave in either order
   is derived by hand from the completion queue's append priority. The
   unit test measures 3 cycles at most, and the bound is not proved.
-- ``make model`` was not run for release 1.6, and the protocol model
-  queues no link reset frame.
+- The protocol model (``make model``, five models, all pass on release
+  1.6) queues no link reset frame and holds two completion entries, so
+  it does not check the link reset frame of each release.
 
 =======================
 Release notes, v1.5

@@ -1550,7 +1550,8 @@ rising edge there, which changes nothing for a free input.
 - Model case 26 (two link reset releases) passes, but the reference model
   already queued a link reset frame at every release, so the case would
   not have failed on release 1.5, and no copy of the release 1.5 model was
-  run. ``make model`` was not run for release 1.6. The protocol model
+  run. ``make model`` passes on commit 5de5eff with the state counts of
+  the protocol model document, section 5 (two threads). The protocol model
   queues no link reset frame and holds two completion entries, so it
   covers neither the second link reset frame nor the limit of two link
   reset entries.
