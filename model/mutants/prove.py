@@ -36,6 +36,16 @@ SCHEDULER_WIRES = [f"chan_engine/{wire}" for wire in
                    ("u_sched.phase", "u_sched.action", "u_sched.count", "u_sched.cyc_kind",
                     "u_sched.cyc_valid", "u_phy.phase")]
 
+SELECT_WIRES = [f"chan_engine/{wire}" for wire in
+                ("cycle_valid", "cycle_kind", "cycle_byte", "cycle_ce", "cycle_gap", "cycle_select_gap",
+                 "cycle_select_none", "cycle_ready", "read_valid", "read_byte", "boundary",
+                 "boundary_ahead", "read_ahead", "u_sched.phase", "u_sched.cyc_valid", "u_phy.phase",
+                 "u_phy.idle_cycles", "u_phy.ce_select", "u_phy.read_launch", "u_phy.select_cycles",
+                 "u_phy.select_gap_held", "u_sched.select_gap", "u_sched.select_gap_zero", "u_sched.poll_cs",
+                 "u_sched.poll_cs_zero")]
+SELECT_WIRES += [f"chan_phy_mutant/{wire}" for wire in
+                 ("phase", "idle_cycles", "ce_select", "read_launch", "select_cycles", "select_gap_held")]
+
 POLL_WIRES = [f"chan_engine/u_sched.{wire}" for wire in
               ("action_die", "confirm_now", "poll_command", "poll_due", "g_timer[3].poll_open")]
 
@@ -44,7 +54,7 @@ POLL_WIRES = [f"chan_engine/u_sched.{wire}" for wire in
 # modules are renamed with a _mutant suffix, so that the miter holds both.
 # An entry without edits proves a property of the frozen module alone.
 MUTANTS = {
-    "11": {
+    "12": {
         "what": "A_BIST_REN of a bank macro stuck at 1",
         "rtl": ["rtl/clk_gate.sv", "rtl/sram_256x64.sv", "rtl/bank_port.sv"],
         "miter": "bank_capture.sv",
@@ -55,7 +65,7 @@ MUTANTS = {
                    "bank_port/bist_ren_q"],
     },
     # Control: read data also taken after a BIST write, which must fail.
-    "11-control": {
+    "12-control": {
         "what": "read data taken after any BIST access (control, must fail)",
         "edits": [("rtl/bank_port.sv", 110, "assign read_load  = func_read_q || bist_read_q;",
                    "assign read_load  = func_read_q || bist_read_q || bist_men_q;")],
@@ -109,7 +119,7 @@ MUTANTS = {
     # The mutant differs from chan_engine only where words_held is not zero
     # while draining is low, so the proof is that of that invariant on the
     # frozen module, with the scheduler and phy in place.
-    "110": {
+    "109": {
         "what": "program_claim inverted for words_held of channel A",
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
         "miter": "drain_words.sv",
@@ -118,7 +128,7 @@ MUTANTS = {
         "depth": 16,
     },
     # Control: words_held left at one by the reset, which must fail.
-    "110-control": {
+    "109-control": {
         "what": "words_held reset to one (control, must fail)",
         "edits": [("rtl/chan_engine.sv", 337, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv"],
@@ -169,6 +179,30 @@ MUTANTS = {
         "expose": POLL_WIRES,
         "engine": "smtbmc yices",
         "depth": 60,
+        "expect": "FAIL",
+    },
+    # The mutant phy runs beside the frozen engine, on its scheduler side.
+    "2": {
+        "what": "no select count restart at a CE# change without select gap in channel A",
+        "edits": [("rtl/chan_phy.sv", 68, "assign select_start = ce_switch || (cycle_ready && !ce_match);",
+                   "assign select_start = ce_switch;")],
+        "modules": ["chan_phy"],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
+        "miter": "select_count.sv",
+        "expose": SELECT_WIRES,
+        "engine": "smtbmc yices",
+        "depth": 16,
+    },
+    # Control: the select gap not taken at a CE# change, which must fail.
+    "2-control": {
+        "what": "select gap held from reset only (control, must fail)",
+        "edits": [("rtl/chan_phy.sv", 143, "select_gap_held <= cycle_select_gap;", "select_gap_held <= select_gap_held;")],
+        "modules": ["chan_phy"],
+        "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
+        "miter": "select_count.sv",
+        "expose": SELECT_WIRES,
+        "engine": "smtbmc yices",
+        "depth": 16,
         "expect": "FAIL",
     },
 }
