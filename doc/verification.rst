@@ -711,14 +711,11 @@ On the RTL of release 1.6 the coverage check passes its 3 items, with
 -----------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-The figures below are from ``signoff run signoff/sittellon_nb.toml --only
-lock,design,bench,coverage,mutants -j 3`` on commit 1bcf222, whose RTL and
-bench are those of commit e479184 (release 1.5). It left the same survivors
-as sign-off's run on commit e479184. The mutant check took 588 s and the
-whole run 9 min 50 s on three threads. In the control draw, mutants 91, 98
-and 105 were proved equivalent by the check. Mutant 108 was set aside
-without proof by the check's rule for changes to a RAM's idle pins or
-unused reads. All four were redrawn. The counts are given below.
+The figures below are from sign-off's mutant check on the present RTL and
+bench. In the control draw, mutants 91 and 98 were proved equivalent by
+the check, and mutant 107 was set aside without proof by the check's rule
+for changes to a RAM's idle pins or unused reads. All three were redrawn.
+The counts are given below.
 
 .. list-table::
    :header-rows: 1
@@ -728,32 +725,31 @@ unused reads. All four were redrawn. The counts are given below.
      - Caught
      - Bar
    * - All modules
-     - 26 of 30 (86.7 %), one of them by a hang
+     - 26 of 30 (86.7 %), two of them by a hang
      - 26
    * - Control logic
      - 18 of 20 (90 %)
      - 14
 
-Mutant 112 (control), the compare of the credits gate of entry 33
+Mutant 111 (control), the compare of the credits gate of entry 33
 inverted, is caught by the errors run, in which pairs of a 7-byte program
 and a one-byte bad frame fill every completion entry with alternating
 credit counts (24 pairs for the 48 entries of release 1.5, 25 pairs for
 the 49 entries now).
 
-Six mutants survive the bench. Five of them change no value at the pins
-and have a formal proof in ``model/mutants/``, run with ``python3
+Six mutants survive the bench. None of them changes a value at the pins,
+and each has a formal proof in ``model/mutants/``, run with ``python3
 model/mutants/prove.py`` (``make mutant-proofs``) outside CI. The script
 writes the mutation or control back into a copy of the RTL under
 ``build/mutants/``, checks that the changed line reads as expected, and
 runs SBY (multiclock, core_clk toggled as an input, inputs changing only
 after its rising edge, scan_en low, registers starting at zero after a
 reset). The clock gate cell takes the same stand-in as the quick bench
-build. A proof that times out or ends undecided is a failure. Three of the
-proofs were written for earlier draws and cover the new survivors under
-their new numbers, because each mutant is the same change on a moved line
-(12 is now 11, 93 is now 94, and 109 is now 110). The proofs are listed
-below with the condition each rests on, and each mutant with its line in
-the present RTL.
+build. A proof that times out or ends undecided is a failure. Five of the
+proofs were written for earlier draws and cover the survivors under their
+present numbers, because each mutant is the same change on a moved line.
+The proofs are listed below with the condition each rests on, and each
+mutant with its line in the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -762,6 +758,20 @@ the present RTL.
    * - Survivor
      - Proof
      - Conditions and result
+   * - 2, ``chan_phy.sv:68``, select_start left without the restart at a
+       strobe that changes CE# with no select gap, in channel A
+     - ``select_count``: the mutant phy runs beside the frozen chan_engine,
+       driven by its scheduler, and every phy output is equal. Such a
+       strobe needs cycle_select_none, so the frozen phy holds a gap of
+       zero after it. The mutant keeps the count and gap of the CE# change
+       before, which had finished, because a gap runs only while the
+       command phase waits on the CE# it selected. A gap is left unfinished
+       only by the park, and a parked scheduler offers no bus cycle until
+       the next reset of both. Seven relations of the frozen scheduler and
+       phy are proved alongside (bus cycles offered only from the command
+       to the status cycle phase, and past the command phase only on the
+       selected CE#, and the zero flags of the select gaps)
+     - None on the inputs. PASS (k-induction, 16 steps, 6 s)
    * - 7, ``chan_sched.sv:317``, bit 1 of poll_last cleared at the park of
        channel B's scheduler
      - ``park_hold``: in the frozen chan_sched, a parked scheduler stays
@@ -770,8 +780,8 @@ the present RTL.
        output only together with take, and the next reset clears poll_last
        in both the frozen module and the mutant
      - None on the inputs. The parameter CHANNEL is left at 0, since it
-       only sets the read slot numbers. PASS (k-induction, 8 steps, 2 s)
-   * - 11, ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
+       only sets the read slot numbers. PASS (k-induction, 8 steps, 1 s)
+   * - 12, ``sram_256x64.sv:24``, A_BIST_REN of bank 2 stuck at 1
      - ``bank_capture``: in bank_port with the macro cut out, the read data
        registers load A_DOUT only in the cycle after an edge at which the
        macro pins, as the frozen RTL drives them, make a read (MEN and REN
@@ -787,7 +797,7 @@ the present RTL.
        which poll_timer[3] or poll_due[3] would change (a confirm or poll
        command of die 3, or a timer that counts). The mutant clocks both
        registers at every edge, so they take the same values
-     - None on the inputs. PASS (k-induction, 16 steps, 3 s)
+     - None on the inputs. PASS (k-induction, 16 steps, 2 s)
    * - 94, ``cpl_queue.sv:254``, completion entry 13 loaded whenever the
        write pointer is on it (control)
      - ``cpl_reads``: in the frozen cpl_queue, while write_index is 13, no
@@ -802,7 +812,7 @@ the present RTL.
        comes only for a built frame or during a link reset. PASS
        (k-induction, 12 steps, 3 s). The miter of release 1.5, which takes
        48 entries, ends UNKNOWN on the present RTL
-   * - 110, ``chan_engine.sv:370``, program_claim inverted for words_held
+   * - 109, ``chan_engine.sv:370``, program_claim inverted for words_held
        of channel A (control)
      - ``drain_words``: in the frozen chan_engine, with its scheduler and
        phy, words_held is zero whenever draining is low. Seven drain
@@ -812,39 +822,24 @@ the present RTL.
        draining is high or words_held is zero
      - None on the inputs. PASS (k-induction, 16 steps, 3 s)
 
-Each proof set-up was seen to fail on a control. Control 7 leaves the
-parked phase for idle at the next edge, control 11 takes read data after
-any BIST access, control 18 closes the poll gate while its timer counts,
-control 94 retires an entry from an empty queue and control 110 resets
-words_held to one. All five give FAIL with a trace. ``prove.py`` also
-keeps ``tag_row``, the proof of an earlier draw's mutant (CLK inverted at
-the clock gate of tag row 28), which the present RTL no longer draws. It
-passes and its control fails. On the RTL of commit be24abb the six
-proofs pass and the six controls fail, in 40 s on one thread.
+Each proof set-up was seen to fail on a control. Control 2 never takes
+the select gap at a CE# change, control 7 leaves the parked phase for idle
+at the next edge, control 12 takes read data after any BIST access,
+control 18 closes the poll gate while its timer counts, control 94
+retires an entry from an empty queue and control 109 resets words_held to
+one. All six give FAIL with a trace (control 2 at the phy outputs, in the
+base case at step 5). ``prove.py`` also keeps ``tag_row``, the proof of an
+earlier draw's mutant (CLK inverted at the clock gate of tag row 28),
+which the present RTL no longer draws. It passes and its control fails.
+On the present RTL the seven proofs pass and the seven controls fail, in
+49 s on one thread.
 
-Survivor 2 (``cpl_queue.sv:199``, page_taken set when the link reset entry
-is appended) has no proof and changes values at the pins. It is caught by
-the unit test of section 4.4, not by the bench, as listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 46 30
-
-   * - Survivor
-     - Test
-     - Conditions and result
-   * - 2, ``cpl_queue.sv:199``, bit 0 of the constant that the link reset
-       entry branch gives page_taken inverted
-     - The link reset entry is appended only after the release of
-       LINK_RESET, once every completion and read page offered at the
-       release has been taken. The mutant drops a read page that is at the
-       append stage in the cycle in which the entry is appended. Its
-       hand-off is taken, but no entry is written. Both engines offering a
-       completion at R and a page ready at R + 1 give that alignment
-     - cpl_queue alone, in the sweep of section 4.4. FAIL with "read page
-       tag 12 (slot 1, offered at R+1) sent 0 times" for page A, and slot 3
-       for page B. Sign-off's mutant check runs only the
-       bench and still counts it as a survivor
+An earlier draw's survivor, page_taken set in cpl_queue when the link
+reset entry is appended, is not in the present draw. It drops a read page
+at the append stage in the cycle in which the entry is appended, which the
+bench does not reach. The unit test of section 4.4 keeps that mutant as a
+case and still fails it, with "read page tag 12 (slot 1, offered at R+1)
+sent 0 times" for page A and slot 3 for page B.
 
 5.4 Checks seen to fail
 -----------------------

@@ -27,7 +27,7 @@ def test_link_reset_sweep(tmp_path):
     assert result.stdout.splitlines().count("cpl_queue: PASS") == 2, result.stdout
 
 
-# Mutant survivor 2 of the sign-off mutant check: page_taken is set in the
+# A survivor of an earlier sign-off mutant draw: page_taken is set in the
 # branch that appends the link reset entry, which drops a read page at the
 # append stage in that cycle.
 def test_page_taken_with_link_entry_fails(tmp_path):
