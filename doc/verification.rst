@@ -711,8 +711,9 @@ On the RTL of release 1.6 the coverage check passes its 3 items, with
 -----------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-The figures below are from sign-off's mutant check on the present RTL and
-bench. In the control draw, mutants 91 and 98 were proved equivalent by
+The figures below are from sign-off's mutant check in ``.ci/run`` at
+commit 5de5eff, whose RTL and bench are those of release 1.6 (301 s on
+eight threads). In the control draw, mutants 91 and 98 were proved equivalent by
 the check, and mutant 107 was set aside without proof by the check's rule
 for changes to a RAM's idle pins or unused reads. All three were redrawn.
 The counts are given below.
