@@ -385,6 +385,72 @@ proc split_clock_wires {names} {
   return $count
 }
 
+# Nets over the fanout limit, diodes not counted. The design repair leaves
+# clock nets alone, and the tree builder gave one gated tree's root 16
+# leaf buffers on run R34 (clkbuf_0_u_core.u_tags.flags_clk), which
+# sign-off's electrical check fails.
+proc fanout_nets {} {
+  global fanout_limit
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && [llength $loads] > $fanout_limit} {
+      lappend nets [list $net $driver $loads]
+    }
+  }
+  return $nets
+}
+
+# Each such net's loads go in groups of at most the limit, taken in order
+# of x, behind a buffer of the driver's own master at the group's middle.
+proc split_fanout_nets {nets} {
+  global round fanout_limit
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach entry $nets {
+    lassign $entry net driver loads
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      set master sg13g2_buf_8
+    }
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[[$iterm getInst] getLocation]}]]
+    set groups [expr {([llength $sorted] + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set pins {}
+      set x 0.0
+      set y 0.0
+      foreach entry [lrange $sorted $first [expr {$first + $size - 1}]] {
+        lassign $entry iterm px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+        set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          error "ECO: no single pin $name"
+        }
+        lappend pins $pin
+      }
+      set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+      insert_buffer -buffer_cell $master -load_pins $pins -buffer_name eco_${round}_fanout_$count -location $location
+      puts "ECO fanout buffer eco_${round}_fanout_$count ($master) on [$net getName] for [llength $pins] loads at $location"
+      incr count
+    }
+  }
+  return $count
+}
+
 # The tree stage moves clock gates to balance their branches, which left
 # some far from their enable logic: the tx_fifo entry gates' enables came
 # over 149 fF from a nor4_2 with a 1.96 ns edge, and repair_timing left
@@ -659,8 +725,10 @@ set before [summary before]
 set kinds [miss_kinds $previous]
 set probed [probe_endpoints $previous]
 set clock_pins [clock_slew_pins $previous]
-puts "ECO round $round on $source: misses [join $kinds {, }]; [dict size $probed] probe endpoints, [llength $clock_pins] clock pins"
-set misses [expr {[llength $clock_pins] > 0 || [llength [lsearch -all -regexp $kinds {^(setup|hold|slew|capacitance)$}]] > 0}]
+set fanout_over [fanout_nets]
+puts "ECO round $round on $source: misses [join $kinds {, }]; [dict size $probed] probe endpoints, [llength $clock_pins] clock pins, [llength $fanout_over] nets over the fanout limit"
+set misses [expr {[llength $clock_pins] > 0 || [llength $fanout_over] > 0
+                  || [llength [lsearch -all -regexp $kinds {^(setup|hold|slew|capacitance)$}]] > 0}]
 
 # ============================================================================
 # Repair
@@ -699,6 +767,7 @@ if {$misses} {
     $net setDoNotTouch 0
   }
   puts "ECO design repair: [llength $diode_nets] nets over the fanout limit by their diodes alone left as they were"
+  puts "ECO fanout buffers: [split_fanout_nets [fanout_nets]]"
 
   puts "ECO clock-gate enable buffers: [buffer_gate_enables 0.1]"
   # The setup repair only resizes cells. On run R18, when new nets had no
