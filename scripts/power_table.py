@@ -43,7 +43,7 @@ INFERRED_GATE = re.compile(r"^(clone_\d+_)?cgate_\d+(_\d+)?$")
 # Flow and synthesis cells
 LOGIC_KINDS = [
     ("synthesis logic",   r"^_\d+_$"),
-    ("repair buffers",    r"^((wire|fanout|rebuffer|load_slew|max_cap|max_length|split|buffer)\d+|eco_\d+_(gate|stage)_\d+)$"),
+    ("repair buffers",    r"^((wire|fanout|rebuffer|load_slew|max_cap|max_length|split|buffer)\d+|eco_\d+_(gate|stage|fanout)_\d+)$"),
     ("hold buffers",      r"^(hold\d+|hold_pad_\w+|eco_\d+_hold_\d+)$"),
     ("macro pin buffers", r"^d(in|out)_(g_bank_\d+|u_spare)_\d+$"),
     ("scan-out muxes",    r"^scan_out_mux_\d+$"),

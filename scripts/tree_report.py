@@ -27,7 +27,7 @@ NAME_RULES = [
     ("dummy loads", r"^clkload\d+$"),
     ("clock inverters", r"^_\d+__\d+$"),
     ("balance delays", r"^bal_\d+_\d+$"),
-    ("ECO clock buffers", r"^eco_\d+_clock_\d+$"),
+    ("ECO clock buffers", r"^eco_\d+_(clock|fanout)_\d+$"),
     ("repair buffers", r"^(wire|split|fanout|rebuffer|max_cap|max_length|load_slew|buffer|hold)\d+$"),
 ]
 INFERRED_GATE = re.compile(r"^cgate_\d+(_\d+)?$")

@@ -75,6 +75,14 @@ def test_balance_and_eco_cells_are_classified(tmp_path):
     assert row(output, "ECO clock buffers")[3:4] == ["1"]
 
 
+def test_eco_fanout_buffer_is_classified(tmp_path):
+    database = tree_database(tmp_path, lambda text: text.replace("clkbuf_leaf_1_core_clk_core_regs ",
+                                                                 "eco_1_fanout_19641 "))
+    code, output, _ = report(tmp_path, database)
+    assert code == 0, output
+    assert row(output, "ECO clock buffers")[3:4] == ["1"]
+
+
 def test_inferred_gate_subtree_is_classified(tmp_path):
     database = tree_database(tmp_path, lambda text: text.replace("u_core.u_gate.u_cell", "cgate_0"))
     code, output, _ = report(tmp_path, database)
