@@ -1479,9 +1479,10 @@ R102 and R103 from run R33, the closing run of release 1.5
        so the stage ended over the clock report's limit.
      - major
      - A corner may grow as long as it stays within the margin of
-       0.120 ns (commit 33c05a4). Not yet in a closing run.
+       0.120 ns (commit 33c05a4).
      - ``tests/test_balance_rounds.py``, case r33 (fails on the old
-       judge).
+       judge). In run R34, where no round met the rule, the clock report
+       passes at every corner.
    * - R103
      - Bank 9's SRAM clock pins come out 0.709 ns ahead of their port
        registers at slow on run R33 against 1.310 ns at the tree stage:
@@ -1490,13 +1491,15 @@ R102 and R103 from run R33, the closing run of release 1.5
        the balance can only take a macro's tap out, which its branch bar
        refuses.
      - major
-     - Open: the balance's macro step now offers a cut of such a feed at
+     - The balance's macro step offers a cut of such a feed at
        its routed middle or a resize of its driver. On a copy of run
        R33's finished database the first model passed the balance in
        round 2 (bank 9 at 0.991 ns), and the committed model brought bank
        9 to 1.015 ns in round 1 but not the spread to a pass
-       (``runs/R33_trial_macro.rst``). Not yet in a closing run.
-     - Clock report of run R33 (fails).
+       (``runs/R33_trial_macro.rst``). On run R34 every SRAM came out
+       inside the window from the routed database on (1.000 to 1.276 ns
+       at slow), so the step made no move.
+     - Clock report of run R33 (fails), of run R34 (passes).
 
 Release 1.5 review
 ==================
@@ -1561,4 +1564,6 @@ below.
        schedulers' T_CS and poll load copies, so that inferred gates stop
        them. Free registers fall from 51 to 11 in ``u_slots``, from 68 to
        5 in the tag table and from 68 to 44 in each scheduler.
-     - Run R34 (stand-in power and power table).
+     - Run R34: 31.11 mW on the stand-in, 0.73 mW less in free registers
+       and 1.61 mW less in the clock tree than run R33
+       (``runs/R34_power_table.txt``).

@@ -20,16 +20,39 @@ registers off the free clock for the streaming core power that release
 changes of findings R102 and R103. The release is laid out once, by
 closing run R34 (``runs/R34.rst``).
 
-.. R34 figures go here
-   How run R34 was called and resumed, the commit of the release's design
-   and flow files, the sign-off verdict, and which of the project's bars
-   are met or missed.
+Run R34 is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder, begun at commit 0e6a61b, resumed at the detailed route's
+gate with ``DROUTE_SETUP_BAR=-0.10`` (one clock gate enable at
+-0.092 ns) and resumed from the balanced database after commit 63f2018
+made the ECO split a clock net over the fanout limit. The design and flow
+files of the release are those of commit 63f2018. Sign-off reads
+``SIGNOFF OPEN`` with only the four 'tool:' rows of releases 1.2 to 1.5
+open, and every bar of the project is met, the streaming core power
+(31.11 mW against 33.0 mW) and the clock report at every corner
+included.
 
 The verdicts of the release are given below.
 
-.. R34 figures go here
-   Verdict table: run R34, its stand-in, the clock report of its views,
-   the project's checks, the kit's extra DRC rules on its GDS, and .ci/run.
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+Run R34: one call of ``make signoff``       ``SIGNOFF OPEN``: 24 checks pass; gatesim,
+from an empty build folder, resumed         routing, power and ir open on 'tool:' rows;
+twice                                       setup +0.048 ns, hold +0.022 ns
+Stand-in of run R34                         power, ir, gatesim (24 of 24), bench,
+                                            placement and goals pass; core power
+                                            31.11 mW against 33.0 mW
+Clock report of run R34's views             ``CLOCK REPORT PASS``: 0.091, 0.074 and
+                                            0.074 ns; SRAM clock pins 1.000 to
+                                            1.276 ns ahead at slow
+Project's checks of run R34                 current density (66.8% at worst), grid
+                                            report, power table, timer comparison,
+                                            scan shift, scan capture, four-state
+                                            reset, BIST on the final netlist, cell
+                                            origins, views, floorplan: pass
+The kit's extra DRC rules on run R34's GDS  EXTRA_DRC
+``.ci/run``, fresh clone, empty HOME        CI_RESULT
+==========================================  ============================================
 
 2 Changes since release 1.5
 ===========================
@@ -69,15 +92,20 @@ The verdicts of the release are given below.
 3 Known misses
 ==============
 
-.. R34 figures go here
-   The streaming core power and the clock report of run R34 against
-   33.0 mW and 0.150 ns, the RE# lead on channel B against tWHR, and the
-   tool items.
-
+- RE# leads the other channel B port registers by 2.1 ns at slow, so at
+  the dies' T_WHR of 10 the gap before RE# is about 80.4 ns at the pin
+  against a tWHR of 80 ns (interface specification, section 5.1).
+- The four tool items of release 1.4 stay open.
+- The worst current density is 66.8% of the LEF limit at 1.25 times,
+  against 40.9% on run R33, on one Metal1 rail segment by the trunk's
+  central repeaters. Its cause was not traced.
+- ``signoff run --release`` was not run on run R34.
 - ``make lockstep`` and ``make lockstep-handoff`` compare with release
-  1.3, which release 1.5 changed on purpose, and stay listed as failing.
-  Sign-off's mutant check counts survivor 2, which only the completion
-  queue's unit test catches.
+  1.3, which later releases change on purpose, and stay listed as
+  failing. Sign-off's mutant check leaves six survivors, each proved
+  equivalent by ``make mutant-proofs``.
+- The ECO's judge does not count fanout, so a net over the limit starts a
+  repair only in a round that has other misses.
 - The window of 9 core cycles in which events can leave in either order
   is derived by hand from the completion queue's append priority. The
   unit test measures 3 cycles at most, and the bound is not proved.
