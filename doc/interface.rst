@@ -522,10 +522,10 @@ data-out), except that an action chosen in the cycle after a status byte for
 the same die keeps CE# low.
 
 The output pads and their registers are matched. The RE# launch registers
-are clocked ahead of the other channel port registers by 1.6 ns on channel
-A and 2.4 ns on channel B at the slow corner, and by 0.7 and 1.1 ns at the
-fast corner (run R33), so that RE# reaches its pin within the read loop of
-section 5.3.
+are clocked ahead of the other channel port registers by 1.271 ns on
+channel A and 2.101 ns on channel B at the slow corner, and by 0.557 and
+0.972 ns at the fast corner (run R34), so that RE# reaches its pin within the
+read loop of section 5.3.
 Apart from this lead of RE#, the phase offsets at the pins equal those at
 the registers within the pad skew.
 

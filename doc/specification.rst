@@ -876,12 +876,13 @@ within 0.03 mW of run R31's. Sign-off reads ``SIGNOFF OPEN`` on run R32
 with the four tool rows open, and the project's clock report passes at
 all three corners, so release 1.4 is the hand-off.
 
-Run R33, the closing run of release 1.5, lays out the mended RTL
-(``runs/R33.rst``). Its streaming core power is 33.32 mW on the stand-in,
-0.32 mW over the target, because the balance taps and delays draw
-0.83 mW more than on run R32 and the schedulers' free registers 0.28 mW
-more, and the BIST pass of bank 4 draws 45.26 mW
-(``runs/R33_power_table.txt``).
+Run R34, the closing run of release 1.6, lays out the RTL of that release,
+with the tag flags gate and the change-enabled registers of section 8.1. Its streaming
+core power is 31.11 mW on the stand-in, 1.89 mW under the target. The free
+registers draw 5.18 mW and the clock tree 17.89 mW, of which 5.78 mW is the
+balance taps and 0.21 mW the balance delays. The whole BIST draws 35.94 mW
+and the BIST pass of bank 4 draws 43.60 mW against its limit of 46.22 mW
+(``runs/R34_power_table.txt``).
 
 
 8 Clock trees
@@ -1027,7 +1028,9 @@ shared with far pins of the same net within 60 um (57 pins behind 49
 buffers on run R31). The tree and global route stages report every clock
 pin's edge at typical with its driver's distance, and on run R31 none was
 over the ECO's 0.135 ns probe at either stage (``runs/R31_trials.rst``),
-so the ECO needs no clock buffers.
+so the ECO needs no clock buffers for slew. Its only clock buffers on run
+R34 are the two that split the root of the tag flags tree, which drove 16
+leaf buffers against the fanout limit of 8.
 
 The routed port registers spread further than the tree stage's estimate
 (0.364 against 0.161 ns at slow on run R31), mostly because the H-tree's
@@ -1038,9 +1041,9 @@ cell and wire parts (backend document, section 2.6). On run R31 it hung
 bank 5's ``ren_q`` behind an 819 um branch, whose wire part scales less
 between corners than the trunk's cells, and the register ended 0.172 and
 0.185 ns from the mean at typical and fast. A move across a branch longer
-than 552 um is therefore refused, and run R32's balance ended at 0.089,
-0.076 and 0.073 ns at slow, typical and fast, with the macros 0.852 to
-1.236 ns ahead. The power
+than 552 um is therefore refused, and run R34's balance ended at 0.091,
+0.074 and 0.074 ns at slow, typical and fast, with the macros 1.000 to
+1.276 ns ahead. The power
 grid is still signed off at the highest of the three windows, the BIST
 pass of one macro, and keeps its design load of section 7.2.
 
@@ -1219,18 +1222,17 @@ Figure                                         Run                              
 Placed cell count, QUEUE_DEPTH                 trial synthesis and placement after repair  36,164 cells at depth 3 (R10)
 Core and die outline                           synthesized netlist at RTL freeze           1,771.68 um core, 2,585 um die
                                                                                            (R10), not frozen
-Peak power                                     signoff power on the peak window            33.32 mW core, 162.2 mW in all
-                                                                                           (R33 stand-in)
-IR drop                                        signoff ir at the peak power                0.585% VDD streaming, 0.644% VSS
-                                                                                           BIST of bank 4 (R33 stand-in)
-Current density                                project script on signoff's current files   40.9% worst judged class at
-                                                                                           1.25 x (R33 stand-in)
-BIST power                                     project power run on the BIST workload      37.61 mW core whole run, 45.26 mW
-                                                                                           bank 4 pass (R33 stand-in)
-Clock insertion, macro clock offset            clock tree run and its script's report      3.399 ns core_clk port register
-                                                                                           mean at slow, macros 0.709 to
-                                                                                           1.338 ns ahead (R33 views)
-Read throughput                                workload run, ``read_mbps``                 87.43 MB/s (R33 bench)
+Peak power                                     signoff power on the peak window            31.11 mW core (R34 stand-in)
+IR drop                                        signoff ir at the peak power                0.546% VDD streaming, 0.646% VSS
+                                                                                           BIST of bank 4 (R34 stand-in)
+Current density                                project script on signoff's current files   66.8% of the LEF limit at worst
+                                                                                           at 1.25 x (R34 stand-in)
+BIST power                                     project power run on the BIST workload      35.94 mW core whole run, 43.60 mW
+                                                                                           bank 4 pass (R34 stand-in)
+Clock insertion, macro clock offset            clock tree run and its script's report      0.091 ns core_clk port register
+                                                                                           spread at slow, macros 1.000 to
+                                                                                           1.276 ns ahead (R34 views)
+Read throughput                                workload run, ``read_mbps``                 87.43 MB/s (R34 bench)
 Corridor congestion                            global route at the trial placement         no overflow after 30 passes
                                                                                            (R10)
 =============================================  ==========================================  ===============================

@@ -578,8 +578,8 @@ fail with the line above.
 5.1 Runs
 --------
 
-The results below are from the bench check of run R33's sign-off
-(commit e479184, ``signoff run`` with 11 jobs), Verilator 5.046 and
+The results below are from the bench check of run R34's sign-off
+(commit 63f2018, ``signoff run`` with 11 jobs), Verilator 5.046 and
 core_clk at 7.5 ns. Every run printed BENCH PASS, and the bench check
 passed its 17 items. The runs are listed below with the simulated and
 wall times from their logs.
@@ -593,51 +593,45 @@ wall times from their logs.
      - Wall
    * - workload
      - 383 us
-     - 3.0 s
+     - 1.6 s
    * - resets
-     - 2 ms
-     - 9.5 s
+     - 1,616 us
+     - 6.3 s
    * - errors
      - 786 us
-     - 4.5 s
+     - 4.3 s
    * - timeout
      - 450 us
-     - 3.2 s
+     - 2.6 s
    * - order
      - 522 us
-     - 3.3 s
+     - 2.5 s
    * - flood
      - 458 us
-     - 3.3 s
+     - 2.7 s
    * - bist
      - 486 us
-     - 2.0 s
+     - 2.9 s
    * - testmode
      - 142 us
-     - 1.3 s
+     - 0.7 s
    * - protocol
      - 626 us
-     - 4.8 s
+     - 2.3 s
    * - starve
      - 695 us
-     - 4.5 s
+     - 3.5 s
    * - turnaround
-     - 592 us
-     - 3.2 s
+     - 1,038 us
+     - 3.4 s
    * - linkreset
-     - 486 us
-     - 2.3 s
+     - 759 us
+     - 2.8 s
 
-The runs take about 7.6 ms of simulated time and 45.0 s of wall time together
-in that run, beside ten other jobs, which is over the 40 s for all runs
-that sign-off's guide asks for. Run alone with four jobs they took 28 to
-36 s. Wall times depend on the load of the machine and compare only
-within one run.
-
-On the RTL of release 1.6 (commit be24abb), with the cases added to the
-turnaround and linkreset runs, sign-off's bench check passes its 17 items
-with all twelve runs, in 55 s of wall time under load, again over the
-guide's 40 s.
+The runs take about 8.0 ms of simulated time and 35.5 s of wall time together
+in that run, beside ten other jobs, within the 40 s for all runs that
+sign-off's guide asks for. Wall times depend on the load of the machine and
+compare only within one run.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
@@ -668,23 +662,23 @@ The workload and bist runs printed the figures below.
      - Value
      - Note
    * - read_mbps
-     - 87.72
+     - 87.43
      - goal 87.0, bus limit 88.9
    * - read_start_ns, read_end_ns
-     - 115004.2, 235004.2
+     - 115204.2, 235204.2
      - 120 us window
    * - peak_start_ns, peak_end_ns
-     - 235018.4, 362148.4
+     - 235218.4, 362348.4
      - six program frames, 127 us
    * - bist_start_ns, bist_end_ns
-     - 18179.1, 303479.1
+     - 18179.1, 303159.1
      - first BIST of the bist run, 285 us
 
 5.2 Coverage
 ------------
 
 The coverage check of the same signoff run counts the lines and branches of
-the RTL that all nine runs reach together, as given below. Eleven points in
+the RTL that all twelve runs reach together, as given below. Eleven points in
 constant functions or in code that constants switch off are not counted.
 
 .. list-table::
@@ -696,16 +690,13 @@ constant functions or in code that constants switch off are not counted.
      - Share
      - Bar
    * - Lines
-     - 1,607 of 1,612
-     - 99.69 %
+     - 1,707 of 1,712
+     - 99.71 %
      - 90 %
    * - Branches
-     - 671 of 682
-     - 98.39 %
+     - 733 of 746
+     - 98.26 %
      - 90 %
-
-On the RTL of release 1.6 the coverage check passes its 3 items, with
-99.707 % of lines and 98.262 % of branches reached.
 
 5.3 Mutants
 -----------
@@ -1125,8 +1116,8 @@ the array, no coupling fault and no address decoder fault was planted. The
 simulation has zero delay and the kit's behavioural SRAM model, so the BIST
 at 133.3 MHz rests on the bist mode's timing sign-off. A core reset during a
 run and a run requested during traffic are covered only by the bench's
-bist run (section 4), not by this check. ``make signoff`` does not run
-this check yet.
+bist run (section 4), not by this check. ``make signoff`` runs the check on
+the final netlist, and on run R34 both runs passed.
 
 5.6 Gated netlist
 -----------------
@@ -1323,7 +1314,9 @@ of the other 257 RTL gates were closed at the capture edge. Of these, 73,
 The same four runs on run R31's final netlist gave the same figures: the
 netlist as built passed with 6,612 registers compared and no mismatch
 within ``make signoff``, and the three tied copies failed with 22, 23 and
-1 mismatches (``runs/R31.rst``, section 7).
+1 mismatches (``runs/R31.rst``, section 7). On run R34's final netlist the
+check passed within ``make signoff`` with 6,810 registers compared and no
+mismatch in 454 s.
 
 5.7 Registered early enables
 ----------------------------
@@ -1508,10 +1501,10 @@ rising edge there, which changes nothing for a free input.
 
 - Sign-off's gatesim check runs this bench on the synthesized netlist
   only, because its model of the analog pad stops the final netlist's
-  build. On runs R18 to R21 all 18 runs (both netlists, random and all-ones
-  starts) passed on the stand-in copy of the final database without the
-  two analog pad nets, so the bench's runs on the final netlist are judged
-  on that copy alone. The memory BIST check of section 5.5 runs on the
+  build. On run R34 all 24 items of that check (both netlists, random and
+  all-ones starts) passed on the stand-in copy of the final database without
+  the two analog pad nets, so the bench's runs on the final netlist are
+  judged on that copy alone. The memory BIST check of section 5.5 runs on the
   final netlist itself, in Icarus.
 - Survivor 2 of section 5.3 (page_taken set when the link reset entry is
   appended) is caught only by the unit test of section 4.4, which sign-off's
