@@ -877,9 +877,9 @@ with the four tool rows open, and the project's clock report passes at
 all three corners, so release 1.4 is the hand-off.
 
 Run R34, the closing run of release 1.6, lays out the RTL of that release,
-with the tag flags gate and the change-enabled registers of section 8.1. Its streaming
-core power is 31.11 mW on the stand-in, 1.89 mW under the target. The free
-registers draw 5.18 mW and the clock tree 17.89 mW, of which 5.78 mW is the
+with the tag flags gate and the change-enabled registers of section 8.1.
+Its streaming core power is 31.11 mW on the stand-in, 1.89 mW under the
+target. The free registers draw 5.18 mW and the clock tree 17.89 mW, of which 5.78 mW is the
 balance taps and 0.21 mW the balance delays. The whole BIST draws 35.94 mW
 and the BIST pass of bank 4 draws 43.60 mW against its limit of 46.22 mW
 (``runs/R34_power_table.txt``).
