@@ -179,7 +179,22 @@ cause was not traced on this run.
 ``make capture-check`` compared 6,810 registers on the final netlist with
 no mismatch in 454 s.
 
-.. R34 capture ties go here
+The failing case was shown on copies of the same netlist with one
+gate's enable tied high, three gates that the passing run lists as
+closed at the capture edge with a register behind them changing
+(``capture_gates.txt``), in runs of their own outside ``make signoff``:
+
+==============================================  ================  ==========  ========
+Gate tied high                                  Kind              Mismatches  Result
+==============================================  ================  ==========  ========
+``cgate_69``                                    inferred          13          FAIL
+``u_core.g_queue[0].u_queue.g_entry[0].u_gate`` RTL               17          FAIL
+``u_core.u_chan_b.u_sched.u_gate_die``          RTL, registered   2           FAIL
+==============================================  ================  ==========  ========
+
+``make clock-agreement`` compared the balance stage's last measurement
+with the views' sessions on the balanced database at 1,606 sinks a
+corner and passed (largest difference 0.0001 ns).
 
 7 Stage times
 =============

@@ -53,7 +53,7 @@ run named comes from the run of its column.
 | Gate-level bench on both netlists | all pass | 18 of 18 on the stand-in | 24 of 24 items on the stand-in | 24 of 24 items on the stand-in | stand-in, signoff `gatesim` |
 | Memory BIST over SPI, final netlist | every macro, fault seen | 11 of 11, fault caught | 11 of 11, fault caught | 11 of 11, fault caught | `make bist-netlist` |
 | Scan shift, four-state reset | every chain; no unknown | 8 of 8, 6,612 flops; pass | 8 of 8, 6,702 flops; pass | 8 of 8, 6,810 flops; pass | `scripts/scan_shift.py`, `scripts/reset_x.py` |
-| Scan capture through the clock gates | fails with a gate tied open, passes as built | 6,612 registers, no mismatch; fails with three gates tied high | 6,702 registers, no mismatch; failing case not shown | 6,810 registers, no mismatch; CAPTURE_TIES | `make capture-check` |
+| Scan capture through the clock gates | fails with a gate tied open, passes as built | 6,612 registers, no mismatch; fails with three gates tied high | 6,702 registers, no mismatch; failing case not shown | 6,810 registers, no mismatch; fails with three gates tied high (13, 17 and 2 mismatches) | `make capture-check` |
 | Placed cells | about 31,000 | 43,355 (28,282 logic, 47 clock balance cells) | 43,809 (28,628 logic, 76 clock balance cells) | 43,953 (28,837 logic, 38 clock balance cells) | signoff `placement`, `make cell-origin` |
 | Core power, streaming | at most 33.0 mW (power recovery) | 32.46 mW (met) | 33.32 mW (missed) | **31.11 mW (met)** | stand-in `goals`, `make power-table` |
 | Clock tree power, streaming | (reported) | 18.64 mW (balance taps 6.37 mW) | 19.50 mW (balance taps 7.04 mW) | 17.89 mW (balance taps 5.78 mW) | `make power-table` |
