@@ -184,13 +184,13 @@ gate's enable tied high, three gates that the passing run lists as
 closed at the capture edge with a register behind them changing
 (``capture_gates.txt``), in runs of their own outside ``make signoff``:
 
-==============================================  ================  ==========  ========
-Gate tied high                                  Kind              Mismatches  Result
-==============================================  ================  ==========  ========
-``cgate_69``                                    inferred          13          FAIL
-``u_core.g_queue[0].u_queue.g_entry[0].u_gate`` RTL               17          FAIL
-``u_core.u_chan_b.u_sched.u_gate_die``          RTL, registered   2           FAIL
-==============================================  ================  ==========  ========
+=================================================  ================  ==========  ========
+Gate tied high                                     Kind              Mismatches  Result
+=================================================  ================  ==========  ========
+``cgate_69``                                       inferred          13          FAIL
+``u_core.g_queue[0].u_queue.g_entry[0].u_gate``    RTL               17          FAIL
+``u_core.u_chan_b.u_sched.u_gate_die``             RTL, registered   2           FAIL
+=================================================  ================  ==========  ========
 
 ``make clock-agreement`` compared the balance stage's last measurement
 with the views' sessions on the balanced database at 1,606 sinks a
