@@ -1316,7 +1316,10 @@ netlist as built passed with 6,612 registers compared and no mismatch
 within ``make signoff``, and the three tied copies failed with 22, 23 and
 1 mismatches (``runs/R31.rst``, section 7). On run R34's final netlist the
 check passed within ``make signoff`` with 6,810 registers compared and no
-mismatch in 454 s.
+mismatch in 454 s, and copies with ``cgate_69``,
+``u_core.g_queue[0].u_queue.g_entry[0].u_gate`` or
+``u_core.u_chan_b.u_sched.u_gate_die`` tied high failed with 13, 17 and 2
+mismatches (``runs/R34.rst``, section 6).
 
 5.7 Registered early enables
 ----------------------------
