@@ -120,6 +120,7 @@ result.
 | `make ci` | the CI test command: bench, coverage and mutants through `signoff`, synthesis and the flow through placement, the floorplan check, the early sign-off and the project's own tests |
 | `make signoff` | every stage from a clean checkout to GDS and views, the whole sign-off run with the stand-in beside it, then the project's own checks |
 | `make model`, `make mutant-proofs` | the Murphi protocol models (they need the `rumur` package) and the surviving mutants' proofs (outside CI) |
+| `make scan-chains` | the integration notes' scan chain table (`doc/scan_chains.rst`) from the stitching's listing in `build/` |
 | `make spare-arbiter`, `make cpl-queue` | the spare RAM arbiter in Icarus and the completion queue's link reset order, alone (also run by `make test`) |
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI; the two lockstep runs fail on the intended changes since release 1.3) |
 
