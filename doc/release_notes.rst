@@ -51,7 +51,8 @@ Project's checks of run R34                 current density (66.8% at worst), gr
                                             reset, BIST on the final netlist, cell
                                             origins, views, floorplan: pass
 The kit's extra DRC rules on run R34's GDS  EXTRA_DRC
-``.ci/run``, fresh clone, empty HOME        CI_RESULT
+``.ci/run``, fresh clone, empty HOME        pass in 888 s at commit b19cfec (285 own
+                                            tests)
 ==========================================  ============================================
 
 2 Changes since release 1.5

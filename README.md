@@ -93,7 +93,8 @@ Open:
   on channel A), so at the dies' T_WHR of 10 the gap before RE# is about
   80.4 ns at the pin against tWHR of 80 ns;
 - listed misses: `make lockstep` and `make lockstep-handoff` against
-  release 1.3, which later releases change on purpose (verification 5.8);
+  release 1.3, which later releases change on purpose (verification 5.8;
+  both still fail so on release 1.6);
 - not run on run R34: `signoff run --release`;
 - weaknesses: the 9-cycle window of event order is derived by hand, and
   the unit test measures 3 cycles at most; the bus monitor's select gap
@@ -125,10 +126,9 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI; the two lockstep runs fail on the intended changes since release 1.3) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 833 s at commit 15bf46e (278 own tests
-passed), and in 840 s at commit 357dd1e before the balance's macro step
-was merged. The build folder `build/` holds every
-generated file and is never committed.
+with an empty HOME it passed in 888 s at commit b19cfec (285 own tests
+passed). Later commits change only documents and run records. The build
+folder `build/` holds every generated file and is never committed.
 
 ## Documents
 
