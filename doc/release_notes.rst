@@ -50,7 +50,8 @@ Project's checks of run R34                 current density (66.8% at worst), gr
                                             scan shift, scan capture, four-state
                                             reset, BIST on the final netlist, cell
                                             origins, views, floorplan: pass
-The kit's extra DRC rules on run R34's GDS  EXTRA_DRC
+The kit's extra DRC rules on run R34's GDS  pass in 3,582 s, no marker outside the
+                                            black boxes
 ``.ci/run``, fresh clone, empty HOME        pass in 888 s at commit b19cfec (285 own
                                             tests)
 ==========================================  ============================================
@@ -100,7 +101,8 @@ The kit's extra DRC rules on run R34's GDS  EXTRA_DRC
 - The worst current density is 66.8% of the LEF limit at 1.25 times,
   against 40.9% on run R33, on one Metal1 rail segment by the trunk's
   central repeaters. Its cause was not traced.
-- ``signoff run --release`` was not run on run R34.
+- ``signoff run --release`` fails on run R34 on the four tool items
+  only.
 - ``make lockstep`` and ``make lockstep-handoff`` compare with release
   1.3, which later releases change on purpose, and stay listed as
   failing. Sign-off's mutant check leaves six survivors, each proved

@@ -44,8 +44,8 @@ pass. The bench passed its 17 items with the twelve runs, and the mutant
 check 26 of 30 and 18 of 20, with six survivors that ``make
 mutant-proofs`` proves equivalent. Every bar of the project is met: the
 streaming core power is 31.11 mW against 33.0 mW and the clock report
-passes at every corner. ``signoff run --release`` was not run on this
-database.
+passes at every corner. ``signoff run --release`` fails on the four
+tool rows only (section 8).
 
 2 Stops and resumptions
 =======================
@@ -219,4 +219,14 @@ Sign-off (DRC 1,670)            about 1,700
 8 Extra DRC and what was not run
 ================================
 
-.. R34 extra DRC goes here
+The kit's extra DRC rules ran on the final GDS in a run of their own (a
+copy of the configuration with ``extra_rules = true`` and ``--only drc``,
+2 jobs, beside the sign-off run's end) and passed in 3,582 s, with the 994
+markers where a bond pad meets its I/O cell inside black boxes not
+counted, as on runs R25 to R33.
+
+``signoff run --release -j 8`` on the final database, in a folder of its
+own, read ``SIGNOFF FAIL``: 25 checks pass, the record check among them
+(22 of 22), and gatesim, routing, power and ir fail on the faults of
+their 'tool:' rows. The lock was compared in the main checkout, not in
+this run's folder, where it reads not applicable.

@@ -31,7 +31,7 @@ run named comes from the run of its column.
 
 | Target | Specification | Release 1.4, run R32 | Release 1.5, run R33 | Release 1.6, run R34 | Check |
 |---|---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, four tool rows; `--release` fails on those four only | `SIGNOFF OPEN`, four tool rows (24 passed) | `SIGNOFF OPEN`, four tool rows (24 passed) | `signoff run` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, four tool rows; `--release` fails on those four only | `SIGNOFF OPEN`, four tool rows (24 passed) | `SIGNOFF OPEN`, four tool rows (24 passed); `--release` fails on those four only | `signoff run` |
 | Read throughput, both channels | at least 87.0 MB/s | 87.72 MB/s | 87.43 MB/s | 87.43 MB/s | signoff `bench`, `goals` |
 | Every die served, exact turnaround and poll interval, link reset frame order | interface specification 3.8, 5.2, 5.4, 8.3, 11 | not met | met for the cases of release 1.5; a second release's frame and a T_CS written in a gap fail | met: runs `starve`, `turnaround` (with T_CS lowered in a gap and between polls), `linkreset` (with a second release), the bus monitor's select gap check, per-die check in `workload`, Icarus grant check, completion queue unit test | signoff `bench`, `make test` |
 | Die area | at most 6,682,225 um2 | 6,682,225 um2 | same | same | signoff `goals` |
@@ -45,7 +45,7 @@ run named comes from the run of its column.
 | ECO timing against sign-off | (project's own) | pass | pass | pass | `make timer-compare` |
 | Electrical | within the limits | 37 of 37 | 37 of 37 | 37 of 37 | signoff `electrical` |
 | Antennas | none | none | none | none | signoff `antenna` |
-| DRC, LVS | clean | pass, pass; extra rules pass (2,832 s) | pass, pass; extra rules pass (4,022 s) | pass (1,670 s), pass (942 s); extra rules: see below | signoff `drc`, `lvs` |
+| DRC, LVS | clean | pass, pass; extra rules pass (2,832 s) | pass, pass; extra rules pass (4,022 s) | pass (1,670 s), pass (942 s); extra rules pass (3,582 s) | signoff `drc`, `lvs` |
 | Routing | no marker, open or short | pass; top layer counts the bond pads (tool item) | same | same | signoff `routing` |
 | Core supply pads feeding the core ring | five VDD and five VSS | 9 of 10 | 10 of 10 | 10 of 10 | power grid stage, `make floorplan-check` |
 | Static IR drop at peak power | at most 1.6% | 0.720% VSS, bank 4 BIST | 0.644% VSS, bank 4 BIST | 0.646% VSS, bank 4 BIST | stand-in, `make grid-report` |
@@ -95,7 +95,6 @@ Open:
 - listed misses: `make lockstep` and `make lockstep-handoff` against
   release 1.3, which later releases change on purpose (verification 5.8;
   both still fail so on release 1.6);
-- not run on run R34: `signoff run --release`;
 - weaknesses: the 9-cycle window of event order is derived by hand, and
   the unit test measures 3 cycles at most; the bus monitor's select gap
   check accepts either T_CS value for 200 ns after a T_CS write; the
