@@ -126,7 +126,7 @@ result.
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
 with an empty HOME it passed in 888 s at commit b19cfec (285 own tests
-passed). Later commits change only documents and run records. The build
+passed). Later commits change only documents, run records and the reasons of the pending rows. The build
 folder `build/` holds every generated file and is never committed.
 
 ## Documents
