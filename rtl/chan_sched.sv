@@ -263,10 +263,25 @@ module chan_sched
   // --------------------------------------------------------------------------
 
   // An action opens with T_RHW from the end of the bus cycle when that was
-  // a read. T_CS runs in the phy from the CE# fall and only when CE# changes.
+  // a read. The gap begins when the bus cycle ends, which can be before the
+  // action is chosen, so T_RHW is taken at every bus cycle end (phase 1 of
+  // the phy, boundary_ahead without boundary) and a write made later applies
+  // to the next gap. T_CS runs in the phy from the CE# fall and only when
+  // CE# changes.
   logic [7:0] opening_gap;
+  logic [7:0] rhw_gap;
+  logic       cycle_end;
 
-  assign opening_gap = last_read ? timing.t_rhw : 8'd0;
+  assign cycle_end   = boundary_ahead && !boundary;
+  assign opening_gap = last_read ? rhw_gap : 8'd0;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rhw_gap <= 8'd0;
+    end else if (cycle_end) begin
+      rhw_gap <= timing.t_rhw;
+    end
+  end
 
   row_t       head_row;
   tag_t       head_tag;
@@ -1087,5 +1102,10 @@ module chan_sched
     else $error("chan_sched: page hand-off still pending at the next fill end");
   assert property (@(posedge core_clk) disable iff (!rst_n) !(ready_push && (ready_count == 3'd4)))
     else $error("chan_sched: ready order overflow");
+  // an action after a read is chosen once that read has ended, so the
+  // T_RHW that opens it is the one taken when its gap began
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    !((phase == SEQ_IDLE) && take && last_read && !boundary))
+    else $error("chan_sched: action chosen before the read before it ended");
 
 endmodule
