@@ -120,6 +120,7 @@ set ::change_enabled {
   u_core.g_queue*.u_queue.count
   u_core.u_cpl.errors
   u_core.u_cpl.*_count
+  u_core.u_cpl.link_owed
   u_core.u_decode.queue_push
   u_core.u_mbist.macro_done
   u_core.u_mbist.state_q
