@@ -978,7 +978,10 @@ After release the bridge sends a link reset frame, after every frame
 already waiting, read data frames included. Each release sends its own link
 reset frame, also while that of an earlier link reset still waits. At most
 two link reset frames wait at a time, and a third one waits until the
-oldest has been sent, while frames of later events may pass it.
+oldest has been sent, while frames of later events may pass it. The
+bridge counts up to 65,535 releases whose link reset frames are not yet
+among those two. A release made while 65,535 are counted is not counted
+and sends no link reset frame.
 
 A core reset asserted while a link reset is in progress cancels its link
 reset frame, and only the core reset frame is sent. The link reset frame is
