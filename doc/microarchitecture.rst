@@ -501,6 +501,20 @@ the CE# change. A T_CS lowered between two polls therefore leaves the
 interval at T_POLL, and a raised one lengthens it by the rise. The first
 poll after a confirm byte uses T_CS alone.
 
+No gap reads its timing register after it has begun. T_WHR and T_ADL are
+loaded into cyc_gap at the edge that starts the bus cycle before their gap,
+three core cycles before the gap begins, and T_WB into the die's poll timer
+at the edge that starts the confirm cycle. T_CS and T_POLL pass through
+their registered copies (select_gap, poll_load) and are therefore taken one
+core cycle before the CE# change or the 70h. The gap after a read begins
+when the RE# cycle ends, which can come before the next action is chosen.
+chan_sched therefore registers T_RHW at every bus cycle end (rhw_gap,
+loaded while chan_phy is in phase 1, which is boundary_ahead without
+boundary), and an action that follows a read opens with that copy. An
+assertion checks that an action after a read is chosen only at a
+boundary, once that read has ended, so that the copy is the one taken
+when its gap began.
+
 After a status byte chan_sched keeps cycle_ce while the die's completion is
 taken and popped, and an action that it then chooses for the same die keeps
 CE# low, with T_RHW counted from the end of the RE# cycle. A die found still
@@ -1048,8 +1062,14 @@ release has been appended. None is owed when CORE_RESET was written while
 LINK_RESET was already set. The queue holds at most two link reset entries
 (LINK_ENTRY_MAX, counted in link_entries), and an owed entry beyond them is
 appended once the oldest has been sent, so engine completions and read
-pages can pass it meanwhile. An assertion checks that at most seven
-entries are owed. After a core reset the queue is empty and the builder sends the core reset
+pages can pass it meanwhile. link_owed counts the releases whose entry is
+not yet appended. It is 16 bits wide and holds at 65,535, and a release
+made at that count is not counted and gets no entry, which the assertion
+link_owed_bound reports. Each release takes two SPI writes of 4.8 us, so
+the count is reached only after more than 0.6 s of releases with no
+frame sent. link_owed changes only at a release or an append, and
+synthesis gives it a change enable like the queue's other counts. After
+a core reset the queue is empty and the builder sends the core reset
 frame before any entry. A credit entry is appended
 when credits are waiting and nothing else is left to build. The ERRORS
 counts are raised one cycle after the append or time-out pulse that they
