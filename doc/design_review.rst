@@ -1567,3 +1567,52 @@ below.
      - Run R34: 31.11 mW on the stand-in, 0.73 mW less in free registers
        and 1.61 mW less in the clock tree than run R33
        (``runs/R34_power_table.txt``).
+
+Release 1.6 review
+==================
+
+Release 1.6 was checked against the interface specification in RTL
+simulation of link resets in a row and of timing registers written while
+a channel runs. Findings R107 and R108 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R107
+     - Reads on dies 0, 1, 4 and 5 end their data phases during a link
+       reset. Ten releases then follow, each 0.75 to 4.5 us before the
+       next link reset, so that every link reset cuts the first read data
+       frame and no link reset frame is sent. At the tenth release the
+       three-bit count of owed entries (link_owed) wraps from 7 to 0 and
+       link_owed_bound fires. With the assertion taken out, the chip
+       sends the four read data frames and then three link reset frames
+       (85h) after the eleventh release, where eleven are due (interface
+       specification, section 8.3). Nine releases give nine.
+     - major
+     - link_owed is 16 bits wide and holds at 65,535, and a release
+       beyond that is not counted and fires link_owed_bound. The
+       interface specification, section 8.3, states the limit.
+     - Run ``linkreset`` (ten releases), ``make cpl-queue`` (many
+       releases).
+   * - R108
+     - With T_POLL 3,000 and T_RHW 255, a poll finds die 5 busy in the RE#
+       cycle that ends at cycle 16,137. T_RHW is written 13 at cycle
+       16,180, and an erase to die 6 is decided at cycle 16,198. Its 60h
+       WE# cycle starts at cycle 16,210, 73 cycles after the RE# cycle,
+       against 16,392 or later, because the scheduler read T_RHW when it
+       chose the action and not when the gap began (interface
+       specification, sections 5.1 and 6).
+     - moderate
+     - chan_sched registers T_RHW at every bus cycle end (rhw_gap), and
+       an action after a read opens with that copy. An assertion checks
+       that such an action is chosen only once the read has ended. The
+       interface specification, sections 6 and 11, gives the edge at
+       which every timing register is taken.
+     - Run ``turnaround`` (T_RHW written in its gap), the bus monitor's
+       gap checks in every run.
