@@ -7,6 +7,68 @@ Release notes
 #############
 
 =======================
+Release notes, v1.7
+=======================
+
+1 Release
+=========
+
+Release 1.7 mends two RTL defects of release 1.6, the link reset frames
+lost after ten releases in a row and a T_RHW written during its own gap
+(design review R107 and R108), and gives the completion queue's count of
+owed link reset entries a change enable in synthesis. Its closing run is
+run R35.
+
+The verdicts of the release are given below.
+
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+Run R35: see ``runs/R35.rst``
+==========================================  ============================================
+
+2 Changes since release 1.6
+===========================
+
+- The completion queue's count of owed link reset entries (link_owed) is
+  16 bits wide and holds at 65,535, so ten or more releases of LINK_RESET
+  in a row while no frame is sent each send their own link reset frame.
+  A release made while 65,535 are counted sends no frame and fires
+  link_owed_bound (R107, interface specification, section 8.3).
+- The channel scheduler registers T_RHW at every bus cycle end
+  (rhw_gap), and an action after a read opens with that copy, so a
+  T_RHW written during its gap applies from the next gap. A new
+  assertion checks that an action after a read is chosen only once the
+  read has ended (R108).
+- The interface specification, section 6, gives the edge at which every
+  timing register is taken, so no write changes a gap that has begun. A
+  T_WHR, T_ADL or T_WB written during the bus cycle before its gap
+  applies from the next gap of that kind. Sections 8.3 and 11 follow the
+  two mends.
+- Synthesis gives a change enable to ``u_core.u_cpl.link_owed``, which
+  changes only at a release or an append, as to the queue's other counts.
+- The mutant proofs' edits follow the new line numbers of the scheduler
+  and the completion queue.
+- New checks: ten releases in a row in the ``linkreset`` run, many
+  releases in ``make cpl-queue``, and a T_RHW written during its gap in
+  the ``turnaround`` run.
+
+3 Known misses
+==============
+
+- ``make lockstep`` and ``make lockstep-handoff`` compare with release
+  1.3, which later releases change on purpose, and stay listed as
+  failing.
+- The ECO's judge does not count fanout, so a net over the limit starts a
+  repair only in a round that has other misses.
+- The window of 9 core cycles in which events can leave in either order
+  is derived by hand from the completion queue's append priority, and
+  the bound is not proved.
+- The protocol model queues no link reset frame and holds two completion
+  entries, so it checks neither the link reset frame of each release nor
+  the limit of 65,535 owed releases.
+
+=======================
 Release notes, v1.6
 =======================
 
