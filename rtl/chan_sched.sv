@@ -262,12 +262,13 @@ module chan_sched
   // Sequencer steps
   // --------------------------------------------------------------------------
 
-  // An action opens with T_RHW from the end of the bus cycle when that was
-  // a read. The gap begins when the bus cycle ends, which can be before the
-  // action is chosen, so T_RHW is taken at every bus cycle end (phase 1 of
-  // the phy, boundary_ahead without boundary) and a write made later applies
-  // to the next gap. T_CS runs in the phy from the CE# fall and only when
-  // CE# changes.
+  // Every gap takes its timing register at the edge at which it begins, the
+  // end of the bus cycle before it (phase 1 of the phy, boundary_ahead
+  // without boundary), so that a write made later applies to the next gap.
+  // An action opens with T_RHW when the bus cycle before it was a read, and
+  // the action can be chosen after that gap has begun, so T_RHW is taken at
+  // every bus cycle end. T_CS runs in the phy from the CE# fall and only
+  // when CE# changes.
   logic [7:0] opening_gap;
   logic [7:0] rhw_gap;
   logic       cycle_end;
@@ -480,11 +481,16 @@ module chan_sched
                             (phase == SEQ_ADDRESS) || (phase == SEQ_CONFIRM) ||
                             ((phase == SEQ_DATA) && last_data);
 
+  // T_WHR and T_ADL load at the end of the bus cycle they follow, so the
+  // gate also opens for that edge while a load is due.
+  logic whr_due;
+  logic adl_due;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_open <= 1'b1;
     end else begin
-      cycle_open <= phase_idle_ahead || boundary_ahead;
+      cycle_open <= phase_idle_ahead || boundary_ahead || whr_due || adl_due;
     end
   end
 
@@ -500,7 +506,19 @@ module chan_sched
       cyc_kind <= BUS_COMMAND;
       cyc_ce   <= 4'd0;
       cyc_gap  <= 8'd0;
+      whr_due  <= 1'b0;
+      adl_due  <= 1'b0;
     end else if (!park_now) begin
+      if (cycle_end) begin
+        whr_due <= 1'b0;
+        adl_due <= 1'b0;
+        if (whr_due) begin
+          cyc_gap <= timing.t_whr;
+        end else if (adl_due) begin
+          cyc_gap <= timing.t_adl;
+        end
+      end
+
       case (phase)
         SEQ_IDLE: begin
           if (take) begin
@@ -527,7 +545,7 @@ module chan_sched
               end
               ACT_POLL, ACT_DATA_OUT: begin
                 cyc_kind <= BUS_READ;
-                cyc_gap  <= timing.t_whr;
+                whr_due  <= 1'b1;
               end
               default: begin
                 cyc_ce <= 4'd0;
@@ -540,7 +558,7 @@ module chan_sched
           if (cycle_ready && last_address) begin
             if (action == ACT_PROGRAM) begin
               cyc_kind <= BUS_WRITE;
-              cyc_gap  <= timing.t_adl;
+              adl_due  <= 1'b1;
             end else begin
               cyc_kind <= BUS_COMMAND;
             end
@@ -951,11 +969,17 @@ module chan_sched
   end
 
   // The first poll may start T_WB idle cycles after the confirm cycle ends.
-  // The timer is loaded at the confirm start, and a poll started from a
-  // zero timer reaches the bus two cycles later at the earliest.
+  // The timer is loaded at the confirm start with T_WB + 1, and a poll
+  // started from a zero timer reaches the bus two cycles later at the
+  // earliest. At the confirm cycle's end, where the T_WB gap begins, the
+  // timer is loaded again from T_WB as it stands then, two counts lower.
   logic [15:0] wb_load;
+  logic [15:0] wb_reload;
+  logic        wb_reload_due;
 
-  assign wb_load = 16'(timing.t_wb) + 16'd1;
+  assign wb_load       = 16'(timing.t_wb) + 16'd1;
+  assign wb_reload     = (timing.t_wb > 8'd1) ? 16'(timing.t_wb) - 16'd1 : 16'd0;
+  assign wb_reload_due = (timing.t_wb <= 8'd1);
 
   // A due poll reaches the bus T_CS + 2 cycles later when the bus is free
   // (the choice, the CE# fall and T_CS), so the timer is shortened by that
@@ -1002,6 +1026,7 @@ module chan_sched
     logic poll_set;
     logic poll_open;
     logic poll_clk;
+    logic wb_pending;
 
     assign poll_set = (confirm_now || poll_command) && (action_die == 2'(DIE));
 
@@ -1009,7 +1034,7 @@ module chan_sched
       if (!rst_n) begin
         poll_open <= 1'b1;
       end else begin
-        poll_open <= !poll_due[d] || poll_set ||
+        poll_open <= !poll_due[d] || poll_set || wb_pending ||
                      (boundary_ahead && command_ahead &&
                       ((phase == SEQ_IDLE) || (action_die == 2'(DIE))));
       end
@@ -1028,12 +1053,20 @@ module chan_sched
         poll_due[d]   <= 1'b1;
         poll_cs[d]    <= 8'd0;
         poll_cs_zero[d] <= 1'b1;
+        wb_pending    <= 1'b0;
       end else begin
+        if (cycle_end) begin
+          wb_pending <= 1'b0;
+        end
         if (confirm_now && (action_die == 2'(DIE))) begin
           poll_timer[d] <= wb_load;
           poll_due[d]   <= 1'b0;
           poll_cs[d]    <= 8'd0;
           poll_cs_zero[d] <= 1'b1;
+          wb_pending    <= 1'b1;
+        end else if (wb_pending && cycle_end) begin
+          poll_timer[d] <= wb_reload;
+          poll_due[d]   <= wb_reload_due;
         end else if (poll_command && (action_die == 2'(DIE))) begin
           poll_timer[d] <= poll_load;
           poll_due[d]   <= poll_load_zero;
