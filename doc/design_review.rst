@@ -1611,8 +1611,10 @@ a channel runs. Findings R107 and R108 are listed below.
      - moderate
      - chan_sched registers T_RHW at every bus cycle end (rhw_gap), and
        an action after a read opens with that copy. An assertion checks
-       that such an action is chosen only once the read has ended. The
-       interface specification, sections 6 and 11, gives the edge at
-       which every timing register is taken.
+       that such an action is chosen only once the read has ended. T_WHR,
+       T_ADL and T_WB, which were taken at the start of the bus cycle
+       before their gap, are taken at its end as well. The interface
+       specification, sections 6 and 11, gives the edge at which every
+       timing register is taken.
      - Run ``turnaround`` (T_RHW written in its gap), the bus monitor's
        gap checks in every run.

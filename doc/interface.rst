@@ -777,10 +777,10 @@ The die models in the testbench use the same figures and flag any violation.
 
 Each gap, poll interval and time-out uses the value that its register
 holds just before the core clock edge given in the table below. A write
-lands at the core clock edge at which the register takes its new value, and
-a write that lands at that edge or later applies from the next gap of the
-same kind. The edge is never later than the start of the count, so a write
-never changes a gap that has begun.
+lands at the core clock edge at which the register takes its new value. A
+write that lands before that edge applies to the gap, and one that lands
+at that edge or later applies from the next gap of the same kind, so a
+write never changes a gap that has begun.
 
 .. list-table::
    :header-rows: 1
@@ -793,28 +793,25 @@ never changes a gap that has begun.
      - One core cycle before CE# changes
      - The CE# change
    * - T_WHR
-     - When WE# falls in the 70h or 00h cycle before the RE# cycle
-     - The end of that cycle, three core cycles later
+     - When WE# rises at the end of the 70h or 00h cycle before the RE#
+       cycle
+     - The same edge
    * - T_RHW
      - When RE# rises at the end of the RE# cycle
      - The same edge
    * - T_ADL
-     - When WE# falls in the last address cycle
-     - The end of that cycle
+     - When WE# rises at the end of the last address cycle
+     - The same edge
    * - T_WB
-     - When WE# falls in the confirm cycle (30h, 10h, D0h or FFh)
-     - The end of that cycle
+     - When WE# rises at the end of the confirm cycle (30h, 10h, D0h or
+       FFh)
+     - The same edge
    * - T_POLL
      - One core cycle before WE# falls in the 70h of a poll
      - The start of that 70h
    * - Time-outs
      - One core cycle before WE# rises in the confirm cycle
      - That rise
-
-A T_WHR, T_ADL or T_WB written during the bus cycle before its gap
-therefore does not apply to that gap, although the gap begins after the
-write. It applies from the gap of the next poll or data-out, the next page
-program or the next confirm byte.
 
 7 SPI
 =====
@@ -1134,10 +1131,9 @@ resource.
      - Dropped.
    * - Timing register written during a command
      - Each gap takes its register at the edge given in section 6, so a
-       write never changes a gap that has begun. A write made during the
-       bus cycle before a T_WHR, T_ADL or T_WB gap applies from the next
-       gap of that kind. A poll of a busy die still starts T_POLL cycles
-       after its previous poll, or later when T_CS is raised.
+       write never changes a gap that has begun and applies to every gap
+       that begins after it. A poll of a busy die still starts T_POLL
+       cycles after its previous poll, or later when T_CS is raised.
    * - CORE_RESET written during a bus cycle
      - The cycle is finished and CE# rises at a boundary before the reset.
 

@@ -501,19 +501,23 @@ the CE# change. A T_CS lowered between two polls therefore leaves the
 interval at T_POLL, and a raised one lengthens it by the rise. The first
 poll after a confirm byte uses T_CS alone.
 
-No gap reads its timing register after it has begun. T_WHR and T_ADL are
-loaded into cyc_gap at the edge that starts the bus cycle before their gap,
-three core cycles before the gap begins, and T_WB into the die's poll timer
-at the edge that starts the confirm cycle. T_CS and T_POLL pass through
-their registered copies (select_gap, poll_load) and are therefore taken one
-core cycle before the CE# change or the 70h. The gap after a read begins
-when the RE# cycle ends, which can come before the next action is chosen.
-chan_sched therefore registers T_RHW at every bus cycle end (rhw_gap,
-loaded while chan_phy is in phase 1, which is boundary_ahead without
-boundary), and an action that follows a read opens with that copy. An
-assertion checks that an action after a read is chosen only at a
-boundary, once that read has ended, so that the copy is the one taken
-when its gap began.
+Every gap takes its timing register at the edge at which it begins, the
+end of the bus cycle before it, which is the edge that leaves phase 1 of
+chan_phy (boundary_ahead without boundary, cycle_end in chan_sched). A
+command cycle before an RE# cycle sets whr_due, and the last address cycle
+of a program sets adl_due, and the flag loads T_WHR or T_ADL into cyc_gap
+at that cycle's end. The cycle gate opens for that edge while a flag is
+set. The gap after a read begins when the RE# cycle ends, which can come
+before the next action is chosen, so chan_sched registers T_RHW at every
+bus cycle end (rhw_gap), and an action that follows a read opens with that
+copy. An assertion checks that an action after a read is chosen only at a
+boundary, once that read has ended. A die's poll timer is loaded with
+T_WB + 1 at the confirm start and loaded again at the confirm cycle's end
+with T_WB - 1 as it stands then (zero and due for T_WB of 0 or 1), which
+gives the same count for an unchanged T_WB. The poll gate stays open while
+that reload is pending (wb_pending). T_CS and T_POLL pass through their
+registered copies (select_gap, poll_load) and are therefore taken one core
+cycle before the CE# change or the 70h.
 
 After a status byte chan_sched keeps cycle_ce while the die's completion is
 taken and popped, and an action that it then chooses for the same die keeps
