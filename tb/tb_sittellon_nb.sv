@@ -1962,6 +1962,103 @@ module tb_sittellon_nb;
     check_quiet("after the second link reset");
   endtask
 
+  // Four read pages wait through a held link reset, and the link is then
+  // released and set again several times in a row. Each set comes while
+  // the first page is on the link, so no page is sent in full until the
+  // last release, and the link reset frames of all releases pile up behind
+  // the pages. Every release must still send its own frame.
+  task automatic link_reset_many(int releases, int row);
+    int  dies[4] = '{0, 1, 4, 5};
+    int  ids[4];
+    int  pages_before[4];
+    int  mark;
+    int  cuts_before;
+    int  types[$];
+    int  expected[$];
+    real deadline;
+    real pause;
+    bit  confirmed;
+    logic [31:0] received;
+    int  sent_before;
+    string what;
+
+    what = $sformatf("%0d releases in a row", releases);
+    spi_read(REG_RECEIVED, received);
+    sent_before = host_frames_sent;
+    foreach (dies[i]) begin
+      die_read_ns[dies[i]] = 4000.0;
+      pages_before[i] = die_pages[dies[i]];
+    end
+    foreach (dies[i])
+      ids[i] = send_read(12 + i, dies[i], row + i);
+    foreach (ids[i])
+      wait_sent(ids[i]);
+    deadline = $realtime + 20000.0;
+    do begin
+      #(7.5);
+      confirmed = 1;
+      foreach (dies[i])
+        if (die_confirm_time[dies[i]] < commands[ids[i]].sent_start)
+          confirmed = 0;
+    end while (!confirmed && $realtime < deadline);
+    if (!confirmed)
+      fail($sformatf("%s: the reads were not decided", what));
+
+    // ---- link reset held while the four pages end ---------------------------
+    mark = frame_types.size();
+    cuts_before = short_frames;
+    link_reset_on();
+    deadline = $realtime + 300000.0;
+    do begin
+      #(500.0);
+      confirmed = 1;
+      foreach (dies[i])
+        if (die_pages[dies[i]] == pages_before[i])
+          confirmed = 0;
+    end while (!confirmed && $realtime < deadline);
+    if (!confirmed)
+      fail($sformatf("%s: the pages did not end while LINK_RESET was held", what));
+    #(2000.0);
+
+    // ---- releases, each set again within the first page ---------------------
+    // The pause after each release steps through 0.75 to 4.5 us. With the
+    // next write's own 4.8 us, the first page is cut some 5 to 10 us in.
+    for (int k = 1; k < releases; k++) begin
+      spi_expect(REG_RECEIVED, 32'hFFFFFFFF, received + host_frames_sent - sent_before,
+                 $sformatf("%s: FRAMES_RECEIVED before release %0d", what, k));
+      link_in_reset = 0;
+      spi_write(REG_CONTROL, CTRL_WP_N);
+      reset_window_close();
+      pause = 750.0 * (1 + (k - 1) % 6);
+      #(pause);
+      link_reset_on();
+    end
+
+    // ---- last release -------------------------------------------------------
+    spi_expect(REG_RECEIVED, 32'hFFFFFFFF, received + host_frames_sent - sent_before,
+               $sformatf("%s: FRAMES_RECEIVED before the last release", what));
+    link_reset_off();
+    wait_idle(400000.0, $sformatf("frames after %s", what));
+    #(20000.0);
+
+    for (int i = mark; i < frame_types.size(); i++)
+      types.push_back(frame_types[i]);
+    expected = '{8'h81, 8'h81, 8'h81, 8'h81};
+    for (int k = 0; k < releases; k++)
+      expected.push_back(8'h85);
+    note($sformatf("%s: frames %p, %0d read pages cut", what, types, short_frames - cuts_before));
+    if (types != expected)
+      fail($sformatf("%s: frames after the first release are %p, expected %p", what, types, expected));
+    if (short_frames - cuts_before != releases - 1)
+      fail($sformatf("%s: %0d read pages cut on the link, expected %0d", what, short_frames - cuts_before,
+                     releases - 1));
+    if (link_frame_due != 0)
+      fail($sformatf("%s: %0d link reset frames missing", what, link_frame_due));
+    link_frame_due = 0;
+    count_check = 1;
+    check_quiet($sformatf("after %s", what));
+  endtask
+
   task automatic run_linkreset();
     int  reads[2];
     int  erase;
@@ -2047,6 +2144,10 @@ module tb_sittellon_nb;
 
     // ---- a second release while the first link reset frame waits ------------
     link_reset_twice();
+
+    // ---- releases in a row behind four waiting pages ------------------------
+    link_reset_many(11, 24'h2C00);
+    link_reset_many(9, 24'h2C40);
   endtask
 
   // --------------------------------------------------------------------------
