@@ -370,6 +370,7 @@ module tb_cpl_queue;
   logic       host_in_frame;
   logic       host_gap;
   int         frames_count;
+  int         frames_cut;
   int         host_errors;
   string      host_error;
 
@@ -390,6 +391,7 @@ module tb_cpl_queue;
   // the reset cuts is dropped and is not counted.
   always @(posedge hrx_clk) begin
     if (host_reset) begin
+      frames_cut   += (host_in_frame && frame_bytes.size() != 0) ? 1 : 0;
       host_in_frame = 1'b0;
       host_gap      = 1'b0;
       frame_bytes.delete();
@@ -432,7 +434,8 @@ module tb_cpl_queue;
         frame_bytes.delete();
       end
     end
-    frames_sent_gray <= 4'(frames_count ^ (frames_count >> 1));
+    // The count is 4 bits, as in host_tx, so it is cut before the Gray code.
+    frames_sent_gray <= 4'(frames_count) ^ (4'(frames_count) >> 1);
   end
 
   function automatic void frame_received();
@@ -581,6 +584,70 @@ module tb_cpl_queue;
     $display("cpl_queue: %0d releases, frames%s", releases, order);
   endtask
 
+  // Four read pages wait behind a link reset, and the link is then released
+  // and set again many times. Every link reset cuts the first page on the
+  // link, so both link reset entries stay held behind the pages and every
+  // later release is owed. After the last release the pages must leave,
+  // followed by one link reset frame per release.
+  task automatic run_many(int releases);
+    int    start;
+    int    at;
+    int    expected [$];
+    int    kinds [$];
+    int    failures_before;
+    string order;
+
+    case_name = $sformatf("%0d releases in a row behind four read pages", releases);
+    start_case();
+    start          = cycle;
+    link_set_cycle = start + 600;
+    release_cycle  = link_set_cycle + 40;
+    add_offer(SOURCE_PAGE_A, start + 10, 1, SLOT_READ_A0);
+    add_offer(SOURCE_PAGE_B, start + 12, 2, SLOT_READ_B0);
+    add_offer(SOURCE_PAGE_A, start + 14, 3, SLOT_READ_A1);
+    add_offer(SOURCE_PAGE_B, start + 16, 4, SLOT_READ_B1);
+    at = release_cycle;
+    for (int k = 1; k < releases; k++) begin
+      window_set.push_back(at + 300);
+      window_release.push_back(at + 340);
+      at += 340;
+    end
+    while (cycle < at) @(posedge core_clk);
+    finish_case(at);
+    failures_before = case_failures;
+
+    // kinds in order, with runs counted
+    expected = '{TX_READ_DATA, TX_READ_DATA, TX_READ_DATA, TX_READ_DATA};
+    for (int k = 0; k < releases; k++) begin
+      expected.push_back(TX_LINK_RESET);
+    end
+    foreach (received[i]) begin
+      kinds.push_back(received[i].kind);
+    end
+    order = "";
+    foreach (kinds[i]) begin
+      int run = 1;
+      if (i > 0 && kinds[i] == kinds[i - 1]) begin
+        continue;
+      end
+      while (i + run < kinds.size() && kinds[i + run] == kinds[i]) begin
+        run++;
+      end
+      order = {order, $sformatf(" %02h x%0d", kinds[i], run)};
+    end
+    $display("cpl_queue: %0d releases behind four read pages, frames%s, %0d pages cut", releases, order,
+             frames_cut);
+    if (kinds != expected) begin
+      fail($sformatf("frames%s, expected 81 x4 then 85 x%0d", order, releases));
+    end
+    if (frames_cut != releases) begin
+      fail($sformatf("%0d frames cut by %0d link resets", frames_cut, releases));
+    end
+    if (case_failures != 0 && failures_before == 0) begin
+      failed_cases++;
+    end
+  endtask
+
   task automatic start_case();
     case_failures = 0;
 
@@ -609,6 +676,7 @@ module tb_cpl_queue;
     window_set.delete();
     window_release.delete();
     frames_count = 0;
+    frames_cut   = 0;
     host_errors  = 0;
     write_errors = 0;
     repeat (4) @(posedge core_clk);
@@ -773,6 +841,8 @@ module tb_cpl_queue;
   localparam int FIRST_OFFSET = -3;
   localparam int LAST_OFFSET  = 6;
 
+  localparam int MANY_RELEASES [3] = '{10, 12, 40};
+
   int cases;
   int cases_planned;
 
@@ -793,7 +863,8 @@ module tb_cpl_queue;
     if ($value$plusargs("channel=%d", first_channel)) begin
       last_channel = first_channel;
     end
-    cases_planned = (last_channel - first_channel + 1) * (LAST_OFFSET - FIRST_OFFSET + 1) ** 3 + 2;
+    cases_planned = (last_channel - first_channel + 1) * (LAST_OFFSET - FIRST_OFFSET + 1) ** 3 + 2
+                  + $size(MANY_RELEASES);
 
     for (int channel = first_channel; channel <= last_channel; channel++) begin
       for (int page = FIRST_OFFSET; page <= LAST_OFFSET; page++) begin
@@ -809,6 +880,10 @@ module tb_cpl_queue;
     // link resets in a row
     for (int releases = 2; releases <= 3; releases++) begin
       run_repeat(releases);
+      cases++;
+    end
+    foreach (MANY_RELEASES[i]) begin
+      run_many(MANY_RELEASES[i]);
       cases++;
     end
 
