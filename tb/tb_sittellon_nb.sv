@@ -1730,6 +1730,107 @@ module tb_sittellon_nb;
     die_erase_ns[0] = 10000.0;
   endtask
 
+  // Time of the last RE# rise on channel B, so that a gap can be told apart
+  // from one that another read cycle started
+  real chb_re_rise;
+
+  initial chb_re_rise = -1.0e6;
+
+  always @(posedge chb_re_n) chb_re_rise = $realtime;
+
+  // Waits for a status read of a busy die on channel B and returns the end
+  // of its RE# cycle. When a value is given, T_RHW is written with its
+  // final SPI edge write_after cycles into the gap. An erase to next_die is
+  // then sent at once, and the cycles from the end of the RE# cycle to its
+  // 60h are returned.
+  task automatic erase_after_status(int busy_die, int value, int write_after, int next_die, int tag, int row,
+                                    output real re_end, output int cycles);
+    real deadline;
+    real we_fall;
+    bit  found;
+
+    if (value >= 0) begin
+      fork
+        spi_write_held(REG_T_RHW, value);
+      join_none
+      while (!spi_waiting)
+        #(50.0);
+    end
+    deadline = $realtime + 100000.0;
+    do
+      @(posedge chb_re_n);
+    while (chb_ce_n[busy_die % 4] !== 1'b0 && $realtime < deadline);
+    re_end = $realtime + core_period;
+    if (value >= 0) begin
+      spi_rise_at = re_end + write_after * core_period;
+      spi_go = 1;
+      while (spi_go || $realtime < spi_rise_at + 100.0)
+        #(10.0);
+      reg_t_rhw = value;
+    end
+    void'(send_erase(tag, next_die, row));
+
+    found = 0;
+    deadline = $realtime + 20000.0;
+    while (!found && $realtime < deadline) begin
+      @(negedge chb_we_n or posedge chb_re_n);
+      #(0.1);
+      found = !chb_we_n && chb_cle && chb_dq === 8'h60;
+    end
+    we_fall = $realtime - 0.1;
+    cycles = cycles_between(re_end, we_fall + 0.01);
+    if (!found)
+      fail($sformatf("no 60h on channel B for die %0d after the status read", next_die));
+    else if (chb_re_rise != re_end - core_period)
+      fail($sformatf("another RE# cycle came before the 60h to die %0d", next_die));
+  endtask
+
+  // Die 5 is polled every 3,000 cycles under T_RHW 255. T_RHW is lowered
+  // to 13 some 40 cycles after a status RE# cycle, while CE# is high, and
+  // an erase to die 6 follows. The gap began with 255, so the 60h must come
+  // 255 cycles or more after that RE# cycle. With T_RHW at 13, a raise to
+  // 200 in the gap must leave that gap at 13, and the next gap must take
+  // 200.
+  task automatic rhw_write_in_gap();
+    real re_end;
+    int  cycles;
+
+    spi_write(REG_T_POLL, 3000);
+    spi_write(REG_T_RHW, 255);
+    die_erase_ns[5] = 200000.0;
+    die_erase_ns[6] = 200000.0;
+    die_erase_ns[7] = 10000.0;
+    void'(send_erase(10, 5, 24'h1E00));
+    #(30000.0);
+
+    // ---- lowered in the gap -------------------------------------------------
+    erase_after_status(5, 13, 40, 6, 11, 24'h1E00, re_end, cycles);
+    note($sformatf("T_RHW 255 lowered to 13 in its gap: 60h %0d cycles after the RE# cycle", cycles));
+    if (cycles < 255)
+      fail($sformatf("T_RHW 255 lowered to 13 in its gap: 60h %0d cycles after the RE# cycle, expected 255 or more",
+                     cycles));
+    wait_idle(400000.0, "T_RHW lowered in its gap");
+
+    // ---- raised in the gap, then the next gap -------------------------------
+    void'(send_erase(10, 5, 24'h1E40));
+    #(30000.0);
+    erase_after_status(5, 200, 40, 6, 11, 24'h1E40, re_end, cycles);
+    note($sformatf("T_RHW 13 raised to 200 in its gap: 60h %0d cycles after the RE# cycle", cycles));
+    if (cycles < 13 || cycles >= 200)
+      fail($sformatf("T_RHW 13 raised to 200 in its gap: 60h %0d cycles after the RE# cycle, expected 13 to 199",
+                     cycles));
+    erase_after_status(5, -1, 0, 7, 12, 24'h1E40, re_end, cycles);
+    note($sformatf("T_RHW 200 in the next gap: 60h %0d cycles after the RE# cycle", cycles));
+    if (cycles < 200)
+      fail($sformatf("T_RHW 200 in the next gap: 60h %0d cycles after the RE# cycle, expected 200 or more", cycles));
+    wait_idle(400000.0, "T_RHW raised in its gap");
+
+    spi_write(REG_T_RHW, 13);
+    die_erase_ns[5] = 3000.0;
+    die_erase_ns[6] = 3000.0;
+    die_erase_ns[7] = 3000.0;
+  endtask
+
   task automatic run_turnaround();
     int rhw_values[6] = '{0, 1, 3, 6, 7, 13};
     int poll_values[3] = '{40, 133, 700};
@@ -1800,6 +1901,9 @@ module tb_sittellon_nb;
     poll_across_t_cs();
     select_gap_across_t_cs();
     spi_write(REG_T_CS, 2);
+
+    // ---- T_RHW written in its gap -------------------------------------------
+    rhw_write_in_gap();
     spi_write(REG_T_POLL, 133);
 
     count_check = 1;
