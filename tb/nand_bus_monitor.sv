@@ -22,7 +22,6 @@ module nand_bus_monitor (
 
   real last_fall;
   real last_rise;
-  real last_re_rise;
   bit  write_cycle;
 
   bit trace;
@@ -31,7 +30,6 @@ module nand_bus_monitor (
     trace = $test$plusargs("trace_bus");
     last_fall = -1.0e6;
     last_rise = -1.0e6;
-    last_re_rise = -1.0e6;
     write_cycle = 0;
   end
 
@@ -55,19 +53,42 @@ module nand_bus_monitor (
     return count;
   endfunction
 
-  // The turnaround run sets T_RHW below the dies' tRHW, and the bridge is
-  // then held to its register instead.
-  function automatic real rhw_floor();
-    real from_register;
-    from_register = (1 + reg_t_rhw) * core_period;
-    return from_register < T_RHW ? from_register : T_RHW;
-  endfunction
-
   function automatic int selected_die();
     for (int i = 0; i < 4; i++)
       if (!ce_n[i])
         return 4 * CHANNEL + i;
     return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Gap registers
+  // --------------------------------------------------------------------------
+
+  // A gap is judged against its register as it stood when the gap began,
+  // at the end of the bus cycle before it, and a later write must not
+  // change it. T_WB runs from the end of a confirm cycle to the first poll
+  // of that die.
+  real gap_start;
+  bit  gap_after_address;
+  bit  address_cycle;
+  real confirm_end[4];
+
+  initial begin
+    gap_start = -1.0e6;
+    gap_after_address = 0;
+    address_cycle = 0;
+    foreach (confirm_end[i])
+      confirm_end[i] = -1.0e6;
+  end
+
+  function automatic void gap_check(string name, int address, real began, real now);
+    int floor;
+    if (!judging())
+      return;
+    floor = timing_at(address, began, 0);
+    if (now - began < floor * core_period - 0.01)
+      bus_fail($sformatf("%s gap of %0d cycles, %s was %0d when it began", name,
+                         cycles_between(began, now + 0.01), name, floor));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -120,6 +141,12 @@ module nand_bus_monitor (
 
   task automatic command_cycle(logic [7:0] value);
     automatic int die = selected_die();
+    if (die >= 0 && value == 8'h70 && confirm_end[die % 4] > 0.0) begin
+      gap_check("T_WB", REG_T_WB, confirm_end[die % 4], last_fall);
+      confirm_end[die % 4] = -1.0e6;
+    end
+    if (die >= 0 && value inside {8'h30, 8'h10, 8'hD0, 8'hFF})
+      confirm_end[die % 4] = last_fall + 3.0 * core_period;
     if (last_kind == CYCLE_STATUS) begin
       turn_sample_t sample;
       sample.channel = CHANNEL;
@@ -148,10 +175,6 @@ module nand_bus_monitor (
   endtask
 
   // --------------------------------------------------------------------------
-  // Strobe phases
-  // --------------------------------------------------------------------------
-
-  // --------------------------------------------------------------------------
   // Select gap
   // --------------------------------------------------------------------------
 
@@ -171,7 +194,7 @@ module nand_bus_monitor (
     select_gap_t sample;
     int          floor;
     ce_fresh = 0;
-    floor = t_cs_at(ce_fall);
+    floor = timing_at(REG_T_CS, ce_fall, 0);
     sample.channel = CHANNEL;
     sample.die = selected_die();
     sample.ce_fall = ce_fall;
@@ -198,9 +221,13 @@ module nand_bus_monitor (
         bus_fail($sformatf("strobe high for %0.2f ns", now - last_rise));
       if (selected_count() != 1)
         bus_fail($sformatf("strobe with CE# = %04b", ce_n));
-      if (is_write && now - last_re_rise < rhw_floor() - 0.001)
-        bus_fail($sformatf("tRHW %0.2f ns", now - last_re_rise));
     end
+    gap_start = last_fall + 3.0 * core_period;
+    gap_after_address = write_cycle && address_cycle;
+    if (is_write && !write_cycle)
+      gap_check("T_RHW", REG_T_RHW, gap_start, now);
+    if (!is_write && write_cycle)
+      gap_check("T_WHR", REG_T_WHR, gap_start, now);
     prev_strobe_fall[CHANNEL] = last_strobe_fall[CHANNEL];
     last_strobe_fall[CHANNEL] = now;
     bus_cycles[CHANNEL]++;
@@ -220,11 +247,12 @@ module nand_bus_monitor (
     if (judging() && (low < 2.0 * core_period - 0.002 || low > 2.0 * core_period + 0.002))
       bus_fail($sformatf("%s low for %0.2f ns", is_write ? "WE#" : "RE#", low));
     last_rise = now;
-    if (!is_write)
-      last_re_rise = now;
-    else if (cle && !ale)
+    address_cycle = is_write && ale && !cle;
+    if (is_write && !ale && !cle && gap_after_address)
+      gap_check("T_ADL", REG_T_ADL, gap_start, last_fall);
+    if (is_write && cle && !ale)
       command_cycle(dq);
-    else
+    else if (is_write)
       last_kind = CYCLE_OTHER;
     if (trace)
       $display("[%12.2f ns] bus %0d %s CE# %04b CLE %b ALE %b DQ %02h", last_fall, CHANNEL,

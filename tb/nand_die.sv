@@ -392,17 +392,21 @@ module nand_die (
     real fall;
     int  allowed;
     int  taken;
+    int  rhw;
+    int  select;
     if (turn_die[CHANNEL] != DIE)
       return;
     turn_die[CHANNEL] = -1;
     fall = $realtime - 2.0 * core_period;
     if (prev_strobe_fall[CHANNEL] != turn_fall[CHANNEL])
       return;
+    rhw = timing_at(REG_T_RHW, turn_fall[CHANNEL] + 3.0 * core_period, 1);
+    select = timing_at(REG_T_CS, t_ce_fall, 1);
     allowed = 9;
-    if (3 + reg_t_rhw > allowed)
-      allowed = 3 + reg_t_rhw;
-    if (ce_toggled && cycles_between(turn_fall[CHANNEL], t_ce_fall) + reg_t_cs > allowed)
-      allowed = cycles_between(turn_fall[CHANNEL], t_ce_fall) + reg_t_cs;
+    if (3 + rhw > allowed)
+      allowed = 3 + rhw;
+    if (ce_toggled && cycles_between(turn_fall[CHANNEL], t_ce_fall) + select > allowed)
+      allowed = cycles_between(turn_fall[CHANNEL], t_ce_fall) + select;
     taken = cycles_between(turn_fall[CHANNEL], fall);
     if (taken > allowed && judging())
       fail($sformatf("die %0d: data-out command %0d cycles after the status read, limit %0d",

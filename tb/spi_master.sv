@@ -52,6 +52,8 @@ module spi_master (
         spi_sck = 1;
         if (i == request.stop_after - 1)
           spi_final_edge = $realtime;
+        if (i == 47 && request.stop_after == 48 && request.bits[55:48] == 8'h02)
+          timing_written(request.bits[47:40], request.bits[39:8], $realtime);
         #(HALF);
         spi_sck = 0;
       end

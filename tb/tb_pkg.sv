@@ -102,16 +102,15 @@ package tb_pkg;
   bit  test_mode_on = 0;
   int  queue_depth = 4;
 
-  // Timing register values as last written, used by the turnaround check
-  int  reg_t_cs  = 8;
-  int  reg_t_rhw = 24;
+  // Gap register writes since rst_n, each at its final SPI edge
+  typedef struct {
+    int  address;
+    int  value;
+    real at;
+  } timing_write_t;
 
-  // T_CS around its last write, for the select gap check
-  int  t_cs_old = 8;
-  int  t_cs_new = 8;
-  real t_cs_write_start = -1.0e6;
-  real t_cs_write_edge = 1.0e12;
-  real spi_final_edge = -1.0e6;
+  timing_write_t timing_writes[$];
+  real           spi_final_edge = -1.0e6;
 
   // Select gaps seen at the pins, kept while select_record is set
   typedef struct {
@@ -1039,35 +1038,54 @@ package tb_pkg;
       spi_results.delete(r.ticket);
     endtask
 
-    // The T_CS in force at time t. A write takes effect a few core cycles
-    // after its last SPI edge, so either value is allowed for 200 ns.
-    static function int t_cs_at(real t);
-      real edge_at;
-      edge_at = t_cs_write_edge;
-      if (edge_at > 1.0e11 && spi_final_edge > t_cs_write_start)
-        edge_at = spi_final_edge;
-      if (t < edge_at)
-        return t_cs_old;
-      if (t < edge_at + 200.0)
-        return t_cs_old < t_cs_new ? t_cs_old : t_cs_new;
-      return t_cs_new;
+    // --------------------------------------------------------------------------
+    // Gap registers over time
+    // --------------------------------------------------------------------------
+
+    static function void timing_reset();
+      timing_write_t write;
+      int            values[5] = '{8, 24, 24, 40, 32};
+      timing_writes.delete();
+      foreach (values[i]) begin
+        write.address = REG_T_CS + i;
+        write.value = values[i];
+        write.at = -1.0e9;
+        timing_writes.push_back(write);
+      end
+    endfunction
+
+    static function void timing_written(int address, int value, real at);
+      timing_write_t write;
+      if (address < REG_T_CS || address > REG_T_WB)
+        return;
+      write.address = address;
+      write.value = value & 8'hFF;
+      write.at = at;
+      timing_writes.push_back(write);
+    endfunction
+
+    // The gap register as it stood when a gap began at t. A write crosses
+    // into core_clk some cycles after its final SPI edge, and no figure is
+    // given for that, so within 200 ns of the edge either value is taken:
+    // the lower one as a floor, the higher one as a ceiling.
+    static function int timing_at(int address, real t, bit ceiling);
+      int settled;
+      int result;
+      settled = 0;
+      foreach (timing_writes[i])
+        if (timing_writes[i].address == address && timing_writes[i].at <= t - 200.0)
+          settled = timing_writes[i].value;
+      result = settled;
+      foreach (timing_writes[i])
+        if (timing_writes[i].address == address && timing_writes[i].at > t - 200.0 && timing_writes[i].at <= t)
+          result = (ceiling ? timing_writes[i].value > result : timing_writes[i].value < result)
+                 ? timing_writes[i].value : result;
+      return result;
     endfunction
 
     static task spi_write(int address, logic [31:0] data);
       logic [55:0] unused;
-      if (address == REG_T_CS) begin
-        t_cs_old = t_cs_new;
-        t_cs_new = data[7:0];
-        t_cs_write_start = $realtime;
-        t_cs_write_edge = 1.0e12;
-      end
       spi_transfer({8'h02, 8'(address), data, 8'h00}, 48, -1, unused);
-      if (address == REG_T_CS)
-        t_cs_write_edge = spi_final_edge;
-      if (address == REG_T_RHW)
-        reg_t_rhw = data;
-      if (address == REG_T_CS)
-        reg_t_cs = data;
       if (address >= REG_T_READ && address <= REG_T_RESET)
         reg_timeout[address - REG_T_READ + 1] = data;
     endtask
@@ -1089,17 +1107,7 @@ package tb_pkg;
     // A write whose 48th rising edge waits for spi_go, to place a reset
     static task spi_write_held(int address, logic [31:0] data);
       logic [55:0] unused;
-      if (address == REG_T_CS) begin
-        t_cs_old = t_cs_new;
-        t_cs_new = data[7:0];
-        t_cs_write_start = $realtime;
-        t_cs_write_edge = 1.0e12;
-      end
       spi_transfer({8'h02, 8'(address), data, 8'h00}, 48, 47, unused);
-      if (address == REG_T_CS) begin
-        t_cs_write_edge = spi_final_edge;
-        reg_t_cs = data;
-      end
     endtask
 
     static task spi_expect(int address, logic [31:0] mask, logic [31:0] value, string what);
@@ -1185,8 +1193,16 @@ package tb_pkg;
     return bench::cycles_between(from_t, to_t);
   endfunction
 
-  function automatic int t_cs_at(real t);
-    return bench::t_cs_at(t);
+  function automatic void timing_reset();
+    bench::timing_reset();
+  endfunction
+
+  function automatic void timing_written(int address, int value, real at);
+    bench::timing_written(address, value, at);
+  endfunction
+
+  function automatic int timing_at(int address, real t, bit ceiling);
+    return bench::timing_at(address, t, ceiling);
   endfunction
 
   function automatic void reset_window_open();

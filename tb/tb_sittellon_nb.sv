@@ -316,10 +316,7 @@ module tb_sittellon_nb;
     host_clear();
     for (int d = 0; d < 8; d++)
       die_expect_reset[d] = 1;
-    reg_t_rhw = 24;
-    reg_t_cs = 8;
-    t_cs_old = 8;
-    t_cs_new = 8;
+    timing_reset();
     reg_timeout = '{0, 133334, 1333334, 13333334, 1333334};
     expect_core_frame = 0;
     programs_after_release = 0;
@@ -1766,7 +1763,6 @@ module tb_sittellon_nb;
       spi_go = 1;
       while (spi_go || $realtime < spi_rise_at + 100.0)
         #(10.0);
-      reg_t_rhw = value;
     end
     void'(send_erase(tag, next_die, row));
 
