@@ -66,3 +66,19 @@ def test_link_entry_only_when_none_held_fails(tmp_path):
                f"{releases} releases" in result.stdout, result.stdout
     assert "cpl_queue: PASS" not in result.stdout.splitlines()
 
+
+
+# Release 1.6's count: link_owed of 3 bits, which wraps at the tenth release
+# in a row while both link reset entries are held.
+def test_link_owed_three_bits_fails(tmp_path):
+    text = open(os.path.join(REPO, "rtl", "cpl_queue.sv")).read()
+    count = "logic [15:0]   link_owed;"
+    assert text.count(count) == 1, "link_owed not found once in cpl_queue.sv"
+    broken = tmp_path / "cpl_queue.sv"
+    broken.write_text(text.replace(count, "logic [2:0]    link_owed;"))
+    result = run_sweep(broken, tmp_path / "build")
+    assert result.returncode != 0, result.stdout
+    for releases, frames in ((10, 2), (12, 4), (40, 8)):
+        assert f"cpl_queue: FAIL {releases} releases in a row behind four read pages: {frames} link reset frames " \
+               f"for {releases} releases" in result.stdout, result.stdout
+    assert "cpl_queue: PASS" not in result.stdout.splitlines()
