@@ -204,6 +204,13 @@ been released, except the checks of ports in reset, which start 40 ns after
 rst_n falls. The two checks of the transmit link are also held off in
 test_mode, where htx_clk carries core_clk. The assertions are listed below.
 
+The SPI master records each write to a gap register (T_CS, T_WHR, T_RHW,
+T_ADL, T_WB) at its 48th rising edge, and rst_n restores the reset values.
+A write reaches core_clk through a synchronizer some cycles after that
+edge, and the specification gives no figure for that, so for a gap that
+begins within 200 ns after the edge either value is accepted. No present
+run needs this allowance, and all twelve runs pass with it at zero.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -225,13 +232,17 @@ test_mode, where htx_clk carries core_clk. The assertions are listed below.
    * - After a status read that finds a die ready with a page waiting and a
        read slot free, the 00h that starts data-out falls within the later of
        9 cycles (c + 5) and the end of the T_RHW and T_CS gaps, when no other
-       bus cycle comes between
+       bus cycle comes between. T_RHW and T_CS are taken as they stood when
+       their gaps began
      - Status turnaround
-   * - The first WE# or RE# fall after a CE# fall comes at least T_CS
-       cycles after it, with the T_CS in force at that CE# fall. Within
-       200 ns after the last SPI edge of a T_CS write either value is
-       accepted
-     - T_CS applies from the next CE# change
+   * - Every gap is at least its register as it stood when the gap began:
+       T_RHW from the end of an RE# cycle to the next WE# fall, T_WHR from
+       the end of a WE# cycle to the next RE# fall, T_ADL from the end of an
+       address cycle to a data cycle, T_WB from the end of a confirm cycle
+       (30h, 10h, D0h, FFh) to the first 70h of that die, and T_CS from a
+       CE# fall to the first strobe
+     - A timing register takes effect at the next gap that starts after the
+       write (sections 5.1, 6 and 11)
    * - In test_mode every CE#, WE# and RE# is high and nand_wp_n is low
      - Test-mode pin forcing
    * - While rst_n is low or CORE_RESET is set, hrx_ready and htx_valid are
@@ -373,14 +384,19 @@ where a run sets its own.
        command byte after a status read that finds the erase, die reset or
        program done must start by E + 9 or E + 3 + T_RHW, whichever is
        later, with E the RE# fall of that status read, and a read's data-out
-       00h by E + 7 or E + 3 + T_RHW. The bus monitor holds tRHW to the
-       register where it is below the dies' 100 ns. Then polls of one busy
+       00h by E + 7 or E + 3 + T_RHW. Then polls of one busy
        die on each channel must be exactly T_POLL apart, for T_POLL 40, 133
        and 700. Then die 0 is kept busy by a long erase under T_POLL 3,000.
        With T_CS 60 lowered to 2 at 653 cycles after a 70h, no two 70h of
        the die may be less than 3,000 cycles apart. With T_CS 250 lowered
        to 2 at 108 cycles after the CE# fall of a poll, that poll's 70h
-       must start 250 cycles after the fall
+       must start 250 cycles after the fall. Last, die 5 is polled every
+       3,000 cycles through a 200 us erase. T_RHW 255 is lowered to 13
+       with its final SPI edge 40 cycles after a status RE# cycle ends,
+       while CE# is high, and an erase to die 6 is sent at once. Its 60h
+       must start 255 cycles or more after that RE# cycle. T_RHW 13 raised
+       to 200 in the same way must leave that gap below 200 cycles, and an
+       erase to die 7 sent after the next status read must wait 200
      - 5.1, 5.2, 5.4, 6, 11
      - R105
    * - linkreset
@@ -398,7 +414,15 @@ where a run sets its own.
        is queued behind the link reset frame, and a second link reset cuts
        the first read data frame. After the second release the frames must
        be four read data frames, the link reset frame, the completion of
-       the bad frame and a second link reset frame, and nothing more
+       the bad frame and a second link reset frame, and nothing more.
+       Then reads on the same dies end during a held link reset, and the
+       link is released and set again ten times, with the SPI write that
+       sets it starting 0.75 to 4.5 us after each release, so that every
+       link reset cuts the first read data frame.
+       FRAMES_RECEIVED is read before every release. After the eleventh
+       release the frames must be the four read data frames and then
+       eleven link reset frames, and ten pages must have been cut. The same
+       case with nine releases must give nine
      - 3.8, 8.3, 11
      - R104
 
@@ -558,9 +582,44 @@ holds, so its entry is appended once the oldest has been sent, and the
 completion offered after that release goes ahead of its link reset frame
 (interface specification, section 8.3).
 
-On the RTL of commit be24abb both processes pass, each with 1,002 of
-1,002 cases run, no check failed and a largest overtake of 3 cycles. A
-copy with release 1.5's rule, in which a release starts a link reset
+Three cases of many releases in a row come last. Four read pages (slots
+A0, A1, B0 and B1) are offered before LINK_RESET is set. The link is then
+released and set again every 340 cycles, each time for 40 cycles, so every
+link reset cuts the first page on the link. Both link reset entries stay
+behind the pages and every later release is owed. The frames must be the
+four pages and then one link reset frame per release, and every link
+reset must cut a page. The host's sent count is 4 bits wide, as in
+host_tx, so these cases also carry frames_sent_gray past 16 frames. The
+frames sent are given below, with those of release 1.6's cpl_queue, whose
+3-bit owed count wraps at the tenth release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Releases
+     - Frames sent
+     - Release 1.6, link_owed_bound taken out
+   * - 10
+     - 81h x4, 85h x10
+     - 81h x4, 85h x2
+   * - 12
+     - 81h x4, 85h x12
+     - 81h x4, 85h x4
+   * - 40
+     - 81h x4, 85h x40
+     - 81h x4, 85h x8
+
+With link_owed_bound in place, release 1.6 stops at that assertion in the
+10-release case. A saturation case (65,535 releases owed) is not run,
+because it needs some 4 million cycles, as many as the whole sweep of one
+process.
+
+On the RTL of commit adc9532 both processes pass, each with 1,005 of
+1,005 cases run, no check failed and a largest overtake of 3 cycles. A
+copy with link_owed cut back to 3 bits must fail with "2 link reset frames
+for 10 releases", and the same with 4 for 12 and 8 for 40. A copy with
+release 1.5's rule, in which a release starts a link reset
 entry only when none is held or owed, fails both cases with "1 link reset
 frames for 2 releases" and the same for 3. Mutant survivor 2 of section
 5.3 fails with "page A at R+1, completion A at R+0, B at R+0: read page tag
@@ -921,6 +980,59 @@ on that of commit be24abb, as listed below.
 
 The poll intervals of the turnaround run at T_POLL 40, 133 and 700 stay
 exact on commit be24abb.
+
+The cases added for release 1.7 fail on the RTL of release 1.6 (its
+cpl_queue and chan_sched) and pass on that of commit adc9532, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Release 1.6
+     - Commit adc9532
+   * - linkreset, eleven releases in a row
+     - link_owed_bound fails at the tenth release (1,096 us) and the run
+       stops. With that assertion taken out: "frames after the first
+       release are '{'h81, 'h81, 'h81, 'h81, 'h85, 'h85, 'h85}" and "8
+       link reset frames missing"
+     - Four read data frames and eleven 85h, ten pages cut
+   * - linkreset, nine releases in a row
+     - Passes (with the assertion taken out)
+     - Four read data frames and nine 85h, eight pages cut
+   * - turnaround, T_RHW 255 lowered to 13 in its gap
+     - 60h 54 cycles after the RE# cycle, and the bus monitor's "T_RHW gap
+       of 54 cycles, T_RHW was 255 when it began"
+     - 60h 255 cycles after the RE# cycle
+   * - turnaround, T_RHW 13 raised to 200 in its gap
+     - 60h 200 cycles after the RE# cycle
+     - 60h 54 cycles after the RE# cycle, and 200 cycles in the next gap
+   * - ``make cpl-queue``, 10, 12 and 40 releases in a row
+     - link_owed_bound fails in the 10-release case. Without it, 2, 4 and
+       8 link reset frames (section 4.4)
+     - All three cases pass
+
+The gap checks of section 3 were seen to fail in the workload and
+turnaround runs on copies of chan_sched in which one register is halved
+where it is loaded, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register halved
+     - First failure seen
+   * - T_RHW
+     - "channel A: T_RHW gap of 12 cycles, T_RHW was 24 when it began"
+   * - T_WHR
+     - "channel B: T_WHR gap of 12 cycles, T_WHR was 24 when it began"
+   * - T_ADL
+     - "channel A: T_ADL gap of 3 cycles, T_ADL was 7 when it began"
+   * - T_WB
+     - "channel B: T_WB gap of 7 cycles, T_WB was 13 when it began"
+   * - T_CS
+     - "channel A: strobe 4 cycles after CE# fell with T_CS 8"
 
 The mutant proofs were seen to fail through their controls (section 5.3).
 The two sections added in commit 8ccff36 were seen to fail in the earlier
@@ -1534,11 +1646,18 @@ rising edge there, which changes nothing for a free input.
   The unit test of section 4.4 measures overtakes of 3 cycles at most and
   the bench's scoreboard allows 40 ns, but the 9-cycle bound is not
   proved.
-- The select gap check of the bus monitor accepts either T_CS value at a
-  CE# fall within 200 ns after the last SPI edge of a T_CS write, because
-  the bench does not know the core cycle in which the write takes effect.
-  A gap that begins in that window is judged only against the smaller
-  value.
+- The gap checks of the bus monitor accept either value of a gap register
+  for a gap that begins within 200 ns after the last SPI edge of its
+  write, because the bench does not know the core cycle in which the write
+  takes effect. A gap that begins in that window is judged only against
+  the smaller value.
+- The interface specification, section 6, applies a timing register write
+  to the next gap that starts after it. chan_sched loads T_WHR and T_ADL at
+  the start of the bus cycle before their gap and T_WB at the start of the
+  confirm cycle, three core cycles before the gap begins, so a write that
+  takes effect within those three cycles applies one gap later than the
+  specification says. The window lies inside the 200 ns allowance, so the
+  bench cannot see it, and no run places a write there.
 - Model case 26 (two link reset releases) passes, but the reference model
   already queued a link reset frame at every release, so the case would
   not have failed on release 1.5, and no copy of the release 1.5 model was
