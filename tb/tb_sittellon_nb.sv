@@ -316,10 +316,7 @@ module tb_sittellon_nb;
     host_clear();
     for (int d = 0; d < 8; d++)
       die_expect_reset[d] = 1;
-    reg_t_rhw = 24;
-    reg_t_cs = 8;
-    t_cs_old = 8;
-    t_cs_new = 8;
+    timing_reset();
     reg_timeout = '{0, 133334, 1333334, 13333334, 1333334};
     expect_core_frame = 0;
     programs_after_release = 0;
@@ -1730,6 +1727,106 @@ module tb_sittellon_nb;
     die_erase_ns[0] = 10000.0;
   endtask
 
+  // Time of the last RE# rise on channel B, so that a gap can be told apart
+  // from one that another read cycle started
+  real chb_re_rise;
+
+  initial chb_re_rise = -1.0e6;
+
+  always @(posedge chb_re_n) chb_re_rise = $realtime;
+
+  // Waits for a status read of a busy die on channel B and returns the end
+  // of its RE# cycle. When a value is given, T_RHW is written with its
+  // final SPI edge write_after cycles into the gap. An erase to next_die is
+  // then sent at once, and the cycles from the end of the RE# cycle to its
+  // 60h are returned.
+  task automatic erase_after_status(int busy_die, int value, int write_after, int next_die, int tag, int row,
+                                    output real re_end, output int cycles);
+    real deadline;
+    real we_fall;
+    bit  found;
+
+    if (value >= 0) begin
+      fork
+        spi_write_held(REG_T_RHW, value);
+      join_none
+      while (!spi_waiting)
+        #(50.0);
+    end
+    deadline = $realtime + 100000.0;
+    do
+      @(posedge chb_re_n);
+    while (chb_ce_n[busy_die % 4] !== 1'b0 && $realtime < deadline);
+    re_end = $realtime + core_period;
+    if (value >= 0) begin
+      spi_rise_at = re_end + write_after * core_period;
+      spi_go = 1;
+      while (spi_go || $realtime < spi_rise_at + 100.0)
+        #(10.0);
+    end
+    void'(send_erase(tag, next_die, row));
+
+    found = 0;
+    deadline = $realtime + 20000.0;
+    while (!found && $realtime < deadline) begin
+      @(negedge chb_we_n or posedge chb_re_n);
+      #(0.1);
+      found = !chb_we_n && chb_cle && chb_dq === 8'h60;
+    end
+    we_fall = $realtime - 0.1;
+    cycles = cycles_between(re_end, we_fall + 0.01);
+    if (!found)
+      fail($sformatf("no 60h on channel B for die %0d after the status read", next_die));
+    else if (chb_re_rise != re_end - core_period)
+      fail($sformatf("another RE# cycle came before the 60h to die %0d", next_die));
+  endtask
+
+  // Die 5 is polled every 3,000 cycles under T_RHW 255. T_RHW is lowered
+  // to 13 some 40 cycles after a status RE# cycle, while CE# is high, and
+  // an erase to die 6 follows. The gap began with 255, so the 60h must come
+  // 255 cycles or more after that RE# cycle. With T_RHW at 13, a raise to
+  // 200 in the gap must leave that gap at 13, and the next gap must take
+  // 200.
+  task automatic rhw_write_in_gap();
+    real re_end;
+    int  cycles;
+
+    spi_write(REG_T_POLL, 3000);
+    spi_write(REG_T_RHW, 255);
+    die_erase_ns[5] = 200000.0;
+    die_erase_ns[6] = 200000.0;
+    die_erase_ns[7] = 10000.0;
+    void'(send_erase(10, 5, 24'h1E00));
+    #(30000.0);
+
+    // ---- lowered in the gap -------------------------------------------------
+    erase_after_status(5, 13, 40, 6, 11, 24'h1E00, re_end, cycles);
+    note($sformatf("T_RHW 255 lowered to 13 in its gap: 60h %0d cycles after the RE# cycle", cycles));
+    if (cycles < 255)
+      fail($sformatf("T_RHW 255 lowered to 13 in its gap: 60h %0d cycles after the RE# cycle, expected 255 or more",
+                     cycles));
+    wait_idle(400000.0, "T_RHW lowered in its gap");
+
+    // ---- raised in the gap, then the next gap -------------------------------
+    void'(send_erase(10, 5, 24'h1E40));
+    #(30000.0);
+    erase_after_status(5, 200, 40, 6, 11, 24'h1E40, re_end, cycles);
+    note($sformatf("T_RHW 13 raised to 200 in its gap: 60h %0d cycles after the RE# cycle", cycles));
+    if (cycles < 13 || cycles >= 200)
+      fail($sformatf("T_RHW 13 raised to 200 in its gap: 60h %0d cycles after the RE# cycle, expected 13 to 199",
+                     cycles));
+    erase_after_status(5, -1, 0, 7, 12, 24'h1E40, re_end, cycles);
+    note($sformatf("T_RHW 200 in the next gap: 60h %0d cycles after the RE# cycle", cycles));
+    if (cycles < 200)
+      fail($sformatf("T_RHW 200 in the next gap: 60h %0d cycles after the RE# cycle, expected 200 or more", cycles));
+    wait_idle(400000.0, "T_RHW raised in its gap");
+
+    spi_write(REG_T_RHW, 13);
+    die_erase_ns[5] = 3000.0;
+    die_erase_ns[6] = 3000.0;
+    die_erase_ns[7] = 3000.0;
+  endtask
+
   task automatic run_turnaround();
     int rhw_values[6] = '{0, 1, 3, 6, 7, 13};
     int poll_values[3] = '{40, 133, 700};
@@ -1800,6 +1897,9 @@ module tb_sittellon_nb;
     poll_across_t_cs();
     select_gap_across_t_cs();
     spi_write(REG_T_CS, 2);
+
+    // ---- T_RHW written in its gap -------------------------------------------
+    rhw_write_in_gap();
     spi_write(REG_T_POLL, 133);
 
     count_check = 1;
@@ -1962,6 +2062,103 @@ module tb_sittellon_nb;
     check_quiet("after the second link reset");
   endtask
 
+  // Four read pages wait through a held link reset, and the link is then
+  // released and set again several times in a row. Each set comes while
+  // the first page is on the link, so no page is sent in full until the
+  // last release, and the link reset frames of all releases pile up behind
+  // the pages. Every release must still send its own frame.
+  task automatic link_reset_many(int releases, int row);
+    int  dies[4] = '{0, 1, 4, 5};
+    int  ids[4];
+    int  pages_before[4];
+    int  mark;
+    int  cuts_before;
+    int  types[$];
+    int  expected[$];
+    real deadline;
+    real pause;
+    bit  confirmed;
+    logic [31:0] received;
+    int  sent_before;
+    string what;
+
+    what = $sformatf("%0d releases in a row", releases);
+    spi_read(REG_RECEIVED, received);
+    sent_before = host_frames_sent;
+    foreach (dies[i]) begin
+      die_read_ns[dies[i]] = 4000.0;
+      pages_before[i] = die_pages[dies[i]];
+    end
+    foreach (dies[i])
+      ids[i] = send_read(12 + i, dies[i], row + i);
+    foreach (ids[i])
+      wait_sent(ids[i]);
+    deadline = $realtime + 20000.0;
+    do begin
+      #(7.5);
+      confirmed = 1;
+      foreach (dies[i])
+        if (die_confirm_time[dies[i]] < commands[ids[i]].sent_start)
+          confirmed = 0;
+    end while (!confirmed && $realtime < deadline);
+    if (!confirmed)
+      fail($sformatf("%s: the reads were not decided", what));
+
+    // ---- link reset held while the four pages end ---------------------------
+    mark = frame_types.size();
+    cuts_before = short_frames;
+    link_reset_on();
+    deadline = $realtime + 300000.0;
+    do begin
+      #(500.0);
+      confirmed = 1;
+      foreach (dies[i])
+        if (die_pages[dies[i]] == pages_before[i])
+          confirmed = 0;
+    end while (!confirmed && $realtime < deadline);
+    if (!confirmed)
+      fail($sformatf("%s: the pages did not end while LINK_RESET was held", what));
+    #(2000.0);
+
+    // ---- releases, each set again within the first page ---------------------
+    // The pause after each release steps through 0.75 to 4.5 us. With the
+    // next write's own 4.8 us, the first page is cut some 5 to 10 us in.
+    for (int k = 1; k < releases; k++) begin
+      spi_expect(REG_RECEIVED, 32'hFFFFFFFF, received + host_frames_sent - sent_before,
+                 $sformatf("%s: FRAMES_RECEIVED before release %0d", what, k));
+      link_in_reset = 0;
+      spi_write(REG_CONTROL, CTRL_WP_N);
+      reset_window_close();
+      pause = 750.0 * (1 + (k - 1) % 6);
+      #(pause);
+      link_reset_on();
+    end
+
+    // ---- last release -------------------------------------------------------
+    spi_expect(REG_RECEIVED, 32'hFFFFFFFF, received + host_frames_sent - sent_before,
+               $sformatf("%s: FRAMES_RECEIVED before the last release", what));
+    link_reset_off();
+    wait_idle(400000.0, $sformatf("frames after %s", what));
+    #(20000.0);
+
+    for (int i = mark; i < frame_types.size(); i++)
+      types.push_back(frame_types[i]);
+    expected = '{8'h81, 8'h81, 8'h81, 8'h81};
+    for (int k = 0; k < releases; k++)
+      expected.push_back(8'h85);
+    note($sformatf("%s: frames %p, %0d read pages cut", what, types, short_frames - cuts_before));
+    if (types != expected)
+      fail($sformatf("%s: frames after the first release are %p, expected %p", what, types, expected));
+    if (short_frames - cuts_before != releases - 1)
+      fail($sformatf("%s: %0d read pages cut on the link, expected %0d", what, short_frames - cuts_before,
+                     releases - 1));
+    if (link_frame_due != 0)
+      fail($sformatf("%s: %0d link reset frames missing", what, link_frame_due));
+    link_frame_due = 0;
+    count_check = 1;
+    check_quiet($sformatf("after %s", what));
+  endtask
+
   task automatic run_linkreset();
     int  reads[2];
     int  erase;
@@ -2047,6 +2244,10 @@ module tb_sittellon_nb;
 
     // ---- a second release while the first link reset frame waits ------------
     link_reset_twice();
+
+    // ---- releases in a row behind four waiting pages ------------------------
+    link_reset_many(11, 24'h2C00);
+    link_reset_many(9, 24'h2C40);
   endtask
 
   // --------------------------------------------------------------------------
