@@ -1651,13 +1651,13 @@ rising edge there, which changes nothing for a free input.
   write, because the bench does not know the core cycle in which the write
   takes effect. A gap that begins in that window is judged only against
   the smaller value.
-- The interface specification, section 6, applies a timing register write
-  to the next gap that starts after it. chan_sched loads T_WHR and T_ADL at
-  the start of the bus cycle before their gap and T_WB at the start of the
-  confirm cycle, three core cycles before the gap begins, so a write that
-  takes effect within those three cycles applies one gap later than the
-  specification says. The window lies inside the 200 ns allowance, so the
-  bench cannot see it, and no run places a write there.
+- The interface specification, section 6, takes T_WHR, T_ADL and T_WB at
+  the end of the bus cycle before their gap. No run places a write within
+  the three core cycles of that bus cycle, and such a write lies inside
+  the 200 ns allowance, so the bench does not tell the end of that bus
+  cycle from its start for these three registers. The formal proof of the
+  cycle and poll gates (``make formal-gate-open``) covers the new loads'
+  gating only.
 - Model case 26 (two link reset releases) passes, but the reference model
   already queued a link reset frame at every release, so the case would
   not have failed on release 1.5, and no copy of the release 1.5 model was
