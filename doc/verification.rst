@@ -621,8 +621,9 @@ copy with link_owed cut back to 3 bits must fail with "2 link reset frames
 for 10 releases", and the same with 4 for 12 and 8 for 40. A copy with
 release 1.5's rule, in which a release starts a link reset
 entry only when none is held or owed, fails both cases with "1 link reset
-frames for 2 releases" and the same for 3. Mutant survivor 2 of section
-5.3 fails with "page A at R+1, completion A at R+0, B at R+0: read page tag
+frames for 2 releases" and the same for 3. The earlier draw's survivor
+of section 5.3 (page_taken set at the link reset entry's append) fails
+with "page A at R+1, completion A at R+0, B at R+0: read page tag
 12 (slot 1, offered at R+1) sent 0 times", and the same for page B in slot
 3. On the RTL of commit fea8858 that was the only failing case of each
 channel. A control copy in which the link reset entry does not wait for
@@ -761,12 +762,12 @@ constant functions or in code that constants switch off are not counted.
 -----------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-The figures below are from sign-off's mutant check in ``.ci/run`` at
-commit 5de5eff, whose RTL and bench are those of release 1.6 (301 s on
-eight threads). In the control draw, mutants 91 and 98 were proved equivalent by
-the check, and mutant 107 was set aside without proof by the check's rule
-for changes to a RAM's idle pins or unused reads. All three were redrawn.
-The counts are given below.
+The figures below are from sign-off's mutant check at commit 96ca9e6,
+whose RTL and bench are those of release 1.7 (447 s on four threads). In
+the control draw, mutants 91 and 98 were proved equivalent by the check,
+and mutant 108 was set aside without proof by the check's rule for changes
+to a RAM's idle pins or unused reads. All three were redrawn. The counts
+are given below.
 
 .. list-table::
    :header-rows: 1
@@ -776,17 +777,11 @@ The counts are given below.
      - Caught
      - Bar
    * - All modules
-     - 26 of 30 (86.7 %), two of them by a hang
+     - 26 of 30 (86.7 %)
      - 26
    * - Control logic
      - 18 of 20 (90 %)
      - 14
-
-Mutant 111 (control), the compare of the credits gate of entry 33
-inverted, is caught by the errors run, in which pairs of a 7-byte program
-and a one-byte bad frame fill every completion entry with alternating
-credit counts (24 pairs for the 48 entries of release 1.5, 25 pairs for
-the 49 entries now).
 
 Six mutants survive the bench. None of them changes a value at the pins,
 and each has a formal proof in ``model/mutants/``, run with ``python3
@@ -796,9 +791,9 @@ writes the mutation or control back into a copy of the RTL under
 runs SBY (multiclock, core_clk toggled as an input, inputs changing only
 after its rising edge, scan_en low, registers starting at zero after a
 reset). The clock gate cell takes the same stand-in as the quick bench
-build. A proof that times out or ends undecided is a failure. Five of the
-proofs were written for earlier draws and cover the survivors under their
-present numbers, because each mutant is the same change on a moved line.
+build. A proof that times out or ends undecided is a failure. The proofs
+were written for earlier draws, in which the same changes had other
+numbers, and carry the present numbers.
 The proofs are listed below with the condition each rests on, and each
 mutant with its line in the present RTL.
 
@@ -809,7 +804,7 @@ mutant with its line in the present RTL.
    * - Survivor
      - Proof
      - Conditions and result
-   * - 2, ``chan_phy.sv:68``, select_start left without the restart at a
+   * - 3, ``chan_phy.sv:68``, select_start left without the restart at a
        strobe that changes CE# with no select gap, in channel A
      - ``select_count``: the mutant phy runs beside the frozen chan_engine,
        driven by its scheduler, and every phy output is equal. Such a
@@ -823,7 +818,7 @@ mutant with its line in the present RTL.
        to the status cycle phase, and past the command phase only on the
        selected CE#, and the zero flags of the select gaps)
      - None on the inputs. PASS (k-induction, 16 steps, 6 s)
-   * - 7, ``chan_sched.sv:317``, bit 1 of poll_last cleared at the park of
+   * - 28, ``chan_sched.sv:333``, bit 1 of poll_last cleared at the park of
        channel B's scheduler
      - ``park_hold``: in the frozen chan_sched, a parked scheduler stays
        parked until its next reset and never takes an action. poll_last is
@@ -849,7 +844,7 @@ mutant with its line in the present RTL.
        command of die 3, or a timer that counts). The mutant clocks both
        registers at every edge, so they take the same values
      - None on the inputs. PASS (k-induction, 16 steps, 2 s)
-   * - 94, ``cpl_queue.sv:254``, completion entry 13 loaded whenever the
+   * - 94, ``cpl_queue.sv:255``, completion entry 13 loaded whenever the
        write pointer is on it (control)
      - ``cpl_reads``: in the frozen cpl_queue, while write_index is 13, no
        retire reads entry 13, no frame starts on it and no frame header or
@@ -863,7 +858,7 @@ mutant with its line in the present RTL.
        comes only for a built frame or during a link reset. PASS
        (k-induction, 12 steps, 3 s). The miter of release 1.5, which takes
        48 entries, ends UNKNOWN on the present RTL
-   * - 109, ``chan_engine.sv:370``, program_claim inverted for words_held
+   * - 110, ``chan_engine.sv:370``, program_claim inverted for words_held
        of channel A (control)
      - ``drain_words``: in the frozen chan_engine, with its scheduler and
        phy, words_held is zero whenever draining is low. Seven drain
@@ -873,12 +868,12 @@ mutant with its line in the present RTL.
        draining is high or words_held is zero
      - None on the inputs. PASS (k-induction, 16 steps, 3 s)
 
-Each proof set-up was seen to fail on a control. Control 2 never takes
-the select gap at a CE# change, control 7 leaves the parked phase for idle
+Each proof set-up was seen to fail on a control. Control 3 never takes
+the select gap at a CE# change, control 28 leaves the parked phase for idle
 at the next edge, control 12 takes read data after any BIST access,
 control 18 closes the poll gate while its timer counts, control 94
-retires an entry from an empty queue and control 109 resets words_held to
-one. All six give FAIL with a trace (control 2 at the phy outputs, in the
+retires an entry from an empty queue and control 110 resets words_held to
+one. All six give FAIL with a trace (control 3 at the phy outputs, in the
 base case at step 5). ``prove.py`` also keeps ``tag_row``, the proof of an
 earlier draw's mutant (CLK inverted at the clock gate of tag row 28),
 which the present RTL no longer draws. It passes and its control fails.

@@ -119,7 +119,7 @@ MUTANTS = {
     # The mutant differs from chan_engine only where words_held is not zero
     # while draining is low, so the proof is that of that invariant on the
     # frozen module, with the scheduler and phy in place.
-    "109": {
+    "110": {
         "what": "program_claim inverted for words_held of channel A",
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
         "miter": "drain_words.sv",
@@ -128,7 +128,7 @@ MUTANTS = {
         "depth": 16,
     },
     # Control: words_held left at one by the reset, which must fail.
-    "109-control": {
+    "110-control": {
         "what": "words_held reset to one (control, must fail)",
         "edits": [("rtl/chan_engine.sv", 337, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv"],
@@ -140,7 +140,7 @@ MUTANTS = {
     },
     # The parked scheduler takes no action until its next reset, which
     # clears poll_last in both the frozen module and the mutant.
-    "7": {
+    "28": {
         "what": "bit 1 of poll_last cleared at the park of channel B's scheduler",
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_sched.sv"],
         "miter": "park_hold.sv",
@@ -149,7 +149,7 @@ MUTANTS = {
         "depth": 8,
     },
     # Control: the park left again at once, which must fail.
-    "7-control": {
+    "28-control": {
         "what": "parked phase left for idle at the next edge (control, must fail)",
         "edits": [("rtl/chan_sched.sv", 449, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv"],
@@ -182,7 +182,7 @@ MUTANTS = {
         "expect": "FAIL",
     },
     # The mutant phy runs beside the frozen engine, on its scheduler side.
-    "2": {
+    "3": {
         "what": "no select count restart at a CE# change without select gap in channel A",
         "edits": [("rtl/chan_phy.sv", 68, "assign select_start = ce_switch || (cycle_ready && !ce_match);",
                    "assign select_start = ce_switch;")],
@@ -194,7 +194,7 @@ MUTANTS = {
         "depth": 16,
     },
     # Control: the select gap not taken at a CE# change, which must fail.
-    "2-control": {
+    "3-control": {
         "what": "select gap held from reset only (control, must fail)",
         "edits": [("rtl/chan_phy.sv", 143, "select_gap_held <= cycle_select_gap;", "select_gap_held <= select_gap_held;")],
         "modules": ["chan_phy"],
