@@ -263,18 +263,30 @@ module chan_sched
   // --------------------------------------------------------------------------
 
   // Every gap takes its timing register at the edge at which it begins, the
-  // end of the bus cycle before it (phase 1 of the phy, boundary_ahead
-  // without boundary), so that a write made later applies to the next gap.
+  // end of the bus cycle before it, so that a write made later applies to
+  // the next gap. The phy ends a bus cycle two edges after cycle_ready, and
+  // cycle_end is that flag registered here, which keeps cycle_ready's
+  // compare off the loads that it enables.
   // An action opens with T_RHW when the bus cycle before it was a read, and
   // the action can be chosen after that gap has begun, so T_RHW is taken at
   // every bus cycle end. T_CS runs in the phy from the CE# fall and only
   // when CE# changes.
   logic [7:0] opening_gap;
   logic [7:0] rhw_gap;
+  logic       cycle_started;
   logic       cycle_end;
 
-  assign cycle_end   = boundary_ahead && !boundary;
   assign opening_gap = last_read ? rhw_gap : 8'd0;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_started <= 1'b0;
+      cycle_end     <= 1'b0;
+    end else begin
+      cycle_started <= cycle_ready;
+      cycle_end     <= cycle_started;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1140,5 +1152,8 @@ module chan_sched
   assert property (@(posedge core_clk) disable iff (!rst_n)
     !((phase == SEQ_IDLE) && take && last_read && !boundary))
     else $error("chan_sched: action chosen before the read before it ended");
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    cycle_end == (boundary_ahead && !boundary))
+    else $error("chan_sched: cycle_end apart from the phy's last strobe cycle");
 
 endmodule

@@ -152,6 +152,8 @@ module cpl_queue
   logic [15:0]   link_owed;
   logic          link_room;
   logic          link_owed_full;
+  logic          link_owed_none;
+  logic          link_count;
   logic          link_entry_due;
   logic          link_reset_seen;
   logic          link_frame_armed;
@@ -687,15 +689,17 @@ module cpl_queue
   // link_owed counts the releases whose entry is not yet appended. It holds
   // 65,535, which a host reaches only after more than 0.6 s of releases with
   // no frame sent (each release takes two SPI writes, 9.6 us or more), and a
-  // release beyond that is not counted.
+  // release beyond that is not counted. Its empty and full flags are kept
+  // as registers beside it, so that no 16-bit compare lies on the append
+  // path.
   localparam int LINK_ENTRY_MAX = 2;
 
   assign link_sources    = {page_ready_valid_b, page_ready_valid_a, cpl_valid_b, cpl_valid_a};
   assign link_start      = link_release && link_frame_armed;
   assign link_ahead_next = (link_start ? 4'hf : link_ahead) & link_sources;
-  assign link_entry_due  = (link_owed != 16'd0) && !link_waiting;
+  assign link_entry_due  = !link_owed_none && !link_waiting;
   assign link_room       = (link_entries != 2'(LINK_ENTRY_MAX));
-  assign link_owed_full  = (link_owed == 16'hFFFF);
+  assign link_count      = link_start && !link_owed_full;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -710,6 +714,8 @@ module cpl_queue
       credit_entry_held <= 1'b0;
       link_entries      <= 2'd0;
       link_owed         <= 16'd0;
+      link_owed_none    <= 1'b1;
+      link_owed_full    <= 1'b0;
       link_reset_seen   <= 1'b0;
       link_frame_armed  <= 1'b0;
       link_waiting      <= 1'b0;
@@ -774,7 +780,11 @@ module cpl_queue
       end
       link_ahead   <= link_ahead_next;
       link_waiting <= (link_waiting || link_start) && (link_ahead_next != 4'd0);
-      link_owed    <= link_owed + 16'(link_start && !link_owed_full) - 16'(link_append);
+      link_owed    <= link_owed + 16'(link_count) - 16'(link_append);
+      link_owed_none <= link_owed_none ? !link_count
+                                       : (link_owed == 16'd1) && link_append && !link_count;
+      link_owed_full <= link_owed_full ? !link_append
+                                       : (link_owed == 16'hFFFE) && link_count && !link_append;
       link_entries <= link_entries + 2'(link_append)
                     - 2'(entry_retire && retire_kind == ENTRY_LINK_RESET);
 
@@ -791,7 +801,7 @@ module cpl_queue
 
   // A link reset frame that is owed but not yet queued keeps the queue busy.
   assign empty = (total_count == '0) && !core_frame_due && (page_stage == 2'd0)
-              && !link_frame_armed && !link_waiting && (link_owed == 16'd0);
+              && !link_frame_armed && !link_waiting && link_owed_none;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -805,6 +815,9 @@ module cpl_queue
 
   link_owed_bound: assert property (@(posedge core_clk) disable iff (!rst_n)
     !(link_start && link_owed_full));
+
+  link_owed_flags: assert property (@(posedge core_clk) disable iff (!rst_n)
+    (link_owed_none == (link_owed == 16'd0)) && (link_owed_full == (link_owed == 16'hFFFF)));
 
   link_entries_bound: assert property (@(posedge core_clk) disable iff (!rst_n)
     link_entries <= 2'(LINK_ENTRY_MAX));

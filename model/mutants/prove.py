@@ -106,7 +106,7 @@ MUTANTS = {
     # Control: a retire on an empty queue, which must fail.
     "94-control": {
         "what": "retire taken on an empty queue (control, must fail)",
-        "edits": [("rtl/cpl_queue.sv", 360,
+        "edits": [("rtl/cpl_queue.sv", 362,
                    "assign entry_retire = retire_event && !core_frame_retire && (total_count != '0);",
                    "assign entry_retire = retire_event && !core_frame_retire;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/sync_2ff.sv"],
@@ -151,7 +151,7 @@ MUTANTS = {
     # Control: the park left again at once, which must fail.
     "28-control": {
         "what": "parked phase left for idle at the next edge (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 449, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
+        "edits": [("rtl/chan_sched.sv", 461, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv"],
         "miter": "park_hold.sv",
         "expose": ["chan_sched/phase", "chan_sched/take"],
@@ -172,7 +172,7 @@ MUTANTS = {
     # Control: the open flag no longer follows a counting timer, which must fail.
     "18-control": {
         "what": "poll gate closed while its timer counts (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 1037, "poll_open <= !poll_due[d] || poll_set || wb_pending ||",
+        "edits": [("rtl/chan_sched.sv", 1049, "poll_open <= !poll_due[d] || poll_set || wb_pending ||",
                    "poll_open <= poll_set || wb_pending ||")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_engine.sv"],
         "miter": "poll_gate.sv",
