@@ -503,7 +503,10 @@ poll after a confirm byte uses T_CS alone.
 
 Every gap takes its timing register at the edge at which it begins, the
 end of the bus cycle before it, which is the edge that leaves phase 1 of
-chan_phy (boundary_ahead without boundary, cycle_end in chan_sched). A
+chan_phy. chan_sched marks that cycle with cycle_end, cycle_ready delayed
+by two edges, so that the gap compare behind cycle_ready stays off the
+loads, and an assertion checks it against boundary_ahead without boundary.
+A
 command cycle before an RE# cycle sets whr_due, and the last address cycle
 of a program sets adl_due, and the flag loads T_WHR or T_ADL into cyc_gap
 at that cycle's end. The cycle gate opens for that edge while a flag is
@@ -1071,7 +1074,10 @@ not yet appended. It is 16 bits wide and holds at 65,535, and a release
 made at that count is not counted and gets no entry, which the assertion
 link_owed_bound reports. Each release takes two SPI writes of 4.8 us, so
 the count is reached only after more than 0.6 s of releases with no
-frame sent. link_owed changes only at a release or an append, and
+frame sent. Its zero and full states are registered flags
+(link_owed_none, link_owed_full) updated with the count, because a 16-bit
+compare in front of the link reset append lengthened the append path,
+and the assertion link_owed_flags checks them against the count. link_owed changes only at a release or an append, and
 synthesis gives it a change enable like the queue's other counts. After
 a core reset the queue is empty and the builder sends the core reset
 frame before any entry. A credit entry is appended

@@ -34,16 +34,19 @@ Run R35: see ``runs/R35.rst``
   16 bits wide and holds at 65,535, so ten or more releases of LINK_RESET
   in a row while no frame is sent each send their own link reset frame.
   A release made while 65,535 are counted sends no frame and fires
-  link_owed_bound (R107, interface specification, section 8.3).
+  link_owed_bound (R107, interface specification, section 8.3). The
+  count's zero and full states are registered flags, so that no 16-bit
+  compare lies on the append path.
 - The channel scheduler takes every gap's timing register at the edge
   at which the gap begins, the end of the bus cycle before it. T_RHW is
   registered at every bus cycle end (rhw_gap), and an action after a
   read opens with that copy, so a T_RHW written during its gap applies
   from the next gap. T_WHR and T_ADL are loaded at the end of the bus
   cycle before their gap instead of its start, and the poll timer is
-  loaded again from T_WB at the confirm cycle's end. A new assertion
-  checks that an action after a read is chosen only once the read has
-  ended (R108).
+  loaded again from T_WB at the confirm cycle's end. The bus cycle end
+  is cycle_ready delayed by two edges, a register. New assertions check
+  that an action after a read is chosen only once the read has ended and
+  that the registered cycle end agrees with the phy (R108).
 - The interface specification, section 6, gives the edge at which every
   timing register is taken. Sections 8.3 and 11 follow the two mends.
 - Synthesis gives a change enable to ``u_core.u_cpl.link_owed``, which
