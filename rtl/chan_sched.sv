@@ -163,6 +163,7 @@ module chan_sched
   logic [7:0]  poll_select_gap;
   logic        select_gap_zero;
   logic [3:0]  poll_cs_zero;
+  logic        action_cs_zero;
 
   logic [1:0]  ready_order [4];
   logic [2:0]  ready_count;
@@ -191,7 +192,7 @@ module chan_sched
   assign cycle_gap   = cyc_gap;
   assign data_take   = cycle_ready && (cyc_kind == BUS_WRITE);
   assign cycle_select_gap  = poll_select_gap;
-  assign cycle_select_none = select_gap_zero && !((action == ACT_POLL) && !poll_cs_zero[action_die]);
+  assign cycle_select_none = select_gap_zero && !((action == ACT_POLL) && !action_cs_zero);
 
   // --------------------------------------------------------------------------
   // Candidates
@@ -1032,6 +1033,22 @@ module chan_sched
 
   assign poll_command = cycle_ready && (phase == SEQ_COMMAND) && (action == ACT_POLL);
 
+  // The CE# change that goes with the strobe reads the acting die's kept
+  // zero flag from a copy, loaded with the die at the choice and with the
+  // flag at its confirm or poll command, so that the die index stays out
+  // of cycle_ready.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      action_cs_zero <= 1'b1;
+    end else if ((phase == SEQ_IDLE) && take && !park_now) begin
+      action_cs_zero <= poll_cs_zero[take_die];
+    end else if (confirm_now) begin
+      action_cs_zero <= 1'b1;
+    end else if (poll_command) begin
+      action_cs_zero <= select_gap_zero;
+    end
+  end
+
   for (genvar d = 0; d < 4; d++) begin : g_timer
     localparam int unsigned DIE = d;
 
@@ -1155,5 +1172,8 @@ module chan_sched
   assert property (@(posedge core_clk) disable iff (!rst_n)
     cycle_end == (boundary_ahead && !boundary))
     else $error("chan_sched: cycle_end apart from the phy's last strobe cycle");
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    action_cs_zero == poll_cs_zero[action_die])
+    else $error("chan_sched: copy of the acting die's select gap flag differs");
 
 endmodule

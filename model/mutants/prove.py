@@ -42,7 +42,7 @@ SELECT_WIRES = [f"chan_engine/{wire}" for wire in
                  "boundary_ahead", "read_ahead", "u_sched.phase", "u_sched.cyc_valid", "u_phy.phase",
                  "u_phy.idle_cycles", "u_phy.ce_select", "u_phy.read_launch", "u_phy.select_cycles",
                  "u_phy.select_gap_held", "u_sched.select_gap", "u_sched.select_gap_zero", "u_sched.poll_cs",
-                 "u_sched.poll_cs_zero")]
+                 "u_sched.poll_cs_zero", "u_sched.action_die", "u_sched.action_cs_zero")]
 SELECT_WIRES += [f"chan_phy_mutant/{wire}" for wire in
                  ("phase", "idle_cycles", "ce_select", "read_launch", "select_cycles", "select_gap_held")]
 
@@ -151,7 +151,7 @@ MUTANTS = {
     # Control: the park left again at once, which must fail.
     "28-control": {
         "what": "parked phase left for idle at the next edge (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 461, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
+        "edits": [("rtl/chan_sched.sv", 462, "cyc_valid <= 1'b0;", "cyc_valid <= 1'b0;\n          phase     <= SEQ_IDLE;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv"],
         "miter": "park_hold.sv",
         "expose": ["chan_sched/phase", "chan_sched/take"],
@@ -172,7 +172,7 @@ MUTANTS = {
     # Control: the open flag no longer follows a counting timer, which must fail.
     "18-control": {
         "what": "poll gate closed while its timer counts (control, must fail)",
-        "edits": [("rtl/chan_sched.sv", 1049, "poll_open <= !poll_due[d] || poll_set || wb_pending ||",
+        "edits": [("rtl/chan_sched.sv", 1066, "poll_open <= !poll_due[d] || poll_set || wb_pending ||",
                    "poll_open <= poll_set || wb_pending ||")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_engine.sv"],
         "miter": "poll_gate.sv",

@@ -61,6 +61,8 @@ module select_count (
   logic       select_gap_zero;
   logic [31:0] poll_cs;
   logic [3:0] poll_cs_zero;
+  logic [1:0] action_die;
+  logic       action_cs_zero;
 
   chan_engine u_engine (
     .core_clk               (core_clk),
@@ -134,7 +136,9 @@ module select_count (
     .\u_sched.select_gap    (select_gap),
     .\u_sched.select_gap_zero (select_gap_zero),
     .\u_sched.poll_cs       (poll_cs),
-    .\u_sched.poll_cs_zero  (poll_cs_zero)
+    .\u_sched.poll_cs_zero  (poll_cs_zero),
+    .\u_sched.action_die    (action_die),
+    .\u_sched.action_cs_zero (action_cs_zero)
   );
 
   // ---- mutant phy on the same scheduler side ----
@@ -253,6 +257,8 @@ module select_count (
       if (cycle_select_none) begin
         assert (cycle_select_gap == 8'd0);
       end
+      // copy of the acting die's zero flag
+      assert (action_cs_zero == poll_cs_zero[action_die]);
     end
   end
 
