@@ -499,7 +499,12 @@ the previous one. The T_CS subtracted there is kept for the die (poll_cs),
 and the select gap of its next poll is the larger of that value and T_CS at
 the CE# change. A T_CS lowered between two polls therefore leaves the
 interval at T_POLL, and a raised one lengthens it by the rise. The first
-poll after a confirm byte uses T_CS alone.
+poll after a confirm byte uses T_CS alone. A CE# change goes with the
+strobe (cycle_select_none) when T_CS is zero and, for a poll, the die's
+kept value is zero too. The die's zero flag is read from action_cs_zero, a
+copy loaded with the chosen die's flag at the choice and with the new flag
+at its confirm or poll command, so that the die index stays out of
+cycle_ready. An assertion checks the copy against poll_cs_zero.
 
 Every gap takes its timing register at the edge at which it begins, the
 end of the bus cycle before it, which is the edge that leaves phase 1 of

@@ -47,6 +47,10 @@ Run R35: see ``runs/R35.rst``
   is cycle_ready delayed by two edges, a register. New assertions check
   that an action after a read is chosen only once the read has ended and
   that the registered cycle end agrees with the phy (R108).
+- A CE# change that goes with the strobe reads the acting die's T_CS zero
+  flag from a registered copy (action_cs_zero), which takes the die index
+  out of cycle_ready. On run R35's first placements the index had put
+  1.1 mm of wire on that path three times over.
 - The interface specification, section 6, gives the edge at which every
   timing register is taken. Sections 8.3 and 11 follow the two mends.
 - Synthesis gives a change enable to ``u_core.u_cpl.link_owed``, which
