@@ -1598,8 +1598,12 @@ a channel runs. Findings R107 and R108 are listed below.
      - link_owed is 16 bits wide and holds at 65,535, and a release
        beyond that is not counted and fires link_owed_bound. The
        interface specification, section 8.3, states the limit.
-     - Run ``linkreset`` (ten releases), ``make cpl-queue`` (many
-       releases).
+     - Run ``linkreset``: four read data frames and then eleven link
+       reset frames, and nine after nine releases. ``make cpl-queue``:
+       10, 12 and 40 releases in a row. On release 1.6's RTL the run and
+       the unit test stop at link_owed_bound, and without the assertion
+       they give 3 frames for 11 releases and 2, 4 and 8 for 10, 12 and
+       40. Passes on run R35's RTL.
    * - R108
      - With T_POLL 3,000 and T_RHW 255, a poll finds die 5 busy in the RE#
        cycle that ends at cycle 16,137. T_RHW is written 13 at cycle
@@ -1616,5 +1620,10 @@ a channel runs. Findings R107 and R108 are listed below.
        before their gap, are taken at its end as well. The interface
        specification, sections 6 and 11, gives the edge at which every
        timing register is taken.
-     - Run ``turnaround`` (T_RHW written in its gap), the bus monitor's
-       gap checks in every run.
+     - Run ``turnaround``: T_RHW lowered from 255 to 13 in its gap gives
+       the 60h 255 cycles after the RE# cycle (54 on release 1.6), and
+       raised from 13 to 200 gives 54 cycles and then 200 in the next gap
+       (200 at once on release 1.6). The bus monitor judges every gap
+       against its register when the gap began, in every run, and fails
+       on copies with T_RHW, T_WHR, T_ADL, T_WB or T_CS halved. Passes on
+       run R35's RTL.

@@ -617,7 +617,8 @@ process.
 
 On the RTL of commit adc9532 both processes pass, each with 1,005 of
 1,005 cases run, no check failed and a largest overtake of 3 cycles. A
-copy with link_owed cut back to 3 bits must fail with "2 link reset frames
+copy with release 1.6's count (link_owed of 3 bits, its zero tests on the
+count and no check of the registered flags) must fail with "2 link reset frames
 for 10 releases", and the same with 4 for 12 and 8 for 40. A copy with
 release 1.5's rule, in which a release starts a link reset
 entry only when none is held or owed, fails both cases with "1 link reset

@@ -69,13 +69,25 @@ def test_link_entry_only_when_none_held_fails(tmp_path):
 
 
 # Release 1.6's count: link_owed of 3 bits, which wraps at the tenth release
-# in a row while both link reset entries are held.
+# in a row while both link reset entries are held. The zero tests read the
+# count itself, as in release 1.6, and the check of the registered flags
+# against the count is left out.
 def test_link_owed_three_bits_fails(tmp_path):
     text = open(os.path.join(REPO, "rtl", "cpl_queue.sv")).read()
-    count = "logic [15:0]   link_owed;"
-    assert text.count(count) == 1, "link_owed not found once in cpl_queue.sv"
+    edits = [
+        ("logic [15:0]   link_owed;", "logic [2:0]    link_owed;"),
+        ("assign link_entry_due  = !link_owed_none && !link_waiting;",
+         "assign link_entry_due  = (link_owed != 3'd0) && !link_waiting;"),
+        ("&& !link_frame_armed && !link_waiting && link_owed_none;",
+         "&& !link_frame_armed && !link_waiting && (link_owed == 3'd0);"),
+        ("  link_owed_flags: assert property (@(posedge core_clk) disable iff (!rst_n)\n"
+         "    (link_owed_none == (link_owed == 16'd0)) && (link_owed_full == (link_owed == 16'hFFFF)));\n", ""),
+    ]
+    for old, new in edits:
+        assert text.count(old) == 1, f"'{old.strip()}' not found once in cpl_queue.sv"
+        text = text.replace(old, new)
     broken = tmp_path / "cpl_queue.sv"
-    broken.write_text(text.replace(count, "logic [2:0]    link_owed;"))
+    broken.write_text(text)
     result = run_sweep(broken, tmp_path / "build")
     assert result.returncode != 0, result.stdout
     for releases, frames in ((10, 2), (12, 4), (40, 8)):
