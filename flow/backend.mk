@@ -39,7 +39,7 @@ $(eval $(call content_stamp,finish,$(STAGE_DIR)/7_route.odb $(BACKEND_TCL) flow/
 $(eval $(call content_stamp,balance,$(STAGE_DIR)/8_finish.odb $(BACKEND_TCL) flow/corners.tcl flow/clock_arrivals.tcl \
   flow/reroute.tcl flow/balance.tcl flow/balance_model.tcl scripts/balance_rounds.py scripts/clock_report.py $(CONSTRAINTS) $(REPORTS)/clock_sinks.tsv))
 $(eval $(call content_stamp,eco,$(STAGE_DIR)/8_balance.odb $(BACKEND_TCL) flow/corners.tcl flow/reroute.tcl flow/eco.tcl \
-  scripts/eco_rounds.py $(CONSTRAINTS) constraints/signoff/analog_pads.sdc))
+  flow/port_trim.tcl flow/clock_arrivals.tcl scripts/eco_rounds.py $(CONSTRAINTS) constraints/signoff/analog_pads.sdc))
 $(eval $(call content_stamp,gds,$(STAGE_DIR)/final.odb flow/gds.py flow/backend.mk))
 $(eval $(call content_stamp,views,$(STAGE_DIR)/final.odb $(BACKEND_TCL) flow/corners.tcl flow/clock_arrivals.tcl flow/views.tcl $(CONSTRAINTS) \
   constraints/signoff/analog_pads.sdc $(REPORTS)/clock_sinks.tsv scripts/clock_report.py))
@@ -144,6 +144,8 @@ ECO_RUN             = ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)"
 ECO_JUDGE           = python3 scripts/eco_rounds.py $(REPORTS) --rounds $(ECO_ROUNDS) \
                       --modes "$(ECO_MODES)" --corners "$(ECO_CORNERS)"
 
+# The port trim then puts clock buffers ahead of the port registers that
+# flow/port_trim.tcl lists, on the database that the judge chose.
 $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
 	@mkdir -p $(FLOW_LOGS) $(REPORTS)
 	rm -f $(STAGE_DIR)/9_eco_* $(REPORTS)/9_eco* $(FLOW_LOGS)/9_eco* $@ $(STAGE_DIR)/final.def
@@ -168,6 +170,7 @@ $(STAGE_DIR)/final.odb: $(FLOW_STAMPS)/eco.sha
 	done; \
 	cp $(STAGE_DIR)/$$next.def $(STAGE_DIR)/final.def && cp $(STAGE_DIR)/$$next.odb $@
 	@tail -n 1 $(REPORTS)/9_eco.txt
+	set -o pipefail; $(BACKEND_OPENROAD) flow/port_trim.tcl 2>&1 | tee $(FLOW_LOGS)/9_trim.log || { rm -f $@; exit 1; }
 
 # The picture of the final database, as kept in the run records.
 $(STAGE_DIR)/final.png: $(STAGE_DIR)/final.odb flow/layout_image.py
