@@ -23,7 +23,9 @@ proc round_file {number name} {
 # clock balance corrects only core_clk, and on run R35 sign-off read the
 # hrx_clk port registers' spread at 0.538 ns at slow against 0.5 ns, with
 # htx_valid's register 0.537 ns ahead of their mean. Two sg13g2_buf_2 add
-# about 0.24 ns there on placement estimates. htx_valid's register keeps
+# about 0.24 ns there on placement estimates. The incremental route
+# session allows no new estimate, so the arrival is reported before the
+# buffers only, and sign-off measures the result. htx_valid's register keeps
 # 0.245 ns of hold at fast into its scan input, which the trim shortens by
 # its fast-corner delay.
 set trims {
@@ -54,7 +56,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set channel [open [round_file $round changes.tsv] w]
-puts $channel "pin\tmaster\tcount\tbefore_ns\tafter_ns"
+puts $channel "pin\tmaster\tcount\tbefore_ns"
 set added 0
 foreach trim $trims {
   lassign $trim name master count
@@ -81,11 +83,9 @@ foreach trim $trims {
     }
     incr added
   }
-  estimate_parasitics -placement
-  set after [sink_arrival $pin]
-  puts [format "Port trim: %s behind %d %s, %.3f -> %.3f ns at slow on placement estimates" \
-    $name $count $master $before $after]
-  puts $channel [format "%s\t%s\t%d\t%.3f\t%.3f" $name $master $count $before $after]
+  puts [format "Port trim: %s at %.3f ns at slow on placement estimates, behind %d %s" \
+    $name $before $count $master]
+  puts $channel [format "%s\t%s\t%d\t%.3f" $name $master $count $before]
 }
 close $channel
 
