@@ -23,9 +23,10 @@ proc round_file {number name} {
 # clock balance corrects only core_clk, and on run R35 sign-off read the
 # hrx_clk port registers' spread at 0.538 ns at slow against 0.5 ns, with
 # htx_valid's register 0.537 ns ahead of their mean. Two sg13g2_buf_2 add
-# about 0.24 ns there on placement estimates. The incremental route
-# session allows no new estimate, so the arrival is reported before the
-# buffers only, and sign-off measures the result. htx_valid's register keeps
+# about 0.24 ns there on placement estimates. Wire estimates and the
+# incremental route do not go together in one session, so the arrival is
+# reported before the buffers and without wires, and sign-off measures
+# the result. htx_valid's register keeps
 # 0.245 ns of hold at fast into its scan input, which the trim shortens by
 # its fast-corner delay.
 set trims {
@@ -41,7 +42,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 routing_layers
 remove_fillers
@@ -83,7 +83,7 @@ foreach trim $trims {
     }
     incr added
   }
-  puts [format "Port trim: %s at %.3f ns at slow on placement estimates, behind %d %s" \
+  puts [format "Port trim: %s at %.3f ns at slow without wires, behind %d %s" \
     $name $before $count $master]
   puts $channel [format "%s\t%s\t%d\t%.3f" $name $master $count $before]
 }
