@@ -950,6 +950,21 @@ The session then fills, connects the supplies and writes
 remain are counted in ``reports/9_eco_roundN_route.txt``, and the round's
 measure checks the saved database again.
 
+7.5 Port trim
+-------------
+
+The clock balance corrects the core_clk port registers only, and sign-off
+also holds the port registers of hrx_clk to 0.5 ns about their mean. After
+the judge has chosen the final database, ``flow/port_trim.tcl`` puts the
+clock buffers that its list gives ahead of single register clock pins,
+legalizes them, routes the changed nets as the ECO's route session does
+and writes ``final.odb`` and ``final.def`` again. The stage fails on a
+pin that is not found and on any router marker or antenna net left. Its
+list holds two ``sg13g2_buf_2`` ahead of ``htx_valid``'s register, which
+sign-off read 0.537 ns ahead of the hrx_clk port registers' mean at slow
+on run R35 before the trim. The trim is part of the ECO stage, so the list
+is read on every run, and a later tree can leave it without purpose.
+
 8 Views
 =======
 
