@@ -126,7 +126,8 @@ Interface Specification* (timing parameters section).
      - CLE and ALE stable before WE# rises
    * - tCS
      - 20 ns
-     - CE# low to WE# rise
+     - CE# low to WE# rise, or T_CS + 2 core cycles when T_CS is written
+       below that
    * - tWHR
      - 80 ns
      - WE# rise to RE# fall on the same die
@@ -763,12 +764,12 @@ constant functions or in code that constants switch off are not counted.
 -----------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
-The figures below are from sign-off's mutant check at commit 96ca9e6,
-whose RTL and bench are those of release 1.7 (447 s on four threads). In
-the control draw, mutants 91 and 98 were proved equivalent by the check,
-and mutant 108 was set aside without proof by the check's rule for changes
-to a RAM's idle pins or unused reads. All three were redrawn. The counts
-are given below.
+The figures below are from sign-off's mutant check on run R35, whose RTL
+is that of release 1.7 and whose bench is that of commit 06259ea (629 s
+on eleven threads). In the control draw, mutants 91 and 98 were proved
+equivalent by the check, and mutant 108 was set aside without proof by
+the check's rule for changes to a RAM's idle pins or unused reads. All
+three were redrawn. The counts are given below.
 
 .. list-table::
    :header-rows: 1
@@ -784,8 +785,16 @@ are given below.
      - 18 of 20 (90 %)
      - 14
 
-Six mutants survive the bench. None of them changes a value at the pins,
-and each has a formal proof in ``model/mutants/``, run with ``python3
+Seven mutants survived that bench. Control mutant 110
+(``chan_sched.sv:195``, the poll term of cycle_select_none inverted in
+channel B) changes the pins: with T_CS at zero the strobe follows the CE#
+fall by a cycle in place of falling with it. The turnaround run has since
+gained a case with T_CS at zero on both channels, which passes on the RTL
+and fails on a copy with that term inverted ("select gap: strobe 1 cycles
+after CE# fell with T_CS 0", six failures). Sign-off's mutant check on run
+R35 ran the bench before that case and still counts the mutant as a
+survivor. The other six do not change a value at the pins, and each has a
+formal proof in ``model/mutants/``, run with ``python3
 model/mutants/prove.py`` (``make mutant-proofs``) outside CI. The script
 writes the mutation or control back into a copy of the RTL under
 ``build/mutants/``, checks that the changed line reads as expected, and
@@ -819,7 +828,7 @@ mutant with its line in the present RTL.
        to the status cycle phase, and past the command phase only on the
        selected CE#, and the zero flags of the select gaps)
      - None on the inputs. PASS (k-induction, 16 steps, 6 s)
-   * - 28, ``chan_sched.sv:333``, bit 1 of poll_last cleared at the park of
+   * - 28, ``chan_sched.sv:346``, bit 1 of poll_last cleared at the park of
        channel B's scheduler
      - ``park_hold``: in the frozen chan_sched, a parked scheduler stays
        parked until its next reset and never takes an action. poll_last is
@@ -845,7 +854,7 @@ mutant with its line in the present RTL.
        command of die 3, or a timer that counts). The mutant clocks both
        registers at every edge, so they take the same values
      - None on the inputs. PASS (k-induction, 16 steps, 2 s)
-   * - 94, ``cpl_queue.sv:255``, completion entry 13 loaded whenever the
+   * - 94, ``cpl_queue.sv:257``, completion entry 13 loaded whenever the
        write pointer is on it (control)
      - ``cpl_reads``: in the frozen cpl_queue, while write_index is 13, no
        retire reads entry 13, no frame starts on it and no frame header or
@@ -859,7 +868,7 @@ mutant with its line in the present RTL.
        comes only for a built frame or during a link reset. PASS
        (k-induction, 12 steps, 3 s). The miter of release 1.5, which takes
        48 entries, ends UNKNOWN on the present RTL
-   * - 110, ``chan_engine.sv:370``, program_claim inverted for words_held
+   * - 111, ``chan_engine.sv:370``, program_claim inverted for words_held
        of channel A (control)
      - ``drain_words``: in the frozen chan_engine, with its scheduler and
        phy, words_held is zero whenever draining is low. Seven drain
@@ -873,7 +882,7 @@ Each proof set-up was seen to fail on a control. Control 3 never takes
 the select gap at a CE# change, control 28 leaves the parked phase for idle
 at the next edge, control 12 takes read data after any BIST access,
 control 18 closes the poll gate while its timer counts, control 94
-retires an entry from an empty queue and control 110 resets words_held to
+retires an entry from an empty queue and control 111 resets words_held to
 one. All six give FAIL with a trace (control 3 at the phy outputs, in the
 base case at step 5). ``prove.py`` also keeps ``tag_row``, the proof of an
 earlier draw's mutant (CLK inverted at the clock gate of tag row 28),

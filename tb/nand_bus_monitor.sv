@@ -208,6 +208,12 @@ module nand_bus_monitor (
 
   task automatic strobe_fall(bit is_write);
     real now = $realtime;
+    // A CE# fall in the same time step can reach this block first.
+    if ((ce_before & ~ce_n) != 4'h0) begin
+      ce_fall = now;
+      ce_fresh = 1;
+      ce_before = ce_n;
+    end
     if (ce_fresh)
       select_check(now);
     if (judging()) begin

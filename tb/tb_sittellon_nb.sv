@@ -1727,6 +1727,46 @@ module tb_sittellon_nb;
     die_erase_ns[0] = 10000.0;
   endtask
 
+  // With T_CS 0 a command to an idle die, and each poll after it, lowers
+  // CE# with its first strobe, on both channels (interface specification,
+  // section 5.1).
+  task automatic select_gap_zero();
+    real since;
+    real erase_ns[2];
+    int  count[2];
+    int  late;
+
+    erase_ns = '{die_erase_ns[0], die_erase_ns[4]};
+    spi_write(REG_T_CS, 0);
+    die_erase_ns[0] = 3000.0;
+    die_erase_ns[4] = 3000.0;
+    since = $realtime;
+    select_gaps.delete();
+    select_record = 1;
+    void'(send_erase(10, 0, 24'h1C80));
+    void'(send_erase(11, 4, 24'h1C80));
+    wait_idle(200000.0, "erases with T_CS 0");
+    select_record = 0;
+    count = '{0, 0};
+    late = 0;
+    foreach (select_gaps[i])
+      if (select_gaps[i].ce_fall > since) begin
+        count[select_gaps[i].channel]++;
+        if (select_gaps[i].cycles != 0) begin
+          late++;
+          fail($sformatf("select gap: strobe %0d cycles after CE# fell with T_CS 0, die %0d",
+                         select_gaps[i].cycles, select_gaps[i].die));
+        end
+      end
+    note($sformatf("select gap: %0d and %0d CE# falls on channels A and B with T_CS 0, %0d apart from the strobe",
+                   count[0], count[1], late));
+    if (count[0] < 2 || count[1] < 2)
+      fail($sformatf("select gap: only %0d and %0d CE# falls seen with T_CS 0", count[0], count[1]));
+    spi_write(REG_T_CS, 2);
+    die_erase_ns[0] = erase_ns[0];
+    die_erase_ns[4] = erase_ns[1];
+  endtask
+
   // Time of the last RE# rise on channel B, so that a gap can be told apart
   // from one that another read cycle started
   real chb_re_rise;
@@ -1897,6 +1937,7 @@ module tb_sittellon_nb;
     poll_across_t_cs();
     select_gap_across_t_cs();
     spi_write(REG_T_CS, 2);
+    select_gap_zero();
 
     // ---- T_RHW written in its gap -------------------------------------------
     rhw_write_in_gap();

@@ -119,7 +119,7 @@ MUTANTS = {
     # The mutant differs from chan_engine only where words_held is not zero
     # while draining is low, so the proof is that of that invariant on the
     # frozen module, with the scheduler and phy in place.
-    "110": {
+    "111": {
         "what": "program_claim inverted for words_held of channel A",
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv", "rtl/chan_engine.sv"],
         "miter": "drain_words.sv",
@@ -128,7 +128,7 @@ MUTANTS = {
         "depth": 16,
     },
     # Control: words_held left at one by the reset, which must fail.
-    "110-control": {
+    "111-control": {
         "what": "words_held reset to one (control, must fail)",
         "edits": [("rtl/chan_engine.sv", 337, "words_held   <= 2'd0;", "words_held   <= 2'd1;")],
         "rtl": ["rtl/nb_pkg.sv", "rtl/clk_gate.sv", "rtl/chan_phy.sv", "rtl/chan_sched.sv"],
