@@ -228,6 +228,16 @@ NO_METAL_FILL = (160, 0)
 KIT_FILL_CELL = re.compile(r"Met(\d)_[SM]_FILL_CELL")
 
 
+# Each square size is placed on its raster and then on the rasters shifted
+# by half a pitch, which fill the strips that the first raster leaves
+# between drawn metal. With the chip's origin alone, Metal2 came to 24.64%
+# in the 800 um window at (400, 400) um on run R35 (MFil.h asks 25%).
+def raster_origins(footprint):
+    half_x = footprint.width() // 2
+    half_y = footprint.height() // 2
+    return [pya.Point(0, 0), pya.Point(half_x, 0), pya.Point(0, half_y), pya.Point(half_x, half_y)]
+
+
 def metal_fill():
     layout = pya.Layout()
     layout.read(argument("input"))
@@ -296,12 +306,13 @@ def metal_fill():
                           - shapes(TRANS_LAYER, near).sized(keep_trans) - shapes(NO_METAL_FILL, near)
                           - shapes((number, 23), near) - shapes((number, 24), near))
                 for cell, footprint in cells:
-                    if region.is_empty():
-                        break
-                    remaining = pya.Region()
-                    fill_top.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0), remaining,
-                                         pya.Vector(), None, pya.Box())
-                    region = remaining
+                    for origin in raster_origins(footprint):
+                        if region.is_empty():
+                            break
+                        remaining = pya.Region()
+                        fill_top.fill_region(region, cell.cell_index(), footprint, origin, remaining,
+                                             pya.Vector(), None, pya.Box())
+                        region = remaining
     counts = {}
     for instance in fill_top.each_inst():
         counts[instance.cell.name] = counts.get(instance.cell.name, 0) + instance.size()
