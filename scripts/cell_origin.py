@@ -21,13 +21,14 @@ NAME_RULES = [
     ("tree", r"^(clkbuf_|clkload\d|clktap_|clkrep_|clkpad_)"),
     ("tree", r"^_\d+__\d+$"),
     ("clock balance", r"^bal_\d+_\d+$"),
+    ("port trim", r"^trim_\d+$"),
     ("hold", r"^hold(\d+|_pad_)"),
     ("SRAM pin buffers", r"^d(out|in)_"),
     ("design repair", r"^(fanout|wire|rebuffer|split|load_slew|max_cap|max_length|buffer)\d+$"),
     ("ties", r"^tie_\d+$"),
 ]
 ORDER = ["logic", "scan", "clock gates", "inferred clock gates", "ties", "design repair", "SRAM pin buffers",
-         "tree", "clock balance", "hold", "antenna", "ECO"]
+         "tree", "clock balance", "port trim", "hold", "antenna", "ECO"]
 FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
 
 
