@@ -765,11 +765,11 @@ constant functions or in code that constants switch off are not counted.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
 The figures below are from sign-off's mutant check on run R35, whose RTL
-is that of release 1.7 and whose bench is that of commit 06259ea (629 s
-on eleven threads). In the control draw, mutants 91 and 98 were proved
-equivalent by the check, and mutant 108 was set aside without proof by
-the check's rule for changes to a RAM's idle pins or unused reads. All
-three were redrawn. The counts are given below.
+and bench are those of release 1.7 (631 s on eleven threads). In the
+control draw, mutants 91 and 98 were proved equivalent by the check, and
+mutant 108 was set aside without proof by the check's rule for changes to
+a RAM's idle pins or unused reads. All three were redrawn. The counts are
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -785,16 +785,15 @@ three were redrawn. The counts are given below.
      - 18 of 20 (90 %)
      - 14
 
-Seven mutants survived that bench. Control mutant 110
-(``chan_sched.sv:195``, the poll term of cycle_select_none inverted in
-channel B) changes the pins: with T_CS at zero the strobe follows the CE#
-fall by a cycle in place of falling with it. The turnaround run has since
-gained a case with T_CS at zero on both channels, which passes on the RTL
-and fails on a copy with that term inverted ("select gap: strobe 1 cycles
-after CE# fell with T_CS 0", six failures). Sign-off's mutant check on run
-R35 ran the bench before that case and still counts the mutant as a
-survivor. The other six do not change a value at the pins, and each has a
-formal proof in ``model/mutants/``, run with ``python3
+Control mutant 110 (``chan_sched.sv:195``, the poll term of
+cycle_select_none inverted in channel B) changes the pins: with T_CS at
+zero the strobe follows the CE# fall by a cycle in place of falling with
+it. It survived the bench of commit 06259ea in run R35's first sign-off.
+The turnaround run's case with T_CS at zero on both channels catches it
+("select gap: strobe 1 cycles after CE# fell with T_CS 0", six failures
+on a copy with the term inverted), and so does sign-off's mutant check on
+the final run. Six mutants survive the bench. None of them changes a
+value at the pins, and each has a formal proof in ``model/mutants/``, run with ``python3
 model/mutants/prove.py`` (``make mutant-proofs``) outside CI. The script
 writes the mutation or control back into a copy of the RTL under
 ``build/mutants/``, checks that the changed line reads as expected, and
