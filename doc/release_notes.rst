@@ -15,16 +15,20 @@ Release notes, v1.7
 
 Release 1.7 mends two RTL defects of release 1.6, the link reset frames
 lost after ten releases in a row and a T_RHW written during its own gap
-(design review R107 and R108), and gives the completion queue's count of
-owed link reset entries a change enable in synthesis. Its closing run is
-run R35.
+(design review R107 and R108). The release is laid out once, by closing
+run R35 (``runs/R35.rst``), one ``make signoff SIGNOFF_FLAGS=--record``
+from an empty build folder begun at commit 1a36ba6, resumed at the
+detailed route's gate with ``DROUTE_SETUP_BAR=-0.01`` (setup -0.004 ns)
+and after the port trim was added to the ECO stage, and completed by a
+sign-off run of its own on the GDS of the denser metal fill. The design
+and flow files of the release are those of commit d72508f. @RN_VERDICT@
 
 The verdicts of the release are given below.
 
 ==========================================  ============================================
 Run                                         Verdict
 ==========================================  ============================================
-Run R35: see ``runs/R35.rst``
+@RN_TABLE@
 ==========================================  ============================================
 
 2 Changes since release 1.6
@@ -49,17 +53,29 @@ Run R35: see ``runs/R35.rst``
   that the registered cycle end agrees with the phy (R108).
 - A CE# change that goes with the strobe reads the acting die's T_CS zero
   flag from a registered copy (action_cs_zero), which takes the die index
-  out of cycle_ready. On run R35's first placements the index had put
-  1.1 mm of wire on that path three times over.
+  out of cycle_ready.
+- The ECO stage ends with a port trim (``flow/port_trim.tcl``, backend
+  document, section 7.5), which puts two ``sg13g2_buf_2`` ahead of the
+  clock pin of ``htx_valid``'s register, so that the hrx_clk port
+  registers stay within 0.5 ns of their mean at slow.
+- The metal fill places each square size also on rasters shifted by half
+  a pitch, which keeps Metal2 above the 25% of MFil.h in every 800 um
+  window.
 - The interface specification, section 6, gives the edge at which every
   timing register is taken. Sections 8.3 and 11 follow the two mends.
 - Synthesis gives a change enable to ``u_core.u_cpl.link_owed``, which
   changes only at a release or an append, as to the queue's other counts.
 - The mutant proofs' edits follow the new line numbers of the scheduler
-  and the completion queue.
-- New checks: ten releases in a row in the ``linkreset`` run, many
-  releases in ``make cpl-queue``, and a T_RHW written during its gap in
-  the ``turnaround`` run.
+  and the completion queue, and their names the numbers of the release
+  1.7 draw.
+- New checks: ten releases in a row in the ``linkreset`` run, 10, 12 and
+  40 releases in ``make cpl-queue``, a T_RHW lowered and raised during
+  its gap and a T_CS of zero on both channels in the ``turnaround`` run,
+  and the bus monitor's gap checks against each register as it stood
+  when the gap began. The die model judges a T_CS written below its tCS
+  against the register.
+- The cell origin report counts the port trim's buffers in a class of
+  their own.
 
 3 Known misses
 ==============
@@ -75,6 +91,11 @@ Run R35: see ``runs/R35.rst``
 - The protocol model queues no link reset frame and holds two completion
   entries, so it checks neither the link reset frame of each release nor
   the limit of 65,535 owed releases.
+- The bus monitor accepts either value of a gap register for a gap that
+  begins within 200 ns of its write, so the bench does not tell the end
+  of a bus cycle from its start for T_WHR, T_ADL and T_WB.
+- The port trim holds a fixed list of registers, which a new clock tree
+  can leave without purpose or short of one.
 
 =======================
 Release notes, v1.6

@@ -213,7 +213,7 @@ def blockage():
 # The kit's metal fill keeps 1.5 to 2 um between its squares, which left
 # Metal2 to Metal5 under the 25% coverage of MFil.h in 800 um windows
 # over the core. Its Metal2 to Metal5 squares are replaced here by a
-# denser fill: 2 um squares where room allows, then 1 um squares, each
+# denser fill: 3 um squares where room allows, then 2 um and 1 um squares, each
 # 0.6 um from the next fill (MFil.b), 0.42 um from drawn metal (MFil.c)
 # and 1 um from TRANS, inside the seal ring and off the no-fill and slit
 # markers. Metal1 and the top metals keep the kit's fill.
@@ -221,21 +221,28 @@ FILL_METALS = [10, 30, 50, 67]
 FILL_SPACE = 0.6
 FILL_TO_METAL = 0.42
 FILL_TO_TRANS = 1.0
-FILL_SQUARES = [2.0, 1.0]
+FILL_SQUARES = [3.0, 2.0, 1.0]
 FILL_TILE = 100.0
 TRANS_LAYER = (26, 0)
 NO_METAL_FILL = (160, 0)
 KIT_FILL_CELL = re.compile(r"Met(\d)_[SM]_FILL_CELL")
 
 
-# Each square size is placed on its raster and then on the rasters shifted
-# by half a pitch, which fill the strips that the first raster leaves
-# between drawn metal. With the chip's origin alone, Metal2 came to 24.64%
-# in the 800 um window at (400, 400) um on run R35 (MFil.h asks 25%).
-def raster_origins(footprint):
+# The square sizes are placed on the chip's raster first, and then again
+# on rasters shifted by half a pitch, which fill the strips that the first
+# rasters leave between drawn metal. On run R35, with 2 um and 1 um squares
+# on the chip's raster alone, Metal2 came to 24.64% in the 800 um window
+# at (400, 400) um (MFil.h asks 25%). Shifted rasters placed ahead of the
+# 1 um squares took room that those squares fill more densely and left
+# Metal3 at 24.58% there. With 3 um squares first and the shifted rasters
+# last, Metal2 and Metal3 come to 25.19% and 25.16% in that window, the
+# lowest of the 200 um steps over the core, and no layer above 51%.
+def raster_origins(footprint, shifted):
+    if not shifted:
+        return [pya.Point(0, 0)]
     half_x = footprint.width() // 2
     half_y = footprint.height() // 2
-    return [pya.Point(0, 0), pya.Point(half_x, 0), pya.Point(0, half_y), pya.Point(half_x, half_y)]
+    return [pya.Point(half_x, 0), pya.Point(0, half_y), pya.Point(half_x, half_y)]
 
 
 def metal_fill():
@@ -305,14 +312,15 @@ def metal_fill():
                 region = ((inside & pya.Region(box)) - drawn.sized(keep)
                           - shapes(TRANS_LAYER, near).sized(keep_trans) - shapes(NO_METAL_FILL, near)
                           - shapes((number, 23), near) - shapes((number, 24), near))
-                for cell, footprint in cells:
-                    for origin in raster_origins(footprint):
-                        if region.is_empty():
-                            break
-                        remaining = pya.Region()
-                        fill_top.fill_region(region, cell.cell_index(), footprint, origin, remaining,
-                                             pya.Vector(), None, pya.Box())
-                        region = remaining
+                for shifted in (False, True):
+                    for cell, footprint in cells:
+                        for origin in raster_origins(footprint, shifted):
+                            if region.is_empty():
+                                break
+                            remaining = pya.Region()
+                            fill_top.fill_region(region, cell.cell_index(), footprint, origin, remaining,
+                                                 pya.Vector(), None, pya.Box())
+                            region = remaining
     counts = {}
     for instance in fill_top.each_inst():
         counts[instance.cell.name] = counts.get(instance.cell.name, 0) + instance.size()
