@@ -693,7 +693,9 @@ wall times from their logs.
 The runs take about 8.0 ms of simulated time and 35.5 s of wall time together
 in that run, beside ten other jobs, within the 40 s for all runs that
 sign-off's guide asks for. Wall times depend on the load of the machine and
-compare only within one run.
+compare only within one run. The table was not measured again for release
+1.7. On run R35's sign-off the twelve runs, with the new cases of the
+linkreset and turnaround runs, took 40.5 s together, just over that 40 s.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
@@ -739,7 +741,7 @@ The workload and bist runs printed the figures below.
 5.2 Coverage
 ------------
 
-The coverage check of the same signoff run counts the lines and branches of
+The coverage check of run R35's sign-off counts the lines and branches of
 the RTL that all twelve runs reach together, as given below. Eleven points in
 constant functions or in code that constants switch off are not counted.
 
@@ -752,12 +754,12 @@ constant functions or in code that constants switch off are not counted.
      - Share
      - Bar
    * - Lines
-     - 1,707 of 1,712
-     - 99.71 %
+     - 1,751 of 1,756
+     - 99.72 %
      - 90 %
    * - Branches
-     - 733 of 746
-     - 98.26 %
+     - 756 of 770
+     - 98.18 %
      - 90 %
 
 5.3 Mutants
