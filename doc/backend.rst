@@ -689,7 +689,7 @@ The GDS is built in KLayout from ``final.def``, in the steps listed below.
                                             the DEF's TopMetal2 obstructions
 3   metal fill (kit ``filler.py``)          Metal1 to TopMetal2 fill inside the seal ring
 3a  metal refill (``gds.py``, metal_fill)   the kit's Metal2 to Metal5 fill replaced by a
-                                            denser one of 2 um and 1 um squares
+                                            denser one of 3, 2 and 1 um squares
 4   blockage (``gds.py``, blockage)         a light layout of the seal ring, the keep-out and
                                             every placed cell outline grown by 1.5 um, and
                                             the seal ring's Activ, GatPoly, Cont, implant
@@ -701,13 +701,19 @@ The GDS is built in KLayout from ``final.def``, in the steps listed below.
 The kit's metal fill keeps 1.5 to 2 um between its squares. On run R14 it
 left Metal2 to Metal5 under the 25% that MFil.h asks in 13 of the 800 um
 windows over the core (Metal2 at 20.0 to 21.5%). Step 3a removes the kit's
-Metal2 to Metal5 squares and fills again with 2 um squares, then 1 um
-squares in what is left, 0.6 um apart (MFil.b), 0.42 um from drawn metal
-(MFil.c) and 1 um from TRANS, inside the seal ring and off the no-fill and
-slit markers, in 100 um tiles that each read the shapes around them. The
-raster of every tile starts at the chip's origin, so that each square
-lies on the 5 nm grid; on run R17's finished database, rasters started at
-each tile's corner left 8,588 squares on Metal3 to Metal5 off it.
+Metal2 to Metal5 squares and fills again with 3 um squares, then 2 um and
+1 um squares in what is left, 0.6 um apart (MFil.b), 0.42 um from drawn
+metal (MFil.c) and 1 um from TRANS, inside the seal ring and off the
+no-fill and slit markers, in 100 um tiles that each read the shapes around
+them. The raster of every tile starts at the chip's origin, so that each
+square lies on the 5 nm grid; on run R17's finished database, rasters
+started at each tile's corner left 8,588 squares on Metal3 to Metal5 off
+it. After all three sizes, each size is placed again on the rasters
+shifted by half its pitch in x, in y and in both, which fill strips that
+the first rasters leave between drawn metal. On run R35's layout this
+holds Metal2 and Metal3 at 25.19% and 25.16% in the window from (400, 400)
+to (1200, 1200) um, the lowest of the core, where 2 um and 1 um squares
+on the chip's raster gave Metal2 24.64%.
 
 On run R14 the blockage layout held only the seal ring's outline layer, so
 the Activ fill came within 0.42 um of the seal ring's own Activ along the

@@ -96,6 +96,8 @@ Run                                         Verdict
   of a bus cycle from its start for T_WHR, T_ADL and T_WB.
 - The port trim holds a fixed list of registers, which a new clock tree
   can leave without purpose or short of one.
+- The twelve bench runs took 40.5 s together in run R35's sign-off, over
+  the 40 s that sign-off's guide asks for.
 
 =======================
 Release notes, v1.6
