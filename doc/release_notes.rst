@@ -21,14 +21,36 @@ from an empty build folder begun at commit 1a36ba6, resumed at the
 detailed route's gate with ``DROUTE_SETUP_BAR=-0.01`` (setup -0.004 ns)
 and after the port trim was added to the ECO stage, and completed by a
 sign-off run of its own on the GDS of the denser metal fill. The design
-and flow files of the release are those of commit d72508f. @RN_VERDICT@
+and flow files of the release are those of commit f74c134. Sign-off
+reads ``SIGNOFF OPEN`` with only the four 'tool:' rows of releases 1.2
+to 1.6 open, and every bar of the project is met, the streaming core
+power (31.43 mW against 33.0 mW) and the clock report at every corner
+included.
 
 The verdicts of the release are given below.
 
 ==========================================  ============================================
 Run                                         Verdict
 ==========================================  ============================================
-@RN_TABLE@
+Run R35: one call of ``make signoff``       ``SIGNOFF OPEN``: 24 checks pass; gatesim,
+from an empty build folder, resumed         routing, power and ir open on 'tool:' rows;
+twice, sign-off run again on the final GDS  setup +0.084 ns, hold +0.030 ns
+Stand-in of run R35                         power, ir, gatesim (24 of 24), bench,
+                                            placement and goals pass; core power
+                                            31.43 mW against 33.0 mW
+Clock report of run R35's views             ``CLOCK REPORT PASS``: 0.093, 0.073 and
+                                            0.069 ns; SRAM clock pins 0.985 to
+                                            1.289 ns ahead at slow
+Project's checks of run R35                 current density (64.3% at worst), grid
+                                            report, power table, timer comparison,
+                                            scan shift, scan capture, four-state
+                                            reset, BIST on the final netlist, cell
+                                            origins, views, floorplan: pass
+The kit's extra DRC rules                   not run on the final GDS; on the GDS of
+                                            the fill before it, only the M3Fil.h
+                                            window that the full run also found
+``.ci/run``, fresh clone, empty HOME        pass in 1,029 s at commit d86612b (286
+                                            own tests)
 ==========================================  ============================================
 
 2 Changes since release 1.6
@@ -96,8 +118,8 @@ Run                                         Verdict
   of a bus cycle from its start for T_WHR, T_ADL and T_WB.
 - The port trim holds a fixed list of registers, which a new clock tree
   can leave without purpose or short of one.
-- The twelve bench runs took 40.5 s together in run R35's sign-off, over
-  the 40 s that sign-off's guide asks for.
+- The twelve bench runs took 46.6 s together in run R35's last sign-off,
+  over the 40 s that sign-off's guide asks for.
 
 =======================
 Release notes, v1.6

@@ -694,8 +694,8 @@ The runs take about 8.0 ms of simulated time and 35.5 s of wall time together
 in that run, beside ten other jobs, within the 40 s for all runs that
 sign-off's guide asks for. Wall times depend on the load of the machine and
 compare only within one run. The table was not measured again for release
-1.7. On run R35's sign-off the twelve runs, with the new cases of the
-linkreset and turnaround runs, took 40.5 s together, just over that 40 s.
+1.7. In run R35's last sign-off the twelve runs, with the new cases of
+the linkreset and turnaround runs, took 46.6 s together, over that 40 s.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in

@@ -50,3 +50,4 @@ R32,2026-12-24,57f6ba9,signoff,0.119,0,0.028,0,0,43355,56.5,"closing run of rele
 R33,2026-12-24,e479184,signoff,0.060,0,0.024,0,0,43809,58.5,"closing run of release 1.5: started at be215fe, stopped twice at the detailed route's gate (global route setup -0.353 ns, fixed by a last repair in the route stage; then -0.040 ns, resumed with DROUTE_SETUP_BAR=-0.05); balance 0.396 -> 0.162/0.102/0.091 ns, round 4 (0.110/0.099/0.097) refused, bank 9 macro 0.709 ns ahead; ECO clean in one round; SIGNOFF OPEN (four tool rows); clock report fails at slow; stand-in streaming core 33.32 mW (goal 33.0 missed), bank 4 BIST 45.26 mW"
 R33-TA,2026-12-24,ac233f2,balance,-0.147,,0.010,0,,,,"trial: balance with the macro feed cut on a copy of run R33's finished database; 0.396/0.314/0.256 -> 0.120/0.102/0.086 ns in 2 rounds, bank 9 macro 0.700 -> 0.991 ns ahead; before the ECO; no ECO, GDS or sign-off"
 R34,2026-12-25,63f2018,signoff,0.048,0,0.022,0,0,43953,57.1,"closing run of release 1.6: first call at 3acd5b0 stopped at global route (channel B RE# -0.42 ns through the poll gap compare, fixed by be24abb), begun again at 0e6a61b; resumed at the detailed route gate with DROUTE_SETUP_BAR=-0.10 (cgate_44 enable -0.092 ns); first sign-off failed electrical on the tag flags tree root fanout 16, ECO fanout split (63f2018) and resumed from the balance; balance 0.843 -> 0.091/0.074/0.074 ns in 4 rounds, 38 buffers; ECO clean in one round; SIGNOFF OPEN (four tool rows); clock report pass; stand-in streaming core 31.11 mW, bank 4 BIST 43.60 mW"
+R35,2026-12-25,f74c134,signoff,0.084,0,0.030,0,0,44468,57.3,"closing run of release 1.7: calls at adc9532, 33c566b and 24be8ad stopped (T_WHR/T_ADL/T_WB mend added; global route -3.34 ns from link_owed's 16-bit compare and the combinational cycle end; placement -0.94 ns from action_die 1.1 mm from its phy), begun again from empty at 1a36ba6; resumed at the detailed route gate with DROUTE_SETUP_BAR=-0.01 (setup -0.004 ns); balance 0.207 -> 0.092/0.073/0.070 ns in 2 rounds, 21 buffers; ECO clean in 2 rounds; first sign-off failed clocks (hrx_clk port spread 0.538 ns), port trim added (06259ea) and resumed; second failed DRC M2Fil.h 24.64%, third M3Fil.h 24.58% after the shifted rasters; fill of f74c134, sign-off run again on its GDS; SIGNOFF OPEN (four tool rows); clock report pass; stand-in streaming core 31.43 mW, bank 4 BIST 43.79 mW"
