@@ -350,10 +350,13 @@ where a run sets its own.
      - R3
    * - bist
      - BIST started 2 us into a program frame. The page must reach the die and
-       every macro must pass and finish. Then a program frame started in the
-       fourth cycle after hrx_ready falls, whose data must reach the die
-       before the run, and a core reset that ends the run
-     - 7.2, 9, 11
+       every macro must pass and finish. Then rst_n, with BIST_DONE set
+       before it, and the reset values after it as given below. Then a
+       program frame started in the fourth cycle after hrx_ready falls,
+       whose data must reach the die before the run, and a core reset that
+       ends the run. A third START must clear the DONE bits that the cut run
+       left, and a core reset ends that run too
+     - 7.2, 8.1, 9, 11
      - R6, R12, R26
    * - testmode
      - test_mode raised during a page read, with scan data on cha_dq and
@@ -361,8 +364,9 @@ where a run sets its own.
        scan_en low: hrx_ready and htx_valid must be low while rst_n is low,
        and hrx_ready must be high 20 core cycles after it rises, because
        every domain runs on core_clk and takes rst_n directly. Then rst_n
-       with test_mode low and normal traffic
-     - 10
+       with test_mode low, the reset values as given below, the ten timing
+       registers at their reset values, and normal traffic
+     - 6, 7.2, 8.1, 10
      - R8
    * - protocol
      - The protocol model's counterexamples (section 4.1)
@@ -426,6 +430,29 @@ where a run sets its own.
        case with nine releases must give nine
      - 3.8, 8.3, 11
      - R104
+
+The bist and testmode runs read the registers below as their first SPI
+accesses after rst_n rises, once hrx_ready is high at the pin, and compare
+all 32 bits with the values given. Every die is then still in its start-up
+Reset, which lasts 3 us from its FFh, so both engine idle bits must read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Register
+     - Value
+     - Fields
+   * - STATUS
+     - 20h
+     - hrx_ready 1. CORE_IN_RESET, LINK_IN_RESET, BIST_BUSY, BIST_DONE,
+       BIST_FAIL and both engine idle bits 0
+   * - BIST_RESULT
+     - 0
+     - No macro has failed or finished
+   * - CONTROL
+     - 0
+     - CORE_RESET, LINK_RESET and WP_N 0
 
 4.1 Protocol cases
 ------------------
@@ -696,6 +723,12 @@ sign-off's guide asks for. Wall times depend on the load of the machine and
 compare only within one run. The table was not measured again for release
 1.7. In run R35's last sign-off the twelve runs, with the new cases of
 the linkreset and turnaround runs, took 46.6 s together, over that 40 s.
+With the reset value checks of section 4, the bist run simulates 554 us
+and the testmode run 212 us. Built and run with ``make sim`` on four jobs,
+the bench took 46.1 and 41.6 s, against 47.3 and 45.7 s for the bench of
+commit 516efd7, the two run in turn on one machine. Sign-off's bench,
+coverage and mutant checks pass on the new bench on four cores, with the
+coverage and mutant counts of sections 5.2 and 5.3.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
@@ -1039,6 +1072,36 @@ where it is loaded, as listed below.
      - "channel B: T_WB gap of 7 cycles, T_WB was 13 when it began"
    * - T_CS
      - "channel A: strobe 4 cycles after CE# fell with T_CS 8"
+
+The reset value checks of the bist and testmode runs (section 4) were seen
+to fail on copies of the RTL with one line of cfg_regs or nb_pkg changed,
+built outside the repository, as listed below. The bench of commit 516efd7
+passes all twelve runs on the first copy. The simulator starts every
+register at 0, so a register that rst_n leaves unchanged is seen only in
+the bist run, where the first BIST has set it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bad input
+     - Failure seen
+   * - BIST_DONE set by rst_n
+     - testmode: "STATUS after rst_n that follows test_mode: register 02
+       reads 00000028, expected 00000020 under mask ffffffff", and the same
+       in the bist run after its rst_n
+   * - BIST_DONE kept through rst_n
+     - bist: "STATUS after rst_n that follows a BIST run: register 02 reads
+       00000028". The testmode run passes
+   * - DONE bits of BIST_RESULT kept through rst_n
+     - bist: "BIST_RESULT after rst_n that follows a BIST run: register 04
+       reads 07ff0000, expected 00000000 under mask ffffffff"
+   * - DONE bits of BIST_RESULT kept at START
+     - bist: "BIST_RESULT right after a START that follows a cut run:
+       register 04 reads 00010000, expected 00000000 under mask 07ff07ff"
+   * - T_WB reset value 48
+     - testmode: "timing register after rst_n: register 0c reads 00000030,
+       expected 00000020 under mask ffffffff"
 
 The mutant proofs were seen to fail through their controls (section 5.3).
 The two sections added in commit 8ccff36 were seen to fail in the earlier
@@ -1620,6 +1683,13 @@ rising edge there, which changes nothing for a free input.
 6 Open items
 ============
 
+- BIST_CONTROL is not read after rst_n, because the interface
+  specification gives no reset value for BACKGROUND. It gives none for
+  BIST_RESULT either, and the bench takes 0 because no macro has finished
+  a run. The timing registers are read after rst_n only in the testmode
+  run, which never writes them, so the check holds their reset values but
+  not that rst_n restores a written value. That is checked for T_POLL
+  alone, in the resets run.
 - Sign-off's gatesim check runs this bench on the synthesized netlist
   only, because its model of the analog pad stops the final netlist's
   build. On run R34 all 24 items of that check (both netlists, random and

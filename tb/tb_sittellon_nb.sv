@@ -325,6 +325,22 @@ module tb_sittellon_nb;
     reset_window_close();
   endtask
 
+  // First access after rst_n rises. Every die holds its start-up Reset for
+  // 3 us after its FFh, longer than this read takes to be sampled, so both
+  // engine idle bits must still read 0. hrx_ready is awaited at the pin
+  // first, because no delay from rst_n to its rise is specified.
+  task automatic check_reset_values(string what);
+    real deadline;
+    deadline = $realtime + 2000.0;
+    while (!hrx_ready && $realtime < deadline)
+      @(posedge hrx_clk);
+    if (!hrx_ready)
+      fail({"hrx_ready still low 2 us ", what});
+    spi_expect(REG_STATUS, 32'hFFFFFFFF, 32'h20, {"STATUS ", what});
+    spi_expect(REG_BIST_RES, 32'hFFFFFFFF, 0, {"BIST_RESULT ", what});
+    spi_expect(REG_CONTROL, 32'hFFFFFFFF, 0, {"CONTROL ", what});
+  endtask
+
   task automatic boot();
     logic [31:0] id;
 
@@ -1251,7 +1267,7 @@ module tb_sittellon_nb;
   endtask
 
   // ==========================================================================
-  // bist: alone with a late frame, and during a program frame
+  // bist: during a program frame, rst_n after it, and with a late frame
   // ==========================================================================
 
   // The first run's window gives the power of the BIST workload.
@@ -1295,6 +1311,14 @@ module tb_sittellon_nb;
     $display("FIGURE bist_end_ns %0.1f", bist_ready);
     wait_idle(100000.0, "program around the BIST");
 
+    // ---- rst_n after a completed run ----------------------------------------
+    spi_expect(REG_STATUS, 32'h1C, 32'h08, "STATUS before rst_n");
+    chip_reset_assert();
+    #(500.0);
+    chip_reset_release();
+    check_reset_values("after rst_n that follows a BIST run");
+    spi_write(REG_CONTROL, CTRL_WP_N);
+
     // ---- a program frame started in the last legal cycle --------------------
     // Its data must reach the die before the run starts; a core reset then
     // ends the run, and DONE shows only the macros that finished.
@@ -1319,6 +1343,16 @@ module tb_sittellon_nb;
     spi_read(REG_STATUS, status);
     if (status[2])
       fail($sformatf("STATUS %08h after a core reset during the BIST", status));
+
+    // ---- START after a cut run ----------------------------------------------
+    // rst_n has already cleared the first run's result, so START is shown
+    // clearing the DONE bits that the cut run left. A core reset ends it.
+    spi_write(REG_BIST_CTRL, 1);
+    spi_expect(REG_BIST_RES, 32'h07FF07FF, 0, "BIST_RESULT right after a START that follows a cut run");
+    core_reset_on();
+    core_reset_off();
+    while (expect_core_frame)
+      #(100.0);
     check_quiet("after the BIST run");
   endtask
 
@@ -1327,6 +1361,8 @@ module tb_sittellon_nb;
   // ==========================================================================
 
   task automatic run_testmode();
+    int timing_resets[10] = '{8, 24, 24, 40, 32, 1333, 133334, 1333334, 13333334, 1333334};
+
     boot();
     void'(send_read(0, 0, 24'h0100));
     void'(send_read(1, 4, 24'h0100));
@@ -1361,6 +1397,9 @@ module tb_sittellon_nb;
     #(100.0);
     test_mode_on = 0;
     chip_reset_release();
+    check_reset_values("after rst_n that follows test_mode");
+    foreach (timing_resets[i])
+      spi_expect(REG_T_CS + i, 32'hFFFFFFFF, timing_resets[i], "timing register after rst_n");
     spi_write(REG_CONTROL, CTRL_WP_N);
     void'(send_read(2, 0, 24'h0100));
     wait_idle(300000.0, "traffic after test_mode");
