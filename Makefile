@@ -17,7 +17,8 @@ export TMPDIR := /tmp
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench ci-flow floorplan-check early test
+# The detailed route's gate comes last, after the tree and global route
+ci: bench ci-flow floorplan-check early test route-gate
 
 # Own tests; the scan shift test reads the stitched database of ci-flow
 test:

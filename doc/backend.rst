@@ -600,6 +600,18 @@ run R22's global route, without that last repair, three SRAM
 ``A_BIST_ADDR`` pins stood over the fast corner's 0.38 ns limit (up to
 0.444 ns). The SRAM input pins are held to 0.595 ns at slow, 0.476 ns at
 typical and 0.38 ns at fast, and the fast corner binds on their long wires.
+Setup and hold are then repaired once more on the rerouted wires.
+
+The stage ends with a gate repair for the detailed route's setup bar
+below. While the core_clk setup slack at slow, in func and in bist, stays
+under 0.07 ns and still grows by more than 1 ps a round, the setup and
+hold repair and their incremental route are repeated, three rounds at
+most. The global route of commit 516efd7 ended at -0.004 ns on the
+enable of ``cgate_46`` without it (run R35, and run R36's first call), so
+a clean ``make signoff`` stopped at the gate. The first round of the gate
+repair takes that path past the bar, and the slack is then set by channel
+B's poll timer paths from ``cyc_ce[3]`` at +0.059 ns, which the second
+round does not move (run R36).
 
 The global-route stage's repairs hold every net to a 1.0 ns edge,
 against the library's 2.5 ns. On run R17 the reset mux after the core
@@ -622,7 +634,8 @@ slow corner in func and in bist, a worst setup slack of -0.6 ns or better
 at the slow corner and a hold slack of -0.15 ns or better at the fast
 corner, because each detailed route costs a large part of the run. A run
 may start below the core_clk bar only by setting ``DROUTE_SETUP_BAR``,
-which its record must then give. The slacks are read on the corner-scaled
+which its record must then give. ``make route-gate`` runs the gate alone
+on the global route, and CI runs it. The slacks are read on the corner-scaled
 estimates of section 3, and the ECO stage repairs what remains on
 extracted wires. The stage stops with an error otherwise and leaves
 ``6_groute.odb`` for inspection. Where the global-route stage's last

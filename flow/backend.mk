@@ -16,7 +16,7 @@ KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 KIT_FILLER  = $(KIT_KLAYOUT)/tech/scripts/filler.py
 
-.PHONY: cts route finish balance eco gds views picture cts-clock-report groute-clock-report clock-report cell-origin origin-picture \
+.PHONY: cts route route-gate finish balance eco gds views picture cts-clock-report groute-clock-report clock-report cell-origin origin-picture \
         pad-order views-check tree-report timer-compare clock-agreement
 
 cts:    $(STAGE_DIR)/5_cts.odb
@@ -72,6 +72,13 @@ $(STAGE_DIR)/6_groute.odb: $(FLOW_STAMPS)/groute_be.sha
 	set -o pipefail; $(TIMED) $(FLOW_LOGS)/6_groute.time $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/6_groute.log
 	$(call clock_pins,6_groute,global_routing)
 	@test -f $@
+
+# The detailed route's gate alone, on the global route, for CI
+route-gate: $(STAGE_DIR)/6_groute.odb
+	@mkdir -p $(FLOW_LOGS)
+	DROUTE_GATE_ONLY=1 $(BACKEND_OPENROAD) flow/detail_route.tcl > $(FLOW_LOGS)/7_route_gate.log 2>&1 \
+	  || { grep -E "^Before detailed route|^Error" $(FLOW_LOGS)/7_route_gate.log; exit 1; }
+	@grep -E "^Before detailed route|^Global route ready" $(FLOW_LOGS)/7_route_gate.log
 
 $(STAGE_DIR)/7_route.odb: $(FLOW_STAMPS)/droute.sha
 	@mkdir -p $(FLOW_LOGS)

@@ -109,6 +109,31 @@ proc flow_slew_limit {} {
   set_max_transition $flow_max_transition [current_design]
 }
 
+# Worst core_clk setup slack at the slow corner, in ns
+proc core_setup {} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay max -scenes slow -path_group core_clk -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  if {$worst == 1e30} {
+    error "no core_clk setup path at the slow corner"
+  }
+  return $worst
+}
+
+# The same in func and in bist. The bist SDC replaces the session's own,
+# which the restore script then reads again.
+proc core_setup_modes {restore} {
+  global sdc_file
+  set func [core_setup]
+  read_sdc [file join [file dirname $sdc_file] bist.sdc]
+  set_propagated_clock [all_clocks]
+  set_false_path -to [get_ports {htx_data* htx_valid hrx_ready}]
+  set bist [core_setup]
+  uplevel #0 $restore
+  return [list $func $bist]
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

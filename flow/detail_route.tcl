@@ -148,31 +148,18 @@ if {$overflow > 0} {
 # and in bist, which differs from func only in A_BIST_EN. The tag match
 # and the completion gate enables lost up to 0.3 ns between the global
 # route and the finished chip on run R21.
-proc core_setup {} {
-  set worst 1e30
-  foreach path [find_timing_paths -path_delay max -scenes slow -path_group core_clk -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  if {$worst == 1e30} {
-    error "no core_clk setup path at the slow corner"
-  }
-  return $worst
-}
-
+#
 # A run may start the route below the bar only by setting
 # DROUTE_SETUP_BAR, which its record must then give.
 set core_setup_bar [expr {[info exists ::env(DROUTE_SETUP_BAR)] ? $::env(DROUTE_SETUP_BAR) : 0.05}]
 estimate_parasitics -global_routing
 set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold_wns  [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-set core_func [core_setup]
-read_sdc [file join [file dirname $sdc_file] bist.sdc]
-set_propagated_clock [all_clocks]
-set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
-set core_bist [core_setup]
-read_constraints
-set_propagated_clock [all_clocks]
-set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
+lassign [core_setup_modes {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_false_path -to [get_ports {htx_data* htx_valid hrx_ready}]
+}] core_func core_bist
 puts [format "Before detailed route: overflow %d, setup %.3f ns, core_clk setup %.3f ns (func) %.3f ns (bist) against %.3f ns, hold %.3f ns" \
   $overflow $setup_wns $core_func $core_bist $core_setup_bar $hold_wns]
 
@@ -192,6 +179,12 @@ if {[dict get $scan_enable over_bar] > 0} {
 if {$overflow > 0 || $core_func < $core_setup_bar || $core_bist < $core_setup_bar
     || $setup_wns < -0.6 || $hold_wns < -0.15} {
   error "global route is not ready for detailed routing"
+}
+
+# CI runs the gate alone on the global route
+if {[info exists ::env(DROUTE_GATE_ONLY)]} {
+  puts "Global route ready for detailed routing"
+  exit
 }
 
 detailed_route \

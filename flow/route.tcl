@@ -48,21 +48,27 @@ file delete -force $congestion_report
 load_stage 5_cts
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-flow_slew_limit
 
-# Session-only exception, as in the tree stage: the host outputs, whose
-# forwarded clock mixes both corners in one session.
-set_false_path -to   [get_ports {htx_data* htx_valid hrx_ready}]
-
-# A session that holds both corners takes the fast corner's hold split of
-# the read loop, 1 ns below the slow corner's own, so the DQ capture
+# Session-only exceptions. The host outputs leave, as in the tree stage,
+# because their forwarded clock mixes both corners in one session. A
+# session that holds both corners also takes the fast corner's hold split
+# of the read loop, 1 ns below the slow corner's own, so the DQ capture
 # registers read a hold miss at slow that sign-off, one corner at a time,
 # does not see (trial t2: -0.484 ns here, +0.516 ns with the slow split)
 # and that repair cannot mend without the read data's setup. Their hold
 # leaves this session, and at the fast corner it kept over 1.3 ns.
-set_false_path -hold -from [get_ports {cha_dq* chb_dq*}]
+# OpenSTA reads the line of an exception from the calling command's text,
+# which must parse as a list, so the port sets are held in variables.
+proc route_constraints {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  flow_slew_limit
+  set host_outputs [get_ports {htx_data* htx_valid hrx_ready}]
+  set read_data    [get_ports {cha_dq* chb_dq*}]
+  set_false_path -to $host_outputs
+  set_false_path -hold -from $read_data
+}
+route_constraints
 
 # Reserves on Metal2 and Metal3 as in the judging route of placement.
 # Thirty rip-up passes clear the last track or two a tile at the corridor
@@ -155,6 +161,31 @@ global_route -start_incremental
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# Gate repair
+# The detailed route starts only with 0.05 ns of core_clk setup in hand
+# at slow, in func and in bist. On run R35 and a clean run at its commit
+# the reroute above left the enable of cgate_46 at -0.004 ns after the
+# repair, and one more timing repair and reroute brought it to +0.05 ns.
+# They are repeated while the gate's figure is under 0.07 ns and still
+# grows, three times at most.
+set gate_setup -1e30
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set setup_now [tcl::mathfunc::min {*}[core_setup_modes route_constraints]]
+  puts [format "Gate repair %d: core_clk setup %.3f ns at slow" $round $setup_now]
+  if {$setup_now >= 0.07 || $setup_now <= $gate_setup + 0.001} {
+    break
+  }
+  set gate_setup $setup_now
+  repair_timing -setup -setup_margin 0.15 -verbose
+  remove_rebuffer_chains
+  repair_timing -hold -hold_margin 0.08 -verbose
+  global_route -start_incremental
+  detailed_placement
+  file delete -force $congestion_report
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+}
 check_antennas -report_file $report_dir/6_antennas.rpt
 connect_supplies
 

@@ -112,7 +112,7 @@ result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: bench, coverage and mutants through `signoff`, synthesis and the flow through placement, the floorplan check, the early sign-off and the project's own tests |
+| `make ci` | the CI test command: bench, coverage and mutants through `signoff`, synthesis and the flow through placement, the floorplan check, the early sign-off, the project's own tests, then the tree, the global route and the detailed route's gate |
 | `make signoff` | every stage from a clean checkout to GDS and views, the whole sign-off run with the stand-in beside it, then the project's own checks |
 | `make model`, `make mutant-proofs` | the Murphi protocol models (they need the `rumur` package) and the surviving mutants' proofs (outside CI) |
 | `make scan-chains` | the integration notes' scan chain table (`doc/scan_chains.rst`) from the stitching's listing in `build/` |
