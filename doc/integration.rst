@@ -34,8 +34,8 @@ Pad cells                     80 x 180 um, between corner cells of
                               180 x 180 um
 ============================  ======================================
 
-The hand-off is release 1.7, whose views (section 9) are built on its
-closing run R35. Its sign-off verdict and its measured power, timing and
+The hand-off is release 1.7.1, whose views (section 9) are built on its
+closing run R36. Its sign-off verdict and its measured power, timing and
 clock figures are those of the README's table of targets, and the README
 lists every item still open.
 

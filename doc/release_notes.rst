@@ -7,6 +7,73 @@ Release notes
 #############
 
 =======================
+Release notes, v1.7.1
+=======================
+
+1 Release
+=========
+
+Release 1.7.1 keeps the RTL of release 1.7. Its route stage reaches the
+detailed route's gate from a clean checkout, which the flow of release
+1.7 did not, and its bench reads the configuration registers' reset
+values. The release is laid out by closing run R36 (``runs/R36.rst``),
+one ``make signoff SIGNOFF_FLAGS=--record`` with the default thread
+counts from an empty build folder at commit d603465, which ran to the
+end without a stop or a step by hand. Sign-off reads ``SIGNOFF OPEN``
+with only the four 'tool:' rows of releases 1.2 to 1.7 open, and every
+bar of the project is met.
+
+The verdicts of the release are given below.
+
+==========================================  ============================================
+Run                                         Verdict
+==========================================  ============================================
+Run R36: one call of ``make signoff``       ``SIGNOFF OPEN``: 24 checks pass; gatesim,
+from an empty build folder                  routing, power and ir open on 'tool:' rows;
+                                            setup +0.033 ns, hold +0.032 ns
+Stand-in of run R36                         power, ir, gatesim (24 of 24), bench,
+                                            placement and goals pass; core power
+                                            31.46 mW against 33.0 mW
+Clock report of run R36's views             ``CLOCK REPORT PASS``: 0.109, 0.107 and
+                                            0.098 ns; SRAM clock pins 0.952 to
+                                            1.294 ns ahead at slow
+Project's checks of run R36                 current density (64.2% at worst), grid
+                                            report, power table, timer comparison,
+                                            scan shift, scan capture, four-state
+                                            reset, BIST on the final netlist, cell
+                                            origins, views, floorplan: pass
+The kit's extra DRC rules                   not run
+``.ci/run``, fresh clone, empty HOME        pass in 2,484 s at commit d603465 (286
+                                            own tests and the detailed route's gate)
+==========================================  ============================================
+
+2 Changes since release 1.7
+===========================
+
+- The route stage ends with a gate repair (backend document, section 4).
+  While core_clk setup at slow, in func and in bist, stays under 0.07 ns
+  and still grows, the setup and hold repair and their incremental route
+  run again, three rounds at most. The global route of release 1.7 ended
+  at -0.004 ns on the enable of ``cgate_46``, below the detailed route's
+  0.05 ns bar, and now ends at +0.059 ns.
+- ``make route-gate`` runs the detailed route's gate alone on the global
+  route, and ``make ci`` runs it last, after the tree and the global
+  route.
+- The bist and testmode runs read STATUS, BIST_RESULT and CONTROL in
+  full as their first access after rst_n, and the testmode run also reads
+  the ten timing registers (verification document, section 4). A BIST_DONE
+  set by rst_n passed every run of release 1.7 and now fails both.
+
+3 Known misses
+==============
+
+The known misses of release 1.7 stand. The twelve bench runs took 49 s
+together in run R36's sign-off.
+The interface specification gives no reset value for BIST_RESULT or for
+BACKGROUND in BIST_CONTROL, so the bench takes 0 for BIST_RESULT and does
+not read BIST_CONTROL after rst_n.
+
+=======================
 Release notes, v1.7
 =======================
 

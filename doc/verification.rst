@@ -728,7 +728,8 @@ and the testmode run 212 us. Built and run with ``make sim`` on four jobs,
 the bench took 46.1 and 41.6 s, against 47.3 and 45.7 s for the bench of
 commit 516efd7, the two run in turn on one machine. Sign-off's bench,
 coverage and mutant checks pass on the new bench on four cores, with the
-coverage and mutant counts of sections 5.2 and 5.3.
+coverage and mutant counts of sections 5.2 and 5.3. In run R36's sign-off
+the twelve runs took 49 s together, over the 40 s.
 
 Four commits changed the bench after the RTL of commit 4888c37. In commit
 b3e8261 the boot sequence lowers test_mode 1 ns after rst_n instead of in
@@ -774,7 +775,7 @@ The workload and bist runs printed the figures below.
 5.2 Coverage
 ------------
 
-The coverage check of run R35's sign-off counts the lines and branches of
+The coverage check of runs R35 and R36 counts the lines and branches of
 the RTL that all twelve runs reach together, as given below. Eleven points in
 constant functions or in code that constants switch off are not counted.
 
@@ -800,7 +801,9 @@ constant functions or in code that constants switch off are not counted.
 
 The mutant check draws 30 mutants over all modules and 20 in control logic.
 The figures below are from sign-off's mutant check on run R35, whose RTL
-and bench are those of release 1.7 (631 s on eleven threads). In the
+and bench are those of release 1.7 (631 s on eleven threads). Run R36,
+with the bench of release 1.7.1, caught the same counts and left the same
+six survivors (1,102 s on eight threads). In the
 control draw, mutants 91 and 98 were proved equivalent by the check, and
 mutant 108 was set aside without proof by the check's rule for changes to
 a RAM's idle pins or unused reads. All three were redrawn. The counts are

@@ -10,68 +10,69 @@ hold one page slot each and a 256x32 SRAM holds the spare areas.
 Configuration, status and the memory BIST are reached over SPI. The core
 runs at 133.3 MHz inside an 80-pad ring on a 2,585 um square die.
 
-![Final chip, run R35](runs/R35.png)
+![Final chip, run R36](runs/R36.png)
 
-The hand-off is release 1.7 (notes in `doc/release_notes.rst`), laid out
-by run R35 (`runs/R35.rst`) from the design and flow files of commit
-f74c134. The chip is not signed off for release, since four sign-off
-items stay open on faults of the `signoff` command itself: sign-off reads
-`SIGNOFF OPEN` with only those four 'tool:' rows open. Every other bar of
-the project is met on run R35, as the table below gives. The figures in
-this README come from run R35 unless another source is named.
+The hand-off is release 1.7.1 (notes in `doc/release_notes.rst`), laid
+out by run R36 (`runs/R36.rst`), one `make signoff` from an empty build
+folder at commit d603465 with the default thread counts. The chip is not
+signed off for release, since four sign-off items stay open on faults of
+the `signoff` command itself: sign-off reads `SIGNOFF OPEN` with only
+those four 'tool:' rows open. Every other bar of the project is met on
+run R36, as the table below gives. The figures in this README come from
+run R36 unless another source is named.
 
 ## Targets and results
 
-| Target | Specification | Release 1.7, run R35 | Check |
+| Target | Specification | Release 1.7.1, run R36 | Check |
 |---|---|---|---|
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`, four tool rows (24 passed) | `signoff run` |
 | Read throughput, both channels | at least 87.0 MB/s | 87.43 MB/s | signoff `bench`, `goals` |
 | Every die served, exact turnaround and poll interval, link reset frame order, timing registers taken when their gap begins | interface specification 3.8, 5.2, 5.4, 6, 8.3, 11 | met: runs `starve`, `turnaround` (T_CS lowered in a gap and between polls, T_RHW lowered and raised in its gap), `linkreset` (a second release, ten releases in a row), the bus monitor's gap checks, per-die check in `workload`, Icarus grant check, completion queue unit test | signoff `bench`, `make test` |
 | Die area | at most 6,682,225 um2 | 6,682,225 um2 | signoff `goals` |
-| Bench on the RTL, coverage, mutants | all pass; 90% lines and branches; 26 of 30, 14 of 20 | 17 of 17 items (12 runs); 99.72% and 98.18%; 26 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` |
+| Bench on the RTL, coverage, mutants | all pass; 90% lines and branches; 26 of 30, 14 of 20 | 17 of 17 items (12 runs, register reset values after rst_n included); 99.72% and 98.18%; 26 of 30 and 18 of 20 | signoff `bench`, `coverage`, `mutants` |
 | Surviving mutants | caught or proved | 6 proved equivalent (3, 12, 18, 28, 94, 111) | `make mutant-proofs` |
 | Equivalence, structure, crossings | pass | pass | signoff `rtl`, `equiv`, `structure`, `crossings` |
-| Setup in every mode and corner | no negative slack | +0.084 ns (func and bist, slow) | signoff `slack` |
-| Hold, recovery, removal | no negative slack | +0.030 ns (shift and capture, fast) | signoff `slack` |
-| Clocks: port skew, fanout, slew | within the limits | 32 of 32; worst clock slew 127.6 ps; hrx_clk port registers within 0.5 ns after the port trim | signoff `clocks` |
-| Port register spread, macro clock offset | 0.150 ns at every corner; 0.8 to 1.5 ns at slow | 0.093, 0.073, 0.069 ns; 0.985 to 1.289 ns | `scripts/clock_report.py` |
+| Setup in every mode and corner | no negative slack | +0.033 ns (func and bist, slow) | signoff `slack` |
+| Detailed route's gate, clean checkout | no overflow, core_clk setup at least +0.05 ns at slow (flow's own bar) | overflow 0, +0.059 ns in func and bist, reached without a setting on the command line | `make route-gate`, CI |
+| Hold, recovery, removal | no negative slack | +0.032 ns (shift and capture, fast) | signoff `slack` |
+| Clocks: port skew, fanout, slew | within the limits | 32 of 32; worst clock slew 127.5 ps; hrx_clk port registers within 0.5 ns after the port trim | signoff `clocks` |
+| Port register spread, macro clock offset | 0.150 ns at every corner; 0.8 to 1.5 ns at slow | 0.109, 0.107, 0.098 ns; 0.952 to 1.294 ns | `scripts/clock_report.py` |
 | ECO timing against sign-off | (project's own) | pass | `make timer-compare` |
 | Electrical | within the limits | 37 of 37 | signoff `electrical` |
 | Antennas | none | none | signoff `antenna` |
-| DRC, LVS | clean | pass (1,685 s), pass (1,152 s); the kit's extra rules not run on the final GDS (section 7 of the run record) | signoff `drc`, `lvs` |
+| DRC, LVS | clean | pass (1,838 s), pass (1,328 s); the kit's extra rules not run (section 8 of the run record) | signoff `drc`, `lvs` |
 | Routing | no marker, open or short | pass but the tool item: the top layer counts the bond pads | signoff `routing` |
 | Core supply pads feeding the core ring | five VDD and five VSS | 10 of 10 | power grid stage, `make floorplan-check` |
-| Static IR drop at peak power | at most 1.6% | 0.745% VSS, bank 4 BIST | stand-in, `make grid-report` |
-| Current density at 1.25 x peak | at most 70% of the LEF limit | 64.3% (Metal1 rail, VSS) | `make current-density`, `current-density-bist` |
+| Static IR drop at peak power | at most 1.6% | 0.744% VSS, bank 4 BIST | stand-in, `make grid-report` |
+| Current density at 1.25 x peak | at most 70% of the LEF limit | 64.2% (Metal1 rail, VSS) | `make current-density`, `current-density-bist` |
 | Gate-level bench on both netlists | all pass | 24 of 24 items on the stand-in | stand-in, signoff `gatesim` |
 | Memory BIST over SPI, final netlist | every macro, fault seen | 11 of 11, fault caught | `make bist-netlist` |
 | Scan shift, four-state reset | every chain; no unknown | 8 of 8, 6,857 flops; pass | `scripts/scan_shift.py`, `scripts/reset_x.py` |
 | Scan capture through the clock gates | fails with a gate tied open, passes as built | 6,857 registers, no mismatch; the failing case was shown on run R34 and not again | `make capture-check` |
-| Placed cells | about 31,000 | 44,468 (29,355 logic, 21 clock balance cells, 2 port trim buffers) | signoff `placement`, `make cell-origin` |
-| Core power, streaming | at most 33.0 mW (power recovery) | **31.43 mW (met)** | stand-in `goals`, `make power-table` |
-| Clock tree power, streaming | (reported) | 17.85 mW | `make power-table` |
-| Core power, whole BIST run | (reported) | 36.09 mW | `make power-table` |
-| Core power, bank 4 BIST pass (peak) | no rise above run R29's 46.22 mW | 43.79 mW | `make power-table` |
+| Placed cells | about 31,000 | 44,465 (29,355 logic, 18 clock balance cells, 2 port trim buffers) | signoff `placement`, `make cell-origin` |
+| Core power, streaming | at most 33.0 mW (power recovery) | **31.46 mW (met)** | stand-in `goals`, `make power-table` |
+| Clock tree power, streaming | (reported) | 17.87 mW | `make power-table` |
+| Core power, whole BIST run | (reported) | 36.11 mW | `make power-table` |
+| Core power, bank 4 BIST pass (peak) | no rise above run R29's 46.22 mW | 43.80 mW | `make power-table` |
 
 ## Closed and open
 
-Closed on release 1.7:
+Closed on release 1.7.1:
 
-- every release of LINK_RESET sends its own link reset frame after the
-  frames waiting at it, however many releases come before the first
-  frame is sent, up to the 65,535 owed releases of interface
-  specification 8.3 (run `linkreset` with ten releases in a row and
-  `make cpl-queue` with 10, 12 and 40 releases);
-- a timing register written after a gap has begun never changes that
-  gap (interface specification 6): T_RHW, T_WHR, T_ADL and T_WB are
-  taken at the end of the bus cycle before their gap, so a T_RHW written
-  after its RE# cycle has ended applies to the next gap (run
-  `turnaround`). The bus monitor judges every gap against its register
-  as it stood when the gap began;
-- every bar of the project holds on this layout: streaming
-  core power 31.43 mW against 33.0 mW, the clock report at every corner,
-  setup and hold, the poll interval and status turnaround of interface
-  specification 5.2 and 5.4, and 87.43 MB/s of read throughput.
+- a clean `make signoff` runs every stage to sign-off with the flow's
+  defaults: the route stage's gate repair takes the global route from
+  -0.004 to +0.059 ns of core_clk setup at slow, past the detailed
+  route's 0.05 ns bar, and CI runs that gate (`make route-gate`) after
+  the tree and the global route;
+- the bench reads STATUS, BIST_RESULT and CONTROL in full as its first
+  access after rst_n, and the testmode run also reads the timing
+  registers, so a BIST_DONE set by rst_n (one line of `rtl/cfg_regs.sv`)
+  fails the bist and testmode runs;
+- every bar of the project holds on this layout: streaming core power
+  31.46 mW against 33.0 mW, the clock report at every corner, setup and
+  hold, the poll interval and status turnaround of interface
+  specification 5.2 and 5.4, and 87.43 MB/s of read throughput. The RTL
+  and its closed items are those of release 1.7.
 
 Open:
 
@@ -79,10 +80,13 @@ Open:
   final netlist's gate-level bench, which sign-off's model of the analog
   pad stops (the stand-in copy runs them and passes), and the routing
   check's top layer, which counts the bond pads. Each was tried again on
-  run R35 with signoff 1.6d and stopped on the same fault;
+  run R36 with signoff 1.6d and stopped on the same fault;
 - RE# leads the other channel B port registers by 2.0 ns at slow (1.6 ns
   on channel A), so at the dies' T_WHR of 10 the gap before RE# is about
   80.5 ns at the pin against tWHR of 80 ns;
+- the gate's margin is thin: channel B's poll timer paths stand at
+  +0.059 ns against the 0.05 ns bar, and further repair rounds do not
+  move them;
 - listed misses: `make lockstep` and `make lockstep-handoff` against
   release 1.3, which later releases change on purpose (verification 5.8);
 - weaknesses: the 9-cycle window of event order is derived by hand, and
@@ -91,16 +95,19 @@ Open:
   write, so it cannot tell the end of a bus cycle from its start for
   T_WHR, T_ADL and T_WB; the 65,535-release limit is not simulated; the
   protocol model queues no link reset frame; the worst current density is
-  64.3% of the limit on one Metal1 rail by the trunk's central repeaters,
+  64.2% of the limit on one Metal1 rail by the trunk's central repeaters,
   cause not traced; the ECO's judge does not count fanout, so a net over
   the limit starts a repair only in a round that has other misses; the
-  detailed route was started at -0.004 ns against its 0.05 ns bar; the
   port trim holds a fixed list, which a new tree can leave without
-  purpose or short of one; the twelve bench runs took 40.5 s together
-  in run R35's sign-off, over the 40 s that sign-off's guide asks for;
-  the change enables' compare trees are not
-  observable by scan (R61); the balance's predicted shift misses the
-  measured one by up to 0.12 ns on a move.
+  purpose or short of one; the twelve bench runs took 49 s together in
+  run R36's sign-off, over the 40 s that sign-off's guide asks for; the
+  interface specification gives no reset value for BIST_RESULT or for
+  BACKGROUND, so the bench takes 0 for BIST_RESULT and does not read
+  BIST_CONTROL after rst_n; Verilator starts every register at 0, so a
+  register that rst_n fails to reset is seen only where a run has set it
+  first; the change enables' compare trees are not observable by scan
+  (R61); the balance's predicted shift misses the measured one by up to
+  0.12 ns on a move.
 
 ## Building and testing
 
@@ -120,8 +127,8 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI; the two lockstep runs fail on the intended changes since release 1.3) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 1,029 s at commit d86612b (286 own tests
-passed). Later commits change only the GDS fill script (`flow/gds.py`),
+with an empty HOME it passed in 2,484 s at commit d603465 (286 own tests
+passed, and the detailed route's gate). Later commits change only
 documents and run records. The build folder `build/` holds every generated file and is never
 committed.
 
