@@ -603,15 +603,14 @@ typical and 0.38 ns at fast, and the fast corner binds on their long wires.
 Setup and hold are then repaired once more on the rerouted wires.
 
 The stage ends with a gate repair for the detailed route's setup bar
-below. While the core_clk setup slack at slow, in func and in bist, stays
+below. The last incremental route gives back part of what the repair
+gained, and on this design it leaves the enable of ``cgate_46`` below the
+bar. While the core_clk setup slack at slow, in func and in bist, stays
 under 0.07 ns and still grows by more than 1 ps a round, the setup and
 hold repair and their incremental route are repeated, three rounds at
-most. The global route of commit 516efd7 ended at -0.004 ns on the
-enable of ``cgate_46`` without it (run R35, and a clean build of that
-commit before run R36), so a clean ``make signoff`` stopped at the gate.
-The first round of the gate repair takes that path past the bar, and the
-slack is then set by channel B's poll timer paths from ``cyc_ce[3]`` at
-+0.059 ns, which the second round does not move (run R36).
+most. On run R36 the first round takes the global route from -0.004 to
++0.059 ns, where channel B's poll timer paths from ``cyc_ce[3]`` set the
+slack, and the second round does not move them.
 
 The global-route stage's repairs hold every net to a 1.0 ns edge,
 against the library's 2.5 ns. On run R17 the reset mux after the core
