@@ -217,5 +217,7 @@ Whole run                       10,110
 The kit's extra DRC rules were not run on this GDS. ``signoff run
 --release`` was not run. The lock was compared in the main checkout,
 where ``signoff lock`` passes, and reads not applicable in this run's
-folder. ``make model`` and ``make mutant-proofs`` were not run again,
-since no model file and no RTL changed since release 1.7.
+folder. ``make model`` was not run again, since no model file changed
+since release 1.7. ``make mutant-proofs`` ran after the run in the main
+checkout and proved the six survivors equivalent (3, 12, 18, 28, 94, 111
+and the tag row case), with every control failing as it must.
