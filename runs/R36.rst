@@ -219,5 +219,5 @@ The kit's extra DRC rules were not run on this GDS. ``signoff run
 where ``signoff lock`` passes, and reads not applicable in this run's
 folder. ``make model`` was not run again, since no model file changed
 since release 1.7. ``make mutant-proofs`` ran after the run in the main
-checkout and proved the six survivors equivalent (3, 12, 18, 28, 94, 111
-and the tag row case), with every control failing as it must.
+checkout and proved the six survivors (3, 12, 18, 28, 94 and 111) and
+the tag row case equivalent, with every control failing as it must.
