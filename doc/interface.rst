@@ -522,10 +522,18 @@ data-out), except that an action chosen in the cycle after a status byte for
 the same die keeps CE# low.
 
 The output pads and their registers are matched. The RE# launch registers
-are clocked ahead of the other channel port registers by 1.271 ns on
-channel A and 2.101 ns on channel B at the slow corner, and by 0.557 and
-0.972 ns at the fast corner (run R34), so that RE# reaches its pin within the
-read loop of section 5.3.
+are clocked ahead of the mean of the core_clk port registers, so that RE#
+reaches its pin within the read loop of section 5.3. On the layout of
+release 1.7.1 (run R36, clock report of its views) the lead is:
+
+=======  ===========  ===========
+Corner   Channel A    Channel B
+=======  ===========  ===========
+slow     1.574 ns     2.015 ns
+typical  1.001 ns     1.320 ns
+fast     0.683 ns     0.929 ns
+=======  ===========  ===========
+
 Apart from this lead of RE#, the phase offsets at the pins equal those at
 the registers within the pad skew.
 
@@ -879,12 +887,13 @@ dropped: writes have no effect and reads return 0. Unlisted addresses read as
      - BIST_CONTROL
      - RW
      - [0] START (write 1 to start, reads 0), [1] BACKGROUND (0
-       checkerboard, 1 solid)
+       checkerboard, 1 solid). All 0 after rst_n.
    * - 04h
      - BIST_RESULT
      - RO
      - [10:0] FAIL per macro, [26:16] DONE per macro. Bit m is bank m for
-       m 0 to 9 and the spare RAM for m = 10. Cleared by START.
+       m 0 to 9 and the spare RAM for m = 10. Cleared by START. 0 after
+       rst_n.
    * - 08h to 11h
      - Timing
      - RW

@@ -69,9 +69,8 @@ The kit's extra DRC rules                   not run
 
 The known misses of release 1.7 stand. The twelve bench runs took 49 s
 together in run R36's sign-off.
-The interface specification gives no reset value for BIST_RESULT or for
-BACKGROUND in BIST_CONTROL, so the bench takes 0 for BIST_RESULT and does
-not read BIST_CONTROL after rst_n.
+The bench does not read BIST_CONTROL after rst_n, so no test checks
+BACKGROUND's reset value of 0 (interface specification, section 7.2).
 
 =======================
 Release notes, v1.7

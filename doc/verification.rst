@@ -1686,12 +1686,11 @@ rising edge there, which changes nothing for a free input.
 6 Open items
 ============
 
-- BIST_CONTROL is not read after rst_n, because the interface
-  specification gives no reset value for BACKGROUND. It gives none for
-  BIST_RESULT either, and the bench takes 0 because no macro has finished
-  a run. The timing registers are read after rst_n only in the testmode
-  run, which never writes them, so the check holds their reset values but
-  not that rst_n restores a written value. That is checked for T_POLL
+- BIST_CONTROL is not read after rst_n, so no test checks BACKGROUND's
+  reset value of 0 (interface specification, section 7.2). The timing
+  registers are read after rst_n only in the testmode run, which never
+  writes them, so the check holds their reset values but not that rst_n
+  restores a written value. That is checked for T_POLL
   alone, in the resets run.
 - Sign-off's gatesim check runs this bench on the synthesized netlist
   only, because its model of the analog pad stops the final netlist's

@@ -176,7 +176,8 @@ Read throughput                87.43 MB/s (sign-off's bench)
 
 The RE# registers are clocked 1.574 ns (channel A) and 2.015 ns (channel
 B) ahead of the core_clk port registers' mean at slow (run R35: 1.586
-and 2.032 ns).
+and 2.032 ns), 1.001 and 1.320 ns at typical, and 0.683 and 0.929 ns at
+fast, as the clock report of the views gives them.
 
 6 Bench
 =======

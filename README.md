@@ -81,9 +81,10 @@ Open:
   pad stops (the stand-in copy runs them and passes), and the routing
   check's top layer, which counts the bond pads. Each was tried again on
   run R36 with signoff 1.6d and stopped on the same fault;
-- RE# leads the other channel B port registers by 2.0 ns at slow (1.6 ns
-  on channel A), so at the dies' T_WHR of 10 the gap before RE# is about
-  80.5 ns at the pin against tWHR of 80 ns;
+- RE# is clocked 2.015 ns ahead of the mean of the core_clk port
+  registers on channel B at slow (1.574 ns on channel A; interface
+  specification 5.1), so at the dies' T_WHR of 10 the gap before RE# is
+  about 80.5 ns at the pin against tWHR of 80 ns;
 - the gate's margin is thin: channel B's poll timer paths stand at
   +0.059 ns against the 0.05 ns bar, and further repair rounds do not
   move them;
@@ -101,9 +102,8 @@ Open:
   port trim holds a fixed list, which a new tree can leave without
   purpose or short of one; the twelve bench runs took 49 s together in
   run R36's sign-off, over the 40 s that sign-off's guide asks for; the
-  interface specification gives no reset value for BIST_RESULT or for
-  BACKGROUND, so the bench takes 0 for BIST_RESULT and does not read
-  BIST_CONTROL after rst_n; Verilator starts every register at 0, so a
+  bench does not read BIST_CONTROL after rst_n, so no test checks
+  BACKGROUND's reset value; Verilator starts every register at 0, so a
   register that rst_n fails to reset is seen only where a run has set it
   first; the change enables' compare trees are not observable by scan
   (R61); the balance's predicted shift misses the measured one by up to
