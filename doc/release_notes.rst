@@ -44,7 +44,8 @@ Project's checks of run R36                 current density (64.2% at worst), gr
                                             origins, views, floorplan: pass
 The kit's extra DRC rules                   not run
 ``.ci/run``, fresh clone, empty HOME        pass in 2,484 s at commit d603465 (286
-                                            own tests and the detailed route's gate)
+                                            own tests and the detailed route's gate);
+                                            over the 20-minute aim (section 3)
 ==========================================  ============================================
 
 2 Changes since release 1.7
@@ -69,6 +70,17 @@ The kit's extra DRC rules                   not run
 
 The known misses of release 1.7 stand. The twelve bench runs took 49 s
 together in run R36's sign-off.
+
+CI misses the requirements' aim of 20 minutes: ``.ci/run`` took 2,484 s at
+commit d603465, beside run R36 on the same machine, and 2,095 s at commit
+3d8bd58, a documents-only commit, with the machine to itself. The cause is
+the detailed route's gate that ``make ci`` now ends with: it needs the
+clock tree and the global route with its repair rounds, which took 209 s
+and 895 s in the run at 3d8bd58, and the gate itself 44 s. The stages
+from synthesis to the gate each need the one before and took 1,390 s in
+all, so CI would miss the aim even with the bench and the project's own
+tests run beside them.
+
 The bench does not read BIST_CONTROL after rst_n, so no test checks
 BACKGROUND's reset value of 0 (interface specification, section 7.2).
 

@@ -50,6 +50,7 @@ run R36 unless another source is named.
 | Scan shift, four-state reset | every chain; no unknown | 8 of 8, 6,857 flops; pass | `scripts/scan_shift.py`, `scripts/reset_x.py` |
 | Scan capture through the clock gates | fails with a gate tied open, passes as built | 6,857 registers, no mismatch; the failing case was shown on run R34 and not again | `make capture-check` |
 | Placed cells | about 31,000 | 44,465 (29,355 logic, 18 clock balance cells, 2 port trim buffers) | signoff `placement`, `make cell-origin` |
+| CI on every landing | aims at 20 minutes (1,200 s) | **2,095 s at commit 3d8bd58 (missed)**; passes | `.ci/run` |
 | Core power, streaming | at most 33.0 mW (power recovery) | **31.46 mW (met)** | stand-in `goals`, `make power-table` |
 | Clock tree power, streaming | (reported) | 17.87 mW | `make power-table` |
 | Core power, whole BIST run | (reported) | 36.11 mW | `make power-table` |
@@ -88,8 +89,15 @@ Open:
 - the gate's margin is thin: channel B's poll timer paths stand at
   +0.059 ns against the 0.05 ns bar, and further repair rounds do not
   move them;
-- listed misses: `make lockstep` and `make lockstep-handoff` against
-  release 1.3, which later releases change on purpose (verification 5.8);
+- listed misses: CI time, and `make lockstep` and `make lockstep-handoff`
+  against release 1.3, which later releases change on purpose
+  (verification 5.8). CI misses its 20-minute aim because `make ci` ends
+  with the detailed route's gate, which needs the clock tree and the
+  global route with its repair rounds. In the CI run at commit 3d8bd58
+  the tree took 209 s, the global route 895 s and the gate 44 s, and the
+  stages from synthesis to the gate, which each need the one before,
+  took 1,390 s in all: more than 20 minutes even if the bench and the
+  project's own tests ran beside them;
 - weaknesses: the 9-cycle window of event order is derived by hand, and
   the unit test measures 3 cycles at most; the bus monitor accepts either
   value of a gap register for a gap that begins within 200 ns of its
@@ -127,9 +135,10 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI; the two lockstep runs fail on the intended changes since release 1.3) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed in 2,484 s at commit d603465 (286 own tests
-passed, and the detailed route's gate). Later commits change only
-documents and run records. The build folder `build/` holds every generated file and is never
+with an empty HOME it passed at commit 3d8bd58 (286 own tests passed, and
+the detailed route's gate), in the time that the table above gives.
+Later commits change only documents.
+The build folder `build/` holds every generated file and is never
 committed.
 
 ## Documents
