@@ -675,7 +675,10 @@ port of this design. Each pad's ``pad`` pin abuts its bond pad, so the
 stage joins the two on a net of their own (``pad_ana_s0_bond``,
 ``pad_ana_s1_bond``), which LVS needs. Their Liberty model has one timing
 arc, from the ``pad`` pin to itself, which sign-off's modes disable in
-``constraints/signoff/analog_pads.sdc``. Sign-off's simulation model of the
+``constraints/signoff/analog_pads.sdc``. With the arc disabled the timer
+gives these pins no transition, so sign-off's electrical check does not
+count their 200 ns against the design's 4.5 ns, a known miss (timing
+constraints, section 3.3). Sign-off's simulation model of the
 pad is ``assign pad = pad``, which makes each of these nets a loop, so its
 power, IR and final gate-level benches do not build (signoff 1.6d, runs
 R17 finished and final). That item is listed as the tool's in

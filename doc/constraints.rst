@@ -213,6 +213,17 @@ pin to at most 10 pF. The bidirectional pad's tables end at 10 pF at its
 pin, and the pad's own 0.27 pF input capacitance sits on that pin, which
 leaves 9.6 pF for the package, board and dies.
 
+The transition limit is missed at the two analog supply pads. The kit's
+Liberty gives ``sg13g2_IOPadAnalog`` one arc, from its ``pad`` pin to
+itself, with a 200 ns transition at every corner, so ``pad_ana_s0/pad`` and
+``pad_ana_s1/pad`` stand at 200 ns and the bond pad pins on their nets at
+150 ns, against 4.5 ns, in every mode and corner (run R37, section 2).
+Sign-off's modes read ``constraints/signoff/analog_pads.sdc``, which
+disables that arc; the timer cuts no loop there, and the line's only
+effect is that the timer gives the four pins no transition, so sign-off's
+electrical check does not count them. The pins carry the analog group's
+supply and no digital signal. The miss is listed in the release notes.
+
 3.4 Read capture loop
 ---------------------
 

@@ -274,6 +274,13 @@ bridge, which a supply shared with the rest of the chip would prevent (see
 The analog bond pads are not ports of the chip and are not pins of its LEF.
 Their positions are in the pad order (section 2.3).
 
+Every SDC of section 9 disables the analog pads' only Liberty arc, from
+the ``pad`` pin to itself, so a timer that reads them gives the two pad
+pins and their bond pad pins no transition. Without that line they stand
+at 200 ns (pad pins) and 150 ns (bond pad pins) against the design's
+4.5 ns limit in every mode and corner: a known miss of the chip (release
+notes 1.7.1, section 3; run R37).
+
 8 NAND die timing
 =================
 

@@ -20,8 +20,10 @@ values. The release is laid out by closing run R36 (``runs/R36.rst``),
 one ``make signoff SIGNOFF_FLAGS=--record`` with the default thread
 counts from an empty build folder at commit d603465, which ran to the
 end without a stop or a step by hand. Sign-off reads ``SIGNOFF OPEN``
-with only the four 'tool:' rows of releases 1.2 to 1.7 open, and every
-bar of the project is met.
+with only the four 'tool:' rows of releases 1.2 to 1.7 open. Every bar
+of the project is met but one, which sign-off does not count: the
+design's 4.5 ns transition limit at the two analog supply pads (section
+3).
 
 The verdicts of the release are given below.
 
@@ -42,6 +44,10 @@ Project's checks of run R36                 current density (64.2% at worst), gr
                                             scan shift, scan capture, four-state
                                             reset, BIST on the final netlist, cell
                                             origins, views, floorplan: pass
+Run R37: the same call from an empty        ``SIGNOFF OPEN`` and the same figures as
+build folder at commit 1361206              run R36; exit status 0
+Sign-off on run R37 without the analog      electrical fails 12 slew items, 4 pins
+pads' arc cut (``--only electrical``)       each (section 3)
 The kit's extra DRC rules                   not run
 ``.ci/run``, fresh clone, empty HOME        pass in 2,484 s at commit d603465 (286
                                             own tests and the detailed route's gate);
@@ -83,6 +89,23 @@ tests run beside them.
 
 The bench does not read BIST_CONTROL after rst_n, so no test checks
 BACKGROUND's reset value of 0 (interface specification, section 7.2).
+
+The design's transition limit of 4.5 ns (timing constraints, section 3.3)
+is missed at the two analog supply pads in every mode and corner. Each
+of the twelve items ``sittellon_nb:electrical:slew/MODE/CORNER``, for the
+modes func, bist, shift and capture at slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C, has 4 pins over: ``pad_ana_s0/pad`` and
+``pad_ana_s1/pad`` at 200 ns, ``IO_BOND_pad_ana_s0/pad`` and
+``IO_BOND_pad_ana_s1/pad`` at 150 ns (run R37, section 2). The 200 ns is
+the transition of the kit's only Liberty arc of ``sg13g2_IOPadAnalog``,
+from its ``pad`` pin to itself, at every corner; the pins carry the
+analog group's supply and no digital signal, and no change to the design
+moves that figure. Sign-off (signoff 1.6d) passes the electrical check
+(37 of 37) because its modes read ``constraints/signoff/analog_pads.sdc``, which
+disables that arc and so leaves the four pins with no transition; the
+timer cuts no loop there. Without the file, sign-off's electrical check
+fails on these twelve items alone. The limit is not eased and the items
+are not on the pending list.
 
 =======================
 Release notes, v1.7

@@ -40,7 +40,8 @@ antennas, electrical (37 of 37), clocks (32 of 32, worst clock slew
 127.5 ps) and the routing checks but the tool item pass. The bench passed
 its 17 items, coverage reads 99.72% of lines and 98.18% of branches, and
 the mutant check catches 26 of 30 and 18 of 20. Every bar of the project
-is met.
+is met but one that sign-off does not count: the design's 4.5 ns
+transition limit at the two analog supply pads (run R37, section 2).
 
 2 The detailed route's gate
 ===========================

@@ -52,3 +52,4 @@ R33-TA,2026-12-24,ac233f2,balance,-0.147,,0.010,0,,,,"trial: balance with the ma
 R34,2026-12-25,63f2018,signoff,0.048,0,0.022,0,0,43953,57.1,"closing run of release 1.6: first call at 3acd5b0 stopped at global route (channel B RE# -0.42 ns through the poll gap compare, fixed by be24abb), begun again at 0e6a61b; resumed at the detailed route gate with DROUTE_SETUP_BAR=-0.10 (cgate_44 enable -0.092 ns); first sign-off failed electrical on the tag flags tree root fanout 16, ECO fanout split (63f2018) and resumed from the balance; balance 0.843 -> 0.091/0.074/0.074 ns in 4 rounds, 38 buffers; ECO clean in one round; SIGNOFF OPEN (four tool rows); clock report pass; stand-in streaming core 31.11 mW, bank 4 BIST 43.60 mW"
 R35,2026-12-25,f74c134,signoff,0.084,0,0.030,0,0,44468,57.3,"closing run of release 1.7: calls at adc9532, 33c566b and 24be8ad stopped (T_WHR/T_ADL/T_WB mend added; global route -3.34 ns from link_owed's 16-bit compare and the combinational cycle end; placement -0.94 ns from action_die 1.1 mm from its phy), begun again from empty at 1a36ba6; resumed at the detailed route gate with DROUTE_SETUP_BAR=-0.01 (setup -0.004 ns); balance 0.207 -> 0.092/0.073/0.070 ns in 2 rounds, 21 buffers; ECO clean in 2 rounds; first sign-off failed clocks (hrx_clk port spread 0.538 ns), port trim added (06259ea) and resumed; second failed DRC M2Fil.h 24.64%, third M3Fil.h 24.58% after the shifted rasters; fill of f74c134, sign-off run again on its GDS; SIGNOFF OPEN (four tool rows); clock report pass; stand-in streaming core 31.43 mW, bank 4 BIST 43.79 mW"
 R36,2026-12-26,d603465,signoff,0.033,0,0.032,0,0,44465,57.3,"closing run of release 1.7.1: one make signoff SIGNOFF_FLAGS=--record from an empty build folder at d603465 with the default thread counts, not resumed; gate repair at global route -0.004 -> +0.059 ns (cgate_46 enable, then chan_b poll timer paths); balance 0.203 -> 0.109/0.107/0.098 ns in 3 rounds, 18 buffers; ECO clean in 2 rounds; SIGNOFF OPEN (four tool rows); clock report pass; stand-in streaming core 31.46 mW, bank 4 BIST 43.80 mW"
+R37,2026-12-27,1361206,signoff,0.033,0,0.032,0,0,44465,,"rebuild of the hand-off layout: one make signoff SIGNOFF_FLAGS=--record from an empty build folder at 1361206 (design and flow of d603465) with the default thread counts, exit 0; same figures as R36; SIGNOFF OPEN (four tool rows); sign-off --only electrical without constraints/signoff/analog_pads.sdc: 12 slew items fail, pad_ana_s0/pad and pad_ana_s1/pad 200 ns, IO_BOND pins 150 ns, against 4.5 ns"

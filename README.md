@@ -18,8 +18,11 @@ folder at commit d603465 with the default thread counts. The chip is not
 signed off for release, since four sign-off items stay open on faults of
 the `signoff` command itself: sign-off reads `SIGNOFF OPEN` with only
 those four 'tool:' rows open. Every other bar of the project is met on
-run R36, as the table below gives. The figures in this README come from
-run R36 unless another source is named.
+run R36, as the table below gives, but one that sign-off does not count:
+the design's 4.5 ns transition limit at the two analog supply pads. Run
+R37 (`runs/R37.rst`) rebuilt the layout in the same way at commit 1361206
+with the same figures and measured that miss. The figures in this README
+come from run R36 unless another source is named.
 
 ## Targets and results
 
@@ -38,7 +41,7 @@ run R36 unless another source is named.
 | Clocks: port skew, fanout, slew | within the limits | 32 of 32; worst clock slew 127.5 ps; hrx_clk port registers within 0.5 ns after the port trim | signoff `clocks` |
 | Port register spread, macro clock offset | 0.150 ns at every corner; 0.8 to 1.5 ns at slow | 0.109, 0.107, 0.098 ns; 0.952 to 1.294 ns | `scripts/clock_report.py` |
 | ECO timing against sign-off | (project's own) | pass | `make timer-compare` |
-| Electrical | within the limits | 37 of 37 | signoff `electrical` |
+| Electrical | within the limits | 37 of 37 as sign-off counts them; **the analog pads' transition missed: 4 pins over in each of the 12 slew items, 200 ns against 4.5 ns (run R37)** | signoff `electrical` |
 | Antennas | none | none | signoff `antenna` |
 | DRC, LVS | clean | pass (1,838 s), pass (1,328 s); the kit's extra rules not run (section 8 of the run record) | signoff `drc`, `lvs` |
 | Routing | no marker, open or short | pass but the tool item: the top layer counts the bond pads | signoff `routing` |
@@ -69,7 +72,8 @@ Closed on release 1.7.1:
   access after rst_n, and the testmode run also reads the timing
   registers, so a BIST_DONE set by rst_n (one line of `rtl/cfg_regs.sv`)
   fails the bist and testmode runs;
-- every bar of the project holds on this layout: streaming core power
+- every bar of the project but the analog pads' transition holds on
+  this layout: streaming core power
   31.46 mW against 33.0 mW, the clock report at every corner, setup and
   hold, the poll interval and status turnaround of interface
   specification 5.2 and 5.4, and 87.43 MB/s of read throughput. The RTL
@@ -89,11 +93,23 @@ Open:
 - the gate's margin is thin: channel B's poll timer paths stand at
   +0.059 ns against the 0.05 ns bar, and further repair rounds do not
   move them;
-- listed misses: CI time, and `make lockstep` and `make lockstep-handoff`
-  against release 1.3, which later releases change on purpose
-  (verification 5.8). CI misses its 20-minute aim because `make ci` ends
-  with the detailed route's gate, which needs the clock tree and the
-  global route with its repair rounds. In the CI run at commit 3d8bd58
+- listed misses: the analog pads' transition, CI time, and `make
+  lockstep` and `make lockstep-handoff` against release 1.3, which later
+  releases change on purpose (verification 5.8). The twelve items
+  `sittellon_nb:electrical:slew/MODE/CORNER` (modes func, bist, shift
+  and capture at the slow, typical and fast corners) each have 4 pins
+  over the design's 4.5 ns: `pad_ana_s0/pad` and `pad_ana_s1/pad` at
+  200 ns and the bond pad pins on their nets at 150 ns (run R37). The
+  200 ns is the transition of the kit's only Liberty arc of
+  `sg13g2_IOPadAnalog`, from its pad pin to itself, at every corner; the
+  pins carry the analog group's supply and no digital signal. Sign-off
+  counts 37 of 37 because its modes read
+  `constraints/signoff/analog_pads.sdc`, which disables that arc and
+  leaves the pins with no transition; without that file its electrical
+  check fails on these twelve items alone. CI misses its 20-minute aim
+  because `make ci` ends with the detailed route's gate, which needs the
+  clock tree and the global route with its repair rounds. In the CI run
+  at commit 3d8bd58
   the tree took 209 s, the global route 895 s and the gate 44 s, and the
   stages from synthesis to the gate, which each need the one before,
   took 1,390 s in all: more than 20 minutes even if the bench and the
@@ -137,7 +153,7 @@ result.
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
 with an empty HOME it passed at commit 3d8bd58 (286 own tests passed, and
 the detailed route's gate), in the time that the table above gives.
-Later commits change only documents.
+Later commits change only documents and comments.
 The build folder `build/` holds every generated file and is never
 committed.
 
