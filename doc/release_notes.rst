@@ -79,7 +79,8 @@ together in run R36's sign-off.
 
 CI misses the requirements' aim of 20 minutes: ``.ci/run`` took 2,484 s at
 commit d603465, beside run R36 on the same machine, and 2,095 s at commit
-3d8bd58, a documents-only commit, with the machine to itself. The cause is
+3d8bd58, a documents-only commit, with the machine to itself, and 2,057 s
+at commit bbafcba, which changes documents and one comment. The cause is
 the detailed route's gate that ``make ci`` now ends with: it needs the
 clock tree and the global route with its repair rounds, which took 209 s
 and 895 s in the run at 3d8bd58, and the gate itself 44 s. The stages

@@ -53,7 +53,7 @@ come from run R36 unless another source is named.
 | Scan shift, four-state reset | every chain; no unknown | 8 of 8, 6,857 flops; pass | `scripts/scan_shift.py`, `scripts/reset_x.py` |
 | Scan capture through the clock gates | fails with a gate tied open, passes as built | 6,857 registers, no mismatch; the failing case was shown on run R34 and not again | `make capture-check` |
 | Placed cells | about 31,000 | 44,465 (29,355 logic, 18 clock balance cells, 2 port trim buffers) | signoff `placement`, `make cell-origin` |
-| CI on every landing | aims at 20 minutes (1,200 s) | **2,095 s at commit 3d8bd58 (missed)**; passes | `.ci/run` |
+| CI on every landing | aims at 20 minutes (1,200 s) | **2,057 s at commit bbafcba (missed)**; passes | `.ci/run` |
 | Core power, streaming | at most 33.0 mW (power recovery) | **31.46 mW (met)** | stand-in `goals`, `make power-table` |
 | Clock tree power, streaming | (reported) | 17.87 mW | `make power-table` |
 | Core power, whole BIST run | (reported) | 36.11 mW | `make power-table` |
@@ -151,9 +151,9 @@ result.
 | `make rtl-equiv`, `make lockstep`, `make lockstep-handoff`, `make formal-gate-open`, `make formal-phy-ahead` | the gated modules against release 1.3 at their ports, and the registered enables' proofs, each with its bad copy (outside CI; the two lockstep runs fail on the intended changes since release 1.3) |
 
 `.ci/run` installs what CI needs and calls `make ci`. In a fresh clone
-with an empty HOME it passed at commit 3d8bd58 (286 own tests passed, and
+with an empty HOME it passed at commit bbafcba (286 own tests passed, and
 the detailed route's gate), in the time that the table above gives.
-Later commits change only documents and comments.
+Later commits change only documents.
 The build folder `build/` holds every generated file and is never
 committed.
 
